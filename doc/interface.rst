@@ -51,19 +51,21 @@ Port                   Dir    Width  Function
 =====================  =====  =====  ==========================================================
 
 A packet is one descriptor beat followed by ceil(L/16) data beats, where L is the packet length in
-bytes given by the descriptor. Packet byte j is in data beat floor(j/16), lane j mod 16. The beats
-of one packet are sent on consecutive transfers, and packets never interleave. ``ing_tdest`` is
+bytes given by the descriptor. Packet byte j is in data beat floor(j/16), lane j mod 16. Once the
+descriptor has been sent, ``ing_tvalid`` stays high up to and including the beat with ``ing_tlast``,
+so the beats of one packet are sent in consecutive cycles while ``ing_tready`` is high. Packets
+never interleave, and gaps are allowed between packets only. ``ing_tdest`` is
 read on the descriptor beat only.
 
 The descriptor fields are listed below. Other bits are reserved, should be zero and are ignored.
 
-==========  ===========  =============================================================
-Bits        Field        Meaning
-==========  ===========  =============================================================
-``[15:0]``  ``LENGTH``   L, packet length in bytes
-``[16]``    ``PFI``      1 appends the payload FCS (pFCS) to the GFP frame
-``[31:24]`` ``UPI``      user payload identifier of the type header
-==========  ===========  =============================================================
+============  ===========  ==========================================================
+Bits          Field        Meaning
+============  ===========  ==========================================================
+``[15:0]``    ``LENGTH``   L, packet length in bytes
+``[16]``      ``PFI``      1 appends the payload FCS (pFCS) to the GFP frame
+``[31:24]``   ``UPI``      user payload identifier of the type header
+============  ===========  ==========================================================
 
 ``ing_tkeep`` is checked on the last data beat only. It must have lanes 0 to ((L-1) mod 16) set and
 the others clear.
@@ -83,13 +85,13 @@ unchanged. Each such packet increments the client's ``LEN_ERR_CNT``.
 
 Admission. A packet is admitted to its client's buffer region whole, when its descriptor reaches
 the packet buffer, if 1 + D words are free in the region. Otherwise it is dropped and counted in
-``DROP_CNT``. A packet for a disabled client, with L = 0, or with L above 16,368 is dropped and
+``DROP_CNT``. A packet for a client that is not live, with L = 0, or with L above 16,368 is dropped and
 counted the same way. A packet with ``ing_tdest`` of N or more is dropped and counted in
 ``BAD_DEST_CNT``.
 
 Flow control. ``ing_xoff[c]`` is high while client c's free buffer space is below its
-``XOFF_WORDS`` threshold, while client c is disabled, and for every c of N or more. The switch
-must start no new packet for client c later than ``XOFF_REACTION`` = 20 ``pkt_clk`` cycles after
+``XOFF_WORDS`` threshold, while client c is not live (section 3.4), and for every c of N or more. The switch
+must start no new packet for client c later than ``XOFF_REACTION`` = 15 ``pkt_clk`` cycles after
 ``ing_xoff[c]`` rises. A packet already started is completed.
 
 ``ing_tready`` is low only while the ingress logic is in reset (``pkt_rst_n`` or ``core_rst_n``
@@ -111,8 +113,8 @@ Port                   Dir    Width  Function
 A request in ``odu_clk`` cycle t is answered in cycle t + 4, always, whatever other requests
 do. The answer is the client's next word of its GFP stream with ``egr_data_valid`` high, or, when
 that client's staging holds no word at the time of the lookup, ``egr_data_valid`` low with
-``egr_data`` zero and one count in ``UNDERRUN_CNT``. A request for a disabled client, or for a
-client of N or more, is an underrun. ``egr_data`` is zero and ``egr_data_valid`` low in every cycle
+``egr_data`` zero and one count in ``UNDERRUN_CNT``. A request for a client that is not live, or
+for a client of N or more, is an underrun. ``egr_data`` is zero and ``egr_data_valid`` low in every cycle
 that answers no request. A request may come in every cycle, for any client in any order.
 
 ``egr_data_valid`` is low during an ``odu_rst_n`` or ``core_rst_n`` reset, and requests made
@@ -129,7 +131,8 @@ forwarded to the register file on ``core_clk`` and completes when the answer ret
 fixed. ``apb_pslverr`` is high in the completing cycle for an access that fails: an
 address with no register, a rejected region write (section 3.3), or any access while the core
 domain is in reset, which completes at once. ``apb_prdata`` is zero in every cycle but the
-completing cycle of a read. Byte strobes do not exist in APB3: every write is a full 32-bit write.
+completing cycle of a read. While ``presetn`` is asserted ``apb_pready`` is low and no access is
+taken. Byte strobes do not exist in APB3: every write is a full 32-bit write.
 
 2.4 Scan and test
 -----------------
@@ -151,14 +154,18 @@ the chains are stitched after placement.
 ---------------------
 
 =================  ===========  ====================================================
-Port               Frequency    Resets the domain of
+Clock              Frequency    Reset of its domain
 =================  ===========  ====================================================
 ``core_clk``       1000 MHz     ``core_rst_n``
 ``pkt_clk``        900 MHz      ``pkt_rst_n``
 ``odu_clk``        818.7 MHz    ``odu_rst_n``
 ``pclk``           100 MHz      ``presetn``
-``scan_clk``       100 MHz      (test only)
+``scan_clk``       100 MHz      none, test only
 =================  ===========  ====================================================
+
+Each reset must be held low for at least 16 cycles of the slowest clock of the reset groups it
+belongs to (section 4.3), so 160 ns for ``core_rst_n`` and ``presetn``, 18 ns for ``pkt_rst_n``
+and 20 ns for ``odu_rst_n``.
 
 3. Registers
 ============

@@ -1,0 +1,166 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst : review findings against the Bijapur-GFP plan
+.. -----------------------------------------------------------------------------
+
+==============================
+Bijapur-GFP design review
+==============================
+
+The plan was reviewed before design work by working concrete cases through it and recomputing its
+budgets. Each finding below is a fault shown by a failing case. The fix stands in the
+specification, and a testbench run or a check covers it. Testbench runs are named by their
+``+test`` argument.
+
+1. Plan findings
+================
+
+The findings against the first plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Backlogged 65-byte packets with pFCS take six ingress beats each, so the ingress feeds
+       only 92.4 Gb/s of frames, below the 103.7 Gb/s bar.
+     - high
+     - The specification states the ingress-fed rate and the lengths that reach the egress rate
+       (178 bytes up with pFCS, 211 without). The workload uses packets of 256 bytes and more.
+     - ``workload`` against the bar, ``short`` against the formula
+   * - R2
+     - With twelve equal regions of 84 words, a 1,518-byte packet needs 96 words and is always
+       dropped. A packet close to the region size is admitted only into an almost empty region,
+       so its client idles.
+     - high
+     - A region holds the largest packet and its descriptor, the XOFF inflow and 256 bytes. The
+       specification gives the largest packet per region size and the ``XOFF_WORDS`` setting.
+     - ``region``, ``xoff``
+   * - R3
+     - A 1,500-byte descriptor whose ``ing_tlast`` comes on data beat 10, followed at once by the
+       next packet, leaves no cycles for 84 pad words, and the core parses payload as
+       descriptors. The padded frame also leaves with a valid FCS.
+     - high
+     - ``ing_tready`` falls while pad words are written. An error bit per FIFO word travels in
+       flops beside the macros, and the frame's pFCS is inverted.
+     - ``tlast``
+   * - R4
+     - A ``pkt_clk`` reset while a started frame lacks 54 words leaves the buffer waiting for them,
+       and the next descriptor is stored as payload. A ``core_clk`` reset reaches the ingress only
+       through a synchronizer, so ``ing_tready`` stays high for two or three beats.
+     - high
+     - Both sides of each two-clock structure form one reset group, and the port handshakes are
+       forced at once. The port discards beats to the next ``ing_tlast``, the buffer drops the
+       partial packet, and a started frame is completed with its pFCS inverted.
+     - ``reset_pkt``, ``reset_core``, ``reset_odu``, ``reset_apb``
+   * - R5
+     - A 14 um channel less two 2 um halos leaves 10 um rows, which get no taps beside a macro and
+       fail the tap rule. A four-way read mux cannot sit in two channels 47 um apart.
+     - high
+     - The channels are 18 um wide. Each pair's 2:1 mux sits at its channel's north end, and the
+       final mux and register north of the banks.
+     - CI early sign-off run (tap rule), floorplan check
+   * - R6
+     - A 3-word region with a wrap bit counts modulo 6, and its step from 5 to 0 changes three Gray
+       bits, so the egress can sample a count two words ahead. Rounding regions to powers of two
+       needs 76 words for fifteen small clients and one large one.
+     - high
+     - Free-running Gray word counts cross the boundary, and each side keeps a binary offset that
+       wraps at the region size.
+     - ``stage_odd`` with regions of 3, 5 and 9 words, and an assertion that a crossing count
+       changes by at most one bit per source cycle
+   * - R7
+     - A client ramped from 10 to 40 Gb/s grows its staging region from 4 to 8 words with 3 words
+       unread. The core uses the new size at once and the egress some cycles later, so 4 unwritten
+       words leave as valid in mid-frame.
+     - high
+     - Regions change only while their client is disabled, and each staging region is sized for
+       its highest rate. A region write for an enabled client is rejected.
+     - ``resize``, up and down in mid-traffic with the stream checked word by word, and a
+       rejected region write
+   * - R8
+     - A client served in two consecutive core cycles changes two bits of its Gray count 1,000 ps
+       apart. Under a 1.0 ns bound with 80 ps of launch skew both changes can land in one
+       sampling window, so the count jumps.
+     - medium
+     - Every crossing is bounded at 0.8 ns, derived in the specification.
+     - sign-off sdc and constrained checks in ``func``
+   * - R9
+     - The scan flop keeps its hold check on D while ``scan_en`` is high. In ``shift`` a flop on
+       the ``pclk`` tree at 120 ps feeding a synchronizer on the ``core_clk`` tree at 350 ps misses
+       hold by about 120 ps at FF, on about 190 crossing bits.
+     - medium
+     - The four functional trees share one insertion delay within 20 ps at SS and FF. The rest is
+       repaired and counted as domain crossings, without exceptions.
+     - sign-off hold in ``shift`` at FF, triage domain-crossing row
+   * - R10
+     - The 50 ps macro clock offset at SS shrinks to about 28 ps at FF, while a macro input needs
+       65 ps of hold, so an SLVT launching flop misses by about 1.5 ps.
+     - medium
+     - The offset stays, one small hold cell is budgeted per macro input, no flop that launches a
+       macro input is SLVT, and macro clock pins count in the skew.
+     - sign-off hold in ``func`` and ``shift`` at FF, triage macro-pin row
+   * - R11
+     - Regions are whole words, so the staging total summed before rounding came to 46 words. One
+       client at ``RATE`` 61,604 and fifteen at ``RATE`` 262 need 16 + 15 x 3 = 61 words.
+     - medium
+     - The specification derives at most 61 of 64 words for 16 clients, and region writes beyond
+       64 words are rejected.
+     - ``resize``, rejected region write
+   * - R12
+     - The plan's 54% leaves out the keep-out, while sign-off's ``utilisation_pct`` counts it as
+       core and reads about 51% for the same floorplan, so a check written against one figure
+       fails the other.
+     - medium
+     - The specification and the floorplan check use the measure without the keep-out, and the
+       README shows both.
+     - floorplan check
+
+2. Later findings
+=================
+
+The changes made after the first review were reviewed the same way. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - S1
+     - A ``pkt_clk`` reset asserted asynchronously into the running core side's synchronous-reset
+       FIFO read logic reaches some flops in one cycle and others in the next, so the read pointer
+       and the words already read disagree.
+     - high
+     - Assertion is synchronized in the running domain as well. The running side stops using the
+       crossing first, and the pointers are cleared after that.
+     - ``reset_apb``, ``reset_pkt``, ``reset_core``
+   * - S2
+     - A backlogged client with 65-byte packets needs six buffer reads per frame, the descriptor
+       included, for under five output words. With one read per cycle a picked client's started
+       frame can find no word to send.
+     - high
+     - The next descriptor and first data word are prefetched in spare read cycles. A frame may
+       start only once both are held, and idle frames are sent until then.
+     - a short-packet backlog run
+   * - S3
+     - A client disabled and enabled again with another staging region keeps the offsets and
+       unread words of the old one, so the egress reads words it must not send.
+     - high
+     - Enable takes effect only after a handshake in which both sides load the region and clear
+       their offsets, counts and synchronized copies.
+     - a re-enable with a changed staging region
+   * - S4
+     - An ``odu_clk`` reset clears the staging pointers but not the pick's fill, so after release
+       the pick takes the emptied staging for full and the client underruns.
+     - high
+     - The pick's fill and in-flight counts are in the egress group, picks stop during its reset,
+       and the core side stays in reset until words already picked are discarded.
+     - ``reset_odu``

@@ -1,0 +1,754 @@
+.. -----------------------------------------------------------------------------
+.. specification.rst : design, floorplan and clocking of Bijapur-GFP
+.. -----------------------------------------------------------------------------
+
+==============================
+Bijapur-GFP specification
+==============================
+
+Bijapur-GFP maps the packets of up to 16 ODUflex clients into GFP-F streams for one ODU4. Packets
+arrive from the packet switch on a 128-bit AXI4-Stream on ``pkt_clk``, cross into ``core_clk``
+through a two-clock FIFO and are held per client in a 16 KB packet buffer. Every ``core_clk``
+cycle a refill pick chooses the client whose staging is furthest below its target, and the
+encapsulator writes 16 bytes of that client's GFP stream into a 64-word staging memory. The ODUflex
+framer reads each client's words from staging on ``odu_clk``, one word per request. The block is
+built in ASAP7 at 1.0 GHz and is signed off as one flat level, ``bijapur_gfp``, with
+``NUM_CLIENTS`` set to 12.
+
+The ports, registers and stream formats are defined in the interface specification and are not
+repeated here.
+
+1. Operation
+============
+
+A client is configured over APB with its buffer region, staging region, drain rate, ramp step and
+XOFF threshold, and is then enabled. Once both clock sides have loaded its regions the client is
+live and is served.
+
+A packet arrives as a descriptor beat followed by its data beats. The ingress port checks the
+length, writes the beats into the ingress FIFO and raises ``ing_xoff`` for a client whose buffer
+region is short of space. In the core domain the packet buffer admits the packet whole into its
+client's region, or drops it when the region lacks room. A client's frame may start once the
+start threshold of the interface specification, section 4.2, is held. After that the packet
+arrives at up to 0.9 words per ns while no client drains faster than 0.82 words per ns, so a
+started frame never runs dry.
+
+The refill pick serves, in every core cycle, the client with the largest staging deficit, which is
+its staging target less its staging fill. The encapsulator builds the GFP core header with cHEC,
+the type header with tHEC, the payload with its optional pFCS, scrambles the payload area, and packs
+frames and 4-byte idle frames into 128-bit words without gaps. Where the picked client has no frame
+in progress and none may start, the word holds idle frames. The word is written into the client's
+staging region.
+
+The framer requests a client's next word in any ``odu_clk`` cycle. The egress port answers exactly
+four cycles later, from staging, or reports an underrun when the client's staging is empty. The
+staging fill crosses between the two domains as free-running Gray-coded word counts, so the core
+side learns of each read and the egress side of each write.
+
+A client's rate can be changed while it is live. The block then moves its current rate to the new
+value by the programmed ramp step, and the staging target follows it. Regions never change while
+the client is enabled.
+
+2. Units and pipeline
+=====================
+
+2.1 Units
+---------
+
+The units are listed below in data-flow order. Each unit is one module in one file, and the top
+module only connects them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 44 24
+
+   * - Unit
+     - Clock
+     - Function
+     - Latency
+   * - ``ingress_port``
+     - ``pkt_clk``
+     - Registers the stream, checks the length against ``ing_tlast``, pads or trims, writes the
+       FIFO, drives ``ing_tready`` and ``ing_xoff``
+     - 2 cycles from pin to FIFO write
+   * - ``ingress_fifo``
+     - ``pkt_clk`` to ``core_clk``
+     - 128 words of 128 bits on two register-file macros, Gray pointers, one error bit per word
+       in flops beside the macros
+     - write count seen 3 ``core_clk`` cycles after the write, read in 1 cycle
+   * - ``packet_buffer``
+     - ``core_clk``
+     - Per-client circular regions in four banks, admission and drop, cut-through counts, bank
+       arbitration, per-bank write queues, descriptor and first-word prefetch
+     - 1 cycle from bank address to the read-data register
+   * - ``idle_ctrl``
+     - ``core_clk``
+     - Per-client rate and linear ramp, staging target, fill and deficit, refill pick
+     - two-stage loop, one pick per cycle
+   * - ``gfp_encap``
+     - ``core_clk``
+     - Core header and cHEC, type header and tHEC, CRC-32 pFCS, x^43+1 scrambler, core-header
+       scrambling, idle frames, byte packer
+     - set by the RTL within the refill loop of section 2.4
+   * - ``egress_staging``
+     - ``core_clk`` to ``odu_clk``
+     - 64 words of 128 bits on two register-file macros, per-client regions and offsets, Gray word
+       counts each way
+     - write in 1 cycle, count seen by the egress 3 ``odu_clk`` cycles later
+   * - ``egress_port``
+     - ``odu_clk``
+     - Request register, read-pointer lookup with same-client bypass, staging read, output register
+     - exactly 4 cycles
+   * - ``apb_bridge``
+     - ``pclk`` to ``core_clk``
+     - APB3 completer, request and acknowledge handshake into the core domain
+     - not fixed
+   * - ``regfile``
+     - ``core_clk``
+     - Per-client configuration, status and counters, region checks, enable handshake
+     - 1 cycle
+
+The wrappers are ``ram_sp_256x128``, ``ram_2clk_128x64``, ``ram_2clk_64x64``, ``clock_gate``,
+``clock_mux``, ``sync_bit`` and ``reset_sync``. No other module instantiates a kit cell.
+
+2.2 Ingress path
+----------------
+
+The ingress FIFO words carry no sideband in the macros. The core side tells descriptors from data
+by the length in each descriptor, so the ingress port pads or trims a packet whose ``ing_tlast``
+disagrees with its descriptor, and ``ing_tready`` is low while pad words are written. The error
+bit of each word travels in flops beside the macros on the same pointers, and the encapsulator
+inverts the pFCS of a frame whose packet was marked in error.
+
+2.3 Packet buffer
+-----------------
+
+The buffer holds 1024 words of 16 bytes, interleaved across four banks by word address bits 1:0.
+A packet is stored as its descriptor word followed by its data words. A write and a read may share
+a cycle on different banks, and a read wins a bank conflict. Each bank has a two-word write queue,
+so a write that loses at one bank does not hold up the next word's write to the next bank, and the
+FIFO drains at the arrival rate. A word counts as held once it has left its queue.
+
+Each bank's read data passes a 2:1 mux at the north end of its pair's channel and the final 2:1
+mux, and is registered just north of the banks. The buffer performs at most one read per cycle.
+Because a frame also needs its descriptor, the buffer prefetches, for each client, the next
+descriptor and first data word in read cycles that the frames in progress leave free. A frame may
+start only once both are held, and idle frames are sent until then.
+
+2.4 Refill pick and refill loop
+-------------------------------
+
+The pick is a two-stage loop. Stage one compares the deficits of all clients, with the previous
+cycle's winner already reduced by one word, in a comparison tree of depth four. Stage two writes
+the served deficit back. The bypass keeps one pick per cycle. The fill of each client counts words
+written or in flight less words read, where the read count arrives through a Gray synchronizer.
+The fill and in-flight counts belong to the egress reset group (section 4.2).
+
+The refill loop runs from a staging read at the egress, through the read count's crossing, the
+deficit update, the pick, the buffer read, the encapsulator and the staging write, to the new
+word's count reaching the egress side. Its budget is 17 ns, and the staging target and region size
+of section 6.1 rest on it.
+
+2.5 Encapsulator
+----------------
+
+The encapsulator produces 16 bytes of the picked client's stream per cycle. It keeps per client the
+frame state, the payload bytes left, the packer residue, the CRC-32 state and the 43-bit scrambler
+state, so any client can follow any other on the next cycle. The CRC-32 is computed as per-lane
+partial remainders that are registered and then combined in a second stage. The byte packer's
+funnel shift is split over two stages. The staging write takes one cycle.
+
+2.6 Staging and egress
+----------------------
+
+Each client owns a staging region given by base and size in words, of any whole size. The core and
+egress sides each keep their own binary offset into the region, which wraps at the region's size,
+and the crossing carries only the free-running per-client word counts in Gray code. The regions are
+copied into the ``odu_clk`` domain over a handshake when a client is enabled and after an
+``odu_clk`` reset.
+
+The egress port's four cycles are the request register, the read-pointer lookup, the staging read
+and the output register. The lookup is a 16-way pointer mux, a base add and an increment, with a
+bypass for two requests to one client in consecutive cycles.
+
+2.7 Register access
+-------------------
+
+The APB bridge forwards each access to the register file on ``core_clk`` and holds ``apb_pready``
+low until the acknowledgement returns. Configuration is held on ``core_clk`` and survives a
+``pclk`` reset.
+
+3. Memories
+===========
+
+The block uses eight macros of the kit, listed below. Sizes are from the macros' LEF views and
+powers are the sign-off values for the IR-drop analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 18 8 12 18 12 8
+
+   * - Use
+     - Macro
+     - Wrapper
+     - Count
+     - Words x bits
+     - Clocks
+     - Size (um)
+     - Power
+   * - Ingress FIFO
+     - ``fakeregfile_128x64``
+     - ``ram_2clk_128x64``
+     - 2
+     - 128 x 64
+     - write ``pkt_clk``, read ``core_clk``
+     - 8.36 x 33.60
+     - 4 mW
+   * - Packet buffer
+     - ``fakeram_256x128``
+     - ``ram_sp_256x128``
+     - 4
+     - 256 x 128
+     - ``core_clk``
+     - 16.72 x 84.00
+     - 6 mW
+   * - Staging
+     - ``fakeregfile_64x64``
+     - ``ram_2clk_64x64``
+     - 2
+     - 64 x 64
+     - write ``core_clk``, read ``odu_clk``
+     - 8.36 x 28.00
+     - 3 mW
+
+The packet buffer banks are single-port, with one access per cycle. The register files have one
+write port and one read port on separate clocks, and each two-macro memory holds the low and high
+64 bits of a word in its two macros. Every write is a whole word, so the register files' write
+masks are tied high. Each macro has all its signal pins on its west edge in R0, on M4, and the
+macros' area is 6,648 um2.
+
+The kit's behavioural models of these macros are not used in simulation. Their register-file
+models have a single clock and address, unlike the Liberty and LEF views, and every model ORs the
+write data into the stored word. Each wrapper carries its own simulation model with the pins and
+function of the Liberty view.
+
+The macros have typical Liberty views only. Every timing figure on a macro path is therefore an
+estimate, and macro paths carry a 10% derate.
+
+4. Clocks and resets
+====================
+
+4.1 Clocks
+----------
+
+The clocks are listed below. Their frequencies are given in the interface specification, section
+2.5. Setup uncertainty is 3% of the period and hold uncertainty is 10 ps for every clock.
+
+=============  =====================================  ===========  ======================
+Clock          Source                                 Period (ps)  Setup uncertainty (ps)
+=============  =====================================  ===========  ======================
+``core_clk``   chip PLL                               1000.0       30.0
+``pkt_clk``    packet switch, asynchronous            1111.1       33.4
+``odu_clk``    line-timing PLL, asynchronous          1221.4       36.7
+``pclk``       APB, asynchronous                      10000.0      300.0
+``scan_clk``   tester, shift only                     10000.0      300.0
+=============  =====================================  ===========  ======================
+
+Each functional clock passes a ``clock_mux`` wrapper at its root, which selects ``scan_clk`` while
+``test_mode`` is high.
+
+4.2 Reset groups
+----------------
+
+Each domain has its own active-low reset, asserted asynchronously and released through a
+``reset_sync`` wrapper. Datapath and control flops use synchronous resets, because the kit's scan
+flops have no reset pin. Each two-clock structure is one reset group, held in reset while either
+side's reset is asserted. The groups are listed below.
+
+=========  ==========================================================  ============================
+Group      Members                                                     Resets
+=========  ==========================================================  ============================
+Ingress    ingress port, ingress FIFO, the packet buffer's ingress     ``pkt_rst_n``, ``core_rst_n``
+           parser
+Egress     staging pointers on both sides, the pick's fill and         ``odu_rst_n``, ``core_rst_n``
+           in-flight counts, egress port
+APB        APB bridge                                                  ``presetn``, ``core_rst_n``
+Core       all other ``core_clk`` logic and the register file          ``core_rst_n``
+=========  ==========================================================  ============================
+
+In each group, the reset of the other domain reaches the running side's logic through a
+synchronizer in the running domain, for assertion as well as release, so that every synchronous
+reset changes on a clock edge. On assertion the running side first stops using the crossing (no
+FIFO read, pick or staging write) and then clears its pointers. The handshake outputs
+(``ing_tready``, ``ing_xoff`` and ``egr_data_valid``) are forced to their reset
+values by the asynchronous reset level at once, and an APB access during a ``core_clk`` reset
+ends at once with ``apb_pslverr``. No port accepts a transfer while the logic behind it is in
+reset.
+
+A reset must be held for at least 16 cycles of the slowest clock in its group, with the group's
+clocks running, because the logic behind it is reset on clock edges. For ``core_rst_n`` that is
+160 ns of ``pclk``.
+
+4.3 Reset of one domain
+-----------------------
+
+The outcome at the ports of each reset alone is stated in the interface specification, section
+4.3. The internal sequence that produces it is given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Reset
+     - Sequence
+   * - ``pkt_rst_n``
+     - The core side stops reading the FIFO and clears its read pointer. The ingress parser drops a
+       packet whose frame has not started and frees its reservation. A packet whose frame has
+       started is completed with zero bytes in place of its missing payload and its pFCS
+       inverted. After release the ingress port discards beats up to the next
+       ``ing_tlast``.
+   * - ``core_rst_n``
+     - Every group and all core state are reset, so every client is disabled. An APB access ends at
+       once with ``apb_pslverr``.
+   * - ``odu_rst_n``
+     - Picks stop. The core side's staging pointers and the pick's fill and in-flight counts stay
+       in reset until every word already picked has left the encapsulator and been discarded. The
+       egress side clears its offsets and counts. After both sides are released, the regions are
+       copied to the egress side and picks resume from the encapsulator's position.
+   * - ``presetn``
+     - The bridge's ``pclk`` side is reset. An access that has reached the register file completes
+       there and its answer is discarded.
+
+5. Modes and test
+=================
+
+5.1 Modes
+---------
+
+Timing is analysed in two modes, listed below. Capture is not a timed mode.
+
+=========  =============  ===========  =============================================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =============================================================
+``func``   0              0            ``core_clk``, ``pkt_clk``, ``odu_clk`` and ``pclk`` at ports
+``shift``  1              1            ``scan_clk`` at every clock root, through the clock muxes
+=========  =============  ===========  =============================================================
+
+Both modes are analysed at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C) with the
+kit's single RC set and 5% OCV early and late. Setup is signed off at SS and hold at all three
+corners.
+
+5.2 Scan
+--------
+
+Every flop is a scan flop except the reset synchronizers, which ``test_mode`` bypasses so that the
+resets come straight from their pins. The flops form 16 chains, from ``scan_in`` to ``scan_out``,
+balanced within one flop. At the planned size of about 10,000 flops a chain holds about 625. The
+chains are stitched by location after a first global placement.
+
+A lockup latch (``DLLx1``, transparent while its clock is low) is inserted wherever a chain passes
+from one clock tree to another. Every clock gate is a ``clock_gate`` wrapper on ``ICGx1`` whose
+test enable is ``scan_en``. ``scan_en`` also holds the banks' ``ce_in`` and the register files'
+``wen_in`` and ``ren_in`` low, so shift neither stops a clock nor writes or reads a memory.
+
+5.3 Timing exceptions
+---------------------
+
+In ``func`` every path between two asynchronous clocks carries
+``set_max_delay -ignore_clock_latency`` of 0.8 ns (section 6.4) and ``set_false_path -hold``.
+The clocks are not declared as asynchronous groups, because a clock group would remove the 0.8 ns
+bound. The reset ports carry the same bound without a hold check, because each is asserted
+asynchronously and released through synchronizers. Every exception carries its reason in the
+constraints.
+
+In ``shift`` there is one clock, and every functional crossing is a ``scan_clk`` path between two
+trees whose hold is checked. These paths get no exception (section 10.2).
+
+5.4 Port budgets
+----------------
+
+The port budgets are listed below. They are given against each clock at its pin.
+
+===========================  ============  ===========  ============
+Ports                        Clock         Input delay  Output delay
+===========================  ============  ===========  ============
+``ing_*``                    ``pkt_clk``   500 ps       450 ps
+``egr_*``                    ``odu_clk``   550 ps       600 ps
+``apb_*``                    ``pclk``      4.0 ns       4.0 ns
+every timed port, ``shift``  ``scan_clk``  4.0 ns       4.0 ns
+===========================  ============  ===========  ============
+
+The minimum input delay is 40 ps on every input. Every input is driven by ``BUFx4_ASAP7_75t_R``
+and every output carries 4 fF.
+
+6. Derived sizes and margins
+============================
+
+6.1 Staging region
+------------------
+
+The staging target of a client is the words that its rate drains over the 17 ns refill loop, plus
+two. At rate r (``RATE``/65,536 of the ``odu_clk`` slots) the loop drains
+
+   r x 17 ns x 818.7 MHz = 13.918 x r words,
+
+so a client needs a staging region of ceil(13.918 x r + 2) words at the highest rate to which it
+will be resized. The region sizes and the largest ``RATE`` that each one serves are listed below.
+
+=============  ==============  =================
+Region words   Largest RATE    Largest rate
+=============  ==============  =================
+3              4,708           7.53 Gb/s
+4              9,417           15.06 Gb/s
+6              18,835          30.12 Gb/s
+8              28,252          45.18 Gb/s
+10             37,670          60.24 Gb/s
+12             47,087          75.29 Gb/s
+14             56,505          90.35 Gb/s
+16             65,535          104.79 Gb/s
+=============  ==============  =================
+
+Every enabled client needs at least 3 words. Twelve equal clients (``RATE`` 5,461) take 4 words
+each, 48 in all.
+
+6.2 Staging total
+-----------------
+
+Each region rounds up by less than one word, so for n clients whose rates add up to at most the
+whole ODU4 the regions total less than 13.918 + 3n words. For 16 clients that is 61.9, so at most
+61 of the 64 words are needed. For 12 clients it is at most 49. The bound of 61 is reached, for
+example, by one client at ``RATE`` 61,604 (16 words) and fifteen at ``RATE`` 262 (3 words each).
+
+6.3 Buffer region and XOFF threshold
+------------------------------------
+
+A packet is admitted whole, so a client's buffer region bounds its largest packet. A region of
+SIZE words must hold three parts:
+
+* the largest packet with its descriptor, 1 + ceil(Lmax/16) words
+* the words that can arrive after ``ing_xoff`` is due, W words
+* 256 bytes (16 words), so that a frame can start from data already held while the switch
+  resumes
+
+W is the switch's reaction time of the interface specification, section 2.1, plus the block's own
+XOFF latency, counted in ``pkt_clk`` cycles at one beat per cycle. The own latency is the time from
+a descriptor at the pins to the change of ``ing_xoff`` that it causes. It is estimated from the
+planned stages below and must be confirmed against the RTL.
+
+==============================================================  ============  ==========
+Stage                                                           Cycles        Time (ns)
+==============================================================  ============  ==========
+Input register and FIFO write                                   2 pkt_clk     2.2
+Write count synchronized into the core, with phase              3 core_clk    3.0
+FIFO read and descriptor register                               1 core_clk    1.0
+Admission and free-space update                                 1 core_clk    1.0
+Threshold comparison                                            1 core_clk    1.0
+XOFF bit synchronized into ``pkt_clk``, with phase              3 pkt_clk     3.3
+Output register                                                 1 pkt_clk     1.1
+Total                                                                         12.7
+==============================================================  ============  ==========
+
+The estimate is 12.7 ns, or 12 ``pkt_clk`` cycles rounded up, so W is 15 + 12 = 27 words. A
+region therefore needs
+
+   SIZE >= 1 + ceil(Lmax/16) + 27 + 16 = 44 + ceil(Lmax/16),
+
+and the largest packet carried at the full ingress rate without a drop is 16 x (SIZE - 44) bytes.
+A packet of up to 16 x (SIZE - 1) bytes is admitted into an empty region. ``XOFF_WORDS`` is set to
+the words that must still be free when ``ing_xoff`` rises:
+
+   XOFF_WORDS = 1 + ceil(Lmax/16) + 27.
+
+The region sizes below follow from this rule. Twelve equal regions take 84 words each, because
+regions are multiples of four words and 12 x 84 = 1,008 of the 1,024 words.
+
+==========  ======================  ==================  ===============
+SIZE        Largest at full rate    Largest admitted    ``XOFF_WORDS``
+==========  ======================  ==================  ===============
+84          640 bytes               1,328 bytes         68
+144         1,600 bytes             2,288 bytes         128
+256         3,392 bytes             4,080 bytes         240
+1024        15,680 bytes            16,368 bytes        1008
+==========  ======================  ==================  ===============
+
+A 1,518-byte packet needs a region of 140 words, so at most seven clients can carry such packets
+in the 16 KB buffer. Each cycle of extra switch or block latency adds one word to W.
+
+6.4 Crossing bound
+------------------
+
+A Gray count stays coherent when consecutive changes, launched one source period apart, arrive at
+the synchronizers in different sampling windows. The bound is taken from the shortest launching
+period, that of ``core_clk``:
+
+   1000 ps - 80 ps (launch skew) - 120 ps (OCV and sampling window) = 800 ps.
+
+Every crossing is bounded at 0.8 ns, including those launched on the slower clocks.
+
+6.5 Macro input hold
+--------------------
+
+A macro input needs the hold time of the Liberty view with its derate and the hold uncertainty:
+
+   50 ps + 10% x 50 ps + 10 ps = 65 ps.
+
+Each macro's clock pin arrives about 50 ps ahead of the registers that launch its inputs at SS
+(section 10.1). The offset is made of buffer delay and shrinks with it to about 28 ps at FF, which
+leaves 37 ps for the launch path. An LVT launching flop covers that with about 5 ps to spare and an
+SLVT one misses by about 1.5 ps. Flops that launch macro inputs are therefore never SLVT, and one
+small hold cell is budgeted for each macro input.
+
+The macros have 868 inputs driven by flops: 138 on each bank, 80 on each FIFO macro and 78 on each
+staging macro. At 0.058 um2 per ``HB1xp67`` cell that is 51 um2, or 0.7% of the estimated
+7,300 um2 of standard cells, against the hold-repair budget of 8% (584 um2) in section 11.
+
+7. Throughput and packet length
+===============================
+
+7.1 Rates
+---------
+
+The ingress carries 128 bits x 900 MHz = 115.2 Gb/s, the core 128 Gb/s and the egress
+128 bits x 818.7 MHz = 104.79 Gb/s. A packet of L bytes takes one descriptor beat and ceil(L/16)
+data beats, and leaves as a frame of L + 8 bytes, or L + 12 with pFCS. The ingress can therefore
+feed frames at
+
+   7.2 Gb/s x (frame bytes) / (1 + ceil(L/16)).
+
+The buffer read port reads the same 1 + ceil(L/16) words per packet at 1.0 GHz, so its limit is
+8.0 Gb/s x (frame bytes) / (1 + ceil(L/16)) and never below the ingress limit.
+
+The ingress-fed rate for selected lengths is listed below. The worst case of each 16-byte step is
+the length just above a multiple of 16.
+
+=========  =====  ==========================  ============================
+L (bytes)  Beats  With pFCS (Gb/s)            Without pFCS (Gb/s)
+=========  =====  ==========================  ============================
+64         5      109.44                      103.68
+65         6      92.40                       87.60
+177        13     104.68                      102.46
+178        13     105.23                      103.02
+193        14     105.43                      103.37
+209        15     106.08                      104.16
+211        15     107.04                      105.12
+256        17     113.51                      111.81
+640        41     114.50                      113.80
+=========  =====  ==========================  ============================
+
+Every length from 178 bytes up with pFCS, and from 211 bytes up without, is fed faster than the
+egress rate. Shorter packets are limited by the ingress.
+
+7.2 Throughput bar
+------------------
+
+The bar is 103.7 Gb/s, which is 99% of the egress rate. It is measured by the testbench's
+sustained workload. The workload runs every clock at its period, requests a word in every
+``odu_clk`` slot across 12 live clients with equal regions, sends packets from 256 bytes up to the
+largest packet at full rate (section 6.3), and keeps every client's buffer backlogged. The
+testbench decodes each client's GFP stream at the egress and prints ``FIGURE egress_gbps X``, the
+GFP frame bits (idle frames excluded) delivered per second over the steady part of the run. A
+second run with packets of 64 to 192 bytes measures the ingress-limited rate against the formula of
+section 7.1.
+
+7.3 Packet-length limits
+------------------------
+
+The limits on packet length are listed below.
+
+==========================================================  ==================================
+Limit                                                       Value
+==========================================================  ==================================
+Accepted at the port                                        interface specification, section 2.1
+Admitted into an empty region of SIZE words                 16 x (SIZE - 1) bytes
+Carried at the full ingress rate without a drop             16 x (SIZE - 44) bytes
+Fed at the egress rate or faster                            178 bytes up with pFCS, 211 without
+==========================================================  ==================================
+
+8. Region rules
+===============
+
+Staging and buffer regions change only while their client is disabled. A client's staging region
+is sized for the highest rate to which it may be resized (section 6.1), so a hitless resize changes
+only the rate and never moves or resizes a live region. Software keeps the regions of enabled
+clients apart, so the staging regions of live clients total at most 64 words. The register file
+rejects the region writes listed in the interface specification, section 3.3.
+
+When a client is enabled, the core and egress sides both load its regions and clear their offsets,
+counts and synchronized count copies in a handshake. The client becomes live only when both sides
+have done so, and neither side uses the region before that.
+
+9. Floorplan
+============
+
+9.1 Size and utilization
+------------------------
+
+Utilization is the area of standard cells, taps and macros over the core area less the keep-out,
+taken after scan insertion and before placement. The core is sized for 54% by this measure, and
+the project's floorplan check uses it. Sign-off's ``utilisation_pct`` counts the keep-out as core
+and reads 54% x (A - 1,600 um2) / A for a core of area A.
+
+The first estimate is 7,300 um2 of standard cells and 6,650 um2 of macros. It gives
+
+   (7,300 + 6,650) / 0.54 + 1,600 = 27,433 um2,
+
+a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. The core is sized again
+from the area after scan insertion, by the same rule, and is always 1.2 times as wide as it is
+tall. The die adds the floorplan's core margin on every side.
+
+9.2 Keep-out
+------------
+
+A 40 by 40 um keep-out at the southeast corner holds the line-timing PLL. It holds no cells and no
+M1 to M5 wires or straps. Signals route on M1 to M7, and M8 and M9 carry power only.
+
+9.3 Macro placement
+-------------------
+
+Macro placement follows the data flow. Every macro stands in R0 or MY so that its pins face its
+logic, as listed below. Each macro has a 2 um halo.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 16 14
+
+   * - Macros
+     - Place
+     - Pins face
+     - Orientation
+   * - Ingress FIFO, 2 x ``fakeregfile_128x64``
+     - stacked on the west side, by the rules below
+     - east
+     - MY
+   * - Packet buffer banks 0 and 1
+     - south edge, west pair, with an 18 um channel between them
+     - the channel
+     - MY, R0
+   * - Packet buffer banks 2 and 3
+     - south edge, east pair, with an 18 um channel between them, bank 2 back to back with
+       bank 1 and bank 3 next to the keep-out
+     - the channel
+     - MY, R0
+   * - Staging, 2 x ``fakeregfile_64x64``
+     - stacked on the east side north of the keep-out, with a strip for the ``odu_clk`` logic
+       between them and the east edge
+     - east
+     - MY
+
+Each 18 um channel holds a tapped row of 14 um between the 2 um halos, with the registers at its
+two banks' pins. Each pair's 2:1 read mux sits at the north end of its channel, and the final 2:1
+mux and the read-data register sit just north of the banks. The encapsulator and the pick occupy
+the centre north of the banks, and the APB bridge and register file sit under the north edge.
+
+The width beside the banks is the tightest dimension. The bank row takes
+4 x 16.72 + 2 x 18 = 102.9 um and ends with its east halo at the keep-out, which leaves
+181.4 - 40 - 2 - 102.9 = 36.5 um west of it in the first-estimate core. The FIFO column one
+channel in, with a channel at its pins, needs 18 + 8.36 + 18 = 44.4 um. Lifted clear of the banks
+it needs 2 x 33.6 + 3 x 2 = 73.2 um of height above them, where 151.2 - 84 = 67.2 um remain.
+The FIFO column is therefore placed by the first of these rules that fits:
+
+1. one channel in from the west edge at mid-height, with a channel at its pins
+2. one tapped row in from the west edge at mid-height, with a tapped row at its pins
+3. north of the banks, at mid-height or higher
+4. flush with the west edge at mid-height, with a channel at its pins
+
+In the first-estimate core only the fourth fits, with 28.1 um between the FIFO and the banks for
+the ingress logic.
+
+9.4 Pins
+--------
+
+The pins are placed by interface as listed below. West and east edges use the horizontal layers,
+the north edge the vertical ones.
+
+=======  =================================================================  =====  ========
+Edge     Ports                                                              Count  Layers
+=======  =================================================================  =====  ========
+West     ingress, ``pkt_clk``, ``pkt_rst_n``                                169    M4, M6
+East     egress, ``odu_clk``, ``odu_rst_n``, all north of the keep-out      136    M4, M6
+North    APB, scan and test, ``core_clk``, ``core_rst_n``, ``pclk``,         120    M5, M7
+         ``presetn``, ``scan_clk``
+=======  =================================================================  =====  ========
+
+``odu_clk`` enters on the east edge just north of the keep-out. The east pins share the 111 um of
+edge above the keep-out, about 0.8 um per pin.
+
+9.5 Power grid
+--------------
+
+The grid has M1 rails, M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps
+are the block's supply pins. Below M6 it stops at the keep-out. Each macro's M4 supply pins are
+strapped over on M5 and M6. Static IR drop is analysed on VDD and on VSS at TT, with the
+workload's activity and the macro powers of section 3 (38 mW in all), against the limit of
+section 11.
+
+10. Clock trees and hold
+========================
+
+10.1 Clock trees
+----------------
+
+Each functional clock has its own tree from its clock mux, rooted at the centroid of its registers,
+with LVT buffers and clock wires on M5 to M7 under a double-width, double-spacing rule. The skew
+and insertion-delay targets are those of section 11, and the skew counts every sink, macro clock
+pins included. The four functional trees are built to one common insertion delay, within 20 ps at
+SS and at FF, because in ``shift`` every crossing between them is a ``scan_clk`` path whose hold is
+checked.
+
+Each macro's clock pin is fed from its own domain's register tree at a point that arrives about
+50 ps ahead, at SS, of the registers that launch its inputs (section 6.5).
+
+10.2 Hold plan
+--------------
+
+Hold is closed by class, as listed below. The classes are those of the hold triage.
+
+================  =================================================================================
+Class             Plan
+================  =================================================================================
+Scan hop          Chains stitched by location, and a lockup latch at every change of tree
+Macro pin         The clock offset of section 6.5 and one small hold cell per input
+Domain crossing   In ``func``, the exceptions of section 5.3. In ``shift``, the common insertion
+                  delay and repair, without exceptions
+Port              Input registers placed at the pins
+================  =================================================================================
+
+The hold-repair cells are held to the budget of section 11. The triage reports every
+hold-repaired endpoint by class, with the worst slack and the buffer area of each class.
+
+10.3 Threshold voltages
+-----------------------
+
+LVT is the main threshold, for flops, clock buffers and most logic. SLVT is used only on critical
+paths, within the limit of section 11. RVT is used where slack allows, for leakage and for hold.
+
+11. Targets
+===========
+
+The implementation targets are listed below with the check that measures each one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Target
+     - Limit
+     - Measured in
+   * - Hold, ``func`` and ``shift``, SS, TT and FF
+     - no violation
+     - sign-off timing
+   * - Hold-repair cells
+     - at most 8% of standard-cell area
+     - hold triage
+   * - Skew per functional domain, every corner
+     - at most 80 ps
+     - clock-tree report
+   * - Insertion delay per functional clock, SS
+     - at most 350 ps
+     - clock-tree report
+   * - SLVT cells
+     - at most 25% of cells
+     - cell report
+   * - Static IR drop, TT, on VDD and on VSS
+     - at most 3%, 21 mV of 0.70 V
+     - sign-off power grid
