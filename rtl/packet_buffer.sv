@@ -1,0 +1,1490 @@
+// -----------------------------------------------------------------------------
+// packet_buffer.sv : per-client packet regions in four SRAM banks
+// -----------------------------------------------------------------------------
+
+module packet_buffer #(
+  parameter int NUM_CLIENTS = 12
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      ing_rst_n,
+  input  logic                      scan_en,
+
+  input  logic                      fifo_valid,
+  input  logic [127:0]              fifo_data,
+  input  logic                      fifo_error,
+  output logic                      fifo_ready,
+
+  input  logic [NUM_CLIENTS-1:0]    cfg_enable,
+  input  logic [NUM_CLIENTS-1:0]    client_live,
+  input  logic [NUM_CLIENTS*10-1:0] cfg_buf_base,
+  input  logic [NUM_CLIENTS*11-1:0] cfg_buf_size,
+  input  logic [NUM_CLIENTS*11-1:0] cfg_xoff_words,
+
+  output logic [15:0]               xoff,
+  output logic [NUM_CLIENTS-1:0]    ev_drop,
+  output logic [NUM_CLIENTS-1:0]    ev_len_err,
+  output logic                      ev_bad_dest,
+
+  input  logic                      pick_valid,
+  input  logic [3:0]                pick_client,
+  input  logic                      seq_valid,
+  input  logic                      seq_read,
+  input  logic                      seq_first,
+  input  logic                      seq_start,
+  input  logic                      seq_taken,
+  output logic                      pf_ready,
+  output logic [13:0]               pf_len,
+  output logic                      pf_pfi,
+  output logic [7:0]                pf_upi,
+  output logic [127:0]              pb_word,
+  output logic [31:0]               pb_fcs
+);
+
+  localparam int N = NUM_CLIENTS;
+
+  // Longest packet admitted, bytes
+  localparam int MAX_LENGTH = 16368;
+
+  // Data words of a packet held before its frame may start (256 bytes)
+  localparam int CUT_THROUGH = 16;
+
+  // Descriptor fields kept in the buffer copy of a descriptor word
+  localparam int DESC_FCS_VALID = 17;
+  localparam int DESC_SKIP      = 18;
+
+  localparam logic [31:0] CRC32_POLY = 32'h04C11DB7;
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+
+  // CRC-32 over a 16-byte word, lane 0 first, MSB first
+  function automatic logic [31:0] crc32_word(input logic [31:0] state, input logic [127:0] word);
+    logic [31:0] crc;
+    logic        feedback;
+    crc = state;
+    for (int lane = 0; lane < 16; lane++) begin
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        feedback = crc[31] ^ word[8*lane + bit_index];
+        crc      = {crc[30:0], 1'b0};
+        if (feedback) begin
+          crc = crc ^ CRC32_POLY;
+        end
+      end
+    end
+    return crc;
+  endfunction
+
+  // Rows of the CRC-32 update as masks, for balanced XOR trees
+  function automatic logic [31:0] crc32_state_row(input int i);
+    logic [31:0] row;
+    logic [31:0] column;
+    for (int j = 0; j < 32; j++) begin
+      column = crc32_word(32'd1 << j, 128'd0);
+      row[j] = column[i];
+    end
+    return row;
+  endfunction
+
+  function automatic logic [127:0] crc32_data_row(input int i);
+    logic [127:0] row;
+    logic [31:0]  column;
+    for (int k = 0; k < 128; k++) begin
+      column = crc32_word(32'd0, 128'd1 << k);
+      row[k] = column[i];
+    end
+    return row;
+  endfunction
+
+  // Start value that leading zero bytes turn into all ones
+  function automatic logic [31:0] crc32_start(input int bytes);
+    logic [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int i = 0; i < 8*bytes; i++) begin
+      if (crc[0]) begin
+        crc = ((crc ^ CRC32_POLY) >> 1) | 32'h8000_0000;
+      end else begin
+        crc = crc >> 1;
+      end
+    end
+    return crc;
+  endfunction
+
+  function automatic logic bit_of(input logic [N-1:0] vector, input logic [3:0] client);
+    logic result;
+    result = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (client == 4'(c)) begin
+        result = vector[c];
+      end
+    end
+    return result;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Client configuration
+  // ---------------------------------------------------------------------------
+
+  logic [N-1:0]  active;
+  logic [9:0]    region_base [N];
+  logic [10:0]   region_size [N];
+  logic [9:0]    region_last_q [N];
+
+  assign active = cfg_enable & client_live;
+
+  for (genvar c = 0; c < N; c++) begin : g_region
+    assign region_base[c] = cfg_buf_base[c*10 +: 10];
+    assign region_size[c] = cfg_buf_size[c*11 +: 11];
+
+    always_ff @(posedge clk) begin
+      region_last_q[c] <= 10'(region_base[c] + region_size[c] - 11'd1);
+    end
+  end
+
+  // Address a words after addr inside client c's region (a <= size). The
+  // wrapped sum and the overflow test are formed beside the plain sum.
+  function automatic logic [9:0] region_step(input logic [9:0] addr, input logic [10:0] a, input logic [9:0] last, input logic [10:0] size);
+    logic [12:0] sum;
+    logic [12:0] wrapped;
+    logic [12:0] beyond;
+    sum     = {3'b000, addr} + {2'b00, a};
+    wrapped = {3'b000, addr} + {2'b00, a} - {2'b00, size};
+    beyond  = {3'b000, addr} + {2'b00, a} - {3'b000, last} - 13'd1;
+    return beyond[12] ? sum[9:0] : wrapped[9:0];
+  endfunction
+
+  function automatic logic [9:0] region_next(input logic [9:0] addr, input logic [9:0] base, input logic [9:0] last);
+    return (addr == last) ? base : addr + 10'd1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Shared state declarations
+  // ---------------------------------------------------------------------------
+
+  // Writer
+  logic [11:0]  alloc_count_q [N];
+  logic [9:0]   alloc_addr_q  [N];
+  logic [11:0]  visible_q     [N];
+  logic [10:0]  free_q        [N];
+
+  // Reader: next descriptor, prefetch slot and frame in progress
+  logic [11:0]  next_count_q  [N];
+  logic [9:0]   next_addr_q   [N];
+
+  logic [1:0]   slot_desc_q   [N];
+  logic [11:0]  slot_count_q  [N];
+  logic [9:0]   slot_addr_q   [N];
+  logic [9:0]   slot_first_q  [N];
+  logic [11:0]  slot_end_q    [N];
+  logic [13:0]  slot_len_q    [N];
+  logic         slot_pfi_q    [N];
+  logic [7:0]   slot_upi_q    [N];
+  logic [31:0]  slot_fcs_q    [N];
+  logic         slot_done_q   [N];
+  logic         slot_skip_q   [N];
+
+  logic         frame_valid_q [N];
+  logic [11:0]  frame_count_q [N];
+  logic [11:0]  read_count_q  [N];
+  logic [9:0]   read_addr_q   [N];
+  logic [11:0]  frame_end_q   [N];
+  logic [31:0]  frame_fcs_q   [N];
+
+  logic [N-1:0] ready_q;
+
+  localparam logic [1:0] NONE    = 2'd0;
+  localparam logic [1:0] PENDING = 2'd1;
+  localparam logic [1:0] HELD    = 2'd2;
+
+  // ---------------------------------------------------------------------------
+  // Ingress parser, first stage
+  // ---------------------------------------------------------------------------
+
+  // Parser stage 1 holds one word from the ingress FIFO or one zero word of
+  // an aborted packet. Stage 2 holds one word to be written.
+  logic         p1_valid_q;
+  logic [127:0] p1_data_q;
+  logic         p1_error_q;
+  logic [12:0]  p1_words_q;
+  logic         p1_advance;
+  logic         p1_load;
+
+  logic         p2_valid_q;
+  logic         p2_advance;
+
+  // Packet being parsed
+  logic         pk_busy_q;
+  logic         pk_store_q;
+  logic         pk_fill_q;
+  logic [3:0]   pk_client_q;
+  logic [12:0]  pk_left_q;
+  logic [9:0]   pk_addr_q;
+  logic [11:0]  pk_desc_count_q;
+  logic [9:0]   pk_desc_addr_q;
+  logic [13:0]  pk_len_q;
+  logic         pk_pfi_q;
+  logic [7:0]   pk_upi_q;
+
+  // Aborted packets
+  logic         abort_now;
+  logic         abort_started;
+
+  // Completion writes waiting for their bank
+  logic [2:0]   rewrite_count_q;
+  logic         rewrite_full;
+  logic [2:0]   rewrite_coming;
+
+  logic [12:0]  fifo_words;
+  logic [16:0]  fifo_round;
+
+  assign fifo_round = {1'b0, fifo_data[15:0]} + 17'd15;
+  assign fifo_words = fifo_round[16:4];
+
+  logic         fill_word;
+
+  assign p1_advance = p1_valid_q && (!p2_valid_q || p2_advance) && !rewrite_full && (ing_rst_n || pk_fill_q);
+  assign fill_word  = pk_fill_q && pk_busy_q && (!p1_valid_q || (p1_advance && (pk_left_q != 13'd1)));
+  assign fifo_ready = ing_rst_n && !pk_fill_q && !abort_now && (!p1_valid_q || p1_advance);
+  assign p1_load    = (fifo_valid && fifo_ready) || fill_word;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p1_valid_q <= 1'b0;
+    end else if (!ing_rst_n && !pk_fill_q) begin
+      p1_valid_q <= 1'b0;
+    end else if (p1_load) begin
+      p1_valid_q <= 1'b1;
+    end else if (p1_advance) begin
+      p1_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_load) begin
+      p1_data_q  <= fill_word ? 128'd0 : fifo_data;
+      p1_error_q <= fill_word ? 1'b1 : fifo_error;
+      p1_words_q <= fifo_words;
+    end
+  end
+
+  // Descriptor fields
+  logic [3:0]  d_client;
+  logic [15:0] d_length;
+  logic        d_known;
+  logic        d_active;
+  logic        d_length_ok;
+  logic [10:0] d_need;
+  logic [10:0] d_free;
+  logic        d_room;
+  logic        d_admit;
+
+  // Allocation not yet visible in free_q
+  logic        pend_valid_q;
+  logic [1:0]  pend_age_q;
+  logic [3:0]  pend_client_q;
+  logic [10:0] pend_need_q;
+  logic [11:0] d_need_total;
+
+  assign d_client    = p1_data_q[127:124];
+  assign d_length    = p1_data_q[15:0];
+  assign d_known     = 32'(d_client) < N;
+  assign d_active    = bit_of(active, d_client);
+  assign d_length_ok = (d_length != 16'd0) && (d_length <= 16'(MAX_LENGTH));
+  assign d_need      = 11'(p1_words_q) + 11'd1;
+
+  always_comb begin
+    d_free = '0;
+    for (int c = 0; c < N; c++) begin
+      if (d_client == 4'(c)) begin
+        d_free = free_q[c];
+      end
+    end
+  end
+
+  always_comb begin
+    if (pend_valid_q && (pend_client_q == d_client)) begin
+      d_need_total = {1'b0, d_need} + {1'b0, pend_need_q};
+    end else begin
+      d_need_total = {1'b0, d_need};
+    end
+  end
+
+  assign d_room  = {1'b0, d_free} >= d_need_total;
+  assign d_admit = d_known && d_active && d_length_ok && d_room;
+
+  // Word kinds leaving stage 1
+  logic p1_desc;
+  logic p1_data_word;
+  logic p1_last;
+
+  assign p1_desc      = p1_advance && !pk_busy_q;
+  assign p1_data_word = p1_advance && pk_busy_q;
+  assign p1_last      = p1_data_word && (pk_left_q == 13'd1);
+
+  // ---------------------------------------------------------------------------
+  // Ingress parser, packet state
+  // ---------------------------------------------------------------------------
+
+  logic [9:0]  d_alloc_addr;
+  logic [11:0] d_alloc_count;
+  logic [9:0]  d_region_last;
+  logic [10:0] d_region_size;
+
+  always_comb begin
+    d_alloc_addr  = '0;
+    d_alloc_count = '0;
+    d_region_last = '0;
+    d_region_size = '0;
+    for (int c = 0; c < N; c++) begin
+      if (d_client == 4'(c)) begin
+        d_alloc_addr  = alloc_addr_q[c];
+        d_alloc_count = alloc_count_q[c];
+        d_region_last = region_last_q[c];
+        d_region_size = region_size[c];
+      end
+    end
+  end
+
+  logic [9:0]  pk_region_last;
+  logic [10:0] pk_region_size;
+
+  always_comb begin
+    pk_region_last = '0;
+    pk_region_size = '0;
+    for (int c = 0; c < N; c++) begin
+      if (pk_client_q == 4'(c)) begin
+        pk_region_last = region_last_q[c];
+        pk_region_size = region_size[c];
+      end
+    end
+  end
+
+  logic pk_active;
+
+  assign pk_active = bit_of(active, pk_client_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pk_busy_q  <= 1'b0;
+      pk_store_q <= 1'b0;
+      pk_fill_q  <= 1'b0;
+    end else if (abort_now) begin
+      pk_busy_q  <= abort_started;
+      pk_store_q <= abort_started;
+      pk_fill_q  <= abort_started;
+    end else if (!ing_rst_n && !pk_fill_q) begin
+      pk_busy_q  <= 1'b0;
+      pk_store_q <= 1'b0;
+    end else if (p1_desc) begin
+      pk_busy_q  <= p1_words_q != 13'd0;
+      pk_store_q <= d_admit;
+      pk_fill_q  <= 1'b0;
+    end else begin
+      if (p1_last) begin
+        pk_busy_q <= 1'b0;
+        pk_fill_q <= 1'b0;
+      end
+      // A client disabled mid-packet: the rest is discarded
+      if (pk_busy_q && pk_store_q && !pk_active) begin
+        pk_store_q <= 1'b0;
+        pk_fill_q  <= 1'b0;
+        if (pk_fill_q) begin
+          pk_busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_desc) begin
+      pk_client_q     <= d_client;
+      pk_left_q       <= p1_words_q;
+      pk_addr_q       <= region_step(d_alloc_addr, 11'd1, d_region_last, d_region_size);
+      pk_desc_count_q <= d_alloc_count;
+      pk_desc_addr_q  <= d_alloc_addr;
+      pk_len_q        <= d_length[13:0];
+      pk_pfi_q        <= p1_data_q[16];
+      pk_upi_q        <= p1_data_q[31:24];
+    end else if (p1_data_word) begin
+      pk_left_q <= pk_left_q - 13'd1;
+      pk_addr_q <= region_step(pk_addr_q, 11'd1, pk_region_last, pk_region_size);
+    end
+  end
+
+  // An ingress reset cuts the packet being stored: a started frame is filled
+  // with zero words, an unstarted one is skipped by the reader.
+  logic [11:0] pk_end_count;
+  logic [3:0]  s2_client_q;
+  logic        pk_start_now;
+
+  assign pk_end_count  = pk_desc_count_q + 12'(pk_len_q[13:4]) + 12'(pk_len_q[3:0] != 4'd0) + 12'd1;
+  assign pk_start_now  = seq_valid && seq_start && (s2_client_q == pk_client_q) && (slot_count_q[pk_client_q] == pk_desc_count_q);
+  assign abort_now     = !ing_rst_n && pk_busy_q && pk_store_q && !pk_fill_q && pk_active && (pk_left_q != 13'd0);
+  assign abort_started = (frame_valid_q[pk_client_q] && (frame_count_q[pk_client_q] == pk_desc_count_q)) || pk_start_now;
+
+  // ---------------------------------------------------------------------------
+  // Ingress parser, second stage
+  // ---------------------------------------------------------------------------
+
+  logic         p2_desc_q;
+  logic         p2_first_q;
+  logic         p2_last_q;
+  logic         p2_error_q;
+  logic         p2_new_q;
+  logic [3:0]   p2_client_q;
+  logic [9:0]   p2_addr_q;
+  logic [127:0] p2_data_q;
+  logic [3:0]   p2_tail_q;
+  logic [10:0]  p2_need_q;
+  logic [11:0]  p2_desc_count_q;
+  logic [9:0]   p2_desc_addr_q;
+  logic [13:0]  p2_len_q;
+  logic         p2_pfi_q;
+  logic [7:0]   p2_upi_q;
+
+  logic         p2_push;
+  logic         p2_drop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      p2_valid_q <= 1'b0;
+      p2_new_q   <= 1'b0;
+    end else begin
+      p2_new_q <= p1_desc && d_admit;
+      if (p1_advance && (p1_desc ? d_admit : pk_store_q) && !(p1_data_word && !pk_active)) begin
+        p2_valid_q <= 1'b1;
+      end else if (p2_advance || p2_drop) begin
+        p2_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_advance) begin
+      p2_desc_q       <= p1_desc;
+      p2_first_q      <= p1_data_word && (pk_left_q == 13'(pk_len_q[13:4]) + 13'(pk_len_q[3:0] != 4'd0));
+      p2_last_q       <= p1_last;
+      p2_error_q      <= p1_error_q || pk_fill_q;
+      p2_client_q     <= p1_desc ? d_client : pk_client_q;
+      p2_addr_q       <= p1_desc ? d_alloc_addr : pk_addr_q;
+      p2_data_q       <= p1_desc ? {96'd0, p1_data_q[31:24], 7'd0, p1_data_q[16:0]} : p1_data_q;
+      p2_tail_q       <= pk_len_q[3:0];
+      p2_need_q       <= d_need;
+      p2_desc_count_q <= pk_desc_count_q;
+      p2_desc_addr_q  <= pk_desc_addr_q;
+      p2_len_q        <= pk_len_q;
+      p2_pfi_q        <= pk_pfi_q;
+      p2_upi_q        <= pk_upi_q;
+    end
+  end
+
+  // Allocation follows the admission one cycle later
+  for (genvar c = 0; c < N; c++) begin : g_alloc
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alloc_count_q[c] <= '0;
+        alloc_addr_q[c]  <= '0;
+      end else if (!active[c]) begin
+        alloc_count_q[c] <= '0;
+        alloc_addr_q[c]  <= region_base[c];
+      end else if (p2_new_q && (p2_client_q == 4'(c))) begin
+        alloc_count_q[c] <= alloc_count_q[c] + 12'(p2_need_q);
+        alloc_addr_q[c]  <= region_step(alloc_addr_q[c], p2_need_q, region_last_q[c], region_size[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pend_valid_q <= 1'b0;
+      pend_age_q   <= '0;
+    end else if (p1_desc && d_admit) begin
+      pend_valid_q <= 1'b1;
+      pend_age_q   <= 2'd2;
+    end else if (pend_age_q != 2'd0) begin
+      pend_age_q   <= pend_age_q - 2'd1;
+      pend_valid_q <= pend_age_q != 2'd1;
+    end else begin
+      pend_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (p1_desc && d_admit) begin
+      pend_client_q <= d_client;
+      pend_need_q   <= d_need;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Parser events
+  // ---------------------------------------------------------------------------
+
+  logic [N-1:0] drop_event_q;
+  logic [N-1:0] error_event_q;
+  logic         bad_dest_event_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drop_event_q     <= '0;
+      error_event_q    <= '0;
+      bad_dest_event_q <= 1'b0;
+    end else begin
+      bad_dest_event_q <= p1_desc && !d_known;
+      for (int c = 0; c < N; c++) begin
+        drop_event_q[c]  <= (p1_desc && d_known && !d_admit && (d_client == 4'(c)))
+                         || (abort_now && !abort_started && (pk_client_q == 4'(c)));
+        error_event_q[c] <= (p1_desc && (p1_words_q == 13'd0) && p1_error_q && (d_client == 4'(c)))
+                         || (p1_last && p1_error_q && !pk_fill_q && (pk_client_q == 4'(c)))
+                         || (abort_now && abort_started && (pk_client_q == 4'(c)));
+      end
+    end
+  end
+
+  assign ev_drop     = drop_event_q;
+  assign ev_len_err  = error_event_q;
+  assign ev_bad_dest = bad_dest_event_q;
+
+  // ---------------------------------------------------------------------------
+  // pFCS
+  // ---------------------------------------------------------------------------
+
+  // The packet is taken as if padded with zero bytes in front to whole words,
+  // so its last byte ends a word. The remainder then starts from the value
+  // that the padding turns into all ones, and needs no correction at the end.
+  // Each CRC word is the previous and current data words shifted by the pad.
+  logic [3:0]   crc_pad;
+  logic [127:0] crc_previous_q;
+  logic [255:0] crc_pair;
+  logic [127:0] crc_word;
+
+  assign crc_pad  = 4'd0 - p2_tail_q;
+  assign crc_pair = {p2_data_q, p2_first_q ? 128'd0 : crc_previous_q} >> {5'd16 - {1'b0, crc_pad}, 3'b000};
+  assign crc_word = crc_pair[127:0];
+
+  always_ff @(posedge clk) begin
+    if (p2_push && !p2_desc_q) begin
+      crc_previous_q <= p2_data_q;
+    end
+  end
+
+  // Stage A: data term of the CRC word, as partial terms of four lanes each
+  logic [31:0]  crc_part [4];
+
+  for (genvar g = 0; g < 4; g++) begin : g_crc_group
+    for (genvar i = 0; i < 32; i++) begin : g_crc_term
+      localparam logic [127:0] ROW = crc32_data_row(i);
+      assign crc_part[g][i] = ^(crc_word[32*g +: 32] & ROW[32*g +: 32]);
+    end
+  end
+
+  typedef struct packed {
+    logic [3:0]  client;
+    logic [11:0] count;
+    logic [9:0]  addr;
+    logic [13:0] len;
+    logic        pfi;
+    logic [7:0]  upi;
+    logic        error;
+  } done_t;
+
+  done_t        p2_done;
+
+  assign p2_done.client = p2_client_q;
+  assign p2_done.count  = p2_desc_count_q;
+  assign p2_done.addr   = p2_desc_addr_q;
+  assign p2_done.len    = p2_len_q;
+  assign p2_done.pfi    = p2_pfi_q;
+  assign p2_done.upi    = p2_upi_q;
+  assign p2_done.error  = p2_error_q;
+
+  logic         crc_a_valid_q;
+  logic         crc_a_first_q;
+  logic         crc_a_last_q;
+  logic [3:0]   crc_a_pad_q;
+  logic [31:0]  crc_a_part_q [4];
+  done_t        crc_a_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_a_valid_q <= 1'b0;
+    end else begin
+      crc_a_valid_q <= p2_push && !p2_desc_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_a_first_q <= p2_first_q;
+    crc_a_last_q  <= p2_last_q;
+    crc_a_pad_q   <= crc_pad;
+    crc_a_part_q  <= crc_part;
+    crc_a_done_q  <= p2_done;
+  end
+
+  // Stage B: running remainder
+  logic [31:0]  crc_start;
+  logic [31:0]  crc_state_q;
+  logic [31:0]  crc_state_base;
+  logic [31:0]  crc_state_shifted;
+  logic [31:0]  crc_state_next;
+
+  always_comb begin
+    crc_start = '0;
+    for (int pad = 0; pad < 16; pad++) begin
+      if (crc_a_pad_q == 4'(pad)) begin
+        crc_start = crc32_start(pad);
+      end
+    end
+  end
+
+  assign crc_state_base = crc_a_first_q ? crc_start : crc_state_q;
+
+  for (genvar i = 0; i < 32; i++) begin : g_crc_state
+    localparam logic [31:0] ROW = crc32_state_row(i);
+    assign crc_state_shifted[i] = ^(crc_state_base & ROW);
+  end
+
+  assign crc_state_next = crc_state_shifted ^ crc_a_part_q[0] ^ crc_a_part_q[1] ^ crc_a_part_q[2] ^ crc_a_part_q[3];
+
+  always_ff @(posedge clk) begin
+    if (crc_a_valid_q) begin
+      crc_state_q <= crc_state_next;
+    end
+  end
+
+  logic         crc_done_valid_q;
+  logic [31:0]  crc_remainder;
+  done_t        crc_done_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_done_valid_q <= 1'b0;
+    end else begin
+      crc_done_valid_q <= crc_a_valid_q && crc_a_last_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    crc_done_q <= crc_a_done_q;
+  end
+
+  assign crc_remainder = crc_state_q;
+
+  // Sent complemented, and not complemented for a packet in error
+  logic [31:0] crc_fcs;
+
+  assign crc_fcs = crc_done_q.error ? crc_remainder : ~crc_remainder;
+
+  // ---------------------------------------------------------------------------
+  // Descriptor rewrites
+  // ---------------------------------------------------------------------------
+
+  // A completed packet's descriptor word gets its pFCS; the descriptor of a
+  // packet cut by an ingress reset before its frame started gets SKIP.
+  typedef struct packed {
+    logic [3:0]  client;
+    logic [11:0] count;
+    logic [9:0]  addr;
+    logic [13:0] len;
+    logic        pfi;
+    logic [7:0]  upi;
+    logic [31:0] fcs;
+    logic        skip;
+  } rewrite_t;
+
+  rewrite_t    rewrite_q [4];
+  rewrite_t    rewrite_in;
+  logic        rewrite_load;
+  logic        rewrite_push;
+
+  rewrite_t    rewrite_completion;
+
+  always_comb begin
+    rewrite_in.client = pk_client_q;
+    rewrite_in.count  = pk_desc_count_q;
+    rewrite_in.addr   = pk_desc_addr_q;
+    rewrite_in.len    = pk_len_q;
+    rewrite_in.pfi    = pk_pfi_q;
+    rewrite_in.upi    = pk_upi_q;
+    rewrite_in.fcs    = '0;
+    rewrite_in.skip   = 1'b1;
+  end
+
+  always_comb begin
+    rewrite_completion.client = crc_done_q.client;
+    rewrite_completion.count  = crc_done_q.count;
+    rewrite_completion.addr   = crc_done_q.addr;
+    rewrite_completion.len    = crc_done_q.len;
+    rewrite_completion.pfi    = crc_done_q.pfi;
+    rewrite_completion.upi    = crc_done_q.upi;
+    rewrite_completion.fcs    = crc_fcs;
+    rewrite_completion.skip   = 1'b0;
+  end
+
+  // Completions are at least two cycles apart, so a skip request waits at
+  // most one cycle for a free load slot.
+  logic        skip_request_q;
+  rewrite_t    skip_q;
+  logic        completion_load;
+  logic        skip_load;
+
+  assign completion_load = crc_done_valid_q && bit_of(active, crc_done_q.client);
+  assign skip_load       = skip_request_q && !completion_load;
+  assign rewrite_load    = completion_load || skip_load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      skip_request_q <= 1'b0;
+    end else if (abort_now && !abort_started) begin
+      skip_request_q <= 1'b1;
+    end else if (skip_load) begin
+      skip_request_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (abort_now && !abort_started) begin
+      skip_q <= rewrite_in;
+    end
+  end
+
+  // Stage 1 stops while the queue could not take every completion on its way
+  assign rewrite_coming = rewrite_count_q + 3'(crc_a_valid_q && crc_a_last_q) + 3'(crc_done_valid_q) + 3'(p2_valid_q && p2_last_q);
+  assign rewrite_full   = rewrite_coming >= 3'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rewrite_count_q <= '0;
+    end else begin
+      rewrite_count_q <= rewrite_count_q + 3'(rewrite_load) - 3'(rewrite_push);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      if (rewrite_push) begin
+        if (i < 3) begin
+          rewrite_q[i] <= rewrite_q[i+1];
+        end
+        if (rewrite_load && (3'(i) == rewrite_count_q - 3'd1)) begin
+          rewrite_q[i] <= completion_load ? rewrite_completion : skip_q;
+        end
+      end else if (rewrite_load && (3'(i) == rewrite_count_q)) begin
+        rewrite_q[i] <= completion_load ? rewrite_completion : skip_q;
+      end
+    end
+  end
+
+  logic         rewrite_valid;
+  rewrite_t     rewrite_head;
+  logic [127:0] rewrite_word;
+
+  assign rewrite_valid = rewrite_count_q != 3'd0;
+  assign rewrite_head  = rewrite_q[0];
+  assign rewrite_word  = {64'd0, rewrite_head.fcs, rewrite_head.upi, 5'd0, rewrite_head.skip, !rewrite_head.skip, rewrite_head.pfi, 2'b00, rewrite_head.len};
+
+  // Descriptor prefetch waits while a skip rewrite of the client is queued
+  logic [N-1:0] skip_waiting;
+
+  always_comb begin
+    skip_waiting = '0;
+    for (int c = 0; c < N; c++) begin
+      if (skip_request_q && (skip_q.client == 4'(c))) begin
+        skip_waiting[c] = 1'b1;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int c = 0; c < N; c++) begin
+        if ((3'(i) < rewrite_count_q) && rewrite_q[i].skip && (rewrite_q[i].client == 4'(c))) begin
+          skip_waiting[c] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Completion seen by the reader one cycle after its write is queued
+  logic         event_valid_q;
+  rewrite_t     event_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      event_valid_q <= 1'b0;
+    end else begin
+      event_valid_q <= rewrite_push && !rewrite_head.skip;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_q <= rewrite_head;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Bank write queues
+  // ---------------------------------------------------------------------------
+
+  // Two entries per bank. Entry 0 is the head; once committed it is written
+  // at the end of the cycle and leaves the queue.
+  logic [1:0]   queue_live_q   [4];
+  logic         queue_commit_q [4];
+  logic [7:0]   queue_addr_q   [4][2];
+  logic [127:0] queue_data_q   [4][2];
+  logic [3:0]   queue_room;
+
+  for (genvar b = 0; b < 4; b++) begin : g_room
+    assign queue_room[b] = !(queue_live_q[b][0] && queue_live_q[b][1]) || queue_commit_q[b];
+  end
+
+  logic [1:0]   p2_bank;
+  logic [1:0]   rewrite_bank;
+
+  assign p2_bank      = p2_addr_q[1:0];
+  assign rewrite_bank = rewrite_head.addr[1:0];
+  assign p2_drop      = p2_valid_q && (!bit_of(active, p2_client_q) || (abort_now && !abort_started));
+  assign p2_advance   = p2_valid_q && !p2_drop && queue_room[p2_bank];
+  assign p2_push      = p2_advance;
+  assign rewrite_push = rewrite_valid && queue_room[rewrite_bank] && !(p2_push && (p2_bank == rewrite_bank));
+
+  // Words pushed count as in the buffer; reads of queued words are forwarded
+  for (genvar c = 0; c < N; c++) begin : g_visible
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        visible_q[c] <= '0;
+      end else if (!active[c]) begin
+        visible_q[c] <= '0;
+      end else if (abort_now && !abort_started && (pk_client_q == 4'(c))) begin
+        visible_q[c] <= pk_end_count;
+      end else if (p2_push && (p2_client_q == 4'(c))) begin
+        visible_q[c] <= visible_q[c] + 12'd1;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read request and bank arbitration (pick stage S2)
+  // ---------------------------------------------------------------------------
+
+  // Pick pipeline in step with the encapsulator
+  always_ff @(posedge clk) begin
+    s2_client_q <= pick_client;
+  end
+
+  // Prefetch candidate, chosen a cycle ahead
+  logic        cand_valid_q;
+  logic [3:0]  cand_client_q;
+  logic [9:0]  cand_addr_q;
+  logic [9:0]  cand_base_q;
+  logic [9:0]  cand_last_q;
+  logic [11:0] cand_count_q;
+
+  logic        pick_read;
+  logic        cand_still;
+  logic        prefetch_read;
+  logic        read_valid;
+  logic [9:0]  read_addr;
+  logic [9:0]  pick_addr;
+
+  // The frame's next data word, or the first data word of the slot's packet
+  always_comb begin
+    pick_addr = '0;
+    for (int c = 0; c < N; c++) begin
+      if (s2_client_q == 4'(c)) begin
+        pick_addr = seq_read ? read_addr_q[c] : slot_first_q[c];
+      end
+    end
+  end
+
+  always_comb begin
+    cand_still = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (cand_client_q == 4'(c)) begin
+        cand_still = active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c];
+      end
+    end
+  end
+
+  assign pick_read     = seq_valid && (seq_read || seq_first);
+  assign prefetch_read = !pick_read && cand_valid_q && cand_still;
+  assign read_valid    = pick_read || prefetch_read;
+  assign read_addr     = pick_read ? pick_addr : cand_addr_q;
+
+  // Read tag: kind, client and slot position travel with the read
+  localparam logic [1:0] READ_WORD  = 2'd1;
+  localparam logic [1:0] READ_DESC  = 2'd2;
+
+  logic [1:0]  read_kind;
+
+  always_comb begin
+    if (pick_read) begin
+      read_kind = READ_WORD;
+    end else if (prefetch_read) begin
+      read_kind = READ_DESC;
+    end else begin
+      read_kind = 2'd0;
+    end
+  end
+
+  // Bank input registers
+  logic       bank_ce_q   [4];
+  logic       bank_we_q   [4];
+  logic [7:0] bank_addr_q [4];
+
+  // Forwarding from a queued write to the same word
+  logic         forward;
+  logic [127:0] forward_data;
+
+  always_comb begin
+    forward      = 1'b0;
+    forward_data = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (read_addr[1:0] == 2'(b)) begin
+        if (queue_live_q[b][0] && !queue_commit_q[b] && (queue_addr_q[b][0] == read_addr[9:2])) begin
+          forward      = 1'b1;
+          forward_data = queue_data_q[b][0];
+        end
+        if (queue_live_q[b][1] && (queue_addr_q[b][1] == read_addr[9:2])) begin
+          forward      = 1'b1;
+          forward_data = queue_data_q[b][1];
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank
+
+    logic       bank_read;
+    logic       head_free;
+    logic       issue_write;
+    logic       pop;
+    logic [1:0] live_after_pop;
+    logic       push_p2;
+    logic       push_rewrite;
+
+    assign bank_read   = read_valid && (read_addr[1:0] == 2'(b));
+    assign pop         = queue_commit_q[b];
+    assign head_free   = pop ? queue_live_q[b][1] : queue_live_q[b][0];
+    assign issue_write = !bank_read && head_free;
+    assign push_p2     = p2_push && (p2_bank == 2'(b));
+    assign push_rewrite = rewrite_push && (rewrite_bank == 2'(b));
+
+    assign live_after_pop = pop ? {1'b0, queue_live_q[b][1]} : queue_live_q[b];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        bank_ce_q[b]      <= 1'b0;
+        bank_we_q[b]      <= 1'b0;
+        queue_live_q[b]   <= '0;
+        queue_commit_q[b] <= 1'b0;
+      end else begin
+        bank_ce_q[b]      <= bank_read || issue_write;
+        bank_we_q[b]      <= !bank_read;
+        queue_commit_q[b] <= issue_write;
+        if (push_p2 || push_rewrite) begin
+          if (!live_after_pop[0]) begin
+            queue_live_q[b] <= 2'b01;
+          end else begin
+            queue_live_q[b] <= 2'b11;
+          end
+        end else begin
+          queue_live_q[b] <= live_after_pop;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (bank_read) begin
+        bank_addr_q[b] <= read_addr[9:2];
+      end else if (issue_write) begin
+        bank_addr_q[b] <= pop ? queue_addr_q[b][1] : queue_addr_q[b][0];
+      end
+    end
+
+    logic [7:0]   push_addr;
+    logic [127:0] push_data;
+
+    assign push_addr = push_p2 ? p2_addr_q[9:2] : rewrite_head.addr[9:2];
+    assign push_data = push_p2 ? p2_data_q : rewrite_word;
+
+    always_ff @(posedge clk) begin
+      if (pop) begin
+        queue_addr_q[b][0] <= queue_addr_q[b][1];
+        queue_data_q[b][0] <= queue_data_q[b][1];
+      end
+      if ((push_p2 || push_rewrite) && !live_after_pop[0]) begin
+        queue_addr_q[b][0] <= push_addr;
+        queue_data_q[b][0] <= push_data;
+      end
+      if ((push_p2 || push_rewrite) && live_after_pop[0]) begin
+        queue_addr_q[b][1] <= push_addr;
+        queue_data_q[b][1] <= push_data;
+      end
+    end
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks and read data
+  // ---------------------------------------------------------------------------
+
+  logic [127:0] bank_rdata [4];
+
+  for (genvar b = 0; b < 4; b++) begin : g_ram
+    ram_sp_256x128 u_bank (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .ce      (bank_ce_q[b]),
+      .we      (bank_we_q[b]),
+      .addr    (bank_addr_q[b]),
+      .wdata   (queue_data_q[b][0]),
+      .rdata   (bank_rdata[b])
+    );
+  end
+
+  // Read tag and forwarded word, two stages to the read-data register
+  logic [1:0]   r3_kind_q;
+  logic [3:0]   r3_client_q;
+  logic [11:0]  r3_count_q;
+  logic [1:0]   r3_bank_q;
+  logic         r3_forward_q;
+  logic [127:0] r3_forward_data_q;
+
+  logic [1:0]   r4_kind_q;
+  logic [3:0]   r4_client_q;
+  logic [11:0]  r4_count_q;
+  logic [1:0]   r4_bank_q;
+  logic         r4_forward_q;
+  logic [127:0] r4_forward_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      r3_kind_q <= '0;
+      r4_kind_q <= '0;
+    end else begin
+      r3_kind_q <= read_kind;
+      r4_kind_q <= r3_kind_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    r3_client_q       <= pick_read ? s2_client_q : cand_client_q;
+    r3_count_q        <= cand_count_q;
+    r3_bank_q         <= read_addr[1:0];
+    r3_forward_q      <= forward;
+    r3_forward_data_q <= forward_data;
+    r4_client_q       <= r3_client_q;
+    r4_count_q        <= r3_count_q;
+    r4_bank_q         <= r3_bank_q;
+    r4_forward_q      <= r3_forward_q;
+    r4_forward_data_q <= r3_forward_data_q;
+  end
+
+  // Each pair of banks is muxed at its channel, then the pairs
+  logic [127:0] pair_rdata [2];
+  logic [127:0] read_data;
+
+  assign pair_rdata[0] = r4_bank_q[0] ? bank_rdata[1] : bank_rdata[0];
+  assign pair_rdata[1] = r4_bank_q[0] ? bank_rdata[3] : bank_rdata[2];
+  assign read_data     = r4_bank_q[1] ? pair_rdata[1] : pair_rdata[0];
+
+  logic [1:0]   rd_kind_q;
+  logic [3:0]   rd_client_q;
+  logic [11:0]  rd_count_q;
+  logic [127:0] rd_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_kind_q <= '0;
+    end else begin
+      rd_kind_q <= r4_kind_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rd_client_q <= r4_client_q;
+    rd_count_q  <= r4_count_q;
+    rd_data_q   <= r4_forward_q ? r4_forward_data_q : read_data;
+  end
+
+  assign pb_word = rd_data_q;
+
+  // Descriptor fields of a returned descriptor
+  logic [13:0] rd_desc_len;
+  logic [10:0] rd_desc_words;
+
+  assign rd_desc_len   = rd_data_q[13:0];
+  assign rd_desc_words = 11'(rd_desc_len[13:4]) + 11'(rd_desc_len[3:0] != 4'd0);
+
+  // ---------------------------------------------------------------------------
+  // Prefetch candidate
+  // ---------------------------------------------------------------------------
+
+  logic [N-1:0] want_desc_q;
+  logic [N-1:0] next_wait;
+  logic [3:0]   cand_next_q;
+
+  // Words pushed beyond the next descriptor and beyond the slot's descriptor;
+  // negative while that packet is still being written
+  logic [11:0]  desc_ahead [N];
+  logic [11:0]  slot_ahead [N];
+
+  for (genvar c = 0; c < N; c++) begin : g_ahead
+    assign desc_ahead[c] = visible_q[c] - next_count_q[c];
+    assign slot_ahead[c] = visible_q[c] - slot_count_q[c];
+  end
+
+  for (genvar c = 0; c < N; c++) begin : g_want
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        want_desc_q[c] <= 1'b0;
+      end else begin
+        want_desc_q[c] <= active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c] && (desc_ahead[c] != 12'd0) && !desc_ahead[c][11];
+      end
+    end
+  end
+
+  // Round robin from cand_next_q, skipping the client just chosen
+  logic [15:0] want;
+  logic [31:0] want_twice;
+  logic [31:0] want_rotated;
+  logic        choose_valid;
+  logic [3:0]  choose;
+
+  always_comb begin
+    want = '0;
+    for (int c = 0; c < N; c++) begin
+      want[c] = want_desc_q[c] && !(cand_valid_q && (cand_client_q == 4'(c)));
+    end
+  end
+
+  assign want_twice   = {want, want};
+  assign want_rotated = want_twice >> cand_next_q;
+
+  always_comb begin
+    choose_valid = 1'b0;
+    choose       = '0;
+    for (int i = 15; i >= 0; i--) begin
+      if (want_rotated[i]) begin
+        choose_valid = 1'b1;
+        choose       = cand_next_q + 4'(i);
+      end
+    end
+  end
+
+  logic [9:0]  choose_addr;
+  logic [9:0]  choose_base;
+  logic [9:0]  choose_last;
+  logic [11:0] choose_count;
+
+  always_comb begin
+    choose_addr  = '0;
+    choose_base  = '0;
+    choose_last  = '0;
+    choose_count = '0;
+    for (int c = 0; c < N; c++) begin
+      if (choose == 4'(c)) begin
+        choose_addr  = next_addr_q[c];
+        choose_base  = region_base[c];
+        choose_last  = region_last_q[c];
+        choose_count = next_count_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cand_valid_q <= 1'b0;
+      cand_next_q  <= '0;
+    end else begin
+      cand_valid_q <= choose_valid;
+      if (choose_valid) begin
+        cand_next_q <= choose + 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_client_q     <= choose;
+    cand_addr_q       <= choose_addr;
+    cand_base_q       <= choose_base;
+    cand_last_q       <= choose_last;
+    cand_count_q      <= choose_count;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Reader state per client
+  // ---------------------------------------------------------------------------
+
+  logic [N-1:0] xoff_q;
+
+  for (genvar c = 0; c < N; c++) begin : g_reader
+
+    logic        picked;
+    logic        read_now;
+    logic        start_now;
+    logic        desc_issue;
+    logic        desc_back;
+    logic        desc_skip;
+    logic        event_slot;
+    logic        event_frame;
+    logic        cut_slot;
+    logic        slot_drop;
+    logic        slot_taken;
+    logic [11:0] release_count;
+    logic [11:0] release_q;
+    logic [9:0]  next_read_addr;
+
+    assign next_read_addr = region_next(start_now ? slot_first_q[c] : read_addr_q[c], region_base[c], region_last_q[c]);
+
+    assign picked      = seq_valid && (s2_client_q == 4'(c));
+    assign read_now    = picked && seq_read;
+    assign start_now   = picked && seq_start;
+    assign desc_issue  = prefetch_read && (cand_client_q == 4'(c));
+    assign desc_back   = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (slot_desc_q[c] == PENDING) && (rd_count_q == slot_count_q[c]);
+    assign desc_skip   = desc_back && (rd_data_q[DESC_SKIP] || slot_skip_q[c]);
+    assign event_slot  = event_valid_q && (event_q.client == 4'(c)) && (slot_desc_q[c] != NONE) && (event_q.count == slot_count_q[c]);
+    assign event_frame = event_valid_q && (event_q.client == 4'(c)) && frame_valid_q[c] && (event_q.count == frame_count_q[c]);
+    assign cut_slot    = abort_now && !abort_started && (pk_client_q == 4'(c))
+                       && (((slot_desc_q[c] != NONE) && (slot_count_q[c] == pk_desc_count_q)) || (desc_issue && (cand_count_q == pk_desc_count_q)));
+    assign slot_drop   = desc_skip || ((slot_desc_q[c] == HELD) && slot_skip_q[c]);
+    assign slot_taken  = start_now || slot_drop;
+
+    // Next descriptor, one cycle after the descriptor returns
+    logic        next_due_q;
+    logic [10:0] slot_words_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_due_q <= 1'b0;
+      end else begin
+        next_due_q <= desc_back && active[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (desc_back) begin
+        slot_words_q <= rd_desc_words + 11'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_count_q[c] <= '0;
+        next_addr_q[c]  <= '0;
+      end else if (!active[c]) begin
+        next_count_q[c] <= '0;
+        next_addr_q[c]  <= region_base[c];
+      end else if (next_due_q) begin
+        next_count_q[c] <= slot_count_q[c] + 12'(slot_words_q);
+        next_addr_q[c]  <= region_step(slot_addr_q[c], slot_words_q, region_last_q[c], region_size[c]);
+      end
+    end
+
+    assign next_wait[c] = next_due_q;
+
+    // Prefetch slot state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_desc_q[c] <= NONE;
+        slot_skip_q[c] <= 1'b0;
+        slot_done_q[c] <= 1'b0;
+      end else if (!active[c] || slot_taken) begin
+        slot_desc_q[c] <= NONE;
+        slot_skip_q[c] <= 1'b0;
+        slot_done_q[c] <= 1'b0;
+      end else begin
+        if (desc_issue) begin
+          slot_desc_q[c] <= PENDING;
+          slot_done_q[c] <= 1'b0;
+          slot_skip_q[c] <= cut_slot;
+        end else if (desc_back) begin
+          slot_desc_q[c] <= HELD;
+        end
+        if (cut_slot && !desc_issue) begin
+          slot_skip_q[c] <= 1'b1;
+        end
+        if (event_slot || (desc_back && rd_data_q[DESC_FCS_VALID])) begin
+          slot_done_q[c] <= 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (desc_issue) begin
+        slot_count_q[c] <= cand_count_q;
+        slot_addr_q[c]  <= cand_addr_q;
+        slot_first_q[c] <= region_next(cand_addr_q, cand_base_q, cand_last_q);
+      end
+      if (desc_back) begin
+        slot_end_q[c] <= slot_count_q[c] + 12'(rd_desc_words) + 12'd1;
+        slot_len_q[c] <= rd_desc_len;
+        slot_pfi_q[c] <= rd_data_q[16];
+        slot_upi_q[c] <= rd_data_q[31:24];
+      end
+      if (event_slot) begin
+        slot_fcs_q[c] <= event_q.fcs;
+      end else if (desc_back && rd_data_q[DESC_FCS_VALID]) begin
+        slot_fcs_q[c] <= rd_data_q[63:32];
+      end
+    end
+
+    // Frame in progress
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        frame_valid_q[c] <= 1'b0;
+        frame_count_q[c] <= '0;
+        read_count_q[c]  <= '0;
+        read_addr_q[c]   <= '0;
+        frame_end_q[c]   <= '0;
+      end else if (!active[c]) begin
+        frame_valid_q[c] <= 1'b0;
+        frame_count_q[c] <= '0;
+        read_count_q[c]  <= '0;
+        read_addr_q[c]   <= '0;
+        frame_end_q[c]   <= '0;
+      end else if (start_now) begin
+        frame_valid_q[c] <= 1'b1;
+        frame_count_q[c] <= slot_count_q[c];
+        read_count_q[c]  <= slot_count_q[c] + 12'd1 + 12'(seq_taken);
+        read_addr_q[c]   <= seq_taken ? next_read_addr : slot_first_q[c];
+        frame_end_q[c]   <= slot_end_q[c];
+      end else if (read_now) begin
+        read_count_q[c] <= read_count_q[c] + 12'd1;
+        read_addr_q[c]  <= next_read_addr;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (start_now) begin
+        frame_fcs_q[c] <= event_slot ? event_q.fcs : slot_fcs_q[c];
+      end else if (event_frame) begin
+        frame_fcs_q[c] <= event_q.fcs;
+      end
+    end
+
+    // Start allowed once the first word is held and the packet is complete
+    // or has its cut-through words in
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ready_q[c] <= 1'b0;
+      end else begin
+        ready_q[c] <= active[c] && !slot_taken && !cut_slot && !slot_skip_q[c]
+                   && (slot_desc_q[c] == HELD)
+                   && (slot_done_q[c] || event_slot
+                       || (((slot_end_q[c] - slot_count_q[c]) > 12'(CUT_THROUGH + 1))
+                           && !slot_ahead[c][11] && (slot_ahead[c] > 12'(CUT_THROUGH))));
+      end
+    end
+
+    // Words before the oldest word still needed are free
+    always_comb begin
+      if (read_count_q[c] != frame_end_q[c]) begin
+        release_count = read_count_q[c];
+      end else if (slot_desc_q[c] != NONE) begin
+        release_count = slot_count_q[c];
+      end else begin
+        release_count = next_count_q[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      release_q <= release_count;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_q[c] <= '0;
+      end else if (!active[c]) begin
+        free_q[c] <= '0;
+      end else begin
+        free_q[c] <= 11'({1'b0, region_size[c]} + release_q - alloc_count_q[c]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        xoff_q[c] <= 1'b1;
+      end else begin
+        xoff_q[c] <= !active[c] || (free_q[c] < cfg_xoff_words[c*11 +: 11]);
+      end
+    end
+
+  end
+
+  // ---------------------------------------------------------------------------
+  // Outputs to the encapsulator
+  // ---------------------------------------------------------------------------
+
+  // Slot fields for the pick in S2, looked up in S1
+  logic [13:0] s1_len;
+  logic        s1_pfi;
+  logic [7:0]  s1_upi;
+
+  always_comb begin
+    s1_len = '0;
+    s1_pfi = 1'b0;
+    s1_upi = '0;
+    for (int c = 0; c < N; c++) begin
+      if (pick_client == 4'(c)) begin
+        s1_len = slot_len_q[c];
+        s1_pfi = slot_pfi_q[c];
+        s1_upi = slot_upi_q[c];
+      end
+    end
+  end
+
+  logic [13:0] s2_len_q;
+  logic        s2_pfi_q;
+  logic [7:0]  s2_upi_q;
+
+  always_ff @(posedge clk) begin
+    if (pick_valid) begin
+      s2_len_q <= s1_len;
+      s2_pfi_q <= s1_pfi;
+      s2_upi_q <= s1_upi;
+    end
+  end
+
+  assign pf_ready = bit_of(ready_q, s2_client_q);
+  assign pf_len   = s2_len_q;
+  assign pf_pfi   = s2_pfi_q;
+  assign pf_upi   = s2_upi_q;
+
+  // pFCS of the frame in progress at S2, delivered with the read data
+  logic [31:0] s2_fcs;
+  logic [31:0] s3_fcs_q;
+  logic [31:0] s4_fcs_q;
+  logic [31:0] fcs_q;
+
+  always_comb begin
+    s2_fcs = '0;
+    for (int c = 0; c < N; c++) begin
+      if (s2_client_q == 4'(c)) begin
+        s2_fcs = frame_fcs_q[c];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_fcs_q <= s2_fcs;
+    s4_fcs_q <= s3_fcs_q;
+    fcs_q    <= s4_fcs_q;
+  end
+
+  assign pb_fcs = fcs_q;
+
+  // ---------------------------------------------------------------------------
+  // Flow control
+  // ---------------------------------------------------------------------------
+
+  logic [15:0] xoff_all;
+
+  always_comb begin
+    xoff_all = '1;
+    for (int c = 0; c < N; c++) begin
+      xoff_all[c] = xoff_q[c];
+    end
+  end
+
+  assign xoff = ing_rst_n ? xoff_all : 16'hFFFF;
+
+endmodule

@@ -1,0 +1,88 @@
+// -----------------------------------------------------------------------------
+// reset_group.sv : one domain's side of a two-domain reset group
+// -----------------------------------------------------------------------------
+
+module reset_group (
+  input  logic clk,
+  input  logic local_rst_n,
+  input  logic other_req,
+  input  logic other_seen,
+  output logic req,
+  output logic seen,
+  output logic stop_n,
+  output logic clear_n
+);
+
+  // Handshake with the other side
+  logic other_req_sync;
+  logic ack;
+
+  sync_bit u_req_sync (
+    .clk (clk),
+    .d   (other_req),
+    .q   (other_req_sync)
+  );
+
+  sync_bit u_ack_sync (
+    .clk (clk),
+    .d   (other_seen),
+    .q   (ack)
+  );
+
+  assign seen = other_req_sync;
+
+  // Request state
+  // The request is held until the other side has seen it and the shared
+  // registers here have been cleared for a cycle, then dropped until the
+  // other side has seen it fall. A local reset during the drop is
+  // remembered and requested again afterwards, because an acknowledge still
+  // high from the last round would otherwise be taken for a new one. The
+  // drop test comes first so that an unknown state at power-up resolves.
+  logic local_rst;
+  logic req_q;
+  logic drop_q;
+  logic again_q;
+  logic cleared_q;
+
+  assign local_rst = ~local_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (drop_q) begin
+      if (!ack) begin
+        drop_q  <= 1'b0;
+        req_q   <= again_q | local_rst;
+        again_q <= 1'b0;
+      end else begin
+        again_q <= again_q | local_rst;
+      end
+    end else if (local_rst) begin
+      req_q   <= 1'b1;
+      drop_q  <= 1'b0;
+      again_q <= 1'b0;
+    end else if (req_q && ack && cleared_q) begin
+      req_q  <= 1'b0;
+      drop_q <= 1'b1;
+    end
+  end
+
+  assign req = req_q;
+
+  // Stop and clear
+  // Use of the crossing stops at once. Shared pointers and handshakes are
+  // cleared only once both sides have stopped: here after the other side's
+  // acknowledge, there one cycle after this side's request is seen.
+  logic other_req_seen_q;
+  logic stop_q;
+  logic clear_q;
+
+  always_ff @(posedge clk) begin
+    other_req_seen_q <= other_req_sync;
+    stop_q           <= local_rst | req_q | drop_q | again_q | other_req_sync;
+    clear_q          <= (req_q & ack) | drop_q | other_req_seen_q;
+    cleared_q        <= req_q & clear_q;
+  end
+
+  assign stop_n  = ~stop_q;
+  assign clear_n = ~clear_q;
+
+endmodule
