@@ -1,0 +1,2237 @@
+// -----------------------------------------------------------------------------
+// bijapur_gfp_tb.sv : self-checking top-level testbench of Bijapur-GFP
+// -----------------------------------------------------------------------------
+
+module bijapur_gfp_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // ---------------------------------------------------------------------------
+  // Constants
+  // ---------------------------------------------------------------------------
+  localparam int          CLIENTS         = 16;
+  localparam logic [31:0] HEADER_MASK     = 32'hB6AB_31E0;
+  localparam real         PKT_PERIOD      = 1.1111;
+  localparam real         ODU_PERIOD      = 1.2214;
+  localparam real         APB_PERIOD      = 10.0;
+  localparam real         SAMPLE_LEAD     = 0.02;
+  localparam int          XOFF_REACTION   = 20;
+  localparam int          RAMP_INTERVAL   = 256;
+  localparam real         REFILL_LOOP_NS  = 17.0;
+  localparam real         EGRESS_BAR_GBPS = 103.7;
+  localparam int          MAX_FAILURES    = 20;
+
+  localparam int SYNC    = 0;
+  localparam int HUNT    = 1;
+  localparam int PRESYNC = 2;
+
+  localparam int LOSS_NONE = 0;
+  localparam int LOSS_PKT  = 1;
+  localparam int LOSS_CORE = 2;
+  localparam int LOSS_ODU  = 3;
+
+  localparam int REQ_OFF          = 0;
+  localparam int REQ_PROPORTIONAL = 1;
+  localparam int REQ_GAPS         = 2;
+  localparam int REQ_BURSTS       = 3;
+  localparam int REQ_SINGLE       = 4;
+
+  localparam logic [11:0] ADDR_INFO     = 12'h000;
+  localparam logic [11:0] ADDR_BAD_DEST = 12'h004;
+  localparam logic [11:0] ADDR_UNDERRUN = 12'h008;
+  localparam logic [11:0] REG_CTRL      = 12'h00;
+  localparam logic [11:0] REG_BUF       = 12'h04;
+  localparam logic [11:0] REG_STG       = 12'h08;
+  localparam logic [11:0] REG_RATE      = 12'h0C;
+  localparam logic [11:0] REG_RAMP      = 12'h10;
+  localparam logic [11:0] REG_XOFF      = 12'h14;
+  localparam logic [11:0] REG_STATUS    = 12'h18;
+  localparam logic [11:0] REG_FRAMES    = 12'h1C;
+  localparam logic [11:0] REG_DROPS     = 12'h20;
+  localparam logic [11:0] REG_LEN_ERR   = 12'h24;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+  logic         core_clk, core_rst_n, pkt_clk, pkt_rst_n, odu_clk, odu_rst_n, pclk, presetn, scan_clk;
+  logic         ing_tvalid, ing_tready, ing_tlast;
+  logic [127:0] ing_tdata;
+  logic [15:0]  ing_tkeep, ing_xoff;
+  logic [3:0]   ing_tdest;
+  logic         egr_req_valid, egr_data_valid;
+  logic [3:0]   egr_req_client;
+  logic [127:0] egr_data;
+  logic         apb_psel, apb_penable, apb_pwrite, apb_pready, apb_pslverr;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata, apb_prdata;
+  logic         scan_en, test_mode;
+  logic [15:0]  scan_in, scan_out;
+
+  bijapur_gfp dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .pkt_clk        (pkt_clk),
+    .pkt_rst_n      (pkt_rst_n),
+    .odu_clk        (odu_clk),
+    .odu_rst_n      (odu_rst_n),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .scan_clk       (scan_clk),
+    .ing_tvalid     (ing_tvalid),
+    .ing_tready     (ing_tready),
+    .ing_tdata      (ing_tdata),
+    .ing_tkeep      (ing_tkeep),
+    .ing_tlast      (ing_tlast),
+    .ing_tdest      (ing_tdest),
+    .ing_xoff       (ing_xoff),
+    .egr_req_valid  (egr_req_valid),
+    .egr_req_client (egr_req_client),
+    .egr_data       (egr_data),
+    .egr_data_valid (egr_data_valid),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Run control
+  // ---------------------------------------------------------------------------
+  string  test_name   = "workload";
+  string  case_dir;
+  int     error_count = 0;
+  int     num_clients = 0;
+  bit     checks_on   = 0;
+  longint core_cycles = 0;
+
+  function automatic string now_ns();
+    return $sformatf("%0.3f ns", $realtime);
+  endfunction
+
+  function automatic void finish_run();
+    $display("FIGURE cycles %0d", core_cycles);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d check(s) failed in run %s", error_count, test_name);
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= MAX_FAILURES)
+      $display("BENCH FAIL at %s: %s", now_ns(), message);
+    if (error_count == MAX_FAILURES)
+      finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE at %s: %s", now_ns(), message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clocks
+  // ---------------------------------------------------------------------------
+  // Every clock edge is placed at an absolute time, so the 1 ps rounding of
+  // each delay never accumulates into a frequency error.
+  real  core_period = 1.0;
+  event pkt_sample, odu_sample, apb_sample;
+
+  initial begin : core_clock
+    realtime edge_time;
+    void'($value$plusargs("period_ns=%f", core_period));
+    core_clk  = 0;
+    edge_time = 0.250;
+    forever begin
+      #(edge_time - $realtime);
+      core_clk = 1;
+      #(edge_time + core_period / 2 - $realtime);
+      core_clk  = 0;
+      edge_time = edge_time + core_period;
+    end
+  end
+
+  initial begin : pkt_clock
+    realtime edge_time;
+    pkt_clk   = 0;
+    edge_time = 0.410;
+    forever begin
+      #(edge_time - SAMPLE_LEAD - $realtime);
+      -> pkt_sample;
+      #(edge_time - $realtime);
+      pkt_clk = 1;
+      #(edge_time + PKT_PERIOD / 2 - $realtime);
+      pkt_clk   = 0;
+      edge_time = edge_time + PKT_PERIOD;
+    end
+  end
+
+  initial begin : odu_clock
+    realtime edge_time;
+    odu_clk   = 0;
+    edge_time = 0.530;
+    forever begin
+      #(edge_time - SAMPLE_LEAD - $realtime);
+      -> odu_sample;
+      #(edge_time - $realtime);
+      odu_clk = 1;
+      #(edge_time + ODU_PERIOD / 2 - $realtime);
+      odu_clk   = 0;
+      edge_time = edge_time + ODU_PERIOD;
+    end
+  end
+
+  initial begin : apb_clock
+    realtime edge_time;
+    pclk      = 0;
+    edge_time = 3.170;
+    forever begin
+      #(edge_time - SAMPLE_LEAD - $realtime);
+      -> apb_sample;
+      #(edge_time - $realtime);
+      pclk = 1;
+      #(edge_time + APB_PERIOD / 2 - $realtime);
+      pclk      = 0;
+      edge_time = edge_time + APB_PERIOD;
+    end
+  end
+
+  initial begin : test_inputs
+    scan_clk  = 0;
+    scan_en   = 0;
+    test_mode = 0;
+    scan_in   = '0;
+  end
+
+  always @(posedge core_clk) core_cycles <= core_cycles + 1;
+
+  // ---------------------------------------------------------------------------
+  // CRC and scrambler
+  // ---------------------------------------------------------------------------
+  logic [15:0] crc16_table [256];
+  logic [31:0] crc32_table [256];
+
+  function automatic void build_crc_tables();
+    for (int i = 0; i < 256; i++) begin
+      logic [15:0] c16;
+      logic [31:0] c32;
+      c16 = 16'(i) << 8;
+      c32 = 32'(i) << 24;
+      for (int k = 0; k < 8; k++) begin
+        c16 = c16[15] ? ((c16 << 1) ^ 16'h1021) : (c16 << 1);
+        c32 = c32[31] ? ((c32 << 1) ^ 32'h04C1_1DB7) : (c32 << 1);
+      end
+      crc16_table[i] = c16;
+      crc32_table[i] = c32;
+    end
+  endfunction
+
+  function automatic logic [15:0] crc16_step(logic [15:0] crc, logic [7:0] data);
+    return (crc << 8) ^ crc16_table[crc[15:8] ^ data];
+  endfunction
+
+  function automatic logic [15:0] crc16_pair(logic [15:0] value);
+    return crc16_step(crc16_step(16'h0, value[15:8]), value[7:0]);
+  endfunction
+
+  function automatic logic [31:0] crc32_step(logic [31:0] crc, logic [7:0] data);
+    return (crc << 8) ^ crc32_table[crc[31:24] ^ data];
+  endfunction
+
+  function automatic bit header_valid(logic [31:0] raw);
+    logic [31:0] header;
+    header = raw ^ HEADER_MASK;
+    return crc16_pair(header[31:16]) == header[15:0];
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Case files
+  // ---------------------------------------------------------------------------
+  logic [151:0] beats [$];
+  bit           cfg_enable [CLIENTS];
+  int           cfg_buf_base [CLIENTS], cfg_buf_size [CLIENTS];
+  int           cfg_stg_base [CLIENTS], cfg_stg_size [CLIENTS];
+  int           cfg_rate [CLIENTS], cfg_ramp [CLIENTS], cfg_xoff [CLIENTS];
+  logic [31:0]  reg_buf [CLIENTS], reg_stg [CLIENTS], reg_ramp [CLIENTS];
+
+  logic [127:0] expect_lines [CLIENTS][$];
+  int           expect_length [CLIENTS][$];
+  int           expect_offset [CLIENTS][$];
+
+  // packet table, one entry per packet of ingress.hex in send order
+  int pkt_first [$], pkt_beats [$], pkt_client [$], pkt_length [$];
+  int pkt_kind [$], pkt_drop [$], pkt_frame [$], pkt_words [$], pkt_order [$], pkt_epoch [$];
+  bit pkt_pfi [$];
+  int client_packets [CLIENTS][$];
+  int frame_packet [CLIENTS][$];
+  realtime pkt_sent_ns [$];
+  int pkt_free_bound [$];
+  int pkt_xoff_cycles [$];
+  int planned_drops [CLIENTS], planned_len_err [CLIENTS], planned_bad_dest;
+  int max_packet_words [CLIENTS];
+
+  localparam int KIND_GOOD  = 0;
+  localparam int KIND_EARLY = 1;
+  localparam int KIND_LATE  = 2;
+  localparam int KIND_KEEP  = 3;
+
+  localparam int DROP_NONE = 0;
+  localparam int DROP_ADMIT = 1;
+  localparam int DROP_DEST = 2;
+
+  function automatic int open_case_file(string name);
+    int fd;
+    fd = $fopen({case_dir, "/", name}, "r");
+    if (fd == 0) begin
+      fail($sformatf("case file %s/%s cannot be read", case_dir, name));
+      finish_run();
+    end
+    return fd;
+  endfunction
+
+  function automatic void load_config();
+    int fd;
+    logic [127:0] word;
+    logic [63:0]  word2;
+    fd = open_case_file("config.hex");
+    for (int c = 0; c < CLIENTS; c++) begin
+      if ($fscanf(fd, "%h", word) != 1) begin
+        fail($sformatf("config.hex has no line for client %0d", c));
+        finish_run();
+      end
+      cfg_enable[c]   = word[0];
+      cfg_buf_base[c] = int'(word[41:32]);
+      cfg_buf_size[c] = int'(word[58:48]);
+      cfg_stg_base[c] = int'(word[69:64]);
+      cfg_stg_size[c] = int'(word[86:80]);
+      cfg_rate[c]     = int'(word[111:96]);
+    end
+    $fclose(fd);
+    fd = open_case_file("config2.hex");
+    for (int c = 0; c < CLIENTS; c++) begin
+      if ($fscanf(fd, "%h", word2) != 1) begin
+        fail($sformatf("config2.hex has no line for client %0d", c));
+        finish_run();
+      end
+      cfg_ramp[c] = int'(word2[15:0]);
+      cfg_xoff[c] = int'(word2[42:32]);
+    end
+    $fclose(fd);
+  endfunction
+
+  function automatic void load_ingress();
+    int fd;
+    logic [151:0] word;
+    bit ended;
+    fd = open_case_file("ingress.hex");
+    ended = 0;
+    while (!ended && $fscanf(fd, "%h", word) == 1) begin
+      if (word == '1)
+        ended = 1;
+      else
+        beats.push_back(word);
+    end
+    $fclose(fd);
+    if (!ended) begin
+      fail("ingress.hex does not end with its sentinel line");
+      finish_run();
+    end
+  endfunction
+
+  function automatic void load_expect(int c);
+    int fd, length, offset;
+    logic [127:0] line;
+    logic [15:0]  value;
+    bit ended;
+    string name;
+    name = $sformatf("%s/expect_c%02d_len.hex", case_dir, c);
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      return;
+    ended  = 0;
+    offset = 0;
+    while (!ended && $fscanf(fd, "%h", value) == 1) begin
+      if (value == 16'hFFFF)
+        ended = 1;
+      else begin
+        expect_length[c].push_back(int'(value));
+        expect_offset[c].push_back(offset);
+        offset += int'(value);
+      end
+    end
+    $fclose(fd);
+    if (!ended)
+      fail($sformatf("expect_c%02d_len.hex does not end with its sentinel line", c));
+    fd = open_case_file($sformatf("expect_c%02d.hex", c));
+    while ($fscanf(fd, "%h", line) == 1)
+      expect_lines[c].push_back(line);
+    $fclose(fd);
+    if (expect_lines[c].size() * 16 < offset)
+      fail($sformatf("expect_c%02d.hex holds %0d bytes, its lengths add up to %0d",
+                     c, expect_lines[c].size() * 16, offset));
+  endfunction
+
+  function automatic logic [7:0] expect_byte(int c, int offset);
+    logic [127:0] line;
+    line = expect_lines[c][offset >> 4];
+    return line[8 * (offset & 15) +: 8];
+  endfunction
+
+  // Packet parse
+  // A packet runs from its descriptor beat to the next beat with ing_tlast, as
+  // the switch sends it. Its treatment follows the length check and admission
+  // rules, so the expected counters and frames are built here and need not
+  // be taken from the expect files alone.
+  function automatic logic [15:0] keep_mask(int length);
+    return 16'((32'h1 << (((length - 1) % 16) + 1)) - 1);
+  endfunction
+
+  function automatic void parse_packets();
+    int i, first, length, words, data_beats, client, frame_count [CLIENTS];
+    logic [151:0] descriptor;
+    for (int c = 0; c < CLIENTS; c++) begin
+      frame_count[c]     = 0;
+      planned_drops[c]   = 0;
+      planned_len_err[c] = 0;
+      max_packet_words[c] = 0;
+    end
+    planned_bad_dest = 0;
+    i = 0;
+    while (i < beats.size()) begin
+      first      = i;
+      descriptor = beats[i];
+      i++;
+      if (!descriptor[144]) begin
+        while (i < beats.size() && !beats[i][144])
+          i++;
+        if (i == beats.size()) begin
+          fail($sformatf("ingress.hex packet at beat %0d has no ing_tlast", first));
+          finish_run();
+        end
+        i++;
+      end
+      client     = int'(descriptor[151:148]);
+      length     = int'(descriptor[15:0]);
+      words      = (length + 15) / 16;
+      data_beats = i - first - 1;
+      pkt_first.push_back(first);
+      pkt_beats.push_back(i - first);
+      pkt_client.push_back(client);
+      pkt_length.push_back(length);
+      pkt_pfi.push_back(descriptor[16]);
+      pkt_words.push_back(1 + words);
+      if (data_beats < words)
+        pkt_kind.push_back(KIND_EARLY);
+      else if (data_beats > words)
+        pkt_kind.push_back(KIND_LATE);
+      else if (words > 0 && beats[first + words][143:128] != keep_mask(length))
+        pkt_kind.push_back(KIND_KEEP);
+      else
+        pkt_kind.push_back(KIND_GOOD);
+      if (client >= num_clients) begin
+        pkt_drop.push_back(DROP_DEST);
+        planned_bad_dest++;
+      end
+      else if (!cfg_enable[client] || length == 0 || length > 16368 || 1 + words > cfg_buf_size[client]) begin
+        pkt_drop.push_back(DROP_ADMIT);
+        planned_drops[client]++;
+      end
+      else
+        pkt_drop.push_back(DROP_NONE);
+      pkt_sent_ns.push_back(0.0);
+      pkt_free_bound.push_back(0);
+      pkt_xoff_cycles.push_back(0);
+      if (pkt_drop[$] == DROP_NONE) begin
+        frame_packet[client].push_back(pkt_first.size() - 1);
+        pkt_frame.push_back(frame_count[client]);
+        frame_count[client]++;
+        if (pkt_kind[$] != KIND_GOOD)
+          planned_len_err[client]++;
+        if (1 + words > max_packet_words[client])
+          max_packet_words[client] = 1 + words;
+      end
+      else
+        pkt_frame.push_back(-1);
+      pkt_order.push_back(client_packets[client].size());
+      pkt_epoch.push_back(-1);
+      client_packets[client].push_back(pkt_first.size() - 1);
+    end
+  endfunction
+
+  // Bench frame
+  // The GFP frame of packet p, built from its beats.
+  function automatic void packet_frame(int p, ref logic [7:0] frame [$]);
+    int length, words, data_beats;
+    logic [15:0] pli, check;
+    logic [31:0] crc;
+    logic [7:0]  data, type0, upi;
+    logic [151:0] descriptor;
+    descriptor = beats[pkt_first[p]];
+    length     = pkt_length[p];
+    words      = (length + 15) / 16;
+    data_beats = pkt_beats[p] - 1;
+    pli   = 16'(length + 4 + (pkt_pfi[p] ? 4 : 0));
+    check = crc16_pair(pli);
+    type0 = pkt_pfi[p] ? 8'h10 : 8'h00;
+    upi   = descriptor[31:24];
+    frame.delete();
+    frame.push_back(pli[15:8]);
+    frame.push_back(pli[7:0]);
+    frame.push_back(check[15:8]);
+    frame.push_back(check[7:0]);
+    check = crc16_pair({type0, upi});
+    frame.push_back(type0);
+    frame.push_back(upi);
+    frame.push_back(check[15:8]);
+    frame.push_back(check[7:0]);
+    crc = 32'hFFFF_FFFF;
+    for (int j = 0; j < length; j++) begin
+      if (j / 16 < data_beats)
+        data = beats[pkt_first[p] + 1 + j / 16][8 * (j % 16) +: 8];
+      else
+        data = 8'h00;
+      frame.push_back(data);
+      crc = crc32_step(crc, data);
+    end
+    if (pkt_pfi[p]) begin
+      if (pkt_kind[p] == KIND_GOOD)
+        crc = ~crc;
+      for (int k = 3; k >= 0; k--)
+        frame.push_back(crc[8 * k +: 8]);
+    end
+  endfunction
+
+  // Case cross-check
+  // The expect files must hold exactly the frames built here for the admitted
+  // packets, in order.
+  function automatic void check_case();
+    logic [7:0] frame [$];
+    int count [CLIENTS];
+    bit reported [CLIENTS];
+    for (int c = 0; c < CLIENTS; c++) begin
+      count[c]    = 0;
+      reported[c] = 0;
+    end
+    for (int p = 0; p < pkt_first.size(); p++) begin
+      int c, k;
+      if (pkt_frame[p] < 0)
+        continue;
+      c = pkt_client[p];
+      k = pkt_frame[p];
+      count[c]++;
+      if (reported[c])
+        continue;
+      if (k >= expect_length[c].size()) begin
+        fail($sformatf("case: client %0d packet %0d has no frame in expect_c%02d", c, pkt_order[p], c));
+        reported[c] = 1;
+        continue;
+      end
+      packet_frame(p, frame);
+      if (frame.size() != expect_length[c][k]) begin
+        fail($sformatf("case: client %0d frame %0d is %0d bytes in the expect file, %0d built from the packet",
+                       c, k, expect_length[c][k], frame.size()));
+        reported[c] = 1;
+        continue;
+      end
+      for (int j = 0; j < frame.size(); j++)
+        if (frame[j] != expect_byte(c, expect_offset[c][k] + j)) begin
+          fail($sformatf("case: client %0d frame %0d byte %0d is %02h in the expect file, %02h built from the packet",
+                         c, k, j, expect_byte(c, expect_offset[c][k] + j), frame[j]));
+          reported[c] = 1;
+          break;
+        end
+    end
+    for (int c = 0; c < CLIENTS; c++)
+      if (count[c] != expect_length[c].size())
+        fail($sformatf("case: client %0d has %0d admitted packets and %0d expected frames",
+                       c, count[c], expect_length[c].size()));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Resets
+  // ---------------------------------------------------------------------------
+  bit      pkt_in_reset, core_in_reset, odu_in_reset;
+
+  always_comb pkt_in_reset  = !pkt_rst_n;
+  always_comb core_in_reset = !core_rst_n;
+  always_comb odu_in_reset  = !odu_rst_n;
+
+  // ---------------------------------------------------------------------------
+  // APB requester
+  // ---------------------------------------------------------------------------
+  bit apb_busy = 0;
+  int apb_last_waits;
+  bit apb_abandoned;
+
+  initial begin
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_paddr   = '0;
+    apb_pwdata  = '0;
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, input bit at_once = 0);
+    int waits;
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1;
+    if (!at_once)
+      @(negedge pclk);
+    apb_abandoned = 0;
+    apb_psel      = 1;
+    apb_penable   = 0;
+    apb_pwrite    = write;
+    apb_paddr     = address;
+    apb_pwdata    = write ? wdata : 32'h0;
+    @(negedge pclk);
+    apb_penable = 1;
+    waits = 0;
+    forever begin
+      @(apb_sample);
+      if (!presetn) begin
+        apb_abandoned = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready is %b during an access to %03h", apb_pready, address));
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %03h not completed after 200 pclk cycles", address));
+        break;
+      end
+    end
+    apb_last_waits = waits;
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    if (apb_pready === 1'b1 && apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+      fail($sformatf("apb_pslverr is unknown completing an access to %03h", address));
+    if (apb_abandoned)
+      error = 1;
+    @(negedge pclk);
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_pwdata  = '0;
+    apb_busy    = 0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata, input bit expect_error = 0);
+    logic [31:0] rdata;
+    bit error;
+    apb_access(1, address, wdata, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("APB write %08h to %03h ended with pslverr %0d, expected %0d", wdata, address, error, expect_error));
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] rdata, input bit expect_error = 0);
+    bit error;
+    apb_access(0, address, 32'h0, rdata, error);
+    if (error != expect_error)
+      fail($sformatf("APB read of %03h ended with pslverr %0d, expected %0d", address, error, expect_error));
+  endtask
+
+  function automatic logic [11:0] client_reg(int c, logic [11:0] offset);
+    return 12'(12'h100 + 12'h40 * c + offset);
+  endfunction
+
+  // APB completer checks
+  always @(apb_sample) begin
+    if (checks_on && presetn) begin
+      if (!(apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite) && apb_prdata !== 32'h0)
+        fail($sformatf("apb_prdata is %08h outside the completing cycle of a read", apb_prdata));
+      if ($isunknown(apb_pready))
+        fail("apb_pready is unknown");
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Register programming
+  // ---------------------------------------------------------------------------
+  bit bench_enabled [CLIENTS];
+  bit bench_live [CLIENTS];
+  int reset_epoch = 0;
+  int current_rate [CLIENTS];
+
+  task automatic read_info();
+    logic [31:0] value;
+    apb_read(ADDR_INFO, value);
+    if (value[31:16] != 16'h4746)
+      fail($sformatf("INFO reads %08h, its top half is not 4746", value));
+    if (num_clients == 0) begin
+      num_clients = int'(value[7:0]);
+      if (num_clients < 8 || num_clients > 16) begin
+        fail($sformatf("INFO gives %0d clients", num_clients));
+        finish_run();
+      end
+    end
+    else if (int'(value[7:0]) != num_clients)
+      fail($sformatf("INFO gives %0d clients, earlier %0d", value[7:0], num_clients));
+  endtask
+
+  task automatic program_clients();
+    logic [31:0] value;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c])
+        continue;
+      reg_buf[c]  = {5'h0, 11'(cfg_buf_size[c]), 6'h0, 10'(cfg_buf_base[c])};
+      reg_stg[c]  = {9'h0, 7'(cfg_stg_size[c]), 10'h0, 6'(cfg_stg_base[c])};
+      reg_ramp[c] = 32'(cfg_ramp[c]);
+      apb_write(client_reg(c, REG_BUF), reg_buf[c]);
+      apb_write(client_reg(c, REG_STG), reg_stg[c]);
+      apb_write(client_reg(c, REG_RATE), 32'(cfg_rate[c]));
+      apb_write(client_reg(c, REG_RAMP), reg_ramp[c]);
+      apb_write(client_reg(c, REG_XOFF), 32'(cfg_xoff[c]));
+      current_rate[c] = cfg_rate[c];
+    end
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c]) begin
+        bench_enabled[c] = 1;
+        apb_write(client_reg(c, REG_CTRL), 32'h1);
+      end
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c]) begin
+        int polls;
+        polls = 0;
+        do begin
+          apb_read(client_reg(c, REG_STATUS), value);
+          polls++;
+        end while (!value[17] && polls < 50);
+        if (!value[17])
+          fail($sformatf("client %0d not live after enable", c));
+        bench_live[c] = value[17];
+        if (int'(value[15:0]) != cfg_rate[c])
+          fail($sformatf("client %0d STATUS rate %04h after enable, RATE written %04h", c, value[15:0], cfg_rate[c]));
+      end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Ingress driver
+  // ---------------------------------------------------------------------------
+  bit          driver_on = 0;
+  int          driver_reaction = 0;
+  int          driver_gap_percent = 0;
+  int          driver_pace = 0;
+  int          driver_idle = 0;
+  int          drive_packet = -1;
+  int          drive_beat;
+  int          next_packet [CLIENTS];
+  logic [15:0] xoff_seen [XOFF_REACTION];
+  int          xoff_cycles [CLIENTS];
+  int          packets_done = 0;
+  longint      words_sent [CLIENTS];
+  longint      frame_bytes_sent = 0;
+  longint      window_sent_bytes = 0, window_sent_beats = 0;
+
+  // bench-made beats offered right after a reset
+  logic [151:0] extra_beats [$];
+  bit           extra_active = 0;
+
+  // early ing_tlast: pad cycles owed
+  int pad_owed = 0;
+  int pad_window = 0;
+  int pad_low = 0;
+  int pad_checks = 0;
+
+  function automatic bit ignores_xoff(int c);
+    return c >= num_clients || !cfg_enable[c];
+  endfunction
+
+  function automatic int pick_packet();
+    int best;
+    best = -1;
+    for (int c = 0; c < CLIENTS; c++) begin
+      int p;
+      if (next_packet[c] >= client_packets[c].size())
+        continue;
+      p = client_packets[c][next_packet[c]];
+      if (!ignores_xoff(c) && (xoff_seen[driver_reaction][c] !== 1'b0 || !bench_enabled[c]))
+        continue;
+      if (best < 0 || p < best)
+        best = p;
+    end
+    return best;
+  endfunction
+
+  // Flush beat
+  // After a reset the port may drop beats up to the next ing_tlast even when
+  // the switch was between packets, so a one-beat packet of length zero for
+  // client 15 is sent first. Whether it is dropped there or counted at
+  // admission, no client's frames depend on it.
+  int flush_epoch = 0;
+
+  function automatic void queue_flush_beat();
+    logic [151:0] word;
+    word          = '0;
+    word[151:148] = 4'hF;
+    word[144]     = 1'b1;
+    extra_beats.push_back(word);
+    flush_epoch++;
+  endfunction
+
+  task automatic drive_beat_word(logic [151:0] word);
+    ing_tvalid = 1;
+    ing_tdata  = word[127:0];
+    ing_tkeep  = word[143:128];
+    ing_tlast  = word[144];
+    ing_tdest  = word[151:148];
+  endtask
+
+  initial begin : ingress_driver
+    ing_tvalid = 0;
+    ing_tdata  = '0;
+    ing_tkeep  = '0;
+    ing_tlast  = 0;
+    ing_tdest  = '0;
+    for (int i = 0; i < XOFF_REACTION; i++)
+      xoff_seen[i] = '1;
+    forever begin
+      @(pkt_sample);
+      for (int i = XOFF_REACTION - 1; i > 0; i--)
+        xoff_seen[i] = xoff_seen[i - 1];
+      xoff_seen[0] = ing_xoff;
+      for (int c = 0; c < CLIENTS; c++)
+        xoff_cycles[c] = ing_xoff[c] === 1'b1 ? xoff_cycles[c] + 1 : 0;
+
+      // transfer at this edge
+      if (ing_tvalid && ing_tready === 1'b1) begin
+        if (extra_active) begin
+          void'(extra_beats.pop_front());
+          if (ing_tlast)
+            extra_active = 0;
+        end
+        else begin
+          int p, c;
+          p = drive_packet;
+          c = pkt_client[p];
+          // Admission may reserve the whole packet at its descriptor, so the
+          // bound on words held counts every word of the packet at once.
+          if (drive_beat == 0) begin
+            pkt_sent_ns[p]    = $realtime;
+            pkt_free_bound[p] = cfg_buf_size[c] - int'(words_sent[c] - words_delivered[c]);
+            pkt_xoff_cycles[p] = xoff_cycles[c];
+          end
+          if (pkt_drop[p] == DROP_NONE && drive_beat == 0) begin
+            words_sent[c] += pkt_words[p];
+            frame_bytes_sent += pkt_length[p] + 8 + (pkt_pfi[p] ? 4 : 0);
+            if (window_open && !window_closed) begin
+              window_sent_bytes += pkt_length[p] + 8 + (pkt_pfi[p] ? 4 : 0);
+              window_sent_beats += pkt_beats[p];
+            end
+          end
+          drive_beat++;
+          if (drive_beat == pkt_beats[p]) begin
+            if (pkt_kind[p] == KIND_EARLY && pkt_drop[p] == DROP_NONE) begin
+              pad_owed   = pkt_words[p] - pkt_beats[p];
+              pad_window = pad_owed + 16;
+              pad_low    = 0;
+            end
+            driver_idle         = driver_pace * pkt_beats[p];
+            drive_packet        = -1;
+            packets_done++;
+          end
+        end
+      end
+
+      // pad check after an early ing_tlast
+      if (pad_window > 0) begin
+        if (ing_tready === 1'b0)
+          pad_low++;
+        pad_window--;
+        if (pad_low >= pad_owed)
+          pad_window = 0;
+        if (pad_window == 0) begin
+          pad_checks++;
+          if (pad_low < pad_owed && !pkt_in_reset && !core_in_reset)
+            fail($sformatf("ing_tready low for %0d cycles after an early ing_tlast that owes %0d pad words",
+                           pad_low, pad_owed));
+        end
+      end
+
+      @(negedge pkt_clk);
+      if (drive_packet < 0 && !extra_active && extra_beats.size() > 0)
+        extra_active = 1;
+      if (driver_idle > 0)
+        driver_idle--;
+      else if (drive_packet < 0 && !extra_active && driver_on && !pkt_in_reset && !core_in_reset
+               && $urandom_range(99) >= driver_gap_percent) begin
+        drive_packet = pick_packet();
+        if (drive_packet >= 0) begin
+          drive_beat = 0;
+          next_packet[pkt_client[drive_packet]]++;
+          pkt_epoch[drive_packet] = reset_epoch;
+        end
+      end
+      if (extra_active)
+        drive_beat_word(extra_beats[0]);
+      else if (drive_packet >= 0)
+        drive_beat_word(beats[pkt_first[drive_packet] + drive_beat]);
+      else begin
+        ing_tvalid = 0;
+        ing_tdata  = '0;
+        ing_tkeep  = '0;
+        ing_tlast  = 0;
+        ing_tdest  = '0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ingress checks
+  // ---------------------------------------------------------------------------
+  bit          xoff_rose [CLIENTS], xoff_fell [CLIENTS];
+  int          xoff_settle [CLIENTS];
+  logic [15:0] xoff_previous;
+  longint      words_delivered [CLIENTS];
+  int          ingress_quiet = 0;
+
+  always @(pkt_sample) begin
+    if (checks_on) begin
+      if (pkt_in_reset || core_in_reset) begin
+        if (ing_tready !== 1'b0)
+          fail($sformatf("ing_tready is %b while the ingress logic is in reset", ing_tready));
+        if (ing_xoff !== 16'hFFFF)
+          fail($sformatf("ing_xoff is %04h while the ingress logic is in reset", ing_xoff));
+        ingress_quiet = 64;
+      end
+      else begin
+        if ($isunknown(ing_tready))
+          fail("ing_tready is unknown");
+        if ($isunknown(ing_xoff))
+          fail($sformatf("ing_xoff is unknown (%b)", ing_xoff));
+        if (ingress_quiet > 0)
+          ingress_quiet--;
+        for (int c = 0; c < CLIENTS; c++) begin
+          if ((c >= num_clients || !cfg_enable[c]) && ing_xoff[c] !== 1'b1)
+            fail($sformatf("ing_xoff[%0d] is low for a client that is %s", c,
+                           c >= num_clients ? "not built" : "disabled"));
+          if (c < num_clients && !bench_live[c])
+            xoff_settle[c] = 64;
+          else if (xoff_settle[c] > 0)
+            xoff_settle[c]--;
+          if (ingress_quiet == 0 && c < num_clients && bench_live[c] && xoff_settle[c] == 0) begin
+            if (ing_xoff[c] === 1'b1 && xoff_previous[c] === 1'b0)
+              xoff_rose[c] = 1;
+            if (ing_xoff[c] === 1'b0 && xoff_previous[c] === 1'b1 && xoff_rose[c])
+              xoff_fell[c] = 1;
+            // The buffer holds at most the words sent less the words of the
+            // frames already seen at the egress, so XOFF may only be up
+            // when that bound leaves less than XOFF_WORDS free.
+            if (ing_xoff[c] === 1'b1
+                && cfg_buf_size[c] - (words_sent[c] - words_delivered[c]) >= cfg_xoff[c])
+              fail($sformatf("ing_xoff[%0d] is high with at most %0d of %0d words held, XOFF_WORDS %0d",
+                             c, words_sent[c] - words_delivered[c], cfg_buf_size[c], cfg_xoff[c]));
+          end
+        end
+      end
+      xoff_previous = ing_xoff;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress requester
+  // ---------------------------------------------------------------------------
+  int     request_mode = REQ_OFF;
+  int     request_single = 0;
+  longint request_credit [CLIENTS];
+  int     burst_client = -1;
+  int     burst_left = 0;
+
+  function automatic int pick_weighted();
+    longint total;
+    int best;
+    total = 0;
+    best  = -1;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c] || current_rate[c] <= 0)
+        continue;
+      request_credit[c] += current_rate[c];
+      total += current_rate[c];
+      if (best < 0 || request_credit[c] > request_credit[best])
+        best = c;
+    end
+    if (best >= 0)
+      request_credit[best] -= total;
+    return best;
+  endfunction
+
+  initial begin : egress_requester
+    egr_req_valid  = 0;
+    egr_req_client = '0;
+    forever begin
+      int client;
+      @(negedge odu_clk);
+      client = -1;
+      case (request_mode)
+        REQ_PROPORTIONAL: client = pick_weighted();
+        REQ_GAPS:         if ($urandom_range(99) >= 30) client = pick_weighted();
+        REQ_BURSTS: begin
+          if (burst_left == 0) begin
+            burst_client = pick_weighted();
+            burst_left   = $urandom_range(12, 1);
+          end
+          if ($urandom_range(99) >= 10) begin
+            client = burst_client;
+            burst_left--;
+          end
+        end
+        REQ_SINGLE:       client = request_single;
+        default:          client = -1;
+      endcase
+      egr_req_valid  = client >= 0;
+      egr_req_client = client >= 0 ? 4'(client) : 4'h0;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Egress monitor
+  // ---------------------------------------------------------------------------
+  // Each answer is matched to the request four odu_clk cycles earlier. The
+  // Gray word counts that cross between core_clk and odu_clk are not ports,
+  // so the rule that each changes by one bit per source cycle is asserted in
+  // the design itself. Here it is checked by its effect at regions of 3, 5
+  // and 9 words: every valid word must be the next word of its client's
+  // stream, never a repeat, a skip or a stale word, which the GFP receivers
+  // verify byte by byte.
+  bit      request_valid [5];
+  int      request_client [5];
+  bit      request_in_reset [5];
+  longint  answers_valid = 0;
+  longint  answers_underrun = 0;
+  longint  underruns_client [CLIENTS];
+  longint  egress_words [CLIENTS];
+
+  always @(odu_sample) begin
+    bit in_reset;
+    for (int i = 4; i > 0; i--) begin
+      request_valid[i]    = request_valid[i - 1];
+      request_client[i]   = request_client[i - 1];
+      request_in_reset[i] = request_in_reset[i - 1];
+    end
+    in_reset            = odu_in_reset || core_in_reset;
+    request_valid[0]    = egr_req_valid;
+    request_client[0]   = int'(egr_req_client);
+    request_in_reset[0] = in_reset;
+    if (checks_on) begin
+      if (in_reset) begin
+        if (egr_data_valid !== 1'b0)
+          fail($sformatf("egr_data_valid is %b during an egress reset", egr_data_valid));
+      end
+      else if (egr_data_valid !== 1'b0 && egr_data_valid !== 1'b1)
+        fail("egr_data_valid is unknown");
+      else if (!request_valid[4]) begin
+        if (egr_data_valid)
+          fail("egr_data_valid high in a cycle that answers no request (request to data is not four cycles)");
+        else if (egr_data !== '0)
+          fail($sformatf("egr_data is %032h in a cycle that answers no request", egr_data));
+      end
+      else if (request_in_reset[4]) begin
+        if (egr_data_valid)
+          fail("a request made during an egress reset is answered with egr_data_valid high");
+      end
+      else if (!egr_data_valid) begin
+        answers_underrun++;
+        underruns_client[request_client[4]]++;
+        if (egr_data !== '0)
+          fail($sformatf("egr_data is %032h on an underrun answer", egr_data));
+      end
+      else begin
+        int c;
+        c = request_client[4];
+        answers_valid++;
+        if (c >= num_clients || !bench_enabled[c])
+          fail($sformatf("client %0d answered with egr_data_valid high while %s", c,
+                         c >= num_clients ? "not built" : "disabled"));
+        else if ($isunknown(egr_data))
+          fail($sformatf("client %0d egress word has unknown bits: %032h", c, egr_data));
+        else begin
+          egress_words[c]++;
+          for (int lane = 0; lane < 16; lane++)
+            receive_byte(c, egr_data[8 * lane +: 8]);
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // GFP receivers
+  // ---------------------------------------------------------------------------
+  int          rx_sync [CLIENTS];
+  bit          rx_payload [CLIENTS];
+  int          rx_header_bytes [CLIENTS];
+  logic [31:0] rx_window [CLIENTS];
+  int          rx_left [CLIENTS];
+  logic [42:0] rx_scrambler [CLIENTS];
+  int          rx_scrambler_bits [CLIENTS];
+  bit          rx_compare [CLIENTS];
+  logic [7:0]  rx_frame [CLIENTS][$];
+  int          rx_next [CLIENTS];
+  longint      rx_stream_bytes [CLIENTS];
+  int          rx_frames [CLIENTS];
+  int          rx_cut [CLIENTS], rx_skipped [CLIENTS], rx_broken [CLIENTS];
+  int          rx_header_index [CLIENTS];
+  realtime     last_progress_ns;
+
+  // loss allowed around a reset
+  int loss_kind [CLIENTS];
+  int loss_first [CLIENTS], loss_limit [CLIENTS];
+  bit loss_anomaly [CLIENTS], loss_cut_allowed [CLIENTS];
+  int loss_broken_allowed [CLIENTS];
+  int loss_must_deliver [CLIENTS];
+  int cut_budget = 0;
+
+  // throughput
+  longint  frame_bytes_all = 0;
+  longint  frame_bytes_client [CLIENTS], idle_bytes_client [CLIENTS];
+  bit      window_open = 0, window_closed = 0;
+  realtime window_start_ns, window_end_ns;
+  longint  window_start_bytes, window_end_bytes;
+  longint  window_start_backlog, window_end_backlog;
+  longint  window_start_client [CLIENTS], window_end_client [CLIENTS];
+  longint  window_start_idle [CLIENTS], window_end_idle [CLIENTS];
+
+  function automatic void rx_restart(int c);
+    rx_sync[c]           = SYNC;
+    rx_payload[c]        = 0;
+    rx_header_bytes[c]   = 0;
+    rx_window[c]         = '0;
+    rx_scrambler[c]      = '0;
+    rx_scrambler_bits[c] = 43;
+    rx_frame[c].delete();
+  endfunction
+
+  function automatic bit frame_matches(int c, int k);
+    if (k >= expect_length[c].size() || rx_frame[c].size() != expect_length[c][k])
+      return 0;
+    for (int j = 0; j < rx_frame[c].size(); j++)
+      if (rx_frame[c][j] != expect_byte(c, expect_offset[c][k] + j))
+        return 0;
+    return 1;
+  endfunction
+
+  // A frame cut by an ingress reset keeps its length, carries zero bytes where
+  // its payload went missing, and has its pFCS inverted over what was sent.
+  function automatic bit frame_is_cut(int c, int k);
+    int length, first_miss;
+    bit pfi;
+    logic [31:0] crc, fcs;
+    if (k >= expect_length[c].size() || rx_frame[c].size() != expect_length[c][k])
+      return 0;
+    for (int j = 0; j < 8; j++)
+      if (rx_frame[c][j] != expect_byte(c, expect_offset[c][k] + j))
+        return 0;
+    pfi    = rx_frame[c][4][4];
+    length = rx_frame[c].size() - 8 - (pfi ? 4 : 0);
+    first_miss = length;
+    for (int j = 0; j < length; j++)
+      if (rx_frame[c][8 + j] != expect_byte(c, expect_offset[c][k] + 8 + j)) begin
+        first_miss = j;
+        break;
+      end
+    for (int j = first_miss; j < length; j++)
+      if (rx_frame[c][8 + j] != 8'h00)
+        return 0;
+    if (!pfi)
+      return 1;
+    crc = 32'hFFFF_FFFF;
+    for (int j = 0; j < length; j++)
+      crc = crc32_step(crc, rx_frame[c][8 + j]);
+    fcs = {rx_frame[c][8 + length], rx_frame[c][9 + length], rx_frame[c][10 + length], rx_frame[c][11 + length]};
+    return fcs == crc;
+  endfunction
+
+  // Field rules of every data frame, whatever the expect files say.
+  function automatic void check_frame_fields(int c);
+    logic [15:0] check;
+    logic [31:0] crc, fcs;
+    int length;
+    bit pfi;
+    check = crc16_pair({rx_frame[c][4], rx_frame[c][5]});
+    if ({rx_frame[c][6], rx_frame[c][7]} != check)
+      fail($sformatf("client %0d frame %0d: tHEC %02h%02h, CRC-16 of the type field is %04h",
+                     c, rx_next[c], rx_frame[c][6], rx_frame[c][7], check));
+    if (rx_frame[c][4][7:5] != 3'b000 || rx_frame[c][4][3:0] != 4'h0)
+      fail($sformatf("client %0d frame %0d: type field %02h is not a client data frame without extension",
+                     c, rx_next[c], rx_frame[c][4]));
+    pfi = rx_frame[c][4][4];
+    if (pfi && rx_frame[c].size() >= 12) begin
+      length = rx_frame[c].size() - 12;
+      crc = 32'hFFFF_FFFF;
+      for (int j = 0; j < length; j++)
+        crc = crc32_step(crc, rx_frame[c][8 + j]);
+      fcs = {rx_frame[c][8 + length], rx_frame[c][9 + length], rx_frame[c][10 + length], rx_frame[c][11 + length]};
+      if (fcs != ~crc && fcs != crc)
+        fail($sformatf("client %0d frame %0d: pFCS %08h is neither the CRC-32 %08h nor its inverse",
+                       c, rx_next[c], fcs, ~crc));
+    end
+  endfunction
+
+  function automatic void report_missing(int c, int k);
+    int p;
+    p = frame_packet[c][k];
+    fail({$sformatf("client %0d frame %0d never arrived (packet %0d of the client, %0d bytes, %0d words, ",
+                    c, k, pkt_order[p], pkt_length[p], pkt_words[p]),
+          $sformatf("sent at %0.1f ns with at least %0d of %0d words free, ing_xoff high for %0d cycles)",
+                    pkt_sent_ns[p], pkt_free_bound[p], cfg_buf_size[c], pkt_xoff_cycles[p])});
+  endfunction
+
+  function automatic void report_mismatch(int c);
+    int k, first;
+    k = rx_next[c];
+    if (k >= expect_length[c].size()) begin
+      fail($sformatf("client %0d: unexpected frame of %0d bytes after all %0d expected frames",
+                     c, rx_frame[c].size(), expect_length[c].size()));
+      return;
+    end
+    if (rx_frame[c].size() != expect_length[c][k]) begin
+      fail($sformatf("client %0d frame %0d: %0d bytes received, %0d expected",
+                     c, k, rx_frame[c].size(), expect_length[c][k]));
+      return;
+    end
+    first = 0;
+    for (int j = 0; j < rx_frame[c].size(); j++)
+      if (rx_frame[c][j] != expect_byte(c, expect_offset[c][k] + j)) begin
+        first = j;
+        break;
+      end
+    fail($sformatf("client %0d frame %0d of %0d bytes: byte %0d is %02h, expected %02h",
+                   c, k, rx_frame[c].size(), first, rx_frame[c][first], expect_byte(c, expect_offset[c][k] + first)));
+  endfunction
+
+  function automatic int frame_words(int c, int k);
+    int length;
+    length = expect_length[c][k] - 8;
+    if (expect_byte(c, expect_offset[c][k] + 4) & 8'h10)
+      length -= 4;
+    return 1 + (length + 15) / 16;
+  endfunction
+
+  function automatic void close_loss(int c);
+    loss_kind[c]           = LOSS_NONE;
+    loss_cut_allowed[c]    = 0;
+    loss_broken_allowed[c] = 0;
+    loss_must_deliver[c]   = -1;
+  endfunction
+
+  function automatic void frame_done(int c);
+    int k;
+    if (rx_sync[c] != SYNC || !rx_compare[c])
+      return;
+    rx_frames[c]++;
+    last_progress_ns    = $realtime;
+    if (frame_matches(c, rx_next[c])) begin
+      words_delivered[c] += frame_words(c, rx_next[c]);
+      rx_next[c]++;
+      if (loss_kind[c] == LOSS_ODU) begin
+        if (loss_anomaly[c] || rx_next[c] > loss_first[c] + odu_loss_frames(c))
+          close_loss(c);
+        else
+          loss_limit[c] = rx_next[c] + odu_loss_frames(c);
+      end
+      else if (loss_kind[c] != LOSS_NONE && (loss_anomaly[c] || rx_next[c] >= loss_limit[c]))
+        close_loss(c);
+    end
+    else if (loss_kind[c] == LOSS_NONE) begin
+      k = -1;
+      for (int j = rx_next[c] + 1; j < rx_next[c] + 64 && j < expect_length[c].size(); j++)
+        if (frame_matches(c, j)) begin
+          k = j;
+          break;
+        end
+      if (k >= 0) begin
+        for (int j = rx_next[c]; j < k; j++)
+          report_missing(c, j);
+        words_delivered[c] += frame_words(c, k);
+        rx_next[c] = k + 1;
+      end
+      else begin
+        check_frame_fields(c);
+        report_mismatch(c);
+        rx_next[c]++;
+      end
+    end
+    else if (loss_cut_allowed[c] && cut_budget > 0 && frame_is_cut(c, rx_next[c])) begin
+      cut_budget--;
+      words_delivered[c] += frame_words(c, rx_next[c]);
+      rx_cut[c]++;
+      rx_next[c]++;
+      loss_cut_allowed[c] = 0;
+      loss_anomaly[c]     = 1;
+    end
+    else begin
+      k = -1;
+      for (int j = rx_next[c] + 1; j < loss_limit[c] + 1 && j < expect_length[c].size(); j++)
+        if (frame_matches(c, j)) begin
+          k = j;
+          break;
+        end
+      if (k >= 0 && loss_must_deliver[c] >= rx_next[c] && loss_must_deliver[c] < k) begin
+        fail($sformatf("client %0d: frame %0d, which had started before the ingress reset, was lost",
+                       c, loss_must_deliver[c]));
+        k = -1;
+      end
+      if (k >= 0) begin
+        words_delivered[c] += frame_words(c, k);
+        rx_skipped[c] += k - rx_next[c];
+        rx_next[c]     = k + 1;
+        close_loss(c);
+      end
+      else if (loss_broken_allowed[c] > 0) begin
+        loss_broken_allowed[c]--;
+        rx_broken[c]++;
+        loss_anomaly[c] = 1;
+        loss_limit[c]   = rx_next[c] + odu_loss_frames(c);
+      end
+      else begin
+        check_frame_fields(c);
+        report_mismatch(c);
+        rx_next[c]++;
+      end
+    end
+    if (rx_next[c] == expect_length[c].size() && !window_closed && window_open) begin
+      window_closed       = 1;
+      window_end_ns       = $realtime;
+      window_end_bytes    = frame_bytes_all;
+      window_end_backlog  = frame_bytes_sent - frame_bytes_all;
+      for (int i = 0; i < CLIENTS; i++) begin
+        window_end_client[i] = frame_bytes_client[i];
+        window_end_idle[i]   = idle_bytes_client[i];
+      end
+    end
+    if (!window_open) begin
+      bit all_going;
+      all_going = 1;
+      for (int i = 0; i < num_clients; i++)
+        if (expect_length[i].size() > 2 && rx_frames[i] < 2)
+          all_going = 0;
+      if (all_going) begin
+        window_open          = 1;
+        window_start_ns      = $realtime;
+        window_start_bytes   = frame_bytes_all;
+        window_start_backlog = frame_bytes_sent - frame_bytes_all;
+        for (int i = 0; i < CLIENTS; i++) begin
+          window_start_client[i] = frame_bytes_client[i];
+          window_start_idle[i]   = idle_bytes_client[i];
+        end
+      end
+    end
+  endfunction
+
+  function automatic void header_done(int c, int next_sync);
+    logic [31:0] header;
+    int pli;
+    header = rx_window[c] ^ HEADER_MASK;
+    pli    = int'(header[31:16]);
+    rx_sync[c] = next_sync;
+    if (pli == 0) begin
+      if (next_sync == SYNC)
+        idle_bytes_client[c] += 4;
+      return;
+    end
+    if (pli < 4) begin
+      if (next_sync == SYNC && loss_kind[c] != LOSS_ODU)
+        fail($sformatf("client %0d: core header with PLI %0d, a control frame", c, pli));
+      rx_sync[c] = HUNT;
+      return;
+    end
+    rx_payload[c] = 1;
+    rx_left[c]    = pli;
+    rx_compare[c] = next_sync == SYNC && rx_scrambler_bits[c] >= 43;
+    rx_frame[c].delete();
+    for (int k = 3; k >= 0; k--)
+      rx_frame[c].push_back(header[8 * k +: 8]);
+    if (next_sync == SYNC) begin
+      rx_header_index[c] = rx_next[c];
+      frame_bytes_all       += 4;
+      frame_bytes_client[c] += 4;
+    end
+  endfunction
+
+  function automatic void receive_byte(int c, logic [7:0] data);
+    rx_stream_bytes[c]++;
+    if (rx_payload[c]) begin
+      logic [7:0] plain;
+      plain           = data ^ rx_scrambler[c][42:35];
+      rx_scrambler[c] = {rx_scrambler[c][34:0], data};
+      if (rx_scrambler_bits[c] < 43)
+        rx_scrambler_bits[c] += 8;
+      rx_frame[c].push_back(plain);
+      if (rx_sync[c] == SYNC) begin
+        frame_bytes_all++;
+        frame_bytes_client[c]++;
+      end
+      rx_left[c]--;
+      if (rx_left[c] == 0) begin
+        rx_payload[c]      = 0;
+        rx_header_bytes[c] = 0;
+        frame_done(c);
+        rx_header_index[c] = -1;
+      end
+      return;
+    end
+    rx_window[c] = {rx_window[c][23:0], data};
+    if (rx_sync[c] == HUNT) begin
+      if (header_valid(rx_window[c]))
+        header_done(c, PRESYNC);
+      return;
+    end
+    rx_header_bytes[c]++;
+    if (rx_header_bytes[c] < 4)
+      return;
+    rx_header_bytes[c] = 0;
+    if (header_valid(rx_window[c]))
+      header_done(c, SYNC);
+    else begin
+      if (rx_sync[c] == SYNC) begin
+        if (loss_kind[c] == LOSS_ODU) begin
+          if (!loss_anomaly[c])
+            loss_limit[c] = rx_next[c] + odu_loss_frames(c);
+          loss_anomaly[c]      = 1;
+          rx_scrambler_bits[c] = 0;
+        end
+        else
+          fail($sformatf("client %0d: core header %08h fails its cHEC at stream byte %0d, frame %0d",
+                         c, rx_window[c], rx_stream_bytes[c] - 4, rx_next[c]));
+      end
+      rx_sync[c] = HUNT;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset events
+  // ---------------------------------------------------------------------------
+  // The packets that may be lost are those whose descriptor had been sent when
+  // the reset began; every later packet must arrive.
+  function automatic int first_frame_from(int c, int order);
+    for (int i = order; i < client_packets[c].size(); i++)
+      if (pkt_frame[client_packets[c][i]] >= 0)
+        return pkt_frame[client_packets[c][i]];
+    return expect_length[c].size();
+  endfunction
+
+  // An egress reset loses the staging words, so whole frames of the shortest
+  // length that fit there, the two frames it cuts, the frame taken to regain
+  // delineation and one more while the descrambler refills its 43 bits.
+  function automatic int odu_loss_frames(int c);
+    return (cfg_stg_size[c] * 16) / 72 + 4;
+  endfunction
+
+  function automatic void open_loss(int kind);
+    cut_budget = kind == LOSS_PKT;
+    if (kind == LOSS_CORE)
+      reset_epoch++;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c])
+        continue;
+      loss_kind[c]           = kind;
+      loss_first[c]          = rx_next[c];
+      loss_anomaly[c]        = 0;
+      loss_cut_allowed[c]    = kind == LOSS_PKT;
+      loss_broken_allowed[c] = kind == LOSS_ODU ? 2 : 0;
+      loss_must_deliver[c]   = -1;
+      if (kind == LOSS_ODU)
+        loss_limit[c] = rx_next[c] + odu_loss_frames(c);
+      else
+        loss_limit[c] = first_frame_from(c, next_packet[c]);
+      if (kind == LOSS_CORE) begin
+        rx_restart(c);
+        loss_anomaly[c]     = 1;
+        words_sent[c]       = 0;
+        words_delivered[c]  = 0;
+        bench_live[c]       = 0;
+        rx_frames[c]        = 0;
+      end
+    end
+  endfunction
+
+  // Frames still owed at the end may be counted lost only if they were in
+  // flight at the reset.
+  function automatic void settle_losses();
+    for (int c = 0; c < num_clients; c++)
+      if (loss_kind[c] != LOSS_NONE && loss_kind[c] != LOSS_ODU && rx_next[c] < expect_length[c].size()
+          && expect_length[c].size() <= loss_limit[c]) begin
+        if (loss_must_deliver[c] >= rx_next[c])
+          fail($sformatf("client %0d: frame %0d, which had started before the ingress reset, was lost",
+                         c, loss_must_deliver[c]));
+        rx_skipped[c] += expect_length[c].size() - rx_next[c];
+        rx_next[c]     = expect_length[c].size();
+      end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Watchdog
+  // ---------------------------------------------------------------------------
+  realtime run_limit_ns = 200000.0;
+
+  initial begin : watchdog
+    realtime limit;
+    void'($value$plusargs("limit_ns=%f", run_limit_ns));
+    #1;
+    limit = run_limit_ns;
+    while ($realtime < limit) begin
+      #(1000.0);
+      if (driver_on && $realtime - last_progress_ns > 20000.0 && !all_frames_received()) begin
+        fail($sformatf("no frame completed for 20 us; %s", progress_text()));
+        finish_run();
+      end
+    end
+    fail($sformatf("watchdog: run not finished after %0.0f ns; %s", limit, progress_text()));
+    finish_run();
+  end
+
+  function automatic bit all_frames_received();
+    for (int c = 0; c < num_clients; c++)
+      if (rx_next[c] < expect_length[c].size())
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string progress_text();
+    string text;
+    text = $sformatf("%0d of %0d packets sent, ing_xoff %04h, frames per client:", packets_done, pkt_first.size(), ing_xoff);
+    for (int c = 0; c < num_clients; c++)
+      if (expect_length[c].size() > 0)
+        text = {text, $sformatf(" %0d:%0d/%0d", c, rx_next[c], expect_length[c].size())};
+    return text;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------
+  task automatic wait_pclk(int cycles);
+    repeat (cycles) @(negedge pclk);
+  endtask
+
+  // Once every packet is sent and no frame has completed for 5 us, the frames
+  // still owed are reported missing and the run goes on to its counters.
+  task automatic wait_all_frames();
+    while (!all_frames_received()) begin
+      #(100.0);
+      if (packets_done == pkt_first.size() && $realtime - last_progress_ns > 5000.0)
+        break;
+    end
+  endtask
+
+  function automatic void report_owed_frames();
+    for (int c = 0; c < num_clients; c++)
+      for (int k = rx_next[c]; k < expect_length[c].size(); k++)
+        report_missing(c, k);
+  endfunction
+
+  task automatic initial_reset();
+    core_rst_n = 0;
+    pkt_rst_n  = 0;
+    odu_rst_n  = 0;
+    presetn    = 0;
+    queue_flush_beat();
+    #(40.0);
+    @(negedge core_clk) core_rst_n = 1;
+    @(negedge pkt_clk)  pkt_rst_n  = 1;
+    @(negedge odu_clk)  odu_rst_n  = 1;
+    @(negedge pclk)     presetn    = 1;
+    checks_on = 1;
+  endtask
+
+  task automatic start_traffic(int mode);
+    for (int c = 0; c < CLIENTS; c++)
+      request_credit[c] = 0;
+    request_mode     = mode;
+    driver_on        = 1;
+    last_progress_ns = $realtime;
+  endtask
+
+  // Quiet egress
+  // Requests stop and the answers in flight drain before counters are read.
+  task automatic stop_requests();
+    request_mode = REQ_OFF;
+    repeat (8) @(negedge odu_clk);
+    wait_pclk(4);
+  endtask
+
+  // Underrun accounting
+  // Requests for a client that is not built are answered with egr_data_valid
+  // low and counted, which ties UNDERRUN_CNT to the answers after any reset.
+  task automatic check_underrun_burst();
+    logic [31:0] value;
+    longint count_before;
+    int client;
+    client = -1;
+    for (int c = CLIENTS - 1; c >= 0; c--)
+      if (c >= num_clients || !cfg_enable[c]) begin
+        client = c;
+        break;
+      end
+    if (client < 0)
+      return;
+    stop_requests();
+    apb_write(ADDR_UNDERRUN, 32'h0);
+    wait_pclk(2);
+    count_before         = answers_underrun;
+    request_single = client;
+    request_mode   = REQ_SINGLE;
+    repeat (7) @(negedge odu_clk);
+    stop_requests();
+    apb_read(ADDR_UNDERRUN, value);
+    if (answers_underrun - count_before != 7)
+      fail($sformatf("7 requests for client %0d gave %0d underrun answers", client, answers_underrun - count_before));
+    if (value != 7)
+      fail($sformatf("UNDERRUN_CNT reads %0d after 7 requests for client %0d", value, client));
+  endtask
+
+  // Counters
+  // Only packets sent since the last core_clk reset count, because that reset
+  // clears every counter.
+  function automatic void count_planned();
+    for (int c = 0; c < CLIENTS; c++) begin
+      planned_drops[c]   = 0;
+      planned_len_err[c] = 0;
+    end
+    planned_bad_dest = 0;
+    for (int p = 0; p < pkt_first.size(); p++) begin
+      if (pkt_epoch[p] != reset_epoch)
+        continue;
+      if (pkt_drop[p] == DROP_DEST)
+        planned_bad_dest++;
+      else if (pkt_drop[p] == DROP_ADMIT)
+        planned_drops[pkt_client[p]]++;
+      else if (pkt_kind[p] != KIND_GOOD)
+        planned_len_err[pkt_client[p]]++;
+    end
+  endfunction
+
+  task automatic check_counters(bit exact);
+    logic [31:0] value;
+    int flush;
+    flush = flush_epoch;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c])
+        continue;
+      apb_read(client_reg(c, REG_DROPS), value);
+      if (c == CLIENTS - 1 && num_clients == CLIENTS && exact && value > planned_drops[c] && value <= planned_drops[c] + flush)
+        value = planned_drops[c];
+      if (exact ? value != planned_drops[c] : value < planned_drops[c])
+        fail($sformatf("client %0d DROP_CNT reads %0d, %0d packets are dropped at admission", c, value, planned_drops[c]));
+      apb_read(client_reg(c, REG_LEN_ERR), value);
+      if (exact ? value != planned_len_err[c] + rx_cut[c]
+                : (value < rx_cut[c] || value > planned_len_err[c] + rx_cut[c]))
+        fail($sformatf("client %0d LEN_ERR_CNT reads %0d, %0d packets are marked in error and %0d frames were cut",
+                       c, value, planned_len_err[c], rx_cut[c]));
+      apb_read(client_reg(c, REG_FRAMES), value);
+      if (exact ? value != rx_frames[c] : value < rx_frames[c] - rx_broken[c])
+        fail($sformatf("client %0d FRAME_CNT reads %0d, %0d frames received", c, value, rx_frames[c]));
+    end
+    apb_read(ADDR_BAD_DEST, value);
+    if (num_clients == CLIENTS)
+      flush = 0;
+    if (exact ? (value < planned_bad_dest || value > planned_bad_dest + flush)
+              : value > planned_bad_dest + flush)
+      fail($sformatf("BAD_DEST_CNT reads %0d, %0d packets have a client that is not built and %0d flush beats were sent",
+                     value, planned_bad_dest, flush));
+  endtask
+
+  task automatic check_underrun_total();
+    logic [31:0] value;
+    stop_requests();
+    apb_read(ADDR_UNDERRUN, value);
+    if (value != answers_underrun)
+      fail($sformatf("UNDERRUN_CNT reads %0d, %0d requests were answered with egr_data_valid low",
+                     value, answers_underrun));
+  endtask
+
+  // First cycle after a reset
+  // An APB read starts in the first pclk cycle after the release. For a pclk
+  // reset it must be served normally. After a core_clk reset the bridge may
+  // still see the core in reset for the synchronizer's cycles, so pslverr is
+  // taken as well, and a second read must then succeed.
+  task automatic first_cycle_apb(bit own_reset);
+    logic [31:0] value;
+    bit error;
+    apb_access(0, ADDR_INFO, 32'h0, value, error, 1);
+    if (!error && value != (32'h4746_0000 | num_clients))
+      fail($sformatf("INFO read in the first pclk cycle after a reset returned %08h", value));
+    if (error && own_reset)
+      fail("APB read in the first pclk cycle after presetn ended with pslverr");
+    if (error)
+      read_info();
+  endtask
+
+  // Every reset is released just after a falling pkt_clk edge, with an
+  // ingress beat offered, an egress request made in every odu_clk cycle and
+  // an APB access set up at once, so that each port sees an access in its
+  // first cycle after the release.
+  task automatic release_with_accesses(input int which);
+    @(negedge pkt_clk);
+    #(0.05);
+    if (!ing_tvalid && !extra_active) begin
+      queue_flush_beat();
+      extra_active = 1;
+      drive_beat_word(extra_beats[0]);
+    end
+    case (which)
+      0:       pkt_rst_n  = 1;
+      1:       core_rst_n = 1;
+      2:       odu_rst_n  = 1;
+      default: presetn    = 1;
+    endcase
+    fork
+      first_cycle_apb(which == 3);
+      begin
+        @(pkt_sample);
+        if (!ing_tvalid)
+          fail("no ingress beat offered in the first pkt_clk cycle after the reset");
+      end
+      begin
+        @(odu_sample);
+        if (request_mode == REQ_OFF || !egr_req_valid)
+          fail("no egress request in the first odu_clk cycle after the reset");
+      end
+    join
+  endtask
+
+  // A reset is taken mid-packet once a fifth of the packets are sent. The
+  // packet should be long enough to start its frame before its last beat,
+  // and is taken at once if that frame is already seen leaving.
+  task automatic wait_frame_in_progress();
+    realtime give_up;
+    while (packets_done * 5 < pkt_first.size())
+      @(negedge pkt_clk);
+    give_up = $realtime + 4000.0;
+    forever begin
+      @(negedge pkt_clk);
+      if (drive_packet >= 0 && !extra_active && pkt_drop[drive_packet] == DROP_NONE
+          && pkt_beats[drive_packet] - drive_beat >= 4 && drive_beat >= 2) begin
+        int c;
+        bit long_packet;
+        c = pkt_client[drive_packet];
+        long_packet = pkt_beats[drive_packet] >= 30 && drive_beat >= pkt_beats[drive_packet] - 6;
+        if (rx_header_index[c] == pkt_frame[drive_packet] && rx_payload[c])
+          return;
+        if (long_packet && $realtime > give_up - 2000.0) begin
+          note("frame start not yet seen at the egress; reset taken late in a long packet");
+          return;
+        end
+        if ($realtime > give_up) begin
+          note("no long packet found; reset taken mid-packet");
+          return;
+        end
+      end
+      if ($realtime > give_up + 3000.0) begin
+        fail("no packet in progress to take the reset in");
+        return;
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_reset_pkt();
+    int c, frame;
+    wait_frame_in_progress();
+    c     = pkt_client[drive_packet];
+    frame = pkt_frame[drive_packet];
+    #(0.37);
+    pkt_rst_n = 0;
+    open_loss(LOSS_PKT);
+    if (rx_header_index[c] == frame && rx_payload[c])
+      loss_must_deliver[c] = frame;
+    note($sformatf("pkt_rst_n asserted, client %0d packet %0d beat %0d of %0d, frame started %0d",
+                   c, pkt_order[drive_packet], drive_beat, pkt_beats[drive_packet], loss_must_deliver[c] >= 0));
+    repeat (24) @(negedge pkt_clk);
+    release_with_accesses(0);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit error;
+    int waits;
+    wait_frame_in_progress();
+    note($sformatf("core_rst_n asserted, client %0d packet %0d beat %0d of %0d",
+                   pkt_client[drive_packet], pkt_order[drive_packet], drive_beat, pkt_beats[drive_packet]));
+    #(0.29);
+    core_rst_n = 0;
+    open_loss(LOSS_CORE);
+    for (int i = 0; i < CLIENTS; i++)
+      bench_enabled[i] = 0;
+    apb_access(0, ADDR_INFO, 32'h0, value, error);
+    if (!error)
+      fail("APB read during a core_clk reset ended without pslverr");
+    // At once is read as without waiting on the core: one registered cycle of
+    // the bridge is allowed.
+    if (apb_last_waits > 1)
+      fail($sformatf("APB read during a core_clk reset took %0d wait cycles, not at once", apb_last_waits));
+    wait_pclk(2);
+    release_with_accesses(1);
+
+    // registers after the reset
+    apb_read(client_reg(0, REG_CTRL), value);
+    if (value != 0)
+      fail($sformatf("client 0 CTRL reads %08h after a core_clk reset", value));
+    apb_read(client_reg(0, REG_BUF), value);
+    if (value != 0)
+      fail($sformatf("client 0 BUF_REGION reads %08h after a core_clk reset", value));
+    flush_epoch = 0;
+    program_clients();
+  endtask
+
+  task automatic run_reset_odu();
+    int started;
+    do begin
+      #(200.0);
+      started = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (expect_length[c].size() > 4 && rx_next[c] < 3)
+          started = 0;
+    end while (!started);
+    @(negedge odu_clk);
+    #(0.41);
+    odu_rst_n = 0;
+    open_loss(LOSS_ODU);
+    note("odu_rst_n asserted");
+    repeat (12) @(negedge odu_clk);
+    release_with_accesses(2);
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] value;
+    bit error;
+    int c;
+    logic [31:0] new_ramp;
+    c = 0;
+    while (c < num_clients && !cfg_enable[c])
+      c++;
+    #(2000.0);
+    new_ramp = reg_ramp[c] ^ 32'h0000_0101;
+    fork
+      apb_access(1, client_reg(c, REG_RAMP), new_ramp, value, error);
+      begin
+        wait (apb_psel && apb_penable);
+        @(negedge pclk);
+        if (apb_pready === 1'b1)
+          note("the APB write ended before presetn could cut it");
+        #(0.5);
+        presetn = 0;
+      end
+    join
+    if (!apb_abandoned)
+      note("the APB access completed before presetn");
+    apb_psel    = 0;
+    apb_penable = 0;
+    wait_pclk(3);
+    release_with_accesses(3);
+
+    // configuration kept
+    for (int i = 0; i < num_clients; i++) begin
+      if (!cfg_enable[i])
+        continue;
+      apb_read(client_reg(i, REG_CTRL), value);
+      if (value != 1)
+        fail($sformatf("client %0d CTRL reads %08h after presetn", i, value));
+      apb_read(client_reg(i, REG_BUF), value);
+      if (value != reg_buf[i])
+        fail($sformatf("client %0d BUF_REGION reads %08h after presetn, written %08h", i, value, reg_buf[i]));
+      apb_read(client_reg(i, REG_STG), value);
+      if (value != reg_stg[i])
+        fail($sformatf("client %0d STG_REGION reads %08h after presetn, written %08h", i, value, reg_stg[i]));
+      apb_read(client_reg(i, REG_RATE), value);
+      if (value != cfg_rate[i])
+        fail($sformatf("client %0d RATE reads %08h after presetn", i, value));
+      apb_read(client_reg(i, REG_XOFF), value);
+      if (value != cfg_xoff[i])
+        fail($sformatf("client %0d XOFF_WORDS reads %08h after presetn", i, value));
+      apb_read(client_reg(i, REG_RAMP), value);
+      if (value != reg_ramp[i] && !(i == c && value == new_ramp))
+        fail($sformatf("client %0d RAMP reads %08h after presetn, written %08h", i, value, reg_ramp[i]));
+    end
+  endtask
+
+  // Hitless resize
+  // The rate moves by RAMP every 256 core_clk cycles and lands exactly on the
+  // new value. The requester follows STATUS, as the framer's schedule would.
+  task automatic resize(int c, int other, int target, int other_target, int step);
+    logic [31:0] value;
+    realtime start_ns, landed_ns;
+    int previous, steps, up, other_previous;
+    bit landed;
+    apb_write(client_reg(c, REG_RAMP), 32'(step));
+    if (other >= 0)
+      apb_write(client_reg(other, REG_RAMP), 32'(step));
+    up       = target > current_rate[c];
+    previous = current_rate[c];
+    other_previous = other >= 0 ? current_rate[other] : 0;
+    steps    = ((up ? target - previous : previous - target) + step - 1) / step;
+    apb_write(client_reg(c, REG_RATE), 32'(target));
+    start_ns = $realtime;
+    if (other >= 0)
+      apb_write(client_reg(other, REG_RATE), 32'(other_target));
+    landed = 0;
+    while (!landed) begin
+      apb_read(client_reg(c, REG_STATUS), value);
+      if (up ? (int'(value[15:0]) < previous || int'(value[15:0]) > target)
+             : (int'(value[15:0]) > previous || int'(value[15:0]) < target))
+        fail($sformatf("client %0d STATUS rate %04h leaves the ramp from %04h to %04h", c, value[15:0], previous, target));
+      else if (int'(value[15:0]) != target && (up ? int'(value[15:0]) - previous : previous - int'(value[15:0])) % step != 0)
+        fail($sformatf("client %0d STATUS rate %04h is not a whole number of steps of %04h from %04h",
+                       c, value[15:0], step, previous));
+      if (value[16] != (int'(value[15:0]) != target))
+        fail($sformatf("client %0d STATUS ramp bit %0d with rate %04h and RATE %04h", c, value[16], value[15:0], target));
+      current_rate[c] = int'(value[15:0]);
+      if (other >= 0) begin
+        logic [31:0] other_value;
+        apb_read(client_reg(other, REG_STATUS), other_value);
+        current_rate[other] = int'(other_value[15:0]);
+      end
+      if (int'(value[15:0]) == target) begin
+        landed    = 1;
+        landed_ns = $realtime;
+      end
+      if ($realtime - start_ns > (steps + 4) * RAMP_INTERVAL * core_period + 2000.0) begin
+        fail($sformatf("client %0d ramp from %04h to %04h by %04h not landed after %0.0f ns",
+                       c, previous, target, step, $realtime - start_ns));
+        landed = 1;
+      end
+    end
+    if (landed_ns - start_ns < (steps - 1) * RAMP_INTERVAL * core_period)
+      fail($sformatf("client %0d ramp of %0d steps landed after %0.0f ns", c, steps, landed_ns - start_ns));
+    note($sformatf("client %0d rate %04h to %04h in %0d steps landed after %0.0f ns",
+                   c, previous, target, steps, landed_ns - start_ns));
+    if (other >= 0) begin
+      do begin
+        apb_read(client_reg(other, REG_STATUS), value);
+        current_rate[other] = int'(value[15:0]);
+      end while (int'(value[15:0]) != other_target && $realtime - start_ns < (steps + 8) * RAMP_INTERVAL * core_period + 4000.0);
+      if (int'(value[15:0]) != other_target)
+        fail($sformatf("client %0d ramp to %04h did not land", other, other_target));
+    end
+  endtask
+
+  // Highest rate whose staging target (17 ns of drain plus two words) fits a
+  // staging region of the given size.
+  function automatic int rate_limit(int words);
+    return int'((real'(words - 2) - 0.01) / (REFILL_LOOP_NS / ODU_PERIOD) * 65536.0);
+  endfunction
+
+  task automatic run_resize();
+    int up, down, headroom, best, delta, step;
+    logic [31:0] value;
+    up       = -1;
+    down     = -1;
+    best     = 0;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c]) begin
+        headroom = rate_limit(cfg_stg_size[c]) - cfg_rate[c];
+        if (up < 0 || headroom > best) begin
+          up   = c;
+          best = headroom;
+        end
+      end
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && c != up && (down < 0 || cfg_rate[c] > cfg_rate[down]))
+        down = c;
+    while (!window_open)
+      #(200.0);
+    #(1000.0);
+    if (down >= 0 && best > 0) begin
+      delta = best < cfg_rate[down] / 2 ? best : cfg_rate[down] / 2;
+      step  = cfg_ramp[up] > 0 ? cfg_ramp[up] : 1;
+      if (delta / step > 16)
+        step = (delta + 15) / 16;
+      resize(up, down, cfg_rate[up] + delta, cfg_rate[down] - delta, step);
+      #(1000.0);
+      resize(up, down, cfg_rate[up], cfg_rate[down], step);
+    end
+    else begin
+      delta = cfg_rate[up] / 2;
+      step  = cfg_ramp[up] > 0 ? cfg_ramp[up] : 1;
+      if (delta / step > 16)
+        step = (delta + 15) / 16;
+      resize(up, -1, cfg_rate[up] - delta, 0, step);
+      #(1000.0);
+      resize(up, -1, cfg_rate[up], 0, step);
+    end
+    #(1000.0);
+
+    // rejected region writes
+    apb_write(client_reg(up, REG_STG), reg_stg[up] ^ 32'h0001_0000, 1);
+    apb_read(client_reg(up, REG_STG), value);
+    if (value != reg_stg[up])
+      fail($sformatf("client %0d STG_REGION reads %08h after a rejected write, was %08h", up, value, reg_stg[up]));
+    apb_write(client_reg(up, REG_BUF), reg_buf[up] ^ 32'h0004_0000, 1);
+    apb_read(client_reg(up, REG_BUF), value);
+    if (value != reg_buf[up])
+      fail($sformatf("client %0d BUF_REGION reads %08h after a rejected write, was %08h", up, value, reg_buf[up]));
+    for (int c = 0; c < num_clients; c++)
+      if (!cfg_enable[c]) begin
+        logic [31:0] count_before;
+        apb_read(client_reg(c, REG_STG), count_before);
+        apb_write(client_reg(c, REG_STG), {9'h0, 7'd8, 10'h0, 6'd60}, 1);
+        apb_write(client_reg(c, REG_STG), {9'h0, 7'd0, 10'h0, 6'd0}, 1);
+        apb_read(client_reg(c, REG_STG), value);
+        if (value != count_before)
+          fail($sformatf("client %0d STG_REGION reads %08h after rejected writes, was %08h", c, value, count_before));
+        apb_write(client_reg(c, REG_BUF), {5'h0, 11'd8, 6'h0, 10'd2}, 1);
+        apb_write(client_reg(c, REG_BUF), {5'h0, 11'd8, 6'h0, 10'd1020}, 1);
+        break;
+      end
+    apb_read(12'h00C, value, 1);
+    apb_write(12'h0FC, 32'h1, 1);
+    apb_read(client_reg(num_clients, REG_CTRL), value, 1);
+    apb_read(client_reg(0, 12'h28), value, 1);
+  endtask
+
+  task automatic run_stage_odd();
+    while (!window_open)
+      #(200.0);
+    request_mode = REQ_GAPS;
+    #(3000.0);
+    request_mode = REQ_BURSTS;
+    #(3000.0);
+    request_mode = REQ_PROPORTIONAL;
+  endtask
+
+  task automatic run_xoff();
+    int client;
+    longint count_before;
+    #(4000.0);
+    client = -1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && (client < 0 || cfg_stg_size[c] < cfg_stg_size[client]))
+        client = c;
+    request_mode   = REQ_OFF;
+    repeat (2) @(negedge odu_clk);
+    count_before         = underruns_client[client];
+    request_single = client;
+    request_mode   = REQ_SINGLE;
+    repeat (40 + 8 * cfg_stg_size[client]) @(negedge odu_clk);
+    request_mode   = REQ_PROPORTIONAL;
+    note($sformatf("client %0d, staging %0d words, requested in every slot: %0d underruns",
+                   client, cfg_stg_size[client], underruns_client[client] - count_before));
+    if (underruns_client[client] == count_before)
+      fail($sformatf("client %0d requested in every slot with %0d staging words never underran",
+                     client, cfg_stg_size[client]));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Figures
+  // ---------------------------------------------------------------------------
+  function automatic real window_gbps();
+    if (!window_open || !window_closed || window_end_ns <= window_start_ns)
+      return 0.0;
+    return real'(window_end_bytes - window_start_bytes) * 8.0 / (window_end_ns - window_start_ns);
+  endfunction
+
+  task automatic report_workload();
+    real gbps;
+    gbps = window_gbps();
+    $display("FIGURE egress_gbps %0.2f", gbps);
+    note($sformatf("steady window %0.0f ns to %0.0f ns, %0d frame bytes", window_start_ns, window_end_ns,
+                   window_end_bytes - window_start_bytes));
+    if (!window_closed)
+      fail("the workload never reached a steady window");
+    else if (gbps < EGRESS_BAR_GBPS)
+      fail($sformatf("egress carries %0.2f Gb/s of GFP frames, the bar is %0.1f Gb/s", gbps, EGRESS_BAR_GBPS));
+  endtask
+
+  // Ingress-limited rate
+  // The ingress moves one beat per pkt_clk cycle and a packet of L bytes takes
+  // 1 + ceil(L/16) beats, so frames can leave at 7.2 Gb/s x frame bytes /
+  // (1 + ceil(L/16)), never above the egress rate. The formula is taken over
+  // the packets sent in the window. The bytes held between ingress and egress
+  // may differ at the two ends of the window, which moves the measured rate
+  // by that difference over the window's bytes. The tolerance is that share
+  // plus 1% for the window's edges, which fall on byte and beat boundaries.
+  task automatic report_short();
+    real gbps, bound, tolerance, egress_gbps;
+    longint delivered, backlog_change;
+    gbps        = window_gbps();
+    delivered   = window_end_bytes - window_start_bytes;
+    egress_gbps = 128.0 / ODU_PERIOD;
+    bound       = 8.0 / PKT_PERIOD * real'(window_sent_bytes) / real'(window_sent_beats > 0 ? window_sent_beats : 1);
+    if (bound > egress_gbps)
+      bound = egress_gbps;
+    backlog_change = window_end_backlog - window_start_backlog;
+    if (backlog_change < 0)
+      backlog_change = -backlog_change;
+    tolerance = 0.01 + real'(backlog_change) / real'(delivered + 1);
+    $display("FIGURE short_gbps %0.2f", gbps);
+    $display("FIGURE short_bound_gbps %0.2f", bound);
+    note($sformatf("short packets: %0.2f Gb/s measured over %0d bytes, %0.2f Gb/s by the ingress formula, tolerance %0.1f%%",
+                   gbps, delivered, bound, 100.0 * tolerance));
+    if (!window_closed)
+      fail("the short-packet run never reached a steady window");
+    else if (tolerance > 0.05)
+      fail($sformatf("the bytes held changed by %0d over a window of %0d bytes, too much to measure the rate",
+                     backlog_change, delivered));
+    else if (gbps < bound * (1.0 - tolerance) || gbps > bound * (1.0 + tolerance))
+      fail($sformatf("short packets deliver %0.2f Gb/s, the ingress formula gives %0.2f Gb/s (tolerance %0.1f%%)",
+                     gbps, bound, 100.0 * tolerance));
+  endtask
+
+  // Full rate of the largest packets: a client that carries them must not
+  // send idle frames in the steady window.
+  task automatic report_region();
+    int largest;
+    real idle_share;
+    largest = -1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && expect_length[c].size() > 2
+          && (largest < 0 || max_packet_words[c] > max_packet_words[largest]))
+        largest = c;
+    if (largest < 0 || !window_closed)
+      return;
+    idle_share = real'(window_end_idle[largest] - window_start_idle[largest])
+               / real'(window_end_idle[largest] - window_start_idle[largest]
+                       + window_end_client[largest] - window_start_client[largest] + 1);
+    note($sformatf("client %0d, largest packet %0d words: %0.2f%% idle bytes in the steady window",
+                   largest, max_packet_words[largest], 100.0 * idle_share));
+    if (idle_share > 0.02)
+      fail($sformatf("client %0d with packets of %0d words sends %0.1f%% idle bytes in the steady window",
+                     largest, max_packet_words[largest], 100.0 * idle_share));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main sequence
+  // ---------------------------------------------------------------------------
+  initial begin : main
+    string cases_root, case_name;
+    bit reset_run;
+    void'($value$plusargs("test=%s", test_name));
+    case_name = test_name;
+    void'($value$plusargs("case=%s", case_name));
+    cases_root = "tests/cases";
+    void'($value$plusargs("cases=%s", cases_root));
+    case_dir = {cases_root, "/", case_name};
+    reset_run = test_name.substr(0, 4) == "reset";
+
+    build_crc_tables();
+    for (int c = 0; c < CLIENTS; c++) begin
+      bench_enabled[c]       = 0;
+      bench_live[c]          = 0;
+      xoff_settle[c]         = 64;
+      xoff_cycles[c]         = 0;
+      current_rate[c]        = 0;
+      next_packet[c]         = 0;
+      words_sent[c]          = 0;
+      words_delivered[c]     = 0;
+      rx_next[c]             = 0;
+      rx_frames[c]           = 0;
+      rx_cut[c]              = 0;
+      rx_skipped[c]          = 0;
+      rx_broken[c]           = 0;
+      rx_header_index[c]     = -1;
+      rx_stream_bytes[c]     = 0;
+      underruns_client[c]    = 0;
+      egress_words[c]        = 0;
+      frame_bytes_client[c]  = 0;
+      idle_bytes_client[c]   = 0;
+      xoff_rose[c]           = 0;
+      xoff_fell[c]           = 0;
+      close_loss(c);
+      rx_restart(c);
+    end
+    for (int i = 0; i < 5; i++) begin
+      request_valid[i]    = 0;
+      request_client[i]   = 0;
+      request_in_reset[i] = 0;
+    end
+    xoff_previous = '1;
+
+    load_config();
+    load_ingress();
+    for (int c = 0; c < CLIENTS; c++)
+      load_expect(c);
+
+    initial_reset();
+    wait_pclk(2);
+    read_info();
+    parse_packets();
+    check_case();
+    note($sformatf("run %s: %0d clients, %0d packets in %0d beats", test_name, num_clients, pkt_first.size(),
+                   beats.size()));
+    program_clients();
+
+    driver_reaction = test_name == "xoff" ? XOFF_REACTION - 2 : 0;
+    if (test_name == "tlast" || test_name == "stage_odd")
+      driver_gap_percent = 10;
+
+    // Reset runs keep the ingress below the egress rate, so that frames leave
+    // while their packets still arrive.
+    if (reset_run)
+      driver_pace = 1;
+    start_traffic(REQ_PROPORTIONAL);
+
+    case (test_name)
+      "reset_pkt":  run_reset_pkt();
+      "reset_core": run_reset_core();
+      "reset_odu":  run_reset_odu();
+      "reset_apb":  run_reset_apb();
+      "resize":     run_resize();
+      "stage_odd":  run_stage_odd();
+      "xoff":       run_xoff();
+      default:      ;
+    endcase
+
+    wait_all_frames();
+    settle_losses();
+    report_owed_frames();
+    stop_requests();
+
+    // results
+    for (int c = 0; c < num_clients; c++)
+      if (expect_length[c].size() > 0 || rx_frames[c] > 0)
+        note($sformatf("client %0d: %0d frames, %0d cut, %0d lost, %0d broken, %0d underruns, %0d words",
+                       c, rx_frames[c], rx_cut[c], rx_skipped[c], rx_broken[c], underruns_client[c], egress_words[c]));
+    if (test_name == "workload")
+      report_workload();
+    if (test_name == "short")
+      report_short();
+    if (test_name == "region")
+      report_region();
+    if (test_name == "tlast")
+      note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
+    if (test_name == "tlast" && pad_checks == 0) begin
+      bit early;
+      early = 0;
+      for (int p = 0; p < pkt_first.size(); p++)
+        if (pkt_kind[p] == KIND_EARLY && pkt_drop[p] == DROP_NONE)
+          early = 1;
+      if (early)
+        fail("no early ing_tlast was checked for its pad cycles");
+    end
+    if (test_name == "xoff") begin
+      bit toggled;
+      toggled = 0;
+      for (int c = 0; c < num_clients; c++)
+        if (xoff_rose[c] && xoff_fell[c])
+          toggled = 1;
+      if (!toggled)
+        fail("no client saw ing_xoff rise and fall again");
+    end
+    if (test_name == "reset_pkt") begin
+      int cuts;
+      cuts = 0;
+      for (int c = 0; c < num_clients; c++)
+        cuts += rx_cut[c];
+      note($sformatf("%0d frames completed with zeros after the ingress reset", cuts));
+    end
+
+    count_planned();
+    if (!reset_run)
+      check_underrun_total();
+    check_counters(!reset_run);
+    check_underrun_burst();
+    finish_run();
+  end
+
+endmodule
