@@ -51,7 +51,8 @@ Port                   Dir    Width  Function
 =====================  =====  =====  ==========================================================
 
 A packet is one descriptor beat followed by ceil(L/16) data beats, where L is the packet length in
-bytes given by the descriptor. Packet byte j is in data beat floor(j/16), lane j mod 16. Once the
+bytes given by the descriptor. Data beats are numbered from 1, so packet byte j is in data beat
+floor(j/16) + 1, lane j mod 16. Once the
 descriptor has been sent, ``ing_tvalid`` stays high up to and including the beat with ``ing_tlast``,
 so the beats of one packet are sent in consecutive cycles while ``ing_tready`` is high. Packets
 never interleave, and gaps are allowed between packets only. ``ing_tdest`` is
