@@ -9,12 +9,18 @@ from dataclasses import dataclass, field
 # ------------------------------------------------------------------------------
 
 WORD_BYTES        = 16
-NUM_CLIENTS       = 12
+NUM_CLIENTS       = 8
 CLIENT_SLOTS      = 16
 BUFFER_WORDS      = 1024
 STAGING_WORDS     = 64
 MAX_LENGTH        = 16368
-XOFF_REACTION     = 20
+START_BYTES       = 256
+
+# XOFF reaction of the switch and the block's own XOFF latency, estimated in
+# the specification, both in pkt_clk cycles at one beat per cycle
+XOFF_REACTION     = 15
+XOFF_LATENCY      = 12
+XOFF_INFLOW_WORDS = XOFF_REACTION + XOFF_LATENCY
 
 CRC16_POLY        = 0x1021
 CRC32_POLY        = 0x04C11DB7
@@ -24,6 +30,7 @@ SCRAMBLER_DELAY   = 43
 
 RATE_ONE          = 65536
 RAMP_INTERVAL     = 256
+CORE_CLK_KHZ      = 1_000_000
 ODU_CLK_KHZ       = 818_700
 PKT_CLK_KHZ       = 900_000
 REFILL_LOOP_PS    = 17_000
@@ -31,6 +38,7 @@ STAGING_SPARE     = 2
 
 EGRESS_GBPS       = ODU_CLK_KHZ * 128 / 1e6
 INGRESS_GBPS      = PKT_CLK_KHZ * 128 / 1e6
+READ_PORT_GBPS    = CORE_CLK_KHZ * 128 / 1e6
 
 
 def ceil_div(numerator, denominator):
@@ -539,12 +547,42 @@ def frame_bytes(length, pfi):
     return length + (12 if pfi else 8)
 
 
+def words_per_frame_rate(port_gbps, packets):
+    frame_total = sum(frame_bytes(length, pfi) for length, pfi in packets)
+    word_total = sum(1 + data_words(length) for length, _ in packets)
+    return port_gbps / WORD_BYTES * frame_total / word_total
+
+
 def ingress_limited_gbps(packets):
     """Frame rate that the ingress can feed, 7.2 Gb/s x frame bytes per beat,
     summed over (length, pfi) pairs."""
-    frame_total = sum(frame_bytes(length, pfi) for length, pfi in packets)
-    beat_total = sum(1 + data_words(length) for length, _ in packets)
-    return INGRESS_GBPS / WORD_BYTES * frame_total / beat_total
+    return words_per_frame_rate(INGRESS_GBPS, packets)
+
+
+def read_port_limited_gbps(packets):
+    """Frame rate that one buffer read per core cycle can feed, 8.0 Gb/s x
+    frame bytes per word read, the descriptor word included."""
+    return words_per_frame_rate(READ_PORT_GBPS, packets)
+
+
+# ------------------------------------------------------------------------------
+# Buffer region and XOFF threshold
+# ------------------------------------------------------------------------------
+
+def xoff_words(largest_length):
+    """Words still free when ing_xoff rises: the largest packet with its
+    descriptor and the inflow W of the XOFF reaction and latency."""
+    return 1 + data_words(largest_length) + XOFF_INFLOW_WORDS
+
+
+def region_words_needed(largest_length):
+    """Region that carries its largest packet at the full ingress rate: the
+    XOFF threshold and 256 bytes from which the next frame can start."""
+    return xoff_words(largest_length) + START_BYTES // WORD_BYTES
+
+
+def largest_at_full_rate(size):
+    return WORD_BYTES * (size - region_words_needed(0))
 
 
 class RateRamp:

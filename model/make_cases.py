@@ -3,8 +3,8 @@
 # make_cases.py : writes the testbench cases under tests/cases
 # ------------------------------------------------------------------------------
 
+import argparse
 import random
-import sys
 import textwrap
 from dataclasses import dataclass, field
 from pathlib import Path
@@ -14,13 +14,10 @@ from gfp_model import Beat, ClientConfig, data_words, WORD_BYTES
 
 CASES_DIR         = Path(__file__).resolve().parent.parent / "tests" / "cases"
 GENERATOR         = "model/make_cases.py"
+BUILT_FOR         = "Written for NUM_CLIENTS = {}."
 
-EQUAL_BUF_WORDS   = 84
 EQUAL_STG_WORDS   = 4
-EQUAL_RATE        = model.RATE_ONE // 12
-# block's own XOFF latency as estimated in the specification, pkt_clk cycles
-XOFF_LATENCY      = 12
-XOFF_INFLOW_WORDS = model.XOFF_REACTION + XOFF_LATENCY
+LONGEST_WORKLOAD  = 640
 
 # ------------------------------------------------------------------------------
 # Packets
@@ -129,8 +126,22 @@ def stream_order(queues, rates, clients):
 # Configuration
 # ------------------------------------------------------------------------------
 
-def equal_clients(count, buf_words=EQUAL_BUF_WORDS, stg_words=EQUAL_STG_WORDS,
-                  rate=EQUAL_RATE):
+def equal_buffer_words(count):
+    """Equal buffer regions for count clients, in whole multiples of four words."""
+    return model.BUFFER_WORDS // count // 4 * 4
+
+
+def equal_rate(count):
+    return model.RATE_ONE // count
+
+
+def longest_packet(buf_words, cap=LONGEST_WORKLOAD):
+    return min(cap, model.largest_at_full_rate(buf_words))
+
+
+def equal_clients(count, buf_words=None, stg_words=EQUAL_STG_WORDS, rate=None):
+    buf_words = equal_buffer_words(count) if buf_words is None else buf_words
+    rate = equal_rate(count) if rate is None else rate
     clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
     for client in range(count):
         clients[client] = ClientConfig(
@@ -156,11 +167,12 @@ def place_regions(clients, buf_sizes=None, stg_sizes=None):
 
 def admitted(packet, clients):
     words = 1 + data_words(packet.length)
-    return 0 < packet.length and words <= clients[packet.dest].buf_size
+    cfg = clients[packet.dest]
+    return cfg.enable and 0 < packet.length and words <= cfg.buf_size
 
 
 def set_xoff(case):
-    """XOFF_WORDS = 1 + ceil(Lmax/16) + W for every enabled client.
+    """XOFF_WORDS by the rule of the specification for every enabled client.
 
     Lmax leaves out a first packet of more than W data beats. Its region is
     empty when it arrives, and ing_xoff has risen before its last beat."""
@@ -168,16 +180,16 @@ def set_xoff(case):
     seen = set()
     for packet in case.packets:
         client = packet.dest
-        if client >= model.NUM_CLIENTS or not admitted(packet, case.clients):
+        if client >= case.num_clients or not admitted(packet, case.clients):
             continue
-        if client in seen or data_words(packet.length) <= XOFF_INFLOW_WORDS:
+        if client in seen or data_words(packet.length) <= model.XOFF_INFLOW_WORDS:
             largest[client] = max(largest.get(client, 0), packet.length)
         seen.add(client)
 
     for client, cfg in enumerate(case.clients):
         if not cfg.enable:
             continue
-        cfg.xoff_words = 1 + data_words(largest.get(client, 0)) + XOFF_INFLOW_WORDS
+        cfg.xoff_words = model.xoff_words(largest.get(client, 0))
         if cfg.xoff_words > cfg.buf_size:
             raise ValueError(f"{case.name}: client {client} needs XOFF_WORDS "
                              f"{cfg.xoff_words} above its region of {cfg.buf_size}")
@@ -189,208 +201,287 @@ def set_xoff(case):
 
 @dataclass
 class Case:
-    name:     str
-    seed:     int
-    summary:  str
-    clients:  list
-    packets:  list = field(default_factory=list)
-    rates:    bool = False
-    notes:    list = field(default_factory=list)
+    name:        str
+    seed:        int
+    num_clients: int
+    summary:     str
+    clients:     list
+    packets:     list = field(default_factory=list)
+    rates:       bool = False
+    notes:       list = field(default_factory=list)
 
 
-def case_workload():
+def case_workload(n=model.NUM_CLIENTS):
     rng = random.Random(1001)
-    case = Case("workload", 1001,
+    clients = equal_clients(n)
+    buf_words = clients[0].buf_size
+    longest = longest_packet(buf_words)
+    case = Case("workload", 1001, n,
                 "Sustained workload. Every client stays backlogged while the ingress runs.",
-                equal_clients(12), rates=True)
-    queues = {c: random_packets(rng, c, 18, 256, 640) for c in range(12)}
-    case.packets = stream_order(queues, [EQUAL_RATE] * 12, case.clients)
+                clients, rates=True)
+    queues = {c: random_packets(rng, c, 20, 256, longest) for c in range(n)}
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes.append(
-        "Requests go to clients 0 to 11 in turn, one in every odu_clk slot. The ingress "
-        "feeds frames faster than the egress drains them, so XOFF paces it and every "
-        "client stays backlogged until the ingress runs out. The steady part ends when "
-        "the last ingress beat is accepted.")
+        f"All {n} clients are live with equal buffer regions of {buf_words} words, staging "
+        f"regions of {EQUAL_STG_WORDS} words and RATE {equal_rate(n)}. Requests go to "
+        f"clients 0 to {n - 1} in turn, one in every odu_clk slot. The ingress feeds frames "
+        "faster than the egress drains them, so XOFF paces it and every client stays "
+        "backlogged until the ingress runs out. The steady part starts once every client "
+        "has delivered two frames and ends when the first client has delivered all its "
+        "frames.")
     return case
 
 
-def case_short():
+def case_short(n=model.NUM_CLIENTS):
     rng = random.Random(1002)
-    case = Case("short", 1002,
+    case = Case("short", 1002, n,
                 "Short packets. The ingress limits the rate of frames.",
-                equal_clients(12), rates=True)
+                equal_clients(n), rates=True)
     queues = {c: [make_packet(rng, c, WORD_BYTES * rng.randint(4, 11) + rng.randint(1, 4))
-                  for _ in range(24)] for c in range(12)}
-    case.packets = stream_order(queues, [EQUAL_RATE] * 12, case.clients)
+                  for _ in range(24)] for c in range(n)}
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes.append(
         "Every length lies 1 to 4 bytes past a whole number of words, so the last data "
         "beat of each packet is nearly empty and the ingress-limited rate stays clearly "
         "below the egress rate. The testbench drives the ingress without gaps and "
-        "requests a word in every odu_clk slot, clients 0 to 11 in turn. The measured "
-        "rate of frames must then match the ingress-limited rate below.")
+        f"requests a word in every odu_clk slot, clients 0 to {n - 1} in turn. The "
+        "measured rate of frames must then match the ingress-limited rate below.")
     return case
 
 
-def case_resize():
+def case_resize(n=model.NUM_CLIENTS):
     rng = random.Random(1003)
-    low, high, others, ramp = EQUAL_RATE, model.RATE_ONE // 4, 4468, 1024
-    clients = equal_clients(12, rate=others)
-    clients[0].rate = low
-    clients[0].ramp = ramp
-    buf_sizes = {c: 164 if c == 0 else 76 for c in range(12)}
-    stg_sizes = {c: model.staging_words_needed(high if c == 0 else others) for c in range(12)}
+    low, ramp = equal_rate(n), 1024
+    high = 2 * low
+    live = n - 1
+    others = (model.RATE_ONE - low - high) // (live - 2)
+    clients = equal_clients(live, rate=others)
+    clients[0].rate, clients[0].ramp = low, ramp
+    clients[1].rate, clients[1].ramp = high, ramp
+    big = (3 * equal_buffer_words(n) // 2) // 4 * 4
+    small = (model.BUFFER_WORDS - 2 * big) // (live - 2) // 4 * 4
+    buf_sizes = {c: big if c < 2 else small for c in range(live)}
+    stg_sizes = {c: model.staging_words_needed(high if c < 2 else others) for c in range(live)}
     place_regions(clients, buf_sizes, stg_sizes)
-    case = Case("resize", 1003,
-                "Hitless resize of client 0 up and down in mid-traffic, and rejected "
-                "region writes.", clients)
+    case = Case("resize", 1003, n,
+                "Hitless resize of clients 0 and 1 up and down in mid-traffic, and rejected "
+                "register writes.", clients)
 
-    queues = {0: random_packets(rng, 0, 32, 256, 640)}
-    queues.update({c: random_packets(rng, c, 14, 256, 640) for c in range(1, 12)})
-    order_rates = [2 * others if c == 0 else others for c in range(12)]
+    longest = longest_packet(small)
+    queues = {c: random_packets(rng, c, 32, 256, longest_packet(big)) for c in range(2)}
+    queues.update({c: random_packets(rng, c, 14, min(256, longest), longest)
+                   for c in range(2, live)})
+    queues[live - 1].insert(6, make_packet(rng, live - 1, 200, "dest", live, pfi=1))
+    order_rates = [(low + high) // 2 if c < 2 else others for c in range(live)]
     case.packets = stream_order(queues, order_rates, case.clients)
     set_xoff(case)
 
     up = model.ramp_steps(low, high, ramp)
     down = model.ramp_steps(high, low, ramp)
+    total = low + high + others * (live - 2)
     case.notes += [
-        f"Client 0 starts at RATE {low} with RAMP {ramp}, and its staging region is sized "
-        f"for RATE {high}, the highest rate it reaches. Clients 1 to 11 stay at RATE "
-        f"{others}. The testbench requests words for each client in proportion to its "
-        "current rate.",
-        f"About 1.5 us after the first ingress beat the testbench writes RATE {high} "
-        f"(0x{high:04x}) to client 0 (address 0x10c). The current rate in STATUS[15:0] "
-        f"then takes {len(up)} steps of {model.RAMP_INTERVAL} core_clk cycles: "
-        + ", ".join(map(str, up)) + ". STATUS[16] is high until it lands.",
-        f"About 4.5 us after the first beat it writes RATE {low} (0x{low:04x}), and the "
-        f"rate comes down in {len(down)} steps: " + ", ".join(map(str, down)) + ".",
-        "Every frame of client 0 must arrive intact through both ramps.",
-        "Rejected writes, made while client 0 is enabled: BUF_REGION (0x104) with "
-        f"0x{model.ClientConfig(buf_size=80).buf_region_register():08x} and STG_REGION "
-        f"(0x108) with 0x{model.ClientConfig(stg_size=8).stg_region_register():08x}. "
-        "Each ends with apb_pslverr high, and the registers read back "
-        f"0x{clients[0].buf_region_register():08x} and "
-        f"0x{clients[0].stg_region_register():08x}. Traffic is not disturbed.",
+        f"Client 0 starts at RATE {low} and client 1 at RATE {high}, both with RAMP {ramp} "
+        f"and staging regions sized for RATE {high}. Clients 2 to {live - 1} stay at RATE "
+        f"{others}, so the rates add up to {total}. Client {n - 1} stays disabled, and the "
+        "one packet sent to it is dropped and counted in its DROP_CNT. The testbench "
+        "requests words for each client in proportion to its current rate as STATUS "
+        "reports it.",
+        f"Once every client has delivered two frames, the testbench writes RATE {high} "
+        f"(0x{high:04x}) to client 0 (address 0x10c) and RATE {low} (0x{low:04x}) to client "
+        f"1 (address 0x14c). Client 0's current rate in STATUS[15:0] then takes "
+        f"{len(up)} steps of {model.RAMP_INTERVAL} core_clk cycles: "
+        + ", ".join(map(str, up)) + f". Client 1's comes down in {len(down)} steps: "
+        + ", ".join(map(str, down)) + ". STATUS[16] is high until each lands. About 1 us "
+        "later both rates are written back and ramp the other way.",
+        "Every frame of every client must arrive intact through the ramps.",
+        "Rejected writes, made while client 0 is enabled: STG_REGION (0x108) with "
+        f"0x{clients[0].stg_region_register() ^ 0x0001_0000:08x} and BUF_REGION (0x104) "
+        f"with 0x{clients[0].buf_region_register() ^ 0x0004_0000:08x}. Each ends with "
+        "apb_pslverr high, and the registers read back "
+        f"0x{clients[0].stg_region_register():08x} and "
+        f"0x{clients[0].buf_region_register():08x}. Traffic is not disturbed.",
+        f"Rejected writes to the disabled client {n - 1}: STG_REGION with BASE 60 and SIZE "
+        "8, and with SIZE 0, and BUF_REGION with BASE 2 and with BASE 1020 and SIZE 8. "
+        "Accesses to addresses without a register (0x00c, 0x0fc, client "
+        f"{n}'s CTRL and the offset 0x28 of client 0) end with apb_pslverr high.",
     ]
     return case
 
 
-def case_stage_odd():
+REENABLED_CLIENT = 3
+REENABLED_FROM   = 6
+REENABLED_TO     = 4
+
+
+def case_stage_odd(n=model.NUM_CLIENTS):
     rng = random.Random(1004)
     odd = {0: (3, 4369), 1: (5, 13107), 2: (9, 32768)}
-    rest = (model.RATE_ONE - sum(rate for _, rate in odd.values())) // 9
-    clients = equal_clients(12, rate=rest)
+    rest = (model.RATE_ONE - sum(rate for _, rate in odd.values())) // (n - len(odd))
+    rest_stg = model.staging_words_needed(rest)
+    if rest_stg > REENABLED_TO:
+        raise ValueError(f"stage_odd: RATE {rest} does not fit {REENABLED_TO} staging words")
+    clients = equal_clients(n, rate=rest)
     for client, (_, rate) in odd.items():
         clients[client].rate = rate
+    big = {0: 84, 1: 128, 2: 256}
+    rest_buf = min(80, (model.BUFFER_WORDS - sum(big.values())) // (n - len(odd)) // 4 * 4)
+    stg_sizes = {c: rest_stg for c in range(len(odd), n)}
+    stg_sizes |= {client: words for client, (words, _) in odd.items()}
+    stg_sizes[REENABLED_CLIENT] = REENABLED_FROM
     place_regions(clients,
-                  buf_sizes={c: 60 for c in range(12)} | {0: 84, 1: 128, 2: 256},
-                  stg_sizes={client: words for client, (words, _) in odd.items()})
-    case = Case("stage_odd", 1004,
-                "Staging regions of 3, 5 and 9 words, whose Gray counts wrap at odd sizes.",
-                clients)
+                  buf_sizes={c: rest_buf for c in range(n)} | big,
+                  stg_sizes=stg_sizes)
+    case = Case("stage_odd", 1004, n,
+                "Staging regions of 3, 5 and 9 words, whose Gray counts wrap at odd sizes, "
+                "and a client enabled again with another staging region.", clients)
 
-    counts = {c: max(4, round(200 * clients[c].rate / model.RATE_ONE)) for c in range(12)}
-    queues = {c: random_packets(rng, c, counts[c], 64, 640 if c < 3 else 400)
-              for c in range(12)}
-    case.packets = stream_order(queues, [clients[c].rate for c in range(12)], case.clients)
+    counts = {c: max(4, round(200 * clients[c].rate / model.RATE_ONE)) for c in range(n)}
+    counts[REENABLED_CLIENT] = 16
+    rest_longest = min(400, WORD_BYTES * (rest_buf - 1 - model.XOFF_INFLOW_WORDS))
+    queues = {c: random_packets(rng, c, counts[c], 64, 640 if c < len(odd) else rest_longest)
+              for c in range(n)}
+    case.packets = stream_order(queues, [clients[c].rate for c in range(n)], case.clients)
     set_xoff(case)
-    case.notes.append(
+
+    moved = clients[REENABLED_CLIENT]
+    new_base = moved.stg_base + REENABLED_FROM - REENABLED_TO
+    neighbour = REENABLED_CLIENT + 1
+    case.notes += [
         "The staging regions of clients 0, 1 and 2 hold exactly the staging target of "
         "their rates, and the buffer regions are sized for the rates. The testbench "
         "requests words for each client in proportion to its RATE, and the rates add "
-        "up to the full egress.")
+        "up to the full egress. It then leaves 30% of the slots without a request for "
+        "3 us, and requests in bursts of one client for another 3 us.",
+        f"Client {REENABLED_CLIENT} has a staging region of {REENABLED_FROM} words at base "
+        f"{moved.stg_base} for a staging target of {rest_stg}. Once it has delivered four "
+        "frames the testbench stops sending its packets and, with a frame in progress "
+        f"and its read offset in mid-region, stops requesting its words. Its staging "
+        f"then holds unread words. The testbench disables it, writes STG_REGION "
+        f"0x{model.ClientConfig(stg_base=new_base, stg_size=REENABLED_TO).stg_region_register():08x}"
+        f" (base {new_base}, {REENABLED_TO} words, ending where client {neighbour}'s region "
+        "begins), requests its words while it is not live, which must all be underruns, "
+        "enables it again and resumes once STATUS[17] is set. The frames of the packets "
+        "sent before the disable may be lost from the one in progress on, and the packets "
+        "sent after it must all arrive. The stream restarts from a cleared scrambler, so "
+        f"no word of the old region or of client {neighbour}'s may appear, and client "
+        f"{neighbour}'s stream must be untouched.",
+    ]
     return case
 
 
-def case_tlast():
+TLAST_FAULTS = {
+    1: [(200, "early", 2, 1), (333, "late", 1, 1), (77, "keep", 0x001F, 1)],
+    3: [(150, "early_desc", 0, 1), (96, "late", 3, 0), (250, "keep", 0x07FF, 1)],
+    5: [(300, "early", 1, 0), (45, "keep", 0x0FFF, 0), (180, "keep_mid", 0x00FF, 1)],
+    7: [(256, "late", 2, 1), (160, "keep", 0x7FFF, 1), (390, "early", 24, 1)],
+}
+
+
+def case_tlast(n=model.NUM_CLIENTS):
     rng = random.Random(1005)
-    case = Case("tlast", 1005,
+    clients = equal_clients(n)
+    buf_words = clients[0].buf_size
+    case = Case("tlast", 1005, n,
                 "Early and late ing_tlast and wrong ing_tkeep mixed with correct packets.",
-                equal_clients(12))
-    faults = {
-        1:  [(200, "early", 2, 1), (333, "late", 1, 1), (77, "keep", 0x001F, 1)],
-        4:  [(150, "early_desc", 0, 1), (96, "late", 3, 0), (250, "keep", 0x07FF, 1)],
-        7:  [(300, "early", 1, 0), (45, "keep", 0x0FFF, 0), (180, "keep_mid", 0x00FF, 1)],
-        10: [(256, "late", 2, 1), (160, "keep", 0x7FFF, 1), (390, "early", 24, 1)],
-    }
+                clients)
     queues = {}
-    for client in range(12):
+    for client in range(n):
         packets = random_packets(rng, client, 10, 64, 400)
-        for slot, (length, fault, arg, pfi) in zip((2, 5, 8), faults.get(client, [])):
+        for slot, (length, fault, arg, pfi) in zip((2, 5, 8), TLAST_FAULTS.get(client, [])):
             packets[slot] = make_packet(rng, client, length, fault, arg, pfi)
         queues[client] = packets
-    largest = (EQUAL_BUF_WORDS - 1) * WORD_BYTES
+    largest = (buf_words - 1) * WORD_BYTES
     queues[2].insert(0, make_packet(rng, 2, largest, pfi=1))
-    case.packets = stream_order(queues, [EQUAL_RATE] * 12, case.clients)
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes += [
         "Every packet after a faulty one must arrive intact. A padded or trimmed packet "
         "has pFCS inverted when PFI is 1 and is unchanged otherwise. Data in lanes that "
-        "ing_tkeep leaves clear is stored as received.",
+        "ing_tkeep leaves clear is stored as received. Data beats are numbered from 1 "
+        "after the descriptor.",
         f"Client 2's first packet of {largest} bytes fills its empty region of "
-        f"{EQUAL_BUF_WORDS} words exactly and must be admitted.",
+        f"{buf_words} words exactly and must be admitted.",
     ]
     return case
 
 
-def case_region():
+def case_region(n=model.NUM_CLIENTS):
     rng = random.Random(1006)
-    case = Case("region", 1006,
-                "Packets of the largest length stated for 12 equal regions at full rate, "
-                "and packets that admission must drop.", equal_clients(12), rates=True)
-    queues = {c: [make_packet(rng, c, 640) for _ in range(15)] for c in range(12)}
-    oversize = (EQUAL_BUF_WORDS - 1) * WORD_BYTES + 1
-    queues[3].insert(6, make_packet(rng, 3, oversize, pfi=1))
-    queues[8].insert(4, make_packet(rng, 8, 0, pfi=0))
-    queues[9].insert(7, make_packet(rng, 9, 320, "dest", 13, pfi=1))
-    case.packets = stream_order(queues, [EQUAL_RATE] * 12, case.clients)
-    set_xoff(case)
-    case.notes += [
-        f"Client 3's packet of {oversize} bytes needs {1 + data_words(oversize)} words, "
-        "one more than its region, so it is dropped whatever the fill. Client "
-        "8's packet of length 0 is dropped. The packet with ing_tdest 13 is dropped and "
-        "counted in BAD_DEST_CNT. ing_xoff[13] is always high, so the testbench sends "
-        "that one packet regardless.",
-        "The other packets are 640 bytes, the largest that 12 equal regions of 84 "
-        "words carry at full rate. Requests go to clients 0 to 11 in turn in every "
-        "odu_clk slot, and the rate of frames over the steady part is expected at the "
-        "egress rate.",
-    ]
-    return case
-
-
-def case_xoff():
-    rng = random.Random(1007)
-    clients = equal_clients(12)
-    small = 48
-    place_regions(clients, buf_sizes={5: small})
-    case = Case("xoff", 1007,
-                "A small region for client 5, so that its XOFF toggles.", clients)
-    queues = {c: random_packets(rng, c, 15, 256, 640) for c in range(12)}
-    queues[5] = random_packets(rng, 5, 16, 128, 192)
-    order_rates = [EQUAL_RATE // 2 if c == 5 else EQUAL_RATE for c in range(12)]
-    case.packets = stream_order(queues, order_rates, case.clients)
+    clients = equal_clients(n)
+    buf_words = clients[0].buf_size
+    full_rate = model.largest_at_full_rate(buf_words)
+    case = Case("region", 1006, n,
+                f"Packets of the largest length stated for {n} equal regions at full rate, "
+                "and packets that admission must drop.", clients, rates=True)
+    queues = {c: [make_packet(rng, c, full_rate) for _ in range(10)] for c in range(n)}
+    oversize = (buf_words - 1) * WORD_BYTES + 1
+    empty_client, bad_queue = n - 2, n - 1
+    queues[3].insert(4, make_packet(rng, 3, oversize, pfi=1))
+    queues[empty_client].insert(3, make_packet(rng, empty_client, 0, pfi=0))
+    if n < model.CLIENT_SLOTS:
+        queues[bad_queue].insert(5, make_packet(rng, bad_queue, 320, "dest", n, pfi=1))
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes.append(
-        f"Client 5 has a region of {small} words and XOFF_WORDS {clients[5].xoff_words}, "
-        f"so ing_xoff[5] is high while more than {small - clients[5].xoff_words} words "
-        "are held. It rises after every packet of client 5 is admitted and falls once "
-        "the frame has drained. The testbench holds the ingress at a client-5 "
-        "descriptor while ing_xoff[5] is high. No packet may be dropped.")
+        f"Client 3's packet of {oversize} bytes needs {1 + data_words(oversize)} words, "
+        f"one more than its region, so it is dropped whatever the fill. Client "
+        f"{empty_client}'s packet of length 0 is dropped.")
+    if n < model.CLIENT_SLOTS:
+        case.notes[-1] += (
+            f" The packet with ing_tdest {n}, the first client that is not built, is "
+            f"dropped and counted in BAD_DEST_CNT. ing_xoff[{n}] is always high, so the "
+            "testbench sends that one packet regardless.")
+    case.notes += [
+        f"The other packets are {full_rate} bytes, the largest that {n} equal regions of "
+        f"{buf_words} words carry at full rate. Requests go to clients 0 to {n - 1} in turn "
+        "in every odu_clk slot, and the rate of frames over the steady part is expected at "
+        "the egress rate.",
+    ]
     return case
 
 
-def case_resets():
+def case_xoff(n=model.NUM_CLIENTS):
+    rng = random.Random(1007)
+    small, toggled = 48, 5
+    clients = equal_clients(n)
+    place_regions(clients, buf_sizes={toggled: small})
+    longest = longest_packet(clients[0].buf_size)
+    case = Case("xoff", 1007, n,
+                f"A small region for client {toggled}, so that its XOFF toggles.", clients)
+    queues = {c: random_packets(rng, c, 15, 256, longest) for c in range(n)}
+    queues[toggled] = random_packets(rng, toggled, 16, 128, 192)
+    # Client 5's packets come early in the order, so one of them is always
+    # waiting when its ing_xoff rises and the testbench's late reaction shows.
+    order_rates = [4 * equal_rate(n) if c == toggled else equal_rate(n) for c in range(n)]
+    case.packets = stream_order(queues, order_rates, case.clients)
+    set_xoff(case)
+    threshold = clients[toggled].xoff_words
+    case.notes.append(
+        f"Client {toggled} has a region of {small} words and XOFF_WORDS {threshold}, "
+        f"so ing_xoff[{toggled}] is high while more than {small - threshold} words "
+        f"are held. It rises after every packet of client {toggled} is admitted and falls "
+        "once the frame has drained. The testbench starts no packet for a client later "
+        f"than {model.XOFF_REACTION - 1} pkt_clk cycles after its ing_xoff rises, the "
+        f"latest that the reaction of {model.XOFF_REACTION} cycles allows. No packet may be "
+        "dropped.")
+    return case
+
+
+def case_resets(n=model.NUM_CLIENTS):
     rng = random.Random(1008)
-    case = Case("resets", 1008,
-                "Moderate traffic on all clients for the reset runs.", equal_clients(12))
-    queues = {c: random_packets(rng, c, 12, 128, 640) for c in range(12)}
-    case.packets = stream_order(queues, [EQUAL_RATE] * 12, case.clients)
+    clients = equal_clients(n)
+    case = Case("resets", 1008, n,
+                "Moderate traffic on all clients for the reset runs.", clients)
+    longest = longest_packet(clients[0].buf_size)
+    queues = {c: random_packets(rng, c, 12, 128, longest) for c in range(n)}
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
-        "one reset per run, in mid-traffic with frames in progress, and compares as "
-        "follows.",
+        "one reset per run, in mid-traffic with frames in progress, holds it for at least "
+        "its minimum width, and compares as follows.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
         "packet was cut by the reset after its frame had started. It keeps its length, "
@@ -400,8 +491,9 @@ def case_resets():
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "
-        "cleared when its client goes live, and resends the packets whose frames were "
-        "not yet delivered whole.",
+        "cleared when its client goes live, and goes on with the next packets. The "
+        "frames of packets sent before the reset may be lost, and every later one must "
+        "arrive.",
         "odu_rst_n: the words in staging are lost, so a stream loses words and the "
         "decoder hunts for the next core header. Frames decoded before the reset and "
         "after resynchronization must be expected frames in order, with the frame cut "
@@ -412,8 +504,44 @@ def case_resets():
     return case
 
 
+BACKLOG_SHARE = 0.99
+
+
+def case_backlog(n=model.NUM_CLIENTS):
+    rng = random.Random(1009)
+    clients = equal_clients(n)
+    case = Case("backlog", 1009, n,
+                "Short packets held in the buffer, then drained with a request in every "
+                "odu_clk slot.", clients)
+    queues = {c: [make_packet(rng, c, 64 if index % 8 == 7 else 65, pfi=0)
+                  for index in range(100)] for c in range(n)}
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
+    set_xoff(case)
+    pairs = [(packet.length, packet.pfi) for packet in case.packets]
+    read_port = model.read_port_limited_gbps(pairs)
+    share = min(1.0, read_port / model.EGRESS_GBPS)
+    case.notes += [
+        "The packets are 65 bytes without pFCS, and every eighth is 64 bytes. A 65-byte "
+        "packet takes six buffer words, its descriptor included, for a frame of 73 bytes.",
+        "The testbench sends packets with no egress request until every client's "
+        "ing_xoff is high, then requests a word in every odu_clk slot, clients 0 to "
+        f"{n - 1} in turn, while the ingress goes on. The backlogged window lasts while "
+        "every client has at least three whole packets sent and not yet started at the "
+        "egress. Staging and the encapsulator may hold the starts of two of them, so at "
+        "least one whole packet waits in the buffer. Over that window no request may be "
+        "answered with egr_data_valid low.",
+        "Idle frames are allowed only where no frame may start. With one buffer read per "
+        "core_clk cycle the frames of these packets reach at most "
+        f"{read_port:.2f} Gb/s, {100 * share:.1f}% of the egress rate, so idle frames "
+        f"fill the rest. The GFP frame bytes, idle frames excluded, must reach "
+        f"{100 * BACKLOG_SHARE:.0f}% of that share of the words delivered in the window, "
+        f"{100 * BACKLOG_SHARE * share:.1f}%.",
+    ]
+    return case
+
+
 CASES = [case_workload, case_short, case_resize, case_stage_odd,
-         case_tlast, case_region, case_xoff, case_resets]
+         case_tlast, case_region, case_xoff, case_resets, case_backlog]
 
 # ------------------------------------------------------------------------------
 # Writing
@@ -423,7 +551,7 @@ def check_case(case, result):
     """Holds the parsed ingress against the packets as built, and every
     expected stream against its own decapsulation."""
     expected = [packet for packet in case.packets
-                if packet.dest < model.NUM_CLIENTS and admitted(packet, case.clients)]
+                if packet.dest < case.num_clients and admitted(packet, case.clients)]
     if len(expected) != len(result.packets):
         raise AssertionError(f"{case.name}: {len(result.packets)} packets admitted, "
                              f"{len(expected)} expected")
@@ -435,7 +563,7 @@ def check_case(case, result):
             raise AssertionError(f"{case.name}: client {packet.client} packet of "
                                  f"{packet.length} bytes ({packet.describe()}) differs")
 
-    for client in range(model.NUM_CLIENTS):
+    for client in range(case.num_clients):
         stream = result.stream_of(client)
         frames = [model.decapsulate(frame) for frame in model.split_frames(stream)]
         stored = result.packets_of(client)
@@ -471,7 +599,8 @@ def notes_text(case, beats, result):
     faults = [packet for packet in case.packets if packet.fault]
     lines = [f"{case.name} : {case.summary}"]
     lines += paragraph(f"Generated by {GENERATOR} (seed {case.seed}). Run the generator "
-                       "again rather than editing this folder.")
+                       "again rather than editing this folder. "
+                       + BUILT_FOR.format(case.num_clients))
     lines += paragraph(f"{len(case.packets)} packets in {len(beats)} ingress beats, lengths "
                        f"{min(lengths)} to {max(lengths)} bytes, PFI and UPI random unless "
                        f"stated. {len(result.packets)} packets are admitted and "
@@ -502,7 +631,7 @@ def notes_text(case, beats, result):
     lines += ["", "Expected per client (expect_cNN.hex holds the bytes, idle frames "
               "excluded, before scrambling):"]
     rows = []
-    for client in range(model.NUM_CLIENTS):
+    for client in range(case.num_clients):
         stored = result.packets_of(client)
         if not case.clients[client].enable:
             continue
@@ -517,14 +646,16 @@ def notes_text(case, beats, result):
     if case.rates:
         pairs = [(packet.length, packet.pfi) for packet in result.packets]
         ingress = model.ingress_limited_gbps(pairs)
+        read_port = model.read_port_limited_gbps(pairs)
         lines += ["",
-                  "Rates, from 7.2 Gb/s x frame bytes / (1 + ceil(L/16)) summed over the "
-                  "admitted packets:",
-                  f"  ingress-limited frame rate  {ingress:7.2f} Gb/s",
-                  f"  egress rate                 {model.EGRESS_GBPS:7.2f} Gb/s",
-                  f"  expected egress_gbps        {min(ingress, model.EGRESS_GBPS):7.2f} Gb/s"
-                  " (the lesser of the two)",
-                  "  specification bar           103.70 Gb/s (applies to the workload run)"]
+                  "Rates, from 7.2 Gb/s (ingress) and 8.0 Gb/s (buffer read port) x frame",
+                  "bytes / (1 + ceil(L/16)) summed over the admitted packets:",
+                  f"  ingress-limited frame rate    {ingress:7.2f} Gb/s",
+                  f"  read-port-limited frame rate  {read_port:7.2f} Gb/s",
+                  f"  egress rate                   {model.EGRESS_GBPS:7.2f} Gb/s",
+                  f"  expected egress_gbps          {min(ingress, model.EGRESS_GBPS):7.2f} Gb/s"
+                  " (the lesser of ingress and egress)",
+                  "  specification bar             103.70 Gb/s (applies to the workload run)"]
 
     for text in case.notes:
         lines += paragraph(text)
@@ -535,7 +666,7 @@ def write_case(case):
     model.check_config(case.clients)
     rng = random.Random(case.seed)
     beats = [beat for packet in case.packets for beat in packet.beats(rng)]
-    result = model.parse_ingress(beats, case.clients)
+    result = model.parse_ingress(beats, case.clients, case.num_clients)
     check_case(case, result)
 
     folder = CASES_DIR / case.name
@@ -549,7 +680,7 @@ def write_case(case):
                 [f"{cfg.config2_word():016x}" for cfg in case.clients])
     write_lines(folder / "ingress.hex",
                 [beat.to_hex() for beat in beats] + [model.BEAT_SENTINEL])
-    for client in range(model.NUM_CLIENTS):
+    for client in range(case.num_clients):
         stored = result.packets_of(client)
         if not stored:
             continue
@@ -562,17 +693,24 @@ def write_case(case):
     return len(case.packets), len(beats)
 
 
-def main(names):
-    cases = [make() for make in CASES]
-    unknown = set(names) - {case.name for case in cases}
+def main():
+    parser = argparse.ArgumentParser(description="Writes the testbench cases.")
+    parser.add_argument("--clients", type=int, default=model.NUM_CLIENTS,
+                        choices=range(8, model.CLIENT_SLOTS + 1), metavar="N",
+                        help=f"NUM_CLIENTS of the design, 8 to 16 (default {model.NUM_CLIENTS})")
+    parser.add_argument("names", nargs="*", metavar="CASE", help="cases to write (default all)")
+    arguments = parser.parse_args()
+
+    cases = [make(arguments.clients) for make in CASES]
+    unknown = set(arguments.names) - {case.name for case in cases}
     if unknown:
-        sys.exit(f"unknown case: {' '.join(sorted(unknown))}")
+        parser.error(f"unknown case: {' '.join(sorted(unknown))}")
     for case in cases:
-        if names and case.name not in names:
+        if arguments.names and case.name not in arguments.names:
             continue
         packets, beats = write_case(case)
         print(f"{case.name:10s} {packets:4d} packets {beats:6d} beats")
 
 
 if __name__ == "__main__":
-    main(sys.argv[1:])
+    main()

@@ -250,8 +250,8 @@ def packet_beats(length, dest=0, pfi=1, sent=None, extra=0, keep=None, last_on_d
 
 class IngressTest(unittest.TestCase):
 
-    clients = [ClientConfig(enable=True, buf_size=84) for _ in range(12)] + \
-              [ClientConfig() for _ in range(4)]
+    clients = [ClientConfig(enable=True, buf_size=84) for _ in range(model.NUM_CLIENTS)] + \
+              [ClientConfig() for _ in range(model.CLIENT_SLOTS - model.NUM_CLIENTS)]
 
     def parse(self, beats):
         return model.parse_ingress(beats, self.clients)
@@ -369,6 +369,30 @@ class RateTest(unittest.TestCase):
         # 65 bytes with FCS: 77 frame bytes in 6 beats
         self.assertAlmostEqual(model.ingress_limited_gbps([(65, 1)]), 92.4)
         self.assertAlmostEqual(model.ingress_limited_gbps([(64, 0)]), 103.68)
+
+    def test_read_port_formula(self):
+        # 65 bytes without FCS: 73 frame bytes from 6 words read
+        self.assertAlmostEqual(model.read_port_limited_gbps([(65, 0)]), 97.3333, places=3)
+        self.assertAlmostEqual(model.read_port_limited_gbps([(64, 0)]), 115.2)
+        self.assertLess(model.read_port_limited_gbps([(65, 0)]), model.EGRESS_GBPS)
+
+
+class RegionTest(unittest.TestCase):
+
+    def test_region_table(self):
+        # Bijapur-GFP specification, section 6.3: SIZE, largest packet at full
+        # rate, largest admitted and XOFF_WORDS
+        table = [(84, 640, 1328, 68), (144, 1600, 2288, 128), (256, 3392, 4080, 240),
+                 (1024, 15680, 16368, 1008)]
+        for size, full_rate, admitted, threshold in table:
+            self.assertEqual(model.largest_at_full_rate(size), full_rate)
+            self.assertEqual(model.WORD_BYTES * (size - 1), admitted)
+            self.assertEqual(model.xoff_words(full_rate), threshold)
+            self.assertEqual(model.region_words_needed(full_rate), size)
+
+    def test_inflow_words(self):
+        # 15 cycles of switch reaction and 12 of the block's own latency
+        self.assertEqual(model.XOFF_INFLOW_WORDS, 27)
 
 
 class PickTest(unittest.TestCase):

@@ -15,11 +15,19 @@ module bijapur_gfp_tb;
   localparam real         ODU_PERIOD      = 1.2214;
   localparam real         APB_PERIOD      = 10.0;
   localparam real         SAMPLE_LEAD     = 0.02;
-  localparam int          XOFF_REACTION   = 20;
+  localparam int          XOFF_REACTION   = 15;
   localparam int          RAMP_INTERVAL   = 256;
   localparam real         REFILL_LOOP_NS  = 17.0;
   localparam real         EGRESS_BAR_GBPS = 103.7;
+  localparam real         BACKLOG_SHARE   = 0.99;
   localparam int          MAX_FAILURES    = 20;
+
+  // minimum reset widths, 16 cycles of the slowest clock of each reset's groups
+  localparam real         CORE_RESET_NS   = 160.0;
+  localparam real         APB_RESET_NS    = 160.0;
+  localparam real         PKT_RESET_NS    = 18.0;
+  localparam real         ODU_RESET_NS    = 20.0;
+  localparam real         RESET_HOLD_NS   = 200.0;
 
   localparam int SYNC    = 0;
   localparam int HUNT    = 1;
@@ -35,6 +43,10 @@ module bijapur_gfp_tb;
   localparam int REQ_GAPS         = 2;
   localparam int REQ_BURSTS       = 3;
   localparam int REQ_SINGLE       = 4;
+  localparam int REQ_LIST         = 5;
+
+  // an idle frame as it lies in four lanes, first byte lowest
+  localparam logic [31:0] IDLE_LANES = {HEADER_MASK[7:0], HEADER_MASK[15:8], HEADER_MASK[23:16], HEADER_MASK[31:24]};
 
   localparam logic [11:0] ADDR_INFO     = 12'h000;
   localparam logic [11:0] ADDR_BAD_DEST = 12'h004;
@@ -564,6 +576,30 @@ module bijapur_gfp_tb;
   always_comb core_in_reset = !core_rst_n;
   always_comb odu_in_reset  = !odu_rst_n;
 
+  // Reset widths
+  // The bench holds every reset for at least its minimum width, and checks
+  // itself here.
+  realtime core_low_ns = 0.0, pkt_low_ns = 0.0, odu_low_ns = 0.0, apb_low_ns = 0.0;
+
+  function automatic void check_reset_width(string name, realtime low_ns, real minimum_ns);
+    if ($realtime - low_ns < minimum_ns)
+      fail($sformatf("bench held %s low for %0.1f ns, its minimum is %0.0f ns", name, $realtime - low_ns, minimum_ns));
+  endfunction
+
+  always @(negedge core_rst_n) core_low_ns = $realtime;
+  always @(negedge pkt_rst_n)  pkt_low_ns  = $realtime;
+  always @(negedge odu_rst_n)  odu_low_ns  = $realtime;
+  always @(negedge presetn)    apb_low_ns  = $realtime;
+  always @(posedge core_rst_n) check_reset_width("core_rst_n", core_low_ns, CORE_RESET_NS);
+  always @(posedge pkt_rst_n)  check_reset_width("pkt_rst_n", pkt_low_ns, PKT_RESET_NS);
+  always @(posedge odu_rst_n)  check_reset_width("odu_rst_n", odu_low_ns, ODU_RESET_NS);
+  always @(posedge presetn)    check_reset_width("presetn", apb_low_ns, APB_RESET_NS);
+
+  task automatic hold_reset(realtime low_ns);
+    while ($realtime - low_ns < RESET_HOLD_NS)
+      #(1.0);
+  endtask
+
   // ---------------------------------------------------------------------------
   // APB requester
   // ---------------------------------------------------------------------------
@@ -647,6 +683,10 @@ module bijapur_gfp_tb;
   endfunction
 
   // APB completer checks
+  // Under presetn the bridge's flops take their reset at the next pclk edge,
+  // so apb_pready is judged from the second sample of a reset on.
+  bit apb_reset_seen = 0;
+
   always @(apb_sample) begin
     if (checks_on && presetn) begin
       if (!(apb_psel && apb_penable && apb_pready === 1'b1 && !apb_pwrite) && apb_prdata !== 32'h0)
@@ -654,6 +694,9 @@ module bijapur_gfp_tb;
       if ($isunknown(apb_pready))
         fail("apb_pready is unknown");
     end
+    if (checks_on && !presetn && apb_reset_seen && apb_pready !== 1'b0)
+      fail($sformatf("apb_pready is %b while presetn is asserted", apb_pready));
+    apb_reset_seen = !presetn;
   end
 
   // ---------------------------------------------------------------------------
@@ -721,18 +764,23 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   bit          driver_on = 0;
   int          driver_reaction = 0;
+  bit          driver_late = 0;
   int          driver_gap_percent = 0;
   int          driver_pace = 0;
   int          driver_idle = 0;
   int          drive_packet = -1;
   int          drive_beat;
   int          next_packet [CLIENTS];
+  bit          driver_hold [CLIENTS];
   logic [15:0] xoff_seen [XOFF_REACTION];
   int          xoff_cycles [CLIENTS];
   int          packets_done = 0;
   longint      words_sent [CLIENTS];
   longint      frame_bytes_sent = 0;
   longint      window_sent_bytes = 0, window_sent_beats = 0;
+
+  // packet ends, for the backlog
+  realtime      packet_ends [CLIENTS][$];
 
   // bench-made beats offered right after a reset
   logic [151:0] extra_beats [$];
@@ -756,8 +804,19 @@ module bijapur_gfp_tb;
       if (next_packet[c] >= client_packets[c].size())
         continue;
       p = client_packets[c][next_packet[c]];
+      if (driver_hold[c])
+        continue;
       if (!ignores_xoff(c) && (xoff_seen[driver_reaction][c] !== 1'b0 || !bench_enabled[c]))
         continue;
+      // Late reaction: a packet whose client's ing_xoff has risen waits for
+      // the last cycle that the reaction allows, and then goes first.
+      if (driver_late && !ignores_xoff(c) && xoff_seen[0][c] === 1'b1) begin
+        int age;
+        age = 0;
+        while (age < driver_reaction && xoff_seen[age][c] === 1'b1)
+          age++;
+        return age < driver_reaction ? -1 : p;
+      end
       if (best < 0 || p < best)
         best = p;
     end
@@ -832,6 +891,8 @@ module bijapur_gfp_tb;
           end
           drive_beat++;
           if (drive_beat == pkt_beats[p]) begin
+            if (pkt_drop[p] == DROP_NONE)
+              packet_ends[c].push_back($realtime);
             if (pkt_kind[p] == KIND_EARLY && pkt_drop[p] == DROP_NONE) begin
               pad_owed   = pkt_words[p] - pkt_beats[p];
               pad_window = pad_owed + 16;
@@ -892,9 +953,47 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   bit          xoff_rose [CLIENTS], xoff_fell [CLIENTS];
   int          xoff_settle [CLIENTS];
+  int          not_live_cycles [CLIENTS];
   logic [15:0] xoff_previous;
   longint      words_delivered [CLIENTS];
   int          ingress_quiet = 0;
+
+  // Switch side
+  // The bench holds itself to the switch's part of the contract: the beats of
+  // a packet in consecutive cycles, a beat kept while ing_tready is low, and
+  // no packet started for an enabled client more than XOFF_REACTION cycles
+  // after its ing_xoff rose. Packets for clients that are not built or not
+  // enabled, and the flush beats, ignore ing_xoff on purpose.
+  bit           switch_in_packet = 0, switch_stalled = 0;
+  logic [152:0] switch_beat;
+  int           xoff_high_run [CLIENTS];
+  int           xoff_start_worst = 0;
+
+  always @(pkt_sample) begin
+    if (checks_on) begin
+      for (int c = 0; c < CLIENTS; c++)
+        xoff_high_run[c] = ing_xoff[c] === 1'b1 ? xoff_high_run[c] + 1 : 0;
+      if (switch_in_packet && ing_tvalid !== 1'b1)
+        fail("bench left ing_tvalid low inside a packet");
+      if (switch_stalled && {ing_tvalid, ing_tlast, ing_tdest, ing_tkeep, ing_tdata} !== switch_beat)
+        fail("bench changed a beat that ing_tready had not taken");
+      if (ing_tvalid === 1'b1 && !switch_in_packet && !switch_stalled && !extra_active) begin
+        int c;
+        c = int'(ing_tdest);
+        if (c < num_clients && cfg_enable[c]) begin
+          if (xoff_high_run[c] > xoff_start_worst)
+            xoff_start_worst = xoff_high_run[c];
+          if (xoff_high_run[c] > XOFF_REACTION)
+            fail($sformatf("bench started a packet for client %0d %0d pkt_clk cycles after its ing_xoff rose",
+                           c, xoff_high_run[c]));
+        end
+      end
+      switch_stalled = ing_tvalid === 1'b1 && ing_tready !== 1'b1;
+      switch_beat    = {ing_tvalid, ing_tlast, ing_tdest, ing_tkeep, ing_tdata};
+      if (ing_tvalid === 1'b1 && ing_tready === 1'b1)
+        switch_in_packet = !ing_tlast;
+    end
+  end
 
   always @(pkt_sample) begin
     if (checks_on) begin
@@ -915,7 +1014,13 @@ module bijapur_gfp_tb;
         for (int c = 0; c < CLIENTS; c++) begin
           if ((c >= num_clients || !cfg_enable[c]) && ing_xoff[c] !== 1'b1)
             fail($sformatf("ing_xoff[%0d] is low for a client that is %s", c,
-                           c >= num_clients ? "not built" : "disabled"));
+                           num_clients == 0 ? "not live" : c >= num_clients ? "not built" : "disabled"));
+          // A client is taken as not live from reset until its enable is
+          // written, and from the moment STATUS shows it disabled. 16 cycles
+          // cover the crossing of its XOFF bit.
+          not_live_cycles[c] = c < num_clients && cfg_enable[c] && !bench_enabled[c] ? not_live_cycles[c] + 1 : 0;
+          if (not_live_cycles[c] > 16 && ing_xoff[c] !== 1'b1)
+            fail($sformatf("ing_xoff[%0d] is low while the client is not live", c));
           if (c < num_clients && !bench_live[c])
             xoff_settle[c] = 64;
           else if (xoff_settle[c] > 0)
@@ -944,6 +1049,10 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   int     request_mode = REQ_OFF;
   int     request_single = 0;
+  int     request_list [$];
+  bit     request_hold [CLIENTS];
+  int     request_forced = 0;
+  int     request_forced_client = 0;
   longint request_credit [CLIENTS];
   int     burst_client = -1;
   int     burst_left = 0;
@@ -954,7 +1063,7 @@ module bijapur_gfp_tb;
     total = 0;
     best  = -1;
     for (int c = 0; c < num_clients; c++) begin
-      if (!cfg_enable[c] || current_rate[c] <= 0)
+      if (!cfg_enable[c] || current_rate[c] <= 0 || request_hold[c])
         continue;
       request_credit[c] += current_rate[c];
       total += current_rate[c];
@@ -973,7 +1082,11 @@ module bijapur_gfp_tb;
       int client;
       @(negedge odu_clk);
       client = -1;
-      case (request_mode)
+      if (request_forced > 0) begin
+        client = request_forced_client;
+        request_forced--;
+      end
+      else case (request_mode)
         REQ_PROPORTIONAL: client = pick_weighted();
         REQ_GAPS:         if ($urandom_range(99) >= 30) client = pick_weighted();
         REQ_BURSTS: begin
@@ -987,6 +1100,7 @@ module bijapur_gfp_tb;
           end
         end
         REQ_SINGLE:       client = request_single;
+        REQ_LIST:         client = request_list.size() > 0 ? request_list.pop_front() : -1;
         default:          client = -1;
       endcase
       egr_req_valid  = client >= 0;
@@ -1012,6 +1126,10 @@ module bijapur_gfp_tb;
   longint  underruns_client [CLIENTS];
   longint  egress_words [CLIENTS];
 
+  // egr_data must be zero from the first odu_clk edge after a reset's
+  // assertion, so it is judged at the second sample in reset.
+  bit egress_reset_seen = 0;
+
   always @(odu_sample) begin
     bit in_reset;
     for (int i = 4; i > 0; i--) begin
@@ -1027,6 +1145,8 @@ module bijapur_gfp_tb;
       if (in_reset) begin
         if (egr_data_valid !== 1'b0)
           fail($sformatf("egr_data_valid is %b during an egress reset", egr_data_valid));
+        if (egress_reset_seen && egr_data !== '0)
+          fail($sformatf("egr_data is %032h during an egress reset", egr_data));
       end
       else if (egr_data_valid !== 1'b0 && egr_data_valid !== 1'b1)
         fail("egr_data_valid is unknown");
@@ -1045,6 +1165,9 @@ module bijapur_gfp_tb;
         underruns_client[request_client[4]]++;
         if (egr_data !== '0)
           fail($sformatf("egr_data is %032h on an underrun answer", egr_data));
+        if (backlog_open)
+          fail($sformatf("client %0d request answered with egr_data_valid low while its packets wait in the buffer",
+                         request_client[4]));
       end
       else begin
         int c;
@@ -1056,13 +1179,52 @@ module bijapur_gfp_tb;
         else if ($isunknown(egr_data))
           fail($sformatf("client %0d egress word has unknown bits: %032h", c, egr_data));
         else begin
+          if ($realtime < watch_until_ns)
+            check_foreign_word(c, egr_data);
+          recent_words[c][egress_words[c] % HISTORY_WORDS] = egr_data;
           egress_words[c]++;
+          if (backlog_open)
+            backlog_words++;
           for (int lane = 0; lane < 16; lane++)
             receive_byte(c, egr_data[8 * lane +: 8]);
         end
       end
+      backlog_cycle(request_valid[4] && !request_in_reset[4]);
     end
+    egress_reset_seen = in_reset;
   end
+
+  // Word history
+  // After a client is enabled again with a moved staging region, a word that
+  // it delivers must be neither one that it delivered before the disable nor
+  // one of another client's. Words that hold an idle frame are left out,
+  // because two streams can carry the same idle frames and core header.
+  localparam int HISTORY_WORDS = 16;
+  logic [127:0] recent_words [CLIENTS][HISTORY_WORDS];
+  logic [127:0] stale_words [HISTORY_WORDS];
+  int           stale_client = -1;
+  realtime      watch_until_ns = 0.0;
+
+  function automatic bit holds_idle(logic [127:0] word);
+    for (int lane = 0; lane <= 12; lane++)
+      if (word[8 * lane +: 32] == IDLE_LANES)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void check_foreign_word(int c, logic [127:0] word);
+    if (holds_idle(word))
+      return;
+    if (c == stale_client)
+      for (int i = 0; i < HISTORY_WORDS; i++)
+        if (stale_words[i] == word)
+          fail($sformatf("client %0d word %032h after its enable is a word it delivered before the disable", c, word));
+    for (int d = 0; d < num_clients; d++)
+      if (d != c)
+        for (int i = 0; i < HISTORY_WORDS && i < egress_words[d]; i++)
+          if (recent_words[d][i] == word)
+            fail($sformatf("client %0d word %032h is also a word of client %0d", c, word, d));
+  endfunction
 
   // ---------------------------------------------------------------------------
   // GFP receivers
@@ -1100,6 +1262,46 @@ module bijapur_gfp_tb;
   longint  window_start_backlog, window_end_backlog;
   longint  window_start_client [CLIENTS], window_end_client [CLIENTS];
   longint  window_start_idle [CLIENTS], window_end_idle [CLIENTS];
+
+  // Backlogged window
+  // It opens at the first answer once requests run in every slot, and lasts
+  // while every live client has at least three packets sent whole 100 ns ago
+  // or more and not yet started at the egress. Staging and the
+  // encapsulator's pipeline may hold the starts of two of them, so at least
+  // one whole packet of every client waits in the buffer meanwhile.
+  localparam real BUFFERED_NS = 100.0;
+  bit      backlog_armed = 0, backlog_open = 0, backlog_done = 0;
+  int      packets_whole [CLIENTS], frames_begun [CLIENTS];
+  realtime backlog_start_ns, backlog_end_ns;
+  longint  backlog_words = 0;
+  longint  backlog_start_bytes, backlog_end_bytes;
+  longint  backlog_frame_bytes = 0, backlog_frame_reads = 0;
+
+  function automatic void backlog_cycle(bit answered);
+    bit waiting;
+    for (int c = 0; c < num_clients; c++)
+      while (packet_ends[c].size() > 0 && packet_ends[c][0] <= $realtime - BUFFERED_NS) begin
+        void'(packet_ends[c].pop_front());
+        packets_whole[c]++;
+      end
+    if (backlog_armed && !backlog_open && !backlog_done && answered) begin
+      backlog_open        = 1;
+      backlog_start_ns    = $realtime;
+      backlog_start_bytes = frame_bytes_all;
+    end
+    if (!backlog_open)
+      return;
+    waiting = 1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && packets_whole[c] - frames_begun[c] < 3)
+        waiting = 0;
+    if (!waiting) begin
+      backlog_open      = 0;
+      backlog_done      = 1;
+      backlog_end_ns    = $realtime;
+      backlog_end_bytes = frame_bytes_all;
+    end
+  endfunction
 
   function automatic void rx_restart(int c);
     rx_sync[c]           = SYNC;
@@ -1232,6 +1434,10 @@ module bijapur_gfp_tb;
     last_progress_ns    = $realtime;
     if (frame_matches(c, rx_next[c])) begin
       words_delivered[c] += frame_words(c, rx_next[c]);
+      if (backlog_open) begin
+        backlog_frame_bytes += expect_length[c][rx_next[c]];
+        backlog_frame_reads += frame_words(c, rx_next[c]);
+      end
       rx_next[c]++;
       if (loss_kind[c] == LOSS_ODU) begin
         if (loss_anomaly[c] || rx_next[c] > loss_first[c] + odu_loss_frames(c))
@@ -1353,6 +1559,7 @@ module bijapur_gfp_tb;
       rx_frame[c].push_back(header[8 * k +: 8]);
     if (next_sync == SYNC) begin
       rx_header_index[c] = rx_next[c];
+      frames_begun[c]++;
       frame_bytes_all       += 4;
       frame_bytes_client[c] += 4;
     end
@@ -1535,7 +1742,7 @@ module bijapur_gfp_tb;
     odu_rst_n  = 0;
     presetn    = 0;
     queue_flush_beat();
-    #(40.0);
+    hold_reset(0.0);
     @(negedge core_clk) core_rst_n = 1;
     @(negedge pkt_clk)  pkt_rst_n  = 1;
     @(negedge odu_clk)  odu_rst_n  = 1;
@@ -1560,33 +1767,33 @@ module bijapur_gfp_tb;
   endtask
 
   // Underrun accounting
-  // Requests for a client that is not built are answered with egr_data_valid
-  // low and counted, which ties UNDERRUN_CNT to the answers after any reset.
+  // Requests in consecutive slots for every client that is not built or not
+  // enabled are answered with egr_data_valid low and counted, which ties
+  // UNDERRUN_CNT to the answers after any reset.
   task automatic check_underrun_burst();
     logic [31:0] value;
     longint count_before;
-    int client;
-    client = -1;
-    for (int c = CLIENTS - 1; c >= 0; c--)
-      if (c >= num_clients || !cfg_enable[c]) begin
-        client = c;
-        break;
-      end
-    if (client < 0)
-      return;
+    int count;
     stop_requests();
+    for (int c = 0; c < CLIENTS; c++)
+      if (c >= num_clients || !cfg_enable[c])
+        request_list.push_back(c);
+    count = request_list.size();
+    if (count == 0)
+      return;
     apb_write(ADDR_UNDERRUN, 32'h0);
     wait_pclk(2);
-    count_before         = answers_underrun;
-    request_single = client;
-    request_mode   = REQ_SINGLE;
-    repeat (7) @(negedge odu_clk);
+    count_before = answers_underrun;
+    request_mode = REQ_LIST;
+    while (request_list.size() > 0)
+      @(negedge odu_clk);
     stop_requests();
     apb_read(ADDR_UNDERRUN, value);
-    if (answers_underrun - count_before != 7)
-      fail($sformatf("7 requests for client %0d gave %0d underrun answers", client, answers_underrun - count_before));
-    if (value != 7)
-      fail($sformatf("UNDERRUN_CNT reads %0d after 7 requests for client %0d", value, client));
+    if (answers_underrun - count_before != count)
+      fail($sformatf("%0d requests for clients that are not live gave %0d underrun answers",
+                     count, answers_underrun - count_before));
+    if (value != count)
+      fail($sformatf("UNDERRUN_CNT reads %0d after %0d requests for clients that are not live", value, count));
   endtask
 
   // Counters
@@ -1615,10 +1822,10 @@ module bijapur_gfp_tb;
     int flush;
     flush = flush_epoch;
     for (int c = 0; c < num_clients; c++) begin
-      if (!cfg_enable[c])
-        continue;
       apb_read(client_reg(c, REG_DROPS), value);
       if (c == CLIENTS - 1 && num_clients == CLIENTS && exact && value > planned_drops[c] && value <= planned_drops[c] + flush)
+        value = planned_drops[c];
+      if (exact && value > planned_drops[c] && value <= planned_drops[c] + counter_slack[c])
         value = planned_drops[c];
       if (exact ? value != planned_drops[c] : value < planned_drops[c])
         fail($sformatf("client %0d DROP_CNT reads %0d, %0d packets are dropped at admission", c, value, planned_drops[c]));
@@ -1628,6 +1835,8 @@ module bijapur_gfp_tb;
         fail($sformatf("client %0d LEN_ERR_CNT reads %0d, %0d packets are marked in error and %0d frames were cut",
                        c, value, planned_len_err[c], rx_cut[c]));
       apb_read(client_reg(c, REG_FRAMES), value);
+      if (exact && value > rx_frames[c] && value <= rx_frames[c] + counter_slack[c])
+        value = rx_frames[c];
       if (exact ? value != rx_frames[c] : value < rx_frames[c] - rx_broken[c])
         fail($sformatf("client %0d FRAME_CNT reads %0d, %0d frames received", c, value, rx_frames[c]));
     end
@@ -1771,7 +1980,7 @@ module bijapur_gfp_tb;
     // the bridge is allowed.
     if (apb_last_waits > 1)
       fail($sformatf("APB read during a core_clk reset took %0d wait cycles, not at once", apb_last_waits));
-    wait_pclk(2);
+    hold_reset(core_low_ns);
     release_with_accesses(1);
 
     // registers after the reset
@@ -1799,7 +2008,7 @@ module bijapur_gfp_tb;
     odu_rst_n = 0;
     open_loss(LOSS_ODU);
     note("odu_rst_n asserted");
-    repeat (12) @(negedge odu_clk);
+    repeat (20) @(negedge odu_clk);
     release_with_accesses(2);
   endtask
 
@@ -1828,7 +2037,7 @@ module bijapur_gfp_tb;
       note("the APB access completed before presetn");
     apb_psel    = 0;
     apb_penable = 0;
-    wait_pclk(3);
+    hold_reset(apb_low_ns);
     release_with_accesses(3);
 
     // configuration kept
@@ -1990,9 +2199,125 @@ module bijapur_gfp_tb;
     apb_read(client_reg(0, 12'h28), value, 1);
   endtask
 
+  // Re-enable with a moved staging region
+  // The client with the most staging words beyond its target is stopped with
+  // a frame in progress, its read offset in mid-region and unread words in
+  // staging. It is disabled, its region is shrunk to its target plus one word
+  // at the top end, so that it ends where the next region begins, and it is
+  // enabled again. Its stream must restart from a cleared scrambler.
+  int counter_slack [CLIENTS];
+
+  function automatic int staging_target(int rate);
+    return int'($ceil(real'(rate) * REFILL_LOOP_NS / ODU_PERIOD / 65536.0)) + 2;
+  endfunction
+
+  task automatic run_reenable();
+    logic [31:0] value;
+    realtime give_up;
+    longint underruns_before;
+    int c, slack, best, new_size, new_base, neighbour, offset, polls, resume;
+    c    = -1;
+    best = 1;
+    for (int i = 0; i < num_clients; i++)
+      if (cfg_enable[i]) begin
+        slack = cfg_stg_size[i] - staging_target(cfg_rate[i]);
+        if (slack > best) begin
+          c    = i;
+          best = slack;
+        end
+      end
+    if (c < 0) begin
+      fail("no client has two staging words beyond its target to give up");
+      return;
+    end
+    new_size  = staging_target(cfg_rate[c]) + 1;
+    new_base  = cfg_stg_base[c] + cfg_stg_size[c] - new_size;
+    neighbour = -1;
+    for (int i = 0; i < num_clients; i++)
+      if (cfg_enable[i] && cfg_stg_base[i] == cfg_stg_base[c] + cfg_stg_size[c])
+        neighbour = i;
+
+    // stop with a frame in progress and the offset in mid-region
+    while (rx_next[c] < 4)
+      #(50.0);
+    driver_hold[c] = 1;
+    give_up = $realtime + 3000.0;
+    while (!(rx_payload[c] && egress_words[c] % cfg_stg_size[c] != 0) && $realtime < give_up)
+      @(negedge odu_clk);
+    request_hold[c] = 1;
+    offset = int'(egress_words[c] % cfg_stg_size[c]);
+    note($sformatf("client %0d stopped after %0d words, read offset %0d of %0d, %s",
+                   c, egress_words[c], offset, cfg_stg_size[c], rx_payload[c] ? "frame in progress" : "between frames"));
+    if (offset == 0 || !rx_payload[c])
+      fail($sformatf("client %0d could not be stopped mid-frame with its read offset in mid-region", c));
+    #(200.0);
+    for (int i = 0; i < HISTORY_WORDS; i++)
+      stale_words[i] = recent_words[c][i];
+    stale_client = c;
+
+    // disable, check it is not served, move the region
+    bench_live[c] = 0;
+    apb_write(client_reg(c, REG_CTRL), 32'h0);
+    polls = 0;
+    do begin
+      apb_read(client_reg(c, REG_STATUS), value);
+      polls++;
+    end while (value[17] && polls < 50);
+    if (value[17])
+      fail($sformatf("client %0d still live after its enable was cleared", c));
+    bench_enabled[c] = 0;
+    #(100.0);
+    underruns_before      = underruns_client[c];
+    request_forced_client = c;
+    request_forced        = 8;
+    repeat (16) @(negedge odu_clk);
+    if (underruns_client[c] - underruns_before != 8)
+      fail($sformatf("8 requests for client %0d while it is not live gave %0d underrun answers",
+                     c, underruns_client[c] - underruns_before));
+    reg_stg[c] = {9'h0, 7'(new_size), 10'h0, 6'(new_base)};
+    apb_write(client_reg(c, REG_STG), reg_stg[c]);
+    apb_read(client_reg(c, REG_STG), value);
+    if (value != reg_stg[c])
+      fail($sformatf("client %0d STG_REGION reads %08h, written %08h", c, value, reg_stg[c]));
+
+    // enable again
+    bench_enabled[c] = 1;
+    apb_write(client_reg(c, REG_CTRL), 32'h1);
+    polls = 0;
+    do begin
+      apb_read(client_reg(c, REG_STATUS), value);
+      polls++;
+    end while (!value[17] && polls < 50);
+    if (!value[17])
+      fail($sformatf("client %0d not live after its enable was set again", c));
+    note($sformatf("client %0d live again with staging base %0d, %0d words (was %0d, %0d words)",
+                   c, new_base, new_size, cfg_stg_base[c], cfg_stg_size[c]));
+    cfg_stg_base[c] = new_base;
+    cfg_stg_size[c] = new_size;
+
+    // The packets sent before the disable may have lost their frames from
+    // the one in progress on. Every later one must arrive.
+    resume = first_frame_from(c, next_packet[c]);
+    counter_slack[c] = resume - rx_next[c];
+    rx_skipped[c]   += resume - rx_next[c];
+    rx_next[c]       = resume;
+    rx_restart(c);
+    rx_header_index[c] = -1;
+    words_sent[c]      = 0;
+    words_delivered[c] = 0;
+    bench_live[c]      = 1;
+    watch_until_ns     = $realtime + 3000.0;
+    request_credit[c]  = 0;
+    request_hold[c]    = 0;
+    driver_hold[c]     = 0;
+    if (neighbour >= 0)
+      note($sformatf("client %0d, whose staging region follows, has %0d frames so far", neighbour, rx_next[neighbour]));
+  endtask
+
   task automatic run_stage_odd();
     while (!window_open)
       #(200.0);
+    run_reenable();
     request_mode = REQ_GAPS;
     #(3000.0);
     request_mode = REQ_BURSTS;
@@ -2020,6 +2345,34 @@ module bijapur_gfp_tb;
     if (underruns_client[client] == count_before)
       fail($sformatf("client %0d requested in every slot with %0d staging words never underran",
                      client, cfg_stg_size[client]));
+  endtask
+
+  // Backlog
+  // Requests are held off until every client's ing_xoff is high, so each
+  // buffer holds its threshold's worth of packets, and then run in every slot
+  // while the ingress goes on.
+  task automatic run_backlog();
+    realtime give_up;
+    bit full;
+    int held;
+    give_up = $realtime + 10000.0;
+    do begin
+      @(negedge pkt_clk);
+      full = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c] && xoff_high_run[c] < 32)
+          full = 0;
+    end while (!full && $realtime < give_up);
+    if (!full)
+      fail("the buffers did not fill up to ing_xoff with requests held off");
+    held = 0;
+    for (int c = 0; c < num_clients; c++)
+      held += next_packet[c];
+    note($sformatf("%0d packets held with requests off; requests start in every slot", held));
+    for (int c = 0; c < CLIENTS; c++)
+      request_credit[c] = 0;
+    request_mode  = REQ_PROPORTIONAL;
+    backlog_armed = 1;
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2076,6 +2429,40 @@ module bijapur_gfp_tb;
     else if (gbps < bound * (1.0 - tolerance) || gbps > bound * (1.0 + tolerance))
       fail($sformatf("short packets deliver %0.2f Gb/s, the ingress formula gives %0.2f Gb/s (tolerance %0.1f%%)",
                      gbps, bound, 100.0 * tolerance));
+  endtask
+
+  // Frame share while backlogged
+  // The contract allows idle frames only where no frame may start, but the
+  // buffer reads one word per core_clk cycle and a frame needs every word of
+  // its packet, descriptor included. Frames of 65-byte packets without pFCS
+  // can therefore leave at 97.3 Gb/s at most, below the egress rate, and idle
+  // frames fill the rest. The frame bytes must reach 99% of the lesser of the
+  // words delivered and that read-port limit, taken over the frames completed
+  // in the window, so idle frames beyond what the read port forces stay under
+  // 1% of the words.
+  task automatic report_backlog();
+    real share, limit, bound, window_ns;
+    longint words;
+    words     = backlog_words;
+    window_ns = backlog_end_ns - backlog_start_ns;
+    if (!backlog_done || words == 0 || backlog_frame_reads == 0) begin
+      fail("the backlogged window never opened and closed");
+      return;
+    end
+    share = real'(backlog_end_bytes - backlog_start_bytes) / real'(16 * words);
+    limit = (real'(backlog_frame_bytes) / real'(backlog_frame_reads) / core_period) / (16.0 / ODU_PERIOD);
+    if (limit > 1.0)
+      limit = 1.0;
+    bound = BACKLOG_SHARE * limit;
+    $display("FIGURE backlog_frame_pct %0.2f", 100.0 * share);
+    $display("FIGURE backlog_bound_pct %0.2f", 100.0 * bound);
+    note($sformatf("backlogged %0.0f ns to %0.0f ns: %0d words, %0.2f%% frame bytes, read port allows %0.2f%%, bound %0.2f%%",
+                   backlog_start_ns, backlog_end_ns, words, 100.0 * share, 100.0 * limit, 100.0 * bound));
+    if (window_ns < 1000.0)
+      fail($sformatf("the backlogged window lasted %0.0f ns, too short to measure", window_ns));
+    else if (share < bound)
+      fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, below %0.2f%%",
+                     100.0 * share, 100.0 * bound));
   endtask
 
   // Full rate of the largest packets: a client that carries them must not
@@ -2137,6 +2524,13 @@ module bijapur_gfp_tb;
       idle_bytes_client[c]   = 0;
       xoff_rose[c]           = 0;
       xoff_fell[c]           = 0;
+      not_live_cycles[c]     = 0;
+      xoff_high_run[c]       = 0;
+      driver_hold[c]         = 0;
+      request_hold[c]        = 0;
+      counter_slack[c]       = 0;
+      packets_whole[c]       = 0;
+      frames_begun[c]        = 0;
       close_loss(c);
       rx_restart(c);
     end
@@ -2155,13 +2549,20 @@ module bijapur_gfp_tb;
     initial_reset();
     wait_pclk(2);
     read_info();
+    for (int c = num_clients; c < CLIENTS; c++)
+      if (cfg_enable[c]) begin
+        fail($sformatf("case %s enables client %0d, and INFO gives %0d clients", case_name, c, num_clients));
+        finish_run();
+      end
     parse_packets();
     check_case();
     note($sformatf("run %s: %0d clients, %0d packets in %0d beats", test_name, num_clients, pkt_first.size(),
                    beats.size()));
     program_clients();
 
-    driver_reaction = test_name == "xoff" ? XOFF_REACTION - 2 : 0;
+    // The xoff run reacts as late as the contract allows.
+    driver_reaction = test_name == "xoff" ? XOFF_REACTION - 1 : 0;
+    driver_late     = test_name == "xoff";
     if (test_name == "tlast" || test_name == "stage_odd")
       driver_gap_percent = 10;
 
@@ -2169,7 +2570,7 @@ module bijapur_gfp_tb;
     // while their packets still arrive.
     if (reset_run)
       driver_pace = 1;
-    start_traffic(REQ_PROPORTIONAL);
+    start_traffic(test_name == "backlog" ? REQ_OFF : REQ_PROPORTIONAL);
 
     case (test_name)
       "reset_pkt":  run_reset_pkt();
@@ -2179,6 +2580,7 @@ module bijapur_gfp_tb;
       "resize":     run_resize();
       "stage_odd":  run_stage_odd();
       "xoff":       run_xoff();
+      "backlog":    run_backlog();
       default:      ;
     endcase
 
@@ -2198,6 +2600,8 @@ module bijapur_gfp_tb;
       report_short();
     if (test_name == "region")
       report_region();
+    if (test_name == "backlog")
+      report_backlog();
     if (test_name == "tlast")
       note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
     if (test_name == "tlast" && pad_checks == 0) begin
@@ -2211,6 +2615,9 @@ module bijapur_gfp_tb;
     end
     if (test_name == "xoff") begin
       bit toggled;
+      note($sformatf("packets started up to %0d pkt_clk cycles after their client's ing_xoff rose", xoff_start_worst));
+      if (xoff_start_worst != XOFF_REACTION)
+        fail($sformatf("no packet was started %0d cycles after its client's ing_xoff rose", XOFF_REACTION));
       toggled = 0;
       for (int c = 0; c < num_clients; c++)
         if (xoff_rose[c] && xoff_fell[c])
