@@ -51,7 +51,8 @@
       "+test=reset_pkt +case=resets",
       "+test=reset_core +case=resets",
       "+test=reset_odu +case=resets",
-      "+test=reset_apb +case=resets"
+      "+test=reset_apb +case=resets",
+      "+test=backlog"
     ]
   },
   "spec": "doc/specification.rst",
