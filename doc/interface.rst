@@ -9,7 +9,7 @@ Bijapur-GFP interface
 Bijapur-GFP takes packets from the packet switch on a 128-bit AXI4-Stream, holds them per client,
 encapsulates them as GFP-F frames and hands each client's GFP stream to the ODUflex framer one
 16-byte word per request. This document gives what is seen at the ports and registers, fully enough
-to verify the block from. ``NUM_CLIENTS`` (8 to 16, 12 as built) is written N below. Clients are
+to verify the block from. ``NUM_CLIENTS`` (8 to 16, 8 as built) is written N below. Clients are
 numbered 0 to N-1.
 
 1. Conventions
@@ -118,9 +118,10 @@ that client's staging holds no word at the time of the lookup, ``egr_data_valid`
 for a client of N or more, is an underrun. ``egr_data`` is zero and ``egr_data_valid`` low in every cycle
 that answers no request. A request may come in every cycle, for any client in any order.
 
-``egr_data_valid`` is low during an ``odu_rst_n`` or ``core_rst_n`` reset, and requests made
-then, or in the four cycles before the reset reaches the egress, are answered with
-``egr_data_valid`` low.
+``egr_data_valid`` is low from the assertion of ``odu_rst_n`` or ``core_rst_n``, asynchronously,
+until the release has been synchronized, and ``egr_data`` is zero from the first rising edge of
+``odu_clk`` after the assertion. Requests made during the reset, or in the four cycles before its
+assertion, are answered with ``egr_data_valid`` low.
 
 2.3 APB (pclk, north)
 ---------------------

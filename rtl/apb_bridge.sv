@@ -7,7 +7,8 @@ module apb_bridge (
   input  logic        pclk_rst_n,
   input  logic        pclk_stop_n,
   input  logic        pclk_clear_n,
-  input  logic        core_down,
+  input  logic        core_reset_n,
+  input  logic        core_seen,
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -49,6 +50,8 @@ module apb_bridge (
   logic [31:0] hold_wdata;
   logic [31:0] answer_rdata;
   logic        answer_error;
+  logic        core_reset_q;
+  logic        core_down;
   logic        start;
 
   sync_bit u_ack_sync (
@@ -56,6 +59,16 @@ module apb_bridge (
     .d   (ack_toggle),
     .q   (ack_sync)
   );
+
+  // Core reset seen from pclk
+  // The synchronizer's output falls with core_rst_n, ahead of the group
+  // handshake, and is registered once so that every state bit takes the same
+  // decision. The group's view holds it until the handshake has recovered.
+  always_ff @(posedge pclk) begin
+    core_reset_q <= !core_reset_n;
+  end
+
+  assign core_down = core_reset_q | core_seen;
 
   // A transfer whose setup phase fell in the reset release is taken up in
   // its access phase, so psel alone starts one.

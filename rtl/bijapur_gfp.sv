@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module bijapur_gfp #(
-  parameter int NUM_CLIENTS = 12
+  parameter int NUM_CLIENTS = 8
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -123,32 +123,41 @@ module bijapur_gfp #(
   );
 
   // ---------------------------------------------------------------------------
-  // Port gates
+  // Port and bridge resets
   // ---------------------------------------------------------------------------
 
-  // A core reset closes the ingress and egress ports in the cycle it is
-  // asserted, ahead of the group handshake that resets the logic behind them.
-  logic pkt_core_n;
-  logic odu_core_n;
+  // Each port has its own synchronizer of both its resets, to be placed at
+  // its pins, so that the reset closes the handshake outputs at once, ahead of
+  // the group handshake that resets the logic behind them. The bridge sees a
+  // core reset the same way.
   logic pkt_gate_n;
   logic odu_gate_n;
+  logic pclk_core_n;
 
-  reset_sync u_pkt_core_rst_sync (
+  reset_sync #(
+    .INPUTS (2)
+  ) u_ing_port_rst_sync (
     .clk       (pkt_clk_root),
     .test_mode (test_mode),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (pkt_core_n)
+    .rst_in_n  ({pkt_rst_n, core_rst_n}),
+    .rst_out_n (pkt_gate_n)
   );
 
-  reset_sync u_odu_core_rst_sync (
+  reset_sync #(
+    .INPUTS (2)
+  ) u_egr_port_rst_sync (
     .clk       (odu_clk_root),
     .test_mode (test_mode),
-    .rst_in_n  (core_rst_n),
-    .rst_out_n (odu_core_n)
+    .rst_in_n  ({odu_rst_n, core_rst_n}),
+    .rst_out_n (odu_gate_n)
   );
 
-  assign pkt_gate_n = pkt_local_n & pkt_core_n;
-  assign odu_gate_n = odu_local_n & odu_core_n;
+  reset_sync u_pclk_core_rst_sync (
+    .clk       (pclk_root),
+    .test_mode (test_mode),
+    .rst_in_n  (core_rst_n),
+    .rst_out_n (pclk_core_n)
+  );
 
   // ---------------------------------------------------------------------------
   // Reset groups
@@ -261,7 +270,9 @@ module bijapur_gfp #(
   logic         fifo_error;
   logic         fifo_ready;
 
-  ingress_port u_ingress_port (
+  ingress_port #(
+    .NUM_CLIENTS (N)
+  ) u_ingress_port (
     .clk           (pkt_clk_root),
     .stop_n        (ing_pkt_stop_n),
     .gate_n        (pkt_gate_n),
@@ -272,6 +283,7 @@ module bijapur_gfp #(
     .ing_tlast     (ing_tlast),
     .ing_tdest     (ing_tdest),
     .ing_xoff      (ing_xoff),
+    .core_clk      (core_clk_root),
     .xoff          (xoff),
     .fifo_level    (fifo_level),
     .fifo_wr_en    (fifo_wr_en),
@@ -331,7 +343,8 @@ module bijapur_gfp #(
     .pclk_rst_n   (pclk_local_n),
     .pclk_stop_n  (apb_pclk_stop_n),
     .pclk_clear_n (apb_pclk_clear_n),
-    .core_down    (apb_pclk_seen),
+    .core_reset_n (pclk_core_n),
+    .core_seen    (apb_pclk_seen),
     .apb_psel     (apb_psel),
     .apb_penable  (apb_penable),
     .apb_pwrite   (apb_pwrite),

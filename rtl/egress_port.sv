@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module egress_port #(
-  parameter int NUM_CLIENTS = 12
+  parameter int NUM_CLIENTS = 8
 ) (
   input  logic                     clk,
   input  logic                     stop_n,
@@ -159,37 +159,21 @@ module egress_port #(
   end
 
   // ---------------------------------------------------------------------------
-  // Staging read and output register
-  // ---------------------------------------------------------------------------
-
-  logic         read_q;
-  logic         data_valid_q;
-  logic [127:0] data_q;
-
-  always_ff @(posedge clk) begin
-    if (!stop_n) begin
-      read_q       <= 1'b0;
-      data_valid_q <= 1'b0;
-    end else begin
-      read_q       <= hit_q;
-      data_valid_q <= read_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    data_q <= read_q && stop_n ? mem_rdata : 128'd0;
-  end
-
-  // ---------------------------------------------------------------------------
   // Port gate
   // ---------------------------------------------------------------------------
 
-  // The gate closes the port in the cycle that either reset is asserted. A
-  // short reset can end before the group stop arrives, so the port stays
-  // closed until the stop has been seen and released.
+  // The gate comes from the port's own reset synchronizer. It closes
+  // egr_data_valid asynchronously with one gate at the pin, and clears the
+  // output register from the first edge. A short reset can end before the
+  // group stop arrives, so the port stays closed until the stop has been seen
+  // and released.
   logic closed_q;
+  logic closed_next;
   logic stop_seen_q;
   logic port_open;
+
+  assign closed_next = !gate_n || (closed_q && !(stop_seen_q && stop_n));
+  assign port_open   = stop_n && !closed_next;
 
   always_ff @(posedge clk) begin
     if (!gate_n) begin
@@ -204,8 +188,31 @@ module egress_port #(
     end
   end
 
-  assign port_open      = gate_n & ~closed_q;
-  assign egr_data       = data_q & {128{port_open}};
-  assign egr_data_valid = data_valid_q & port_open;
+  // ---------------------------------------------------------------------------
+  // Staging read and output register
+  // ---------------------------------------------------------------------------
+
+  // egr_data leaves straight from its register, whose synchronous clear
+  // takes the reset, because the reset ports leave too little time for a
+  // gate on 128 bits.
+  logic         read_q;
+  logic         data_valid_q;
+  logic [127:0] data_q;
+
+  always_ff @(posedge clk) begin
+    if (!stop_n) begin
+      read_q <= 1'b0;
+    end else begin
+      read_q <= hit_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_valid_q <= read_q && port_open;
+    data_q       <= read_q && port_open ? mem_rdata : 128'd0;
+  end
+
+  assign egr_data       = data_q;
+  assign egr_data_valid = data_valid_q & gate_n;
 
 endmodule

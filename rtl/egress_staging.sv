@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module egress_staging #(
-  parameter int NUM_CLIENTS = 12
+  parameter int NUM_CLIENTS = 8
 ) (
   input  logic                     scan_en,
 
@@ -189,8 +189,8 @@ module egress_staging #(
 
   // A count steps in the cycle that its word enters the macro, so the odu
   // side never sees a count ahead of the data.
-  logic [7:0] write_count [N];
-  logic [7:0] write_gray  [N];
+  logic [7:0]        write_count [N];
+  logic [N-1:0][7:0] write_gray;
 
   for (genvar c = 0; c < N; c++) begin : g_write_count
     logic [7:0] count_next;
@@ -373,5 +373,29 @@ module egress_staging #(
 
     assign odu_wr_count[8 * c +: 8] = count_q;
   end
+
+  // ---------------------------------------------------------------------------
+  // Gray count checks
+  // ---------------------------------------------------------------------------
+
+  // Each count that crosses changes by at most one bit per cycle of its own
+  // clock, except in the cycle after a clear or a region load. The checks
+  // keep to the forms that synthesis front ends read.
+  function automatic logic one_step(logic [7:0] current, logic [7:0] previous);
+    logic [7:0] change;
+    change = current ^ previous;
+    return (change & (change - 8'd1)) == 8'd0;
+  endfunction
+
+  for (genvar c = 0; c < N; c++) begin : g_gray_check
+    assert property (@(posedge core_clk) disable iff (!core_rst_n)
+      !$past(core_clear_n) || $past(core_load[c]) || one_step(write_gray[c], $past(write_gray[c])));
+
+    assert property (@(posedge odu_clk) disable iff (!odu_stop_n)
+      !$past(odu_clear_n) || $past(odu_load[c]) || one_step(odu_rd_gray[8 * c +: 8], $past(odu_rd_gray[8 * c +: 8])));
+  end
+
+  assert property (@(posedge odu_clk) disable iff (!odu_stop_n)
+    !$past(odu_clear_n) || one_step({4'd0, odu_underrun_gray}, {4'd0, $past(odu_underrun_gray)}));
 
 endmodule

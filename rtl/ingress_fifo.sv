@@ -107,12 +107,12 @@ module ingress_fifo (
 
   // A read is decided in one cycle, issued to the macro from registers in
   // the next and lands in the output queue in the one after, so three queue
-  // entries keep one word per cycle flowing.
+  // entries keep one word per cycle flowing. The FIFO is empty when the
+  // synchronized write count equals the read count, compared in Gray code so
+  // that no conversion stands between the synchronizer and the decision.
   logic [7:0] rd_ptr;
   logic [7:0] rd_ptr_next;
   logic [7:0] wr_gray_sync;
-  logic [7:0] wr_ptr_seen;
-  logic [7:0] wr_ptr_seen_next;
   logic       issue;
   logic       issue_q;
   logic       land_q;
@@ -129,24 +129,10 @@ module ingress_fifo (
     );
   end
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      wr_ptr_seen_next[i] = ^(wr_gray_sync >> i);
-    end
-  end
-
-  always_ff @(posedge rd_clk) begin
-    if (!rd_clear_n) begin
-      wr_ptr_seen <= 8'd0;
-    end else begin
-      wr_ptr_seen <= wr_ptr_seen_next;
-    end
-  end
-
   assign pop         = fifo_valid & fifo_ready;
   assign rd_ptr_next = rd_ptr + 8'd1;
   assign credit_used = {1'b0, queue_count} + {2'b0, issue_q} + {2'b0, land_q};
-  assign issue       = rd_stop_n && wr_ptr_seen != rd_ptr && (credit_used < 3'd3 || pop);
+  assign issue       = rd_stop_n && wr_gray_sync != rd_gray && (credit_used < 3'd3 || pop);
 
   always_ff @(posedge rd_clk) begin
     if (!rd_clear_n) begin
@@ -200,15 +186,35 @@ module ingress_fifo (
     end
   end
 
+  // The packet buffer's ready arrives late in the cycle, so each entry's next
+  // word is prepared for both outcomes and the pop only makes the last choice.
   for (genvar e = 0; e < 3; e++) begin : g_queue
-    always_ff @(posedge rd_clk) begin
-      if (land_q && queue_after_pop == 2'(e)) begin
-        queue_data[e]  <= mem_rdata;
-        queue_error[e] <= land_error_q;
-      end else if (pop && e < 2) begin
-        queue_data[e]  <= queue_data[(e + 1) % 3];
-        queue_error[e] <= queue_error[(e + 1) % 3];
+    logic [127:0] hold_data;
+    logic         hold_error;
+    logic [127:0] shift_data;
+    logic         shift_error;
+
+    always_comb begin
+      hold_data  = queue_data[e];
+      hold_error = queue_error[e];
+      if (land_q && queue_count == 2'(e)) begin
+        hold_data  = mem_rdata;
+        hold_error = land_error_q;
       end
+    end
+
+    always_comb begin
+      shift_data  = queue_data[e < 2 ? e + 1 : e];
+      shift_error = queue_error[e < 2 ? e + 1 : e];
+      if (land_q && queue_count == 2'(e + 1)) begin
+        shift_data  = mem_rdata;
+        shift_error = land_error_q;
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      queue_data[e]  <= pop ? shift_data : hold_data;
+      queue_error[e] <= pop ? shift_error : hold_error;
     end
   end
 

@@ -2,7 +2,9 @@
 // ingress_port.sv : AXI4-Stream ingress, length check and padding
 // -----------------------------------------------------------------------------
 
-module ingress_port (
+module ingress_port #(
+  parameter int NUM_CLIENTS = 8
+) (
   input  logic         clk,
   input  logic         stop_n,
   input  logic         gate_n,
@@ -15,6 +17,7 @@ module ingress_port (
   input  logic [3:0]   ing_tdest,
   output logic [15:0]  ing_xoff,
 
+  input  logic         core_clk,
   input  logic [15:0]  xoff,
 
   input  logic [7:0]   fifo_level,
@@ -22,6 +25,8 @@ module ingress_port (
   output logic [127:0] fifo_wr_data,
   output logic         fifo_wr_error
 );
+
+  localparam int N = NUM_CLIENTS;
 
   // ---------------------------------------------------------------------------
   // Thresholds
@@ -211,11 +216,40 @@ module ingress_port (
   end
 
   // ---------------------------------------------------------------------------
+  // Port gate
+  // ---------------------------------------------------------------------------
+
+  // The gate comes from the port's own reset synchronizer and closes the
+  // handshake outputs asynchronously, with one gate each at the pins. A short
+  // reset can end before the group stop arrives, so the port stays closed
+  // until the stop has been seen and released.
+  logic closed_q;
+  logic closed_next;
+  logic stop_seen_q;
+
+  assign closed_next = !gate_n || (closed_q && !(stop_seen_q && stop_n));
+
+  always_ff @(posedge clk) begin
+    if (!gate_n) begin
+      closed_q    <= 1'b1;
+      stop_seen_q <= 1'b0;
+    end else if (closed_q) begin
+      stop_seen_q <= stop_seen_q | ~stop_n;
+      if (stop_seen_q && stop_n) begin
+        closed_q    <= 1'b0;
+        stop_seen_q <= 1'b0;
+      end
+    end
+  end
+
+  assign ing_tready = tready_q & gate_n;
+
+  // ---------------------------------------------------------------------------
   // Ready
   // ---------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
-    if (!stop_n) begin
+    if (!stop_n || closed_next) begin
       tready_q <= 1'b0;
     end else begin
       tready_q <= state_next != PAD && fifo_level <= ACCEPT_LIMIT;
@@ -249,42 +283,31 @@ module ingress_port (
   // XOFF
   // ---------------------------------------------------------------------------
 
-  logic [15:0] xoff_sync;
+  // The packet buffer's XOFF leaves through a gate, so each bit is registered
+  // in core_clk before it crosses. Clients from N up are never live.
+  logic [N-1:0]  xoff_launch;
+  logic [N-1:0]  xoff_sync;
+  logic [15:0]   xoff_held;
 
-  for (genvar i = 0; i < 16; i++) begin : g_xoff
+  always_ff @(posedge core_clk) begin
+    xoff_launch <= xoff[N-1:0];
+  end
+
+  for (genvar i = 0; i < N; i++) begin : g_xoff
     sync_bit u_sync (
       .clk (clk),
-      .d   (xoff[i]),
+      .d   (xoff_launch[i]),
       .q   (xoff_sync[i])
     );
   end
 
-  // ---------------------------------------------------------------------------
-  // Port gate
-  // ---------------------------------------------------------------------------
-
-  // The gate closes the port in the cycle that either reset is asserted. A
-  // short reset can end before the group stop arrives, so the port stays
-  // closed until the stop has been seen and released.
-  logic closed_q;
-  logic stop_seen_q;
-  logic port_open;
-
-  always_ff @(posedge clk) begin
-    if (!gate_n) begin
-      closed_q    <= 1'b1;
-      stop_seen_q <= 1'b0;
-    end else if (closed_q) begin
-      stop_seen_q <= stop_seen_q | ~stop_n;
-      if (stop_seen_q && stop_n) begin
-        closed_q    <= 1'b0;
-        stop_seen_q <= 1'b0;
-      end
+  always_comb begin
+    xoff_held = '1;
+    if (stop_n && !closed_q) begin
+      xoff_held[N-1:0] = xoff_sync;
     end
   end
 
-  assign port_open  = gate_n & stop_n & ~closed_q;
-  assign ing_tready = tready_q & port_open;
-  assign ing_xoff   = xoff_sync | {16{~port_open}};
+  assign ing_xoff = xoff_held | {16{~gate_n}};
 
 endmodule

@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module regfile #(
-  parameter int NUM_CLIENTS = 12
+  parameter int NUM_CLIENTS = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,

@@ -70,14 +70,16 @@ module reset_group (
   // Stop and clear
   // Use of the crossing stops at once. Shared pointers and handshakes are
   // cleared only once both sides have stopped: here after the other side's
-  // acknowledge, there one cycle after this side's request is seen.
+  // acknowledge, there one cycle after this side's request is seen. Stop is
+  // held for as long as clear, so that no transfer can start in a cycle whose
+  // clear then wipes it.
   logic other_req_seen_q;
   logic stop_q;
   logic clear_q;
 
   always_ff @(posedge clk) begin
     other_req_seen_q <= other_req_sync;
-    stop_q           <= local_rst | req_q | drop_q | again_q | other_req_sync;
+    stop_q           <= local_rst | req_q | drop_q | again_q | other_req_sync | other_req_seen_q;
     clear_q          <= (req_q & ack) | drop_q | other_req_seen_q;
     cleared_q        <= req_q & clear_q;
   end

@@ -2,23 +2,30 @@
 // reset_sync.sv : asynchronous assert, synchronous release reset
 // -----------------------------------------------------------------------------
 
-module reset_sync (
-  input  logic clk,
-  input  logic test_mode,
-  input  logic rst_in_n,
-  output logic rst_out_n
+module reset_sync #(
+  parameter int INPUTS = 1
+) (
+  input  logic              clk,
+  input  logic              test_mode,
+  input  logic [INPUTS-1:0] rst_in_n,
+  output logic              rst_out_n
 );
 
+  // Any input asserts the output
+  logic rst_n;
+
+  assign rst_n = &rst_in_n;
+
   // The kit flop stores the inverse of D on QN. The first stage is preset
-  // (QN high) and the second cleared (QN low) while rst_in_n is low, so the
-  // chain needs no inverter and releases two edges after rst_in_n rises.
+  // (QN high) and the second cleared (QN low) while rst_n is low, so the
+  // chain needs no inverter and releases two edges after rst_n rises.
   logic stage1_qn;
   logic stage2_qn;
 
   DFFASRHQNx1_ASAP7_75t_L u_stage1 (
     .CLK    (clk),
     .D      (1'b1),
-    .RESETN (rst_in_n),
+    .RESETN (rst_n),
     .SETN   (1'b1),
     .QN     (stage1_qn)
   );
@@ -27,11 +34,11 @@ module reset_sync (
     .CLK    (clk),
     .D      (stage1_qn),
     .RESETN (1'b1),
-    .SETN   (rst_in_n),
+    .SETN   (rst_n),
     .QN     (stage2_qn)
   );
 
-  // Test mode hands the reset pin straight to the domain
-  assign rst_out_n = test_mode ? rst_in_n : stage2_qn;
+  // Test mode hands the reset pins straight to the domain
+  assign rst_out_n = test_mode ? rst_n : stage2_qn;
 
 endmodule
