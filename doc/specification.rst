@@ -13,7 +13,8 @@ cycle a refill pick chooses the client whose staging is furthest below its targe
 encapsulator writes 16 bytes of that client's GFP stream into a 64-word staging memory. The ODUflex
 framer reads each client's words from staging on ``odu_clk``, one word per request. The block is
 built in ASAP7 at 1.0 GHz and is signed off as one flat level, ``bijapur_gfp``, with
-``NUM_CLIENTS`` set to 12.
+``NUM_CLIENTS`` set to 8, the client count whose placed size lies nearest the planned 50,000
+cells (the sizing record in runs/ gives the counts).
 
 The ports, registers and stream formats are defined in the interface specification and are not
 repeated here.
@@ -416,7 +417,8 @@ each, 48 in all.
 
 Each region rounds up by less than one word, so for n clients whose rates add up to at most the
 whole ODU4 the regions total less than 13.918 + 3n words. For 16 clients that is 61.9, so at most
-61 of the 64 words are needed. For 12 clients it is at most 49. The bound of 61 is reached, for
+61 of the 64 words are needed. For 12 clients it is at most 49, and for the 8 built it is at most
+37. The bound of 61 is reached, for
 example, by one client at ``RATE`` 61,604 (16 words) and fifteen at ``RATE`` 262 (3 words each).
 
 6.3 Buffer region and XOFF threshold
@@ -432,46 +434,46 @@ SIZE words must hold three parts:
 
 W is the switch's reaction time of the interface specification, section 2.1, plus the block's own
 XOFF latency, counted in ``pkt_clk`` cycles at one beat per cycle. The own latency is the time from
-a descriptor at the pins to the change of ``ing_xoff`` that it causes. It is estimated from the
-planned stages below and must be confirmed against the RTL.
+a descriptor at the pins to the change of ``ing_xoff`` that it causes. Its stages are listed below.
 
-==============================================================  ============  ==========
-Stage                                                           Cycles        Time (ns)
-==============================================================  ============  ==========
-Input register and FIFO write                                   2 pkt_clk     2.2
-Write count synchronized into the core, with phase              3 core_clk    3.0
-FIFO read and descriptor register                               1 core_clk    1.0
-Admission and free-space update                                 1 core_clk    1.0
-Threshold comparison                                            1 core_clk    1.0
-XOFF bit synchronized into ``pkt_clk``, with phase              3 pkt_clk     3.3
-Output register                                                 1 pkt_clk     1.1
-Total                                                                         12.7
-==============================================================  ============  ==========
+==============================================================  ============
+Stage                                                           Cycles
+==============================================================  ============
+Input register and FIFO write                                   2 pkt_clk
+Write count synchronized into the core, with phase              3 core_clk
+FIFO read and descriptor register                               1 core_clk
+Admission and free-space update                                 1 core_clk
+Threshold comparison and launch register                        2 core_clk
+XOFF bit synchronized into ``pkt_clk``, with phase              3 pkt_clk
+==============================================================  ============
 
-The estimate is 12.7 ns, or 12 ``pkt_clk`` cycles rounded up, so W is 15 + 12 = 27 words. A
-region therefore needs
+The RTL's ingress unit test measured 12 to 14 ``pkt_clk`` cycles from the descriptor at the pins
+to ``ing_xoff``. The longest, 14 cycles, is taken, so W is 15 + 14 = 29 words. A region therefore
+needs
 
-   SIZE >= 1 + ceil(Lmax/16) + 27 + 16 = 44 + ceil(Lmax/16),
+   SIZE >= 1 + ceil(Lmax/16) + 29 + 16 = 46 + ceil(Lmax/16),
 
-and the largest packet carried at the full ingress rate without a drop is 16 x (SIZE - 44) bytes.
+and the largest packet carried at the full ingress rate without a drop is 16 x (SIZE - 46) bytes.
 A packet of up to 16 x (SIZE - 1) bytes is admitted into an empty region. ``XOFF_WORDS`` is set to
 the words that must still be free when ``ing_xoff`` rises:
 
-   XOFF_WORDS = 1 + ceil(Lmax/16) + 27.
+   XOFF_WORDS = 1 + ceil(Lmax/16) + 29.
 
-The region sizes below follow from this rule. Twelve equal regions take 84 words each, because
-regions are multiples of four words and 12 x 84 = 1,008 of the 1,024 words.
+The region sizes below follow from this rule. Eight equal regions, as built, take 128 words each.
+Twelve equal regions take 84 words each, because regions are multiples of four words and
+12 x 84 = 1,008 of the 1,024 words.
 
 ==========  ======================  ==================  ===============
 SIZE        Largest at full rate    Largest admitted    ``XOFF_WORDS``
 ==========  ======================  ==================  ===============
-84          640 bytes               1,328 bytes         68
-144         1,600 bytes             2,288 bytes         128
-256         3,392 bytes             4,080 bytes         240
-1024        15,680 bytes            16,368 bytes        1008
+84          608 bytes               1,328 bytes         68
+128         1,312 bytes             2,032 bytes         112
+144         1,568 bytes             2,288 bytes         128
+256         3,360 bytes             4,080 bytes         240
+1024        15,648 bytes            16,368 bytes        1008
 ==========  ======================  ==================  ===============
 
-A 1,518-byte packet needs a region of 140 words, so at most seven clients can carry such packets
+A 1,518-byte packet needs a region of 144 words, so at most seven clients can carry such packets
 in the 16 KB buffer. Each cycle of extra switch or block latency adds one word to W.
 
 6.4 Crossing bound
@@ -543,7 +545,7 @@ egress rate. Shorter packets are limited by the ingress.
 
 The bar is 103.7 Gb/s, which is 99% of the egress rate. It is measured by the testbench's
 sustained workload. The workload runs every clock at its period, requests a word in every
-``odu_clk`` slot across 12 live clients with equal regions, sends packets from 256 bytes up to the
+``odu_clk`` slot across the 8 live clients with equal regions of 128 words, sends packets from 256 bytes up to the
 largest packet at full rate (section 6.3), and keeps every client's buffer backlogged. The
 testbench decodes each client's GFP stream at the egress and prints ``FIGURE egress_gbps X``, the
 GFP frame bits (idle frames excluded) delivered per second over the steady part of the run. A
@@ -560,7 +562,7 @@ Limit                                                       Value
 ==========================================================  ==================================
 Accepted at the port                                        interface specification, section 2.1
 Admitted into an empty region of SIZE words                 16 x (SIZE - 1) bytes
-Carried at the full ingress rate without a drop             16 x (SIZE - 44) bytes
+Carried at the full ingress rate without a drop             16 x (SIZE - 46) bytes
 Fed at the egress rate or faster                            178 bytes up with pFCS, 211 without
 ==========================================================  ==================================
 

@@ -16,10 +16,10 @@ STAGING_WORDS     = 64
 MAX_LENGTH        = 16368
 START_BYTES       = 256
 
-# XOFF reaction of the switch and the block's own XOFF latency, estimated in
-# the specification, both in pkt_clk cycles at one beat per cycle
+# XOFF reaction of the switch and the block's own XOFF latency, the longest
+# measured, both in pkt_clk cycles at one beat per cycle
 XOFF_REACTION     = 15
-XOFF_LATENCY      = 12
+XOFF_LATENCY      = 14
 XOFF_INFLOW_WORDS = XOFF_REACTION + XOFF_LATENCY
 
 CRC16_POLY        = 0x1021

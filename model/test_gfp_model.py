@@ -382,8 +382,8 @@ class RegionTest(unittest.TestCase):
     def test_region_table(self):
         # Bijapur-GFP specification, section 6.3: SIZE, largest packet at full
         # rate, largest admitted and XOFF_WORDS
-        table = [(84, 640, 1328, 68), (144, 1600, 2288, 128), (256, 3392, 4080, 240),
-                 (1024, 15680, 16368, 1008)]
+        table = [(84, 608, 1328, 68), (128, 1312, 2032, 112), (144, 1568, 2288, 128),
+                 (256, 3360, 4080, 240), (1024, 15648, 16368, 1008)]
         for size, full_rate, admitted, threshold in table:
             self.assertEqual(model.largest_at_full_rate(size), full_rate)
             self.assertEqual(model.WORD_BYTES * (size - 1), admitted)
@@ -391,8 +391,8 @@ class RegionTest(unittest.TestCase):
             self.assertEqual(model.region_words_needed(full_rate), size)
 
     def test_inflow_words(self):
-        # 15 cycles of switch reaction and 12 of the block's own latency
-        self.assertEqual(model.XOFF_INFLOW_WORDS, 27)
+        # 15 cycles of switch reaction and 14 of the block's own latency
+        self.assertEqual(model.XOFF_INFLOW_WORDS, 29)
 
 
 class PickTest(unittest.TestCase):
