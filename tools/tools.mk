@@ -7,7 +7,7 @@
 SYNTHESIS  ?= gatesyn
 LAYOUT     ?= /usr/local/bin/laypnr
 EQUIVALENT ?= eqcheck
-THREADS    ?= 4
+THREADS    ?= 8
 
 FLOW_HOME  ?= /opt/orfs/flow
 KIT        := $(FLOW_HOME)/platforms/asap7
@@ -19,9 +19,11 @@ KIT_LEF    := $(KIT)/lef
 # ------------------------------------------------------------------------------
 
 MACROS       := fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64
-LIB_GROUPS    = SEQ_$(1)_SS_nldm_220123.lib AO_$(1)_SS_nldm_211120.lib.gz OA_$(1)_SS_nldm_211120.lib.gz \
-                INVBUF_$(1)_SS_nldm_220122.lib.gz SIMPLE_$(1)_SS_nldm_211120.lib.gz
-SLOW_LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt)))) \
+LIB_GROUPS    = SEQ_$(1)_$(2)_nldm_220123.lib AO_$(1)_$(2)_nldm_211120.lib.gz OA_$(1)_$(2)_nldm_211120.lib.gz \
+                INVBUF_$(1)_$(2)_nldm_220122.lib.gz SIMPLE_$(1)_$(2)_nldm_211120.lib.gz
+SLOW_LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt),SS))) \
+                $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+FAST_LIBERTY := $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt),FF))) \
                 $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
 KIT_LEFS     := $(KIT_LEF)/asap7_tech_1x_201209.lef \
                 $(foreach vt,L SL R,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -66,9 +68,13 @@ define run_flow
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(abspath flow/config.mk) PROJECT_ROOT=$(CURDIR) WORK_HOME=$(ORFS_WORK) FLOW_HOME=$(FLOW_HOME) \
 	    SYNTH_DIR=$(abspath $(BUILD))/synth FLOORPLAN_DIR=$(abspath $(BUILD))/floorplan \
-	    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    OPENROAD_EXE=$(LAYOUT) NUM_CORES=$(THREADS) DONT_USE_CELLS='$(FLOW_DONT_USE)' CTS_TOOL_ARGS='$(CTS_TOOL_ARGS)' \
 	    $(foreach file,$(2),-o $(ORFS_RESULTS)/$(file)) $(1)
 endef
+
+# The tree builder would copy the clock muxes onto their branches; each
+# functional clock keeps one tree from its own mux.
+CTS_TOOL_ARGS := -no_gate_clones
 
 # A layout script on a saved stage: $(1) script, $(2) log, then KEY=value
 # settings for the script's environment.
