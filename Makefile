@@ -1,26 +1,27 @@
 # ------------------------------------------------------------------------------
-# Makefile : synthesis, floorplan, placement and checks for Bijapur-GFP
+# Makefile : synthesis, layout and checks for Bijapur-GFP
 # ------------------------------------------------------------------------------
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 DESIGN         := bijapur_gfp
-BUILD          := build/flow
+BUILD          ?= build/flow
 RTL            ?= $(sort $(wildcard rtl/*.sv))
-NUM_CLIENTS    ?= 12
+NUM_CLIENTS    ?= 8
 RTL_PARAMETERS ?= NUM_CLIENTS=$(NUM_CLIENTS)
 FUNC_SDC       := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC      := constraints/$(DESIGN)_shift.sdc
+FLOW_SDC       := constraints/$(DESIGN)_flow.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place ci-flow check-flow check-floorplan test-check-floorplan \
-        test-check-flow eqcheck early picture versions clean FORCE
+.PHONY: all synth floorplan place cts global-route route final ci bench check-flow check-floorplan test-check-floorplan \
+        test-check-flow equivalence early picture versions clean FORCE
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -63,7 +64,7 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
-    flow/pdn.tcl $(FUNC_SDC),$(KIT_LEFS) $(FLOW_DONT_USE)))
+    flow/pdn.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE)))
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -74,7 +75,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
-	cp $(FUNC_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	echo 'source $(abspath $(FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
 	$(call run_flow,floorplan,1_2_yosys.v 1_2_yosys.sdc)
 	$(call run_layout,flow/write_views.tcl,$(BUILD)/floorplan/write_views.log,\
 	    VIEW_ODB=$(FLOORPLAN_ODB) VIEW_DEF=$@ VIEW_VERILOG=)
@@ -88,7 +89,7 @@ PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 $(eval $(call content_stamp,place,$(FLOORPLAN_DEF) flow/scan_stitch.tcl flow/place_repair.tcl flow/config.mk \
-    $(FUNC_SDC),$(FLOW_DONT_USE)))
+    $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE)))
 
 place: $(BUILD)/place/timing.rpt
 
@@ -108,12 +109,101 @@ $(BUILD)/place/timing.rpt: $(STAMPS)/timing.sha
 	cat $@
 
 # ------------------------------------------------------------------------------
-# Checks
+# Clock trees: macro clock pins, common insertion delay, repair
 # ------------------------------------------------------------------------------
 
-# The flow through placement, failing on an unconstrained endpoint, a
-# constraint that matches nothing, an illegal macro or an unconnected supply.
-ci-flow: place check-flow check-floorplan
+PLACE_FILES  := 1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc 3_place.odb 3_place.sdc
+CTS_ODB      := $(ORFS_RESULTS)/4_cts.odb
+
+# Each mode is timed in a session of its own, as sign-off times it.
+# $(1) report, $(2) database, $(3) parasitics
+define STAGE_REPORT
+	$(foreach mode,func shift,$(call run_layout,flow/report_stage.tcl,$(1).$(mode).log,REPORT_ODB=$(2) \
+	    REPORT_OUT=$(1).$(mode) REPORT_MODE=$(mode) REPORT_SDC=constraints/$(DESIGN)_$(mode).sdc \
+	    REPORT_PARASITICS=$(3) REPORT_SLOW_LIBERTY='$(SLOW_LIBERTY)' REPORT_FAST_LIBERTY='$(FAST_LIBERTY)' \
+	    PLATFORM_DIR=$(KIT))
+	)
+	cat $(1).func $(1).shift > $(1)
+endef
+
+$(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl \
+    $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+
+cts: $(BUILD)/cts/timing.rpt
+
+$(CTS_ODB): $(STAMPS)/cts.sha
+	mkdir -p $(BUILD)/cts
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_* $(ORFS_REPORTS)/4_*
+	$(call run_flow,cts,$(PLACE_FILES))
+
+$(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
+	$(call STAGE_REPORT,$@,$(CTS_ODB),placement)
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Global routing, with repair and antenna repair on its routes
+# ------------------------------------------------------------------------------
+
+CTS_FILES := $(PLACE_FILES) 4_cts.odb 4_cts.sdc
+GRT_ODB   := $(ORFS_RESULTS)/5_1_grt.odb
+
+$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl,$(FLOW_DONT_USE)))
+
+global-route: $(BUILD)/grt/timing.rpt
+
+$(GRT_ODB): $(STAMPS)/grt.sha
+	mkdir -p $(BUILD)/grt
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_* $(ORFS_REPORTS)/5_*
+	$(call run_flow,grt,$(CTS_FILES))
+
+$(BUILD)/grt/timing.rpt: $(GRT_ODB) flow/report_stage.tcl $(SHIFT_SDC)
+	$(call STAGE_REPORT,$@,$(GRT_ODB),global_routing)
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Detailed routing, antenna repair and fill
+# ------------------------------------------------------------------------------
+
+GRT_FILES := $(CTS_FILES) 5_1_grt.odb 5_1_grt.sdc
+ROUTE_ODB := $(ORFS_RESULTS)/5_route.odb
+
+$(eval $(call content_stamp,route,$(GRT_ODB),$(FLOW_DONT_USE)))
+
+route: $(BUILD)/route/timing.rpt
+
+$(ROUTE_ODB): $(STAMPS)/route.sha
+	mkdir -p $(BUILD)/route
+	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
+	$(call run_flow,route,$(GRT_FILES))
+
+$(BUILD)/route/timing.rpt: $(ROUTE_ODB) flow/report_stage.tcl $(SHIFT_SDC)
+	$(call STAGE_REPORT,$@,$(ROUTE_ODB),extracted)
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS for sign-off
+# ------------------------------------------------------------------------------
+
+ROUTE_FILES := $(GRT_FILES) 5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc
+FINAL_ODB   := $(ORFS_RESULTS)/6_final.odb
+FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
+FINAL_GDS   := $(BUILD)/final/$(DESIGN).gds
+
+$(eval $(call content_stamp,final,$(ROUTE_ODB) flow/final_prepare.tcl,))
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+$(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
+	mkdir -p $(BUILD)/final
+	rm -f $(ORFS_RESULTS)/6_* $(ORFS_LOGS)/6_*
+	$(call run_flow,finish,$(ROUTE_FILES))
+	$(call run_layout,flow/write_views.tcl,$(BUILD)/final/write_views.log,\
+	    VIEW_ODB=$(FINAL_ODB) VIEW_DEF=$(FINAL_DEF) VIEW_VERILOG=$(BUILD)/final/$(DESIGN).v)
+	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
 
 # The script prints a line per rule; the reader's and the grid checker's own
 # warnings on the same run fail the check too.
@@ -150,12 +240,34 @@ test-check-floorplan:
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
 
-eqcheck: $(PLACE_NETLIST)
-	mkdir -p $(BUILD)/eqcheck
-	$(call run_equivalence,$(realpath $(BUILD))/eqcheck,$(PLACE_NETLIST),$(BUILD)/synth/stages)
+# The placed netlist against the RTL as written, with scan held off.
+equivalence: $(PLACE_NETLIST)
+	mkdir -p $(BUILD)/equivalence
+	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(PLACE_NETLIST),$(BUILD)/synth/stages)
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/early --early $(PLACE_DEF)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Sign-off's function checks on the RTL. Open items listed in signoff/pending
+# leave the verdict open, which passes; any other failure stops CI.
+bench:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+
+CI_STEPS := versions bench place check-flow test-check-flow equivalence early check-floorplan \
+            test-check-floorplan
+
+# Each step runs in turn and CI stops at the first that fails. The time of
+# each step is printed with its result.
+ci:
+	@for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	done
 
 # ------------------------------------------------------------------------------
 # Pictures and housekeeping
@@ -173,4 +285,5 @@ versions:
 	$(tool_versions)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/orfs $(BUILD)/eqcheck $(STAMPS)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
+	    $(BUILD)/final $(BUILD)/orfs $(BUILD)/equivalence $(BUILD)/early $(BUILD)/check_*.log $(STAMPS)

@@ -105,7 +105,7 @@ set_output_delay {*}$apb_outside -min 0.0    $scan_outputs
 
 # The scan outputs only mirror the last flop of each chain in functional mode,
 # and nothing reads them there. The tester times them in shift mode.
-set_false_path -to $scan_outputs
+set_false_path -from [get_clocks {core_clk pkt_clk odu_clk pclk}] -to $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

@@ -85,6 +85,9 @@ foreach line [split [read $sdc_file] "\n"] {
         if {$to ne ""} { lappend options -to [uplevel #0 [list subst $to]] }
         if {$kind eq "set_false_path" && ![regexp -- {-hold} $command]} {
             set starts [expr {$from eq "" ? [all_inputs] : [uplevel #0 [list subst $from]]}]
+            if {[string match {*get_clocks*} $from]} {
+                set starts [all_registers -clock $starts -output_pins]
+            }
             set reached [llength [get_fanout -from $starts -endpoints_only]]
             set ends [expr {$to eq "" ? 1 : [llength [get_fanin -to [uplevel #0 [list subst $to]] -startpoints_only]]}]
             result [expr {$reached > 0 && $ends > 0}] "exception covers a path: $command"

@@ -17,7 +17,10 @@ export PLATFORM        = asap7
 # LVT first: it gives the flops, tie cells and clock buffers.
 export ASAP7_USE_VT = LVT SLVT RVT
 
-export SDC_FILE            = $(PROJECT_ROOT)/constraints/bijapur_gfp_func.sdc
+# The flow times both modes at once (bijapur_gfp_flow.sdc); sign-off reads
+# each mode's own file.
+export SDC_FILE            = $(PROJECT_ROOT)/constraints/bijapur_gfp_flow.sdc
+export FLOW_SDC_FILE       = $(SDC_FILE)
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/bijapur_gfp.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 
@@ -66,3 +69,10 @@ export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(PROJECT_ROOT)/flow/place_repair.tcl
 export SKIP_REPORT_METRICS   = 1
+
+# ------------------------------------------------------------------------------
+# Later stages
+# ------------------------------------------------------------------------------
+
+include $(PROJECT_ROOT)/flow/clock.mk
+include $(PROJECT_ROOT)/flow/route.mk

@@ -23,6 +23,7 @@ MIN_ROW = 14.0            # shortest row that the tap cells reach, um
 CORE_MARGIN_ROWS = 4      # core inset from the die, in rows
 TAP_DISTANCE = 25.0       # as the platform's tapcell script places them, um
 LOCKUP_ESTIMATE = 16      # lockup latches expected from stitching
+MACRO_ROWS = 8            # macros stand on every eighth row above the core's edge
 PIN_PITCH = 0.4           # along an edge, um
 PIN_DEPTH = 0.6           # pin length into the die, um
 
@@ -222,6 +223,28 @@ def snap_up(value, grid):
     return round(math.ceil(value / grid - 1e-9) * grid, 4)
 
 
+def on_pin_track(macro, x_grid):
+    """Moves a register file east by whole sites until its pin column lies on
+    an M5 track. Its pins share rows with its M4 supply stripes, and only a
+    via straight up from the pin reaches them without a spacing fault."""
+    offset, pitch, _ = TRACK["M5"]
+    for step in range(int(round(pitch / 0.006)) + 1):
+        x = round(macro.x + step * x_grid, 4)
+        pin_x = x + (macro.master.width - 0.012 if macro.orient == "MY" else 0.012)
+        error = (pin_x - offset) % pitch
+        if min(error, pitch - error) < 0.003:
+            macro.x = x
+            return
+    sys.exit(f"floorplan: no site puts the pins of {macro.name} on an M5 track")
+
+
+def macro_row_up(value, base, row_h):
+    """The first macro row at or above value. The kit's register file pins
+    sit between two M4 tracks only on these rows, as at the core's lower
+    edge; elsewhere the router leaves spacing faults at their pins."""
+    return round(base + snap_up(value - base, MACRO_ROWS * row_h), 4)
+
+
 # ------------------------------------------------------------------------------
 # Macro placement
 # ------------------------------------------------------------------------------
@@ -257,16 +280,22 @@ def place_macros(plan, macros, site):
     row_width = 4 * bank_w + 2 * CHANNEL + x_grid
     bank_x0 = snap(plan.die_w - KEEPOUT - HALO - row_width, x_grid)
     offsets = [0.0, bank_w + CHANNEL, 2 * bank_w + CHANNEL + x_grid, 3 * bank_w + 2 * CHANNEL + x_grid]
+    # The banks' pins run down to their lower edge. The banks stand one macro
+    # row above the core's edge, so that the wires of the lowest pins have
+    # room beneath them.
+    bank_y = round(cy0 + MACRO_ROWS * row_h, 4)
     for bank, offset, orient in zip(banks, offsets, ("MY", "R0", "MY", "R0")):
-        bank.x, bank.y, bank.orient = snap(bank_x0 + offset, x_grid), cy0, orient
-    bank_top = cy0 + bank_h
+        bank.x, bank.y, bank.orient = snap(bank_x0 + offset, x_grid), bank_y, orient
+    bank_top = bank_y + bank_h
 
     # Staging: stacked north of the keep-out, back to the east bank's back,
     # pins east towards the odu_clk strip.
     stage_x = snap(banks[3].x + bank_w + 2 * HALO, x_grid)
-    stage_y = snap_up(KEEPOUT + HALO, row_h)
-    for index, macro in enumerate(staging):
-        macro.x, macro.y, macro.orient = stage_x, snap_up(stage_y + index * (macro.master.height + 2 * HALO), row_h), "MY"
+    stage_y = macro_row_up(KEEPOUT + HALO, cy0, row_h)
+    for macro in staging:
+        macro.x, macro.y, macro.orient = stage_x, stage_y, "MY"
+        on_pin_track(macro, x_grid)
+        stage_y = macro_row_up(stage_y + macro.master.height + 2 * HALO, cy0, row_h)
 
     # Ingress FIFO: stacked at mid-height, pins east. One channel in from the
     # west edge where the width allows, else the tightest tapped rows, else
@@ -293,10 +322,11 @@ def place_macros(plan, macros, site):
         sys.exit(f"floorplan: no legal place for the ingress FIFO in {west_room:.1f} um west of the banks")
     label, fifo_x, fifo_y = arrangement
     plan.needed_width = plan.die_w - west_room + CHANNEL + fifo_w + CHANNEL
-    for index, macro in enumerate(ingress):
-        macro.x = snap(fifo_x, x_grid)
-        macro.y = snap_up(fifo_y + index * (macro.master.height + 2 * HALO), row_h)
-        macro.orient = "MY"
+    fifo_y = macro_row_up(fifo_y, cy0, row_h)
+    for macro in ingress:
+        macro.x, macro.y, macro.orient = snap(fifo_x, x_grid), fifo_y, "MY"
+        on_pin_track(macro, x_grid)
+        fifo_y = macro_row_up(fifo_y + macro.master.height + 2 * HALO, cy0, row_h)
     plan.macros = banks + ingress + staging
     plan.arrangement = label
 

@@ -16,13 +16,15 @@ set report [open $::env(REPORT_OUT) w]
 # Slack per clock (SS, ideal clocks, placement parasitics)
 # ------------------------------------------------------------------------------
 
-# Worst path of each clock's path group, which leaves out the crossing and
-# reset bounds; those come last, with the whole design.
+# Worst path of each path group: one per clock, then the bounds of
+# set_max_delay (path delay), the recovery checks of the reset synchronizers
+# (asynchronous) and the clock gates (gated clock).
 puts $report [format "%-12s %10s %10s  %s" group period_ps wns_ps endpoint]
-set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
-foreach group $groups {
-    set period [expr {$group in $groups ? [format %.1f [get_property [get_clocks $group] period]] : "-"}]
-    set paths [find_timing_paths -path_delay max -path_group $group -group_path_count 1]
+set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+foreach group [concat $clocks {{path delay} asynchronous {gated clock}}] {
+    set period [expr {$group in $clocks ? [format %.1f [get_property [get_clocks $group] period]] : "-"}]
+    set paths {}
+    catch {set paths [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]}
     if {![llength $paths]} {
         puts $report [format "%-12s %10s %10s  %s" [string map {" " _} $group] $period - none]
         continue

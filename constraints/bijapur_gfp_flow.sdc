@@ -1,0 +1,52 @@
+# ------------------------------------------------------------------------------
+# bijapur_gfp_flow.sdc : both modes at once for the layout flow
+# ------------------------------------------------------------------------------
+# Units are ps and fF, as the kit's libraries give them.
+
+# The layout flow times both modes in one session, so that the clock trees
+# balance scan_clk across the four functional trees and hold repair sees the
+# shift paths between them. Sign-off reads the two mode files on their own.
+source [file join [file dirname [info script]] bijapur_gfp_func.sdc]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# test_mode and scan_en are left free, so that both clocks pass every clock
+# mux and every scan flop has both its D and SI paths timed.
+unset_case_analysis [get_ports {test_mode scan_en scan_in[*]}]
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name scan_clk -period 10000.0 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300.0 [get_clocks scan_clk]
+set_clock_uncertainty -hold  10.0  [get_clocks scan_clk]
+
+# The clock muxes pass either scan_clk or the functional clocks, never both.
+set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
+    -group [get_clocks {core_clk pkt_clk odu_clk pclk}]
+
+# ------------------------------------------------------------------------------
+# Tester ports (scan_clk)
+# ------------------------------------------------------------------------------
+
+# The reset ports keep the functional mode's bound alone: with a tester delay
+# too, that bound would cover shift paths of 4.0 ns on each side.
+set tester_inputs  [get_ports {ing_tvalid ing_tdata[*] ing_tkeep[*] ing_tlast ing_tdest[*]
+                                egr_req_valid egr_req_client[*]
+                                apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
+                                scan_in[*] scan_en}]
+set scan_outside   [at_mean_arrival scan_clk]
+
+set_input_delay  {*}$scan_outside -max 4000.0 -add_delay $tester_inputs
+set_input_delay  {*}$scan_outside -min 40.0   -add_delay $tester_inputs
+set_output_delay {*}$scan_outside -max 4000.0 -add_delay [all_outputs]
+set_output_delay {*}$scan_outside -min 0.0    -add_delay [all_outputs]
+
+# A reset port's bound would count an output's tester delay of 4.0 ns into
+# its 0.8 ns. Shift mode times those paths in its own file, so the flow
+# leaves them out.
+set_false_path -from [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}] -to [get_clocks scan_clk]

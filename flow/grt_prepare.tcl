@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# grt_prepare.tcl : routing capacity per layer for global routing
+# ------------------------------------------------------------------------------
+
+# The platform keeps a quarter of every layer back, and the global router
+# then overflows at the macro pin columns although the tracks there are free.
+# The detailed router closes these layers at the lower reserves below.
+set_global_routing_layer_adjustment M2 0.10
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.10
+set_global_routing_layer_adjustment M5 0.20
+set_global_routing_layer_adjustment M6 0.10
+set_global_routing_layer_adjustment M7 0.10
