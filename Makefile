@@ -16,6 +16,7 @@ FLOW_SDC       := constraints/$(DESIGN)_flow.sdc
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan place cts global-route route final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence early picture versions clean FORCE

@@ -1,0 +1,180 @@
+# ------------------------------------------------------------------------------
+# checks.mk : scan shift, four-state, target and hold triage checks
+# ------------------------------------------------------------------------------
+
+include tools/checks_tools.mk
+
+DESIGN       ?= bijapur_gfp
+BUILD        ?= build/flow
+NUM_CLIENTS  ?= 8
+CHECKS       ?= $(BUILD)/checks
+
+MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
+CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
+CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
+
+.PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist targets triage \
+        test-scan-shift test-four-state test-targets test-triage
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+# The chains are traced through the netlist, the cells get models from the
+# slow corner's Liberty, and a zero flush, a one flush and a random stretch
+# are shifted through every chain.
+
+SCAN_NETLIST ?= $(BUILD)/final/$(DESIGN).v
+
+# $(1) netlist, $(2) work folder
+define scan_prepare
+	mkdir -p $(2)
+	python3 scripts/scan_shift.py prepare --netlist $(1) --top $(DESIGN) $(addprefix --liberty ,$(SLOW_LIBERTY)) \
+	    $(addprefix --skip ,$(MACROS)) --work $(2)
+	$(call run_scan_simulation,$(2),$(1),$(MACRO_MODELS))
+endef
+
+scan-shift:
+	$(call scan_prepare,$(SCAN_NETLIST),$(CHECKS)/scan_shift)
+	python3 scripts/scan_shift.py check --work $(CHECKS)/scan_shift --response $(CHECKS)/scan_shift/response.hex
+
+# The bad netlist has a cut chain, an unbalanced one, a flop that never
+# shifts, two crossed chains and a flop on no chain. Its chain 0 is sound.
+test-scan-shift:
+	$(call scan_prepare,tests/cases/scan_shift_bad/bijapur_gfp.v,$(CHECKS)/bad/scan_shift)
+	python3 scripts/scan_shift.py check --work $(CHECKS)/bad/scan_shift --response $(CHECKS)/bad/scan_shift/response.hex \
+	    > $(CHECKS)/bad/scan_shift.log 2>&1 && { echo "scan shift passed a bad netlist"; exit 1; } || true
+	for failure in 'chain 3: broken' 'chain 7: f7b has its scan enable' 'chain 7: [0-9]* wrong bits' \
+	        'chain 9: ends on scan_out.10.' 'chains are unbalanced' '[0-9]* scan flops on no chain'; do \
+	    grep -q "scan shift: FAIL $$failure" $(CHECKS)/bad/scan_shift.log || { echo "no failure '$$failure' seen"; exit 1; }; \
+	done
+	grep -q '^ *0 .* pass$$' $(CHECKS)/bad/scan_shift.log || { echo "the sound chain 0 did not pass"; exit 1; }
+	echo "scan shift failed on the bad netlist as it should"
+
+# ------------------------------------------------------------------------------
+# Four-state reset bench
+# ------------------------------------------------------------------------------
+# On the RTL with the testbench's kit cell models, and on a netlist with
+# models from the Liberty.
+
+FOUR_STATE_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+
+four-state: four-state-rtl four-state-random four-state-netlist
+
+# Eight power-up states of the reset groups; seeds 1, 7 and 8 held the APB
+# group in its drop state before the request was cleared there.
+four-state-random:
+	mkdir -p $(CHECKS)/four_state
+	for seed in 1 2 3 4 5 6 7 8; do \
+	    python3 scripts/four_state.py --label "RTL, reset groups from seed $$seed" \
+	        --log $(CHECKS)/four_state/random_$$seed.log -- \
+	        $(call four_state_random_command,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv,$$seed) \
+	        || exit 1; \
+	done
+
+four-state-rtl:
+	mkdir -p $(CHECKS)/four_state
+	python3 scripts/four_state.py --label RTL --log $(CHECKS)/four_state/rtl.log -- \
+	    $(call four_state_command,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv,,NUM_CLIENTS=$(NUM_CLIENTS))
+
+four-state-netlist:
+	mkdir -p $(CHECKS)/four_state
+	python3 scripts/cell_models.py --netlist $(FOUR_STATE_NETLIST) --top $(DESIGN) \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) $(addprefix --skip ,$(MACROS)) --out $(CHECKS)/four_state/models.v
+	python3 scripts/four_state.py --label "netlist $(FOUR_STATE_NETLIST)" --log $(CHECKS)/four_state/netlist.log -- \
+	    $(call four_state_command,$(CHECKS)/four_state/models.v $(FOUR_STATE_NETLIST) $(MACRO_MODELS) \
+	    tb/four_state_tb.sv,GATE_LEVEL)
+
+# The bad top keeps its ready output unknown after every reset.
+test-four-state:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/four_state.py --label "bad top" --log $(CHECKS)/bad/four_state_sim.log -- \
+	    $(call four_state_command,tests/cases/four_state_bad/bijapur_gfp.sv tb/four_state_tb.sv,,) \
+	    > $(CHECKS)/bad/four_state.log 2>&1 && { echo "the four-state bench passed a bad top"; exit 1; } || true
+	grep -q 'four state: unknown ing_tready' $(CHECKS)/bad/four_state.log
+	grep -q 'four state: FAIL bad top' $(CHECKS)/bad/four_state.log
+	echo "the four-state bench failed on the bad top as it should"
+
+# ------------------------------------------------------------------------------
+# Timer figures of the layout
+# ------------------------------------------------------------------------------
+# One session a mode and corner, each with that corner's Liberty and the
+# extracted parasitics. The fast corner's sessions also list the endpoints of
+# the hold repair cells, which the repair names hold<n>.
+
+TARGET_DB        ?= $(ORFS_RESULTS)/6_final.odb
+TARGET_SPEF      ?= $(ORFS_RESULTS)/6_final.spef
+TARGET_FLOORPLAN ?= $(ORFS_RESULTS)/2_floorplan.odb
+HOLD_CELLS       := hold*
+CLOCK_TREES      := core_clk pkt_clk odu_clk pclk
+
+TYPICAL_LIBERTY  ?= $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt),TT))) \
+                    $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+corner_liberty    = $(if $(filter SS,$(1)),$(SLOW_LIBERTY),$(if $(filter FF,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
+
+FIGURES          := $(CHECKS)/figures
+FIGURE_SESSIONS  := func_SS func_TT func_FF shift_SS shift_FF
+FIGURE_FILES     := $(foreach session,$(FIGURE_SESSIONS),$(FIGURES)/$(session).txt)
+
+# $(1) mode, $(2) corner, $(3) figures file
+define timing_figures
+	mkdir -p $(dir $(3))
+	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
+	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(TARGET_DB) FIGURES_LEFS='$(KIT_LEFS)' \
+	    FIGURES_SPEF=$(TARGET_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
+	    FIGURES_HOLD_CELLS='$(if $(filter FF,$(2)),$(HOLD_CELLS))' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+endef
+
+$(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+	$(call timing_figures,func,$*,$@)
+
+$(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+	$(call timing_figures,shift,$*,$@)
+
+$(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
+	mkdir -p $(@D)
+	$(call run_timing_figures,$(@:.txt=.log),FIGURES_MODE=none FIGURES_CORNER=- FIGURES_LIBERTY= \
+	    FIGURES_DB=$(TARGET_FLOORPLAN) FIGURES_LEFS='$(KIT_LEFS)' FIGURES_OUT=$@)
+
+# ------------------------------------------------------------------------------
+# Targets and hold triage
+# ------------------------------------------------------------------------------
+
+targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
+	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
+	    --hold-cells '$(HOLD_CELLS)' --out $(CHECKS)/targets.txt
+
+triage: $(FIGURES)/func_FF.txt $(FIGURES)/shift_FF.txt
+	python3 scripts/hold_triage.py --func $(FIGURES)/func_FF.txt --shift $(FIGURES)/shift_FF.txt \
+	    --out $(CHECKS)/hold_triage.txt
+
+BAD_FIGURES := tests/cases/timing_figures_bad
+
+# Every target of the bad figures is missed; a session file cut short must
+# fail too.
+test-targets:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
+	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
+	    > $(CHECKS)/bad/targets.log 2>&1 && { echo "targets passed bad figures"; exit 1; } || true
+	for target in 'hold-repair cells' 'SLVT cells' 'utilization before placement' 'skew core_clk SS' \
+	        'insertion core_clk SS' 'tree spread SS'; do \
+	    grep -q "targets: FAIL $$target" $(CHECKS)/bad/targets.log || { echo "no failure of '$$target' seen"; exit 1; }; \
+	done
+	head -n -1 $(BAD_FIGURES)/func_TT.txt > $(CHECKS)/bad/func_TT_cut.txt
+	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
+	    $(foreach session,$(filter-out func_TT,$(FIGURE_SESSIONS)),--figures $(BAD_FIGURES)/$(session).txt) \
+	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' \
+	    > $(CHECKS)/bad/targets_cut.log 2>&1 && { echo "targets passed a cut figures file"; exit 1; } || true
+	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
+	echo "targets failed on the bad figures as it should"
+
+# The bad figures miss hold on a scan hop in func.
+test-triage:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/hold_triage.py --func $(BAD_FIGURES)/func_FF.txt --shift $(BAD_FIGURES)/shift_FF.txt \
+	    > $(CHECKS)/bad/hold_triage.log 2>&1 && { echo "the triage passed bad figures"; exit 1; } || true
+	grep -q 'hold triage: FAIL scan hop misses hold in func by 5.0 ps' $(CHECKS)/bad/hold_triage.log
+	python3 scripts/hold_triage.py --func $(BAD_FIGURES)/shift_FF.txt --shift $(BAD_FIGURES)/func_FF.txt \
+	    > $(CHECKS)/bad/hold_triage_swapped.log 2>&1 && { echo "the triage took shift for func"; exit 1; } || true
+	grep -q 'hold triage: FAIL .* not func at FF' $(CHECKS)/bad/hold_triage_swapped.log
+	echo "the hold triage failed on the bad figures as it should"
