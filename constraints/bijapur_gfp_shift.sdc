@@ -13,6 +13,10 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
+# The tester holds every reset released while it shifts, since a reset would
+# clear the chains; the reset synchronizers' recovery and removal checks
+# against scan_clk therefore do not apply in this mode.
+set_case_analysis 1 [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}]
 
 # ------------------------------------------------------------------------------
 # Clocks
@@ -52,7 +56,7 @@ set_load 4.0 [all_outputs]
 set tester_inputs  [get_ports {ing_tvalid ing_tdata[*] ing_tkeep[*] ing_tlast ing_tdest[*]
                                 egr_req_valid egr_req_client[*]
                                 apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
-                                core_rst_n pkt_rst_n odu_rst_n presetn scan_in[*]}]
+                                scan_in[*]}]
 set tester_outputs [all_outputs]
 set scan_outside   [at_mean_arrival scan_clk]
 

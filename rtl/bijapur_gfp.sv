@@ -152,6 +152,15 @@ module bijapur_gfp #(
     .rst_out_n (odu_gate_n)
   );
 
+  // The handshake outputs also close on the raw resets, so that assertion
+  // reaches them through plain gates that the 0.8 ns reset bound times, not
+  // through the synchronizer's asynchronous arc.
+  logic pkt_open_n;
+  logic odu_open_n;
+
+  assign pkt_open_n = pkt_gate_n & pkt_rst_n & core_rst_n;
+  assign odu_open_n = odu_gate_n & odu_rst_n & core_rst_n;
+
   reset_sync u_pclk_core_rst_sync (
     .clk       (pclk_root),
     .test_mode (test_mode),
@@ -276,6 +285,7 @@ module bijapur_gfp #(
     .clk           (pkt_clk_root),
     .stop_n        (ing_pkt_stop_n),
     .gate_n        (pkt_gate_n),
+    .open_n        (pkt_open_n),
     .ing_tvalid    (ing_tvalid),
     .ing_tready    (ing_tready),
     .ing_tdata     (ing_tdata),
@@ -552,6 +562,7 @@ module bijapur_gfp #(
     .stop_n         (egr_odu_stop_n),
     .clear_n        (egr_odu_clear_n),
     .gate_n         (odu_gate_n),
+    .open_n         (odu_open_n),
     .egr_req_valid  (egr_req_valid),
     .egr_req_client (egr_req_client),
     .egr_data       (egr_data),

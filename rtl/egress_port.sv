@@ -9,6 +9,7 @@ module egress_port #(
   input  logic                     stop_n,
   input  logic                     clear_n,
   input  logic                     gate_n,
+  input  logic                     open_n,
 
   input  logic                     egr_req_valid,
   input  logic [3:0]               egr_req_client,
@@ -213,6 +214,6 @@ module egress_port #(
   end
 
   assign egr_data       = data_q;
-  assign egr_data_valid = data_valid_q & gate_n;
+  assign egr_data_valid = data_valid_q & open_n;
 
 endmodule

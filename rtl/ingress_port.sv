@@ -8,6 +8,7 @@ module ingress_port #(
   input  logic         clk,
   input  logic         stop_n,
   input  logic         gate_n,
+  input  logic         open_n,
 
   input  logic         ing_tvalid,
   output logic         ing_tready,
@@ -242,7 +243,7 @@ module ingress_port #(
     end
   end
 
-  assign ing_tready = tready_q & gate_n;
+  assign ing_tready = tready_q & open_n;
 
   // ---------------------------------------------------------------------------
   // Ready
@@ -308,6 +309,6 @@ module ingress_port #(
     end
   end
 
-  assign ing_xoff = xoff_held | {16{~gate_n}};
+  assign ing_xoff = xoff_held | {16{~open_n}};
 
 endmodule

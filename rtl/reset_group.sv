@@ -37,7 +37,8 @@ module reset_group (
   // other side has seen it fall. A local reset during the drop is
   // remembered and requested again afterwards, because an acknowledge still
   // high from the last round would otherwise be taken for a new one. The
-  // drop test comes first so that an unknown state at power-up resolves.
+  // drop test comes first and clears the request, so that any power-up
+  // state, request and drop both high included, unwinds.
   logic local_rst;
   logic req_q;
   logic drop_q;
@@ -53,6 +54,7 @@ module reset_group (
         req_q   <= again_q | local_rst;
         again_q <= 1'b0;
       end else begin
+        req_q   <= 1'b0;
         again_q <= again_q | local_rst;
       end
     end else if (local_rst) begin
