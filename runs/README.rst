@@ -1,0 +1,40 @@
+.. -----------------------------------------------------------------------------
+.. README.rst : table of layout and sign-off runs of Bijapur-GFP
+.. -----------------------------------------------------------------------------
+
+==============================
+Runs
+==============================
+
+Every run that decided something is listed below, failed ones too. Slack is the worst of the
+functional clock groups at SS in ps, setup with the 5% derates and the specified uncertainty.
+Placement and tree figures use estimated parasitics, routed figures extracted ones. Hold is the
+worst functional hold at FF unless the row says otherwise. Area is standard cells without taps,
+fill or macros. Figures on macro paths rest on the macros' typical views and are estimates.
+
+=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
+Run        RTL         N     Stage        WNS (ps)  TNS (ns) Hold (ps)        Overflow  DRC    Area um2  Cells
+=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
+trial-12   before      12    placement    -295.9    -49.2    +29.4 (SS)       n/a       n/a    n/a       86,156
+           344347e
+trial-8    344347e     8     placement    -16.2     -7.7     +32.2 (SS)       n/a       n/a    9,593 *   64,314
+route-2    04a3279     8     detailed     +19.4     0        -430.7 shift SS  0         0      10,006    70,142
+                             route
+route-8    04a3279     8     detailed     +11.8     0        +14.0            0         0      10,609    78,598
+                             route
+route-9    04a3279     8     detailed     +14.1     0        +6.1;            0         0      9,985     70,029
+                             route                           -43.7 shift SS
+=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
+
+\* standard cells and taps together.
+
+The cell counts include the taps and the eight macros, and leave out fill. trial-12 ran on the RTL
+as it stood before the first RTL commit. The routed runs used the flow as committed with the clock
+trees and routing (a2f8dce), each with the settings its record gives.
+
+The records are:
+
+* sizing.rst: trial-12 and trial-8, and the choice of eight clients
+* route-2.rst: shift-mode hold across the clock trees
+* route-8.rst: the hold margin and the hold-repair budget
+* route-9.rst: the first routed pass, its targets, triage and first sign-off groups
