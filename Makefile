@@ -18,6 +18,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 include tools/tools.mk
 include scripts/checks.mk
 
+
+.PHONY: final-picture
 .PHONY: all synth floorplan place cts global-route route final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence early picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -281,6 +283,14 @@ picture: $(PLACE_DEF)
 	    > $(BUILD)/place/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/picture.def PICTURE_PNG=$(BUILD)/place/$(DESIGN).png \
 	    PICTURE_LEFS='$(KIT_LEFS)' openroad -no_init -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# The routed layout without wiring and fill, small enough for the README.
+final-picture: $(BUILD)/final/$(DESIGN).def
+	awk '/^(SPECIALNETS|NETS) /{skip=1} !skip{print} /^END (SPECIALNETS|NETS)/{skip=0}' $< \
+	    | grep -v FILLER > $(BUILD)/final/picture.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/picture.def PICTURE_PNG=$(BUILD)/final/$(DESIGN).png \
+	    PICTURE_RESOLUTION=0.4 PICTURE_LEFS='$(KIT_LEFS)' openroad -no_init -exit flow/picture.tcl \
+	    > $(BUILD)/final/picture.log 2>&1
 
 versions:
 	$(tool_versions)

@@ -30,7 +30,8 @@ The findings against the first plan are listed below.
        only 92.4 Gb/s of frames, below the 103.7 Gb/s bar.
      - high
      - The specification states the ingress-fed rate and the lengths that reach the egress rate
-       (178 bytes up with pFCS, 211 without). The workload uses packets of 256 bytes and more.
+       (178 bytes up with pFCS, 211 without, which corrects the plan's 193 and 209). The workload
+       uses packets of 256 bytes and more.
      - ``workload`` against the bar, ``short`` against the formula
    * - R2
      - With twelve equal regions of 84 words, a 1,518-byte packet needs 96 words and is always
@@ -149,14 +150,16 @@ The changes made after the first review were reviewed the same way. The findings
      - high
      - The next descriptor and first data word are prefetched in spare read cycles. A frame may
        start only once both are held, and idle frames are sent until then.
-     - a short-packet backlog run
+     - ``backlog``, 65-byte packets without pFCS with every buffer full, idle share held to the
+       read port's limit and no underrun
    * - S3
      - A client disabled and enabled again with another staging region keeps the offsets and
        unread words of the old one, so the egress reads words it must not send.
      - high
      - Enable takes effect only after a handshake in which both sides load the region and clear
        their offsets, counts and synchronized copies.
-     - a re-enable with a changed staging region
+     - ``stage_odd``, a client disabled with unread words and re-enabled with a smaller, moved
+       staging region
    * - S4
      - An ``odu_clk`` reset clears the staging pointers but not the pick's fill, so after release
        the pick takes the emptied staging for full and the client underruns.
