@@ -414,14 +414,13 @@ module bijapur_gfp #(
   logic            seq_valid;
   logic            seq_read;
   logic            seq_start;
-  logic            seq_first;
-  logic            seq_taken;
   logic            pf_ready;
   logic [13:0]     pf_len;
   logic            pf_pfi;
   logic [7:0]      pf_upi;
   logic [127:0]    pb_word;
   logic [31:0]     pb_fcs;
+  logic [N-1:0]    pb_first;
   logic [N*8-1:0]  stg_rd_count;
   logic            stg_wr_valid;
   logic [3:0]      stg_wr_client;
@@ -451,15 +450,14 @@ module bijapur_gfp #(
     .pick_client    (pick_client),
     .seq_valid      (seq_valid),
     .seq_read       (seq_read),
-    .seq_first      (seq_first),
     .seq_start      (seq_start),
-    .seq_taken      (seq_taken),
     .pf_ready       (pf_ready),
     .pf_len         (pf_len),
     .pf_pfi         (pf_pfi),
     .pf_upi         (pf_upi),
     .pb_word        (pb_word),
-    .pb_fcs         (pb_fcs)
+    .pb_fcs         (pb_fcs),
+    .pb_first       (pb_first)
   );
 
   idle_ctrl #(
@@ -474,7 +472,6 @@ module bijapur_gfp #(
     .cfg_ramp          (cfg_ramp),
     .cur_rate          (cur_rate),
     .ramp_busy         (ramp_busy),
-    .client_clear_done (),
     .stg_rd_count      (stg_rd_count),
     .pick_valid        (pick_valid),
     .pick_client       (pick_client)
@@ -493,15 +490,14 @@ module bijapur_gfp #(
     .pick_client   (pick_client),
     .seq_valid     (seq_valid),
     .seq_read      (seq_read),
-    .seq_first     (seq_first),
     .seq_start     (seq_start),
-    .seq_taken     (seq_taken),
     .pf_ready      (pf_ready),
     .pf_len        (pf_len),
     .pf_pfi        (pf_pfi),
     .pf_upi        (pf_upi),
     .pb_word       (pb_word),
     .pb_fcs        (pb_fcs),
+    .pb_first      (pb_first),
     .stg_wr_valid  (stg_wr_valid),
     .stg_wr_client (stg_wr_client),
     .stg_wr_data   (stg_wr_data),

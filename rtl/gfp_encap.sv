@@ -18,15 +18,14 @@ module gfp_encap #(
 
   output logic                   seq_valid,
   output logic                   seq_read,
-  output logic                   seq_first,
   output logic                   seq_start,
-  output logic                   seq_taken,
   input  logic                   pf_ready,
   input  logic [13:0]            pf_len,
   input  logic                   pf_pfi,
   input  logic [7:0]             pf_upi,
   input  logic [127:0]           pb_word,
   input  logic [31:0]            pb_fcs,
+  input  logic [NUM_CLIENTS-1:0] pb_first,
 
   output logic                   stg_wr_valid,
   output logic [3:0]             stg_wr_client,
@@ -159,12 +158,10 @@ module gfp_encap #(
   seq_t        s2_state;
   logic        s2_room;
   logic [3:0]  s2_x;
-  logic        s2_old_read;
   logic [3:0]  s2_short;
-  logic [3:0]  s2_least;
   logic [3:0]  s2_lane;
   logic        s2_start;
-  logic        s2_taken;
+  logic        s2_early;
   logic [9:0]  s2_b_words;
   logic [9:0]  s2_b_reads;
   logic [13:0] s2_b_remain;
@@ -176,32 +173,32 @@ module gfp_encap #(
   assign s2_valid = s1_valid_q && active_of(active, s1_client_q);
 
   // The current frame or idle frame ends at lane s2_x of this word
-  assign s2_room     = !s2_state.frame || (s2_state.remain[13:4] == 10'd0);
-  assign s2_x        = s2_state.frame ? s2_state.remain[3:0] : {2'b00, s2_state.remain[1:0]};
-  assign s2_old_read = s2_state.frame && s2_state.read;
+  assign s2_room = !s2_state.frame || (s2_state.remain[13:4] == 10'd0);
+  assign s2_x    = s2_state.frame ? s2_state.remain[3:0] : {2'b00, s2_state.remain[1:0]};
 
-  // A new frame starts at the first idle frame boundary from lane s2_x where
-  // it does not reach its pFCS in this word, and where its first data word
-  // can still be read in this word (lane 8 or later if the ending frame
-  // reads its own last word here).
+  // A new frame starts right behind the current frame or idle frame, at
+  // lane s2_x, unless it would reach its pFCS in this word. A packet that
+  // short starts at a later idle frame boundary instead.
   assign s2_short = (pf_len[13:4] == 10'd0) && (pf_len[3:0] < 4'd9) ? 4'd9 - pf_len[3:0] : 4'd0;
-  assign s2_least = (s2_old_read && (s2_short < 4'd8)) ? 4'd8 : s2_short;
 
   always_comb begin
-    if (s2_x >= s2_least) begin
+    if (s2_x >= s2_short) begin
       s2_lane = s2_x;
-    end else if ((s2_x + 4'd4) >= s2_least) begin
+    end else if ((s2_x + 4'd4) >= s2_short) begin
       s2_lane = s2_x + 4'd4;
     end else begin
       s2_lane = s2_x + 4'd8;
     end
   end
 
+  // The first data word comes from the prefetch store, into this word if
+  // the frame starts below lane 8 and into the next one otherwise, so the
+  // reads begin at the second data word.
   assign s2_start = s2_valid && s2_room && pf_ready;
-  assign s2_taken = s2_start && (s2_lane < 4'd8);
+  assign s2_early = s2_start && (s2_lane < 4'd8);
 
   assign s2_b_words    = 10'((pf_len + 14'd15) >> 4);
-  assign s2_b_reads    = s2_b_words - {9'd0, s2_taken};
+  assign s2_b_reads    = s2_b_words - 10'd1;
   assign s2_b_remain   = pf_len + {11'd0, pf_pfi, 2'b00} + {10'd0, s2_lane} - 14'd8;
   assign s2_reads_left = s2_state.reads - {9'd0, s2_state.read};
 
@@ -216,7 +213,7 @@ module gfp_encap #(
       s2_next.upi      = pf_upi;
       s2_next.header   = (s2_lane >= 4'd13) ? 2'(s2_lane - 4'd12) : 2'd0;
       s2_next.reads    = s2_b_reads;
-      s2_next.read     = s2_b_reads != 10'd0;
+      s2_next.read     = s2_early && (s2_b_reads != 10'd0);
     end else if (s2_state.frame && s2_room) begin
       s2_next        = '0;
       s2_next.remain = {12'd0, s2_x[1:0]};
@@ -254,13 +251,9 @@ module gfp_encap #(
     last_state_q  <= s2_next;
   end
 
-  // The first data word of a frame that may start is read whenever the read
-  // port is free, and used if the frame starts below lane 8
   assign seq_valid = s2_valid;
-  assign seq_read  = s2_valid && s2_old_read;
-  assign seq_first = s2_valid && s2_room && pf_ready && !s2_old_read;
+  assign seq_read  = s2_valid && s2_state.frame && s2_state.read;
   assign seq_start = s2_start;
-  assign seq_taken = s2_taken;
 
   // ---------------------------------------------------------------------------
   // S3: word layout
@@ -274,7 +267,6 @@ module gfp_encap #(
   logic [3:0]  s3_x_q;
   logic [3:0]  s3_lane_q;
   logic        s3_start_q;
-  logic        s3_taken_q;
   logic        s3_read_q;
   logic [13:0] s3_b_length_q;
   logic        s3_b_pfi_q;
@@ -297,7 +289,6 @@ module gfp_encap #(
     s3_x_q        <= s2_x;
     s3_lane_q     <= s2_lane;
     s3_start_q    <= s2_start;
-    s3_taken_q    <= s2_taken;
     s3_read_q     <= seq_read;
     s3_b_length_q <= pf_len;
     s3_b_pfi_q    <= pf_pfi;
@@ -350,13 +341,13 @@ module gfp_encap #(
 
   // Funnel shift over {new, held, four zero bytes}: part index i takes byte
   // i + s3_shift. Payload byte p0 = position + head - 8 is at part index 0.
-  // Before the first payload byte (p0 <= 0) the first data word is the new
-  // word, read one word after a start at lane 8 or later.
+  // In the word after a start at lane 8 or later, p0 <= 0 and the first data
+  // word is already the held word.
   assign s3_start_byte = {2'd0, s3_state_q.position[3:0]} + {4'd0, s3_state_q.header};
 
   always_comb begin
     if ((s3_state_q.position[13:4] == 10'd0) && (s3_start_byte <= 6'd8)) begin
-      s3_shift = 5'(s3_start_byte + 6'd12);
+      s3_shift = 5'(s3_start_byte - 6'd4);
     end else begin
       s3_shift = {1'b0, 4'(s3_start_byte[3:0] - 4'd9)} + 5'd5;
     end
@@ -373,7 +364,6 @@ module gfp_encap #(
   typedef struct packed {
     logic        frame;
     logic        start;
-    logic        taken;
     logic        read;
     logic        frame_end;
     logic [3:0]  head;
@@ -399,7 +389,6 @@ module gfp_encap #(
   always_comb begin
     s3_word.frame       = s3_state_q.frame;
     s3_word.start       = s3_start_q;
-    s3_word.taken       = s3_taken_q;
     s3_word.read        = s3_read_q;
     s3_word.frame_end   = s3_frame_end;
     s3_word.head        = s3_head;
@@ -444,6 +433,41 @@ module gfp_encap #(
     end
   end
 
+  // Prefetch store: the first data word of each client's next packet,
+  // written from the read data as the packet buffer returns it
+  logic [127:0] first_word [N];
+  logic [127:0] s4_first;
+
+  for (genvar c = 0; c < N; c++) begin : g_first
+
+    logic first_clk;
+
+    clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (pb_first[c]),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    logic [127:0] first_q;
+
+    always_ff @(posedge first_clk) begin
+      first_q <= pb_word;
+    end
+
+    assign first_word[c] = first_q;
+
+  end
+
+  always_comb begin
+    s4_first = '0;
+    for (int c = 0; c < N; c++) begin
+      if (s4_client_q == 4'(c)) begin
+        s4_first = first_word[c];
+      end
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // C1: payload area part
   // ---------------------------------------------------------------------------
@@ -453,6 +477,7 @@ module gfp_encap #(
   logic [3:0]   c1_client_q;
   word_t        c1_word_q;
   logic [127:0] c1_held_q;
+  logic [127:0] c1_first_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -468,6 +493,7 @@ module gfp_encap #(
     c1_client_q <= s4_client_q;
     c1_word_q   <= s4_word_q;
     c1_held_q   <= s4_held;
+    c1_first_q  <= s4_first;
   end
 
   logic         held_valid_q;
@@ -480,7 +506,16 @@ module gfp_encap #(
   assign c1_valid = c1_valid_q && active_of(active, c1_client_q);
   assign c1_held  = (held_valid_q && (held_client_q == c1_client_q)) ? held_last_q : c1_held_q;
 
-  assign c1_held_next = (c1_word_q.read || c1_word_q.taken) ? pb_word : c1_held;
+  // A starting frame's first data word is held from its start on
+  always_comb begin
+    if (c1_word_q.start) begin
+      c1_held_next = c1_first_q;
+    end else if (c1_word_q.read) begin
+      c1_held_next = pb_word;
+    end else begin
+      c1_held_next = c1_held;
+    end
+  end
 
   // Each client's held word has its own clock gate
   for (genvar c = 0; c < N; c++) begin : g_held
@@ -531,7 +566,7 @@ module gfp_encap #(
   logic [127:0] c1_first;
 
   assign c1_b_offset = c1_word_q.a_count + 5'd4;
-  assign c1_first    = pb_word << {c1_b_offset, 3'b000};
+  assign c1_first    = c1_first_q << {c1_b_offset, 3'b000};
 
   logic [127:0] c1_part;
 

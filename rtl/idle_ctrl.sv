@@ -15,7 +15,6 @@ module idle_ctrl #(
   input  logic [NUM_CLIENTS*16-1:0] cfg_ramp,
   output logic [NUM_CLIENTS*16-1:0] cur_rate,
   output logic [NUM_CLIENTS-1:0]    ramp_busy,
-  output logic [NUM_CLIENTS-1:0]    client_clear_done,
 
   input  logic [NUM_CLIENTS*8-1:0]  stg_rd_count,
 
@@ -36,20 +35,9 @@ module idle_ctrl #(
 
   logic [N-1:0] active;
   logic [N-1:0] allow;
-  logic [N-1:0] clear_done_q;
 
   assign active = cfg_enable & client_live;
   assign allow  = active & {N{egr_rst_n}};
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      clear_done_q <= '1;
-    end else begin
-      clear_done_q <= ~active;
-    end
-  end
-
-  assign client_clear_done = clear_done_q;
 
   // ---------------------------------------------------------------------------
   // Rate ramp

@@ -30,15 +30,14 @@ module packet_buffer #(
   input  logic [3:0]                pick_client,
   input  logic                      seq_valid,
   input  logic                      seq_read,
-  input  logic                      seq_first,
   input  logic                      seq_start,
-  input  logic                      seq_taken,
   output logic                      pf_ready,
   output logic [13:0]               pf_len,
   output logic                      pf_pfi,
   output logic [7:0]                pf_upi,
   output logic [127:0]              pb_word,
-  output logic [31:0]               pb_fcs
+  output logic [31:0]               pb_fcs,
+  output logic [NUM_CLIENTS-1:0]    pb_first
 );
 
   localparam int N = NUM_CLIENTS;
@@ -173,6 +172,7 @@ module packet_buffer #(
   logic [9:0]   next_addr_q   [N];
 
   logic [1:0]   slot_desc_q   [N];
+  logic [1:0]   slot_word_q   [N];
   logic [11:0]  slot_count_q  [N];
   logic [9:0]   slot_addr_q   [N];
   logic [9:0]   slot_first_q  [N];
@@ -192,6 +192,13 @@ module packet_buffer #(
   logic [31:0]  frame_fcs_q   [N];
 
   logic [N-1:0] ready_q;
+
+  // Reads that the prefetch may issue for each client
+  logic [N-1:0] desc_open;
+  logic [N-1:0] first_open;
+  logic [N-1:0] next_wait;
+  logic [N-1:0] first_landed;
+  logic [N-1:0] slot_new_q;
 
   localparam logic [1:0] NONE    = 2'd0;
   localparam logic [1:0] PENDING = 2'd1;
@@ -869,9 +876,12 @@ module packet_buffer #(
     s2_client_q <= pick_client;
   end
 
-  // Prefetch candidate, chosen a cycle ahead
+  // Prefetch candidate, chosen a cycle ahead: a descriptor, or the first
+  // data word of the packet whose descriptor the slot holds or awaits
   logic        cand_valid_q;
   logic [3:0]  cand_client_q;
+  logic        cand_first_q;
+  logic        cand_pair_q;
   logic [9:0]  cand_addr_q;
   logic [9:0]  cand_base_q;
   logic [9:0]  cand_last_q;
@@ -884,12 +894,12 @@ module packet_buffer #(
   logic [9:0]  read_addr;
   logic [9:0]  pick_addr;
 
-  // The frame's next data word, or the first data word of the slot's packet
+  // The frame's next data word
   always_comb begin
     pick_addr = '0;
     for (int c = 0; c < N; c++) begin
       if (s2_client_q == 4'(c)) begin
-        pick_addr = seq_read ? read_addr_q[c] : slot_first_q[c];
+        pick_addr = read_addr_q[c];
       end
     end
   end
@@ -898,12 +908,12 @@ module packet_buffer #(
     cand_still = 1'b0;
     for (int c = 0; c < N; c++) begin
       if (cand_client_q == 4'(c)) begin
-        cand_still = active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c];
+        cand_still = cand_first_q ? first_open[c] : desc_open[c];
       end
     end
   end
 
-  assign pick_read     = seq_valid && (seq_read || seq_first);
+  assign pick_read     = seq_valid && seq_read;
   assign prefetch_read = !pick_read && cand_valid_q && cand_still;
   assign read_valid    = pick_read || prefetch_read;
   assign read_addr     = pick_read ? pick_addr : cand_addr_q;
@@ -911,6 +921,7 @@ module packet_buffer #(
   // Read tag: kind, client and slot position travel with the read
   localparam logic [1:0] READ_WORD  = 2'd1;
   localparam logic [1:0] READ_DESC  = 2'd2;
+  localparam logic [1:0] READ_FIRST = 2'd3;
 
   logic [1:0]  read_kind;
 
@@ -918,7 +929,7 @@ module packet_buffer #(
     if (pick_read) begin
       read_kind = READ_WORD;
     end else if (prefetch_read) begin
-      read_kind = READ_DESC;
+      read_kind = cand_first_q ? READ_FIRST : READ_DESC;
     end else begin
       read_kind = 2'd0;
     end
@@ -1118,9 +1129,16 @@ module packet_buffer #(
   // Prefetch candidate
   // ---------------------------------------------------------------------------
 
-  logic [N-1:0] want_desc_q;
-  logic [N-1:0] next_wait;
-  logic [3:0]   cand_next_q;
+  // A client wants its next descriptor while its slot is empty, and the
+  // first data word of the slot's packet once that word is in the buffer.
+  // The visibility flags are registered, and stand one cycle behind a
+  // change of the count they compare with, so next_wait covers the cycle
+  // after the next descriptor moves and slot_new_q the cycle after a
+  // descriptor issues.
+  logic [N-1:0] desc_visible_q;
+  logic [N-1:0] desc_pair_q;
+  logic [N-1:0] first_visible_q;
+  logic [N-1:0] want;
 
   // Words pushed beyond the next descriptor and beyond the slot's descriptor;
   // negative while that packet is still being written
@@ -1132,32 +1150,46 @@ module packet_buffer #(
     assign slot_ahead[c] = visible_q[c] - slot_count_q[c];
   end
 
+  logic cand_issue_desc;
+
+  assign cand_issue_desc = prefetch_read && !cand_first_q;
+
   for (genvar c = 0; c < N; c++) begin : g_want
+    assign desc_open[c]  = active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c];
+    assign first_open[c] = active[c] && (slot_desc_q[c] != NONE) && (slot_word_q[c] == NONE) && !slot_skip_q[c];
+    assign want[c]       = (desc_open[c] && desc_visible_q[c]) || (first_open[c] && first_visible_q[c] && !slot_new_q[c]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        want_desc_q[c] <= 1'b0;
+        desc_visible_q[c]  <= 1'b0;
+        desc_pair_q[c]     <= 1'b0;
+        first_visible_q[c] <= 1'b0;
       end else begin
-        want_desc_q[c] <= active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c] && (desc_ahead[c] != 12'd0) && !desc_ahead[c][11];
+        desc_visible_q[c]  <= !desc_ahead[c][11] && (desc_ahead[c] != 12'd0);
+        desc_pair_q[c]     <= !desc_ahead[c][11] && (desc_ahead[c] > 12'd1);
+        first_visible_q[c] <= !slot_ahead[c][11] && (slot_ahead[c] > 12'd1);
       end
     end
   end
 
-  // Round robin from cand_next_q, skipping the client just chosen
-  logic [15:0] want;
+  // Round robin from choose_next_q over the clients that want a read, less
+  // the candidate, whose state changes if it issues in this cycle
+  logic [15:0] want_other;
   logic [31:0] want_twice;
   logic [31:0] want_rotated;
+  logic [3:0]  choose_next_q;
   logic        choose_valid;
   logic [3:0]  choose;
 
   always_comb begin
-    want = '0;
+    want_other = '0;
     for (int c = 0; c < N; c++) begin
-      want[c] = want_desc_q[c] && !(cand_valid_q && (cand_client_q == 4'(c)));
+      want_other[c] = want[c] && !(cand_valid_q && (cand_client_q == 4'(c)));
     end
   end
 
-  assign want_twice   = {want, want};
-  assign want_rotated = want_twice >> cand_next_q;
+  assign want_twice   = {want_other, want_other};
+  assign want_rotated = want_twice >> choose_next_q;
 
   always_comb begin
     choose_valid = 1'b0;
@@ -1165,49 +1197,76 @@ module packet_buffer #(
     for (int i = 15; i >= 0; i--) begin
       if (want_rotated[i]) begin
         choose_valid = 1'b1;
-        choose       = cand_next_q + 4'(i);
+        choose       = choose_next_q + 4'(i);
       end
     end
   end
 
+  logic        choose_first;
+  logic        choose_pair;
   logic [9:0]  choose_addr;
   logic [9:0]  choose_base;
   logic [9:0]  choose_last;
   logic [11:0] choose_count;
 
   always_comb begin
+    choose_first = 1'b0;
+    choose_pair  = 1'b0;
     choose_addr  = '0;
     choose_base  = '0;
     choose_last  = '0;
     choose_count = '0;
     for (int c = 0; c < N; c++) begin
       if (choose == 4'(c)) begin
-        choose_addr  = next_addr_q[c];
+        choose_first = slot_desc_q[c] != NONE;
+        choose_pair  = desc_pair_q[c];
+        choose_addr  = (slot_desc_q[c] != NONE) ? slot_first_q[c] : next_addr_q[c];
         choose_base  = region_base[c];
         choose_last  = region_last_q[c];
-        choose_count = next_count_q[c];
+        choose_count = (slot_desc_q[c] != NONE) ? slot_count_q[c] : next_count_q[c];
       end
     end
   end
+
+  // A descriptor that issues is followed at once by its first data word
+  // when that word is already in the buffer. Otherwise a candidate that
+  // issues or lapses is replaced, and one that waits for the pick's read
+  // is kept.
+  logic       cand_follow;
+  logic       cand_replace;
+  logic [9:0] cand_next_addr;
+
+  assign cand_follow    = cand_issue_desc && cand_pair_q;
+  assign cand_replace   = prefetch_read || !cand_valid_q || !cand_still;
+  assign cand_next_addr = region_next(cand_addr_q, cand_base_q, cand_last_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cand_valid_q <= 1'b0;
-      cand_next_q  <= '0;
-    end else begin
+      cand_valid_q  <= 1'b0;
+      choose_next_q <= '0;
+    end else if (cand_follow) begin
+      cand_valid_q <= 1'b1;
+    end else if (cand_replace) begin
       cand_valid_q <= choose_valid;
       if (choose_valid) begin
-        cand_next_q <= choose + 4'd1;
+        choose_next_q <= choose + 4'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    cand_client_q     <= choose;
-    cand_addr_q       <= choose_addr;
-    cand_base_q       <= choose_base;
-    cand_last_q       <= choose_last;
-    cand_count_q      <= choose_count;
+    if (cand_follow) begin
+      cand_first_q <= 1'b1;
+      cand_addr_q  <= cand_next_addr;
+    end else if (cand_replace) begin
+      cand_client_q <= choose;
+      cand_first_q  <= choose_first;
+      cand_pair_q   <= choose_pair;
+      cand_addr_q   <= choose_addr;
+      cand_base_q   <= choose_base;
+      cand_last_q   <= choose_last;
+      cand_count_q  <= choose_count;
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -1224,13 +1283,15 @@ module packet_buffer #(
     logic        desc_issue;
     logic        desc_back;
     logic        desc_skip;
+    logic        first_issue;
+    logic        first_back;
     logic        event_slot;
     logic        event_frame;
     logic        cut_slot;
     logic        slot_drop;
     logic        slot_taken;
     logic [11:0] release_count;
-    logic [11:0] release_q;
+    logic [11:0] room_q;
     logic [9:0]  next_read_addr;
 
     assign next_read_addr = region_next(start_now ? slot_first_q[c] : read_addr_q[c], region_base[c], region_last_q[c]);
@@ -1238,8 +1299,10 @@ module packet_buffer #(
     assign picked      = seq_valid && (s2_client_q == 4'(c));
     assign read_now    = picked && seq_read;
     assign start_now   = picked && seq_start;
-    assign desc_issue  = prefetch_read && (cand_client_q == 4'(c));
+    assign desc_issue  = cand_issue_desc && (cand_client_q == 4'(c));
     assign desc_back   = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (slot_desc_q[c] == PENDING) && (rd_count_q == slot_count_q[c]);
+    assign first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c));
+    assign first_back  = (rd_kind_q == READ_FIRST) && (rd_client_q == 4'(c)) && (slot_word_q[c] == PENDING) && (rd_count_q == slot_count_q[c]);
     assign desc_skip   = desc_back && (rd_data_q[DESC_SKIP] || slot_skip_q[c]);
     assign event_slot  = event_valid_q && (event_q.client == 4'(c)) && (slot_desc_q[c] != NONE) && (event_q.count == slot_count_q[c]);
     assign event_frame = event_valid_q && (event_q.client == 4'(c)) && frame_valid_q[c] && (event_q.count == frame_count_q[c]);
@@ -1248,15 +1311,20 @@ module packet_buffer #(
     assign slot_drop   = desc_skip || ((slot_desc_q[c] == HELD) && slot_skip_q[c]);
     assign slot_taken  = start_now || slot_drop;
 
+    assign first_landed[c] = first_back;
+
     // Next descriptor, one cycle after the descriptor returns
     logic        next_due_q;
+    logic        next_settle_q;
     logic [10:0] slot_words_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_due_q <= 1'b0;
+        next_due_q    <= 1'b0;
+        next_settle_q <= 1'b0;
       end else begin
-        next_due_q <= desc_back && active[c];
+        next_due_q    <= desc_back && active[c];
+        next_settle_q <= next_due_q;
       end
     end
 
@@ -1279,7 +1347,7 @@ module packet_buffer #(
       end
     end
 
-    assign next_wait[c] = next_due_q;
+    assign next_wait[c] = next_due_q || next_settle_q;
 
     // Prefetch slot state
     always_ff @(posedge clk) begin
@@ -1308,11 +1376,32 @@ module packet_buffer #(
       end
     end
 
+    // The first data word itself is kept by the encapsulator
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_word_q[c] <= NONE;
+      end else if (!active[c] || slot_taken) begin
+        slot_word_q[c] <= NONE;
+      end else if (first_issue) begin
+        slot_word_q[c] <= PENDING;
+      end else if (first_back) begin
+        slot_word_q[c] <= HELD;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        slot_new_q[c] <= 1'b0;
+      end else begin
+        slot_new_q[c] <= desc_issue;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (desc_issue) begin
         slot_count_q[c] <= cand_count_q;
         slot_addr_q[c]  <= cand_addr_q;
-        slot_first_q[c] <= region_next(cand_addr_q, cand_base_q, cand_last_q);
+        slot_first_q[c] <= cand_next_addr;
       end
       if (desc_back) begin
         slot_end_q[c] <= slot_count_q[c] + 12'(rd_desc_words) + 12'd1;
@@ -1344,8 +1433,8 @@ module packet_buffer #(
       end else if (start_now) begin
         frame_valid_q[c] <= 1'b1;
         frame_count_q[c] <= slot_count_q[c];
-        read_count_q[c]  <= slot_count_q[c] + 12'd1 + 12'(seq_taken);
-        read_addr_q[c]   <= seq_taken ? next_read_addr : slot_first_q[c];
+        read_count_q[c]  <= slot_count_q[c] + 12'd2;
+        read_addr_q[c]   <= next_read_addr;
         frame_end_q[c]   <= slot_end_q[c];
       end else if (read_now) begin
         read_count_q[c] <= read_count_q[c] + 12'd1;
@@ -1361,14 +1450,14 @@ module packet_buffer #(
       end
     end
 
-    // Start allowed once the first word is held and the packet is complete
-    // or has its cut-through words in
+    // Start allowed once the descriptor and the first data word are held and
+    // the packet is complete or has its cut-through words in
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[c] <= 1'b0;
       end else begin
         ready_q[c] <= active[c] && !slot_taken && !cut_slot && !slot_skip_q[c]
-                   && (slot_desc_q[c] == HELD)
+                   && (slot_desc_q[c] == HELD) && (slot_word_q[c] == HELD)
                    && (slot_done_q[c] || event_slot
                        || (((slot_end_q[c] - slot_count_q[c]) > 12'(CUT_THROUGH + 1))
                            && !slot_ahead[c][11] && (slot_ahead[c] > 12'(CUT_THROUGH))));
@@ -1386,8 +1475,9 @@ module packet_buffer #(
       end
     end
 
+    // The region's end beyond the oldest word, one cycle ahead of free_q
     always_ff @(posedge clk) begin
-      release_q <= release_count;
+      room_q <= release_count + {1'b0, region_size[c]};
     end
 
     always_ff @(posedge clk) begin
@@ -1396,15 +1486,16 @@ module packet_buffer #(
       end else if (!active[c]) begin
         free_q[c] <= '0;
       end else begin
-        free_q[c] <= 11'({1'b0, region_size[c]} + release_q - alloc_count_q[c]);
+        free_q[c] <= 11'(room_q - alloc_count_q[c]);
       end
     end
 
+    // XOFF leaves as a plain register, all ones while the ingress is in reset
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         xoff_q[c] <= 1'b1;
       end else begin
-        xoff_q[c] <= !active[c] || (free_q[c] < cfg_xoff_words[c*11 +: 11]);
+        xoff_q[c] <= !ing_rst_n || !active[c] || (free_q[c] < cfg_xoff_words[c*11 +: 11]);
       end
     end
 
@@ -1472,19 +1563,18 @@ module packet_buffer #(
 
   assign pb_fcs = fcs_q;
 
+  // The read-data register holds the first data word of a client's slot
+  assign pb_first = first_landed;
+
   // ---------------------------------------------------------------------------
   // Flow control
   // ---------------------------------------------------------------------------
 
-  logic [15:0] xoff_all;
-
   always_comb begin
-    xoff_all = '1;
+    xoff = '1;
     for (int c = 0; c < N; c++) begin
-      xoff_all[c] = xoff_q[c];
+      xoff[c] = xoff_q[c];
     end
   end
-
-  assign xoff = ing_rst_n ? xoff_all : 16'hFFFF;
 
 endmodule
