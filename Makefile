@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture
+.PHONY: final-picture signoff
 .PHONY: all synth floorplan place cts global-route route final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence early picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -271,6 +271,23 @@ ci:
 	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done
+
+# ------------------------------------------------------------------------------
+# Full sign-off
+# ------------------------------------------------------------------------------
+
+# The layout to GDS, the sign-off command with every check, then the
+# project's own scripts. Every step runs whatever the others give, and the
+# target fails if any of them fails; each miss stands in signoff/pending.
+SIGNOFF_OWN := scan-shift four-state targets triage
+
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	for check in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pictures and housekeeping
