@@ -128,13 +128,25 @@ The buffer holds 1024 words of 16 bytes, interleaved across four banks by word a
 A packet is stored as its descriptor word followed by its data words. A write and a read may share
 a cycle on different banks, and a read wins a bank conflict. Each bank has a two-word write queue,
 so a write that loses at one bank does not hold up the next word's write to the next bank, and the
-FIFO drains at the arrival rate. A word counts as held once it has left its queue.
+FIFO drains at the arrival rate. A read of a word still in a queue is served from the queue, so a
+word counts as held once it is queued. Bank writes can complete out of order, which is why the
+queue is read rather than waited for.
+
+The pFCS is computed on the write side, in packet order, by one CRC-32 engine. Each packet is taken
+as padded at its front with zeros to whole words, so the engine works on whole words with a start
+value chosen by the pad. Partial remainders of each group of four lanes are registered and combined
+with the state in the next cycle. The result is written back into the packet's descriptor word, or
+handed straight to a reader that already holds that descriptor. A packet marked in error gets its
+pFCS stored uncomplemented, so it leaves inverted and needs no other storage.
 
 Each bank's read data passes a 2:1 mux at the north end of its pair's channel and the final 2:1
 mux, and is registered just north of the banks. The buffer performs at most one read per cycle.
 Because a frame also needs its descriptor, the buffer prefetches, for each client, the next
-descriptor and first data word in read cycles that the frames in progress leave free. A frame may
-start only once both are held, and idle frames are sent until then.
+descriptor and first data word in read cycles that the frames in progress leave free, and a chooser
+keeps the read port busy in every cycle that the pick leaves free while some client wants a word.
+A frame may start only once both are held, and idle frames are sent until then. The first data
+word is kept per client in the encapsulator, so a frame starts right behind the previous one even
+when that frame reads its last word in the same pick.
 
 2.4 Refill pick and refill loop
 -------------------------------
@@ -154,10 +166,19 @@ of section 6.1 rest on it.
 ----------------
 
 The encapsulator produces 16 bytes of the picked client's stream per cycle. It keeps per client the
-frame state, the payload bytes left, the packer residue, the CRC-32 state and the 43-bit scrambler
-state, so any client can follow any other on the next cycle. The CRC-32 is computed as per-lane
-partial remainders that are registered and then combined in a second stage. The byte packer's
-funnel shift is split over two stages. The staging write takes one cycle.
+frame state, the payload bytes left, the held word of the packer, the prefetched first data word
+and the 43-bit scrambler state, so any client can follow any other on the next cycle, itself
+included: each per-client loop reads its state one stage ahead and takes the previous cycle's
+result through a one-deep bypass. The pFCS arrives with the descriptor (section 2.3).
+
+The pipeline from the pick register to the staging write has six stages: state lookup, frame-start
+decision and read request, bank access with the headers and their HECs, the read muxes and
+read-data register, the payload funnel over the new and held words, and the scrambler with the
+expansion into core headers and idle frames. The staging write takes one more cycle. A change of
+the synchronized read count reaches the staging write nine core cycles later. With the Gray
+crossings each way the loop is estimated at 17 to 19 ns, against the budget of 17 ns. The two spare
+words of each staging target cover about 2.4 ns at full rate, and the workload and backlog runs
+showed no underrun.
 
 2.6 Staging and egress
 ----------------------
