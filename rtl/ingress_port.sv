@@ -59,7 +59,7 @@ module ingress_port #(
   logic         beat_load;
   logic         beat_take;
 
-  assign beat_load = ing_tvalid & ing_tready;
+  assign beat_load = ing_tvalid & tready_q & gate_n;
 
   always_ff @(posedge clk) begin
     if (!stop_n) begin

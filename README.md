@@ -13,9 +13,9 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout, run route-9](runs/route-9.png)
+![Routed layout, run route-10](runs/route-10.png)
 
-The picture is the routed layout of run route-9 without its wiring and fill, drawn by
+The picture is the routed layout of run route-10 without its wiring and fill, drawn by
 `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west, the
 staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
 
