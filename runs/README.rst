@@ -12,19 +12,21 @@ Placement and tree figures use estimated parasitics, routed figures extracted on
 worst functional hold at FF unless the row says otherwise. Area is standard cells without taps,
 fill or macros. Figures on macro paths rest on the macros' typical views and are estimates.
 
-=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
-Run        RTL         N     Stage        WNS (ps)  TNS (ns) Hold (ps)        Overflow  DRC    Area um2  Cells
-=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
-trial-12   before      12    placement    -295.9    -49.2    +29.4 (SS)       n/a       n/a    n/a       86,156
+=========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
+Run        RTL         N     Stage        WNS (ps)  TNS (ns)  Hold (ps)        Overflow  DRC    Area um2  Cells
+=========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
+trial-12   before      12    placement    -295.9    -49.2     +29.4 (SS)       n/a       n/a    n/a       86,156
            344347e
-trial-8    344347e     8     placement    -16.2     -7.7     +32.2 (SS)       n/a       n/a    9,593 *   64,314
-route-2    04a3279     8     detailed     +19.4     0        -430.7 shift SS  0         0      10,006    70,142
+trial-8    344347e     8     placement    -16.2     -7.7      +32.2 (SS)       n/a       n/a    9,593 *   64,314
+route-2    04a3279     8     detailed     +19.4     0         -430.7 shift SS  0         0      10,006    70,142
                              route
-route-8    04a3279     8     detailed     +11.8     0        +14.0            0         0      10,609    78,598
+route-8    04a3279     8     detailed     +11.8     0         +14.0            0         0      10,609    78,598
                              route
-route-9    04a3279     8     detailed     +14.1     0        +6.1;            0         0      9,985     70,029
-                             route                           -43.7 shift SS
-=========  ==========  ====  ===========  ========  =======  ===============  ========  =====  ========  ======
+route-9    04a3279     8     detailed     +14.1     0         +6.1;            0         0      9,985     70,029
+                             route                            -43.7 shift SS
+route-10   602fa69     8     detailed     +14.6     0         +7.7             0         0      10,694    73,932
+                             route
+=========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together.
 
@@ -38,3 +40,4 @@ The records are:
 * route-2.rst: shift-mode hold across the clock trees
 * route-8.rst: the hold margin and the hold-repair budget
 * route-9.rst: the first routed pass, its targets, triage and first sign-off groups
+* route-10.rst: the second routed pass and the first full sign-off run

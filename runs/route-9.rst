@@ -30,17 +30,17 @@ gave these lines:
 
 The project's target check (``make targets``) read the routed database. All 21 items passed.
 
-=====================================================  ========  ==========
-Target                                                 Value     Limit
-=====================================================  ========  ==========
-Hold-repair cells, share of standard-cell area         3.62%     8%
-SLVT cells, share of standard cells                    3.63%     25%
-Utilization before placement, specification's measure 54.15%    54%
-Utilization before placement, sign-off's measure       51.50%    reported
-Skew, worst domain (core_clk at SS, 12,012 sinks)      79.6 ps   80 ps
-Insertion, worst functional clock (core_clk at SS)     275.9 ps  350 ps
-Spread of the four trees from scan_clk, SS / FF        11.1 / 8.8 ps  20 ps
-=====================================================  ========  ==========
+=============================================================  ===============  ==========
+Target                                                         Value            Limit
+=============================================================  ===============  ==========
+Hold-repair cells, share of standard-cell area                 3.62%            8%
+SLVT cells, share of standard cells                            3.63%            25%
+Utilization before placement, specification's measure          54.15%           54%
+Utilization before placement, sign-off's measure               51.50%           reported
+Skew, worst domain (core_clk at SS, 12,012 sinks)              79.6 ps          80 ps
+Insertion, worst functional clock (core_clk at SS)             275.9 ps         350 ps
+Spread of the four trees from scan_clk, SS / FF                11.1 / 8.8 ps    20 ps
+=============================================================  ===============  ==========
 
 Skew counts every sink, macro clock pins included, at SS, TT and FF. The core_clk skew leaves
 0.4 ps to its limit and is the first figure to watch in the next pass.
