@@ -7,6 +7,7 @@
 
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source [file join [file dirname [info script]] port_buffers.tcl]
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
