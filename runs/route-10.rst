@@ -62,7 +62,8 @@ of the reset groups, and failed on the placed netlist (see section 4).
 3. Sign-off
 ===========
 
-``signoff run signoff/bijapur_gfp.toml`` on this layout gave, in the order the checks ended:
+``signoff run signoff/bijapur_gfp.toml`` on this layout ended SIGNOFF FAIL, with 23 checks passed
+and these lines, in the order the checks ended:
 
 .. code-block:: text
 
@@ -80,16 +81,44 @@ of the reset groups, and failed on the placed netlist (see section 4).
    PASS  coverage     3 of 3 items passed
    PASS  macros       15 of 15 items passed
    PASS  routing      5 of 5 items passed
+   PASS  power        6 of 6 items passed
+   PASS  bench        18 of 18 items passed
+   PASS  equiv        6 of 6 items passed
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 4.0579 % (at most 3), 28.4 mV at u_egress_staging.g_mem[0].u_ram.u_macro
+           fail drop/VSS: 4.7034 % (at most 3), 32.9 mV at u_egress_staging.g_mem[0].u_ram.u_macro
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  sdc          25 of 25 items passed
+   PASS  rtl          7 of 7 items passed
+   FAIL  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught
+   PASS  goals        1 of 1 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for bijapur_gfp
 
-Setup and hold passed in both modes at SS, TT and FF. The three failures and their answers:
+Setup and hold passed in both modes at SS, TT and FF, with a worst setup slack of 17.1 ps and a
+worst hold slack of 7.3 ps. The run reported 97.5 mW. The failures and their answers:
 
 * structure: the constant ``ing_xoff`` bits of the eight clients not built, and the unread
   ``apb_penable`` and ``apb_pwdata[31:27]``. They are now listed with their reasons (0f65c26).
 * crossings: 4,821 crossings had no entry. One group was real: ``ing_tready`` closed on the raw
   resets also qualified the beat registers, so a raw reset reached them. Beats are now captured on
-  the synchronized gate (0f65c26). The synchronizer, reset, qualified and scan-output entries are
-  still to be written.
-* electrical: ``pkt_rst_n`` meets logic with no input buffer. The flow's port buffering passed it by.
+  the synchronized gate (0f65c26), and every crossing is listed with its scheme (5e66e8a). On the
+  layout rebuilt from 5e66e8a, crossings, structure and electrical passed (``--only``).
+* electrical: ``pkt_rst_n`` met logic with no input buffer, because the placement repair removed
+  it. The flow now re-inserts and holds port buffers (5e66e8a).
+* ir: the static drop peaks at the staging register files north of the keep-out, where the grid
+  below M6 stops. Not answered yet.
+* mutants: 23 of 30 caught with this run's testbench.
+* record: no figures have been recorded yet.
+
+The layout folder was rebuilt from 5e66e8a at 15:05, while this run was in progress, so a check
+that read the layout after that time may have read the newer one. The ir figure in particular is
+to be confirmed on the next full run.
 
 4. Open after this run
 ======================
@@ -98,5 +127,5 @@ Setup and hold passed in both modes at SS, TT and FF. The three failures and the
 * The four-state check on the placed netlist: the reset groups' handshake flops have no reset, so a
   four-state start keeps them unknown (19,110 unknown samples, 5 APB reads that never ended). From
   every two-state start tried they unwind, and the RTL passes.
-* The crossings entries and the port buffer on ``pkt_rst_n``.
-* The checks of the sign-off run that had not ended when this record was written.
+* The static IR drop on both rails.
+* The record of figures, which a full run with ``--record`` writes.

@@ -19,9 +19,9 @@ The picture is the routed layout of run route-10 without its wiring and fill, dr
 `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west, the
 staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
 
-**Status: not signed off.** The block has been routed once (route-9) and has passed some of the
-sign-off groups. The full sign-off run, the release views and the RTL freeze are still to come.
-Open items stand in `signoff/pending`.
+**Status: not signed off.** The block has been routed and run through the full sign-off once
+(route-10). Most checks passed; clock skew, tree balance and static IR drop miss their targets,
+and the RTL is not frozen yet. Open items stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -30,24 +30,28 @@ made it and the commit it ran on. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.67 Gb/s | bench `workload`, 8b44082 |
-| Short packets against the ingress formula | formula, within tolerance | 100.73 against 100.52 Gb/s | bench `short`, 8b44082 |
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | bench `workload`, 0f65c26 |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | bench `short`, 0f65c26 |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | bench `backlog`, 0f65c26 |
 | Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps | trial-8, 344347e |
-| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +25.9 / +313.8 / +306.4 ps | route-9, 04a3279 |
-| Functional hold at FF | met | +6.1 ps | route-9, 04a3279 |
-| Shift hold at SS / FF | met | +20.4 / +6.1 ps on scan_clk; reset removal -43.7 ps, since removed by case analysis | route-9, 04a3279 |
-| Hold-repair cells | at most 8% of cell area | 3.62% | route-9, 04a3279 |
-| Clock skew per domain, every corner | 80 ps | 79.6 ps (core_clk at SS) | route-9, 04a3279 |
-| Insertion delay per functional clock at SS | 350 ps | 275.9 ps | route-9, 04a3279 |
-| Insertion spread of the four trees at SS / FF | 20 ps | 11.1 / 8.8 ps | route-9, 04a3279 |
-| SLVT share of cells | at most 25% | 3.63% | route-9, 04a3279 |
-| Utilization, specification's measure (sign-off's) | 54% | 54.15% (51.50%) | route-9, 04a3279 |
-| Static IR drop per rail | 3% | not measured yet | |
-| Cells as placed | about 50,000 | 70,029 with taps and macros | route-9, 04a3279 |
+| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +25.4 / +234.2 / +326.6 ps | route-10, 602fa69 |
+| Setup and hold, both modes, SS, TT and FF | met | met (sign-off slack, 39 of 39 items) | route-10, 602fa69 |
+| Hold-repair cells | at most 8% of cell area | 4.92% | route-10, 602fa69 |
+| Clock skew per domain, every corner | 80 ps | **86.7 ps** (core_clk at SS) | route-10, 602fa69 |
+| Insertion delay per functional clock at SS | 350 ps | 281.3 ps | route-10, 602fa69 |
+| Insertion spread of the four trees at SS / FF | 20 ps | **24.2** / 13.4 ps | route-10, 602fa69 |
+| SLVT share of cells | at most 25% | 3.08% | route-10, 602fa69 |
+| Utilization, specification's measure (sign-off's) | 54% | 54.06% (51.50%) | route-10, 602fa69 |
+| Static IR drop per rail | 3% | **4.06% VDD, 4.70% VSS** | route-10, 602fa69 |
+| Line and branch coverage | 90% | met (sign-off coverage) | route-10 run, 602fa69 |
+| Cells as placed | about 50,000 | 73,932 with taps and macros | route-10, 602fa69 |
+
+Figures in bold miss their target and stand in `signoff/pending`. The full sign-off run on route-10
+is recorded in `runs/route-10.rst`; it did not give SIGNOFF PASS.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 64,000 cells before the clock trees and repair. `runs/sizing.rst` gives the
-counts at 8, 12 and 16 clients. The die of route-9 is 195.4 x 162.8 um (1.20:1).
+counts at 8, 12 and 16 clients. The die of route-10 is 198.3 x 165.2 um (1.20:1).
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
