@@ -167,3 +167,32 @@ The changes made after the first review were reviewed the same way. The findings
      - The pick's fill and in-flight counts are in the egress group, picks stop during its reset,
        and the core side stays in reset until words already picked are discarded.
      - ``reset_odu``
+
+3. Layout findings in the runs
+==============================
+
+The findings that need a layout were shown by the runs below, recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 94
+
+   * - Ref
+     - Run and result
+   * - R5
+     - The early sign-off run of continuous integration passed the tap rule on the placed
+       floorplan with 18 um channels, and the full run on route-10 passed placement.
+   * - R8
+     - The full run on route-10 passed the sdc and constrained checks in ``func``, with every
+       crossing bounded at 0.8 ns.
+   * - R9
+     - route-2 missed shift hold by 430.7 ps at SS with unbalanced trees. After the trees were
+       balanced from scan_clk, route-10 passed hold in ``shift`` at SS, TT and FF in sign-off, and
+       its triage counted 254 domain-crossing endpoints with 29.6 um2 of hold cells. The trees
+       spread 24.2 ps at SS there, above the 20 ps target, which stays open.
+   * - R10
+     - route-10 passed hold at FF in both modes. Its triage counted 441 macro-pin endpoints with
+       37.5 um2 of hold cells, within the 8% budget that all hold cells share (4.92%).
+   * - R12
+     - route-10's target check read 54.06% in the specification's measure and 51.50% in
+       sign-off's.
