@@ -481,13 +481,19 @@ def case_resets(n=model.NUM_CLIENTS):
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
         "one reset per run, in mid-traffic with frames in progress, holds it for at least "
-        "its minimum width, and compares as follows.",
+        "its minimum width, and compares as follows. The pkt_rst_n run adds two more "
+        "ingress resets.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
         "packet was cut by the reset after its frame had started. It keeps its length, "
         "its missing payload is zero, its pFCS is inverted, and LEN_ERR_CNT counts it. "
         "The port discards beats up to the next ing_tlast, so the testbench resumes at "
-        "the next descriptor.",
+        "the next descriptor. The two later resets are each taken in the fifteenth beat "
+        "of a packet of at least 20 beats whose client has delivered all its earlier "
+        "frames, so that its frame cannot have started and the packet is dropped. For "
+        "the first the packet's descriptor has already been fetched. For the second, "
+        "requests for the client are held from before the packet ahead of it, which "
+        "then waits whole and unstarted in the buffer.",
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "

@@ -155,6 +155,7 @@ module bijapur_gfp_tb;
   // Every clock edge is placed at an absolute time, so the 1 ps rounding of
   // each delay never accumulates into a frequency error.
   real  core_period = 1.0;
+  bit   clocks_stopped = 0;
   event pkt_sample, odu_sample, apb_sample;
 
   initial begin : core_clock
@@ -164,7 +165,7 @@ module bijapur_gfp_tb;
     edge_time = 0.250;
     forever begin
       #(edge_time - $realtime);
-      core_clk = 1;
+      core_clk = !clocks_stopped;
       #(edge_time + core_period / 2 - $realtime);
       core_clk  = 0;
       edge_time = edge_time + core_period;
@@ -179,7 +180,7 @@ module bijapur_gfp_tb;
       #(edge_time - SAMPLE_LEAD - $realtime);
       -> pkt_sample;
       #(edge_time - $realtime);
-      pkt_clk = 1;
+      pkt_clk = !clocks_stopped;
       #(edge_time + PKT_PERIOD / 2 - $realtime);
       pkt_clk   = 0;
       edge_time = edge_time + PKT_PERIOD;
@@ -194,7 +195,7 @@ module bijapur_gfp_tb;
       #(edge_time - SAMPLE_LEAD - $realtime);
       -> odu_sample;
       #(edge_time - $realtime);
-      odu_clk = 1;
+      odu_clk = !clocks_stopped;
       #(edge_time + ODU_PERIOD / 2 - $realtime);
       odu_clk   = 0;
       edge_time = edge_time + ODU_PERIOD;
@@ -209,7 +210,7 @@ module bijapur_gfp_tb;
       #(edge_time - SAMPLE_LEAD - $realtime);
       -> apb_sample;
       #(edge_time - $realtime);
-      pclk = 1;
+      pclk = !clocks_stopped;
       #(edge_time + APB_PERIOD / 2 - $realtime);
       pclk      = 0;
       edge_time = edge_time + APB_PERIOD;
@@ -221,6 +222,17 @@ module bijapur_gfp_tb;
     scan_en   = 0;
     test_mode = 0;
     scan_in   = '0;
+  end
+
+  localparam real SCAN_PERIOD = 10.0;
+  bit scan_running = 0;
+
+  initial begin : scan_clock
+    wait (scan_running);
+    forever begin
+      #(SCAN_PERIOD / 2) scan_clk = 1;
+      #(SCAN_PERIOD / 2) scan_clk = 0;
+    end
   end
 
   always @(posedge core_clk) core_cycles <= core_cycles + 1;
@@ -723,7 +735,14 @@ module bijapur_gfp_tb;
       fail($sformatf("INFO gives %0d clients, earlier %0d", value[7:0], num_clients));
   endtask
 
-  task automatic program_clients();
+  task automatic expect_register(int c, logic [11:0] offset, logic [31:0] expected, string name);
+    logic [31:0] value;
+    apb_read(client_reg(c, offset), value);
+    if (value != expected)
+      fail($sformatf("client %0d %s reads %08h, expected %08h", c, name, value, expected));
+  endtask
+
+  task automatic program_clients(bit read_back = 0);
     logic [31:0] value;
     for (int c = 0; c < num_clients; c++) begin
       if (!cfg_enable[c])
@@ -737,6 +756,13 @@ module bijapur_gfp_tb;
       apb_write(client_reg(c, REG_RAMP), reg_ramp[c]);
       apb_write(client_reg(c, REG_XOFF), 32'(cfg_xoff[c]));
       current_rate[c] = cfg_rate[c];
+      if (read_back) begin
+        expect_register(c, REG_BUF, reg_buf[c], "BUF_REGION");
+        expect_register(c, REG_STG, reg_stg[c], "STG_REGION");
+        expect_register(c, REG_RATE, 32'(cfg_rate[c]), "RATE");
+        expect_register(c, REG_RAMP, reg_ramp[c], "RAMP");
+        expect_register(c, REG_XOFF, 32'(cfg_xoff[c]), "XOFF_WORDS");
+      end
     end
     for (int c = 0; c < num_clients; c++)
       if (cfg_enable[c]) begin
@@ -757,6 +783,193 @@ module bijapur_gfp_tb;
         if (int'(value[15:0]) != cfg_rate[c])
           fail($sformatf("client %0d STATUS rate %04h after enable, RATE written %04h", c, value[15:0], cfg_rate[c]));
       end
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Register checks
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] CLIENT_OFFSETS [10] = '{REG_CTRL, REG_BUF, REG_STG, REG_RATE, REG_RAMP, REG_XOFF,
+                                                 REG_STATUS, REG_FRAMES, REG_DROPS, REG_LEN_ERR};
+
+  // Reset values
+  // Every register reads zero after a core_clk reset. The flush beats may
+  // count in BAD_DEST_CNT, packets for clients outside the case may count
+  // in DROP_CNT once the driver runs, and requests made since the release
+  // count in UNDERRUN_CNT.
+  task automatic check_reset_values(bit traffic_quiet);
+    logic [31:0] value;
+    for (int c = 0; c < num_clients; c++)
+      foreach (CLIENT_OFFSETS[i]) begin
+        if (!traffic_quiet && !cfg_enable[c] && CLIENT_OFFSETS[i] == REG_DROPS)
+          continue;
+        apb_read(client_reg(c, CLIENT_OFFSETS[i]), value);
+        if (value != 32'h0)
+          fail($sformatf("client %0d register at offset %02h reads %08h after a core_clk reset",
+                         c, CLIENT_OFFSETS[i], value));
+      end
+    apb_read(ADDR_BAD_DEST, value);
+    if (traffic_quiet && value > flush_epoch)
+      fail($sformatf("BAD_DEST_CNT reads %0d after a core_clk reset with %0d flush beats sent", value, flush_epoch));
+    if (traffic_quiet) begin
+      apb_read(ADDR_UNDERRUN, value);
+      if (value != 32'h0)
+        fail($sformatf("UNDERRUN_CNT reads %0d after a core_clk reset with no request made", value));
+    end
+  endtask
+
+  // Disable
+  // Every client is disabled with its staging filled to its target, so a
+  // request for it afterwards finds unread words, which must not be sent.
+  task automatic disable_clients();
+    logic [31:0] value;
+    for (int c = 0; c < num_clients; c++)
+      if (bench_enabled[c]) begin
+        bench_live[c] = 0;
+        apb_write(client_reg(c, REG_CTRL), 32'h0);
+      end
+    for (int c = 0; c < num_clients; c++)
+      if (bench_enabled[c]) begin
+        int polls;
+        polls = 0;
+        do begin
+          apb_read(client_reg(c, REG_STATUS), value);
+          polls++;
+        end while (value[17] && polls < 50);
+        if (value[17])
+          fail($sformatf("client %0d still live after its enable was cleared", c));
+        if (value[16])
+          fail($sformatf("client %0d STATUS shows a ramp in progress while it is not live", c));
+        expect_register(c, REG_CTRL, 32'h0, "CTRL");
+        bench_enabled[c] = 0;
+      end
+    #(100.0);
+  endtask
+
+  // Register rules
+  // With every client disabled, each read-write register of each client
+  // takes a value of its own with its unused bits set, and reads it back
+  // with them clear. STATUS follows a RATE write at once, with RAMP set to
+  // its smallest step. A write of any value clears a counter.
+  task automatic check_register_values();
+    logic [31:0] rate [CLIENTS], ramp [CLIENTS], xoff [CLIENTS], buffer [CLIENTS], staging [CLIENTS];
+    logic [31:0] value;
+    for (int c = 0; c < num_clients; c++) begin
+      rate[c] = $urandom();
+      apb_write(client_reg(c, REG_RAMP), {$urandom()} & 32'hFFFF_0000 | 32'h1);
+      apb_write(client_reg(c, REG_RATE), rate[c]);
+      expect_register(c, REG_STATUS, rate[c] & 32'h0000_FFFF, "STATUS after a RATE write while not live");
+    end
+    for (int c = 0; c < num_clients; c++) begin
+      int base, size;
+      rate[c] = $urandom();
+      ramp[c] = $urandom();
+      xoff[c] = $urandom();
+      base    = 4 * $urandom_range(255);
+      size    = 4 * $urandom_range((1024 - base) / 4, 1);
+      buffer[c] = {$urandom()} & 32'hF800_FC00 | {5'h0, 11'(size), 6'h0, 10'(base)};
+      base    = $urandom_range(63);
+      size    = $urandom_range(64 - base, 1);
+      staging[c] = {$urandom()} & 32'hFF80_FFC0 | {9'h0, 7'(size), 10'h0, 6'(base)};
+      apb_write(client_reg(c, REG_CTRL), {$urandom()} & 32'hFFFF_FFFE);
+      apb_write(client_reg(c, REG_RAMP), ramp[c]);
+      apb_write(client_reg(c, REG_RATE), rate[c]);
+      apb_write(client_reg(c, REG_XOFF), xoff[c]);
+      apb_write(client_reg(c, REG_BUF), buffer[c]);
+      apb_write(client_reg(c, REG_STG), staging[c]);
+    end
+    for (int c = 0; c < num_clients; c++) begin
+      expect_register(c, REG_CTRL, 32'h0, "CTRL");
+      expect_register(c, REG_RATE, rate[c] & 32'h0000_FFFF, "RATE");
+      expect_register(c, REG_RAMP, ramp[c] & 32'h0000_FFFF, "RAMP");
+      expect_register(c, REG_XOFF, xoff[c] & 32'h0000_07FF, "XOFF_WORDS");
+      expect_register(c, REG_BUF, buffer[c] & 32'h07FF_03FF, "BUF_REGION");
+      expect_register(c, REG_STG, staging[c] & 32'h007F_003F, "STG_REGION");
+      expect_register(c, REG_STATUS, rate[c] & 32'h0000_FFFF, "STATUS");
+    end
+    for (int c = 0; c < num_clients; c++) begin
+      apb_write(client_reg(c, REG_FRAMES), $urandom());
+      apb_write(client_reg(c, REG_DROPS), $urandom());
+      apb_write(client_reg(c, REG_LEN_ERR), $urandom());
+    end
+    for (int c = 0; c < num_clients; c++) begin
+      expect_register(c, REG_FRAMES, 32'h0, "FRAME_CNT after a clear");
+      expect_register(c, REG_DROPS, 32'h0, "DROP_CNT after a clear");
+      expect_register(c, REG_LEN_ERR, 32'h0, "LEN_ERR_CNT after a clear");
+    end
+    apb_write(ADDR_BAD_DEST, $urandom());
+    apb_read(ADDR_BAD_DEST, value);
+    if (value != 32'h0)
+      fail($sformatf("BAD_DEST_CNT reads %0d after a clear", value));
+  endtask
+
+  // Region edges
+  // Writes on either side of each region rule, to a disabled client. A
+  // rejected write leaves the register as it was.
+  task automatic region_write(int c, logic [11:0] offset, logic [31:0] data, bit legal, logic [31:0] mask);
+    logic [31:0] kept;
+    apb_read(client_reg(c, offset), kept);
+    apb_write(client_reg(c, offset), data, !legal);
+    expect_register(c, offset, legal ? data & mask : kept,
+                    $sformatf("%s after writing %08h", offset == REG_BUF ? "BUF_REGION" : "STG_REGION", data));
+  endtask
+
+  function automatic logic [31:0] buffer_word(int base, int size);
+    return {5'h0, 11'(size), 6'h0, 10'(base)};
+  endfunction
+
+  function automatic logic [31:0] staging_word(int base, int size);
+    return {9'h0, 7'(size), 10'h0, 6'(base)};
+  endfunction
+
+  task automatic check_region_edges(int c);
+    region_write(c, REG_BUF, buffer_word(1020, 4) | 32'hF800_FC00, 1, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(0, 1024), 1, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(1020, 8), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(512, 516), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(0, 1028), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(1, 8), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(2, 8), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(8, 1), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(8, 6), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(508, 516), 1, 32'h07FF_03FF);
+    region_write(c, REG_STG, staging_word(63, 1) | 32'hFF80_FFC0, 1, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(0, 64), 1, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(1, 64), 0, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(32, 33), 0, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(63, 2), 0, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(5, 0), 0, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(32, 32), 1, 32'h007F_003F);
+  endtask
+
+  // Address map
+  // Reads of every word in the global block and the first client's block,
+  // of the unused blocks around them and of the first block past the last
+  // client, and reads off word alignment. Only mapped words answer without
+  // apb_pslverr.
+  task automatic check_address_map();
+    logic [31:0] value;
+    for (int offset = 0; offset < 12'h40; offset += 4) begin
+      apb_read(12'(offset), value, offset > 12'h008);
+      apb_read(client_reg(num_clients - 1, 12'(offset)), value, offset > 12'h024);
+    end
+    apb_read(12'h040, value, 1);
+    apb_read(12'h080, value, 1);
+    apb_read(12'h0C0, value, 1);
+    apb_read(12'h0FC, value, 1);
+    apb_read(client_reg(num_clients, REG_CTRL), value, 1);
+    apb_read(client_reg(num_clients, REG_STATUS), value, 1);
+    apb_read(12'hFC0, value, 1);
+    apb_read(12'h7C4, value, 1);
+    apb_read(12'h001, value, 1);
+    apb_read(12'h006, value, 1);
+    apb_read(client_reg(0, REG_RATE) | 12'h1, value, 1);
+    apb_read(client_reg(1, REG_STATUS) | 12'h2, value, 1);
+    apb_read(client_reg(2, REG_FRAMES) | 12'h3, value, 1);
+    apb_write(12'h00C, 32'hFFFF_FFFF, 1);
+    apb_write(client_reg(0, 12'h28), 32'hFFFF_FFFF, 1);
+    apb_read(client_reg(0, REG_RAMP), value);
+    apb_write(client_reg(0, REG_RAMP) | 12'h2, ~value, 1);
+    expect_register(0, REG_RAMP, value, "RAMP after a write off word alignment");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -796,6 +1009,19 @@ module bijapur_gfp_tb;
     return c >= num_clients || !cfg_enable[c];
   endfunction
 
+  // Client 0 alone
+  // Some runs keep client 0's last packets back until every other client has
+  // all its frames, so that its last descriptors are fetched while no other
+  // client has one waiting.
+  int solo_packets = 0;
+
+  function automatic bit others_pending();
+    for (int d = 1; d < num_clients; d++)
+      if (rx_next[d] < expect_length[d].size())
+        return 1;
+    return 0;
+  endfunction
+
   function automatic int pick_packet();
     int best;
     best = -1;
@@ -805,6 +1031,8 @@ module bijapur_gfp_tb;
         continue;
       p = client_packets[c][next_packet[c]];
       if (driver_hold[c])
+        continue;
+      if (c == 0 && next_packet[c] >= client_packets[c].size() - solo_packets && others_pending())
         continue;
       if (!ignores_xoff(c) && (xoff_seen[driver_reaction][c] !== 1'b0 || !bench_enabled[c]))
         continue;
@@ -1776,7 +2004,7 @@ module bijapur_gfp_tb;
     int count;
     stop_requests();
     for (int c = 0; c < CLIENTS; c++)
-      if (c >= num_clients || !cfg_enable[c])
+      if (c >= num_clients || !bench_enabled[c])
         request_list.push_back(c);
     count = request_list.size();
     if (count == 0)
@@ -1959,6 +2187,72 @@ module bijapur_gfp_tb;
                    c, pkt_order[drive_packet], drive_beat, pkt_beats[drive_packet], loss_must_deliver[c] >= 0));
     repeat (24) @(negedge pkt_clk);
     release_with_accesses(0);
+    reset_pkt_unstarted(0, -1, c);
+    reset_pkt_unstarted(1, c, c);
+  endtask
+
+  // Ingress resets before a frame starts
+  // Each is taken in the fifteenth beat of a long packet of a client whose
+  // earlier frames have all left, so the cut packet's frame cannot have
+  // started. It has no frame, and its descriptor must be passed over. In
+  // the first the cut descriptor is the client's next one, already fetched.
+  // In the second, requests for the client are held from before its next
+  // packet, which then waits whole in the buffer, unable to start, with the
+  // cut descriptor written behind it.
+  function automatic bit losses_open();
+    for (int c = 0; c < num_clients; c++)
+      if (loss_kind[c] != LOSS_NONE)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic reset_pkt_unstarted(input bit hold, input int avoid, output int c);
+    realtime give_up;
+    int waiting, cut;
+    give_up = $realtime + 5000.0;
+    while (losses_open() && $realtime < give_up)
+      #(100.0);
+    c = -1;
+    give_up = $realtime + 10000.0;
+    while (c < 0 && $realtime < give_up) begin
+      @(negedge pkt_clk);
+      for (int i = 0; i < num_clients && c < 0; i++) begin
+        int order;
+        order = next_packet[i];
+        if (i == avoid || !bench_enabled[i] || loss_kind[i] != LOSS_NONE || order + 1 >= client_packets[i].size())
+          continue;
+        waiting = client_packets[i][order];
+        cut     = client_packets[i][order + hold];
+        if (pkt_drop[waiting] == DROP_NONE && pkt_drop[cut] == DROP_NONE && pkt_beats[cut] >= 20
+            && rx_next[i] == pkt_frame[waiting] && !rx_payload[i])
+          c = i;
+      end
+    end
+    if (c < 0) begin
+      fail("no client found with its earlier frames gone ahead of a long packet");
+      return;
+    end
+    request_hold[c] = hold;
+    give_up = $realtime + 10000.0;
+    do
+      @(negedge pkt_clk);
+    while (!(drive_packet == cut && drive_beat == 14 && !extra_active) && $realtime < give_up);
+    if (drive_packet != cut) begin
+      fail($sformatf("client %0d packet %0d was never sent", c, pkt_order[cut]));
+      request_hold[c] = 0;
+      return;
+    end
+    #(0.37);
+    pkt_rst_n = 0;
+    open_loss(LOSS_PKT);
+    note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
+                   c, pkt_order[cut], drive_beat, pkt_beats[cut],
+                   hold ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) : "its descriptor fetched"));
+    repeat (24) @(negedge pkt_clk);
+    release_with_accesses(0);
+    #(200.0);
+    request_credit[c] = 0;
+    request_hold[c]   = 0;
   endtask
 
   task automatic run_reset_core();
@@ -1983,15 +2277,9 @@ module bijapur_gfp_tb;
     hold_reset(core_low_ns);
     release_with_accesses(1);
 
-    // registers after the reset
-    apb_read(client_reg(0, REG_CTRL), value);
-    if (value != 0)
-      fail($sformatf("client 0 CTRL reads %08h after a core_clk reset", value));
-    apb_read(client_reg(0, REG_BUF), value);
-    if (value != 0)
-      fail($sformatf("client 0 BUF_REGION reads %08h after a core_clk reset", value));
+    check_reset_values(0);
     flush_epoch = 0;
-    program_clients();
+    program_clients(1);
   endtask
 
   task automatic run_reset_odu();
@@ -2065,40 +2353,66 @@ module bijapur_gfp_tb;
     end
   endtask
 
+  // Ramp path
+  // A rate read from STATUS during a ramp lies between the start and the
+  // target, is a whole number of steps from the start unless it has landed,
+  // and has the ramp bit set while it differs from the target. Step k falls on
+  // the k-th 256-cycle tick after the write, so a rate k steps on is seen no
+  // earlier than k - 1 intervals after the write completed and no later than
+  // k + 1 intervals, with 60 ns for the APB crossings.
+  function automatic void check_ramp_value(int c, logic [31:0] value, int from, int to, int step, realtime elapsed);
+    int distance, moved, done;
+    real interval_ns;
+    interval_ns = RAMP_INTERVAL * core_period;
+    distance    = to > from ? to - from : from - to;
+    moved       = to > from ? int'(value[15:0]) - from : from - int'(value[15:0]);
+    if (moved < 0 || moved > distance) begin
+      fail($sformatf("client %0d STATUS rate %04h leaves the ramp from %04h to %04h", c, value[15:0], from, to));
+      return;
+    end
+    if (moved != distance && moved % step != 0) begin
+      fail($sformatf("client %0d STATUS rate %04h is not a whole number of steps of %04h from %04h",
+                     c, value[15:0], step, from));
+      return;
+    end
+    done = moved == distance ? (distance + step - 1) / step : moved / step;
+    if (elapsed < (done - 1) * interval_ns - 60.0 || elapsed > (done + 1) * interval_ns + 60.0)
+      fail($sformatf("client %0d STATUS rate %04h, %0d steps of %04h from %04h, read %0.0f ns after the RATE write",
+                     c, value[15:0], done, step, from, elapsed));
+    if (value[16] != (moved != distance))
+      fail($sformatf("client %0d STATUS ramp bit %0d with rate %04h and RATE %04h", c, value[16], value[15:0], to));
+    if (!value[17])
+      fail($sformatf("client %0d not live during a ramp", c));
+  endfunction
+
   // Hitless resize
-  // The rate moves by RAMP every 256 core_clk cycles and lands exactly on the
-  // new value. The requester follows STATUS, as the framer's schedule would.
+  // The requester follows STATUS, as the framer's schedule would.
   task automatic resize(int c, int other, int target, int other_target, int step);
     logic [31:0] value;
-    realtime start_ns, landed_ns;
-    int previous, steps, up, other_previous;
+    realtime start_ns, other_start_ns, landed_ns;
+    int previous, steps, other_previous;
     bit landed;
     apb_write(client_reg(c, REG_RAMP), 32'(step));
     if (other >= 0)
       apb_write(client_reg(other, REG_RAMP), 32'(step));
-    up       = target > current_rate[c];
-    previous = current_rate[c];
+    previous       = current_rate[c];
     other_previous = other >= 0 ? current_rate[other] : 0;
-    steps    = ((up ? target - previous : previous - target) + step - 1) / step;
+    steps          = ((target > previous ? target - previous : previous - target) + step - 1) / step;
     apb_write(client_reg(c, REG_RATE), 32'(target));
     start_ns = $realtime;
-    if (other >= 0)
+    if (other >= 0) begin
       apb_write(client_reg(other, REG_RATE), 32'(other_target));
+      other_start_ns = $realtime;
+    end
     landed = 0;
     while (!landed) begin
       apb_read(client_reg(c, REG_STATUS), value);
-      if (up ? (int'(value[15:0]) < previous || int'(value[15:0]) > target)
-             : (int'(value[15:0]) > previous || int'(value[15:0]) < target))
-        fail($sformatf("client %0d STATUS rate %04h leaves the ramp from %04h to %04h", c, value[15:0], previous, target));
-      else if (int'(value[15:0]) != target && (up ? int'(value[15:0]) - previous : previous - int'(value[15:0])) % step != 0)
-        fail($sformatf("client %0d STATUS rate %04h is not a whole number of steps of %04h from %04h",
-                       c, value[15:0], step, previous));
-      if (value[16] != (int'(value[15:0]) != target))
-        fail($sformatf("client %0d STATUS ramp bit %0d with rate %04h and RATE %04h", c, value[16], value[15:0], target));
+      check_ramp_value(c, value, previous, target, step, $realtime - start_ns);
       current_rate[c] = int'(value[15:0]);
       if (other >= 0) begin
         logic [31:0] other_value;
         apb_read(client_reg(other, REG_STATUS), other_value);
+        check_ramp_value(other, other_value, other_previous, other_target, step, $realtime - other_start_ns);
         current_rate[other] = int'(other_value[15:0]);
       end
       if (int'(value[15:0]) == target) begin
@@ -2111,18 +2425,44 @@ module bijapur_gfp_tb;
         landed = 1;
       end
     end
-    if (landed_ns - start_ns < (steps - 1) * RAMP_INTERVAL * core_period)
-      fail($sformatf("client %0d ramp of %0d steps landed after %0.0f ns", c, steps, landed_ns - start_ns));
     note($sformatf("client %0d rate %04h to %04h in %0d steps landed after %0.0f ns",
                    c, previous, target, steps, landed_ns - start_ns));
     if (other >= 0) begin
-      do begin
+      while (current_rate[other] != other_target
+             && $realtime - start_ns < (steps + 8) * RAMP_INTERVAL * core_period + 4000.0) begin
         apb_read(client_reg(other, REG_STATUS), value);
+        check_ramp_value(other, value, other_previous, other_target, step, $realtime - other_start_ns);
         current_rate[other] = int'(value[15:0]);
-      end while (int'(value[15:0]) != other_target && $realtime - start_ns < (steps + 8) * RAMP_INTERVAL * core_period + 4000.0);
-      if (int'(value[15:0]) != other_target)
+      end
+      if (current_rate[other] != other_target)
         fail($sformatf("client %0d ramp to %04h did not land", other, other_target));
     end
+  endtask
+
+  // Ramp timing
+  // Once the traffic has drained, the client with the largest staging region
+  // is set at once to the highest rate its region allows, up to 0x4900, and
+  // ramps from there down to 0x0380 and back, by a step that leaves a part
+  // step at the end.
+  task automatic check_ramp_timing();
+    localparam int LOW_RATE  = 'h0380;
+    localparam int RAMP_STEP = 'h0A00;
+    int c, high;
+    c = -1;
+    for (int i = 0; i < num_clients; i++)
+      if (bench_live[i] && (c < 0 || cfg_stg_size[i] > cfg_stg_size[c]))
+        c = i;
+    if (c < 0)
+      return;
+    high = rate_limit(cfg_stg_size[c]);
+    if (high > 'h4900)
+      high = 'h4900;
+    apb_write(client_reg(c, REG_RAMP), 32'h0);
+    apb_write(client_reg(c, REG_RATE), 32'(high));
+    expect_register(c, REG_STATUS, 32'h0002_0000 | 32'(high), "STATUS after a RATE write with RAMP zero");
+    current_rate[c] = high;
+    resize(c, -1, LOW_RATE, 0, RAMP_STEP);
+    resize(c, -1, high, 0, RAMP_STEP);
   endtask
 
   // Highest rate whose staging target (17 ns of drain plus two words) fits a
@@ -2376,6 +2716,117 @@ module bijapur_gfp_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+  // With test_mode high every clock root takes scan_clk and the reset
+  // synchronizers are passed by. The four functional clocks are stopped low
+  // before the switch, so that no root sees a glitch, and the block must then
+  // come out of reset, answer the APB port, make client 0 live, lower its
+  // ing_xoff and send its idle frames, all on scan_clk. scan_en stays low, so
+  // every flop captures as in functional operation.
+  task automatic scan_apb(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          output logic [31:0] rdata, input bit expect_error = 0);
+    int waits;
+    @(negedge scan_clk);
+    apb_psel    = 1;
+    apb_penable = 0;
+    apb_pwrite  = write;
+    apb_paddr   = address;
+    apb_pwdata  = write ? wdata : 32'h0;
+    @(negedge scan_clk);
+    apb_penable = 1;
+    waits = 0;
+    while (apb_pready !== 1'b1 && waits < 100) begin
+      @(negedge scan_clk);
+      waits++;
+    end
+    rdata = apb_prdata;
+    if (apb_pready !== 1'b1)
+      fail($sformatf("test mode: APB access to %03h not completed after 100 scan_clk cycles", address));
+    else if (apb_pslverr !== expect_error)
+      fail($sformatf("test mode: APB access to %03h ended with pslverr %b", address, apb_pslverr));
+    @(negedge scan_clk);
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_pwdata  = '0;
+  endtask
+
+  task automatic run_test_mode();
+    localparam logic [127:0] IDLE_WORD = {4{IDLE_LANES}};
+    logic [31:0] value;
+    int waits;
+    checks_on      = 0;
+    request_mode   = REQ_OFF;
+    driver_on      = 0;
+    repeat (4) @(negedge pclk);
+    clocks_stopped = 1;
+    #(20.0);
+    test_mode    = 1;
+    scan_running = 1;
+    #(20.0);
+    core_rst_n = 0;
+    pkt_rst_n  = 0;
+    odu_rst_n  = 0;
+    presetn    = 0;
+    hold_reset($realtime);
+    @(negedge scan_clk);
+    core_rst_n = 1;
+    pkt_rst_n  = 1;
+    odu_rst_n  = 1;
+    presetn    = 1;
+    repeat (40) @(negedge scan_clk);
+
+    // registers and enable
+    scan_apb(0, ADDR_INFO, 32'h0, value);
+    if (value != (32'h4746_0000 | num_clients))
+      fail($sformatf("test mode: INFO reads %08h", value));
+    scan_apb(1, client_reg(0, REG_BUF), buffer_word(0, 64), value);
+    scan_apb(1, client_reg(0, REG_STG), staging_word(0, 4), value);
+    scan_apb(1, client_reg(0, REG_RATE), 32'h2000, value);
+    scan_apb(1, client_reg(0, REG_XOFF), 32'd8, value);
+    scan_apb(1, client_reg(0, REG_CTRL), 32'h1, value);
+    waits = 0;
+    do begin
+      scan_apb(0, client_reg(0, REG_STATUS), 32'h0, value);
+      waits++;
+    end while (!value[17] && waits < 20);
+    if (value != 32'h0002_2000)
+      fail($sformatf("test mode: client 0 STATUS reads %08h after its enable", value));
+
+    // ingress flow control
+    waits = 0;
+    while (ing_xoff[0] !== 1'b0 && waits < 40) begin
+      @(negedge scan_clk);
+      waits++;
+    end
+    if (ing_xoff !== 16'hFFFE)
+      fail($sformatf("test mode: ing_xoff is %04h with client 0 live and its region empty", ing_xoff));
+    if (ing_tready !== 1'b1)
+      fail("test mode: ing_tready is low with the ingress idle");
+
+    // egress: three requests for client 0, then one for client 1
+    repeat (40) @(negedge scan_clk);
+    for (int cycle = 0; cycle < 10; cycle++) begin
+      egr_req_valid  = cycle < 4;
+      egr_req_client = cycle < 3 ? 4'd0 : 4'd1;
+      @(negedge scan_clk);
+      if (cycle >= 3 && cycle < 6) begin
+        if (egr_data_valid !== 1'b1 || egr_data !== IDLE_WORD)
+          fail($sformatf("test mode: request for client 0 answered with valid %b, data %032h",
+                         egr_data_valid, egr_data));
+      end
+      else if (egr_data_valid !== 1'b0 || egr_data !== '0)
+        fail($sformatf("test mode: egress cycle %0d has valid %b, data %032h", cycle, egr_data_valid, egr_data));
+    end
+    repeat (20) @(negedge scan_clk);
+    scan_apb(0, ADDR_UNDERRUN, 32'h0, value);
+    if (value != 1)
+      fail($sformatf("test mode: UNDERRUN_CNT reads %0d after one request for a client that is not live", value));
+    note("test mode: reset, registers, enable, ing_xoff and egress served on scan_clk");
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Figures
   // ---------------------------------------------------------------------------
   function automatic real window_gbps();
@@ -2492,7 +2943,7 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   initial begin : main
     string cases_root, case_name;
-    bit reset_run;
+    bit reset_run, register_run;
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
@@ -2500,6 +2951,7 @@ module bijapur_gfp_tb;
     void'($value$plusargs("cases=%s", cases_root));
     case_dir = {cases_root, "/", case_name};
     reset_run = test_name.substr(0, 4) == "reset";
+    register_run = test_name == "tlast";
 
     build_crc_tables();
     for (int c = 0; c < CLIENTS; c++) begin
@@ -2554,22 +3006,27 @@ module bijapur_gfp_tb;
         fail($sformatf("case %s enables client %0d, and INFO gives %0d clients", case_name, c, num_clients));
         finish_run();
       end
+    if (register_run)
+      check_reset_values(1);
     parse_packets();
     check_case();
     note($sformatf("run %s: %0d clients, %0d packets in %0d beats", test_name, num_clients, pkt_first.size(),
                    beats.size()));
-    program_clients();
+    program_clients(register_run);
 
     // The xoff run reacts as late as the contract allows.
     driver_reaction = test_name == "xoff" ? XOFF_REACTION - 1 : 0;
     driver_late     = test_name == "xoff";
     if (test_name == "tlast" || test_name == "stage_odd")
       driver_gap_percent = 10;
+    if (test_name == "tlast" || test_name == "xoff")
+      solo_packets = 2;
 
     // Reset runs keep the ingress below the egress rate, so that frames leave
-    // while their packets still arrive.
+    // while their packets still arrive. The ingress reset run takes three
+    // resets and spreads its traffic wider to leave room for them.
     if (reset_run)
-      driver_pace = 1;
+      driver_pace = test_name == "reset_pkt" ? 2 : 1;
     start_traffic(test_name == "backlog" ? REQ_OFF : REQ_PROPORTIONAL);
 
     case (test_name)
@@ -2637,7 +3094,17 @@ module bijapur_gfp_tb;
     if (!reset_run)
       check_underrun_total();
     check_counters(!reset_run);
+    if (test_name == "resize")
+      check_ramp_timing();
+    disable_clients();
     check_underrun_burst();
+    if (register_run) begin
+      check_register_values();
+      check_region_edges(0);
+      check_address_map();
+    end
+    if (test_name == "tlast")
+      run_test_mode();
     finish_run();
   end
 
