@@ -129,3 +129,7 @@ to be confirmed on the next full run.
   every two-state start tried they unwind, and the RTL passes.
 * The static IR drop on both rails.
 * The record of figures, which a full run with ``--record`` writes.
+* Found by a probe of the register file, not yet tested by the bench: the region checks add base
+  and size in 11 bits for ``BUF_REGION`` and 7 bits for ``STG_REGION``, so a sum that wraps is
+  accepted (for example ``BUF_REGION`` base 1020 with size 1028, or ``STG_REGION`` base 63 with
+  size 127). The sums must be one bit wider, with a bench case on each rule.

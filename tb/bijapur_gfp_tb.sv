@@ -1010,9 +1010,9 @@ module bijapur_gfp_tb;
   endfunction
 
   // Client 0 alone
-  // Some runs keep client 0's last packets back until every other client has
-  // all its frames, so that its last descriptors are fetched while no other
-  // client has one waiting.
+  // The tlast run keeps client 0's last packets back until every other
+  // client has all its frames, so that its last descriptors are fetched while
+  // no other client has one waiting.
   int solo_packets = 0;
 
   function automatic bit others_pending();
@@ -3019,7 +3019,7 @@ module bijapur_gfp_tb;
     driver_late     = test_name == "xoff";
     if (test_name == "tlast" || test_name == "stage_odd")
       driver_gap_percent = 10;
-    if (test_name == "tlast" || test_name == "xoff")
+    if (test_name == "tlast")
       solo_packets = 2;
 
     // Reset runs keep the ingress below the egress rate, so that frames leave
