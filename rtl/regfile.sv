@@ -122,8 +122,10 @@ module regfile #(
     end
   end
 
-  assign buf_legal = !enabled && new_buf_base[1:0] == 2'd0 && new_buf_size[1:0] == 2'd0 && {1'b0, new_buf_base} + new_buf_size <= 11'd1024;
-  assign stg_legal = !enabled && new_stg_size != 7'd0 && {1'b0, new_stg_base} + new_stg_size <= 7'd64;
+  // The sums carry one bit more than base and size, so that no sum wraps
+  // below the limit.
+  assign buf_legal = !enabled && new_buf_base[1:0] == 2'd0 && new_buf_size[1:0] == 2'd0 && {2'b0, new_buf_base} + {1'b0, new_buf_size} <= 12'd1024;
+  assign stg_legal = !enabled && new_stg_size != 7'd0 && {2'b0, new_stg_base} + {1'b0, new_stg_size} <= 8'd64;
 
   // ---------------------------------------------------------------------------
   // Access outcome

@@ -932,6 +932,10 @@ module bijapur_gfp_tb;
     region_write(c, REG_BUF, buffer_word(8, 1), 0, 32'h07FF_03FF);
     region_write(c, REG_BUF, buffer_word(8, 6), 0, 32'h07FF_03FF);
     region_write(c, REG_BUF, buffer_word(508, 516), 1, 32'h07FF_03FF);
+    // Sums past the field widths: base plus size is 2048 and 1088, which an
+    // 11-bit sum would take for 0 and 64.
+    region_write(c, REG_BUF, buffer_word(1020, 1028), 0, 32'h07FF_03FF);
+    region_write(c, REG_BUF, buffer_word(60, 1028), 0, 32'h07FF_03FF);
     region_write(c, REG_STG, staging_word(63, 1) | 32'hFF80_FFC0, 1, 32'h007F_003F);
     region_write(c, REG_STG, staging_word(0, 64), 1, 32'h007F_003F);
     region_write(c, REG_STG, staging_word(1, 64), 0, 32'h007F_003F);
@@ -939,6 +943,9 @@ module bijapur_gfp_tb;
     region_write(c, REG_STG, staging_word(63, 2), 0, 32'h007F_003F);
     region_write(c, REG_STG, staging_word(5, 0), 0, 32'h007F_003F);
     region_write(c, REG_STG, staging_word(32, 32), 1, 32'h007F_003F);
+    // Base plus size is 190 and 128, which a 7-bit sum would take for 62 and 0.
+    region_write(c, REG_STG, staging_word(63, 127), 0, 32'h007F_003F);
+    region_write(c, REG_STG, staging_word(1, 127), 0, 32'h007F_003F);
   endtask
 
   // Address map
