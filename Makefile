@@ -20,7 +20,7 @@ include scripts/checks.mk
 
 
 .PHONY: final-picture signoff
-.PHONY: all synth floorplan place cts global-route route final ci bench check-flow check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence early picture versions clean FORCE
 .DELETE_ON_ERROR:
 
@@ -129,7 +129,7 @@ define STAGE_REPORT
 	cat $(1).func $(1).shift > $(1)
 endef
 
-$(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl \
+$(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
     $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
 
 cts: $(BUILD)/cts/timing.rpt
@@ -168,19 +168,43 @@ $(BUILD)/grt/timing.rpt: $(GRT_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 # ------------------------------------------------------------------------------
 
 GRT_FILES := $(CTS_FILES) 5_1_grt.odb 5_1_grt.sdc
-ROUTE_ODB := $(ORFS_RESULTS)/5_route.odb
+ROUTE_ODB := $(BUILD)/route/routed.odb
 
 $(eval $(call content_stamp,route,$(GRT_ODB),$(FLOW_DONT_USE)))
 
 route: $(BUILD)/route/timing.rpt
 
+# The router's database is kept in the build folder; the trim below writes
+# the one that the flow finishes from.
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	mkdir -p $(BUILD)/route
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
 	$(call run_flow,route,$(GRT_FILES))
+	mv $(ORFS_RESULTS)/5_route.odb $@
 
 $(BUILD)/route/timing.rpt: $(ROUTE_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 	$(call STAGE_REPORT,$@,$(ROUTE_ODB),extracted)
+	cat $@
+
+# ------------------------------------------------------------------------------
+# Clock trim: threshold swaps of clock cells on the routed database
+# ------------------------------------------------------------------------------
+
+TRIM_ODB := $(ORFS_RESULTS)/5_route.odb
+
+$(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl $(FUNC_SDC) $(FLOW_SDC),))
+
+trim: $(BUILD)/trim/timing.rpt
+
+$(TRIM_ODB): $(STAMPS)/trim.sha
+	mkdir -p $(BUILD)/trim
+	$(call run_layout,flow/clock_trim.tcl,$(BUILD)/trim/clock_trim.log,TRIM_IN=$(ROUTE_ODB) TRIM_OUT=$@ \
+	    TRIM_SDC=$(FLOW_SDC) TRIM_REPORT=$(BUILD)/trim/clock_trim.rpt TRIM_SLOW_LIBERTY='$(SLOW_LIBERTY)' \
+	    TRIM_FAST_LIBERTY='$(FAST_LIBERTY)' PLATFORM_DIR=$(KIT))
+	cat $(BUILD)/trim/clock_trim.rpt
+
+$(BUILD)/trim/timing.rpt: $(TRIM_ODB) flow/report_stage.tcl $(SHIFT_SDC)
+	$(call STAGE_REPORT,$@,$(TRIM_ODB),extracted)
 	cat $@
 
 # ------------------------------------------------------------------------------
@@ -192,7 +216,7 @@ FINAL_ODB   := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS   := $(BUILD)/final/$(DESIGN).gds
 
-$(eval $(call content_stamp,final,$(ROUTE_ODB) flow/final_prepare.tcl,))
+$(eval $(call content_stamp,final,$(TRIM_ODB) flow/final_prepare.tcl,))
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -255,10 +279,11 @@ early: $(PLACE_DEF)
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# Sign-off's function checks on the RTL. Open items listed in signoff/pending
-# leave the verdict open, which passes; any other failure stops CI.
+# Sign-off's function checks on the RTL, line and branch coverage included.
+# Open items listed in signoff/pending leave the verdict open, which passes;
+# any other failure stops CI.
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 CI_STEPS := versions bench place check-flow test-check-flow equivalence early check-floorplan \
             test-check-floorplan
@@ -279,11 +304,14 @@ ci:
 # The layout to GDS, the sign-off command with every check, then the
 # project's own scripts. Every step runs whatever the others give, and the
 # target fails if any of them fails; each miss stands in signoff/pending.
-SIGNOFF_OWN := scan-shift four-state targets triage
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
+# are held to.
+SIGNOFF_OWN  := scan-shift four-state targets triage
+SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(SIGNOFF_OWN); do \
 	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

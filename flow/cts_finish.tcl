@@ -15,115 +15,51 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Arrival helpers
+# Helpers
 # ------------------------------------------------------------------------------
 
-# Rising arrival of a clock at a pin in one corner, midway between its early
-# and late values, so that the derates drop out.
-proc clock_arrival {pin clock scene} {
-    with_output_to_variable text {report_arrival -scene $scene -digits 2 $pin}
-    foreach line [split $text "\n"] {
-        if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" [string trim $line] -> early late]} {
-            return [expr {($early + $late) / 2.0}]
-        }
-    }
-    return ""
-}
-
-proc mean_arrival {pins clock scene} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set arrival [clock_arrival $pin $clock $scene]
-        if {$arrival ne ""} {
-            set sum [expr {$sum + $arrival}]
-            incr count
-        }
-    }
-    return [expr {$count ? $sum / $count : ""}]
-}
-
-proc is_buffer {inst} {
-    return [regexp {^BUF} [[$inst getMaster] getName]]
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc sta_pin {iterm} {
-    set name [[$iterm getMTerm] getName]
-    return [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == $name"]
-}
-
-# The net that a functional clock's tree grows from: the output of its clock
-# mux, found from the clock port through any buffers ahead of it.
-proc tree_root {clock} {
-    set net [[[ord::get_db_block] findBTerm $clock] getNet]
-    for {set depth 0} {$depth < 16} {incr depth} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "cts finish: $clock reaches [llength $loads] cells ahead of its clock mux"
-        }
-        set inst [[lindex $loads 0] getInst]
-        set net [[output_iterm $inst] getNet]
-        if {![is_buffer $inst]} {
-            return $net
-        }
-    }
-    error "cts finish: no clock mux found behind $clock"
-}
-
-# Buffers of a tree, found from its root through buffers alone.
-proc tree_buffers {root} {
-    set found {}
-    set pending [list $root]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[$iterm isInputSignal] && [is_buffer $inst]} {
-                lappend found $inst
-                lappend pending [[output_iterm $inst] getNet]
-            }
-        }
-    }
-    return $found
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
+source [file join [file dirname [info script]] clock_procs.tcl]
 
 # ------------------------------------------------------------------------------
 # Macro clock pins
 # ------------------------------------------------------------------------------
-# Each macro clock pin gets a buffer beside it, fed from the tree buffer of
-# its domain whose arrival there comes closest to macro_offset ahead of the
-# registers that launch the macro's inputs on that clock. The offset carries
+# Each macro clock pin gets a buffer beside it, fed from a net of its domain's
+# tree whose arrival there comes closest to macro_offset ahead of the
+# registers that launch the macro's inputs on that clock. The tree's root net,
+# behind the clock mux, is a candidate too, since a shallow tree has no
+# buffer early enough. Where even the best net leaves the pin early by more
+# than half a buffer, buffers in series make up the rest. The offset carries
 # most of the macro's hold requirement.
 
+# Nets of a tree that a macro buffer may hang on: the root and each tree
+# buffer's output, with the arrival at its driver.
+proc tap_candidates {root clock} {
+    set candidates {}
+    set drivers [list [driver_iterm $root]]
+    foreach buffer [tree_buffers $root] {
+        lappend drivers [output_iterm $buffer]
+    }
+    foreach driver $drivers {
+        set arrival [clock_arrival [sta_pin $driver] $clock slow]
+        if {$arrival ne ""} {
+            lassign [centre [[$driver getInst] getBBox]] x y
+            lappend candidates [list [$driver getNet] $arrival $x $y]
+        }
+    }
+    return $candidates
+}
+
+proc place_tap_buffer {buffer tap distance reach near_x near_y} {
+    if {$distance > $reach} {
+        lassign [centre [[[driver_iterm $tap] getInst] getBBox]] x y
+        $buffer setLocation $x $y
+    } else {
+        $buffer setLocation $near_x $near_y
+    }
+}
+
 set hung 0
+set series_buffers 0
 foreach entry $::macro_clock_pins {
     lassign $entry inst_name pin_name clock
     set inst  [$block findInst $inst_name]
@@ -149,30 +85,31 @@ foreach entry $::macro_clock_pins {
     }
     set launch_arrival [mean_arrival $launch $clock slow]
     set target [expr {$launch_arrival - $macro_offset}]
-
-    set root [tree_root $clock]
     lassign [centre [$iterm getBBox]] pin_x pin_y
 
-    # Candidates are the tree's buffers near the pin, with the arrival at
-    # their outputs and their distance to it. A far one would load its net
+    # Candidates near the pin come first, since a far one would load its net
     # with a long wire and slow the registers behind it. Each try is timed in
     # place, and the delay per micron that the tries show ranks the next.
-    set candidates {}
-    foreach candidate [tree_buffers $root] {
-        lassign [centre [$candidate getBBox]] x y
+    set near {}
+    set far {}
+    foreach candidate [tap_candidates [tree_root $clock] $clock] {
+        lassign $candidate net arrival x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
         if {$distance > $macro_reach} {
-            continue
-        }
-        set arrival [clock_arrival [sta_pin [output_iterm $candidate]] $clock slow]
-        if {$arrival ne ""} {
-            lappend candidates [list $candidate $arrival $distance]
+            lappend far [list $net $arrival $distance]
+        } else {
+            lappend near [list $net $arrival $distance]
         }
     }
 
+    # The buffer stands beside the pin for a near net. For a far net it
+    # stands beside the net's driver, so that the long wire is the macro's
+    # own and the tree's net gains only a pin: a far tap once slowed a whole
+    # tree by 50 ps.
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_buffer] "macro_clock_buffer_$hung"]
     set side [expr {[$inst getOrient] eq "MY" ? 1 : -1}]
-    $buffer setLocation [expr {$pin_x + $side * 2 * $dbu}] $pin_y
+    set near_x [expr {$pin_x + $side * 2 * $dbu}]
+    $buffer setLocation $near_x $pin_y
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block "macro_clock_net_$hung"]
     $net setSigType CLOCK
@@ -182,41 +119,33 @@ foreach entry $::macro_clock_pins {
     set per_micron 0.4
     set buffer_delay 15.0
     set best {}
+    set candidates $near
     set widened 0
     for {set try 0} {$try < 14} {incr try} {
-        # A shallow tree may have no buffer near the pin early enough: once
-        # the near ones are tried, the far ones are tried too.
+        # Once the near ones are tried, or none is near, the far ones join.
         if {!$widened && ($try == 8 || ![llength $candidates])} {
             if {[llength $best] && [lindex $best 0] <= $macro_offset / 2} {
                 break
             }
             set widened 1
-            foreach candidate [tree_buffers $root] {
-                lassign [centre [$candidate getBBox]] x y
-                set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-                if {$distance > $macro_reach} {
-                    set arrival [clock_arrival [sta_pin [output_iterm $candidate]] $clock slow]
-                    if {$arrival ne ""} {
-                        lappend candidates [list $candidate $arrival $distance]
-                    }
-                }
-            }
+            set candidates [concat $candidates $far]
         }
         if {![llength $candidates]} {
             break
         }
-        set ranked [lsort -real -index 0 [lmap entry $candidates {
-            lassign $entry candidate arrival distance
-            list [expr {abs($arrival + $buffer_delay + $per_micron * $distance - $target)}] $entry
+        set ranked [lsort -real -index 0 [lmap candidate $candidates {
+            lassign $candidate tap arrival distance
+            list [expr {abs($arrival + $buffer_delay + $per_micron * $distance - $target)}] $candidate
         }]]
-        lassign [lindex $ranked 0 1] candidate arrival distance
-        set candidates [lsearch -all -inline -not -exact -index 0 $candidates $candidate]
-        [$buffer findITerm A] connect [[output_iterm $candidate] getNet]
+        lassign [lindex $ranked 0 1] tap arrival distance
+        set candidates [lsearch -all -inline -not -exact -index 0 $candidates $tap]
+        place_tap_buffer $buffer $tap $distance $macro_reach $near_x $pin_y
+        [$buffer findITerm A] connect $tap
         estimate_parasitics -placement
         set pin_arrival [clock_arrival [sta_pin $iterm] $clock slow]
         set error [expr {abs($pin_arrival - $target)}]
         if {![llength $best] || $error < [lindex $best 0]} {
-            set best [list $error $candidate $pin_arrival]
+            set best [list $error $tap $pin_arrival $distance]
         }
         if {$error < 5.0} {
             break
@@ -226,13 +155,26 @@ foreach entry $::macro_clock_pins {
         }
     }
     if {![llength $best]} {
-        error "cts finish: no tree buffer found for $inst_name/$pin_name"
+        error "cts finish: no tree net found for $inst_name/$pin_name"
     }
-    lassign $best error candidate pin_arrival
-    [$buffer findITerm A] connect [[output_iterm $candidate] getNet]
-    puts [format "cts finish: %s/%s on %s from %s, arrival %.1f ps, launch %.1f ps, offset %.1f ps" \
-        $inst_name $pin_name $clock [$candidate getName] $pin_arrival $launch_arrival \
-        [expr {$launch_arrival - $pin_arrival}]]
+    lassign $best error tap pin_arrival distance
+    place_tap_buffer $buffer $tap $distance $macro_reach $near_x $pin_y
+    [$buffer findITerm A] connect $tap
+    estimate_parasitics -placement
+    set pin_arrival [clock_arrival [sta_pin $iterm] $clock slow]
+
+    # An early pin gets buffers in series behind its own, one at a time.
+    for {set extra 0} {$extra < 4 && $target - $pin_arrival > $buffer_delay / 2} {incr extra} {
+        insert_buffer -net macro_clock_net_$hung -buffer_cell $clock_buffer \
+            -buffer_name "macro_clock_series_${hung}_$extra" -net_name "macro_clock_net_${hung}_$extra" \
+            -location [list [expr {($pin_x + $side * 3 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
+        estimate_parasitics -placement
+        set pin_arrival [clock_arrival [sta_pin $iterm] $clock slow]
+        incr series_buffers
+    }
+    puts [format "cts finish: %s/%s on %s from %s, arrival %.1f ps, launch %.1f ps, offset %.1f ps, %d in series" \
+        $inst_name $pin_name $clock [$tap getName] $pin_arrival $launch_arrival \
+        [expr {$launch_arrival - $pin_arrival}] $extra]
     incr hung
 }
 estimate_parasitics -placement
@@ -243,39 +185,24 @@ estimate_parasitics -placement
 # In shift every functional tree is clocked by scan_clk, and every crossing
 # between two trees is a hold path. The trees' mean arrivals from scan_clk
 # are evened out by buffers between the clock mux and the tree, at SS; FF
-# follows, since tree and padding are built of the same cells.
+# follows, since tree and padding are built of the same cells. The trim stage
+# on the routed database evens out what routing changes.
 
-set sample_pins {}
-foreach clock $functional_clocks {
-    set pins [get_pins -of_objects [all_registers -clock [get_clocks $clock] -edge_triggered] -filter "is_clock"]
-    set step [expr {max(1, [llength $pins] / 400)}]
-    set sample($clock) {}
-    for {set index 0} {$index < [llength $pins]} {incr index $step} {
-        lappend sample($clock) [lindex $pins $index]
-    }
-}
-
-proc shift_arrivals {clocks scene} {
-    upvar sample sample
-    set arrivals {}
-    foreach clock $clocks {
-        lappend arrivals $clock [mean_arrival $sample($clock) scan_clk $scene]
-    }
-    return $arrivals
-}
+set samples [tree_samples $functional_clocks 400]
 
 # The latest tree sets the aim and is never padded, so the aim cannot creep.
-# Every other tree gets as many pads as its gap to the aim holds, rounded; the
-# delay of a pad is then measured and the next round corrects what is left.
-array set shift_arrival [shift_arrivals $functional_clocks slow]
+# Every other tree gets as many pads as its gap to the aim holds, rounded
+# down, so that no tree passes the aim; the delay of a pad is then measured
+# and the next round corrects what is left.
+array set shift_arrival [shift_arrivals $samples slow]
 set aim [tcl::mathfunc::max {*}[lmap clock $functional_clocks {set shift_arrival($clock)}]]
-set pad_delay 15.0
+set pad_delay 22.0
 for {set round 0} {$round < 4} {incr round} {
     puts [format "cts finish: balance round %d, aim %.1f, %s" $round $aim \
         [join [lmap clock $functional_clocks {format "%s %.1f" $clock $shift_arrival($clock)}] ", "]]
     set padded {}
     foreach clock $functional_clocks {
-        set pads [expr {int(round(($aim - $shift_arrival($clock)) / $pad_delay))}]
+        set pads [expr {int(floor(($aim - $shift_arrival($clock)) / $pad_delay + 0.25))}]
         if {$pads < 1} {
             continue
         }
@@ -292,7 +219,7 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
     estimate_parasitics -placement
-    array set shift_arrival [shift_arrivals $functional_clocks slow]
+    array set shift_arrival [shift_arrivals $samples slow]
     set measured {}
     foreach {clock pads before} $padded {
         lappend measured [expr {($shift_arrival($clock) - $before) / $pads}]
@@ -301,7 +228,7 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 foreach scene {slow fast} {
-    array set shift_arrival [shift_arrivals $functional_clocks $scene]
+    array set shift_arrival [shift_arrivals $samples $scene]
     set values [lmap clock $functional_clocks {set shift_arrival($clock)}]
     puts [format "cts finish: %s shift arrivals %s, spread %.1f ps" $scene \
         [join [lmap clock $functional_clocks {format "%s %.1f" $clock $shift_arrival($clock)}] ", "] \
