@@ -1360,6 +1360,7 @@ module bijapur_gfp_tb;
   longint  answers_underrun = 0;
   longint  underruns_client [CLIENTS];
   longint  egress_words [CLIENTS];
+  realtime first_answer_ns [CLIENTS];
 
   // egr_data must be zero from the first odu_clk edge after a reset's
   // assertion, so it is judged at the second sample in reset.
@@ -1416,6 +1417,8 @@ module bijapur_gfp_tb;
         else begin
           if ($realtime < watch_until_ns)
             check_foreign_word(c, egr_data);
+          if (first_answer_ns[c] < 0.0)
+            first_answer_ns[c] = $realtime;
           recent_words[c][egress_words[c] % HISTORY_WORDS] = egr_data;
           egress_words[c]++;
           if (backlog_open)
@@ -2307,6 +2310,83 @@ module bijapur_gfp_tb;
     release_with_accesses(2);
   endtask
 
+  // Pick order after an egress reset
+  // The reset clears every fill count, so each live client's deficit is its
+  // whole target when picks resume. Clients 0 to 2 have targets of 16 words
+  // and client 4 one of 11. Their rates add up to more than the ODU4, which
+  // the block does not police. Client 4 may be picked only after the other
+  // three have taken 15 words between them, and client 0, tied for the
+  // largest deficit, within the first three picks, so client 4's first word
+  // is written at least 13 core cycles after client 0's. A count's crossing
+  // and the alternate requests take off at most two odu_clk periods, and
+  // more than 5 ns is required at the egress.
+  localparam real PICK_GAP_NS = 5.0;
+
+  task automatic check_pick_order();
+    localparam int LATE = 4;
+    int clients [4] = '{0, 1, 2, LATE};
+    int rates [4]   = '{'hFFFF, 'hFFFF, 'hFFFF, 40000};
+    int base, polls;
+    logic [31:0] value;
+    real gap;
+    base = 0;
+    foreach (clients[i]) begin
+      int c;
+      c = clients[i];
+      cfg_stg_base[c] = base;
+      cfg_stg_size[c] = i < 3 ? 16 : 12;
+      cfg_rate[c]     = rates[i];
+      current_rate[c] = rates[i];
+      base           += cfg_stg_size[c];
+      reg_stg[c]      = staging_word(cfg_stg_base[c], cfg_stg_size[c]);
+      apb_write(client_reg(c, REG_STG), reg_stg[c]);
+      apb_write(client_reg(c, REG_RAMP), 32'h0);
+      apb_write(client_reg(c, REG_RATE), 32'(rates[i]));
+    end
+    if (staging_target(rates[0]) != 16 || staging_target(rates[3]) != 11)
+      fail($sformatf("pick order: targets of %0d and %0d words, not 16 and 11",
+                     staging_target(rates[0]), staging_target(rates[3])));
+    foreach (clients[i]) begin
+      close_loss(clients[i]);
+      rx_restart(clients[i]);
+      bench_enabled[clients[i]] = 1;
+      apb_write(client_reg(clients[i], REG_CTRL), 32'h1);
+    end
+    foreach (clients[i]) begin
+      polls = 0;
+      do begin
+        apb_read(client_reg(clients[i], REG_STATUS), value);
+        polls++;
+      end while (!value[17] && polls < 50);
+      if (!value[17])
+        fail($sformatf("pick order: client %0d not live after enable", clients[i]));
+      bench_live[clients[i]] = value[17];
+    end
+    #(200.0);
+
+    // every fill cleared at once
+    @(negedge odu_clk);
+    odu_rst_n = 0;
+    repeat (24) @(negedge odu_clk);
+    for (int i = 0; i < 120; i++)
+      request_list.push_back(i % 2 ? LATE : 0);
+    first_answer_ns[0]    = -1.0;
+    first_answer_ns[LATE] = -1.0;
+    odu_rst_n    = 1;
+    request_mode = REQ_LIST;
+    while (request_list.size() > 0)
+      @(negedge odu_clk);
+    stop_requests();
+
+    gap = first_answer_ns[LATE] - first_answer_ns[0];
+    note($sformatf("pick order: client %0d's first word %0.2f ns after client 0's", LATE, gap));
+    if (first_answer_ns[0] < 0.0 || first_answer_ns[LATE] < 0.0)
+      fail("pick order: no word for client 0 or client 4 within 120 requests after the egress reset");
+    else if (gap <= PICK_GAP_NS)
+      fail($sformatf("pick order: client %0d, with the smallest deficit, got its first word %0.2f ns after client 0's, not more than %0.1f ns",
+                     LATE, gap, PICK_GAP_NS));
+  endtask
+
   task automatic run_reset_apb();
     logic [31:0] value;
     bit error;
@@ -2978,6 +3058,7 @@ module bijapur_gfp_tb;
       rx_header_index[c]     = -1;
       rx_stream_bytes[c]     = 0;
       underruns_client[c]    = 0;
+      first_answer_ns[c]     = -1.0;
       egress_words[c]        = 0;
       frame_bytes_client[c]  = 0;
       idle_bytes_client[c]   = 0;
@@ -3105,6 +3186,8 @@ module bijapur_gfp_tb;
       check_ramp_timing();
     disable_clients();
     check_underrun_burst();
+    if (test_name == "reset_odu")
+      check_pick_order();
     if (register_run) begin
       check_register_values();
       check_region_edges(0);
