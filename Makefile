@@ -334,7 +334,7 @@ final-picture: $(BUILD)/final/$(DESIGN).def
 	awk '/^(SPECIALNETS|NETS) /{skip=1} !skip{print} /^END (SPECIALNETS|NETS)/{skip=0}' $< \
 	    | grep -v FILLER > $(BUILD)/final/picture.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/picture.def PICTURE_PNG=$(BUILD)/final/$(DESIGN).png \
-	    PICTURE_RESOLUTION=0.4 PICTURE_LEFS='$(KIT_LEFS)' openroad -no_init -exit flow/picture.tcl \
+	    PICTURE_RESOLUTION=0.23 PICTURE_LEFS='$(KIT_LEFS)' openroad -no_init -exit flow/picture.tcl \
 	    > $(BUILD)/final/picture.log 2>&1
 
 versions:

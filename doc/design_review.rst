@@ -181,18 +181,26 @@ The findings that need a layout were shown by the runs below, recorded in ``runs
      - Run and result
    * - R5
      - The early sign-off run of continuous integration passed the tap rule on the placed
-       floorplan with 18 um channels, and the full run on route-10 passed placement.
+       floorplan with 18 um channels, and the full runs on route-10 and route-11 passed placement.
    * - R8
-     - The full run on route-10 passed the sdc and constrained checks in ``func``, with every
-       crossing bounded at 0.8 ns.
+     - The full runs on route-10 and route-11 passed the sdc and constrained checks in ``func``,
+       with every crossing bounded at 0.8 ns. The tightest bound, ``core_rst_n`` to
+       ``egr_data_valid``, had 10.4 ps to spare at SS in route-11.
    * - R9
      - route-2 missed shift hold by 430.7 ps at SS with unbalanced trees. After the trees were
-       balanced from scan_clk, route-10 passed hold in ``shift`` at SS, TT and FF in sign-off, and
-       its triage counted 254 domain-crossing endpoints with 29.6 um2 of hold cells. The trees
-       spread 24.2 ps at SS there, above the 20 ps target, which stays open.
+       balanced from scan_clk, route-10 passed hold in ``shift`` at every corner, with a spread of
+       24.2 ps at SS. With the clock trim on the routed database, route-11 spread 7.2 ps at SS and
+       7.5 ps at FF, and its triage counted 218 domain-crossing endpoints with 27.1 um2 of hold
+       cells.
    * - R10
-     - route-10 passed hold at FF in both modes. Its triage counted 441 macro-pin endpoints with
-       37.5 um2 of hold cells, within the 8% budget that all hold cells share (4.92%).
+     - route-11 passed hold at every corner in both modes, the worst being +5.7 ps at a staging
+       memory's data input at FF. The buffer banks hang 49 to 50 ps ahead of their launching
+       registers, the staging memories' write clocks 35 and 43 ps. The shallow pkt and odu trees
+       have no net early enough, so the ingress FIFO's write clocks and the staging memories'
+       read clocks arrive 0.4 to 18.8 ps after their launching registers, as does one FIFO read
+       clock (20.1 ps). Hold repair covers those pins.
+       The triage counted 399 macro-pin endpoints with 32.0 um2 of hold cells, within the 8%
+       budget that all hold cells share (4.24%).
    * - R12
-     - route-10's target check read 54.06% in the specification's measure and 51.50% in
-       sign-off's.
+     - route-11's target check read 54.06% in the specification's measure before placement, and
+       sign-off read 54.33% on the layout.

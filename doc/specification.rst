@@ -699,9 +699,10 @@ edge above the keep-out, about 0.8 um per pin.
 9.5 Power grid
 --------------
 
-The grid has M1 rails, M2 followpins, straps on M5 and M6, and a mesh on M8 and M9 whose M9 straps
-are the block's supply pins. Below M6 it stops at the keep-out. Each macro's M4 supply pins are
-strapped over on M5 and M6. Static IR drop is analysed on VDD and on VSS at TT, with the
+The grid has M1 rails, M2 followpins, straps on M5 and M6 at 5.4 um, and straps on M7, M8 and M9
+at 10.8 um, whose M9 straps are the block's supply pins. Below M6 it stops at the keep-out. Each
+macro has a grid of its own over it, with M5 straps at 1.8 um, M6 at 2.7 um and M7 at 5.4 um,
+which meet its M4 supply pins and the core's M8. Static IR drop is analysed on VDD and on VSS at TT, with the
 workload's activity and the macro powers of section 3 (38 mW in all), against the limit of
 section 11.
 
@@ -716,7 +717,9 @@ with LVT buffers and clock wires on M5 to M7 under a double-width, double-spacin
 and insertion-delay targets are those of section 11, and the skew counts every sink, macro clock
 pins included. The four functional trees are built to one common insertion delay, within 20 ps at
 SS and at FF, because in ``shift`` every crossing between them is a ``scan_clk`` path whose hold is
-checked.
+checked. Routing moves the trees by different amounts, so the routed database is trimmed: clock
+buffers on each tree's trunk and on its ``scan_clk`` feed, and the buffers that feed early macro
+clock pins, are swapped between LVT, RVT and SLVT, which share footprint and pins.
 
 Each macro's clock pin is fed from its own domain's register tree at a point that arrives about
 50 ps ahead, at SS, of the registers that launch its inputs (section 6.5).

@@ -26,6 +26,8 @@ route-9    04a3279     8     detailed     +14.1     0         +6.1;            0
                              route                            -43.7 shift SS
 route-10   602fa69     8     detailed     +14.6     0         +7.7             0         0      10,694    73,932
                              route
+route-11   41d25bd     8     clock trim   +8.1      0         +8.0             0         0      10,590    72,872
+                             after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together.
@@ -41,3 +43,8 @@ The records are:
 * route-8.rst: the hold margin and the hold-repair budget
 * route-9.rst: the first routed pass, its targets, triage and first sign-off groups
 * route-10.rst: the second routed pass and the first full sign-off run
+* route-11.rst: ``make signoff`` from a clean checkout of aa3ba8c, SIGNOFF PASS, RTL freeze
+
+``signoff.csv`` holds the main figures of route-11. It is written by the sign-off command with
+``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
+it.

@@ -13,15 +13,20 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout, run route-10](runs/route-10.png)
+![Routed layout, run route-11](runs/route-11.png)
 
-The picture is the routed layout of run route-10 without its wiring and fill, drawn by
+The picture is the routed layout of run route-11 without its wiring and fill, drawn by
 `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west, the
-staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
+staging memories on the east above the keep-out (dark red) that holds the line-timing PLL. The
+green bars are the M9 supply straps.
 
-**Status: not signed off.** The block has been routed and run through the full sign-off once
-(route-10). Most checks passed; clock skew, tree balance and static IR drop miss their targets,
-and the RTL is not frozen yet. Open items stand in `signoff/pending`.
+**Status: signed off.** `make signoff` on a clean checkout of aa3ba8c (run route-11) built the
+layout to the GDS and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF. Of
+the project's own scripts, the four-state check of the placed netlist fails and stands in
+`signoff/pending`; the other scripts passed.
+
+**RTL freeze.** The RTL is frozen at commit 41d25bd. A later RTL change needs a reason from a
+report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -30,28 +35,33 @@ made it and the commit it ran on. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | bench `workload`, 0f65c26 |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | bench `short`, 0f65c26 |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | bench `backlog`, 0f65c26 |
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | route-11 bench, aa3ba8c |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | route-11 bench, aa3ba8c |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | route-11 bench, aa3ba8c |
 | Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps | trial-8, 344347e |
-| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +25.4 / +234.2 / +326.6 ps | route-10, 602fa69 |
-| Setup and hold, both modes, SS, TT and FF | met | met (sign-off slack, 39 of 39 items) | route-10, 602fa69 |
-| Hold-repair cells | at most 8% of cell area | 4.92% | route-10, 602fa69 |
-| Clock skew per domain, every corner | 80 ps | **86.7 ps** (core_clk at SS) | route-10, 602fa69 |
-| Insertion delay per functional clock at SS | 350 ps | 281.3 ps | route-10, 602fa69 |
-| Insertion spread of the four trees at SS / FF | 20 ps | **24.2** / 13.4 ps | route-10, 602fa69 |
-| SLVT share of cells | at most 25% | 3.08% | route-10, 602fa69 |
-| Utilization, specification's measure (sign-off's) | 54% | 54.06% (51.50%) | route-10, 602fa69 |
-| Static IR drop per rail | 3% | **4.06% VDD, 4.70% VSS** | route-10, 602fa69 |
-| Line and branch coverage | 90% | met (sign-off coverage) | route-10 run, 602fa69 |
-| Cells as placed | about 50,000 | 73,932 with taps and macros | route-10, 602fa69 |
+| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +21.0 / +291.7 / +316.9 ps | route-11, aa3ba8c |
+| Setup and hold, both modes, SS, TT and FF | met | worst setup +10.4 ps, worst hold +5.7 ps (sign-off slack, 39 of 39 items) | route-11, aa3ba8c |
+| Hold-repair cells | at most 8% of cell area | 4.24% | route-11, aa3ba8c |
+| Clock skew per domain, every corner | 80 ps | 69.1 ps (core_clk at SS) | route-11, aa3ba8c |
+| Insertion delay per functional clock at SS | 350 ps | 293.2 ps | route-11, aa3ba8c |
+| Insertion spread of the four trees at SS / FF | 20 ps | 7.2 / 7.5 ps | route-11, aa3ba8c |
+| SLVT share of cells | at most 25% | 3.57% | route-11, aa3ba8c |
+| Utilization, specification's measure (sign-off's) | 54% | 54.06% (54.33%) | route-11, aa3ba8c |
+| Static IR drop per rail | 3% | 1.00% VDD, 0.98% VSS | route-11, aa3ba8c |
+| Line and branch coverage | 90% | 99.05% lines, 98.01% branches | route-11, aa3ba8c |
+| Mutants caught, all / control logic | 85% / 70% | 90% / 85% | route-11, aa3ba8c |
+| Scan shift through every chain | pass | 16 chains of 905 to 906 flops | route-11, aa3ba8c |
+| Four-state reset, no unknown control output | pass | **RTL passes, placed netlist fails** | route-11, aa3ba8c |
+| Cells as placed | about 50,000 | 72,872 with taps and macros | route-11, aa3ba8c |
 
-Figures in bold miss their target and stand in `signoff/pending`. The full sign-off run on route-10
-is recorded in `runs/route-10.rst`; it did not give SIGNOFF PASS.
+Figures in bold miss their target and stand in `signoff/pending`. The run is recorded in
+`runs/route-11.rst`, and the figures that later runs are held to in `runs/signoff.csv`. The
+utilization row gives the floorplan's figure in the specification's measure and the layout's in
+sign-off's.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 64,000 cells before the clock trees and repair. `runs/sizing.rst` gives the
-counts at 8, 12 and 16 clients. The die of route-10 is 198.3 x 165.2 um (1.20:1).
+counts at 8, 12 and 16 clients. The die of route-11 is 198.288 x 165.240 um (32,765 um2, 1.20:1).
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
@@ -79,7 +89,7 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench and mutants checks, the flow through global placement with
+It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with
 its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies),
 the equivalence check of the placed netlist against the RTL, sign-off's early run on the placed
 DEF, and the floorplan and scan check with its bad-input test.
@@ -89,7 +99,8 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
-| `make route`, `make final` | clock trees, repair, routing, fill and the GDS |
+| `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
+| `make signoff` | the layout to the GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage` | the project's own sign-off scripts |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
