@@ -169,8 +169,25 @@ covers those pins. Sign-off hold passed at every corner.
 ======================
 
 * The four-state check on the placed netlist, above.
-* After this run the bench gained a check of the pick order (d24927c), which a mutant of the pick
-  tree survived. Four other surviving mutants are equivalent by argument, and one changes
-  ``FRAME_CNT`` only as a disable one cycle later would.
+* After this run the bench gained a check of the pick order (d24927c), so that the pick-tree
+  mutant that survived (``idle_ctrl.sv`` line 388) now fails the ``reset_odu`` run. The other
+  survivors were read against the RTL, not proved by a tool. They are listed below.
+
+  ==========================  ==============================================================
+  Mutant                      Finding
+  ==========================  ==============================================================
+  ``packet_buffer.sv`` 642    Equivalent. The pad-7 comparator also fires for pad 15, whose
+                              own arm decides ``crc_start`` first.
+  ``gfp_encap.sv`` 92         Not caught. ``c2_valid`` stays high for a client disabled with
+                              a word in stage C2, and ``FRAME_CNT`` then counts as it would
+                              for a disable one cycle later, which no check can tell apart.
+  ``egress_port.sv`` 115      Equivalent. ``mem_raddr`` loads every cycle, but the memory is
+                              read only with the registered hit, when both designs hold the
+                              same address.
+  ``packet_buffer.sv`` 1169   Equivalent. It differs only for a negative ``desc_ahead``, when
+                              the client cannot be chosen for a descriptor fetch.
+  ``egress_staging.sv`` 112   Equivalent. ``core_base`` and ``core_last`` are loaded before
+                              any use when the link leaves its off state.
+  ==========================  ==============================================================
 * A staging target follows ``RATE`` alone and can exceed the staging region, so software must keep
   ``RATE`` within what the region allows. This was found by reading the RTL and was not simulated.
