@@ -619,6 +619,10 @@ a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. The core 
 from the area after scan insertion, by the same rule, and is always 1.2 times as wide as it is
 tall. The die adds the floorplan's core margin on every side.
 
+The outline was frozen with the RTL at 198.288 by 165.240 um (32,765 um2, 1.20:1), which the
+sizing rule gave from the area after scan insertion. The specification's goal holds the die to at
+most 32,766 um2.
+
 9.2 Keep-out
 ------------
 

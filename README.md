@@ -20,10 +20,10 @@ The picture is the routed layout of run route-11 without its wiring and fill, dr
 staging memories on the east above the keep-out (dark red) that holds the line-timing PLL. The
 green bars are the M9 supply straps.
 
-**Status: signed off.** `make signoff` on a clean checkout of aa3ba8c (run route-11) built the
-layout to the GDS and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF. Of
-the project's own scripts, the four-state check of the placed netlist fails and stands in
-`signoff/pending`; the other scripts passed.
+**Status: not signed off.** `make signoff` on a clean checkout of aa3ba8c (run route-11) built
+the layout to the GDS and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF.
+The block is signed off only when that verdict comes with every own script passing, and in that
+run the four-state check of the placed netlist failed. It stands in `signoff/pending`.
 
 **RTL freeze.** The RTL is frozen at commit 41d25bd. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
