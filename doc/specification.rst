@@ -311,6 +311,19 @@ A reset must be held for at least 16 cycles of the slowest clock in its group, w
 clocks running, because the logic behind it is reset on clock edges. For ``core_rst_n`` that is
 160 ns of ``pclk``.
 
+Each side of a group holds a request level, which the other side synchronizes and returns as the
+acknowledge. The handshake flops have no reset of their own. A local reset sets the request and
+clears the drop state on every clock edge, whatever their value, so at power-up, with every reset
+asserted, each side's request is known after one edge, the other side's synchronized copies two
+edges later and the acknowledge two edges after that. Every flop of the handshake then holds a
+known value long before the minimum reset width has passed, and the sequence after release is the
+same as after a reset in mid-traffic. While a local reset is held, the side stops at once and
+clears its shared state only when the other side requests. Its own clear starts in the first
+cycle after the release, when the acknowledge has come back for the request held through the
+reset. An acknowledge left high by a round that the reset interrupted answers the held request by
+then, because the minimum width exceeds the loop of two synchronizers on each side. After one
+cleared cycle the request falls, and the side runs again once the other side has seen it fall.
+
 4.3 Reset of one domain
 -----------------------
 

@@ -32,35 +32,26 @@ module reset_group (
   assign seen = other_req_sync;
 
   // Request state
-  // The request is held until the other side has seen it and the shared
-  // registers here have been cleared for a cycle, then dropped until the
-  // other side has seen it fall. A local reset during the drop is
-  // remembered and requested again afterwards, because an acknowledge still
-  // high from the last round would otherwise be taken for a new one. The
-  // drop test comes first and clears the request, so that any power-up
-  // state, request and drop both high included, unwinds.
+  // A local reset holds the request high whatever the state, so that every
+  // flop of the handshake takes a known value while any reset is held. An
+  // acknowledge left high by an interrupted drop is then stale for a few
+  // cycles, so the request is taken as seen only after the release, by when
+  // the reset's minimum width has carried it round.
   logic local_rst;
   logic req_q;
   logic drop_q;
-  logic again_q;
   logic cleared_q;
 
   assign local_rst = ~local_rst_n;
 
   always_ff @(posedge clk) begin
-    if (drop_q) begin
+    if (local_rst) begin
+      req_q  <= 1'b1;
+      drop_q <= 1'b0;
+    end else if (drop_q) begin
       if (!ack) begin
-        drop_q  <= 1'b0;
-        req_q   <= again_q | local_rst;
-        again_q <= 1'b0;
-      end else begin
-        req_q   <= 1'b0;
-        again_q <= again_q | local_rst;
+        drop_q <= 1'b0;
       end
-    end else if (local_rst) begin
-      req_q   <= 1'b1;
-      drop_q  <= 1'b0;
-      again_q <= 1'b0;
     end else if (req_q && ack && cleared_q) begin
       req_q  <= 1'b0;
       drop_q <= 1'b1;
@@ -81,8 +72,8 @@ module reset_group (
 
   always_ff @(posedge clk) begin
     other_req_seen_q <= other_req_sync;
-    stop_q           <= local_rst | req_q | drop_q | again_q | other_req_sync | other_req_seen_q;
-    clear_q          <= (req_q & ack) | drop_q | other_req_seen_q;
+    stop_q           <= local_rst | req_q | drop_q | other_req_sync | other_req_seen_q;
+    clear_q          <= (req_q & ack & ~local_rst) | drop_q | other_req_seen_q;
     cleared_q        <= req_q & clear_q;
   end
 

@@ -13,7 +13,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
-.PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist targets triage \
+.PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist four-state-final targets triage \
         test-scan-shift test-four-state test-targets test-triage
 
 # ------------------------------------------------------------------------------
@@ -54,11 +54,12 @@ test-scan-shift:
 # Four-state reset bench
 # ------------------------------------------------------------------------------
 # On the RTL with the testbench's kit cell models, and on a netlist with
-# models from the Liberty.
+# models from the Liberty, placed and final.
 
 FOUR_STATE_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+FOUR_STATE_FINAL   ?= $(BUILD)/final/$(DESIGN).v
 
-four-state: four-state-rtl four-state-random four-state-netlist
+four-state: four-state-rtl four-state-random four-state-netlist four-state-final
 
 # Eight power-up states of the reset groups; seeds 1, 7 and 8 held the APB
 # group in its drop state before the request was cleared there.
@@ -76,13 +77,21 @@ four-state-rtl:
 	python3 scripts/four_state.py --label RTL --log $(CHECKS)/four_state/rtl.log -- \
 	    $(call four_state_command,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv,,NUM_CLIENTS=$(NUM_CLIENTS))
 
-four-state-netlist:
+# $(1) netlist, $(2) name of its work files
+define four_state_netlist
 	mkdir -p $(CHECKS)/four_state
-	python3 scripts/cell_models.py --netlist $(FOUR_STATE_NETLIST) --top $(DESIGN) \
-	    $(addprefix --liberty ,$(SLOW_LIBERTY)) $(addprefix --skip ,$(MACROS)) --out $(CHECKS)/four_state/models.v
-	python3 scripts/four_state.py --label "netlist $(FOUR_STATE_NETLIST)" --log $(CHECKS)/four_state/netlist.log -- \
-	    $(call four_state_command,$(CHECKS)/four_state/models.v $(FOUR_STATE_NETLIST) $(MACRO_MODELS) \
+	python3 scripts/cell_models.py --netlist $(1) --top $(DESIGN) \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) $(addprefix --skip ,$(MACROS)) --out $(CHECKS)/four_state/$(2)_models.v
+	python3 scripts/four_state.py --label "netlist $(1)" --log $(CHECKS)/four_state/$(2).log -- \
+	    $(call four_state_command,$(CHECKS)/four_state/$(2)_models.v $(1) $(MACRO_MODELS) \
 	    tb/four_state_tb.sv,GATE_LEVEL)
+endef
+
+four-state-netlist:
+	$(call four_state_netlist,$(FOUR_STATE_NETLIST),placed)
+
+four-state-final:
+	$(call four_state_netlist,$(FOUR_STATE_FINAL),final)
 
 # The bad top keeps its ready output unknown after every reset.
 test-four-state:
