@@ -628,13 +628,14 @@ The first estimate is 7,300 um2 of standard cells and 6,650 um2 of macros. It gi
 
    (7,300 + 6,650) / 0.54 + 1,600 = 27,433 um2,
 
-a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. The core is sized again
-from the area after scan insertion, by the same rule, and is always 1.2 times as wide as it is
-tall. The die adds the floorplan's core margin on every side.
+a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. Until the RTL freeze the
+core was sized again from the area after scan insertion, by the same rule, 1.2 times as wide as it
+is tall, and the die added the floorplan's core margin on every side.
 
 The outline was frozen with the RTL at 198.288 by 165.240 um (32,765 um2, 1.20:1), which the
-sizing rule gave from the area after scan insertion. The specification's goal holds the die to at
-most 32,766 um2.
+sizing rule gave from the area after scan insertion. The floorplan keeps it whatever the netlist,
+and reports what the rule alone would give. The specification's goal holds the die to at most
+32,766 um2.
 
 9.2 Keep-out
 ------------
