@@ -47,6 +47,6 @@ set_output_delay {*}$scan_outside -max 4000.0 -add_delay [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0    -add_delay [all_outputs]
 
 # A reset port's bound would count an output's tester delay of 4.0 ns into
-# its 0.8 ns. Shift mode times those paths in its own file, so the flow
-# leaves them out.
+# its 0.8 ns. Shift mode holds the resets released and times no path from
+# them, so the flow leaves them out too.
 set_false_path -from [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}] -to [get_clocks scan_clk]

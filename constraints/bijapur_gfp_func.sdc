@@ -112,8 +112,9 @@ set_false_path -from [get_clocks {core_clk pkt_clk odu_clk pclk}] -to $scan_outp
 # ------------------------------------------------------------------------------
 
 # Each reset is asserted asynchronously and released through reset
-# synchronizers in every domain that takes it. Its path to the first stages is
-# bounded like a crossing and has no hold check.
+# synchronizers in every domain that takes it. Its paths into the
+# synchronizers, and through gates into ing_tready, ing_xoff and
+# egr_data_valid, are bounded like a crossing and have no hold check.
 set_max_delay 800.0 -ignore_clock_latency -from [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}]
 # The reset ports belong to no clock, so their hold is not timed.
 set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}]
@@ -127,32 +128,38 @@ set_false_path -hold -from [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}]
 # variation and the synchronizer's sampling window, so that two changes of one
 # Gray count can never land in the same sampling window.
 
-# pkt_clk to core_clk: ingress FIFO write count into core synchronizers.
+# pkt_clk to core_clk: ingress FIFO write count into core synchronizers, the
+# error bits read behind it, and the ingress reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks pkt_clk] -to [get_clocks core_clk]
 # pkt_clk and core_clk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks pkt_clk] -to [get_clocks core_clk]
 
-# core_clk to pkt_clk: ingress FIFO read count back to the ingress port.
+# core_clk to pkt_clk: ingress FIFO read count, the XOFF levels and the
+# ingress reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pkt_clk]
 # core_clk and pkt_clk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pkt_clk]
 
-# core_clk to odu_clk: staging write counts and the region handshake.
+# core_clk to odu_clk: staging write counts, the region handshake and the
+# egress reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks odu_clk]
 # core_clk and odu_clk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks odu_clk]
 
-# odu_clk to core_clk: staging read counts and the region acknowledge.
+# odu_clk to core_clk: staging read counts, the underrun count, the region
+# acknowledge and the egress reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks odu_clk] -to [get_clocks core_clk]
 # odu_clk and core_clk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks odu_clk] -to [get_clocks core_clk]
 
-# pclk to core_clk: APB request level and the held address and data.
+# pclk to core_clk: APB request toggle, the held address and data, and the
+# APB reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks core_clk]
 # pclk and core_clk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
 
-# core_clk to pclk: APB acknowledge level and the held read data.
+# core_clk to pclk: APB acknowledge toggle, the held read data, and the APB
+# reset group's handshake.
 set_max_delay 800.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pclk]
 # core_clk and pclk are asynchronous, so no hold relation exists.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]

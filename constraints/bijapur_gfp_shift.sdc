@@ -13,9 +13,9 @@ source /opt/signoff/sdc.tcl
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode: every scan flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# The tester holds every reset released while it shifts, since a reset would
-# clear the chains; the reset synchronizers' recovery and removal checks
-# against scan_clk therefore do not apply in this mode.
+# The tester holds every reset released while it shifts, as the scan shift
+# bench does. The reset synchronizers' recovery and removal checks against
+# scan_clk therefore do not apply in this mode.
 set_case_analysis 1 [get_ports {core_rst_n pkt_rst_n odu_rst_n presetn}]
 
 # ------------------------------------------------------------------------------

@@ -386,10 +386,142 @@ constraints.
 In ``shift`` there is one clock, and every functional crossing is a ``scan_clk`` path between two
 trees whose hold is checked. These paths get no exception (section 10.2).
 
+Every exception of the two modes' constraints is listed below with its reason. A crossing names
+the synchronizer scheme that makes it safe, from the crossing list of the sign-off configuration.
+Neither mode's constraints hold a multicycle path, a disabled arc or a clock group. The case
+analysis that sets each mode is listed too, because it removes the other mode's paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 25 7 14 15 34
+
+   * - No.
+     - Command
+     - Mode
+     - From
+     - To
+     - Reason, and scheme or proof
+   * - E1
+     - ``set_case_analysis 0`` on ``test_mode`` and ``scan_en``
+     - ``func``
+     - ``test_mode``, ``scan_en``
+     - clock muxes, reset synchronizers, scan flops, clock-gate and macro enables
+     - Sets the mode. Every clock root takes its functional clock, the reset synchronizers are in
+       use and every scan flop loads D, so the ``scan_clk`` paths and scan hops of ``shift`` are
+       left out. The chip holds both pins low in functional operation (interface specification,
+       section 2.4).
+   * - E2
+     - ``set_case_analysis 0``
+     - ``func``
+     - ``scan_in[15:0]``
+     - scan input of each chain's first flop
+     - ``scan_en`` is low, so no scan input is selected and the ports carry no function. Their
+       timing is that of ``shift``. The ports belong to no clock in ``func``.
+   * - E3
+     - ``set_false_path``
+     - ``func``
+     - ``core_clk``, ``pkt_clk``, ``odu_clk``, ``pclk``
+     - ``scan_out[15:0]``
+     - ``scan_out`` only mirrors the last flop of its chain, nothing reads it in ``func``, and the
+       tester reads it in ``shift``, where it is timed at 4.0 ns. Scheme "other" in the crossing
+       list. From ``pclk`` the path lies within one clock (the output budget is on ``pclk``), and
+       no proof or testbench assertion covers it. Whether a chain ends on a ``pclk`` flop is set
+       by stitching.
+   * - E4
+     - ``set_max_delay 800.0 -ignore_clock_latency``
+     - ``func``
+     - ``core_rst_n``, ``pkt_rst_n``, ``odu_rst_n``, ``presetn``
+     - every endpoint
+     - Each reset is asserted asynchronously and released through a two-flop ``reset_sync`` in each
+       domain that takes it. The bound times assertion into the synchronizers' asynchronous pins and
+       through gates into ``ing_tready``, ``ing_xoff`` and ``egr_data_valid`` (section 5.4).
+       Scheme "reset".
+   * - E5
+     - ``set_false_path -hold``
+     - ``func``
+     - the four reset ports
+     - every endpoint
+     - The reset ports belong to no clock, and release reaches the logic only through the
+       synchronizers. Scheme "reset".
+   * - E6
+     - ``set_max_delay 800.0 -ignore_clock_latency`` and ``set_false_path -hold``
+     - ``func``
+     - ``pkt_clk``
+     - ``core_clk``
+     - Asynchronous clocks. The ingress FIFO's Gray write pointer crosses through a ``sync_bit`` per
+       bit, the error bits are read only behind that synchronized pointer, and the ingress reset
+       group's request and acknowledge are levels through ``sync_bit``. Schemes "synchroniser"
+       and "qualified".
+   * - E7
+     - as E6
+     - ``func``
+     - ``core_clk``
+     - ``pkt_clk``
+     - Asynchronous clocks. The ingress FIFO's Gray read pointer and each client's XOFF level cross
+       through a ``sync_bit`` per bit, and the ingress reset group's handshake as in E6. Scheme
+       "synchroniser".
+   * - E8
+     - as E6
+     - ``func``
+     - ``core_clk``
+     - ``odu_clk``
+     - Asynchronous clocks. The staging write counts are Gray coded with a ``sync_bit`` per bit, and
+       each client's live request is a level through ``sync_bit``. A region is held while the
+       request is up and is loaded behind its synchronized copy. The egress reset group's handshake
+       is as in E6. Schemes "synchroniser" and "qualified".
+   * - E9
+     - as E6
+     - ``func``
+     - ``odu_clk``
+     - ``core_clk``
+     - Asynchronous clocks. The egress read counts and the underrun count are Gray coded with a
+       ``sync_bit`` per bit, and the live acknowledges and the egress reset group's handshake are
+       levels through ``sync_bit``. Scheme "synchroniser".
+   * - E10
+     - as E6
+     - ``func``
+     - ``pclk``
+     - ``core_clk``
+     - Asynchronous clocks. The APB request is one toggle per access through ``sync_bit``, and the
+       held address, write data and direction are loaded only once the synchronized toggle has
+       changed. The APB reset group's handshake is as in E6. Schemes "synchroniser" and
+       "qualified".
+   * - E11
+     - as E6
+     - ``func``
+     - ``core_clk``
+     - ``pclk``
+     - Asynchronous clocks. The APB acknowledge is one toggle per access through ``sync_bit``, and
+       the held answer is loaded only once the synchronized toggle matches the request. The APB
+       reset group's handshake is as in E6. Schemes "synchroniser" and "qualified".
+   * - E12
+     - ``set_case_analysis 1`` on ``test_mode`` and ``scan_en``
+     - ``shift``
+     - ``test_mode``, ``scan_en``
+     - clock muxes, reset synchronizers, scan flops, clock-gate and macro enables
+     - Sets the mode. Every clock root takes ``scan_clk`` and every scan flop loads its scan input,
+       so the functional clocks and their crossings are left out. The D pins keep their hold check
+       (section 10.2).
+   * - E13
+     - ``set_case_analysis 1``
+     - ``shift``
+     - ``core_rst_n``, ``pkt_rst_n``, ``odu_rst_n``, ``presetn``
+     - reset synchronizers and handshake outputs
+     - The tester holds every reset released while it shifts, so the synchronizers' recovery and
+       removal checks against ``scan_clk`` do not apply. The reset ports belong to no clock. The
+       scan shift testbench holds the resets released, and no assertion checks it.
+
+The layout flow times both modes at once, and its constraints add two exceptions of their own,
+which sign-off does not read. The clock muxes pass either ``scan_clk`` or the functional clocks, so
+the two are declared physically exclusive. The paths from the reset ports to ``scan_clk``
+endpoints are false in the flow, because ``shift`` holds the resets released (E13) and the 0.8 ns
+bound would otherwise count a tester budget of 4.0 ns.
+
 5.4 Port budgets
 ----------------
 
-The port budgets are listed below. They are given against each clock at its pin.
+The port budgets are listed below. They count from the mean arrival of each clock at the block's
+registers, as sign-off times them once the trees stand.
 
 ===========================  ============  ===========  ============
 Ports                        Clock         Input delay  Output delay
@@ -402,6 +534,11 @@ every timed port, ``shift``  ``scan_clk``  4.0 ns       4.0 ns
 
 The minimum input delay is 40 ps on every input. Every input is driven by ``BUFx4_ASAP7_75t_R``
 and every output carries 4 fF.
+
+``ing_tready``, ``ing_xoff`` and ``egr_data_valid`` also close on the raw reset pins of their
+groups through gates (section 4.2). These paths are held to the reset ports' 0.8 ns bound of
+section 5.3 less the output's budget, which leaves 350 ps inside the block for the ingress
+outputs and 200 ps for ``egr_data_valid``.
 
 6. Derived sizes and margins
 ============================
