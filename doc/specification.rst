@@ -880,8 +880,31 @@ Domain crossing   In ``func``, the exceptions of section 5.3. In ``shift``, the 
 Port              Input registers placed at the pins
 ================  =================================================================================
 
-The hold-repair cells are held to the budget of section 11. The triage reports every
-hold-repaired endpoint by class, with the worst slack and the buffer area of each class.
+The hold-repair cells are held to the budget of section 11. The triage classes each
+hold-repaired endpoint of the final layout by its worst hold path at FF over both modes. A
+register is a flop or latch on one of the functional trees, and a scan input is the scan input of
+a scan flop or the D input of a lockup latch. The four classes above and two further ones, which
+no plan above covers, are defined as follows.
+
+================  =================================================================================
+Class             Worst hold path
+================  =================================================================================
+Port              starts at an input port or ends at an output port
+Macro pin         ends at a macro input or starts at a macro output
+Scan hop          runs from a register to a scan input
+Domain crossing   runs from a register to a data input of a register on another tree
+Within a domain   runs from a register to a data input of a register on the same tree
+Untimed           none in either mode at the triage's corners, such as at a scan-enable pin, which
+                  case analysis holds in both modes
+================  =================================================================================
+
+Every hold-repaired endpoint must fall in exactly one class, and the triage fails on an endpoint
+that matches none or two. For each class it gives the count of endpoints, the worst hold slack
+before and after repair in both modes at SS and FF, the corners at which the flow repairs hold,
+and the area of the hold cells, a cell that reaches several classes being shared out between
+them. The slack before repair is taken on the tree stage's database just ahead of its repair,
+which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
+on the final layout with extracted parasitics.
 
 10.3 Threshold voltages
 -----------------------

@@ -289,6 +289,10 @@ puts "cts finish: $trunks clock trunk nets on the double rule"
 # Repair
 # ------------------------------------------------------------------------------
 
+# The trees as they stand before the first hold repair are kept, so that the
+# hold triage can time each repaired endpoint before and after.
+write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
+
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

@@ -98,14 +98,16 @@ test-four-state:
 # Timer figures of the layout
 # ------------------------------------------------------------------------------
 # One session a mode and corner, each with that corner's Liberty and the
-# extracted parasitics. The fast corner's sessions also list the endpoints of
-# the hold repair cells, which the repair names hold<n>.
+# extracted parasitics. The sessions at SS and FF, the corners at which the
+# flow repairs hold, also list the endpoints of the hold repair cells, which
+# the repair names hold<n>.
 
-TARGET_DB        ?= $(ORFS_RESULTS)/6_final.odb
-TARGET_SPEF      ?= $(ORFS_RESULTS)/6_final.spef
-TARGET_FLOORPLAN ?= $(ORFS_RESULTS)/2_floorplan.odb
-HOLD_CELLS       := hold*
-CLOCK_TREES      := core_clk pkt_clk odu_clk pclk
+TARGET_DB         ?= $(ORFS_RESULTS)/6_final.odb
+TARGET_SPEF       ?= $(ORFS_RESULTS)/6_final.spef
+TARGET_FLOORPLAN  ?= $(ORFS_RESULTS)/2_floorplan.odb
+TARGET_UNREPAIRED ?= $(ORFS_RESULTS)/4_cts_unrepaired.odb
+HOLD_CELLS        := hold*
+CLOCK_TREES       := core_clk pkt_clk odu_clk pclk
 
 TYPICAL_LIBERTY  ?= $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt),TT))) \
                     $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
@@ -121,7 +123,18 @@ define timing_figures
 	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
 	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(TARGET_DB) FIGURES_LEFS='$(KIT_LEFS)' \
 	    FIGURES_SPEF=$(TARGET_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
-	    FIGURES_HOLD_CELLS='$(if $(filter FF,$(2)),$(HOLD_CELLS))' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+	    FIGURES_HOLD_CELLS='$(if $(filter SS FF,$(2)),$(HOLD_CELLS))' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+endef
+
+# The same endpoints on the tree stage's database before its repair, with
+# placement parasitics as the repair saw them. $(1) mode, $(2) corner,
+# $(3) figures file
+define timing_figures_unrepaired
+	mkdir -p $(dir $(3))
+	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
+	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(TARGET_UNREPAIRED) FIGURES_LEFS='$(KIT_LEFS)' \
+	    FIGURES_SPEF= FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES= FIGURES_HOLD_CELLS= \
+	    FIGURES_ENDPOINTS=$(FIGURES)/func_FF.txt FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
 endef
 
 $(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,func)
@@ -129,6 +142,14 @@ $(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(
 
 $(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
 	$(call timing_figures,shift,$*,$@)
+
+$(FIGURES)/unrepaired_func_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call timing_figures_unrepaired,func,$*,$@)
+
+$(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call timing_figures_unrepaired,shift,$*,$@)
 
 $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 	mkdir -p $(@D)
@@ -143,9 +164,15 @@ targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
 	    --hold-cells '$(HOLD_CELLS)' --out $(CHECKS)/targets.txt
 
-triage: $(FIGURES)/func_FF.txt $(FIGURES)/shift_FF.txt
-	python3 scripts/hold_triage.py --func $(FIGURES)/func_FF.txt --shift $(FIGURES)/shift_FF.txt \
-	    --out $(CHECKS)/hold_triage.txt
+# The triage covers both modes at SS and FF, before and after repair.
+# TRIAGE_RUN names the run in the table that a run record includes.
+TRIAGE_SESSIONS := func_SS func_FF shift_SS shift_FF
+TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
+
+triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt)
+	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
+	    --before $(FIGURES)/unrepaired_$(session).txt) --run '$(TRIAGE_RUN)' --out $(CHECKS)/hold_triage.txt \
+	    --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
 
@@ -168,13 +195,23 @@ test-targets:
 	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
 	echo "targets failed on the bad figures as it should"
 
-# The bad figures miss hold on a scan hop in func.
+BAD_TRIAGE := tests/cases/hold_triage_bad
+
+# The bad figures miss hold on a scan hop in func, and have one endpoint that
+# is both a port and a macro pin and one whose path starts on no tree. The
+# second run lacks the figures of shift before repair.
 test-triage:
 	mkdir -p $(CHECKS)/bad
-	python3 scripts/hold_triage.py --func $(BAD_FIGURES)/func_FF.txt --shift $(BAD_FIGURES)/shift_FF.txt \
-	    > $(CHECKS)/bad/hold_triage.log 2>&1 && { echo "the triage passed bad figures"; exit 1; } || true
-	grep -q 'hold triage: FAIL scan hop misses hold in func by 5.0 ps' $(CHECKS)/bad/hold_triage.log
-	python3 scripts/hold_triage.py --func $(BAD_FIGURES)/shift_FF.txt --shift $(BAD_FIGURES)/func_FF.txt \
-	    > $(CHECKS)/bad/hold_triage_swapped.log 2>&1 && { echo "the triage took shift for func"; exit 1; } || true
-	grep -q 'hold triage: FAIL .* not func at FF' $(CHECKS)/bad/hold_triage_swapped.log
+	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
+	    --before $(BAD_TRIAGE)/before_func_FF.txt --before $(BAD_TRIAGE)/before_shift_FF.txt --run bad \
+	    --rst $(CHECKS)/bad/hold_triage.rst > $(CHECKS)/bad/hold_triage.log 2>&1 \
+	    && { echo "the triage passed bad figures"; exit 1; } || true
+	for failure in 'scan hop misses hold in func at FF by 5.0 ps' 'u_ram/addr_in.0. from ing_tdata.0. matches 2 classes' \
+	        'r2/D from x9/CLK matches no class'; do \
+	    grep -q "hold triage: FAIL $$failure" $(CHECKS)/bad/hold_triage.log || { echo "no failure '$$failure' seen"; exit 1; }; \
+	done
+	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
+	    --before $(BAD_TRIAGE)/before_func_FF.txt --run bad > $(CHECKS)/bad/hold_triage_short.log 2>&1 \
+	    && { echo "the triage ran without the figures before repair"; exit 1; } || true
+	grep -q 'hold triage: FAIL no figures before repair of shift at FF' $(CHECKS)/bad/hold_triage_short.log
 	echo "the hold triage failed on the bad figures as it should"

@@ -1,21 +1,39 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# hold_triage.py : hold-repaired endpoints by class at the fast corner
+# hold_triage.py : hold-repaired endpoints by class, before and after repair
 # ------------------------------------------------------------------------------
+# An endpoint is classed by its worst hold path over both modes at FF, or at
+# the other corners where FF times none. A register is a flop or latch on one of the functional trees, and a scan input
+# is the SI pin of a scan flop or the D pin of a lockup latch.
+#
+#   port             the path starts at an input port or ends at an output port
+#   macro pin        the path ends at a macro input or starts at a macro output
+#   scan hop         the path runs from a register to a scan input
+#   domain crossing  the path runs from a register to a data pin of a register
+#                    on another tree
+#   within a domain  the path runs from a register to a data pin of a register
+#                    on the same tree
+#   untimed          neither mode has a hold path to the endpoint at the corners
+#                    triaged
+#
+# Every endpoint must match exactly one class. One that matches none or two
+# fails the triage, since its class would be a guess.
 
 import argparse
 import os
 import re
 import sys
+import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from targets import FiguresError, read_figures, require
 
-CLASSES    = ('domain crossing', 'macro pin', 'scan hop', 'port', 'within a domain')
-ROWS       = CLASSES + ('untimed',)
-SCAN_FLOP  = re.compile(r'^SDF[HL]x')
-LATCH      = re.compile(r'^D[HL]Lx')
-MODES      = ('func', 'shift')
+CLASSES   = ('domain crossing', 'macro pin', 'scan hop', 'port', 'within a domain')
+ROWS      = CLASSES + ('untimed',)
+SCAN_FLOP = re.compile(r'^SDF[HL]x')
+LATCH     = re.compile(r'^D[HL]Lx')
+MODES     = ('func', 'shift')
+STAGES    = ('before', 'after')
 
 
 def split_pin(name):
@@ -26,75 +44,151 @@ def split_pin(name):
     return instance, pin
 
 
-def endpoint_class(endpoint, path, masters, macros, trees):
-    """The class of a hold-repaired endpoint from its worst hold path."""
+# ------------------------------------------------------------------------------
+# Classes
+# ------------------------------------------------------------------------------
+
+def start_kind(start, macros, trees):
+    instance, _ = split_pin(start)
+    if instance is None:
+        return 'port'
+    if instance in macros:
+        return 'macro'
+    if instance in trees:
+        return 'register'
+    return 'other'
+
+
+def end_kind(endpoint, masters, macros, trees):
     instance, pin = split_pin(endpoint)
     if instance is None:
         return 'port'
     if instance in macros:
-        return 'macro pin'
+        return 'macro'
     master = masters.get(instance, '')
     if (SCAN_FLOP.match(master) and pin == 'SI') or (LATCH.match(master) and pin == 'D'):
-        return 'scan hop'
-    start, _ = split_pin(path['start'])
-    if start is None:
-        return 'port'
-    if start in macros:
-        return 'macro pin'
-    if trees.get(start) is None or trees.get(instance) is None:
-        raise FiguresError(f"no clock tree known for {start if trees.get(start) is None else instance}")
-    if trees[start] != trees[instance]:
-        return 'domain crossing'
-    return 'within a domain'
+        return 'scan'
+    if instance in trees:
+        return 'data'
+    return 'other'
 
 
-def triage(sessions):
-    for mode in MODES:
-        for section in ('cells', 'sinks', 'buffers', 'endpoints'):
-            require(sessions[mode], section)
-    reference = sessions['func']
+def matching_classes(endpoint, path, masters, macros, trees):
+    """Every class whose rule the endpoint's binding path meets."""
+    start = start_kind(path['start'], macros, trees)
+    end = end_kind(endpoint, masters, macros, trees)
+    matches = []
+    if start == 'port' or end == 'port':
+        matches.append('port')
+    if start == 'macro' or end == 'macro':
+        matches.append('macro pin')
+    if start == 'register' and end == 'scan':
+        matches.append('scan hop')
+    if start == 'register' and end == 'data':
+        same = trees[split_pin(path['start'])[0]] == trees[split_pin(endpoint)[0]]
+        matches.append('within a domain' if same else 'domain crossing')
+    return matches
+
+
+def binding_path(endpoint, after, corners):
+    """The worst hold path at FF over both modes, else at another corner."""
+    for group in (['FF'], [corner for corner in corners if corner != 'FF']):
+        paths = []
+        for mode in MODES:
+            for corner in group:
+                path = after[(mode, corner)]['endpoints'].get(endpoint)
+                if path is not None and path['slack'] is not None:
+                    paths.append((path['slack'], mode != 'shift', mode, corner, path))
+        if paths:
+            return min(paths, key=lambda entry: entry[:2])
+    return None
+
+
+# ------------------------------------------------------------------------------
+# Triage
+# ------------------------------------------------------------------------------
+
+def check_sessions(after, before):
+    if ('func', 'FF') not in after or ('shift', 'FF') not in after:
+        raise FiguresError('the figures after repair must hold func and shift at FF')
+    corners = sorted({corner for _, corner in after}, key=lambda corner: ('SS', 'TT', 'FF').index(corner))
+    for corner in corners:
+        for mode in MODES:
+            if (mode, corner) not in after:
+                raise FiguresError(f'no figures after repair of {mode} at {corner}')
+            if (mode, corner) not in before:
+                raise FiguresError(f'no figures before repair of {mode} at {corner}')
+    for mode, corner in before:
+        if (mode, corner) not in after:
+            raise FiguresError(f'figures before repair of {mode} at {corner} have none after repair to match')
+    reference = after[('func', 'FF')]
+    for figures in after.values():
+        for section in ('cells', 'buffers', 'endpoints'):
+            require(figures, section)
+        if figures['buffers'].keys() != reference['buffers'].keys():
+            raise FiguresError(f"{figures['path']} lists other hold-repair cells than {reference['path']}")
+        if figures['endpoints'].keys() != reference['endpoints'].keys():
+            raise FiguresError(f"{figures['path']} lists other endpoints than {reference['path']}")
+    require(reference, 'sinks')
+    for figures in before.values():
+        require(figures, 'endpoints')
+        if figures['endpoints'].keys() != reference['endpoints'].keys():
+            raise FiguresError(f"{figures['path']} lists other endpoints than {reference['path']}")
+        if figures['database'] == reference['database']:
+            raise FiguresError(f"{figures['path']} is timed on the final layout, not on the database before repair")
+    return corners
+
+
+def triage(after, before, corners):
+    reference = after[('func', 'FF')]
     masters = {name: master for name, (master, _) in reference['cells'].items()}
     areas = {name: area for name, (_, area) in reference['cells'].items()}
     macros = set(reference['macros'])
     trees = {}
     for sink in reference['sinks']:
         trees[split_pin(sink['pin'])[0]] = sink['tree']
-    if sessions['shift']['buffers'].keys() != reference['buffers'].keys():
-        raise FiguresError('the two modes list different hold-repair cells')
-    buffers = {name: sorted(set(reached) | set(sessions['shift']['buffers'][name]))
-               for name, reached in reference['buffers'].items()}
-    for name in buffers:
+    buffers = {}
+    for name in reference['buffers']:
         if name not in areas:
             raise FiguresError(f'hold-repair cell {name} is no standard cell')
+        reached = set()
+        for figures in after.values():
+            reached |= set(figures['buffers'][name])
+        buffers[name] = sorted(reached)
 
-    rows = {name: {'endpoints': 0, 'buffers': set(), 'area': 0.0, 'worst': {mode: None for mode in MODES},
-                   'lowest': None, 'worst_endpoint': ''} for name in ROWS}
+    sessions = [(mode, corner) for mode in MODES for corner in corners]
+    rows = {name: {'endpoints': 0, 'buffers': set(), 'area': 0.0, 'lowest': None, 'worst_endpoint': '',
+                   'worst': {(stage, mode, corner): None for stage in STAGES for mode, corner in sessions}}
+            for name in ROWS}
     classes = {}
-    endpoints = reference['endpoints'].keys() | sessions['shift']['endpoints'].keys()
-    for endpoint in sorted(endpoints):
-        # An endpoint that a mode's constants cut off has no path in that mode.
-        paths = {}
-        for mode in MODES:
-            path = sessions[mode]['endpoints'].get(endpoint)
-            if path is not None and path['slack'] is not None:
-                paths[mode] = path
-        if not paths:
+    misfits = []
+    for endpoint in sorted(reference['endpoints']):
+        binding = binding_path(endpoint, after, corners)
+        if binding is None:
             row_name = 'untimed'
         else:
-            binding = min(paths, key=lambda mode: (paths[mode]['slack'], mode != 'shift'))
-            row_name = endpoint_class(endpoint, paths[binding], masters, macros, trees)
+            slack, _, mode, corner, path = binding
+            matches = matching_classes(endpoint, path, masters, macros, trees)
+            if len(matches) != 1:
+                misfits.append((endpoint, path['start'], matches))
+                continue
+            row_name = matches[0]
         row = rows[row_name]
-        for mode, path in paths.items():
-            if row['worst'][mode] is None or path['slack'] < row['worst'][mode]:
-                row['worst'][mode] = path['slack']
-            if row['lowest'] is None or path['slack'] < row['lowest']:
-                row['lowest'] = path['slack']
-                row['worst_endpoint'] = f"{endpoint} from {path['start']} in {mode}"
         row['endpoints'] += 1
         classes[endpoint] = row_name
+        for stage, figures_by_session in (('before', before), ('after', after)):
+            for mode, corner in sessions:
+                path = figures_by_session[(mode, corner)]['endpoints'][endpoint]
+                key = (stage, mode, corner)
+                if path['slack'] is not None and (row['worst'][key] is None or path['slack'] < row['worst'][key]):
+                    row['worst'][key] = path['slack']
+        if binding is not None and (row['lowest'] is None or binding[0] < row['lowest']):
+            row['lowest'] = binding[0]
+            row['worst_endpoint'] = f"{endpoint} from {binding[4]['start']} in {binding[2]} at {binding[3]}"
 
     unreached = []
     for name, reached in buffers.items():
+        reached = [endpoint for endpoint in reached if endpoint in classes]
         if not reached:
             unreached.append(name)
             continue
@@ -102,48 +196,152 @@ def triage(sessions):
             row = rows[classes[endpoint]]
             row['area'] += areas[name] / len(reached)
             row['buffers'].add(name)
-    return rows, unreached, sum(areas[name] for name in buffers)
+    return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers)
 
 
-def format_table(rows, total_area, buffer_count):
-    def slack(value):
-        return '-' if value is None else f'{value:.1f}'
+# ------------------------------------------------------------------------------
+# Tables
+# ------------------------------------------------------------------------------
 
-    lines = [f"{'class':<16} {'endpoints':>9} {'func ps':>8} {'shift ps':>8} {'buffers':>7} {'area um2':>9} "
-             f"{'share':>6}"]
+def slack_text(value):
+    return 'n/a' if value is None else f'{value:+.1f}'
+
+
+def table_cells(rows, sessions, total_area):
+    """Header spans, header and body of the triage table as text cells."""
+    spans = [('', 5)] + [(f'{mode}, {corner}', 2) for mode, corner in sessions]
+    header = ['Class', 'Endpoints', 'Cells', 'Area um2', 'Share'] + ['Before', 'After'] * len(sessions)
+    body = []
     for name in ROWS:
         row = rows[name]
         share = 100.0 * row['area'] / total_area if total_area else 0.0
-        lines.append(f"{name:<16} {row['endpoints']:>9} {slack(row['worst']['func']):>8} "
-                     f"{slack(row['worst']['shift']):>8} {len(row['buffers']):>7} {row['area']:>9.1f} {share:>5.1f}%")
-    lines.append(f"{'all':<16} {sum(row['endpoints'] for row in rows.values()):>9} {'':>8} {'':>8} "
-                 f"{buffer_count:>7} {total_area:>9.1f} {100.0:>5.1f}%")
+        line = [name, f"{row['endpoints']:,}", f"{len(row['buffers']):,}", f"{row['area']:.1f}", f'{share:.1f}%']
+        for mode, corner in sessions:
+            line += [slack_text(row['worst'][('before', mode, corner)]),
+                     slack_text(row['worst'][('after', mode, corner)])]
+        body.append(line)
+    return spans, header, body
+
+
+def column_widths(spans, header, body):
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    column = 0
+    for title, count in spans:
+        covered = sum(widths[column:column + count]) + 2 * (count - 1)
+        if len(title) > covered:
+            widths[column + count - 1] += len(title) - covered
+        column += count
+    return widths
+
+
+def text_table(rows, sessions, total_area, buffer_count):
+    spans, header, body = table_cells(rows, sessions, total_area)
+    widths = column_widths(spans, header, body)
+    total = ['all', f"{sum(row['endpoints'] for row in rows.values()):,}", f'{buffer_count:,}',
+             f'{total_area:.1f}', '100.0%'] + [''] * (2 * len(sessions))
+    lines = []
+    column = 0
+    parts = []
+    for title, count in spans:
+        parts.append(title.ljust(sum(widths[column:column + count]) + 2 * (count - 1)))
+        column += count
+    lines.append('  '.join(parts).rstrip())
+    for line in [header] + body + [total]:
+        lines.append('  '.join(cell.ljust(width) if index == 0 else cell.rjust(width)
+                               for index, (cell, width) in enumerate(zip(line, widths))).rstrip())
     return lines
 
 
+def rst_table(rows, sessions, total_area):
+    """A simple reStructuredText table whose first header row spans the modes and corners."""
+    spans, header, body = table_cells(rows, sessions, total_area)
+    widths = column_widths(spans, header, body)
+    border = '  '.join('=' * width for width in widths)
+    column = 0
+    titles = []
+    rules = []
+    for title, count in spans:
+        width = sum(widths[column:column + count]) + 2 * (count - 1)
+        titles.append((title or '\\').ljust(width))
+        rules.append('-' * width)
+        column += count
+    lines = [border, '  '.join(titles).rstrip(), '  '.join(rules), '  '.join(
+        cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), border]
+    for line in body:
+        lines.append('  '.join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip())
+    lines.append(border)
+    return lines
+
+
+def rst_text(rows, sessions, total_area, buffer_count, run, after, before):
+    reference = after[('func', 'FF')]
+    before_database = next(iter(before.values()))['database']
+    endpoints = sum(row['endpoints'] for row in rows.values())
+    corners = ' and '.join(dict.fromkeys(corner for _, corner in sessions))
+    introduction = (
+        f'The hold triage of run {run} sorted the {buffer_count:,} hold-repair cells ({total_area:.1f} um2) and '
+        f'the {endpoints:,} endpoints that they reach into the classes of the specification, section 10.2, in the '
+        f'table below. Each class gives the worst hold slack in ps in both modes at {corners}, the corners at '
+        f'which the layout flow repairs hold. Before is the tree stage\'s database just ahead of its repair, with '
+        f'placement parasitics. After is the final layout with extracted parasitics. A cell that feeds endpoints '
+        f'of several classes is shared out between them.')
+    lines = ['.. ' + '-' * 77, '.. hold_triage.rst : hold-repaired endpoints by class, written by make triage',
+             '.. ' + '-' * 77, '']
+    lines += textwrap.wrap(introduction, 100) + ['']
+    lines += rst_table(rows, sessions, total_area)
+    lines += ['', 'The worst endpoint of each class after repair is listed below.', '']
+    for name in CLASSES:
+        if rows[name]['worst_endpoint']:
+            lines.append(f"* {name}: ``{rows[name]['worst_endpoint']}``")
+    lines += [''] + textwrap.wrap(f'This file was written by ``scripts/hold_triage.py`` (``make triage``) from the '
+                                  f'timer figures of ``{reference["database"]}`` and ``{before_database}``.', 100)
+    return lines
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+
+def read_sessions(paths, stage):
+    sessions = {}
+    for path in paths:
+        figures = read_figures(path)
+        key = (figures['mode'], figures['corner'])
+        if figures['mode'] not in MODES or figures['corner'] not in ('SS', 'TT', 'FF'):
+            raise FiguresError(f"{path} holds {figures['mode']} at {figures['corner']}, no mode and corner of "
+                               f"the triage")
+        if key in sessions:
+            raise FiguresError(f'two sets of figures {stage} repair of {key[0]} at {key[1]}')
+        sessions[key] = figures
+    return sessions
+
+
 def main():
-    parser = argparse.ArgumentParser(description='Hold-repaired endpoints by class, worst slack and buffer area')
-    parser.add_argument('--func', required=True, help='figures of func at the fast corner')
-    parser.add_argument('--shift', required=True, help='figures of shift at the fast corner')
+    parser = argparse.ArgumentParser(description='Hold-repaired endpoints by class, slack before and after repair, '
+                                                 'and buffer area')
+    parser.add_argument('--after', action='append', required=True,
+                        help='figures of the final layout, one mode and corner, with its hold-repair cells')
+    parser.add_argument('--before', action='append', required=True,
+                        help='figures of the database before repair, one mode and corner, for the same endpoints')
+    parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--out', help='the table as text, for a run record')
+    parser.add_argument('--rst', help='the table as reStructuredText, for a run record to include')
     arguments = parser.parse_args()
 
     try:
-        sessions = {'func': read_figures(arguments.func), 'shift': read_figures(arguments.shift)}
-        for mode in MODES:
-            if (sessions[mode]['mode'], sessions[mode]['corner']) != (mode, 'FF'):
-                raise FiguresError(f"{sessions[mode]['path']} holds {sessions[mode]['mode']} at "
-                                   f"{sessions[mode]['corner']}, not {mode} at FF")
-        rows, unreached, total_area = triage(sessions)
+        after = read_sessions(arguments.after, 'after')
+        before = read_sessions(arguments.before, 'before')
+        corners = check_sessions(after, before)
+        rows, sessions, misfits, unreached, total_area = triage(after, before, corners)
     except FiguresError as error:
         print(f'hold triage: FAIL {error}')
         return 1
 
-    buffer_count = len(sessions['func']['buffers'])
-    lines = format_table(rows, total_area, buffer_count)
+    buffer_count = len(after[('func', 'FF')]['buffers'])
+    lines = text_table(rows, sessions, total_area, buffer_count)
     lines.append('')
-    lines.append('Worst hold slack at FF in each mode. Untimed endpoints have a hold path in neither mode. '
-                 'A buffer that feeds several endpoints is shared out between their classes.')
+    lines.append('Worst hold slack in ps before and after repair. A buffer that feeds several endpoints is shared '
+                 'out between their classes.')
     for name in CLASSES:
         if rows[name]['worst_endpoint']:
             lines.append(f"worst {name}: {rows[name]['worst_endpoint']}")
@@ -151,19 +349,28 @@ def main():
     if arguments.out:
         with open(arguments.out, 'w') as handle:
             handle.write('\n'.join(lines) + '\n')
+    if arguments.rst:
+        with open(arguments.rst, 'w') as handle:
+            handle.write('\n'.join(rst_text(rows, sessions, total_area, buffer_count, arguments.run, after,
+                                            before)) + '\n')
 
     failures = []
+    for endpoint, start, matches in misfits:
+        if matches:
+            failures.append(f"{endpoint} from {start} matches {len(matches)} classes ({', '.join(matches)})")
+        else:
+            failures.append(f'{endpoint} from {start} matches no class')
     for name in CLASSES:
-        for mode in MODES:
-            worst = rows[name]['worst'][mode]
+        for mode, corner in sessions:
+            worst = rows[name]['worst'][('after', mode, corner)]
             if worst is not None and worst < 0:
-                failures.append(f'{name} misses hold in {mode} by {-worst:.1f} ps')
+                failures.append(f'{name} misses hold in {mode} at {corner} by {-worst:.1f} ps')
     if unreached:
-        failures.append(f'{len(unreached)} hold-repair cells reach no endpoint, such as {unreached[0]}')
+        failures.append(f'{len(unreached)} hold-repair cells reach no classed endpoint, such as {unreached[0]}')
     for failure in failures:
         print(f'hold triage: FAIL {failure}')
     print(f"hold triage: {'FAIL' if failures else 'PASS'}, {buffer_count} hold-repair cells, "
-          f"{sum(row['endpoints'] for row in rows.values())} endpoints, layout {sessions['func']['database']}")
+          f"{sum(row['endpoints'] for row in rows.values())} endpoints, layout {after[('func', 'FF')]['database']}")
     return 1 if failures else 0
 
 

@@ -102,10 +102,13 @@ if {$mode eq "none"} {
 # Timing
 # ------------------------------------------------------------------------------
 
+# Without extracted parasitics the wires are estimated as the tree stage
+# estimates them, with clock wires on M5.
 if {$::env(FIGURES_SPEF) ne ""} {
     read_spef $::env(FIGURES_SPEF)
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
@@ -197,11 +200,13 @@ puts $out "end sinks"
 # ------------------------------------------------------------------------------
 # The endpoints in the fan-out of every hold repair cell, with the worst hold
 # path to each in this mode and corner. The fan-out follows every arc, so that
-# the endpoints do not depend on the mode's constants.
+# the endpoints do not depend on the mode's constants. A database from before
+# the repair has no such cells, and takes its endpoints from the final
+# layout's figures instead.
 
+set endpoints {}
 if {$::env(FIGURES_HOLD_CELLS) ne ""} {
     puts $out "section buffers"
-    set endpoints {}
     foreach cell [get_cells $::env(FIGURES_HOLD_CELLS)] {
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
         set reached [lmap pin [get_fanout -from $outputs -endpoints_only -flat -trace_arcs all] {get_full_name $pin}]
@@ -211,7 +216,26 @@ if {$::env(FIGURES_HOLD_CELLS) ne ""} {
         }
     }
     puts $out "end buffers"
+}
 
+set endpoint_source ""
+if {[info exists ::env(FIGURES_ENDPOINTS)]} {
+    set endpoint_source $::env(FIGURES_ENDPOINTS)
+}
+if {$endpoint_source ne ""} {
+    set source [open $endpoint_source]
+    foreach line [split [read $source] "\n"] {
+        if {[regexp {^endpoint (\S+) } $line -> name]} {
+            dict set endpoints $name 1
+        }
+    }
+    close $source
+    if {![dict size $endpoints]} {
+        error "timing figures: $endpoint_source lists no endpoints"
+    }
+}
+
+if {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
     puts $out "section endpoints"
     set pins {}
     foreach name [dict keys $endpoints] {
