@@ -6,53 +6,194 @@
 Bijapur-GFP integration notes
 ==============================
 
-Bijapur-GFP maps the packets of up to 16 ODUflex clients, 12 as built, into GFP-F streams for one
+Bijapur-GFP maps the packets of up to 16 ODUflex clients, 8 as built, into GFP-F streams for one
 ODU4. It sits between the packet switch, which feeds it on the west edge, and the ODUflex framer,
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
-processor holds four instances, one per ODU4. The ports and registers are defined in the interface
-specification, and the structure, sizes and floorplan in the specification.
+processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
+1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
+sizes and floorplan in the specification. Figures below name the run that made them. route-11 is
+the last full sign-off run, and the release run will replace its figures.
 
-1. Clocks
-=========
+The block is not signed off. The sign-off command passed route-11 in both modes at SS, TT and FF,
+but the four-state check of the placed netlist failed (section 12).
 
-The block takes four functional clocks and a test clock, listed below. The clocks are asynchronous
-to each other, and their frequencies are given in the interface specification, section 2.5.
+1. Views
+========
 
-============  ================  ======  ====================================================
-Clock         Source            Edge    Use
-============  ================  ======  ====================================================
-``core_clk``  chip PLL          north   packet buffer, pick, encapsulator, registers
-``pkt_clk``   packet switch     west    ingress stream
-``odu_clk``   line-timing PLL   east    egress requests, enters just north of the keep-out
-``pclk``      APB               north   APB bridge
-``scan_clk``  tester            north   every flop while ``test_mode`` is high
-============  ================  ======  ====================================================
+``make views`` builds the hand-off views from a clean checkout, through the layout to the GDS. The
+views are listed below.
 
-The block builds its own tree for each clock from its pin, with the insertion delay given in the
-specification, section 11. The port budgets of the specification, section 5.4, are taken against
-each clock at the block's pin, so the chip's clock skew between a neighbour and the block must fit
-within them.
+=============  ===============================================================================
+View           Content
+=============  ===============================================================================
+GDS            merged layout of the block with its standard cells, the macros as empty cells
+LEF            abstract with the pins, the obstructions, and the keep-out free on M1 to M5
+Liberty        timing model of the block in ``func`` at SS, TT and FF
+Netlist        routed, scan-inserted Verilog netlist, without taps and fill
+SPEF           parasitics of the routed block for each extraction corner
+SDC            ``func`` and ``shift`` constraints after the clock trees, each exception with
+               its reason
+Scan           description of the 16 chains, each from ``scan_in[i]`` to ``scan_out[i]``
+=============  ===============================================================================
 
-2. Resets
-=========
+The kit's memory macros have typical Liberty views only, so every Liberty figure on a macro path
+is an estimate with a 10% derate (section 10). The kit also has one RC set, so there is one
+extraction corner and one SPEF. The kit ships no layout for the memory macros, and the GDS holds
+them as empty cells that the chip's own memory layouts must fill.
 
-Each domain has its own active-low reset, which may be asserted at any time, asynchronously. A
-reset must be held for the time given in the specification, section 4.2, with its group's clocks
-running, because the logic behind it is reset on clock edges. At power-up the sequence is:
-
-1. Start every functional clock and assert every reset.
-2. Hold the resets for at least the minimum time.
-3. Release the resets, in any order.
-4. Program each client over APB (section 4).
-
-Each reset may also be applied alone at run time. Its effect on traffic in flight is stated in the
-interface specification, section 4.3. A ``core_rst_n`` reset clears every register, so the
-clients must be programmed again after it.
-
-3. Data path timing
+2. Outline and pins
 ===================
 
-3.1 Egress latency
+The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
+rectangle. In route-11 the core of 31,985 um2 held 68,123 standard cells, 4,741 taps and the eight
+macros. The pins are placed by interface as listed below. The exact positions are in the LEF view.
+
+=======  =================================================================  =====  ========
+Edge     Ports                                                              Count  Layers
+=======  =================================================================  =====  ========
+West     ingress, ``pkt_clk``, ``pkt_rst_n``                                169    M4, M6
+East     egress, ``odu_clk``, ``odu_rst_n``, all north of the keep-out      136    M4, M6
+North    APB, scan and test, ``core_clk``, ``core_rst_n``, ``pclk``,         120    M5, M7
+         ``presetn``, ``scan_clk``
+=======  =================================================================  =====  ========
+
+``odu_clk`` enters on the east edge just north of the keep-out. The block routes its signals on
+M1 to M7. M8 and M9 carry its power only.
+
+3. Keep-out and PLL
+===================
+
+A 40 by 40 um keep-out at the southeast corner of the outline is left for the line-timing PLL that
+makes ``odu_clk``. The block places no cells there and draws no M1 to M5 wires or straps, so the
+chip can place the PLL in it and route the PLL's connections on M1 to M5. The block's M6 and M7
+signals and its M6 to M9 power straps pass over it. The PLL's output reaches the block at the
+``odu_clk`` pin just north of the keep-out, which keeps that clock's wire short.
+
+4. Power
+========
+
+The block's supplies, VDD and VSS, are its M9 power straps, 1.6 um wide at a pitch of 10.8 um, which
+are the supply pins of the LEF view. Below them the grid has M8 and M7 straps at 10.8 um, M6 and M5
+straps at 5.4 um, M2 followpins and M1 rails, and each macro has its own M5 to M7 grid joined to
+the core's M8 (specification, section 9.5). The nominal supply is 0.70 V, and timing holds from
+0.63 V to 0.77 V at the corners of the specification, section 5.1.
+
+The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), measured from its
+M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
+That is the share of the chip's budget that the block takes. Because drops add through the
+hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
+route-11 gave 0.999% (6.99 mV) on VDD and 0.982% on VSS, and a total power of 96.57 mW.
+
+5. Clocks
+=========
+
+The block takes four functional clocks and a test clock, listed below. The functional clocks are
+asynchronous to each other.
+
+============  ===============================  =============  ======  ==========================
+Clock         Source                           Period         Edge    Drives
+============  ===============================  =============  ======  ==========================
+``core_clk``  chip PLL                         1000.0 ps      north   buffer, pick, encapsulator,
+                                                                      registers
+``pkt_clk``   packet switch, asynchronous      1111.1 ps      west    ingress port and FIFO write
+``odu_clk``   line-timing PLL, asynchronous    1221.4 ps      east    egress port and staging read
+``pclk``      APB, asynchronous                10000.0 ps     north   APB bridge
+``scan_clk``  tester                           10000.0 ps     north   every flop while
+                                                                      ``test_mode`` is high
+============  ===============================  =============  ======  ==========================
+
+The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew
+and 350 ps of insertion delay at SS. In route-11 the worst skew was 69.1 ps (``core_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, was reached 293.2 ps
+after its pin at SS. The
+four functional trees are built to one common insertion delay, within 20 ps at SS and FF (7.2 and
+7.5 ps in route-11), because in ``shift`` every crossing between them is a hold path on
+``scan_clk``.
+
+6. Resets
+=========
+
+Each domain has its own active-low reset, which may be asserted at any time, asynchronously, and
+is released through synchronizers in the block. A reset must be held low for at least 16 cycles
+of the slowest clock of its reset groups with those clocks running: 160 ns for ``core_rst_n`` and
+``presetn``, 18 ns for ``pkt_rst_n`` and 20 ns for ``odu_rst_n``. At power-up the sequence is:
+
+1. Start every functional clock and assert every reset.
+2. Hold the resets for at least their minimum time.
+3. Release the resets, in any order.
+4. Program each client over APB (section 8).
+
+Each reset may also be applied alone at run time. What it does alone is listed below, and the
+interface specification, section 4.3, gives the outcome in full.
+
+===============  ================================================================================
+Reset            Effect alone
+===============  ================================================================================
+``core_rst_n``   Every register and all core state are reset and every client is disabled, so the
+                 clients must be programmed again. The ingress and egress groups are reset with it,
+                 and the packets held are lost. An APB access ends at once with ``apb_pslverr``.
+``pkt_rst_n``    The ingress port and FIFO are reset and the words in the FIFO are lost. The
+                 packet being received is dropped, or, if its frame has started, completed with
+                 zero bytes and its pFCS inverted. After release the port discards beats up to
+                 the next ``ing_tlast``.
+``odu_rst_n``    The staging pointers and the egress port are reset, and each live client loses
+                 the words in its staging. Packets in the buffer are kept, and the stream resumes
+                 after release from the encapsulator's position, so the receiver resynchronizes on
+                 the next core header.
+``presetn``      The APB bridge is reset and an access in progress is abandoned. Configuration and
+                 traffic are not disturbed.
+===============  ================================================================================
+
+During a reset no port accepts a transfer. ``ing_tready`` is low and ``ing_xoff`` all ones during
+a ``pkt_rst_n`` or ``core_rst_n`` reset, and ``egr_data_valid`` is low during an ``odu_rst_n`` or
+``core_rst_n`` reset.
+
+7. Port timing
+==============
+
+7.1 Budgets
+-----------
+
+The port budgets are listed below. They count from the mean arrival of each clock at the block's
+registers, as sign-off times them once the trees stand. The chip's clock tree must therefore
+treat each clock pin as a sink with the block's insertion delay of section 5, so that the
+neighbour's clock edge meets the block's registers.
+
+=======================  ============  =============  ==============
+Ports                    Clock         Input delay    Output delay
+=======================  ============  =============  ==============
+``ing_*``                ``pkt_clk``   500 ps         450 ps
+``egr_*``                ``odu_clk``   550 ps         600 ps
+``apb_*``                ``pclk``      4.0 ns         4.0 ns
+every timed port         ``scan_clk``  4.0 ns         4.0 ns
+(``shift``)
+=======================  ============  =============  ==============
+
+The minimum input delay is 40 ps on every input. Every input is assumed to be driven by
+``BUFx4_ASAP7_75t_R`` and every output to carry 4 fF. Every output leaves a register, except for
+the paths of section 7.2.
+
+7.2 Reset to output
+-------------------
+
+The handshake outputs close on the raw reset pins through gates, so that no transfer is accepted
+from the moment a reset is asserted. The paths are listed below. Each is timed by the 0.8 ns bound
+of the reset ports, less the output's budget, which leaves the delay inside the block.
+
+========================================  =============================  ================
+Outputs                                   Reset pins                     Inside the block
+========================================  =============================  ================
+``ing_tready`` (falls), ``ing_xoff``      ``pkt_rst_n``, ``core_rst_n``  at most 350 ps
+(rises)
+``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
+========================================  =============================  ================
+
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 10.4 ps to spare at SS in route-11.
+Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that keeps
+running through a reset of the block samples the change asynchronously. Release is synchronized
+to the port's own clock.
+
+7.3 Egress latency
 ------------------
 
 The egress answers every request with the client's next word exactly four ``odu_clk`` cycles
@@ -61,11 +202,11 @@ latency does not depend on other requests or on the client, so the neighbour's G
 schedule against it. Underruns are counted in ``UNDERRUN_CNT``, and a framer that sees one should
 treat the word as lost.
 
-3.2 XOFF reaction
+7.4 XOFF reaction
 -----------------
 
-After a client's ``ing_xoff`` bit rises, the switch must start no new packet for it later than
-the reaction time given in the interface specification, section 2.1. A packet already started is
+After a client's ``ing_xoff`` bit rises, the switch must start no new packet for it later than the
+reaction time given in the interface specification, section 2.1. A packet already started is
 completed. The buffer regions and ``XOFF_WORDS`` of the specification, section 6.3, are derived
 for that reaction time. A switch that reacts later needs one more word of ``XOFF_WORDS`` and of
 region size for every extra ``pkt_clk`` cycle.
@@ -74,10 +215,10 @@ Because a frame starts before its packet has fully arrived, the switch must send
 packet on consecutive cycles while ``ing_tready`` is high. A gap within a packet can leave a
 started frame without data.
 
-4. Programming
+8. Programming
 ==============
 
-4.1 Enabling a client
+8.1 Enabling a client
 ---------------------
 
 A client is set up while it is disabled, in the following order:
@@ -96,7 +237,7 @@ A region write for an enabled client is rejected with ``apb_pslverr``. To move o
 the client is disabled, the region is written, and the client is enabled again, which discards
 its held packets and staging words (interface specification, section 3.4).
 
-4.2 Hitless resize
+8.2 Hitless resize
 ------------------
 
 A live client's rate is changed by writing ``RATE``. The block moves its current rate to the new
@@ -112,54 +253,106 @@ The block uses its current rate only to size the client's staging target, so tha
 fall below the rate at which the framer requests the client's words. The procedure is:
 
 1. Check that the client's staging region is sized for the higher of the two rates. If it is not,
-   the resize cannot be hitless, and the region must be changed as in section 4.1.
+   the resize cannot be hitless, and the region must be changed as in section 8.1.
 2. For an increase, start the block's ramp no later than the framer's and make it at least as
    fast, or step ``RATE`` to the new value before the framer starts.
 3. For a decrease, start the block's ramp no earlier than the framer's and make it no faster, or
    step ``RATE`` to the new value after the framer has finished.
 4. Read ``STATUS`` until bit 16 (ramp in progress) is clear and bits 15:0 equal the new ``RATE``.
 
-The buffer region and ``XOFF_WORDS`` do not depend on the rate and stay as they are.
+The buffer region and ``XOFF_WORDS`` do not depend on the rate and stay as they are. The block
+does not check ``RATE`` against the staging region, so software must keep ``RATE`` within what the
+region serves (specification, section 6.1).
 
-5. Scan
-=======
+9. Scan and test mode
+=====================
 
-Scan needs ``test_mode`` and ``scan_en`` from the tester, and ``scan_clk``. With ``test_mode`` high,
-``scan_clk`` drives every flop through the clock muxes and the resets reach the logic straight from
-their pins. With ``scan_en`` high, the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, the
-clock gates stay open and the memories are neither read nor written. The chains are balanced
-within one flop, and their length is given in the specification, section 5.2. Shift is timed at
-the ``scan_clk`` period. Capture is not a timed mode, and the block has no memory self-test.
+In functional operation ``test_mode`` and ``scan_en`` must be held low, and ``scan_in`` is not
+used. The tester drives ``test_mode``, ``scan_en`` and ``scan_clk`` for scan.
 
-The chain order is set by placement and is held in the hand-off netlist.
+With ``test_mode`` high, ``scan_clk`` drives every flop through the clock muxes at the roots, and
+the resets reach the logic straight from their pins, past the synchronizers. With ``scan_en`` high
+as well, the 16 chains shift from ``scan_in[i]`` to ``scan_out[i]``, the clock gates stay open and
+the memories are neither read nor written. The tester must hold every reset released while it
+shifts, because ``shift`` is timed with the resets constant. Shift is timed at the ``scan_clk``
+period with 4.0 ns budgets on every port. Capture is not a timed mode, and the block has no memory
+self-test.
 
-6. Power
-========
+Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
+chain passes from one clock tree to another. In route-11 the chains held 905 to 906 flops each,
+14,493 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
+netlist shifted through every chain. The chain order is set by placement, so it is given by the
+scan description and the netlist of each run, not fixed in advance.
 
-The block's supplies, VDD and VSS, are its M9 power straps. The nominal supply is 0.70 V, and
-timing holds from 0.63 V to 0.77 V at the corners of the specification, section 5.1. The block's
-static IR-drop limit of the specification, section 11, is measured from its M9 pins, with its
-macros at the powers of the specification, section 3. The chip's own drop to those pins adds to it
-and must be budgeted separately.
+With ``test_mode`` high and ``scan_en`` low the block runs its function on ``scan_clk``, and the
+testbench brings it out of reset, programs a client over APB and reads its idle frames in that
+state.
 
-The keep-out at the southeast corner holds no cells and no M1 to M5 wires of the block, so the
-chip can place the PLL there and route its connections on M1 to M5. The block's M6 and M7 signals
-and its M6, M8 and M9 power may pass over it.
+10. Memories
+============
 
-7. Hand-off views
-=================
+The block holds eight memory macros of the kit, listed below. Each stands behind a wrapper, and
+the powers are those assumed for the IR-drop analysis.
 
-The Makefile builds the views listed below from a clean checkout.
+===========  ======================  =====  =============  ===============================  =====
+Use          Macro                   Count  Size (um)      Clocks                           Power
+===========  ======================  =====  =============  ===============================  =====
+Ingress      ``fakeregfile_128x64``  2      8.36 x 33.60   write ``pkt_clk``, read          4 mW
+FIFO                                                       ``core_clk``
+Packet       ``fakeram_256x128``     4      16.72 x 84.00  ``core_clk``                     6 mW
+buffer
+Staging      ``fakeregfile_64x64``   2      8.36 x 28.00   write ``core_clk``, read         3 mW
+                                                           ``odu_clk``
+===========  ======================  =====  =============  ===============================  =====
 
-=============  ===============================================================================
-View           Content
-=============  ===============================================================================
-GDS            merged layout of the block with its cells and macros
-LEF            abstract with pins, obstructions and the keep-out left free on M1 to M5
-Liberty        timing model of the block at SS, TT and FF in ``func``
-Netlist        routed, scan-inserted Verilog netlist
-SPEF           parasitics extracted from the routed block
-SDC            constraints for ``func`` and for ``shift``, each exception with its reason
-=============  ===============================================================================
+The macros have typical Liberty views only. Every timing figure on a macro path, in sign-off and
+in the Liberty view, is therefore an estimate, and macro paths carry a 10% derate on delays and
+checks at every corner. A memory that replaces a macro must meet its pins' timing at the real
+corners, which sign-off has not checked. The kit's behavioural models of the macros are not used,
+because their register files have a single clock and address. Each wrapper carries a simulation
+model with the pins and function of the Liberty view.
 
-The hold triage of the final run is handed over with the views.
+11. Hold triage
+===============
+
+Hold is closed by class (specification, section 10.2), and the hold triage sorts every
+hold-repaired endpoint of the final layout into one of six classes. For each class it gives the
+endpoint count, the worst hold slack before and after repair in both modes at SS and FF, and the
+area of the hold cells. The triage of the release run is handed over with the views, and replaces
+the figures below.
+
+In route-11 the repair used 5,580 hold cells of 448.6 um2, 4.24% of the standard-cell area against
+the budget of 8%, and sign-off's worst hold was +5.7 ps, at a staging memory's data input in
+``func`` at FF. The triage of route-11 split the area as listed below. It recorded no slack before
+repair, and fields marked n/r were not recorded.
+
+=================  =========  ========  =====  ===================
+Class              Endpoints  Area um2  Share  Worst hold at FF
+=================  =========  ========  =====  ===================
+scan hop           n/r        n/r       75.6%  n/r
+within a domain    n/r        n/r       10.9%  n/r
+macro pin          399        32.0      7.1%   +10.1 ps
+domain crossing    218        27.1      6.0%   n/r
+port               0          0.0       0.0%   none
+untimed            n/r        n/r       n/r    none
+=================  =========  ========  =====  ===================
+
+route-11's triage counted the first flop of each chain, which ``scan_in`` feeds, as a scan hop.
+Under the classes of the specification that path is a port path, so the release run's table will
+show those 16 endpoints in the port row.
+
+12. Open items
+==============
+
+The items below were open after route-11.
+
+* The four-state check of the placed netlist fails: started with every flop unknown, the reset
+  groups' handshake flops stay unknown and some APB reads never end. The RTL and eight random
+  two-state starts pass. The item stands in the project's pending list, and the block is not
+  signed off until it passes.
+* The Liberty view and every macro path rest on typical-only memory models (section 10), and the
+  GDS holds no memory layout (section 1).
+* The refill loop is estimated at 17 to 19 ns against its budget of 17 ns (specification, section
+  2.5). The two spare words of each staging target cover the difference at full rate, and the
+  workload runs showed no underrun, but no run has measured the loop itself.
+* The hold triage table of the release run, with slack before and after repair, is still to come.
