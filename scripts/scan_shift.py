@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# scan_shift.py : scan chain tracing and shift simulation check
+# scan_shift.py : scan chain tracing, shift check and tester description
 # ------------------------------------------------------------------------------
 
 import argparse
 import json
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -213,7 +214,7 @@ def trace_chains(design, count, enable_port):
     chains = []
     for index, port in enumerate(in_ports):
         chain = {'index': index, 'flops': 0, 'latches': 0, 'inverters': 0, 'inverting': False, 'errors': [],
-                 'first': '', 'last': ''}
+                 'first': '', 'last': '', 'lockups': []}
         net = design.canonical(port)
         parity = 0
         last = port
@@ -248,6 +249,7 @@ def trace_chains(design, count, enable_port):
                     chain['errors'].append(f'{name} has its scan enable from {source or "no port"}')
             else:
                 chain['latches'] += 1
+                chain['lockups'].append([chain['flops'], name])
             parity ^= inverting
             last = name
             net = design.pin_net(name, output)
@@ -402,6 +404,66 @@ def check(arguments):
     return 1 if failures else 0
 
 
+# ------------------------------------------------------------------------------
+# Description for the tester
+# ------------------------------------------------------------------------------
+
+def shift_settings(path):
+    """Port values and the clock of the shift mode's constraints."""
+    with open(path) as handle:
+        text = handle.read()
+    values = {}
+    for value, ports in re.findall(r'^set_case_analysis (\d) \[get_ports (\{[^}]*\}|\S+)\]', text, re.M):
+        for port in ports.strip('{}').split():
+            values[port] = value
+    clocks = re.findall(r'^create_clock -name (\S+) -period (\S+) \[get_ports (\S+)\]', text, re.M)
+    if len(clocks) != 1 or not values:
+        raise ParseError(f'{path}: expected one clock and the held ports of the shift mode')
+    return values, clocks[0]
+
+
+def describe(arguments):
+    netlist = cell_models.read_netlist(arguments.netlist, arguments.top)
+    cells = cell_models.read_liberty(arguments.liberty, {cell for cell, _, _ in netlist.instances})
+    design = Design(netlist, cells)
+    chains, scan_flops, _, unchained = trace_chains(design, arguments.chains, arguments.enable)
+    values, (clock, period, port) = shift_settings(arguments.sdc)
+
+    failures = [f'chain {chain["index"]}: {error}' for chain in chains for error in chain['errors']]
+    if unchained:
+        failures.append(f'{len(unchained)} scan flops on no chain')
+    for failure in failures:
+        print(f'scan description: FAIL {failure}')
+    if failures:
+        return 1
+
+    lines = [f'# Scan chains of {netlist.name}, traced from {arguments.netlist}',
+             f'# Shift settings from {arguments.sdc}',
+             '',
+             f'shift_clock     {port}, period {float(period) / 1000:g} ns, rising edge',
+             f'held_ports      {", ".join(f"{name}={value}" for name, value in sorted(values.items()))}',
+             f'chains          {len(chains)}',
+             f'scan_flops      {len(scan_flops)}',
+             '']
+    lines.append(f'{"chain":<6} {"scan_in":<12} {"scan_out":<13} {"length":>6} {"inverting":>9}  lockup latches')
+    for chain in chains:
+        index = chain['index']
+        lockups = ', '.join(f'{name} after flop {position}' for position, name in chain['lockups']) or '-'
+        inverting = 'yes' if chain['inverting'] else 'no'
+        lines.append(f'{index:<6} {f"scan_in[{index}]":<12} {f"scan_out[{index}]":<13} '
+                     f'{chain["flops"]:>6} {inverting:>9}  {lockups}')
+    lines += ['',
+              '# length: scan flops on the chain, which is also its shift cycles from scan_in to scan_out.',
+              '# inverting: scan_out gives the complement of the bit shifted in.',
+              '# A lockup latch after flop n sits between the chain\'s flops n and n+1, counted from scan_in.']
+    with open(arguments.out, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    lengths = [chain['flops'] for chain in chains]
+    print(f'scan description: {len(chains)} chains of {min(lengths)} to {max(lengths)} flops, '
+          f'{sum(len(chain["lockups"]) for chain in chains)} lockup latches, written to {arguments.out}')
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description='Scan chains of a gate netlist: trace, patterns and check')
     commands = parser.add_subparsers(dest='command', required=True)
@@ -418,9 +480,18 @@ def main():
     second = commands.add_parser('check', help='compare the simulated scan outputs with the pattern')
     second.add_argument('--work', required=True)
     second.add_argument('--response', required=True)
+    third = commands.add_parser('describe', help='write the chains and shift settings for the tester')
+    third.add_argument('--netlist', required=True)
+    third.add_argument('--top', default=None)
+    third.add_argument('--liberty', action='append', required=True)
+    third.add_argument('--chains', type=int, default=16)
+    third.add_argument('--enable', default='scan_en')
+    third.add_argument('--sdc', required=True, help="the shift mode's constraints")
+    third.add_argument('--out', required=True)
     arguments = parser.parse_args()
     try:
-        return prepare(arguments) if arguments.command == 'prepare' else check(arguments)
+        run = {'prepare': prepare, 'check': check, 'describe': describe}[arguments.command]
+        return run(arguments)
     except (ParseError, OSError, ValueError, KeyError) as error:
         print(f'scan shift: FAIL {error}')
         return 1
