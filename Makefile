@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture signoff
+.PHONY: final-picture signoff views test-views
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence early picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -229,6 +229,148 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 	cp $(ORFS_RESULTS)/6_final.gds $(FINAL_GDS)
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Every view is made from the final DEF and GDS that sign-off reads, in a
+# session of its own.
+
+VIEWS          := $(BUILD)/views
+VIEW_LOGS      := $(VIEWS)/logs
+VIEW_CORNERS   := SS TT FF
+VIEW_GDS       := $(VIEWS)/$(DESIGN).gds
+VIEW_LEF       := $(VIEWS)/$(DESIGN).lef
+VIEW_NETLIST   := $(VIEWS)/$(DESIGN).v
+VIEW_SPEF      := $(VIEWS)/$(DESIGN).spef
+VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib)
+VIEW_FUNC_SDC  := $(VIEWS)/$(DESIGN)_func.sdc
+VIEW_SHIFT_SDC := $(VIEWS)/$(DESIGN)_shift.sdc
+VIEW_SCAN      := $(VIEWS)/$(DESIGN)_scan.txt
+VIEW_FILES     := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_MODELS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC) \
+                  $(VIEW_SHIFT_SDC) $(VIEW_SCAN)
+
+# $(1) script, $(2) log, then KEY=value settings
+view_session = $(call run_layout,$(1),$(2),VIEW_LEFS='$(KIT_LEFS)' VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(KIT) $(3))
+
+views: $(VIEWS)/read_back.log
+	@stat -c '%12s  %n' $(VIEW_FILES)
+
+$(eval $(call content_stamp,views-gds,$(FINAL_GDS),))
+
+$(VIEW_GDS): $(STAMPS)/views-gds.sha
+	mkdir -p $(VIEW_LOGS)
+	cp $(FINAL_GDS) $@
+
+$(eval $(call content_stamp,views-lef,$(FINAL_DEF) flow/view_abstract.tcl,$(KIT_LEFS)))
+
+$(VIEW_LEF): $(STAMPS)/views-lef.sha
+	mkdir -p $(VIEW_LOGS)
+	$(call view_session,flow/view_abstract.tcl,$(VIEW_LOGS)/abstract.log,VIEW_OUT=$@)
+
+$(eval $(call content_stamp,views-netlist,$(FINAL_DEF) flow/view_netlist.tcl,$(KIT_LEFS)))
+
+$(VIEW_NETLIST): $(STAMPS)/views-netlist.sha
+	mkdir -p $(VIEW_LOGS)
+	$(call view_session,flow/view_netlist.tcl,$(VIEW_LOGS)/netlist.log,VIEW_OUT=$@)
+
+$(eval $(call content_stamp,views-spef,$(FINAL_DEF) flow/view_spef.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules,\
+    $(KIT_LEFS)))
+
+$(VIEW_SPEF): $(STAMPS)/views-spef.sha
+	mkdir -p $(VIEW_LOGS)
+	$(call view_session,flow/view_spef.tcl,$(VIEW_LOGS)/spef.log,VIEW_OUT=$@)
+
+# The timing models are written from the functional constraints without
+# set_driving_cell, whose delay would count into every arc of the model.
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,views-func-$(corner),$(FINAL_DEF) $(VIEW_SPEF) \
+    flow/view_timing.tcl $(FUNC_SDC),$(call corner_liberty,$(corner)))))
+
+$(VIEWS)/$(DESIGN)_func_%.lib: $(STAMPS)/views-func-%.sha
+	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_LOGS)/func_model_$*.sdc
+	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/model_$*.log,VIEW_LIBERTY='$(call corner_liberty,$*)' \
+	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_LOGS)/func_model_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_MODEL_OUT=$@)
+
+# Each mode's constraints as the timer writes them once the trees are built,
+# with the reasons of the source file.
+$(foreach mode,func shift,$(eval $(call content_stamp,views-$(mode)-sdc,$(FINAL_DEF) $(VIEW_SPEF) \
+    flow/view_timing.tcl scripts/sdc_reasons.py constraints/$(DESIGN)_$(mode).sdc,$(SLOW_LIBERTY))))
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views-%-sdc.sha
+	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/sdc_$*.log,VIEW_LIBERTY='$(SLOW_LIBERTY)' \
+	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_MODE=$* VIEW_CORNER=SS \
+	    VIEW_SDC_OUT=$(VIEW_LOGS)/$*.sdc)
+	python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/$*.sdc --source constraints/$(DESIGN)_$*.sdc \
+	    --title "$(DESIGN)_$*.sdc : $* mode of the routed block, with propagated clocks" --out $@
+
+$(eval $(call content_stamp,views-scan,$(VIEW_NETLIST) scripts/scan_shift.py scripts/cell_models.py $(SHIFT_SDC),\
+    $(SLOW_LIBERTY)))
+
+$(VIEW_SCAN): $(STAMPS)/views-scan.sha
+	python3 scripts/scan_shift.py describe --netlist $(VIEW_NETLIST) --top $(DESIGN) \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) --sdc $(SHIFT_SDC) --out $@
+
+# ------------------------------------------------------------------------------
+# Read-back of the views
+# ------------------------------------------------------------------------------
+
+# Outputs that a reset port holds low from its assertion, before any clock
+# edge (interface specification, sections 2.1 and 2.2).
+RESET_ARCS := pkt_rst_n:ing_tready core_rst_n:ing_tready odu_rst_n:egr_data_valid core_rst_n:egr_data_valid
+
+# $(1) log, $(2) LEF, $(3) timing models
+read_abstract = $(call run_layout,flow/read_abstract.tcl,$(1),READ_LEFS='$(KIT_LEFS)' READ_DEF=$(FINAL_DEF) \
+                READ_LEF=$(2) READ_MODELS='$(3)' READ_RESET_ARCS='$(RESET_ARCS)')
+
+# $(1) log, $(2) netlist, $(3) SPEF, $(4) mode, $(5) SDC
+read_design = $(call run_layout,flow/read_design.tcl,$(1),READ_LEFS='$(KIT_LEFS)' READ_LIBERTY='$(SLOW_LIBERTY)' \
+              READ_DESIGN=$(DESIGN) READ_NETLIST=$(2) READ_SPEF=$(3) READ_SDC=$(5) \
+              READ_EXPECT=$(VIEW_LOGS)/$(4).sdc.expect)
+
+READ_LOGS := $(addprefix $(VIEW_LOGS)/read_,abstract.log func.log shift.log gds.log)
+
+$(VIEWS)/read_back.log: $(VIEW_FILES) flow/read_abstract.tcl flow/read_design.tcl flow/read_gds.py
+	$(call read_abstract,$(VIEW_LOGS)/read_abstract.log,$(VIEW_LEF),$(VIEW_MODELS))
+	$(call read_design,$(VIEW_LOGS)/read_func.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(VIEW_FUNC_SDC))
+	$(call read_design,$(VIEW_LOGS)/read_shift.log,$(VIEW_NETLIST),$(VIEW_SPEF),shift,$(VIEW_SHIFT_SDC))
+	python3 flow/read_gds.py --gds $(VIEW_GDS) --top $(DESIGN) > $(VIEW_LOGS)/read_gds.log \
+	    || { cat $(VIEW_LOGS)/read_gds.log; exit 1; }
+	grep -h '^read back:' $(READ_LOGS) > $@
+	cat $@
+
+# The read-back must fail on a view cut short. Each view in turn is cut to
+# half its size and read back in place of the good one, and the error must
+# name that file. The reasons script must fail on a source without comments.
+BAD_VIEWS := $(VIEWS)/bad
+BAD_CUTS  := $(VIEW_GDS) $(VIEW_LEF) $(firstword $(VIEW_MODELS)) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC)
+bad_view   = $(BAD_VIEWS)/$(notdir $(1))
+
+# $(1) view, $(2) log, $(3) command that must fail
+define expect_failure
+	! ( $(3) ) > /dev/null
+	grep -m1 -E '(ERROR|Error|FAIL).*$(notdir $(1))' $(2) | sed 's|^|$(notdir $(1)): |'
+endef
+
+test-views: $(VIEWS)/read_back.log
+	mkdir -p $(BAD_VIEWS)
+	for view in $(BAD_CUTS); do head -c $$(( $$(stat -c %s $$view) / 2 )) $$view > $(BAD_VIEWS)/$$(basename $$view); done
+	$(call expect_failure,$(VIEW_LEF),$(BAD_VIEWS)/lef.log,\
+	    $(call read_abstract,$(BAD_VIEWS)/lef.log,$(call bad_view,$(VIEW_LEF)),$(VIEW_MODELS)))
+	$(call expect_failure,$(firstword $(VIEW_MODELS)),$(BAD_VIEWS)/lib.log,\
+	    $(call read_abstract,$(BAD_VIEWS)/lib.log,$(VIEW_LEF),$(call bad_view,$(firstword $(VIEW_MODELS)))))
+	$(call expect_failure,$(VIEW_NETLIST),$(BAD_VIEWS)/netlist.log,\
+	    $(call read_design,$(BAD_VIEWS)/netlist.log,$(call bad_view,$(VIEW_NETLIST)),$(VIEW_SPEF),func,$(VIEW_FUNC_SDC)))
+	$(call expect_failure,$(VIEW_SPEF),$(BAD_VIEWS)/spef.log,\
+	    $(call read_design,$(BAD_VIEWS)/spef.log,$(VIEW_NETLIST),$(call bad_view,$(VIEW_SPEF)),func,$(VIEW_FUNC_SDC)))
+	$(call expect_failure,$(VIEW_FUNC_SDC),$(BAD_VIEWS)/sdc.log,\
+	    $(call read_design,$(BAD_VIEWS)/sdc.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(call bad_view,$(VIEW_FUNC_SDC))))
+	$(call expect_failure,$(VIEW_GDS),$(BAD_VIEWS)/gds.log,\
+	    python3 flow/read_gds.py --gds $(call bad_view,$(VIEW_GDS)) --top $(DESIGN) > $(BAD_VIEWS)/gds.log)
+	sed '/^#/d' $(FUNC_SDC) > $(BAD_VIEWS)/func_source.sdc
+	$(call expect_failure,no reason,$(BAD_VIEWS)/reasons.log,\
+	    python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/func.sdc --source $(BAD_VIEWS)/func_source.sdc \
+	    --title bad --out $(BAD_VIEWS)/func_reasons.sdc > $(BAD_VIEWS)/reasons.log)
+	echo "the read-back failed on every view cut short, and the reasons script on a source without comments"
+
+# ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
 
@@ -302,8 +444,9 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The layout to GDS, the sign-off command with every check, then the
-# project's own scripts. Every step runs whatever the others give, and the
-# target fails if any of them fails; each miss stands in signoff/pending.
+# project's own scripts and the hand-off views. Every step runs whatever the
+# others give, and the target fails if any of them fails; each miss stands in
+# signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
 SIGNOFF_OWN  := scan-shift four-state targets triage
@@ -312,8 +455,8 @@ SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	for step in $(SIGNOFF_OWN) views; do \
+	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -342,4 +485,4 @@ versions:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/grt $(BUILD)/route \
-	    $(BUILD)/final $(BUILD)/orfs $(BUILD)/equivalence $(BUILD)/early $(BUILD)/check_*.log $(STAMPS)
+	    $(BUILD)/final $(BUILD)/orfs $(BUILD)/equivalence $(BUILD)/early $(BUILD)/check_*.log $(VIEWS) $(STAMPS)

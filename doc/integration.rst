@@ -149,17 +149,48 @@ and its M6, M8 and M9 power may pass over it.
 7. Hand-off views
 =================
 
-The Makefile builds the views listed below from a clean checkout.
+``make views`` builds the views listed below into ``build/flow/views`` from the final layout that
+sign-off judges, and ``make signoff`` builds them too. Each view is rebuilt only when its inputs
+change, and none is committed.
 
-=============  ===============================================================================
-View           Content
-=============  ===============================================================================
-GDS            merged layout of the block with its cells and macros
-LEF            abstract with pins, obstructions and the keep-out left free on M1 to M5
-Liberty        timing model of the block at SS, TT and FF in ``func``
-Netlist        routed, scan-inserted Verilog netlist
-SPEF           parasitics extracted from the routed block
-SDC            constraints for ``func`` and for ``shift``, each exception with its reason
-=============  ===============================================================================
+=============================  ==============================================================
+File                           Content
+=============================  ==============================================================
+``bijapur_gfp.gds``            merged and filled layout of the block
+``bijapur_gfp.lef``            abstract with the outline, the signal pins on their edges and
+                               layers, the M9 supply straps, and obstructions on M1 to M9 with
+                               the keep-out left free on M1 to M5
+``bijapur_gfp_func_SS.lib``    timing model in ``func`` at SS, and likewise at TT and FF
+``bijapur_gfp.v``              routed, scan-inserted netlist without taps, fill and decaps
+``bijapur_gfp.spef``           parasitics of the routed block
+``bijapur_gfp_func.sdc``       constraints of ``func``, and of ``shift`` in
+                               ``bijapur_gfp_shift.sdc``
+``bijapur_gfp_scan.txt``       scan chains and shift settings for the tester
+=============================  ==============================================================
+
+The timing models are written one corner to a session, from the ``func`` constraints without
+their driving cells, because a driving cell's delay would count into every arc. They hold setup
+and hold checks at the inputs and clock-to-output arcs at the outputs, each against its port's
+clock, and the arcs from the reset ports to ``ing_tready``, ``ing_xoff`` and ``egr_data_valid``.
+The macros have typical Liberty views only, so the figures of every model are estimates, as its
+comment states. The models leave out exceptions that name endpoints only, so ``scan_out`` carries
+clock-to-output arcs in ``func`` although the constraints exclude it there.
+
+The platform has one set of extraction rules, which sign-off uses at SS, TT and FF alike, so one
+SPEF serves all three corners. It is extracted by the router with those rules and with the
+platform's via resistances, as sign-off takes them.
+
+The constraints are written by the timer once the clock trees are built, with propagated clocks,
+and stand alone. Each port delay names as its reference pin the register nearest its clock's mean
+arrival at SS. Every exception carries the reason given in the mode's file in ``constraints/``.
+
+The scan description gives each chain's ports, its length in shift cycles, whether it inverts, and
+its lockup latches in order, with the shift clock and the port values of the shift mode.
+
+Each view is read back once. The abstract and the models are compared with the layout's pins and
+keep-out, the netlist is linked with the kit's and the macros' views, the SPEF must annotate every
+net that a pin loads, each SDC must give the same worst slacks and constraint gaps on the netlist
+as in the layout's session, and the GDS must hold the block as its one top cell. ``make
+test-views`` cuts each view to half its size and shows that its read-back fails.
 
 The hold triage of the final run is handed over with the views.

@@ -100,7 +100,8 @@ Other targets:
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
 | `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
-| `make signoff` | the layout to the GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage` | the project's own sign-off scripts |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
