@@ -42,6 +42,23 @@ four_state_random_command = $(SIMULATOR) sim --top four_state_tb --seed 1 --two-
                             --two-state-module reset_group $(1)
 
 # ------------------------------------------------------------------------------
+# Testbench builds
+# ------------------------------------------------------------------------------
+# A two-state build of the top-level testbench, as sign-off builds it, for
+# the runs that sign-off's twelve do not hold. $(1) build folder, $(2)
+# sources, $(3) macros to define. bench_command gives the run of a build with
+# its plusargs.
+
+define build_bench
+	rm -rf $(1) && mkdir -p $(1)
+	$(SIMULATOR) verilate --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module bijapur_gfp_tb \
+	    -j $(CHECK_THREADS) --Mdir $(1) -o bench $(addprefix +define+,$(3)) $(2) > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; exit 1; }
+endef
+
+bench_command = $(1)/bench $(2)
+
+# ------------------------------------------------------------------------------
 # Timer sessions
 # ------------------------------------------------------------------------------
 # One session of scripts/timing_figures.tcl: $(1) log, then KEY=value
