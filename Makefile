@@ -285,8 +285,8 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-CI_STEPS := versions bench place check-flow test-check-flow equivalence early check-floorplan \
-            test-check-floorplan
+CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
+            test-check-flow equivalence early check-floorplan test-check-floorplan
 
 # Each step runs in turn and CI stops at the first that fails. The time of
 # each step is printed with its result.
@@ -306,7 +306,7 @@ ci:
 # target fails if any of them fails; each miss stands in signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
-SIGNOFF_OWN  := scan-shift four-state targets triage
+SIGNOFF_OWN  := scan-shift four-state targets triage bench-directed
 SIGNOFF_ARGS ?=
 
 signoff: final

@@ -546,8 +546,32 @@ def case_backlog(n=model.NUM_CLIENTS):
     return case
 
 
+REFILL_RATE = 65535
+
+
+def case_refill(n=model.NUM_CLIENTS):
+    rng = random.Random(1010)
+    stg_words = model.staging_words_needed(REFILL_RATE)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    clients[0] = ClientConfig(enable=True, buf_base=0, buf_size=model.BUFFER_WORDS,
+                              stg_base=0, stg_size=stg_words, rate=REFILL_RATE)
+    case = Case("refill", 1010, n,
+                "One client alone at the highest rate, requested in every odu_clk slot.",
+                clients, rates=True)
+    case.packets = random_packets(rng, 0, 300, 256, LONGEST_WORKLOAD)
+    set_xoff(case)
+    case.notes.append(
+        f"Client 0 alone is live, with the whole buffer, RATE {REFILL_RATE} and the staging "
+        f"region of {stg_words} words that its target needs. The testbench requests its word "
+        "in every odu_clk slot while its packets arrive, about 10 us, so the core_clk and "
+        "odu_clk edges pass through every phase of each other. No request may be answered "
+        "with egr_data_valid low. This case serves a directed run, not one of sign-off's "
+        "twelve.")
+    return case
+
+
 CASES = [case_workload, case_short, case_resize, case_stage_odd,
-         case_tlast, case_region, case_xoff, case_resets, case_backlog]
+         case_tlast, case_region, case_xoff, case_resets, case_backlog, case_refill]
 
 # ------------------------------------------------------------------------------
 # Writing
@@ -668,14 +692,14 @@ def notes_text(case, beats, result):
     return "\n".join(lines) + "\n"
 
 
-def write_case(case):
+def write_case(case, root=CASES_DIR):
     model.check_config(case.clients)
     rng = random.Random(case.seed)
     beats = [beat for packet in case.packets for beat in packet.beats(rng)]
     result = model.parse_ingress(beats, case.clients, case.num_clients)
     check_case(case, result)
 
-    folder = CASES_DIR / case.name
+    folder = root / case.name
     folder.mkdir(parents=True, exist_ok=True)
     for stale in folder.glob("*"):
         stale.unlink()
@@ -704,6 +728,8 @@ def main():
     parser.add_argument("--clients", type=int, default=model.NUM_CLIENTS,
                         choices=range(8, model.CLIENT_SLOTS + 1), metavar="N",
                         help=f"NUM_CLIENTS of the design, 8 to 16 (default {model.NUM_CLIENTS})")
+    parser.add_argument("--out", type=Path, default=CASES_DIR, metavar="DIR",
+                        help="folder that receives the case folders (default tests/cases)")
     parser.add_argument("names", nargs="*", metavar="CASE", help="cases to write (default all)")
     arguments = parser.parse_args()
 
@@ -714,7 +740,7 @@ def main():
     for case in cases:
         if arguments.names and case.name not in arguments.names:
             continue
-        packets, beats = write_case(case)
+        packets, beats = write_case(case, arguments.out)
         print(f"{case.name:10s} {packets:4d} packets {beats:6d} beats")
 
 

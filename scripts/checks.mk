@@ -14,7 +14,8 @@ CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
 .PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist targets triage \
-        test-scan-shift test-four-state test-targets test-triage
+        test-scan-shift test-four-state test-targets test-triage bench-directed test-bench-directed \
+        bench-clients test-bench-clients
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -178,3 +179,104 @@ test-triage:
 	    > $(CHECKS)/bad/hold_triage_swapped.log 2>&1 && { echo "the triage took shift for func"; exit 1; } || true
 	grep -q 'hold triage: FAIL .* not func at FF' $(CHECKS)/bad/hold_triage_swapped.log
 	echo "the hold triage failed on the bad figures as it should"
+
+# ------------------------------------------------------------------------------
+# Directed testbench runs
+# ------------------------------------------------------------------------------
+# Runs that sign-off's twelve cannot hold, on the testbench with the staging
+# monitor bound in: a RATE above what its staging region serves, raised in
+# mid-traffic, and the refill loop measured leg by leg. A failed run whose
+# key (bench_directed_NAME) stands in signoff/pending is reported open; a run
+# that cannot run fails whatever the list says.
+
+BENCH_SOURCES        := $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/bijapur_gfp_tb.sv tb/staging_monitor.sv
+DIRECTED             := $(CHECKS)/bench_directed
+DIRECTED_RUNS        := rate_region refill_loop
+DIRECTED_rate_region := +test=rate_region +case=workload
+DIRECTED_refill_loop := +test=refill_loop +case=refill
+
+# $(1) build folder, $(2) run name, $(3) plusargs, $(4) pending key
+bench_judged = python3 scripts/bench_run.py --name $(2) --log $(1)/$(2).log --pending signoff/pending \
+               --key '$(4)' -- $(call bench_command,$(1),$(3))
+
+bench-directed:
+	$(call build_bench,$(DIRECTED),$(BENCH_SOURCES),)
+	@status=0; \
+	$(foreach run,$(DIRECTED_RUNS),$(call bench_judged,$(DIRECTED),$(run),$(DIRECTED_$(run)),bench_directed_$(run)) \
+	    || status=1;) \
+	exit $$status
+
+# The refill loop run must fail on a copy of the RTL whose staging write
+# offset wraps one word past the client's region, and a run listed in
+# signoff/pending must still fail when it cannot run (here, without its case).
+BAD_DIRECTED := $(CHECKS)/bad/bench_directed
+
+test-bench-directed:
+	rm -rf $(BAD_DIRECTED) && mkdir -p $(BAD_DIRECTED)/rtl $(BAD_DIRECTED)/cases
+	cp $(RTL) $(BAD_DIRECTED)/rtl/
+	sed -i 's/assign wrap = write_offset\[c\] == core_last\[c\];/assign wrap = write_offset[c] == core_last[c] + 6'"'"'d1;/' \
+	    $(BAD_DIRECTED)/rtl/egress_staging.sv
+	! cmp -s rtl/egress_staging.sv $(BAD_DIRECTED)/rtl/egress_staging.sv
+	$(call build_bench,$(BAD_DIRECTED)/build,$(addprefix $(BAD_DIRECTED)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),)
+	$(call bench_judged,$(BAD_DIRECTED)/build,refill_loop,$(DIRECTED_refill_loop),bench_directed_refill_loop) \
+	    > $(BAD_DIRECTED)/verdict.log 2>&1 && { cat $(BAD_DIRECTED)/verdict.log; echo "the refill loop run passed a planted fault"; exit 1; } || true
+	cat $(BAD_DIRECTED)/verdict.log
+	grep -q 'bench: FAIL refill_loop' $(BAD_DIRECTED)/verdict.log
+	grep -q 'staging word written at .*outside its region' $(BAD_DIRECTED)/build/refill_loop.log
+	$(call bench_judged,$(BAD_DIRECTED)/build,rate_region,+test=rate_region +case=absent,bench_directed_rate_region) \
+	    > $(BAD_DIRECTED)/absent.log 2>&1 && { cat $(BAD_DIRECTED)/absent.log; echo "a listed run passed without its case"; exit 1; } || true
+	cat $(BAD_DIRECTED)/absent.log
+	grep -q 'bench: FAIL rate_region: the run stopped before its traffic started' $(BAD_DIRECTED)/absent.log
+	echo "the directed runs failed on the planted fault as they should"
+
+# ------------------------------------------------------------------------------
+# Client range
+# ------------------------------------------------------------------------------
+# The block accepts 8 to 16 clients, and sign-off's runs build it at 8. The
+# testbench is built at 12 and 16 with cases written for each count into the
+# build folder: the sustained workload, an odu_clk reset alone in mid-traffic
+# and the hitless resize.
+
+CLIENT_COUNTS     := 12 16
+CLIENT_CASES      := workload resets resize
+CLIENT_RUNS       := workload reset_odu resize
+CLIENTS_workload  := +test=workload
+CLIENTS_reset_odu := +test=reset_odu +case=resets
+CLIENTS_resize    := +test=resize
+CLIENTS_DIR       := $(CHECKS)/clients
+
+bench-clients: $(addprefix bench-clients-,$(CLIENT_COUNTS))
+
+# $(1) client count, $(2) folder, $(3) sources
+define bench_at_count
+	rm -rf $(2) && mkdir -p $(2)
+	python3 model/make_cases.py --clients $(1) --out $(2)/cases $(CLIENT_CASES) > $(2)/cases.log
+	$(call build_bench,$(2)/build,$(3),BENCH_CLIENTS=$(1))
+	@status=0; \
+	$(foreach run,$(CLIENT_RUNS),$(call bench_judged,$(2)/build,$(run)_n$(1),$(CLIENTS_$(run)) \
+	    +cases=$(2)/cases,bench_clients_n$(1)_$(run)) || status=1;) \
+	exit $$status
+endef
+
+bench-clients-%:
+	$(call bench_at_count,$*,$(CLIENTS_DIR)/n$*,$(BENCH_SOURCES))
+
+# The workload at 12 clients must fail on a copy of the RTL whose pick never
+# serves a client above 7, which no run at 8 clients can see.
+BAD_CLIENTS := $(CHECKS)/bad/bench_clients
+
+test-bench-clients:
+	rm -rf $(BAD_CLIENTS) && mkdir -p $(BAD_CLIENTS)/rtl $(BAD_CLIENTS)/run
+	cp $(RTL) $(BAD_CLIENTS)/rtl/
+	sed -i 's/leaf\[c\] = deficit_q\[c\] & {16{allow\[c\]}};/leaf[c] = deficit_q[c] \& {16{allow[c] \&\& c < 8}};/' \
+	    $(BAD_CLIENTS)/rtl/idle_ctrl.sv
+	! cmp -s rtl/idle_ctrl.sv $(BAD_CLIENTS)/rtl/idle_ctrl.sv
+	python3 model/make_cases.py --clients 12 --out $(BAD_CLIENTS)/cases workload > $(BAD_CLIENTS)/cases.log
+	$(call build_bench,$(BAD_CLIENTS)/build,$(addprefix $(BAD_CLIENTS)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),BENCH_CLIENTS=12)
+	$(call bench_judged,$(BAD_CLIENTS)/build,workload_n12,$(CLIENTS_workload) \
+	    +cases=$(BAD_CLIENTS)/cases,bench_clients_n12_workload) > $(BAD_CLIENTS)/verdict.log 2>&1 \
+	    && { cat $(BAD_CLIENTS)/verdict.log; echo "the 12-client workload passed a pick that skips clients 8 to 11"; exit 1; } || true
+	cat $(BAD_CLIENTS)/verdict.log
+	grep -q 'bench: FAIL workload_n12' $(BAD_CLIENTS)/verdict.log
+	grep -q 'BENCH FAIL.*frames per client: .* 8:0/20' $(BAD_CLIENTS)/build/workload_n12.log
+	echo "the client-range runs failed on the planted fault as they should"

@@ -79,7 +79,13 @@ module bijapur_gfp_tb;
   logic         scan_en, test_mode;
   logic [15:0]  scan_in, scan_out;
 
+  // The client-range runs build the block at another NUM_CLIENTS. Sign-off
+  // builds the bench as it stands, with the design's own value.
+`ifdef BENCH_CLIENTS
+  bijapur_gfp #(.NUM_CLIENTS(`BENCH_CLIENTS)) dut (
+`else
   bijapur_gfp dut (
+`endif
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
     .pkt_clk        (pkt_clk),
@@ -1003,8 +1009,12 @@ module bijapur_gfp_tb;
   realtime      packet_ends [CLIENTS][$];
 
   // bench-made beats offered right after a reset
+  // extra_on_port is set on the falling edge that offers such a beat and
+  // kept until the next one, because extra_active may already be cleared by
+  // the transfer when the switch-side check samples the same edge.
   logic [151:0] extra_beats [$];
   bit           extra_active = 0;
+  bit           extra_on_port = 0;
 
   // early ing_tlast: pad cycles owed
   int pad_owed = 0;
@@ -1169,6 +1179,7 @@ module bijapur_gfp_tb;
           pkt_epoch[drive_packet] = reset_epoch;
         end
       end
+      extra_on_port = extra_active;
       if (extra_active)
         drive_beat_word(extra_beats[0]);
       else if (drive_packet >= 0)
@@ -1212,7 +1223,7 @@ module bijapur_gfp_tb;
         fail("bench left ing_tvalid low inside a packet");
       if (switch_stalled && {ing_tvalid, ing_tlast, ing_tdest, ing_tkeep, ing_tdata} !== switch_beat)
         fail("bench changed a beat that ing_tready had not taken");
-      if (ing_tvalid === 1'b1 && !switch_in_packet && !switch_stalled && !extra_active) begin
+      if (ing_tvalid === 1'b1 && !switch_in_packet && !switch_stalled && !extra_on_port) begin
         int c;
         c = int'(ing_tdest);
         if (c < num_clients && cfg_enable[c]) begin
@@ -2122,7 +2133,8 @@ module bijapur_gfp_tb;
     #(0.05);
     if (!ing_tvalid && !extra_active) begin
       queue_flush_beat();
-      extra_active = 1;
+      extra_active  = 1;
+      extra_on_port = 1;
       drive_beat_word(extra_beats[0]);
     end
     case (which)
@@ -2802,6 +2814,92 @@ module bijapur_gfp_tb;
     backlog_armed = 1;
   endtask
 
+  // RATE beyond the staging region
+  // The staging target follows RATE alone, so a RATE above what a region
+  // serves asks for more words than the region holds. The smallest region
+  // that lies between two others has its RATE raised to 0xFFFF in
+  // mid-traffic, while its requests go on at the old rate. The block may
+  // refuse the write with apb_pslverr. If it takes it, the client's stream
+  // must stay intact, and the staging monitor of the directed runs checks
+  // that no word lands outside the client's region or over an unread one.
+  localparam int RATE_HIGHEST = 'hFFFF;
+
+  task automatic run_rate_region();
+    logic [31:0] value;
+    string outcome;
+    bit error;
+    int c;
+    c = -1;
+    for (int i = 0; i < num_clients; i++) begin
+      bit below, above;
+      below = 0;
+      above = 0;
+      for (int j = 0; j < num_clients; j++)
+        if (cfg_enable[i] && cfg_enable[j] && j != i) begin
+          below |= cfg_stg_base[j] + cfg_stg_size[j] == cfg_stg_base[i];
+          above |= cfg_stg_base[j] == cfg_stg_base[i] + cfg_stg_size[i];
+        end
+      if (below && above && (c < 0 || cfg_stg_size[i] < cfg_stg_size[c]))
+        c = i;
+    end
+    if (c < 0) begin
+      fail("no staging region lies between two others");
+      return;
+    end
+    if (staging_target(RATE_HIGHEST) <= cfg_stg_size[c]) begin
+      fail($sformatf("client %0d staging region of %0d words serves RATE %04h", c, cfg_stg_size[c], RATE_HIGHEST));
+      return;
+    end
+    while (!window_open)
+      #(200.0);
+    #(500.0);
+    apb_access(1, client_reg(c, REG_RATE), 32'(RATE_HIGHEST), value, error);
+    outcome = error ? "refused with apb_pslverr" : "taken";
+    note($sformatf("client %0d, staging words %0d to %0d, RATE %04h to %04h (target %0d words): %s", c,
+                   cfg_stg_base[c], cfg_stg_base[c] + cfg_stg_size[c] - 1, cfg_rate[c], RATE_HIGHEST,
+                   staging_target(RATE_HIGHEST), outcome));
+    apb_read(client_reg(c, REG_RATE), value);
+    if (value != (error ? cfg_rate[c] : RATE_HIGHEST))
+      fail($sformatf("client %0d RATE reads %04h after a %s write of %04h", c, value,
+                     error ? "refused" : "taken", RATE_HIGHEST));
+  endtask
+
+  // Refill loop
+  // One client alone, at a RATE that asks for its whole staging region, is
+  // requested in every odu_clk slot while its packets arrive, and no request
+  // may find its staging empty. The two clocks' edges walk through every
+  // phase of each other in about 5 us. The staging monitor of the directed
+  // runs measures the loop while the window is open.
+  bit refill_window = 0;
+
+  task automatic run_refill_loop();
+    longint underruns_before;
+    realtime opened_ns;
+    int c, live;
+    c    = -1;
+    live = 0;
+    for (int i = 0; i < num_clients; i++)
+      if (cfg_enable[i]) begin
+        c = i;
+        live++;
+      end
+    if (live != 1 || staging_target(cfg_rate[c]) > cfg_stg_size[c]) begin
+      fail($sformatf("the refill loop run needs one client whose region holds its target, the case has %0d", live));
+      return;
+    end
+    #(500.0);
+    underruns_before = underruns_client[c];
+    opened_ns        = $realtime;
+    refill_window    = 1;
+    wait_all_frames();
+    refill_window = 0;
+    note($sformatf("client %0d alone at RATE %04h, staging %0d words, requested in every slot for %0.0f ns: %0d underruns",
+                   c, cfg_rate[c], cfg_stg_size[c], $realtime - opened_ns, underruns_client[c] - underruns_before));
+    if (underruns_client[c] != underruns_before)
+      fail($sformatf("client %0d at RATE %04h underran %0d times with its staging region of %0d words",
+                     c, cfg_rate[c], underruns_client[c] - underruns_before, cfg_stg_size[c]));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test mode
   // ---------------------------------------------------------------------------
@@ -3118,15 +3216,17 @@ module bijapur_gfp_tb;
     start_traffic(test_name == "backlog" ? REQ_OFF : REQ_PROPORTIONAL);
 
     case (test_name)
-      "reset_pkt":  run_reset_pkt();
-      "reset_core": run_reset_core();
-      "reset_odu":  run_reset_odu();
-      "reset_apb":  run_reset_apb();
-      "resize":     run_resize();
-      "stage_odd":  run_stage_odd();
-      "xoff":       run_xoff();
-      "backlog":    run_backlog();
-      default:      ;
+      "reset_pkt":   run_reset_pkt();
+      "reset_core":  run_reset_core();
+      "reset_odu":   run_reset_odu();
+      "reset_apb":   run_reset_apb();
+      "resize":      run_resize();
+      "stage_odd":   run_stage_odd();
+      "xoff":        run_xoff();
+      "backlog":     run_backlog();
+      "rate_region": run_rate_region();
+      "refill_loop": run_refill_loop();
+      default:       ;
     endcase
 
     wait_all_frames();

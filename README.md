@@ -23,7 +23,9 @@ green bars are the M9 supply straps.
 **Status: not signed off.** `make signoff` on a clean checkout of aa3ba8c (run route-11) built
 the layout to the GDS and the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF.
 The block is signed off only when that verdict comes with every own script passing, and in that
-run the four-state check of the placed netlist failed. It stands in `signoff/pending`.
+run the four-state check of the placed netlist failed. It stands in `signoff/pending`, as does the
+directed run in which a `RATE` above what the client's staging region serves overfills the region
+(section Tests).
 
 **RTL freeze.** The RTL is frozen at commit 41d25bd. A later RTL change needs a reason from a
 report, a review or a failing test, named in its commit.
@@ -89,10 +91,18 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, the flow through global placement with
-its checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies),
-the equivalence check of the placed netlist against the RTL, sign-off's early run on the placed
-DEF, and the floorplan and scan check with its bad-input test.
+It runs sign-off's lock, design, bench, coverage and mutants checks, the directed testbench runs
+and the client-range runs with their bad-input tests, the flow through global placement with its
+checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), the
+equivalence check of the placed netlist against the RTL, sign-off's early run on the placed DEF,
+and the floorplan and scan check with its bad-input test.
+
+Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
+with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
+mid-traffic, and the refill loop of one client at full rate, measured leg by leg. `make
+bench-clients` builds the testbench at 12 and 16 clients and runs the workload, an `odu_clk`
+reset and the resize at each. A failed run whose key stands in `signoff/pending` is reported
+open, and a run that cannot start fails. Both targets take under a minute.
 
 Other targets:
 
@@ -101,6 +111,8 @@ Other targets:
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
 | `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run and the project's own scripts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make scan-shift`, `make four-state`, `make targets`, `make triage` | the project's own sign-off scripts |
+| `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed` | the project's own sign-off scripts |
+| `make bench-clients` | the workload, an `odu_clk` reset and the resize at 12 and 16 clients |
+| `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
