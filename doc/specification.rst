@@ -162,6 +162,28 @@ deficit update, the pick, the buffer read, the encapsulator and the staging writ
 word's count reaching the egress side. Its budget is 17 ns, and the staging target and region size
 of section 6.1 rest on it.
 
+The loop was measured in RTL simulation by the directed run ``refill_loop`` of ``make
+bench-directed`` at commit ae33afe. One client alone, at ``RATE`` 65,535 with its 16-word staging
+region, was requested in every ``odu_clk`` slot for 10.1 us, which closed 8,255 loops while the two
+clocks' edges passed through every phase of each other. Its legs are listed below.
+
+==============================================  ====================  ================
+Leg                                             Cycles                ns
+==============================================  ====================  ================
+Read count through its synchronizer             2 to 3 ``core_clk``   2.00 to 3.00
+Deficit update and pick                         3 ``core_clk``        3.00
+Buffer read, encapsulator and staging write     8 ``core_clk``        8.00
+Write count through its synchronizer            2 to 3 ``odu_clk``    2.44 to 3.66
+Whole loop                                      13 or 14 ``odu_clk``  15.88 or 17.10
+==============================================  ====================  ================
+
+The loop starts and ends on ``odu_clk`` edges, so it lasts a whole number of ``odu_clk`` cycles. It
+takes 14 cycles (17.10 ns) whenever the staging read falls more than about 0.44 ns ahead of the next
+``core_clk`` edge, and 13 cycles (15.88 ns) otherwise. The worst phase exceeds the budget by 0.10
+ns, which the two spare words of the staging target cover (2.44 ns at full rate), and the run had no
+underrun. The simulation has no wire delay, so the delay of each crossing, bounded at 0.8 ns
+(section 6.4), is not in these figures.
+
 2.5 Encapsulator
 ----------------
 
@@ -174,11 +196,8 @@ result through a one-deep bypass. The pFCS arrives with the descriptor (section 
 The pipeline from the pick register to the staging write has six stages: state lookup, frame-start
 decision and read request, bank access with the headers and their HECs, the read muxes and
 read-data register, the payload funnel over the new and held words, and the scrambler with the
-expansion into core headers and idle frames. The staging write takes one more cycle. A change of
-the synchronized read count reaches the staging write nine core cycles later. With the Gray
-crossings each way the loop is estimated at 17 to 19 ns, against the budget of 17 ns. The two spare
-words of each staging target cover about 2.4 ns at full rate, and the workload and backlog runs
-showed no underrun.
+expansion into core headers and idle frames. The staging write takes one more cycle, so a word
+enters the staging memory eight cycles after its pick (section 2.4).
 
 2.6 Staging and egress
 ----------------------
@@ -572,6 +591,11 @@ testbench decodes each client's GFP stream at the egress and prints ``FIGURE egr
 GFP frame bits (idle frames excluded) delivered per second over the steady part of the run. A
 second run with packets of 64 to 192 bytes measures the ingress-limited rate against the formula of
 section 7.1.
+
+The throughput does not depend on the client count. Built at 12 and 16 clients, with cases written
+for each count and equal buffer regions of 84 and 64 words, the same workload delivered 104.76 and
+104.61 Gb/s in the client-range runs of ``make bench-clients`` at commit ae33afe, against 104.74
+Gb/s at 8 clients in the bench run of route-11.
 
 7.3 Packet-length limits
 ------------------------

@@ -33,6 +33,22 @@ The placed count at 8 clients holds 59,721 standard cells, 4,585 taps and the 8 
 12 clients was made from an earlier RTL than the runs at 8 and 16, so its counts are not on the
 same line as theirs. The run at 16 clients was not placed.
 
+The three counts were synthesized again from the frozen RTL (41d25bd) at commit aa12023, with
+``make synth NUM_CLIENTS=N BUILD=build/nN THREADS=4``, and not placed. These counts are on one
+line with each other, and are listed below.
+
+=====  =============  ===========  ============
+N      Synthesized    Registers    Cell area
+       cells                       um2
+=====  =============  ===========  ============
+8      57,596         14,507       15,127
+12     72,796         18,587       17,466
+16     91,372         22,667       20,127
+=====  =============  ===========  ============
+
+On the frozen RTL each client adds about 4,220 synthesized cells and 1,020 registers. The rows of
+the first table at 8 and 16 clients were recorded at a2f8dce, four RTL commits before the freeze.
+
 2. Flops by unit
 ================
 
