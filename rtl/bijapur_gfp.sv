@@ -469,6 +469,7 @@ module bijapur_gfp #(
     .cfg_enable        (cfg_enable),
     .client_live       (client_live),
     .cfg_rate          (cfg_rate),
+    .cfg_stg_size      (cfg_stg_size),
     .cfg_ramp          (cfg_ramp),
     .cur_rate          (cur_rate),
     .ramp_busy         (ramp_busy),

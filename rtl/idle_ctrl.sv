@@ -12,6 +12,7 @@ module idle_ctrl #(
   input  logic [NUM_CLIENTS-1:0]    cfg_enable,
   input  logic [NUM_CLIENTS-1:0]    client_live,
   input  logic [NUM_CLIENTS*16-1:0] cfg_rate,
+  input  logic [NUM_CLIENTS*7-1:0]  cfg_stg_size,
   input  logic [NUM_CLIENTS*16-1:0] cfg_ramp,
   output logic [NUM_CLIENTS*16-1:0] cur_rate,
   output logic [NUM_CLIENTS-1:0]    ramp_busy,
@@ -265,12 +266,23 @@ module idle_ctrl #(
 
   assign target_value = {1'b0, target_c_whole_q} + {4'd0, target_c_fraction_q} + 5'd2;
 
+  // A RATE above what the staging region serves would set a target past the
+  // region, and the writes would then overrun unread words, so the target is
+  // held to the region's size.
   for (genvar c = 0; c < N; c++) begin : g_target
+    logic [6:0] region_size;
+
+    assign region_size = cfg_stg_size[7 * c +: 7];
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         target_q[c] <= 5'd2;
       end else if (target_c_client_q == 4'(c)) begin
-        target_q[c] <= target_value;
+        if ({2'd0, target_value} > region_size) begin
+          target_q[c] <= region_size[4:0];
+        end else begin
+          target_q[c] <= target_value;
+        end
       end
     end
   end
