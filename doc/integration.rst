@@ -379,7 +379,4 @@ The items below were open after route-11.
   signed off until it passes.
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* The refill loop is estimated at 17 to 19 ns against its budget of 17 ns (specification, section
-  2.5). The two spare words of each staging target cover the difference at full rate, and the
-  workload runs showed no underrun, but no run has measured the loop itself.
 * The hold triage table of the release run, with slack before and after repair, is still to come.

@@ -232,7 +232,7 @@ disable has not ended, a write of 1 is accepted and takes effect once it has.
 
 The drain rate r of a client is ``RATE``/65,536 of the ``odu_clk`` slots. The block does not police
 the rate: it uses it to size the client's staging target, the words the client drains over the
-17 ns refill loop plus two, held to the client's staging region. The framer's own schedule sets
+refill loop of 14 ``odu_clk`` cycles plus two, held to the client's staging region. The framer's own schedule sets
 the actual rate. A ``RATE`` above what the staging region serves (specification, section 6.1) is
 accepted, and the target is then the whole region, so no staging word is written over before it is
 read, but the client may underrun at that rate.

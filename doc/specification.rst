@@ -159,8 +159,9 @@ The fill and in-flight counts belong to the egress reset group (section 4.2).
 
 The refill loop runs from a staging read at the egress, through the read count's crossing, the
 deficit update, the pick, the buffer read, the encapsulator and the staging write, to the new
-word's count reaching the egress side. Its budget is 17 ns, and the staging target and region size
-of section 6.1 rest on it.
+word's count reaching the egress side. It was first budgeted at 17 ns. The measurement below gave
+up to 14 ``odu_clk`` cycles (17.10 ns), and the staging target and region sizes of section 6.1 rest
+on those 14 cycles.
 
 The loop was measured in RTL simulation by the directed run ``refill_loop`` of ``make
 bench-directed`` at commit ae33afe. One client alone, at ``RATE`` 65,535 with its 16-word staging
@@ -179,10 +180,10 @@ Whole loop                                      13 or 14 ``odu_clk``  15.88 or 1
 
 The loop starts and ends on ``odu_clk`` edges, so it lasts a whole number of ``odu_clk`` cycles. It
 takes 14 cycles (17.10 ns) whenever the staging read falls more than about 0.44 ns ahead of the next
-``core_clk`` edge, and 13 cycles (15.88 ns) otherwise. The worst phase exceeds the budget by 0.10
-ns, which the two spare words of the staging target cover (2.44 ns at full rate), and the run had no
-underrun. The simulation has no wire delay, so the delay of each crossing, bounded at 0.8 ns
-(section 6.4), is not in these figures.
+``core_clk`` edge, and 13 cycles (15.88 ns) otherwise, with no underrun. The staging target
+therefore drains 14 cycles. The simulation has no wire delay, so the delay of each crossing, bounded
+at 0.8 ns (section 6.4), is not in these figures. Both crossings together can add at most one more
+``odu_clk`` cycle, which one of the two spare words of the target covers at full rate.
 
 2.5 Encapsulator
 ----------------
@@ -578,24 +579,23 @@ outputs and 200 ps for ``egr_data_valid``.
 6.1 Staging region
 ------------------
 
-The staging target of a client is the words that its rate drains over the 17 ns refill loop, plus
-two. At rate r (``RATE``/65,536 of the ``odu_clk`` slots) the loop drains
-
-   r x 17 ns x 818.7 MHz = 13.918 x r words,
-
-so a client needs a staging region of ceil(13.918 x r + 2) words at the highest rate to which it
-will be resized. The region sizes and the largest ``RATE`` that each one serves are listed below.
+The staging target of a client is the words that its rate drains over the refill loop of 14
+``odu_clk`` cycles (section 2.4), plus two, and at most the client's staging region. At rate r
+(``RATE``/65,536 of the ``odu_clk`` slots) the loop drains 14 x r words, so a client needs a staging
+region of ceil(14 x r) + 2 words at the highest rate to which it will be resized. A larger ``RATE``
+is accepted, and the target then stays at the region's size. The region sizes and the largest
+``RATE`` that each one serves are listed below.
 
 =============  ==============  =================
 Region words   Largest RATE    Largest rate
 =============  ==============  =================
-3              4,708           7.53 Gb/s
-4              9,417           15.06 Gb/s
-6              18,835          30.12 Gb/s
-8              28,252          45.18 Gb/s
-10             37,670          60.24 Gb/s
-12             47,087          75.29 Gb/s
-14             56,505          90.35 Gb/s
+3              4,681           7.49 Gb/s
+4              9,362           14.97 Gb/s
+6              18,724          29.94 Gb/s
+8              28,086          44.91 Gb/s
+10             37,449          59.88 Gb/s
+12             46,811          74.85 Gb/s
+14             56,173          89.82 Gb/s
 16             65,535          104.79 Gb/s
 =============  ==============  =================
 
@@ -606,8 +606,8 @@ each, 48 in all.
 -----------------
 
 Each region rounds up by less than one word, so for n clients whose rates add up to at most the
-whole ODU4 the regions total less than 13.918 + 3n words. For 16 clients that is 61.9, so at most
-61 of the 64 words are needed. For 12 clients it is at most 49, and for the 8 built it is at most
+whole ODU4 the regions total less than 14 + 3n words. For 16 clients that is 62, so at most 61 of
+the 64 words are needed. For 12 clients it is at most 49, and for the 8 built it is at most
 37. The bound of 61 is reached, for
 example, by one client at ``RATE`` 61,604 (16 words) and fifteen at ``RATE`` 262 (3 words each).
 

@@ -33,7 +33,7 @@ RAMP_INTERVAL     = 256
 CORE_CLK_KHZ      = 1_000_000
 ODU_CLK_KHZ       = 818_700
 PKT_CLK_KHZ       = 900_000
-REFILL_LOOP_PS    = 17_000
+REFILL_CYCLES     = 14
 STAGING_SPARE     = 2
 
 EGRESS_GBPS       = ODU_CLK_KHZ * 128 / 1e6
@@ -533,9 +533,9 @@ def parse_ingress(beats, clients, num_clients=NUM_CLIENTS):
 # ------------------------------------------------------------------------------
 
 def staging_target(rate, size):
-    """Words that the rate drains over the refill loop, rounded up, plus two,
-    at most the region size."""
-    drained = ceil_div(rate * ODU_CLK_KHZ * REFILL_LOOP_PS, RATE_ONE * 10**9)
+    """Words that the rate drains over the refill loop's odu_clk cycles,
+    rounded up, plus two, at most the region size."""
+    drained = ceil_div(rate * REFILL_CYCLES, RATE_ONE)
     return min(drained + STAGING_SPARE, size)
 
 

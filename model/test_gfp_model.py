@@ -341,7 +341,7 @@ class ConfigTest(unittest.TestCase):
 class RateTest(unittest.TestCase):
 
     def test_staging_target(self):
-        # 17 ns at 818.7 MHz is 13.92 slots
+        # the refill loop is 14 odu_clk slots
         cases = {0: 2, 4369: 3, 65536 // 12: 4, 13107: 5, 16384: 6, 32768: 9, 65535: 16}
         for rate, words in cases.items():
             self.assertEqual(model.staging_target(rate, 64), words, rate)

@@ -25,9 +25,9 @@ module idle_ctrl #(
 
   localparam int N = NUM_CLIENTS;
 
-  // Target = ceil(rate * 17 ns * 818.7 MHz / 65536) + 2. The product
-  // 13.918 is taken as 891 / 64 (13.922), so the rate is multiplied by
-  // 891 and the result scaled by 2^-22.
+  // Target = ceil(rate * 14 / 65536) + 2, for a refill loop of 14 odu_clk
+  // cycles. The rate is multiplied by 896 (14 x 64) and the result scaled
+  // by 2^-22.
   localparam int TARGET_SHIFT = 22;
 
   // ---------------------------------------------------------------------------
@@ -231,26 +231,18 @@ module idle_ctrl #(
     target_a_rate_q   <= target_rate;
   end
 
-  // rate * 891 = rate * 896 - rate * 5
+  // rate * 896 = rate * 1024 - rate * 128
   logic [25:0] target_times_896;
-  logic [25:0] target_times_5;
 
   assign target_times_896 = ({10'd0, target_a_rate_q} << 10) - ({10'd0, target_a_rate_q} << 7);
-  assign target_times_5   = ({10'd0, target_a_rate_q} << 2) + {10'd0, target_a_rate_q};
 
   logic [3:0]  target_b_client_q;
-  logic [25:0] target_b_times_896_q;
-  logic [25:0] target_b_times_5_q;
+  logic [25:0] target_b_product_q;
 
   always_ff @(posedge clk) begin
-    target_b_client_q    <= target_a_client_q;
-    target_b_times_896_q <= target_times_896;
-    target_b_times_5_q   <= target_times_5;
+    target_b_client_q  <= target_a_client_q;
+    target_b_product_q <= target_times_896;
   end
-
-  logic [25:0] target_product;
-
-  assign target_product = target_b_times_896_q - target_b_times_5_q;
 
   logic [3:0]  target_c_client_q;
   logic [3:0]  target_c_whole_q;
@@ -258,8 +250,8 @@ module idle_ctrl #(
 
   always_ff @(posedge clk) begin
     target_c_client_q   <= target_b_client_q;
-    target_c_whole_q    <= target_product[TARGET_SHIFT +: 4];
-    target_c_fraction_q <= target_product[TARGET_SHIFT-1:0] != '0;
+    target_c_whole_q    <= target_b_product_q[TARGET_SHIFT +: 4];
+    target_c_fraction_q <= target_b_product_q[TARGET_SHIFT-1:0] != '0;
   end
 
   logic [4:0] target_value;

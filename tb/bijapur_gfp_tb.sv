@@ -17,7 +17,7 @@ module bijapur_gfp_tb;
   localparam real         SAMPLE_LEAD     = 0.02;
   localparam int          XOFF_REACTION   = 15;
   localparam int          RAMP_INTERVAL   = 256;
-  localparam real         REFILL_LOOP_NS  = 17.0;
+  localparam int          REFILL_CYCLES   = 14;
   localparam real         EGRESS_BAR_GBPS = 103.7;
   localparam real         BACKLOG_SHARE   = 0.99;
   localparam int          MAX_FAILURES    = 20;
@@ -2564,10 +2564,10 @@ module bijapur_gfp_tb;
     resize(c, -1, high, 0, RAMP_STEP);
   endtask
 
-  // Highest rate whose staging target (17 ns of drain plus two words) fits a
-  // staging region of the given size.
+  // Highest rate whose staging target (14 odu_clk cycles of drain plus two
+  // words) fits a staging region of the given size.
   function automatic int rate_limit(int words);
-    return int'((real'(words - 2) - 0.01) / (REFILL_LOOP_NS / ODU_PERIOD) * 65536.0);
+    return int'((real'(words - 2) - 0.01) / real'(REFILL_CYCLES) * 65536.0);
   endfunction
 
   task automatic run_resize();
@@ -2647,7 +2647,7 @@ module bijapur_gfp_tb;
   int counter_slack [CLIENTS];
 
   function automatic int staging_target(int rate);
-    return int'($ceil(real'(rate) * REFILL_LOOP_NS / ODU_PERIOD / 65536.0)) + 2;
+    return int'($ceil(real'(rate) * real'(REFILL_CYCLES) / 65536.0)) + 2;
   endfunction
 
   task automatic run_reenable();
