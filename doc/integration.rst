@@ -29,8 +29,8 @@ File                           Content
 =============================  ==============================================================
 ``bijapur_gfp.gds``            merged and filled layout of the block
 ``bijapur_gfp.lef``            abstract with the outline, the signal pins on their edges and
-                               layers, the M9 supply straps, and obstructions on M1 to M9 with
-                               the keep-out left free on M1 to M5
+                               layers, the M9 supply straps, and obstructions on M1 to M9 over
+                               the whole outline, the keep-out included
 ``bijapur_gfp_func_SS.lib``    timing model in ``func`` at SS, and likewise at TT and FF
 ``bijapur_gfp.v``              routed, scan-inserted netlist without taps, fill and decaps
 ``bijapur_gfp.spef``           parasitics of the routed block
@@ -58,11 +58,12 @@ arrival at SS. Every exception carries the reason given in the mode's file in ``
 The scan description gives each chain's ports, its length in shift cycles, whether it inverts, and
 its lockup latches in order, with the shift clock and the port values of the shift mode.
 
-Each view is read back once. The abstract and the models are compared with the layout's pins and
-keep-out, the netlist is linked with the kit's and the macros' views, the SPEF must annotate every
-net that a pin loads, each SDC must give the same worst slacks and constraint gaps on the netlist
-as in the layout's session, and the GDS must hold the block as its one top cell. ``make
-test-views`` cuts each view to half its size and shows that its read-back fails.
+Each view is read back once. The abstract and the models are compared with the layout's pins, and
+the abstract must block every layer over the whole outline. The netlist is linked with the kit's
+and the macros' views, the SPEF must annotate every net that a pin loads, each SDC must give the
+same worst slacks and constraint gaps on the netlist as in the layout's session, and the GDS must
+hold the block as its one top cell. ``make test-views`` cuts each view to half its size and shows
+that its read-back fails.
 
 Every Liberty figure on a macro path carries a 10% derate (section 10). The kit ships no layout
 for the memory macros, and the GDS holds them as empty cells that the chip's own memory layouts
@@ -91,10 +92,11 @@ M1 to M7. M8 and M9 carry its power only.
 ===================
 
 A 40 by 40 um keep-out at the southeast corner of the outline is left for the line-timing PLL that
-makes ``odu_clk``. The block places no cells there and draws no M1 to M5 wires or straps, so the
-chip can place the PLL in it and route the PLL's connections on M1 to M5. The block's M6 and M7
-signals and its M6 to M9 power straps pass over it. The PLL's output reaches the block at the
-``odu_clk`` pin just north of the keep-out, which keeps that clock's wire short.
+makes ``odu_clk``. The block places no cells there and draws no M1 to M5 wires or straps, and the
+abstract blocks M1 to M5 there for chip routing too, so that only the PLL uses those layers in the
+keep-out. The block's M6 and M7 signals and its M6 to M9 power straps pass over it. The PLL's
+output reaches the block at the ``odu_clk`` pin just north of the keep-out, which keeps that
+clock's wire short.
 
 4. Power
 ========

@@ -71,24 +71,8 @@ if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
 # ------------------------------------------------------------------------------
 # Obstructions
 # ------------------------------------------------------------------------------
-# Every routing layer up to the supply pins' is blocked over the die, and the
-# layers that the floorplan blocks over the keep-out are free there.
-
-set keepouts {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        lappend keepouts [$blockage getBBox]
-    }
-}
-array set freed {}
-foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    foreach keepout $keepouts {
-        if {[corners $box] eq [corners $keepout]} {
-            set freed([[$box getTechLayer] getName]) $keepout
-        }
-    }
-}
+# Every routing layer up to the supply pins' is blocked over the whole die,
+# the keep-out included.
 
 array set blocked {}
 foreach box [$master getObstructions] {
@@ -97,13 +81,6 @@ foreach box [$master getObstructions] {
         set blocked($layer) 0.0
     }
     set blocked($layer) [expr {$blocked($layer) + [area $box]}]
-    if {[info exists freed($layer)]} {
-        set keepout $freed($layer)
-        if {[$box xMin] < [$keepout xMax] && [$box xMax] > [$keepout xMin]
-                && [$box yMin] < [$keepout yMax] && [$box yMax] > [$keepout yMin]} {
-            error "read back: the abstract blocks the keep-out on $layer"
-        }
-    }
 }
 
 set top 0
@@ -122,15 +99,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
     }
     set name [$layer getName]
     set expected [area $die]
-    if {[info exists freed($name)]} {
-        set expected [expr {$expected - [area $freed($name)]}]
-    }
     if {![info exists blocked($name)] || abs($blocked($name) - $expected) > 1.0} {
         error "read back: the abstract blocks [expr {[info exists blocked($name)] ? $blocked($name) : 0}] of $expected on $name"
     }
 }
 puts "read back: abstract [file tail $::env(READ_LEF)], [llength [$master getMTerms]] pins as in the layout,\
-    keep-out free on [lsort [array names freed]]"
+    layers [lsort [array names blocked]] blocked over the die"
 
 # ------------------------------------------------------------------------------
 # Timing models
