@@ -2105,6 +2105,10 @@ module bijapur_gfp_tb;
     logic [31:0] value;
     bit error;
     apb_access(0, ADDR_INFO, 32'h0, value, error, 1);
+    if (apb_abandoned) begin
+      note("APB read in the first pclk cycle after the release cut by presetn again");
+      return;
+    end
     if (!error && value != (32'h4746_0000 | num_clients))
       fail($sformatf("INFO read in the first pclk cycle after a reset returned %08h", value));
     if (error && own_reset)
@@ -2144,6 +2148,60 @@ module bijapur_gfp_tb;
           fail("no egress request in the first odu_clk cycle after the reset");
       end
     join
+  endtask
+
+  // Second reset in the drop state
+  // After a release the side's reset passes two synchronizer edges, its own
+  // clear takes the next cycle and its request falls one cleared cycle later,
+  // at the fifth rising edge of its clock. The side then waits in the drop
+  // state for the other side to see the fall, and the acknowledge of the
+  // round just finished stays high for at least two more edges. The same
+  // reset is asserted again half a cycle after that fifth edge, held for its
+  // minimum width and released with accesses. The losses of the first reset
+  // are allowed again, and a frame that had started before it must still
+  // arrive.
+  task automatic reset_in_drop(input int which);
+    int must_deliver [CLIENTS];
+    real width_ns;
+    string name;
+    case (which)
+      0: begin
+        wait (pkt_rst_n);
+        repeat (5) @(posedge pkt_clk);
+        @(negedge pkt_clk);
+        #(0.05);
+        pkt_rst_n = 0;
+        width_ns  = PKT_RESET_NS;
+        name      = "pkt_rst_n";
+        for (int c = 0; c < CLIENTS; c++)
+          must_deliver[c] = loss_must_deliver[c];
+        open_loss(LOSS_PKT);
+        for (int c = 0; c < CLIENTS; c++)
+          loss_must_deliver[c] = must_deliver[c];
+      end
+      2: begin
+        wait (odu_rst_n);
+        repeat (5) @(posedge odu_clk);
+        @(negedge odu_clk);
+        #(0.05);
+        odu_rst_n = 0;
+        width_ns  = ODU_RESET_NS;
+        name      = "odu_rst_n";
+        open_loss(LOSS_ODU);
+      end
+      default: begin
+        wait (presetn);
+        repeat (5) @(posedge pclk);
+        @(negedge pclk);
+        #(0.05);
+        presetn  = 0;
+        width_ns = APB_RESET_NS;
+        name     = "presetn";
+      end
+    endcase
+    note($sformatf("%s asserted again in the drop state after its release", name));
+    #(width_ns);
+    release_with_accesses(which);
   endtask
 
   // A reset is taken mid-packet once a fifth of the packets are sent. The
@@ -2196,7 +2254,10 @@ module bijapur_gfp_tb;
     note($sformatf("pkt_rst_n asserted, client %0d packet %0d beat %0d of %0d, frame started %0d",
                    c, pkt_order[drive_packet], drive_beat, pkt_beats[drive_packet], loss_must_deliver[c] >= 0));
     repeat (24) @(negedge pkt_clk);
-    release_with_accesses(0);
+    fork
+      release_with_accesses(0);
+      reset_in_drop(0);
+    join
     reset_pkt_unstarted(0, -1, c);
     reset_pkt_unstarted(1, c, c);
   endtask
@@ -2307,7 +2368,10 @@ module bijapur_gfp_tb;
     open_loss(LOSS_ODU);
     note("odu_rst_n asserted");
     repeat (20) @(negedge odu_clk);
-    release_with_accesses(2);
+    fork
+      release_with_accesses(2);
+      reset_in_drop(2);
+    join
   endtask
 
   // Pick order after an egress reset
@@ -2413,7 +2477,10 @@ module bijapur_gfp_tb;
     apb_psel    = 0;
     apb_penable = 0;
     hold_reset(apb_low_ns);
-    release_with_accesses(3);
+    fork
+      release_with_accesses(3);
+      reset_in_drop(3);
+    join
 
     // configuration kept
     for (int i = 0; i < num_clients; i++) begin
