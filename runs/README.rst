@@ -28,6 +28,8 @@ route-10   602fa69     8     detailed     +14.6     0         +7.7             0
                              route
 route-11   41d25bd     8     clock trim   +8.1      0         +8.0             0         0      10,590    72,872
                              after route
+route-12   24b77a8     8     clock trim   +19.1     0         +8.0             0         0      10,571    72,836
+                             after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together.
@@ -44,7 +46,9 @@ The records are:
 * route-9.rst: the first routed pass, its targets, triage and first sign-off groups
 * route-10.rst: the second routed pass and the first full sign-off run
 * route-11.rst: ``make signoff`` from a clean checkout of aa3ba8c, SIGNOFF PASS, RTL freeze
+* route-12.rst: ``make signoff`` at 6d69d21 after the reset-group and staging fixes, SIGNOFF PASS
+  with every own script passing
 
-``signoff.csv`` holds the main figures of route-11. It is written by the sign-off command with
+``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
 it.
