@@ -204,3 +204,53 @@ The findings that need a layout were shown by the runs below, recorded in ``runs
    * - R12
      - route-11's target check read 54.06% in the specification's measure before placement, and
        sign-off read 54.33% on the layout.
+
+4. Findings of the first full pass
+==================================
+
+The first full sign-off pass and a reading of the design after it gave the findings below. The
+runs of ``make bench-directed`` and ``make bench-clients`` are named by run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - F1
+     - Started with every flop unknown, the placed netlist kept each reset group's request, drop
+       and synchronizer flops unknown through every reset, because they formed a loop without a
+       reset, and five APB reads never ended.
+     - high
+     - A local reset sets the request and clears the drop state on every edge, and the group's
+       own clear waits for the release (specification, section 4.2).
+     - four-state check on the RTL, eight random starts, the placed and the final netlists;
+       ``reset_pkt``, ``reset_odu`` and ``reset_apb`` with a second reset in the drop state
+   * - F2
+     - A ``RATE`` of 65,535 written in mid-traffic to a client with a 4-word staging region set
+       a 16-word target, and the staging writes overran 12 of the client's unread words.
+     - high
+     - The staging target is held to the client's staging region.
+     - ``rate_region``
+   * - F3
+     - The refill loop was estimated at 17 to 19 ns against the 17 ns on which the staging target
+       rested. Measured, it takes up to 14 ``odu_clk`` cycles (17.10 ns).
+     - medium
+     - The target drains 14 ``odu_clk`` cycles, and the region table follows (specification,
+       sections 2.4 and 6.1).
+     - ``refill_loop``, 8,255 loops through every clock phase with no underrun
+   * - F4
+     - The interface accepts 8 to 16 clients, but only 8 had been simulated.
+     - medium
+     - None needed in the design. The bench's own ingress check raced its driver on client 15's
+       flush beat, and was corrected.
+     - ``make bench-clients``: the workload, ``reset_odu`` and ``resize`` at 12 and 16 clients
+   * - F5
+     - Five mutants survived route-11's bench, one of them (``c2_valid`` in the encapsulator)
+       observable through ``FRAME_CNT``.
+     - low
+     - Better bench checks, or a recorded proof of equivalence (``make mutant-proofs``).
+     - ``stage_odd`` for ``c2_valid``; the other survivors as ``runs/route-12.rst`` lists them
