@@ -11,11 +11,9 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below name the run that made them. route-11 is
-the last full sign-off run, and the release run will replace its figures.
-
-The block is not signed off. The sign-off command passed route-11 in both modes at SS, TT and FF,
-but the four-state check of the placed netlist failed (section 12).
+sizes and floorplan in the specification. Figures below name the run that made them, route-12,
+the last full sign-off run, in which the sign-off command passed the block in both modes at SS, TT
+and FF and every own script of the project passed.
 
 1. Views
 ========
@@ -73,7 +71,7 @@ must fill.
 ===================
 
 The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In route-11 the core of 31,985 um2 held 68,123 standard cells, 4,741 taps and the eight
+rectangle. In route-12 the core of 31,985 um2 held 68,087 standard cells, 4,741 taps and the eight
 macros. The pins are placed by interface as listed below. The exact positions are in the LEF view.
 
 =======  =================================================================  =====  ========
@@ -111,7 +109,7 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-route-11 gave 0.999% (6.99 mV) on VDD and 0.982% on VSS, and a total power of 96.57 mW.
+route-12 gave 0.998% (6.98 mV) on VDD, and a total power of 96.53 mW.
 
 5. Clocks
 =========
@@ -132,12 +130,11 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew
-and 350 ps of insertion delay at SS. In route-11 the worst skew was 69.1 ps (``core_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, was reached 293.2 ps
-after its pin at SS. The
-four functional trees are built to one common insertion delay, within 20 ps at SS and FF (7.2 and
-7.5 ps in route-11), because in ``shift`` every crossing between them is a hold path on
-``scan_clk``.
+and 350 ps of insertion delay at SS. In route-12 the worst skew was 64.5 ps (``core_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, was reached 320.3 ps
+after its pin at SS. The four functional trees are built to one common insertion delay, within
+20 ps at SS and FF (8.7 and 5.8 ps in route-12), because in ``shift`` every crossing between them
+is a hold path on ``scan_clk``.
 
 6. Resets
 =========
@@ -217,7 +214,7 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 10.4 ps to spare at SS in route-11.
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 21.8 ps to spare at SS in route-12.
 Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that keeps
 running through a reset of the block samples the change asynchronously. Release is synchronized
 to the port's own clock.
@@ -308,8 +305,8 @@ period with 4.0 ns budgets on every port. Capture is not a timed mode, and the b
 self-test.
 
 Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
-chain passes from one clock tree to another. In route-11 the chains held 905 to 906 flops each,
-14,493 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
+chain passes from one clock tree to another. In route-12 the chains held 903 to 904 flops each,
+14,461 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
 netlist shifted through every chain. The chain order is set by placement, so it is given by the
 scan description and the netlist of each run, not fixed in advance.
 
@@ -347,38 +344,37 @@ model with the pins and function of the Liberty view.
 Hold is closed by class (specification, section 10.2), and the hold triage sorts every
 hold-repaired endpoint of the final layout into one of six classes. For each class it gives the
 endpoint count, the worst hold slack before and after repair in both modes at SS and FF, and the
-area of the hold cells. The triage of the release run is handed over with the views, and replaces
-the figures below.
+area of the hold cells. Before repair is the tree stage's database just ahead of its repair, with
+placement parasitics, and after repair is the final layout.
 
-In route-11 the repair used 5,580 hold cells of 448.6 um2, 4.24% of the standard-cell area against
-the budget of 8%, and sign-off's worst hold was +5.7 ps, at a staging memory's data input in
-``func`` at FF. The triage of route-11 split the area as listed below. It recorded no slack before
-repair, and fields marked n/r were not recorded.
+In route-12 the repair used 5,633 hold cells of 451.7 um2, 4.27% of the standard-cell area against
+the budget of 8%, and sign-off's worst hold was +4.2 ps, at a data input of buffer bank 1 in
+``func`` at FF. The triage split the cells as listed below, with the worst hold slack at FF in ps
+before and after repair, the worse of the two modes. The full table is in ``runs/``.
 
-=================  =========  ========  =====  ===================
-Class              Endpoints  Area um2  Share  Worst hold at FF
-=================  =========  ========  =====  ===================
-scan hop           n/r        n/r       75.6%  n/r
-within a domain    n/r        n/r       10.9%  n/r
-macro pin          399        32.0      7.1%   +10.1 ps
-domain crossing    218        27.1      6.0%   n/r
-port               0          0.0       0.0%   none
-untimed            n/r        n/r       n/r    none
-=================  =========  ========  =====  ===================
+=================  =========  =====  ========  =====  ==============  ==============
+Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
+=================  =========  =====  ========  =====  ==============  ==============
+scan hop           3,650      4,292  334.7     74.1%  -13.7           +11.5
+within a domain    1,073      729    42.0      9.3%   -0.6            +17.2
+domain crossing    249        336    28.7      6.4%   -10.1 (shift)   +13.8 (shift)
+macro pin          350        474    23.4      5.2%   -27.4           +8.9
+port               16         220    20.8      4.6%   +17.1 (shift)   +188.5 (shift)
+untimed            14,477     24     2.0       0.4%   none            none
+=================  =========  =====  ========  =====  ==============  ==============
 
-route-11's triage counted the first flop of each chain, which ``scan_in`` feeds, as a scan hop.
-Under the classes of the specification that path is a port path, so the release run's table will
-show those 16 endpoints in the port row.
+The port endpoints are the first flops of the chains, which ``scan_in`` feeds. They needed no
+repair under the shift constraints, and took 220 cells because the layout flow times those inputs
+more harshly. The macro-pin row's worst after repair comes from the triage's own timer sessions,
+and sign-off's +4.2 ps on bank 1 is lower.
 
 12. Open items
 ==============
 
-The items below were open after route-11.
+The items below are open after route-12.
 
-* The four-state check of the placed netlist fails: started with every flop unknown, the reset
-  groups' handshake flops stay unknown and some APB reads never end. The RTL and eight random
-  two-state starts pass. The item stands in the project's pending list, and the block is not
-  signed off until it passes.
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* The hold triage table of the release run, with slack before and after repair, is still to come.
+* Three control-logic mutants survive the bench and are not proved equivalent (the record lists
+  them).
+* The refill loop was measured in simulation without wire delay (specification, section 2.4).
