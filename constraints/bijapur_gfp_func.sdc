@@ -104,8 +104,10 @@ set_output_delay {*}$apb_outside -max 4000.0 $scan_outputs
 set_output_delay {*}$apb_outside -min 0.0    $scan_outputs
 
 # The scan outputs only mirror the last flop of each chain in functional mode,
-# and nothing reads them there. The tester times them in shift mode.
-set_false_path -from [get_clocks {core_clk pkt_clk odu_clk pclk}] -to $scan_outputs
+# and nothing reads them there. The tester times them in shift mode. A chain
+# that ends on a pclk flop keeps its path timed against the pclk budget, so no
+# exception lies inside one clock.
+set_false_path -from [get_clocks {core_clk pkt_clk odu_clk}] -to $scan_outputs
 
 # ------------------------------------------------------------------------------
 # Asynchronous resets

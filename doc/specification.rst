@@ -453,13 +453,12 @@ analysis that sets each mode is listed too, because it removes the other mode's 
    * - E3
      - ``set_false_path``
      - ``func``
-     - ``core_clk``, ``pkt_clk``, ``odu_clk``, ``pclk``
+     - ``core_clk``, ``pkt_clk``, ``odu_clk``
      - ``scan_out[15:0]``
      - ``scan_out`` only mirrors the last flop of its chain, nothing reads it in ``func``, and the
        tester reads it in ``shift``, where it is timed at 4.0 ns. Scheme "other" in the crossing
-       list. From ``pclk`` the path lies within one clock (the output budget is on ``pclk``), and
-       no proof or testbench assertion covers it. Whether a chain ends on a ``pclk`` flop is set
-       by stitching.
+       list. The output budget is on ``pclk``, so a chain that ends on a ``pclk`` flop stays timed
+       against it, and the exception never lies inside one clock.
    * - E4
      - ``set_max_delay 800.0 -ignore_clock_latency``
      - ``func``
