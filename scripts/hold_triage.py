@@ -294,7 +294,8 @@ def rst_text(rows, sessions, total_area, buffer_count, run, after, before):
         if rows[name]['worst_endpoint']:
             lines.append(f"* {name}: ``{rows[name]['worst_endpoint']}``")
     lines += [''] + textwrap.wrap(f'This file was written by ``scripts/hold_triage.py`` (``make triage``) from the '
-                                  f'timer figures of ``{reference["database"]}`` and ``{before_database}``.', 100)
+                                  f'timer figures of ``{os.path.relpath(reference["database"])}`` and '
+                                  f'``{os.path.relpath(before_database)}``.', 100)
     return lines
 
 
