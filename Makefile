@@ -31,7 +31,10 @@ all: final
 # ------------------------------------------------------------------------------
 # A stage reruns only when the hash of its inputs changes. Each stamp holds
 # the hash of the input files and settings, and is rewritten only when that
-# hash differs, so make sees a newer stamp only after a real change.
+# hash differs, so make sees a newer stamp only after a real change. A stage
+# that runs removes the next stage's stamp, because the flow deletes the later
+# stages' files and make, which looked for them before the run, would still
+# take them as present when the stage's output came out unchanged.
 
 STAMPS := $(BUILD)/stamps
 
@@ -76,6 +79,7 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	python3 flow/floorplan.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(KIT_LEFS)) \
 	    --tcl $(BUILD)/floorplan/floorplan.tcl --mk $(BUILD)/floorplan/floorplan.mk
 	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
+	rm -f $(STAMPS)/place.sha
 	mkdir -p $(ORFS_RESULTS)
 	cp $(NETLIST) $(ORFS_RESULTS)/1_2_yosys.v
 	echo 'source $(abspath $(FLOW_SDC))' > $(ORFS_RESULTS)/1_2_yosys.sdc
@@ -98,7 +102,7 @@ place: $(BUILD)/place/timing.rpt
 
 $(PLACE_DEF) $(PLACE_NETLIST) &: $(STAMPS)/place.sha
 	mkdir -p $(BUILD)/place
-	rm -f $(ORFS_RESULTS)/3_* $(ORFS_LOGS)/3_* $(ORFS_REPORTS)/3_*
+	rm -f $(ORFS_RESULTS)/3_* $(ORFS_LOGS)/3_* $(ORFS_REPORTS)/3_* $(STAMPS)/cts.sha
 	$(call run_flow,place,1_2_yosys.v 1_2_yosys.sdc 2_floorplan.odb 2_floorplan.sdc)
 	$(call run_layout,flow/write_views.tcl,$(BUILD)/place/write_views.log,\
 	    VIEW_ODB=$(PLACE_ODB) VIEW_DEF=$(PLACE_DEF) VIEW_VERILOG=$(PLACE_NETLIST))
@@ -136,7 +140,7 @@ cts: $(BUILD)/cts/timing.rpt
 
 $(CTS_ODB): $(STAMPS)/cts.sha
 	mkdir -p $(BUILD)/cts
-	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_* $(ORFS_REPORTS)/4_*
+	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_* $(ORFS_REPORTS)/4_* $(STAMPS)/grt.sha
 	$(call run_flow,cts,$(PLACE_FILES))
 
 $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
@@ -156,7 +160,7 @@ global-route: $(BUILD)/grt/timing.rpt
 
 $(GRT_ODB): $(STAMPS)/grt.sha
 	mkdir -p $(BUILD)/grt
-	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_* $(ORFS_REPORTS)/5_*
+	rm -f $(ORFS_RESULTS)/5_* $(ORFS_LOGS)/5_* $(ORFS_REPORTS)/5_* $(STAMPS)/route.sha
 	$(call run_flow,grt,$(CTS_FILES))
 
 $(BUILD)/grt/timing.rpt: $(GRT_ODB) flow/report_stage.tcl $(SHIFT_SDC)
@@ -179,6 +183,7 @@ route: $(BUILD)/route/timing.rpt
 $(ROUTE_ODB): $(STAMPS)/route.sha
 	mkdir -p $(BUILD)/route
 	rm -f $(ORFS_RESULTS)/5_2_* $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_LOGS)/5_2_* $(ORFS_LOGS)/5_3_*
+	rm -f $(STAMPS)/trim.sha
 	$(call run_flow,route,$(GRT_FILES))
 	mv $(ORFS_RESULTS)/5_route.odb $@
 
@@ -198,6 +203,7 @@ trim: $(BUILD)/trim/timing.rpt
 
 $(TRIM_ODB): $(STAMPS)/trim.sha
 	mkdir -p $(BUILD)/trim
+	rm -f $(STAMPS)/final.sha
 	$(call run_layout,flow/clock_trim.tcl,$(BUILD)/trim/clock_trim.log,TRIM_IN=$(ROUTE_ODB) TRIM_OUT=$@ \
 	    TRIM_SDC=$(FLOW_SDC) TRIM_REPORT=$(BUILD)/trim/clock_trim.rpt TRIM_SLOW_LIBERTY='$(SLOW_LIBERTY)' \
 	    TRIM_FAST_LIBERTY='$(FAST_LIBERTY)' PLATFORM_DIR=$(KIT))
