@@ -126,6 +126,16 @@ endef
 comma := ,
 
 # ------------------------------------------------------------------------------
+# Mutant proofs
+# ------------------------------------------------------------------------------
+# Each surviving mutant that is held to be equivalent is rebuilt from the RTL
+# by its stated edit and proved equal to it. $(1) work folder.
+
+define run_mutant_proofs
+	python3 tools/mutant_proof.py --build $(1) --threads $(THREADS)
+endef
+
+# ------------------------------------------------------------------------------
 # Versions
 # ------------------------------------------------------------------------------
 
