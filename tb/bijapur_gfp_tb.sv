@@ -2638,6 +2638,95 @@ module bijapur_gfp_tb;
     return int'($ceil(real'(rate) * REFILL_LOOP_NS / ODU_PERIOD / 65536.0)) + 2;
   endfunction
 
+  // Frame cut at its last word
+  // With the client's requests held, staging holds its target and nothing of
+  // the client is in flight. Single requests then draw the stream forward
+  // until the refill that one more request causes is the last word of the
+  // frame in progress. That request and the disable are placed so that this
+  // word is in the encapsulator's last stage in the first core_clk cycle
+  // with ENABLE low. The word never enters staging, so FRAME_CNT must not
+  // count its frame. The read count changes two odu_clk edges after the
+  // request is sampled, and the word reaches the last stage eleven core_clk
+  // edges after the first edge that sees the change, two of them in the
+  // synchronizer. ENABLE falls ten core_clk edges after the first edge that
+  // follows the start of the access.
+  localparam int CUT_READ_ODU_EDGES = 2;
+  localparam int CUT_REFILL_EDGES   = 11;
+  localparam int CUT_DISABLE_EDGES  = 10;
+
+  realtime last_odu_edge_ns = 0.0;
+  realtime last_core_edge_ns = 0.0;
+
+  always @(posedge odu_clk)
+    last_odu_edge_ns = $realtime;
+
+  always @(posedge core_clk)
+    last_core_edge_ns = $realtime;
+
+  function automatic realtime next_core_edge(realtime at_ns);
+    return last_core_edge_ns + $ceil((at_ns - last_core_edge_ns) / core_period) * core_period;
+  endfunction
+
+  task automatic single_request(int c);
+    longint delivered;
+    delivered = egress_words[c];
+    @(posedge odu_clk);
+    request_forced_client = c;
+    request_forced        = 1;
+    repeat (8) @(posedge odu_clk);
+    if (egress_words[c] != delivered + 1)
+      fail($sformatf("a single request of client %0d delivered %0d words", c, egress_words[c] - delivered));
+    #(40.0);
+  endtask
+
+  task automatic disable_on_last_word(int c);
+    logic [31:0] frames_before, frames_after;
+    realtime     start_ns, edge_ns, request_ns, change_ns;
+    int          target, steps;
+    bit          placed;
+    target = staging_target(cfg_rate[c]);
+    steps  = 0;
+    while (rx_payload[c] && (rx_left[c] + 15) / 16 > target + 1 && steps < 64) begin
+      single_request(c);
+      steps++;
+    end
+    if (!rx_payload[c] || (rx_left[c] + 15) / 16 != target + 1) begin
+      fail($sformatf("client %0d: no frame ends in the next refill after %0d single requests", c, steps));
+      apb_write(client_reg(c, REG_CTRL), 32'h0);
+      return;
+    end
+    apb_read(client_reg(c, REG_FRAMES), frames_before);
+
+    // find an access start whose disable meets the refill
+    placed = 0;
+    while (!placed) begin
+      @(negedge pclk);
+      start_ns = $realtime + APB_PERIOD;
+      edge_ns  = next_core_edge(start_ns) + (CUT_DISABLE_EDGES - CUT_REFILL_EDGES) * core_period;
+      for (int j = 2; j < 64 && !placed; j++) begin
+        request_ns = last_odu_edge_ns + j * ODU_PERIOD;
+        change_ns  = request_ns + CUT_READ_ODU_EDGES * ODU_PERIOD;
+        if (change_ns > edge_ns - core_period + 0.05 && change_ns < edge_ns - 0.05)
+          placed = 1;
+      end
+    end
+    fork
+      begin
+        #(request_ns - ODU_PERIOD - $realtime);
+        request_forced_client = c;
+        request_forced        = 1;
+      end
+      apb_write(client_reg(c, REG_CTRL), 32'h0);
+    join
+    #(50.0);
+    apb_read(client_reg(c, REG_FRAMES), frames_after);
+    note($sformatf("client %0d disabled as the last word of frame %0d reached staging, after %0d single requests; FRAME_CNT %0d, then %0d",
+                   c, rx_next[c], steps, frames_before, frames_after));
+    if (frames_after != frames_before)
+      fail($sformatf("client %0d FRAME_CNT counts a frame whose last word met the disable before staging (%0d, then %0d)",
+                     c, frames_before, frames_after));
+  endtask
+
   task automatic run_reenable();
     logic [31:0] value;
     realtime give_up;
@@ -2669,7 +2758,8 @@ module bijapur_gfp_tb;
       #(50.0);
     driver_hold[c] = 1;
     give_up = $realtime + 3000.0;
-    while (!(rx_payload[c] && egress_words[c] % cfg_stg_size[c] != 0) && $realtime < give_up)
+    while (!(rx_payload[c] && egress_words[c] % cfg_stg_size[c] != 0 && (rx_left[c] + 15) / 16 > staging_target(cfg_rate[c]) + 6)
+           && $realtime < give_up)
       @(negedge odu_clk);
     request_hold[c] = 1;
     offset = int'(egress_words[c] % cfg_stg_size[c]);
@@ -2678,13 +2768,13 @@ module bijapur_gfp_tb;
     if (offset == 0 || !rx_payload[c])
       fail($sformatf("client %0d could not be stopped mid-frame with its read offset in mid-region", c));
     #(200.0);
+
+    // disable on a frame's last word, check it is not served, move the region
+    bench_live[c] = 0;
+    disable_on_last_word(c);
     for (int i = 0; i < HISTORY_WORDS; i++)
       stale_words[i] = recent_words[c][i];
     stale_client = c;
-
-    // disable, check it is not served, move the region
-    bench_live[c] = 0;
-    apb_write(client_reg(c, REG_CTRL), 32'h0);
     polls = 0;
     do begin
       apb_read(client_reg(c, REG_STATUS), value);
