@@ -21,7 +21,7 @@ include scripts/checks.mk
 
 .PHONY: final-picture signoff
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
-        test-check-flow equivalence early picture versions clean FORCE
+        test-check-flow equivalence mutant-proofs early picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -268,6 +268,10 @@ test-check-floorplan:
 	echo "check_floorplan failed on the bad floorplan as it should"
 
 # The placed netlist against the RTL as written, with scan held off.
+# Surviving mutants held to be equivalent, each proved equal to the RTL.
+mutant-proofs:
+	$(call run_mutant_proofs,build/mutant_proofs)
+
 equivalence: $(PLACE_NETLIST)
 	mkdir -p $(BUILD)/equivalence
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(PLACE_NETLIST),$(BUILD)/synth/stages)
