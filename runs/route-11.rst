@@ -176,11 +176,13 @@ covers those pins. Sign-off hold passed at every corner.
   ==========================  ==============================================================
   Mutant                      Finding
   ==========================  ==============================================================
-  ``packet_buffer.sv`` 642    Equivalent. The pad-7 comparator also fires for pad 15, whose
-                              own arm decides ``crc_start`` first.
-  ``gfp_encap.sv`` 92         Not caught. ``c2_valid`` stays high for a client disabled with
-                              a word in stage C2, and ``FRAME_CNT`` then counts as it would
-                              for a disable one cycle later, which no check can tell apart.
+  ``packet_buffer.sv`` 642    Equivalent, proved. The pad-7 comparator also fires for pad 15,
+                              whose later arm decides ``crc_start``. ``make mutant-proofs``
+                              proves the mutant's netlist equal to the original and to the
+                              mutated RTL (below).
+  ``gfp_encap.sv`` 92         Caught since by the ``stage_odd`` run, which disables a client
+                              as a frame's last word reaches stage C2, so ``FRAME_CNT`` must
+                              not count that frame.
   ``egress_port.sv`` 115      Equivalent. ``mem_raddr`` loads every cycle, but the memory is
                               read only with the registered hit, when both designs hold the
                               same address.
@@ -189,5 +191,17 @@ covers those pins. Sign-off hold passed at every corner.
   ``egress_staging.sv`` 112   Equivalent. ``core_base`` and ``core_last`` are loaded before
                               any use when the link leaves its off state.
   ==========================  ==============================================================
+  The proof of ``packet_buffer.sv`` 642 ended with these lines, shortened:
+
+  .. code-block:: text
+
+     mutant netlist against the original RTL: exit 0, Verdict: EQUIVALENT (exit 0): the Lean
+       checker accepted the certificate of mode replace, with registers free ... the run starts
+       from a reset, 4 ticks of clk: rst_n=0, ing_rst_n=0 ...; boxes, compared at their pins alone: 4
+     mutant netlist against the mutated RTL: exit 0, Verdict: EQUIVALENT (exit 0): ...
+
+  The proofs of ``packet_buffer.sv`` 1169 and ``egress_staging.sv`` 112 ended without an answer
+  (exit 2), so both stay survivors. After these changes the mutants check caught 29 of 30
+  mutants overall and 17 of 20 in the control logic.
 * A staging target follows ``RATE`` alone and can exceed the staging region, so software must keep
   ``RATE`` within what the region allows. This was found by reading the RTL and was not simulated.
