@@ -32,16 +32,25 @@ PROOFS = {
         "change": "the sign test of desc_ahead stuck at 1 in desc_pair_q of client 2",
         "clocks": ["clk"],
         "resets": ["rst_n", "ing_rst_n"],
+        "job":    {"unset_registers": "chosen_after_reset"},
+        "budget": 1800,
     },
+    # The region copy of a client is an output of the staging module, which a
+    # core_clk reset during the enable handshake leaves different while the
+    # client is inactive, so the proof takes the staging and the port together.
     "egress_staging_112": {
-        "module": "egress_staging",
-        "file":   "rtl/egress_staging.sv",
-        "line":   114,
-        "before": "core_last[c] <= 6'd0;",
-        "after":  "core_last[c] <= (c == 4 && core_load[c]) ? 6'(cfg_stg_size[7 * c +: 7] - 7'd1) : 6'd0;",
-        "change": "core_rst_n stuck at 1 in the load of core_last of client 4 (line 112)",
-        "clocks": ["core_clk", "odu_clk"],
-        "resets": ["core_rst_n", "core_stop_n", "core_clear_n", "odu_stop_n", "odu_clear_n"],
+        "module":  "egress_staging",
+        "top":     "egress_path",
+        "harness": "tb/proofs/egress_path.sv",
+        "file":    "rtl/egress_staging.sv",
+        "line":    114,
+        "before":  "core_last[c] <= 6'd0;",
+        "after":   "core_last[c] <= (c == 4 && core_load[c]) ? 6'(cfg_stg_size[7 * c +: 7] - 7'd1) : 6'd0;",
+        "change":  "core_rst_n stuck at 1 in the load of core_last of client 4 (line 112)",
+        "clocks":  ["core_clk", "odu_clk"],
+        "resets":  ["core_rst_n", "core_stop_n", "core_clear_n", "odu_stop_n", "odu_clear_n", "gate_n"],
+        "job":     {"control_rule": "off"},
+        "budget":  1800,
     },
     "egress_port_115": {
         "module":  "egress_port",
@@ -69,6 +78,22 @@ PROOFS = {
         "clocks": ["clk"],
         "resets": ["rst_n", "ing_rst_n"],
         "differs": True,
+    },
+
+    # Control: the egress port mutant compared at the module's own pins, where
+    # the read address is seen while the read enable is low, so this proof
+    # must fail.
+    "control_egress_port_115_pins": {
+        "module":    "egress_port",
+        "file":      "rtl/egress_port.sv",
+        "line":      119,
+        "before":    "mem_raddr    <= look_base + offset_now;",
+        "after":     "mem_raddr    <= look_base + offset_now; end else begin mem_raddr <= look_base + offset_now;",
+        "change":    "look_hit stuck at 1 as the load condition of mem_raddr, at the module's pins",
+        "clocks":    ["clk"],
+        "resets":    ["stop_n", "clear_n", "gate_n"],
+        "constants": [],
+        "differs":   True,
     },
 }
 
@@ -126,7 +151,7 @@ def synthesize(work, sources, top, output, threads):
         sys.exit(f"synthesis of the mutant failed:\n{tail(log)}")
 
 
-def prove(work, name, golden, top, clocks, resets, constants, threads, budget):
+def prove(work, name, golden, top, clocks, resets, constants, extra, threads, budget):
     job = work / f"{name}.yaml"
     libraries = ", ".join(f"'{library}'" for library in LIBERTY)
     job.write_text("\n".join([
@@ -143,6 +168,7 @@ def prove(work, name, golden, top, clocks, resets, constants, threads, budget):
         "coarse_cells: true",
         "golden_x: free",
         "constants: {" + ", ".join(f"{name}: 0" for name in constants) + "}" if constants else "",
+        *[f"{key}: {value}" for key, value in extra.items()],
         "hints: ['in/stages']",
         f"budget_wall_s: {budget}",
         f"threads: {threads}",
@@ -190,7 +216,8 @@ def main():
         print(f"{name}: {proof['file']}:{proof['line']}, {proof['change']}", flush=True)
         for golden, against in (("mutant.v", "mutated"), ("golden.v", "original")):
             status, verdict = prove(work, "against_" + against, golden, top, proof["clocks"], proof["resets"],
-                                    proof.get("constants", ["scan_en"]), arguments.threads, arguments.budget)
+                                    proof.get("constants", ["scan_en"]), proof.get("job", {}), arguments.threads,
+                                    proof.get("budget", arguments.budget))
             expected = 1 if differs and against == "original" else 0
             print(f"  mutant netlist against the {against} RTL: exit {status} (expected {expected})", flush=True)
             print(f"  {verdict.split('] ')[-1]}", flush=True)
