@@ -409,11 +409,13 @@ test-check-floorplan:
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
 
-# The placed netlist against the RTL as written, with scan held off.
-# Surviving mutants held to be equivalent, each proved equal to the RTL.
+# Surviving mutants held to be equivalent, each proved equal to the RTL, and
+# the controls that must be refused. The proofs take about an hour, so this
+# target runs by hand outside CI, after a mutants check that leaves survivors.
 mutant-proofs:
 	$(call run_mutant_proofs,build/mutant_proofs)
 
+# The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
 	mkdir -p $(BUILD)/equivalence
 	$(call run_equivalence,$(realpath $(BUILD))/equivalence,$(PLACE_NETLIST),$(BUILD)/synth/stages)
