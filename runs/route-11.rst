@@ -171,7 +171,8 @@ covers those pins. Sign-off hold passed at every corner.
 * The four-state check on the placed netlist, above.
 * After this run the bench gained a check of the pick order (d24927c), so that the pick-tree
   mutant that survived (``idle_ctrl.sv`` line 388) now fails the ``reset_odu`` run. The other
-  survivors were read against the RTL, not proved by a tool. They are listed below.
+  survivors were read against the RTL, and two of them were then proved by the equivalence
+  checker. They are listed below.
 
   ==========================  ==============================================================
   Mutant                      Finding
@@ -183,25 +184,47 @@ covers those pins. Sign-off hold passed at every corner.
   ``gfp_encap.sv`` 92         Caught since by the ``stage_odd`` run, which disables a client
                               as a frame's last word reaches stage C2, so ``FRAME_CNT`` must
                               not count that frame.
-  ``egress_port.sv`` 115      Equivalent. ``mem_raddr`` loads every cycle, but the memory is
-                              read only with the registered hit, when both designs hold the
-                              same address.
+  ``egress_port.sv`` 115      Equivalent, proved. ``mem_raddr`` loads every cycle, but the
+                              register file takes the address only with its read enable, the
+                              registered hit, when both designs hold the same address. The
+                              proof compares the port with the address shown only while the
+                              read enable is high. Compared at the module's own pins, the
+                              same mutant is refused, which is the proof's control.
   ``packet_buffer.sv`` 1169   Equivalent. It differs only for a negative ``desc_ahead``, when
                               the client cannot be chosen for a descriptor fetch.
   ``egress_staging.sv`` 112   Equivalent. ``core_base`` and ``core_last`` are loaded before
                               any use when the link leaves its off state.
   ==========================  ==============================================================
-  The proof of ``packet_buffer.sv`` 642 ended with these lines, shortened:
+  The proof script of ``make mutant-proofs`` was run entry by entry with two threads on commit
+  2e9e04c. The equivalence checker proved two mutants equal to the original RTL (exit 0),
+  refused both controls as it must (exit 1), and gave no answer for the other two (exit 2).
+  The table gives the time of each entry, both of its proofs together. The checker's lines,
+  shortened, are kept with the proof script in ``tools/mutant_proofs.rst``.
 
-  .. code-block:: text
+  ==============================  ==========  ============  ==============================
+  Entry                           Exit        Time (s)      Outcome
+  ==============================  ==========  ============  ==============================
+  ``egress_port.sv`` 115          0           5             equivalent
+  Control at the port's pins      1           3             refused, at ``mem_raddr[0]``
+  ``packet_buffer.sv`` 642        0           23            equivalent
+  Control with pad 8              1           610           refused, at ``pb_word[33]``
+  ``packet_buffer.sv`` 1169       2           1763          no answer, 1800 s budget
+  ``egress_staging.sv`` 112       2           1163          no answer, 1800 s budget
+  ==============================  ==========  ============  ==============================
 
-     mutant netlist against the original RTL: exit 0, Verdict: EQUIVALENT (exit 0): the Lean
-       checker accepted the certificate of mode replace, with registers free ... the run starts
-       from a reset, 4 ticks of clk: rst_n=0, ing_rst_n=0 ...; boxes, compared at their pins alone: 4
-     mutant netlist against the mutated RTL: exit 0, Verdict: EQUIVALENT (exit 0): ...
+  The proof of ``packet_buffer.sv`` 1169 let the registers that no reset sets take any value
+  after the reset, which the checker had suggested after the first attempt, and found neither
+  a proof nor a run in which the designs part. The proof of ``egress_staging.sv`` 112 now runs
+  on the staging and the egress port together, with their resets free, because the region copy
+  ``odu_last`` leaves the staging module as an output. A core_clk reset during the enable
+  handshake can copy a different ``core_last`` there, but only while the client is inactive,
+  and the next enable loads both again. The check of pulses on clocks and resets is off in
+  that proof, because of its two clocks. A second run of it by hand, with the unset registers
+  free after the reset as well, also ended without an answer after 953 s. Both mutants stay
+  survivors. Read against the RTL, neither shows at a port, so no bench check was written.
 
-  The proofs of ``packet_buffer.sv`` 1169 and ``egress_staging.sv`` 112 ended without an answer
-  (exit 2), so both stay survivors. After these changes the mutants check caught 29 of 30
-  mutants overall and 17 of 20 in the control logic.
+  The mutants check run again on commit 2e9e04c, with the RTL and the bench as before,
+  caught 29 of 30 mutants overall and 17 of 20 in the control logic. Its four survivors are
+  the four mutants above, two of them proved equivalent, which the check does not count.
 * A staging target follows ``RATE`` alone and can exceed the staging region, so software must keep
   ``RATE`` within what the region allows. This was found by reading the RTL and was not simulated.
