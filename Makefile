@@ -21,7 +21,7 @@ include scripts/checks.mk
 
 .PHONY: final-picture signoff views test-views
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
-        test-check-flow equivalence early picture versions clean FORCE
+        test-check-flow equivalence mutant-proofs early picture versions clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -414,6 +414,12 @@ test-check-floorplan:
 	    grep -q "FAIL $$rule" $(BUILD)/check_floorplan_bad.log || { echo "no $$rule failure seen"; exit 1; }; \
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
+
+# Surviving mutants held to be equivalent, each proved equal to the RTL, and
+# the controls that must be refused. The proofs take about an hour, so this
+# target runs by hand outside CI, after a mutants check that leaves survivors.
+mutant-proofs:
+	$(call run_mutant_proofs,build/mutant_proofs)
 
 # The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
