@@ -253,4 +253,6 @@ runs of ``make bench-directed`` and ``make bench-clients`` are named by run.
        observable through ``FRAME_CNT``.
      - low
      - Better bench checks, or a recorded proof of equivalence (``make mutant-proofs``).
-     - ``stage_odd`` for ``c2_valid``; the other survivors as ``runs/route-12.rst`` lists them
+     - ``stage_odd`` for ``c2_valid``; ``make mutant-proofs`` for ``packet_buffer.sv`` 642 and
+       ``egress_port.sv`` 115. ``packet_buffer.sv`` 1169 and ``egress_staging.sv`` 112 stay
+       survivors, with no answer from the checker (``runs/route-11.rst``)

@@ -375,6 +375,6 @@ The items below are open after route-12.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* Three control-logic mutants survive the bench and are not proved equivalent (the record lists
-  them).
+* Two control-logic mutants survive the bench and are not proved equivalent
+  (``runs/route-11.rst`` lists them).
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).

@@ -190,10 +190,12 @@ covers those pins. Sign-off hold passed at every corner.
                               proof compares the port with the address shown only while the
                               read enable is high. Compared at the module's own pins, the
                               same mutant is refused, which is the proof's control.
-  ``packet_buffer.sv`` 1169   Equivalent. It differs only for a negative ``desc_ahead``, when
-                              the client cannot be chosen for a descriptor fetch.
-  ``egress_staging.sv`` 112   Equivalent. ``core_base`` and ``core_last`` are loaded before
-                              any use when the link leaves its off state.
+  ``packet_buffer.sv`` 1169   Survivor, not proved. Read against the RTL, it differs only for
+                              a negative ``desc_ahead``, when the client cannot be chosen for
+                              a descriptor fetch.
+  ``egress_staging.sv`` 112   Survivor, not proved. Read against the RTL, ``core_last`` is
+                              loaded again before any use when the link leaves its off
+                              state.
   ==========================  ==============================================================
   The proof script of ``make mutant-proofs`` was run entry by entry with two threads on commit
   2e9e04c. The equivalence checker proved two mutants equal to the original RTL (exit 0),

@@ -151,7 +151,8 @@ diagnosed further.
   642 and ``gfp_encap.sv`` 92 in the overall draw, and ``egress_port.sv`` 115,
   ``packet_buffer.sv`` 1169 and ``egress_staging.sv`` 112 in the control logic. The bench of this
   run did not yet have the later check that catches the ``c2_valid`` mutant of ``gfp_encap.sv``
-  92.
+  92. Since then the equivalence checker has proved 642 and 115 equal to the RTL, and gave no
+  answer for 1169 and 112, which stay survivors (``runs/route-11.rst``).
 * The worst hold at FF is 1.5 ps below route-11's, on buffer bank 1's data inputs.
 * The refill loop figure has no wire delay in it. The two spare words of the target cover one more
   ``odu_clk`` cycle from the crossings.
