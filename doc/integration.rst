@@ -11,9 +11,9 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below name the run that made them, route-12,
-the last full sign-off run, in which the sign-off command passed the block in both modes at SS, TT
-and FF and every own script of the project passed.
+sizes and floorplan in the specification. Figures below come from the release run of release 1.0
+(commit e711dc3), in which the sign-off command passed the block in both modes at SS, TT and FF,
+also under its release bars, and every own script of the project passed.
 
 1. Views
 ========
@@ -71,8 +71,9 @@ must fill.
 ===================
 
 The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In route-12 the core of 31,985 um2 held 68,087 standard cells, 4,741 taps and the eight
-macros. The pins are placed by interface as listed below. The exact positions are in the LEF view.
+rectangle. In the release run the core of 31,985 um2 held 68,087 standard cells, 4,741 taps and the
+eight macros. The pins are placed by interface as listed below. The exact positions are in the LEF
+view.
 
 =======  =================================================================  =====  ========
 Edge     Ports                                                              Count  Layers
@@ -109,7 +110,7 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-route-12 gave 0.998% (6.98 mV) on VDD, and a total power of 96.53 mW.
+The release run gave 0.998% (6.98 mV) on VDD, and a total power of 96.53 mW.
 
 5. Clocks
 =========
@@ -129,12 +130,12 @@ Clock         Source                           Period         Edge    Drives
                                                                       ``test_mode`` is high
 ============  ===============================  =============  ======  ==========================
 
-The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew
-and 350 ps of insertion delay at SS. In route-12 the worst skew was 64.5 ps (``core_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, was reached 320.3 ps
-after its pin at SS. The four functional trees are built to one common insertion delay, within
-20 ps at SS and FF (8.7 and 5.8 ps in route-12), because in ``shift`` every crossing between them
-is a hold path on ``scan_clk``.
+The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
+350 ps of insertion delay at SS. In the release run the worst skew was 64.5 ps (``core_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, was reached 320.3 ps after
+its pin at SS. The four functional trees are built to one common insertion delay, within 20 ps at SS
+and FF (8.7 and 5.8 ps in the release run), because in ``shift`` every crossing between them is a
+hold path on ``scan_clk``.
 
 6. Resets
 =========
@@ -214,10 +215,10 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 21.8 ps to spare at SS in route-12.
-Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that keeps
-running through a reset of the block samples the change asynchronously. Release is synchronized
-to the port's own clock.
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 21.8 ps to spare at SS in the
+release run. Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that
+keeps running through a reset of the block samples the change asynchronously. Release is
+synchronized to the port's own clock.
 
 7.3 Egress latency
 ------------------
@@ -304,11 +305,11 @@ shifts, because ``shift`` is timed with the resets constant. Shift is timed at t
 period with 4.0 ns budgets on every port. Capture is not a timed mode, and the block has no memory
 self-test.
 
-Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
-chain passes from one clock tree to another. In route-12 the chains held 903 to 904 flops each,
-14,461 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
-netlist shifted through every chain. The chain order is set by placement, so it is given by the
-scan description and the netlist of each run, not fixed in advance.
+Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a chain
+passes from one clock tree to another. In the release run the chains held 903 to 904 flops each,
+14,461 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed netlist
+shifted through every chain. The chain order is set by placement, so it is given by the scan
+description and the netlist of each run, not fixed in advance.
 
 With ``test_mode`` high and ``scan_en`` low the block runs its function on ``scan_clk``, and the
 testbench brings it out of reset, programs a client over APB and reads its idle frames in that
@@ -347,10 +348,11 @@ endpoint count, the worst hold slack before and after repair in both modes at SS
 area of the hold cells. Before repair is the tree stage's database just ahead of its repair, with
 placement parasitics, and after repair is the final layout.
 
-In route-12 the repair used 5,633 hold cells of 451.7 um2, 4.27% of the standard-cell area against
-the budget of 8%, and sign-off's worst hold was +4.2 ps, at a data input of buffer bank 1 in
+In the release run the repair used 5,633 hold cells of 451.7 um2, 4.27% of the standard-cell area
+against the budget of 8%, and sign-off's worst hold was +4.2 ps, at a data input of buffer bank 1 in
 ``func`` at FF. The triage split the cells as listed below, with the worst hold slack at FF in ps
-before and after repair, the worse of the two modes. The full table is in ``runs/``.
+before and after repair, the worse of the two modes. The full table is
+``runs/release-1.0-triage.rst``.
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
@@ -371,7 +373,7 @@ and sign-off's +4.2 ps on bank 1 is lower.
 12. Open items
 ==============
 
-The items below are open after route-12.
+The items below are open in release 1.0.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).

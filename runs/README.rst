@@ -30,6 +30,8 @@ route-11   41d25bd     8     clock trim   +8.1      0         +8.0             0
                              after route
 route-12   24b77a8     8     clock trim   +19.1     0         +8.0             0         0      10,571    72,836
                              after route
+release-   24b77a8     8     clock trim   +19.1     0         +8.0             0         0      10,571    72,836
+1.0                          after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together.
@@ -48,6 +50,8 @@ The records are:
 * route-11.rst: ``make signoff`` from a clean checkout of aa3ba8c, SIGNOFF PASS, RTL freeze
 * route-12.rst: ``make signoff`` at 6d69d21 after the reset-group and staging fixes, SIGNOFF PASS
   with every own script passing
+* release-1.0.rst: ``make signoff`` and the release run on a clean checkout of e711dc3, SIGNOFF
+  PASS with nothing open, and release-1.0-triage.rst, its hold triage by class
 
 ``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of

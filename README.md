@@ -15,14 +15,21 @@ files.
 
 ![Routed layout, run route-12](runs/route-12.png)
 
-The picture is the routed layout of run route-12 without its wiring and fill, drawn by
-`flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west, the
-staging memories on the east above the keep-out (dark red) that holds the line-timing PLL. The
-green bars are the M9 supply straps.
+The picture is the routed layout of run route-12, which release 1.0 reproduced, without its wiring
+and fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO
+on the west, the staging memories on the east above the keep-out (dark red) that holds the
+line-timing PLL. The green bars are the M9 supply straps.
 
-**Status: signed off at route-12.** `make signoff` at 6d69d21 (run route-12) built the layout
-to the GDS, the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF, every own
-script passed, and `signoff/pending` is empty.
+**Release 1.0: signed off.** Release 1.0 is commit e711dc3, marked by the annotated tag `v1.0`.
+On a clean checkout of it, `make signoff` built the layout to the GDS, the sign-off command gave
+SIGNOFF PASS in both modes at SS, TT and FF, every own script passed and the hand-off views were
+built and read back. `signoff run signoff/bijapur_gfp.toml --release` then passed with nothing
+open, and `signoff/pending` is empty. The run is recorded in `runs/release-1.0.rst`. Closed in
+this release are the four-state check of the netlists, the staging target against its region and
+against the measured refill loop, the client range of 12 and 16, the hand-off views, the
+exception table and the hold triage by class. Open are two control-logic mutants that survive
+unproved, the worst hold at FF (+4.2 ps, 1.5 ps below route-11's), and figures on macro paths,
+which rest on typical-only views and are estimates.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
@@ -38,27 +45,27 @@ made it and the commit it ran on. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | route-12 bench, 6d69d21 |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | route-12 bench, 6d69d21 |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | route-12 bench, 6d69d21 |
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | release-1.0 bench, e711dc3 |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | release-1.0 bench, e711dc3 |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | release-1.0 bench, e711dc3 |
 | Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps | trial-8, 344347e |
-| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +32.0 / +294.6 / +287.1 ps | route-12, 6d69d21 |
-| Setup and hold, both modes, SS, TT and FF | met | worst setup +21.8 ps, worst hold +4.2 ps (sign-off slack, 39 of 39 items) | route-12, 6d69d21 |
-| Hold-repair cells | at most 8% of cell area | 4.27% | route-12, 6d69d21 |
-| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | route-12, 6d69d21 |
-| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | route-12, 6d69d21 |
-| Insertion spread of the four trees at SS / FF | 20 ps | 8.7 / 5.8 ps | route-12, 6d69d21 |
-| SLVT share of cells | at most 25% | 3.08% | route-12, 6d69d21 |
-| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | route-12, 6d69d21 |
-| Static IR drop per rail | 3% | 1.00% VDD | route-12, 6d69d21 |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | route-12, 6d69d21 |
-| Mutants caught, all / control logic | 85% / 70% | 93% / 85% | route-12, 6d69d21 |
-| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | route-12, 6d69d21 |
-| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists pass | route-12, 6d69d21 |
+| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +32.0 / +294.6 / +287.1 ps | release-1.0, e711dc3 |
+| Setup and hold, both modes, SS, TT and FF | met | worst setup +21.8 ps, worst hold +4.2 ps (sign-off slack, 39 of 39 items) | release-1.0, e711dc3 |
+| Hold-repair cells | at most 8% of cell area | 4.27% | release-1.0, e711dc3 |
+| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | release-1.0, e711dc3 |
+| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | release-1.0, e711dc3 |
+| Insertion spread of the four trees at SS / FF | 20 ps | 8.7 / 5.8 ps | release-1.0, e711dc3 |
+| SLVT share of cells | at most 25% | 3.08% | release-1.0, e711dc3 |
+| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | release-1.0, e711dc3 |
+| Static IR drop per rail | 3% | 1.00% VDD | release-1.0, e711dc3 |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | release-1.0, e711dc3 |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | release-1.0, e711dc3 |
+| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | release-1.0, e711dc3 |
+| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists pass | release-1.0, e711dc3 |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target now drains | refill_loop, 24b77a8 |
-| Cells as placed | about 50,000 | 72,836 with taps and macros | route-12, 6d69d21 |
+| Cells as placed | about 50,000 | 72,836 with taps and macros | release-1.0, e711dc3 |
 
-No figure misses its target. The run is recorded in `runs/route-12.rst`, and the figures that later runs are held to in `runs/signoff.csv`. The
+No figure misses its target. The run is recorded in `runs/release-1.0.rst`, and the figures that later runs are held to in `runs/signoff.csv`. The
 utilization row gives the floorplan's figure in the specification's measure and the layout's in
 sign-off's.
 
