@@ -3,8 +3,9 @@
 # hold_triage.py : hold-repaired endpoints by class, before and after repair
 # ------------------------------------------------------------------------------
 # An endpoint is classed by its worst hold path over both modes at FF, or at
-# the other corners where FF times none. A register is a flop or latch on one of the functional trees, and a scan input
-# is the SI pin of a scan flop or the D pin of a lockup latch.
+# the other corners where FF times none. A register is a flop or latch on one
+# of the functional trees, and a scan input is the SI pin of a scan flop or
+# the D pin of a lockup latch.
 #
 #   port             the path starts at an input port or ends at an output port
 #   macro pin        the path ends at a macro input or starts at a macro output

@@ -110,7 +110,10 @@ with a staging monitor bound in: a `RATE` above what a 4-word staging region ser
 mid-traffic, and the refill loop of one client at full rate, measured leg by leg. `make
 bench-clients` builds the testbench at 12 and 16 clients and runs the workload, an `odu_clk`
 reset and the resize at each. A failed run whose key stands in `signoff/pending` is reported
-open, and a run that cannot start fails. Both targets take under a minute.
+open, and a run that cannot start fails. Both targets take under a minute. The `pkt_clk` reset
+run is not among the client-range runs: run by hand at 16 clients it fails, because the generated
+resets case for 16 clients holds no packet of 20 beats or more, which that run needs to take its
+reset mid-packet. The `core_clk` and `pclk` resets passed at both counts when run by hand.
 
 Other targets:
 
