@@ -139,3 +139,11 @@ View                             Bytes
 * The worst hold at FF, +4.2 ps on buffer bank 1's data inputs, is 1.5 ps below route-11's.
 * Every figure on a macro path rests on the macros' typical views, and is an estimate.
 * The refill loop was measured without wire delay.
+* The reset groups' wait for the release before their own clear (``& ~local_rst`` in
+  ``clear_q``) shows at no port. A bench with that term removed in a copy of the RTL still passed
+  all twelve runs, because a side whose drop is interrupted is stopped and already cleared.
+* The first flops of the chains, behind ``scan_in``, took 220 hold cells that sign-off's shift
+  constraints do not need. The cause in the layout flow's constraints was not found.
+* The layout flow's own extracted stage reports take the platform's via resistances in a unit
+  1,000 times too small, so they read less resistance than sign-off's extraction. Sign-off's
+  figures are not affected. This was seen by reading the tool's settings and was not changed.
