@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture signoff views test-views
+.PHONY: final-picture signoff views test-views port-delays test-port-delays
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow equivalence mutant-proofs early picture versions clean FORCE
 .DELETE_ON_ERROR:
@@ -70,7 +70,7 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
-    flow/pdn.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE)))
+    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE)))
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -95,7 +95,7 @@ PLACE_ODB     := $(ORFS_RESULTS)/3_place.odb
 PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 
-$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) flow/scan_stitch.tcl flow/place_repair.tcl flow/config.mk \
+$(eval $(call content_stamp,place,$(FLOORPLAN_DEF) flow/scan_stitch.tcl flow/scan_procs.tcl flow/place_repair.tcl flow/config.mk \
     $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE)))
 
 place: $(BUILD)/place/timing.rpt
@@ -107,7 +107,7 @@ $(PLACE_DEF) $(PLACE_NETLIST) &: $(STAMPS)/place.sha
 	$(call run_layout,flow/write_views.tcl,$(BUILD)/place/write_views.log,\
 	    VIEW_ODB=$(PLACE_ODB) VIEW_DEF=$(PLACE_DEF) VIEW_VERILOG=$(PLACE_NETLIST))
 
-$(eval $(call content_stamp,timing,$(PLACE_DEF) flow/report_timing.tcl $(FUNC_SDC),$(SLOW_LIBERTY)))
+$(eval $(call content_stamp,timing,$(PLACE_DEF) flow/report_timing.tcl flow/layer_rc.tcl $(FUNC_SDC),$(SLOW_LIBERTY)))
 
 $(BUILD)/place/timing.rpt: $(STAMPS)/timing.sha
 	$(call run_layout,flow/report_timing.tcl,$(BUILD)/place/report_timing.log,\
@@ -134,7 +134,7 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-    $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+    flow/scan_restitch.tcl flow/scan_procs.tcl $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
 
 cts: $(BUILD)/cts/timing.rpt
 
@@ -142,6 +142,7 @@ $(CTS_ODB): $(STAMPS)/cts.sha
 	mkdir -p $(BUILD)/cts
 	rm -f $(ORFS_RESULTS)/4_* $(ORFS_LOGS)/4_* $(ORFS_REPORTS)/4_* $(STAMPS)/grt.sha
 	$(call run_flow,cts,$(PLACE_FILES))
+	python3 scripts/check_port_delays.py $(ORFS_RESULTS)/4_cts.sdc
 
 $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 	$(call STAGE_REPORT,$@,$(CTS_ODB),placement)
@@ -197,7 +198,7 @@ $(BUILD)/route/timing.rpt: $(ROUTE_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 
 TRIM_ODB := $(ORFS_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl $(FUNC_SDC) $(FLOW_SDC),))
+$(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),))
 
 trim: $(BUILD)/trim/timing.rpt
 
@@ -390,6 +391,22 @@ check-flow: $(BUILD)/place/timing.rpt
 	grep '^check' $(BUILD)/place/check_place.log | grep -v '^check pass macro'
 	! grep -E '$(FLOW_WARNINGS)' $(BUILD)/place/check_place.log
 
+# Every port delay that the flow writes after the trees counts from a
+# reference pin near its clock's mean arrival.
+TREE_SDC := $(addprefix $(ORFS_RESULTS)/,4_cts.sdc 5_1_grt.sdc 5_route.sdc 6_final.sdc)
+
+port-delays: $(FINAL_DEF)
+	python3 scripts/check_port_delays.py $(TREE_SDC)
+
+# The port delay check must fail on delays that count from the ideal edge.
+test-port-delays:
+	mkdir -p $(BUILD)
+	python3 scripts/check_port_delays.py tests/cases/port_delays_bad.sdc > $(BUILD)/port_delays_bad.log 2>&1 \
+	    && { echo "the port delay check passed stale delays"; exit 1; } || true
+	grep -q 'port delays: FAIL .*scan_in.0. (scan_clk, min) counts from the ideal clock edge' $(BUILD)/port_delays_bad.log
+	grep -q 'port delays: FAIL .*unparsed line' $(BUILD)/port_delays_bad.log
+	echo "the port delay check failed on the stale delays as it should"
+
 # The flow check must fail on constraints that match nothing and leave
 # endpoints unconstrained.
 test-check-flow: $(BUILD)/place/timing.rpt
@@ -440,7 +457,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
-            test-check-flow equivalence early check-floorplan test-check-floorplan
+            test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays
 
 # Each step runs in turn and CI stops at the first that fails. The time of
 # each step is printed with its result.
@@ -461,7 +478,7 @@ ci:
 # signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
-SIGNOFF_OWN  := scan-shift four-state targets triage bench-directed
+SIGNOFF_OWN  := port-delays scan-shift four-state targets triage bench-directed
 SIGNOFF_ARGS ?=
 
 signoff: final

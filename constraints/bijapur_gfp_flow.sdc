@@ -37,12 +37,20 @@ set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
 # too, that bound would cover shift paths of 4.0 ns on each side.
 set tester_inputs  [get_ports {ing_tvalid ing_tdata[*] ing_tkeep[*] ing_tlast ing_tdest[*]
                                 egr_req_valid egr_req_client[*]
-                                apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]
-                                scan_in[*] scan_en}]
+                                apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set tester_only    [get_ports {scan_in[*] scan_en}]
 set scan_outside   [at_mean_arrival scan_clk]
 
 set_input_delay  {*}$scan_outside -max 4000.0 -add_delay $tester_inputs
 set_input_delay  {*}$scan_outside -min 40.0   -add_delay $tester_inputs
+
+# The scan ports take no functional delay, so their delays here are set
+# without -add_delay. A second read once the trees stand then replaces the
+# delay counted from the ideal edge instead of keeping it beside the new one,
+# which left scan_in needing 300 ps of hold delay. Each side replaces only
+# its own side.
+set_input_delay  {*}$scan_outside -max 4000.0 $tester_only
+set_input_delay  {*}$scan_outside -min 40.0   $tester_only
 set_output_delay {*}$scan_outside -max 4000.0 -add_delay [all_outputs]
 set_output_delay {*}$scan_outside -min 0.0    -add_delay [all_outputs]
 
