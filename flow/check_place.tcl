@@ -10,7 +10,7 @@ foreach library $::env(REPORT_LIBERTY) {
 read_db $::env(REPORT_ODB)
 
 set sdc_warnings [with_output_to_variable sdc_text {read_sdc $::env(REPORT_SDC)}]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 set failures 0

@@ -26,7 +26,7 @@ foreach library $::env(TRIM_FAST_LIBERTY) {
     read_liberty -corner fast $library
 }
 read_db $::env(TRIM_IN)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # Shift is where all four trees share one clock and every crossing between
 # them is a hold path. Below its mux a tree is the same in both modes.

@@ -40,6 +40,9 @@ export GDS_ALLOW_EMPTY = fake.*
 # Corners
 # ------------------------------------------------------------------------------
 
+# Wire and via resistance, checked against the session's unit.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/layer_rc.tcl
+
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -10,7 +10,7 @@ foreach library $::env(REPORT_FAST_LIBERTY) {
     read_liberty -corner fast $library
 }
 read_db $::env(REPORT_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # The mode is timed by its own file, as sign-off reads it, with the port
 # delays counted from the trees.

@@ -7,7 +7,7 @@ foreach library $::env(REPORT_LIBERTY) {
 }
 read_db $::env(REPORT_ODB)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 set report [open $::env(REPORT_OUT) w]

@@ -107,7 +107,7 @@ if {$mode eq "none"} {
 if {$::env(FIGURES_SPEF) ne ""} {
     read_spef $::env(FIGURES_SPEF)
 } else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
+    source [file join [file dirname [info script]] .. flow layer_rc.tcl]
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
