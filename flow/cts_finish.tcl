@@ -286,6 +286,19 @@ while {[llength $pending]} {
 puts "cts finish: $trunks clock trunk nets on the double rule"
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+
+# The chains are stitched again along the trees before any hold repair, so
+# that the repair and the triage time the new hops. The new chain nets can
+# run long, and a new lockup latch stands on its flop until legalized.
+source [file join [file dirname [info script]] scan_restitch.tcl]
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

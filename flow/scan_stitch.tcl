@@ -13,150 +13,10 @@ set lockup_master     [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master     [$db findMaster BUFx4_ASAP7_75t_L]
 set dbu               [$block getDbUnitsPerMicron]
 
-# ------------------------------------------------------------------------------
-# Netlist helpers
-# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] scan_procs.tcl]
 
-proc is_scan_flop {inst} {
-    return [regexp {^SDF[HL]x} [[$inst getMaster] getName]]
-}
-
-proc is_register {inst} {
-    return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
-}
-
-proc output_terms {inst} {
-    set terms {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            lappend terms $iterm
-        }
-    }
-    return $terms
-}
-
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc term_centre {term} {
-    if {[string match *dbBTerm* $term]} {
-        set box [$term getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    return [centre [$term getInst]]
-}
-
-proc new_cell {master name location} {
-    set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-    $inst setLocation {*}$location
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc new_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
-proc pin_of {inst name} {
-    return [$inst findITerm $name]
-}
-
-# The register that drives a net, through buffers and inverters.
-proc driving_register {net} {
-    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} {
-            return NULL
-        }
-        set inst [$driver getInst]
-        if {[is_register $inst]} {
-            return $inst
-        }
-        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            return NULL
-        }
-        set net [[pin_of $inst A] getNet]
-    }
-    return NULL
-}
-
-# ------------------------------------------------------------------------------
-# Clock domains
-# ------------------------------------------------------------------------------
-# Each functional clock is followed from its port through the clock mux,
-# buffers and clock gates to the flops it reaches.
-
-array unset domain
-foreach clock $functional_clocks {
-    set port [$block findBTerm $clock]
-    if {$port eq "NULL"} {
-        error "scan stitch: no clock port $clock"
-    }
-    set pending [list [$port getNet]]
-    array unset seen
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {$net eq "NULL" || [info exists seen([$net getName])]} {
-            continue
-        }
-        set seen([$net getName]) 1
-        foreach iterm [net_loads $net] {
-            set inst [$iterm getInst]
-            set pin  [[$iterm getMTerm] getName]
-            if {[is_register $inst] || [[$inst getMaster] isBlock]} {
-                if {[is_scan_flop $inst] && $pin eq "CLK"} {
-                    set domain([$inst getName]) $clock
-                }
-                continue
-            }
-            foreach out [output_terms $inst] {
-                lappend pending [$out getNet]
-            }
-        }
-    }
-}
-
-set flops {}
-foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst]} {
-        if {![info exists domain([$inst getName])]} {
-            error "scan stitch: [$inst getName] is reached by no functional clock"
-        }
-        lappend flops $inst
-    }
-}
-
-# First stages of synchronizers: D comes from a register of another domain.
-array unset first_stage
-foreach inst $flops {
-    set source [driving_register [[pin_of $inst D] getNet]]
-    if {$source ne "NULL" && [info exists domain([$source getName])]
-        && $domain([$source getName]) ne $domain([$inst getName])} {
-        set first_stage([$inst getName]) 1
-    }
-}
+set flops [scan_domains $functional_clocks domain]
+first_stages $flops domain first_stage
 
 # ------------------------------------------------------------------------------
 # Order
@@ -176,7 +36,7 @@ foreach clock $functional_clocks {
         if {$domain([$inst getName]) ne $clock} {
             continue
         }
-        lassign [centre $inst] x y
+        lassign [inst_centre $inst] x y
         set row [expr {$y / $band}]
         set along [expr {$row % 2 ? -$x : $x}]
         lappend keyed [list $row $along $inst]
@@ -190,47 +50,8 @@ set order [concat $ordered(pkt_clk) \
                   [lrange $ordered(core_clk) $core_half end] \
                   $ordered(odu_clk)]
 
-set total [llength $order]
-set base  [expr {$total / $chain_count}]
-set extra [expr {$total % $chain_count}]
-
-# A chain never ends, and never hands over to a lockup latch, on the first
-# stage of a synchronizer: its output would then reach a second reader. Such a
-# flop trades places with the nearest earlier flop of its own domain.
-proc move_off_first_stage {position low} {
-    upvar order order domain domain first_stage first_stage
-    set name [[lindex $order $position] getName]
-    if {![info exists first_stage($name)]} {
-        return
-    }
-    for {set other [expr {$position - 1}]} {$other >= $low} {incr other -1} {
-        set candidate [[lindex $order $other] getName]
-        if {$domain($candidate) eq $domain($name) && ![info exists first_stage($candidate)]} {
-            set held [lindex $order $other]
-            lset order $other [lindex $order $position]
-            lset order $position $held
-            return
-        }
-    }
-    error "scan stitch: no flop to trade with synchronizer stage $name"
-}
-
-set chains {}
-set start 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set length [expr {$base + ($chain < $extra ? 1 : 0)}]
-    set stop [expr {$start + $length - 1}]
-    for {set position $start} {$position < $stop} {incr position} {
-        set here [[lindex $order $position] getName]
-        set next [[lindex $order [expr {$position + 1}]] getName]
-        if {$domain($here) ne $domain($next)} {
-            move_off_first_stage $position $start
-        }
-    }
-    move_off_first_stage $stop $start
-    lappend chains [list $start $stop]
-    set start [expr {$stop + 1}]
-}
+set total  [llength $order]
+set chains [cut_chains $chain_count]
 
 # ------------------------------------------------------------------------------
 # Port cells
@@ -306,7 +127,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     for {set position $start} {$position <= $stop} {incr position} {
         set inst [lindex $order $position]
         if {$previous ne "NULL" && $domain([$previous getName]) ne $domain([$inst getName])} {
-            set lockup [new_cell $lockup_master "scan_lockup_${chain}_$lockups" [centre $previous]]
+            set lockup [new_cell $lockup_master "scan_lockup_${chain}_$lockups" [inst_centre $previous]]
             [pin_of $lockup D] connect $serial
             [pin_of $lockup CLK] connect [[pin_of $previous CLK] getNet]
             set serial [new_net "scan_lockup_${chain}_${lockups}_q"]
