@@ -469,13 +469,44 @@ def case_xoff(n=model.NUM_CLIENTS):
     return case
 
 
+# Packets that the later pkt_rst_n resets cut
+RESET_CUT_BEATS = 20
+RESET_CUT_BYTES = WORD_BYTES * (RESET_CUT_BEATS - 1)
+
+
+def shorten_ahead_of_cuts(packets, most):
+    """Trims every packet ahead of a cut packet to most bytes, from the last
+    packet back, and returns how many it trimmed."""
+    trimmed = 0
+    for index in range(len(packets) - 1, 0, -1):
+        ahead = packets[index - 1]
+        if 1 + data_words(packets[index].length) >= RESET_CUT_BEATS and ahead.length > most:
+            ahead.length, ahead.payload = most, ahead.payload[:most]
+            trimmed += 1
+    return trimmed
+
+
 def case_resets(n=model.NUM_CLIENTS):
     rng = random.Random(1008)
     clients = equal_clients(n)
+    buf_words = clients[0].buf_size
     case = Case("resets", 1008, n,
                 "Moderate traffic on all clients for the reset runs.", clients)
-    longest = longest_packet(clients[0].buf_size)
+    longest = longest_packet(buf_words)
     queues = {c: random_packets(rng, c, 12, 128, longest) for c in range(n)}
+
+    # Regions too small for a cut packet at full rate
+    planted = 1 + data_words(longest) < RESET_CUT_BEATS
+    if planted:
+        for client, packets in queues.items():
+            for index in range(1, len(packets), 2):
+                packets[index] = make_packet(rng, client, RESET_CUT_BYTES)
+
+    # A packet held whole ahead of a cut packet must leave ing_xoff low.
+    largest = max(packet.length for packets in queues.values() for packet in packets)
+    most_ahead = WORD_BYTES * (buf_words - model.xoff_words(largest) - 1)
+    trimmed = sum(shorten_ahead_of_cuts(packets, most_ahead) for packets in queues.values())
+
     case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
     set_xoff(case)
     case.notes += [
@@ -507,6 +538,18 @@ def case_resets(n=model.NUM_CLIENTS):
         "presetn: traffic must match the expect files exactly, and the configuration "
         "reads back unchanged.",
     ]
+    if planted:
+        case.notes.append(
+            f"A region of {buf_words} words carries packets of at most {longest} bytes at "
+            f"full rate, fewer than {RESET_CUT_BEATS} beats. Every second packet of each "
+            f"client, from its second, is therefore {RESET_CUT_BYTES} bytes, so that the "
+            "pkt_rst_n run finds packets to cut.")
+    if trimmed:
+        case.notes.append(
+            f"{trimmed} packets ahead of a packet of {RESET_CUT_BEATS} beats or more are "
+            f"trimmed to {most_ahead} bytes. Held whole in its region, such a packet leaves "
+            "ing_xoff low, so the packet behind it can still be sent while requests for "
+            "the client are held.")
     return case
 
 

@@ -121,5 +121,33 @@ class CaseFilesTest(unittest.TestCase):
             self.assertEqual(received[:len(frames)], frames)
 
 
+# The pkt_clk reset run cuts packets of at least this many beats.
+CUT_BEATS = 20
+
+
+class ResetsCaseTest(unittest.TestCase):
+
+    def test_cut_packets_at_every_client_count(self):
+        """Two clients or more hold a cut packet that is not their last, and
+        every packet ahead of a cut packet, held whole, leaves ing_xoff low."""
+        for count in range(8, model.CLIENT_SLOTS + 1):
+            with self.subTest(clients=count):
+                case = make_cases.case_resets(count)
+                cut_clients = set()
+                for client in range(count):
+                    cfg = case.clients[client]
+                    words = [1 + model.data_words(packet.length)
+                             for packet in case.packets if packet.dest == client]
+                    for index, packet_words in enumerate(words):
+                        if packet_words < CUT_BEATS:
+                            continue
+                        if index > 0:
+                            self.assertLessEqual(words[index - 1], cfg.buf_size - cfg.xoff_words,
+                                                 f"client {client} packet {index - 1}")
+                        if index < len(words) - 1:
+                            cut_clients.add(client)
+                self.assertGreaterEqual(len(cut_clients), 2)
+
+
 if __name__ == "__main__":
     unittest.main()
