@@ -280,13 +280,14 @@ test-bench-directed:
 # ------------------------------------------------------------------------------
 # The block accepts 8 to 16 clients, and sign-off's runs build it at 8. The
 # testbench is built at 12 and 16 with cases written for each count into the
-# build folder: the sustained workload, an odu_clk reset alone in mid-traffic
-# and the hitless resize.
+# build folder: the sustained workload, the pkt_clk and odu_clk resets alone
+# in mid-traffic and the hitless resize.
 
 CLIENT_COUNTS     := 12 16
 CLIENT_CASES      := workload resets resize
-CLIENT_RUNS       := workload reset_odu resize
+CLIENT_RUNS       := workload reset_pkt reset_odu resize
 CLIENTS_workload  := +test=workload
+CLIENTS_reset_pkt := +test=reset_pkt +case=resets
 CLIENTS_reset_odu := +test=reset_odu +case=resets
 CLIENTS_resize    := +test=resize
 CLIENTS_DIR       := $(CHECKS)/clients
