@@ -247,7 +247,8 @@ runs of ``make bench-directed`` and ``make bench-clients`` are named by run.
      - medium
      - None needed in the design. The bench's own ingress check raced its driver on client 15's
        flush beat, and was corrected.
-     - ``make bench-clients``: the workload, ``reset_odu`` and ``resize`` at 12 and 16 clients
+     - ``make bench-clients``: the workload, ``reset_pkt``, ``reset_odu`` and ``resize`` at 12
+       and 16 clients
    * - F5
      - Five mutants survived route-11's bench, one of them (``c2_valid`` in the encapsulator)
        observable through ``FRAME_CNT``.

@@ -108,12 +108,13 @@ and the floorplan and scan check with its bad-input test.
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
 mid-traffic, and the refill loop of one client at full rate, measured leg by leg. `make
-bench-clients` builds the testbench at 12 and 16 clients and runs the workload, an `odu_clk`
-reset and the resize at each. A failed run whose key stands in `signoff/pending` is reported
-open, and a run that cannot start fails. Both targets take under a minute. The `pkt_clk` reset
-run is not among the client-range runs: run by hand at 16 clients it fails, because the generated
-resets case for 16 clients holds no packet of 20 beats or more, which that run needs to take its
-reset mid-packet. The `core_clk` and `pclk` resets passed at both counts when run by hand.
+bench-clients` builds the testbench at 12 and 16 clients and runs the workload, the `pkt_clk`
+and `odu_clk` resets and the resize at each. A failed run whose key stands in `signoff/pending`
+is reported open, and a run that cannot start fails. Both targets take under a minute. The
+`pkt_clk` reset run cuts packets of 20 beats or more, which the generated resets case holds at
+every client count from 8 to 16. On commit 5a8a44d, `make bench-clients THREADS=4` passed all
+eight runs in 17 s, and `make test-bench-clients` passed. Run by hand on the cases of commit
+20b2bbe, each of the four reset runs passed at every count from 8 to 16.
 
 Other targets:
 
@@ -124,7 +125,7 @@ Other targets:
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed` | the project's own sign-off scripts |
-| `make bench-clients` | the workload, an `odu_clk` reset and the resize at 12 and 16 clients |
+| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 and 16 clients |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
