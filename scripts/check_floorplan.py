@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------------------
 # check_floorplan.py : hold the layout to the floorplan and scan targets
 # ------------------------------------------------------------------------------
-"""Floorplan and scan targets of a placed Bijapur-GFP."""
+"""Floorplan and scan targets of a placed Bijapur-GFP, and its scan chains once routed."""
 
 import argparse
 import re
@@ -36,6 +36,8 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REGISTER = re.compile(r"^(SDF|DFF)")
 LOCKUP = re.compile(r"^DLL")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+TRACE_DEPTH = 64          # nets traced from one register to the next
+PROBLEMS_LISTED = 20
 
 failures = []
 
@@ -83,7 +85,7 @@ def read_lef(paths):
 
 def def_statements(path):
     """Sections of a DEF, each a list of its statements split into words."""
-    sections, current, statement = defaultdict(list), None, []
+    sections, current, statement, ended = defaultdict(list), None, [], False
     with open(path) as text:
         for line in text:
             words = line.split()
@@ -94,6 +96,8 @@ def def_statements(path):
                     current = words[0]
                 elif words[0] in ("DIEAREA", "UNITS", "ROW"):
                     sections[words[0]].append(words)
+                elif words[:2] == ["END", "DESIGN"]:
+                    ended = True
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == current:
                 current = None
@@ -102,6 +106,8 @@ def def_statements(path):
             if statement[-1] == ";":
                 sections[current].append(statement)
                 statement = []
+    if not ended:
+        raise SystemExit(f"check_floorplan: {path} ends before END DESIGN")
     return sections
 
 
@@ -141,10 +147,13 @@ class Layout:
                     at = words.index(status)
                     spot = (float(words[at + 2]) / self.dbu, float(words[at + 3]) / self.dbu)
             self.pins[name] = (layer, spot)
+        # Connections only, because the routed points that follow them in a
+        # final DEF would read as pins.
         self.nets = {}
         for words in sections["NETS"]:
             name = words[1]
-            members = re.findall(r"\( (\S+) (\S+) \)", " ".join(words))
+            connections = words[2:words.index("+")] if "+" in words else words[2:]
+            members = re.findall(r"\( (\S+) (\S+) \)", " ".join(connections))
             self.nets[name] = members
         self.blockages = []
         for words in sections["BLOCKAGES"]:
@@ -297,7 +306,10 @@ def check_pin_layers(layout):
 # Scan chains
 # ------------------------------------------------------------------------------
 
-def check_chains(layout):
+def check_chains(layout, final=False):
+    """On the final layout every flop and lockup latch must also be on a clock
+    tree, and each lockup latch on the tree of the flop before it, because the
+    trees are built after placement."""
     masters = layout.masters
     kind = {name: master for name, (master, place) in layout.components.items()}
     pin_net, driver, loads = {}, {}, defaultdict(list)
@@ -317,7 +329,8 @@ def check_chains(layout):
         pins = masters[kind[inst]]["pins"]
         return [pin_net[(inst, p)] for p, d in pins.items() if d == "OUTPUT" and (inst, p) in pin_net]
 
-    # Clock domain of each scan flop, from the clock ports through any cell.
+    # Clock domain of each scan flop and lockup latch, from the clock ports
+    # through any cell, the clock tree's buffers and gates included.
     domain = {}
     for clock in CLOCKS:
         pending, seen = [pin_net.get(("PIN", clock))], set()
@@ -330,14 +343,14 @@ def check_chains(layout):
                 if inst == "PIN":
                     continue
                 master = kind.get(inst, "")
-                if SCAN_FLOP.match(master) and pin == "CLK":
+                if (SCAN_FLOP.match(master) or LOCKUP.match(master)) and pin == "CLK":
                     domain[inst] = clock
                 if REGISTER.match(master) or LOCKUP.match(master) or layout.is_block(master):
                     continue
                 pending += outputs(inst)
 
     def source_register(net):
-        for _ in range(8):
+        for _ in range(TRACE_DEPTH):
             if net not in driver or driver[net][0] == "PIN":
                 return None
             inst = driver[net][0]
@@ -354,7 +367,7 @@ def check_chains(layout):
         found, pending, seen = [], [net], set()
         while pending:
             net = pending.pop()
-            if net is None or net in seen or len(seen) > 64:
+            if net is None or net in seen or len(seen) > TRACE_DEPTH:
                 continue
             seen.add(net)
             for inst, pin in loads[net]:
@@ -369,6 +382,9 @@ def check_chains(layout):
                     pending += outputs(inst)
         return found
 
+    def clock_driver(inst):
+        return driver.get(pin_net.get((inst, "CLK")), (None,))[0]
+
     flops = [name for name, master in kind.items() if SCAN_FLOP.match(master)]
     first_stage = set()
     for flop in flops:
@@ -376,7 +392,7 @@ def check_chains(layout):
         if source and domain.get(source) and domain.get(flop) and domain[source] != domain[flop]:
             first_stage.add(flop)
 
-    lengths, visited, problems, lockups = [], set(), [], 0
+    lengths, visited, problems, lockups, hops, shared = [], set(), [], 0, 0, 0
     for chain in range(CHAIN_COUNT):
         net, length, last, through_lockup = pin_net.get(("PIN", f"scan_in[{chain}]")), 0, None, False
         while True:
@@ -392,6 +408,9 @@ def check_chains(layout):
             if what == "lockup":
                 if last in first_stage:
                     problems.append(f"chain {chain} hands synchronizer first stage {last} to a lockup latch")
+                if final and last and domain.get(inst) != domain.get(last):
+                    problems.append(f"chain {chain} has lockup latch {inst} on {domain.get(inst, 'no tree')}, "
+                                    f"the flop before it on {domain.get(last, 'no tree')}")
                 through_lockup, lockups, net = True, lockups + 1, pin_net.get((inst, "Q"))
                 continue
             if inst in visited:
@@ -399,16 +418,34 @@ def check_chains(layout):
                 break
             if last and domain.get(last) != domain.get(inst) and not through_lockup:
                 problems.append(f"chain {chain} changes clock at {inst} without a lockup latch")
+            if last:
+                hops += 1
+                shared += clock_driver(last) is not None and clock_driver(last) == clock_driver(inst)
             visited.add(inst)
             last, through_lockup, length, net = inst, False, length + 1, pin_net.get((inst, "QN"))
         lengths.append(length)
 
+    if final:
+        unclocked = sorted(name for name, master in kind.items()
+                           if (SCAN_FLOP.match(master) or LOCKUP.match(master)) and name not in domain)
+        if unclocked:
+            problems.append(f"{len(unclocked)} scan flops and lockup latches on no clock tree, such as {unclocked[0]}")
+    longest, shortest = lengths.index(max(lengths)), lengths.index(min(lengths))
+    if lengths[longest] - lengths[shortest] > 1:
+        problems.append(f"chain {longest} holds {lengths[longest]} flops against {lengths[shortest]} "
+                        f"in chain {shortest}")
+
     missing = len(flops) - len(visited)
-    balanced = max(lengths) - min(lengths) <= 1
-    report("chains", not problems and missing == 0 and balanced and bool(flops),
+    report("chains", not problems and missing == 0 and bool(flops),
            f"{len(flops)} scan flops in chains of {min(lengths)} to {max(lengths)}, {lockups} lockup latches, "
            f"{missing} flops outside the chains"
            + (f"; {problems[0]}" if problems else "") + (f" and {len(problems) - 1} more" if len(problems) > 1 else ""))
+    for problem in problems[:PROBLEMS_LISTED]:
+        print(f"    {problem}")
+    if len(problems) > PROBLEMS_LISTED:
+        print(f"    and {len(problems) - PROBLEMS_LISTED} more")
+    if final:
+        print(f"info chains: {shared} of {hops} hops have both flops on the same last clock buffer")
 
 
 # ------------------------------------------------------------------------------
@@ -417,13 +454,27 @@ def check_chains(layout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
-    parser.add_argument("--placed", required=True, help="DEF after placement and stitching")
-    parser.add_argument("--config", required=True, help="the flow's settings")
+    parser.add_argument("--floorplan", help="DEF after the scan swap, before placement")
+    parser.add_argument("--placed", help="DEF after placement and stitching")
+    parser.add_argument("--config", help="the flow's settings")
+    parser.add_argument("--final", help="DEF of the final layout, held to the chains rule alone")
     parser.add_argument("--lef", action="append", required=True)
     args = parser.parse_args()
+    if not args.final and not (args.floorplan and args.placed and args.config):
+        parser.error("--floorplan, --placed and --config are needed unless --final is given")
 
     masters = read_lef(args.lef)
+
+    # Final layout
+    if args.final:
+        check_chains(Layout(args.final, masters), final=True)
+        if failures:
+            print(f"check_floorplan: chains rule failed on the final layout {args.final}")
+            sys.exit(1)
+        print(f"check_floorplan: chains rule held on the final layout {args.final}")
+        return
+
+    # Floorplan and placement
     floorplan = Layout(args.floorplan, masters)
     placed = Layout(args.placed, masters) if args.placed != args.floorplan else floorplan
 
