@@ -21,7 +21,8 @@ include scripts/checks.mk
 
 .PHONY: final-picture signoff views test-views
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
-        test-check-flow equivalence mutant-proofs early picture versions clean FORCE
+        test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
+        clean FORCE
 .DELETE_ON_ERROR:
 
 all: final
@@ -415,6 +416,32 @@ test-check-floorplan:
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
 
+# The chains rule again on the final layout, whose chain nets pass through
+# hold-repair buffers and whose flops hang on the built clock trees.
+CHAINS_DEF ?= $(FINAL_DEF)
+
+check-chains-final:
+	@test -f $(CHAINS_DEF) || { echo "check-chains-final: no final layout $(CHAINS_DEF)"; exit 1; }
+	python3 scripts/check_floorplan.py --final $(CHAINS_DEF) $(addprefix --lef ,$(KIT_LEFS))
+
+# The bad final layout changes tree behind hold buffers without a lockup
+# latch, clocks a lockup latch from the wrong tree and holds an unbalanced
+# chain. Each failure must be listed exactly once, and no other.
+CHAINS_BAD_LOG := $(BUILD)/check_chains_final_bad.log
+
+test-check-chains-final:
+	mkdir -p $(BUILD)
+	python3 scripts/check_floorplan.py --final tests/cases/chains_final_bad.def $(addprefix --lef ,$(KIT_LEFS)) \
+	    > $(CHAINS_BAD_LOG) 2>&1 && { echo "check passed bad final chains"; exit 1; } || true
+	for failure in 'chain 3 changes clock at flop_3_1 without a lockup latch' \
+	        'chain 9 has lockup latch scan_lockup_9_0 on pkt_clk, the flop before it on core_clk' \
+	        'chain 5 holds 4 flops against 2 in chain 0'; do \
+	    test "$$(grep -cxF "    $$failure" $(CHAINS_BAD_LOG))" = 1 || { echo "failure '$$failure' not seen once"; exit 1; }; \
+	done
+	grep -q '^FAIL chains: .* and 2 more$$' $(CHAINS_BAD_LOG) || { echo "other chain failures seen"; exit 1; }
+	grep -q '^info chains: 10 of 18 hops' $(CHAINS_BAD_LOG) || { echo "shared clock buffers miscounted"; exit 1; }
+	echo "the chains check failed on the bad final layout as it should"
+
 # Surviving mutants held to be equivalent, each proved equal to the RTL, and
 # the controls that must be refused. The proofs take about an hour, so this
 # target runs by hand outside CI, after a mutants check that leaves survivors.
@@ -461,7 +488,7 @@ ci:
 # signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
-SIGNOFF_OWN  := scan-shift four-state targets triage bench-directed
+SIGNOFF_OWN  := scan-shift four-state targets triage bench-directed check-chains-final
 SIGNOFF_ARGS ?=
 
 signoff: final
