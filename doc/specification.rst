@@ -402,9 +402,10 @@ balanced within one flop. At the planned size of about 10,000 flops a chain hold
 chains are stitched by location after a first global placement.
 
 A lockup latch (``DLLx1``, transparent while its clock is low) is inserted wherever a chain passes
-from one clock tree to another. Every clock gate is a ``clock_gate`` wrapper on ``ICGx1`` whose
-test enable is ``scan_en``. ``scan_en`` also holds the banks' ``ce_in`` and the register files'
-``wen_in`` and ``ren_in`` low, so shift neither stops a clock nor writes or reads a memory.
+from one clock tree to another, and is clocked by the tree of the flop before it. Every clock gate
+is a ``clock_gate`` wrapper on ``ICGx1`` whose test enable is ``scan_en``. ``scan_en`` also holds
+the banks' ``ce_in`` and the register files' ``wen_in`` and ``ren_in`` low, so shift neither stops
+a clock nor writes or reads a memory.
 
 5.3 Timing exceptions
 ---------------------

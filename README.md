@@ -61,6 +61,7 @@ made it and the commit it ran on. Runs are recorded in `runs/`.
 | Line and branch coverage | 90% | 99.04% lines, 98.01% branches | release-1.0, e711dc3 |
 | Mutants caught, all / control logic | 85% / 70% | 97% / 85% | release-1.0, e711dc3 |
 | Scan shift through every chain | pass | 16 chains of 903 to 904 flops | release-1.0, e711dc3 |
+| Chains rule on the final layout | pass | 903 to 904 flops a chain, 4 lockup latches, each on the tree of the flop before it | release-1.0's final DEF, checked at 5f1da92 |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists pass | release-1.0, e711dc3 |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target now drains | refill_loop, 24b77a8 |
 | Cells as placed | about 50,000 | 72,836 with taps and macros | release-1.0, e711dc3 |
@@ -123,7 +124,8 @@ Other targets:
 | `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
-| `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed` | the project's own sign-off scripts |
+| `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
+| `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, an `odu_clk` reset and the resize at 12 and 16 clients |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
