@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk : scan shift, four-state, target and hold triage checks
+# checks.mk : scan shift, shift power, four-state, targets and triage
 # ------------------------------------------------------------------------------
 
 include tools/checks_tools.mk
@@ -13,7 +13,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
-.PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist four-state-final targets triage \
+.PHONY: scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist four-state-final targets triage \
         test-scan-shift test-four-state test-targets test-triage bench-directed test-bench-directed \
         bench-clients test-bench-clients
 
@@ -50,6 +50,72 @@ test-scan-shift:
 	done
 	grep -q '^ *0 .* pass$$' $(CHECKS)/bad/scan_shift.log || { echo "the sound chain 0 did not pass"; exit 1; }
 	echo "scan shift failed on the bad netlist as it should"
+
+# ------------------------------------------------------------------------------
+# Shift mode power
+# ------------------------------------------------------------------------------
+# The scan shift run on the final netlist writes the activity of every net,
+# and the timer takes it onto the final layout with extracted parasitics, at
+# TT and with the shift mode's constraints. The run must pass the scan shift
+# check, and at least 95% of the cells' pins must take their activity from it,
+# the share that sign-off asks of the functional workload.
+
+POWER_NETLIST    ?= $(SCAN_NETLIST)
+POWER_DB         ?= $(TARGET_DB)
+POWER_SPEF       ?= $(TARGET_SPEF)
+POWER_SCOPE      := scan_shift_tb/dut
+POWER_MIN_SHARE  := 95
+POWER_FUNCTIONAL ?= build/signoff/$(DESIGN)/report.json
+POWER_WORK       := $(CHECKS)/power_shift
+
+# $(1) activity file, $(2) session output
+define shift_power_session
+	$(call run_shift_power,$(2:.txt=.log),POWER_MODE=shift POWER_CORNER=TT POWER_LIBERTY='$(TYPICAL_LIBERTY)' \
+	    POWER_DB=$(POWER_DB) POWER_LEFS='$(KIT_LEFS)' POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(call CHECK_SDC,shift) POWER_SCOPE=$(POWER_SCOPE) \
+	    POWER_ACTIVITY=$(1) POWER_OUT=$(2))
+endef
+
+# $(1) session output, $(2) activity file, then further options
+shift_power_judge = python3 scripts/shift_power.py --session $(1) --activity $(2) --scope $(POWER_SCOPE) \
+                    --sdc $(call CHECK_SDC,shift) --min-share $(POWER_MIN_SHARE) $(3)
+
+power-shift:
+	rm -rf $(POWER_WORK) && mkdir -p $(POWER_WORK)
+	python3 scripts/scan_shift.py prepare --netlist $(POWER_NETLIST) --top $(DESIGN) \
+	    $(addprefix --liberty ,$(SLOW_LIBERTY)) $(addprefix --skip ,$(MACROS)) --work $(POWER_WORK)
+	$(call run_scan_activity,$(POWER_WORK),$(POWER_NETLIST),$(MACRO_MODELS) scripts/scan_activity.sv)
+	python3 scripts/scan_shift.py check --work $(POWER_WORK) --response $(POWER_WORK)/response.hex \
+	    > $(POWER_WORK)/shift_check.log 2>&1 || { cat $(POWER_WORK)/shift_check.log; exit 1; }
+	tail -1 $(POWER_WORK)/shift_check.log
+	$(call shift_power_session,$(POWER_WORK)/activity.saif,$(POWER_WORK)/session.txt)
+	$(call shift_power_judge,$(POWER_WORK)/session.txt,$(POWER_WORK)/activity.saif,\
+	    $(addprefix --functional ,$(wildcard $(POWER_FUNCTIONAL))) --out $(CHECKS)/power_shift.txt)
+
+BAD_POWER := tests/cases/power_shift_bad
+
+# An activity file of the ports and the clock muxes alone must fail on its
+# share of pins, one whose scan_clk runs at half the rate on its period, a
+# session output cut short as unfinished, and a missing activity file in the
+# session itself.
+test-power-shift:
+	rm -rf $(CHECKS)/bad/power_shift && mkdir -p $(CHECKS)/bad/power_shift
+	$(call shift_power_session,$(BAD_POWER)/ports.saif,$(CHECKS)/bad/power_shift/session.txt)
+	$(call shift_power_judge,$(CHECKS)/bad/power_shift/session.txt,$(BAD_POWER)/ports.saif) \
+	    > $(CHECKS)/bad/power_shift/ports.log 2>&1 && { echo "shift power passed the ports' activity"; exit 1; } || true
+	grep -q 'shift power: FAIL the activity annotates [0-9]* of [0-9]* pins' $(CHECKS)/bad/power_shift/ports.log
+	! grep -q 'shift power: FAIL scan_clk runs' $(CHECKS)/bad/power_shift/ports.log
+	$(call shift_power_judge,$(CHECKS)/bad/power_shift/session.txt,$(BAD_POWER)/slow_clock.saif) \
+	    > $(CHECKS)/bad/power_shift/slow.log 2>&1 && { echo "shift power passed a slow scan_clk"; exit 1; } || true
+	grep -q 'shift power: FAIL scan_clk runs at 20.000 ns' $(CHECKS)/bad/power_shift/slow.log
+	head -n -3 $(CHECKS)/bad/power_shift/session.txt > $(CHECKS)/bad/power_shift/cut.txt
+	$(call shift_power_judge,$(CHECKS)/bad/power_shift/cut.txt,$(BAD_POWER)/ports.saif) \
+	    > $(CHECKS)/bad/power_shift/cut.log 2>&1 && { echo "shift power passed a cut session"; exit 1; } || true
+	grep -q 'shift power: FAIL .*ends early' $(CHECKS)/bad/power_shift/cut.log
+	( $(call shift_power_session,$(CHECKS)/bad/power_shift/absent.saif,$(CHECKS)/bad/power_shift/absent.txt) ) \
+	    > /dev/null 2>&1 && { echo "the power session ran without its activity file"; exit 1; } || true
+	grep -q 'cannot read POWER_ACTIVITY' $(CHECKS)/bad/power_shift/absent.log
+	test ! -e $(CHECKS)/bad/power_shift/absent.txt
+	echo "shift power failed on the bad activity and session files as it should"
 
 # ------------------------------------------------------------------------------
 # Four-state reset bench
