@@ -112,6 +112,27 @@ That is the share of the chip's budget that the block takes. Because drops add t
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
 The release run gave 0.998% (6.98 mV) on VDD, and a total power of 96.53 mW.
 
+In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
+from the activity of the scan shift run through all 16 chains (``make power-shift``), on release
+1.0's final layout with extracted parasitics, at TT and under the shift constraints, in run
+power-shift-1.0 (``runs/power-shift-1.0.rst``). The table below sets it beside the functional
+figure of the release run. Sign-off adds the macro powers of the specification, section 3 (38 mW
+in all), to the functional figure, so that figure is given with and without them.
+
+==========================  ===============================  ========  =========  =======  =====
+Mode                        Activity                         Internal  Switching  Leakage  Total
+                                                             (mW)      (mW)       (mW)     (mW)
+==========================  ===============================  ========  =========  =======  =====
+``func``, Liberty alone     sustained workload, sign-off     50.03     7.40       1.10     58.53
+``func``, as signed off     the same, macro powers added                                   96.53
+``shift``                   scan shift run, 3,760 cycles     6.07      1.55       1.10     8.71
+==========================  ===============================  ========  =========  =======  =====
+
+The shift figure is the mean over the whole run, in which 1,024 of the 3,760 cycles shift random
+data and the flushes toggle each flop once. The random stretch alone was not measured, and it would
+draw more than the mean. The macros take 4.26 mW of the shift figure, 1.03 mW of it leakage, and rest
+on typical-only views, so that share is an estimate. Glitches are not counted in either mode.
+
 5. Clocks
 =========
 

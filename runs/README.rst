@@ -52,6 +52,8 @@ The records are:
   with every own script passing
 * release-1.0.rst: ``make signoff`` and the release run on a clean checkout of e711dc3, SIGNOFF
   PASS with nothing open, and release-1.0-triage.rst, its hold triage by class
+* power-shift-1.0.rst: the shift mode's power on release 1.0's layout from the scan shift run's
+  activity, 8.71 mW at TT
 
 ``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of

@@ -125,6 +125,7 @@ Other targets:
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed` | the project's own sign-off scripts |
 | `make bench-clients` | the workload, an `odu_clk` reset and the resize at 12 and 16 clients |
+| `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
