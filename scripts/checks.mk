@@ -71,8 +71,8 @@ POWER_WORK       := $(CHECKS)/power_shift
 # $(1) activity file, $(2) session output
 define shift_power_session
 	$(call run_shift_power,$(2:.txt=.log),POWER_MODE=shift POWER_CORNER=TT POWER_LIBERTY='$(TYPICAL_LIBERTY)' \
-	    POWER_DB=$(POWER_DB) POWER_LEFS='$(KIT_LEFS)' POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(call CHECK_SDC,shift) POWER_SCOPE=$(POWER_SCOPE) \
-	    POWER_ACTIVITY=$(1) POWER_OUT=$(2))
+	    POWER_DB=$(POWER_DB) POWER_LEFS='$(KIT_LEFS)' POWER_SPEF=$(POWER_SPEF) POWER_SDC=$(call CHECK_SDC,shift) \
+	    POWER_SCOPE=$(POWER_SCOPE) POWER_ACTIVITY=$(1) POWER_OUT=$(2))
 endef
 
 # $(1) session output, $(2) activity file, then further options
