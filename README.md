@@ -129,6 +129,7 @@ Other targets:
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 and 16 clients |
+| `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
