@@ -140,14 +140,35 @@ def check_sessions(after, before):
     return corners
 
 
-def triage(after, before, corners):
+def classify(after, corners):
+    """The class of every endpoint by its binding path, with the binding paths and the endpoints that match
+    none or two classes."""
     reference = after[('func', 'FF')]
     masters = {name: master for name, (master, _) in reference['cells'].items()}
-    areas = {name: area for name, (_, area) in reference['cells'].items()}
     macros = set(reference['macros'])
     trees = {}
     for sink in reference['sinks']:
         trees[split_pin(sink['pin'])[0]] = sink['tree']
+    classes = {}
+    bindings = {}
+    misfits = []
+    for endpoint in sorted(reference['endpoints']):
+        binding = binding_path(endpoint, after, corners)
+        if binding is None:
+            classes[endpoint] = 'untimed'
+            continue
+        matches = matching_classes(endpoint, binding[4], masters, macros, trees)
+        if len(matches) != 1:
+            misfits.append((endpoint, binding[4]['start'], matches))
+            continue
+        classes[endpoint] = matches[0]
+        bindings[endpoint] = binding
+    return classes, bindings, misfits
+
+
+def triage(after, before, corners):
+    reference = after[('func', 'FF')]
+    areas = {name: area for name, (_, area) in reference['cells'].items()}
     buffers = {}
     for name in reference['buffers']:
         if name not in areas:
@@ -161,22 +182,11 @@ def triage(after, before, corners):
     rows = {name: {'endpoints': 0, 'buffers': set(), 'area': 0.0, 'lowest': None, 'worst_endpoint': '',
                    'worst': {(stage, mode, corner): None for stage in STAGES for mode, corner in sessions}}
             for name in ROWS}
-    classes = {}
-    misfits = []
-    for endpoint in sorted(reference['endpoints']):
-        binding = binding_path(endpoint, after, corners)
-        if binding is None:
-            row_name = 'untimed'
-        else:
-            slack, _, mode, corner, path = binding
-            matches = matching_classes(endpoint, path, masters, macros, trees)
-            if len(matches) != 1:
-                misfits.append((endpoint, path['start'], matches))
-                continue
-            row_name = matches[0]
+    classes, bindings, misfits = classify(after, corners)
+    for endpoint, row_name in classes.items():
+        binding = bindings.get(endpoint)
         row = rows[row_name]
         row['endpoints'] += 1
-        classes[endpoint] = row_name
         for stage, figures_by_session in (('before', before), ('after', after)):
             for mode, corner in sessions:
                 path = figures_by_session[(mode, corner)]['endpoints'][endpoint]
