@@ -136,15 +136,16 @@ define timing_figures
 	    FIGURES_HOLD_CELLS='$(if $(filter SS FF,$(2)),$(HOLD_CELLS))' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
 endef
 
-# The same endpoints on the tree stage's database before its repair, with
-# placement parasitics as the repair saw them. $(1) mode, $(2) corner,
-# $(3) figures file
-define timing_figures_unrepaired
-	mkdir -p $(dir $(3))
-	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
-	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(TARGET_UNREPAIRED) FIGURES_LEFS='$(KIT_LEFS)' \
-	    FIGURES_SPEF= FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES= FIGURES_HOLD_CELLS= \
-	    FIGURES_ENDPOINTS=$(FIGURES)/func_FF.txt FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+# The endpoints of a final figures file on a database of an earlier stage,
+# with the wires estimated as that stage saw them. $(1) database,
+# $(2) parasitics, $(3) mode, $(4) corner, $(5) final figures, $(6) figures
+# file
+define timing_figures_stage
+	mkdir -p $(dir $(6))
+	$(call run_timing_figures,$(6:.txt=.log),FIGURES_MODE=$(3) FIGURES_CORNER=$(4) \
+	    FIGURES_LIBERTY='$(call corner_liberty,$(4))' FIGURES_DB=$(1) FIGURES_LEFS='$(KIT_LEFS)' \
+	    FIGURES_SPEF= FIGURES_PARASITICS=$(2) FIGURES_SDC=$(call CHECK_SDC,$(3)) FIGURES_TREES= \
+	    FIGURES_HOLD_CELLS= FIGURES_ENDPOINTS=$(5) FIGURES_OUT=$(6) PLATFORM_DIR=$(KIT))
 endef
 
 $(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,func)
@@ -153,13 +154,15 @@ $(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(
 $(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
 	$(call timing_figures,shift,$*,$@)
 
+# The tree stage's database before its repair, with placement parasitics as
+# the repair saw them.
 $(FIGURES)/unrepaired_func_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,func)
-	$(call timing_figures_unrepaired,func,$*,$@)
+	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,func,$*,$(FIGURES)/func_FF.txt,$@)
 
 $(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,shift)
-	$(call timing_figures_unrepaired,shift,$*,$@)
+	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,shift,$*,$(FIGURES)/func_FF.txt,$@)
 
 $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 	mkdir -p $(@D)

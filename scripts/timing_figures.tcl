@@ -102,14 +102,32 @@ if {$mode eq "none"} {
 # Timing
 # ------------------------------------------------------------------------------
 
-# Without extracted parasitics the wires are estimated as the tree stage
-# estimates them, with clock wires on M5.
-if {$::env(FIGURES_SPEF) ne ""} {
-    read_spef $::env(FIGURES_SPEF)
-} else {
-    source $::env(PLATFORM_DIR)/setRC.tcl
-    set_wire_rc -clock -layer M5
-    estimate_parasitics -placement
+# Extracted parasitics where a SPEF is given. Otherwise the wires are
+# estimated as a stage of the flow estimated them for its repair: from
+# placement with clock wires on M5, as the tree stage does, or from the
+# global routes kept in the database, as the global route stage does.
+set parasitics [expr {$::env(FIGURES_SPEF) ne "" ? "extracted" : "placement"}]
+if {[info exists ::env(FIGURES_PARASITICS)] && $::env(FIGURES_PARASITICS) ne ""} {
+    set parasitics $::env(FIGURES_PARASITICS)
+}
+puts "timing figures: $parasitics parasitics"
+
+switch -- $parasitics {
+    extracted {
+        read_spef $::env(FIGURES_SPEF)
+    }
+    placement {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        set_wire_rc -clock -layer M5
+        estimate_parasitics -placement
+    }
+    global_routing {
+        source $::env(PLATFORM_DIR)/setRC.tcl
+        estimate_parasitics -global_routing
+    }
+    default {
+        error "timing figures: no parasitics named $parasitics"
+    }
 }
 
 # Port budgets count from the mean clock arrival at the registers, as
