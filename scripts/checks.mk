@@ -14,8 +14,8 @@ CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
 .PHONY: scan-shift four-state four-state-rtl four-state-random four-state-netlist four-state-final targets triage \
-        test-scan-shift test-four-state test-targets test-triage bench-directed test-bench-directed \
-        bench-clients test-bench-clients
+        correlation test-scan-shift test-four-state test-targets test-triage test-correlation bench-directed \
+        test-bench-directed bench-clients test-bench-clients
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -228,6 +228,84 @@ test-triage:
 	    && { echo "the triage ran without the figures before repair"; exit 1; } || true
 	grep -q 'hold triage: FAIL no figures before repair of shift at FF' $(CHECKS)/bad/hold_triage_short.log
 	echo "the hold triage failed on the bad figures as it should"
+
+# ------------------------------------------------------------------------------
+# Hold correlation
+# ------------------------------------------------------------------------------
+# The triage's endpoints in the two repair views of the flow, each mode timed
+# by its own constraints: the tree stage's database on placement estimates and
+# the global route stage's on its routes. The loss of each endpoint is its
+# slack there less its slack in the final figures. CORRELATION_RUN names the
+# run in the table that a run record includes.
+
+CORRELATION_TREE_DB  ?= $(ORFS_RESULTS)/4_cts.odb
+CORRELATION_ROUTE_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
+CORRELATION_FINAL    ?= $(FIGURES)
+CORRELATION          ?= $(CHECKS)/correlation
+CORRELATION_RUN      ?= $(TRIAGE_RUN)
+CORRELATION_RST      ?= $(CORRELATION)/hold_correlation.rst
+CORRELATION_FILES    := $(foreach session,$(TRIAGE_SESSIONS),$(CORRELATION_FINAL)/$(session).txt \
+                        $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
+
+$(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call timing_figures_stage,$(CORRELATION_TREE_DB),placement,func,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+
+$(CORRELATION)/tree_shift_%.txt: $(CORRELATION_TREE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call timing_figures_stage,$(CORRELATION_TREE_DB),placement,shift,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+
+$(CORRELATION)/route_func_%.txt: $(CORRELATION_ROUTE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call timing_figures_stage,$(CORRELATION_ROUTE_DB),global_routing,func,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+
+$(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call timing_figures_stage,$(CORRELATION_ROUTE_DB),global_routing,shift,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+
+correlation: $(CORRELATION_FILES)
+	python3 scripts/hold_correlation.py $(foreach session,$(TRIAGE_SESSIONS),--final $(CORRELATION_FINAL)/$(session).txt \
+	    --tree $(CORRELATION)/tree_$(session).txt --route $(CORRELATION)/route_$(session).txt) \
+	    --run '$(CORRELATION_RUN)' --out $(CORRELATION)/hold_correlation.txt --rst $(CORRELATION_RST)
+
+BAD_CORRELATION     := tests/cases/hold_correlation_bad
+CORRELATION_SOUND   := $(foreach mode,func shift,--final $(BAD_CORRELATION)/final_$(mode)_FF.txt \
+                       --tree $(BAD_CORRELATION)/tree_$(mode)_FF.txt --route $(BAD_CORRELATION)/route_$(mode)_FF.txt)
+CORRELATION_SHORT   := $(subst route_func_FF.txt,route_func_FF_short.txt,$(CORRELATION_SOUND))
+CORRELATION_GARBLED := $(subst tree_shift_FF.txt,tree_shift_FF_garbled.txt,$(CORRELATION_SOUND))
+CORRELATION_ABSENT  := $(subst --route $(BAD_CORRELATION)/route_shift_FF.txt,,$(CORRELATION_SOUND))
+CORRELATION_SAME    := $(subst route_,tree_,$(CORRELATION_SOUND))
+CORRELATION_UNTIMED := $(patsubst $(BAD_CORRELATION)/final_%_FF.txt,$(BAD_CORRELATION)/final_%_FF_untimed.txt,\
+                       $(CORRELATION_SOUND))
+
+# $(1) case, $(2) figures, $(3) failure that the case must show
+define correlation_bad
+	python3 scripts/hold_correlation.py --run bad $(2) > $(CHECKS)/bad/correlation_$(1).log 2>&1 \
+	    && { echo "the correlation passed the case $(1)"; exit 1; } || true
+	grep -q 'hold correlation: FAIL $(3)' $(CHECKS)/bad/correlation_$(1).log \
+	    || { echo "no failure '$(3)' seen in the case $(1)"; exit 1; }
+endef
+
+# The sound figures must pass with the losses that they were written with.
+# Each bad case then changes one thing: the route figures of func lack an
+# endpoint and leave untimed one that the final figures time, a tree file
+# has a slack that is no number, the route figures of shift are left out,
+# the route figures are the tree figures again, or every final endpoint is
+# untimed.
+test-correlation:
+	mkdir -p $(CHECKS)/bad
+	python3 scripts/hold_correlation.py --run sound $(CORRELATION_SOUND) > $(CHECKS)/bad/correlation_sound.log 2>&1 \
+	    || { cat $(CHECKS)/bad/correlation_sound.log; exit 1; }
+	grep -Eq '^route +macro pin +func +FF +1 +\+11\.0 ' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^tree +scan hop +shift +FF +1 +\+8\.0 ' $(CHECKS)/bad/correlation_sound.log
+	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures of func at FF lack 1 of the final endpoints)
+	grep -q 'FAIL the route figures and the final figures of func at FF disagree on whether 1 within a domain' \
+	    $(CHECKS)/bad/correlation_short.log
+	$(call correlation_bad,garbled,$(CORRELATION_GARBLED),.*tree_shift_FF_garbled.txt line [0-9]*: "2l.000" is no number)
+	$(call correlation_bad,absent,$(CORRELATION_ABSENT),no route figures of shift at FF)
+	$(call correlation_bad,same,$(CORRELATION_SAME),two sets of figures are timed on one database)
+	$(call correlation_bad,untimed,$(CORRELATION_UNTIMED),no endpoint falls in a class)
+	echo "the hold correlation failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------
 # Directed testbench runs
