@@ -52,6 +52,9 @@ The records are:
   with every own script passing
 * release-1.0.rst: ``make signoff`` and the release run on a clean checkout of e711dc3, SIGNOFF
   PASS with nothing open, and release-1.0-triage.rst, its hold triage by class
+* correlation-1.0.rst: hold slack lost between the flow's two repair views and the final figures of
+  release 1.0, by class, with release-1.0-correlation.rst, its table, and the final figures held
+  against sign-off
 
 ``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
