@@ -124,6 +124,7 @@ Other targets:
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed` | the project's own sign-off scripts |
+| `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and the final figures, by class (`runs/correlation-1.0.rst`), and its failure on bad figures |
 | `make bench-clients` | the workload, an `odu_clk` reset and the resize at 12 and 16 clients |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
