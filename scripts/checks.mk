@@ -237,6 +237,9 @@ test-triage:
 # the global route stage's on its routes. The loss of each endpoint is its
 # slack there less its slack in the final figures. CORRELATION_RUN names the
 # run in the table that a run record includes.
+# Another run's databases are given by the variables below, never by
+# ORFS_RESULTS: the floorplan stage removes that folder before it runs, and a
+# stale stamp starts it.
 
 CORRELATION_TREE_DB  ?= $(ORFS_RESULTS)/4_cts.odb
 CORRELATION_ROUTE_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
