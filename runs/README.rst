@@ -54,6 +54,9 @@ The records are:
   PASS with nothing open, and release-1.0-triage.rst, its hold triage by class
 * power-shift-1.0.rst: the shift mode's power on release 1.0's layout from the scan shift run's
   activity, 8.71 mW at TT
+* correlation-1.0.rst: hold slack lost between the flow's two repair views and the final figures of
+  release 1.0, by class, with release-1.0-correlation.rst, its table, and the final figures held
+  against sign-off
 
 ``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
