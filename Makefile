@@ -79,6 +79,8 @@ $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	mkdir -p $(BUILD)/floorplan
 	python3 flow/floorplan.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(KIT_LEFS)) \
 	    --tcl $(BUILD)/floorplan/floorplan.tcl --mk $(BUILD)/floorplan/floorplan.mk
+	@case '$(ORFS_RESULTS)' in '$(abspath $(BUILD))'/*) ;; \
+	    *) echo "floorplan: $(ORFS_RESULTS) lies outside $(abspath $(BUILD)), not removed"; exit 1 ;; esac
 	rm -rf $(ORFS_RESULTS) $(ORFS_LOGS) $(ORFS_REPORTS)
 	rm -f $(STAMPS)/place.sha
 	mkdir -p $(ORFS_RESULTS)
