@@ -72,6 +72,10 @@ define run_flow
 	    $(foreach file,$(2),-o $(ORFS_RESULTS)/$(file)) $(1)
 endef
 
+# Hooks that the flow's repair stages source, with the layout tool's own
+# repair options.
+export FLOW_TOOL_HOOKS := $(abspath tools/repair_hold.tcl)
+
 # The tree builder would copy the clock muxes onto their branches; each
 # functional clock keeps one tree from its own mux.
 CTS_TOOL_ARGS := -no_gate_clones
