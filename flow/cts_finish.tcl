@@ -302,6 +302,11 @@ check_placement -verbose
 # Repair
 # ------------------------------------------------------------------------------
 
+# The layout tool's own repair settings come from its make include.
+foreach hook $::env(FLOW_TOOL_HOOKS) {
+    source $hook
+}
+
 # The trees as they stand before the first hold repair are kept, so that the
 # hold triage can time each repaired endpoint before and after.
 write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb

@@ -11,3 +11,8 @@ set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M5 0.20
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+# The layout tool's own repair settings come from its make include.
+foreach hook $::env(FLOW_TOOL_HOOKS) {
+    source $hook
+}
