@@ -239,19 +239,26 @@ $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 # Targets and hold triage
 # ------------------------------------------------------------------------------
 
+# The release's hold floor is judged on sign-off's own figures, so the
+# targets follow a sign-off run of the same layout.
+TARGET_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+
 targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
-	    --hold-cells '$(HOLD_CELLS)' --out $(CHECKS)/targets.txt
+	    --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) --out $(CHECKS)/targets.txt
 
 # The triage covers both modes at SS and FF, before and after repair.
 # TRIAGE_RUN names the run in the table that a run record includes.
 TRIAGE_SESSIONS := func_SS func_FF shift_SS shift_FF
 TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
 
+# The port class is repaired to the flow's own hold margin.
+PORT_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/clock.mk)
+
 triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt)
 	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
-	    --before $(FIGURES)/unrepaired_$(session).txt) --run '$(TRIAGE_RUN)' --out $(CHECKS)/hold_triage.txt \
-	    --rst $(CHECKS)/hold_triage.rst
+	    --before $(FIGURES)/unrepaired_$(session).txt) --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) \
+	    --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
 
@@ -261,36 +268,44 @@ test-targets:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    > $(CHECKS)/bad/targets.log 2>&1 && { echo "targets passed bad figures"; exit 1; } || true
-	for target in 'hold-repair cells' 'SLVT cells' 'utilization before placement' 'skew core_clk SS' \
-	        'insertion core_clk SS' 'tree spread SS'; do \
+	    --signoff $(BAD_FIGURES)/signoff_report.json > $(CHECKS)/bad/targets.log 2>&1 \
+	    && { echo "targets passed bad figures"; exit 1; } || true
+	for target in 'hold-repair cells,' 'hold-repair cells, release 1.1 target' 'SLVT cells' \
+	        'utilization before placement' 'skew core_clk SS' 'insertion core_clk SS' 'tree spread SS' \
+	        'hold slack shift FF, sign-off'; do \
 	    grep -q "targets: FAIL $$target" $(CHECKS)/bad/targets.log || { echo "no failure of '$$target' seen"; exit 1; }; \
 	done
 	head -n -1 $(BAD_FIGURES)/func_TT.txt > $(CHECKS)/bad/func_TT_cut.txt
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(filter-out func_TT,$(FIGURE_SESSIONS)),--figures $(BAD_FIGURES)/$(session).txt) \
-	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' \
+	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' --signoff $(BAD_FIGURES)/signoff_report.json \
 	    > $(CHECKS)/bad/targets_cut.log 2>&1 && { echo "targets passed a cut figures file"; exit 1; } || true
 	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
+	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
+	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
+	    --signoff $(CHECKS)/bad/absent_report.json > $(CHECKS)/bad/targets_absent.log 2>&1 \
+	    && { echo "targets passed without sign-off's figures"; exit 1; } || true
+	grep -q 'targets: FAIL cannot read sign-off figures' $(CHECKS)/bad/targets_absent.log
 	echo "targets failed on the bad figures as it should"
 
 BAD_TRIAGE := tests/cases/hold_triage_bad
 
-# The bad figures miss hold on a scan hop in func, and have one endpoint that
-# is both a port and a macro pin and one whose path starts on no tree. The
+# The bad figures miss hold on a scan hop in func, have one endpoint that is
+# both a port and a macro pin and one whose path starts on no tree, and give a
+# hold cell to a port endpoint that was above its margin before repair. The
 # second run lacks the figures of shift before repair.
 test-triage:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
 	    --before $(BAD_TRIAGE)/before_func_FF.txt --before $(BAD_TRIAGE)/before_shift_FF.txt --run bad \
-	    --rst $(CHECKS)/bad/hold_triage.rst > $(CHECKS)/bad/hold_triage.log 2>&1 \
+	    --port-margin 8 --rst $(CHECKS)/bad/hold_triage.rst > $(CHECKS)/bad/hold_triage.log 2>&1 \
 	    && { echo "the triage passed bad figures"; exit 1; } || true
 	for failure in 'scan hop misses hold in func at FF by 5.0 ps' 'u_ram/addr_in.0. from ing_tdata.0. matches 2 classes' \
-	        'r2/D from x9/CLK matches no class'; do \
+	        'r2/D from x9/CLK matches no class' 'port endpoint r3/SI takes 1 hold-repair cell .hold6. although its slack before repair, +20.0 ps'; do \
 	    grep -q "hold triage: FAIL $$failure" $(CHECKS)/bad/hold_triage.log || { echo "no failure '$$failure' seen"; exit 1; }; \
 	done
 	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
-	    --before $(BAD_TRIAGE)/before_func_FF.txt --run bad > $(CHECKS)/bad/hold_triage_short.log 2>&1 \
+	    --before $(BAD_TRIAGE)/before_func_FF.txt --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_short.log 2>&1 \
 	    && { echo "the triage ran without the figures before repair"; exit 1; } || true
 	grep -q 'hold triage: FAIL no figures before repair of shift at FF' $(CHECKS)/bad/hold_triage_short.log
 	echo "the hold triage failed on the bad figures as it should"

@@ -207,7 +207,7 @@ def triage(after, before, corners):
             row = rows[classes[endpoint]]
             row['area'] += areas[name] / len(reached)
             row['buffers'].add(name)
-    return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers)
+    return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers), classes, buffers
 
 
 # ------------------------------------------------------------------------------
@@ -336,6 +336,8 @@ def main():
     parser.add_argument('--before', action='append', required=True,
                         help='figures of the database before repair, one mode and corner, for the same endpoints')
     parser.add_argument('--run', required=True, help='the run that built the layout')
+    parser.add_argument('--port-margin', type=float, required=True,
+                        help='hold repair margin of the port class in ps, above which no port endpoint may take a cell')
     parser.add_argument('--out', help='the table as text, for a run record')
     parser.add_argument('--rst', help='the table as reStructuredText, for a run record to include')
     arguments = parser.parse_args()
@@ -344,7 +346,7 @@ def main():
         after = read_sessions(arguments.after, 'after')
         before = read_sessions(arguments.before, 'before')
         corners = check_sessions(after, before)
-        rows, sessions, misfits, unreached, total_area = triage(after, before, corners)
+        rows, sessions, misfits, unreached, total_area, classes, buffers = triage(after, before, corners)
     except FiguresError as error:
         print(f'hold triage: FAIL {error}')
         return 1
@@ -379,6 +381,18 @@ def main():
                 failures.append(f'{name} misses hold in {mode} at {corner} by {-worst:.1f} ps')
     if unreached:
         failures.append(f'{len(unreached)} hold-repair cells reach no classed endpoint, such as {unreached[0]}')
+
+    # A port endpoint whose slack before repair was already above its
+    # margin needs no cell.
+    for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
+        slacks = [figures['endpoints'][endpoint]['slack'] for figures in before.values()
+                  if figures['endpoints'][endpoint]['slack'] is not None]
+        if slacks and min(slacks) > arguments.port_margin:
+            cells = sorted(name for name, reached in buffers.items() if endpoint in reached)
+            plural = 's' if len(cells) > 1 else ''
+            failures.append(f'port endpoint {endpoint} takes {len(cells)} hold-repair cell{plural} ({cells[0]}) '
+                            f'although its slack before repair, {min(slacks):+.1f} ps, was above its margin of '
+                            f'{arguments.port_margin:.1f} ps')
     for failure in failures:
         print(f'hold triage: FAIL {failure}')
     print(f"hold triage: {'FAIL' if failures else 'PASS'}, {buffer_count} hold-repair cells, "

@@ -5,6 +5,7 @@
 
 import argparse
 import fnmatch
+import json
 import re
 import sys
 from collections import defaultdict
@@ -20,6 +21,11 @@ INSERTION             = 350.0   # ps, per functional clock at SS
 TREE_SPREAD           = 20.0    # ps, mean insertion of the four trees, SS and FF
 UTILIZATION           = 54.0    # %, core less the keep-out, before placement
 UTILIZATION_TOLERANCE = 0.5
+
+# Targets of release 1.1 beside the specification's
+RELEASE_HOLD_AREA_SHARE = 3.0   # % of standard-cell area
+RELEASE_HOLD_FLOOR      = 4.2   # ps, worst sign-off hold slack, release 1.0's
+MODES                   = ('func', 'shift')
 
 SLVT_MASTER = re.compile(r'_SL$')
 TREES       = ('core_clk', 'pkt_clk', 'odu_clk', 'pclk')
@@ -152,6 +158,8 @@ def cell_targets(table, final, hold_pattern):
     share = 100.0 * hold_area / standard_area
     table.add('hold-repair cells, % of standard-cell area', share, f'{HOLD_AREA_SHARE:.1f}',
               share <= HOLD_AREA_SHARE)
+    table.add('hold-repair cells, release 1.1 target, %', share, f'{RELEASE_HOLD_AREA_SHARE:.1f}',
+              share <= RELEASE_HOLD_AREA_SHARE)
     table.add(f'  {len(hold)} hold-repair cells, um2', hold_area, '-', None)
     table.add(f'  {len(cells)} standard cells, um2', standard_area, '-', None)
 
@@ -221,11 +229,29 @@ def clock_targets(table, sessions):
             table.add(f'  {tree} from scan_clk {corner}, register mean, ps', means[tree], '-', None)
 
 
+def signoff_targets(table, path):
+    """Worst hold slack of sign-off's run in each mode and corner, against release 1.0's."""
+    try:
+        with open(path) as handle:
+            figures = json.load(handle)['figures']
+    except (OSError, ValueError, KeyError) as error:
+        raise FiguresError(f'cannot read sign-off figures from {path}: {error}') from None
+    for mode in MODES:
+        for corner in CORNERS:
+            key = f'hold_slack_{mode}_{corner}_ns'
+            if not isinstance(figures.get(key), (int, float)):
+                raise FiguresError(f'{path}: no figure {key}')
+            slack = 1000.0 * figures[key]
+            table.add(f'hold slack {mode} {corner}, sign-off, ps', slack, f'>={RELEASE_HOLD_FLOOR}',
+                      slack >= RELEASE_HOLD_FLOOR)
+
+
 def main():
     parser = argparse.ArgumentParser(description='Targets of the specification on timer session figures')
     parser.add_argument('--figures', action='append', required=True, help='figures of one mode and corner')
     parser.add_argument('--floorplan', required=True, help='figures of the floorplan, before placement')
     parser.add_argument('--hold-cells', required=True, help='name pattern of the hold repair cells')
+    parser.add_argument('--signoff', required=True, help="sign-off's report.json of this layout")
     parser.add_argument('--out', help='the table as text, for a run record')
     arguments = parser.parse_args()
 
@@ -240,6 +266,7 @@ def main():
         cell_targets(table, final, arguments.hold_cells)
         utilization_targets(table, floorplan, final)
         clock_targets(table, sessions)
+        signoff_targets(table, arguments.signoff)
     except FiguresError as error:
         print('\n'.join(table.lines()))
         print(f'targets: FAIL {error}')
@@ -252,7 +279,8 @@ def main():
     verdict = 'FAIL' if failures else 'PASS'
     judged = sum(1 for row in table.rows if row[3] is not None)
     lines.append(f"targets: {verdict}, {judged - len(failures)} of {judged} met, layout {final['database']}, "
-                 f"floorplan {floorplan['database']}; hold-repair cells are those named {arguments.hold_cells}")
+                 f"floorplan {floorplan['database']}, sign-off {arguments.signoff}; hold-repair cells are those "
+                 f"named {arguments.hold_cells}")
     print('\n'.join(lines))
     if arguments.out:
         with open(arguments.out, 'w') as handle:
