@@ -398,8 +398,19 @@ corners.
 
 Every flop is a scan flop except the reset synchronizers, which ``test_mode`` bypasses so that the
 resets come straight from their pins. The flops form 16 chains, from ``scan_in`` to ``scan_out``,
-balanced within one flop. At the planned size of about 10,000 flops a chain holds about 625. The
-chains are stitched by location after a first global placement.
+balanced within one flop. The design at 8 clients has 14,461 scan flops, so a chain holds 903 or
+904 (the plan's 10,000 flops and 625 a chain were an estimate before synthesis).
+
+The chains are stitched twice. After a first global placement they are stitched by location, so
+that placement sees short chain nets. Once the clock trees are built, and before any hold repair,
+they are stitched again along the trees: each functional tree is walked depth first from its clock
+port, nearest branch first, and its flops are taken leaf by leaf. Neighbours in a chain then share
+the deepest clock buffer that they can (13,970 of 14,441 hops share their last buffer in run
+route-13), so common-path pessimism removal cancels the derate on the shared path and a hop keeps
+the flop's own hold margin. Both stitches take the clock domains in the order ``pkt_clk``, half of
+``core_clk``, ``pclk``, the other half and ``odu_clk``, so that a chain changes tree only between
+clocks that already cross in the function, and neither ends a chain, nor hands over to a lockup
+latch, on the first stage of a synchronizer.
 
 A lockup latch (``DLLx1``, transparent while its clock is low) is inserted wherever a chain passes
 from one clock tree to another, and is clocked by the tree of the flop before it. Every clock gate
@@ -911,11 +922,12 @@ Hold is closed by class, as listed below. The classes are those of the hold tria
 ================  =================================================================================
 Class             Plan
 ================  =================================================================================
-Scan hop          Chains stitched by location, and a lockup latch at every change of tree
-Macro pin         The clock offset of section 6.5 and one small hold cell per input
+Scan hop          Chains restitched along the clock trees (section 5.2), and a lockup latch at
+                  every change of tree
+Macro pin         The clock offset of section 6.5, small hold cells, and the largest repair margin
 Domain crossing   In ``func``, the exceptions of section 5.3. In ``shift``, the common insertion
                   delay and repair, without exceptions
-Port              Input registers placed at the pins
+Port              Port delays counted from the mean clock arrival in every stage after the trees
 ================  =================================================================================
 
 The hold-repair cells are held to the budget of section 11. The triage classes each
@@ -943,6 +955,38 @@ and the area of the hold cells, a cell that reaches several classes being shared
 them. The slack before repair is taken on the tree stage's database just ahead of its repair,
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
 on the final layout with extracted parasitics.
+
+The flow repairs hold twice, in the tree stage on placement estimates and in the global route
+stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class
+whose endpoints lose more slack between the repair and sign-off needs a larger margin. The loss of
+each class was measured endpoint by endpoint, from the global route stage's view to sign-off's
+slack at FF, the binding corner, for the endpoints that the view left within 10 ps of the margin.
+The margin is that loss plus 5 ps, so that every class signs off above release 1.0's worst hold
+slack of +4.2 ps, rounded up to the whole picosecond. The losses below come from run route-13,
+the first with the chains restitched, which still repaired every class to 10 ps.
+
+================  ==========  ======  ===============================================================
+Class             Loss, ps    Margin  Set as
+================  ==========  ======  ===============================================================
+Within a domain   1.6         8       ``HOLD_SLACK_MARGIN``, shared with the scan hops, since a flop's
+                                      D and SI inputs share its clock pin
+Scan hop          2.5         8       ``HOLD_SLACK_MARGIN``
+Port              3.8         8       ``HOLD_SLACK_MARGIN``; no port endpoint came near the margin,
+                                      and 3.8 ps is the largest loss of all three, to the final
+                                      figures
+Domain crossing   6.5         12      hold uncertainty of 14 ps at the clock pins of the
+                                      synchronizers' first stages and of the APB bridge's held
+                                      registers, in the flow's constraints alone
+Macro pin         15.6        21      hold uncertainty of 23 ps at the macros' clock pins, in the
+                                      flow's constraints alone
+================  ==========  ======  ===============================================================
+
+The macro pins lose most because the clock trim delays an early macro clock pin to within 70 ps of
+its tree's latest register for skew (section 10.1), after both repairs. Release 1.0's figures,
+with the old chain order, were within a domain 3.6, scan hop 10.2, domain crossing 7.2 and macro
+pin 15.3 ps. The repair pads only the endpoints that miss their margin. No hold miss was left
+after routing in release 1.1, so no hold repair follows the clock trim, which swaps masters within
+one footprint and adds no cell.
 
 10.3 Threshold voltages
 -----------------------
