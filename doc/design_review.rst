@@ -257,3 +257,57 @@ runs of ``make bench-directed`` and ``make bench-clients`` are named by run.
      - ``stage_odd`` for ``c2_valid``; ``make mutant-proofs`` for ``packet_buffer.sv`` 642 and
        ``egress_port.sv`` 115. ``packet_buffer.sv`` 1169 and ``egress_staging.sv`` 112 stay
        survivors, with no answer from the checker (``runs/route-11.rst``)
+
+5. Findings on the plan of release 1.1
+======================================
+
+A reading of the plan for recovering hold-repair area gave the findings below. Each is covered by
+the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - G1
+     - A margin taken from two extractions of the final database misses the slack that the repair
+       stage's estimate and the clock trim lose, so a margin cut to that figure can fail bank 1 at
+       FF.
+     - high
+     - The loss is measured from the repair views (the tree stage's database on placement
+       estimates, the global route stage's on global routes) to sign-off's slack, which includes
+       the trim (specification, section 10.2).
+     - ``make correlation``; the hand-timed sign-off endpoints below 10 ps of route-13
+       (``runs/route-14.rst``); sign-off's slack check of the release run
+   * - G2
+     - Hold cells added in the clock trim stage would overlap fill and leave nets unrouted.
+     - high
+     - The trim only swaps masters within one footprint. Any insertion after routing would go to an
+       ECO stage with incremental routing; none was needed, since no hold miss was left after
+       routing.
+     - ``flow/clock_trim.tcl``; sign-off's routing and DRC checks of the release run
+   * - G3
+     - A restitch after the tree stage's repair would leave hold cells driving old scan inputs.
+     - high
+     - The chains are restitched before the unrepaired database is written and before any hold
+       repair, and the chain buffers that then drive nothing are removed.
+     - ``flow/cts_finish.tcl``; ``make triage``, whose before column times the new hops
+       (``runs/route-13.rst``)
+   * - G4
+     - The chains rule was checked only on the placed order, so a new order that dropped a lockup
+       latch at a tree crossing would pass every check.
+     - high
+     - The chains rule also runs on the final layout in ``make signoff``, and checks that each
+       lockup latch is clocked by the tree of the flop before it.
+     - ``make check-chains-final`` and ``make test-check-chains-final``
+   * - G5
+     - Counting hops below zero, and judging the port target against zero, measure the margin
+       rather than the fix.
+     - low
+     - The restitch's gain is counted against the repair margin, and the triage fails on a port
+       cell at an endpoint whose slack before repair was above the port's margin.
+     - ``runs/route-13.rst``; ``make triage`` and ``make test-triage``

@@ -147,3 +147,19 @@ View                             Bytes
 * The layout flow's own extracted stage reports take the platform's via resistances in a unit
   1,000 times too small, so they read less resistance than sign-off's extraction. Sign-off's
   figures are not affected. This was seen by reading the tool's settings and was not changed.
+
+5. Corrections
+==============
+
+Release 1.1's work corrected three statements of this record and of the release's README.
+
+* The README said that an annotated tag ``v1.0`` marks e711dc3. The repository holds no tag, and
+  release 1.0 is named by its commit alone.
+* The 220 cells behind ``scan_in`` came from the scan ports' delays of the flow's first read of
+  its constraints, counted from the ideal clock edge, which the read after the trees kept beside
+  the new ones (``runs/route-13.rst``).
+* The via resistances were not 1,000 times too small. Every stage's database of this release holds
+  17.2 ohm per V1 cut, as sign-off's extraction takes it, and the estimates count it: a net's
+  estimated resistance rose from 818 to 323,096 ohm with the vias set 1,000 times higher. Only a
+  session that reads the platform's RC file before any Liberty takes 0.0172 ohm, and no session of
+  the flow or of the project's scripts does.
