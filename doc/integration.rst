@@ -11,8 +11,8 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below come from the release run of release 1.0
-(commit e711dc3), in which the sign-off command passed the block in both modes at SS, TT and FF,
+sizes and floorplan in the specification. Figures below come from the release run of release 1.1
+(commit aa92351), in which the sign-off command passed the block in both modes at SS, TT and FF,
 also under its release bars, and every own script of the project passed.
 
 1. Views
@@ -71,7 +71,7 @@ must fill.
 ===================
 
 The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In the release run the core of 31,985 um2 held 68,087 standard cells, 4,741 taps and the
+rectangle. In the release run the core of 31,985 um2 held 63,966 standard cells, 4,741 taps and the
 eight macros. The pins are placed by interface as listed below. The exact positions are in the LEF
 view.
 
@@ -110,22 +110,21 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-The release run gave 0.998% (6.98 mV) on VDD, and a total power of 96.53 mW.
+The release run gave 0.998% (6.98 mV) on VDD, and a total power of 96.36 mW.
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
-from the activity of the scan shift run through all 16 chains (``make power-shift``), on release
-1.0's final layout with extracted parasitics, at TT and under the shift constraints, in run
-power-shift-1.0 (``runs/power-shift-1.0.rst``). The table below sets it beside the functional
-figure of the release run. Sign-off adds the macro powers of the specification, section 3 (38 mW
+from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
+layout with extracted parasitics, at TT and under the shift constraints, in the release run. The
+table below sets it beside the functional figure of the same run. Sign-off adds the macro powers of the specification, section 3 (38 mW
 in all), to the functional figure, so that figure is given with and without them.
 
 ==========================  ===============================  ========  =========  =======  =====
 Mode                        Activity                         Internal  Switching  Leakage  Total
                                                              (mW)      (mW)       (mW)     (mW)
 ==========================  ===============================  ========  =========  =======  =====
-``func``, Liberty alone     sustained workload, sign-off     50.03     7.40       1.10     58.53
-``func``, as signed off     the same, macro powers added                                   96.53
-``shift``                   scan shift run, 3,760 cycles     6.07      1.55       1.10     8.71
+``func``, Liberty alone     sustained workload, sign-off     49.95     7.31       1.10     58.36
+``func``, as signed off     the same, macro powers added                                   96.36
+``shift``                   scan shift run, 3,760 cycles     6.02      1.51       1.10     8.63
 ==========================  ===============================  ========  =========  =======  =====
 
 The shift figure is the mean over the whole run, in which 1,024 of the 3,760 cycles shift random
@@ -152,10 +151,10 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
-350 ps of insertion delay at SS. In the release run the worst skew was 64.5 ps (``core_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, was reached 320.3 ps after
+350 ps of insertion delay at SS. In the release run the worst skew was 66.9 ps (``odu_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, was reached 289.6 ps after
 its pin at SS. The four functional trees are built to one common insertion delay, within 20 ps at SS
-and FF (8.7 and 5.8 ps in the release run), because in ``shift`` every crossing between them is a
+and FF (8.0 and 9.1 ps in the release run), because in ``shift`` every crossing between them is a
 hold path on ``scan_clk``.
 
 6. Resets
@@ -329,8 +328,8 @@ self-test.
 Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a chain
 passes from one clock tree to another. In the release run the chains held 903 to 904 flops each,
 14,461 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed netlist
-shifted through every chain. The chain order is set by placement, so it is given by the scan
-description and the netlist of each run, not fixed in advance.
+shifted through every chain. The chain order is set along the clock trees once they are built, so
+it is given by the scan description and the netlist of each run, not fixed in advance.
 
 With ``test_mode`` high and ``scan_en`` low the block runs its function on ``scan_clk``, and the
 testbench brings it out of reset, programs a client over APB and reads its idle frames in that

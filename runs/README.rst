@@ -32,9 +32,17 @@ route-12   24b77a8     8     clock trim   +19.1     0         +8.0             0
                              after route
 release-   24b77a8     8     clock trim   +19.1     0         +8.0             0         0      10,571    72,836
 1.0                          after route
+route-13   24b77a8     8     clock trim   +18.4 s   0         +3.5 s           0         n/a    10,238    68,690
+                             after route
+route-14   24b77a8     8     clock trim   +21.1 s   0         +7.4 s           0         n/a    n/a       n/a
+                             after route
+route-15   24b77a8     8     clock trim   +19.5 s   0         +7.0 s           0         0      10,252    68,715
+                             after route
+release-   24b77a8     8     clock trim   +19.5 s   0         +7.0 s           0         0      10,252    68,715
+1.1                          after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
-\* standard cells and taps together.
+\* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
 
 The cell counts include the taps and the eight macros, and leave out fill. trial-12 ran on the RTL
 as it stood before the first RTL commit. The routed runs used the flow as committed with the clock
@@ -54,6 +62,15 @@ The records are:
   PASS with nothing open, and release-1.0-triage.rst, its hold triage by class
 * power-shift-1.0.rst: the shift mode's power on release 1.0's layout from the scan shift run's
   activity, 8.71 mW at TT
+* route-13.rst: the stale scan port delays behind the 220 port cells, and the chains restitched
+  along the clock trees, with route-13-correlation.rst, the losses by class from which the margins
+  were set
+* route-14.rst: hold repair margins by class from the measured losses
+* route-15.rst: ``make signoff`` at 1318f30 with the margins and the repair padding only the
+  endpoints that miss them, SIGNOFF PASS, with route-15-triage.rst, its hold triage
+* release-1.1.rst: ``make signoff`` and the release run on a clean checkout of aa92351, SIGNOFF
+  PASS with nothing open, against release 1.0 by hold class, with release-1.1-triage.rst and
+  release-1.1-correlation.rst
 * correlation-1.0.rst: hold slack lost between the flow's two repair views and the final figures of
   release 1.0, by class, with release-1.0-correlation.rst, its table, and the final figures held
   against sign-off

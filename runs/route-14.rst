@@ -12,11 +12,11 @@ Run route-14
 1. Margins from the measured loss
 =================================
 
-``make correlation`` on route-13 timed every hold-repaired endpoint in the two repair views of the
-flow and took its final slack. For the endpoints that sign-off put below 10 ps at FF, which the
-triage does not list because no repair touched them, the same views were timed once by hand
-against sign-off's own slack. The largest loss from the global route stage's view to sign-off at
-FF, among endpoints within 10 ps of the margin, was:
+``make correlation`` on route-13 (its table is route-13-correlation.rst) timed every hold-repaired
+endpoint in the two repair views of the flow and took its final slack. For the endpoints that
+sign-off put below 10 ps at FF, which the triage does not list because no repair touched them, the
+same views were timed once by hand against sign-off's own slack. The largest loss from the global
+route stage's view to sign-off at FF, among endpoints within 10 ps of the margin, was:
 
 ================  ========  ======
 Class             Loss, ps  Margin

@@ -13,62 +13,72 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout, run route-12](runs/route-12.png)
+![Routed layout, run route-15](runs/route-15.png)
 
-The picture is the routed layout of run route-12, which release 1.0 reproduced, without its wiring
+The picture is the routed layout of run route-15, which release 1.1 reproduced, without its wiring
 and fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO
 on the west, the staging memories on the east above the keep-out (dark red) that holds the
 line-timing PLL. The green bars are the M9 supply straps.
 
-**Release 1.0: signed off.** Release 1.0 is commit e711dc3, marked by the annotated tag `v1.0`.
-On a clean checkout of it, `make signoff` built the layout to the GDS, the sign-off command gave
-SIGNOFF PASS in both modes at SS, TT and FF, every own script passed and the hand-off views were
-built and read back. `signoff run signoff/bijapur_gfp.toml --release` then passed with nothing
-open, and `signoff/pending` is empty. The run is recorded in `runs/release-1.0.rst`. Closed in
-this release are the four-state check of the netlists, the staging target against its region and
-against the measured refill loop, the client range of 12 and 16, the hand-off views, the
-exception table and the hold triage by class. Open are two control-logic mutants that survive
-unproved, the worst hold at FF (+4.2 ps, 1.5 ps below route-11's), and figures on macro paths,
-which rest on typical-only views and are estimates.
+**Release 1.1: signed off.** Release 1.1 is commit aa92351. On a clean checkout of it,
+`make signoff` built the layout to the GDS, the sign-off command gave SIGNOFF PASS in both modes at
+SS, TT and FF, every own script passed and the hand-off views were built and read back.
+`signoff run signoff/bijapur_gfp.toml --release` then passed with nothing open, and
+`signoff/pending` is empty. The run is recorded in `runs/release-1.1.rst`. The RTL and the
+floorplan are release 1.0's. The release takes back the hold-repair area that the 1.0 flow spent
+where sign-off did not need it: the flow's constraints no longer keep the scan ports' delays from
+before the clock trees, the chains are restitched along the trees before hold repair, and each hold
+class is repaired to a margin derived from its measured loss to sign-off (specification, section
+10.2). Hold-repair cells fell from 4.27% to 1.24% of cell area, and the worst hold slack rose from
++4.2 to +7.0 ps. Open are two control-logic mutants that survive unproved, and figures on macro
+paths, which rest on typical-only views and are estimates.
+
+**Release 1.0** is commit e711dc3, recorded in `runs/release-1.0.rst`; no tag marks it. A checkout
+of it rebuilds release 1.0: `make final THREADS=4` on an archive of e711dc3 gave a final DEF,
+netlist and routed database byte for byte those of the release run.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
 netlist), the staging target held to the staging region (ee377fd, the directed run
 `rate_region`) and the staging target from the measured refill loop (24b77a8, the directed run
-`refill_loop`). A further RTL change needs a reason from a report, a review or a failing test,
-named in its commit.
+`refill_loop`). Release 1.1 changes no RTL. A further RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
 
-The table gives each target of the specification with the latest measured figure, the run that
-made it and the commit it ran on. Runs are recorded in `runs/`.
+The table gives each target of the specification, and the release's own targets, with the figures
+of both releases. Release 1.0's come from its release run on e711dc3, release 1.1's from its
+release run on aa92351 unless the row names another run. Runs are recorded in `runs/`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Release 1.0 | Release 1.1 |
 |---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | release-1.0 bench, e711dc3 |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | release-1.0 bench, e711dc3 |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | release-1.0 bench, e711dc3 |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps | trial-8, 344347e |
-| Routed setup at SS, core_clk / pkt_clk / odu_clk | met | +32.0 / +294.6 / +287.1 ps | release-1.0, e711dc3 |
-| Setup and hold, both modes, SS, TT and FF | met | worst setup +21.8 ps, worst hold +4.2 ps (sign-off slack, 39 of 39 items) | release-1.0, e711dc3 |
-| Hold-repair cells | at most 8% of cell area | 4.27% | release-1.0, e711dc3 |
-| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | release-1.0, e711dc3 |
-| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | release-1.0, e711dc3 |
-| Insertion spread of the four trees at SS / FF | 20 ps | 8.7 / 5.8 ps | release-1.0, e711dc3 |
-| SLVT share of cells | at most 25% | 3.08% | release-1.0, e711dc3 |
-| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | release-1.0, e711dc3 |
-| Static IR drop per rail | 3% | 1.00% VDD | release-1.0, e711dc3 |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | release-1.0, e711dc3 |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | release-1.0, e711dc3 |
-| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | release-1.0, e711dc3 |
-| Chains rule on the final layout | pass | 903 to 904 flops a chain, 4 lockup latches, each on the tree of the flop before it | release-1.0's final DEF, checked at 5f1da92 |
-| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists pass | release-1.0, e711dc3 |
-| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target now drains | refill_loop, 24b77a8 |
-| Cells as placed | about 50,000 | 72,836 with taps and macros | release-1.0, e711dc3 |
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.74 Gb/s |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 |
+| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps |
+| Hold, both modes, SS, TT and FF | met; release 1.1: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF |
+| Hold-repair cells | at most 8% of cell area; release 1.1: 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) |
+| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 |
+| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps |
+| Insertion spread of the four trees at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps |
+| SLVT share of cells | at most 25% | 3.08% | 3.63% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) |
+| Static IR drop per rail | 3% | 1.00% VDD | 1.00% VDD |
+| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% |
+| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops |
+| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,970 of 14,445 hops on one last clock buffer |
+| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
+| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 |
+| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros |
 
-No figure misses its target. The run is recorded in `runs/release-1.0.rst`, and the figures that later runs are held to in `runs/signoff.csv`. The
+No figure misses its target. The figures that later runs are held to are in `runs/signoff.csv`. The
 utilization row gives the floorplan's figure in the specification's measure and the layout's in
-sign-off's.
+sign-off's. The shift power of release 1.0 was measured on its layout by the later script.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 64,000 cells before the clock trees and repair. `runs/sizing.rst` gives the
@@ -104,7 +114,8 @@ It runs sign-off's lock, design, bench, coverage and mutants checks, the directe
 and the client-range runs with their bad-input tests, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), the
 equivalence check of the placed netlist against the RTL, sign-off's early run on the placed DEF,
-and the floorplan and scan check with its bad-input test.
+the floorplan and scan check with its bad-input test, and the bad-input tests of the port delay
+check and of the chains rule on a final layout.
 
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
@@ -130,7 +141,7 @@ Other targets:
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 and 16 clients |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
-| `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and the final figures, by class (`runs/correlation-1.0.rst`), and its failure on bad figures |
+| `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and the final figures, by class (`runs/correlation-1.0.rst`, `runs/release-1.1.rst`), and its failure on bad figures |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
