@@ -206,3 +206,42 @@ proc cut_chains {chain_count} {
     }
     return $chains
 }
+
+# The flops of the order from start to stop are stitched behind serial, with a
+# lockup latch beside the last flop of a domain, on that flop's clock net,
+# wherever the chain changes domain. Returns the chain's last net.
+proc stitch_chain {chain start stop serial} {
+    upvar order order domain domain lockups lockups report report
+    set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+    set previous NULL
+    for {set position $start} {$position <= $stop} {incr position} {
+        set inst [lindex $order $position]
+        if {$previous ne "NULL" && $domain([$previous getName]) ne $domain([$inst getName])} {
+            set lockup [new_cell $lockup_master "scan_lockup_${chain}_$lockups" [inst_centre $previous]]
+            [pin_of $lockup D] connect $serial
+            [pin_of $lockup CLK] connect [[pin_of $previous CLK] getNet]
+            set serial [new_net "scan_lockup_${chain}_${lockups}_q"]
+            [pin_of $lockup Q] connect $serial
+            incr lockups
+            lappend report [list $chain lockup [$lockup getName] $domain([$previous getName])]
+        }
+        [pin_of $inst SI] connect $serial
+        set serial [[pin_of $inst QN] getNet]
+        if {$serial eq "NULL"} {
+            set serial [new_net "scan_[$inst getName]_qn"]
+            [pin_of $inst QN] connect $serial
+        }
+        lappend report [list $chain flop [$inst getName] $domain([$inst getName])]
+        set previous $inst
+    }
+    return $serial
+}
+
+proc write_chain_report {path report} {
+    set file [open $path w]
+    puts $file "# chain\tkind\tinstance\tclock"
+    foreach row $report {
+        puts $file [join $row "\t"]
+    }
+    close $file
+}

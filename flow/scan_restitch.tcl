@@ -5,7 +5,6 @@
 set restitch_block  [ord::get_db_block]
 set restitch_clocks {core_clk pkt_clk odu_clk pclk}
 set restitch_chains 16
-set lockup_master   [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
 
 source [file join [file dirname [info script]] scan_procs.tcl]
 
@@ -26,6 +25,23 @@ proc distance {from inst} {
     lassign $from x y
     lassign [inst_centre $inst] u v
     return [expr {abs($u - $x) + abs($v - $y)}]
+}
+
+# Removes the cell nearest the position from the named list and returns it.
+proc take_nearest {list_name position} {
+    upvar $list_name cells
+    set best 0
+    set best_distance [distance $position [lindex $cells 0]]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+        set length [distance $position [lindex $cells $index]]
+        if {$length < $best_distance} {
+            set best $index
+            set best_distance $length
+        }
+    }
+    set inst [lindex $cells $best]
+    set cells [lreplace $cells $best $best]
+    return $inst
 }
 
 # Branches of a tree net: the cells that it clocks other than registers and
@@ -54,33 +70,13 @@ proc tree_walk {net clock position_name order_name} {
     }
 
     while {[llength $leaves]} {
-        set best 0
-        set best_distance [distance $position [lindex $leaves 0]]
-        for {set index 1} {$index < [llength $leaves]} {incr index} {
-            set length [distance $position [lindex $leaves $index]]
-            if {$length < $best_distance} {
-                set best $index
-                set best_distance $length
-            }
-        }
-        set inst [lindex $leaves $best]
-        set leaves [lreplace $leaves $best $best]
+        set inst [take_nearest leaves $position]
         lappend order $inst
         set position [inst_centre $inst]
     }
 
     while {[llength $branches]} {
-        set best 0
-        set best_distance [distance $position [lindex $branches 0]]
-        for {set index 1} {$index < [llength $branches]} {incr index} {
-            set length [distance $position [lindex $branches $index]]
-            if {$length < $best_distance} {
-                set best $index
-                set best_distance $length
-            }
-        }
-        set inst [lindex $branches $best]
-        set branches [lreplace $branches $best $best]
+        set inst [take_nearest branches $position]
         foreach out [output_terms $inst] {
             tree_walk [$out getNet] $clock position order
         }
@@ -222,44 +218,26 @@ while {[llength $freed]} {
 # flop's own clock net, so that it shares the flop's last buffer.
 
 set lockups 0
-set shared 0
 set report {}
 for {set chain 0} {$chain < $restitch_chains} {incr chain} {
     lassign [lindex $chains $chain] start stop
-    set serial [chain_head $chain]
-    set previous NULL
-    for {set position $start} {$position <= $stop} {incr position} {
-        set inst [lindex $order $position]
-        if {$previous ne "NULL" && $domain([$previous getName]) ne $domain([$inst getName])} {
-            set lockup [new_cell $lockup_master "scan_lockup_${chain}_$lockups" [inst_centre $previous]]
-            [pin_of $lockup D] connect $serial
-            [pin_of $lockup CLK] connect [[pin_of $previous CLK] getNet]
-            set serial [new_net "scan_lockup_${chain}_${lockups}_q"]
-            [pin_of $lockup Q] connect $serial
-            incr lockups
-            lappend report [list $chain lockup [$lockup getName] $domain([$previous getName])]
-        } elseif {$previous ne "NULL" && [leaf_of $previous] eq [leaf_of $inst]} {
-            incr shared
-        }
-        [pin_of $inst SI] connect $serial
-        set serial [[pin_of $inst QN] getNet]
-        if {$serial eq "NULL"} {
-            set serial [new_net "scan_[$inst getName]_qn"]
-            [pin_of $inst QN] connect $serial
-        }
-        lappend report [list $chain flop [$inst getName] $domain([$inst getName])]
-        set previous $inst
-    }
-    [lindex $tails $chain] connect $serial
+    [lindex $tails $chain] connect [stitch_chain $chain $start $stop [chain_head $chain]]
 }
 global_connect
 
-set file [open $::env(REPORTS_DIR)/scan_chains_restitched.rpt w]
-puts $file "# chain\tkind\tinstance\tclock"
-foreach row $report {
-    puts $file [join $row "\t"]
+write_chain_report $::env(REPORTS_DIR)/scan_chains_restitched.rpt $report
+
+set shared 0
+foreach range $chains {
+    lassign $range start stop
+    for {set position $start} {$position < $stop} {incr position} {
+        set here [lindex $order $position]
+        set next [lindex $order [expr {$position + 1}]]
+        if {$domain([$here getName]) eq $domain([$next getName]) && [leaf_of $here] eq [leaf_of $next]} {
+            incr shared
+        }
+    }
 }
-close $file
 
 set hops [expr {[llength $flops] - $restitch_chains - $lockups}]
 puts "scan restitch: [llength $flops] flops in $restitch_chains chains of\

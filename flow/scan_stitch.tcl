@@ -9,7 +9,6 @@ set chain_count       16
 set functional_clocks {core_clk pkt_clk odu_clk pclk}
 set band_height       10.8
 set tree_fanout       24
-set lockup_master     [$db findMaster DLLx1_ASAP7_75t_L]
 set buffer_master     [$db findMaster BUFx4_ASAP7_75t_L]
 set dbu               [$block getDbUnitsPerMicron]
 
@@ -123,27 +122,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set serial [new_net "scan_in_buffered_$chain"]
     [pin_of $in_buffer Y] connect $serial
 
-    set previous NULL
-    for {set position $start} {$position <= $stop} {incr position} {
-        set inst [lindex $order $position]
-        if {$previous ne "NULL" && $domain([$previous getName]) ne $domain([$inst getName])} {
-            set lockup [new_cell $lockup_master "scan_lockup_${chain}_$lockups" [inst_centre $previous]]
-            [pin_of $lockup D] connect $serial
-            [pin_of $lockup CLK] connect [[pin_of $previous CLK] getNet]
-            set serial [new_net "scan_lockup_${chain}_${lockups}_q"]
-            [pin_of $lockup Q] connect $serial
-            incr lockups
-            lappend report [list $chain lockup [$lockup getName] $domain([$previous getName])]
-        }
-        [pin_of $inst SI] connect $serial
-        set serial [[pin_of $inst QN] getNet]
-        if {$serial eq "NULL"} {
-            set serial [new_net "scan_[$inst getName]_qn"]
-            [pin_of $inst QN] connect $serial
-        }
-        lappend report [list $chain flop [$inst getName] $domain([$inst getName])]
-        set previous $inst
-    }
+    set serial [stitch_chain $chain $start $stop $serial]
 
     set out_net [port_net "scan_out\[$chain\]"]
     free_port_net $out_net
@@ -213,12 +192,7 @@ global_connect
 # Report
 # ------------------------------------------------------------------------------
 
-set file [open $::env(REPORTS_DIR)/scan_chains.rpt w]
-puts $file "# chain\tkind\tinstance\tclock"
-foreach row $report {
-    puts $file [join $row "\t"]
-}
-close $file
+write_chain_report $::env(REPORTS_DIR)/scan_chains.rpt $report
 
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     lassign [lindex $chains $chain] start stop
