@@ -405,8 +405,8 @@ The chains are stitched twice. After a first global placement they are stitched 
 that placement sees short chain nets. Once the clock trees are built, and before any hold repair,
 they are stitched again along the trees: each functional tree is walked depth first from its clock
 port, nearest branch first, and its flops are taken leaf by leaf. Neighbours in a chain then share
-the deepest clock buffer that they can (13,970 of 14,441 hops share their last buffer in run
-route-13), so common-path pessimism removal cancels the derate on the shared path and a hop keeps
+the deepest clock buffer that they can (13,961 of 14,441 hops share their last buffer in release
+1.1), so common-path pessimism removal cancels the derate on the shared path and a hop keeps
 the flop's own hold margin. Both stitches take the clock domains in the order ``pkt_clk``, half of
 ``core_clk``, ``pclk``, the other half and ``odu_clk``, so that a chain changes tree only between
 clocks that already cross in the function, and neither ends a chain, nor hands over to a lockup

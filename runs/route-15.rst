@@ -52,7 +52,7 @@ triage:
 
 ``make correlation`` (route view, FF) gave a largest loss of 12.0 ps at a macro pin, 5.2 ps at a
 domain crossing, 4.6 ps within a domain and 1.5 ps at a scan hop, within the margins of the
-specification, section 10.2. The chains rule on the final layout passed with 13,970 of 14,445 hops
+specification, section 10.2. The chains rule on the final layout passed with 13,961 of 14,445 hops
 on one last clock buffer. Power was 96.36 mW in ``func`` (sign-off) and 8.63 mW in ``shift`` at TT
 from the scan shift run's activity (``make power-shift``, 99.99% of pins annotated).
 

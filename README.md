@@ -71,7 +71,7 @@ release run on aa92351 unless the row names another run. Runs are recorded in `r
 | Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches |
 | Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% |
 | Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,970 of 14,445 hops on one last clock buffer |
+| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 |
 | Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros |
