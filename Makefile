@@ -19,7 +19,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture signoff views test-views port-delays test-port-delays
+.PHONY: final-picture signoff views test-views port-delays test-port-delays test-layer-rc
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
         clean FORCE
@@ -401,6 +401,15 @@ TREE_SDC := $(addprefix $(ORFS_RESULTS)/,4_cts.sdc 5_1_grt.sdc 5_route.sdc 6_fin
 port-delays: $(FINAL_DEF)
 	python3 scripts/check_port_delays.py $(TREE_SDC)
 
+# The layer file must stop a session that has read no Liberty, in which the
+# platform's vias would come out at a thousandth of their resistance.
+test-layer-rc:
+	mkdir -p $(BUILD)
+	env PLATFORM_DIR=$(KIT) $(LAYOUT) -exit -no_init flow/layer_rc.tcl > $(BUILD)/layer_rc_bad.log 2>&1 \
+	    && { echo "the layer file ran without Liberty"; exit 1; } || true
+	grep -q "layer rc: the session's resistance unit is 1.0 ohm, not the kilo-ohm" $(BUILD)/layer_rc_bad.log
+	echo "the layer file stopped the session without Liberty as it should"
+
 # The port delay check must fail on delays that count from the ideal edge.
 test-port-delays:
 	mkdir -p $(BUILD)
@@ -486,7 +495,8 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
-            test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final
+            test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \
+            test-layer-rc
 
 # Each step runs in turn and CI stops at the first that fails. The time of
 # each step is printed with its result.

@@ -115,7 +115,7 @@ and the client-range runs with their bad-input tests, the flow through global pl
 checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), the
 equivalence check of the placed netlist against the RTL, sign-off's early run on the placed DEF,
 the floorplan and scan check with its bad-input test, and the bad-input tests of the port delay
-check and of the chains rule on a final layout.
+check, of the chains rule on a final layout and of the flow's layer file.
 
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
@@ -138,6 +138,7 @@ Other targets:
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
+| `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 and 16 clients |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
