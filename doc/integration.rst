@@ -46,8 +46,12 @@ comment states. The models leave out exceptions that name endpoints only, so ``s
 clock-to-output arcs in ``func`` although the constraints exclude it there.
 
 The platform has one set of extraction rules, which sign-off uses at SS, TT and FF alike, so one
-SPEF serves all three corners. It is extracted by the router with those rules and with the
-platform's via resistances, as sign-off takes them.
+SPEF serves all three corners. It is extracted by the layout tool with those rules and with the
+platform's via resistances. Sign-off extracts the same layout with OpenROAD's extractor, the same
+rules and the same via resistances, and in the release run its nets held less capacitance: 0.854
+of the view's at the median of 66,097 nets, 0.32 to 1.30 at the extremes. Hold slack at single
+endpoints then differs by up to about 7.5 ps at FF between the two (hold correlation record of
+release 1.0), so a top-level timing run on this view is near sign-off's but not equal to it.
 
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
 and stand alone. Each port delay names as its reference pin the register nearest its clock's mean

@@ -157,9 +157,12 @@ The scan description and the netlist follow the new chain order.
 * Every figure on a macro path rests on the macros' typical views, and is an estimate.
 * The correlation covers the hold-repaired endpoints. The endpoints that sign-off put below 10 ps
   at FF were timed in the repair views by hand, once per run, not by a script.
-* The final figures of the project's scripts use the flow's own extraction, which differs from
-  sign-off's by up to 7.5 ps at single endpoints at FF (``correlation-1.0.rst``). The targets take
-  the hold floor from sign-off's own figures.
+* The final figures of the project's scripts and the SPEF view come from the layout tool's own
+  extraction, which differs from sign-off's by up to 7.5 ps of hold slack at single endpoints at
+  FF (``correlation-1.0.rst``). Read after this release run, sign-off's extraction gave the nets
+  0.854 of the view's capacitance at the median of 66,097 nets (0.32 to 1.30 at the extremes),
+  with the same rules and via resistances. The cause was not found. The targets take the hold
+  floor from sign-off's own figures.
 * The refill loop was measured without wire delay.
 * The reset groups' wait for the release before their own clear shows at no port, as in release
   1.0.
