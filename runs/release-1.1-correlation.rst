@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. release-1.1-correlation.rst : hold slack lost by class, release 1.1, written by make correlation
+.. release-1.1-correlation.rst : hold slack lost by class, written by make correlation
 .. -----------------------------------------------------------------------------
 
 The hold correlation of run release 1.1 (aa92351) times every endpoint of the hold triage in each
@@ -119,5 +119,108 @@ the slack in the view and at the end.
 * +3.1 (+19.4 to +16.3), domain crossing, shift at FF: ``u_egress_staging.g_odu_count[5].g_bit[5].u_sync.stage1$_DFF_P_/D``
 * +2.9 (+19.9 to +17.0), domain crossing, shift at FF: ``u_egress_staging.g_odu_count[7].g_bit[6].u_sync.stage1$_DFF_P_/D``
 * +2.9 (+19.8 to +16.9), domain crossing, shift at FF: ``u_egress_staging.g_odu_count[0].g_bit[4].u_sync.stage1$_DFF_P_/D``
+
+The same endpoints against sign-off's own slack, read from its timing report of each mode and
+corner, are given below: the loss from each view to sign-off, and the final figures less sign-off's,
+which shows what the project's extraction and timer differ from sign-off's.
+
+The loss from the tree view to sign-off is given below by class, mode and corner.
+
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+Class            Mode   Corner  Endpoints  Min    P10    P50    P90    Max    >5 ps  >10 ps
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+domain crossing  func   SS      40         -21.6  -15.0  -11.7  -8.9   -6.7   0      0
+domain crossing  func   FF      40         -10.6  -7.7   -6.1   -4.9   -3.9   0      0
+domain crossing  shift  SS      202        -15.6  -13.0  -10.8  +14.5  +16.1  64     64
+domain crossing  shift  FF      202        -10.5  -2.0   -0.2   +2.4   +3.4   0      0
+macro pin        func   SS      531        -68.1  -2.7   +2.8   +7.8   +19.8  152    32
+macro pin        func   FF      531        -26.9  -3.6   +0.9   +4.8   +11.9  50     6
+macro pin        shift  SS      526        -68.1  -2.7   +2.8   +7.8   +19.8  148    32
+macro pin        shift  FF      526        -26.9  -3.6   +0.8   +4.8   +11.9  50     6
+scan hop         func   SS      32         -33.6  -28.1  -0.3   +2.1   +3.6   0      0
+scan hop         func   FF      32         -14.2  -13.1  -0.7   +0.8   +2.1   0      0
+scan hop         shift  SS      32         -33.6  -28.1  -0.3   +2.1   +3.6   0      0
+scan hop         shift  FF      32         -14.2  -13.1  -0.7   +0.8   +2.1   0      0
+port             func   SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             func   FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+within a domain  func   SS      489        -42.2  -12.7  +0.3   +7.2   +19.7  86     25
+within a domain  func   FF      489        -20.7  -6.6   +0.2   +3.1   +9.2   16     0
+within a domain  shift  SS      489        -42.2  -12.7  +0.3   +7.2   +19.7  86     25
+within a domain  shift  FF      489        -20.7  -6.6   +0.2   +3.1   +9.2   16     0
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+
+The loss from the route view to sign-off is given below by class, mode and corner.
+
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+Class            Mode   Corner  Endpoints  Min    P10    P50    P90    Max    >5 ps  >10 ps
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+domain crossing  func   SS      40         -23.0  -16.4  -12.4  -11.0  -8.2   0      0
+domain crossing  func   FF      40         -11.1  -8.0   -6.3   -5.5   -4.4   0      0
+domain crossing  shift  SS      202        -17.1  -15.3  -13.2  +15.9  +21.8  71     71
+domain crossing  shift  FF      202        -5.4   -4.2   -2.5   +4.9   +8.5   19     0
+macro pin        func   SS      531        -11.9  +1.4   +5.5   +10.0  +29.5  293    56
+macro pin        func   FF      531        -8.0   -2.2   +1.6   +5.1   +14.7  58     4
+macro pin        shift  SS      526        -11.9  +1.4   +5.5   +10.0  +29.5  290    54
+macro pin        shift  FF      526        -8.0   -2.2   +1.6   +5.0   +14.7  56     4
+scan hop         func   SS      32         -2.6   -1.0   +0.7   +2.6   +4.0   0      0
+scan hop         func   FF      32         -1.9   -1.6   +0.3   +1.4   +2.4   0      0
+scan hop         shift  SS      32         -2.6   -1.0   +0.7   +2.6   +4.0   0      0
+scan hop         shift  FF      32         -1.9   -1.6   +0.3   +1.4   +2.4   0      0
+port             func   SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             func   FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+within a domain  func   SS      489        -17.9  -13.0  +0.9   +4.3   +12.0  32     2
+within a domain  func   FF      489        -9.6   -6.6   +0.5   +2.2   +5.9   2      0
+within a domain  shift  SS      489        -17.9  -13.0  +0.9   +4.3   +12.0  32     2
+within a domain  shift  FF      489        -9.6   -6.6   +0.5   +2.2   +5.9   2      0
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+
+The final figures less sign-off is given below by class, mode and corner.
+
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+Class            Mode   Corner  Endpoints  Min    P10    P50    P90    Max    >5 ps  >10 ps
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+domain crossing  func   SS      40         -14.5  -14.0  -13.1  -12.1  -10.7  0      0
+domain crossing  func   FF      40         -7.3   -7.1   -6.6   -6.2   -5.6   0      0
+domain crossing  shift  SS      202        -4.1   -0.7   +0.7   +5.5   +8.2   35     0
+domain crossing  shift  FF      202        -0.9   -0.4   +0.2   +2.3   +3.5   0      0
+macro pin        func   SS      531        +0.6   +2.4   +3.8   +5.4   +6.9   92     0
+macro pin        func   FF      531        +0.3   +1.1   +2.0   +2.8   +3.5   0      0
+macro pin        shift  SS      526        +0.6   +2.4   +3.8   +5.4   +6.9   91     0
+macro pin        shift  FF      526        +0.3   +1.1   +2.0   +2.8   +3.5   0      0
+scan hop         func   SS      32         +0.1   +0.4   +1.0   +2.0   +2.8   0      0
+scan hop         func   FF      32         +0.0   +0.1   +0.4   +0.9   +1.3   0      0
+scan hop         shift  SS      32         +0.1   +0.4   +1.0   +2.0   +2.8   0      0
+scan hop         shift  FF      32         +0.0   +0.1   +0.4   +0.9   +1.3   0      0
+port             func   SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             func   FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  SS      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+port             shift  FF      0          n/a    n/a    n/a    n/a    n/a    n/a    n/a
+within a domain  func   SS      489        -16.3  -12.5  +1.4   +2.9   +5.8   1      0
+within a domain  func   FF      489        -8.2   -6.5   +0.7   +1.4   +2.8   0      0
+within a domain  shift  SS      489        -16.3  -12.5  +1.4   +2.9   +5.8   1      0
+within a domain  shift  FF      489        -8.2   -6.5   +0.7   +1.4   +2.8   0      0
+===============  =====  ======  =========  =====  =====  =====  =====  =====  =====  ======
+
+The largest loss to sign-off of each class at each corner over both modes, of all its endpoints and
+of those that the view left below 20 ps, is given below.
+
+===============  ======  ========  =========  =============  =========  ==========  ==============
+Class            Corner  Tree max  Tree near  Tree near max  Route max  Route near  Route near max
+===============  ======  ========  =========  =============  =========  ==========  ==============
+domain crossing  SS      +16.1     0          n/a            +21.8      0           n/a
+domain crossing  FF      +3.4      77         +3.4           +8.5       54          +5.8
+macro pin        SS      +19.8     0          n/a            +29.5      0           n/a
+macro pin        FF      +11.9     0          n/a            +14.7      0           n/a
+scan hop         SS      +3.6      0          n/a            +4.0       0           n/a
+scan hop         FF      +2.1      34         +2.1           +2.4       16          +1.8
+port             SS      n/a       0          n/a            n/a        0           n/a
+port             FF      n/a       0          n/a            n/a        0           n/a
+within a domain  SS      +19.7     0          n/a            +12.0      0           n/a
+within a domain  FF      +9.2      92         +2.9           +5.9       92          +3.8
+===============  ======  ========  =========  =============  =========  ==========  ==============
 
 This file was written by ``scripts/hold_correlation.py`` (``make correlation``).

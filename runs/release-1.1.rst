@@ -107,11 +107,29 @@ measured on its layout by the later script (``power-shift-1.0.rst``).
 3. Hold correlation
 ===================
 
-``make correlation`` on the release build timed the triage's endpoints in the two repair views,
-each mode with its own constraints. Its table is ``release-1.1-correlation.rst``. The largest loss
-from the global route stage's view to the final figures at FF was 12.0 ps at a macro pin, 5.2 ps at
-a domain crossing, 4.6 ps within a domain and 1.5 ps at a scan hop, each within its class's margin
-of the specification, section 10.2. Release 1.0's losses are in ``correlation-1.0.rst``.
+``make correlation`` timed the triage's endpoints in the two repair views of the release build,
+each mode with its own constraints, against the final figures and against sign-off's own slack of
+each endpoint. The sign-off comparison was added to the script after the release run and run on
+copies of the release's databases, figures and sign-off timing; its table is
+``release-1.1-correlation.rst``. The largest loss at FF from the global route stage's view to
+sign-off, among the endpoints that the view left below 20 ps, was:
+
+================  ========  ======  ==================================================
+Class             Loss, ps  Margin  Note
+================  ========  ======  ==================================================
+Within a domain   3.8       8       route-13: 1.6 ps
+Scan hop          1.8       8       route-13: 2.5 ps
+Domain crossing   5.8       12      route-13: 6.5 ps
+Macro pin         14.7      21      no endpoint near; largest of all 531 endpoints
+================  ========  ======  ==================================================
+
+Every class signed off above release 1.0's +4.2 ps, the worst at +7.0 ps. Within a domain, though,
+the loss plus the 5 ps of the specification's rule comes to 8.8 ps, 0.8 ps above the margin that
+route-13's figures gave, so the next change of the flow should take 9 ps there. The final figures
+less sign-off's own slack were -8.2 to +3.5 ps per endpoint at FF and -16.3 to +8.2 ps at SS. The
+domain crossings in ``func`` read 5.6 to 7.3 ps less slack at FF in the project's figures than in
+sign-off's, every one of them.
+Release 1.0's losses are in ``correlation-1.0.rst``.
 
 4. Own scripts and views
 ========================
@@ -157,6 +175,8 @@ The scan description and the netlist follow the new chain order.
 * Every figure on a macro path rests on the macros' typical views, and is an estimate.
 * The correlation covers the hold-repaired endpoints. The endpoints that sign-off put below 10 ps
   at FF were timed in the repair views by hand, once per run, not by a script.
+* The within-a-domain margin of 8 ps lies 0.8 ps under what the release's own measured loss gives
+  by the specification's rule (section 3 above). The class signed off at +7.0 ps or more.
 * The final figures of the project's scripts and the SPEF view come from the layout tool's own
   extraction, which differs from sign-off's by up to 7.5 ps of hold slack at single endpoints at
   FF (``correlation-1.0.rst``). Read after this release run, sign-off's extraction gave the nets

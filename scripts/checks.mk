@@ -328,6 +328,7 @@ CORRELATION_FINAL    ?= $(FIGURES)
 CORRELATION          ?= $(CHECKS)/correlation
 CORRELATION_RUN      ?= $(TRIAGE_RUN)
 CORRELATION_RST      ?= $(CORRELATION)/hold_correlation.rst
+CORRELATION_SIGNOFF  ?= build/signoff/$(DESIGN)/timing
 CORRELATION_FILES    := $(foreach session,$(TRIAGE_SESSIONS),$(CORRELATION_FINAL)/$(session).txt \
                         $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
 
@@ -350,17 +351,22 @@ $(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) $(CORRELATION_FINAL)/f
 correlation: $(CORRELATION_FILES)
 	python3 scripts/hold_correlation.py $(foreach session,$(TRIAGE_SESSIONS),--final $(CORRELATION_FINAL)/$(session).txt \
 	    --tree $(CORRELATION)/tree_$(session).txt --route $(CORRELATION)/route_$(session).txt) \
-	    --run '$(CORRELATION_RUN)' --out $(CORRELATION)/hold_correlation.txt --rst $(CORRELATION_RST)
+	    --signoff-timing $(CORRELATION_SIGNOFF) --run '$(CORRELATION_RUN)' --out $(CORRELATION)/hold_correlation.txt \
+	    --rst $(CORRELATION_RST)
 
 BAD_CORRELATION     := tests/cases/hold_correlation_bad
 CORRELATION_SOUND   := $(foreach mode,func shift,--final $(BAD_CORRELATION)/final_$(mode)_FF.txt \
-                       --tree $(BAD_CORRELATION)/tree_$(mode)_FF.txt --route $(BAD_CORRELATION)/route_$(mode)_FF.txt)
+                       --tree $(BAD_CORRELATION)/tree_$(mode)_FF.txt --route $(BAD_CORRELATION)/route_$(mode)_FF.txt) \
+                       --signoff-timing $(BAD_CORRELATION)/signoff
 CORRELATION_SHORT   := $(subst route_func_FF.txt,route_func_FF_short.txt,$(CORRELATION_SOUND))
 CORRELATION_GARBLED := $(subst tree_shift_FF.txt,tree_shift_FF_garbled.txt,$(CORRELATION_SOUND))
 CORRELATION_ABSENT  := $(subst --route $(BAD_CORRELATION)/route_shift_FF.txt,,$(CORRELATION_SOUND))
 CORRELATION_SAME    := $(subst route_,tree_,$(CORRELATION_SOUND))
 CORRELATION_UNTIMED := $(patsubst $(BAD_CORRELATION)/final_%_FF.txt,$(BAD_CORRELATION)/final_%_FF_untimed.txt,\
                        $(CORRELATION_SOUND))
+CORRELATION_UNSIGNED := $(subst /signoff,/signoff_short,$(CORRELATION_SOUND))
+CORRELATION_MISREAD  := $(subst /signoff,/signoff_garbled,$(CORRELATION_SOUND))
+CORRELATION_NOSIGN   := $(subst /signoff,/signoff_absent,$(CORRELATION_SOUND))
 
 # $(1) case, $(2) figures, $(3) failure that the case must show
 define correlation_bad
@@ -374,14 +380,16 @@ endef
 # Each bad case then changes one thing: the route figures of func lack an
 # endpoint and leave untimed one that the final figures time, a tree file
 # has a slack that is no number, the route figures of shift are left out,
-# the route figures are the tree figures again, or every final endpoint is
-# untimed.
+# the route figures are the tree figures again, every final endpoint is
+# untimed, sign-off's timing lacks an endpoint or holds a slack that is no
+# number, or sign-off's timing is missing.
 test-correlation:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/hold_correlation.py --run sound $(CORRELATION_SOUND) > $(CHECKS)/bad/correlation_sound.log 2>&1 \
 	    || { cat $(CHECKS)/bad/correlation_sound.log; exit 1; }
 	grep -Eq '^route +macro pin +func +FF +1 +\+11\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^tree +scan hop +shift +FF +1 +\+8\.0 ' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^final +macro pin +func +FF +1 +\+1\.0 ' $(CHECKS)/bad/correlation_sound.log
 	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures of func at FF lack 1 of the final endpoints)
 	grep -q 'FAIL the route figures and the final figures of func at FF disagree on whether 1 within a domain' \
 	    $(CHECKS)/bad/correlation_short.log
@@ -389,6 +397,9 @@ test-correlation:
 	$(call correlation_bad,absent,$(CORRELATION_ABSENT),no route figures of shift at FF)
 	$(call correlation_bad,same,$(CORRELATION_SAME),two sets of figures are timed on one database)
 	$(call correlation_bad,untimed,$(CORRELATION_UNTIMED),no endpoint falls in a class)
+	$(call correlation_bad,unsigned,$(CORRELATION_UNSIGNED),sign-off.s timing of func at FF lacks 1 endpoints)
+	$(call correlation_bad,misread,$(CORRELATION_MISREAD),.*signoff_garbled/shift/FF/sta.tsv line [0-9]*: "0.0l3000" is no number)
+	$(call correlation_bad,nosign,$(CORRELATION_NOSIGN),cannot read sign-off.s timing of func at FF)
 	echo "the hold correlation failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------

@@ -21,9 +21,9 @@ LIMITS          = (5.0, 10.0)   # ps, losses counted above each
 WORST_COUNT     = 10
 RST_WORST_COUNT = 5
 
-# An endpoint near the margin is one that a view leaves within 10 ps of the
-# flow's repair margin of 10 ps. Its loss is what a margin must cover, where
-# an endpoint with more slack in hand loses more but needs no repair.
+# An endpoint near the margin is one that a view leaves within about 10 ps of
+# the flow's repair margins. Its loss is what a margin must cover, where an
+# endpoint with more slack in hand loses more but needs no repair.
 NEAR_MARGIN = 20.0   # ps
 
 
@@ -43,6 +43,37 @@ def read_view(paths, view):
             raise FiguresError(f'two sets of {view} figures of {key[0]} at {key[1]}')
         require(figures, 'endpoints')
         sessions[key] = figures
+    return sessions
+
+
+def read_signoff(folder, keys):
+    """Sign-off's worst hold slack of every endpoint, in ps, from its timing report of each mode and corner
+    (MODE/CORNER/sta.tsv under its timing folder)."""
+    sessions = {}
+    for mode, corner in keys:
+        path = os.path.join(folder, mode, corner, 'sta.tsv')
+        try:
+            handle = open(path)
+        except OSError as error:
+            raise FiguresError(f"cannot read sign-off's timing of {mode} at {corner}, {path}: {error.strerror}") \
+                from None
+        slacks = {}
+        with handle:
+            for count, line in enumerate(handle, 1):
+                fields = line.rstrip('\n').split('\t')
+                if fields[0] != 'slack' or len(fields) < 2 or fields[1] != 'min':
+                    continue
+                if len(fields) < 6:
+                    raise FiguresError(f'{path} line {count}: a hold slack line without an endpoint')
+                try:
+                    slack = 1000.0 * float(fields[4])
+                except ValueError:
+                    raise FiguresError(f'{path} line {count}: "{fields[4]}" is no number') from None
+                endpoint = fields[5]
+                slacks[endpoint] = min(slack, slacks.get(endpoint, slack))
+        if not slacks:
+            raise FiguresError(f'{path} holds no hold slack')
+        sessions[(mode, corner)] = slacks
     return sessions
 
 
@@ -124,6 +155,32 @@ def losses(final, views, classes, absent):
                     continue
                 found.setdefault(key, []).append((repair - end, endpoint, repair, end))
     return found, one_sided
+
+
+def signoff_losses(final, views, classes, absent, signoff):
+    """As losses(), against sign-off's own slack, with the final figures less sign-off's as a further view.
+    A classed endpoint that the final figures time and sign-off does not fails."""
+    found = {}
+    failures = []
+    for (mode, corner), slacks in signoff.items():
+        final_paths = final[(mode, corner)]['endpoints']
+        missing = [endpoint for endpoint, name in classes.items()
+                   if name != 'untimed' and endpoint not in absent and final_paths[endpoint]['slack'] is not None
+                   and endpoint not in slacks]
+        if missing:
+            failures.append(f"sign-off's timing of {mode} at {corner} lacks {len(missing)} endpoints that the "
+                            f"final figures time, such as {sorted(missing)[0]}")
+        sources = dict(views, final={(mode, corner): final[(mode, corner)]})
+        for view, sessions in sources.items():
+            paths = sessions[(mode, corner)]['endpoints']
+            for endpoint, name in classes.items():
+                if name == 'untimed' or endpoint in absent or endpoint not in slacks:
+                    continue
+                slack = paths[endpoint]['slack']
+                if slack is not None:
+                    found.setdefault((view, name, mode, corner), []).append(
+                        (slack - slacks[endpoint], endpoint, slack, slacks[endpoint]))
+    return found, failures
 
 
 def percentile(ordered, share):
@@ -255,7 +312,37 @@ def text_report(found, sessions, corners, databases, run):
     return lines
 
 
-def rst_report(found, sessions, corners, databases, run, name):
+SIGNOFF_VIEWS = VIEWS + ('final',)
+
+
+def signoff_text(to_signoff, sessions, corners):
+    lines = ['', "Loss to sign-off's own slack (view less sign-off), and the final figures less sign-off", '']
+    lines += text_lines(HEADER, distribution_rows(to_signoff, sessions, SIGNOFF_VIEWS), range(4, len(HEADER)))
+    lines += ['', f"Largest loss to sign-off per class and corner over both modes, of all endpoints and of the "
+                  f"endpoints near the margin (below {NEAR_MARGIN:g} ps in the view)", '']
+    header = margin_header(VIEWS)
+    lines += text_lines(header, margin_rows(to_signoff, corners, VIEWS), range(2, len(header)))
+    return lines
+
+
+def signoff_rst(to_signoff, sessions, corners):
+    text = (f"The same endpoints against sign-off's own slack, read from its timing report of each mode and "
+            f"corner, are given below: the loss from each view to sign-off, and the final figures less "
+            f"sign-off's, which shows what the project's extraction and timer differ from sign-off's.")
+    lines = textwrap.wrap(text, 100) + ['']
+    for view in SIGNOFF_VIEWS:
+        rows = [row[1:] for row in distribution_rows(to_signoff, sessions, (view,))]
+        title = 'final figures less sign-off' if view == 'final' else f'loss from the {view} view to sign-off'
+        lines += [f'The {title} is given below by class, mode and corner.', '']
+        lines += rst_lines(HEADER[1:], rows) + ['']
+    lines += textwrap.wrap(f'The largest loss to sign-off of each class at each corner over both modes, of all '
+                           f'its endpoints and of those that the view left below {NEAR_MARGIN:g} ps, is given '
+                           f'below.', 100) + ['']
+    lines += rst_lines(margin_header(VIEWS), margin_rows(to_signoff, corners, VIEWS)) + ['']
+    return lines
+
+
+def rst_report(found, sessions, corners, databases, run, name, to_signoff):
     corner_text = ' and '.join(corners)
     introduction = (
         f'The hold correlation of run {run} times every endpoint of the hold triage in each mode at '
@@ -289,6 +376,7 @@ def rst_report(found, sessions, corners, databases, run, name):
                 modes = 'both modes' if mode == 'both' else mode
                 lines.append(f'* {loss} ({repair} to {end}), {class_name}, {modes} at {corner}: ``{endpoint}``')
             lines.append('')
+    lines += signoff_rst(to_signoff, sessions, corners)
     lines += textwrap.wrap('This file was written by ``scripts/hold_correlation.py`` (``make correlation``).', 100)
     return lines
 
@@ -306,6 +394,8 @@ def main():
                         help='figures of the tree stage\'s repaired database on placement estimates')
     parser.add_argument('--route', action='append', required=True,
                         help='figures of the global route stage\'s database on its global routes')
+    parser.add_argument('--signoff-timing', required=True,
+                        help="sign-off's timing folder of the same layout, with MODE/CORNER/sta.tsv")
     parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--out', help='the tables as text')
     parser.add_argument('--rst', help='the tables as reStructuredText, for a run record to include')
@@ -317,6 +407,7 @@ def main():
         databases = check_views(final, views)
         corners = sorted({corner for _, corner in final}, key=CORNERS.index)
         classes, _, misfits = classify(final, corners)
+        signoff = read_signoff(arguments.signoff_timing, sorted(final))
     except FiguresError as error:
         print(f'hold correlation: FAIL {error}')
         return 1
@@ -324,6 +415,8 @@ def main():
     sessions = [(mode, corner) for mode in MODES for corner in corners]
     absent, failures = absent_endpoints(final, views)
     found, one_sided = losses(final, views, classes, absent)
+    to_signoff, signoff_failures = signoff_losses(final, views, classes, absent, signoff)
+    failures += signoff_failures
     for endpoint, start, matches in misfits:
         failures.append(f"{endpoint} from {start} matches {len(matches)} classes ({', '.join(matches) or 'none'})")
     for (view, name, mode, corner), endpoints in sorted(one_sided.items()):
@@ -334,6 +427,7 @@ def main():
 
     if found:
         lines = text_report(found, sessions, corners, databases, arguments.run)
+        lines += signoff_text(to_signoff, sessions, corners)
         print('\n'.join(lines))
         if arguments.out:
             with open(arguments.out, 'w') as handle:
@@ -341,7 +435,7 @@ def main():
         if arguments.rst:
             with open(arguments.rst, 'w') as handle:
                 handle.write('\n'.join(rst_report(found, sessions, corners, databases, arguments.run,
-                                                  os.path.basename(arguments.rst))) + '\n')
+                                                  os.path.basename(arguments.rst), to_signoff)) + '\n')
 
     for failure in failures:
         print(f'hold correlation: FAIL {failure}')
