@@ -281,8 +281,9 @@ the run or check named.
      - The loss is measured from the repair views (the tree stage's database on placement
        estimates, the global route stage's on global routes) to sign-off's slack, which includes
        the trim (specification, section 10.2).
-     - ``make correlation``; the hand-timed sign-off endpoints below 10 ps of route-13
-       (``runs/route-14.rst``); sign-off's slack check of the release run
+     - ``make correlation``, against the final figures and sign-off's own slack
+       (``runs/release-1.1-correlation.rst``); the hand-timed sign-off endpoints below 10 ps of
+       route-13 (``runs/route-14.rst``); sign-off's slack check of the release run
    * - G2
      - Hold cells added in the clock trim stage would overlap fill and leave nets unrouted.
      - high
