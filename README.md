@@ -30,8 +30,11 @@ where sign-off did not need it: the flow's constraints no longer keep the scan p
 before the clock trees, the chains are restitched along the trees before hold repair, and each hold
 class is repaired to a margin derived from its measured loss to sign-off (specification, section
 10.2). Hold-repair cells fell from 4.27% to 1.24% of cell area, and the worst hold slack rose from
-+4.2 to +7.0 ps. Open are two control-logic mutants that survive unproved, and figures on macro
-paths, which rest on typical-only views and are estimates.
++4.2 to +7.0 ps. Open are two control-logic mutants that survive unproved, figures on macro
+paths, which rest on typical-only views and are estimates, a within-a-domain hold margin 0.8 ps
+under what the release's own measured loss gives, and a gap between the layout tool's extraction,
+which the project's figures and the SPEF view use, and sign-off's (`runs/release-1.1.rst`,
+section 5).
 
 **Release 1.0** is commit e711dc3, recorded in `runs/release-1.0.rst`; no tag marks it. A checkout
 of it rebuilds release 1.0: `make final THREADS=4` on an archive of e711dc3 gave a final DEF,
