@@ -181,8 +181,10 @@ The scan description and the netlist follow the new chain order.
   extraction, which differs from sign-off's by up to 7.5 ps of hold slack at single endpoints at
   FF (``correlation-1.0.rst``). Read after this release run, sign-off's extraction gave the nets
   0.854 of the view's capacitance at the median of 66,097 nets (0.32 to 1.30 at the extremes),
-  with the same rules and via resistances. The cause was not found. The targets take the hold
-  floor from sign-off's own figures.
+  with the same rules and via resistances. Extracted again from the release's final DEF by the
+  layout tool, the nets came out at the same 1.171 times sign-off's capacitance at the median, so
+  the two extractors differ, not their inputs. The targets take the hold floor from sign-off's own
+  figures.
 * The refill loop was measured without wire delay.
 * The reset groups' wait for the release before their own clear shows at no port, as in release
   1.0.
