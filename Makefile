@@ -517,7 +517,7 @@ ci:
 # signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
-SIGNOFF_OWN  := port-delays scan-shift four-state targets triage bench-directed check-chains-final power-shift
+SIGNOFF_OWN  := port-delays scan-shift four-state power-shift targets triage bench-directed check-chains-final
 SIGNOFF_ARGS ?=
 
 signoff: final

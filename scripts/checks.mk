@@ -239,13 +239,15 @@ $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 # Targets and hold triage
 # ------------------------------------------------------------------------------
 
-# The release's hold floor is judged on sign-off's own figures, so the
-# targets follow a sign-off run of the same layout.
+# The release's hold floor is judged on sign-off's own figures, and the power
+# is given beside release 1.0's, so the targets follow a sign-off run and the
+# shift power run of the same layout.
 TARGET_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
 
 targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
-	    --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) --out $(CHECKS)/targets.txt
+	    --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) --shift-power $(CHECKS)/power_shift.txt \
+	    --out $(CHECKS)/targets.txt
 
 # The triage covers both modes at SS and FF, before and after repair.
 # TRIAGE_RUN names the run in the table that a run record includes.
@@ -268,7 +270,8 @@ test-targets:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(BAD_FIGURES)/signoff_report.json > $(CHECKS)/bad/targets.log 2>&1 \
+	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(BAD_FIGURES)/power_shift.txt \
+	    > $(CHECKS)/bad/targets.log 2>&1 \
 	    && { echo "targets passed bad figures"; exit 1; } || true
 	for target in 'hold-repair cells,' 'hold-repair cells, release 1.1 target' 'SLVT cells' \
 	        'utilization before placement' 'skew core_clk SS' 'insertion core_clk SS' 'tree spread SS' \
@@ -279,13 +282,20 @@ test-targets:
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(filter-out func_TT,$(FIGURE_SESSIONS)),--figures $(BAD_FIGURES)/$(session).txt) \
 	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' --signoff $(BAD_FIGURES)/signoff_report.json \
+	    --shift-power $(BAD_FIGURES)/power_shift.txt \
 	    > $(CHECKS)/bad/targets_cut.log 2>&1 && { echo "targets passed a cut figures file"; exit 1; } || true
 	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(CHECKS)/bad/absent_report.json > $(CHECKS)/bad/targets_absent.log 2>&1 \
-	    && { echo "targets passed without sign-off's figures"; exit 1; } || true
+	    --signoff $(CHECKS)/bad/absent_report.json --shift-power $(BAD_FIGURES)/power_shift.txt \
+	    > $(CHECKS)/bad/targets_absent.log 2>&1 && { echo "targets passed without sign-off's figures"; exit 1; } || true
 	grep -q 'targets: FAIL cannot read sign-off figures' $(CHECKS)/bad/targets_absent.log
+	grep 'shift power' $(BAD_FIGURES)/power_shift.txt | sed 's/PASS/FAIL/' > $(CHECKS)/bad/power_shift_failed.txt
+	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
+	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
+	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(CHECKS)/bad/power_shift_failed.txt \
+	    > $(CHECKS)/bad/targets_power.log 2>&1 && { echo "targets passed a failed shift power run"; exit 1; } || true
+	grep -q 'targets: FAIL .*the shift power run failed' $(CHECKS)/bad/targets_power.log
 	echo "targets failed on the bad figures as it should"
 
 BAD_TRIAGE := tests/cases/hold_triage_bad

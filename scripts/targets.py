@@ -26,6 +26,8 @@ UTILIZATION_TOLERANCE = 0.5
 RELEASE_HOLD_AREA_SHARE = 3.0   # % of standard-cell area
 RELEASE_HOLD_FLOOR      = 4.2   # ps, worst sign-off hold slack, release 1.0's
 MODES                   = ('func', 'shift')
+RELEASE_POWER           = {'func': 96.53, 'shift': 8.71}   # mW at TT, release 1.0's
+SHIFT_POWER             = re.compile(r'^shift power: (PASS|FAIL), ([0-9.]+) mW in shift at TT')
 
 SLVT_MASTER = re.compile(r'_SL$')
 TREES       = ('core_clk', 'pkt_clk', 'odu_clk', 'pclk')
@@ -230,12 +232,15 @@ def clock_targets(table, sessions):
 
 
 def signoff_targets(table, path):
-    """Worst hold slack of sign-off's run in each mode and corner, against release 1.0's."""
+    """Worst hold slack of sign-off's run in each mode and corner, against release 1.0's, and its power."""
     try:
         with open(path) as handle:
             figures = json.load(handle)['figures']
     except (OSError, ValueError, KeyError) as error:
         raise FiguresError(f'cannot read sign-off figures from {path}: {error}') from None
+    if not isinstance(figures.get('power_mw'), (int, float)):
+        raise FiguresError(f'{path}: no figure power_mw')
+    table.add(f"power func TT, sign-off, mW (1.0: {RELEASE_POWER['func']})", figures['power_mw'], '-', None)
     for mode in MODES:
         for corner in CORNERS:
             key = f'hold_slack_{mode}_{corner}_ns'
@@ -246,12 +251,28 @@ def signoff_targets(table, path):
                       slack >= RELEASE_HOLD_FLOOR)
 
 
+def shift_power_target(table, path):
+    """The shift mode's power from the project's power run, beside release 1.0's."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise FiguresError(f'cannot read the shift power from {path}: {error.strerror}') from None
+    found = [SHIFT_POWER.match(line) for line in lines if line.startswith('shift power:')]
+    if len(found) != 1 or found[0] is None:
+        raise FiguresError(f'{path}: no verdict line of the shift power')
+    if found[0].group(1) != 'PASS':
+        raise FiguresError(f'{path}: the shift power run failed')
+    table.add(f"power shift TT, scan shift run, mW (1.0: {RELEASE_POWER['shift']})", float(found[0].group(2)), '-',
+              None)
+
+
 def main():
     parser = argparse.ArgumentParser(description='Targets of the specification on timer session figures')
     parser.add_argument('--figures', action='append', required=True, help='figures of one mode and corner')
     parser.add_argument('--floorplan', required=True, help='figures of the floorplan, before placement')
     parser.add_argument('--hold-cells', required=True, help='name pattern of the hold repair cells')
     parser.add_argument('--signoff', required=True, help="sign-off's report.json of this layout")
+    parser.add_argument('--shift-power', required=True, help='the shift power run of this layout')
     parser.add_argument('--out', help='the table as text, for a run record')
     arguments = parser.parse_args()
 
@@ -267,6 +288,7 @@ def main():
         utilization_targets(table, floorplan, final)
         clock_targets(table, sessions)
         signoff_targets(table, arguments.signoff)
+        shift_power_target(table, arguments.shift_power)
     except FiguresError as error:
         print('\n'.join(table.lines()))
         print(f'targets: FAIL {error}')
