@@ -9,7 +9,7 @@ set libraries  $::env(SYNTH_LIBERTY)
 set sdc        $::env(SYNTH_SDC)
 set netlist    $::env(SYNTH_NETLIST)
 set stages     $::env(SYNTH_STAGES)
-set parameters [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}]
+set defines    [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : ""}]
 
 set_thread_count $::env(SYNTH_THREADS)
 
@@ -35,8 +35,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 set rtl_options [list -top $top]
-foreach parameter $parameters {
-    lappend rtl_options -parameter $parameter
+foreach define $defines {
+    lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}$sources
 link_design $top

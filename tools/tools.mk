@@ -46,7 +46,7 @@ define run_synthesis
 	mkdir -p $(dir $(1))
 	rm -rf $(2)
 	@echo "synthesis of $(DESIGN) into $(1), log $(3)"
-	@SYNTH_TOP='$(DESIGN)' SYNTH_SOURCES='$(RTL)' SYNTH_PARAMETERS='$(RTL_PARAMETERS)' \
+	@SYNTH_TOP='$(DESIGN)' SYNTH_SOURCES='$(RTL)' SYNTH_DEFINES='$(RTL_DEFINES)' \
 	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_SDC='$(FUNC_SDC)' \
 	SYNTH_NETLIST='$(1)' SYNTH_STAGES='$(2)' SYNTH_THREADS='$(THREADS)' \
 	$(SYNTHESIS) tools/synth.tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }
@@ -100,7 +100,7 @@ EQUIVALENCE_BUDGET := 1800
 
 define run_equivalence
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix -G ,$(RTL_PARAMETERS)) $(addprefix --lib ,$(SLOW_LIBERTY)) \
+	$(SYNTHESIS) ref --top $(DESIGN) $(addprefix -D ,$(RTL_DEFINES)) $(addprefix --lib ,$(SLOW_LIBERTY)) \
 	    --remove-port scan_out --threads $(THREADS) --findings $(1)/in/findings.txt -o $(1)/in/reference.v \
 	    $(RTL) > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }
 	python3 tools/strip_scan_outputs.py $(2) $(1)/in/candidate.v
