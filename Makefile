@@ -5,15 +5,17 @@
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
+# DESIGN is the top cell, the same in every configuration; LEVEL (levels.mk)
+# chooses the configuration and names its sign-off level.
 DESIGN         := bijapur_gfp
-BUILD          ?= build/flow
+include flow/levels.mk
+BUILD          ?= $(LEVEL_BUILD)
 RTL            ?= $(sort $(wildcard rtl/*.sv))
-NUM_CLIENTS    ?= 8
-RTL_PARAMETERS ?= NUM_CLIENTS=$(NUM_CLIENTS)
 FUNC_SDC       := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC      := constraints/$(DESIGN)_shift.sdc
 FLOW_SDC       := constraints/$(DESIGN)_flow.sdc
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+SIGNOFF_OUT    := build/signoff/$(LEVEL)
 
 include tools/tools.mk
 include scripts/checks.mk
@@ -55,7 +57,7 @@ FORCE:
 
 NETLIST := $(BUILD)/synth/$(DESIGN).v
 
-$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),$(RTL_PARAMETERS) $(SLOW_LIBERTY) $(SYNTH_DONT_USE)))
+$(eval $(call content_stamp,synth,$(RTL) tools/synth.tcl $(FUNC_SDC),$(RTL_DEFINES) $(SLOW_LIBERTY) $(SYNTH_DONT_USE)))
 
 synth: $(NETLIST)
 
@@ -71,13 +73,14 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
-    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE)))
+    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE)))
 
 floorplan: $(FLOORPLAN_DEF)
 
 $(FLOORPLAN_DEF): $(STAMPS)/floorplan.sha
 	mkdir -p $(BUILD)/floorplan
 	python3 flow/floorplan.py --netlist $(NETLIST) --top $(DESIGN) $(addprefix --lef ,$(KIT_LEFS)) \
+	    $(if $(LEVEL_OUTLINE),--outline $(LEVEL_OUTLINE)) \
 	    --tcl $(BUILD)/floorplan/floorplan.tcl --mk $(BUILD)/floorplan/floorplan.mk
 	@case '$(ORFS_RESULTS)' in '$(abspath $(BUILD))'/*) ;; \
 	    *) echo "floorplan: $(ORFS_RESULTS) lies outside $(abspath $(BUILD)), not removed"; exit 1 ;; esac
@@ -431,15 +434,15 @@ test-check-flow: $(BUILD)/place/timing.rpt
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
-	    --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS))
+	    --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) $(if $(LEVEL_OUTLINE),--outline $(LEVEL_OUTLINE))
 
 # The floorplan check must fail on a layout that breaks its rules.
 test-check-floorplan:
 	mkdir -p $(BUILD)
 	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
 	    --placed tests/cases/floorplan_bad.def --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) \
-	    > $(BUILD)/check_floorplan_bad.log 2>&1 && { echo "check passed a bad floorplan"; exit 1; } || true
-	for rule in utilization keep-out pins orientation chains; do \
+	    --outline 198.288 165.240 > $(BUILD)/check_floorplan_bad.log 2>&1 && { echo "check passed a bad floorplan"; exit 1; } || true
+	for rule in outline utilization keep-out pins orientation chains; do \
 	    grep -q "FAIL $$rule" $(BUILD)/check_floorplan_bad.log || { echo "no $$rule failure seen"; exit 1; }; \
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
@@ -492,7 +495,7 @@ early: $(PLACE_DEF)
 # Open items listed in signoff/pending leave the verdict open, which passes;
 # any other failure stops CI.
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench$(if $(filter-out bijapur_gfp,$(LEVEL)),-$(LEVEL))
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
             test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \

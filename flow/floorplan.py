@@ -24,7 +24,6 @@ CORE_MARGIN_ROWS = 4      # core inset from the die, in rows
 TAP_DISTANCE = 25.0       # as the platform's tapcell script places them, um
 LOCKUP_ESTIMATE = 16      # lockup latches expected from stitching
 MACRO_ROWS = 8            # macros stand on every eighth row above the core's edge
-FROZEN_DIE = (198.288, 165.240)  # outline frozen with the RTL, um
 PIN_PITCH = 0.4           # along an edge, um
 PIN_DEPTH = 0.6           # pin length into the die, um
 
@@ -351,12 +350,13 @@ def size_die(std_area, macros, masters, site):
     return plan, taps, utilization, used
 
 
-# The outline was sized by the rule above at the RTL freeze and is kept since.
-def frozen_die(std_area, macros, masters, site):
+# A configuration's outline is sized by the rule above at its RTL freeze and
+# kept since; the build gives it as --outline.
+def frozen_die(outline, std_area, macros, masters, site):
     tap_area = masters[TAP_MASTER].area
     macro_area = sum(m.master.area for m in macros)
     margin = CORE_MARGIN_ROWS * site[1]
-    plan = Plan(FROZEN_DIE[0], FROZEN_DIE[1], margin)
+    plan = Plan(outline[0], outline[1], margin)
     place_macros(plan, macros, site)
     taps = tap_estimate(plan, site)
     used = std_area + macro_area + taps * tap_area
@@ -529,17 +529,22 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--mk", required=True)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the frozen die, um; without it the die is sized by the rule")
     args = parser.parse_args()
 
     masters, site = read_lef(args.lef)
     instances, ports = read_netlist(args.netlist, args.top)
     std_area, macros = cell_area(instances, masters)
-    sized, _, _, _ = size_die(std_area, macros, masters, site)
-    plan, taps, utilization, used = frozen_die(std_area, macros, masters, site)
+    sized, taps, utilization, used = size_die(std_area, macros, masters, site)
+    plan = sized
+    if args.outline:
+        plan, taps, utilization, used = frozen_die(args.outline, std_area, macros, masters, site)
     pins = place_pins(plan, ports)
 
     summary = [
-        f"die {plan.die_w:.3f} x {plan.die_h:.3f} um (frozen), core margin {plan.margin:.3f} um",
+        f"die {plan.die_w:.3f} x {plan.die_h:.3f} um ({'frozen' if args.outline else 'sized by the rule'}), "
+        f"core margin {plan.margin:.3f} um",
         f"the sizing rule alone would give {sized.die_w:.3f} x {sized.die_h:.3f} um",
         f"standard cells after scan swap {std_area:.1f} um2, macros "
         f"{sum(m.master.area for m in macros):.1f} um2, about {taps} taps",

@@ -2,8 +2,16 @@
 // bijapur_gfp.sv : Bijapur-GFP top level
 // -----------------------------------------------------------------------------
 
+// The client count of a build comes from the project define
+// BIJAPUR_GFP_CLIENTS, which only the twelve-client configuration's design
+// description sets (specification, section 9.1); the top keeps its name in
+// every configuration.
+`ifndef BIJAPUR_GFP_CLIENTS
+`define BIJAPUR_GFP_CLIENTS 8
+`endif
+
 module bijapur_gfp #(
-  parameter int NUM_CLIENTS = 8
+  parameter int NUM_CLIENTS = `BIJAPUR_GFP_CLIENTS
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -15,6 +15,8 @@ from collections import defaultdict
 
 UTILIZATION = 54.0        # percent of the core less the keep-out
 UTILIZATION_TOLERANCE = 0.5
+ASPECT = 1.2              # die width over height
+ASPECT_TOLERANCE = 0.01
 KEEPOUT = 40.0            # south-east corner, um
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4", "M5")
 CHANNEL = 18.0            # between the banks of a pair, um
@@ -219,6 +221,19 @@ def check_utilization(layout):
     report("utilization", abs(value - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{value:.2f}% of the core less the keep-out (target {UTILIZATION}% +- {UTILIZATION_TOLERANCE}), "
            f"{100.0 * used / core_area:.2f}% of the whole core")
+
+
+# A configuration's outline is frozen with its RTL; until then the die is held
+# to the sizing rule's aspect alone (specification, section 9.1).
+def check_outline(layout, outline):
+    width, height = layout.die[2] - layout.die[0], layout.die[3] - layout.die[1]
+    if outline:
+        report("outline", abs(width - outline[0]) < 0.001 and abs(height - outline[1]) < 0.001,
+               f"die {width:.3f} x {height:.3f} um, frozen outline {outline[0]:.3f} x {outline[1]:.3f} um")
+    else:
+        report("outline", abs(width / height - ASPECT) <= ASPECT_TOLERANCE,
+               f"die {width:.3f} x {height:.3f} um ({width / height:.3f}:1), no frozen outline: "
+               f"held to the rule's {ASPECT}:1 alone")
 
 
 def check_keepout(layout):
@@ -459,6 +474,8 @@ def main():
     parser.add_argument("--config", help="the flow's settings")
     parser.add_argument("--final", help="DEF of the final layout, held to the chains rule alone")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the configuration's frozen die, um")
     args = parser.parse_args()
     if not args.final and not (args.floorplan and args.placed and args.config):
         parser.error("--floorplan, --placed and --config are needed unless --final is given")
@@ -478,6 +495,7 @@ def main():
     floorplan = Layout(args.floorplan, masters)
     placed = Layout(args.placed, masters) if args.placed != args.floorplan else floorplan
 
+    check_outline(floorplan, args.outline)
     check_utilization(floorplan)
     check_keepout(placed)
     check_pins(placed)

@@ -4,9 +4,6 @@
 
 include tools/checks_tools.mk
 
-DESIGN       ?= bijapur_gfp
-BUILD        ?= build/flow
-NUM_CLIENTS  ?= 8
 CHECKS       ?= $(BUILD)/checks
 
 MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
@@ -65,7 +62,7 @@ POWER_DB         ?= $(TARGET_DB)
 POWER_SPEF       ?= $(TARGET_SPEF)
 POWER_SCOPE      := scan_shift_tb/dut
 POWER_MIN_SHARE  := 95
-POWER_FUNCTIONAL ?= build/signoff/$(DESIGN)/report.json
+POWER_FUNCTIONAL ?= $(SIGNOFF_OUT)/report.json
 POWER_WORK       := $(CHECKS)/power_shift
 
 # $(1) activity file, $(2) session output
@@ -142,7 +139,7 @@ four-state-random:
 four-state-rtl:
 	mkdir -p $(CHECKS)/four_state
 	python3 scripts/four_state.py --label RTL --log $(CHECKS)/four_state/rtl.log -- \
-	    $(call four_state_command,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv,,NUM_CLIENTS=$(NUM_CLIENTS))
+	    $(call four_state_command,$(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/four_state_tb.sv,$(RTL_DEFINES),NUM_CLIENTS=$(NUM_CLIENTS))
 
 # $(1) netlist, $(2) name of its work files
 define four_state_netlist
@@ -242,7 +239,7 @@ $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 # The release's hold floor is judged on sign-off's own figures, and the power
 # is given beside release 1.0's, so the targets follow a sign-off run and the
 # shift power run of the same layout.
-TARGET_SIGNOFF ?= build/signoff/$(DESIGN)/report.json
+TARGET_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 
 targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
@@ -338,7 +335,7 @@ CORRELATION_FINAL    ?= $(FIGURES)
 CORRELATION          ?= $(CHECKS)/correlation
 CORRELATION_RUN      ?= $(TRIAGE_RUN)
 CORRELATION_RST      ?= $(CORRELATION)/hold_correlation.rst
-CORRELATION_SIGNOFF  ?= build/signoff/$(DESIGN)/timing
+CORRELATION_SIGNOFF  ?= $(SIGNOFF_OUT)/timing
 CORRELATION_FILES    := $(foreach session,$(TRIAGE_SESSIONS),$(CORRELATION_FINAL)/$(session).txt \
                         $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
 

@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# levels.mk : the configurations of Bijapur-GFP
+# ------------------------------------------------------------------------------
+# LEVEL chooses the configuration: its sign-off level, design description,
+# build folder and frozen outline. Both configurations come from the same RTL,
+# flow and floorplan generator; the top cell is bijapur_gfp in each, and only
+# the design description's defines set the client count (specification,
+# section 9.1).
+#
+#   bijapur_gfp      eight clients, released
+#   bijapur_gfp_c12  twelve clients, the planned count
+
+LEVEL  ?= bijapur_gfp
+LEVELS := bijapur_gfp bijapur_gfp_c12
+
+ifeq ($(LEVEL),bijapur_gfp)
+DESIGN_JSON   := design.json
+LEVEL_BUILD   := build/flow
+LEVEL_CASES   := tests/cases
+# Frozen with the RTL at 41d25bd: width and height of the die, um.
+LEVEL_OUTLINE := 198.288 165.240
+else ifeq ($(LEVEL),bijapur_gfp_c12)
+DESIGN_JSON   := designs/bijapur_gfp_c12.json
+LEVEL_BUILD   := build/c12/flow
+LEVEL_CASES   := tests/cases_c12
+# Not frozen yet: the floorplan generator sizes the die by the rule.
+LEVEL_OUTLINE :=
+else
+$(error LEVEL is $(LEVEL), not one of $(LEVELS))
+endif
+
+# The design description's defines, as NAME=VALUE words, and the client count
+# that they give (eight where BIJAPUR_GFP_CLIENTS is not defined).
+RTL_DEFINES := $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])).get("defines") or {}; \
+                 print(" ".join(f"{k}={v}" for k, v in d.items()))' $(DESIGN_JSON))
+NUM_CLIENTS := $(or $(patsubst BIJAPUR_GFP_CLIENTS=%,%,$(filter BIJAPUR_GFP_CLIENTS=%,$(RTL_DEFINES))),8)
