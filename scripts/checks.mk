@@ -12,7 +12,8 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
 .PHONY: scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
-        test-correlation bench-directed test-bench-directed bench-clients test-bench-clients
+        test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
+        bench-counts test-bench-counts
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -424,8 +425,11 @@ DIRECTED_RUNS        := rate_region refill_loop
 DIRECTED_rate_region := +test=rate_region +case=workload
 DIRECTED_refill_loop := +test=refill_loop +case=refill
 
-# $(1) build folder, $(2) run name, $(3) plusargs, $(4) pending key
-bench_judged = python3 scripts/bench_run.py --name $(2) --log $(1)/$(2).log --pending signoff/pending \
+BENCH_PENDING ?= signoff/pending
+
+# $(1) build folder, $(2) run name, $(3) plusargs, $(4) pending key, or
+# empty for a run that no listed row leaves open
+bench_judged = python3 scripts/bench_run.py --name $(2) --log $(1)/$(2).log --pending '$(BENCH_PENDING)' \
                --key '$(4)' -- $(call bench_command,$(1),$(3))
 
 bench-directed:
@@ -461,35 +465,48 @@ test-bench-directed:
 # ------------------------------------------------------------------------------
 # Client range
 # ------------------------------------------------------------------------------
-# The block accepts 8 to 16 clients, and sign-off's runs build it at 8. The
-# testbench is built at 12 and 16 with cases written for each count into the
-# build folder: the sustained workload, the pkt_clk and odu_clk resets alone
-# in mid-traffic and the hitless resize.
+# The block accepts 8 to 16 clients. Sign-off's bench runs at 8 on
+# tests/cases, and that of the twelve-client configuration at 12 on
+# tests/cases_c12. Here the testbench is built through the project define at
+# other counts, with cases written for each count into the build folder: at
+# 16 all twelve of sign-off's runs, at 12 the sustained workload, the pkt_clk
+# and odu_clk resets alone in mid-traffic and the hitless resize. CI signs
+# off the eight-client level alone, so the runs at 12 stay here although the
+# twelve-client sign-off bench holds them too.
 
-CLIENT_COUNTS     := 12 16
-CLIENT_CASES      := workload resets resize
-CLIENT_RUNS       := workload reset_pkt reset_odu resize
-CLIENTS_workload  := +test=workload
-CLIENTS_reset_pkt := +test=reset_pkt +case=resets
-CLIENTS_reset_odu := +test=reset_odu +case=resets
-CLIENTS_resize    := +test=resize
-CLIENTS_DIR       := $(CHECKS)/clients
+# Sign-off's twelve runs as the eight-client design description lists them,
+# one word a run with its plusargs joined by '|'
+SIGNOFF_RUNS   := $(shell python3 -c 'import json; print(" ".join("|".join(run.split()) \
+                    for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_RUNS     := $(patsubst +test=%,%,$(foreach run,$(SIGNOFF_RUNS),$(firstword $(subst |, ,$(run)))))
+bench_plusargs  = $(subst |, ,$(filter +test=$(1) +test=$(1)|%,$(SIGNOFF_RUNS)))
+bench_case      = $(or $(patsubst +case=%,%,$(filter +case=%,$(call bench_plusargs,$(1)))),$(1))
+
+CLIENT_COUNTS  := 12 16
+CLIENT_RUNS_12 := workload reset_pkt reset_odu resize
+CLIENT_RUNS_16 := $(BENCH_RUNS)
+CLIENTS_DIR    := $(CHECKS)/clients
 
 bench-clients: $(addprefix bench-clients-,$(CLIENT_COUNTS))
 
-# $(1) client count, $(2) folder, $(3) sources
+# $(1) client count, $(2) folder, $(3) sources, $(4) runs, $(5) case folder,
+# or empty to write the runs' cases for the count into $(2)/cases, $(6)
+# prefix of the runs' keys in the pending list, or empty to leave no run open
 define bench_at_count
 	rm -rf $(2) && mkdir -p $(2)
-	python3 model/make_cases.py --clients $(1) --out $(2)/cases $(CLIENT_CASES) > $(2)/cases.log
-	$(call build_bench,$(2)/build,$(3),BENCH_CLIENTS=$(1))
+	@test -n '$(strip $(4))' || { echo "bench: FAIL no runs at $(1) clients"; exit 1; }
+	$(if $(5),,python3 model/make_cases.py --clients $(1) --out $(2)/cases \
+	    $(sort $(foreach run,$(4),$(call bench_case,$(run)))) > $(2)/cases.log)
+	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
 	@status=0; \
-	$(foreach run,$(CLIENT_RUNS),$(call bench_judged,$(2)/build,$(run)_n$(1),$(CLIENTS_$(run)) \
-	    +cases=$(2)/cases,bench_clients_n$(1)_$(run)) || status=1;) \
+	$(foreach run,$(4),$(if $(call bench_plusargs,$(run)),$(call bench_judged,$(2)/build,$(run)_n$(1),\
+	    $(call bench_plusargs,$(run)) +cases=$(or $(5),$(2)/cases),$(if $(6),$(6)_$(run))),\
+	    { echo "bench: FAIL $(run)_n$(1): not one of sign-off's runs"; false; }) || status=1;) \
 	exit $$status
 endef
 
 bench-clients-%:
-	$(call bench_at_count,$*,$(CLIENTS_DIR)/n$*,$(BENCH_SOURCES))
+	$(call bench_at_count,$*,$(CLIENTS_DIR)/n$*,$(BENCH_SOURCES),$(CLIENT_RUNS_$*),,bench_clients_n$*)
 
 # The workload at 12 clients must fail on a copy of the RTL whose pick never
 # serves a client above 7, which no run at 8 clients can see.
@@ -502,11 +519,57 @@ test-bench-clients:
 	    $(BAD_CLIENTS)/rtl/idle_ctrl.sv
 	! cmp -s rtl/idle_ctrl.sv $(BAD_CLIENTS)/rtl/idle_ctrl.sv
 	python3 model/make_cases.py --clients 12 --out $(BAD_CLIENTS)/cases workload > $(BAD_CLIENTS)/cases.log
-	$(call build_bench,$(BAD_CLIENTS)/build,$(addprefix $(BAD_CLIENTS)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),BENCH_CLIENTS=12)
-	$(call bench_judged,$(BAD_CLIENTS)/build,workload_n12,$(CLIENTS_workload) \
+	$(call build_bench,$(BAD_CLIENTS)/build,$(addprefix $(BAD_CLIENTS)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),BIJAPUR_GFP_CLIENTS=12)
+	$(call bench_judged,$(BAD_CLIENTS)/build,workload_n12,$(call bench_plusargs,workload) \
 	    +cases=$(BAD_CLIENTS)/cases,bench_clients_n12_workload) > $(BAD_CLIENTS)/verdict.log 2>&1 \
 	    && { cat $(BAD_CLIENTS)/verdict.log; echo "the 12-client workload passed a pick that skips clients 8 to 11"; exit 1; } || true
 	cat $(BAD_CLIENTS)/verdict.log
 	grep -q 'bench: FAIL workload_n12' $(BAD_CLIENTS)/verdict.log
 	grep -q 'BENCH FAIL.*frames per client: .* 8:0/20' $(BAD_CLIENTS)/build/workload_n12.log
 	echo "the client-range runs failed on the planted fault as they should"
+
+# ------------------------------------------------------------------------------
+# Sign-off's runs at 8, 12 and 16 clients
+# ------------------------------------------------------------------------------
+# All twelve runs at each count, run by hand after an RTL change: at 8 on
+# tests/cases, at 12 on tests/cases_c12 and at 16 on cases written into the
+# build folder. Every count runs, and the target fails if any run fails or
+# cannot run, whatever the pending list holds.
+
+COUNTS         := 8 12 16
+COUNT_CASES_8  := tests/cases
+COUNT_CASES_12 := tests/cases_c12
+COUNTS_DIR     := $(CHECKS)/counts
+
+bench-counts:
+	@status=0; \
+	for count in $(COUNTS); do \
+	    $(MAKE) --no-print-directory bench-counts-$$count || { echo "bench-counts: FAIL at $$count clients"; status=1; }; \
+	done; \
+	exit $$status
+
+bench-counts-%:
+	$(call bench_at_count,$*,$(COUNTS_DIR)/n$*,$(BENCH_SOURCES),$(BENCH_RUNS),$(COUNT_CASES_$*),)
+
+# On the planted fault of test-bench-clients, the workload at 12 clients must
+# fail bench-counts although a pending list holds its client-range key, and a
+# run at 12 clients without its case folder must fail it too.
+BAD_COUNTS := $(CHECKS)/bad/bench_counts
+
+test-bench-counts:
+	rm -rf $(BAD_COUNTS) && mkdir -p $(BAD_COUNTS)/rtl
+	cp $(RTL) $(BAD_COUNTS)/rtl/
+	sed -i 's/leaf\[c\] = deficit_q\[c\] & {16{allow\[c\]}};/leaf[c] = deficit_q[c] \& {16{allow[c] \&\& c < 8}};/' \
+	    $(BAD_COUNTS)/rtl/idle_ctrl.sv
+	! cmp -s rtl/idle_ctrl.sv $(BAD_COUNTS)/rtl/idle_ctrl.sv
+	echo "bench_clients_n12_workload  planted fault" > $(BAD_COUNTS)/pending
+	$(MAKE) --no-print-directory bench-counts COUNTS=12 BENCH_RUNS=workload RTL='$(addprefix $(BAD_COUNTS)/rtl/,$(notdir $(RTL)))' \
+	    BENCH_PENDING=$(BAD_COUNTS)/pending COUNTS_DIR=$(BAD_COUNTS)/fault > $(BAD_COUNTS)/fault.log 2>&1 \
+	    && { cat $(BAD_COUNTS)/fault.log; echo "bench-counts passed a pick that skips clients 8 to 11"; exit 1; } || true
+	grep -q 'bench: FAIL workload_n12' $(BAD_COUNTS)/fault.log
+	grep -q 'bench-counts: FAIL at 12 clients' $(BAD_COUNTS)/fault.log
+	$(MAKE) --no-print-directory bench-counts COUNTS=12 BENCH_RUNS=resize COUNT_CASES_12=$(BAD_COUNTS)/absent \
+	    COUNTS_DIR=$(BAD_COUNTS)/absent_cases > $(BAD_COUNTS)/absent.log 2>&1 \
+	    && { cat $(BAD_COUNTS)/absent.log; echo "bench-counts passed a run without its case"; exit 1; } || true
+	grep -q 'bench: FAIL resize_n12: the run stopped before its traffic started' $(BAD_COUNTS)/absent.log
+	echo "bench-counts failed on the planted fault and the missing case as it should"
