@@ -415,15 +415,16 @@ test-correlation:
 # ------------------------------------------------------------------------------
 # Runs that sign-off's twelve cannot hold, on the testbench with the staging
 # monitor bound in: a RATE above what its staging region serves, raised in
-# mid-traffic, and the refill loop measured leg by leg. A failed run whose
+# mid-traffic, and the refill loop measured leg by leg. The bench is built
+# with the level's defines and reads the level's cases. A failed run whose
 # key (bench_directed_NAME) stands in signoff/pending is reported open; a run
 # that cannot run fails whatever the list says.
 
 BENCH_SOURCES        := $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/bijapur_gfp_tb.sv tb/staging_monitor.sv
 DIRECTED             := $(CHECKS)/bench_directed
 DIRECTED_RUNS        := rate_region refill_loop
-DIRECTED_rate_region := +test=rate_region +case=workload
-DIRECTED_refill_loop := +test=refill_loop +case=refill
+DIRECTED_rate_region := +test=rate_region +case=workload +cases=$(LEVEL_CASES)
+DIRECTED_refill_loop := +test=refill_loop +case=refill +cases=$(LEVEL_CASES)
 
 BENCH_PENDING ?= signoff/pending
 
@@ -433,7 +434,7 @@ bench_judged = python3 scripts/bench_run.py --name $(2) --log $(1)/$(2).log --pe
                --key '$(4)' -- $(call bench_command,$(1),$(3))
 
 bench-directed:
-	$(call build_bench,$(DIRECTED),$(BENCH_SOURCES),)
+	$(call build_bench,$(DIRECTED),$(BENCH_SOURCES),$(RTL_DEFINES))
 	@status=0; \
 	$(foreach run,$(DIRECTED_RUNS),$(call bench_judged,$(DIRECTED),$(run),$(DIRECTED_$(run)),bench_directed_$(run)) \
 	    || status=1;) \
@@ -450,13 +451,13 @@ test-bench-directed:
 	sed -i 's/assign wrap = write_offset\[c\] == core_last\[c\];/assign wrap = write_offset[c] == core_last[c] + 6'"'"'d1;/' \
 	    $(BAD_DIRECTED)/rtl/egress_staging.sv
 	! cmp -s rtl/egress_staging.sv $(BAD_DIRECTED)/rtl/egress_staging.sv
-	$(call build_bench,$(BAD_DIRECTED)/build,$(addprefix $(BAD_DIRECTED)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),)
+	$(call build_bench,$(BAD_DIRECTED)/build,$(addprefix $(BAD_DIRECTED)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),$(RTL_DEFINES))
 	$(call bench_judged,$(BAD_DIRECTED)/build,refill_loop,$(DIRECTED_refill_loop),bench_directed_refill_loop) \
 	    > $(BAD_DIRECTED)/verdict.log 2>&1 && { cat $(BAD_DIRECTED)/verdict.log; echo "the refill loop run passed a planted fault"; exit 1; } || true
 	cat $(BAD_DIRECTED)/verdict.log
 	grep -q 'bench: FAIL refill_loop' $(BAD_DIRECTED)/verdict.log
 	grep -q 'staging word written at .*outside its region' $(BAD_DIRECTED)/build/refill_loop.log
-	$(call bench_judged,$(BAD_DIRECTED)/build,rate_region,+test=rate_region +case=absent,bench_directed_rate_region) \
+	$(call bench_judged,$(BAD_DIRECTED)/build,rate_region,+test=rate_region +case=absent +cases=$(LEVEL_CASES),bench_directed_rate_region) \
 	    > $(BAD_DIRECTED)/absent.log 2>&1 && { cat $(BAD_DIRECTED)/absent.log; echo "a listed run passed without its case"; exit 1; } || true
 	cat $(BAD_DIRECTED)/absent.log
 	grep -q 'bench: FAIL rate_region: the run stopped before its traffic started' $(BAD_DIRECTED)/absent.log
