@@ -248,7 +248,7 @@ runs of ``make bench-directed`` and ``make bench-clients`` are named by run.
      - None needed in the design. The bench's own ingress check raced its driver on client 15's
        flush beat, and was corrected.
      - ``make bench-clients``: the workload, ``reset_pkt``, ``reset_odu`` and ``resize`` at 12
-       and 16 clients
+       clients and all twelve of sign-off's runs at 16; ``make bench-counts`` at 8, 12 and 16
    * - F5
      - Five mutants survived route-11's bench, one of them (``c2_valid`` in the encapsulator)
        observable through ``FRAME_CNT``.

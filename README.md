@@ -122,14 +122,20 @@ check, of the chains rule on a final layout and of the flow's layer file.
 
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
-mid-traffic, and the refill loop of one client at full rate, measured leg by leg. `make
-bench-clients` builds the testbench at 12 and 16 clients and runs the workload, the `pkt_clk`
-and `odu_clk` resets and the resize at each. A failed run whose key stands in `signoff/pending`
-is reported open, and a run that cannot start fails. Both targets take under a minute. The
-`pkt_clk` reset run cuts packets of 20 beats or more, which the generated resets case holds at
-every client count from 8 to 16. On commit 5a8a44d, `make bench-clients THREADS=4` passed all
-eight runs in 17 s, and `make test-bench-clients` passed. Run by hand on the cases of commit
-20b2bbe, each of the four reset runs passed at every count from 8 to 16.
+mid-traffic, and the refill loop of one client at full rate, measured leg by leg. It follows
+`LEVEL`, with that level's defines and cases. `make bench-clients` builds the testbench through
+the project define `BIJAPUR_GFP_CLIENTS`, at 12 clients for the workload, the `pkt_clk` and
+`odu_clk` resets and the resize, and at 16 for all twelve of sign-off's runs, on cases written
+for each count. A failed run whose key stands in `signoff/pending` is reported open, and a run
+that cannot start fails. Both targets take under a minute. The `pkt_clk` reset run cuts packets
+of 20 beats or more, which the generated resets case holds at every client count from 8 to 16.
+
+`make bench-counts` runs all twelve of sign-off's runs at 8 clients (`tests/cases`), 12
+(`tests/cases_c12`) and 16, and fails on any run that fails, whatever `signoff/pending` lists. It
+runs outside CI, after each RTL change. On commit 24deff0 with `THREADS=4`, `make bench-clients`
+took 35 s with `backlog` and `stage_odd` at 16 clients open, and `make bench-counts` took 61 s.
+The latter failed on `backlog` at 12 and 16 clients and `stage_odd` at 16, the misses listed in
+`signoff/pending`, and passed the other 33 runs.
 
 Other targets:
 
@@ -143,10 +149,11 @@ Other targets:
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
-| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 and 16 clients |
+| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
+| `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and both the final figures and sign-off's own slack, by class (`runs/correlation-1.0.rst`, `runs/release-1.1.rst`), after a sign-off run of the layout, and its failure on bad figures |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
-| `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` |
+| `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` (with `--clients 12 --out tests/cases_c12`, those of the twelve-client configuration) |
