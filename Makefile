@@ -501,12 +501,17 @@ CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test
             test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \
             test-layer-rc
 
+# The twelve-client configuration through placement, as LEVEL:step.
+CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)
+
 # Each step runs in turn and CI stops at the first that fails. The time of
 # each step is printed with its result.
 ci:
-	@for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
+	@for step in $(CI_STEPS) $(CI_LEVEL_STEPS); do \
+	    start=$$(date +%s); level=$(LEVEL); target=$$step; \
+	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:} ;; esac; \
+	    $(MAKE) --no-print-directory LEVEL=$$level $$target \
+	        || { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	done
 
