@@ -25,13 +25,22 @@ N      Synthesized    Registers    Cell area     Placed cells   core_clk    pkt_
        cells                       um2                          ps          ps         ps
 =====  =============  ===========  ============  =============  ==========  =========  =========
 8      54,924         13,321       14,652        64,314         -16.2       +231.9     +268.1
-12     74,447         17,959       17,661        86,156         -295.9      +279.3     +263.9
+12     73,957         18,555       17,517        84,727         -6.2        +282.9     +378.2
 16     88,096         20,385       19,329        not placed
 =====  =============  ===========  ============  =============  ==========  =========  =========
 
 The placed count at 8 clients holds 59,721 standard cells, 4,585 taps and the 8 macros. The run at
-12 clients was made from an earlier RTL than the runs at 8 and 16, so its counts are not on the
-same line as theirs. The run at 16 clients was not placed.
+16 clients was not placed.
+
+The row at 12 clients replaces one made from an RTL before the freeze, which missed ``core_clk`` by
+296 ps after placement. It was synthesized and placed as the twelve-client configuration
+(``make place LEVEL=bijapur_gfp_c12``) at commit 45108d8, whose RTL is release 1.1's with the client
+count taken from a project define, on the configuration's own floorplan sized by the rule of
+specification section 9.1 (die 212.868 by 177.390 um). Its placed count holds 79,515 standard
+cells, 5,204 taps and the 8 macros, 1.69 times the planned 50,000. Placement stitched 18,541 scan
+flops into 16 chains of 1,158 or 1,159. The worst ``core_clk`` path runs from the packet buffer's
+client register of the second pipeline stage through the client's next-address mux and the address
+adder to ``pk_addr_q``, 30 cells deep.
 
 The three counts were synthesized again from the frozen RTL (41d25bd) at commit aa12023, with
 ``make synth NUM_CLIENTS=N BUILD=build/nN THREADS=4``, and not placed. These counts are on one
@@ -84,11 +93,12 @@ packer residue, payload count and frame state in the encapsulator, region pointe
 the packet buffer, rate and ramp in the register file), so no count within the range meets the
 planned figure.
 
-At 12 clients the placed core clock missed by 296 ps, and at 8 by 16 ps. Eight clients is the
-nearest count to the planned size and the one whose placement is closest to meeting the clock.
+On the RTL before the freeze, the placed core clock missed by 296 ps at 12 clients and by 16 ps at
+8. Eight clients is the nearest count to the planned size. On the current RTL the twelve-client
+configuration misses the core clock by 6 ps after placement, within 5% of the period.
 
 4. Not checked
 ==============
 
-The run at 16 clients stops after synthesis. The figures at 12 clients rest on an earlier RTL. No
-count was taken through the clock trees or routing in these runs.
+The run at 16 clients stops after synthesis. No count of these runs was taken through the clock
+trees or routing; the twelve-client configuration's layout runs are recorded on their own.
