@@ -804,10 +804,21 @@ a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. Until the
 core was sized again from the area after scan insertion, by the same rule, 1.2 times as wide as it
 is tall, and the die added the floorplan's core margin on every side.
 
-The outline was frozen with the RTL at 198.288 by 165.240 um (32,765 um2, 1.20:1), which the
-sizing rule gave from the area after scan insertion. The floorplan keeps it whatever the netlist,
-and reports what the rule alone would give. The specification's goal holds the die to at most
-32,766 um2.
+Each configuration's outline is frozen with its RTL and kept whatever the netlist, and the
+floorplan reports what the rule alone would give. The outlines below were given by the rule from the
+area after scan insertion.
+
+=======  ===================  ===================  ==========  ======  ================
+Clients  Level                Outline, um          Area, um2   Aspect  Die bound, um2
+=======  ===================  ===================  ==========  ======  ================
+8        ``bijapur_gfp``      198.288 x 165.240    32,765      1.20:1  32,766
+12       ``bijapur_gfp_c12``  212.868 x 177.390    37,761      1.20:1  37,761
+=======  ===================  ===================  ==========  ======  ================
+
+The eight-client bound is the specification's goal. The twelve-client outline was sized from
+12,359.6 um2 of standard cells after the scan swap, 6,647.9 um2 of macros and about 5,286 taps,
+54.12% of the core less the keep-out, and its bound is set by the configuration's own sign-off
+settings. The floorplan check and the targets script hold each die to its outline.
 
 9.2 Keep-out
 ------------

@@ -23,8 +23,8 @@ else ifeq ($(LEVEL),bijapur_gfp_c12)
 DESIGN_JSON   := designs/bijapur_gfp_c12.json
 LEVEL_BUILD   := build/c12/flow
 LEVEL_CASES   := tests/cases_c12
-# Not frozen yet: the floorplan generator sizes the die by the rule.
-LEVEL_OUTLINE :=
+# Frozen with the RTL at the twelve-client freeze: width and height, um.
+LEVEL_OUTLINE := 212.868 177.390
 else
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif

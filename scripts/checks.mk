@@ -245,7 +245,7 @@ TARGET_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
 	    --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) --shift-power $(CHECKS)/power_shift.txt \
-	    --out $(CHECKS)/targets.txt
+	    --outline $(LEVEL_OUTLINE) --out $(CHECKS)/targets.txt
 
 # The triage covers both modes at SS and FF, before and after repair.
 # TRIAGE_RUN names the run in the table that a run record includes.
@@ -261,6 +261,7 @@ triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES
 	    --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
+BAD_OUTLINE := 198.288 165.240
 
 # Every target of the bad figures is missed; a session file cut short must
 # fail too.
@@ -268,30 +269,30 @@ test-targets:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(BAD_FIGURES)/power_shift.txt \
+	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
 	    > $(CHECKS)/bad/targets.log 2>&1 \
 	    && { echo "targets passed bad figures"; exit 1; } || true
 	for target in 'hold-repair cells,' 'hold-repair cells, release 1.1 target' 'SLVT cells' \
 	        'utilization before placement' 'skew core_clk SS' 'insertion core_clk SS' 'tree spread SS' \
-	        'hold slack shift FF, sign-off'; do \
+	        'hold slack shift FF, sign-off' 'die area, sign-off'; do \
 	    grep -q "targets: FAIL $$target" $(CHECKS)/bad/targets.log || { echo "no failure of '$$target' seen"; exit 1; }; \
 	done
 	head -n -1 $(BAD_FIGURES)/func_TT.txt > $(CHECKS)/bad/func_TT_cut.txt
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(filter-out func_TT,$(FIGURE_SESSIONS)),--figures $(BAD_FIGURES)/$(session).txt) \
 	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' --signoff $(BAD_FIGURES)/signoff_report.json \
-	    --shift-power $(BAD_FIGURES)/power_shift.txt \
+	    --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
 	    > $(CHECKS)/bad/targets_cut.log 2>&1 && { echo "targets passed a cut figures file"; exit 1; } || true
 	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(CHECKS)/bad/absent_report.json --shift-power $(BAD_FIGURES)/power_shift.txt \
+	    --signoff $(CHECKS)/bad/absent_report.json --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
 	    > $(CHECKS)/bad/targets_absent.log 2>&1 && { echo "targets passed without sign-off's figures"; exit 1; } || true
 	grep -q 'targets: FAIL cannot read sign-off figures' $(CHECKS)/bad/targets_absent.log
 	grep 'shift power' $(BAD_FIGURES)/power_shift.txt | sed 's/PASS/FAIL/' > $(CHECKS)/bad/power_shift_failed.txt
 	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
 	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(CHECKS)/bad/power_shift_failed.txt \
+	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(CHECKS)/bad/power_shift_failed.txt --outline $(BAD_OUTLINE) \
 	    > $(CHECKS)/bad/targets_power.log 2>&1 && { echo "targets passed a failed shift power run"; exit 1; } || true
 	grep -q 'targets: FAIL .*the shift power run failed' $(CHECKS)/bad/targets_power.log
 	echo "targets failed on the bad figures as it should"

@@ -29,6 +29,8 @@ MODES                   = ('func', 'shift')
 RELEASE_POWER           = {'func': 96.53, 'shift': 8.71}   # mW at TT, release 1.0's
 SHIFT_POWER             = re.compile(r'^shift power: (PASS|FAIL), ([0-9.]+) mW in shift at TT')
 
+OUTLINE_TOLERANCE     = 1.0     # um2, the die against its frozen outline
+
 SLVT_MASTER = re.compile(r'_SL$')
 TREES       = ('core_clk', 'pkt_clk', 'odu_clk', 'pclk')
 CORNERS     = ('SS', 'TT', 'FF')
@@ -231,13 +233,19 @@ def clock_targets(table, sessions):
             table.add(f'  {tree} from scan_clk {corner}, register mean, ps', means[tree], '-', None)
 
 
-def signoff_targets(table, path):
-    """Worst hold slack of sign-off's run in each mode and corner, against release 1.0's, and its power."""
+def signoff_targets(table, path, outline):
+    """The die against the frozen outline, the worst hold slack of sign-off's run in each mode and corner
+    against release 1.0's, and its power."""
     try:
         with open(path) as handle:
             figures = json.load(handle)['figures']
     except (OSError, ValueError, KeyError) as error:
         raise FiguresError(f'cannot read sign-off figures from {path}: {error}') from None
+    if not isinstance(figures.get('die_area_um2'), (int, float)):
+        raise FiguresError(f'{path}: no figure die_area_um2')
+    frozen = outline[0] * outline[1]
+    table.add(f'die area, sign-off, um2 (outline {outline[0]:.3f} x {outline[1]:.3f})', figures['die_area_um2'],
+              f'{frozen:.0f}', abs(figures['die_area_um2'] - frozen) <= OUTLINE_TOLERANCE)
     if not isinstance(figures.get('power_mw'), (int, float)):
         raise FiguresError(f'{path}: no figure power_mw')
     table.add(f"power func TT, sign-off, mW (1.0: {RELEASE_POWER['func']})", figures['power_mw'], '-', None)
@@ -273,6 +281,8 @@ def main():
     parser.add_argument('--hold-cells', required=True, help='name pattern of the hold repair cells')
     parser.add_argument('--signoff', required=True, help="sign-off's report.json of this layout")
     parser.add_argument('--shift-power', required=True, help='the shift power run of this layout')
+    parser.add_argument('--outline', required=True, nargs=2, type=float, metavar=('WIDTH', 'HEIGHT'),
+                        help="the configuration's frozen die, um")
     parser.add_argument('--out', help='the table as text, for a run record')
     arguments = parser.parse_args()
 
@@ -287,7 +297,7 @@ def main():
         cell_targets(table, final, arguments.hold_cells)
         utilization_targets(table, floorplan, final)
         clock_targets(table, sessions)
-        signoff_targets(table, arguments.signoff)
+        signoff_targets(table, arguments.signoff, arguments.outline)
         shift_power_target(table, arguments.shift_power)
     except FiguresError as error:
         print('\n'.join(table.lines()))
