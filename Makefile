@@ -245,19 +245,20 @@ $(FINAL_DEF) $(FINAL_GDS) &: $(STAMPS)/final.sha
 # Hand-off views
 # ------------------------------------------------------------------------------
 # Every view is made from the final DEF and GDS that sign-off reads, in a
-# session of its own.
+# session of its own. The files take the level's name, so that the two
+# configurations' views differ; the cell in each is bijapur_gfp.
 
 VIEWS          := $(BUILD)/views
 VIEW_LOGS      := $(VIEWS)/logs
 VIEW_CORNERS   := SS TT FF
-VIEW_GDS       := $(VIEWS)/$(DESIGN).gds
-VIEW_LEF       := $(VIEWS)/$(DESIGN).lef
-VIEW_NETLIST   := $(VIEWS)/$(DESIGN).v
-VIEW_SPEF      := $(VIEWS)/$(DESIGN).spef
-VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_func_$(corner).lib)
-VIEW_FUNC_SDC  := $(VIEWS)/$(DESIGN)_func.sdc
-VIEW_SHIFT_SDC := $(VIEWS)/$(DESIGN)_shift.sdc
-VIEW_SCAN      := $(VIEWS)/$(DESIGN)_scan.txt
+VIEW_GDS       := $(VIEWS)/$(LEVEL).gds
+VIEW_LEF       := $(VIEWS)/$(LEVEL).lef
+VIEW_NETLIST   := $(VIEWS)/$(LEVEL).v
+VIEW_SPEF      := $(VIEWS)/$(LEVEL).spef
+VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_func_$(corner).lib)
+VIEW_FUNC_SDC  := $(VIEWS)/$(LEVEL)_func.sdc
+VIEW_SHIFT_SDC := $(VIEWS)/$(LEVEL)_shift.sdc
+VIEW_SCAN      := $(VIEWS)/$(LEVEL)_scan.txt
 VIEW_FILES     := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_MODELS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC) \
                   $(VIEW_SHIFT_SDC) $(VIEW_SCAN)
 
@@ -297,7 +298,7 @@ $(VIEW_SPEF): $(STAMPS)/views-spef.sha
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,views-func-$(corner),$(FINAL_DEF) $(VIEW_SPEF) \
     flow/view_timing.tcl $(FUNC_SDC),$(call corner_liberty,$(corner)))))
 
-$(VIEWS)/$(DESIGN)_func_%.lib: $(STAMPS)/views-func-%.sha
+$(VIEWS)/$(LEVEL)_func_%.lib: $(STAMPS)/views-func-%.sha
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_LOGS)/func_model_$*.sdc
 	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/model_$*.log,VIEW_LIBERTY='$(call corner_liberty,$*)' \
 	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_LOGS)/func_model_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_MODEL_OUT=$@)
@@ -307,12 +308,12 @@ $(VIEWS)/$(DESIGN)_func_%.lib: $(STAMPS)/views-func-%.sha
 $(foreach mode,func shift,$(eval $(call content_stamp,views-$(mode)-sdc,$(FINAL_DEF) $(VIEW_SPEF) \
     flow/view_timing.tcl scripts/sdc_reasons.py constraints/$(DESIGN)_$(mode).sdc,$(SLOW_LIBERTY))))
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views-%-sdc.sha
+$(VIEWS)/$(LEVEL)_%.sdc: $(STAMPS)/views-%-sdc.sha
 	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/sdc_$*.log,VIEW_LIBERTY='$(SLOW_LIBERTY)' \
 	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_MODE=$* VIEW_CORNER=SS \
 	    VIEW_SDC_OUT=$(VIEW_LOGS)/$*.sdc)
 	python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/$*.sdc --source constraints/$(DESIGN)_$*.sdc \
-	    --title "$(DESIGN)_$*.sdc : $* mode of the routed block, with propagated clocks" --out $@
+	    --title "$(LEVEL)_$*.sdc : $* mode of the routed block, with propagated clocks" --out $@
 
 $(eval $(call content_stamp,views-scan,$(VIEW_NETLIST) scripts/scan_shift.py scripts/cell_models.py $(SHIFT_SDC),\
     $(SLOW_LIBERTY)))

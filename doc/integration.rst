@@ -19,7 +19,8 @@ also under its release bars, and every own script of the project passed.
 ========
 
 ``make views`` builds the views listed below into ``build/flow/views`` from the final layout that
-sign-off judges, and ``make signoff`` builds them too. Each view is rebuilt only when its inputs
+sign-off judges, and ``make signoff`` builds them too. The twelve-client configuration's views take
+the name ``bijapur_gfp_c12`` in place of ``bijapur_gfp`` (section 13). Each view is rebuilt only when its inputs
 change, and none is committed.
 
 =============================  ==============================================================
@@ -404,3 +405,36 @@ The items below are open in release 1.0.
 * Two control-logic mutants survive the bench and are not proved equivalent
   (``runs/route-11.rst`` lists them).
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
+
+13. Configurations
+==================
+
+The block is built in two configurations from the same RTL, flow and floorplan generator. They
+differ only in the client count, which the design description's define ``BIJAPUR_GFP_CLIENTS``
+sets, and in what follows from it. Both keep the top cell ``bijapur_gfp``, the same ports, clocks,
+modes and pin plan. ``make ... LEVEL=bijapur_gfp_c12`` builds the twelve-client configuration into
+``build/c12/flow``; without it, the eight-client one is built into ``build/flow``.
+
+=======================  ===============================  ===============================
+Item                     Eight clients                    Twelve clients
+=======================  ===============================  ===============================
+Level                    ``bijapur_gfp``                  ``bijapur_gfp_c12``
+Design description       ``design.json``                  ``designs/bijapur_gfp_c12.json``
+View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
+LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
+``INFO[7:0]``            0x08                             0x0C
+``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
+Status                   release 1.1                      first full pass, not signed off
+=======================  ===============================  ===============================
+
+An integrator tells the two apart by the view files' names, by the abstract's size and, on
+silicon, by reading ``INFO`` (interface specification, section 3.1) before any client is
+configured. The cell inside every view is ``bijapur_gfp`` in both configurations: the GDS
+structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's design.
+
+A chip that holds both configurations would have two different cells of one name. Its flow would
+have to rename the top cell of one configuration consistently in all of its views (GDS structure,
+LEF macro, Liberty cell and library, Verilog module, SPEF design and the constraints'
+``current_design``), and its scan description's chain ports would then belong to that cell. The
+standard cells and memory macros inside are the same kit cells in both, and need no renaming. The
+project builds no renamed views, so such a chip is not supported as delivered.

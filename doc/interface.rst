@@ -9,7 +9,7 @@ Bijapur-GFP interface
 Bijapur-GFP takes packets from the packet switch on a 128-bit AXI4-Stream, holds them per client,
 encapsulates them as GFP-F frames and hands each client's GFP stream to the ODUflex framer one
 16-byte word per request. This document gives what is seen at the ports and registers, fully enough
-to verify the block from. ``NUM_CLIENTS`` (8 to 16, 8 as built) is written N below. Clients are
+to verify the block from. ``NUM_CLIENTS`` (8 to 16, 8 or 12 as built) is written N below. Clients are
 numbered 0 to N-1.
 
 1. Conventions
