@@ -40,6 +40,10 @@ route-15   24b77a8     8     clock trim   +19.5 s   0         +7.0 s           0
                              after route
 release-   24b77a8     8     clock trim   +19.5 s   0         +7.0 s           0         0      10,252    68,715
 1.1                          after route
+c12-       45108d8     12    placement    -6.2      -0.07     +26.1 (SS)       n/a       n/a    12,956 *  84,727
+place-1
+c12-       45108d8     12    clock trim   -4.8 s    -0.005    +0.8 s shift FF  0         0      13,119    87,315
+route-1                      after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -75,6 +79,11 @@ The records are:
   release 1.0, by class, with release-1.0-correlation.rst, its table, and the final figures held
   against sign-off
 
-``signoff.csv`` holds the main figures of route-12. It is written by the sign-off command with
+* c12-place-1.rst: the placed timing of the twelve-client configuration, by group
+* c12-route-1.rst: the first full pass of the twelve-client configuration, ``make signoff``,
+  SIGNOFF FAIL with its misses listed in ``signoff/pending``; its slack in the table is the reset
+  arc to ``egr_data_valid``, and its register paths' worst is +20.5 ps
+
+``signoff.csv`` holds the main figures of the eight-client configuration from route-15. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
 it.
