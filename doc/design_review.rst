@@ -312,3 +312,67 @@ the run or check named.
      - The restitch's gain is counted against the repair margin, and the triage fails on a port
        cell at an endpoint whose slack before repair was above the port's margin.
      - ``runs/route-13.rst``; ``make triage`` and ``make test-triage``
+
+6. Findings on the plan of the twelve-client configuration
+==========================================================
+
+A reading of the plan for the twelve-client configuration gave the findings below. Each is covered
+by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - H1
+     - The configuration's locked limits hold no outline goal, so sign-off would never bound its
+       outline.
+     - high
+     - The RTL and the outline are frozen in one commit (79179cb) before the layout is closed. The
+       configuration's sign-off settings bound the die at 37,761 um2 from the frozen outline, the
+       floorplan check holds the die to the outline, and the targets script holds sign-off's die
+       area to it.
+     - sign-off's goals check of ``bijapur_gfp_c12``; ``make check-floorplan
+       LEVEL=bijapur_gfp_c12``; ``make test-check-floorplan`` and ``make test-targets``, which fail
+       on a die off the outline
+   * - H2
+     - A client count set through a bench define makes the bench override a parameter, leaves
+       sign-off's gate-level runs without it, and has equivalence, coverage and mutants read an
+       eight-client RTL.
+     - high
+     - The top's default ``NUM_CLIENTS`` is the project define ``BIJAPUR_GFP_CLIENTS``, eight when
+       undefined, set only by the configuration's design description. Synthesis, the equivalence
+       reference and every bench build take the design's defines; the bench is built as it stands.
+     - sign-off's design (no parameter override), bench, gatesim, rtl and equiv checks in
+       ``runs/c12-route-1.rst``, where the bench read twelve clients from ``INFO``; the eight-client
+       netlist came out byte for byte as before
+   * - H3
+     - A timing fix that adds a stage to the refill pick or the egress path moves the refill loop
+       past 14 ``odu_clk`` cycles and breaks the staging monitor's names.
+     - high
+     - No RTL change was needed: every clock group lies within 5% of its period after placement
+       (core_clk -6.2 ps). A change of that kind would have been listed in ``signoff/pending``
+       instead.
+     - ``runs/c12-place-1.rst``; ``make bench-directed LEVEL=bijapur_gfp_c12``, whose
+       ``refill_loop`` measured 15.878 to 17.100 ns with the staging monitor bound in
+   * - H4
+     - The locked benches instantiate ``bijapur_gfp``, so the configuration cannot have a top
+       cell of its own.
+     - low
+     - The top cell stays ``bijapur_gfp``. The views take the level's name, and the integration
+       notes (section 13) give the LEF size, ``INFO`` and held ``ing_xoff`` bits that tell the
+       configurations apart, and what a chip holding both would rename.
+     - ``make views test-views LEVEL=bijapur_gfp_c12``, which read back ``bijapur_gfp_c12.*`` with
+       the cell ``bijapur_gfp``
+   * - H5
+     - The client-range runs covered four of the twelve bench runs at 16 clients, so a change
+       generic in ``NUM_CLIENTS`` could break the others unseen.
+     - low
+     - ``make bench-clients`` runs all twelve at 16 through the project define, and ``make
+       bench-counts`` runs all twelve at 8, 12 and 16.
+     - ``make bench-counts``: 33 of 36 runs pass; ``backlog`` at 12 and 16 and ``stage_odd`` at
+       16 fail and are listed in ``signoff/pending``

@@ -40,12 +40,26 @@ section 5).
 of it rebuilds release 1.0: `make final THREADS=4` on an archive of e711dc3 gave a final DEF,
 netlist and routed database byte for byte those of the release run.
 
+**Twelve-client configuration: first full pass, not signed off.** The planned twelve clients are
+built as the level `bijapur_gfp_c12` from the same RTL, flow and floorplan generator, chosen by
+`LEVEL=bijapur_gfp_c12` on any make target (`flow/levels.mk`), into `build/c12/flow`. Only its
+design description, `designs/bijapur_gfp_c12.json`, sets the project define
+`BIJAPUR_GFP_CLIENTS`, so the top cell stays `bijapur_gfp` and the locked testbench runs
+unchanged on the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with
+the RTL at 79179cb. Its first full pass (`runs/c12-route-1.rst`) ended SIGNOFF FAIL with its misses
+listed in `signoff/pending`: the reset arc to `egr_data_valid` at SS (-4.8 ps), a crossing that
+synthesis's mapping of a reset bypass shows to sign-off, and the testbench's `backlog` run at
+twelve clients. The integration notes (section 13) say how the two configurations' views are told
+apart.
+
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
 netlist), the staging target held to the staging region (ee377fd, the directed run
 `rate_region`) and the staging target from the measured refill loop (24b77a8, the directed run
-`refill_loop`). Release 1.1 changes no RTL. A further RTL change needs a reason from a report, a
-review or a failing test, named in its commit.
+`refill_loop`). Release 1.1 changes no RTL. The twelve-client configuration added only the define
+that sets the top's default client count (45108d8), which leaves the eight-client netlist byte for
+byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. A further
+RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
@@ -118,7 +132,9 @@ and the client-range runs with their bad-input tests, the flow through global pl
 checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), the
 equivalence check of the placed netlist against the RTL, sign-off's early run on the placed DEF,
 the floorplan and scan check with its bad-input test, and the bad-input tests of the port delay
-check, of the chains rule on a final layout and of the flow's layer file.
+check, of the chains rule on a final layout and of the flow's layer file. It then runs the
+twelve-client configuration through placement: sign-off's bench, coverage and mutants checks,
+placement, the flow check, equivalence, sign-off's early run and the floorplan check.
 
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
