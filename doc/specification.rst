@@ -399,7 +399,8 @@ corners.
 Every flop is a scan flop except the reset synchronizers, which ``test_mode`` bypasses so that the
 resets come straight from their pins. The flops form 16 chains, from ``scan_in`` to ``scan_out``,
 balanced within one flop. The design at 8 clients has 14,461 scan flops, so a chain holds 903 or
-904 (the plan's 10,000 flops and 625 a chain were an estimate before synthesis).
+904 (the plan's 10,000 flops and 625 a chain were an estimate before synthesis). At 12 clients it
+has 18,541, and a chain holds 1,158 or 1,159.
 
 The chains are stitched twice. After a first global placement they are stitched by location, so
 that placement sees short chain nets. Once the clock trees are built, and before any hold repair,

@@ -118,7 +118,14 @@ die area 37,761 um2. Global routing's final congestion report shows no overflow 
 incremental reroutes of the repair after it reported 2 tracks on 2 edges, as at eight clients), and
 detailed routing wrote an empty violation report. IR drop is 1.00% on VDD.
 
-4. Not done
+4. Eight-client configuration
+=============================
+
+The only RTL change, the define that sets the top's default client count, leaves the eight-client
+netlist byte for byte as release 1.1 synthesized it, and ``make final THREADS=6`` at 45108d8 rebuilt
+release 1.1's final DEF byte for byte. Its sign-off was therefore not run again.
+
+5. Not done
 ===========
 
 No hold margin was derived from this configuration's own correlation; the run used release 1.1's
