@@ -89,7 +89,10 @@ North    APB, scan and test, ``core_clk``, ``core_rst_n``, ``pclk``,         120
          ``presetn``, ``scan_clk``
 =======  =================================================================  =====  ========
 
-``odu_clk`` enters on the east edge just north of the keep-out. The block routes its signals on
+``odu_clk`` enters on the east edge just north of the keep-out. After release 1.1,
+``egr_data_valid`` and ``odu_rst_n`` moved from beside ``odu_clk`` to the north end of the east
+edge, to keep the reset arc from ``core_rst_n`` short; release 1.1's LEF has them beside
+``odu_clk``. The block routes its signals on
 M1 to M7. M8 and M9 carry its power only.
 
 3. Keep-out and PLL

@@ -895,8 +895,11 @@ North    APB, scan and test, ``core_clk``, ``core_rst_n``, ``pclk``,         120
          ``presetn``, ``scan_clk``
 =======  =================================================================  =====  ========
 
-``odu_clk`` enters on the east edge just north of the keep-out. The east pins share the 111 um of
-edge above the keep-out, about 0.8 um per pin.
+``odu_clk`` enters on the east edge just north of the keep-out, and the other east pins rise
+from there, except ``egr_data_valid`` and ``odu_rst_n``, which stand at the north end of the east
+edge. ``egr_data_valid`` closes a reset arc of 200 ps from ``core_rst_n`` on the north edge
+(section 5.4), which missed by 4.8 ps at sign-off on the twelve-client outline with the output at
+the south end of the group (run c12-route-1).
 
 9.5 Power grid
 --------------

@@ -37,6 +37,7 @@ LOCKUP_MASTER = "DLLx1_ASAP7_75t_L"
 TAP_MASTER = "TAPCELL_ASAP7_75t_L"
 
 WEST = ("ing_", "pkt_clk", "pkt_rst_n")
+RESET_ARC_EAST = ("odu_rst_n", "egr_data_valid")
 EAST = ("egr_", "odu_clk", "odu_rst_n")
 NORTH = ("apb_", "pclk", "presetn", "core_clk", "core_rst_n", "scan_", "test_mode")
 
@@ -421,10 +422,19 @@ def place_pins(plan, ports):
                           + spread(west[half:], fifo_high, cy1 - 1, fifo_high))
     else:
         west_positions = spread(west, cy0 + 1, cy1 - 1, (fifo_low + fifo_high) / 2)
+    # The reset arc from core_rst_n on the north edge to egr_data_valid has
+    # 200 ps, so that output and odu_rst_n, its other reset, stand at the
+    # north end of the east edge; the rest rise from the keep-out.
+    east = pin_order(names, "east")
+    east_top = [name for name in east if name in RESET_ARC_EAST]
     east_low = KEEPOUT + 1.0
+    east_positions = dict(zip([name for name in east if name not in RESET_ARC_EAST],
+                              spread([name for name in east if name not in RESET_ARC_EAST],
+                                     east_low, cy1 - 1, east_low)))
+    east_positions.update(zip(east_top, spread(east_top, east_low, cy1 - 1, cy1 - 1)))
     layouts = {
         "west": west_positions,
-        "east": spread(pin_order(names, "east"), east_low, cy1 - 1, east_low),
+        "east": [east_positions[name] for name in east],
         "north": spread(pin_order(names, "north"), cx0 + 1, cx1 - 1, plan.die_w / 2),
     }
     for edge, positions in layouts.items():
