@@ -73,5 +73,21 @@ set crossing_captures [get_cells {*.stage1$_DFF_P_ u_apb_bridge.reg_write* u_apb
                                   u_apb_bridge.reg_wdata* u_apb_bridge.apb_prdata*}]
 set macro_captures    [get_cells -filter "ref_name =~ fake*" *]
 
-set_clock_uncertainty -hold 14.0 [get_pins -of_objects $crossing_captures -filter "name == CLK"]
+# The crossings' margin is each configuration's own (CROSSING_HOLD_UNCERTAINTY
+# in levels.mk), since the larger outline loses more on them.
+if {![info exists ::env(CROSSING_HOLD_UNCERTAINTY)]} {
+    error "flow constraints: CROSSING_HOLD_UNCERTAINTY is not set"
+}
+set_clock_uncertainty -hold $::env(CROSSING_HOLD_UNCERTAINTY) \
+    [get_pins -of_objects $crossing_captures -filter "name == CLK"]
 set_clock_uncertainty -hold 23.0 [get_pins -of_objects $macro_captures -filter "name =~ *clk"]
+
+# ------------------------------------------------------------------------------
+# Reset arc margin
+# ------------------------------------------------------------------------------
+
+# The reset arcs to the outputs lost 7.4 ps between the global route stage's
+# estimate and sign-off on the twelve-client outline, so the repair aims
+# 12 ps inside their bound, in this file alone (specification, section 5.4).
+set_max_delay 788.0 -ignore_clock_latency -from [get_ports {core_rst_n pkt_rst_n odu_rst_n}] \
+    -to [get_ports {ing_tready ing_xoff[*] egr_data_valid}]

@@ -583,7 +583,10 @@ and every output carries 4 fF.
 ``ing_tready``, ``ing_xoff`` and ``egr_data_valid`` also close on the raw reset pins of their
 groups through gates (section 4.2). These paths are held to the reset ports' 0.8 ns bound of
 section 5.3 less the output's budget, which leaves 350 ps inside the block for the ingress
-outputs and 200 ps for ``egr_data_valid``.
+outputs and 200 ps for ``egr_data_valid``. On the twelve-client outline the arc from
+``core_rst_n`` to ``egr_data_valid`` lost 7.4 ps between the global route stage's estimate and
+sign-off (run c12-route-1), so the flow's constraints bound these arcs at 788 ps, a margin of
+that loss plus 5 ps as for hold (section 10.2). Sign-off keeps 0.8 ns.
 
 6. Derived sizes and margins
 ============================
@@ -978,20 +981,24 @@ each class was measured endpoint by endpoint, from the global route stage's view
 slack at FF, the binding corner, for the endpoints that the view left within 10 ps of the margin.
 The margin is that loss plus 5 ps, so that every class signs off above release 1.0's worst hold
 slack of +4.2 ps, rounded up to the whole picosecond. The losses below come from run route-13,
-the first with the chains restitched, which still repaired every class to 10 ps.
+the first with the chains restitched, which still repaired every class to 10 ps, and were raised
+where a later run lost more: the port loss of 3.8 ps, measured again in release 1.1, is taken for
+the shared margin, and a domain crossing of the twelve-client configuration that no repair
+touched lost 13.7 ps (run c12-route-1).
 
 ================  ==========  ======  ===============================================================
 Class             Loss, ps    Margin  Set as
 ================  ==========  ======  ===============================================================
-Within a domain   1.6         8       ``HOLD_SLACK_MARGIN``, shared with the scan hops, since a flop's
+Within a domain   1.6         9       ``HOLD_SLACK_MARGIN``, shared with the scan hops, since a flop's
                                       D and SI inputs share its clock pin
-Scan hop          2.5         8       ``HOLD_SLACK_MARGIN``
-Port              3.8         8       ``HOLD_SLACK_MARGIN``; no port endpoint came near the margin,
+Scan hop          2.5         9       ``HOLD_SLACK_MARGIN``
+Port              3.8         9       ``HOLD_SLACK_MARGIN``; no port endpoint came near the margin,
                                       and 3.8 ps is the largest loss of all three, to the final
                                       figures
-Domain crossing   6.5         12      hold uncertainty of 14 ps at the clock pins of the
+Domain crossing   13.7        19      hold uncertainty of 21 ps at the clock pins of the
                                       synchronizers' first stages and of the APB bridge's held
-                                      registers, in the flow's constraints alone
+                                      registers, in the flow's constraints alone; route-13 lost
+                                      6.5 ps
 Macro pin         15.6        21      hold uncertainty of 23 ps at the macros' clock pins, in the
                                       flow's constraints alone
 ================  ==========  ======  ===============================================================

@@ -21,4 +21,4 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 8
+export HOLD_SLACK_MARGIN  = 9
