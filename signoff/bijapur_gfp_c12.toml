@@ -30,3 +30,16 @@ reason = "the port has sixteen bits for up to sixteen clients; with twelve built
 [[goal]]
 figure = "die_area_um2"
 max    = 37761
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# Synthesis maps the test-mode bypass of this configuration's ingress port
+# reset synchronizer as a mux with its consensus term.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "pkt_rst_n"]
+to     = ["u_ingress_port.tready_q"]
+modes  = ["func"]
+reason = "u_ing_port_rst_sync's output is (test_mode | stage2) & (~test_mode | rst_n) & (rst_n | stage2), the bypass mux with its consensus term; with test_mode held at 0 in func it equals stage2, the released reset, and the raw resets reach tready_q only through the consensus term, which decides no value and, being a static mux term, adds no glitch"
