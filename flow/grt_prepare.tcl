@@ -16,3 +16,13 @@ set_global_routing_layer_adjustment M7 0.10
 foreach hook $::env(FLOW_TOOL_HOOKS) {
     source $hook
 }
+
+# The routes as they stand before this stage's repair are kept too, so that
+# the hold triage sees what the repair saw on global routes.
+if {[info commands ::grt_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::grt_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
+        ::grt_repair_timing_helper {*}$args
+    }
+}

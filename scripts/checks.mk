@@ -180,6 +180,7 @@ TARGET_DB         ?= $(ORFS_RESULTS)/6_final.odb
 TARGET_SPEF       ?= $(ORFS_RESULTS)/6_final.spef
 TARGET_FLOORPLAN  ?= $(ORFS_RESULTS)/2_floorplan.odb
 TARGET_UNREPAIRED ?= $(ORFS_RESULTS)/4_cts_unrepaired.odb
+TARGET_ROUTE_UNREPAIRED ?= $(ORFS_RESULTS)/5_1_grt_unrepaired.odb
 HOLD_CELLS        := hold*
 CLOCK_TREES       := core_clk pkt_clk odu_clk pclk
 
@@ -228,6 +229,15 @@ $(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt s
         $(call CHECK_SDC,shift)
 	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,shift,$*,$(FIGURES)/func_FF.txt,$@)
 
+# The global route stage's database before its repair, on its routes.
+$(FIGURES)/route_unrepaired_func_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@)
+
+$(FIGURES)/route_unrepaired_shift_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@)
+
 $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 	mkdir -p $(@D)
 	$(call run_timing_figures,$(@:.txt=.log),FIGURES_MODE=none FIGURES_CORNER=- FIGURES_LIBERTY= \
@@ -255,10 +265,13 @@ TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
 # The port class is repaired to the flow's own hold margin.
 PORT_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/clock.mk)
 
-triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt)
+# A port cell is judged against the views of both repairs, the tree stage's
+# and the global route stage's, each before its own repair.
+triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt \
+        $(FIGURES)/route_unrepaired_$(session).txt)
 	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
-	    --before $(FIGURES)/unrepaired_$(session).txt) --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) \
-	    --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
+	    --before $(FIGURES)/unrepaired_$(session).txt --before-route $(FIGURES)/route_unrepaired_$(session).txt) \
+	    --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
 BAD_OUTLINE := 198.288 165.240
@@ -302,7 +315,8 @@ BAD_TRIAGE := tests/cases/hold_triage_bad
 # The bad figures miss hold on a scan hop in func, have one endpoint that is
 # both a port and a macro pin and one whose path starts on no tree, and give a
 # hold cell to a port endpoint that was above its margin before repair. The
-# second run lacks the figures of shift before repair.
+# second run lacks the figures of shift before repair, and the third those of
+# shift before the global route repair.
 test-triage:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
@@ -317,6 +331,11 @@ test-triage:
 	    --before $(BAD_TRIAGE)/before_func_FF.txt --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_short.log 2>&1 \
 	    && { echo "the triage ran without the figures before repair"; exit 1; } || true
 	grep -q 'hold triage: FAIL no figures before repair of shift at FF' $(CHECKS)/bad/hold_triage_short.log
+	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
+	    --before $(BAD_TRIAGE)/before_func_FF.txt --before $(BAD_TRIAGE)/before_shift_FF.txt \
+	    --before-route $(BAD_TRIAGE)/before_func_FF.txt --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_route.log 2>&1 \
+	    && { echo "the triage ran without the route figures of shift"; exit 1; } || true
+	grep -q 'hold triage: FAIL no figures before the global route repair of shift at FF' $(CHECKS)/bad/hold_triage_route.log
 	echo "the hold triage failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------

@@ -109,7 +109,7 @@ def binding_path(endpoint, after, corners):
 # Triage
 # ------------------------------------------------------------------------------
 
-def check_sessions(after, before):
+def check_sessions(after, before, label='before repair'):
     if ('func', 'FF') not in after or ('shift', 'FF') not in after:
         raise FiguresError('the figures after repair must hold func and shift at FF')
     corners = sorted({corner for _, corner in after}, key=lambda corner: ('SS', 'TT', 'FF').index(corner))
@@ -118,10 +118,10 @@ def check_sessions(after, before):
             if (mode, corner) not in after:
                 raise FiguresError(f'no figures after repair of {mode} at {corner}')
             if (mode, corner) not in before:
-                raise FiguresError(f'no figures before repair of {mode} at {corner}')
+                raise FiguresError(f'no figures {label} of {mode} at {corner}')
     for mode, corner in before:
         if (mode, corner) not in after:
-            raise FiguresError(f'figures before repair of {mode} at {corner} have none after repair to match')
+            raise FiguresError(f'figures {label} of {mode} at {corner} have none after repair to match')
     reference = after[('func', 'FF')]
     for figures in after.values():
         for section in ('cells', 'buffers', 'endpoints'):
@@ -335,6 +335,9 @@ def main():
                         help='figures of the final layout, one mode and corner, with its hold-repair cells')
     parser.add_argument('--before', action='append', required=True,
                         help='figures of the database before repair, one mode and corner, for the same endpoints')
+    parser.add_argument('--before-route', action='append', default=[],
+                        help='figures of the global route stage before its repair, one mode and corner, for the '
+                             'same endpoints; with them a port cell is judged against both repairs\' views')
     parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--port-margin', type=float, required=True,
                         help='hold repair margin of the port class in ps, above which no port endpoint may take a cell')
@@ -346,6 +349,9 @@ def main():
         after = read_sessions(arguments.after, 'after')
         before = read_sessions(arguments.before, 'before')
         corners = check_sessions(after, before)
+        before_route = read_sessions(arguments.before_route, 'before route')
+        if before_route:
+            check_sessions(after, before_route, 'before the global route repair')
         rows, sessions, misfits, unreached, total_area, classes, buffers = triage(after, before, corners)
     except FiguresError as error:
         print(f'hold triage: FAIL {error}')
@@ -383,9 +389,10 @@ def main():
         failures.append(f'{len(unreached)} hold-repair cells reach no classed endpoint, such as {unreached[0]}')
 
     # A port endpoint whose slack before repair was already above its
-    # margin needs no cell.
+    # margin, in the view of each repair that the figures give, needs no cell.
     for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
-        slacks = [figures['endpoints'][endpoint]['slack'] for figures in before.values()
+        slacks = [figures['endpoints'][endpoint]['slack']
+                  for figures in list(before.values()) + list(before_route.values())
                   if figures['endpoints'][endpoint]['slack'] is not None]
         if slacks and min(slacks) > arguments.port_margin:
             cells = sorted(name for name, reached in buffers.items() if endpoint in reached)
