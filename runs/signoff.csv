@@ -5,16 +5,33 @@ bijapur_gfp,bench_cycles,13308
 bijapur_gfp,bench_egress_gbps,104.74
 bijapur_gfp,bench_short_bound_gbps,100.52
 bijapur_gfp,bench_short_gbps,101.11
-bijapur_gfp,cell_area_um2,10252
+bijapur_gfp,cell_area_um2,10322.9
 bijapur_gfp,core_area_um2,31984.6
 bijapur_gfp,die_area_um2,32765.1
 bijapur_gfp,excepted_endpoints,8844
 bijapur_gfp,exceptions,21
-bijapur_gfp,hold_slack_ns,0.007042
+bijapur_gfp,hold_slack_ns,0.006523
 bijapur_gfp,max_delays_ns,0.8
 bijapur_gfp,period_ns,1
-bijapur_gfp,power_mw,96.3649
-bijapur_gfp,setup_slack_ns,0.019508
+bijapur_gfp,power_mw,96.7327
+bijapur_gfp,setup_slack_ns,0.029464
 bijapur_gfp,synth_cells,57568
 bijapur_gfp,timed_endpoints,59936
-bijapur_gfp,wire_length_um,459670
+bijapur_gfp,wire_length_um,469937
+bijapur_gfp_c12,bench_cycles,19328
+bijapur_gfp_c12,bench_egress_gbps,104.76
+bijapur_gfp_c12,bench_short_bound_gbps,100.65
+bijapur_gfp_c12,bench_short_gbps,100.82
+bijapur_gfp_c12,cell_area_um2,13170.7
+bijapur_gfp_c12,core_area_um2,36922.4
+bijapur_gfp_c12,die_area_um2,37760.7
+bijapur_gfp_c12,excepted_endpoints,10416
+bijapur_gfp_c12,exceptions,21
+bijapur_gfp_c12,hold_slack_ns,0.007546
+bijapur_gfp_c12,max_delays_ns,0.8
+bijapur_gfp_c12,period_ns,1
+bijapur_gfp_c12,power_mw,102.053
+bijapur_gfp_c12,setup_slack_ns,0.038096
+bijapur_gfp_c12,synth_cells,73949
+bijapur_gfp_c12,timed_endpoints,76281
+bijapur_gfp_c12,wire_length_um,634982
