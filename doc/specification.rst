@@ -972,7 +972,10 @@ before and after repair in both modes at SS and FF, the corners at which the flo
 and the area of the hold cells, a cell that reaches several classes being shared out between
 them. The slack before repair is taken on the tree stage's database just ahead of its repair,
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
-on the final layout with extracted parasitics.
+on the final layout with extracted parasitics. The global route stage's database ahead of its own
+repair is kept too, and a port endpoint that took a cell fails the triage only if its slack was
+above the port margin in both views. Each repair resizes cells for setup before it repairs hold,
+in one command, so neither view is exactly the one that the hold repair saw.
 
 The flow repairs hold twice, in the tree stage on placement estimates and in the global route
 stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class

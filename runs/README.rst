@@ -44,6 +44,10 @@ c12-       45108d8     12    placement    -6.2      -0.07     +26.1 (SS)       n
 place-1
 c12-       45108d8     12    clock trim   -4.8 s    -0.005    +0.8 s shift FF  0         0      13,119    87,315
 route-1                      after route
+route-16   45108d8     8     clock trim   +29.5 s   0         +6.5 s           0         0      10,323    70,014
+                             after route
+c12-       45108d8     12    clock trim   +38.1 s   0         +7.5 s           0         0      13,171    87,842
+route-2                      after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -83,7 +87,13 @@ The records are:
 * c12-route-1.rst: the first full pass of the twelve-client configuration, ``make signoff``,
   SIGNOFF FAIL with its misses listed in ``signoff/pending``; its slack in the table is the reset
   arc to ``egr_data_valid``, and its register paths' worst is +20.5 ps
+* c12-route-2.rst: the second full pass, with the reset arc's pins at the north-east corner and
+  margins from each configuration's measured loss; timing met in both modes at every corner, the
+  backlog run at twelve clients open
+* route-16.rst: the eight-client configuration signed off again with the same pin plan and
+  margins, SIGNOFF PASS, against release 1.1
 
-``signoff.csv`` holds the main figures of the eight-client configuration from route-15. It is written by the sign-off command with
+``signoff.csv`` holds the main figures of the eight-client configuration from route-16 and of
+the twelve-client configuration from c12-route-2. It is written by the sign-off command with
 ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
 it.

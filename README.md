@@ -49,8 +49,21 @@ unchanged on the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um,
 the RTL at 79179cb. Its first full pass (`runs/c12-route-1.rst`) ended SIGNOFF FAIL with its misses
 listed in `signoff/pending`: the reset arc to `egr_data_valid` at SS (-4.8 ps), a crossing that
 synthesis's mapping of a reset bypass shows to sign-off, and the testbench's `backlog` run at
-twelve clients. The integration notes (section 13) say how the two configurations' views are told
+twelve clients. The second pass (`runs/c12-route-2.rst`), with `egr_data_valid` and `odu_rst_n`
+moved to the north end of the east edge and hold margins from each configuration's measured loss,
+closed timing in both modes at every corner (setup +38.1 ps, hold +7.5 ps) and recorded the
+configuration's figures; its confirmation run gave SIGNOFF OPEN with 25 checks passed. What stays
+open is the `backlog` run at twelve clients, which the locked
+testbench measures over a window that opens on the idle frames staged before any packet arrived,
+with coverage and mutants unmeasured while it fails, and one chain-head hold cell that the hold
+triage flags. The integration notes (section 13) say how the two configurations' views are told
 apart.
+
+**Eight-client configuration on main.** The pin plan and margins of the twelve-client passes apply
+to the eight-client configuration too. Run route-16 (`runs/route-16.rst`) signed it off again with
+them: SIGNOFF PASS, setup +29.5 ps, hold +6.5 ps, hold-repair cells 1.72% of cell area (1.24% in
+release 1.1), every own script passing but the hold triage, which flags one chain-head cell. Release
+1.1 remains the released eight-client block.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
