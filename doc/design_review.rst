@@ -349,7 +349,8 @@ by the run or check named.
        reference and every bench build take the design's defines; the bench is built as it stands.
      - sign-off's design (no parameter override), bench, gatesim, rtl and equiv checks in
        ``runs/c12-route-1.rst``, where the bench read twelve clients from ``INFO``; the eight-client
-       netlist came out byte for byte as before
+       netlist came out byte for byte as before. Coverage and mutants at twelve clients are not
+       measured while the backlog run misses (``signoff/pending``)
    * - H3
      - A timing fix that adds a stage to the refill pick or the egress path moves the refill loop
        past 14 ``odu_clk`` cycles and breaks the staging monitor's names.
