@@ -89,7 +89,7 @@ The records are:
   arc to ``egr_data_valid``, and its register paths' worst is +20.5 ps
 * c12-route-2.rst: the second full pass, with the reset arc's pins at the north-east corner and
   margins from each configuration's measured loss; timing met in both modes at every corner, the
-  backlog run at twelve clients open
+  backlog run at twelve clients open, with c12-route-2-correlation.rst, its hold correlation
 * route-16.rst: the eight-client configuration signed off again with the same pin plan and
   margins, SIGNOFF PASS, against release 1.1
 

@@ -121,7 +121,17 @@ triage, which still flags the chain head padded by the tree stage's repair (+14.
 repair); the one padded by the global route stage's repair read below the margin in that stage's
 view and is no longer flagged.
 
-5. Not done
+5. Correlation
+==============
+
+``make correlation LEVEL=bijapur_gfp_c12 CORRELATION_RUN=c12-route-2`` on this layout, after the
+confirmation run, gave the table in ``c12-route-2-correlation.rst``. Its largest loss from the
+global route view to sign-off at FF, over the hold-repaired endpoints, is +6.4 ps for the domain
+crossings, +13.6 ps for the macro pins, +3.3 ps for the scan hops, +6.0 ps within a domain and
+-2.1 ps for the ports, each under its class's margin. It covers the repaired endpoints only; the
+crossing that set the twelve-client crossing margin was one that no repair touched.
+
+6. Not done
 ===========
 
 The eight-client configuration takes the same pin plan and margins and was signed off again in
