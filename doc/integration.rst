@@ -427,7 +427,8 @@ View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
 LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.1                      first full pass, not signed off
+Status                   release 1.1                      SIGNOFF OPEN (c12-route-2), not
+                                                          released
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
