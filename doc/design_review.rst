@@ -333,7 +333,8 @@ by the run or check named.
        outline.
      - high
      - The RTL and the outline are frozen in one commit (79179cb) before the layout is closed. The
-       configuration's sign-off settings bound the die at 37,761 um2 from the frozen outline, the
+       configuration's locked limits bound the die at 37,761 um2 from the frozen outline (until
+       release 1.2 the configuration's own sign-off settings held that goal), the
        floorplan check holds the die to the outline, and the targets script holds sign-off's die
        area to it.
      - sign-off's goals check of ``bijapur_gfp_c12``; ``make check-floorplan

@@ -821,8 +821,8 @@ Clients  Level                Outline, um          Area, um2   Aspect  Die bound
 
 The eight-client bound is the specification's goal. The twelve-client outline was sized from
 12,359.6 um2 of standard cells after the scan swap, 6,647.9 um2 of macros and about 5,286 taps,
-54.12% of the core less the keep-out, and its bound is set by the configuration's own sign-off
-settings. The floorplan check and the targets script hold each die to its outline.
+54.12% of the core less the keep-out, and its bound stands in the configuration's locked limits,
+which hold it as the specification's goal. The floorplan check and the targets script hold each die to its outline.
 
 9.2 Keep-out
 ------------

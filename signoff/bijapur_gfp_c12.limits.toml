@@ -2,8 +2,9 @@
 # bijapur_gfp_c12.limits.toml : specification limits for Bijapur-GFP, built
 # with twelve clients, the planned count
 # ------------------------------------------------------------------------------
-# The limits of the eight-client configuration, without its outline goal: the
-# twelve-client configuration has an outline of its own, sized by the same rule.
+# The limits of the eight-client configuration, with the outline of the
+# twelve-client configuration in place of the eight-client one: the same
+# sizing rule, frozen with its RTL.
 
 kind  = "block"
 kit   = "asap7"
@@ -98,3 +99,7 @@ output_ns = [0.0, 4.0]
 figure = "bench_egress_gbps"
 min    = 103.7
 
+# Outline at RTL freeze: 212.868 x 177.390 um, 1.2:1, 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 37761

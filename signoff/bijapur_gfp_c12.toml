@@ -23,15 +23,6 @@ names  = ["ing_xoff[12]", "ing_xoff[13]", "ing_xoff[14]", "ing_xoff[15]"]
 reason = "the port has sixteen bits for up to sixteen clients; with twelve built, the bits of clients 12 to 15 are held high, as the interface specification states"
 
 # ------------------------------------------------------------------------------
-# Goals
-# ------------------------------------------------------------------------------
-
-# Outline at RTL freeze: 212.868 x 177.390 um, 1.20:1, 54% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 37761
-
-# ------------------------------------------------------------------------------
 # Crossings
 # ------------------------------------------------------------------------------
 
