@@ -303,8 +303,11 @@ Each functional clock passes a ``clock_mux`` wrapper at its root, which selects 
 ----------------
 
 Each domain has its own active-low reset, asserted asynchronously and released through a
-``reset_sync`` wrapper. Datapath and control flops use synchronous resets, because the kit's scan
-flops have no reset pin. Each two-clock structure is one reset group, held in reset while either
+``reset_sync`` wrapper. Its test-mode bypass, which hands the reset pin straight to the domain
+while ``test_mode`` is high, is one instantiated AO22 cell with an inverter on its select, as in
+``clock_mux``, so that synthesis cannot add a consensus term through which the raw reset would
+reach a register's data pin in functional mode. Datapath and control flops use synchronous resets,
+because the kit's scan flops have no reset pin. Each two-clock structure is one reset group, held in reset while either
 side's reset is asserted. The groups are listed below.
 
 =========  ==========================================================  ============================

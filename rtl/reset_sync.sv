@@ -38,7 +38,22 @@ module reset_sync #(
     .QN     (stage2_qn)
   );
 
-  // Test mode hands the reset pins straight to the domain
-  assign rst_out_n = test_mode ? rst_n : stage2_qn;
+  // Test mode hands the reset pins straight to the domain. The bypass is one
+  // kept kit cell, so that synthesis adds no consensus term through which the
+  // raw reset would reach the domain's registers in functional mode.
+  logic functional_select;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (functional_select)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass_mux (
+    .A1 (stage2_qn),
+    .A2 (functional_select),
+    .B1 (rst_n),
+    .B2 (test_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule
