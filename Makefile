@@ -141,7 +141,7 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-    flow/scan_restitch.tcl flow/scan_procs.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
 
 cts: $(BUILD)/cts/timing.rpt
 
@@ -162,7 +162,7 @@ $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 CTS_FILES := $(PLACE_FILES) 4_cts.odb 4_cts.sdc
 GRT_ODB   := $(ORFS_RESULTS)/5_1_grt.odb
 
-$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl $(FLOW_TOOL_HOOKS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS),$(FLOW_DONT_USE)))
 
 global-route: $(BUILD)/grt/timing.rpt
 

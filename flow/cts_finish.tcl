@@ -307,9 +307,11 @@ foreach hook $::env(FLOW_TOOL_HOOKS) {
     source $hook
 }
 
-# The trees as they stand before the first hold repair are kept, so that the
-# hold triage can time each repaired endpoint before and after.
+# The trees as they stand before the first repair are kept, so that the hold
+# triage can time each repaired endpoint before and after.
 write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
+set ::repair_setup_db 4_cts_setup.odb
+source [file join [file dirname [info script]] repair_split.tcl]
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -17,8 +17,10 @@ foreach hook $::env(FLOW_TOOL_HOOKS) {
     source $hook
 }
 
-# The routes as they stand before this stage's repair are kept too, so that
-# the hold triage sees what the repair saw on global routes.
+# The routes as they stand before this stage's repair are kept too, and
+# again between its setup and hold repair.
+set ::repair_setup_db 5_1_grt_setup.odb
+source [file join [file dirname [info script]] repair_split.tcl]
 if {[info commands ::grt_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::grt_repair_timing_helper
     proc ::repair_timing_helper {args} {
