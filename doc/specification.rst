@@ -975,10 +975,13 @@ before and after repair in both modes at SS and FF, the corners at which the flo
 and the area of the hold cells, a cell that reaches several classes being shared out between
 them. The slack before repair is taken on the tree stage's database just ahead of its repair,
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
-on the final layout with extracted parasitics. The global route stage's database ahead of its own
-repair is kept too, and a port endpoint that took a cell fails the triage only if its slack was
-above the port margin in both views. Each repair resizes cells for setup before it repairs hold,
-in one command, so neither view is exactly the one that the hold repair saw.
+on the final layout with extracted parasitics. Each repairing stage resizes cells for setup first
+and pads hold after, as two steps, and keeps its database between them, the view that its hold
+repair decided on. Every hold cell on a port endpoint is judged against the view of the repair
+that placed it (a cell that the global route stage's database already holds came from the tree
+stage), timed in both modes with the sign-off constraints, and fails the triage if that view put
+the endpoint above the port margin. Where the endpoint was above the margin before the setup step
+and under it after, the triage names the cells that the setup step changed on its worst path.
 
 The flow repairs hold twice, in the tree stage on placement estimates and in the global route
 stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class

@@ -181,6 +181,8 @@ TARGET_SPEF       ?= $(ORFS_RESULTS)/6_final.spef
 TARGET_FLOORPLAN  ?= $(ORFS_RESULTS)/2_floorplan.odb
 TARGET_UNREPAIRED ?= $(ORFS_RESULTS)/4_cts_unrepaired.odb
 TARGET_ROUTE_UNREPAIRED ?= $(ORFS_RESULTS)/5_1_grt_unrepaired.odb
+TARGET_SETUP      ?= $(ORFS_RESULTS)/4_cts_setup.odb
+TARGET_ROUTE_SETUP ?= $(ORFS_RESULTS)/5_1_grt_setup.odb
 HOLD_CELLS        := hold*
 CLOCK_TREES       := core_clk pkt_clk odu_clk pclk
 
@@ -204,13 +206,13 @@ endef
 # The endpoints of a final figures file on a database of an earlier stage,
 # with the wires estimated as that stage saw them. $(1) database,
 # $(2) parasitics, $(3) mode, $(4) corner, $(5) final figures, $(6) figures
-# file
+# file, $(7) nonempty for the cells of each worst path
 define timing_figures_stage
 	mkdir -p $(dir $(6))
 	$(call run_timing_figures,$(6:.txt=.log),FIGURES_MODE=$(3) FIGURES_CORNER=$(4) \
 	    FIGURES_LIBERTY='$(call corner_liberty,$(4))' FIGURES_DB=$(1) FIGURES_LEFS='$(KIT_LEFS)' \
 	    FIGURES_SPEF= FIGURES_PARASITICS=$(2) FIGURES_SDC=$(call CHECK_SDC,$(3)) FIGURES_TREES= \
-	    FIGURES_HOLD_CELLS= FIGURES_ENDPOINTS=$(5) FIGURES_OUT=$(6) PLATFORM_DIR=$(KIT))
+	    FIGURES_HOLD_CELLS= FIGURES_ENDPOINTS=$(5) FIGURES_PATHS=$(7) FIGURES_OUT=$(6) PLATFORM_DIR=$(KIT))
 endef
 
 $(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,func)
@@ -223,20 +225,37 @@ $(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $
 # the repair saw them.
 $(FIGURES)/unrepaired_func_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,func)
-	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,func,$*,$(FIGURES)/func_FF.txt,$@)
+	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 $(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,shift)
-	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,shift,$*,$(FIGURES)/func_FF.txt,$@)
+	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
+
+# The tree stage's database between its setup and its hold repair, the view
+# that its hold repair decided on.
+$(FIGURES)/setup_func_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl $(call CHECK_SDC,func)
+	$(call timing_figures_stage,$(TARGET_SETUP),placement,func,$*,$(FIGURES)/func_FF.txt,$@,1)
+
+$(FIGURES)/setup_shift_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+	$(call timing_figures_stage,$(TARGET_SETUP),placement,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 # The global route stage's database before its repair, on its routes.
 $(FIGURES)/route_unrepaired_func_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,func)
-	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@)
+	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 $(FIGURES)/route_unrepaired_shift_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
         $(call CHECK_SDC,shift)
-	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@)
+	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
+
+# The global route stage's database between its setup and its hold repair.
+$(FIGURES)/route_setup_func_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call timing_figures_stage,$(TARGET_ROUTE_SETUP),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@,1)
+
+$(FIGURES)/route_setup_shift_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call timing_figures_stage,$(TARGET_ROUTE_SETUP),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 	mkdir -p $(@D)
@@ -265,12 +284,13 @@ TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
 # The port class is repaired to the flow's own hold margin.
 PORT_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/clock.mk)
 
-# A port cell is judged against the views of both repairs, the tree stage's
-# and the global route stage's, each before its own repair.
+# A port cell is judged against the view of the repair that placed it, its
+# stage's database between the setup and the hold repair.
 triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt \
-        $(FIGURES)/route_unrepaired_$(session).txt)
+        $(FIGURES)/route_unrepaired_$(session).txt $(FIGURES)/setup_$(session).txt $(FIGURES)/route_setup_$(session).txt)
 	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
-	    --before $(FIGURES)/unrepaired_$(session).txt --before-route $(FIGURES)/route_unrepaired_$(session).txt) \
+	    --before $(FIGURES)/unrepaired_$(session).txt --before-route $(FIGURES)/route_unrepaired_$(session).txt \
+	    --decided $(FIGURES)/setup_$(session).txt --decided-route $(FIGURES)/route_setup_$(session).txt) \
 	    --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
@@ -311,31 +331,44 @@ test-targets:
 	echo "targets failed on the bad figures as it should"
 
 BAD_TRIAGE := tests/cases/hold_triage_bad
+TRIAGE_BAD_VIEWS = $(foreach mode,func shift,--after $(BAD_TRIAGE)/after_$(mode)_FF.txt \
+                   --before $(BAD_TRIAGE)/before_$(mode)_FF.txt --before-route $(BAD_TRIAGE)/before_$(mode)_FF.txt \
+                   --decided $(BAD_TRIAGE)/decided_$(mode)_FF.txt --decided-route $(BAD_TRIAGE)/$(1)_$(mode)_FF.txt)
+
+# $(1) case, $(2) arguments, $(3) failure that the case must show
+define triage_bad
+	python3 scripts/hold_triage.py $(2) --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_$(1).log 2>&1 \
+	    && { echo "the triage passed the case $(1)"; exit 1; } || true
+	grep -q 'hold triage: FAIL $(3)' $(CHECKS)/bad/hold_triage_$(1).log || { echo "no failure '$(3)' seen in $(1)"; exit 1; }
+endef
 
 # The bad figures miss hold on a scan hop in func, have one endpoint that is
 # both a port and a macro pin and one whose path starts on no tree, and give a
-# hold cell to a port endpoint that was above its margin before repair. The
-# second run lacks the figures of shift before repair, and the third those of
-# shift before the global route repair.
+# hold cell in the global route stage's repair to a port endpoint that the
+# view of that repair put 20 ps above its margin. Each later case leaves out
+# one mode of one view, or the cells of the worst paths. In the last case the
+# setup repair of the global route stage moved the port endpoint under its
+# margin, and the triage must name the cells that it changed on the path.
 test-triage:
 	mkdir -p $(CHECKS)/bad
-	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
-	    --before $(BAD_TRIAGE)/before_func_FF.txt --before $(BAD_TRIAGE)/before_shift_FF.txt --run bad \
-	    --port-margin 8 --rst $(CHECKS)/bad/hold_triage.rst > $(CHECKS)/bad/hold_triage.log 2>&1 \
+	python3 scripts/hold_triage.py $(call TRIAGE_BAD_VIEWS,route_decided) --run bad --port-margin 8 \
+	    --rst $(CHECKS)/bad/hold_triage.rst > $(CHECKS)/bad/hold_triage.log 2>&1 \
 	    && { echo "the triage passed bad figures"; exit 1; } || true
 	for failure in 'scan hop misses hold in func at FF by 5.0 ps' 'u_ram/addr_in.0. from ing_tdata.0. matches 2 classes' \
-	        'r2/D from x9/CLK matches no class' 'port endpoint r3/SI takes 1 hold-repair cell .hold6. although its slack before repair, +20.0 ps'; do \
+	        'r2/D from x9/CLK matches no class' \
+	        'port endpoint r3/SI takes hold-repair cell hold6 in the global route stage repair although that repair.s view gave it +20.0 ps, above its margin of 8.0 ps'; do \
 	    grep -q "hold triage: FAIL $$failure" $(CHECKS)/bad/hold_triage.log || { echo "no failure '$$failure' seen"; exit 1; }; \
 	done
-	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
-	    --before $(BAD_TRIAGE)/before_func_FF.txt --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_short.log 2>&1 \
-	    && { echo "the triage ran without the figures before repair"; exit 1; } || true
-	grep -q 'hold triage: FAIL no figures before repair of shift at FF' $(CHECKS)/bad/hold_triage_short.log
-	python3 scripts/hold_triage.py --after $(BAD_TRIAGE)/after_func_FF.txt --after $(BAD_TRIAGE)/after_shift_FF.txt \
-	    --before $(BAD_TRIAGE)/before_func_FF.txt --before $(BAD_TRIAGE)/before_shift_FF.txt \
-	    --before-route $(BAD_TRIAGE)/before_func_FF.txt --run bad --port-margin 8 > $(CHECKS)/bad/hold_triage_route.log 2>&1 \
-	    && { echo "the triage ran without the route figures of shift"; exit 1; } || true
-	grep -q 'hold triage: FAIL no figures before the global route repair of shift at FF' $(CHECKS)/bad/hold_triage_route.log
+	$(call triage_bad,short,$(subst --before $(BAD_TRIAGE)/before_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures before repair of shift at FF)
+	$(call triage_bad,route,$(subst --before-route $(BAD_TRIAGE)/before_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures before the global route repair of shift at FF)
+	$(call triage_bad,decided,$(subst --decided $(BAD_TRIAGE)/decided_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures between the tree stage.s setup and hold repair of shift at FF)
+	$(call triage_bad,decided_route,$(subst --decided-route $(BAD_TRIAGE)/route_decided_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures between the global route stage.s setup and hold repair of shift at FF)
+	$(call triage_bad,paths,$(subst --decided $(BAD_TRIAGE)/decided_func_FF.txt,--decided $(BAD_TRIAGE)/before_func_FF.txt,$(call TRIAGE_BAD_VIEWS,route_decided)),.*before_func_FF.txt: no paths section)
+	python3 scripts/hold_triage.py $(call TRIAGE_BAD_VIEWS,route_moved) --run bad --port-margin 8 \
+	    > $(CHECKS)/bad/hold_triage_moved.log 2>&1 || true
+	! grep -q 'hold triage: FAIL port endpoint' $(CHECKS)/bad/hold_triage_moved.log
+	grep -q 'port cell: ``r3/SI`` takes ``hold6`` in the global route stage repair, whose view gave it +5.0 ps in shift at FF, after +20.0 ps before its setup repair; the setup repair changed ``split1`` (BUFx2_ASAP7_75t_R, new), ``p0`` (SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L) on its worst path' \
+	    $(CHECKS)/bad/hold_triage_moved.log
 	echo "the hold triage failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------

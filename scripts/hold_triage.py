@@ -210,6 +210,56 @@ def triage(after, before, corners):
     return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers), classes, buffers
 
 
+def lowest_slack(endpoint, views):
+    """The lowest slack of an endpoint over the sessions of a view, with its session, or None where untimed."""
+    slacks = [(figures['endpoints'][endpoint]['slack'], key) for key, figures in views.items()
+              if figures['endpoints'][endpoint]['slack'] is not None]
+    return min(slacks) if slacks else None
+
+
+def judge_port_cells(classes, buffers, margin, views):
+    """Each hold cell on a port endpoint, judged against the view of the repair that placed it: the stage's
+    database between its setup and its hold repair. A cell that the global route stage's database already
+    holds before that repair came from the tree stage. Where the endpoint was above the margin before the
+    setup repair and under it after, the cells that the setup repair changed on its worst path are named."""
+    failures = []
+    notes = []
+    route_cells = next(iter(views['route'][1].values()))['cells']
+    stage_text = {'tree': 'tree stage', 'route': 'global route stage'}
+    for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
+        for cell in sorted(name for name, reached in buffers.items() if endpoint in reached):
+            stage = 'tree' if cell in route_cells else 'route'
+            before, decided = views[stage]
+            lowest = lowest_slack(endpoint, decided)
+            if lowest is None:
+                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {stage_text[stage]} '
+                                f'repair but is untimed in that repair\'s view')
+                continue
+            slack, (mode, corner) = lowest
+            if slack > margin:
+                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {stage_text[stage]} '
+                                f'repair although that repair\'s view gave it {slack:+.1f} ps, above its margin of '
+                                f'{margin:.1f} ps')
+                continue
+            note = (f'``{endpoint}`` takes ``{cell}`` in the {stage_text[stage]} repair, whose view gave it '
+                    f'{slack:+.1f} ps in {mode} at {corner}')
+            prior = lowest_slack(endpoint, before)
+            if prior is not None and prior[0] > margin:
+                decided_cells = decided[(mode, corner)]['cells']
+                prior_cells = before[(mode, corner)]['cells']
+                changed = []
+                for name in decided[(mode, corner)]['paths'].get(endpoint, []):
+                    master = decided_cells.get(name, ('?', 0.0))[0]
+                    if name not in prior_cells:
+                        changed.append(f'``{name}`` ({master}, new)')
+                    elif prior_cells[name][0] != master:
+                        changed.append(f'``{name}`` ({prior_cells[name][0]} to {master})')
+                note += (f', after {prior[0]:+.1f} ps before its setup repair; the setup repair changed '
+                         + (', '.join(changed) if changed else 'no cell') + ' on its worst path')
+            notes.append(note)
+    return failures, notes
+
+
 # ------------------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------------------
@@ -284,7 +334,7 @@ def rst_table(rows, sessions, total_area):
     return lines
 
 
-def rst_text(rows, sessions, total_area, buffer_count, run, after, before):
+def rst_text(rows, sessions, total_area, buffer_count, run, after, before, port_notes, port_margin):
     reference = after[('func', 'FF')]
     before_database = next(iter(before.values()))['database']
     endpoints = sum(row['endpoints'] for row in rows.values())
@@ -304,6 +354,12 @@ def rst_text(rows, sessions, total_area, buffer_count, run, after, before):
     for name in CLASSES:
         if rows[name]['worst_endpoint']:
             lines.append(f"* {name}: ``{rows[name]['worst_endpoint']}``")
+    if port_notes:
+        lines += [''] + textwrap.wrap(
+            f'Each port cell is judged against the view of the repair that placed it, its stage\'s database '
+            f'between the setup and the hold repair, timed in both modes with the sign-off constraints, against '
+            f'the port margin of {port_margin:.1f} ps. The port cells are listed below.', 100) + ['']
+        lines += [f'* {note}' for note in port_notes]
     lines += [''] + textwrap.wrap(f'This file was written by ``scripts/hold_triage.py`` (``make triage``) from the '
                                   f'timer figures of ``{os.path.relpath(reference["database"])}`` and '
                                   f'``{os.path.relpath(before_database)}``.', 100)
@@ -335,9 +391,15 @@ def main():
                         help='figures of the final layout, one mode and corner, with its hold-repair cells')
     parser.add_argument('--before', action='append', required=True,
                         help='figures of the database before repair, one mode and corner, for the same endpoints')
-    parser.add_argument('--before-route', action='append', default=[],
+    parser.add_argument('--before-route', action='append', required=True,
                         help='figures of the global route stage before its repair, one mode and corner, for the '
-                             'same endpoints; with them a port cell is judged against both repairs\' views')
+                             'same endpoints')
+    parser.add_argument('--decided', action='append', required=True,
+                        help='figures of the tree stage between its setup and its hold repair, one mode and corner, '
+                             'for the same endpoints, with the cells of each worst path')
+    parser.add_argument('--decided-route', action='append', required=True,
+                        help='figures of the global route stage between its setup and its hold repair, one mode and '
+                             'corner, for the same endpoints, with the cells of each worst path')
     parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--port-margin', type=float, required=True,
                         help='hold repair margin of the port class in ps, above which no port endpoint may take a cell')
@@ -350,9 +412,16 @@ def main():
         before = read_sessions(arguments.before, 'before')
         corners = check_sessions(after, before)
         before_route = read_sessions(arguments.before_route, 'before route')
-        if before_route:
-            check_sessions(after, before_route, 'before the global route repair')
+        check_sessions(after, before_route, 'before the global route repair')
+        decided = read_sessions(arguments.decided, 'decided')
+        check_sessions(after, decided, 'between the tree stage\'s setup and hold repair')
+        decided_route = read_sessions(arguments.decided_route, 'decided route')
+        check_sessions(after, decided_route, 'between the global route stage\'s setup and hold repair')
+        for figures in list(decided.values()) + list(decided_route.values()):
+            require(figures, 'paths')
         rows, sessions, misfits, unreached, total_area, classes, buffers = triage(after, before, corners)
+        port_failures, port_notes = judge_port_cells(classes, buffers, arguments.port_margin,
+                                                     {'tree': (before, decided), 'route': (before_route, decided_route)})
     except FiguresError as error:
         print(f'hold triage: FAIL {error}')
         return 1
@@ -365,6 +434,7 @@ def main():
     for name in CLASSES:
         if rows[name]['worst_endpoint']:
             lines.append(f"worst {name}: {rows[name]['worst_endpoint']}")
+    lines += [f'port cell: {note}' for note in port_notes]
     print('\n'.join(lines))
     if arguments.out:
         with open(arguments.out, 'w') as handle:
@@ -372,7 +442,7 @@ def main():
     if arguments.rst:
         with open(arguments.rst, 'w') as handle:
             handle.write('\n'.join(rst_text(rows, sessions, total_area, buffer_count, arguments.run, after,
-                                            before)) + '\n')
+                                            before, port_notes, arguments.port_margin)) + '\n')
 
     failures = []
     for endpoint, start, matches in misfits:
@@ -388,18 +458,7 @@ def main():
     if unreached:
         failures.append(f'{len(unreached)} hold-repair cells reach no classed endpoint, such as {unreached[0]}')
 
-    # A port endpoint whose slack before repair was already above its
-    # margin, in the view of each repair that the figures give, needs no cell.
-    for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
-        slacks = [figures['endpoints'][endpoint]['slack']
-                  for figures in list(before.values()) + list(before_route.values())
-                  if figures['endpoints'][endpoint]['slack'] is not None]
-        if slacks and min(slacks) > arguments.port_margin:
-            cells = sorted(name for name, reached in buffers.items() if endpoint in reached)
-            plural = 's' if len(cells) > 1 else ''
-            failures.append(f'port endpoint {endpoint} takes {len(cells)} hold-repair cell{plural} ({cells[0]}) '
-                            f'although its slack before repair, {min(slacks):+.1f} ps, was above its margin of '
-                            f'{arguments.port_margin:.1f} ps')
+    failures += port_failures
     for failure in failures:
         print(f'hold triage: FAIL {failure}')
     print(f"hold triage: {'FAIL' if failures else 'PASS'}, {buffer_count} hold-repair cells, "

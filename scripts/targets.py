@@ -54,7 +54,7 @@ def number(text, path, line):
 def read_figures(path):
     """One timer session's figures: areas, cells, clock sinks, hold buffers and endpoints."""
     figures = {'path': path, 'sections': set(), 'categories': {}, 'macros': {}, 'cells': {}, 'sinks': [],
-               'buffers': {}, 'endpoints': {}}
+               'buffers': {}, 'endpoints': {}, 'paths': {}}
     section = None
     done = False
     try:
@@ -102,6 +102,8 @@ def read_figures(path):
                 slack = None if words[2] == '-' else number(words[2], path, count)
                 figures['endpoints'][words[1]] = {'slack': slack, 'start': words[3], 'start_clock': words[4],
                                                   'end_clock': words[5]}
+            elif section == 'paths' and key == 'path' and len(words) >= 2:
+                figures['paths'][words[1]] = words[2:]
             else:
                 raise FiguresError(f'{path} line {count}: cannot read "{line.strip()[:80]}"')
     if not done:

@@ -267,6 +267,7 @@ if {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
         lappend pins $pin
     }
     array unset worst
+    array unset through
     if {[llength $pins]} {
         set paths [find_timing_paths -to $pins -path_delay min -group_path_count [expr {2 * [llength $pins]}] \
             -endpoint_path_count 1]
@@ -278,6 +279,17 @@ if {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
             set worst($name) [format "%.3f %s %s %s" [get_property $path slack] [get_full_name $start] \
                 [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
                 [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]]
+            set cells {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![get_property $pin is_port]} {
+                    set cell [get_full_name [get_cells -of_objects $pin]]
+                    if {[lindex $cells end] ne $cell} {
+                        lappend cells $cell
+                    }
+                }
+            }
+            set through($name) $cells
         }
     }
     foreach name [dict keys $endpoints] {
@@ -288,6 +300,18 @@ if {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
         }
     }
     puts $out "end endpoints"
+
+    # The cells of each worst path, from its launch to its capture, on
+    # request.
+    if {[info exists ::env(FIGURES_PATHS)] && $::env(FIGURES_PATHS) ne ""} {
+        puts $out "section paths"
+        foreach name [dict keys $endpoints] {
+            if {[info exists through($name)]} {
+                puts $out "path $name [join $through($name) " "]"
+            }
+        }
+        puts $out "end paths"
+    }
 }
 
 puts $out "done"
