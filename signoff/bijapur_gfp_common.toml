@@ -99,17 +99,6 @@ to     = ["u_pclk_rst_sync.u_stage1", "u_pclk_rst_sync.u_stage2"]
 modes  = ["func"]
 reason = "presetn clears and presets the pclk reset_sync chain, which releases on pclk"
 
-# The core domain's synchronous resets follow the second stage's asynchronous
-# preset, so assertion reaches them at any time.
-[[crossing]]
-scheme = "other"
-from   = ["core_rst_n"]
-to     = ["u_regfile.*", "u_packet_buffer.*", "u_gfp_encap.*", "u_idle_ctrl.*",
-          "u_egress_staging.core_base", "u_egress_staging.core_last", "u_egress_staging.link_q", "u_egress_staging.link_req",
-          "u_ing_core_group.*", "u_egr_core_group.*", "u_apb_core_group.*"]
-modes  = ["func"]
-reason = "core_rst_n presets u_core_rst_sync.u_stage2, whose output is the synchronous reset of the core_clk flops; a flop that misses the asserting edge is reset on the next core_clk edge because the reset is held for at least 16 pclk cycles, and release comes from the second stage on a core_clk edge"
-
 # Reset group handshakes
 [[crossing]]
 scheme = "synchroniser"
