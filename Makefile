@@ -21,7 +21,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture signoff views test-views port-delays test-port-delays test-layer-rc
+.PHONY: final-picture signoff own-scripts views test-views port-delays test-port-delays test-layer-rc
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
         clean FORCE
@@ -527,15 +527,30 @@ ci:
 # signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
-SIGNOFF_OWN  := port-delays scan-shift four-state power-shift targets triage bench-directed check-chains-final
 SIGNOFF_ARGS ?=
 
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for step in $(SIGNOFF_OWN) views; do \
-	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
+	$(MAKE) --no-print-directory own-scripts || status=1; \
+	$(MAKE) --no-print-directory views || { echo "signoff: views FAILED"; status=1; }; \
+	exit $$status
+
+# The project's own scripts in turn, each logged in $(STEP_LOGS) with a last
+# line that gives its make status, and then the targets, which read those
+# logs. Every step runs whatever the others give.
+SIGNOFF_OWN := port-delays scan-shift four-state power-shift triage bench-directed check-chains-final
+
+own-scripts:
+	rm -rf $(STEP_LOGS) && mkdir -p $(STEP_LOGS)
+	@status=0; \
+	for step in $(SIGNOFF_OWN); do \
+	    result=PASS; \
+	    $(MAKE) --no-print-directory $$step 2>&1 | tee $(STEP_LOGS)/$$step.log || result=FAIL; \
+	    echo "step $$step: $$result" | tee -a $(STEP_LOGS)/$$step.log; \
+	    test $$result = PASS || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory targets || { echo "signoff: targets FAILED"; status=1; }; \
 	exit $$status
 
 # ------------------------------------------------------------------------------

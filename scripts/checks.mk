@@ -266,14 +266,18 @@ $(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
 # Targets and hold triage
 # ------------------------------------------------------------------------------
 
-# The release's hold floor is judged on sign-off's own figures, and the power
-# is given beside release 1.0's, so the targets follow a sign-off run and the
-# shift power run of the same layout.
+# Hold, the bench's figures, coverage, mutants, IR drop and the port budgets
+# are judged on sign-off's report, and the scan, reset, triage, port delay and
+# refill loop targets on the logs that own-scripts keeps of those steps. The
+# targets therefore follow a sign-off run and the own scripts of the same
+# layout, and a figure or log that is missing fails its target.
 TARGET_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
+STEP_LOGS      ?= $(CHECKS)/steps
 
 targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
-	python3 scripts/targets.py --floorplan $(FIGURES)/floorplan.txt $(addprefix --figures ,$(FIGURE_FILES)) \
-	    --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) --shift-power $(CHECKS)/power_shift.txt \
+	python3 scripts/targets.py --level $(LEVEL) --floorplan $(FIGURES)/floorplan.txt \
+	    $(addprefix --figures ,$(FIGURE_FILES)) --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) \
+	    --signoff-config $(SIGNOFF_CONFIG) --shift-power $(CHECKS)/power_shift.txt --steps $(STEP_LOGS) \
 	    --outline $(LEVEL_OUTLINE) --out $(CHECKS)/targets.txt
 
 # The triage covers both modes at SS and FF, before and after repair.
@@ -296,38 +300,74 @@ triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES
 BAD_FIGURES := tests/cases/timing_figures_bad
 BAD_OUTLINE := 198.288 165.240
 
-# Every target of the bad figures is missed; a session file cut short must
-# fail too.
+# $(1) sign-off report, $(2) step logs, $(3) shift power, $(4) level, then the
+# figures files
+bad_targets = python3 scripts/targets.py --level $(4) --floorplan $(BAD_FIGURES)/floorplan.txt \
+              $(or $(5),$(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt)) \
+              --hold-cells '$(HOLD_CELLS)' --signoff $(1) --signoff-config $(BAD_FIGURES)/signoff.toml \
+              --shift-power $(3) --steps $(2) --outline $(BAD_OUTLINE)
+
+BAD_TARGETS := 'hold-repair cells,' "hold-repair cells, project's target" 'SLVT cells' 'utilization before placement' \
+               'skew core_clk SS' 'insertion core_clk SS' 'tree spread SS' 'hold slack func FF, sign-off' \
+               "worst hold slack, sign-off, project's floor" 'setup slack func' 'die area, sign-off' 'die aspect' \
+               'keep-out inside the core' 'static IR drop VSS' 'power of fakeram_256x128 in the IR drop, mW: sign-off.s' \
+               'power of fakeregfile_64x64 in the IR drop, mW 2.00 against 3.0' 'egress throughput' \
+               'short packets against the ingress formula' 'backlogged frame share' \
+               'egress latency 4 cycles, RTL runs passed 1 against 2 (not passed: run/test=backlog)' \
+               'egress latency 4 cycles, final netlist runs passed 1 against 2' 'refill loop at the worst phase' \
+               'line coverage, % 88.00 against 90' 'branch coverage' 'mutants caught, all' \
+               'mutants caught, control logic' "port budgets in the constraints, sign-off's items passed 3 against 4" \
+               'output setup slack func' 'output hold slack shift' 'port register skew' 'port delays after the trees' \
+               'scan shift through every chain, chains 15 against 16' 'chains rule on the final layout failed' \
+               'four-state reset, runs without an unknown control output 10 against 11' \
+               'hold triage of the final layout (1 cells, 1 endpoints) FAIL'
+
+# Every target of the bad figures, sign-off report, configuration and step
+# logs is missed. Then a figures file cut short must fail, and so must a
+# missing sign-off report, a failed shift power run, a report of another
+# configuration, and a report and step logs that lack their figures, each
+# of whose targets must fail rather than pass.
 test-targets:
-	mkdir -p $(CHECKS)/bad
-	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
-	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
-	    > $(CHECKS)/bad/targets.log 2>&1 \
-	    && { echo "targets passed bad figures"; exit 1; } || true
-	for target in 'hold-repair cells,' 'hold-repair cells, release 1.1 target' 'SLVT cells' \
-	        'utilization before placement' 'skew core_clk SS' 'insertion core_clk SS' 'tree spread SS' \
-	        'hold slack shift FF, sign-off' 'die area, sign-off'; do \
+	rm -rf $(CHECKS)/bad/targets && mkdir -p $(CHECKS)/bad/targets
+	$(call bad_targets,$(BAD_FIGURES)/signoff_report.json,$(BAD_FIGURES)/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp) \
+	    > $(CHECKS)/bad/targets.log 2>&1 && { echo "targets passed bad figures"; exit 1; } || true
+	for target in $(BAD_TARGETS); do \
 	    grep -q "targets: FAIL $$target" $(CHECKS)/bad/targets.log || { echo "no failure of '$$target' seen"; exit 1; }; \
 	done
-	head -n -1 $(BAD_FIGURES)/func_TT.txt > $(CHECKS)/bad/func_TT_cut.txt
-	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
+	head -n -1 $(BAD_FIGURES)/func_TT.txt > $(CHECKS)/bad/targets/func_TT_cut.txt
+	$(call bad_targets,$(BAD_FIGURES)/signoff_report.json,$(BAD_FIGURES)/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp,\
 	    $(foreach session,$(filter-out func_TT,$(FIGURE_SESSIONS)),--figures $(BAD_FIGURES)/$(session).txt) \
-	    --figures $(CHECKS)/bad/func_TT_cut.txt --hold-cells '$(HOLD_CELLS)' --signoff $(BAD_FIGURES)/signoff_report.json \
-	    --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
+	    --figures $(CHECKS)/bad/targets/func_TT_cut.txt) \
 	    > $(CHECKS)/bad/targets_cut.log 2>&1 && { echo "targets passed a cut figures file"; exit 1; } || true
 	grep -q 'targets: FAIL .*ends early' $(CHECKS)/bad/targets_cut.log
-	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
-	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(CHECKS)/bad/absent_report.json --shift-power $(BAD_FIGURES)/power_shift.txt --outline $(BAD_OUTLINE) \
+	$(call bad_targets,$(CHECKS)/bad/absent_report.json,$(BAD_FIGURES)/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp) \
 	    > $(CHECKS)/bad/targets_absent.log 2>&1 && { echo "targets passed without sign-off's figures"; exit 1; } || true
 	grep -q 'targets: FAIL cannot read sign-off figures' $(CHECKS)/bad/targets_absent.log
-	grep 'shift power' $(BAD_FIGURES)/power_shift.txt | sed 's/PASS/FAIL/' > $(CHECKS)/bad/power_shift_failed.txt
-	python3 scripts/targets.py --floorplan $(BAD_FIGURES)/floorplan.txt \
-	    $(foreach session,$(FIGURE_SESSIONS),--figures $(BAD_FIGURES)/$(session).txt) --hold-cells '$(HOLD_CELLS)' \
-	    --signoff $(BAD_FIGURES)/signoff_report.json --shift-power $(CHECKS)/bad/power_shift_failed.txt --outline $(BAD_OUTLINE) \
+	grep 'shift power' $(BAD_FIGURES)/power_shift.txt | sed 's/PASS/FAIL/' > $(CHECKS)/bad/targets/power_shift_failed.txt
+	$(call bad_targets,$(BAD_FIGURES)/signoff_report.json,$(BAD_FIGURES)/steps,$(CHECKS)/bad/targets/power_shift_failed.txt,bijapur_gfp) \
 	    > $(CHECKS)/bad/targets_power.log 2>&1 && { echo "targets passed a failed shift power run"; exit 1; } || true
-	grep -q 'targets: FAIL .*the shift power run failed' $(CHECKS)/bad/targets_power.log
+	grep -q 'targets: FAIL power shift TT.*the shift power run failed' $(CHECKS)/bad/targets_power.log
+	$(call bad_targets,$(BAD_FIGURES)/signoff_report.json,$(BAD_FIGURES)/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp_c12) \
+	    > $(CHECKS)/bad/targets_level.log 2>&1 && { echo "targets passed another configuration's report"; exit 1; } || true
+	grep -q "targets: FAIL .* is sign-off's report of bijapur_gfp, not of bijapur_gfp_c12" $(CHECKS)/bad/targets_level.log
+	echo '{"name": "bijapur_gfp", "figures": {}, "checks": {"lock": {"status": "fail", "items": []}}}' \
+	    > $(CHECKS)/bad/targets/report_empty.json
+	mkdir -p $(CHECKS)/bad/targets/steps
+	head -n -1 $(BAD_FIGURES)/steps/triage.log > $(CHECKS)/bad/targets/steps/triage.log
+	$(call bad_targets,$(CHECKS)/bad/targets/report_empty.json,$(CHECKS)/bad/targets/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp) \
+	    > $(CHECKS)/bad/targets_empty.log 2>&1 && { echo "targets passed without figures"; exit 1; } || true
+	for failure in 'hold slack func SS, sign-off, ps: no figure hold_slack_func_SS_ns' 'die area, sign-off, um2 .*: no figure die_area_um2' \
+	        'static IR drop VDD, sign-off, %: no item drop/VDD' "power of fakeregfile_128x64 in the IR drop, mW: sign-off's lock check is fail" \
+	        'power func TT, sign-off workload, mW .*: no figure power_mw' 'egress throughput, sustained workload, Gb/s: no figure' \
+	        'egress latency 4 cycles, RTL runs passed: no runs in the bench check' 'line coverage, %: no figure lines_percent' \
+	        "port budgets in the constraints, sign-off's items passed: no input_delay" \
+	        'refill loop at the worst phase, no underrun, ns: no log of the step bench-directed' \
+	        'four-state reset, runs without an unknown control output: no log of the step four-state' \
+	        'hold triage of the final layout: the log of the step triage has no end line'; do \
+	    grep -q "targets: FAIL $$failure" $(CHECKS)/bad/targets_empty.log || { echo "no failure '$$failure' seen"; exit 1; }; \
+	done
+	! grep -Eq ' pass$$' <(grep -Ev '^(hold-repair cells|SLVT|skew|insertion|tree spread|utilization|  |target )' $(CHECKS)/bad/targets_empty.log) \
+	    || { echo "a target without its figure passed"; exit 1; }
 	echo "targets failed on the bad figures as it should"
 
 BAD_TRIAGE := tests/cases/hold_triage_bad
