@@ -1042,16 +1042,26 @@ The implementation targets are listed below with the check that measures each on
      - sign-off timing
    * - Hold-repair cells
      - at most 8% of standard-cell area
-     - hold triage
+     - cells of the final layout
    * - Skew per functional domain, every corner
      - at most 80 ps
-     - clock-tree report
+     - clock arrivals of the final layout
    * - Insertion delay per functional clock, SS
      - at most 350 ps
-     - clock-tree report
+     - clock arrivals of the final layout
    * - SLVT cells
      - at most 25% of cells
-     - cell report
+     - cells of the final layout
    * - Static IR drop, TT, on VDD and on VSS
-     - at most 3%, 21 mV of 0.70 V
+     - at most 3%, 21 mV of 0.70 V, with the macro powers of section 3
      - sign-off power grid
+
+The project's targets script holds each configuration to these targets and to the project's own:
+hold-repair cells at most 3.0% of standard-cell area, a worst sign-off hold slack of at least
++4.2 ps, the tree spread of section 10.1 in ``shift``, the starting utilization, aspect and keep-out
+of section 9, the throughput and the testbench's own bounds of section 7, the egress latency of
+four ``odu_clk`` cycles in every run on the RTL and the final netlist, the refill loop of section
+2.4, the port budgets of section 5.4, coverage and mutants at sign-off's bars, the four-state reset,
+scan shift through every chain and the hold triage of the final layout. It takes each figure from
+sign-off's report, the timer's figures of the layout or the logs of the project's own scripts, and
+a figure that is missing fails its target.

@@ -76,39 +76,58 @@ RTL change needs a reason from a report, a review or a failing test, named in it
 
 ## Targets and results
 
-The table gives each target of the specification, and the release's own targets, with the figures
-of both releases. Release 1.0's come from its release run on e711dc3, release 1.1's from its
-release run on aa92351 unless the row names another run. Runs are recorded in `runs/`.
+The table gives each target of the specification, and the project's own targets, with the figures
+of both releases and of each configuration. Release 1.0's come from its release run on e711dc3,
+release 1.1's from its release run on aa92351 unless the row names another run. The column of
+eight clients gives run route-16's figures and that of twelve clients run c12-route-2's, unless
+the row names another run, as the targets script at this commit judges them; "to be measured" marks
+a figure that no run of the configuration has measured yet. Runs are recorded in `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.74 Gb/s |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 |
-| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps |
-| Hold, both modes, SS, TT and FF | met; release 1.1: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF |
-| Hold-repair cells | at most 8% of cell area; release 1.1: 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) |
-| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 |
-| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps |
-| Insertion spread of the four trees at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps |
-| SLVT share of cells | at most 25% | 3.08% | 3.63% |
-| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) |
-| Static IR drop per rail | 3% | 1.00% VDD | 1.00% VDD |
-| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% |
-| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer |
-| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
-| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 |
-| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros |
+| Target | Limit | Release 1.0 | Release 1.1 | 8 clients | 12 clients |
+|---|---|---|---|---|---|
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% | 93.96% against 93.74% | missed, 93.10% against 93.63% |
+| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | every run passed | every run passed | 12 of 12 runs, RTL and final netlist | 11 of 12, the backlog run fails |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 | to be measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) |
+| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps | worst +29.5 ps | worst +38.1 ps |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF | worst +6.5 ps (FF); +28.5 / +13.3 / +6.5 ps in func, +13.7 / +13.3 / +6.5 ps in shift | worst +7.5 ps (FF); +28.0 / +15.5 / +7.5 ps in func, +9.2 / +12.5 / +7.5 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) | 1.72% (2,096 cells, 177.6 um2) | 1.31% (2,127 cells, 172.4 um2) |
+| Hold triage of the final layout by class | passes | passed | passed | fails on one port cell (next row) | fails on one port cell (next row) |
+| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 | 1, +20.9 ps in the tree stage's view | 1, +14.6 ps in the tree stage's view |
+| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) | 55.0 ps (core_clk at SS) | 66.9 ps (core_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps | 282.9 ps (core_clk) | 317.6 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps | 9.8 / 3.0 ps | 8.3 / 9.1 ps |
+| SLVT share of cells | at most 25% | 3.08% | 3.63% | 3.95% | 4.79% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) | 54.01% (53.49%) | 54.14% (54.09%) |
+| Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
+| Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | not measured | not measured | 1,514.8 um2 | 1,514.8 um2 |
+| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD | 1.00% VDD | 1.00% VDD, 0.94% VSS | 1.00% VDD, 0.83% VSS |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | met (SIGNOFF PASS) | met (SIGNOFF PASS) | 4 of 4 checks; worst output slack +41.5 ps; skew 7.6% of its limit | 4 of 4 checks; worst output slack +36.8 ps; skew 4.3% of its limit |
+| Port delays of the flow after the trees, from reference pins | pass | not checked | pass | pass, 4 files | pass, 4 files |
+| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW | 96.73 mW | 102.05 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW | 8.67 mW | 9.71 mW |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | to be measured |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | to be measured |
+| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 1,158 to 1,159 flops |
+| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer | 4 lockup latches; 13,527 of 14,445 hops on one last clock buffer | 4 lockup latches; 18,034 of 18,525 hops on one last clock buffer |
+| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
+| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
+| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros | 70,014 with taps and macros | 87,842 with taps and macros |
 
-No figure misses its target. The figures that later runs are held to are in `runs/signoff.csv`. The
-utilization row gives the floorplan's figure in the specification's measure and the layout's in
-sign-off's. The shift power of release 1.0 was measured on its layout by the later script.
+No figure of either release misses its target. In the configurations' columns, run route-16 misses
+the hold triage alone, on one chain-head cell, and run c12-route-2 misses the hold triage on one
+chain-head cell and the backlog run. Because that run fails, its egress latency stands unproved at
+twelve clients, and its coverage and mutants were not measured. The figures that later runs are
+held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
+specification's measure and the layout's in sign-off's. The shift power of release 1.0 was measured
+on its layout by the later script.
+
+`make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
+writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
+`build/c12/flow`). The script reads sign-off's `report.json` of the configuration, the timer's
+figures of the final layout and floorplan, and the log that `make own-scripts` keeps of each own
+script, and a figure or log that is missing fails its target.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 64,000 cells before the clock trees and repair. `runs/sizing.rst` gives the
@@ -174,7 +193,9 @@ Other targets:
 | `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
-| `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
+| `make scan-shift`, `make four-state`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
+| `make own-scripts` | those scripts with the port delays and the shift power in turn, each logged in `checks/steps/`, and then the targets |
+| `make targets`, `make test-targets` | every target of the configuration from sign-off's report, the timer's figures and the own scripts' logs, and its failure on bad figures, logs and reports |
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
