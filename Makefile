@@ -546,7 +546,8 @@ own-scripts:
 	@status=0; \
 	for step in $(SIGNOFF_OWN); do \
 	    result=PASS; \
-	    $(MAKE) --no-print-directory $$step 2>&1 | tee $(STEP_LOGS)/$$step.log || result=FAIL; \
+	    $(MAKE) --no-print-directory $$step > $(STEP_LOGS)/$$step.log 2>&1 || result=FAIL; \
+	    cat $(STEP_LOGS)/$$step.log; \
 	    echo "step $$step: $$result" | tee -a $(STEP_LOGS)/$$step.log; \
 	    test $$result = PASS || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
