@@ -501,7 +501,7 @@ bench:
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
             test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \
-            test-layer-rc
+            test-layer-rc test-triage test-targets test-correlation
 
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)
