@@ -76,6 +76,10 @@ endef
 # repair options.
 export FLOW_TOOL_HOOKS := $(abspath tools/repair_hold.tcl)
 
+# Hooks that the hand-off views' timer sessions source, with the layout tool's
+# own timing options.
+export VIEW_TOOL_HOOKS := $(abspath tools/view_timer.tcl)
+
 # The tree builder would copy the clock muxes onto their branches; each
 # functional clock keeps one tree from its own mux.
 CTS_TOOL_ARGS := -no_gate_clones
