@@ -21,7 +21,7 @@ include tools/tools.mk
 include scripts/checks.mk
 
 
-.PHONY: final-picture signoff views test-views port-delays test-port-delays test-layer-rc
+.PHONY: final-picture signoff views test-views check-spef-view port-delays test-port-delays test-layer-rc
 .PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
         clean FORCE
@@ -257,6 +257,9 @@ VIEW_LEF       := $(VIEWS)/$(LEVEL).lef
 VIEW_NETLIST   := $(VIEWS)/$(LEVEL).v
 VIEW_SPEF      := $(VIEWS)/$(LEVEL).spef
 VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_func_$(corner).lib)
+VIEW_SS_MODEL  := $(VIEWS)/$(LEVEL)_func_SS.lib
+VIEW_TT_MODEL  := $(VIEWS)/$(LEVEL)_func_TT.lib
+VIEW_FF_MODEL  := $(VIEWS)/$(LEVEL)_func_FF.lib
 VIEW_FUNC_SDC  := $(VIEWS)/$(LEVEL)_func.sdc
 VIEW_SHIFT_SDC := $(VIEWS)/$(LEVEL)_shift.sdc
 VIEW_SCAN      := $(VIEWS)/$(LEVEL)_scan.txt
@@ -287,17 +290,28 @@ $(VIEW_NETLIST): $(STAMPS)/views-netlist.sha
 	mkdir -p $(VIEW_LOGS)
 	$(call view_session,flow/view_netlist.tcl,$(VIEW_LOGS)/netlist.log,VIEW_OUT=$@)
 
+# The parasitics come from OpenROAD's own extractor, which sign-off runs, with
+# the same rules and via resistances, so that the view is the extraction that
+# sign-off timed. The layout tool's extractor gave the nets 1.17 times
+# sign-off's capacitance at the median.
+EXTRACTOR ?= openroad
+
 $(eval $(call content_stamp,views-spef,$(FINAL_DEF) flow/view_spef.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules,\
-    $(KIT_LEFS)))
+    $(KIT_LEFS) $(EXTRACTOR)))
 
 $(VIEW_SPEF): $(STAMPS)/views-spef.sha
 	mkdir -p $(VIEW_LOGS)
-	$(call view_session,flow/view_spef.tcl,$(VIEW_LOGS)/spef.log,VIEW_OUT=$@)
+	env VIEW_LEFS='$(KIT_LEFS)' VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(KIT) VIEW_OUT=$@ \
+	    $(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit flow/view_spef.tcl > $(VIEW_LOGS)/spef.log 2>&1 \
+	    || { tail -40 $(VIEW_LOGS)/spef.log; exit 1; }
+	grep -q '^\*D_NET' $@ || { echo "spef view: $@ holds no net"; exit 1; }
 
 # The timing models are written from the functional constraints without
-# set_driving_cell, whose delay would count into every arc of the model.
+# set_driving_cell, whose delay would count into every arc of the model. Each
+# corner has a session of its own, with that corner's Liberty alone, because a
+# session with several corners gives the fast model the slow clock-to-output.
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,views-func-$(corner),$(FINAL_DEF) $(VIEW_SPEF) \
-    flow/view_timing.tcl $(FUNC_SDC),$(call corner_liberty,$(corner)))))
+    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) $(FUNC_SDC),$(call corner_liberty,$(corner)))))
 
 $(VIEWS)/$(LEVEL)_func_%.lib: $(STAMPS)/views-func-%.sha
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_LOGS)/func_model_$*.sdc
@@ -307,7 +321,7 @@ $(VIEWS)/$(LEVEL)_func_%.lib: $(STAMPS)/views-func-%.sha
 # Each mode's constraints as the timer writes them once the trees are built,
 # with the reasons of the source file.
 $(foreach mode,func shift,$(eval $(call content_stamp,views-$(mode)-sdc,$(FINAL_DEF) $(VIEW_SPEF) \
-    flow/view_timing.tcl scripts/sdc_reasons.py constraints/$(DESIGN)_$(mode).sdc,$(SLOW_LIBERTY))))
+    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) scripts/sdc_reasons.py constraints/$(DESIGN)_$(mode).sdc,$(SLOW_LIBERTY))))
 
 $(VIEWS)/$(LEVEL)_%.sdc: $(STAMPS)/views-%-sdc.sha
 	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/sdc_$*.log,VIEW_LIBERTY='$(SLOW_LIBERTY)' \
@@ -340,10 +354,16 @@ read_design = $(call run_layout,flow/read_design.tcl,$(1),READ_LEFS='$(KIT_LEFS)
               READ_DESIGN=$(DESIGN) READ_NETLIST=$(2) READ_SPEF=$(3) READ_SDC=$(5) \
               READ_EXPECT=$(VIEW_LOGS)/$(4).sdc.expect)
 
-READ_LOGS := $(addprefix $(VIEW_LOGS)/read_,abstract.log func.log shift.log gds.log)
+# $(1) log, then CORNER=model pairs
+read_models = python3 flow/read_models.py $(addprefix --model ,$(2)) > $(1)
 
-$(VIEWS)/read_back.log: $(VIEW_FILES) flow/read_abstract.tcl flow/read_design.tcl flow/read_gds.py
+READ_LOGS := $(addprefix $(VIEW_LOGS)/read_,abstract.log models.log func.log shift.log gds.log)
+
+$(VIEWS)/read_back.log: $(VIEW_FILES) flow/read_abstract.tcl flow/read_models.py flow/read_design.tcl flow/read_gds.py \
+        $(VIEW_TOOL_HOOKS)
 	$(call read_abstract,$(VIEW_LOGS)/read_abstract.log,$(VIEW_LEF),$(VIEW_MODELS))
+	$(call read_models,$(VIEW_LOGS)/read_models.log,$(join $(addsuffix =,$(VIEW_CORNERS)),$(VIEW_MODELS))) \
+	    || { cat $(VIEW_LOGS)/read_models.log; exit 1; }
 	$(call read_design,$(VIEW_LOGS)/read_func.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(VIEW_FUNC_SDC))
 	$(call read_design,$(VIEW_LOGS)/read_shift.log,$(VIEW_NETLIST),$(VIEW_SPEF),shift,$(VIEW_SHIFT_SDC))
 	python3 flow/read_gds.py --gds $(VIEW_GDS) --top $(DESIGN) > $(VIEW_LOGS)/read_gds.log \
@@ -379,11 +399,27 @@ test-views: $(VIEWS)/read_back.log
 	    $(call read_design,$(BAD_VIEWS)/sdc.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(call bad_view,$(VIEW_FUNC_SDC))))
 	$(call expect_failure,$(VIEW_GDS),$(BAD_VIEWS)/gds.log,\
 	    python3 flow/read_gds.py --gds $(call bad_view,$(VIEW_GDS)) --top $(DESIGN) > $(BAD_VIEWS)/gds.log)
+	cp $(VIEW_SS_MODEL) $(call bad_view,$(VIEW_FF_MODEL))
+	$(call expect_failure,$(VIEW_FF_MODEL),$(BAD_VIEWS)/models.log,\
+	    $(call read_models,$(BAD_VIEWS)/models.log,SS=$(VIEW_SS_MODEL) TT=$(VIEW_TT_MODEL) FF=$(call bad_view,$(VIEW_FF_MODEL))))
+	mkdir -p $(BAD_VIEWS)/scaled
+	awk '!scaled && /^\*D_NET/ { $$3 = $$3 * 1.17; scaled = 1 } { print }' $(VIEW_SPEF) > $(BAD_VIEWS)/scaled/$(notdir $(VIEW_SPEF))
+	$(call expect_failure,$(VIEW_SPEF),$(BAD_VIEWS)/spef_match.log,\
+	    python3 scripts/compare_spef.py --view $(BAD_VIEWS)/scaled/$(notdir $(VIEW_SPEF)) --reference $(VIEW_SPEF) \
+	    > $(BAD_VIEWS)/spef_match.log)
 	sed '/^#/d' $(FUNC_SDC) > $(BAD_VIEWS)/func_source.sdc
 	$(call expect_failure,no reason,$(BAD_VIEWS)/reasons.log,\
 	    python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/func.sdc --source $(BAD_VIEWS)/func_source.sdc \
 	    --title bad --out $(BAD_VIEWS)/func_reasons.sdc > $(BAD_VIEWS)/reasons.log)
-	echo "the read-back failed on every view cut short, and the reasons script on a source without comments"
+	echo "the read-back failed on every view cut short and on a slow model in place of the fast one, the SPEF" \
+	    "comparison on one net changed, and the reasons script on a source without comments"
+
+# The SPEF view against the parasitics of every corner of the last sign-off
+# run, which must have judged the same final layout.
+SIGNOFF_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics/$(corner).spef)
+
+check-spef-view: $(VIEW_SPEF)
+	python3 scripts/compare_spef.py --view $(VIEW_SPEF) $(addprefix --reference ,$(SIGNOFF_PARASITICS))
 
 # ------------------------------------------------------------------------------
 # Checks
@@ -522,9 +558,9 @@ ci:
 # ------------------------------------------------------------------------------
 
 # The layout to GDS, the sign-off command with every check, then the
-# project's own scripts and the hand-off views. Every step runs whatever the
-# others give, and the target fails if any of them fails; each miss stands in
-# signoff/pending.
+# project's own scripts and the hand-off views, whose SPEF must be sign-off's
+# extraction. Every step runs whatever the others give, and the target fails
+# if any of them fails; each miss stands in signoff/pending.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the figures that later runs
 # are held to.
 SIGNOFF_OWN  := port-delays scan-shift four-state power-shift targets triage bench-directed check-chains-final
@@ -533,7 +569,7 @@ SIGNOFF_ARGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for step in $(SIGNOFF_OWN) views; do \
+	for step in $(SIGNOFF_OWN) views check-spef-view; do \
 	    $(MAKE) --no-print-directory $$step || { echo "signoff: $$step FAILED"; status=1; }; \
 	done; \
 	exit $$status

@@ -2,6 +2,12 @@
 # read_design.tcl : read back the netlist, parasitics and one mode's SDC
 # ------------------------------------------------------------------------------
 
+# The layout tool's own timer settings come from its make include, so that
+# the sessions time as sign-off does.
+foreach hook $::env(VIEW_TOOL_HOOKS) {
+    source $hook
+}
+
 foreach lef $::env(READ_LEFS) {
     read_lef $lef
 }
@@ -17,7 +23,7 @@ puts "read back: netlist [file tail $::env(READ_NETLIST)], [llength [get_cells *
 # Parasitics
 # ------------------------------------------------------------------------------
 # A net that no pin loads has no wire and so no parasitics; every other driver
-# must be annotated.
+# must be annotated. The unread inputs are drivers of such nets.
 
 read_spef $::env(READ_SPEF)
 with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
@@ -28,9 +34,13 @@ foreach line [split $annotation "\n"] {
     if {$name eq "" || [string match Found* $name]} {
         continue
     }
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    set driver [get_pins -quiet $name]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $driver]
     if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-            || [llength [get_ports -quiet -of_objects $net]]} {
+            || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
         incr missing
     } else {
         incr open

@@ -2,6 +2,12 @@
 # view_timing.tcl : timing model or constraints of one mode and corner
 # ------------------------------------------------------------------------------
 
+# The layout tool's own timer settings come from its make include, so that
+# the sessions time as sign-off does.
+foreach hook $::env(VIEW_TOOL_HOOKS) {
+    source $hook
+}
+
 foreach lef $::env(VIEW_LEFS) {
     read_lef $lef
 }
@@ -43,7 +49,7 @@ if {[info exists ::env(VIEW_MODEL_OUT)]} {
     set model $::env(VIEW_MODEL_OUT)
     write_timing_model -library_name ${design}_${mode}_${corner} -cell_name $design $model
 
-    set note "$design in $mode at $corner, from the routed layout with extracted parasitics.\
+    set note "$design in $mode at $corner, from the routed layout with the parasitics of sign-off's extraction.\
         The macros have typical Liberty views only, so the figures of this model are estimates."
     set stream [open $model]
     set text [read $stream]
