@@ -32,27 +32,55 @@ File                           Content
                                the whole outline, the keep-out included
 ``bijapur_gfp_func_SS.lib``    timing model in ``func`` at SS, and likewise at TT and FF
 ``bijapur_gfp.v``              routed, scan-inserted netlist without taps, fill and decaps
-``bijapur_gfp.spef``           parasitics of the routed block
+``bijapur_gfp.spef``           parasitics of the routed block, as sign-off extracts them
 ``bijapur_gfp_func.sdc``       constraints of ``func``, and of ``shift`` in
                                ``bijapur_gfp_shift.sdc``
 ``bijapur_gfp_scan.txt``       scan chains and shift settings for the tester
 =============================  ==============================================================
 
-The timing models are written one corner to a session, from the ``func`` constraints without
-their driving cells, because a driving cell's delay would count into every arc. They hold setup
-and hold checks at the inputs and clock-to-output arcs at the outputs, each against its port's
-clock, and the arcs from the reset ports to ``ing_tready``, ``ing_xoff`` and ``egr_data_valid``.
-The macros have typical Liberty views only, so the figures of every model are estimates, as its
+The platform has one set of extraction rules, which sign-off uses at SS, TT and FF alike, so one
+SPEF serves all three corners. It is extracted by OpenROAD's own extractor, the one that sign-off
+runs, with those rules and the platform's via resistances, and it holds the same nets with the
+same parasitics as sign-off's extraction of each corner. ``make check-spef-view`` compares the two
+net by net after a sign-off run, and ``make signoff`` runs it. The six unread inputs
+(``apb_penable`` and ``apb_pwdata[31:27]``) carry no wire and have no entry in the SPEF. Up to
+release 1.1 the SPEF came from the layout tool's own extractor, with 1.17 times sign-off's
+capacitance at the median net.
+
+The timing models are built from that SPEF, one corner to a session with that corner's Liberty
+alone, from the ``func`` constraints without their driving cells, because a driving cell's delay
+would count into every arc. They hold setup and hold checks at the inputs and an early and a late
+clock-to-output arc at the outputs, each against its port's clock, and the arcs from the reset
+ports to ``ing_tready``, ``ing_xoff`` and ``egr_data_valid``. Their delays carry none of the
+constraints' 5% derates, so the chip's timing applies its own OCV to them as to any cell. The
+macros have typical Liberty views only, so the figures of every model are estimates, as its
 comment states. The models leave out exceptions that name endpoints only, so ``scan_out`` carries
 clock-to-output arcs in ``func`` although the constraints exclude it there.
 
-The platform has one set of extraction rules, which sign-off uses at SS, TT and FF alike, so one
-SPEF serves all three corners. It is extracted by the layout tool with those rules and with the
-platform's via resistances. Sign-off extracts the same layout with OpenROAD's extractor, the same
-rules and the same via resistances, and in the release run its nets held less capacitance: 0.854
-of the view's at the median of 66,097 nets, 0.32 to 1.30 at the extremes. Hold slack at single
-endpoints then differs by up to about 7.5 ps at FF between the two (hold correlation record of
-release 1.0), so a top-level timing run on this view is near sign-off's but not equal to it.
+The models are written by the layout tool's timer, set to time the inputs of a gate one at a time
+as sign-off's timer does. Timed so on the views, every register endpoint came within the figures
+below of sign-off's own slack, in ps, on the eight-client layout of route-16 and the
+twelve-client layout of c12-route-2 (``runs/views-1.2.rst``). A positive figure is slack that the
+views show and sign-off does not. The hold endpoints that sign-off put under 20 ps at FF came
+within 0.13 ps.
+
+======  ======================  ======================  ==================  ==================
+Corner  ``func`` hold           ``func`` setup          ``shift`` hold      Add to the models'
+                                                                            port checks
+======  ======================  ======================  ==================  ==================
+SS      -0.45 to +1.70          -22.39 to +3.04         -1.16 to +2.33      hold 2.0, setup 3.5
+TT      -0.30 to +1.14          -14.47 to +1.51         -0.75 to +1.98      hold 1.5, setup 2.0
+FF      -0.21 to +1.15          -10.32 to +1.35         -0.69 to +1.63      hold 1.5, setup 1.5
+======  ======================  ======================  ==================  ==================
+
+An integrator who times the block from its models should add the last column to the hold and
+setup uncertainty of the paths into and out of the block. It covers the largest figure by which
+the views read a ``func`` endpoint better than sign-off, rounded up to half a picosecond. The
+routed layout timed with this SPEF in OpenROAD's timer, with sign-off's constraints, gave
+sign-off's hold slack of every endpoint of route-16 within 0.001 ps at FF, so flat timing in that
+timer needs nothing added. The layout tool's timer reads the output ports' budgets up to 14 ps
+worse in ``func``, and up to 45 ps worse in ``shift``, than sign-off does, because it places the
+budgets' reference latency differently. The models do not carry those budgets.
 
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
 and stand alone. Each port delay names as its reference pin the register nearest its clock's mean
@@ -62,11 +90,13 @@ The scan description gives each chain's ports, its length in shift cycles, wheth
 its lockup latches in order, with the shift clock and the port values of the shift mode.
 
 Each view is read back once. The abstract and the models are compared with the layout's pins, and
-the abstract must block every layer over the whole outline. The netlist is linked with the kit's
+the abstract must block every layer over the whole outline. Every output of the models must have a
+faster clock-to-output at TT than at SS, and at FF than at TT. The netlist is linked with the kit's
 and the macros' views, the SPEF must annotate every net that a pin loads, each SDC must give the
 same worst slacks and constraint gaps on the netlist as in the layout's session, and the GDS must
 hold the block as its one top cell. ``make test-views`` cuts each view to half its size and shows
-that its read-back fails.
+that its read-back fails, that the models' check fails with the SS model given as the FF one, and
+that the SPEF comparison fails on one net changed.
 
 Every Liberty figure on a macro path carries a 10% derate (section 10). The kit ships no layout
 for the memory macros, and the GDS holds them as empty cells that the chip's own memory layouts
@@ -435,6 +465,50 @@ An integrator tells the two apart by the view files' names, by the abstract's si
 silicon, by reading ``INFO`` (interface specification, section 3.1) before any client is
 configured. The cell inside every view is ``bijapur_gfp`` in both configurations: the GDS
 structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's design.
+
+The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
+``build/c12/flow/views`` and read back as in section 1. The figures of this section come from its
+layout of run c12-route-2 (``runs/c12-route-2.rst``, ``runs/views-1.2.rst``).
+
+Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same
+40 by 40 um keep-out at the southeast corner. It held 82,630 standard cells of 13,171 um2, 5,204
+taps and the eight macros. The pins follow the plan of section 2 on the larger outline, as listed
+below, with positions measured along each edge from its south or west end.
+
+=======  ======================================================  =====  ========  ================
+Edge     Ports                                                   Count  Layers    Span
+=======  ======================================================  =====  ========  ================
+West     ingress, ``pkt_clk``, ``pkt_rst_n``                     169    M4, M6    57.7 to 124.9 um
+East     egress, ``odu_clk``, ``odu_rst_n``                      136    M4, M6    41.0 to 175.3 um
+North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7    82.6 to 130.3 um
+         ``pclk``, ``presetn``, ``scan_clk``
+=======  ======================================================  =====  ========  ================
+
+``odu_clk`` is the lowest east pin, at 41.0 um just north of the keep-out, and ``odu_rst_n`` and
+``egr_data_valid`` are the highest, at 174.9 and 175.3 um.
+
+The 16 scan chains held 1,158 to 1,159 flops each, 18,541 scan flops in all, with 4 lockup latches
+(chain 0, two in chain 7, and chain 15). Chains 0 to 12 invert from ``scan_in`` to ``scan_out``
+and chains 13 to 15 do not. The chain order is set along the clock trees of each run, so the scan
+description of the delivered views is the one to use.
+
+Twelve equal buffer regions take 84 words each (1,008 of the 1,024 words) by the rule of the
+specification, section 6.3, and the packet limits per client follow from it, as listed below.
+Twelve equal staging regions take 4 words each, 48 of the 64, for a ``RATE`` of 5,461
+(specification, section 6.1).
+
+==========================================  ===============
+Per client, twelve equal regions            Value
+==========================================  ===============
+``BUF_REGION`` size                         84 words
+Largest packet at the full ingress rate     608 bytes
+Largest packet into an empty region         1,328 bytes
+``XOFF_WORDS``                              68
+``STG_REGION`` size                         4 words
+==========================================  ===============
+
+A client that carries longer packets needs a larger region, taken from the others: a 1,518-byte
+packet at the full rate needs 144 words.
 
 A chip that holds both configurations would have two different cells of one name. Its flow would
 have to rename the top cell of one configuration consistently in all of its views (GDS structure,

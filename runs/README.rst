@@ -92,6 +92,8 @@ The records are:
   backlog run at twelve clients open, with c12-route-2-correlation.rst, its hold correlation
 * route-16.rst: the eight-client configuration signed off again with the same pin plan and
   margins, SIGNOFF PASS, against release 1.1
+* views-1.2.rst: the hand-off views of route-16 and c12-route-2 against sign-off's extraction and
+  timing, the SPEF view taken from sign-off's extractor, and the twelve-client views read back
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-16 and of
 the twelve-client configuration from c12-route-2. It is written by the sign-off command with

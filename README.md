@@ -132,7 +132,7 @@ The project needs the `signoff` command, which is its sign-off: only its verdict
 signs the block off. Synthesis, layout, simulation and equivalence run on the tools listed, with
 their versions and the step each runs, in `tools/README.rst`; only `tools/` names them. The layout
 follows OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform. Verilator, Python 3 and
-OpenROAD's own binary (pictures) are used as installed.
+OpenROAD's own binary (pictures and the extraction of the SPEF view) are used as installed.
 
 ## Tests
 
@@ -173,7 +173,8 @@ Other targets:
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
 | `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short |
+| `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short, on a slow model in place of the fast one and on a changed SPEF |
+| `make check-spef-view`, `make view-correlation` | after a sign-off run, the SPEF view against sign-off's parasitics net by net, and every endpoint's slack on the views against sign-off's (`runs/views-1.2.rst`) |
 | `make scan-shift`, `make four-state`, `make targets`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
