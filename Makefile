@@ -14,6 +14,10 @@ RTL            ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC       := constraints/$(DESIGN)_func.sdc
 SHIFT_SDC      := constraints/$(DESIGN)_shift.sdc
 FLOW_SDC       := constraints/$(DESIGN)_flow.sdc
+MARGINS_SDC    := constraints/$(DESIGN)_margins.sdc
+
+# Every constraint file that the layout flow reads
+LAYOUT_SDC     := $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_SDC) $(MARGINS_SDC)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_OUT    := build/signoff/$(LEVEL)
 
@@ -74,7 +78,7 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
-    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
+    flow/pdn.tcl flow/layer_rc.tcl $(LAYOUT_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
     $(CROSSING_HOLD_UNCERTAINTY)))
 
 floorplan: $(FLOORPLAN_DEF)
@@ -104,7 +108,7 @@ PLACE_DEF     := $(BUILD)/place/$(DESIGN).def
 PLACE_NETLIST := $(BUILD)/place/$(DESIGN).v
 
 $(eval $(call content_stamp,place,$(FLOORPLAN_DEF) flow/scan_stitch.tcl flow/scan_procs.tcl flow/place_repair.tcl flow/config.mk \
-    $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE)))
+    $(LAYOUT_SDC),$(FLOW_DONT_USE)))
 
 place: $(BUILD)/place/timing.rpt
 
@@ -142,7 +146,7 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
 
 cts: $(BUILD)/cts/timing.rpt
 
@@ -163,7 +167,7 @@ $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 CTS_FILES := $(PLACE_FILES) 4_cts.odb 4_cts.sdc
 GRT_ODB   := $(ORFS_RESULTS)/5_1_grt.odb
 
-$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE)))
 
 global-route: $(BUILD)/grt/timing.rpt
 
@@ -206,7 +210,7 @@ $(BUILD)/route/timing.rpt: $(ROUTE_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 
 TRIM_ODB := $(ORFS_RESULTS)/5_route.odb
 
-$(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),))
+$(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl flow/layer_rc.tcl $(LAYOUT_SDC),))
 
 trim: $(BUILD)/trim/timing.rpt
 

@@ -18,9 +18,13 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT = LVT SLVT RVT
 
 # The flow times both modes at once (bijapur_gfp_flow.sdc); sign-off reads
-# each mode's own file.
+# each mode's own file, and so does the flow's hold repair, with the class
+# margins.
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/bijapur_gfp_flow.sdc
 export FLOW_SDC_FILE       = $(SDC_FILE)
+export FUNC_SDC_FILE       = $(PROJECT_ROOT)/constraints/bijapur_gfp_func.sdc
+export SHIFT_SDC_FILE      = $(PROJECT_ROOT)/constraints/bijapur_gfp_shift.sdc
+export MARGINS_SDC_FILE    = $(PROJECT_ROOT)/constraints/bijapur_gfp_margins.sdc
 export SYNTH_NETLIST_FILES = $(SYNTH_DIR)/bijapur_gfp.v
 export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
 

@@ -310,7 +310,8 @@ foreach hook $::env(FLOW_TOOL_HOOKS) {
 # The trees as they stand before the first repair are kept, so that the hold
 # triage can time each repaired endpoint before and after.
 write_db $::env(RESULTS_DIR)/4_cts_unrepaired.odb
-set ::repair_setup_db 4_cts_setup.odb
+set ::repair_setup_db    4_cts_setup.odb
+set ::repair_parasitics placement
 source [file join [file dirname [info script]] repair_split.tcl]
 
 estimate_parasitics -placement

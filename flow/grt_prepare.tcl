@@ -18,8 +18,9 @@ foreach hook $::env(FLOW_TOOL_HOOKS) {
 }
 
 # The routes as they stand before this stage's repair are kept too, and
-# again between its setup and hold repair.
-set ::repair_setup_db 5_1_grt_setup.odb
+# again between its setup and hold repair, which times the global routes.
+set ::repair_setup_db    5_1_grt_setup.odb
+set ::repair_parasitics global_routing
 source [file join [file dirname [info script]] repair_split.tcl]
 if {[info commands ::grt_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::grt_repair_timing_helper

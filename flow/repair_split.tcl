@@ -1,16 +1,71 @@
 # ------------------------------------------------------------------------------
-# repair_split.tcl : setup and hold repair as two steps
+# repair_split.tcl : setup repair, then hold repair in sign-off's modes
 # ------------------------------------------------------------------------------
 
 # A repair resizes for setup before it pads hold. The stage's database is
 # written between the two, so that the hold triage judges each hold cell
 # against the view that the hold repair decided on. ::repair_setup_db names
-# it in the stage that sources this file.
+# it, and ::repair_parasitics the stage's wire estimate.
+#
+# The flow's own constraints time both modes at once, with test_mode and
+# scan_en free, so every clock mux and scan flop takes the slowest of its
+# conditional arcs. Hold paths that do not share those cells (from the ports,
+# and between trees in shift) then read up to 3 ps worse than in either mode,
+# and the repair padded ends that sign-off puts above the margin. The hold
+# repair therefore times each mode by its sign-off constraints and the flow's
+# class margins, one corner a mode as sign-off and the triage do, and the
+# flow's constraints are read again after it.
+
+proc ::repair_estimate {} {
+    source $::env(LAYER_PARASITICS_FILE)
+    if {$::repair_parasitics eq "placement"} {
+        set_wire_rc -clock -layer M5
+    }
+    estimate_parasitics -$::repair_parasitics
+}
+
+# A scene for each corner, in a mode of its own or all in one mode
+proc ::repair_scenes {mode corners per_corner} {
+    foreach corner $corners {
+        set name [expr {$per_corner ? "${mode}_$corner" : $mode}]
+        set_mode $name
+        define_scene ${mode}_$corner -mode $name -liberty $::env([string toupper $corner]_LIB_FILES)
+    }
+}
+
+proc ::repair_constraints {modes files} {
+    foreach name $modes {
+        set_mode $name
+        foreach file $files {
+            read_sdc $file
+        }
+        set_propagated_clock [all_clocks]
+    }
+}
+
 if {[info commands ::joint_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::joint_repair_timing_helper
     proc ::repair_timing_helper {args} {
         ::joint_repair_timing_helper {*}$args -setup
         write_db $::env(RESULTS_DIR)/$::repair_setup_db
+
+        # Hold in each sign-off mode and corner
+        set ::clock_tree_built 1
+        set corners $::env(CORNERS)
+        foreach mode {func shift} {
+            ::repair_scenes $mode $corners 1
+        }
+        ::repair_estimate
+        foreach mode {func shift} {
+            ::repair_constraints [lmap corner $corners {string cat ${mode}_ $corner}] \
+                [list $::env([string toupper $mode]_SDC_FILE) $::env(MARGINS_SDC_FILE)]
+        }
         ::joint_repair_timing_helper {*}$args -hold
+
+        # The flow's constraints again, at both corners in one mode, for the
+        # rest of the stage and the constraints that it writes
+        ::repair_scenes flow $corners 0
+        ::repair_estimate
+        ::repair_constraints flow [list $::env(FLOW_SDC_FILE)]
     }
 }
