@@ -414,60 +414,108 @@ test-triage:
 # ------------------------------------------------------------------------------
 # Hold correlation
 # ------------------------------------------------------------------------------
-# The triage's endpoints in the two repair views of the flow, each mode timed
-# by its own constraints: the tree stage's database on placement estimates and
-# the global route stage's on its routes. The loss of each endpoint is its
-# slack there less its slack in the final figures. CORRELATION_RUN names the
-# run in the table that a run record includes.
+# Every endpoint with a hold path, timed in the two repair views of the flow,
+# each mode by its own constraints: the tree stage's database on placement
+# estimates and the global route stage's on its routes. The same endpoints are
+# timed on the final layout with extracted parasitics and read from sign-off's
+# timing. The loss of an endpoint is its slack in a view less its slack at the
+# end, and the endpoints that either view left within 20 ps of their class's
+# margin set the margins (specification, section 10.2). CORRELATION_RUN names
+# the run in the table that a run record includes.
 # Another run's databases are given by the variables below, never by
 # ORFS_RESULTS: the floorplan stage removes that folder before it runs, and a
 # stale stamp starts it.
 
-CORRELATION_TREE_DB  ?= $(ORFS_RESULTS)/4_cts.odb
-CORRELATION_ROUTE_DB ?= $(ORFS_RESULTS)/5_1_grt.odb
-CORRELATION_FINAL    ?= $(FIGURES)
-CORRELATION          ?= $(CHECKS)/correlation
-CORRELATION_RUN      ?= $(TRIAGE_RUN)
-CORRELATION_RST      ?= $(CORRELATION)/hold_correlation.rst
-CORRELATION_SIGNOFF  ?= $(SIGNOFF_OUT)/timing
-CORRELATION_FILES    := $(foreach session,$(TRIAGE_SESSIONS),$(CORRELATION_FINAL)/$(session).txt \
-                        $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
+CORRELATION_TREE_DB    ?= $(ORFS_RESULTS)/4_cts.odb
+CORRELATION_ROUTE_DB   ?= $(ORFS_RESULTS)/5_1_grt.odb
+CORRELATION_FINAL_DB   ?= $(TARGET_DB)
+CORRELATION_FINAL_SPEF ?= $(TARGET_SPEF)
+CORRELATION            ?= $(CHECKS)/correlation
+CORRELATION_FINAL      ?= $(CORRELATION)
+CORRELATION_RUN        ?= $(TRIAGE_RUN)
+CORRELATION_RST        ?= $(CORRELATION)/hold_correlation.rst
+CORRELATION_SIGNOFF    ?= $(SIGNOFF_OUT)/timing
+CORRELATION_CORNERS    := TT FF
+CORRELATION_SESSIONS   := $(foreach mode,func shift,$(foreach corner,$(CORRELATION_CORNERS),$(mode)_$(corner)))
+CORRELATION_FILES      := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_FINAL)/final_$(session).txt \
+                          $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
 
-$(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+# Each class's margin over sign-off's 10 ps hold uncertainty, as the flow
+# repairs it: the shared margin, raised at the crossings' and macros' capture
+# clock pins by their hold uncertainty in the flow's constraints.
+MACRO_HOLD_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*macro_captures.*/\1/p' \
+                            constraints/$(DESIGN)_flow.sdc)
+flow_margin             = $(shell awk 'BEGIN { printf "%g", $(PORT_MARGIN) + $(1) - 10 }')
+CORRELATION_MARGINS    := --margin 'within a domain=$(PORT_MARGIN)' --margin 'scan hop=$(PORT_MARGIN)' \
+                          --margin 'port=$(PORT_MARGIN)' \
+                          --margin 'domain crossing=$(call flow_margin,$(CROSSING_HOLD_UNCERTAINTY))' \
+                          --margin 'macro pin=$(call flow_margin,$(MACRO_HOLD_UNCERTAINTY))'
+
+# $(1) database, $(2) parasitics, $(3) mode, $(4) corner, $(5) figures file
+define correlation_view
+	mkdir -p $(dir $(5))
+	$(call run_timing_figures,$(5:.txt=.log),FIGURES_MODE=$(3) FIGURES_CORNER=$(4) \
+	    FIGURES_LIBERTY='$(call corner_liberty,$(4))' FIGURES_DB=$(1) FIGURES_LEFS='$(KIT_LEFS)' \
+	    FIGURES_SPEF= FIGURES_PARASITICS=$(2) FIGURES_SDC=$(call CHECK_SDC,$(3)) FIGURES_TREES= \
+	    FIGURES_HOLD_CELLS= FIGURES_ENDPOINTS=all FIGURES_OUT=$(5) PLATFORM_DIR=$(KIT))
+endef
+
+# The final figures carry the trees and the hold-repair cells too, for the
+# classes and the count of repaired endpoints.
+$(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
         $(call CHECK_SDC,func)
-	$(call timing_figures_stage,$(CORRELATION_TREE_DB),placement,func,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+	$(call correlation_final,func,$*,$@)
 
-$(CORRELATION)/tree_shift_%.txt: $(CORRELATION_TREE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
+$(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
         $(call CHECK_SDC,shift)
-	$(call timing_figures_stage,$(CORRELATION_TREE_DB),placement,shift,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+	$(call correlation_final,shift,$*,$@)
 
-$(CORRELATION)/route_func_%.txt: $(CORRELATION_ROUTE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
-        $(call CHECK_SDC,func)
-	$(call timing_figures_stage,$(CORRELATION_ROUTE_DB),global_routing,func,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+# $(1) mode, $(2) corner, $(3) figures file
+define correlation_final
+	mkdir -p $(dir $(3))
+	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
+	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(CORRELATION_FINAL_DB) FIGURES_LEFS='$(KIT_LEFS)' \
+	    FIGURES_SPEF=$(CORRELATION_FINAL_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
+	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_ENDPOINTS=all FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+endef
 
-$(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) $(CORRELATION_FINAL)/func_FF.txt scripts/timing_figures.tcl \
-        $(call CHECK_SDC,shift)
-	$(call timing_figures_stage,$(CORRELATION_ROUTE_DB),global_routing,shift,$*,$(CORRELATION_FINAL)/func_FF.txt,$@)
+$(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+	$(call correlation_view,$(CORRELATION_TREE_DB),placement,func,$*,$@)
+
+$(CORRELATION)/tree_shift_%.txt: $(CORRELATION_TREE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+	$(call correlation_view,$(CORRELATION_TREE_DB),placement,shift,$*,$@)
+
+$(CORRELATION)/route_func_%.txt: $(CORRELATION_ROUTE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+	$(call correlation_view,$(CORRELATION_ROUTE_DB),global_routing,func,$*,$@)
+
+$(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+	$(call correlation_view,$(CORRELATION_ROUTE_DB),global_routing,shift,$*,$@)
 
 correlation: $(CORRELATION_FILES)
-	python3 scripts/hold_correlation.py $(foreach session,$(TRIAGE_SESSIONS),--final $(CORRELATION_FINAL)/$(session).txt \
-	    --tree $(CORRELATION)/tree_$(session).txt --route $(CORRELATION)/route_$(session).txt) \
+	python3 scripts/hold_correlation.py $(foreach session,$(CORRELATION_SESSIONS),\
+	    --final $(CORRELATION_FINAL)/final_$(session).txt --tree $(CORRELATION)/tree_$(session).txt \
+	    --route $(CORRELATION)/route_$(session).txt) --corners $(CORRELATION_CORNERS) $(CORRELATION_MARGINS) \
 	    --signoff-timing $(CORRELATION_SIGNOFF) --run '$(CORRELATION_RUN)' --out $(CORRELATION)/hold_correlation.txt \
 	    --rst $(CORRELATION_RST)
 
-BAD_CORRELATION     := tests/cases/hold_correlation_bad
-CORRELATION_SOUND   := $(foreach mode,func shift,--final $(BAD_CORRELATION)/final_$(mode)_FF.txt \
-                       --tree $(BAD_CORRELATION)/tree_$(mode)_FF.txt --route $(BAD_CORRELATION)/route_$(mode)_FF.txt) \
-                       --signoff-timing $(BAD_CORRELATION)/signoff
-CORRELATION_SHORT   := $(subst route_func_FF.txt,route_func_FF_short.txt,$(CORRELATION_SOUND))
-CORRELATION_GARBLED := $(subst tree_shift_FF.txt,tree_shift_FF_garbled.txt,$(CORRELATION_SOUND))
-CORRELATION_ABSENT  := $(subst --route $(BAD_CORRELATION)/route_shift_FF.txt,,$(CORRELATION_SOUND))
-CORRELATION_SAME    := $(subst route_,tree_,$(CORRELATION_SOUND))
-CORRELATION_UNTIMED := $(patsubst $(BAD_CORRELATION)/final_%_FF.txt,$(BAD_CORRELATION)/final_%_FF_untimed.txt,\
-                       $(CORRELATION_SOUND))
+BAD_CORRELATION      := tests/cases/hold_correlation_bad
+BAD_MARGINS          := --margin 'within a domain=9' --margin 'scan hop=9' --margin 'domain crossing=5' \
+                        --margin 'macro pin=2'
+CORRELATION_SOUND    := $(foreach mode,func shift,--final $(BAD_CORRELATION)/final_$(mode)_FF.txt \
+                        --tree $(BAD_CORRELATION)/tree_$(mode)_FF.txt --route $(BAD_CORRELATION)/route_$(mode)_FF.txt) \
+                        --signoff-timing $(BAD_CORRELATION)/signoff --corners FF $(BAD_MARGINS) --margin port=9
+CORRELATION_SHORT    := $(subst route_func_FF.txt,route_func_FF_short.txt,$(CORRELATION_SOUND))
+CORRELATION_GARBLED  := $(subst tree_shift_FF.txt,tree_shift_FF_garbled.txt,$(CORRELATION_SOUND))
+CORRELATION_ABSENT   := $(subst --route $(BAD_CORRELATION)/route_shift_FF.txt,,$(CORRELATION_SOUND))
+CORRELATION_SAME     := $(subst route_,tree_,$(CORRELATION_SOUND))
+CORRELATION_UNTIMED  := $(patsubst $(BAD_CORRELATION)/final_%_FF.txt,$(BAD_CORRELATION)/final_%_FF_untimed.txt,\
+                        $(CORRELATION_SOUND))
 CORRELATION_UNSIGNED := $(subst /signoff,/signoff_short,$(CORRELATION_SOUND))
 CORRELATION_MISREAD  := $(subst /signoff,/signoff_garbled,$(CORRELATION_SOUND))
 CORRELATION_NOSIGN   := $(subst /signoff,/signoff_absent,$(CORRELATION_SOUND))
+CORRELATION_EXTRA    := $(subst route_shift_FF.txt,route_shift_FF_extra.txt,$(CORRELATION_SOUND))
+CORRELATION_NOTT     := $(subst --corners FF,--corners TT FF,$(CORRELATION_SOUND))
+CORRELATION_NOMARGIN := $(subst --margin port=9,,$(CORRELATION_SOUND))
 
 # $(1) case, $(2) figures, $(3) failure that the case must show
 define correlation_bad
@@ -477,21 +525,31 @@ define correlation_bad
 	    || { echo "no failure '$(3)' seen in the case $(1)"; exit 1; }
 endef
 
-# The sound figures must pass with the losses that they were written with.
-# Each bad case then changes one thing: the route figures of func lack an
-# endpoint and leave untimed one that the final figures time, a tree file
-# has a slack that is no number, the route figures of shift are left out,
-# the route figures are the tree figures again, every final endpoint is
-# untimed, sign-off's timing lacks an endpoint or holds a slack that is no
-# number, or sign-off's timing is missing.
+# The sound figures must pass with the losses and counts that they were
+# written with: the macro pin is near its margin in the tree view alone, the
+# crossing in func is beyond the window in both views, and three classes'
+# margins fall short of the rule. Each bad case then changes one thing: the
+# route figures of func lack an endpoint and leave untimed one that the final
+# figures time, a tree file has a slack that is no number, the route figures
+# of shift are left out, the route figures are the tree figures again, every
+# final endpoint is untimed, sign-off's timing lacks an endpoint or holds a
+# slack that is no number, sign-off's timing is missing, the route figures of
+# shift list an endpoint that no final figures do, TT is asked for without
+# its figures, or the port class has no margin.
 test-correlation:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/hold_correlation.py --run sound $(CORRELATION_SOUND) > $(CHECKS)/bad/correlation_sound.log 2>&1 \
 	    || { cat $(CHECKS)/bad/correlation_sound.log; exit 1; }
-	grep -Eq '^route +macro pin +func +FF +1 +\+11\.0 ' $(CHECKS)/bad/correlation_sound.log
-	grep -Eq '^tree +scan hop +shift +FF +1 +\+8\.0 ' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^macro pin +2 +func +FF +1 +1 +0 +1 +1$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^domain crossing +5 +func +FF +1 +0 +0 +0 +0$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^route +macro pin +func +FF +1 +\+12\.0 ' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^tree +scan hop +shift +FF +1 +\+9\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^final +macro pin +func +FF +1 +\+1\.0 ' $(CHECKS)/bad/correlation_sound.log
-	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures of func at FF lack 1 of the final endpoints)
+	grep -Eq '^macro pin +2 +1 +1 +\+4\.0 +\+12\.0 +func FF +17 +no$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^within a domain +9 +1 +1 +\+2\.0 +\+0\.0 +func FF +5 +yes$$' $(CHECKS)/bad/correlation_sound.log
+	grep -q 'hold correlation: PASS, 4 endpoints .* margins under the rule: domain crossing, macro pin, scan hop$$' \
+	    $(CHECKS)/bad/correlation_sound.log
+	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures and the final figures of func at FF disagree on whether 1 macro pin)
 	grep -q 'FAIL the route figures and the final figures of func at FF disagree on whether 1 within a domain' \
 	    $(CHECKS)/bad/correlation_short.log
 	$(call correlation_bad,garbled,$(CORRELATION_GARBLED),.*tree_shift_FF_garbled.txt line [0-9]*: "2l.000" is no number)
@@ -501,6 +559,9 @@ test-correlation:
 	$(call correlation_bad,unsigned,$(CORRELATION_UNSIGNED),sign-off.s timing of func at FF lacks 1 endpoints)
 	$(call correlation_bad,misread,$(CORRELATION_MISREAD),.*signoff_garbled/shift/FF/sta.tsv line [0-9]*: "0.0l3000" is no number)
 	$(call correlation_bad,nosign,$(CORRELATION_NOSIGN),cannot read sign-off.s timing of func at FF)
+	$(call correlation_bad,extra,$(CORRELATION_EXTRA),the route figures of shift at FF list 1 endpoints that no final figures do)
+	$(call correlation_bad,nott,$(CORRELATION_NOTT),no final figures of func at TT)
+	$(call correlation_bad,nomargin,$(CORRELATION_NOMARGIN),no margin of the class port)
 	echo "the hold correlation failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# hold_correlation.py : hold slack lost between repair views and final figures
+# hold_correlation.py : hold slack lost between repair views and sign-off
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -13,18 +13,28 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from hold_triage import CLASSES, MODES, classify
 from targets import FiguresError, read_figures, require
 
-VIEWS           = ('tree', 'route')
-VIEW_TEXT       = {'tree': 'tree stage, placement estimates', 'route': 'global route stage, global routes'}
-CORNERS         = ('SS', 'TT', 'FF')
-PERCENTILES     = (10, 50, 90)
-LIMITS          = (5.0, 10.0)   # ps, losses counted above each
-WORST_COUNT     = 10
-RST_WORST_COUNT = 5
+VIEWS         = ('tree', 'route')
+VIEW_TEXT     = {'tree': 'tree stage, placement estimates', 'route': 'global route stage, global routes'}
+CORNERS       = ('SS', 'TT', 'FF')
+PERCENTILES   = (10, 50, 90)
+LIMITS        = (5.0, 10.0)   # ps, losses counted above each
+WORST_COUNT   = 10
+CLASS_WORST   = 3
+UNCLASSED     = 'no class'
+ROWS          = CLASSES + (UNCLASSED,)
+UNTIMED       = {'slack': None, 'start': '-', 'start_clock': '-', 'end_clock': '-'}
 
-# An endpoint near the margin is one that a view leaves within about 10 ps of
-# the flow's repair margins. Its loss is what a margin must cover, where an
-# endpoint with more slack in hand loses more but needs no repair.
-NEAR_MARGIN = 20.0   # ps
+# An endpoint is near its margin where either view leaves it less than this
+# far above its class's margin. Its loss to sign-off is what the margin must
+# cover; an endpoint with more slack in hand needs no repair, whatever it
+# loses.
+WINDOW = 20.0   # ps
+
+# The margin that a class's loss calls for is the loss plus this allowance,
+# rounded up to the whole picosecond (specification, section 10.2). The loss
+# is taken from the global route stage's view, the last that a repair acts on.
+ALLOWANCE   = 5.0   # ps
+RULE_VIEW   = 'route'
 
 
 # ------------------------------------------------------------------------------
@@ -44,6 +54,25 @@ def read_view(paths, view):
         require(figures, 'endpoints')
         sessions[key] = figures
     return sessions
+
+
+def read_margins(texts):
+    """Each class's repair margin over sign-off's hold uncertainty, in ps, from CLASS=PS words."""
+    margins = {}
+    for text in texts:
+        name, _, value = text.rpartition('=')
+        if name not in CLASSES:
+            raise FiguresError(f'"{text}" gives a margin to no class of the triage')
+        if name in margins:
+            raise FiguresError(f'two margins of the class {name}')
+        try:
+            margins[name] = float(value)
+        except ValueError:
+            raise FiguresError(f'the margin of {name}, "{value}", is no number') from None
+    for name in CLASSES:
+        if name not in margins:
+            raise FiguresError(f'no margin of the class {name}')
+    return margins
 
 
 def read_signoff(folder, keys):
@@ -84,17 +113,18 @@ def single_database(sessions, view):
     return databases.pop()
 
 
-def check_views(final, views):
-    """Every view covers the final figures' modes and corners, each view on a database of its own."""
+def check_views(final, views, corners):
+    """Every view covers each mode at each corner asked for, each view on a database of its own."""
     for mode in MODES:
-        if (mode, 'FF') not in final:
-            raise FiguresError(f'no final figures of {mode} at FF')
+        for corner in corners:
+            if (mode, corner) not in final:
+                raise FiguresError(f'no final figures of {mode} at {corner}')
+    for mode, corner in final:
+        if corner not in corners:
+            raise FiguresError(f'final figures of {mode} at {corner}, a corner that the correlation was not given')
     reference = final[('func', 'FF')]
     for section in ('cells', 'sinks'):
         require(reference, section)
-    for figures in final.values():
-        if figures['endpoints'].keys() != reference['endpoints'].keys():
-            raise FiguresError(f"{figures['path']} lists other endpoints than {reference['path']}")
     for view, sessions in views.items():
         for mode, corner in final:
             if (mode, corner) not in sessions:
@@ -111,76 +141,74 @@ def check_views(final, views):
     return databases
 
 
-def absent_endpoints(final, views):
-    """Endpoints of the final figures that a view lacks, and ones that it lists besides."""
-    reference = final[('func', 'FF')]['endpoints'].keys()
+def fill_endpoints(final, views):
+    """Every session lists the endpoints of all the final figures, an endpoint that a session leaves out
+    being untimed there. An endpoint that a view lists and no final figures do fails."""
+    known = set()
+    for figures in final.values():
+        known |= figures['endpoints'].keys()
     failures = []
-    absent = set()
     for view, sessions in views.items():
         for (mode, corner), figures in sorted(sessions.items()):
-            missing = sorted(reference - figures['endpoints'].keys())
-            extra = sorted(figures['endpoints'].keys() - reference)
-            if missing:
-                failures.append(f'the {view} figures of {mode} at {corner} lack {len(missing)} of the final '
-                                f'endpoints, such as {missing[0]}')
-                absent.update(missing)
+            extra = sorted(figures['endpoints'].keys() - known)
             if extra:
-                failures.append(f'the {view} figures of {mode} at {corner} list {len(extra)} endpoints that the final '
-                                f'figures do not, such as {extra[0]}')
-    return absent, failures
+                failures.append(f'the {view} figures of {mode} at {corner} list {len(extra)} endpoints that no '
+                                f'final figures do, such as {extra[0]}')
+    for figures in list(final.values()) + [figures for sessions in views.values() for figures in sessions.values()]:
+        endpoints = figures['endpoints']
+        for endpoint in known - endpoints.keys():
+            endpoints[endpoint] = UNTIMED
+    return failures
+
+
+def repaired_endpoints(final):
+    """The endpoints that a hold-repair cell reaches in any final figures."""
+    reached = set()
+    for figures in final.values():
+        for endpoints in figures['buffers'].values():
+            reached.update(endpoints)
+    return reached
 
 
 # ------------------------------------------------------------------------------
-# Losses
+# Endpoints near the margin
 # ------------------------------------------------------------------------------
 
-def losses(final, views, classes, absent):
-    """Every classed endpoint timed in a view and at the end, by view, class, mode and corner. A path that one
-    of the two times and the other does not is counted apart."""
-    found = {}
+def near_endpoints(final, views, classes, margins, signoff):
+    """For each mode and corner, the endpoints that either view leaves within the window of their class's
+    margin, with their slack in each view, at the end and in sign-off. An endpoint of no class is taken
+    within the window of the largest margin. Endpoints that one source times and another does not are
+    counted apart."""
+    near = {}
+    timed = {}
     one_sided = {}
-    for view, sessions in views.items():
-        for (mode, corner), figures in sessions.items():
-            final_paths = final[(mode, corner)]['endpoints']
-            for endpoint, name in classes.items():
-                if name == 'untimed' or endpoint in absent:
-                    continue
-                repair = figures['endpoints'][endpoint]['slack']
-                end = final_paths[endpoint]['slack']
-                if repair is None and end is None:
-                    continue
-                key = (view, name, mode, corner)
-                if repair is None or end is None:
-                    one_sided.setdefault(key, []).append(endpoint)
-                    continue
-                found.setdefault(key, []).append((repair - end, endpoint, repair, end))
-    return found, one_sided
+    unsigned = {}
+    for (mode, corner), final_figures in final.items():
+        for endpoint, name in classes.items():
+            end = final_figures['endpoints'][endpoint]['slack']
+            slacks = {view: sessions[(mode, corner)]['endpoints'][endpoint]['slack'] for view, sessions in views.items()}
+            for view, slack in slacks.items():
+                if (slack is None) != (end is None):
+                    one_sided.setdefault((view, name, mode, corner), []).append(endpoint)
+            if end is None:
+                continue
+            signed = signoff[(mode, corner)].get(endpoint)
+            if signed is None:
+                unsigned.setdefault((mode, corner), []).append(endpoint)
+                continue
+            timed[(name, mode, corner)] = timed.get((name, mode, corner), 0) + 1
+            limit = margins.get(name, max(margins.values())) + WINDOW
+            near_views = tuple(view for view, slack in slacks.items() if slack is not None and slack < limit)
+            if near_views:
+                near.setdefault((name, mode, corner), []).append(
+                    {'endpoint': endpoint, 'views': slacks, 'final': end, 'signoff': signed, 'near': near_views})
+    return near, timed, one_sided, unsigned
 
 
-def signoff_losses(final, views, classes, absent, signoff):
-    """As losses(), against sign-off's own slack, with the final figures less sign-off's as a further view.
-    A classed endpoint that the final figures time and sign-off does not fails."""
-    found = {}
-    failures = []
-    for (mode, corner), slacks in signoff.items():
-        final_paths = final[(mode, corner)]['endpoints']
-        missing = [endpoint for endpoint, name in classes.items()
-                   if name != 'untimed' and endpoint not in absent and final_paths[endpoint]['slack'] is not None
-                   and endpoint not in slacks]
-        if missing:
-            failures.append(f"sign-off's timing of {mode} at {corner} lacks {len(missing)} endpoints that the "
-                            f"final figures time, such as {sorted(missing)[0]}")
-        sources = dict(views, final={(mode, corner): final[(mode, corner)]})
-        for view, sessions in sources.items():
-            paths = sessions[(mode, corner)]['endpoints']
-            for endpoint, name in classes.items():
-                if name == 'untimed' or endpoint in absent or endpoint not in slacks:
-                    continue
-                slack = paths[endpoint]['slack']
-                if slack is not None:
-                    found.setdefault((view, name, mode, corner), []).append(
-                        (slack - slacks[endpoint], endpoint, slack, slacks[endpoint]))
-    return found, failures
+def loss(entry, source):
+    """Slack lost from a view, or from the final figures, to sign-off."""
+    start = entry['final'] if source == 'final' else entry['views'][source]
+    return None if start is None else start - entry['signoff']
 
 
 def percentile(ordered, share):
@@ -191,8 +219,8 @@ def percentile(ordered, share):
     return ordered[low] + (ordered[high] - ordered[low]) * (position - low)
 
 
-def distribution(entries):
-    ordered = sorted(entry[0] for entry in entries)
+def distribution(values):
+    ordered = sorted(values)
     figures = {'count': len(ordered), 'min': ordered[0], 'max': ordered[-1]}
     for share in PERCENTILES:
         figures[f'p{share}'] = percentile(ordered, share)
@@ -201,72 +229,120 @@ def distribution(entries):
     return figures
 
 
+def largest(near, name, source, corners):
+    """The entry of a class that loses most from a source to sign-off over both modes, with its mode and
+    corner."""
+    best = None
+    for mode in MODES:
+        for corner in corners:
+            for entry in near.get((name, mode, corner), []):
+                value = loss(entry, source)
+                if value is not None and (best is None or value > best[0]):
+                    best = (value, entry, mode, corner)
+    return best
+
+
+def rule_margin(value):
+    return math.ceil(value + ALLOWANCE - 1e-9)
+
+
 # ------------------------------------------------------------------------------
 # Tables
 # ------------------------------------------------------------------------------
-
-HEADER = (['View', 'Class', 'Mode', 'Corner', 'Endpoints', 'Min'] + [f'P{share}' for share in PERCENTILES] +
-          ['Max'] + [f'>{limit:g} ps' for limit in LIMITS])
-
 
 def number(value):
     return 'n/a' if value is None else f'{value:+.1f}'
 
 
-def distribution_rows(found, sessions, views):
+def plain(value):
+    return f'{value:g}'
+
+
+def count_rows(near, timed, sessions, margins, repaired):
     rows = []
-    for view in views:
-        for name in CLASSES:
+    for name in ROWS:
+        for mode, corner in sessions:
+            entries = near.get((name, mode, corner), [])
+            by_view = [sum(1 for entry in entries if view in entry['near']) for view in VIEWS]
+            rows.append([name, plain(margins[name]) if name in margins else 'n/a', mode, corner,
+                         f"{timed.get((name, mode, corner), 0):,}"] + [f'{count:,}' for count in by_view] +
+                        [f'{len(entries):,}', f"{sum(1 for entry in entries if entry['endpoint'] in repaired):,}"])
+    return rows
+
+
+COUNT_HEADER = ['Class', 'Margin', 'Mode', 'Corner', 'Timed', 'Near, tree', 'Near, route', 'Near', 'Repaired']
+
+LOSS_HEADER = (['Source', 'Class', 'Mode', 'Corner', 'Endpoints', 'Min'] + [f'P{share}' for share in PERCENTILES] +
+               ['Max'] + [f'>{limit:g} ps' for limit in LIMITS])
+
+SOURCES = VIEWS + ('final',)
+
+
+def loss_rows(near, sessions, sources):
+    rows = []
+    for source in sources:
+        for name in ROWS:
             for mode, corner in sessions:
-                entries = found.get((view, name, mode, corner))
-                if not entries:
-                    rows.append([view, name, mode, corner, '0'] + ['n/a'] * (len(HEADER) - 5))
+                values = [value for value in (loss(entry, source) for entry in near.get((name, mode, corner), []))
+                          if value is not None]
+                if not values:
+                    rows.append([source, name, mode, corner, '0'] + ['n/a'] * (len(LOSS_HEADER) - 5))
                     continue
-                figures = distribution(entries)
-                rows.append([view, name, mode, corner, f"{figures['count']:,}", number(figures['min'])] +
+                figures = distribution(values)
+                rows.append([source, name, mode, corner, f"{figures['count']:,}", number(figures['min'])] +
                             [number(figures[f'p{share}']) for share in PERCENTILES] + [number(figures['max'])] +
                             [f"{figures[f'over{limit:g}']:,}" for limit in LIMITS])
     return rows
 
 
-def margin_header(views):
-    header = ['Class', 'Corner']
-    for view in views:
-        header += [f'{view.capitalize()} max', f'{view.capitalize()} near', f'{view.capitalize()} near max']
-    return header
+MARGIN_HEADER = ['Class', 'Margin', 'Near', 'Repaired', 'Tree loss', 'Route loss', 'At', 'Rule', 'Met']
 
 
-def margin_rows(found, corners, views):
-    """The largest loss of a class at a corner over both modes, of all its endpoints and of those near the
-    margin."""
+def margin_rows(near, margins, corners, repaired):
+    """Each class's distinct endpoints near its margin over both modes and the corners, the largest loss
+    from each view to sign-off, and the margin that the rule asks for."""
     rows = []
     for name in CLASSES:
-        for corner in corners:
-            line = [name, corner]
-            for view in views:
-                entries = [entry for mode in MODES for entry in found.get((view, name, mode, corner), [])]
-                near = [entry[0] for entry in entries if entry[2] < NEAR_MARGIN]
-                line += [number(max(entry[0] for entry in entries)) if entries else 'n/a', f'{len(near):,}',
-                         number(max(near)) if near else 'n/a']
-            rows.append(line)
+        endpoints = {entry['endpoint'] for mode in MODES for corner in corners
+                     for entry in near.get((name, mode, corner), [])}
+        losses = {view: largest(near, name, view, corners) for view in VIEWS}
+        rule = losses[RULE_VIEW]
+        line = [name, plain(margins[name]), f'{len(endpoints):,}', f'{len(endpoints & repaired):,}']
+        line += [number(losses[view][0]) if losses[view] else 'n/a' for view in VIEWS]
+        if rule is None:
+            line += ['n/a', 'n/a', 'n/a']
+        else:
+            needed = rule_margin(rule[0])
+            line += [f'{rule[2]} {rule[3]}', str(needed), 'yes' if margins[name] >= needed else 'no']
+        rows.append(line)
     return rows
 
 
-def worst_entries(found, view, count, near):
-    """The largest losses, each endpoint once. An endpoint that loses as much in both modes is given as
-    timed in both."""
-    entries = [(loss, endpoint, repair, end, name, mode, corner)
-               for (entry_view, name, mode, corner), values in found.items() if entry_view == view
-               for loss, endpoint, repair, end in values if not near or repair < NEAR_MARGIN]
-    entries.sort(key=lambda entry: (-entry[0], entry[1], entry[5], entry[6]))
+def worst_entries(near, corners, count, names=ROWS):
+    """The largest losses from the rule's view to sign-off, each endpoint once, at its worst mode and
+    corner."""
     chosen = {}
-    for entry in entries:
-        if entry[1] not in chosen:
-            chosen[entry[1]] = entry
-        elif chosen[entry[1]][5] != entry[5] and f'{entry[0]:.1f}' == f'{chosen[entry[1]][0]:.1f}' \
-                and chosen[entry[1]][6] == entry[6]:
-            chosen[entry[1]] = chosen[entry[1]][:5] + ('both',) + chosen[entry[1]][6:]
-    return list(chosen.values())[:count]
+    for name in names:
+        for mode in MODES:
+            for corner in corners:
+                for entry in near.get((name, mode, corner), []):
+                    value = loss(entry, RULE_VIEW)
+                    if value is None:
+                        continue
+                    known = chosen.get(entry['endpoint'])
+                    if known is None or value > known[0]:
+                        chosen[entry['endpoint']] = (value, name, mode, corner, entry)
+    return sorted(chosen.values(), key=lambda item: (-item[0], item[4]['endpoint']))[:count]
+
+
+WORST_HEADER = ['Loss', 'Tree', 'Route', 'Final', 'Sign-off', 'Class', 'Mode', 'Corner', 'Repaired', 'Endpoint']
+
+
+def worst_rows(near, corners, count, repaired, names=ROWS):
+    return [[number(value), number(entry['views']['tree']), number(entry['views']['route']), number(entry['final']),
+             number(entry['signoff']), name, mode, corner, 'yes' if entry['endpoint'] in repaired else 'no',
+             entry['endpoint']]
+            for value, name, mode, corner, entry in worst_entries(near, corners, count, names)]
 
 
 def text_lines(header, rows, numeric):
@@ -287,97 +363,72 @@ def rst_lines(header, rows):
     return lines
 
 
-def worst_rows(found, view, count, near=False):
-    return [[f'{loss:+.1f}', f'{repair:+.1f}', f'{end:+.1f}', name, mode, corner, endpoint]
-            for loss, endpoint, repair, end, name, mode, corner in worst_entries(found, view, count, near)]
-
-
-WORST_HEADER = ['Loss', 'Repair', 'Final', 'Class', 'Mode', 'Corner', 'Endpoint']
-
-
-def text_report(found, sessions, corners, databases, run):
-    lines = [f'Hold correlation of run {run}: slack in ps, loss = repair view less final figures']
+def text_report(near, timed, sessions, corners, databases, margins, repaired, run):
+    lines = [f'Hold correlation of run {run}: slack in ps, loss = slack in a view less sign-off\'s',
+             f'near: either view leaves the endpoint less than {WINDOW:g} ps above its class\'s margin']
     for view in VIEWS:
         lines.append(f'{view} view: {databases[view]} ({VIEW_TEXT[view]})')
     lines.append(f"final: {databases['final']} (extracted parasitics)")
-    lines += [''] + text_lines(HEADER, distribution_rows(found, sessions, VIEWS), range(4, len(HEADER)))
-    lines += ['', f'Largest loss per class and corner over both modes, of all endpoints and of the endpoints near '
-                  f'the margin (below {NEAR_MARGIN:g} ps in the view), with their count', '']
-    header = margin_header(VIEWS)
-    lines += text_lines(header, margin_rows(found, corners, VIEWS), range(2, len(header)))
-    for view in VIEWS:
-        for near, title in ((False, 'all endpoints'), (True, 'endpoints near the margin')):
-            lines += ['', f'Largest losses from the {view} view, {title}', '']
-            lines += text_lines(WORST_HEADER, worst_rows(found, view, WORST_COUNT, near), range(3))
+    lines += ['', 'Endpoints by class, mode and corner', '']
+    lines += text_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired), range(4, 9))
+    lines += ['', 'Loss to sign-off of the endpoints near the margin, from each view and from the final figures', '']
+    lines += text_lines(LOSS_HEADER, loss_rows(near, sessions, SOURCES), range(4, len(LOSS_HEADER)))
+    lines += ['', f'Margins: the largest loss to sign-off over both modes at {" and ".join(corners)}, and the '
+                  f'margin that the {RULE_VIEW} view\'s loss asks for (loss + {ALLOWANCE:g} ps, rounded up)', '']
+    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 6))
+    lines += ['', f'Largest losses from the {RULE_VIEW} view to sign-off, endpoints near the margin', '']
+    lines += text_lines(WORST_HEADER, worst_rows(near, corners, WORST_COUNT, repaired), range(5))
+    for name in ROWS:
+        rows = worst_rows(near, corners, CLASS_WORST, repaired, (name,))
+        if rows:
+            lines += ['', f'Largest losses of the class {name}', '']
+            lines += text_lines(WORST_HEADER, rows, range(5))
     return lines
 
 
-SIGNOFF_VIEWS = VIEWS + ('final',)
-
-
-def signoff_text(to_signoff, sessions, corners):
-    lines = ['', "Loss to sign-off's own slack (view less sign-off), and the final figures less sign-off", '']
-    lines += text_lines(HEADER, distribution_rows(to_signoff, sessions, SIGNOFF_VIEWS), range(4, len(HEADER)))
-    lines += ['', f"Largest loss to sign-off per class and corner over both modes, of all endpoints and of the "
-                  f"endpoints near the margin (below {NEAR_MARGIN:g} ps in the view)", '']
-    header = margin_header(VIEWS)
-    lines += text_lines(header, margin_rows(to_signoff, corners, VIEWS), range(2, len(header)))
-    return lines
-
-
-def signoff_rst(to_signoff, sessions, corners):
-    text = (f"The same endpoints against sign-off's own slack, read from its timing report of each mode and "
-            f"corner, are given below: the loss from each view to sign-off, and the final figures less "
-            f"sign-off's, which shows what the project's extraction and timer differ from sign-off's.")
-    lines = textwrap.wrap(text, 100) + ['']
-    for view in SIGNOFF_VIEWS:
-        rows = [row[1:] for row in distribution_rows(to_signoff, sessions, (view,))]
-        title = 'final figures less sign-off' if view == 'final' else f'loss from the {view} view to sign-off'
-        lines += [f'The {title} is given below by class, mode and corner.', '']
-        lines += rst_lines(HEADER[1:], rows) + ['']
-    lines += textwrap.wrap(f'The largest loss to sign-off of each class at each corner over both modes, of all '
-                           f'its endpoints and of those that the view left below {NEAR_MARGIN:g} ps, is given '
-                           f'below.', 100) + ['']
-    lines += rst_lines(margin_header(VIEWS), margin_rows(to_signoff, corners, VIEWS)) + ['']
-    return lines
-
-
-def rst_report(found, sessions, corners, databases, run, name, to_signoff):
+def rst_report(near, timed, sessions, corners, databases, margins, repaired, run, name):
     corner_text = ' and '.join(corners)
     introduction = (
-        f'The hold correlation of run {run} times every endpoint of the hold triage in each mode at '
-        f'{corner_text} in two views of the layout flow, each with its mode\'s own constraints. The tree view is '
-        f'the tree stage\'s database after its repair ({os.path.basename(databases["tree"])}) with placement '
-        f'estimates and clock wires on M5. The route view is the global route stage\'s database '
-        f'({os.path.basename(databases["route"])}) with parasitics from its global routes. The final figures are '
-        f'those of the hold triage ({os.path.basename(databases["final"])} with its extracted parasitics). The loss '
-        f'of an endpoint is its slack in a view less its final slack, in ps, and a positive loss is slack that was '
-        f'lost after that view. Percentiles are interpolated between ranks.')
+        f'The hold correlation of run {run} times every endpoint with a hold path in each mode at {corner_text} '
+        f'in two views of the layout flow, each with its mode\'s own constraints. The tree view is the tree '
+        f'stage\'s database after its repair ({os.path.basename(databases["tree"])}) with placement estimates and '
+        f'clock wires on M5. The route view is the global route stage\'s database after its repair '
+        f'({os.path.basename(databases["route"])}) with parasitics from its global routes. The final figures '
+        f'time {os.path.basename(databases["final"])} with its extracted parasitics, and sign-off\'s slack is '
+        f'read from its timing report of each mode and corner. An endpoint is classed as the hold triage classes '
+        f'it, and is near its margin where either view leaves its slack less than {WINDOW:g} ps above its '
+        f'class\'s margin. The loss of an endpoint is its slack in a view less sign-off\'s, in ps, and a positive '
+        f'loss is slack that was lost after that view. Percentiles are interpolated between ranks.')
     lines = ['.. ' + '-' * 77, f'.. {name} : hold slack lost by class, written by make correlation',
              '.. ' + '-' * 77, '']
     lines += textwrap.wrap(introduction, 100) + ['']
-    for view in VIEWS:
-        rows = [row[1:] for row in distribution_rows(found, sessions, (view,))]
-        lines += [f'The loss from the {view} view ({VIEW_TEXT[view]}) is given below by class, mode and corner.', '']
-        lines += rst_lines(HEADER[1:], rows) + ['']
-    margins = (
-        f'The largest loss of each class at each corner over both modes is given below, of all its endpoints '
-        f'(max) and of the endpoints that the view left below {NEAR_MARGIN:g} ps, within 10 ps of the repair '
-        f'margin (near, with their count). A repair margin of the largest loss would have kept every endpoint of '
-        f'the class met in the final figures.')
-    lines += textwrap.wrap(margins, 100) + ['']
-    lines += rst_lines(margin_header(VIEWS), margin_rows(found, corners, VIEWS)) + ['']
-    for view in VIEWS:
-        for near, title in ((False, ''), (True, ' near the margin')):
-            lines += textwrap.wrap(f'The endpoints{title} that lost most from the {view} view are listed below, '
-                                   f'with the loss and the slack in the view and at the end.', 100) + ['']
-            for loss, repair, end, class_name, mode, corner, endpoint in worst_rows(found, view, RST_WORST_COUNT,
-                                                                                   near):
-                modes = 'both modes' if mode == 'both' else mode
-                lines.append(f'* {loss} ({repair} to {end}), {class_name}, {modes} at {corner}: ``{endpoint}``')
-            lines.append('')
-    lines += signoff_rst(to_signoff, sessions, corners)
-    lines += textwrap.wrap('This file was written by ``scripts/hold_correlation.py`` (``make correlation``).', 100)
+    lines += textwrap.wrap('The endpoints are counted below by class, mode and corner: those that sign-off and the '
+                           'final figures time, those near the margin in each view and in either, and those of the '
+                           'latter that a hold-repair cell reaches. The margin is the class\'s margin over '
+                           'sign-off\'s hold uncertainty as the flow repairs it.', 100) + ['']
+    lines += rst_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired)) + ['']
+    lines += textwrap.wrap(f'The largest loss to sign-off of each class over both modes at {corner_text} is '
+                           f'given below, from each view, with the mode and corner of the {RULE_VIEW} view\'s '
+                           f'largest loss. Rule is that loss plus {ALLOWANCE:g} ps, rounded up to the whole '
+                           f'picosecond, and Met says whether the margin reaches it.', 100) + ['']
+    lines += rst_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired)) + ['']
+    for source in SOURCES:
+        title = ('final figures less sign-off, the difference of extraction and timer' if source == 'final'
+                 else f'loss from the {source} view ({VIEW_TEXT[source]}) to sign-off')
+        rows = [row[1:] for row in loss_rows(near, sessions, (source,))]
+        lines += textwrap.wrap(f'The {title} is given below for the endpoints near the margin, by class, mode '
+                               f'and corner.', 100) + ['']
+        lines += rst_lines(LOSS_HEADER[1:], rows) + ['']
+    lines += textwrap.wrap(f'The endpoints near the margin that lost most from the {RULE_VIEW} view to sign-off '
+                           f'are listed below, each at its worst mode and corner, with its slack in each view, '
+                           f'at the end and in sign-off.', 100) + ['']
+    for value, class_name, mode, corner, entry in worst_entries(near, corners, WORST_COUNT):
+        mark = ', repaired' if entry['endpoint'] in repaired else ''
+        lines.append(f"* {number(value)} ({number(entry['views']['tree'])}, {number(entry['views']['route'])}, "
+                     f"{number(entry['final'])}, {number(entry['signoff'])}), {class_name}{mark}, {mode} at "
+                     f"{corner}: ``{entry['endpoint']}``")
+    lines += [''] + textwrap.wrap('This file was written by ``scripts/hold_correlation.py`` '
+                                  '(``make correlation``).', 100)
     return lines
 
 
@@ -386,14 +437,18 @@ def rst_report(found, sessions, corners, databases, run, name, to_signoff):
 # ------------------------------------------------------------------------------
 
 def main():
-    parser = argparse.ArgumentParser(description='Hold slack of the triage\'s endpoints lost between the flow\'s '
-                                                 'repair views and the final figures, by class, mode and corner')
+    parser = argparse.ArgumentParser(description='Hold slack lost between the flow\'s repair views and sign-off by '
+                                                 'every endpoint near its class\'s margin, by class, mode and corner')
     parser.add_argument('--final', action='append', required=True,
-                        help='final figures of one mode and corner, with the hold-repair cells')
+                        help='final figures of one mode and corner, with the trees and hold-repair cells')
     parser.add_argument('--tree', action='append', required=True,
                         help='figures of the tree stage\'s repaired database on placement estimates')
     parser.add_argument('--route', action='append', required=True,
-                        help='figures of the global route stage\'s database on its global routes')
+                        help='figures of the global route stage\'s repaired database on its global routes')
+    parser.add_argument('--corners', nargs='+', required=True, choices=CORNERS,
+                        help='the corners to correlate, each in both modes')
+    parser.add_argument('--margin', action='append', default=[],
+                        help='CLASS=PS, a class\'s repair margin over sign-off\'s hold uncertainty; every class needs one')
     parser.add_argument('--signoff-timing', required=True,
                         help="sign-off's timing folder of the same layout, with MODE/CORNER/sta.tsv")
     parser.add_argument('--run', required=True, help='the run that built the layout')
@@ -401,47 +456,57 @@ def main():
     parser.add_argument('--rst', help='the tables as reStructuredText, for a run record to include')
     arguments = parser.parse_args()
 
+    corners = [corner for corner in CORNERS if corner in arguments.corners]
     try:
+        if 'FF' not in corners:
+            raise FiguresError('the corners must hold FF, at which the classes are taken')
+        margins = read_margins(arguments.margin)
         final = read_view(arguments.final, 'final')
         views = {'tree': read_view(arguments.tree, 'tree'), 'route': read_view(arguments.route, 'route')}
-        databases = check_views(final, views)
-        corners = sorted({corner for _, corner in final}, key=CORNERS.index)
+        databases = check_views(final, views, corners)
+        failures = fill_endpoints(final, views)
         classes, _, misfits = classify(final, corners)
         signoff = read_signoff(arguments.signoff_timing, sorted(final))
     except FiguresError as error:
         print(f'hold correlation: FAIL {error}')
         return 1
 
+    # An endpoint that matches no class, or two, is kept apart and counted,
+    # since the correlation takes every endpoint and not only repaired ones.
+    for endpoint, _, _ in misfits:
+        classes[endpoint] = UNCLASSED
+    classes = {endpoint: name for endpoint, name in classes.items() if name != 'untimed'}
     sessions = [(mode, corner) for mode in MODES for corner in corners]
-    absent, failures = absent_endpoints(final, views)
-    found, one_sided = losses(final, views, classes, absent)
-    to_signoff, signoff_failures = signoff_losses(final, views, classes, absent, signoff)
-    failures += signoff_failures
-    for endpoint, start, matches in misfits:
-        failures.append(f"{endpoint} from {start} matches {len(matches)} classes ({', '.join(matches) or 'none'})")
+    repaired = repaired_endpoints(final)
+    near, timed, one_sided, unsigned = near_endpoints(final, views, classes, margins, signoff)
+
     for (view, name, mode, corner), endpoints in sorted(one_sided.items()):
         failures.append(f'the {view} figures and the final figures of {mode} at {corner} disagree on whether '
                         f'{len(endpoints)} {name} endpoints are timed, such as {endpoints[0]}')
-    if not found:
+    for (mode, corner), endpoints in sorted(unsigned.items()):
+        failures.append(f"sign-off's timing of {mode} at {corner} lacks {len(endpoints)} endpoints that the final "
+                        f"figures time, such as {sorted(endpoints)[0]}")
+    if not timed:
         failures.append('no endpoint falls in a class, so there is no loss to give')
 
-    if found:
-        lines = text_report(found, sessions, corners, databases, arguments.run)
-        lines += signoff_text(to_signoff, sessions, corners)
+    if timed:
+        lines = text_report(near, timed, sessions, corners, databases, margins, repaired, arguments.run)
         print('\n'.join(lines))
         if arguments.out:
             with open(arguments.out, 'w') as handle:
                 handle.write('\n'.join(lines) + '\n')
         if arguments.rst:
             with open(arguments.rst, 'w') as handle:
-                handle.write('\n'.join(rst_report(found, sessions, corners, databases, arguments.run,
-                                                  os.path.basename(arguments.rst), to_signoff)) + '\n')
+                handle.write('\n'.join(rst_report(near, timed, sessions, corners, databases, margins, repaired,
+                                                  arguments.run, os.path.basename(arguments.rst))) + '\n')
 
     for failure in failures:
         print(f'hold correlation: FAIL {failure}')
-    counted = len({entry[1] for values in found.values() for entry in values})
-    print(f"hold correlation: {'FAIL' if failures else 'PASS'}, {counted} endpoints in "
-          f"{len({key[1] for key in found})} classes, {len(sessions)} modes and corners")
+    counted = len({entry['endpoint'] for entries in near.values() for entry in entries})
+    short = [row[0] for row in margin_rows(near, margins, corners, repaired) if row[-1] == 'no']
+    print(f"hold correlation: {'FAIL' if failures else 'PASS'}, {counted} endpoints near their margin in "
+          f"{len({key[0] for key in near})} classes, {len(sessions)} modes and corners; margins under the rule: "
+          f"{', '.join(short) or 'none'}")
     return 1 if failures else 0
 
 

@@ -240,6 +240,12 @@ set endpoint_source ""
 if {[info exists ::env(FIGURES_ENDPOINTS)]} {
     set endpoint_source $::env(FIGURES_ENDPOINTS)
 }
+if {$endpoint_source eq "all"} {
+    set endpoint_source ""
+    set every_endpoint 1
+} else {
+    set every_endpoint 0
+}
 if {$endpoint_source ne ""} {
     set source [open $endpoint_source]
     foreach line [split [read $source] "\n"] {
@@ -253,7 +259,31 @@ if {$endpoint_source ne ""} {
     }
 }
 
-if {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
+# Every endpoint that has a hold path, each with its worst one, for the hold
+# correlation, which looks past the repaired endpoints.
+if {$every_endpoint} {
+    puts $out "section endpoints"
+    array unset worst
+    foreach path [find_timing_paths -path_delay min -group_path_count 10000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[info exists worst($name)] && [lindex $worst($name) 0] <= $slack} {
+            continue
+        }
+        set start_clock [get_property $path startpoint_clock]
+        set end_clock [get_property $path endpoint_clock]
+        set worst($name) [format "%.3f %s %s %s" $slack [get_full_name [get_property $path startpoint]] \
+            [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
+            [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]]
+    }
+    if {![array size worst]} {
+        error "timing figures: no endpoint has a hold path"
+    }
+    foreach name [lsort [array names worst]] {
+        puts $out "endpoint $name $worst($name)"
+    }
+    puts $out "end endpoints"
+} elseif {$::env(FIGURES_HOLD_CELLS) ne "" || $endpoint_source ne ""} {
     puts $out "section endpoints"
     set pins {}
     foreach name [dict keys $endpoints] {

@@ -203,7 +203,7 @@ Other targets:
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
-| `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and both the final figures and sign-off's own slack, by class (`runs/correlation-1.0.rst`, `runs/release-1.1.rst`), after a sign-off run of the layout, and its failure on bad figures |
+| `make correlation`, `make test-correlation` | the hold slack lost from the flow's two repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, at TT and FF in both modes, with the margin that each class's loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
