@@ -545,8 +545,8 @@ test-correlation:
 	grep -Eq '^route +macro pin +func +FF +1 +\+12\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^tree +scan hop +shift +FF +1 +\+9\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^final +macro pin +func +FF +1 +\+1\.0 ' $(CHECKS)/bad/correlation_sound.log
-	grep -Eq '^macro pin +2 +1 +1 +\+4\.0 +\+12\.0 +func FF +17 +no$$' $(CHECKS)/bad/correlation_sound.log
-	grep -Eq '^within a domain +9 +1 +1 +\+2\.0 +\+0\.0 +func FF +5 +yes$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^macro pin +2 +1 +1 +\+14\.0 +\+4\.0 +\+12\.0 +n/a +func FF +17 +no$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^within a domain +9 +1 +1 +\+19\.0 +\+2\.0 +\+0\.0 +\+0\.0 +func FF +5 +yes$$' $(CHECKS)/bad/correlation_sound.log
 	grep -q 'hold correlation: PASS, 4 endpoints .* margins under the rule: domain crossing, macro pin, scan hop$$' \
 	    $(CHECKS)/bad/correlation_sound.log
 	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures and the final figures of func at FF disagree on whether 1 macro pin)

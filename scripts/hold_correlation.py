@@ -229,13 +229,15 @@ def distribution(values):
     return figures
 
 
-def largest(near, name, source, corners):
+def largest(near, name, source, corners, within=None):
     """The entry of a class that loses most from a source to sign-off over both modes, with its mode and
-    corner."""
+    corner, of the entries near the margin in the view named by within, or in either view."""
     best = None
     for mode in MODES:
         for corner in corners:
             for entry in near.get((name, mode, corner), []):
+                if within is not None and within not in entry['near']:
+                    continue
                 value = loss(entry, source)
                 if value is not None and (best is None or value > best[0]):
                     best = (value, entry, mode, corner)
@@ -295,20 +297,25 @@ def loss_rows(near, sessions, sources):
     return rows
 
 
-MARGIN_HEADER = ['Class', 'Margin', 'Near', 'Repaired', 'Tree loss', 'Route loss', 'At', 'Rule', 'Met']
+MARGIN_HEADER = ['Class', 'Margin', 'Near', 'Repaired', 'Sign-off', 'Tree loss', 'Route loss', 'Route near',
+                 'At', 'Rule', 'Met']
 
 
 def margin_rows(near, margins, corners, repaired):
-    """Each class's distinct endpoints near its margin over both modes and the corners, the largest loss
-    from each view to sign-off, and the margin that the rule asks for."""
+    """Each class's distinct endpoints near its margin over both modes and the corners, their least
+    sign-off slack, the largest loss from each view to sign-off, that of the endpoints near the margin in
+    the rule's view alone, and the margin that the rule asks for."""
     rows = []
     for name in CLASSES:
-        endpoints = {entry['endpoint'] for mode in MODES for corner in corners
-                     for entry in near.get((name, mode, corner), [])}
+        entries = [entry for mode in MODES for corner in corners for entry in near.get((name, mode, corner), [])]
+        endpoints = {entry['endpoint'] for entry in entries}
+        lowest = min((entry['signoff'] for entry in entries), default=None)
         losses = {view: largest(near, name, view, corners) for view in VIEWS}
+        alone = largest(near, name, RULE_VIEW, corners, RULE_VIEW)
         rule = losses[RULE_VIEW]
-        line = [name, plain(margins[name]), f'{len(endpoints):,}', f'{len(endpoints & repaired):,}']
+        line = [name, plain(margins[name]), f'{len(endpoints):,}', f'{len(endpoints & repaired):,}', number(lowest)]
         line += [number(losses[view][0]) if losses[view] else 'n/a' for view in VIEWS]
+        line.append(number(alone[0]) if alone else 'n/a')
         if rule is None:
             line += ['n/a', 'n/a', 'n/a']
         else:
@@ -375,7 +382,7 @@ def text_report(near, timed, sessions, corners, databases, margins, repaired, ru
     lines += text_lines(LOSS_HEADER, loss_rows(near, sessions, SOURCES), range(4, len(LOSS_HEADER)))
     lines += ['', f'Margins: the largest loss to sign-off over both modes at {" and ".join(corners)}, and the '
                   f'margin that the {RULE_VIEW} view\'s loss asks for (loss + {ALLOWANCE:g} ps, rounded up)', '']
-    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 6))
+    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 8))
     lines += ['', f'Largest losses from the {RULE_VIEW} view to sign-off, endpoints near the margin', '']
     lines += text_lines(WORST_HEADER, worst_rows(near, corners, WORST_COUNT, repaired), range(5))
     for name in ROWS:
@@ -409,8 +416,11 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
     lines += rst_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired)) + ['']
     lines += textwrap.wrap(f'The largest loss to sign-off of each class over both modes at {corner_text} is '
                            f'given below, from each view, with the mode and corner of the {RULE_VIEW} view\'s '
-                           f'largest loss. Rule is that loss plus {ALLOWANCE:g} ps, rounded up to the whole '
-                           f'picosecond, and Met says whether the margin reaches it.', 100) + ['']
+                           f'largest loss, beside the least sign-off slack of the endpoints near the margin. '
+                           f'Route near is the largest loss from the {RULE_VIEW} view of the endpoints that '
+                           f'this view itself leaves near the margin. Rule is the {RULE_VIEW} view\'s largest '
+                           f'loss plus {ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether '
+                           f'the margin reaches it.', 100) + ['']
     lines += rst_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired)) + ['']
     for source in SOURCES:
         title = ('final figures less sign-off, the difference of extraction and timer' if source == 'final'
