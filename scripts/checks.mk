@@ -526,9 +526,9 @@ define correlation_bad
 endef
 
 # The sound figures must pass with the losses and counts that they were
-# written with: the macro pin is near its margin in the tree view alone, the
-# crossing in func is beyond the window in both views, and three classes'
-# margins fall short of the rule. Each bad case then changes one thing: the
+# written with: the macro pin is near its margin in the tree view alone, so
+# its loss sets no margin, the crossing in func is beyond the window in both
+# views, and two classes' margins fall short of the rule. Each bad case then changes one thing: the
 # route figures of func lack an endpoint and leave untimed one that the final
 # figures time, a tree file has a slack that is no number, the route figures
 # of shift are left out, the route figures are the tree figures again, every
@@ -545,9 +545,9 @@ test-correlation:
 	grep -Eq '^route +macro pin +func +FF +1 +\+12\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^tree +scan hop +shift +FF +1 +\+9\.0 ' $(CHECKS)/bad/correlation_sound.log
 	grep -Eq '^final +macro pin +func +FF +1 +\+1\.0 ' $(CHECKS)/bad/correlation_sound.log
-	grep -Eq '^macro pin +2 +1 +1 +\+14\.0 +\+4\.0 +\+12\.0 +n/a +func FF +17 +no$$' $(CHECKS)/bad/correlation_sound.log
-	grep -Eq '^within a domain +9 +1 +1 +\+19\.0 +\+2\.0 +\+0\.0 +\+0\.0 +func FF +5 +yes$$' $(CHECKS)/bad/correlation_sound.log
-	grep -q 'hold correlation: PASS, 4 endpoints .* margins under the rule: domain crossing, macro pin, scan hop$$' \
+	grep -Eq '^macro pin +2 +1 +1 +\+14\.0 +\+4\.0 +\+12\.0 +0 +n/a +n/a +n/a +n/a$$' $(CHECKS)/bad/correlation_sound.log
+	grep -Eq '^scan hop +9 +1 +1 +\+11\.0 +\+9\.0 +\+6\.0 +1 +\+6\.0 +shift FF +11 +no$$' $(CHECKS)/bad/correlation_sound.log
+	grep -q 'hold correlation: PASS, 4 endpoints .* margins under the rule: domain crossing, scan hop$$' \
 	    $(CHECKS)/bad/correlation_sound.log
 	$(call correlation_bad,short,$(CORRELATION_SHORT),the route figures and the final figures of func at FF disagree on whether 1 macro pin)
 	grep -q 'FAIL the route figures and the final figures of func at FF disagree on whether 1 within a domain' \

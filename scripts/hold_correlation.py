@@ -32,7 +32,11 @@ WINDOW = 20.0   # ps
 
 # The margin that a class's loss calls for is the loss plus this allowance,
 # rounded up to the whole picosecond (specification, section 10.2). The loss
-# is taken from the global route stage's view, the last that a repair acts on.
+# is taken from the global route stage's view, the last that a repair acts on,
+# over the endpoints that this view leaves near the margin. An endpoint that
+# only the tree view leaves near sits far above the margin when the last
+# repair sees it, and its loss, often the clock trim's delay of a capture
+# clock pin after both repairs, is reported beside the rule's.
 ALLOWANCE   = 5.0   # ps
 RULE_VIEW   = 'route'
 
@@ -298,7 +302,7 @@ def loss_rows(near, sessions, sources):
 
 
 MARGIN_HEADER = ['Class', 'Margin', 'Near', 'Repaired', 'Sign-off', 'Tree loss', 'Route loss', 'Route near',
-                 'At', 'Rule', 'Met']
+                 'Near loss', 'At', 'Rule', 'Met']
 
 
 def margin_rows(near, margins, corners, repaired):
@@ -311,11 +315,11 @@ def margin_rows(near, margins, corners, repaired):
         endpoints = {entry['endpoint'] for entry in entries}
         lowest = min((entry['signoff'] for entry in entries), default=None)
         losses = {view: largest(near, name, view, corners) for view in VIEWS}
-        alone = largest(near, name, RULE_VIEW, corners, RULE_VIEW)
-        rule = losses[RULE_VIEW]
+        rule = largest(near, name, RULE_VIEW, corners, RULE_VIEW)
+        alone = {entry['endpoint'] for entry in entries if RULE_VIEW in entry['near']}
         line = [name, plain(margins[name]), f'{len(endpoints):,}', f'{len(endpoints & repaired):,}', number(lowest)]
         line += [number(losses[view][0]) if losses[view] else 'n/a' for view in VIEWS]
-        line.append(number(alone[0]) if alone else 'n/a')
+        line += [f'{len(alone):,}', number(rule[0]) if rule else 'n/a']
         if rule is None:
             line += ['n/a', 'n/a', 'n/a']
         else:
@@ -342,12 +346,18 @@ def worst_entries(near, corners, count, names=ROWS):
     return sorted(chosen.values(), key=lambda item: (-item[0], item[4]['endpoint']))[:count]
 
 
-WORST_HEADER = ['Loss', 'Tree', 'Route', 'Final', 'Sign-off', 'Class', 'Mode', 'Corner', 'Repaired', 'Endpoint']
+WORST_HEADER = ['Loss', 'Tree', 'Route', 'Final', 'Sign-off', 'Class', 'Mode', 'Corner', 'Near in', 'Repaired',
+                'Endpoint']
+
+
+def near_text(entry):
+    return 'both' if len(entry['near']) == len(VIEWS) else entry['near'][0]
 
 
 def worst_rows(near, corners, count, repaired, names=ROWS):
     return [[number(value), number(entry['views']['tree']), number(entry['views']['route']), number(entry['final']),
-             number(entry['signoff']), name, mode, corner, 'yes' if entry['endpoint'] in repaired else 'no',
+             number(entry['signoff']), name, mode, corner, near_text(entry),
+             'yes' if entry['endpoint'] in repaired else 'no',
              entry['endpoint']]
             for value, name, mode, corner, entry in worst_entries(near, corners, count, names)]
 
@@ -380,9 +390,10 @@ def text_report(near, timed, sessions, corners, databases, margins, repaired, ru
     lines += text_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired), range(4, 9))
     lines += ['', 'Loss to sign-off of the endpoints near the margin, from each view and from the final figures', '']
     lines += text_lines(LOSS_HEADER, loss_rows(near, sessions, SOURCES), range(4, len(LOSS_HEADER)))
-    lines += ['', f'Margins: the largest loss to sign-off over both modes at {" and ".join(corners)}, and the '
-                  f'margin that the {RULE_VIEW} view\'s loss asks for (loss + {ALLOWANCE:g} ps, rounded up)', '']
-    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 8))
+    lines += ['', f'Margins: the largest loss to sign-off over both modes at {" and ".join(corners)} of the '
+                  f'endpoints near the margin in either view, and of those near it in the {RULE_VIEW} view, whose '
+                  f'loss sets the rule (loss + {ALLOWANCE:g} ps, rounded up)', '']
+    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 9))
     lines += ['', f'Largest losses from the {RULE_VIEW} view to sign-off, endpoints near the margin', '']
     lines += text_lines(WORST_HEADER, worst_rows(near, corners, WORST_COUNT, repaired), range(5))
     for name in ROWS:
@@ -415,12 +426,12 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
                            'sign-off\'s hold uncertainty as the flow repairs it.', 100) + ['']
     lines += rst_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired)) + ['']
     lines += textwrap.wrap(f'The largest loss to sign-off of each class over both modes at {corner_text} is '
-                           f'given below, from each view, with the mode and corner of the {RULE_VIEW} view\'s '
-                           f'largest loss, beside the least sign-off slack of the endpoints near the margin. '
-                           f'Route near is the largest loss from the {RULE_VIEW} view of the endpoints that '
-                           f'this view itself leaves near the margin. Rule is the {RULE_VIEW} view\'s largest '
-                           f'loss plus {ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether '
-                           f'the margin reaches it.', 100) + ['']
+                           f'given below from each view, over the endpoints near the margin in either view, '
+                           f'beside their least sign-off slack. Route near counts the endpoints that the '
+                           f'{RULE_VIEW} view itself leaves near the margin, and Near loss is their largest loss '
+                           f'from that view, at the mode and corner given. Rule is that loss plus '
+                           f'{ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether the margin '
+                           f'reaches it.', 100) + ['']
     lines += rst_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired)) + ['']
     for source in SOURCES:
         title = ('final figures less sign-off, the difference of extraction and timer' if source == 'final'
@@ -430,13 +441,14 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
                                f'and corner.', 100) + ['']
         lines += rst_lines(LOSS_HEADER[1:], rows) + ['']
     lines += textwrap.wrap(f'The endpoints near the margin that lost most from the {RULE_VIEW} view to sign-off '
-                           f'are listed below, each at its worst mode and corner, with its slack in each view, '
-                           f'at the end and in sign-off.', 100) + ['']
+                           f'are listed below, each at its worst mode and corner, with its slack in the tree and '
+                           f'route views, at the end and in sign-off, and the views that leave it near.', 100) + ['']
     for value, class_name, mode, corner, entry in worst_entries(near, corners, WORST_COUNT):
         mark = ', repaired' if entry['endpoint'] in repaired else ''
+        views = 'both views' if len(entry['near']) == len(VIEWS) else f"the {entry['near'][0]} view"
         lines.append(f"* {number(value)} ({number(entry['views']['tree'])}, {number(entry['views']['route'])}, "
                      f"{number(entry['final'])}, {number(entry['signoff'])}), {class_name}{mark}, {mode} at "
-                     f"{corner}: ``{entry['endpoint']}``")
+                     f"{corner}, near in {views}: ``{entry['endpoint']}``")
     lines += [''] + textwrap.wrap('This file was written by ``scripts/hold_correlation.py`` '
                                   '(``make correlation``).', 100)
     return lines
