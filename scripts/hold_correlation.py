@@ -7,6 +7,7 @@ import argparse
 import math
 import os
 import sys
+import functools
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -23,6 +24,7 @@ CLASS_WORST   = 3
 UNCLASSED     = 'no class'
 ROWS          = CLASSES + (UNCLASSED,)
 UNTIMED       = {'slack': None, 'start': '-', 'start_clock': '-', 'end_clock': '-'}
+wrap          = functools.partial(textwrap.wrap, width=100, break_on_hyphens=False)
 
 # An endpoint is near its margin where either view leaves it less than this
 # far above its class's margin. Its loss to sign-off is what the margin must
@@ -419,38 +421,49 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
         f'loss is slack that was lost after that view. Percentiles are interpolated between ranks.')
     lines = ['.. ' + '-' * 77, f'.. {name} : hold slack lost by class, written by make correlation',
              '.. ' + '-' * 77, '']
-    lines += textwrap.wrap(introduction, 100) + ['']
-    lines += textwrap.wrap('The endpoints are counted below by class, mode and corner: those that sign-off and the '
-                           'final figures time, those near the margin in each view and in either, and those of the '
-                           'latter that a hold-repair cell reaches. The margin is the class\'s margin over '
-                           'sign-off\'s hold uncertainty as the flow repairs it.', 100) + ['']
+    lines += wrap(introduction) + ['']
+    lines += wrap('The endpoints are counted below by class, mode and corner: those that sign-off and the '
+                  'final figures time, those near the margin in each view and in either, and those of the '
+                  'latter that a hold-repair cell reaches. The margin is the class\'s margin over '
+                  'sign-off\'s hold uncertainty as the flow repairs it.') + ['']
     lines += rst_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired)) + ['']
-    lines += textwrap.wrap(f'The largest loss to sign-off of each class over both modes at {corner_text} is '
-                           f'given below from each view, over the endpoints near the margin in either view, '
-                           f'beside their least sign-off slack. Route near counts the endpoints that the '
-                           f'{RULE_VIEW} view itself leaves near the margin, and Near loss is their largest loss '
-                           f'from that view, at the mode and corner given. Rule is that loss plus '
-                           f'{ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether the margin '
-                           f'reaches it.', 100) + ['']
+    lines += wrap(f'The largest loss to sign-off of each class over both modes at {corner_text} is '
+                  f'given below from each view, over the endpoints near the margin in either view, '
+                  f'beside their least sign-off slack. Route near counts the endpoints that the '
+                  f'{RULE_VIEW} view itself leaves near the margin, and Near loss is their largest loss '
+                  f'from that view, at the mode and corner given. Rule is that loss plus '
+                  f'{ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether the margin '
+                  f'reaches it.') + ['']
     lines += rst_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired)) + ['']
+    lines += wrap(f'The endpoint that sets each class\'s rule is listed below, with its slack in the tree and '
+                  f'{RULE_VIEW} views, at the end and in sign-off.') + ['']
+    for name in CLASSES:
+        rule = largest(near, name, RULE_VIEW, corners, RULE_VIEW)
+        if rule is None:
+            lines.append(f'* {name}: no endpoint near the margin in the {RULE_VIEW} view')
+            continue
+        value, entry, mode, corner = rule
+        lines.append(f"* {name}: {number(value)} ({number(entry['views']['tree'])}, "
+                     f"{number(entry['views']['route'])}, {number(entry['final'])}, {number(entry['signoff'])}), "
+                     f"{mode} at {corner}: ``{entry['endpoint']}``")
+    lines.append('')
     for source in SOURCES:
         title = ('final figures less sign-off, the difference of extraction and timer' if source == 'final'
                  else f'loss from the {source} view ({VIEW_TEXT[source]}) to sign-off')
         rows = [row[1:] for row in loss_rows(near, sessions, (source,))]
-        lines += textwrap.wrap(f'The {title} is given below for the endpoints near the margin, by class, mode '
-                               f'and corner.', 100) + ['']
+        lines += wrap(f'The {title} is given below for the endpoints near the margin, by class, mode '
+                      f'and corner.') + ['']
         lines += rst_lines(LOSS_HEADER[1:], rows) + ['']
-    lines += textwrap.wrap(f'The endpoints near the margin that lost most from the {RULE_VIEW} view to sign-off '
-                           f'are listed below, each at its worst mode and corner, with its slack in the tree and '
-                           f'route views, at the end and in sign-off, and the views that leave it near.', 100) + ['']
+    lines += wrap(f'The endpoints near the margin that lost most from the {RULE_VIEW} view to sign-off '
+                  f'are listed below, each at its worst mode and corner, with its slack in the tree and '
+                  f'route views, at the end and in sign-off, and the views that leave it near.') + ['']
     for value, class_name, mode, corner, entry in worst_entries(near, corners, WORST_COUNT):
         mark = ', repaired' if entry['endpoint'] in repaired else ''
         views = 'both views' if len(entry['near']) == len(VIEWS) else f"the {entry['near'][0]} view"
         lines.append(f"* {number(value)} ({number(entry['views']['tree'])}, {number(entry['views']['route'])}, "
                      f"{number(entry['final'])}, {number(entry['signoff'])}), {class_name}{mark}, {mode} at "
                      f"{corner}, near in {views}: ``{entry['endpoint']}``")
-    lines += [''] + textwrap.wrap('This file was written by ``scripts/hold_correlation.py`` '
-                                  '(``make correlation``).', 100)
+    lines += [''] + wrap('This file was written by ``scripts/hold_correlation.py`` (``make correlation``).')
     return lines
 
 
