@@ -985,39 +985,53 @@ and under it after, the triage names the cells that the setup step changed on it
 
 The flow repairs hold twice, in the tree stage on placement estimates and in the global route
 stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class
-whose endpoints lose more slack between the repair and sign-off needs a larger margin. The loss of
-each class was measured endpoint by endpoint, from the global route stage's view to sign-off's
-slack at FF, the binding corner, for the endpoints that the view left within 10 ps of the margin.
-The margin is that loss plus 5 ps, so that every class signs off above release 1.0's worst hold
-slack of +4.2 ps, rounded up to the whole picosecond. The losses below come from run route-13,
-the first with the chains restitched, which still repaired every class to 10 ps, and were raised
-where a later run lost more: the port loss of 3.8 ps, measured again in release 1.1, is taken for
-the shared margin, and a domain crossing of the twelve-client configuration that no repair
-touched lost 13.7 ps (run c12-route-1).
+whose endpoints lose more slack between the repair and sign-off needs a larger margin. The shared
+margin (``HOLD_SLACK_MARGIN``) covers the endpoints within a domain, the scan hops and the ports,
+since a flop's D and SI inputs share its clock pin. The domain crossings and the macro pins get
+more as hold uncertainty at their capture clock pins, in the flow's constraints alone: the
+synchronizers' first stages and the APB bridge's held registers (``CROSSING_HOLD_UNCERTAINTY``),
+and the macros' clock pins. Their margin is the shared margin plus that uncertainty less 10 ps.
 
-================  ==========  ======  ===============================================================
-Class             Loss, ps    Margin  Set as
-================  ==========  ======  ===============================================================
-Within a domain   1.6         9       ``HOLD_SLACK_MARGIN``, shared with the scan hops, since a flop's
-                                      D and SI inputs share its clock pin
-Scan hop          2.5         9       ``HOLD_SLACK_MARGIN``
-Port              3.8         9       ``HOLD_SLACK_MARGIN``; no port endpoint came near the margin,
-                                      and 3.8 ps is the largest loss of all three, to the final
-                                      figures
-Domain crossing   13.7        19      hold uncertainty of 21 ps at the clock pins of the
-                                      synchronizers' first stages and of the APB bridge's held
-                                      registers, in the flow's constraints alone; route-13 lost
-                                      6.5 ps
-Macro pin         15.6        21      hold uncertainty of 23 ps at the macros' clock pins, in the
-                                      flow's constraints alone
-================  ==========  ======  ===============================================================
+The loss is measured by the hold correlation, endpoint by endpoint, from the global route stage's
+repaired view to sign-off's own slack, in both modes at TT and FF. Every endpoint with a hold
+path is timed, repaired or not, and an endpoint is counted where either repair view leaves its
+slack less than 20 ps above its class's margin. The margin of a class is the largest loss of the
+endpoints that the global route view leaves that near, plus 5 ps, rounded up to the whole
+picosecond, so that every class signs off above release 1.0's worst hold slack of +4.2 ps.
 
-The macro pins lose most because the clock trim delays an early macro clock pin to within 70 ps of
-its tree's latest register for skew (section 10.1), after both repairs. Release 1.0's figures,
-with the old chain order, were within a domain 3.6, scan hop 10.2, domain crossing 7.2 and macro
-pin 15.3 ps. The repair pads only the endpoints that miss their margin. No hold miss was left
-after routing in release 1.1, so no hold repair follows the clock trim, which swaps masters within
-one footprint and adds no cell.
+The losses of each configuration's own layout are given below, route-17 at eight clients and
+c12-route-3 at twelve, both built at 8168fce. Near is the count of endpoints that the global
+route view left near the margin, and Now the margin that the flow's settings gave that run.
+
+================  ======  ========  ======  ===  ======  ========  ======  ===
+\                 Eight clients (route-17)       Twelve clients (c12-route-3)
+----------------  -----------------------------  -----------------------------
+Class             Near    Loss, ps  Margin  Now  Near    Loss, ps  Margin  Now
+================  ======  ========  ======  ===  ======  ========  ======  ===
+Within a domain   675     10.3      16      9    1,499   8.9       14      9
+Scan hop          10,980  7.1       13      9    17,076  5.6       11      9
+Port              184     8.1       14      9    182     5.5       11      9
+Domain crossing   210     6.2       12      13   478     9.1       15      20
+Macro pin         265     15.1      21      22   495     18.9      24      22
+================  ======  ========  ======  ===  ======  ========  ======  ===
+
+Every endpoint near the margin signed off with at least +7.4 ps at eight clients and +6.1 ps at
+twelve, so the shortfalls above are of the rule's 5 ps cushion, not of hold. The crossing margin
+of the twelve-client configuration had rested on one crossing that no repair touched, which lost
+13.7 ps in run c12-route-1. In c12-route-3 the 478 crossings near the margin lose at most 9.1 ps.
+A crossing outside the synchronizers and the APB bridge takes the shared margin, and the 71 that
+the global route view leaves within 20 ps of it lose at most 7.3 ps. Endpoints that only the tree view leaves near the margin are reported beside the
+rule and not counted in it. They lose up to 29 ps from the global route view, most of all the
+staging macros' write data, whose clock pin the clock trim delays after both repairs (section
+10.1). That view puts every one of them that loses more than 10 ps 21 to 44 ps above its margin,
+and none signs off below +15.0 ps. The clock gates' enable pins match no class and are counted
+apart, and none of them comes near the margin.
+
+The repair pads only the endpoints that miss their margin. No hold miss was left after routing in
+release 1.1, so no hold repair follows the clock trim, which swaps masters within one footprint
+and adds no cell. The margins of release 1.1 came from run route-13, measured on the hold-repaired
+endpoints alone at FF: within a domain 1.6, scan hop 2.5, port 3.8, domain crossing 6.5 and macro
+pin 15.6 ps.
 
 10.3 Threshold voltages
 -----------------------
