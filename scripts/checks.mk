@@ -419,9 +419,10 @@ test-triage:
 # estimates and the global route stage's on its routes. The same endpoints are
 # timed on the final layout with extracted parasitics and read from sign-off's
 # timing. The loss of an endpoint is its slack in a view less its slack at the
-# end, and the endpoints that either view left within 20 ps of their class's
-# margin set the margins (specification, section 10.2). CORRELATION_RUN names
-# the run in the table that a run record includes.
+# end. The endpoints that either view leaves within 20 ps of their class's
+# margin are counted, and the largest loss of those that the global route view
+# leaves so near sets the class's margin (specification, section 10.2).
+# CORRELATION_RUN names the run in the table that a run record includes.
 # Another run's databases are given by the variables below, never by
 # ORFS_RESULTS: the floorplan stage removes that folder before it runs, and a
 # stale stamp starts it.
@@ -461,16 +462,8 @@ define correlation_view
 endef
 
 # The final figures carry the trees and the hold-repair cells too, for the
-# classes and the count of repaired endpoints.
-$(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
-        $(call CHECK_SDC,func)
-	$(call correlation_final,func,$*,$@)
-
-$(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
-        $(call CHECK_SDC,shift)
-	$(call correlation_final,shift,$*,$@)
-
-# $(1) mode, $(2) corner, $(3) figures file
+# classes and the count of repaired endpoints. $(1) mode, $(2) corner, $(3)
+# figures file
 define correlation_final
 	mkdir -p $(dir $(3))
 	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
@@ -478,6 +471,14 @@ define correlation_final
 	    FIGURES_SPEF=$(CORRELATION_FINAL_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
 	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_ENDPOINTS=all FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
 endef
+
+$(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
+        $(call CHECK_SDC,func)
+	$(call correlation_final,func,$*,$@)
+
+$(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
+        $(call CHECK_SDC,shift)
+	$(call correlation_final,shift,$*,$@)
 
 $(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,func)
 	$(call correlation_view,$(CORRELATION_TREE_DB),placement,func,$*,$@)
