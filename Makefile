@@ -75,7 +75,7 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
     flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
-    $(CROSSING_HOLD_UNCERTAINTY)))
+    $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -142,7 +142,8 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
+    $(HOLD_SLACK_MARGIN)))
 
 cts: $(BUILD)/cts/timing.rpt
 

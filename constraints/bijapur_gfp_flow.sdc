@@ -73,14 +73,17 @@ set crossing_captures [get_cells {*.stage1$_DFF_P_ u_apb_bridge.reg_write* u_apb
                                   u_apb_bridge.reg_wdata* u_apb_bridge.apb_prdata*}]
 set macro_captures    [get_cells -filter "ref_name =~ fake*" *]
 
-# The crossings' margin is each configuration's own (CROSSING_HOLD_UNCERTAINTY
-# in levels.mk), since the larger outline loses more on them.
-if {![info exists ::env(CROSSING_HOLD_UNCERTAINTY)]} {
-    error "flow constraints: CROSSING_HOLD_UNCERTAINTY is not set"
+# Both margins are each configuration's own (levels.mk), since the larger
+# outline loses more on them.
+foreach name {CROSSING_HOLD_UNCERTAINTY MACRO_HOLD_UNCERTAINTY} {
+    if {![info exists ::env($name)]} {
+        error "flow constraints: $name is not set"
+    }
 }
 set_clock_uncertainty -hold $::env(CROSSING_HOLD_UNCERTAINTY) \
     [get_pins -of_objects $crossing_captures -filter "name == CLK"]
-set_clock_uncertainty -hold 23.0 [get_pins -of_objects $macro_captures -filter "name =~ *clk"]
+set_clock_uncertainty -hold $::env(MACRO_HOLD_UNCERTAINTY) \
+    [get_pins -of_objects $macro_captures -filter "name =~ *clk"]
 
 # ------------------------------------------------------------------------------
 # Reset arc margin

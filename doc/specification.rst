@@ -990,7 +990,8 @@ margin (``HOLD_SLACK_MARGIN``) covers the endpoints within a domain, the scan ho
 since a flop's D and SI inputs share its clock pin. The domain crossings and the macro pins get
 more as hold uncertainty at their capture clock pins, in the flow's constraints alone: the
 synchronizers' first stages and the APB bridge's held registers (``CROSSING_HOLD_UNCERTAINTY``),
-and the macros' clock pins. Their margin is the shared margin plus that uncertainty less 10 ps.
+and the macros' clock pins (``MACRO_HOLD_UNCERTAINTY``). Their margin is the shared margin plus
+that uncertainty less 10 ps.
 
 The loss is measured by the hold correlation, endpoint by endpoint, from the global route stage's
 repaired view to sign-off's own slack, in both modes at TT and FF. Every endpoint with a hold
@@ -1014,6 +1015,19 @@ Port              184     8.1       14      9    182     5.5       11      9
 Domain crossing   210     6.2       12      13   478     9.1       15      20
 Macro pin         265     15.1      21      22   495     18.9      24      22
 ================  ======  ========  ======  ===  ======  ========  ======  ===
+
+The flow's settings, given below per configuration in ps, carry the rule's margins, each class's
+margin in brackets. The shared margin is the largest of its three classes, and the crossings of
+the eight-client configuration need no more than it, so their hold uncertainty stays at 10 ps.
+
+===============================  ================  ========  ========
+Setting (levels.mk)              Classes           8         12
+===============================  ================  ========  ========
+``HOLD_SLACK_MARGIN``            within a domain,  16        14
+                                 scan hop, port
+``CROSSING_HOLD_UNCERTAINTY``    domain crossing   10 (16)   11 (15)
+``MACRO_HOLD_UNCERTAINTY``       macro pin         15 (21)   20 (24)
+===============================  ================  ========  ========
 
 Every endpoint near the margin signed off with at least +7.4 ps at eight clients and +6.1 ps at
 twelve, so the shortfalls above are of the rule's 5 ps cushion, not of hold. The crossing margin

@@ -21,4 +21,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # ------------------------------------------------------------------------------
 
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN  = 9
+
+# The hold margin is each configuration's own, from levels.mk.
+ifndef HOLD_SLACK_MARGIN
+$(error HOLD_SLACK_MARGIN is not set: levels.mk gives each configuration's)
+endif

@@ -286,7 +286,7 @@ TRIAGE_SESSIONS := func_SS func_FF shift_SS shift_FF
 TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
 
 # The port class is repaired to the flow's own hold margin.
-PORT_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/clock.mk)
+PORT_MARGIN := $(HOLD_SLACK_MARGIN)
 
 # A port cell is judged against the view of the repair that placed it, its
 # stage's database between the setup and the hold repair.
@@ -444,8 +444,6 @@ CORRELATION_FILES      := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATIO
 # Each class's margin over sign-off's 10 ps hold uncertainty, as the flow
 # repairs it: the shared margin, raised at the crossings' and macros' capture
 # clock pins by their hold uncertainty in the flow's constraints.
-MACRO_HOLD_UNCERTAINTY := $(shell sed -n 's/^set_clock_uncertainty -hold \([0-9.]*\) .*macro_captures.*/\1/p' \
-                            constraints/$(DESIGN)_flow.sdc)
 flow_margin             = $(shell awk 'BEGIN { printf "%g", $(PORT_MARGIN) + $(1) - 10 }')
 CORRELATION_MARGINS    := --margin 'within a domain=$(PORT_MARGIN)' --margin 'scan hop=$(PORT_MARGIN)' \
                           --margin 'port=$(PORT_MARGIN)' \
