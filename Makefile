@@ -78,8 +78,13 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
+<<<<<<< HEAD
     flow/pdn.tcl flow/layer_rc.tcl $(LAYOUT_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
     $(CROSSING_HOLD_UNCERTAINTY)))
+=======
+    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
+    $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
+>>>>>>> corr
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -146,7 +151,12 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
+<<<<<<< HEAD
     flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
+=======
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
+    $(HOLD_SLACK_MARGIN)))
+>>>>>>> corr
 
 cts: $(BUILD)/cts/timing.rpt
 
