@@ -78,13 +78,8 @@ FLOORPLAN_ODB := $(ORFS_RESULTS)/2_floorplan.odb
 FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
-<<<<<<< HEAD
     flow/pdn.tcl flow/layer_rc.tcl $(LAYOUT_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
-    $(CROSSING_HOLD_UNCERTAINTY)))
-=======
-    flow/pdn.tcl flow/layer_rc.tcl $(FUNC_SDC) $(FLOW_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
     $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
->>>>>>> corr
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -151,12 +146,8 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-<<<<<<< HEAD
-    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS)))
-=======
-    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(FUNC_SDC) $(FLOW_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
     $(HOLD_SLACK_MARGIN)))
->>>>>>> corr
 
 cts: $(BUILD)/cts/timing.rpt
 
@@ -177,7 +168,8 @@ $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 CTS_FILES := $(PLACE_FILES) 4_cts.odb 4_cts.sdc
 GRT_ODB   := $(ORFS_RESULTS)/5_1_grt.odb
 
-$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE)))
+$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),\
+    $(FLOW_DONT_USE) $(HOLD_SLACK_MARGIN) $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
 
 global-route: $(BUILD)/grt/timing.rpt
 
