@@ -993,6 +993,13 @@ synchronizers' first stages and the APB bridge's held registers (``CROSSING_HOLD
 and the macros' clock pins (``MACRO_HOLD_UNCERTAINTY``). Their margin is the shared margin plus
 that uncertainty less 10 ps.
 
+Each repair sizes for setup first with the flow's constraints, which time both modes at once with
+``test_mode`` and ``scan_en`` free. Hold is then repaired with each mode's own sign-off
+constraints and the class margins, in a mode per corner, because with both modes in one set every
+clock mux and scan flop takes the slowest of its conditional arcs. Hold paths that do not share
+those cells, from the ports and between trees in ``shift``, then read up to 3 ps worse than in
+either mode, and the repair padded endpoints that sign-off puts above their margin.
+
 The loss is measured by the hold correlation, endpoint by endpoint, from the global route stage's
 repaired view to sign-off's own slack, in both modes at TT and FF. Every endpoint with a hold
 path is timed, repaired or not, and an endpoint is counted where either repair view leaves its
