@@ -74,11 +74,12 @@ endef
 
 # Hooks that the flow's repair stages source, with the layout tool's own
 # repair options.
-export FLOW_TOOL_HOOKS := $(abspath tools/repair_hold.tcl)
+export FLOW_TOOL_HOOKS := $(abspath tools/repair_hold.tcl tools/timer_model.tcl)
 
-# Hooks that the hand-off views' timer sessions source, with the layout tool's
-# own timing options.
-export VIEW_TOOL_HOOKS := $(abspath tools/view_timer.tcl)
+# Hooks that the hand-off views' and the project's timer sessions source, with
+# the layout tool's own timing options.
+export VIEW_TOOL_HOOKS  := $(abspath tools/timer_model.tcl)
+export TIMER_TOOL_HOOKS := $(abspath tools/timer_model.tcl)
 
 # The tree builder would copy the clock muxes onto their branches; each
 # functional clock keeps one tree from its own mux.
