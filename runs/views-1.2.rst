@@ -50,7 +50,7 @@ extractor leaves out, pass as unloaded nets.
 
 The timer sessions of the views, and their read-back, run on the layout tool, which times the
 inputs of a gate that carry one signal as switching together. Sign-off's timer times them one by
-one, and the views' sessions now do too (``tools/view_timer.tcl``). ``make view-correlation``
+one, and the views' sessions now do too (``tools/timer_model.tcl``). ``make view-correlation``
 times every endpoint on the final DEF with a SPEF, in each mode and corner with sign-off's
 constraints, and subtracts sign-off's own slack of that endpoint. The table gives the range of
 that difference in ps over the register pins, before (the layout tool's extraction and its own

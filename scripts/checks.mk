@@ -191,6 +191,7 @@ TYPICAL_LIBERTY  ?= $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t
 corner_liberty    = $(if $(filter SS,$(1)),$(SLOW_LIBERTY),$(if $(filter FF,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
 
 FIGURES          := $(CHECKS)/figures
+FIGURES_SCRIPT   := scripts/timing_figures.tcl $(TIMER_TOOL_HOOKS)
 FIGURE_SESSIONS  := func_SS func_TT func_FF shift_SS shift_FF
 FIGURE_FILES     := $(foreach session,$(FIGURE_SESSIONS),$(FIGURES)/$(session).txt)
 
@@ -215,49 +216,49 @@ define timing_figures_stage
 	    FIGURES_HOLD_CELLS= FIGURES_ENDPOINTS=$(5) FIGURES_PATHS=$(7) FIGURES_OUT=$(6) PLATFORM_DIR=$(KIT))
 endef
 
-$(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+$(FIGURES)/func_%.txt: $(TARGET_DB) $(TARGET_SPEF) $(FIGURES_SCRIPT) $(call CHECK_SDC,func)
 	$(call timing_figures,func,$*,$@)
 
-$(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+$(FIGURES)/shift_%.txt: $(TARGET_DB) $(TARGET_SPEF) $(FIGURES_SCRIPT) $(call CHECK_SDC,shift)
 	$(call timing_figures,shift,$*,$@)
 
 # The tree stage's database before its repair, with placement parasitics as
 # the repair saw them.
-$(FIGURES)/unrepaired_func_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/unrepaired_func_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,func)
 	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
-$(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/unrepaired_shift_%.txt: $(TARGET_UNREPAIRED) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,shift)
 	$(call timing_figures_stage,$(TARGET_UNREPAIRED),placement,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 # The tree stage's database between its setup and its hold repair, the view
 # that its hold repair decided on.
-$(FIGURES)/setup_func_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl $(call CHECK_SDC,func)
+$(FIGURES)/setup_func_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) $(call CHECK_SDC,func)
 	$(call timing_figures_stage,$(TARGET_SETUP),placement,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
-$(FIGURES)/setup_shift_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+$(FIGURES)/setup_shift_%.txt: $(TARGET_SETUP) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) $(call CHECK_SDC,shift)
 	$(call timing_figures_stage,$(TARGET_SETUP),placement,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 # The global route stage's database before its repair, on its routes.
-$(FIGURES)/route_unrepaired_func_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/route_unrepaired_func_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,func)
 	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
-$(FIGURES)/route_unrepaired_shift_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/route_unrepaired_shift_%.txt: $(TARGET_ROUTE_UNREPAIRED) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,shift)
 	$(call timing_figures_stage,$(TARGET_ROUTE_UNREPAIRED),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
 # The global route stage's database between its setup and its hold repair.
-$(FIGURES)/route_setup_func_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/route_setup_func_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,func)
 	$(call timing_figures_stage,$(TARGET_ROUTE_SETUP),global_routing,func,$*,$(FIGURES)/func_FF.txt,$@,1)
 
-$(FIGURES)/route_setup_shift_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt scripts/timing_figures.tcl \
+$(FIGURES)/route_setup_shift_%.txt: $(TARGET_ROUTE_SETUP) $(FIGURES)/func_FF.txt $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,shift)
 	$(call timing_figures_stage,$(TARGET_ROUTE_SETUP),global_routing,shift,$*,$(FIGURES)/func_FF.txt,$@,1)
 
-$(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) scripts/timing_figures.tcl
+$(FIGURES)/floorplan.txt: $(TARGET_FLOORPLAN) $(FIGURES_SCRIPT)
 	mkdir -p $(@D)
 	$(call run_timing_figures,$(@:.txt=.log),FIGURES_MODE=none FIGURES_CORNER=- FIGURES_LIBERTY= \
 	    FIGURES_DB=$(TARGET_FLOORPLAN) FIGURES_LEFS='$(KIT_LEFS)' FIGURES_OUT=$@)
@@ -470,24 +471,24 @@ define correlation_final
 	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_ENDPOINTS=all FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
 endef
 
-$(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
+$(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,func)
 	$(call correlation_final,func,$*,$@)
 
-$(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) scripts/timing_figures.tcl \
+$(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) $(FIGURES_SCRIPT) \
         $(call CHECK_SDC,shift)
 	$(call correlation_final,shift,$*,$@)
 
-$(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+$(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) $(FIGURES_SCRIPT) $(call CHECK_SDC,func)
 	$(call correlation_view,$(CORRELATION_TREE_DB),placement,func,$*,$@)
 
-$(CORRELATION)/tree_shift_%.txt: $(CORRELATION_TREE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+$(CORRELATION)/tree_shift_%.txt: $(CORRELATION_TREE_DB) $(FIGURES_SCRIPT) $(call CHECK_SDC,shift)
 	$(call correlation_view,$(CORRELATION_TREE_DB),placement,shift,$*,$@)
 
-$(CORRELATION)/route_func_%.txt: $(CORRELATION_ROUTE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,func)
+$(CORRELATION)/route_func_%.txt: $(CORRELATION_ROUTE_DB) $(FIGURES_SCRIPT) $(call CHECK_SDC,func)
 	$(call correlation_view,$(CORRELATION_ROUTE_DB),global_routing,func,$*,$@)
 
-$(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) scripts/timing_figures.tcl $(call CHECK_SDC,shift)
+$(CORRELATION)/route_shift_%.txt: $(CORRELATION_ROUTE_DB) $(FIGURES_SCRIPT) $(call CHECK_SDC,shift)
 	$(call correlation_view,$(CORRELATION_ROUTE_DB),global_routing,shift,$*,$@)
 
 correlation: $(CORRELATION_FILES)

@@ -9,6 +9,10 @@ set corner $::env(FIGURES_CORNER)
 # Design
 # ------------------------------------------------------------------------------
 
+foreach hook $::env(TIMER_TOOL_HOOKS) {
+    source $hook
+}
+
 foreach library $::env(FIGURES_LIBERTY) {
     read_liberty $library
 }
