@@ -94,6 +94,9 @@ The records are:
   margins, SIGNOFF PASS, against release 1.1
 * views-1.2.rst: the hand-off views of route-16 and c12-route-2 against sign-off's extraction and
   timing, the SPEF view taken from sign-off's extractor, and the twelve-client views read back
+* route-17.rst: both configurations with the reset bypass a kept cell and the repairs split into
+  setup and hold steps, the crossings that went, and the port cells that the triage failed against
+  the repairs' own views
 * route-17-margins.rst and c12-route-3-margins.rst: the hold margins of each configuration from
   every endpoint near its class's margin, at TT and FF in both modes, on the layouts built at
   8168fce, with route-17-correlation.rst and c12-route-3-correlation.rst, their tables
