@@ -499,9 +499,9 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench$(if $(filter-out bijapur_gfp,$(LEVEL)),-$(LEVEL))
 
-CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
-            test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \
-            test-layer-rc
+CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients test-bench-backlog-probe \
+            place check-flow test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays \
+            test-check-chains-final test-layer-rc
 
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)

@@ -13,7 +13,7 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 .PHONY: scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
-        bench-counts test-bench-counts
+        bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -594,3 +594,51 @@ test-bench-counts:
 	    && { cat $(BAD_COUNTS)/absent.log; echo "bench-counts passed a run without its case"; exit 1; } || true
 	grep -q 'bench: FAIL resize_n12: the run stopped before its traffic started' $(BAD_COUNTS)/absent.log
 	echo "bench-counts failed on the planted fault and the missing case as it should"
+
+# ------------------------------------------------------------------------------
+# Backlog diagnostic
+# ------------------------------------------------------------------------------
+# The backlog run at 8, 12 and 16 clients with a probe bound in. The probe
+# reads each client's staging fill and the buffer's read-ahead state as
+# requests begin, follows those words and frames through the window, and
+# gives the share with and without them beside the words and frames that the
+# bench itself left out. The run's own verdict is judged by sign-off and
+# bench-counts; here the probe must report and agree with the bench.
+
+PROBE_DIR     ?= $(CHECKS)/backlog_probe
+PROBE_SOURCES := $(BENCH_SOURCES) tb/backlog_probe.sv
+
+# $(1) client count, $(2) folder
+define backlog_probe_run
+	rm -rf $(2) && mkdir -p $(2)
+	$(if $(COUNT_CASES_$(1)),,python3 model/make_cases.py --clients $(1) --out $(2)/cases backlog > $(2)/cases.log)
+	$(call build_bench,$(2)/build,$(PROBE_SOURCES),BIJAPUR_GFP_CLIENTS=$(1))
+	timeout 300 $(call bench_command,$(2)/build,+test=backlog +cases=$(or $(COUNT_CASES_$(1)),$(2)/cases)) \
+	    > $(2)/backlog.log 2>&1 || true
+
+endef
+
+bench-backlog-probe:
+	$(foreach count,$(COUNTS),$(call backlog_probe_run,$(count),$(PROBE_DIR)/n$(count)))
+	python3 scripts/backlog_probe.py $(foreach count,$(COUNTS),--log $(PROBE_DIR)/n$(count)/backlog.log) \
+	    --out $(PROBE_DIR)/table.txt
+
+# The diagnostic must fail on a run without its case, which never reaches
+# the window, and on a log with a share that is no number.
+BAD_PROBE := $(CHECKS)/bad/backlog_probe
+
+test-bench-backlog-probe:
+	rm -rf $(BAD_PROBE) && mkdir -p $(BAD_PROBE)
+	$(MAKE) --no-print-directory bench-backlog-probe COUNTS=8 COUNT_CASES_8=$(BAD_PROBE)/absent \
+	    PROBE_DIR=$(BAD_PROBE)/absent_run > $(BAD_PROBE)/absent.log 2>&1 \
+	    && { cat $(BAD_PROBE)/absent.log; echo "the backlog probe passed a run without its case"; exit 1; } || true
+	grep -q 'backlog probe: FAIL .* so the probe never reported' $(BAD_PROBE)/absent.log
+	$(MAKE) --no-print-directory bench-backlog-probe COUNTS=8 PROBE_DIR=$(BAD_PROBE)/sound > $(BAD_PROBE)/sound.log 2>&1 \
+	    || { cat $(BAD_PROBE)/sound.log; exit 1; }
+	sed 's/^FIGURE probe_share_pct \([0-9]*\)\./FIGURE probe_share_pct \1,/' $(BAD_PROBE)/sound/n8/backlog.log \
+	    > $(BAD_PROBE)/garbled.log
+	! cmp -s $(BAD_PROBE)/sound/n8/backlog.log $(BAD_PROBE)/garbled.log
+	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/garbled.log > $(BAD_PROBE)/garbled_verdict.log 2>&1 \
+	    && { cat $(BAD_PROBE)/garbled_verdict.log; echo "the backlog probe passed a garbled share"; exit 1; } || true
+	grep -q 'backlog probe: FAIL .*garbled.log line [0-9]*: "[0-9]*,[0-9]*" is no number' $(BAD_PROBE)/garbled_verdict.log
+	echo "the backlog probe failed on the missing case and the garbled share as it should"

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# backlog_probe.py : table of the backlog diagnostic's runs
+# ------------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+FIGURE_RE = re.compile(r'^FIGURE (\w+) (\S+)$')
+NOTE_RE   = re.compile(r'^NOTE backlog probe: ')
+
+# Figures that every run must print, with the column each fills
+COLUMNS = [
+    ('probe_clients',                 'Clients'),
+    ('probe_held_words',              'Held words'),
+    ('probe_held_window_words',       'In window'),
+    ('probe_held_frame_bytes',        'Their frame bytes'),
+    ('probe_read_ahead_frames',       'Frames read ahead'),
+    ('probe_window_words',            'Window words'),
+    ('probe_share_pct',               'Share %'),
+    ('probe_unheld_share_pct',        'Without held %'),
+    ('probe_unread_ahead_share_pct',  'Without frames read ahead %'),
+    ('probe_limit_pct',               'Read port %'),
+    ('backlog_bound_pct',             'Bound %'),
+]
+CHECKS = ['probe_window_check', 'backlog_frame_pct']
+
+
+def read_run(path):
+    figures = {}
+    notes = []
+    try:
+        with open(path, errors='replace') as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        return None, [f'cannot read {path}: {error.strerror}']
+    for number, line in enumerate(lines, 1):
+        line = line.strip()
+        if NOTE_RE.match(line):
+            notes.append(line)
+        match = FIGURE_RE.match(line)
+        if not match:
+            continue
+        try:
+            figures[match.group(1)] = float(match.group(2))
+        except ValueError:
+            return None, [f'{path} line {number}: "{match.group(2)}" is no number']
+    return (figures, notes), []
+
+
+def judge(path, figures):
+    failures = []
+    missing = [name for name, _ in COLUMNS if name not in figures] + [name for name in CHECKS if name not in figures]
+    if missing:
+        return [f'{path} lacks {", ".join(missing)}, so the probe never reported']
+    if figures['probe_window_check'] != 1:
+        failures.append(f'{path}: the probe and the bench count different windows')
+    if abs(figures['backlog_frame_pct'] - figures['probe_share_pct']) > 0.005:
+        failures.append(f'{path}: the bench gives a share of {figures["backlog_frame_pct"]:.2f}%, '
+                        f'the probe {figures["probe_share_pct"]:.2f}%')
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description='Table of the backlog diagnostic runs')
+    parser.add_argument('--log', action='append', required=True, help='log of one run, once per client count')
+    parser.add_argument('--out', help='table to write')
+    arguments = parser.parse_args()
+
+    rows = []
+    failures = []
+    for path in arguments.log:
+        run, errors = read_run(path)
+        if errors:
+            failures += errors
+            continue
+        figures, notes = run
+        for note in notes:
+            print(note)
+        errors = judge(path, figures)
+        failures += errors
+        if not errors:
+            rows.append([f'{figures[name]:.2f}' if name.endswith('_pct') else f'{figures[name]:.0f}'
+                         for name, _ in COLUMNS])
+
+    widths = [max([len(title)] + [len(row[i]) for row in rows]) for i, (_, title) in enumerate(COLUMNS)]
+    rule = '  '.join('=' * width for width in widths)
+    text = [rule, '  '.join(title.ljust(width) for (_, title), width in zip(COLUMNS, widths)).rstrip(), rule]
+    text += ['  '.join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in rows]
+    text.append(rule)
+    print('\n'.join(text))
+    if arguments.out:
+        with open(arguments.out, 'w') as handle:
+            handle.write('\n'.join(text) + '\n')
+
+    for failure in failures:
+        print(f'backlog probe: FAIL {failure}')
+    if failures:
+        return 1
+    print(f'backlog probe: PASS {len(rows)} runs')
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main())

@@ -141,7 +141,7 @@ The test command, which continuous integration runs through `.ci/run`, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutants checks, the directed testbench runs
-and the client-range runs with their bad-input tests, the flow through global placement with its
+and the client-range runs with their bad-input tests, the backlog diagnostic's bad-input test, the flow through global placement with its
 checks (unconstrained endpoints, unmatched constraints, illegal macros, unconnected supplies), the
 equivalence check of the placed netlist against the RTL, sign-off's early run on the placed DEF,
 the floorplan and scan check with its bad-input test, and the bad-input tests of the port delay
@@ -179,6 +179,7 @@ Other targets:
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
+| `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, and the probe's failure on a missing case and a garbled figure |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make correlation`, `make test-correlation` | the hold slack lost between the flow's two repair views and both the final figures and sign-off's own slack, by class (`runs/correlation-1.0.rst`, `runs/release-1.1.rst`), after a sign-off run of the layout, and its failure on bad figures |
