@@ -21,10 +21,11 @@ COLUMNS = [
     ('probe_share_pct',               'Share %'),
     ('probe_unheld_share_pct',        'Without held %'),
     ('probe_unread_ahead_share_pct',  'Without frames read ahead %'),
+    ('backlog_share_pct',             'Bench, corrected %'),
     ('probe_limit_pct',               'Read port %'),
     ('backlog_bound_pct',             'Bound %'),
 ]
-CHECKS = ['probe_window_check', 'backlog_frame_pct']
+CHECKS = ['probe_window_check', 'probe_bench_held_words', 'probe_bench_read_ahead_frames', 'backlog_frame_pct']
 
 
 def read_run(path):
@@ -56,6 +57,12 @@ def judge(path, figures):
         return [f'{path} lacks {", ".join(missing)}, so the probe never reported']
     if figures['probe_window_check'] != 1:
         failures.append(f'{path}: the probe and the bench count different windows')
+    if figures['probe_bench_held_words'] != figures['probe_held_window_words']:
+        failures.append(f'{path}: the bench left out {figures["probe_bench_held_words"]:.0f} held words, '
+                        f'staging held {figures["probe_held_window_words"]:.0f} in the window')
+    if figures['probe_bench_read_ahead_frames'] != figures['probe_read_ahead_frames']:
+        failures.append(f'{path}: the bench left out the bytes of {figures["probe_bench_read_ahead_frames"]:.0f} frames '
+                        f'read ahead, the buffer held {figures["probe_read_ahead_frames"]:.0f}')
     if abs(figures['backlog_frame_pct'] - figures['probe_share_pct']) > 0.005:
         failures.append(f'{path}: the bench gives a share of {figures["backlog_frame_pct"]:.2f}%, '
                         f'the probe {figures["probe_share_pct"]:.2f}%')

@@ -624,7 +624,8 @@ bench-backlog-probe:
 	    --out $(PROBE_DIR)/table.txt
 
 # The diagnostic must fail on a run without its case, which never reaches
-# the window, and on a log with a share that is no number.
+# the window, on a log with a share that is no number, and on one whose bench
+# left out fewer words than staging held.
 BAD_PROBE := $(CHECKS)/bad/backlog_probe
 
 test-bench-backlog-probe:
@@ -641,4 +642,11 @@ test-bench-backlog-probe:
 	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/garbled.log > $(BAD_PROBE)/garbled_verdict.log 2>&1 \
 	    && { cat $(BAD_PROBE)/garbled_verdict.log; echo "the backlog probe passed a garbled share"; exit 1; } || true
 	grep -q 'backlog probe: FAIL .*garbled.log line [0-9]*: "[0-9]*,[0-9]*" is no number' $(BAD_PROBE)/garbled_verdict.log
-	echo "the backlog probe failed on the missing case and the garbled share as it should"
+	sed 's/^FIGURE probe_bench_held_words \([0-9]*\)[0-9]$$/FIGURE probe_bench_held_words \10/' \
+	    $(BAD_PROBE)/sound/n8/backlog.log > $(BAD_PROBE)/fewer.log
+	! cmp -s $(BAD_PROBE)/sound/n8/backlog.log $(BAD_PROBE)/fewer.log
+	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/fewer.log > $(BAD_PROBE)/fewer_verdict.log 2>&1 \
+	    && { cat $(BAD_PROBE)/fewer_verdict.log; echo "the backlog probe passed a bench that left out too few words"; exit 1; } || true
+	grep -q 'backlog probe: FAIL .*: the bench left out [0-9]* held words, staging held [0-9]* in the window' \
+	    $(BAD_PROBE)/fewer_verdict.log
+	echo "the backlog probe failed on the missing case, the garbled share and the short count as it should"

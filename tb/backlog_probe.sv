@@ -183,6 +183,8 @@ module backlog_probe;
     $display("NOTE backlog probe: without the words of %0d frames read ahead as well, %0d words, %0.2f%% frame bytes, read port %0.2f%%",
              ahead_frames, window_words - ahead_words, percent(window_bytes - ahead_bytes, window_words - ahead_words),
              limit_percent(window_frame_bytes - ahead_frame_bytes, window_frame_reads - ahead_frame_reads));
+    $display("NOTE backlog probe: the bench left out %0d held words and the bytes of %0d frames read ahead",
+             bijapur_gfp_tb.backlog_held_words, bijapur_gfp_tb.backlog_ahead_frames);
     $display("FIGURE probe_clients %0d", bijapur_gfp_tb.num_clients);
     $display("FIGURE probe_held_words %0d", total_staged);
     $display("FIGURE probe_held_window_words %0d", held_words);
@@ -195,6 +197,8 @@ module backlog_probe;
     $display("FIGURE probe_unheld_share_pct %0.2f", percent(window_bytes - held_bytes, window_words - held_words));
     $display("FIGURE probe_unread_ahead_share_pct %0.2f", percent(window_bytes - ahead_bytes, window_words - ahead_words));
     $display("FIGURE probe_limit_pct %0.2f", limit_percent(window_frame_bytes, window_frame_reads));
+    $display("FIGURE probe_bench_held_words %0d", bijapur_gfp_tb.backlog_held_words);
+    $display("FIGURE probe_bench_read_ahead_frames %0d", bijapur_gfp_tb.backlog_ahead_frames);
   endfunction
 
 endmodule

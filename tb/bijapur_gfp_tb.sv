@@ -1426,6 +1426,7 @@ module bijapur_gfp_tb;
         else if ($isunknown(egr_data))
           fail($sformatf("client %0d egress word has unknown bits: %032h", c, egr_data));
         else begin
+          longint bytes_before;
           if ($realtime < watch_until_ns)
             check_foreign_word(c, egr_data);
           if (first_answer_ns[c] < 0.0)
@@ -1434,8 +1435,13 @@ module bijapur_gfp_tb;
           egress_words[c]++;
           if (backlog_open)
             backlog_words++;
+          bytes_before = frame_bytes_client[c];
           for (int lane = 0; lane < 16; lane++)
             receive_byte(c, egr_data[8 * lane +: 8]);
+          if (frame_bytes_client[c] != bytes_before)
+            backlog_leading[c] = 0;
+          else if (backlog_leading[c] && backlog_open)
+            backlog_held_words++;
         end
       end
       backlog_cycle(request_valid[4] && !request_in_reset[4]);
@@ -1518,6 +1524,17 @@ module bijapur_gfp_tb;
   // or more and not yet started at the egress. Staging and the
   // encapsulator's pipeline may hold the starts of two of them, so at least
   // one whole packet of every client waits in the buffer meanwhile.
+  //
+  // The window counts only what the block delivers while backlogged, so work
+  // done before requests began is left out, as the bench sees it. While
+  // requests are off, staging fills each client's target with idle frames
+  // and the buffer reads the descriptor and first data word of the client's
+  // next frame. The words that a client delivers before its first frame byte
+  // are left out of the window's words, and the bytes that those two reads
+  // supply (both headers, any pFCS and up to 16 payload bytes) out of its
+  // first frame's bytes. At twelve clients the 47 idle words held at the
+  // start took the share to 93.10%, under its bound, and leaving out those
+  // words alone gave 94.87%, above the read port's 94.58%.
   localparam real BUFFERED_NS = 100.0;
   bit      backlog_armed = 0, backlog_open = 0, backlog_done = 0;
   int      packets_whole [CLIENTS], frames_begun [CLIENTS];
@@ -1525,6 +1542,18 @@ module bijapur_gfp_tb;
   longint  backlog_words = 0;
   longint  backlog_start_bytes, backlog_end_bytes;
   longint  backlog_frame_bytes = 0, backlog_frame_reads = 0;
+  bit      backlog_leading [CLIENTS];
+  int      backlog_first_frame [CLIENTS];
+  longint  backlog_held_words = 0, backlog_ahead_bytes = 0;
+  int      backlog_ahead_frames = 0;
+
+  // Bytes of frame k that its descriptor and first data word supply
+  function automatic int read_ahead_bytes(int c, int k);
+    int payload, fcs;
+    fcs     = (expect_byte(c, expect_offset[c][k] + 4) & 8'h10) != 0 ? 4 : 0;
+    payload = expect_length[c][k] - 8 - fcs;
+    return 8 + fcs + (payload < 16 ? payload : 16);
+  endfunction
 
   function automatic void backlog_cycle(bit answered);
     bit waiting;
@@ -1686,6 +1715,10 @@ module bijapur_gfp_tb;
       if (backlog_open) begin
         backlog_frame_bytes += expect_length[c][rx_next[c]];
         backlog_frame_reads += frame_words(c, rx_next[c]);
+        if (rx_next[c] == backlog_first_frame[c]) begin
+          backlog_ahead_bytes += read_ahead_bytes(c, rx_next[c]);
+          backlog_ahead_frames++;
+        end
       end
       rx_next[c]++;
       if (loss_kind[c] == LOSS_ODU) begin
@@ -2965,8 +2998,11 @@ module bijapur_gfp_tb;
     for (int c = 0; c < num_clients; c++)
       held += next_packet[c];
     note($sformatf("%0d packets held with requests off; requests start in every slot", held));
-    for (int c = 0; c < CLIENTS; c++)
-      request_credit[c] = 0;
+    for (int c = 0; c < CLIENTS; c++) begin
+      request_credit[c]      = 0;
+      backlog_leading[c]     = 1;
+      backlog_first_frame[c] = rx_next[c];
+    end
     request_mode  = REQ_PROPORTIONAL;
     backlog_armed = 1;
   endtask
@@ -3232,30 +3268,40 @@ module bijapur_gfp_tb;
   // frames fill the rest. The frame bytes must reach 99% of the lesser of the
   // words delivered and that read-port limit, taken over the frames completed
   // in the window, so idle frames beyond what the read port forces stay under
-  // 1% of the words.
+  // 1% of the words. The share is judged without the work done before
+  // requests began (see the backlogged window), and must then stay within the
+  // read port's limit too. The share with that work is printed beside it.
   task automatic report_backlog();
-    real share, limit, bound, window_ns;
-    longint words;
-    words     = backlog_words;
+    real share, raw_share, limit, bound, window_ns;
+    longint words, bytes;
+    words     = backlog_words - backlog_held_words;
+    bytes     = backlog_end_bytes - backlog_start_bytes - backlog_ahead_bytes;
     window_ns = backlog_end_ns - backlog_start_ns;
-    if (!backlog_done || words == 0 || backlog_frame_reads == 0) begin
+    if (!backlog_done || words <= 0 || backlog_frame_reads == 0) begin
       fail("the backlogged window never opened and closed");
       return;
     end
-    share = real'(backlog_end_bytes - backlog_start_bytes) / real'(16 * words);
-    limit = (real'(backlog_frame_bytes) / real'(backlog_frame_reads) / core_period) / (16.0 / ODU_PERIOD);
+    raw_share = real'(backlog_end_bytes - backlog_start_bytes) / real'(16 * backlog_words);
+    share     = real'(bytes) / real'(16 * words);
+    limit     = (real'(backlog_frame_bytes) / real'(backlog_frame_reads) / core_period) / (16.0 / ODU_PERIOD);
     if (limit > 1.0)
       limit = 1.0;
     bound = BACKLOG_SHARE * limit;
-    $display("FIGURE backlog_frame_pct %0.2f", 100.0 * share);
+    $display("FIGURE backlog_frame_pct %0.2f", 100.0 * raw_share);
+    $display("FIGURE backlog_share_pct %0.2f", 100.0 * share);
     $display("FIGURE backlog_bound_pct %0.2f", 100.0 * bound);
     note($sformatf("backlogged %0.0f ns to %0.0f ns: %0d words, %0.2f%% frame bytes, read port allows %0.2f%%, bound %0.2f%%",
-                   backlog_start_ns, backlog_end_ns, words, 100.0 * share, 100.0 * limit, 100.0 * bound));
+                   backlog_start_ns, backlog_end_ns, backlog_words, 100.0 * raw_share, 100.0 * limit, 100.0 * bound));
+    note($sformatf("without %0d idle words held before requests and %0d bytes of %0d frames read ahead: %0d words, %0.2f%% frame bytes",
+                   backlog_held_words, backlog_ahead_bytes, backlog_ahead_frames, words, 100.0 * share));
     if (window_ns < 1000.0)
       fail($sformatf("the backlogged window lasted %0.0f ns, too short to measure", window_ns));
     else if (share < bound)
       fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, below %0.2f%%",
                      100.0 * share, 100.0 * bound));
+    else if (share > limit)
+      fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, above the read port's %0.2f%%",
+                     100.0 * share, 100.0 * limit));
   endtask
 
   // Full rate of the largest packets: a client that carries them must not
@@ -3326,6 +3372,8 @@ module bijapur_gfp_tb;
       counter_slack[c]       = 0;
       packets_whole[c]       = 0;
       frames_begun[c]        = 0;
+      backlog_leading[c]     = 0;
+      backlog_first_frame[c] = -1;
       close_loss(c);
       rx_restart(c);
     end
