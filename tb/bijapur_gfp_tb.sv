@@ -2642,10 +2642,14 @@ module bijapur_gfp_tb;
   // Once the traffic has drained, the client with the largest staging region
   // is set at once to the highest rate its region allows, up to 0x4900, and
   // ramps from there down to 0x0380 and back, by a step that leaves a part
-  // step at the end.
+  // step at the end. It then ramps the same way from the top of the RATE
+  // range, because at twelve clients the regions allow no rate with bit 14
+  // set, and a distance to the goal that loses that bit lands early.
   task automatic check_ramp_timing();
     localparam int LOW_RATE  = 'h0380;
     localparam int RAMP_STEP = 'h0A00;
+    localparam int TOP_RATE  = 'hFFFF;
+    localparam int TOP_STEP  = 'h1A00;
     int c, high;
     c = -1;
     for (int i = 0; i < num_clients; i++)
@@ -2662,6 +2666,46 @@ module bijapur_gfp_tb;
     current_rate[c] = high;
     resize(c, -1, LOW_RATE, 0, RAMP_STEP);
     resize(c, -1, high, 0, RAMP_STEP);
+
+    apb_write(client_reg(c, REG_RAMP), 32'h0);
+    apb_write(client_reg(c, REG_RATE), 32'(TOP_RATE));
+    expect_register(c, REG_STATUS, 32'h0002_0000 | 32'(TOP_RATE), "STATUS after a RATE write with RAMP zero");
+    current_rate[c] = TOP_RATE;
+    resize(c, -1, LOW_RATE, 0, TOP_STEP);
+    resize(c, -1, TOP_RATE, 0, TOP_STEP);
+  endtask
+
+  // Rates held apart
+  // Once the traffic has drained, every live client is given a RATE of its
+  // own with RAMP zero, and then a RAMP of one. A RAMP write starts no ramp,
+  // so after two ramp intervals every client's STATUS must still give its
+  // own RATE with no ramp in progress, whichever client the shared step unit
+  // served meanwhile. RATE and RAMP are then set back as programmed.
+  task automatic check_rate_hold();
+    logic [31:0] value;
+    int rate [CLIENTS];
+    for (int c = 0; c < num_clients; c++)
+      if (bench_live[c]) begin
+        rate[c] = 'h0400 + 'h0B00 * c;
+        apb_write(client_reg(c, REG_RATE), 32'(rate[c]));
+      end
+    for (int c = 0; c < num_clients; c++)
+      if (bench_live[c])
+        apb_write(client_reg(c, REG_RAMP), 32'h1);
+    #(2.0 * RAMP_INTERVAL * core_period + 100.0);
+    for (int c = 0; c < num_clients; c++)
+      if (bench_live[c]) begin
+        apb_read(client_reg(c, REG_STATUS), value);
+        if (value[15:0] != 16'(rate[c]) || value[16])
+          fail($sformatf("client %0d STATUS %08h after a RAMP write alone, RATE %04h", c, value, rate[c]));
+      end
+    for (int c = 0; c < num_clients; c++)
+      if (bench_live[c]) begin
+        apb_write(client_reg(c, REG_RAMP), 32'h0);
+        apb_write(client_reg(c, REG_RATE), 32'(cfg_rate[c]));
+        apb_write(client_reg(c, REG_RAMP), 32'(cfg_ramp[c]));
+        current_rate[c] = cfg_rate[c];
+      end
   endtask
 
   // Highest rate whose staging target (14 odu_clk cycles of drain plus two
@@ -3489,6 +3533,8 @@ module bijapur_gfp_tb;
     check_counters(!reset_run);
     if (test_name == "resize")
       check_ramp_timing();
+    if (test_name == "tlast")
+      check_rate_hold();
     disable_clients();
     check_underrun_burst();
     if (test_name == "reset_odu")
