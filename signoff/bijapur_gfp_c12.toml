@@ -36,3 +36,13 @@ to     = ["u_ingress_port.tready_q", "u_ingress_port.closed_q", "u_ingress_port.
           "u_ingress_port.beat_*"]
 modes  = ["func"]
 reason = "u_ing_port_rst_sync's output, the ingress port's gate_n, is (test_mode | stage2) & (~test_mode | rst_n) & (rst_n | stage2), the bypass mux with its consensus term; with test_mode held at 0 in func it equals stage2, the released reset, and the raw resets reach the registers that read gate_n only through the consensus term, which decides no value and, being a static mux term, adds no glitch"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The read port loses one prefetch cycle in 40, about one point of the frame
+# share while backlogged, which the backlog run must still see.
+[[fault]]
+patch = "tests/cases/prefetch_stall.patch"
+fails = "bench:run/test=backlog,cases=cases_c12"
