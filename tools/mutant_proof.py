@@ -108,7 +108,7 @@ LIBERTY = [KIT_LIB / name for name in (
     "fakeregfile_128x64.lib",
     "fakeregfile_64x64.lib",
 )]
-PARAMETER = "NUM_CLIENTS=8"
+CLIENTS = 8
 
 
 def run(command, log, cwd=None, env=None):
@@ -130,8 +130,8 @@ def mutate(source, target, proof):
     Path(target).write_text("\n".join(text))
 
 
-def reference(work, sources, top, output, threads):
-    command = ["gatesyn", "ref", "--top", top, "-G", PARAMETER, "--threads", str(threads),
+def reference(work, sources, top, output, threads, clients):
+    command = ["gatesyn", "ref", "--top", top, "-G", f"NUM_CLIENTS={clients}", "--threads", str(threads),
                "--findings", str(output) + ".findings", "-o", str(output)]
     for library in LIBERTY:
         command += ["--lib", str(library)]
@@ -140,11 +140,12 @@ def reference(work, sources, top, output, threads):
         sys.exit(f"reference {output} failed:\n{tail(log)}")
 
 
-def synthesize(work, sources, top, output, threads):
+def synthesize(work, sources, top, output, threads, clients):
     env = dict(os.environ,
                PROOF_TOP=top, PROOF_SOURCES=" ".join(str(source) for source in sources),
                PROOF_LIBERTY=" ".join(str(library) for library in LIBERTY), PROOF_NETLIST=str(output),
-               PROOF_STAGES=str(work / "in" / "stages"), PROOF_THREADS=str(threads), PROOF_PARAMETER=PARAMETER)
+               PROOF_STAGES=str(work / "in" / "stages"), PROOF_THREADS=str(threads),
+               PROOF_PARAMETER=f"NUM_CLIENTS={clients}")
     log = work / "synthesis.log"
     script = Path(__file__).resolve().parent / "mutant_synth.tcl"
     if run(["gatesyn", str(script)], log, env=env) != 0:
@@ -186,6 +187,7 @@ def main():
     parser.add_argument("--build", default="build/mutant_proofs")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=900)
+    parser.add_argument("--clients", type=int, default=CLIENTS, help="NUM_CLIENTS of the proved modules")
     parser.add_argument("names", nargs="*")
     arguments = parser.parse_args()
 
@@ -209,11 +211,11 @@ def main():
 
         # The mutant's netlist is proved equal to the mutated RTL and to the
         # original RTL, so the two RTLs are equal.
-        reference(work, original, top, work / "in" / "golden.v", arguments.threads)
-        reference(work, mutated, top, work / "in" / "mutant.v", arguments.threads)
-        synthesize(work, mutated, top, work / "in" / "mutant_net.v", arguments.threads)
+        reference(work, original, top, work / "in" / "golden.v", arguments.threads, arguments.clients)
+        reference(work, mutated, top, work / "in" / "mutant.v", arguments.threads, arguments.clients)
+        synthesize(work, mutated, top, work / "in" / "mutant_net.v", arguments.threads, arguments.clients)
 
-        print(f"{name}: {proof['file']}:{proof['line']}, {proof['change']}", flush=True)
+        print(f"{name}: {proof['file']}:{proof['line']}, {proof['change']}, {arguments.clients} clients", flush=True)
         for golden, against in (("mutant.v", "mutated"), ("golden.v", "original")):
             status, verdict = prove(work, "against_" + against, golden, top, proof["clocks"], proof["resets"],
                                     proof.get("constants", ["scan_en"]), proof.get("job", {}), arguments.threads,

@@ -133,10 +133,11 @@ comma := ,
 # Mutant proofs
 # ------------------------------------------------------------------------------
 # Each surviving mutant that is held to be equivalent is rebuilt from the RTL
-# by its stated edit and proved equal to it. $(1) work folder.
+# by its stated edit and proved equal to it, at the level's client count.
+# $(1) work folder, $(2) proof entries, or empty for all.
 
 define run_mutant_proofs
-	python3 tools/mutant_proof.py --build $(1) --threads $(THREADS)
+	python3 tools/mutant_proof.py --build $(1) --threads $(THREADS) --clients $(NUM_CLIENTS) $(2)
 endef
 
 # ------------------------------------------------------------------------------
