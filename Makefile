@@ -476,10 +476,13 @@ test-check-chains-final:
 	echo "the chains check failed on the bad final layout as it should"
 
 # Surviving mutants held to be equivalent, each proved equal to the RTL, and
-# the controls that must be refused. The proofs take about an hour, so this
-# target runs by hand outside CI, after a mutants check that leaves survivors.
+# the controls that must be refused, at the level's client count. The proofs
+# take about an hour, so this target runs by hand outside CI, after a mutants
+# check that leaves survivors. PROOFS names some entries.
+PROOFS ?=
+
 mutant-proofs:
-	$(call run_mutant_proofs,build/mutant_proofs)
+	$(call run_mutant_proofs,$(BUILD)/mutant_proofs,$(PROOFS))
 
 # The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
