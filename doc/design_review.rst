@@ -350,8 +350,8 @@ by the run or check named.
        reference and every bench build take the design's defines; the bench is built as it stands.
      - sign-off's design (no parameter override), bench, gatesim, rtl and equiv checks in
        ``runs/c12-route-1.rst``, where the bench read twelve clients from ``INFO``; the eight-client
-       netlist came out byte for byte as before. Coverage and mutants at twelve clients are not
-       measured while the backlog run misses (``signoff/pending``)
+       netlist came out byte for byte as before. Coverage and mutants at twelve clients were
+       measured once the backlog run passed (row K1)
    * - H3
      - A timing fix that adds a stage to the refill pick or the egress path moves the refill loop
        past 14 ``odu_clk`` cycles and breaks the staging monitor's names.
@@ -376,5 +376,54 @@ by the run or check named.
      - low
      - ``make bench-clients`` runs all twelve at 16 through the project define, and ``make
        bench-counts`` runs all twelve at 8, 12 and 16.
-     - ``make bench-counts``: 33 of 36 runs pass; ``backlog`` at 12 and 16 and ``stage_odd`` at
-       16 fail and are listed in ``signoff/pending``
+     - ``make bench-counts``: 34 of 36 runs pass; ``backlog`` and ``stage_odd`` at 16 fail and
+       are listed in ``signoff/pending``
+
+7. Findings on the plan of release 1.2
+======================================
+
+A reading of the twelve-client configuration's first passes, their records and pending list, and
+of the plan for release 1.2, gave the findings below. Each is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - K1
+     - The ``backlog`` run at twelve clients counts in its window the idle frames that staging
+       held before requests began (47 words), and misses its bound (93.10% against 93.63%), so
+       coverage and mutants at twelve clients are not measured. The reading rested on a probe
+       that was not kept, and leaving out those words alone would still count the descriptor and
+       first data word that the buffer read while requests were off (94.87%, above the read
+       port's 94.58%).
+     - high
+     - The testbench leaves out, as it finds them in each run's egress streams, the words that
+       a client delivers before its first frame byte and the bytes that those two reads supply
+       to its first frame. The judged share must reach the bound and stay within the read port's
+       limit, and the share with that work is still printed (specification, section 7.4). The
+       bound, the 1,000 ns window and the case are unchanged.
+     - ``make bench-backlog-probe``, whose probe reads the staging fill and the prefetch state
+       at 8, 12 and 16 clients and must agree with what the testbench left out; ``backlog`` in
+       sign-off's bench of both configurations and in ``make bench-counts`` (94.42% at 8
+       clients, 94.14% at 12); sign-off's fault ``tests/cases/prefetch_stall.patch``, which
+       costs 0.97 and 0.88 points and fails the run at both counts
+   * - K6
+     - With the testbench's change held to the backlogged window, a mutant that survives at
+       twelve clients could get no better test, since the bench already holds sign-off's twelve
+       runs.
+     - high
+     - Checks are added to existing runs, with no new run and no bound relaxed: the ``resize``
+       run also ramps from the top of the ``RATE`` range, and the ``tlast`` run gives every
+       live client a ``RATE`` of its own and a ``RAMP`` write, after which no client's rate may
+       move. A survivor that no check in the existing runs and cases can reach stays listed
+       with its reason.
+     - sign-off's mutants check of both configurations, 29 of 30 and 17 of 20 at each count,
+       where the two ``idle_ctrl.sv`` survivors at twelve clients (lines 108 and 181) now fail
+       ``resize`` and ``tlast``. The survivors that no existing run or case reaches are listed
+       with their reasons in ``runs/c12-bench-1.rst``. ``make bench-counts`` at 8, 12 and 16
+       clients

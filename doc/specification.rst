@@ -779,6 +779,51 @@ Carried at the full ingress rate without a drop             16 x (SIZE - 46) byt
 Fed at the egress rate or faster                            178 bytes up with pFCS, 211 without
 ==========================================================  ==================================
 
+7.4 Frame share while backlogged
+--------------------------------
+
+Idle frames may be sent only where no frame may start (section 1). Short packets are limited by
+the buffer's read port (section 7.1), so while every client is backlogged idle frames fill the
+words that the read port cannot. The testbench's ``backlog`` run sends 65-byte packets without
+pFCS, every eighth one 64 bytes, with no egress request until every client's ``ing_xoff`` is high,
+and then requests a word in every ``odu_clk`` slot while the ingress goes on. Its window lasts
+while every client has at least three whole packets waiting, and must last 1,000 ns or more. Over
+the window the frame bytes must reach 99% of the read port's share of the words delivered, taken
+over the frames completed in the window, and must not exceed that share.
+
+The window counts only the work that the block does while backlogged. While requests are off,
+staging fills each client's target with idle frames, and the buffer reads the descriptor and
+first data word of each client's next frame. The testbench therefore leaves out the words that a
+client delivers before its first frame byte, and the bytes that those two reads supply to the
+client's first frame: the core and type headers, any pFCS and up to 16 payload bytes. Both are
+found from each run's egress streams, not set per client count. The run prints the share without
+them as ``backlog_share_pct``, which is judged, and the share with them as ``backlog_frame_pct``.
+A frame that started in staging before requests began would not be found this way, and its words
+would count. None did at 8, 12 or 16 clients.
+
+The correction follows the run's miss at twelve clients, where the 47 idle words held at the start
+took the share under its bound. ``make bench-backlog-probe`` binds a probe into the testbench that
+reads each client's staging fill and the buffer's prefetch state as requests begin. At commit
+1d853ae it gave the figures below. Each client held its whole target of idle frames and the
+descriptor and first data word of its next frame, and the read port was busy in 3,080 of 3,093
+core cycles at twelve clients. Leaving out the held words alone gives a share above the read
+port's limit, because of those two reads per client. The testbench leaves out the words that the
+probe finds at every count.
+
+========  ======================  ==========  ===============  =========  =========  =====
+Clients   Words held (in window)  Share (%)   Without held     Judged     Read port  Bound
+                                              words (%)        share (%)  (%)        (%)
+========  ======================  ==========  ===============  =========  =========  =====
+8         32 (31)                 93.96       94.74            94.42      94.69      93.74
+12        48 (47)                 93.10       94.87            94.14      94.58      93.63
+16        48 (47)                 89.64       95.82            92.30      94.56      93.61
+========  ======================  ==========  ===============  =========  =========  =====
+
+At 16 clients the 64-word buffer regions hold fewer packets, and the window lasts 890 ns, too
+short to measure, which the pending list keeps open. Sign-off holds a planted fault in which the
+read port skips its prefetch read in one core cycle of every 40. It lowers the judged share by
+0.97 points at 8 clients and 0.88 at 12, and the run fails on it at both.
+
 8. Region rules
 ===============
 

@@ -92,6 +92,9 @@ The records are:
   backlog run at twelve clients open, with c12-route-2-correlation.rst, its hold correlation
 * route-16.rst: the eight-client configuration signed off again with the same pin plan and
   margins, SIGNOFF PASS, against release 1.1
+* c12-bench-1.rst: the backlog run at twelve clients diagnosed and its window corrected, the
+  planted fault that the run must catch, and coverage and mutants of both configurations, with
+  the survivors and their reasons
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-16 and of
 the twelve-client configuration from c12-route-2. It is written by the sign-off command with
