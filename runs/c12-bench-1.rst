@@ -15,6 +15,9 @@ unchanged. The commands were, with four threads:
   ``signoff/bijapur_gfp.toml``, on 1d853ae and again on 42d9b5f
 * ``signoff run ... --only faults`` for both configurations
 * ``make mutant-proofs LEVEL=bijapur_gfp_c12 PROOFS="egress_port_115 control_egress_port_115_pins"``
+* ``signoff run signoff/bijapur_gfp_c12.toml --only gatesim`` on 346bdab, with the synthesized and
+  final netlists of the twelve-client layout built from 7ea5bb2, copied into this run's build
+  folder
 
 1. Diagnosis
 ============
@@ -60,8 +63,9 @@ Clients   Window          Before (%)    After (%)    Read port   Bound   Verdict
 ========  ==============  ============  ===========  ==========  ======  ========
 
 At 16 clients the window stays shorter than the 1,000 ns that the run needs, and the row stays in
-``signoff/pending``. ``make bench-counts`` passed 34 of its 36 runs, failing ``backlog`` and
-``stage_odd`` at 16 clients, both listed.
+``signoff/pending``. On 346bdab ``make bench-counts`` passed 34 of its 36 runs in 61 s, failing
+``backlog`` and ``stage_odd`` at 16 clients, both listed, and ``make bench-clients`` passed with
+those two open in 37 s.
 
 3. Planted fault
 ================
@@ -142,7 +146,16 @@ out of sign-off's build) and changes ``tb/bijapur_gfp_tb.sv`` by 106 lines added
 
 No run, case or bound changed.
 
-6. Not run
+6. Gate-level runs
+==================
+
+Sign-off's gate-level check of the twelve-client configuration passed all twelve runs on the
+synthesized and the final netlist, each from three random starts and from all ones, in 704 s. The
+``backlog`` run gave 94.14% against 93.63% on both netlists from every start, as on the RTL, and
+the pending row of its earlier miss was removed. The eight-client gate-level runs were not
+repeated.
+
+7. Not run
 ==========
 
 * ``make signoff`` and a full sign-off run, which this work did not need: sign-off's bench,

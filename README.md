@@ -167,10 +167,10 @@ of 20 beats or more, which the generated resets case holds at every client count
 
 `make bench-counts` runs all twelve of sign-off's runs at 8 clients (`tests/cases`), 12
 (`tests/cases_c12`) and 16, and fails on any run that fails, whatever `signoff/pending` lists. It
-runs outside CI, after each RTL change. On commit 24deff0 with `THREADS=4`, `make bench-clients`
-took 35 s with `backlog` and `stage_odd` at 16 clients open, and `make bench-counts` took 61 s.
-The latter failed on `backlog` at 12 and 16 clients and `stage_odd` at 16, the misses listed in
-`signoff/pending`, and passed the other 33 runs.
+runs outside CI, after each RTL change. On commit 346bdab with `THREADS=4`, `make bench-clients`
+took 37 s with `backlog` and `stage_odd` at 16 clients open, and `make bench-counts` took 61 s.
+The latter failed on `backlog` and `stage_odd` at 16 clients, the misses listed in
+`signoff/pending`, and passed the other 34 runs.
 
 Other targets:
 
