@@ -90,13 +90,13 @@ clients), and one in 3 cost 1.62 and 2.33 points, and none could be sized betwee
 Sign-off's checks on 42d9b5f gave the figures below. The bars are 90% of lines and branches, and
 26 of 30 mutants overall and 14 of 20 in the control logic.
 
-==================  ==========  ==========  ============  ============
-Configuration       Lines (%)   Branches    Mutants, all  Mutants,
-                                (%)                       control
-==================  ==========  ==========  ============  ============
-``bijapur_gfp``     99.04       98.01       29 of 30      17 of 20
-``bijapur_gfp_c12`` 99.55       98.77       29 of 30      17 of 20
-==================  ==========  ==========  ============  ============
+===================  ==========  ==========  ============  ============
+Configuration        Lines (%)   Branches    Mutants, all  Mutants,
+                                 (%)                       control
+===================  ==========  ==========  ============  ============
+``bijapur_gfp``      99.04       98.01       29 of 30      17 of 20
+``bijapur_gfp_c12``  99.55       98.77       29 of 30      17 of 20
+===================  ==========  ==========  ============  ============
 
 On 1d853ae the twelve-client draw left six survivors. Two of them got checks in existing runs at
 42d9b5f, and the others stand as listed below with their reasons. The eight-client draw leaves
