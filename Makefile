@@ -542,10 +542,13 @@ test-check-chains-final:
 	echo "the chains check failed on the bad final layout as it should"
 
 # Surviving mutants held to be equivalent, each proved equal to the RTL, and
-# the controls that must be refused. The proofs take about an hour, so this
-# target runs by hand outside CI, after a mutants check that leaves survivors.
+# the controls that must be refused, at the level's client count. The proofs
+# take about an hour, so this target runs by hand outside CI, after a mutants
+# check that leaves survivors. PROOFS names some entries.
+PROOFS ?=
+
 mutant-proofs:
-	$(call run_mutant_proofs,build/mutant_proofs)
+	$(call run_mutant_proofs,$(BUILD)/mutant_proofs,$(PROOFS))
 
 # The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
@@ -565,9 +568,9 @@ early: $(PLACE_DEF)
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench$(if $(filter-out bijapur_gfp,$(LEVEL)),-$(LEVEL))
 
-CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients place check-flow \
-            test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays test-check-chains-final \
-            test-layer-rc test-triage test-targets test-correlation
+CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients test-bench-backlog-probe \
+            place check-flow test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays \
+            test-check-chains-final test-layer-rc test-triage test-targets test-correlation
 
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)

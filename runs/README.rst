@@ -100,6 +100,9 @@ The records are:
 * route-17-margins.rst and c12-route-3-margins.rst: the hold margins of each configuration from
   every endpoint near its class's margin, at TT and FF in both modes, on the layouts built at
   8168fce, with route-17-correlation.rst and c12-route-3-correlation.rst, their tables
+* c12-bench-1.rst: the backlog run at twelve clients diagnosed and its window corrected, the
+  planted fault that the run must catch, and coverage and mutants of both configurations, with
+  the survivors and their reasons
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-16 and of
 the twelve-client configuration from c12-route-2. It is written by the sign-off command with

@@ -21,3 +21,13 @@ gds   = "build/c12/flow/final/bijapur_gfp.gds"
 what   = "constant_output"
 names  = ["ing_xoff[12]", "ing_xoff[13]", "ing_xoff[14]", "ing_xoff[15]"]
 reason = "the port has sixteen bits for up to sixteen clients; with twelve built, the bits of clients 12 to 15 are held high, as the interface specification states"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The read port loses one prefetch cycle in 40, about one point of the frame
+# share while backlogged, which the backlog run must still see.
+[[fault]]
+patch = "tests/cases/prefetch_stall.patch"
+fails = "bench:run/test=backlog,cases=cases_c12"
