@@ -444,8 +444,8 @@ def bench_targets(table, report):
         table.add(name, value, f'>={THROUGHPUT}', value >= THROUGHPUT)
 
     for label, key in (('short packets against the ingress formula, Gb/s', 'short'),
-                       ('backlogged frame share against its bound, %', 'backlog')):
-        unit = 'gbps' if key == 'short' else 'frame_pct'
+                       ('backlogged frame share, corrected, against its bound, %', 'backlog')):
+        unit = 'gbps' if key == 'short' else 'share_pct'
         bound_key = 'bench_short_bound_gbps' if key == 'short' else 'bench_backlog_bound_pct'
         value, bound = figure(report, f'bench_{key}_{unit}'), figure(report, bound_key)
         if value is None or bound is None:
