@@ -412,6 +412,52 @@ of the plan for release 1.2, gave the findings below. Each is covered by the run
        sign-off's bench of both configurations and in ``make bench-counts`` (94.42% at 8
        clients, 94.14% at 12); sign-off's fault ``tests/cases/prefetch_stall.patch``, which
        costs 0.97 and 0.88 points and fails the run at both counts
+   * - K2
+     - ``make signoff`` fails on main for both configurations on a padded chain head, because
+       the triage judges each repair against a view that the repair did not decide on, and a
+       triage fed the repair's own report could never fail.
+     - high
+     - Each repairing stage repairs setup, writes its database, then repairs hold, and the
+       triage times that database in each mode with sign-off's constraints and judges each port
+       cell against the view of the repair that placed it, naming the cells that the setup step
+       changed where it moved an endpoint under the margin. That view showed the cause of the
+       padded heads: the flow's constraints time both modes at once, so the clock muxes take
+       their slowest conditional arcs, and the repair saw up to 3 ps more on ports and on shift
+       paths between trees than either mode. The hold repair now times each mode by its own
+       constraints, one corner a mode.
+     - ``make triage`` in ``make signoff`` of both configurations (``runs/release-1.2.rst``);
+       ``make test-triage``, which fails on a delay cell on an endpoint 20 ps above the margin
+       and on each missing view; ``runs/route-17.rst``
+   * - K3
+     - A crossing entry excuses some 300 raw-reset paths into the ingress port's registers that
+       synthesis made out of the reset bypass at twelve clients.
+     - low
+     - The ``reset_sync`` bypass is one kept AO22 cell with an inverted select, as in
+       ``clock_mux``. Under func's case analysis no raw reset reaches a register's data pin in
+       either configuration, and both the twelve-client entry and the shared entry for
+       ``core_rst_n`` into the core domain's registers, which matched nothing after the change,
+       are gone.
+     - sign-off's crossings check of both configurations, 18 of 18 (``runs/route-17.rst``)
+   * - K4
+     - The twelve-client crossing margin rests on one endpoint timed by hand, and the correlation
+       compares repaired endpoints only.
+     - low
+     - ``make correlation`` times every endpoint with a hold path in both repair views and at
+       sign-off, at TT and FF in both modes, and counts each class's endpoints that either view
+       leaves within 20 ps of its margin. Each configuration's margins are set by the rule of
+       the specification, section 10.2, from the endpoints that the global route view leaves
+       near.
+     - ``runs/route-17-margins.rst``, ``runs/c12-route-3-margins.rst``; ``make
+       test-correlation``
+   * - K5
+     - The hand-off SPEF is the layout tool's extraction, not the one that sign-off timed, which
+       gives 1.171 times sign-off's net capacitance at the median.
+     - high
+     - The SPEF view is written by sign-off's own extractor with its rules and equals sign-off's
+       parasitics but for the date line, and the Liberty views are timed on it with the layout
+       tool's timer set to sign-off's delay model, one corner a session.
+     - ``make check-spef-view`` in ``make signoff``, net by net against sign-off's parasitics;
+       ``make test-views``; ``runs/views-1.2.rst``
    * - K6
      - With the testbench's change held to the backlogged window, a mutant that survives at
        twelve clients could get no better test, since the bench already holds sign-off's twelve
