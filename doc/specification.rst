@@ -1021,12 +1021,15 @@ and the area of the hold cells, a cell that reaches several classes being shared
 them. The slack before repair is taken on the tree stage's database just ahead of its repair,
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
 on the final layout with extracted parasitics. Each repairing stage resizes cells for setup first
-and pads hold after, as two steps, and keeps its database between them, the view that its hold
-repair decided on. Every hold cell on a port endpoint is judged against the view of the repair
-that placed it (a cell that the global route stage's database already holds came from the tree
-stage), timed in both modes with the sign-off constraints, and fails the triage if that view put
-the endpoint above the port margin. Where the endpoint was above the margin before the setup step
-and under it after, the triage names the cells that the setup step changed on its worst path.
+and pads hold after, as two steps, and keeps its database before the first and between them. The
+setup step pads hold only where its own view misses hold outright, and the setup repair of the
+placement pads none. Every hold cell on a port endpoint is judged against the view of the step
+that placed it, timed in both modes with the sign-off constraints: the stage's database before
+its setup step for a cell of that step, the database between the steps for a cell of the hold
+step. The first kept database that holds a cell tells its step, and a cell that the tree stage
+already holds before its repair fails. A cell fails the triage if that view put the endpoint above
+the port margin. Where the endpoint was above the margin before the setup step and under it
+after, the triage names the cells that the setup step changed on its worst path.
 
 The flow repairs hold twice, in the tree stage on placement estimates and in the global route
 stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class

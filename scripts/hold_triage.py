@@ -218,35 +218,47 @@ def lowest_slack(endpoint, views):
 
 
 def judge_port_cells(classes, buffers, margin, views):
-    """Each hold cell on a port endpoint, judged against the view of the repair that placed it: the stage's
-    database between its setup and its hold repair. A cell that the global route stage's database already
-    holds before that repair came from the tree stage. Where the endpoint was above the margin before the
-    setup repair and under it after, the cells that the setup repair changed on its worst path are named."""
+    """Each hold cell on a port endpoint, judged against the view of the repair step that placed it. Each
+    repairing stage has a setup step, which pads hold where its own view misses it, and a hold step; the
+    first kept database that holds a cell tells its step. A setup step decided on the stage's database
+    before it, a hold step on the database between the two steps. Where an endpoint was above the margin
+    before a stage's setup step and under it after, the cells that the setup step changed on its worst
+    path are named. A cell that the tree stage's database already holds before its repair was placed by no
+    step whose view is kept, and fails."""
     failures = []
     notes = []
-    route_cells = next(iter(views['route'][1].values()))['cells']
-    stage_text = {'tree': 'tree stage', 'route': 'global route stage'}
+    tree_before, tree_decided = views['tree']
+    route_before, route_decided = views['route']
+    first_cells = lambda view: next(iter(view.values()))['cells']
+    steps = [('tree stage\'s setup step', first_cells(tree_decided), tree_before, None),
+             ('tree stage\'s hold step', first_cells(route_before), tree_decided, tree_before),
+             ('global route stage\'s setup step', first_cells(route_decided), route_before, None),
+             ('global route stage\'s hold step', None, route_decided, route_before)]
+    earlier = first_cells(tree_before)
     for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
         for cell in sorted(name for name, reached in buffers.items() if endpoint in reached):
-            stage = 'tree' if cell in route_cells else 'route'
-            before, decided = views[stage]
+            if cell in earlier:
+                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell}, which the tree stage\'s '
+                                f'database before its repair already holds, so no kept view shows what placed it')
+                continue
+            step, decided, prior = next((step, decided, prior) for step, present, decided, prior in steps
+                                        if present is None or cell in present)
             lowest = lowest_slack(endpoint, decided)
             if lowest is None:
-                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {stage_text[stage]} '
-                                f'repair but is untimed in that repair\'s view')
+                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {step} but is '
+                                f'untimed in that step\'s view')
                 continue
             slack, (mode, corner) = lowest
             if slack > margin:
-                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {stage_text[stage]} '
-                                f'repair although that repair\'s view gave it {slack:+.1f} ps, above its margin of '
-                                f'{margin:.1f} ps')
+                failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {step} although '
+                                f'that step\'s view gave it {slack:+.1f} ps, above its margin of {margin:.1f} ps')
                 continue
-            note = (f'``{endpoint}`` takes ``{cell}`` in the {stage_text[stage]} repair, whose view gave it '
-                    f'{slack:+.1f} ps in {mode} at {corner}')
-            prior = lowest_slack(endpoint, before)
-            if prior is not None and prior[0] > margin:
+            note = (f'``{endpoint}`` takes ``{cell}`` in the {step}, whose view gave it {slack:+.1f} ps in {mode} '
+                    f'at {corner}')
+            earlier_slack = lowest_slack(endpoint, prior) if prior is not None else None
+            if earlier_slack is not None and earlier_slack[0] > margin:
                 decided_cells = decided[(mode, corner)]['cells']
-                prior_cells = before[(mode, corner)]['cells']
+                prior_cells = prior[(mode, corner)]['cells']
                 changed = []
                 for name in decided[(mode, corner)]['paths'].get(endpoint, []):
                     master = decided_cells.get(name, ('?', 0.0))[0]
@@ -254,7 +266,7 @@ def judge_port_cells(classes, buffers, margin, views):
                         changed.append(f'``{name}`` ({master}, new)')
                     elif prior_cells[name][0] != master:
                         changed.append(f'``{name}`` ({prior_cells[name][0]} to {master})')
-                note += (f', after {prior[0]:+.1f} ps before its setup repair; the setup repair changed '
+                note += (f', after {earlier_slack[0]:+.1f} ps before the setup step; the setup step changed '
                          + (', '.join(changed) if changed else 'no cell') + ' on its worst path')
             notes.append(note)
     return failures, notes
@@ -356,9 +368,10 @@ def rst_text(rows, sessions, total_area, buffer_count, run, after, before, port_
             lines.append(f"* {name}: ``{rows[name]['worst_endpoint']}``")
     if port_notes:
         lines += [''] + textwrap.wrap(
-            f'Each port cell is judged against the view of the repair that placed it, its stage\'s database '
-            f'between the setup and the hold repair, timed in both modes with the sign-off constraints, against '
-            f'the port margin of {port_margin:.1f} ps. The port cells are listed below.', 100) + ['']
+            f'Each port cell is judged against the view of the repair step that placed it, timed in both modes '
+            f'with the sign-off constraints, against the port margin of {port_margin:.1f} ps: the stage\'s '
+            f'database before its setup step for a cell of that step, and the database between its setup and '
+            f'hold steps for a cell of the hold step. The port cells are listed below.', 100) + ['']
         lines += [f'* {note}' for note in port_notes]
     lines += [''] + textwrap.wrap(f'This file was written by ``scripts/hold_triage.py`` (``make triage``) from the '
                                   f'timer figures of ``{os.path.relpath(reference["database"])}`` and '
