@@ -387,8 +387,8 @@ endef
 # both a port and a macro pin and one whose path starts on no tree, and give a
 # hold cell in the global route stage's hold step to a port endpoint that the
 # view of that step put 20 ps above its margin. The next cases give the cell
-# to the global route stage's setup step, whose view before it had the same
-# slack, and to no kept step, and then leave out one mode of one view, or the
+# to the global route stage's setup step, whose view after it, less the
+# cell's 5 ps, leaves the endpoint 7 ps above its margin, and to no kept step, and then leave out one mode of one view, or the
 # cells of the worst paths. In the last case the setup step of the global
 # route stage moved the port endpoint under its margin, and the triage must
 # name the cells that it changed on the path.
@@ -406,13 +406,13 @@ test-triage:
 	$(call triage_bad,route,$(subst --before-route $(BAD_TRIAGE)/before_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures before the global route repair of shift at FF)
 	$(call triage_bad,decided,$(subst --decided $(BAD_TRIAGE)/decided_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures between the tree stage.s setup and hold repair of shift at FF)
 	$(call triage_bad,decided_route,$(subst --decided-route $(BAD_TRIAGE)/route_decided_shift_FF.txt,,$(call TRIAGE_BAD_VIEWS,route_decided)),no figures between the global route stage.s setup and hold repair of shift at FF)
-	$(call triage_bad,setup_step,$(call TRIAGE_BAD_VIEWS,route_setupstep),port endpoint r3/SI takes hold-repair cell hold6 in the global route stage.s setup step although that step.s view gave it +20.0 ps)
+	$(call triage_bad,setup_step,$(call TRIAGE_BAD_VIEWS,route_setupstep),port endpoint r3/SI takes hold-repair cell hold6 in the global route stage.s setup step although that step.s view without the cell gave it +15.0 ps)
 	$(call triage_bad,earlier,$(subst --before $(BAD_TRIAGE)/before_,--before $(BAD_TRIAGE)/before_held_,$(call TRIAGE_BAD_VIEWS,route_decided)),port endpoint r3/SI takes hold-repair cell hold6, which the tree stage.s database before its repair already holds)
 	$(call triage_bad,paths,$(subst --decided $(BAD_TRIAGE)/decided_func_FF.txt,--decided $(BAD_TRIAGE)/before_func_FF.txt,$(call TRIAGE_BAD_VIEWS,route_decided)),.*before_func_FF.txt: no paths section)
 	python3 scripts/hold_triage.py $(call TRIAGE_BAD_VIEWS,route_moved) --run bad --port-margin 8 \
 	    > $(CHECKS)/bad/hold_triage_moved.log 2>&1 || true
 	! grep -q 'hold triage: FAIL port endpoint' $(CHECKS)/bad/hold_triage_moved.log
-	grep -q 'port cell: ``r3/SI`` takes ``hold6`` in the global route stage.s hold step, whose view gave it +5.0 ps in shift at FF, after +20.0 ps before the setup step; the setup step changed ``split1`` (BUFx2_ASAP7_75t_R, new), ``p0`` (SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L) on its worst path' \
+	grep -q 'port cell: ``r3/SI`` takes ``hold6`` in the global route stage.s hold step; that step.s view gave it +5.0 ps in shift at FF, after +20.0 ps before the setup step; the setup step changed ``split1`` (BUFx2_ASAP7_75t_R, new), ``p0`` (SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L) on its worst path' \
 	    $(CHECKS)/bad/hold_triage_moved.log
 	echo "the hold triage failed on the bad figures as it should"
 

@@ -210,30 +210,40 @@ def triage(after, before, corners):
     return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers), classes, buffers
 
 
-def lowest_slack(endpoint, views):
-    """The lowest slack of an endpoint over the sessions of a view, with its session, or None where untimed."""
-    slacks = [(figures['endpoints'][endpoint]['slack'], key) for key, figures in views.items()
-              if figures['endpoints'][endpoint]['slack'] is not None]
+def lowest_slack(endpoint, views, without=None):
+    """The lowest slack of an endpoint over the sessions of a view, with its session, or None where untimed.
+    With a cell named, each session's slack is taken less the delay that the cell adds to the worst path."""
+    slacks = []
+    for key, figures in views.items():
+        slack = figures['endpoints'][endpoint]['slack']
+        if slack is None:
+            continue
+        if without is not None:
+            cells = figures['paths'].get(endpoint, [])
+            if without in cells:
+                slack -= figures['delays'][endpoint][cells.index(without)]
+        slacks.append((slack, key))
     return min(slacks) if slacks else None
 
 
 def judge_port_cells(classes, buffers, margin, views):
     """Each hold cell on a port endpoint, judged against the view of the repair step that placed it. Each
-    repairing stage has a setup step, which pads hold where its own view misses it, and a hold step; the
-    first kept database that holds a cell tells its step. A setup step decided on the stage's database
-    before it, a hold step on the database between the two steps. Where an endpoint was above the margin
-    before a stage's setup step and under it after, the cells that the setup step changed on its worst
-    path are named. A cell that the tree stage's database already holds before its repair was placed by no
-    step whose view is kept, and fails."""
+    repairing stage has a setup step, which pads hold where its own moves broke it, and a hold step; the
+    first kept database that holds a cell tells its step. A hold step decided on the database between the
+    two steps. A setup step's cell is judged on the database after that step, less the delay that the cell
+    adds to the endpoint's worst path, since the step's own moves may have taken the endpoint down. Where an
+    endpoint was above the margin before a stage's setup step and under it after, the cells that the setup
+    step changed on its worst path are named. A cell that the tree stage's database already holds before
+    its repair was placed by no step whose view is kept, and fails."""
     failures = []
     notes = []
     tree_before, tree_decided = views['tree']
     route_before, route_decided = views['route']
     first_cells = lambda view: next(iter(view.values()))['cells']
-    steps = [('tree stage\'s setup step', first_cells(tree_decided), tree_before, None),
-             ('tree stage\'s hold step', first_cells(route_before), tree_decided, tree_before),
-             ('global route stage\'s setup step', first_cells(route_decided), route_before, None),
-             ('global route stage\'s hold step', None, route_decided, route_before)]
+    steps = [('tree stage\'s setup step', first_cells(tree_decided), tree_decided, tree_before, True),
+             ('tree stage\'s hold step', first_cells(route_before), tree_decided, tree_before, False),
+             ('global route stage\'s setup step', first_cells(route_decided), route_decided, route_before, True),
+             ('global route stage\'s hold step', None, route_decided, route_before, False)]
     earlier = first_cells(tree_before)
     for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
         for cell in sorted(name for name, reached in buffers.items() if endpoint in reached):
@@ -241,26 +251,29 @@ def judge_port_cells(classes, buffers, margin, views):
                 failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell}, which the tree stage\'s '
                                 f'database before its repair already holds, so no kept view shows what placed it')
                 continue
-            step, decided, prior = next((step, decided, prior) for step, present, decided, prior in steps
-                                        if present is None or cell in present)
-            lowest = lowest_slack(endpoint, decided)
+            step, decided, prior, setup_step = next((step, decided, prior, setup_step)
+                                                    for step, present, decided, prior, setup_step in steps
+                                                    if present is None or cell in present)
+            lowest = lowest_slack(endpoint, decided, cell if setup_step else None)
+            view_text = 'that step\'s view' + (' without the cell' if setup_step else '')
             if lowest is None:
                 failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {step} but is '
-                                f'untimed in that step\'s view')
+                                f'untimed in {view_text}')
                 continue
             slack, (mode, corner) = lowest
             if slack > margin:
                 failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell} in the {step} although '
-                                f'that step\'s view gave it {slack:+.1f} ps, above its margin of {margin:.1f} ps')
+                                f'{view_text} gave it {slack:+.1f} ps, above its margin of {margin:.1f} ps')
                 continue
-            note = (f'``{endpoint}`` takes ``{cell}`` in the {step}, whose view gave it {slack:+.1f} ps in {mode} '
-                    f'at {corner}')
-            earlier_slack = lowest_slack(endpoint, prior) if prior is not None else None
+            note = f'``{endpoint}`` takes ``{cell}`` in the {step}; {view_text} gave it {slack:+.1f} ps in {mode} at {corner}'
+            earlier_slack = lowest_slack(endpoint, prior)
             if earlier_slack is not None and earlier_slack[0] > margin:
                 decided_cells = decided[(mode, corner)]['cells']
                 prior_cells = prior[(mode, corner)]['cells']
                 changed = []
                 for name in decided[(mode, corner)]['paths'].get(endpoint, []):
+                    if name == cell:
+                        continue
                     master = decided_cells.get(name, ('?', 0.0))[0]
                     if name not in prior_cells:
                         changed.append(f'``{name}`` ({master}, new)')

@@ -89,7 +89,7 @@ def number(text, path, line):
 def read_figures(path):
     """One timer session's figures: areas, cells, clock sinks, hold buffers and endpoints."""
     figures = {'path': path, 'sections': set(), 'categories': {}, 'macros': {}, 'cells': {}, 'sinks': [],
-               'buffers': {}, 'endpoints': {}, 'paths': {}}
+               'buffers': {}, 'endpoints': {}, 'paths': {}, 'delays': {}}
     section = None
     done = False
     try:
@@ -139,6 +139,10 @@ def read_figures(path):
                                                   'end_clock': words[5]}
             elif section == 'paths' and key == 'path' and len(words) >= 2:
                 figures['paths'][words[1]] = words[2:]
+            elif section == 'paths' and key == 'delay' and len(words) >= 2:
+                if len(words) - 2 != len(figures['paths'].get(words[1], ())):
+                    raise FiguresError(f'{path} line {count}: the delays of {words[1]} do not match its cells')
+                figures['delays'][words[1]] = [number(word, path, count) for word in words[2:]]
             else:
                 raise FiguresError(f'{path} line {count}: cannot read "{line.strip()[:80]}"')
     if not done:

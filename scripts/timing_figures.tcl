@@ -302,6 +302,7 @@ if {$every_endpoint} {
     }
     array unset worst
     array unset through
+    array unset added
     if {[llength $pins]} {
         set paths [find_timing_paths -to $pins -path_delay min -group_path_count [expr {2 * [llength $pins]}] \
             -endpoint_path_count 1]
@@ -313,17 +314,26 @@ if {$every_endpoint} {
             set worst($name) [format "%.3f %s %s %s" [get_property $path slack] [get_full_name $start] \
                 [expr {$start_clock eq "" ? "-" : [get_name $start_clock]}] \
                 [expr {$end_clock eq "" ? "-" : [get_name $end_clock]}]]
+            # Each cell with the delay that it adds to the path, from its
+            # first pin on the path to its last
             set cells {}
+            set delays {}
             foreach point [get_property $path points] {
                 set pin [get_property $point pin]
-                if {![get_property $pin is_port]} {
-                    set cell [get_full_name [get_cells -of_objects $pin]]
-                    if {[lindex $cells end] ne $cell} {
-                        lappend cells $cell
-                    }
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                set arrival [get_property $point arrival]
+                if {[lindex $cells end] ne $cell} {
+                    lappend cells $cell
+                    lappend delays [list $arrival $arrival]
+                } else {
+                    lset delays end 1 $arrival
                 }
             }
             set through($name) $cells
+            set added($name) [lmap pair $delays {format %.3f [expr {[lindex $pair 1] - [lindex $pair 0]}]}]
         }
     }
     foreach name [dict keys $endpoints] {
@@ -342,6 +352,7 @@ if {$every_endpoint} {
         foreach name [dict keys $endpoints] {
             if {[info exists through($name)]} {
                 puts $out "path $name [join $through($name) " "]"
+                puts $out "delay $name [join $added($name) " "]"
             }
         }
         puts $out "end paths"
