@@ -9,9 +9,6 @@
 if {[info commands ::flow_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::flow_repair_timing_helper
     proc ::repair_timing_helper {args} {
-        if {"-setup" ni $args} {
-            lappend args -hold_missed_only
-        }
-        ::flow_repair_timing_helper {*}$args
+        ::flow_repair_timing_helper {*}$args -hold_missed_only
     }
 }
