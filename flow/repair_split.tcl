@@ -46,7 +46,14 @@ proc ::repair_constraints {modes files} {
 if {[info commands ::joint_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::joint_repair_timing_helper
     proc ::repair_timing_helper {args} {
+        # The setup step pads hold where its view misses hold outright, and
+        # leaves the margin to the hold step. Given the margin, it padded ends
+        # that its view of both modes at once put just under it, among them
+        # ports that sign-off's shift constraints put 4 ps above it.
+        set margin $::env(HOLD_SLACK_MARGIN)
+        set ::env(HOLD_SLACK_MARGIN) 0
         ::joint_repair_timing_helper {*}$args -setup
+        set ::env(HOLD_SLACK_MARGIN) $margin
         write_db $::env(RESULTS_DIR)/$::repair_setup_db
 
         # Hold in each sign-off mode and corner
