@@ -1022,8 +1022,8 @@ them. The slack before repair is taken on the tree stage's database just ahead o
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
 on the final layout with extracted parasitics. Each repairing stage resizes cells for setup first
 and pads hold after, as two steps, and keeps its database before the first and between them. The
-setup step also pads hold where its own moves took an endpoint under it, whatever hold margin it
-is given. Every hold cell on a port endpoint is judged against the view of the step that placed
+setup step runs with a hold margin of 0 and pads hold only where its own view misses hold
+outright, so that the margins are left to the hold step. Every hold cell on a port endpoint is judged against the view of the step that placed
 it, timed in both modes with the sign-off constraints: for a cell of a hold step the database
 between the steps, for a cell of a setup step the database after that step, less the delay that
 the cell adds to the endpoint's worst path. The first kept database that holds a cell tells its step, and a cell that the tree stage
