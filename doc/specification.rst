@@ -1022,8 +1022,9 @@ them. The slack before repair is taken on the tree stage's database just ahead o
 which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
 on the final layout with extracted parasitics. Each repairing stage resizes cells for setup first
 and pads hold after, as two steps, and keeps its database before the first and between them. The
-setup step runs with a hold margin of 0 and pads hold only where its own view misses hold
-outright, so that the margins are left to the hold step. Every hold cell on a port endpoint is judged against the view of the step that placed
+setup step of the layout tool also pads hold in its own view of both modes at once, whatever
+margin it is given, so the flow takes the setup step's hold cells out again before it writes the
+database, and hold is left to the hold step. Every hold cell on a port endpoint is judged against the view of the step that placed
 it, timed in both modes with the sign-off constraints: for a cell of a hold step the database
 between the steps, for a cell of a setup step the database after that step, less the delay that
 the cell adds to the endpoint's worst path. The first kept database that holds a cell tells its step, and a cell that the tree stage

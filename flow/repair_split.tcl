@@ -46,14 +46,22 @@ proc ::repair_constraints {modes files} {
 if {[info commands ::joint_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::joint_repair_timing_helper
     proc ::repair_timing_helper {args} {
-        # The setup step pads hold where its view misses hold outright, and
-        # leaves the margin to the hold step. Given the margin, it padded ends
-        # that its view of both modes at once put just under it, among them
-        # ports that sign-off's shift constraints put 4 ps above it.
-        set margin $::env(HOLD_SLACK_MARGIN)
-        set ::env(HOLD_SLACK_MARGIN) 0
+        # The setup step also pads hold in its view of both modes at once,
+        # whatever margin it is given, and padded ports that sign-off's shift
+        # constraints put 4 ps above the margin. Hold is the hold step's, so
+        # the setup step's hold cells are taken out again.
+        set earlier [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
         ::joint_repair_timing_helper {*}$args -setup
-        set ::env(HOLD_SLACK_MARGIN) $margin
+        set added {}
+        foreach inst [get_cells -quiet hold*] {
+            if {[get_full_name $inst] ni $earlier} {
+                lappend added $inst
+            }
+        }
+        if {[llength $added]} {
+            puts "repair: [llength $added] hold cells of the setup step taken out"
+            remove_buffers {*}$added
+        }
         write_db $::env(RESULTS_DIR)/$::repair_setup_db
 
         # Hold in each sign-off mode and corner
