@@ -24,22 +24,41 @@ proc ::repair_estimate {} {
     estimate_parasitics -$::repair_parasitics
 }
 
-# A scene for each corner, in a mode of its own or all in one mode
-proc ::repair_scenes {mode corners per_corner} {
+# A scene for each corner of a mode, in a mode of its own
+proc ::repair_scenes {mode corners} {
     foreach corner $corners {
-        set name [expr {$per_corner ? "${mode}_$corner" : $mode}]
-        set_mode $name
-        define_scene ${mode}_$corner -mode $name -liberty $::env([string toupper $corner]_LIB_FILES)
+        set_mode ${mode}_$corner
+        define_scene ${mode}_$corner -mode ${mode}_$corner -liberty $::env([string toupper $corner]_LIB_FILES)
     }
 }
 
-proc ::repair_constraints {modes files} {
-    foreach name $modes {
-        set_mode $name
+# The port delays' reference pins are picked from the scenes that the timer
+# lists, which are every mode's. While a mode's constraints are read, the
+# timer lists that mode's scenes alone, so that each corner picks the pin
+# that a session of that corner alone, as sign-off's, would.
+proc ::repair_constraints {mode files} {
+    set_mode $mode
+    rename ::sta::scenes ::repair_every_scene
+    proc ::sta::scenes {} {
+        set mode [::sta::cmd_mode_name]
+        set own {}
+        foreach scene [::repair_every_scene] {
+            if {[::sta::scene_mode_name $scene] eq $mode} {
+                lappend own $scene
+            }
+        }
+        return $own
+    }
+    set failed [catch {
         foreach file $files {
             read_sdc $file
         }
         set_propagated_clock [all_clocks]
+    } message options]
+    rename ::sta::scenes {}
+    rename ::repair_every_scene ::sta::scenes
+    if {$failed} {
+        return -options $options $message
     }
 }
 
@@ -64,22 +83,26 @@ if {[info commands ::joint_repair_timing_helper] eq ""} {
         }
         write_db $::env(RESULTS_DIR)/$::repair_setup_db
 
-        # Hold in each sign-off mode and corner
+        # Hold in each sign-off mode and corner. The first mode named takes
+        # the flow's own scenes, one a corner, and its constraints go until
+        # they are read again after the hold step.
         set ::clock_tree_built 1
         set corners $::env(CORNERS)
+        set_mode flow
         foreach mode {func shift} {
-            ::repair_scenes $mode $corners 1
+            ::repair_scenes $mode $corners
         }
         ::repair_estimate
         foreach mode {func shift} {
-            ::repair_constraints [lmap corner $corners {string cat ${mode}_ $corner}] \
-                [list $::env([string toupper $mode]_SDC_FILE) $::env(MARGINS_SDC_FILE)]
+            foreach corner $corners {
+                ::repair_constraints ${mode}_$corner \
+                    [list $::env([string toupper $mode]_SDC_FILE) $::env(MARGINS_SDC_FILE)]
+            }
         }
         ::joint_repair_timing_helper {*}$args -hold
 
-        # The flow's constraints again, at both corners in one mode, for the
-        # rest of the stage and the constraints that it writes
-        ::repair_scenes flow $corners 0
+        # The flow's constraints again, for the rest of the stage and the
+        # constraints that it writes
         ::repair_estimate
         ::repair_constraints flow [list $::env(FLOW_SDC_FILE)]
     }
