@@ -1,23 +1,24 @@
 name,figure,value
 bijapur_gfp,bench_backlog_bound_pct,93.74
 bijapur_gfp,bench_backlog_frame_pct,93.96
+bijapur_gfp,bench_backlog_share_pct,94.42
 bijapur_gfp,bench_cycles,13308
 bijapur_gfp,bench_egress_gbps,104.74
 bijapur_gfp,bench_short_bound_gbps,100.52
 bijapur_gfp,bench_short_gbps,101.11
-bijapur_gfp,cell_area_um2,10322.9
+bijapur_gfp,cell_area_um2,10296.7
 bijapur_gfp,core_area_um2,31984.6
 bijapur_gfp,die_area_um2,32765.1
-bijapur_gfp,excepted_endpoints,8844
+bijapur_gfp,excepted_endpoints,828
 bijapur_gfp,exceptions,21
-bijapur_gfp,hold_slack_ns,0.006523
+bijapur_gfp,hold_slack_ns,0.009809
 bijapur_gfp,max_delays_ns,0.8
 bijapur_gfp,period_ns,1
-bijapur_gfp,power_mw,96.7327
-bijapur_gfp,setup_slack_ns,0.029464
-bijapur_gfp,synth_cells,57568
-bijapur_gfp,timed_endpoints,59936
-bijapur_gfp,wire_length_um,469937
+bijapur_gfp,power_mw,95.4984
+bijapur_gfp,setup_slack_ns,0.011526
+bijapur_gfp,synth_cells,56813
+bijapur_gfp,timed_endpoints,59944
+bijapur_gfp,wire_length_um,471127
 bijapur_gfp_c12,bench_cycles,19328
 bijapur_gfp_c12,bench_egress_gbps,104.76
 bijapur_gfp_c12,bench_short_bound_gbps,100.65
