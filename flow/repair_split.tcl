@@ -62,6 +62,125 @@ proc ::repair_constraints {mode files} {
     }
 }
 
+# Before the hold step, each output port's hold slack is taken in every
+# sign-off mode and corner on the database between the two steps, each in a
+# session of its own as the hold triage times it (port_slacks.tcl). After the
+# hold step, a new hold cell that drives output ports alone is taken out where
+# each of them was at or above the margin in every one of those sessions, so
+# that the port is back to the net that they timed. The hold repair's own
+# timer, which takes long wires a little worse, padded such ports behind the
+# longest wires at twelve clients (run c12-route-5). Chains are taken back
+# from the port inwards.
+set ::repair_flow_dir [file dirname [file normalize [info script]]]
+
+proc ::repair_quote {word} {
+    return "'[string map {' '\\''} $word]'"
+}
+
+proc ::repair_port_slacks {corners} {
+    set db $::env(RESULTS_DIR)/$::repair_setup_db
+    set jobs {}
+    set files {}
+    foreach mode {func shift} {
+        foreach corner $corners {
+            set out [file rootname $db]_ports_${mode}_$corner.txt
+            set log [file rootname $db]_ports_${mode}_$corner.log
+            file delete -force $out
+            lappend files $out ${mode}_$corner
+            set words [list PORT_SLACKS_DB=$db \
+                           PORT_SLACKS_LIBS=$::env([string toupper $corner]_LIB_FILES) \
+                           PORT_SLACKS_SDC=$::env([string toupper $mode]_SDC_FILE) \
+                           PORT_SLACKS_PARASITICS=$::repair_parasitics PORT_SLACKS_OUT=$out \
+                           $::env(OPENROAD_EXE) -exit -no_init -threads 2 \
+                           $::repair_flow_dir/port_slacks.tcl]
+            lappend jobs "env [join [lmap word $words {::repair_quote $word}]] > [::repair_quote $log] 2>&1 &"
+        }
+    }
+    # The sessions run side by side, two threads each
+    set script "[join $jobs \n]\nwait"
+    exec sh -c $script
+    set slacks [dict create]
+    foreach {out scene} $files {
+        if {![file exists $out]} {
+            error "repair: no port slacks in $out"
+        }
+        set fh [open $out]
+        set lines [split [string trim [read $fh]] "\n"]
+        close $fh
+        if {[lindex $lines end] ne "done"} {
+            error "repair: $out is cut short"
+        }
+        foreach line [lrange $lines 0 end-1] {
+            if {[llength $line] != 3 || [lindex $line 0] ne "port"} {
+                error "repair: unread line in $out: $line"
+            }
+            lassign $line - port slack
+            if {![dict exists $slacks $port] || $slack < [lindex [dict get $slacks $port] 0]} {
+                dict set slacks $port [list $slack $scene]
+            }
+        }
+    }
+    return $slacks
+}
+
+proc ::repair_port_take_back {earlier slacks} {
+    set margin $::env(HOLD_SLACK_MARGIN)
+    set taken {}
+    while 1 {
+        set removable {}
+        set kept {}
+        foreach inst [get_cells -quiet hold*] {
+            set name [get_full_name $inst]
+            if {$name in $earlier} {
+                continue
+            }
+            set output [get_pins -quiet -of_objects $inst -filter "direction == output"]
+            if {[llength $output] != 1} {
+                continue
+            }
+            set net [get_nets -quiet -of_objects $output]
+            set ports [get_ports -quiet -of_objects $net]
+            set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+            if {[llength $ports] == 0 || [llength $loads] != 0} {
+                continue
+            }
+            set keep 0
+            set seen {}
+            foreach port $ports {
+                set port_name [get_full_name $port]
+                if {![dict exists $slacks $port_name]} {
+                    set keep 1
+                    lappend seen "$port_name untimed"
+                    continue
+                }
+                lassign [dict get $slacks $port_name] slack scene
+                lappend seen "$port_name [format %+.1f $slack] in $scene"
+                if {$slack < $margin} {
+                    set keep 1
+                }
+            }
+            if {$keep} {
+                lappend kept "$name ([join $seen {, }])"
+            } else {
+                lappend removable $inst
+                lappend taken "$name ([join $seen {, }])"
+            }
+        }
+        if {![llength $removable]} {
+            break
+        }
+        remove_buffers {*}$removable
+    }
+    puts "repair: [llength $taken] hold cells on output ports above the margin of $margin in every\
+          mode and corner before the hold step taken out"
+    foreach line $taken {
+        puts "repair: taken out $line"
+    }
+    foreach line $kept {
+        puts "repair: kept $line"
+    }
+}
+
 if {[info commands ::joint_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::joint_repair_timing_helper
     proc ::repair_timing_helper {args} {
@@ -99,7 +218,10 @@ if {[info commands ::joint_repair_timing_helper] eq ""} {
                     [list $::env([string toupper $mode]_SDC_FILE) $::env(MARGINS_SDC_FILE)]
             }
         }
+        set port_slacks [::repair_port_slacks $corners]
+        set earlier [lmap inst [get_cells -quiet hold*] {get_full_name $inst}]
         ::joint_repair_timing_helper {*}$args -hold
+        ::repair_port_take_back $earlier $port_slacks
 
         # The flow's constraints again, for the rest of the stage and the
         # constraints that it writes
