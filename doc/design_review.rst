@@ -424,10 +424,14 @@ of the plan for release 1.2, gave the findings below. Each is covered by the run
        padded heads: the flow's constraints time both modes at once, so the clock muxes take
        their slowest conditional arcs, and the repair saw up to 3 ps more on ports and on shift
        paths between trees than either mode. The hold repair now times each mode by its own
-       constraints, one corner a mode.
+       constraints, one corner a mode. The repair's own timer still padded egress data ports
+       that the triage's view put at +14.0 to +15.0 ps against the 14 ps margin at twelve
+       clients, so each repairing stage now times its output ports in sessions of their own on
+       the database between its steps, as the triage does, and takes back a new cell that
+       drives only ports at or above the margin in every one of them.
      - ``make triage`` in ``make signoff`` of both configurations (``runs/release-1.2.rst``);
        ``make test-triage``, which fails on a delay cell on an endpoint 20 ps above the margin
-       and on each missing view; ``runs/route-17.rst``
+       and on each missing view; ``runs/route-17.rst``, ``runs/c12-route-6.rst``
    * - K3
      - A crossing entry excuses some 300 raw-reset paths into the ingress port's registers that
        synthesis made out of the reset bypass at twelve clients.

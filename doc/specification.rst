@@ -1024,7 +1024,12 @@ on the final layout with extracted parasitics. Each repairing stage resizes cell
 and pads hold after, as two steps, and keeps its database before the first and between them. The
 setup step of the layout tool also pads hold in its own view of both modes at once, whatever
 margin it is given, so the flow takes the setup step's hold cells out again before it writes the
-database, and hold is left to the hold step. Every hold cell on a port endpoint is judged against the view of the step that placed
+database, and hold is left to the hold step. The hold step's own timer takes long wires a little
+worse than sign-off's and pads output ports that every sign-off mode and corner puts at or above
+the port margin. Before the hold step the flow therefore times every output port on the database
+between the steps in sessions of its own, one for each mode at SS and at FF with the sign-off
+constraints, as the triage does, and after it takes back each new hold cell that drives output
+ports alone where all of them were at or above the margin in every one of those sessions. Every hold cell on a port endpoint is judged against the view of the step that placed
 it, timed in both modes with the sign-off constraints: for a cell of a hold step the database
 between the steps, for a cell of a setup step the database after that step, less the delay that
 the cell adds to the endpoint's worst path. The first kept database that holds a cell tells its step, and a cell that the tree stage

@@ -19,20 +19,23 @@ bijapur_gfp,setup_slack_ns,0.011526
 bijapur_gfp,synth_cells,56813
 bijapur_gfp,timed_endpoints,59944
 bijapur_gfp,wire_length_um,471127
+bijapur_gfp_c12,bench_backlog_bound_pct,93.63
+bijapur_gfp_c12,bench_backlog_frame_pct,93.1
+bijapur_gfp_c12,bench_backlog_share_pct,94.14
 bijapur_gfp_c12,bench_cycles,19328
 bijapur_gfp_c12,bench_egress_gbps,104.76
 bijapur_gfp_c12,bench_short_bound_gbps,100.65
 bijapur_gfp_c12,bench_short_gbps,100.82
-bijapur_gfp_c12,cell_area_um2,13170.7
+bijapur_gfp_c12,cell_area_um2,13301.6
 bijapur_gfp_c12,core_area_um2,36922.4
 bijapur_gfp_c12,die_area_um2,37760.7
-bijapur_gfp_c12,excepted_endpoints,10416
+bijapur_gfp_c12,excepted_endpoints,1084
 bijapur_gfp_c12,exceptions,21
-bijapur_gfp_c12,hold_slack_ns,0.007546
+bijapur_gfp_c12,hold_slack_ns,0.006903
 bijapur_gfp_c12,max_delays_ns,0.8
 bijapur_gfp_c12,period_ns,1
-bijapur_gfp_c12,power_mw,102.053
-bijapur_gfp_c12,setup_slack_ns,0.038096
-bijapur_gfp_c12,synth_cells,73949
-bijapur_gfp_c12,timed_endpoints,76281
-bijapur_gfp_c12,wire_length_um,634982
+bijapur_gfp_c12,power_mw,102.665
+bijapur_gfp_c12,setup_slack_ns,0.024932
+bijapur_gfp_c12,synth_cells,71870
+bijapur_gfp_c12,timed_endpoints,76278
+bijapur_gfp_c12,wire_length_um,611985
