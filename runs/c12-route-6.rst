@@ -2,9 +2,9 @@
 .. c12-route-6.rst : port hold cells taken back, twelve clients
 .. -----------------------------------------------------------------------------
 
-==============================
+================================
 Runs c12-route-5 and c12-route-6
-==============================
+================================
 
 Both runs built the twelve-client configuration from committed files and ran ``make signoff
 LEVEL=bijapur_gfp_c12 THREADS=8 SIGNOFF_ARGS=--record``: c12-route-5 at f8bef8d, whose layout
@@ -87,8 +87,8 @@ The worst path of each mode and corner, from sign-off's report, in ps:
 Mode   Corner  Check  Slack    Path
 =====  ======  =====  =======  ==============================================================
 func   SS      setup  +24.9    ``u_packet_buffer.slot_addr_q[2][0]`` to ``next_addr_q[2][9]``
-func   TT      setup  +297.1   ``u_packet_buffer.p2_need_q[0]`` to ``alloc_addr_q[5][9]``
-func   FF      setup  +428.1   ``ing_tvalid`` to ``u_ingress_port.beat_data[115]``
+func   TT      setup  +105.6   ``core_rst_n`` to ``egr_data_valid``, 0.8 ns bound
+func   FF      setup  +124.2   as at TT
 func   SS      hold   +34.6    ``u_egress_staging.mem_wdata[95]`` to ``u_gfp_encap.c2_part_q[110]``
 func   TT      hold   +20.9    ``u_gfp_encap.c1_first_q[121]`` to ``held_last_q[103]``
 func   FF      hold   +11.5    ``u_packet_buffer.crc_a_done_q[15]`` to ``crc_done_q[15]``
@@ -98,8 +98,8 @@ shift  TT      hold   +16.7    ``u_egr_core_group.u_req_sync.stage2`` to ``u_egr
 shift  FF      hold   +6.9     as at TT
 =====  ======  =====  =======  ==============================================================
 
-The func paths with setup limits of their own (the 0.8 ns bound from ``core_rst_n``) are judged
-by sign-off's output items; the worst output setup slack is +59.2 ps at SS.
+Register paths and output paths are taken together. At SS the worst output path, ``core_rst_n``
+to ``ing_xoff[9]``, has +59.2 ps.
 
 =======================================  ==============  ==============
 Figure                                   c12-route-4     c12-route-6
