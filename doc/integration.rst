@@ -11,9 +11,11 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below come from the release run of release 1.1
-(commit aa92351), in which the sign-off command passed the block in both modes at SS, TT and FF,
-also under its release bars, and every own script of the project passed.
+sizes and floorplan in the specification. Figures below come from the release run of release 1.2
+(commit 45fe4da, ``runs/release-1.2.rst``), in which the sign-off command passed both
+configurations in both modes at SS, TT and FF, also under its release bars, and every own script
+of the project passed. Sections 1 to 12 give the eight-client block and section 13 the
+twelve-client one.
 
 1. Views
 ========
@@ -106,7 +108,7 @@ must fill.
 ===================
 
 The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In the release run the core of 31,985 um2 held 63,966 standard cells, 4,741 taps and the
+rectangle. In the release run the core of 31,985 um2 held 64,397 standard cells, 4,741 taps and the
 eight macros. The pins are placed by interface as listed below. The exact positions are in the LEF
 view.
 
@@ -148,7 +150,8 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-The release run gave 0.998% (6.98 mV) on VDD, and a total power of 96.36 mW.
+The release run gave 0.998% (6.99 mV) on VDD and 0.808% (5.66 mV) on VSS, and a total power of
+95.50 mW.
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
 from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
@@ -160,9 +163,9 @@ in all), to the functional figure, so that figure is given with and without them
 Mode                        Activity                         Internal  Switching  Leakage  Total
                                                              (mW)      (mW)       (mW)     (mW)
 ==========================  ===============================  ========  =========  =======  =====
-``func``, Liberty alone     sustained workload, sign-off     49.95     7.31       1.10     58.36
-``func``, as signed off     the same, macro powers added                                   96.36
-``shift``                   scan shift run, 3,760 cycles     6.02      1.51       1.10     8.63
+``func``, Liberty alone     sustained workload, sign-off     49.17     7.25       1.08     57.50
+``func``, as signed off     the same, macro powers added                                   95.50
+``shift``                   scan shift run, 3,760 cycles     5.89      1.46       1.08     8.42
 ==========================  ===============================  ========  =========  =======  =====
 
 The shift figure is the mean over the whole run, in which 1,024 of the 3,760 cycles shift random
@@ -189,10 +192,10 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
-350 ps of insertion delay at SS. In the release run the worst skew was 66.9 ps (``odu_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, was reached 289.6 ps after
+350 ps of insertion delay at SS. In the release run the worst skew was 69.1 ps (``core_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, was reached 265.8 ps after
 its pin at SS. The four functional trees are built to one common insertion delay, within 20 ps at SS
-and FF (8.0 and 9.1 ps in the release run), because in ``shift`` every crossing between them is a
+and FF (10.5 and 11.5 ps in the release run), because in ``shift`` every crossing between them is a
 hold path on ``scan_clk``.
 
 6. Resets
@@ -273,8 +276,8 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 21.8 ps to spare at SS in the
-release run. Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 68.6 ps to spare at SS in the
+release run (at twelve clients ``core_rst_n`` to ``ing_xoff[9]`` had 59.2 ps). Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that
 keeps running through a reset of the block samples the change asynchronously. Release is
 synchronized to the port's own clock.
 
@@ -364,8 +367,8 @@ period with 4.0 ns budgets on every port. Capture is not a timed mode, and the b
 self-test.
 
 Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a chain
-passes from one clock tree to another. In the release run the chains held 903 to 904 flops each,
-14,461 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed netlist
+passes from one clock tree to another. In the release run the chains held 904 flops each,
+14,464 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed netlist
 shifted through every chain. The chain order is set along the clock trees once they are built, so
 it is given by the scan description and the netlist of each run, not fixed in advance.
 
@@ -406,38 +409,43 @@ endpoint count, the worst hold slack before and after repair in both modes at SS
 area of the hold cells. Before repair is the tree stage's database just ahead of its repair, with
 placement parasitics, and after repair is the final layout.
 
-In the release run the repair used 5,633 hold cells of 451.7 um2, 4.27% of the standard-cell area
-against the budget of 8%, and sign-off's worst hold was +4.2 ps, at a data input of buffer bank 1 in
-``func`` at FF. The triage split the cells as listed below, with the worst hold slack at FF in ps
-before and after repair, the worse of the two modes. The full table is
-``runs/release-1.0-triage.rst``.
+In the release run of release 1.2 the repair used 1,809 hold cells of 142.2 um2, 1.38% of the
+standard-cell area against the budget of 8%, and sign-off's worst hold was +9.8 ps, from
+``u_gfp_encap.g_first[6].first_q[117]`` to ``c1_first_q[117]`` in both modes at FF. The triage
+split the cells as listed below, with the worst hold slack at FF in ps before and after repair,
+the worse of the two modes. The full table is ``runs/release-1.2-triage.rst``, and the
+twelve-client one ``runs/release-1.2-c12-triage.rst``.
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-scan hop           3,650      4,292  334.7     74.1%  -13.7           +11.5
-within a domain    1,073      729    42.0      9.3%   -0.6            +17.2
-domain crossing    249        336    28.7      6.4%   -10.1 (shift)   +13.8 (shift)
-macro pin          350        474    23.4      5.2%   -27.4           +8.9
-port               16         220    20.8      4.6%   +17.1 (shift)   +188.5 (shift)
-untimed            14,477     24     2.0       0.4%   none            none
+scan hop           725        725    52.5      36.9%  +5.4            +17.8
+macro pin          486        844    45.0      31.6%  -6.9            +21.7
+within a domain    480        759    36.6      25.7%  -2.5            +18.4
+domain crossing    95         97     7.9       5.6%   +0.5 (shift)    +16.1 (shift)
+port               3          3      0.2       0.2%   +13.9 (shift)   +30.7 (shift)
+untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
-The port endpoints are the first flops of the chains, which ``scan_in`` feeds. They needed no
-repair under the shift constraints, and took 220 cells because the layout flow times those inputs
-more harshly. The macro-pin row's worst after repair comes from the triage's own timer sessions,
-and sign-off's +4.2 ps on bank 1 is lower.
+The port endpoints are first flops of chains, which ``scan_in`` feeds, each under the port
+margin in the view of the repair step that placed its cell. The worst figures after repair come
+from the triage's own timer sessions on the layout tool's extraction; sign-off's are in the
+release record.
 
 12. Open items
 ==============
 
-The items below are open in release 1.0.
+The items below are open in release 1.2.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* Two control-logic mutants survive the bench and are not proved equivalent
-  (``runs/route-11.rst`` lists them).
+* Two control-logic mutants survive the bench and are not proved equivalent, ``packet_buffer.sv``
+  line 1169 and ``egress_staging.sv`` line 112, and at twelve clients ``packet_buffer.sv`` line
+  1311 survives (``runs/c12-bench-1.rst`` gives their reasons).
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
+* At sixteen clients, which neither configuration builds, the ``backlog`` and ``stage_odd`` runs
+  are not met (``signoff/pending``).
+* The eight-client setup slack at SS is +11.5 ps.
 
 13. Configurations
 ==================
@@ -457,8 +465,7 @@ View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
 LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.1                      SIGNOFF OPEN (c12-route-2), not
-                                                          released
+Status                   release 1.2 (45fe4da)            release 1.2 (45fe4da)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
@@ -467,11 +474,12 @@ configured. The cell inside every view is ``bijapur_gfp`` in both configurations
 structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's design.
 
 The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
-``build/c12/flow/views`` and read back as in section 1. The figures of this section come from its
-layout of run c12-route-2 (``runs/c12-route-2.rst``, ``runs/views-1.2.rst``).
+``build/c12/flow/views`` and read back as in section 1. The figures of this section come from the
+release run of release 1.2 (``runs/release-1.2.rst``), whose twelve-client layout is that of run
+c12-route-6.
 
 Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same
-40 by 40 um keep-out at the southeast corner. It held 82,630 standard cells of 13,171 um2, 5,204
+40 by 40 um keep-out at the southeast corner. It held 84,091 standard cells of 13,302 um2, 5,204
 taps and the eight macros. The pins follow the plan of section 2 on the larger outline, as listed
 below, with positions measured along each edge from its south or west end.
 

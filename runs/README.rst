@@ -48,6 +48,20 @@ route-16   45108d8     8     clock trim   +29.5 s   0         +6.5 s           0
                              after route
 c12-       45108d8     12    clock trim   +38.1 s   0         +7.5 s           0         0      13,171    87,842
 route-2                      after route
+route-18   7ea5bb2     8     clock trim   +22.0 s   0         +10.1 s          0         0      n/a       n/a
+                             after route
+c12-       7ea5bb2     12    clock trim   +29.0 s   0         +6.5 s           0         0      n/a       n/a
+route-4                      after route
+route-19   7ea5bb2     8     clock trim   +11.5 s   0         +9.8 s           0         0      10,297    n/a
+                             after route
+c12-       7ea5bb2     12    clock trim   +20.0 s   n/a       +6.9 s           n/a       n/a    13,288    n/a
+route-5                      after route
+c12-       7ea5bb2     12    clock trim   +24.9 s   0         +6.9 s           0         0      13,302    89,303
+route-6                      after route
+release-   7ea5bb2     8     clock trim   +11.5 s   0         +9.8 s           0         0      10,297    69,146
+1.2                          after route
+release-   7ea5bb2     12    clock trim   +24.9 s   0         +6.9 s           0         0      13,302    89,303
+1.2 (c12)                    after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -103,8 +117,19 @@ The records are:
 * c12-bench-1.rst: the backlog run at twelve clients diagnosed and its window corrected, the
   planted fault that the run must catch, and coverage and mutants of both configurations, with
   the survivors and their reasons
+* route-18.rst: both configurations with the hold repair in sign-off's modes (route-18 and
+  c12-route-4), SIGNOFF PASS, the hold triage failing on port cells of the setup step
+* route-19-correlation.rst and route-19-triage.rst: the eight-client layout with the setup step's
+  hold cells taken out and each mode's port reference pins from its own corner, SIGNOFF PASS with
+  every own script passing
+* release-1.2.rst: the release run of both configurations at 45fe4da, SIGNOFF PASS and the
+  release bars for each, with release-1.2-triage.rst and release-1.2-c12-triage.rst, their hold
+  triage, and release-1.2.png, the eight-client routed layout
+* c12-route-6.rst: the twelve-client port cells that the hold repair padded above the margin
+  (c12-route-5) and their take-back, SIGNOFF PASS with every own script passing, with
+  c12-route-6-triage.rst, its hold triage, and c12-route-6.png, its routed layout
 
-``signoff.csv`` holds the main figures of the eight-client configuration from route-16 and of
-the twelve-client configuration from c12-route-2. It is written by the sign-off command with
-``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full runs are held within 2% of
-it.
+``signoff.csv`` holds the main figures of the eight-client configuration from route-19 and of
+the twelve-client configuration from c12-route-6, which release 1.2 reproduced. It is written by
+the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
+runs are held within 2% of it.

@@ -13,14 +13,33 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout, run route-15](runs/route-15.png)
+![Routed layout of release 1.2, eight clients](runs/release-1.2.png)
 
-The picture is the routed layout of run route-15, which release 1.1 reproduced, without its wiring
-and fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO
-on the west, the staging memories on the east above the keep-out (dark red) that holds the
-line-timing PLL. The green bars are the M9 supply straps.
+The picture is the routed eight-client layout of release 1.2 (run route-19, which the release run
+reproduced), without its wiring and fill, drawn by `flow/picture.tcl`. The buffer banks stand
+along the south edge, the ingress FIFO on the west, the staging memories on the east above the
+keep-out (dark red) that holds the line-timing PLL. The green bars are the M9 supply straps. The
+twelve-client layout of release 1.2 is `runs/c12-route-6.png`.
 
-**Release 1.1: signed off.** Release 1.1 is commit aa92351. On a clean checkout of it,
+**Release 1.2: signed off, both configurations.** Release 1.2 is commit 45fe4da, for the
+eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
+checkout of it, with an empty build folder and home folder, `make signoff` built each
+configuration to the GDS, the sign-off command gave SIGNOFF PASS in both modes at SS, TT and FF,
+every own script passed, the 60 targets of each configuration were met, and the hand-off views
+were built and read back with the SPEF view equal to sign-off's extraction. `signoff run
+signoff/NAME.toml --release` then passed for each. The runs are recorded in
+`runs/release-1.2.rst`. The eight-client layout is that of route-19 (setup +11.5 ps, hold +9.8 ps,
+hold-repair cells 1.38% of cell area) and the twelve-client one that of c12-route-6 (setup
++24.9 ps, hold +6.9 ps, 2.97%). Against release 1.1 the RTL's reset bypass is one kept cell, the
+testbench's backlogged window leaves out the work done before requests began, the hold repair
+times each sign-off mode on its own and takes back port cells that sign-off's view puts above the
+margin, each configuration's margins come from its own correlation, and the SPEF view is
+sign-off's extraction. Open are the items of `runs/release-1.2.rst`, section 6: the thin
+eight-client setup slack, the twelve-client hold-repair share, which meets the project's target
+with 0.03 points to spare, three surviving mutants, the sixteen-client runs in `signoff/pending`, and the macro
+paths' estimates.
+
+**Release 1.1** is commit aa92351, the eight-client block alone. On a clean checkout of it,
 `make signoff` built the layout to the GDS, the sign-off command gave SIGNOFF PASS in both modes at
 SS, TT and FF, every own script passed and the hand-off views were built and read back.
 `signoff run signoff/bijapur_gfp.toml --release` then passed with nothing open, and
@@ -40,32 +59,23 @@ section 5).
 of it rebuilds release 1.0: `make final THREADS=4` on an archive of e711dc3 gave a final DEF,
 netlist and routed database byte for byte those of the release run.
 
-**Twelve-client configuration: first full pass, not signed off.** The planned twelve clients are
-built as the level `bijapur_gfp_c12` from the same RTL, flow and floorplan generator, chosen by
+**Twelve-client configuration.** The planned twelve clients are built as the level
+`bijapur_gfp_c12` from the same RTL, flow and floorplan generator, chosen by
 `LEVEL=bijapur_gfp_c12` on any make target (`flow/levels.mk`), into `build/c12/flow`. Only its
 design description, `designs/bijapur_gfp_c12.json`, sets the project define
 `BIJAPUR_GFP_CLIENTS`, so the top cell stays `bijapur_gfp` and the testbench runs unchanged on
-the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with
-the RTL at 79179cb. Its first full pass (`runs/c12-route-1.rst`) ended SIGNOFF FAIL with its misses
-listed in `signoff/pending`: the reset arc to `egr_data_valid` at SS (-4.8 ps), a crossing that
-synthesis's mapping of a reset bypass shows to sign-off, and the testbench's `backlog` run at
-twelve clients. The second pass (`runs/c12-route-2.rst`), with `egr_data_valid` and `odu_rst_n`
-moved to the north end of the east edge and hold margins from each configuration's measured loss,
-closed timing in both modes at every corner (setup +38.1 ps, hold +7.5 ps) and recorded the
-configuration's figures; its confirmation run gave SIGNOFF OPEN with 25 checks passed. Its
-`backlog` run missed its bound because the window counted the idle frames that staging held
-before requests began. The testbench now leaves out the work done before requests began, as it
-finds it in the egress streams (specification, section 7.4, and `runs/c12-bench-1.rst`), and the run
-passes at 94.14% against 93.63%. Coverage and mutants at twelve clients then met sign-off's bars
-(99.55% of lines, 98.77% of branches, 29 of 30 mutants and 17 of 20 in the control logic). What
-stays open is one chain-head hold cell that the hold triage flags. The integration notes
-(section 13) say how the two configurations' views are told apart.
+the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with the RTL at
+79179cb. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed the reset arc
+to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
+run, whose window counted the idle frames that staging held before requests began; each was
+mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
+egress data ports that the hold repair padded above the margin, which the flow now takes back
+(`runs/c12-route-6.rst`). It is signed off in release 1.2. The integration notes (section 13)
+say how the two configurations' views are told apart.
 
-**Eight-client configuration on main.** The pin plan and margins of the twelve-client passes apply
-to the eight-client configuration too. Run route-16 (`runs/route-16.rst`) signed it off again with
-them: SIGNOFF PASS, setup +29.5 ps, hold +6.5 ps, hold-repair cells 1.72% of cell area (1.24% in
-release 1.1), every own script passing but the hold triage, which flags one chain-head cell. Release
-1.1 remains the released eight-client block.
+**Eight-client configuration.** The pin plan of the twelve-client passes applies to the
+eight-client configuration too. Its layout in release 1.2 is that of route-19
+(`runs/route-19-triage.rst`), which the release run reproduced.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
@@ -73,59 +83,58 @@ netlist), the staging target held to the staging region (ee377fd, the directed r
 `rate_region`) and the staging target from the measured refill loop (24b77a8, the directed run
 `refill_loop`). Release 1.1 changes no RTL. The twelve-client configuration added only the define
 that sets the top's default client count (45108d8), which leaves the eight-client netlist byte for
-byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. A further
-RTL change needs a reason from a report, a review or a failing test, named in its commit.
+byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. Release
+1.2 changes the RTL once: the reset synchronizer's test bypass is one kept cell (7ea5bb2, with
+c12-route-2's crossings report as its reason), which changes both configurations' netlists. A
+further RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification, and the project's own targets, with the figures
-of both releases and of each configuration. Release 1.0's come from its release run on e711dc3,
-release 1.1's from its release run on aa92351 unless the row names another run. The column of
-eight clients gives run route-16's figures and that of twelve clients run c12-route-2's, unless
-the row names another run, as the targets script at this commit judges them; "to be measured" marks
-a figure that no run of the configuration has measured yet. Runs are recorded in `runs/`.
+of the three releases. Release 1.0's come from its release run on e711dc3, release 1.1's from its
+release run on aa92351 and release 1.2's from its release run on 45fe4da, one column for each
+configuration (`runs/release-1.2.rst`), unless the row names another run. Runs are recorded in
+`runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | 8 clients | 12 clients |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 8 clients | Release 1.2, 12 clients |
 |---|---|---|---|---|---|
 | Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
 | Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% | 93.96% against 93.74% | missed, 93.10% against 93.63% |
-| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | every run passed | every run passed | 12 of 12 runs, RTL and final netlist | 11 of 12, the backlog run fails |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 | to be measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) |
-| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps | worst +29.5 ps | worst +38.1 ps |
-| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF | worst +6.5 ps (FF); +28.5 / +13.3 / +6.5 ps in func, +13.7 / +13.3 / +6.5 ps in shift | worst +7.5 ps (FF); +28.0 / +15.5 / +7.5 ps in func, +9.2 / +12.5 / +7.5 ps in shift |
-| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) | 1.72% (2,096 cells, 177.6 um2) | 1.31% (2,127 cells, 172.4 um2) |
-| Hold triage of the final layout by class | passes | passed | passed | fails on one port cell (next row) | fails on one port cell (next row) |
-| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 | 1, +20.9 ps in the tree stage's view | 1, +14.6 ps in the tree stage's view |
-| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) | 55.0 ps (core_clk at SS) | 66.9 ps (core_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps | 282.9 ps (core_clk) | 317.6 ps (core_clk) |
-| Insertion spread of the four trees in shift at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps | 9.8 / 3.0 ps | 8.3 / 9.1 ps |
-| SLVT share of cells | at most 25% | 3.08% | 3.63% | 3.95% | 4.79% |
-| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) | 54.01% (53.49%) | 54.14% (54.09%) |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window |
+| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | every run passed | every run passed | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 | not measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) |
+| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps | worst +11.5 ps (func at SS) | worst +24.9 ps (func at SS) |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF | worst +9.8 ps (FF); +40.1 / +24.6 / +9.8 ps in func, +19.0 / +21.6 / +9.8 ps in shift | worst +6.9 ps (shift at FF); +34.6 / +20.9 / +11.5 ps in func, +23.1 / +16.7 / +6.9 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) | 1.38% (1,809 cells, 142.2 um2) | 2.97% (5,214 cells, 394.9 um2) |
+| Hold triage of the final layout by class | passes | passed | passed | passed | passed |
+| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 | 0 | 0 |
+| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) | 69.1 ps (core_clk at SS) | 58.1 ps (odu_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps | 265.8 ps (core_clk) | 302.7 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps | 10.5 / 11.5 ps | 4.5 / 4.9 ps |
+| SLVT share of cells | at most 25% | 3.08% | 3.63% | 4.41% | 3.92% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) | 53.99% (53.41%) | 53.83% (54.44%) |
 | Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
 | Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | not measured | not measured | 1,514.8 um2 | 1,514.8 um2 |
-| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD | 1.00% VDD | 1.00% VDD, 0.94% VSS | 1.00% VDD, 0.83% VSS |
-| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | met (SIGNOFF PASS) | met (SIGNOFF PASS) | 4 of 4 checks; worst output slack +41.5 ps; skew 7.6% of its limit | 4 of 4 checks; worst output slack +36.8 ps; skew 4.3% of its limit |
+| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD | 1.00% VDD | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | met (SIGNOFF PASS) | met (SIGNOFF PASS) | 4 of 4 checks; worst output slack +42.4 ps; skew 8.4% of its limit | 4 of 4 checks; worst output slack +40.8 ps; skew 5.4% of its limit |
 | Port delays of the flow after the trees, from reference pins | pass | not checked | pass | pass, 4 files | pass, 4 files |
-| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW | 96.73 mW | 102.05 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW | 8.67 mW | 9.71 mW |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | to be measured |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | to be measured |
-| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 1,158 to 1,159 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer | 4 lockup latches; 13,527 of 14,445 hops on one last clock buffer | 4 lockup latches; 18,034 of 18,525 hops on one last clock buffer |
+| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW | 95.50 mW | 102.67 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW | 8.42 mW | 9.80 mW |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | 97% / 85% |
+| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops |
+| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer | 4 lockup latches; 13,967 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,382 of 18,525 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
-| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros | 70,014 with taps and macros | 87,842 with taps and macros |
+| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros | 69,146 with taps and macros | 89,303 with taps and macros |
 
-No figure of either release misses its target. The backlog share of both releases was measured
-over a window that still counted the work done before requests began; on the same RTL the
-corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). In the configurations' columns, run route-16 misses
-the hold triage alone, on one chain-head cell, and run c12-route-2 misses the hold triage on one
-chain-head cell and the backlog run. Because that run fails, its egress latency stands unproved at
-twelve clients, and its coverage and mutants were not measured. The figures that later runs are
-held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
-specification's measure and the layout's in sign-off's. The shift power of release 1.0 was measured
-on its layout by the later script.
+No figure of any release misses its target. The backlog share of releases 1.0 and 1.1 was
+measured over a window that still counted the work done before requests began; on the same RTL
+the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup of the
+eight-client configuration was not measured on release 1.2's flow. The figures that later runs
+are held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
+specification's measure and the layout's in sign-off's. The shift power of release 1.0 was
+measured on its layout by the later script.
 
 `make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
 writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
