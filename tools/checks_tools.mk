@@ -85,3 +85,10 @@ define run_shift_power
 	env $(2) $(LAYOUT) -exit -no_init -threads $(CHECK_THREADS) scripts/shift_power.tcl > $(1) 2>&1 \
 	    || { tail -20 $(1); exit 1; }
 endef
+
+# One session of scripts/hold_cell_delays.tcl, with the same arguments.
+
+define run_hold_cell_delays
+	env $(2) $(LAYOUT) -exit -no_init -threads $(CHECK_THREADS) scripts/hold_cell_delays.tcl > $(1) 2>&1 \
+	    || { tail -20 $(1); exit 1; }
+endef

@@ -85,6 +85,11 @@ export TIMER_TOOL_HOOKS := $(abspath tools/timer_model.tcl)
 # functional clock keeps one tree from its own mux.
 CTS_TOOL_ARGS := -no_gate_clones
 
+# The late hold stage's sessions: its edits on all threads, and its timer
+# sessions, six side by side, on two threads each.
+LATE_LAYOUT_COMMAND = $(LAYOUT) -exit -no_init -threads $(THREADS)
+LATE_TIMER_COMMAND  = $(LAYOUT) -exit -no_init -threads 2
+
 # A layout script on a saved stage: $(1) script, $(2) log, then KEY=value
 # settings for the script's environment.
 define run_layout
