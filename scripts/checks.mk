@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
-.PHONY: scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
+.PHONY: hold-area scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
         bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe
@@ -172,12 +172,12 @@ test-four-state:
 # Timer figures of the layout
 # ------------------------------------------------------------------------------
 # One session a mode and corner, each with that corner's Liberty and the
-# extracted parasitics. The sessions at SS and FF, the corners at which the
-# flow repairs hold, also list the endpoints of the hold repair cells, which
-# the repair names hold<n>.
+# parasitics of the SPEF view, which is sign-off's own extraction. Every
+# session also lists the endpoints of the hold repair cells, which the
+# repairs name hold<n>.
 
 TARGET_DB         ?= $(ORFS_RESULTS)/6_final.odb
-TARGET_SPEF       ?= $(ORFS_RESULTS)/6_final.spef
+TARGET_SPEF       ?= $(BUILD)/views/$(LEVEL).spef
 TARGET_FLOORPLAN  ?= $(ORFS_RESULTS)/2_floorplan.odb
 TARGET_UNREPAIRED ?= $(ORFS_RESULTS)/4_cts_unrepaired.odb
 TARGET_ROUTE_UNREPAIRED ?= $(ORFS_RESULTS)/5_1_grt_unrepaired.odb
@@ -201,7 +201,7 @@ define timing_figures
 	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
 	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(TARGET_DB) FIGURES_LEFS='$(KIT_LEFS)' \
 	    FIGURES_SPEF=$(TARGET_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
-	    FIGURES_HOLD_CELLS='$(if $(filter SS FF,$(2)),$(HOLD_CELLS))' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
 endef
 
 # The endpoints of a final figures file on a database of an earlier stage,
@@ -281,21 +281,23 @@ targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	    --signoff-config $(SIGNOFF_CONFIG) --shift-power $(CHECKS)/power_shift.txt --steps $(STEP_LOGS) \
 	    --outline $(LEVEL_OUTLINE) --out $(CHECKS)/targets.txt
 
-# The triage covers both modes at SS and FF, before and after repair.
+# The triage covers both modes at SS, TT and FF, before and after repair.
 # TRIAGE_RUN names the run in the table that a run record includes.
-TRIAGE_SESSIONS := func_SS func_FF shift_SS shift_FF
+TRIAGE_SESSIONS := func_SS func_TT func_FF shift_SS shift_TT shift_FF
 TRIAGE_RUN      ?= $(shell git rev-parse --short HEAD)
 
 # The port class is repaired to the flow's own hold margin.
 PORT_MARGIN := $(HOLD_SLACK_MARGIN)
 
 # A port cell is judged against the view of the repair that placed it, its
-# stage's database between the setup and the hold repair.
+# stage's database between the setup and the hold repair, and a cell of the
+# late stage against that stage's timing before its pass.
 triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES)/unrepaired_$(session).txt \
         $(FIGURES)/route_unrepaired_$(session).txt $(FIGURES)/setup_$(session).txt $(FIGURES)/route_setup_$(session).txt)
 	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
 	    --before $(FIGURES)/unrepaired_$(session).txt --before-route $(FIGURES)/route_unrepaired_$(session).txt \
 	    --decided $(FIGURES)/setup_$(session).txt --decided-route $(FIGURES)/route_setup_$(session).txt) \
+	    $(addprefix --late-view ,$(sort $(wildcard $(LATE)/pass*/timing/*.txt))) --late-margin $(LATE_HOLD_MARGIN) \
 	    --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
@@ -389,7 +391,9 @@ endef
 # view of that step put 20 ps above its margin. The next cases give the cell
 # to the global route stage's setup step, whose view after it, less the
 # cell's 5 ps, leaves the endpoint 7 ps above its margin, and to no kept step, and then leave out one mode of one view, or the
-# cells of the worst paths. In the last case the setup step of the global
+# cells of the worst paths. A late cell then pads an endpoint that the late
+# stage's timing before its pass put above the late margin. In the last case
+# the setup step of the global
 # route stage moved the port endpoint under its margin, and the triage must
 # name the cells that it changed on the path.
 test-triage:
@@ -409,12 +413,39 @@ test-triage:
 	$(call triage_bad,setup_step,$(call TRIAGE_BAD_VIEWS,route_setupstep),port endpoint r3/SI takes hold-repair cell hold6 in the global route stage.s setup step although that step.s view without the cell gave it +15.0 ps)
 	$(call triage_bad,earlier,$(subst --before $(BAD_TRIAGE)/before_,--before $(BAD_TRIAGE)/before_held_,$(call TRIAGE_BAD_VIEWS,route_decided)),port endpoint r3/SI takes hold-repair cell hold6, which the tree stage.s database before its repair already holds)
 	$(call triage_bad,paths,$(subst --decided $(BAD_TRIAGE)/decided_func_FF.txt,--decided $(BAD_TRIAGE)/before_func_FF.txt,$(call TRIAGE_BAD_VIEWS,route_decided)),.*before_func_FF.txt: no paths section)
+	$(call triage_bad,late,$(subst after_,after_late_,$(call TRIAGE_BAD_VIEWS,route_decided)) --late-margin 7 \
+	    $(foreach mode,func shift,--late-view $(BAD_TRIAGE)/late/pass0/timing/$(mode)_FF.txt),late cell hold_late1_7 of pass 1 pads p0/D, which the late stage.s timing before that pass gave +20.0 ps in func at FF, at or above its margin of 7.0 ps)
 	python3 scripts/hold_triage.py $(call TRIAGE_BAD_VIEWS,route_moved) --run bad --port-margin 8 \
 	    > $(CHECKS)/bad/hold_triage_moved.log 2>&1 || true
 	! grep -q 'hold triage: FAIL port endpoint' $(CHECKS)/bad/hold_triage_moved.log
 	grep -q 'port cell: ``r3/SI`` takes ``hold6`` in the global route stage.s hold step; that step.s view gave it +5.0 ps in shift at FF, after +20.0 ps before the setup step; the setup step changed ``split1`` (BUFx2_ASAP7_75t_R, new), ``p0`` (SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L) on its worst path' \
 	    $(CHECKS)/bad/hold_triage_moved.log
 	echo "the hold triage failed on the bad figures as it should"
+
+# ------------------------------------------------------------------------------
+# Hold-repair area by sign-off slack
+# ------------------------------------------------------------------------------
+# Every hold cell's own delay on the final layout, timed on the SPEF view in
+# each mode and corner, and the area by class, stage and sign-off slack, with
+# the cells that a repair at HOLD_AREA_MARGIN on the routed layout could take
+# back. It reads the figures of make triage and the last sign-off run.
+
+HOLD_AREA        ?= $(CHECKS)/hold_area
+HOLD_AREA_MARGIN ?= $(LATE_HOLD_MARGIN)
+HOLD_AREA_DELAYS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(HOLD_AREA)/delays_$(mode)_$(corner).txt))
+
+$(HOLD_AREA)/delays_%.txt: $(TARGET_DB) $(TARGET_SPEF) scripts/hold_cell_delays.tcl
+	mkdir -p $(@D)
+	$(call run_hold_cell_delays,$(@:.txt=.log),TIMER_TOOL_HOOKS='$(abspath $(TIMER_TOOL_HOOKS))' \
+	    DELAYS_MODE=$(firstword $(subst _, ,$*)) DELAYS_CORNER=$(lastword $(subst _, ,$*)) \
+	    DELAYS_LIBERTY='$(call corner_liberty,$(lastword $(subst _, ,$*)))' DELAYS_DB=$(TARGET_DB) \
+	    DELAYS_LEFS='$(KIT_LEFS)' DELAYS_SPEF=$(TARGET_SPEF) DELAYS_SDC=$(call CHECK_SDC,$(firstword $(subst _, ,$*))) \
+	    DELAYS_CELLS='$(HOLD_CELLS)' DELAYS_OUT=$@)
+
+hold-area: $(HOLD_AREA_DELAYS)
+	python3 scripts/hold_area.py --figures-dir $(FIGURES) --signoff-timing $(SIGNOFF_OUT)/timing \
+	    $(addprefix --spef-delays ,$(HOLD_AREA_DELAYS)) --margin $(HOLD_AREA_MARGIN) \
+	    --out $(HOLD_AREA)/hold_area.txt --rst $(HOLD_AREA)/hold_area.rst
 
 # ------------------------------------------------------------------------------
 # Hold correlation
@@ -441,7 +472,7 @@ CORRELATION_FINAL      ?= $(CORRELATION)
 CORRELATION_RUN        ?= $(TRIAGE_RUN)
 CORRELATION_RST        ?= $(CORRELATION)/hold_correlation.rst
 CORRELATION_SIGNOFF    ?= $(SIGNOFF_OUT)/timing
-CORRELATION_CORNERS    := TT FF
+CORRELATION_CORNERS    := SS TT FF
 CORRELATION_SESSIONS   := $(foreach mode,func shift,$(foreach corner,$(CORRELATION_CORNERS),$(mode)_$(corner)))
 CORRELATION_FILES      := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_FINAL)/final_$(session).txt \
                           $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)

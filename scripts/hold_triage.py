@@ -30,6 +30,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from targets import FiguresError, read_figures, require
 
 CLASSES   = ('domain crossing', 'macro pin', 'scan hop', 'port', 'within a domain')
+STEPS     = ('tree', 'global route', 'late')
+LATE_CELL = re.compile(r'^hold_late(\d+)_')
 ROWS      = CLASSES + ('untimed',)
 SCAN_FLOP = re.compile(r'^SDF[HL]x')
 LATCH     = re.compile(r'^D[HL]Lx')
@@ -166,7 +168,15 @@ def classify(after, corners):
     return classes, bindings, misfits
 
 
-def triage(after, before, corners):
+def placing_stage(name, tree_cells):
+    """The stage that placed a hold cell: the late stage names its cells by pass, and the tree stage's cells
+    are in the global route stage's database before its repair."""
+    if LATE_CELL.match(name):
+        return 'late'
+    return 'tree' if name in tree_cells else 'global route'
+
+
+def triage(after, before, corners, tree_cells):
     reference = after[('func', 'FF')]
     areas = {name: area for name, (_, area) in reference['cells'].items()}
     buffers = {}
@@ -180,6 +190,7 @@ def triage(after, before, corners):
 
     sessions = [(mode, corner) for mode in MODES for corner in corners]
     rows = {name: {'endpoints': 0, 'buffers': set(), 'area': 0.0, 'lowest': None, 'worst_endpoint': '',
+                   'stages': {stage: [set(), 0.0] for stage in STEPS},
                    'worst': {(stage, mode, corner): None for stage in STAGES for mode, corner in sessions}}
             for name in ROWS}
     classes, bindings, misfits = classify(after, corners)
@@ -203,10 +214,13 @@ def triage(after, before, corners):
         if not reached:
             unreached.append(name)
             continue
+        stage = placing_stage(name, tree_cells)
         for endpoint in reached:
             row = rows[classes[endpoint]]
             row['area'] += areas[name] / len(reached)
             row['buffers'].add(name)
+            row['stages'][stage][0].add(name)
+            row['stages'][stage][1] += areas[name] / len(reached)
     return rows, sessions, misfits, unreached, sum(areas[name] for name in buffers), classes, buffers
 
 
@@ -246,7 +260,8 @@ def judge_port_cells(classes, buffers, margin, views):
              ('global route stage\'s hold step', None, route_decided, route_before, False)]
     earlier = first_cells(tree_before)
     for endpoint in sorted(endpoint for endpoint, name in classes.items() if name == 'port'):
-        for cell in sorted(name for name, reached in buffers.items() if endpoint in reached):
+        for cell in sorted(name for name, reached in buffers.items() if endpoint in reached
+                           and not LATE_CELL.match(name)):
             if cell in earlier:
                 failures.append(f'port endpoint {endpoint} takes hold-repair cell {cell}, which the tree stage\'s '
                                 f'database before its repair already holds, so no kept view shows what placed it')
@@ -283,6 +298,62 @@ def judge_port_cells(classes, buffers, margin, views):
                          + (', '.join(changed) if changed else 'no cell') + ' on its worst path')
             notes.append(note)
     return failures, notes
+
+
+def judge_late_cells(buffers, late_views, margin):
+    """Each cell of the late stage, judged against that stage's timing before the pass that placed it, in
+    every mode and corner. A cell whose endpoints that timing put at or above the late margin fails."""
+    failures = []
+    notes = []
+    for cell in sorted(buffers):
+        match = LATE_CELL.match(cell)
+        if not match:
+            continue
+        number = int(match.group(1))
+        views = late_views.get(number - 1)
+        if views is None:
+            failures.append(f'late cell {cell} of pass {number} has no timing of the late stage before its pass')
+            continue
+        lows = []
+        for endpoint in buffers[cell]:
+            slacks = [(figures['endpoints'][endpoint]['slack'], key) for key, figures in views.items()
+                      if endpoint in figures['endpoints'] and figures['endpoints'][endpoint]['slack'] is not None]
+            if not slacks:
+                failures.append(f'late cell {cell} reaches {endpoint}, which the late stage\'s timing before pass '
+                                f'{number} leaves untimed')
+                continue
+            lows.append(min(slacks) + (endpoint,))
+        if not lows:
+            continue
+        slack, (mode, corner), endpoint = min(lows)
+        if slack >= margin:
+            failures.append(f'late cell {cell} of pass {number} pads {endpoint}, which the late stage\'s timing '
+                            f'before that pass gave {slack:+.1f} ps in {mode} at {corner}, at or above its margin '
+                            f'of {margin:.1f} ps')
+        else:
+            notes.append((cell, number, endpoint, slack, mode, corner))
+    return failures, notes
+
+
+def read_late_views(paths, sessions):
+    """The late stage's timing before each pass, by pass, each file in the folder of its pass."""
+    views = {}
+    for path in paths:
+        match = re.search(r'pass(\d+)', os.path.basename(os.path.dirname(os.path.dirname(os.path.abspath(path)))))
+        if not match:
+            raise FiguresError(f'{path} lies in no folder of a late pass')
+        figures = read_figures(path)
+        require(figures, 'endpoints')
+        key = (figures['mode'], figures['corner'])
+        number = int(match.group(1))
+        if key in views.setdefault(number, {}):
+            raise FiguresError(f'two sets of late figures of pass {number} for {key[0]} at {key[1]}')
+        views[number][key] = figures
+    for number, found in views.items():
+        for mode, corner in sessions:
+            if (mode, corner) not in found:
+                raise FiguresError(f'no late figures of pass {number} for {mode} at {corner}')
+    return views
 
 
 # ------------------------------------------------------------------------------
@@ -359,7 +430,40 @@ def rst_table(rows, sessions, total_area):
     return lines
 
 
-def rst_text(rows, sessions, total_area, buffer_count, run, after, before, port_notes, port_margin):
+def stage_cells(rows):
+    """Cells and area that each stage placed, by class."""
+    header = ['Class'] + [f'{stage.capitalize()} {what}' for stage in STEPS for what in ('cells', 'um2')]
+    body = []
+    totals = {stage: [0, 0.0] for stage in STEPS}
+    for name in ROWS:
+        line = [name]
+        for stage in STEPS:
+            cells, area = rows[name]['stages'][stage]
+            line += [f'{len(cells):,}', f'{area:.1f}']
+        body.append(line)
+    every = {stage: set() for stage in STEPS}
+    for name in ROWS:
+        for stage in STEPS:
+            every[stage] |= rows[name]['stages'][stage][0]
+            totals[stage][1] += rows[name]['stages'][stage][1]
+    body.append(['all'] + [text for stage in STEPS for text in (f'{len(every[stage]):,}', f'{totals[stage][1]:.1f}')])
+    return header, body
+
+
+def stage_lines(rows, rst):
+    header, body = stage_cells(rows)
+    widths = [max(len(line[column]) for line in [header] + body) for column in range(len(header))]
+    if rst:
+        border = '  '.join('=' * width for width in widths)
+        lines = [border, '  '.join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), border]
+        lines += ['  '.join(cell.ljust(width) for cell, width in zip(line, widths)).rstrip() for line in body]
+        return lines + [border]
+    return ['  '.join(cell.ljust(width) if index == 0 else cell.rjust(width)
+                      for index, (cell, width) in enumerate(zip(line, widths))).rstrip() for line in [header] + body]
+
+
+def rst_text(rows, sessions, total_area, buffer_count, run, after, before, port_notes, port_margin, late_notes,
+             late_margin):
     reference = after[('func', 'FF')]
     before_database = next(iter(before.values()))['database']
     endpoints = sum(row['endpoints'] for row in rows.values())
@@ -375,6 +479,23 @@ def rst_text(rows, sessions, total_area, buffer_count, run, after, before, port_
              '.. ' + '-' * 77, '']
     lines += textwrap.wrap(introduction, 100) + ['']
     lines += rst_table(rows, sessions, total_area)
+    lines += ['', 'The cells and area that each stage placed in each class are given below. The late stage repairs '
+              'hold on the', 'routed layout, timed on sign-off\'s extraction.', '']
+    lines += stage_lines(rows, True)
+    if late_notes:
+        lines += [''] + textwrap.wrap(
+            f'Each cell of the late stage is judged against that stage\'s timing before the pass that placed it, '
+            f'in both modes at every corner, against its margin of {late_margin:.1f} ps. The lowest endpoint '
+            f'of each pass is listed below.', 100) + ['']
+        lowest = {}
+        for cell, number, endpoint, slack, mode, corner in late_notes:
+            if number not in lowest or slack < lowest[number][3]:
+                lowest[number] = (cell, number, endpoint, slack, mode, corner)
+        for number in sorted(lowest):
+            cell, _, endpoint, slack, mode, corner = lowest[number]
+            count = sum(1 for note in late_notes if note[1] == number)
+            lines.append(f'* pass {number}: {count} cells, lowest ``{endpoint}`` at {slack:+.1f} ps in {mode} at '
+                         f'{corner} (``{cell}``)')
     lines += ['', 'The worst endpoint of each class after repair is listed below.', '']
     for name in CLASSES:
         if rows[name]['worst_endpoint']:
@@ -426,6 +547,9 @@ def main():
     parser.add_argument('--decided-route', action='append', required=True,
                         help='figures of the global route stage between its setup and its hold repair, one mode and '
                              'corner, for the same endpoints, with the cells of each worst path')
+    parser.add_argument('--late-view', action='append', default=[],
+                        help='the late stage\'s timing before a pass, one mode and corner, in the folder of its pass')
+    parser.add_argument('--late-margin', type=float, help='hold margin of the late stage in ps')
     parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--port-margin', type=float, required=True,
                         help='hold repair margin of the port class in ps, above which no port endpoint may take a cell')
@@ -445,15 +569,23 @@ def main():
         check_sessions(after, decided_route, 'between the global route stage\'s setup and hold repair')
         for figures in list(decided.values()) + list(decided_route.values()):
             require(figures, 'paths')
-        rows, sessions, misfits, unreached, total_area, classes, buffers = triage(after, before, corners)
+        tree_cells = next(iter(before_route.values()))['cells']
+        rows, sessions, misfits, unreached, total_area, classes, buffers = triage(after, before, corners, tree_cells)
         port_failures, port_notes = judge_port_cells(classes, buffers, arguments.port_margin,
                                                      {'tree': (before, decided), 'route': (before_route, decided_route)})
+        late_cells = [name for name in buffers if LATE_CELL.match(name)]
+        if late_cells and arguments.late_margin is None:
+            raise FiguresError(f'{len(late_cells)} late cells and no late margin to judge them by')
+        late_views = read_late_views(arguments.late_view, sessions)
+        late_failures, late_notes = judge_late_cells(buffers, late_views, arguments.late_margin or 0.0)
     except FiguresError as error:
         print(f'hold triage: FAIL {error}')
         return 1
 
     buffer_count = len(after[('func', 'FF')]['buffers'])
     lines = text_table(rows, sessions, total_area, buffer_count)
+    lines.append('')
+    lines += stage_lines(rows, False)
     lines.append('')
     lines.append('Worst hold slack in ps before and after repair. A buffer that feeds several endpoints is shared '
                  'out between their classes.')
@@ -468,7 +600,8 @@ def main():
     if arguments.rst:
         with open(arguments.rst, 'w') as handle:
             handle.write('\n'.join(rst_text(rows, sessions, total_area, buffer_count, arguments.run, after,
-                                            before, port_notes, arguments.port_margin)) + '\n')
+                                            before, port_notes, arguments.port_margin, late_notes,
+                                            arguments.late_margin or 0.0)) + '\n')
 
     failures = []
     for endpoint, start, matches in misfits:
@@ -484,7 +617,7 @@ def main():
     if unreached:
         failures.append(f'{len(unreached)} hold-repair cells reach no classed endpoint, such as {unreached[0]}')
 
-    failures += port_failures
+    failures += port_failures + late_failures
     for failure in failures:
         print(f'hold triage: FAIL {failure}')
     print(f"hold triage: {'FAIL' if failures else 'PASS'}, {buffer_count} hold-repair cells, "

@@ -89,7 +89,7 @@ def number(text, path, line):
 def read_figures(path):
     """One timer session's figures: areas, cells, clock sinks, hold buffers and endpoints."""
     figures = {'path': path, 'sections': set(), 'categories': {}, 'macros': {}, 'cells': {}, 'sinks': [],
-               'buffers': {}, 'endpoints': {}, 'paths': {}, 'delays': {}}
+               'buffers': {}, 'endpoints': {}, 'paths': {}, 'delays': {}, 'setup': {}, 'setup_paths': {}}
     section = None
     done = False
     try:
@@ -143,6 +143,10 @@ def read_figures(path):
                 if len(words) - 2 != len(figures['paths'].get(words[1], ())):
                     raise FiguresError(f'{path} line {count}: the delays of {words[1]} do not match its cells')
                 figures['delays'][words[1]] = [number(word, path, count) for word in words[2:]]
+            elif section == 'setup' and key == 'setup' and len(words) == 3:
+                figures['setup'][words[1]] = number(words[2], path, count)
+            elif section == 'setup' and key == 'setup_path' and len(words) >= 3:
+                figures['setup_paths'][words[1]] = words[2:]
             else:
                 raise FiguresError(f'{path} line {count}: cannot read "{line.strip()[:80]}"')
     if not done:

@@ -359,5 +359,49 @@ if {$every_endpoint} {
     }
 }
 
+# ------------------------------------------------------------------------------
+# Setup of every endpoint
+# ------------------------------------------------------------------------------
+# On request, each endpoint's worst setup slack, with the cells of the worst
+# path where the slack is under FIGURES_SETUP ps, for the setup guard of the
+# late hold repair.
+
+if {[info exists ::env(FIGURES_SETUP)] && $::env(FIGURES_SETUP) ne ""} {
+    puts $out "section setup"
+    array unset late
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000000 -endpoint_path_count 1] {
+        set name [get_full_name [get_property $path endpoint]]
+        set slack [get_property $path slack]
+        if {[info exists late($name)] && [lindex $late($name) 0] <= $slack} {
+            continue
+        }
+        set cells {}
+        if {$slack < $::env(FIGURES_SETUP)} {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin is_port]} {
+                    continue
+                }
+                set cell [get_full_name [get_cells -of_objects $pin]]
+                if {[lindex $cells end] ne $cell} {
+                    lappend cells $cell
+                }
+            }
+        }
+        set late($name) [list $slack $cells]
+    }
+    if {![array size late]} {
+        error "timing figures: no endpoint has a setup path"
+    }
+    foreach name [lsort [array names late]] {
+        lassign $late($name) slack cells
+        puts $out [format "setup %s %.3f" $name $slack]
+        if {[llength $cells]} {
+            puts $out "setup_path $name [join $cells " "]"
+        }
+    }
+    puts $out "end setup"
+}
+
 puts $out "done"
 close $out
