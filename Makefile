@@ -9,6 +9,7 @@ SHELL       := /bin/bash
 # chooses the configuration and names its sign-off level.
 DESIGN         := bijapur_gfp
 include flow/levels.mk
+include flow/late.mk
 BUILD          ?= $(LEVEL_BUILD)
 RTL            ?= $(sort $(wildcard rtl/*.sv))
 FUNC_SDC       := constraints/$(DESIGN)_func.sdc
@@ -27,7 +28,7 @@ include scripts/checks.mk
 
 .PHONY: final-picture signoff own-scripts views test-views check-spef-view view-correlation port-delays test-port-delays \
         test-layer-rc
-.PHONY: all synth floorplan place cts global-route route trim final ci bench check-flow check-floorplan test-check-floorplan \
+.PHONY: all synth floorplan place cts global-route route trim late late-passes final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
         clean FORCE
 .DELETE_ON_ERROR:
@@ -79,7 +80,7 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN).def
 
 $(eval $(call content_stamp,floorplan,$(NETLIST) flow/floorplan.py flow/config.mk flow/scan_swap.tcl \
     flow/pdn.tcl flow/layer_rc.tcl $(LAYOUT_SDC),$(KIT_LEFS) $(FLOW_DONT_USE) $(LEVEL_OUTLINE) \
-    $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
+    $(REGISTER_HOLD_UNCERTAINTY) $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
 
 floorplan: $(FLOORPLAN_DEF)
 
@@ -146,8 +147,9 @@ define STAGE_REPORT
 endef
 
 $(eval $(call content_stamp,cts,$(PLACE_DEF) flow/clock.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_procs.tcl \
-    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
-    $(HOLD_SLACK_MARGIN)))
+    flow/scan_restitch.tcl flow/scan_procs.tcl flow/repair_split.tcl flow/port_slacks.tcl $(FLOW_TOOL_HOOKS) \
+    $(TIMER_TOOL_HOOKS) $(LAYOUT_SDC),$(FLOW_DONT_USE) $(CTS_TOOL_ARGS) \
+    $(HOLD_SLACK_MARGIN) $(REGISTER_HOLD_UNCERTAINTY) $(LATE_SETUP_GUARD) $(LATE_CELL_DELAY)))
 
 cts: $(BUILD)/cts/timing.rpt
 
@@ -168,8 +170,10 @@ $(BUILD)/cts/timing.rpt: $(CTS_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 CTS_FILES := $(PLACE_FILES) 4_cts.odb 4_cts.sdc
 GRT_ODB   := $(ORFS_RESULTS)/5_1_grt.odb
 
-$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl $(FLOW_TOOL_HOOKS) $(LAYOUT_SDC),\
-    $(FLOW_DONT_USE) $(HOLD_SLACK_MARGIN) $(CROSSING_HOLD_UNCERTAINTY) $(MACRO_HOLD_UNCERTAINTY)))
+$(eval $(call content_stamp,grt,$(CTS_ODB) flow/route.mk flow/grt_prepare.tcl flow/repair_split.tcl flow/port_slacks.tcl \
+    $(FLOW_TOOL_HOOKS) $(TIMER_TOOL_HOOKS) $(LAYOUT_SDC),\
+    $(FLOW_DONT_USE) $(HOLD_SLACK_MARGIN) $(REGISTER_HOLD_UNCERTAINTY) $(CROSSING_HOLD_UNCERTAINTY) \
+    $(MACRO_HOLD_UNCERTAINTY) $(LATE_SETUP_GUARD) $(LATE_CELL_DELAY)))
 
 global-route: $(BUILD)/grt/timing.rpt
 
@@ -210,7 +214,7 @@ $(BUILD)/route/timing.rpt: $(ROUTE_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 # Clock trim: threshold swaps of clock cells on the routed database
 # ------------------------------------------------------------------------------
 
-TRIM_ODB := $(ORFS_RESULTS)/5_route.odb
+TRIM_ODB := $(BUILD)/trim/trimmed.odb
 
 $(eval $(call content_stamp,trim,$(ROUTE_ODB) flow/clock_trim.tcl flow/clock_procs.tcl flow/layer_rc.tcl $(LAYOUT_SDC),))
 
@@ -218,7 +222,7 @@ trim: $(BUILD)/trim/timing.rpt
 
 $(TRIM_ODB): $(STAMPS)/trim.sha
 	mkdir -p $(BUILD)/trim
-	rm -f $(STAMPS)/final.sha
+	rm -f $(STAMPS)/late.sha
 	$(call run_layout,flow/clock_trim.tcl,$(BUILD)/trim/clock_trim.log,TRIM_IN=$(ROUTE_ODB) TRIM_OUT=$@ \
 	    TRIM_SDC=$(FLOW_SDC) TRIM_REPORT=$(BUILD)/trim/clock_trim.rpt TRIM_SLOW_LIBERTY='$(SLOW_LIBERTY)' \
 	    TRIM_FAST_LIBERTY='$(FAST_LIBERTY)' PLATFORM_DIR=$(KIT))
@@ -229,6 +233,47 @@ $(BUILD)/trim/timing.rpt: $(TRIM_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 	cat $@
 
 # ------------------------------------------------------------------------------
+# Late hold repair on the routed layout, after the trim that moves the trees
+# ------------------------------------------------------------------------------
+# Each pass extracts the layout as sign-off does, times both modes at SS, TT
+# and FF with sign-off's constraints, and puts at most one cell in front of
+# each endpoint under the margin (specification, section 10.2). The passes'
+# databases, extractions and timing stay in $(LATE), from which a stopped run
+# goes on; a change of the stage's inputs starts it afresh.
+
+# The extractor is OpenROAD's own, which sign-off runs, with the same rules
+# and via resistances, as for the SPEF view. The layout tool's extractor gave
+# the nets 1.17 times sign-off's capacitance at the median.
+EXTRACTOR   ?= openroad
+LATE        := $(BUILD)/late
+LATE_ODB    := $(ORFS_RESULTS)/5_route.odb
+LATE_INPUTS := flow/hold_late.py flow/hold_late_eco.tcl flow/write_views.tcl flow/view_spef.tcl \
+               $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
+               scripts/timing_figures.tcl scripts/targets.py $(TIMER_TOOL_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(eval $(call content_stamp,late,$(TRIM_ODB) $(LATE_INPUTS),$(LATE_HOLD_MARGIN) $(LATE_SETUP_GUARD) \
+    $(LATE_CELL_DELAY) $(LATE_HOLD_LIMIT) $(LATE_HOLD_PASSES) $(LATE_HOLD_CELL) $(KIT_LEFS) $(EXTRACTOR)))
+
+late: $(LATE_ODB)
+
+$(LATE_ODB): $(STAMPS)/late.sha
+	if ! cmp -s $< $(LATE)/inputs.sha; then rm -rf $(LATE) && mkdir -p $(LATE) && cp $< $(LATE)/inputs.sha; fi
+	rm -f $(STAMPS)/final.sha
+	$(MAKE) --no-print-directory late-passes
+
+# The passes alone, which go on from the last one kept
+late-passes:
+	python3 flow/hold_late.py --input $(TRIM_ODB) --output $(LATE_ODB) --work $(LATE) \
+	    --layout '$(LATE_LAYOUT_COMMAND)' --session '$(LATE_TIMER_COMMAND)' \
+	    --extractor '$(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit' \
+	    --lefs '$(KIT_LEFS)' --platform $(KIT) --timer-hooks '$(abspath $(TIMER_TOOL_HOOKS))' \
+	    --liberty 'SS=$(SLOW_LIBERTY)' --liberty 'TT=$(TYPICAL_LIBERTY)' --liberty 'FF=$(FAST_LIBERTY)' \
+	    --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --margin $(LATE_HOLD_MARGIN) --guard $(LATE_SETUP_GUARD) \
+	    --delay $(LATE_CELL_DELAY) --floor $(HOLD_FLOOR) --limit $(LATE_HOLD_LIMIT) --passes $(LATE_HOLD_PASSES) \
+	    --cell $(LATE_HOLD_CELL) | tee $(LATE)/late_hold.log
+	cat $(LATE)/late_hold.rpt
+
+# ------------------------------------------------------------------------------
 # Final database, DEF, netlist and GDS for sign-off
 # ------------------------------------------------------------------------------
 
@@ -237,7 +282,7 @@ FINAL_ODB   := $(ORFS_RESULTS)/6_final.odb
 FINAL_DEF   := $(BUILD)/final/$(DESIGN).def
 FINAL_GDS   := $(BUILD)/final/$(DESIGN).gds
 
-$(eval $(call content_stamp,final,$(TRIM_ODB) flow/final_prepare.tcl,))
+$(eval $(call content_stamp,final,$(LATE_ODB) flow/final_prepare.tcl,))
 
 final: $(FINAL_DEF) $(FINAL_GDS)
 
@@ -297,12 +342,7 @@ $(VIEW_NETLIST): $(STAMPS)/views-netlist.sha
 	mkdir -p $(VIEW_LOGS)
 	$(call view_session,flow/view_netlist.tcl,$(VIEW_LOGS)/netlist.log,VIEW_OUT=$@)
 
-# The parasitics come from OpenROAD's own extractor, which sign-off runs, with
-# the same rules and via resistances, so that the view is the extraction that
-# sign-off timed. The layout tool's extractor gave the nets 1.17 times
-# sign-off's capacitance at the median.
-EXTRACTOR ?= openroad
-
+# The SPEF view comes from the extractor of the late hold stage's passes.
 $(eval $(call content_stamp,views-spef,$(FINAL_DEF) flow/view_spef.tcl $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules,\
     $(KIT_LEFS) $(EXTRACTOR)))
 

@@ -20,22 +20,31 @@ LEVEL_CASES   := tests/cases
 # Frozen with the RTL at 41d25bd: width and height of the die, um.
 LEVEL_OUTLINE := 198.288 165.240
 # Hold repair margins, ps: the shared margin over the 10 ps hold uncertainty,
-# and the hold uncertainty at the crossings' and macros' capture clock pins in
-# the flow (specification, section 10.2, run route-17). The crossings need no
-# more than the shared margin here.
+# which output ports and setup-critical registers keep, and the hold
+# uncertainty at the registers', crossings' and macros' capture clock pins in
+# the flow (specification, section 10.2). The late repair's margin and setup
+# guard follow.
 export HOLD_SLACK_MARGIN         := 16
-export CROSSING_HOLD_UNCERTAINTY := 10.0
-export MACRO_HOLD_UNCERTAINTY    := 15.0
+export REGISTER_HOLD_UNCERTAINTY := 4.0
+export CROSSING_HOLD_UNCERTAINTY := 5.0
+export MACRO_HOLD_UNCERTAINTY    := 11.0
+export LATE_HOLD_MARGIN          := 7
+export LATE_SETUP_GUARD          := 4
+export LATE_HOLD_LIMIT           := 500
 else ifeq ($(LEVEL),bijapur_gfp_c12)
 DESIGN_JSON   := designs/bijapur_gfp_c12.json
 LEVEL_BUILD   := build/c12/flow
 LEVEL_CASES   := tests/cases_c12
 # Frozen with the RTL at the twelve-client freeze: width and height, um.
 LEVEL_OUTLINE := 212.868 177.390
-# Hold repair margins as above, from run c12-route-3.
+# Hold repair margins as above.
 export HOLD_SLACK_MARGIN         := 14
-export CROSSING_HOLD_UNCERTAINTY := 11.0
-export MACRO_HOLD_UNCERTAINTY    := 20.0
+export REGISTER_HOLD_UNCERTAINTY := 7.0
+export CROSSING_HOLD_UNCERTAINTY := 12.0
+export MACRO_HOLD_UNCERTAINTY    := 11.0
+export LATE_HOLD_MARGIN          := 7
+export LATE_SETUP_GUARD          := 5
+export LATE_HOLD_LIMIT           := 500
 else
 $(error LEVEL is $(LEVEL), not one of $(LEVELS))
 endif

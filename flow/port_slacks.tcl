@@ -15,12 +15,18 @@
 #   PORT_SLACKS_PARASITICS   placement or global_routing
 #   PORT_SLACKS_OUT          written as lines "port NAME SLACK", slack in ps
 #   LAYER_PARASITICS_FILE    the layers' resistance and capacitance
+#   TIMER_TOOL_HOOKS         the timer's settings, as the triage's sessions source them
 
 foreach name {PORT_SLACKS_DB PORT_SLACKS_LIBS PORT_SLACKS_SDC PORT_SLACKS_PARASITICS PORT_SLACKS_OUT
-              LAYER_PARASITICS_FILE} {
+              LAYER_PARASITICS_FILE TIMER_TOOL_HOOKS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         error "port slacks: $name is not set"
     }
+}
+
+# The timer as the triage's sessions set it
+foreach hook $::env(TIMER_TOOL_HOOKS) {
+    source $hook
 }
 foreach file $::env(PORT_SLACKS_LIBS) {
     read_liberty $file

@@ -181,6 +181,31 @@ proc ::repair_port_take_back {earlier slacks} {
     }
 }
 
+# Registers whose setup path could not take a late hold cell keep the shared
+# margin in the hold step. The threshold allows 20 ps between this stage's
+# wire estimate and the routed layout.
+proc ::repair_setup_critical {} {
+    set threshold [expr {$::env(LATE_SETUP_GUARD) + $::env(LATE_CELL_DELAY) + 20.0}]
+    set clocks {}
+    foreach path [find_timing_paths -path_delay max -slack_max $threshold -group_path_count 1000000 \
+                      -endpoint_path_count 1] {
+        set endpoint [get_property $path endpoint]
+        if {[get_property $endpoint is_port]} {
+            continue
+        }
+        set clock [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+        if {$clock ne ""} {
+            dict set clocks [get_full_name $clock] 1
+        }
+    }
+    set file $::env(RESULTS_DIR)/[file rootname $::repair_setup_db]_critical.txt
+    set stream [open $file w]
+    puts $stream [join [lsort [dict keys $clocks]] "\n"]
+    close $stream
+    puts "repair: [dict size $clocks] registers under $threshold ps of setup slack keep the shared hold margin"
+    return $file
+}
+
 if {[info commands ::joint_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::joint_repair_timing_helper
     proc ::repair_timing_helper {args} {
@@ -201,6 +226,7 @@ if {[info commands ::joint_repair_timing_helper] eq ""} {
             remove_buffers {*}$added
         }
         write_db $::env(RESULTS_DIR)/$::repair_setup_db
+        set ::env(HOLD_SETUP_CRITICAL) [::repair_setup_critical]
 
         # Hold in each sign-off mode and corner. The first mode named takes
         # the flow's own scenes, one a corner, and its constraints go until
