@@ -1016,11 +1016,11 @@ Untimed           none in either mode at the triage's corners, such as at a scan
 
 Every hold-repaired endpoint must fall in exactly one class, and the triage fails on an endpoint
 that matches none or two. For each class it gives the count of endpoints, the worst hold slack
-before and after repair in both modes at SS and FF, the corners at which the flow repairs hold,
-and the area of the hold cells, a cell that reaches several classes being shared out between
-them. The slack before repair is taken on the tree stage's database just ahead of its repair,
-which the flow keeps for this purpose, with placement parasitics. The slack after repair is taken
-on the final layout with extracted parasitics. Each repairing stage resizes cells for setup first
+before and after repair in both modes at SS, TT and FF, the cells and area that each of the three
+repairs placed, and the area of all hold cells, a cell that reaches several classes being shared
+out between them. The slack before repair is taken on the tree stage's database just ahead of its
+repair, which the flow keeps for this purpose, with placement parasitics. The slack after repair
+is taken on the final layout with the SPEF view, sign-off's own extraction. Each repairing stage resizes cells for setup first
 and pads hold after, as two steps, and keeps its database before the first and between them. The
 setup step of the layout tool also pads hold in its own view of both modes at once, whatever
 margin it is given, so the flow takes the setup step's hold cells out again before it writes the
@@ -1035,78 +1035,109 @@ between the steps, for a cell of a setup step the database after that step, less
 the cell adds to the endpoint's worst path. The first kept database that holds a cell tells its step, and a cell that the tree stage
 already holds before its repair fails. A cell fails the triage if that view put the endpoint above
 the port margin. Where the endpoint was above the margin before the setup step and under it
-after, the triage names the cells that the setup step changed on its worst path.
+after, the triage names the cells that the setup step changed on its worst path. Every cell of
+the late stage, in any class, is judged against that stage's timing before the pass that placed
+it, in both modes at SS, TT and FF, and fails where that timing put each of its endpoints at or
+above the late margin.
 
-The flow repairs hold twice, in the tree stage on placement estimates and in the global route
-stage on global routes, and each repair aims at a margin past the 10 ps hold uncertainty. A class
-whose endpoints lose more slack between the repair and sign-off needs a larger margin. The shared
-margin (``HOLD_SLACK_MARGIN``) covers the endpoints within a domain, the scan hops and the ports,
-since a flop's D and SI inputs share its clock pin. The domain crossings and the macro pins get
-more as hold uncertainty at their capture clock pins, in the flow's constraints alone: the
-synchronizers' first stages and the APB bridge's held registers (``CROSSING_HOLD_UNCERTAINTY``),
-and the macros' clock pins (``MACRO_HOLD_UNCERTAINTY``). Their margin is the shared margin plus
-that uncertainty less 10 ps.
+The flow repairs hold three times: in the tree stage on placement estimates, in the global route
+stage on global routes, and in the late stage on the routed layout after the clock trim, which
+moves the trees. The late stage times sign-off's own extraction with the timer set to sign-off's
+delay model, so that its margin need cover only the small difference between the two timers. The
+two early repairs aim at margins past the 10 ps hold uncertainty that leave most endpoints above
+the late margin at sign-off, and the late stage pads those that are not.
 
-Each repair sizes for setup first with the flow's constraints, which time both modes at once with
-``test_mode`` and ``scan_en`` free. Hold is then repaired with each mode's own sign-off
+Each early repair sizes for setup first with the flow's constraints, which time both modes at once
+with ``test_mode`` and ``scan_en`` free. Hold is then repaired with each mode's own sign-off
 constraints and the class margins, in a mode per corner, because with both modes in one set every
 clock mux and scan flop takes the slowest of its conditional arcs. Hold paths that do not share
 those cells, from the ports and between trees in ``shift``, then read up to 3 ps worse than in
 either mode, and the repair padded endpoints that sign-off puts above their margin.
 
-The loss is measured by the hold correlation, endpoint by endpoint, from the global route stage's
-repaired view to sign-off's own slack, in both modes at TT and FF. Every endpoint with a hold
-path is timed, repaired or not, and an endpoint is counted where either repair view leaves its
-slack less than 20 ps above its class's margin. The margin of a class is the largest loss of the
-endpoints that the global route view leaves that near, plus 5 ps, rounded up to the whole
-picosecond, so that every class signs off above release 1.0's worst hold slack of +4.2 ps.
+The early margins are set in the flow's constraints alone. The shared margin
+(``HOLD_SLACK_MARGIN``) is kept by the output ports, which the late stage leaves to the early
+repairs, and by the registers whose setup could not take a late cell. Each repairing stage lists
+the registers with less setup slack in its own view than the late stage's setup guard plus 45 ps,
+the delay that a late cell is taken to add at SS (25 ps) and 20 ps for the difference between the
+stage's wire estimate and the routed layout. Those registers keep the clock's hold uncertainty.
+Every other register takes ``REGISTER_HOLD_UNCERTAINTY`` at its clock pin, the synchronizers' first
+stages and the APB bridge's held registers ``CROSSING_HOLD_UNCERTAINTY``, and the macros' clock
+pins ``MACRO_HOLD_UNCERTAINTY``. A class's margin is the shared margin plus that uncertainty less
+10 ps.
 
-The losses of each configuration's own layout are given below, route-17 at eight clients and
-c12-route-3 at twelve, both built at 8168fce. Near is the count of endpoints that the global
-route view left near the margin, and Now the margin that the flow's settings gave that run.
+The loss of an endpoint is its slack in a view less sign-off's own slack. It is measured by the
+hold correlation, endpoint by endpoint, in both modes at SS, TT and FF, from both early repair
+views and from the late stage's final view, which times the final layout as the late stage does.
+Every endpoint with a hold path is timed, repaired or not, and an endpoint is counted where either
+early view leaves its slack less than 20 ps above its class's margin. Each early margin is the late
+margin plus the 90th percentile at FF of the loss from the global route view of the class's
+endpoints near it, rounded up to the whole picosecond, so that about one in ten of them is left to
+the late stage. The losses below were measured by ``make correlation`` on release 1.2's layouts
+(45fe4da), whose margins set the window.
 
-================  ======  ========  ======  ===  ======  ========  ======  ===
-\                 Eight clients (route-17)       Twelve clients (c12-route-3)
-----------------  -----------------------------  -----------------------------
-Class             Near    Loss, ps  Margin  Now  Near    Loss, ps  Margin  Now
-================  ======  ========  ======  ===  ======  ========  ======  ===
-Within a domain   675     10.3      16      9    1,499   8.9       14      9
-Scan hop          10,980  7.1       13      9    17,076  5.6       11      9
-Port              184     8.1       14      9    182     5.5       11      9
-Domain crossing   210     6.2       12      13   478     9.1       15      20
-Macro pin         265     15.1      21      22   495     18.9      24      22
-================  ======  ========  ======  ===  ======  ========  ======  ===
+================  ======  =========  ========  ======  ======  =========  ========  ======
+\                 Eight clients                        Twelve clients
+----------------  -----------------------------------  -----------------------------------
+Class             Near    P90, ps    Max, ps   Margin  Near    P90, ps    Max, ps   Margin
+================  ======  =========  ========  ======  ======  =========  ========  ======
+Within a domain   1,893   2.8        14.8      10      1,893   3.6        16.7      11
+Scan hop          13,389  1.5        8.0       10      18,119  1.1        9.3       11
+Domain crossing   352     3.9        7.2       11      472     8.3        12.6      16
+Macro pin         640     9.3        14.6      17      673     7.1        13.5      15
+Port              240     2.9        8.1       16      368     3.6        7.3       14
+================  ======  =========  ========  ======  ======  =========  ========  ======
 
-The flow's settings, given below per configuration in ps, carry the rule's margins, each class's
-margin in brackets. The shared margin is the largest of its three classes, and the crossings of
-the eight-client configuration need no more than it, so their hold uncertainty stays at 10 ps.
+The registers' margin serves the endpoints within a domain and the scan hops alike, since a flop's
+D and SI inputs share its clock pin, and takes the larger of their two. The port class keeps the
+shared margin, since output ports, which the late stage does not time, fall in it. The flow's
+settings, given below per configuration in ps, carry these margins, each class's margin in
+brackets.
 
 ===============================  ================  ========  ========
 Setting (levels.mk)              Classes           8         12
 ===============================  ================  ========  ========
-``HOLD_SLACK_MARGIN``            within a domain,  16        14
-                                 scan hop, port
-``CROSSING_HOLD_UNCERTAINTY``    domain crossing   10 (16)   11 (15)
-``MACRO_HOLD_UNCERTAINTY``       macro pin         15 (21)   20 (24)
+``HOLD_SLACK_MARGIN``            port, and         16        14
+                                 setup-critical
+                                 registers
+``REGISTER_HOLD_UNCERTAINTY``    within a domain,  4 (10)    7 (11)
+                                 scan hop
+``CROSSING_HOLD_UNCERTAINTY``    domain crossing   5 (11)    12 (16)
+``MACRO_HOLD_UNCERTAINTY``       macro pin         11 (17)   11 (15)
+``LATE_HOLD_MARGIN``             late stage        7         7
+``LATE_SETUP_GUARD``             late stage        4         5
+``LATE_HOLD_LIMIT``              late stage        500       500
 ===============================  ================  ========  ========
 
-Every endpoint near the margin signed off with at least +7.4 ps at eight clients and +6.1 ps at
-twelve, so the shortfalls above are of the rule's 5 ps cushion, not of hold. The crossing margin
-of the twelve-client configuration had rested on one crossing that no repair touched, which lost
-13.7 ps in run c12-route-1. In c12-route-3 the 478 crossings near the margin lose at most 9.1 ps.
-A crossing outside the synchronizers and the APB bridge takes the shared margin, and the 71 that
-the global route view leaves within 20 ps of it lose at most 7.3 ps. Endpoints that only the tree view leaves near the margin are reported beside the
-rule and not counted in it. They lose up to 29 ps from the global route view, most of all the
-staging macros' write data, whose clock pin the clock trim delays after both repairs (section
-10.1). That view puts every one of them that loses more than 10 ps 21 to 44 ps above its margin,
-and none signs off below +15.0 ps. The clock gates' enable pins match no class and are counted
-apart, and none of them comes near the margin.
+The late stage works in passes on the routed database. Each pass extracts the layout with
+sign-off's extractor, rules and via resistances, as the SPEF view is made, and times each mode
+with its own sign-off constraints at SS, TT and FF, one mode and corner a session. Every register
+or macro input pin whose worst hold slack over those sessions is under the late margin takes one
+buffer (``BUFx2_ASAP7_75t_R``) in front of it in that pass. The buffer is placed at the endpoint's
+cell with every other cell locked, the fillers are taken out where it goes and laid again, and the
+changed nets are routed incrementally. A pass fails on any router violation or wiring fault. The
+next pass extracts and times again, so a cell that is not enough gets another in a later pass,
+up to six passes. The late stage's setup guard is the layout tool's optimism at SS setup on
+sign-off's extraction, up to 1.7 ps at eight clients and 3.0 ps at twelve, plus 2 ps, rounded
+up. No cell is put on an endpoint whose setup slack less 25 ps falls under the guard, and the
+setup timing after each pass takes back every cell of that pass whose endpoint, or a path
+through it, fell under the guard. Such an endpoint is not padded again. Every endpoint left under
+the late margin is listed with its slack, and the stage fails only where one of them is under the
+project's floor of +4.2 ps, where it would leave more than ``LATE_HOLD_LIMIT`` cells, or on a
+router violation or wiring fault. Each pass's database, extraction and timing are kept, and a
+stopped stage goes on from the last pass kept.
 
-The repair pads only the endpoints that miss their margin. No hold miss was left after routing in
-release 1.1, so no hold repair follows the clock trim, which swaps masters within one footprint
-and adds no cell. The margins of release 1.1 came from run route-13, measured on the hold-repaired
-endpoints alone at FF: within a domain 1.6, scan hop 2.5, port 3.8, domain crossing 6.5 and macro
-pin 15.6 ps.
+The late margin comes from the correlation of the late stage's final view to sign-off over every
+endpoint within that margin plus 20 ps, by the same rule: the largest loss plus 5 ps, rounded up.
+On release 1.2's layouts that view read register and macro pins within -0.1 to +1.5 ps of
+sign-off at both client counts, the largest being input-port paths in ``shift`` at SS, so the late
+margin is 7 ps and every endpoint that it pads signs off above the floor of +4.2 ps. The view
+reads output ports up to 30 ps lower than sign-off in ``shift``, because the two timers place a
+port budget's reference latency differently, which is why the late stage leaves them alone.
+
+The repairs pad only the endpoints that miss their margin. The margins of release 1.2 were 14 to
+24 ps for every class, with no late stage, and cost 1.38% of the standard-cell area at eight
+clients and 2.97% at twelve, most of it one cell on each scan hop that sat at 12 to 16 ps before
+the tree stage's repair and signed off well above any margin (``runs/hold-area-1.2.rst``).
 
 10.3 Threshold voltages
 -----------------------
