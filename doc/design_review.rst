@@ -477,3 +477,70 @@ of the plan for release 1.2, gave the findings below. Each is covered by the run
        ``resize`` and ``tlast``. The survivors that no existing run or case reaches are listed
        with their reasons in ``runs/c12-bench-1.rst``. ``make bench-counts`` at 8, 12 and 16
        clients
+
+8. Findings on the plan of release 1.3
+======================================
+
+A reading of the plan for release 1.3, which moves the last hold repair onto the routed layout,
+against release 1.2's records gave the findings below. Each is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - L1
+     - The project's figures of the final layout, the triage's and the correlation's among them,
+       time the layout tool's own extraction, with 1.168 times sign-off's capacitance at the
+       median net, so a late margin set from them would be about twice what the late stage
+       needs, and the late cells would be judged on another view.
+     - serious
+     - The targets, the triage, the correlation's final view and the shift power time the SPEF
+       view, sign-off's own extraction, and the late stage extracts each pass with the same
+       extractor, rules and via resistances.
+     - ``make correlation`` on release 1.2's layouts: the final view reads register and macro
+       pins within -0.1 to +1.4 ps of sign-off (specification, section 10.2); the triage and
+       targets of the release 1.3 runs (``runs/release-1.3.rst``)
+   * - L2
+     - The layout tool's hold repair pads endpoints already at its margin (``egr_data[83]`` at
+       +15.0 against 14 ps, c12-route-6), so a late stage built on it would fail its own triage
+       rule.
+     - serious
+     - The late stage picks its endpoints from its own timing before each pass, every endpoint
+       under the margin in any mode and corner and no other, and puts one buffer in front of
+       each. The triage judges every late cell against that timing and fails one whose endpoints
+       it put at or above the margin.
+     - ``make test-triage``, which fails on a late cell whose endpoint the timing before its pass
+       put at +20 ps against 7; the triage of the release 1.3 layouts
+   * - L3
+     - A setup guard of zero in a view that reads SS setup up to 3 ps optimistic, checked before
+       routing, could take the eight-client +11.5 ps path under zero at sign-off.
+     - serious
+     - The guard is that optimism plus 2 ps, rounded up (4 ps at eight clients, 5 at twelve).
+       No cell goes on an endpoint whose setup slack less 25 ps is under it, setup is timed
+       again on each pass's routed and extracted layout, and the pass's cells on a path that
+       fell under the guard are taken back.
+     - the late stage's report of each release 1.3 layout (``runs/release-1.3.rst``), and
+       sign-off's setup slack
+   * - L4
+     - The agreement of -0.13 to +0.08 ps covers register pins at FF; output ports read up to
+       45 ps apart, and the correlation and the triage do not time TT and SS alike.
+     - serious
+     - The late stage pads register and macro pins only and leaves output ports to the early
+       repairs, which keep the shared margin for them. The late stage, the correlation and the
+       triage time SS, TT and FF in both modes.
+     - the correlation's late-stage row over every pin within 27 ps (``make test-correlation``
+       for the rule); the triage tables of the release 1.3 runs, six sessions each
+   * - L5
+     - A stage that refuses a cell for setup and loops until nothing is under its margin cannot
+       finish, and nothing caps its cells or checks its routing per pass.
+     - serious
+     - An endpoint refused for setup, or whose cell was taken back, is listed and never padded
+       again. The stage adds cells in six passes at most, fails where it would leave more than
+       500 cells, checks every pass's routing for router violations and wiring faults, and
+       fails only on those or on an endpoint left under the floor of +4.2 ps.
+     - ``flow/hold_late.py``; the late stage's report of each release 1.3 layout

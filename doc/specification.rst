@@ -1070,28 +1070,30 @@ hold correlation, endpoint by endpoint, in both modes at SS, TT and FF, from bot
 views and from the late stage's final view, which times the final layout as the late stage does.
 Every endpoint with a hold path is timed, repaired or not, and an endpoint is counted where either
 early view leaves its slack less than 20 ps above its class's margin. Each early margin is the late
-margin plus the 90th percentile at FF of the loss from the global route view of the class's
-endpoints near it, rounded up to the whole picosecond, so that about one in ten of them is left to
-the late stage. The losses below were measured by ``make correlation`` on release 1.2's layouts
-(45fe4da), whose margins set the window.
+margin plus the 90th percentile at FF, over both modes, of the loss from the global route view of
+the class's endpoints that this view leaves near, rounded up to the whole picosecond, so that
+about one in ten of them is left to the late stage. The losses below were measured by ``make
+correlation`` on release 1.2's layouts (45fe4da), whose margins set the window. Near counts the
+endpoints near the margin in either view, and Largest is the largest loss of those near in the
+global route view.
 
-================  ======  =========  ========  ======  ======  =========  ========  ======
-\                 Eight clients                        Twelve clients
-----------------  -----------------------------------  -----------------------------------
-Class             Near    P90, ps    Max, ps   Margin  Near    P90, ps    Max, ps   Margin
-================  ======  =========  ========  ======  ======  =========  ========  ======
-Within a domain   1,893   2.8        14.8      10      1,893   3.6        16.7      11
-Scan hop          13,389  1.5        8.0       10      18,119  1.1        9.3       11
-Domain crossing   352     3.9        7.2       11      472     8.3        12.6      16
-Macro pin         640     9.3        14.6      17      673     7.1        13.5      15
-Port              240     2.9        8.1       16      368     3.6        7.3       14
-================  ======  =========  ========  ======  ======  =========  ========  ======
+================  ======  =======  =======  ======  ======  =======  =======  ======
+\                 Eight clients                     Twelve clients
+----------------  --------------------------------  --------------------------------
+Class             Near    P90, ps  Largest  Rule    Near    P90, ps  Largest  Rule
+================  ======  =======  =======  ======  ======  =======  =======  ======
+Within a domain   1,893   2.3      9.8      10      1,893   2.5      14.1     10
+Scan hop          13,389  1.4      8.0      9       18,119  1.1      9.3      9
+Domain crossing   352     3.9      7.2      11      472     8.0      15.4     16
+Macro pin         640     9.0      12.6     17      673     7.0      13.5     15
+Port              240     2.2      9.1      10      369     3.5      7.3      11
+================  ======  =======  =======  ======  ======  =======  =======  ======
 
 The registers' margin serves the endpoints within a domain and the scan hops alike, since a flop's
-D and SI inputs share its clock pin, and takes the larger of their two. The port class keeps the
-shared margin, since output ports, which the late stage does not time, fall in it. The flow's
-settings, given below per configuration in ps, carry these margins, each class's margin in
-brackets.
+D and SI inputs share its clock pin, and takes the larger of their two rules. The port class keeps
+the shared margin, above its rule, since output ports, which the late stage does not time, fall
+in it. The flow's settings, given below per configuration in ps, carry these margins, each
+class's margin in brackets.
 
 ===============================  ================  ========  ========
 Setting (levels.mk)              Classes           8         12
@@ -1099,7 +1101,7 @@ Setting (levels.mk)              Classes           8         12
 ``HOLD_SLACK_MARGIN``            port, and         16        14
                                  setup-critical
                                  registers
-``REGISTER_HOLD_UNCERTAINTY``    within a domain,  4 (10)    7 (11)
+``REGISTER_HOLD_UNCERTAINTY``    within a domain,  4 (10)    6 (10)
                                  scan hop
 ``CROSSING_HOLD_UNCERTAINTY``    domain crossing   5 (11)    12 (16)
 ``MACRO_HOLD_UNCERTAINTY``       macro pin         11 (17)   11 (15)
@@ -1127,12 +1129,13 @@ router violation or wiring fault. Each pass's database, extraction and timing ar
 stopped stage goes on from the last pass kept.
 
 The late margin comes from the correlation of the late stage's final view to sign-off over every
-endpoint within that margin plus 20 ps, by the same rule: the largest loss plus 5 ps, rounded up.
-On release 1.2's layouts that view read register and macro pins within -0.1 to +1.5 ps of
-sign-off at both client counts, the largest being input-port paths in ``shift`` at SS, so the late
-margin is 7 ps and every endpoint that it pads signs off above the floor of +4.2 ps. The view
-reads output ports up to 30 ps lower than sign-off in ``shift``, because the two timers place a
-port budget's reference latency differently, which is why the late stage leaves them alone.
+register and macro pin that it leaves within that margin plus 20 ps, by the rule that the margins
+of release 1.2 followed: the largest loss plus 5 ps, rounded up. On release 1.2's layouts that
+view read those pins -0.1 to +0.9 ps from sign-off's slack at eight clients (11,205 endpoints) and
+-0.1 to +1.4 ps at twelve (16,970), which call for 6 and 7 ps. Both configurations use 7 ps, so
+every endpoint that the late stage pads signs off above the floor of +4.2 ps. The view reads
+output ports up to 30 ps lower than sign-off in ``shift``, because the two timers place a port
+budget's reference latency differently, which is why the late stage leaves them alone.
 
 The repairs pad only the endpoints that miss their margin. The margins of release 1.2 were 14 to
 24 ps for every class, with no late stage, and cost 1.38% of the standard-cell area at eight

@@ -39,7 +39,7 @@ LEVEL_CASES   := tests/cases_c12
 LEVEL_OUTLINE := 212.868 177.390
 # Hold repair margins as above.
 export HOLD_SLACK_MARGIN         := 14
-export REGISTER_HOLD_UNCERTAINTY := 7.0
+export REGISTER_HOLD_UNCERTAINTY := 6.0
 export CROSSING_HOLD_UNCERTAINTY := 12.0
 export MACRO_HOLD_UNCERTAINTY    := 11.0
 export LATE_HOLD_MARGIN          := 7

@@ -453,11 +453,13 @@ hold-area: $(HOLD_AREA_DELAYS)
 # Every endpoint with a hold path, timed in the two repair views of the flow,
 # each mode by its own constraints: the tree stage's database on placement
 # estimates and the global route stage's on its routes. The same endpoints are
-# timed on the final layout with extracted parasitics and read from sign-off's
-# timing. The loss of an endpoint is its slack in a view less its slack at the
-# end. The endpoints that either view leaves within 20 ps of their class's
-# margin are counted, and the largest loss of those that the global route view
-# leaves so near sets the class's margin (specification, section 10.2).
+# timed on the final layout with the SPEF view, as the late stage times it,
+# and read from sign-off's timing. The loss of an endpoint is its slack in a
+# view less its slack at sign-off. The endpoints that either view leaves
+# within 20 ps of their class's margin are counted, and the loss of those that
+# the global route view leaves so near sets the class's margin; the final
+# figures' loss at every pin within 20 ps of the late margin sets that one
+# (specification, section 10.2).
 # CORRELATION_RUN names the run in the table that a run record includes.
 # Another run's databases are given by the variables below, never by
 # ORFS_RESULTS: the floorplan stage removes that folder before it runs, and a
@@ -477,11 +479,13 @@ CORRELATION_SESSIONS   := $(foreach mode,func shift,$(foreach corner,$(CORRELATI
 CORRELATION_FILES      := $(foreach session,$(CORRELATION_SESSIONS),$(CORRELATION_FINAL)/final_$(session).txt \
                           $(CORRELATION)/tree_$(session).txt $(CORRELATION)/route_$(session).txt)
 
-# Each class's margin over sign-off's 10 ps hold uncertainty, as the flow
-# repairs it: the shared margin, raised at the crossings' and macros' capture
-# clock pins by their hold uncertainty in the flow's constraints.
+# Each class's margin over sign-off's 10 ps hold uncertainty, as the early
+# repairs aim at it: the shared margin for the ports, moved at the registers',
+# crossings' and macros' capture clock pins by their hold uncertainty in the
+# flow's constraints. The late margin sets the rule of the others.
 flow_margin             = $(shell awk 'BEGIN { printf "%g", $(PORT_MARGIN) + $(1) - 10 }')
-CORRELATION_MARGINS    := --margin 'within a domain=$(PORT_MARGIN)' --margin 'scan hop=$(PORT_MARGIN)' \
+CORRELATION_MARGINS    := --margin 'within a domain=$(call flow_margin,$(REGISTER_HOLD_UNCERTAINTY))' \
+                          --margin 'scan hop=$(call flow_margin,$(REGISTER_HOLD_UNCERTAINTY))' \
                           --margin 'port=$(PORT_MARGIN)' \
                           --margin 'domain crossing=$(call flow_margin,$(CROSSING_HOLD_UNCERTAINTY))' \
                           --margin 'macro pin=$(call flow_margin,$(MACRO_HOLD_UNCERTAINTY))'
@@ -530,6 +534,7 @@ correlation: $(CORRELATION_FILES)
 	python3 scripts/hold_correlation.py $(foreach session,$(CORRELATION_SESSIONS),\
 	    --final $(CORRELATION_FINAL)/final_$(session).txt --tree $(CORRELATION)/tree_$(session).txt \
 	    --route $(CORRELATION)/route_$(session).txt) --corners $(CORRELATION_CORNERS) $(CORRELATION_MARGINS) \
+	    --late-margin $(LATE_HOLD_MARGIN) \
 	    --signoff-timing $(CORRELATION_SIGNOFF) --run '$(CORRELATION_RUN)' --out $(CORRELATION)/hold_correlation.txt \
 	    --rst $(CORRELATION_RST)
 
@@ -570,7 +575,10 @@ endef
 # final endpoint is untimed, sign-off's timing lacks an endpoint or holds a
 # slack that is no number, sign-off's timing is missing, the route figures of
 # shift list an endpoint that no final figures do, TT is asked for without
-# its figures, or the port class has no margin.
+# its figures, or the port class has no margin. With a late margin of 2 ps the
+# sound figures must give the scan hop's rule from its loss at FF and the late
+# stage's rule from the final figures' largest loss, and a late margin whose
+# window holds no endpoint must fail.
 test-correlation:
 	mkdir -p $(CHECKS)/bad
 	python3 scripts/hold_correlation.py --run sound $(CORRELATION_SOUND) > $(CHECKS)/bad/correlation_sound.log 2>&1 \
@@ -597,6 +605,13 @@ test-correlation:
 	$(call correlation_bad,extra,$(CORRELATION_EXTRA),the route figures of shift at FF list 1 endpoints that no final figures do)
 	$(call correlation_bad,nott,$(CORRELATION_NOTT),no final figures of func at TT)
 	$(call correlation_bad,nomargin,$(CORRELATION_NOMARGIN),no margin of the class port)
+	python3 scripts/hold_correlation.py --run sound $(CORRELATION_SOUND) --late-margin 2 \
+	    > $(CHECKS)/bad/correlation_late.log 2>&1 || { cat $(CHECKS)/bad/correlation_late.log; exit 1; }
+	grep -Eq '^scan hop +9 .* +shift FF +\+6\.0 +8 +yes$$' $(CHECKS)/bad/correlation_late.log
+	grep -Eq '^ +4 +6 +\+1\.0 +\+1\.0 +\+1\.0 +\+1\.0 +shift FF +u_ram/addr_in\[0\] +6 +2 +no$$' \
+	    $(CHECKS)/bad/correlation_late.log
+	grep -q 'margins under the rule: late stage$$' $(CHECKS)/bad/correlation_late.log
+	$(call correlation_bad,nolate,$(CORRELATION_SOUND) --late-margin -100,no register or macro pin of the final figures lies within 20 ps of the late margin of -100 ps)
 	echo "the hold correlation failed on the bad figures as it should"
 
 # ------------------------------------------------------------------------------

@@ -42,6 +42,15 @@ WINDOW = 20.0   # ps
 ALLOWANCE   = 5.0   # ps
 RULE_VIEW   = 'route'
 
+# With a late stage, whose margin is given, each early margin is the late
+# margin plus the 90th percentile at FF of the class's loss from the global
+# route view, rounded up, and the late margin itself is the largest loss of
+# the final figures, which time the layout as the late stage does, over every
+# register and macro pin within the late margin plus the window, plus the
+# allowance.
+LATE_SHARE  = 90
+late_margin = None
+
 
 # ------------------------------------------------------------------------------
 # Figures
@@ -305,6 +314,42 @@ def loss_rows(near, sessions, sources):
 
 MARGIN_HEADER = ['Class', 'Margin', 'Near', 'Repaired', 'Sign-off', 'Tree loss', 'Route loss', 'Route near',
                  'Near loss', 'At', 'Rule', 'Met']
+LATE_HEADER   = MARGIN_HEADER[:-2] + [f'P{LATE_SHARE} at FF', 'Rule', 'Met']
+
+
+def margin_header():
+    return MARGIN_HEADER if late_margin is None else LATE_HEADER
+
+
+def late_view(final, signoff):
+    """The loss of the final figures to sign-off at every register and macro pin that they leave within the
+    window of the late margin, by mode and corner, and the largest of all."""
+    losses = []
+    for (mode, corner), figures in sorted(final.items()):
+        for endpoint, path in figures['endpoints'].items():
+            if '/' not in endpoint or path['slack'] is None or path['slack'] >= late_margin + WINDOW:
+                continue
+            signed = signoff[(mode, corner)].get(endpoint)
+            if signed is not None:
+                losses.append((path['slack'] - signed, endpoint, mode, corner))
+    if not losses:
+        raise FiguresError(f'no register or macro pin of the final figures lies within {WINDOW:g} ps of the late '
+                           f'margin of {late_margin:g} ps')
+    values = sorted(value for value, _, _, _ in losses)
+    worst = max(losses)
+    return {'count': len(losses), 'endpoints': len({endpoint for _, endpoint, _, _ in losses}), 'min': values[0],
+            'p50': percentile(values, 50), 'p90': percentile(values, 90), 'max': worst[0], 'worst': worst,
+            'rule': rule_margin(worst[0])}
+
+
+LATE_VIEW_HEADER = ['Endpoints', 'Sessions', 'Min', 'P50', 'P90', 'Max', 'At', 'Endpoint', 'Rule', 'Margin', 'Met']
+
+
+def late_view_rows(figures):
+    value, endpoint, mode, corner = figures['worst']
+    return [[f"{figures['endpoints']:,}", f"{figures['count']:,}", number(figures['min']), number(figures['p50']),
+             number(figures['p90']), number(figures['max']), f'{mode} {corner}', endpoint, str(figures['rule']),
+             plain(late_margin), 'yes' if late_margin >= figures['rule'] else 'no']]
 
 
 def margin_rows(near, margins, corners, repaired):
@@ -322,7 +367,17 @@ def margin_rows(near, margins, corners, repaired):
         line = [name, plain(margins[name]), f'{len(endpoints):,}', f'{len(endpoints & repaired):,}', number(lowest)]
         line += [number(losses[view][0]) if losses[view] else 'n/a' for view in VIEWS]
         line += [f'{len(alone):,}', number(rule[0]) if rule else 'n/a']
-        if rule is None:
+        if late_margin is not None:
+            values = [loss(entry, RULE_VIEW) for mode in MODES for entry in near.get((name, mode, 'FF'), [])
+                      if RULE_VIEW in entry['near']]
+            values = [value for value in values if value is not None]
+            if not values:
+                line += ['n/a', 'n/a', 'n/a', 'n/a']
+            else:
+                share = percentile(sorted(values), LATE_SHARE)
+                needed = math.ceil(late_margin + share - 1e-9)
+                line += [f'{rule[2]} {rule[3]}', number(share), str(needed), 'yes' if margins[name] >= needed else 'no']
+        elif rule is None:
             line += ['n/a', 'n/a', 'n/a']
         else:
             needed = rule_margin(rule[0])
@@ -392,10 +447,12 @@ def text_report(near, timed, sessions, corners, databases, margins, repaired, ru
     lines += text_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired), range(4, 9))
     lines += ['', 'Loss to sign-off of the endpoints near the margin, from each view and from the final figures', '']
     lines += text_lines(LOSS_HEADER, loss_rows(near, sessions, SOURCES), range(4, len(LOSS_HEADER)))
+    rule_text = (f'loss + {ALLOWANCE:g} ps, rounded up' if late_margin is None else
+                 f'the late margin of {late_margin:g} ps + the P{LATE_SHARE} of their loss at FF, rounded up')
     lines += ['', f'Margins: the largest loss to sign-off over both modes at {" and ".join(corners)} of the '
                   f'endpoints near the margin in either view, and of those near it in the {RULE_VIEW} view, whose '
-                  f'loss sets the rule (loss + {ALLOWANCE:g} ps, rounded up)', '']
-    lines += text_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired), range(1, 9))
+                  f'loss sets the rule ({rule_text})', '']
+    lines += text_lines(margin_header(), margin_rows(near, margins, corners, repaired), range(1, 9))
     lines += ['', f'Largest losses from the {RULE_VIEW} view to sign-off, endpoints near the margin', '']
     lines += text_lines(WORST_HEADER, worst_rows(near, corners, WORST_COUNT, repaired), range(5))
     for name in ROWS:
@@ -431,10 +488,12 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
                   f'given below from each view, over the endpoints near the margin in either view, '
                   f'beside their least sign-off slack. Route near counts the endpoints that the '
                   f'{RULE_VIEW} view itself leaves near the margin, and Near loss is their largest loss '
-                  f'from that view, at the mode and corner given. Rule is that loss plus '
-                  f'{ALLOWANCE:g} ps, rounded up to the whole picosecond, and Met says whether the margin '
-                  f'reaches it.') + ['']
-    lines += rst_lines(MARGIN_HEADER, margin_rows(near, margins, corners, repaired)) + ['']
+                  f'from that view, at the mode and corner given. '
+                  + (f'Rule is that loss plus {ALLOWANCE:g} ps' if late_margin is None else
+                     f'Rule is the late margin of {late_margin:g} ps plus the {LATE_SHARE}th percentile of the '
+                     f'loss of those endpoints at FF')
+                  + ', rounded up to the whole picosecond, and Met says whether the margin reaches it.') + ['']
+    lines += rst_lines(margin_header(), margin_rows(near, margins, corners, repaired)) + ['']
     lines += wrap(f'The endpoint that sets each class\'s rule is listed below, with its slack in the tree and '
                   f'{RULE_VIEW} views, at the end and in sign-off.') + ['']
     for name in CLASSES:
@@ -486,12 +545,17 @@ def main():
                         help='CLASS=PS, a class\'s repair margin over sign-off\'s hold uncertainty; every class needs one')
     parser.add_argument('--signoff-timing', required=True,
                         help="sign-off's timing folder of the same layout, with MODE/CORNER/sta.tsv")
+    parser.add_argument('--late-margin', type=float,
+                        help='hold margin of the late stage in ps, which the early margins are then set above')
     parser.add_argument('--run', required=True, help='the run that built the layout')
     parser.add_argument('--out', help='the tables as text')
     parser.add_argument('--rst', help='the tables as reStructuredText, for a run record to include')
     arguments = parser.parse_args()
 
+    global late_margin
+    late_margin = arguments.late_margin
     corners = [corner for corner in CORNERS if corner in arguments.corners]
+    late = None
     try:
         if 'FF' not in corners:
             raise FiguresError('the corners must hold FF, at which the classes are taken')
@@ -502,6 +566,8 @@ def main():
         failures = fill_endpoints(final, views)
         classes, _, misfits = classify(final, corners)
         signoff = read_signoff(arguments.signoff_timing, sorted(final))
+        if late_margin is not None:
+            late = late_view(final, signoff)
     except FiguresError as error:
         print(f'hold correlation: FAIL {error}')
         return 1
@@ -526,19 +592,34 @@ def main():
 
     if timed:
         lines = text_report(near, timed, sessions, corners, databases, margins, repaired, arguments.run)
+        if late is not None:
+            lines += ['', f'Late stage: loss of the final figures to sign-off at every register and macro pin '
+                          f'within {WINDOW:g} ps of the late margin, over both modes at {" and ".join(corners)}, and '
+                          f'the margin that it calls for (largest loss + {ALLOWANCE:g} ps, rounded up)', '']
+            lines += text_lines(LATE_VIEW_HEADER, late_view_rows(late), range(0, 6))
         print('\n'.join(lines))
         if arguments.out:
             with open(arguments.out, 'w') as handle:
                 handle.write('\n'.join(lines) + '\n')
         if arguments.rst:
             with open(arguments.rst, 'w') as handle:
-                handle.write('\n'.join(rst_report(near, timed, sessions, corners, databases, margins, repaired,
-                                                  arguments.run, os.path.basename(arguments.rst))) + '\n')
+                rst = rst_report(near, timed, sessions, corners, databases, margins, repaired, arguments.run,
+                                 os.path.basename(arguments.rst))
+                if late is not None:
+                    rst += [''] + wrap(f'The late stage\'s final view is the final figures, which time the layout '
+                                       f'as the late stage does. Its loss to sign-off over every register and '
+                                       f'macro pin that it leaves within {WINDOW:g} ps of the late margin, in '
+                                       f'both modes at {" and ".join(corners)}, is given below with the margin '
+                                       f'that it calls for.') + ['']
+                    rst += rst_lines(LATE_VIEW_HEADER, late_view_rows(late))
+                handle.write('\n'.join(rst) + '\n')
 
     for failure in failures:
         print(f'hold correlation: FAIL {failure}')
     counted = len({entry['endpoint'] for entries in near.values() for entry in entries})
     short = [row[0] for row in margin_rows(near, margins, corners, repaired) if row[-1] == 'no']
+    if late is not None and late_margin < late['rule']:
+        short.append('late stage')
     print(f"hold correlation: {'FAIL' if failures else 'PASS'}, {counted} endpoints near their margin in "
           f"{len({key[0] for key in near})} classes, {len(sessions)} modes and corners; margins under the rule: "
           f"{', '.join(short) or 'none'}")
