@@ -204,7 +204,7 @@ Other targets:
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
-| `make route`, `make trim`, `make final` | clock trees, repair, routing, the clock trim, fill and the GDS |
+| `make route`, `make trim`, `make late`, `make final` | clock trees, repair, routing, the clock trim, the late hold repair on the routed layout, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short, on a slow model in place of the fast one and on a changed SPEF |
 | `make check-spef-view`, `make view-correlation` | after a sign-off run, the SPEF view against sign-off's parasitics net by net, and every endpoint's slack on the views against sign-off's (`runs/views-1.2.rst`) |
@@ -218,7 +218,8 @@ Other targets:
 | `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, and the probe's failure on a missing case and a garbled figure |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
-| `make correlation`, `make test-correlation` | the hold slack lost from the flow's two repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, at TT and FF in both modes, with the margin that each class's loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
+| `make correlation`, `make test-correlation` | the hold slack lost from the flow's two early repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, and from the late stage's final view by every pin within 20 ps of the late margin, at SS, TT and FF in both modes, with the margin that each loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
+| `make hold-area` | after a sign-off run and the triage, the hold cells of the final layout by class, stage and sign-off slack, with the cells that a repair on the routed layout at the late margin could take back (`runs/hold-area-1.2.rst`) |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, at the level's client count (`PROOFS` names entries), which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `python3 -m unittest discover -s model` | the reference model's tests |
