@@ -442,7 +442,7 @@ def text_report(near, timed, sessions, corners, databases, margins, repaired, ru
              f'near: either view leaves the endpoint less than {WINDOW:g} ps above its class\'s margin']
     for view in VIEWS:
         lines.append(f'{view} view: {databases[view]} ({VIEW_TEXT[view]})')
-    lines.append(f"final: {databases['final']} (extracted parasitics)")
+    lines.append(f"final: {databases['final']} (the SPEF given, as the late stage times it)")
     lines += ['', 'Endpoints by class, mode and corner', '']
     lines += text_lines(COUNT_HEADER, count_rows(near, timed, sessions, margins, repaired), range(4, 9))
     lines += ['', 'Loss to sign-off of the endpoints near the margin, from each view and from the final figures', '']
@@ -471,7 +471,8 @@ def rst_report(near, timed, sessions, corners, databases, margins, repaired, run
         f'stage\'s database after its repair ({os.path.basename(databases["tree"])}) with placement estimates and '
         f'clock wires on M5. The route view is the global route stage\'s database after its repair '
         f'({os.path.basename(databases["route"])}) with parasitics from its global routes. The final figures '
-        f'time {os.path.basename(databases["final"])} with its extracted parasitics, and sign-off\'s slack is '
+        f'time {os.path.basename(databases["final"])} with the SPEF given, sign-off\'s own extraction, as the '
+        f'late stage times it, and sign-off\'s slack is '
         f'read from its timing report of each mode and corner. An endpoint is classed as the hold triage classes '
         f'it, and is near its margin where either view leaves its slack less than {WINDOW:g} ps above its '
         f'class\'s margin. The loss of an endpoint is its slack in a view less sign-off\'s, in ps, and a positive '
