@@ -186,6 +186,9 @@ TARGET_ROUTE_SETUP ?= $(ORFS_RESULTS)/5_1_grt_setup.odb
 HOLD_CELLS        := hold*
 CLOCK_TREES       := core_clk pkt_clk odu_clk pclk
 
+# The shift power times the SPEF view, which make builds first.
+power-shift: $(POWER_SPEF)
+
 TYPICAL_LIBERTY  ?= $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_,$(call LIB_GROUPS,$(vt),TT))) \
                     $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
 corner_liberty    = $(if $(filter SS,$(1)),$(SLOW_LIBERTY),$(if $(filter FF,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
