@@ -11,8 +11,8 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below come from the release run of release 1.2
-(commit 45fe4da, ``runs/release-1.2.rst``), in which the sign-off command passed both
+sizes and floorplan in the specification. Figures below come from the release run of release 1.3
+(commit c03c15c, ``runs/release-1.3.rst``), in which the sign-off command passed both
 configurations in both modes at SS, TT and FF, also under its release bars, and every own script
 of the project passed. Sections 1 to 12 give the eight-client block and section 13 the
 twelve-client one.
@@ -405,37 +405,38 @@ model with the pins and function of the Liberty view.
 
 Hold is closed by class (specification, section 10.2), and the hold triage sorts every
 hold-repaired endpoint of the final layout into one of six classes. For each class it gives the
-endpoint count, the worst hold slack before and after repair in both modes at SS and FF, and the
-area of the hold cells. Before repair is the tree stage's database just ahead of its repair, with
-placement parasitics, and after repair is the final layout.
+endpoint count, the worst hold slack before and after repair in both modes at SS, TT and FF, and
+the cells and area that each of the three repairs placed: the tree stage, the global route stage
+and the late stage on the routed layout. Before repair is the tree stage's database just ahead of
+its repair, with placement parasitics, and after repair is the final layout with the SPEF view.
 
-In the release run of release 1.2 the repair used 1,809 hold cells of 142.2 um2, 1.38% of the
-standard-cell area against the budget of 8%, and sign-off's worst hold was +9.8 ps, from
-``u_gfp_encap.g_first[6].first_q[117]`` to ``c1_first_q[117]`` in both modes at FF. The triage
-split the cells as listed below, with the worst hold slack at FF in ps before and after repair,
-the worse of the two modes. The full table is ``runs/release-1.2-triage.rst``, and the
-twelve-client one ``runs/release-1.2-c12-triage.rst``.
+In the release run of release 1.3 the repairs used 644 hold cells of 50.4 um2, 0.49% of the
+standard-cell area against the budget of 8%, five of them placed by the late stage, and sign-off's
+worst hold was +7.2 ps, from ``u_ingress_fifo.wr_gray[3]`` to the synchronizer
+``u_ingress_fifo.g_wr_sync[3].u_sync.stage1`` in ``shift`` at FF. The triage split the cells as
+listed below, with the worst hold slack at FF in ps before and after repair, the worse of the two
+modes. The full table is ``runs/release-1.3-triage.rst``, and the twelve-client one
+``runs/release-1.3-c12-triage.rst``.
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-scan hop           725        725    52.5      36.9%  +5.4            +17.8
-macro pin          486        844    45.0      31.6%  -6.9            +21.7
-within a domain    480        759    36.6      25.7%  -2.5            +18.4
-domain crossing    95         97     7.9       5.6%   +0.5 (shift)    +16.1 (shift)
-port               3          3      0.2       0.2%   +13.9 (shift)   +30.7 (shift)
+within a domain    350        432    21.9      43.4%  +7.0            +18.6
+macro pin          265        366    17.2      34.1%  -6.1            +16.4
+domain crossing    112        112    8.2       16.3%  +0.6 (shift)    +15.4 (shift)
+scan hop           43         43     3.1       6.2%   +2.2            +15.6
+port               0          0      0.0       0.0%   none            none
 untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
-The port endpoints are first flops of chains, which ``scan_in`` feeds, each under the port
-margin in the view of the repair step that placed its cell. The worst figures after repair come
-from the triage's own timer sessions on the layout tool's extraction; sign-off's are in the
-release record.
+The worst figures after repair are those of the repaired endpoints on the SPEF view; sign-off's
+are in the release record. The five late cells are on synchronizer first stages of the ingress
+FIFO's write pointer.
 
 12. Open items
 ==============
 
-The items below are open in release 1.2.
+The items below are open in release 1.3.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
@@ -445,7 +446,8 @@ The items below are open in release 1.2.
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` and ``stage_odd`` runs
   are not met (``signoff/pending``).
-* The eight-client setup slack at SS is +11.5 ps.
+* At eight clients the crossings' margin (11 ps) and the late margin (7 ps) fall short of the
+  rule measured on the release layout itself, 18 and 9 ps (``runs/release-1.3.rst``, section 4).
 
 13. Configurations
 ==================
@@ -465,7 +467,7 @@ View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
 LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.2 (45fe4da)            release 1.2 (45fe4da)
+Status                   release 1.3 (c03c15c)            release 1.3 (c03c15c)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
@@ -475,11 +477,11 @@ structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's 
 
 The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
 ``build/c12/flow/views`` and read back as in section 1. The figures of this section come from the
-release run of release 1.2 (``runs/release-1.2.rst``), whose twelve-client layout is that of run
-c12-route-6.
+release run of release 1.3 (``runs/release-1.3.rst``), whose twelve-client layout is that of run
+c12-route-7.
 
 Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same
-40 by 40 um keep-out at the southeast corner. It held 84,091 standard cells of 13,302 um2, 5,204
+40 by 40 um keep-out at the southeast corner. It held 79,708 standard cells of 12,972 um2, 5,204
 taps and the eight macros. The pins follow the plan of section 2 on the larger outline, as listed
 below, with positions measured along each edge from its south or west end.
 

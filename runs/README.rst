@@ -62,6 +62,14 @@ release-   7ea5bb2     8     clock trim   +11.5 s   0         +9.8 s           0
 1.2                          after route
 release-   7ea5bb2     12    clock trim   +24.9 s   0         +6.9 s           0         0      13,302    89,303
 1.2 (c12)                    after route
+route-20   7ea5bb2     8     late hold    +26.9 s   0         +7.2 s           0         0      10,209    67,681
+                             after route
+c12-       7ea5bb2     12    late hold    +41.3 s   0         +7.5 s           0         0      12,972    84,920
+route-7                      after route
+release-   7ea5bb2     8     late hold    +26.9 s   0         +7.2 s           0         0      10,209    67,681
+1.3                          after route
+release-   7ea5bb2     12    late hold    +41.3 s   0         +7.5 s           0         0      12,972    84,920
+1.3 (c12)                    after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -129,7 +137,17 @@ The records are:
   (c12-route-5) and their take-back, SIGNOFF PASS with every own script passing, with
   c12-route-6-triage.rst, its hold triage, and c12-route-6.png, its routed layout
 
-``signoff.csv`` holds the main figures of the eight-client configuration from route-19 and of
-the twelve-client configuration from c12-route-6, which release 1.2 reproduced. It is written by
+* hold-area-1.2.rst: release 1.2's hold-repair cells by class, stage and sign-off hold slack, and
+  the cells that a repair on the routed layout could take back, the reason for release 1.3's late
+  stage, with release-1.2-correlation.rst and release-1.2-c12-correlation.rst, the correlation of
+  release 1.2's layouts at SS, TT and FF on the SPEF view, from which its margins were set
+* release-1.3.rst: the rehearsals route-20 and c12-route-7 at 414318f, a first release run at
+  7a36607 that failed on the shift power step, and the release run of both configurations at
+  c03c15c, with the late hold stage, by class and stage against release 1.2,
+  with release-1.3-triage.rst, release-1.3-c12-triage.rst, release-1.3-correlation.rst and
+  release-1.3-c12-correlation.rst, and release-1.3.png, the eight-client routed layout
+
+``signoff.csv`` holds the main figures of the eight-client configuration from route-20 and of
+the twelve-client configuration from c12-route-7, which release 1.3 reproduced. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

@@ -13,13 +13,30 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of release 1.2, eight clients](runs/release-1.2.png)
+![Routed layout of release 1.3, eight clients](runs/release-1.3.png)
 
-The picture is the routed eight-client layout of release 1.2 (run route-19, which the release run
+The picture is the routed eight-client layout of release 1.3 (run route-20, which the release run
 reproduced), without its wiring and fill, drawn by `flow/picture.tcl`. The buffer banks stand
 along the south edge, the ingress FIFO on the west, the staging memories on the east above the
-keep-out (dark red) that holds the line-timing PLL. The green bars are the M9 supply straps. The
-twelve-client layout of release 1.2 is `runs/c12-route-6.png`.
+keep-out (dark red) that holds the line-timing PLL. The green bars are the M9 supply straps.
+
+**Release 1.3: signed off, both configurations.** Release 1.3 is commit c03c15c, for the
+eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean checkout of it, with an empty build folder and home folder,
+`make signoff SIGNOFF_ARGS=--release` built each configuration to the GDS, the sign-off command
+gave SIGNOFF PASS under the release bars in both modes at SS, TT and FF with nothing open, every
+own script passed, the 60 targets of each configuration were met, and the hand-off views were
+built and read back with the SPEF view equal to sign-off's extraction. It
+adds a late hold repair on the routed layout, after the clock trim, timed on sign-off's own
+extraction in both modes at SS, TT and FF, and sets the earlier repairs' register, crossing and
+macro margins from the loss that each class showed on release 1.2's layouts, so that they no
+longer pad the endpoints that sign-off does not need (specification, section 10.2). Hold-repair
+cells fell from 142.2 to 50.4 um2 (0.49% of cell area) at eight clients and from 394.9 to
+109.4 um2 (0.84%) at twelve, with sign-off's worst hold slack at +7.2 and +7.5 ps and setup at
++26.9 and +41.3 ps. The late stage placed five cells at eight clients and none at twelve. The
+project's targets, triage and correlation now time the SPEF view, sign-off's extraction. The run
+and its open items are in `runs/release-1.3.rst`: at eight clients the crossing and late margins
+fall short of the rule measured on the release layout itself, and the items that release 1.2
+left open, but for the hold-repair share and the thin setup slack, remain.
 
 **Release 1.2: signed off, both configurations.** Release 1.2 is commit 45fe4da, for the
 eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
@@ -70,12 +87,13 @@ to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
 egress data ports that the hold repair padded above the margin, which the flow now takes back
-(`runs/c12-route-6.rst`). It is signed off in release 1.2. The integration notes (section 13)
+(`runs/c12-route-6.rst`). It is signed off in releases 1.2 and 1.3. The integration notes (section 13)
 say how the two configurations' views are told apart.
 
 **Eight-client configuration.** The pin plan of the twelve-client passes applies to the
 eight-client configuration too. Its layout in release 1.2 is that of route-19
-(`runs/route-19-triage.rst`), which the release run reproduced.
+(`runs/route-19-triage.rst`), and in release 1.3 that of route-20, each of which its release run
+reproduced.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
@@ -85,53 +103,54 @@ netlist), the staging target held to the staging region (ee377fd, the directed r
 that sets the top's default client count (45108d8), which leaves the eight-client netlist byte for
 byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. Release
 1.2 changes the RTL once: the reset synchronizer's test bypass is one kept cell (7ea5bb2, with
-c12-route-2's crossings report as its reason), which changes both configurations' netlists. A
-further RTL change needs a reason from a report, a review or a failing test, named in its commit.
+c12-route-2's crossings report as its reason), which changes both configurations' netlists.
+Release 1.3 changes no RTL. A further RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification, and the project's own targets, with the figures
-of the three releases. Release 1.0's come from its release run on e711dc3, release 1.1's from its
-release run on aa92351 and release 1.2's from its release run on 45fe4da, one column for each
-configuration (`runs/release-1.2.rst`), unless the row names another run. Runs are recorded in
-`runs/`.
+of the last two releases, one column for each configuration. Release 1.2's come from its release
+run on 45fe4da (`runs/release-1.2.rst`) and release 1.3's from its release run on c03c15c
+(`runs/release-1.3.rst`), unless the row names another run. The figures of releases 1.0 and 1.1
+are in `runs/release-1.0.rst` and `runs/release-1.1.rst`. Runs are recorded in `runs/`.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 8 clients | Release 1.2, 12 clients |
+| Target | Limit | Release 1.2, 8 clients | Release 1.2, 12 clients | Release 1.3, 8 clients | Release 1.3, 12 clients |
 |---|---|---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 93.96% against 93.74% | 93.96% against 93.74% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window |
-| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | every run passed | every run passed | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | -16.2 / +231.9 / +268.1 ps (trial-8, 344347e) | as release 1.0 | not measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) |
-| Setup, both modes, SS, TT and FF | met | worst +21.8 ps | worst +19.5 ps | worst +11.5 ps (func at SS) | worst +24.9 ps (func at SS) |
-| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +4.2 ps (bank 1 at FF) | worst +7.0 ps (FF); +25.8 / +15.2 / +7.0 ps in func, +9.7 / +12.1 / +7.0 ps in shift at SS / TT / FF | worst +9.8 ps (FF); +40.1 / +24.6 / +9.8 ps in func, +19.0 / +21.6 / +9.8 ps in shift | worst +6.9 ps (shift at FF); +34.6 / +20.9 / +11.5 ps in func, +23.1 / +16.7 / +6.9 ps in shift |
-| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 4.27% (5,633 cells, 451.7 um2) | 1.24% (1,505 cells, 127.3 um2) | 1.38% (1,809 cells, 142.2 um2) | 2.97% (5,214 cells, 394.9 um2) |
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.76 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
+| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window |
+| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) | not measured | not measured |
+| Setup, both modes, SS, TT and FF | met | worst +11.5 ps (func at SS) | worst +24.9 ps (func at SS) | worst +26.9 ps (func) | worst +41.3 ps (func) |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +9.8 ps (FF); +40.1 / +24.6 / +9.8 ps in func, +19.0 / +21.6 / +9.8 ps in shift | worst +6.9 ps (shift at FF); +34.6 / +20.9 / +11.5 ps in func, +23.1 / +16.7 / +6.9 ps in shift | worst +7.2 ps (shift at FF); +28.7 / +16.8 / +8.9 ps in func, +13.3 / +16.5 / +7.2 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 1.38% (1,809 cells, 142.2 um2) | 2.97% (5,214 cells, 394.9 um2) | 0.49% (644 cells, 50.4 um2, 5 of them late) | 0.84% (1,381 cells, 109.4 um2, none late) |
 | Hold triage of the final layout by class | passes | passed | passed | passed | passed |
-| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 220 | 0 | 0 | 0 |
-| Clock skew per domain, every corner | 80 ps | 64.5 ps (core_clk at SS) | 66.9 ps (odu_clk at SS) | 69.1 ps (core_clk at SS) | 58.1 ps (odu_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 320.3 ps | 289.6 ps | 265.8 ps (core_clk) | 302.7 ps (core_clk) |
-| Insertion spread of the four trees in shift at SS / FF | 20 ps | 8.7 / 5.8 ps | 8.0 / 9.1 ps | 10.5 / 11.5 ps | 4.5 / 4.9 ps |
-| SLVT share of cells | at most 25% | 3.08% | 3.63% | 4.41% | 3.92% |
-| Utilization, specification's measure (sign-off's) | 54% | 54.01% (54.27%) | 54.01% (53.27%) | 53.99% (53.41%) | 53.83% (54.44%) |
-| Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
-| Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | not measured | not measured | 1,514.8 um2 | 1,514.8 um2 |
-| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD | 1.00% VDD | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS |
-| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | met (SIGNOFF PASS) | met (SIGNOFF PASS) | 4 of 4 checks; worst output slack +42.4 ps; skew 8.4% of its limit | 4 of 4 checks; worst output slack +40.8 ps; skew 5.4% of its limit |
-| Port delays of the flow after the trees, from reference pins | pass | not checked | pass | pass, 4 files | pass, 4 files |
-| Power, func at TT (sign-off, sustained workload) | reported | 96.53 mW | 96.36 mW | 95.50 mW | 102.67 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.71 mW (power-shift-1.0) | 8.63 mW | 8.42 mW | 9.80 mW |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches |
+| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 0 | 0 | 0 | 0 |
+| Clock skew per domain, every corner | 80 ps | 69.1 ps (core_clk at SS) | 58.1 ps (odu_clk at SS) | 65.8 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 265.8 ps (core_clk) | 302.7 ps (core_clk) | 296.6 ps (core_clk) | 287.3 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 10.5 / 11.5 ps | 4.5 / 4.9 ps | 6.8 / 7.4 ps | 2.6 / 6.7 ps |
+| SLVT share of cells | at most 25% | 4.41% | 3.92% | 4.48% | 4.81% |
+| Utilization, specification's measure (sign-off's) | 54% | 53.99% (53.41%) | 53.83% (54.44%) | 54.02% (53.13%) | 53.83% (53.55%) |
+| Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
+| Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 |
+| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +42.4 ps; skew 8.4% of its limit | 4 of 4 checks; worst output slack +40.8 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +39.6 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit |
+| Port delays of the flow after the trees, from reference pins | pass | pass, 4 files | pass, 4 files | pass, 4 files | pass, 4 files |
+| Power, func at TT (sign-off, sustained workload) | reported | 95.50 mW | 102.67 mW | 95.95 mW | 101.91 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.42 mW | 9.80 mW | 8.43 mW | 9.63 mW |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches |
 | Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | 97% / 85% |
-| Scan shift through every chain | pass | 16 chains of 903 to 904 flops | 16 chains of 903 to 904 flops | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 6,001 of 14,445 hops on one last clock buffer (checked at 5f1da92) | 4 lockup latches; 13,961 of 14,445 hops on one last clock buffer | 4 lockup latches; 13,967 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,382 of 18,525 hops on one last clock buffer |
+| Scan shift through every chain | pass | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops |
+| Chains rule on the final layout | pass | 4 lockup latches; 13,967 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,382 of 18,525 hops on one last clock buffer | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
-| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns), which the target drains (refill_loop, 24b77a8) | as release 1.0 | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
-| Cells as placed | about 50,000 | 72,836 with taps and macros | 68,715 with taps and macros | 69,146 with taps and macros | 89,303 with taps and macros |
+| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
+| Cells as placed | about 50,000 | 69,146 with taps and macros | 89,303 with taps and macros | 67,681 with taps and macros | 84,920 with taps and macros |
 
 No figure of any release misses its target. The backlog share of releases 1.0 and 1.1 was
 measured over a window that still counted the work done before requests began; on the same RTL
-the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup of the
-eight-client configuration was not measured on release 1.2's flow. The figures that later runs
+the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup was not
+measured on the flows of releases 1.2 and 1.3 but for c12-place-1. Release 1.3 changes no RTL
+or testbench, so its bench, coverage, mutant and scan figures are release 1.2's. The figures that later runs
 are held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
 specification's measure and the layout's in sign-off's. The shift power of release 1.0 was
 measured on its layout by the later script.
