@@ -247,25 +247,28 @@ $(BUILD)/trim/timing.rpt: $(TRIM_ODB) flow/report_stage.tcl $(SHIFT_SDC)
 EXTRACTOR   ?= openroad
 LATE        := $(BUILD)/late
 LATE_ODB    := $(ORFS_RESULTS)/5_route.odb
-LATE_INPUTS := flow/hold_late.py flow/hold_late_eco.tcl flow/write_views.tcl flow/view_spef.tcl \
+LATE_INPUTS := flow/hold_late.py flow/hold_late_eco.tcl flow/write_views.tcl flow/view_spef.tcl flow/port_reference.tcl \
                $(KIT)/setRC.tcl $(KIT)/rcx_patterns.rules \
                scripts/timing_figures.tcl scripts/targets.py $(TIMER_TOOL_HOOKS) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(eval $(call content_stamp,late,$(TRIM_ODB) $(LATE_INPUTS),$(LATE_HOLD_MARGIN) $(LATE_SETUP_GUARD) \
-    $(LATE_CELL_DELAY) $(LATE_HOLD_LIMIT) $(LATE_HOLD_PASSES) $(LATE_HOLD_CELL) $(KIT_LEFS) $(EXTRACTOR)))
+    $(LATE_CELL_DELAY) $(LATE_HOLD_LIMIT) $(LATE_HOLD_PASSES) $(LATE_HOLD_CELL) $(KIT_LEFS) $(EXTRACTOR) \
+    $(REFERENCE_SESSION)))
 
 late: $(LATE_ODB)
 
-$(LATE_ODB): $(STAMPS)/late.sha
+$(LATE_ODB): $(STAMPS)/late.sha $(REFERENCE_FILES)
 	if ! cmp -s $< $(LATE)/inputs.sha; then rm -rf $(LATE) && mkdir -p $(LATE) && cp $< $(LATE)/inputs.sha; fi
 	rm -f $(STAMPS)/final.sha
 	$(MAKE) --no-print-directory late-passes
 
 # The passes alone, which go on from the last one kept
-late-passes:
+late-passes: $(REFERENCE_FILES)
 	python3 flow/hold_late.py --input $(TRIM_ODB) --output $(LATE_ODB) --work $(LATE) \
 	    --layout '$(LATE_LAYOUT_COMMAND)' --session '$(LATE_TIMER_COMMAND)' \
 	    --extractor '$(EXTRACTOR) -no_splash -no_init -threads $(THREADS) -exit' \
+	    --reference-session '$(REFERENCE_SESSION)' $(foreach corner,SS TT FF,\
+	    --reference-liberty '$(corner)=$(call reference_liberty,$(corner))') \
 	    --lefs '$(KIT_LEFS)' --platform $(KIT) --timer-hooks '$(abspath $(TIMER_TOOL_HOOKS))' \
 	    --liberty 'SS=$(SLOW_LIBERTY)' --liberty 'TT=$(TYPICAL_LIBERTY)' --liberty 'FF=$(FAST_LIBERTY)' \
 	    --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --margin $(LATE_HOLD_MARGIN) --guard $(LATE_SETUP_GUARD) \

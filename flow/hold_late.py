@@ -65,6 +65,33 @@ def extract(args, def_file, spef):
     os.replace(spef + '.tmp', spef)
 
 
+def pick_references(args, def_file, spef, folder):
+    """The registers from which sign-off's timer counts the port budgets in each mode and corner, each in a
+    session of its own, side by side."""
+    os.makedirs(folder, exist_ok=True)
+    running = []
+    for mode, corner in SESSIONS:
+        out = os.path.join(folder, f'references_{mode}_{corner}.txt')
+        if done(out):
+            continue
+        environment = dict(os.environ, REFERENCE_LIBERTY=args.reference_liberty[corner], REFERENCE_LEFS=args.lefs,
+                           REFERENCE_DEF=def_file, REFERENCE_SPEF=spef, REFERENCE_SDC=args.sdc[mode],
+                           REFERENCE_OUT=out + '.tmp')
+        log = open(out[:-4] + '.log', 'w')
+        command = shlex.split(args.reference_session) + [os.path.join(FLOW_DIR, 'port_reference.tcl')]
+        running.append((subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment), out, log))
+    failed = []
+    for process, out, log in running:
+        process.wait()
+        log.close()
+        if process.returncode != 0 or not done(out + '.tmp'):
+            failed.append(out[:-4] + '.log')
+        else:
+            os.replace(out + '.tmp', out)
+    if failed:
+        raise StageError(f"reference sessions failed: {', '.join(failed)}")
+
+
 def time_sessions(args, database, spef, folder):
     """Every endpoint's hold and setup slack in each mode and corner, each in a session of its own, side by
     side."""
@@ -78,7 +105,8 @@ def time_sessions(args, database, spef, folder):
                            FIGURES_LIBERTY=args.liberty[corner], FIGURES_DB=database, FIGURES_LEFS=args.lefs,
                            FIGURES_SPEF=spef, FIGURES_SDC=args.sdc[mode], FIGURES_TREES='', FIGURES_HOLD_CELLS='',
                            FIGURES_ENDPOINTS='all', FIGURES_SETUP=str(args.guard + args.delay),
-                           FIGURES_OUT=out + '.tmp', TIMER_TOOL_HOOKS=args.timer_hooks, PLATFORM_DIR=args.platform)
+                           FIGURES_OUT=out + '.tmp', TIMER_TOOL_HOOKS=args.timer_hooks, PLATFORM_DIR=args.platform,
+                           FIGURES_REFERENCES=os.path.join(folder, f'references_{mode}_{corner}.txt'))
         log = open(out[:-4] + '.log', 'w')
         command = shlex.split(args.session) + [os.path.join(ROOT, 'scripts', 'timing_figures.tcl')]
         running.append((subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT, env=environment), out, log))
@@ -228,6 +256,7 @@ def stage(args):
         def_file = os.path.join(folder, 'layout.def')
         spef = os.path.join(folder, 'layout.spef')
         extract(args, def_file, spef)
+        pick_references(args, def_file, spef, os.path.join(folder, 'timing'))
         views = time_sessions(args, database, spef, os.path.join(folder, 'timing'))
         cells = read_cells(os.path.join(folder, 'cells.txt'))
         removals, insertions, unpadded, notes = decide(args, number, views, cells, blocked)
@@ -322,6 +351,10 @@ def main():
     parser.add_argument('--layout', required=True, help='command of a layout session, script appended')
     parser.add_argument('--session', required=True, help='command of a timer session, script appended')
     parser.add_argument('--extractor', required=True, help='command of an extraction session, script appended')
+    parser.add_argument('--reference-session', required=True,
+                        help="command of a session of sign-off's timer, script appended")
+    parser.add_argument('--reference-liberty', action='append', required=True,
+                        help="CORNER=files, as sign-off's timer reads them")
     parser.add_argument('--lefs', required=True)
     parser.add_argument('--platform', required=True)
     parser.add_argument('--timer-hooks', default='')
@@ -336,6 +369,7 @@ def main():
     parser.add_argument('--cell', required=True)
     args = parser.parse_args()
     args.liberty = dict(item.split('=', 1) for item in args.liberty)
+    args.reference_liberty = dict(item.split('=', 1) for item in args.reference_liberty)
     args.sdc = dict(item.split('=', 1) for item in args.sdc)
     try:
         return stage(args)

@@ -193,6 +193,48 @@ TYPICAL_LIBERTY  ?= $(foreach vt,LVT SLVT RVT,$(addprefix $(KIT_LIB)/asap7sc7p5t
                     $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
 corner_liberty    = $(if $(filter SS,$(1)),$(SLOW_LIBERTY),$(if $(filter FF,$(1)),$(FAST_LIBERTY),$(TYPICAL_LIBERTY)))
 
+# Port budgets count from the register that sign-off's timer picks, in a
+# session of OpenROAD's timer with the clock gates read as sign-off reads
+# them: each gate's clock arc to GCLK without its enable condition, under
+# which a gate whose scan enable is held high would pass no edge. The copies
+# are made at run time in the build folder.
+REFERENCE_LIB     := $(BUILD)/liberty
+reference_liberty  = $(foreach lib,$(call corner_liberty,$(1)),$(if $(findstring _SEQ_,$(lib)),$(REFERENCE_LIB)/$(notdir $(lib)),$(lib)))
+REFERENCE_SESSION  = openroad -no_splash -no_init -threads 2 -exit
+
+$(REFERENCE_LIB)/%.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	awk '/^ *cell *\(ICG/ { gate = 1 } gate && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { sub(/when.*/, ""); gate = 0 } 1' \
+	    $< > $@.tmp && mv $@.tmp $@
+
+REFERENCE_FILES := $(filter $(REFERENCE_LIB)/%,$(sort $(foreach corner,SS TT FF,$(call reference_liberty,$(corner)))))
+
+# The reference session must stop on constraints that count no port budget
+# from a register. The timer sessions must stop on a reference file with a
+# line that they cannot read, and on one that names a clock from which the
+# constraints count no budget (shift mode has no core_clk ports).
+BAD_REFERENCE := $(CHECKS)/bad/port_reference
+
+test-port-reference: $(PLACE_DEF) $(REFERENCE_FILES)
+	rm -rf $(BAD_REFERENCE) && mkdir -p $(BAD_REFERENCE)
+	env REFERENCE_LIBERTY='$(call reference_liberty,SS)' REFERENCE_LEFS='$(KIT_LEFS)' REFERENCE_DEF=$(PLACE_DEF) \
+	    REFERENCE_SPEF= REFERENCE_SDC=tests/cases/port_reference_bad.sdc REFERENCE_OUT=$(BAD_REFERENCE)/none.txt \
+	    $(REFERENCE_SESSION) flow/port_reference.tcl > $(BAD_REFERENCE)/none.log 2>&1 \
+	    && { tail $(BAD_REFERENCE)/none.log; echo "the reference session passed constraints without budgets"; exit 1; } || true
+	grep -q 'port reference: the constraints chose no reference register' $(BAD_REFERENCE)/none.log
+	for case in unparsed unused; do \
+	    ( $(call run_timing_figures,$(BAD_REFERENCE)/$$case.log,FIGURES_MODE=shift FIGURES_CORNER=SS \
+	        FIGURES_LIBERTY='$(SLOW_LIBERTY)' FIGURES_DB=$(PLACE_ODB) FIGURES_LEFS='$(KIT_LEFS)' \
+	        FIGURES_SPEF= FIGURES_PARASITICS=placement FIGURES_SDC=$(call CHECK_SDC,shift) FIGURES_TREES= FIGURES_HOLD_CELLS= \
+	        FIGURES_ENDPOINTS=all FIGURES_OUT=$(BAD_REFERENCE)/$$case.txt PLATFORM_DIR=$(KIT) \
+	        FIGURES_REFERENCES=tests/cases/port_reference_$$case.txt) ) > /dev/null 2>&1 \
+	        && { echo "the timer session passed the reference file port_reference_$$case.txt"; exit 1; } || true; \
+	done
+	grep -q 'timing figures: unparsed line in .*port_reference_unparsed.txt: reference scan_clk' $(BAD_REFERENCE)/unparsed.log
+	grep -q "timing figures: the constraints never counted from sign-off's reference register of core_clk" \
+	    $(BAD_REFERENCE)/unused.log
+	echo "the reference session and the timer sessions stopped on the bad inputs as they should"
+
 FIGURES          := $(CHECKS)/figures
 FIGURES_SCRIPT   := scripts/timing_figures.tcl $(TIMER_TOOL_HOOKS)
 FIGURE_SESSIONS  := func_SS func_TT func_FF shift_SS shift_FF
@@ -472,6 +514,7 @@ CORRELATION_TREE_DB    ?= $(ORFS_RESULTS)/4_cts.odb
 CORRELATION_ROUTE_DB   ?= $(ORFS_RESULTS)/5_1_grt.odb
 CORRELATION_FINAL_DB   ?= $(TARGET_DB)
 CORRELATION_FINAL_SPEF ?= $(TARGET_SPEF)
+CORRELATION_FINAL_DEF  ?= $(FINAL_DEF)
 CORRELATION            ?= $(CHECKS)/correlation
 CORRELATION_FINAL      ?= $(CORRELATION)
 CORRELATION_RUN        ?= $(TRIAGE_RUN)
@@ -510,15 +553,28 @@ define correlation_final
 	$(call run_timing_figures,$(3:.txt=.log),FIGURES_MODE=$(1) FIGURES_CORNER=$(2) \
 	    FIGURES_LIBERTY='$(call corner_liberty,$(2))' FIGURES_DB=$(CORRELATION_FINAL_DB) FIGURES_LEFS='$(KIT_LEFS)' \
 	    FIGURES_SPEF=$(CORRELATION_FINAL_SPEF) FIGURES_SDC=$(call CHECK_SDC,$(1)) FIGURES_TREES='$(CLOCK_TREES)' \
-	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_ENDPOINTS=all FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT))
+	    FIGURES_HOLD_CELLS='$(HOLD_CELLS)' FIGURES_ENDPOINTS=all FIGURES_OUT=$(3) PLATFORM_DIR=$(KIT) \
+	    FIGURES_REFERENCES=$(CORRELATION_FINAL)/references_$(1)_$(2).txt)
 endef
 
+# The final figures' port budgets count from the registers that sign-off's
+# timer picks on the same layout, as in the late stage.
+.PRECIOUS: $(CORRELATION_FINAL)/references_%.txt
+$(CORRELATION_FINAL)/references_%.txt: $(CORRELATION_FINAL_DEF) $(CORRELATION_FINAL_SPEF) flow/port_reference.tcl \
+        $(REFERENCE_FILES) $(FUNC_SDC) $(SHIFT_SDC)
+	mkdir -p $(@D)
+	env REFERENCE_LIBERTY='$(call reference_liberty,$(lastword $(subst _, ,$*)))' REFERENCE_LEFS='$(KIT_LEFS)' \
+	    REFERENCE_DEF=$(CORRELATION_FINAL_DEF) REFERENCE_SPEF=$(CORRELATION_FINAL_SPEF) \
+	    REFERENCE_SDC=$(call CHECK_SDC,$(firstword $(subst _, ,$*))) REFERENCE_OUT=$@.tmp \
+	    $(REFERENCE_SESSION) flow/port_reference.tcl > $(@:.txt=.log) 2>&1 || { tail -20 $(@:.txt=.log); exit 1; }
+	mv $@.tmp $@
+
 $(CORRELATION_FINAL)/final_func_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) $(FIGURES_SCRIPT) \
-        $(call CHECK_SDC,func)
+        $(call CHECK_SDC,func) $(CORRELATION_FINAL)/references_func_%.txt
 	$(call correlation_final,func,$*,$@)
 
 $(CORRELATION_FINAL)/final_shift_%.txt: $(CORRELATION_FINAL_DB) $(CORRELATION_FINAL_SPEF) $(FIGURES_SCRIPT) \
-        $(call CHECK_SDC,shift)
+        $(call CHECK_SDC,shift) $(CORRELATION_FINAL)/references_shift_%.txt
 	$(call correlation_final,shift,$*,$@)
 
 $(CORRELATION)/tree_func_%.txt: $(CORRELATION_TREE_DB) $(FIGURES_SCRIPT) $(call CHECK_SDC,func)

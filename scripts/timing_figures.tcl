@@ -137,7 +137,57 @@ switch -- $parasitics {
 # Port budgets count from the mean clock arrival at the registers, as
 # sign-off reads them once the trees stand.
 set ::clock_tree_built 1
+
+# The constraints' helper picks the register nearest the mean by a rule of
+# each timer's own, and this timer's pick was up to 3 ps from sign-off's. With
+# FIGURES_REFERENCES the budgets count from the registers that sign-off's
+# timer picked on the same layout (flow/port_reference.tcl). The helper
+# defines its procedure each time it is sourced, so the pick is put in after
+# every source.
+set ::figures_references {}
+set ::figures_referenced {}
+if {[info exists ::env(FIGURES_REFERENCES)] && $::env(FIGURES_REFERENCES) ne ""} {
+    set stream [open $::env(FIGURES_REFERENCES)]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^reference (\S+) (\S+)$} $line -> clock pin]} {
+            dict set ::figures_references $clock $pin
+        } elseif {[string trim $line] ne ""} {
+            error "timing figures: unparsed line in $::env(FIGURES_REFERENCES): $line"
+        }
+    }
+    close $stream
+    if {![dict size $::figures_references]} {
+        error "timing figures: $::env(FIGURES_REFERENCES) names no reference register"
+    }
+    rename source ::figures_source
+    proc source {args} {
+        set result [uplevel 1 [list ::figures_source {*}$args]]
+        if {[info commands ::at_mean_arrival] ne ""} {
+            proc ::at_mean_arrival {clock} {
+                if {![dict exists $::figures_references $clock]} {
+                    error "timing figures: sign-off picked no reference register for $clock"
+                }
+                set pin [dict get $::figures_references $clock]
+                lappend ::figures_referenced $clock
+                return [list -clock $clock -reference_pin [get_pins $pin]]
+            }
+        }
+        return $result
+    }
+}
+
 read_sdc $::env(FIGURES_SDC)
+
+if {[dict size $::figures_references]} {
+    rename source {}
+    rename ::figures_source source
+    foreach clock [dict keys $::figures_references] {
+        if {$clock ni $::figures_referenced} {
+            error "timing figures: the constraints never counted from sign-off's reference register of $clock"
+        }
+    }
+    puts "timing figures: port budgets from [join [lsort -unique $::figures_referenced] {, }] count from sign-off's reference registers"
+}
 set_propagated_clock [all_clocks]
 
 proc sta_pin {iterm} {
