@@ -615,16 +615,68 @@ CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)
 
-# Each step runs in turn and CI stops at the first that fails. The time of
-# each step is printed with its result.
+# Two streams run side by side, one for each configuration: CI_STEPS at
+# eight clients and CI_LEVEL_STEPS at twelve. Each stream has a fixed thread
+# count, passed to every step as THREADS and CHECK_THREADS, and keeps its own
+# log in $(CI_LOGS). Its steps run in turn, each printed with its time, and it
+# stops at the first that fails. CI fails when either stream fails.
+CI_THREADS       ?= 7
+CI_LEVEL_THREADS ?= 7
+CI_LOGS          ?= build/ci
+
+# Each stream is pinned to cores of its own, because sign-off starts a
+# compile of up to four threads whenever one of its cores is free, which can
+# take a run past its -j. The streams' thread counts must fit the cores that
+# CI may use.
 ci:
-	@for step in $(CI_STEPS) $(CI_LEVEL_STEPS); do \
-	    start=$$(date +%s); level=$(LEVEL); target=$$step; \
-	    case $$step in *:*) level=$${step%%:*}; target=$${step#*:} ;; esac; \
-	    $(MAKE) --no-print-directory LEVEL=$$level $$target \
-	        || { echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }; \
-	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
-	done
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@cores=($$(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))')); \
+	needed=$$(( $(CI_THREADS) + $(CI_LEVEL_THREADS) )); \
+	test $${#cores[@]} -ge $$needed || { echo "ci: the streams need $$needed cores, $${#cores[@]} are given"; exit 1; }; \
+	eight_cores=$$(IFS=,; echo "$${cores[*]:0:$(CI_THREADS)}"); \
+	twelve_cores=$$(IFS=,; echo "$${cores[*]:$(CI_THREADS):$(CI_LEVEL_THREADS)}"); \
+	\
+	stream() { \
+	    level=$$1; threads=$$2; pinned=$$3; shift 3; \
+	    log=$(CI_LOGS)/$$level.log; begin=$$(date +%s); \
+	    echo "ci: stream $$level on $$threads threads, cores $$pinned" | tee -a $$log; \
+	    for step in "$$@"; do \
+	        start=$$(date +%s); target=$$step; step_level=$$level; \
+	        case $$step in *:*) step_level=$${step%%:*}; target=$${step#*:} ;; esac; \
+	        if ! taskset -c $$pinned $(MAKE) --no-print-directory LEVEL=$$step_level THREADS=$$threads \
+	                CHECK_THREADS=$$threads $$target >> $$log 2>&1; then \
+	            tail -40 $$log | sed "s|^|$$step: |"; \
+	            echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s" | tee -a $$log; \
+	            echo "ci: stream $$level FAILED after $$(( $$(date +%s) - begin )) s" | tee -a $$log; \
+	            return 1; \
+	        fi; \
+	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s" | tee -a $$log; \
+	    done; \
+	    echo "ci: stream $$level passed in $$(( $$(date +%s) - begin )) s" | tee -a $$log; \
+	}; \
+	\
+	begin=$$(date +%s); \
+	stream bijapur_gfp $(CI_THREADS) $$eight_cores $(CI_STEPS) & eight=$$!; \
+	stream bijapur_gfp_c12 $(CI_LEVEL_THREADS) $$twelve_cores $(CI_LEVEL_STEPS) & twelve=$$!; \
+	status=0; \
+	wait $$eight || status=1; \
+	wait $$twelve || status=1; \
+	\
+	for level in bijapur_gfp bijapur_gfp_c12; do \
+	    echo "------------------------------------------------------------------------------"; \
+	    echo "ci: log of the stream $$level, $(CI_LOGS)/$$level.log"; \
+	    echo "------------------------------------------------------------------------------"; \
+	    cat $(CI_LOGS)/$$level.log; \
+	done; \
+	echo "------------------------------------------------------------------------------"; \
+	grep -h '^ci: ' $(CI_LOGS)/bijapur_gfp.log $(CI_LOGS)/bijapur_gfp_c12.log; \
+	passed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci: [^ ]* passed in [0-9]* s$$' || true); \
+	failed=$$(cat $(CI_LOGS)/*.log | grep -c '^ci: [^ ]* FAILED after [0-9]* s$$' || true); \
+	skipped=$$(( $(words $(CI_STEPS) $(CI_LEVEL_STEPS)) - passed - failed )); \
+	if [ $$status = 0 ]; then echo "ci: both streams passed in $$(( $$(date +%s) - begin )) s"; \
+	else echo "ci: FAILED after $$(( $$(date +%s) - begin )) s"; fi; \
+	echo "ci: $$passed passed, $$failed failed, $$skipped skipped"; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Full sign-off
