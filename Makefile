@@ -679,6 +679,47 @@ ci:
 	exit $$status
 
 # ------------------------------------------------------------------------------
+# Test of CI
+# ------------------------------------------------------------------------------
+# Two short streams of cheap steps on three threads each, run by hand. They
+# must pass, and with a failing twelve-client step planted in the middle of
+# the second, CI must fail while the eight-client stream passes, and the
+# twelve-client stream must stop at the planted step. The eight-client
+# stream is the longer, so that it ends after the failed stream.
+.PHONY: test-ci ci-planted-failure
+
+CI_TEST        := build/ci_test
+CI_TEST_EIGHT  := versions test-port-delays test-check-chains-final test-targets test-correlation
+CI_TEST_TWELVE := bijapur_gfp_c12:test-check-floorplan bijapur_gfp_c12:test-triage
+CI_TEST_ARGS    = CI_THREADS=3 CI_LEVEL_THREADS=3 CI_STEPS='$(CI_TEST_EIGHT)'
+
+# The floorplan check at the level's outline on the bad layout, which fails.
+ci-planted-failure:
+	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
+	    --placed tests/cases/floorplan_bad.def --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) \
+	    --outline $(LEVEL_OUTLINE)
+
+test-ci:
+	rm -rf $(CI_TEST) && mkdir -p $(CI_TEST)
+	$(MAKE) --no-print-directory ci $(CI_TEST_ARGS) CI_LEVEL_STEPS='$(CI_TEST_TWELVE)' CI_LOGS=$(CI_TEST)/pass \
+	    > $(CI_TEST)/pass.log 2>&1 || { cat $(CI_TEST)/pass.log; echo "CI failed on the short streams"; exit 1; }
+	grep -q '^ci: both streams passed in [0-9]* s$$' $(CI_TEST)/pass.log
+	grep -q '^ci: 7 passed, 0 failed, 0 skipped$$' $(CI_TEST)/pass.log
+	$(MAKE) --no-print-directory ci $(CI_TEST_ARGS) CI_LOGS=$(CI_TEST)/planted \
+	    CI_LEVEL_STEPS='$(word 1,$(CI_TEST_TWELVE)) bijapur_gfp_c12:ci-planted-failure $(word 2,$(CI_TEST_TWELVE))' \
+	    > $(CI_TEST)/planted.log 2>&1 && { cat $(CI_TEST)/planted.log; echo "CI passed a failing twelve-client step"; exit 1; } || true
+	grep -q '^ci: stream bijapur_gfp passed in [0-9]* s$$' $(CI_TEST)/planted.log
+	grep -q '^ci: bijapur_gfp_c12:ci-planted-failure FAILED after [0-9]* s$$' $(CI_TEST)/planted.log
+	grep -q '^ci: stream bijapur_gfp_c12 FAILED after [0-9]* s$$' $(CI_TEST)/planted.log
+	! grep -q '^ci: $(word 2,$(CI_TEST_TWELVE)) passed' $(CI_TEST)/planted.log
+	grep -q '^ci: 6 passed, 1 failed, 1 skipped$$' $(CI_TEST)/planted.log
+	test $$(grep -n -m1 '^ci: stream bijapur_gfp_c12 FAILED' $(CI_TEST)/planted.log | cut -d: -f1) \
+	    -lt $$(grep -n -m1 '^ci: stream bijapur_gfp passed' $(CI_TEST)/planted.log | cut -d: -f1) \
+	    || { echo "the eight-client stream ended first"; exit 1; }
+	grep '^ci: ' $(CI_TEST)/planted.log | tail -14
+	echo "CI failed on the planted twelve-client step as it should"
+
+# ------------------------------------------------------------------------------
 # Full sign-off
 # ------------------------------------------------------------------------------
 
