@@ -191,15 +191,42 @@ The test command, which continuous integration runs through `.ci/run`, is
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutants checks, the directed testbench runs
-and the client-range runs with their bad-input tests, the backlog diagnostic's bad-input test, the
-flow through global placement with its checks (unconstrained endpoints, unmatched constraints,
-illegal macros, unconnected supplies), the equivalence check of the placed netlist against the RTL,
-sign-off's early run on the placed DEF, the floorplan and scan check with its bad-input test, and
-the bad-input tests of the port delay check, of the chains rule on a final layout and of the flow's
-layer file. It then runs the twelve-client configuration through placement: sign-off's bench,
-coverage and mutants checks, placement, the flow check, equivalence, sign-off's early run and the
-floorplan check.
+CI runs the two configurations side by side as two streams, each on a fixed number of threads
+and on cores of its own. The streams and their defaults are given in the table below.
+
+| Stream | Level | Threads | Steps |
+|---|---|---|---|
+| eight-client | `bijapur_gfp` | 7 (`CI_THREADS`) | `CI_STEPS` |
+| twelve-client | `bijapur_gfp_c12` | 7 (`CI_LEVEL_THREADS`) | `CI_LEVEL_STEPS` |
+
+The eight-client stream runs sign-off's lock, design, bench, coverage and mutants checks, the
+directed testbench runs and the client-range runs with their bad-input tests, the backlog
+diagnostic's bad-input test, the flow through global placement with its checks (unconstrained
+endpoints, unmatched constraints, illegal macros, unconnected supplies), the equivalence check of
+the placed netlist against the RTL, sign-off's early run on the placed DEF, the floorplan and scan
+check with its bad-input test, and the bad-input tests of the port delay check, of the chains rule
+on a final layout, of the flow's layer file, of the targets, of the hold triage and of the hold
+correlation. The twelve-client stream runs sign-off's bench, coverage and mutants checks,
+placement, the flow check, equivalence, sign-off's early run and the floorplan check for its own
+configuration. Each configuration builds in its own folder (`build/flow`, `build/c12/flow`) and
+sign-off writes each run to a folder of its own, so the streams share no output.
+
+Every step of a stream gets the stream's thread count as `THREADS` (sign-off's `-j`, synthesis,
+the layout and equivalence) and as `CHECK_THREADS` (the simulator's builds and the timer
+sessions). Each stream is pinned with `taskset` to its own cores, because sign-off starts a compile
+of up to four threads whenever one of its cores is free and can then run past its `-j`. The two
+thread counts together must fit the cores that CI is given, or CI stops before its first step.
+
+A stream runs its steps in turn and stops at its first failure, while the other stream runs to its
+end. CI fails when either stream fails. Each stream keeps its log in `build/ci/LEVEL.log` and
+prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
+logs whole, the step lines of both streams, the overall time and the count of steps passed,
+failed and skipped.
+
+`make test-ci` checks CI itself on two short streams of cheap steps at three threads each. They
+must pass, and with a failing twelve-client step planted in the second stream (the floorplan check
+on the bad floorplan at the twelve-client outline) CI must fail while the eight-client stream
+passes, and the twelve-client stream must stop at that step. It runs by hand, outside CI.
 
 Sign-off's bench holds at most twelve runs. `make bench-directed` adds two on the same testbench
 with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
