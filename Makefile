@@ -613,7 +613,7 @@ bench:
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients test-bench-backlog-probe \
             place check-flow test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays \
-            test-check-chains-final test-layer-rc test-triage test-targets test-correlation
+            test-check-chains-final test-layer-rc test-port-reference test-triage test-targets test-correlation
 
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)
@@ -634,10 +634,14 @@ CI_LOGS          ?= build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@cores=($$(python3 -c 'import os; print(*sorted(os.sched_getaffinity(0)))')); \
-	needed=$$(( $(CI_THREADS) + $(CI_LEVEL_THREADS) )); \
-	test $${#cores[@]} -ge $$needed || { echo "ci: the streams need $$needed cores, $${#cores[@]} are given"; exit 1; }; \
-	eight_cores=$$(IFS=,; echo "$${cores[*]:0:$(CI_THREADS)}"); \
-	twelve_cores=$$(IFS=,; echo "$${cores[*]:$(CI_THREADS):$(CI_LEVEL_THREADS)}"); \
+	eight_threads=$(CI_THREADS); twelve_threads=$(CI_LEVEL_THREADS); \
+	if [ $${#cores[@]} -lt $$(( eight_threads + twelve_threads )) ]; then \
+	    eight_threads=$$(( $${#cores[@]} / 2 > 0 ? $${#cores[@]} / 2 : 1 )); twelve_threads=$$eight_threads; \
+	    test $${#cores[@]} -ge 2 || { echo "ci: the streams need two cores, $${#cores[@]} is given"; exit 1; }; \
+	    echo "ci: $${#cores[@]} cores are given, so each stream runs on $$eight_threads"; \
+	fi; \
+	eight_cores=$$(IFS=,; echo "$${cores[*]:0:$$eight_threads}"); \
+	twelve_cores=$$(IFS=,; echo "$${cores[*]:$$eight_threads:$$twelve_threads}"); \
 	\
 	stream() { \
 	    level=$$1; threads=$$2; pinned=$$3; shift 3; \
@@ -659,8 +663,8 @@ ci:
 	}; \
 	\
 	begin=$$(date +%s); \
-	stream bijapur_gfp $(CI_THREADS) $$eight_cores $(CI_STEPS) & eight=$$!; \
-	stream bijapur_gfp_c12 $(CI_LEVEL_THREADS) $$twelve_cores $(CI_LEVEL_STEPS) & twelve=$$!; \
+	stream bijapur_gfp $$eight_threads $$eight_cores $(CI_STEPS) & eight=$$!; \
+	stream bijapur_gfp_c12 $$twelve_threads $$twelve_cores $(CI_LEVEL_STEPS) & twelve=$$!; \
 	status=0; \
 	wait $$eight || status=1; \
 	wait $$twelve || status=1; \
