@@ -787,9 +787,12 @@ the buffer's read port (section 7.1), so while every client is backlogged idle f
 words that the read port cannot. The testbench's ``backlog`` run sends 65-byte packets without
 pFCS, every eighth one 64 bytes, with no egress request until every client's ``ing_xoff`` is high,
 and then requests a word in every ``odu_clk`` slot while the ingress goes on. Its window lasts
-while every client has at least three whole packets waiting, and must last 1,000 ns or more. Over
-the window the frame bytes must reach 99% of the read port's share of the words delivered, taken
-over the frames completed in the window, and must not exceed that share.
+while every client has at least three whole packets waiting. The run gives two figures, the share
+over the whole window and the rate over the window's later part. Each must reach 99% of the read
+port's share of the words delivered and must not exceed that share.
+
+The share over the whole window is taken over the frames completed in the window, and is judged
+when the window lasts 1,000 ns or more. A shorter window prints it without a verdict.
 
 The window counts only the work that the block does while backlogged. While requests are off,
 staging fills each client's target with idle frames, and the buffer reads the descriptor and
@@ -818,6 +821,26 @@ Clients   Words held (in window)  Share (%)   Without held     Judged     Read p
 12        48 (47)                 93.10       94.87            94.14      94.58      93.63
 16        48 (47)                 89.64       95.82            92.30      94.56      93.61
 ========  ======================  ==========  ===============  =========  =========  =====
+
+A loss of a fixed number of words early in the window lowers the share over the whole window by
+that number over the window's words. The rate over the later part leaves such a loss out. Let
+B(w) be the frame bytes carried by the first w words of the window, each byte counted in the word
+that carried it, and R(w) the buffer reads that those bytes cost, with each frame's reads spread
+evenly over its bytes. The later part starts at the word by which every client has delivered its
+first frame of the window, so the idle words held as requests began, the frames read ahead and the
+idle reads as requests begin all lie before it. Straight lines are fitted to B(w) and R(w) over
+the later part by least squares. The rate is the slope of B divided by 16 bytes
+(``backlog_rate_pct``). The read port's share over the same bytes is the slope of B over the
+slope of R, times 1.2214 ns / 1.0 ns (one read per ``core_clk`` cycle in each ``odu_clk`` slot)
+and divided by 16, and at most 100% (``backlog_rate_limit_pct``). A loss of a fixed number of
+words before the later part moves only the offset of the line B, which the run prints in words as
+``backlog_fixed_words``. A loss that goes on through the window lowers the slope.
+
+The slope swings with the packet lengths, which repeat every eight packets of each client and are
+in phase across clients. Fitted over stretches of the later part at 8 and 12 clients it strays from
+the read port's share by up to 1.5% over one repeat and 0.6% over 1.3 repeats. The later part must
+therefore hold at least 11 frames of every live client, 1.3 repeats, and the rate may exceed the
+read port's share by at most 0.6%, its resolution there. The lower bound is not widened.
 
 At 16 clients the 64-word buffer regions hold fewer packets, and the window lasts 890 ns, too
 short to measure, which the pending list keeps open. Sign-off holds a planted fault in which the
