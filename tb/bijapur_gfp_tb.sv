@@ -1433,11 +1433,22 @@ module bijapur_gfp_tb;
             first_answer_ns[c] = $realtime;
           recent_words[c][egress_words[c] % HISTORY_WORDS] = egr_data;
           egress_words[c]++;
-          if (backlog_open)
+          if (backlog_open) begin
             backlog_words++;
+            backlog_word_bytes.push_back(0);
+            backlog_word_reads.push_back(0.0);
+          end
           bytes_before = frame_bytes_client[c];
-          for (int lane = 0; lane < 16; lane++)
+          for (int lane = 0; lane < 16; lane++) begin
+            longint lane_before;
+            int frame;
+            lane_before = frame_bytes_client[c];
+            frame       = rx_next[c];
             receive_byte(c, egr_data[8 * lane +: 8]);
+            backlog_carried(c, lane, frame, int'(frame_bytes_client[c] - lane_before),
+                            backlog_open ? backlog_words - 1 : -1);
+          end
+          backlog_last_word[c] = backlog_open ? backlog_words - 1 : -1;
           if (frame_bytes_client[c] != bytes_before)
             backlog_leading[c] = 0;
           else if (backlog_leading[c] && backlog_open)
@@ -1546,6 +1557,40 @@ module bijapur_gfp_tb;
   int      backlog_first_frame [CLIENTS];
   longint  backlog_held_words = 0, backlog_ahead_bytes = 0;
   int      backlog_ahead_frames = 0;
+
+  // Rate over the later part
+  // Each window word keeps the frame bytes that it carried and the buffer
+  // reads that those bytes cost, a frame's reads shared evenly over its
+  // bytes. A core header is counted when its fourth byte arrives, so bytes
+  // of it that came in the client's previous word are given back to that
+  // word. The later part starts once every client has delivered the first
+  // frame of the window, and each client's frame ends are kept to count the
+  // frames in it.
+  localparam real BACKLOG_WINDOW_NS    = 1000.0;
+  localparam int  BACKLOG_LATER_FRAMES = 11;
+  localparam real BACKLOG_RESOLUTION   = 0.006;
+  int      backlog_word_bytes [$];
+  real     backlog_word_reads [$];
+  longint  backlog_last_word [CLIENTS] = '{default: -1};
+  longint  backlog_first_done [CLIENTS] = '{default: -1};
+  longint  backlog_frame_ends [CLIENTS][$];
+
+  function automatic void backlog_carried(int c, int lane, int frame, int bytes, longint word);
+    real per_byte;
+    int earlier;
+    if (bytes == 0 || frame < 0 || frame >= expect_length[c].size())
+      return;
+    per_byte = real'(frame_words(c, frame)) / real'(expect_length[c][frame]);
+    earlier  = bytes == 4 && lane < 3 ? 3 - lane : 0;
+    if (earlier > 0 && backlog_last_word[c] >= 0) begin
+      backlog_word_bytes[backlog_last_word[c]] += earlier;
+      backlog_word_reads[backlog_last_word[c]] += earlier * per_byte;
+    end
+    if (word >= 0) begin
+      backlog_word_bytes[word] += bytes - earlier;
+      backlog_word_reads[word] += (bytes - earlier) * per_byte;
+    end
+  endfunction
 
   // Bytes of frame k that its descriptor and first data word supply
   function automatic int read_ahead_bytes(int c, int k);
@@ -1715,9 +1760,11 @@ module bijapur_gfp_tb;
       if (backlog_open) begin
         backlog_frame_bytes += expect_length[c][rx_next[c]];
         backlog_frame_reads += frame_words(c, rx_next[c]);
+        backlog_frame_ends[c].push_back(backlog_words);
         if (rx_next[c] == backlog_first_frame[c]) begin
           backlog_ahead_bytes += read_ahead_bytes(c, rx_next[c]);
           backlog_ahead_frames++;
+          backlog_first_done[c] = backlog_words;
         end
       end
       rx_next[c]++;
@@ -3315,9 +3362,21 @@ module bijapur_gfp_tb;
   // 1% of the words. The share is judged without the work done before
   // requests began (see the backlogged window), and must then stay within the
   // read port's limit too. The share with that work is printed beside it.
+  //
+  // A start-up loss of a fixed number of words weighs too much in a window
+  // under 1,000 ns, so the share is judged only in a longer one. The rate
+  // over the later part, the slope of a line fitted to the frame bytes, is
+  // judged at every count against the same bound and the read port's share
+  // over the same bytes. The slope swings with the case's lengths, which
+  // repeat every eight packets of a client. It strayed from the read port's
+  // share by up to 1.5% over one repeat and 0.6% over 1.3 repeats at 8 and
+  // 12 clients, so the later part needs 11 frames of every client and the
+  // upper check allows 0.6%.
   task automatic report_backlog();
     real share, raw_share, limit, bound, window_ns;
+    real bytes_slope, reads_slope, bytes_offset, rate, rate_limit, rate_bound, fixed;
     longint words, bytes;
+    int first, later, later_frames;
     words     = backlog_words - backlog_held_words;
     bytes     = backlog_end_bytes - backlog_start_bytes - backlog_ahead_bytes;
     window_ns = backlog_end_ns - backlog_start_ns;
@@ -3338,15 +3397,116 @@ module bijapur_gfp_tb;
                    backlog_start_ns, backlog_end_ns, backlog_words, 100.0 * raw_share, 100.0 * limit, 100.0 * bound));
     note($sformatf("without %0d idle words held before requests and %0d bytes of %0d frames read ahead: %0d words, %0.2f%% frame bytes",
                    backlog_held_words, backlog_ahead_bytes, backlog_ahead_frames, words, 100.0 * share));
-    if (window_ns < 1000.0)
-      fail($sformatf("the backlogged window lasted %0.0f ns, too short to measure", window_ns));
+    if (window_ns < BACKLOG_WINDOW_NS)
+      note($sformatf("the backlogged window lasted %0.0f ns, under %0.0f ns, so the share above is printed and not judged",
+                     window_ns, BACKLOG_WINDOW_NS));
     else if (share < bound)
       fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, below %0.2f%%",
                      100.0 * share, 100.0 * bound));
     else if (share > limit)
       fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, above the read port's %0.2f%%",
                      100.0 * share, 100.0 * limit));
+
+    // rate over the later part
+    first = 0;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c]) begin
+        if (backlog_first_done[c] < 0) begin
+          fail($sformatf("client %0d delivered no whole frame in the backlogged window", c));
+          return;
+        end
+        if (backlog_first_done[c] > first)
+          first = int'(backlog_first_done[c]);
+      end
+    later        = backlog_word_bytes.size() - first;
+    later_frames = -1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c]) begin
+        int frames;
+        frames = 0;
+        foreach (backlog_frame_ends[c][k])
+          frames += backlog_frame_ends[c][k] > first;
+        if (later_frames < 0 || frames < later_frames)
+          later_frames = frames;
+      end
+    if (later < 2) begin
+      fail($sformatf("the backlogged window ends %0d words after the start-up, too short to measure", later));
+      return;
+    end
+    backlog_fit(first, bytes_slope, reads_slope, bytes_offset);
+    if (bytes_slope <= 0.0 || reads_slope <= 0.0) begin
+      fail("no frame bytes in the later part of the backlogged window");
+      return;
+    end
+    rate       = bytes_slope / 16.0;
+    rate_limit = bytes_slope / reads_slope * (ODU_PERIOD / core_period) / 16.0;
+    if (rate_limit > 1.0)
+      rate_limit = 1.0;
+    rate_bound = BACKLOG_SHARE * rate_limit;
+    fixed      = -bytes_offset / bytes_slope;
+    $display("FIGURE backlog_rate_pct %0.2f", 100.0 * rate);
+    $display("FIGURE backlog_rate_limit_pct %0.2f", 100.0 * rate_limit);
+    $display("FIGURE backlog_rate_bound_pct %0.2f", 100.0 * rate_bound);
+    $display("FIGURE backlog_fixed_words %0.1f", fixed);
+    $display("FIGURE backlog_later_frames %0d", later_frames);
+    note($sformatf("later part from word %0d, %0d words, at least %0d frames of every client: rate %0.2f%% frame bytes, read port allows %0.2f%%, bound %0.2f%%, fixed loss %0.1f words",
+                   first, later, later_frames, 100.0 * rate, 100.0 * rate_limit, 100.0 * rate_bound, fixed));
+    if (later_frames < BACKLOG_LATER_FRAMES)
+      fail($sformatf("the later part of the backlogged window holds %0d frames of a client, under %0d, too short to measure",
+                     later_frames, BACKLOG_LATER_FRAMES));
+    if (rate < rate_bound)
+      fail($sformatf("frame bytes come at %0.2f%% of the words delivered while packets wait, below %0.2f%%",
+                     100.0 * rate, 100.0 * rate_bound));
+    else if (rate > rate_limit * (1.0 + BACKLOG_RESOLUTION))
+      fail($sformatf("frame bytes come at %0.2f%% of the words delivered while packets wait, above the read port's %0.2f%%",
+                     100.0 * rate, 100.0 * rate_limit));
   endtask
+
+  // Line fit over the later part
+  // Least squares of the cumulative frame bytes and buffer reads against the
+  // cumulative words, from word first of the window to its end. A loss
+  // before word first moves only the offset of the line.
+  function automatic void backlog_fit(int first, output real bytes_slope, output real reads_slope,
+                                      output real bytes_offset);
+    real x_mean, bytes_mean, reads_mean, xx, xb, xr, bytes_sum, reads_sum;
+    int count;
+    count      = backlog_word_bytes.size() - first;
+    bytes_sum  = 0.0;
+    reads_sum  = 0.0;
+    x_mean     = 0.0;
+    bytes_mean = 0.0;
+    reads_mean = 0.0;
+    for (int i = 0; i < backlog_word_bytes.size(); i++) begin
+      bytes_sum += backlog_word_bytes[i];
+      reads_sum += backlog_word_reads[i];
+      if (i >= first) begin
+        x_mean     += i + 1;
+        bytes_mean += bytes_sum;
+        reads_mean += reads_sum;
+      end
+    end
+    x_mean     /= count;
+    bytes_mean /= count;
+    reads_mean /= count;
+
+    xx        = 0.0;
+    xb        = 0.0;
+    xr        = 0.0;
+    bytes_sum = 0.0;
+    reads_sum = 0.0;
+    for (int i = 0; i < backlog_word_bytes.size(); i++) begin
+      bytes_sum += backlog_word_bytes[i];
+      reads_sum += backlog_word_reads[i];
+      if (i >= first) begin
+        xx += (i + 1 - x_mean) * (i + 1 - x_mean);
+        xb += (i + 1 - x_mean) * (bytes_sum - bytes_mean);
+        xr += (i + 1 - x_mean) * (reads_sum - reads_mean);
+      end
+    end
+    bytes_slope  = xb / xx;
+    reads_slope  = xr / xx;
+    bytes_offset = bytes_mean - bytes_slope * x_mean;
+  endfunction
 
   // Full rate of the largest packets: a client that carries them must not
   // send idle frames in the steady window.
