@@ -313,6 +313,25 @@ def case_resize(n=model.NUM_CLIENTS):
 REENABLED_CLIENT = 3
 REENABLED_FROM   = 6
 REENABLED_TO     = 4
+STOP_SPARE_WORDS = 6
+SHORTEST_RANDOM  = 64
+
+
+def stop_shortest(target):
+    """Shortest packet without pFCS whose frame, with its core header in the
+    first four lanes of a word, still has more than target + 6 words to send
+    after that word, as the testbench needs to stop the client mid-frame."""
+    return WORD_BYTES * (target + STOP_SPARE_WORDS) + WORD_BYTES - 4 - 4 + 1
+
+
+def reenabled_lengths(target, longest):
+    """Lengths of the re-enabled client's packets. A region that admits too
+    few lengths long enough for the stop, fewer than half of them, gets
+    only those."""
+    shortest = stop_shortest(target)
+    if 2 * (longest - shortest + 1) < longest - SHORTEST_RANDOM + 1:
+        return max(shortest, SHORTEST_RANDOM), longest
+    return SHORTEST_RANDOM, longest
 
 
 def case_stage_odd(n=model.NUM_CLIENTS):
@@ -340,8 +359,12 @@ def case_stage_odd(n=model.NUM_CLIENTS):
     counts = {c: max(4, round(200 * clients[c].rate / model.RATE_ONE)) for c in range(n)}
     counts[REENABLED_CLIENT] = 16
     rest_longest = min(400, WORD_BYTES * (rest_buf - 1 - model.XOFF_INFLOW_WORDS))
-    queues = {c: random_packets(rng, c, counts[c], 64, 640 if c < len(odd) else rest_longest)
-              for c in range(n)}
+    ranges = {c: (SHORTEST_RANDOM, 640 if c < len(odd) else rest_longest) for c in range(n)}
+    ranges[REENABLED_CLIENT] = reenabled_lengths(rest_stg, rest_longest)
+    if ranges[REENABLED_CLIENT][0] > rest_longest:
+        raise ValueError(f"stage_odd: client {REENABLED_CLIENT} region of {rest_buf} words admits no "
+                         f"packet of {stop_shortest(rest_stg)} bytes")
+    queues = {c: random_packets(rng, c, counts[c], *ranges[c]) for c in range(n)}
     case.packets = stream_order(queues, [clients[c].rate for c in range(n)], case.clients)
     set_xoff(case)
 
@@ -368,6 +391,14 @@ def case_stage_odd(n=model.NUM_CLIENTS):
         f"no word of the old region or of client {neighbour}'s may appear, and client "
         f"{neighbour}'s stream must be untouched.",
     ]
+    shortest, longest = ranges[REENABLED_CLIENT]
+    if shortest > SHORTEST_RANDOM:
+        case.notes.append(
+            f"The stop needs a frame with more than {rest_stg + STOP_SPARE_WORDS} words still to "
+            f"send, its target and six more. A buffer region of {rest_buf} words admits "
+            f"packets of at most {rest_longest} bytes, and only those of {shortest} bytes or "
+            "more leave that many after the word that holds their core header, so client "
+            f"{REENABLED_CLIENT}'s packets are {shortest} to {longest} bytes.")
     return case
 
 

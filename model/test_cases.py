@@ -206,5 +206,41 @@ class ResetsCaseTest(unittest.TestCase):
                 self.assertGreaterEqual(len(cut_clients), 2)
 
 
+class StageOddCaseTest(unittest.TestCase):
+
+    def test_stop_lengths_at_every_client_count(self):
+        """After its first four frames, half or more of the re-enabled
+        client's packets leave more than its target and six words at the stop,
+        and each fits the lengths that its region admits."""
+        for count in range(8, model.CLIENT_SLOTS + 1):
+            with self.subTest(clients=count):
+                case = make_cases.case_stage_odd(count)
+                cfg = case.clients[make_cases.REENABLED_CLIENT]
+                shortest = make_cases.stop_shortest(model.staging_words_needed(cfg.rate))
+                lengths = [packet.length for packet in case.packets
+                           if packet.dest == make_cases.REENABLED_CLIENT]
+                self.assertGreaterEqual(2 * sum(length >= shortest for length in lengths[4:]),
+                                        len(lengths[4:]))
+                for length in lengths:
+                    self.assertLessEqual(1 + model.data_words(length) + model.XOFF_INFLOW_WORDS,
+                                         cfg.buf_size)
+
+    def test_stop_length(self):
+        """With its core header in lanes 0 to 3, a 153-byte frame without pFCS
+        has 145 payload-area bytes, ten words, left after that word, and a
+        152-byte one nine."""
+        self.assertEqual(make_cases.stop_shortest(3), 153)
+        for length, words in ((153, 10), (152, 9)):
+            left = length + 4 - (model.WORD_BYTES - 4)
+            self.assertEqual((left + model.WORD_BYTES - 1) // model.WORD_BYTES, words)
+
+    def test_sixteen_client_stop_lengths(self):
+        case = make_cases.case_stage_odd(16)
+        lengths = {packet.length for packet in case.packets
+                   if packet.dest == make_cases.REENABLED_CLIENT}
+        self.assertGreaterEqual(min(lengths), 153)
+        self.assertLessEqual(max(lengths), 160)
+
+
 if __name__ == "__main__":
     unittest.main()
