@@ -24,8 +24,20 @@ COLUMNS = [
     ('backlog_share_pct',             'Bench, corrected %'),
     ('probe_limit_pct',               'Read port %'),
     ('backlog_bound_pct',             'Bound %'),
+    ('backlog_rate_pct',              'Rate %'),
+    ('backlog_rate_limit_pct',        'Its read port %'),
+    ('backlog_fixed_words',           'Fixed loss words'),
+    ('backlog_later_frames',          'Later frames'),
+    ('probe_stretch_100_pct',         'Stray 1 repeat %'),
+    ('probe_stretch_130_pct',         'Stray 1.3 %'),
+    ('probe_stretch_150_pct',         'Stray 1.5 %'),
 ]
-CHECKS = ['probe_window_check', 'probe_bench_held_words', 'probe_bench_read_ahead_frames', 'backlog_frame_pct']
+CHECKS = ['probe_window_check', 'probe_bench_held_words', 'probe_bench_read_ahead_frames', 'backlog_frame_pct',
+          'probe_rate_pct']
+
+# The probe fits the frame bytes as the receivers count them, a core header
+# at its fourth byte, so its rate may differ from the bench's by that much.
+RATE_AGREEMENT = 0.25
 
 
 def read_run(path):
@@ -66,7 +78,18 @@ def judge(path, figures):
     if abs(figures['backlog_frame_pct'] - figures['probe_share_pct']) > 0.005:
         failures.append(f'{path}: the bench gives a share of {figures["backlog_frame_pct"]:.2f}%, '
                         f'the probe {figures["probe_share_pct"]:.2f}%')
+    if abs(figures['backlog_rate_pct'] - figures['probe_rate_pct']) > RATE_AGREEMENT:
+        failures.append(f'{path}: the bench gives a rate of {figures["backlog_rate_pct"]:.2f}%, '
+                        f'the probe\'s fit {figures["probe_rate_pct"]:.2f}%')
     return failures
+
+
+def cell(name, value):
+    if name.startswith('probe_stretch_') and value < 0:
+        return '-'
+    if name == 'backlog_fixed_words':
+        return f'{value:.1f}'
+    return f'{value:.2f}' if name.endswith('_pct') else f'{value:.0f}'
 
 
 def main():
@@ -88,8 +111,7 @@ def main():
         errors = judge(path, figures)
         failures += errors
         if not errors:
-            rows.append([f'{figures[name]:.2f}' if name.endswith('_pct') else f'{figures[name]:.0f}'
-                         for name, _ in COLUMNS])
+            rows.append([cell(name, figures[name]) for name, _ in COLUMNS])
 
     widths = [max([len(title)] + [len(row[i]) for row in rows]) for i, (_, title) in enumerate(COLUMNS)]
     rule = '  '.join('=' * width for width in widths)

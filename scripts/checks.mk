@@ -13,7 +13,7 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 .PHONY: hold-area scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
-        bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe
+        bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-backlog-rate
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -789,8 +789,11 @@ test-bench-counts:
 # reads each client's staging fill and the buffer's read-ahead state as
 # requests begin, follows those words and frames through the window, and
 # gives the share with and without them beside the words and frames that the
-# bench itself left out. The run's own verdict is judged by sign-off and
-# bench-counts; here the probe must report and agree with the bench.
+# bench itself left out. It also fits its own count of the frame bytes over
+# the window's later part, and gives how far the slope strays over stretches
+# of one and more repeats of the packet lengths. The run's own verdict is
+# judged by sign-off and bench-counts; here the probe must report and agree
+# with the bench.
 
 PROBE_DIR     ?= $(CHECKS)/backlog_probe
 PROBE_SOURCES := $(BENCH_SOURCES) tb/backlog_probe.sv
@@ -811,8 +814,9 @@ bench-backlog-probe:
 	    --out $(PROBE_DIR)/table.txt
 
 # The diagnostic must fail on a run without its case, which never reaches
-# the window, on a log with a share that is no number, and on one whose bench
-# left out fewer words than staging held.
+# the window, on a log with a share that is no number, on one whose bench
+# left out fewer words than staging held, and on one whose bench rate is a
+# point above the probe's fit.
 BAD_PROBE := $(CHECKS)/bad/backlog_probe
 
 test-bench-backlog-probe:
@@ -836,4 +840,47 @@ test-bench-backlog-probe:
 	    && { cat $(BAD_PROBE)/fewer_verdict.log; echo "the backlog probe passed a bench that left out too few words"; exit 1; } || true
 	grep -q 'backlog probe: FAIL .*: the bench left out [0-9]* held words, staging held [0-9]* in the window' \
 	    $(BAD_PROBE)/fewer_verdict.log
-	echo "the backlog probe failed on the missing case, the garbled share and the short count as it should"
+	awk '/^FIGURE backlog_rate_pct / { $$3 = sprintf("%.2f", $$3 + 1) } { print }' $(BAD_PROBE)/sound/n8/backlog.log \
+	    > $(BAD_PROBE)/rate.log
+	! cmp -s $(BAD_PROBE)/sound/n8/backlog.log $(BAD_PROBE)/rate.log
+	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/rate.log > $(BAD_PROBE)/rate_verdict.log 2>&1 \
+	    && { cat $(BAD_PROBE)/rate_verdict.log; echo "the backlog probe passed a rate that its fit does not give"; exit 1; } || true
+	grep -q "backlog probe: FAIL .*: the bench gives a rate of [0-9.]*%, the probe's fit [0-9.]*%" $(BAD_PROBE)/rate_verdict.log
+	echo "the backlog probe failed on the missing case, the garbled share, the short count and the raised rate as it should"
+
+# The rate over the later part must fall below its bound on a copy of the RTL
+# whose read port skips its prefetch read in one core cycle of every 40, at
+# 8, 12 and 16 clients, and its upper check must fire at 8 clients on a copy
+# of the testbench that allows the rate no margin above the read port's
+# share. At 16 clients the clean run is also too short to judge.
+BAD_RATE := $(CHECKS)/bad/backlog_rate
+
+# $(1) client count, $(2) folder, $(3) sources
+define backlog_rate_run
+	rm -rf $(2) && mkdir -p $(2)
+	$(if $(COUNT_CASES_$(1)),,python3 model/make_cases.py --clients $(1) --out $(2)/cases backlog > $(2)/cases.log)
+	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
+	timeout 300 $(call bench_command,$(2)/build,+test=backlog +cases=$(or $(COUNT_CASES_$(1)),$(2)/cases)) \
+	    > $(2)/backlog.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(2)/backlog.log || { cat $(2)/backlog.log; echo "the backlog run passed at $(1) clients"; exit 1; }
+
+endef
+
+test-bench-backlog-rate:
+	rm -rf $(BAD_RATE) && mkdir -p $(BAD_RATE)/rtl $(BAD_RATE)/tb
+	cp $(RTL) $(BAD_RATE)/rtl/
+	patch -s -d $(BAD_RATE) -p1 < tests/cases/prefetch_stall.patch
+	! cmp -s rtl/packet_buffer.sv $(BAD_RATE)/rtl/packet_buffer.sv
+	$(foreach count,$(COUNTS),$(call backlog_rate_run,$(count),$(BAD_RATE)/stall_n$(count),\
+	    $(addprefix $(BAD_RATE)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES))))
+	for count in $(COUNTS); do \
+	    grep -H 'FIGURE backlog_rate' $(BAD_RATE)/stall_n$$count/backlog.log; \
+	    grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, below' \
+	        $(BAD_RATE)/stall_n$$count/backlog.log || { echo "the rate at $$count clients passed the stalled prefetch"; exit 1; }; \
+	done
+	sed 's/BACKLOG_RESOLUTION   = 0.006;/BACKLOG_RESOLUTION   = -0.006;/' tb/bijapur_gfp_tb.sv > $(BAD_RATE)/tb/bijapur_gfp_tb.sv
+	! cmp -s tb/bijapur_gfp_tb.sv $(BAD_RATE)/tb/bijapur_gfp_tb.sv
+	$(call backlog_rate_run,8,$(BAD_RATE)/margin_n8,$(subst tb/bijapur_gfp_tb.sv,$(BAD_RATE)/tb/bijapur_gfp_tb.sv,$(BENCH_SOURCES)))
+	grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, above the read port' \
+	    $(BAD_RATE)/margin_n8/backlog.log || { echo "the upper check did not fire without its margin"; exit 1; }
+	echo "the backlog rate failed on the stalled prefetch at $(COUNTS) clients and without its margin as it should"

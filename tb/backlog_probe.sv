@@ -74,6 +74,7 @@ module backlog_probe;
   int     ahead_count [CLIENTS];
   bit     ahead_open [CLIENTS];
   longint previous_window = 0, previous_bytes = 0, previous_frame_bytes = 0, previous_frame_reads = 0;
+  longint series_bytes [$];
 
   always @(posedge bijapur_gfp_tb.backlog_armed)
     for (int c = 0; c < CLIENTS; c++) begin
@@ -113,6 +114,7 @@ module backlog_probe;
         if (words_delta == 1) begin
           window_words++;
           window_bytes       += bytes_delta;
+          series_bytes.push_back(window_bytes);
           window_frame_bytes += frame_bytes_delta;
           window_frame_reads += frame_reads_delta;
           if (index <= staged[client]) begin
@@ -133,6 +135,90 @@ module backlog_probe;
         report();
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Rate over the later part
+  // ---------------------------------------------------------------------------
+  // The probe fits its own count of the window's frame bytes, taken as the
+  // receivers count them, over the bench's later part, to check the bench's
+  // rate. It also fits the bench's buffer reads over stretches of the later
+  // part, one stretch every ten words, to show how far the slope strays from
+  // the read port's share over 1, 1.3 and 1.5 repeats of the packet lengths.
+  localparam int REPEAT_PACKETS = 8;
+  localparam int STRETCH_STEP   = 10;
+
+  function automatic int later_first();
+    int first;
+    first = 0;
+    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
+      if (bijapur_gfp_tb.backlog_first_done[c] > first)
+        first = int'(bijapur_gfp_tb.backlog_first_done[c]);
+    return first;
+  endfunction
+
+  // slope of values[first..first+count-1] against their word numbers
+  function automatic real slope(ref real values [$], input int first, input int count);
+    real x_mean, y_mean, xx, xy;
+    x_mean = 0.0;
+    y_mean = 0.0;
+    for (int i = first; i < first + count; i++) begin
+      x_mean += i;
+      y_mean += values[i];
+    end
+    x_mean /= count;
+    y_mean /= count;
+    xx = 0.0;
+    xy = 0.0;
+    for (int i = first; i < first + count; i++) begin
+      xx += (i - x_mean) * (i - x_mean);
+      xy += (i - x_mean) * (values[i] - y_mean);
+    end
+    return xy / xx;
+  endfunction
+
+  function automatic real probe_rate_percent();
+    real bytes [$];
+    int first;
+    first = later_first();
+    foreach (series_bytes[i])
+      bytes.push_back(real'(series_bytes[i]));
+    if (bytes.size() - first < 2)
+      return 0.0;
+    return 100.0 * slope(bytes, first, bytes.size() - first) / 16.0;
+  endfunction
+
+  // largest deviation in percent over stretches of the given repeats, or -1
+  // where the later part is shorter than one stretch
+  function automatic real stretch_percent(real repeats);
+    real reads [$];
+    real sum, worst, repeat_words;
+    int first, frames, length;
+    first  = later_first();
+    frames = 0;
+    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
+      foreach (bijapur_gfp_tb.backlog_frame_ends[c][k])
+        frames += bijapur_gfp_tb.backlog_frame_ends[c][k] > first;
+    if (frames == 0)
+      return -1.0;
+    repeat_words = real'(REPEAT_PACKETS * bijapur_gfp_tb.num_clients)
+                 * real'(bijapur_gfp_tb.backlog_word_reads.size() - first) / real'(frames);
+    length = int'(repeats * repeat_words);
+    sum    = 0.0;
+    foreach (bijapur_gfp_tb.backlog_word_reads[i]) begin
+      sum += bijapur_gfp_tb.backlog_word_reads[i];
+      reads.push_back(sum);
+    end
+    worst = -1.0;
+    for (int start = first; start + length <= reads.size(); start += STRETCH_STEP) begin
+      real deviation;
+      deviation = 100.0 * (slope(reads, start, length) * bijapur_gfp_tb.core_period / bijapur_gfp_tb.ODU_PERIOD - 1.0);
+      if (deviation < 0.0)
+        deviation = -deviation;
+      if (deviation > worst)
+        worst = deviation;
+    end
+    return worst;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Report
@@ -199,6 +285,10 @@ module backlog_probe;
     $display("FIGURE probe_limit_pct %0.2f", limit_percent(window_frame_bytes, window_frame_reads));
     $display("FIGURE probe_bench_held_words %0d", bijapur_gfp_tb.backlog_held_words);
     $display("FIGURE probe_bench_read_ahead_frames %0d", bijapur_gfp_tb.backlog_ahead_frames);
+    $display("FIGURE probe_rate_pct %0.2f", probe_rate_percent());
+    $display("FIGURE probe_stretch_100_pct %0.2f", stretch_percent(1.0));
+    $display("FIGURE probe_stretch_130_pct %0.2f", stretch_percent(1.3));
+    $display("FIGURE probe_stretch_150_pct %0.2f", stretch_percent(1.5));
   endfunction
 
 endmodule
