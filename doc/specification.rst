@@ -800,7 +800,8 @@ first data word of each client's next frame. The testbench therefore leaves out 
 client delivers before its first frame byte, and the bytes that those two reads supply to the
 client's first frame: the core and type headers, any pFCS and up to 16 payload bytes. Both are
 found from each run's egress streams, not set per client count. The run prints the share without
-them as ``backlog_share_pct``, which is judged, and the share with them as ``backlog_frame_pct``.
+them as ``backlog_share_pct``, the share over the whole window that is judged, and the share with
+them as ``backlog_frame_pct``.
 A frame that started in staging before requests began would not be found this way, and its words
 would count. None did at 8, 12 or 16 clients.
 
@@ -814,7 +815,7 @@ port's limit, because of those two reads per client. The testbench leaves out th
 probe finds at every count.
 
 ========  ======================  ==========  ===============  =========  =========  =====
-Clients   Words held (in window)  Share (%)   Without held     Judged     Read port  Bound
+Clients   Words held (in window)  Share (%)   Without held     Corrected  Read port  Bound
                                               words (%)        share (%)  (%)        (%)
 ========  ======================  ==========  ===============  =========  =========  =====
 8         32 (31)                 93.96       94.74            94.42      94.69      93.74
@@ -837,15 +838,54 @@ words before the later part moves only the offset of the line B, which the run p
 ``backlog_fixed_words``. A loss that goes on through the window lowers the slope.
 
 The slope swings with the packet lengths, which repeat every eight packets of each client and are
-in phase across clients. Fitted over stretches of the later part at 8 and 12 clients it strays from
-the read port's share by up to 1.5% over one repeat and 0.6% over 1.3 repeats. The later part must
-therefore hold at least 11 frames of every live client, 1.3 repeats, and the rate may exceed the
-read port's share by at most 0.6%, its resolution there. The lower bound is not widened.
+in phase across clients. ``make bench-backlog-probe`` fits R(w) over stretches of the later part,
+one starting every ten words, and gives the largest deviation from the read port's share. At
+commit 0aa7956 it was 1.47% and 1.44% over one repeat, 0.58% and 0.52% over 1.3 repeats and
+0.43% over 1.5 repeats, at 8 and 12 clients. The later part must therefore hold at least 11
+frames of every live client, 1.3 repeats, and the rate may exceed the read port's share by at
+most 0.6%, its resolution there. The lower bound is not widened.
 
-At 16 clients the 64-word buffer regions hold fewer packets, and the window lasts 890 ns, too
-short to measure, which the pending list keeps open. Sign-off holds a planted fault in which the
-read port skips its prefetch read in one core cycle of every 40. It lowers the judged share by
-0.97 points at 8 clients and 0.88 at 12, and the run fails on it at both.
+``make bench-counts`` at commit 0aa7956 gave the judged figures below. The share over the whole
+window is the one of the table above, and the rate's read port share and bound are taken over the
+later part's bytes.
+
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+Clients   Window        Share (%)   Bound  Rate (%)  Read port  Bound  Frames,   Fixed    Verdict
+                                    (%)              (%)        (%)    later     loss
+                                                                       part      (words)
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+8         3,744 words,  94.42       93.74  94.70     94.69      93.74  95        28.9     pass
+          4,573 ns
+12        2,527 words,  94.14       93.63  94.70     94.70      93.76  41        41.9     pass
+          3,086 ns
+16        729 words,    92.30,      93.61  94.11     94.49      93.55  7         38.0     open
+          890 ns        not judged
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+
+At 16 clients the 64-word buffer regions hold 82 packets with requests off, and the window lasts
+890 ns. The share over the whole window is printed and not judged, because a fixed start-up loss
+weighs about 2 points in so short a window. The rate over the later part lies between its bound and
+the read port's share, and the fixed loss is that of 8 and 12 clients, so no loss that grows with
+the window is seen. The later part holds only 7 frames of its fewest client, less than one repeat
+of the lengths, over which the slope strays by up to 1.5%, more than the 1% between the bound and
+the read port's share. The run therefore stays open in the pending list. Eleven frames of every
+client after the start-up would need a window of about 970 words (1,190 ns).
+
+Sign-off holds a planted fault in which the read port skips its prefetch read in one core cycle
+of every 40. It lowers the share over the whole window by 0.97 points at 8 clients and 0.88 at 12,
+and the run fails on it at both. ``make test-bench-backlog-rate`` at commit 0aa7956 plants it at
+8, 12 and 16 clients, and the rate falls below its bound at each, as listed below. The fault
+costs about 1.1% of the read port's share, so the rate misses its bound by only 0.06 to 0.11
+points.
+
+========  ==========  ==========  =====
+Clients   Clean (%)   Fault (%)   Bound
+                                  (%)
+========  ==========  ==========  =====
+8         94.70       93.68       93.74
+12        94.70       93.64       93.74
+16        94.11       93.54       93.65
+========  ==========  ==========  =====
 
 8. Region rules
 ===============
