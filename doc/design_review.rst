@@ -376,8 +376,8 @@ by the run or check named.
      - low
      - ``make bench-clients`` runs all twelve at 16 through the project define, and ``make
        bench-counts`` runs all twelve at 8, 12 and 16.
-     - ``make bench-counts``: 34 of 36 runs pass; ``backlog`` and ``stage_odd`` at 16 fail and
-       are listed in ``signoff/pending``
+     - ``make bench-counts``: 35 of 36 runs pass at 0aa7956; ``backlog`` at 16 fails and is
+       listed in ``signoff/pending`` (``runs/bench-16.rst``)
 
 7. Findings on the plan of release 1.2
 ======================================

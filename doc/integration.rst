@@ -444,8 +444,9 @@ The items below are open in release 1.3.
   line 1169 and ``egress_staging.sv`` line 112, and at twelve clients ``packet_buffer.sv`` line
   1311 survives (``runs/c12-bench-1.rst`` gives their reasons).
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
-* At sixteen clients, which neither configuration builds, the ``backlog`` and ``stage_odd`` runs
-  are not met (``signoff/pending``).
+* At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
+  because its window's later part is too short for the rate's resolution (``signoff/pending``,
+  ``runs/bench-16.rst``).
 * At eight clients the crossings' margin (11 ps) and the late margin (7 ps) fall short of the
   rule measured on the release layout itself, 18 and 9 ps (``runs/release-1.3.rst``, section 4).
 

@@ -801,9 +801,8 @@ client delivers before its first frame byte, and the bytes that those two reads 
 client's first frame: the core and type headers, any pFCS and up to 16 payload bytes. Both are
 found from each run's egress streams, not set per client count. The run prints the share without
 them as ``backlog_share_pct``, the share over the whole window that is judged, and the share with
-them as ``backlog_frame_pct``.
-A frame that started in staging before requests began would not be found this way, and its words
-would count. None did at 8, 12 or 16 clients.
+them as ``backlog_frame_pct``. A frame that started in staging before requests began would not be
+found this way, and its words would count. None did at 8, 12 or 16 clients.
 
 The correction follows the run's miss at twelve clients, where the 47 idle words held at the start
 took the share under its bound. ``make bench-backlog-probe`` binds a probe into the testbench that

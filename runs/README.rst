@@ -146,6 +146,9 @@ The records are:
   c03c15c, with the late hold stage, by class and stage against release 1.2,
   with release-1.3-triage.rst, release-1.3-c12-triage.rst, release-1.3-correlation.rst and
   release-1.3-c12-correlation.rst, and release-1.3.png, the eight-client routed layout
+* bench-16.rst: the backlog and stage_odd runs at sixteen clients, the rate over the backlogged
+  window's later part judged at 8, 12 and 16 clients, stage_odd passing at 16 and backlog open
+  there for the later part's length, and the planted fault at each count
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-20 and of
 the twelve-client configuration from c12-route-7, which release 1.3 reproduced. It is written by

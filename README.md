@@ -213,10 +213,10 @@ of 20 beats or more, which the generated resets case holds at every client count
 
 `make bench-counts` runs all twelve of sign-off's runs at 8 clients (`tests/cases`), 12
 (`tests/cases_c12`) and 16, and fails on any run that fails, whatever `signoff/pending` lists. It
-runs outside CI, after each RTL change. On commit 346bdab with `THREADS=4`, `make bench-clients`
-took 37 s with `backlog` and `stage_odd` at 16 clients open, and `make bench-counts` took 61 s.
-The latter failed on `backlog` and `stage_odd` at 16 clients, the misses listed in
-`signoff/pending`, and passed the other 34 runs.
+runs outside CI, after each RTL change. On commit 0aa7956 with `CHECK_THREADS=4`, `make
+bench-clients` took 107 s with `backlog` at 16 clients open, and `make bench-counts` took 178 s.
+The latter failed on `backlog` at 16 clients, the miss listed in `signoff/pending`, and passed
+the other 35 runs (`runs/bench-16.rst`).
 
 Other targets:
 
@@ -234,7 +234,8 @@ Other targets:
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
-| `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, and the probe's failure on a missing case and a garbled figure |
+| `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, the rate over the window's later part fitted again and its spread over repeats of the packet lengths, and the probe's failure on a missing case, a garbled figure and a raised rate |
+| `make test-bench-backlog-rate` | the `backlog` run's rate falling below its bound on a stalled prefetch read at 8, 12 and 16 clients, and its upper check firing without its margin |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make correlation`, `make test-correlation` | the hold slack lost from the flow's two early repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, and from the late stage's final view by every pin within 20 ps of the late margin, at SS, TT and FF in both modes, with the margin that each loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
