@@ -787,9 +787,12 @@ the buffer's read port (section 7.1), so while every client is backlogged idle f
 words that the read port cannot. The testbench's ``backlog`` run sends 65-byte packets without
 pFCS, every eighth one 64 bytes, with no egress request until every client's ``ing_xoff`` is high,
 and then requests a word in every ``odu_clk`` slot while the ingress goes on. Its window lasts
-while every client has at least three whole packets waiting, and must last 1,000 ns or more. Over
-the window the frame bytes must reach 99% of the read port's share of the words delivered, taken
-over the frames completed in the window, and must not exceed that share.
+while every client has at least three whole packets waiting. The run gives two figures, the share
+over the whole window and the rate over the window's later part. Each must reach 99% of the read
+port's share of the words delivered and must not exceed that share.
+
+The share over the whole window is taken over the frames completed in the window, and is judged
+when the window lasts 1,000 ns or more. A shorter window prints it without a verdict.
 
 The window counts only the work that the block does while backlogged. While requests are off,
 staging fills each client's target with idle frames, and the buffer reads the descriptor and
@@ -797,9 +800,9 @@ first data word of each client's next frame. The testbench therefore leaves out 
 client delivers before its first frame byte, and the bytes that those two reads supply to the
 client's first frame: the core and type headers, any pFCS and up to 16 payload bytes. Both are
 found from each run's egress streams, not set per client count. The run prints the share without
-them as ``backlog_share_pct``, which is judged, and the share with them as ``backlog_frame_pct``.
-A frame that started in staging before requests began would not be found this way, and its words
-would count. None did at 8, 12 or 16 clients.
+them as ``backlog_share_pct``, the share over the whole window that is judged, and the share with
+them as ``backlog_frame_pct``. A frame that started in staging before requests began would not be
+found this way, and its words would count. None did at 8, 12 or 16 clients.
 
 The correction follows the run's miss at twelve clients, where the 47 idle words held at the start
 took the share under its bound. ``make bench-backlog-probe`` binds a probe into the testbench that
@@ -811,7 +814,7 @@ port's limit, because of those two reads per client. The testbench leaves out th
 probe finds at every count.
 
 ========  ======================  ==========  ===============  =========  =========  =====
-Clients   Words held (in window)  Share (%)   Without held     Judged     Read port  Bound
+Clients   Words held (in window)  Share (%)   Without held     Corrected  Read port  Bound
                                               words (%)        share (%)  (%)        (%)
 ========  ======================  ==========  ===============  =========  =========  =====
 8         32 (31)                 93.96       94.74            94.42      94.69      93.74
@@ -819,10 +822,69 @@ Clients   Words held (in window)  Share (%)   Without held     Judged     Read p
 16        48 (47)                 89.64       95.82            92.30      94.56      93.61
 ========  ======================  ==========  ===============  =========  =========  =====
 
-At 16 clients the 64-word buffer regions hold fewer packets, and the window lasts 890 ns, too
-short to measure, which the pending list keeps open. Sign-off holds a planted fault in which the
-read port skips its prefetch read in one core cycle of every 40. It lowers the judged share by
-0.97 points at 8 clients and 0.88 at 12, and the run fails on it at both.
+A loss of a fixed number of words early in the window lowers the share over the whole window by
+that number over the window's words. The rate over the later part leaves such a loss out. Let
+B(w) be the frame bytes carried by the first w words of the window, each byte counted in the word
+that carried it, and R(w) the buffer reads that those bytes cost, with each frame's reads spread
+evenly over its bytes. The later part starts at the word by which every client has delivered its
+first frame of the window, so the idle words held as requests began, the frames read ahead and the
+idle reads as requests begin all lie before it. Straight lines are fitted to B(w) and R(w) over
+the later part by least squares. The rate is the slope of B divided by 16 bytes
+(``backlog_rate_pct``). The read port's share over the same bytes is the slope of B over the
+slope of R, times 1.2214 ns / 1.0 ns (one read per ``core_clk`` cycle in each ``odu_clk`` slot)
+and divided by 16, and at most 100% (``backlog_rate_limit_pct``). A loss of a fixed number of
+words before the later part moves only the offset of the line B, which the run prints in words as
+``backlog_fixed_words``. A loss that goes on through the window lowers the slope.
+
+The slope swings with the packet lengths, which repeat every eight packets of each client and are
+in phase across clients. ``make bench-backlog-probe`` fits R(w) over stretches of the later part,
+one starting every ten words, and gives the largest deviation from the read port's share. At
+commit 0aa7956 it was 1.47% and 1.44% over one repeat, 0.58% and 0.52% over 1.3 repeats and
+0.43% over 1.5 repeats, at 8 and 12 clients. The later part must therefore hold at least 11
+frames of every live client, 1.3 repeats, and the rate may exceed the read port's share by at
+most 0.6%, its resolution there. The lower bound is not widened.
+
+``make bench-counts`` at commit 0aa7956 gave the judged figures below. The share over the whole
+window is the one of the table above, and the rate's read port share and bound are taken over the
+later part's bytes.
+
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+Clients   Window        Share (%)   Bound  Rate (%)  Read port  Bound  Frames,   Fixed    Verdict
+                                    (%)              (%)        (%)    later     loss
+                                                                       part      (words)
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+8         3,744 words,  94.42       93.74  94.70     94.69      93.74  95        28.9     pass
+          4,573 ns
+12        2,527 words,  94.14       93.63  94.70     94.70      93.76  41        41.9     pass
+          3,086 ns
+16        729 words,    92.30,      93.61  94.11     94.49      93.55  7         38.0     open
+          890 ns        not judged
+========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
+
+At 16 clients the 64-word buffer regions hold 82 packets with requests off, and the window lasts
+890 ns. The share over the whole window is printed and not judged, because a fixed start-up loss
+weighs about 2 points in so short a window. The rate over the later part lies between its bound and
+the read port's share, and the fixed loss is that of 8 and 12 clients, so no loss that grows with
+the window is seen. The later part holds only 7 frames of its fewest client, less than one repeat
+of the lengths, over which the slope strays by up to 1.5%, more than the 1% between the bound and
+the read port's share. The run therefore stays open in the pending list. Eleven frames of every
+client after the start-up would need a window of about 970 words (1,190 ns).
+
+Sign-off holds a planted fault in which the read port skips its prefetch read in one core cycle
+of every 40. It lowers the share over the whole window by 0.97 points at 8 clients and 0.88 at 12,
+and the run fails on it at both. ``make test-bench-backlog-rate`` at commit 0aa7956 plants it at
+8, 12 and 16 clients, and the rate falls below its bound at each, as listed below. The fault
+costs about 1.1% of the read port's share, so the rate misses its bound by only 0.06 to 0.11
+points.
+
+========  ==========  ==========  =====
+Clients   Clean (%)   Fault (%)   Bound
+                                  (%)
+========  ==========  ==========  =====
+8         94.70       93.68       93.74
+12        94.70       93.64       93.74
+16        94.11       93.54       93.65
+========  ==========  ==========  =====
 
 8. Region rules
 ===============
