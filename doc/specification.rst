@@ -791,8 +791,8 @@ while every client has at least three whole packets waiting. The run gives two f
 over the whole window and the rate over the window's later part. Each must reach 99% of the read
 port's share of the words delivered and must not exceed that share.
 
-The share over the whole window is taken over the frames completed in the window, and is judged
-when the window lasts 1,000 ns or more. A shorter window prints it without a verdict.
+The share over the whole window is taken over the frames completed in the window. The window must
+last 1,000 ns or more, and a shorter one fails the run, with both figures printed.
 
 The window counts only the work that the block does while backlogged. While requests are off,
 staging fills each client's target with idle frames, and the buffer reads the descriptor and
@@ -858,12 +858,13 @@ Clients   Window        Share (%)   Bound  Rate (%)  Read port  Bound  Frames,  
 12        2,527 words,  94.14       93.63  94.70     94.70      93.76  41        41.9     pass
           3,086 ns
 16        729 words,    92.30,      93.61  94.11     94.49      93.55  7         38.0     open
-          890 ns        not judged
+          890 ns        window
+                        too short
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
 
 At 16 clients the 64-word buffer regions hold 82 packets with requests off, and the window lasts
-890 ns. The share over the whole window is printed and not judged, because a fixed start-up loss
-weighs about 2 points in so short a window. The rate over the later part lies between its bound and
+890 ns, so the run fails on the window's length, and a fixed start-up loss weighs about 2 points
+in the share over so short a window. The rate over the later part lies between its bound and
 the read port's share, and the fixed loss is that of 8 and 12 clients, so no loss that grows with
 the window is seen. The later part holds only 7 frames of its fewest client, less than one repeat
 of the lengths, over which the slope strays by up to 1.5%, more than the 1% between the bound and

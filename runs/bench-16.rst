@@ -156,9 +156,10 @@ the backlog run's window and report and in the egress monitor's backlog lines:
 * the report fits the later part, prints ``backlog_rate_pct``, ``backlog_rate_limit_pct``,
   ``backlog_rate_bound_pct``, ``backlog_fixed_words`` and ``backlog_later_frames``, and judges
   the rate, the upper check with the 0.6% resolution and the length, each with its own message
-* the whole-window share is printed without a verdict in a window under 1,000 ns, where it failed
-  before, since a fixed loss weighs too much there. At 8 and 12 clients the windows last 4,573 and
-  3,086 ns, so all of its checks apply as before
+* at 0aa7956 the whole-window share was printed without a verdict in a window under 1,000 ns. A
+  later commit restored the failure on a window under 1,000 ns, so that every existing check of
+  the run stays at every count: at 16 clients the run now fails on the window's length as well as
+  on the later part's frames, and stays in the pending list
 
 ``tb/backlog_probe.sv`` (90 lines added) fits its own count of the frame bytes over the later part,
 which ``scripts/backlog_probe.py`` holds within 0.25 points of the bench's rate, and gives the

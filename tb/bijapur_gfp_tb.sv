@@ -3364,7 +3364,7 @@ module bijapur_gfp_tb;
   // read port's limit too. The share with that work is printed beside it.
   //
   // A start-up loss of a fixed number of words weighs too much in a window
-  // under 1,000 ns, so the share is judged only in a longer one. The rate
+  // under 1,000 ns, so a shorter window fails the run as before. The rate
   // over the later part, the slope of a line fitted to the frame bytes, is
   // judged at every count against the same bound and the read port's share
   // over the same bytes. The slope swings with the case's lengths, which
@@ -3398,8 +3398,7 @@ module bijapur_gfp_tb;
     note($sformatf("without %0d idle words held before requests and %0d bytes of %0d frames read ahead: %0d words, %0.2f%% frame bytes",
                    backlog_held_words, backlog_ahead_bytes, backlog_ahead_frames, words, 100.0 * share));
     if (window_ns < BACKLOG_WINDOW_NS)
-      note($sformatf("the backlogged window lasted %0.0f ns, under %0.0f ns, so the share above is printed and not judged",
-                     window_ns, BACKLOG_WINDOW_NS));
+      fail($sformatf("the backlogged window lasted %0.0f ns, too short to measure", window_ns));
     else if (share < bound)
       fail($sformatf("frame bytes are %0.2f%% of the words delivered while packets wait, below %0.2f%%",
                      100.0 * share, 100.0 * bound));
