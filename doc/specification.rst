@@ -1152,6 +1152,14 @@ Macro pin         640     9.0      12.6     17      673     7.0      13.5     15
 Port              240     2.2      9.1      10      369     3.5      7.3      11
 ================  ======  =======  =======  ======  ======  =======  =======  ======
 
+Release 1.3's own layouts were correlated the same way after the fix of the port budgets' reference
+registers below. At eight clients the crossings, repaired to 11 ps, lost more from the global route
+view (P90 10.6 ps at FF, rule 18) than on release 1.2's layout. Each early margin is therefore
+raised once, upward only, to its largest rule over the layouts of releases 1.2 and 1.3, and a
+margin at or above its rule is kept. Only the crossings at eight clients were short, and their
+margin is 18 ps. The crossing loss follows the shift of one tree against another after routing
+and the clock trim, not the margin, so no further round is made.
+
 The registers' margin serves the endpoints within a domain and the scan hops alike, since a flop's
 D and SI inputs share its clock pin, and takes the larger of their two rules. The port class keeps
 the shared margin, above its rule, since output ports, which the late stage does not time, fall
@@ -1166,7 +1174,7 @@ Setting (levels.mk)              Classes           8         12
                                  registers
 ``REGISTER_HOLD_UNCERTAINTY``    within a domain,  4 (10)    6 (10)
                                  scan hop
-``CROSSING_HOLD_UNCERTAINTY``    domain crossing   5 (11)    12 (16)
+``CROSSING_HOLD_UNCERTAINTY``    domain crossing   12 (18)   12 (16)
 ``MACRO_HOLD_UNCERTAINTY``       macro pin         11 (17)   11 (15)
 ``LATE_HOLD_MARGIN``             late stage        7         7
 ``LATE_SETUP_GUARD``             late stage        4         5
@@ -1179,7 +1187,13 @@ with its own sign-off constraints at SS, TT and FF, one mode and corner a sessio
 or macro input pin whose worst hold slack over those sessions is under the late margin takes one
 buffer (``BUFx2_ASAP7_75t_R``) in front of it in that pass. The buffer is placed at the endpoint's
 cell with every other cell locked, the fillers are taken out where it goes and laid again, and the
-changed nets are routed incrementally. A pass fails on any router violation or wiring fault. The
+changed nets are routed incrementally. A pass fails on any router violation or wiring fault.
+The constraints count the port budgets from the register nearest the mean clock arrival, which
+the constraints' helper picks by a rule of each timer's own, and the layout tool's timer picked
+registers up to 3 ps from those of sign-off's timer on the same extraction. Each pass therefore
+picks them in a session of sign-off's timer, OpenROAD's, on the pass's layout and extraction, each
+mode and corner in a session of its own, with the clock gates read as sign-off reads them, and its
+timer sessions count the budgets from those registers. The
 next pass extracts and times again, so a cell that is not enough gets another in a later pass,
 up to six passes. The late stage's setup guard is the layout tool's optimism at SS setup on
 sign-off's extraction, up to 1.7 ps at eight clients and 3.0 ps at twelve, plus 2 ps, rounded
@@ -1195,10 +1209,18 @@ The late margin comes from the correlation of the late stage's final view to sig
 register and macro pin that it leaves within that margin plus 20 ps, by the rule that the margins
 of release 1.2 followed: the largest loss plus 5 ps, rounded up. On release 1.2's layouts that
 view read those pins -0.1 to +0.9 ps from sign-off's slack at eight clients (11,205 endpoints) and
--0.1 to +1.4 ps at twelve (16,970), which call for 6 and 7 ps. Both configurations use 7 ps, so
-every endpoint that the late stage pads signs off above the floor of +4.2 ps. The view reads
-output ports up to 30 ps lower than sign-off in ``shift``, because the two timers place a port
-budget's reference latency differently, which is why the late stage leaves them alone.
+-0.1 to +1.4 ps at twelve (16,970), which call for 6 and 7 ps. On release 1.3's layout at eight
+clients the view read one scan input 3.8 ps above sign-off in ``shift`` at SS
+(``u_gfp_encap.g_held[2].held_q[48]``, fed from ``scan_in[10]``). Its port budget counted from a
+register whose clock arrived 2.9 ps later than that of the register that sign-off's timer picked,
+and the clock mux's output took a slew of 9.6 ps in the layout tool's timer against 12.3 ps in
+sign-off's, whose capture clock was 0.9 ps later for it. With the reference registers picked as
+above, the view read the same pins -0.1 to +0.9 ps from sign-off's slack (11,631 endpoints, make
+correlation on route-20), which calls for 6 ps. The slew of a clock mux, whose conditional arcs the
+two timers merge differently, stays in the view's loss. Both configurations use 7 ps, at or above
+every rule, so every endpoint that the late stage pads signs off above the floor of +4.2 ps. A
+lower late margin would lower every early rule with it, so it is not lowered. The late stage
+leaves output ports to the early repairs, which time them with the shared margin.
 
 The repairs pad only the endpoints that miss their margin. The margins of release 1.2 were 14 to
 24 ps for every class, with no late stage, and cost 1.38% of the standard-cell area at eight

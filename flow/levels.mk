@@ -26,7 +26,7 @@ LEVEL_OUTLINE := 198.288 165.240
 # guard follow.
 export HOLD_SLACK_MARGIN         := 16
 export REGISTER_HOLD_UNCERTAINTY := 4.0
-export CROSSING_HOLD_UNCERTAINTY := 5.0
+export CROSSING_HOLD_UNCERTAINTY := 12.0
 export MACRO_HOLD_UNCERTAINTY    := 11.0
 export LATE_HOLD_MARGIN          := 7
 export LATE_SETUP_GUARD          := 4
