@@ -149,6 +149,10 @@ The records are:
 * bench-16.rst: the backlog and stage_odd runs at sixteen clients, the rate over the backlogged
   window's later part judged at 8, 12 and 16 clients, stage_odd passing at 16 and backlog open
   there for the later part's length, and the planted fault at each count
+* late-view-1.rst: the late view's 3.8 ps optimism on a scan input traced to the port budgets'
+  reference registers and a clock mux's slew, its fix, and the late stage failing on a planted
+  router fault, with late-view-1-correlation.rst and late-view-1-c12-correlation.rst, the
+  correlation of release 1.3's layouts after the fix
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-20 and of
 the twelve-client configuration from c12-route-7, which release 1.3 reproduced. It is written by
