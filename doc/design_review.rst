@@ -544,3 +544,73 @@ against release 1.2's records gave the findings below. Each is covered by the ru
        500 cells, checks every pass's routing for router violations and wiring faults, and
        fails only on those or on an endpoint left under the floor of +4.2 ps.
      - ``flow/hold_late.py``; the late stage's report of each release 1.3 layout
+
+9. Findings on the plan of release 1.4
+======================================
+
+A reading of the plan for release 1.4, which closes release 1.3's open list, against release
+1.3's records gave the findings below. Each is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - M1
+     - The ``backlog`` share misses the read port's limit by a nearly fixed number of start-up
+       words, so over a 1,000 ns window at sixteen clients a faultless design would fall under
+       the bound, and ``stage_odd`` could not stop a 40-word region's client mid-frame.
+     - high
+     - The run also gives the rate over the window's later part, fitted by least squares, which
+       a fixed loss does not move, at 8, 12 and 16 clients alike (specification, section 7.4).
+       The case is unchanged, and every existing check stays. ``stage_odd`` at sixteen clients
+       gives its 40-word client packets of 153 to 160 bytes.
+     - ``make bench-counts`` and ``make bench-backlog-probe`` (``runs/bench-16.rst``):
+       ``stage_odd`` passes at sixteen clients; ``backlog`` there is a fixed loss and stays open
+       in ``signoff/pending`` for its window's length; ``make test-bench-backlog-rate``
+   * - M2
+     - Margins set by the rule would lower the shared margin that covers output ports and
+       setup-critical registers to the port rule of 7 ps.
+     - high
+     - Only a margin short of its rule moves, and only upward. The shared margin of 16 ps
+       (14 at twelve clients) stays.
+     - the correlation of both release 1.4 layouts, every class's margin beside its rule
+       (``runs/release-1.4.rst``, section 4)
+   * - M3
+     - The crossing loss follows the trees, not the margin, so an iteration can cycle; a higher
+       late margin lifts every early rule, and nothing bounds the area.
+     - high
+     - The late view's optimism was traced first (``runs/late-view-1.rst``): the port budgets
+       now count from sign-off's reference registers, and the late margin stays at 7 ps, at or
+       above its rule of 6 and 7 ps. The one short margin, the crossings' at eight clients, rose
+       once to 18 ps, its largest rule over releases 1.2 and 1.3, in one rebuild. The
+       hold-repair share is held to 0.75% and 1.10%.
+     - ``runs/release-1.4.rst``, sections 2 to 4: margins, rules, cells per class and stage
+   * - M4
+     - A proof from resets applied all at once leaves out the state in which ``egress_staging``
+       line 112 differs, and a test of ``packet_buffer`` line 1311 that cuts the packet without
+       checking client 10 kills nothing.
+     - medium
+     - ``reset_pkt`` also cuts a packet whose descriptor client 10's prefetch slot holds (client
+       N - 2 below eleven clients), and checks that its frame never leaves, that the client's next
+       frame follows within 10 us and that every later frame arrives whole and in order. For the
+       two control mutants, an invariant of the original RTL is proved by unbounded induction with
+       each reset free after the first, then assumed in the mutant's comparison, with a control
+       refused under the same assumption.
+     - sign-off's mutant check at twelve clients, 30 of 30 with line 1311 caught by ``reset_pkt``
+       (``runs/mutant-1311.rst``), and ``make test-bench-held-cut``; ``make invariant-proofs``
+       (``runs/mutant-proofs-2.rst``): both invariants proved and both false ones refused, but
+       the comparisons and their controls ran out of their budgets, so lines 1169 and 112 stay
+       listed with both attempts
+   * - M5
+     - Two CI streams of eight threads on 15 cores oversubscribe the machine, and a bare
+       ``wait`` hides a failed stream.
+     - medium
+     - Two streams of seven threads, each pinned to cores of its own, each waited for by its
+       own process and its status checked; with fewer cores each stream takes half.
+     - ``make test-ci``, which plants a failing twelve-client step and sees CI fail; CI's run
+       alone on the machine (``runs/release-1.4.rst``, section 7)
