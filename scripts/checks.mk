@@ -342,7 +342,7 @@ triage: $(foreach session,$(TRIAGE_SESSIONS),$(FIGURES)/$(session).txt $(FIGURES
 	python3 scripts/hold_triage.py $(foreach session,$(TRIAGE_SESSIONS),--after $(FIGURES)/$(session).txt \
 	    --before $(FIGURES)/unrepaired_$(session).txt --before-route $(FIGURES)/route_unrepaired_$(session).txt \
 	    --decided $(FIGURES)/setup_$(session).txt --decided-route $(FIGURES)/route_setup_$(session).txt) \
-	    $(addprefix --late-view ,$(sort $(wildcard $(LATE)/pass*/timing/*.txt))) --late-margin $(LATE_HOLD_MARGIN) \
+	    $(addprefix --late-view ,$(sort $(wildcard $(LATE)/pass*/timing/func_*.txt $(LATE)/pass*/timing/shift_*.txt))) --late-margin $(LATE_HOLD_MARGIN) \
 	    --run '$(TRIAGE_RUN)' --port-margin $(PORT_MARGIN) --out $(CHECKS)/hold_triage.txt --rst $(CHECKS)/hold_triage.rst
 
 BAD_FIGURES := tests/cases/timing_figures_bad
