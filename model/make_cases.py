@@ -474,6 +474,21 @@ RESET_CUT_BEATS = 20
 RESET_CUT_BYTES = WORD_BYTES * (RESET_CUT_BEATS - 1)
 
 
+# The third later pkt_rst_n reset cuts a packet of this client whose
+# descriptor the prefetch slot holds; at fewer than eleven clients the second
+# from the top. It comes after the traffic that the first three were written
+# for, so every client gets a tail of packets, and the held client a cut
+# packet at every other place in its tail, from the first.
+HELD_CUT_CLIENT   = 10
+RESET_PACKETS     = 12
+RESET_TAIL        = 8
+HELD_CUT_PACKETS  = range(RESET_PACKETS, RESET_PACKETS + RESET_TAIL, 2)
+
+
+def held_cut_client(n):
+    return HELD_CUT_CLIENT if n > HELD_CUT_CLIENT else n - 2
+
+
 def shorten_ahead_of_cuts(packets, most):
     """Trims every packet ahead of a cut packet to most bytes, from the last
     packet back, and returns how many it trimmed."""
@@ -493,7 +508,7 @@ def case_resets(n=model.NUM_CLIENTS):
     case = Case("resets", 1008, n,
                 "Moderate traffic on all clients for the reset runs.", clients)
     longest = longest_packet(buf_words)
-    queues = {c: random_packets(rng, c, 12, 128, longest) for c in range(n)}
+    queues = {c: random_packets(rng, c, RESET_PACKETS, 128, longest) for c in range(n)}
 
     # Regions too small for a cut packet at full rate
     planted = 1 + data_words(longest) < RESET_CUT_BEATS
@@ -502,29 +517,47 @@ def case_resets(n=model.NUM_CLIENTS):
             for index in range(1, len(packets), 2):
                 packets[index] = make_packet(rng, client, RESET_CUT_BYTES)
 
+    # Tail for the cut of a held descriptor. The held client's cut packets
+    # are followed by shorter ones, which the trim below leaves whole.
+    held = held_cut_client(n)
+    for client, packets in queues.items():
+        if client == held:
+            packets += [make_packet(rng, client, RESET_CUT_BYTES if index in HELD_CUT_PACKETS else
+                                    rng.randint(128, RESET_CUT_BYTES - WORD_BYTES))
+                        for index in range(len(packets), len(packets) + RESET_TAIL)]
+        else:
+            packets += random_packets(rng, client, RESET_TAIL, 128, longest)
+
     # A packet held whole ahead of a cut packet must leave ing_xoff low.
     largest = max(packet.length for packets in queues.values() for packet in packets)
     most_ahead = WORD_BYTES * (buf_words - model.xoff_words(largest) - 1)
     trimmed = sum(shorten_ahead_of_cuts(packets, most_ahead) for packets in queues.values())
 
-    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
+    # The tails follow the rest, so that the held client's tail packets have
+    # every other client's between them.
+    rates = [equal_rate(n)] * n
+    case.packets = (stream_order({c: packets[:RESET_PACKETS] for c, packets in queues.items()}, rates, clients)
+                    + stream_order({c: packets[RESET_PACKETS:] for c, packets in queues.items()}, rates, clients))
     set_xoff(case)
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
         "one reset per run, in mid-traffic with frames in progress, holds it for at least "
-        "its minimum width, and compares as follows. The pkt_rst_n run adds two more "
+        "its minimum width, and compares as follows. The pkt_rst_n run adds three more "
         "ingress resets.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
         "packet was cut by the reset after its frame had started. It keeps its length, "
         "its missing payload is zero, its pFCS is inverted, and LEN_ERR_CNT counts it. "
         "The port discards beats up to the next ing_tlast, so the testbench resumes at "
-        "the next descriptor. The two later resets are each taken in the fifteenth beat "
+        "the next descriptor. The three later resets are each taken in the fifteenth beat "
         "of a packet of at least 20 beats whose client has delivered all its earlier "
         "frames, so that its frame cannot have started and the packet is dropped. For "
         "the first the packet's descriptor has already been fetched. For the second, "
         "requests for the client are held from before the packet ahead of it, which "
-        "then waits whole and unstarted in the buffer.",
+        "then waits whole and unstarted in the buffer. The third is taken as the first, "
+        f"on client {held}, whose prefetch slot then holds the cut packet's descriptor. "
+        "That packet is dropped, and every later frame of the client must arrive whole "
+        "and in order.",
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "
@@ -544,6 +577,10 @@ def case_resets(n=model.NUM_CLIENTS):
             f"full rate, fewer than {RESET_CUT_BEATS} beats. Every second packet of each "
             f"client, from its second, is therefore {RESET_CUT_BYTES} bytes, so that the "
             "pkt_rst_n run finds packets to cut.")
+    case.notes.append(
+        f"Each client's last {RESET_TAIL} packets follow all the others, as traffic for the "
+        f"third later reset. Those of client {held} are {RESET_CUT_BYTES} bytes "
+        f"({RESET_CUT_BEATS} beats) and shorter in turn.")
     if trimmed:
         case.notes.append(
             f"{trimmed} packets ahead of a packet of {RESET_CUT_BEATS} beats or more are "

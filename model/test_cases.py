@@ -205,6 +205,20 @@ class ResetsCaseTest(unittest.TestCase):
                             cut_clients.add(client)
                 self.assertGreaterEqual(len(cut_clients), 2)
 
+    def test_held_cut_packet_at_every_client_count(self):
+        """The client of the held descriptor's cut is client 10 wherever it is
+        built, and has a cut packet late in its queue with a packet behind it."""
+        for count in range(8, model.CLIENT_SLOTS + 1):
+            with self.subTest(clients=count):
+                case = make_cases.case_resets(count)
+                client = make_cases.held_cut_client(count)
+                self.assertEqual(client, 10 if count > 10 else count - 2)
+                words = [1 + model.data_words(packet.length)
+                         for packet in case.packets if packet.dest == client]
+                late = [words[index] for index in make_cases.HELD_CUT_PACKETS]
+                self.assertGreater(len(words), max(make_cases.HELD_CUT_PACKETS) + 1)
+                self.assertTrue(any(packet_words >= CUT_BEATS for packet_words in late), words)
+
 
 if __name__ == "__main__":
     unittest.main()
