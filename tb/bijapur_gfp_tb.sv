@@ -2283,6 +2283,65 @@ module bijapur_gfp_tb;
     end
   endtask
 
+  // Cut of a held descriptor
+  // A client's prefetch slot that holds the descriptor of a cut packet must
+  // drop it, or the client never starts another frame. The bench sees the
+  // ports alone, so the slot is taken as held from their timing: the
+  // client's earlier frames have all left and its packet is in the
+  // fifteenth beat, long after the descriptor became readable and with
+  // fewer words than a frame start needs. The cut is made on client 10
+  // where it is built, else on the second client from the top (client 6 at
+  // eight clients).
+  localparam real HELD_CUT_WAIT_NS = 10000.0;
+
+  int held_client = -1, held_packet = -1, held_frame = -1;
+  int held_frames, held_skipped, held_cuts, held_broken;
+
+  function automatic int held_cut_client();
+    return num_clients > 10 ? 10 : num_clients - 2;
+  endfunction
+
+  // The cut packet's frame must never leave, and the client's next frame
+  // must follow within the wait.
+  task automatic watch_held_cut();
+    realtime give_up;
+    int c;
+    c       = held_client;
+    give_up = $realtime + HELD_CUT_WAIT_NS;
+    while (rx_next[c] <= held_frame && $realtime < give_up)
+      #(10.0);
+    if (rx_next[c] <= held_frame)
+      fail({$sformatf("held descriptor cut: client %0d delivered no frame for %0.0f ns after the ingress reset ",
+                      c, HELD_CUT_WAIT_NS),
+            $sformatf("that cut its packet %0d with the descriptor held; the client has stalled", pkt_order[held_packet])});
+    else if (rx_cut[c] != held_cuts)
+      fail($sformatf("held descriptor cut: client %0d frame %0d left cut, although its packet %0d was cut before it started",
+                     c, held_frame, pkt_order[held_packet]));
+    else if (rx_skipped[c] == held_skipped)
+      fail($sformatf("held descriptor cut: client %0d frame %0d left whole, although the ingress reset cut its packet %0d",
+                     c, held_frame, pkt_order[held_packet]));
+    else
+      note($sformatf("client %0d: frame %0d of the cut packet passed over, frame %0d arrived %0.1f ns after the cut",
+                     c, held_frame, rx_next[c] - 1, $realtime - pkt_low_ns));
+  endtask
+
+  // Every frame of the client after the cut packet must arrive whole and in
+  // order, with the cut packet's frame the only one lost.
+  function automatic void check_held_cut();
+    int c, later, arrived;
+    c = held_client;
+    if (c < 0)
+      return;
+    later   = expect_length[c].size() - held_frame - 1;
+    arrived = rx_frames[c] - held_frames;
+    note($sformatf("client %0d: %0d of the %0d frames after its held descriptor's cut arrived, %0d lost, %0d cut, %0d broken",
+                   c, arrived, later, rx_skipped[c] - held_skipped, rx_cut[c] - held_cuts, rx_broken[c] - held_broken));
+    if (rx_next[c] != expect_length[c].size() || arrived != later || rx_skipped[c] != held_skipped + 1
+        || rx_cut[c] != held_cuts || rx_broken[c] != held_broken)
+      fail($sformatf("held descriptor cut: client %0d did not deliver its %0d frames after packet %0d whole and in order",
+                     c, later, pkt_order[held_packet]));
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
@@ -2303,8 +2362,9 @@ module bijapur_gfp_tb;
       release_with_accesses(0);
       reset_in_drop(0);
     join
-    reset_pkt_unstarted(0, -1, c);
-    reset_pkt_unstarted(1, c, c);
+    reset_pkt_unstarted(0, -1, -1, c);
+    reset_pkt_unstarted(1, c, -1, c);
+    reset_pkt_unstarted(0, -1, held_cut_client(), c);
   endtask
 
   // Ingress resets before a frame starts
@@ -2314,7 +2374,8 @@ module bijapur_gfp_tb;
   // the first the cut descriptor is the client's next one, already fetched.
   // In the second, requests for the client are held from before its next
   // packet, which then waits whole in the buffer, unable to start, with the
-  // cut descriptor written behind it.
+  // cut descriptor written behind it. The third is the first again, on one
+  // chosen client.
   function automatic bit losses_open();
     for (int c = 0; c < num_clients; c++)
       if (loss_kind[c] != LOSS_NONE)
@@ -2322,7 +2383,7 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
-  task automatic reset_pkt_unstarted(input bit hold, input int avoid, output int c);
+  task automatic reset_pkt_unstarted(input bit hold, input int avoid, input int only, output int c);
     realtime give_up;
     int waiting, cut;
     give_up = $realtime + 5000.0;
@@ -2335,7 +2396,8 @@ module bijapur_gfp_tb;
       for (int i = 0; i < num_clients && c < 0; i++) begin
         int order;
         order = next_packet[i];
-        if (i == avoid || !bench_enabled[i] || loss_kind[i] != LOSS_NONE || order + 1 >= client_packets[i].size())
+        if (i == avoid || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
+            || order + 1 >= client_packets[i].size())
           continue;
         waiting = client_packets[i][order];
         cut     = client_packets[i][order + hold];
@@ -2343,6 +2405,10 @@ module bijapur_gfp_tb;
             && rx_next[i] == pkt_frame[waiting] && !rx_payload[i])
           c = i;
       end
+    end
+    if (c < 0 && only >= 0) begin
+      fail($sformatf("held descriptor cut: client %0d never had its earlier frames gone ahead of a long packet", only));
+      return;
     end
     if (c < 0) begin
       fail("no client found with its earlier frames gone ahead of a long packet");
@@ -2363,9 +2429,23 @@ module bijapur_gfp_tb;
     open_loss(LOSS_PKT);
     note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
                    c, pkt_order[cut], drive_beat, pkt_beats[cut],
-                   hold ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) : "its descriptor fetched"));
+                   hold ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
+                   only >= 0 ? "its descriptor held in the prefetch slot" : "its descriptor fetched"));
+    if (only >= 0) begin
+      held_client  = c;
+      held_packet  = cut;
+      held_frame   = pkt_frame[cut];
+      held_frames  = rx_frames[c];
+      held_skipped = rx_skipped[c];
+      held_cuts    = rx_cut[c];
+      held_broken  = rx_broken[c];
+    end
     repeat (24) @(negedge pkt_clk);
     release_with_accesses(0);
+    if (only >= 0)
+      fork
+        watch_held_cut();
+      join_none
     #(200.0);
     request_credit[c] = 0;
     request_hold[c]   = 0;
@@ -3458,7 +3538,7 @@ module bijapur_gfp_tb;
       solo_packets = 2;
 
     // Reset runs keep the ingress below the egress rate, so that frames leave
-    // while their packets still arrive. The ingress reset run takes three
+    // while their packets still arrive. The ingress reset run takes four
     // resets and spreads its traffic wider to leave room for them.
     if (reset_run)
       driver_pace = test_name == "reset_pkt" ? 2 : 1;
@@ -3525,6 +3605,7 @@ module bijapur_gfp_tb;
       for (int c = 0; c < num_clients; c++)
         cuts += rx_cut[c];
       note($sformatf("%0d frames completed with zeros after the ingress reset", cuts));
+      check_held_cut();
     end
 
     count_planned();
