@@ -13,7 +13,7 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 .PHONY: hold-area scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
-        bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe
+        bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-held-cut
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -735,6 +735,27 @@ test-bench-clients:
 	grep -q 'bench: FAIL workload_n12' $(BAD_CLIENTS)/verdict.log
 	grep -q 'BENCH FAIL.*frames per client: .* 8:0/20' $(BAD_CLIENTS)/build/workload_n12.log
 	echo "the client-range runs failed on the planted fault as they should"
+
+# The reset_pkt run at 12 clients must fail on a copy of the RTL in which
+# bit 1 of client 10's slot state is inverted where the slot's drop reads it,
+# sign-off's mutant at packet_buffer.sv line 1311: a held descriptor with its
+# skip flag is never dropped. The run must name the stalled client.
+BAD_HELD_CUT := $(CHECKS)/bad/bench_held_cut
+
+test-bench-held-cut:
+	rm -rf $(BAD_HELD_CUT) && mkdir -p $(BAD_HELD_CUT)/rtl
+	cp $(RTL) $(BAD_HELD_CUT)/rtl/
+	sed -i 's/assign slot_drop   = desc_skip || ((slot_desc_q\[c\] == HELD) \&\& slot_skip_q\[c\]);/assign slot_drop   = desc_skip || (((slot_desc_q[c] ^ {c == 10, 1'"'"'b0}) == HELD) \&\& slot_skip_q[c]);/' \
+	    $(BAD_HELD_CUT)/rtl/packet_buffer.sv
+	! cmp -s rtl/packet_buffer.sv $(BAD_HELD_CUT)/rtl/packet_buffer.sv
+	$(call build_bench,$(BAD_HELD_CUT)/build,$(addprefix $(BAD_HELD_CUT)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)),BIJAPUR_GFP_CLIENTS=12)
+	$(call bench_judged,$(BAD_HELD_CUT)/build,reset_pkt_n12,$(call bench_plusargs,reset_pkt) +cases=$(COUNT_CASES_12),) \
+	    > $(BAD_HELD_CUT)/verdict.log 2>&1 \
+	    && { cat $(BAD_HELD_CUT)/verdict.log; echo "the reset_pkt run passed a client 10 that keeps a cut descriptor"; exit 1; } || true
+	cat $(BAD_HELD_CUT)/verdict.log
+	grep -q 'bench: FAIL reset_pkt_n12' $(BAD_HELD_CUT)/verdict.log
+	grep -q 'BENCH FAIL.*held descriptor cut: client 10 delivered no frame' $(BAD_HELD_CUT)/build/reset_pkt_n12.log
+	echo "the reset_pkt run failed on the planted fault as it should"
 
 # ------------------------------------------------------------------------------
 # Sign-off's runs at 8, 12 and 16 clients

@@ -241,5 +241,6 @@ Other targets:
 | `make hold-area` | after a sign-off run and the triage, the hold cells of the final layout by class, stage and sign-off slack, with the cells that a repair on the routed layout at the late margin could take back (`runs/hold-area-1.2.rst`) |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, at the level's client count (`PROOFS` names entries), which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
+| `make test-bench-held-cut` | the `reset_pkt` run at 12 clients on a copy of the RTL whose client 10 never drops a cut descriptor held in its prefetch slot, which must fail and name the stalled client |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` (with `--clients 12 --out tests/cases_c12`, those of the twelve-client configuration) |
