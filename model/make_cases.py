@@ -481,7 +481,7 @@ RESET_CUT_BYTES = WORD_BYTES * (RESET_CUT_BEATS - 1)
 # packet at every other place in its tail, from the first.
 HELD_CUT_CLIENT   = 10
 RESET_PACKETS     = 12
-RESET_TAIL        = 8
+RESET_TAIL        = 12
 HELD_CUT_PACKETS  = range(RESET_PACKETS, RESET_PACKETS + RESET_TAIL, 2)
 
 
