@@ -518,7 +518,7 @@ def case_resets(n=model.NUM_CLIENTS):
                 packets[index] = make_packet(rng, client, RESET_CUT_BYTES)
 
     # Tail for the cut of a held descriptor. The held client's cut packets
-    # are followed by shorter ones, which the trim below leaves whole.
+    # are followed by shorter ones, so that the trim below leaves them whole.
     held = held_cut_client(n)
     for client, packets in queues.items():
         if client == held:
