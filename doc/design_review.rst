@@ -476,7 +476,9 @@ of the plan for release 1.2, gave the findings below. Each is covered by the run
        where the two ``idle_ctrl.sv`` survivors at twelve clients (lines 108 and 181) now fail
        ``resize`` and ``tlast``. The survivors that no existing run or case reaches are listed
        with their reasons in ``runs/c12-bench-1.rst``. ``make bench-counts`` at 8, 12 and 16
-       clients
+       clients. The twelve-client survivor at ``packet_buffer.sv`` line 1311 fails ``reset_pkt``,
+       which now cuts a descriptor held in client 10's prefetch slot; sign-off's mutants check
+       at twelve clients gives 30 of 30 (``runs/mutant-1311.rst``, ``make test-bench-held-cut``)
 
 8. Findings on the plan of release 1.3
 ======================================

@@ -441,8 +441,9 @@ The items below are open in release 1.3.
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
 * Two control-logic mutants survive the bench and are not proved equivalent, ``packet_buffer.sv``
-  line 1169 and ``egress_staging.sv`` line 112, and at twelve clients ``packet_buffer.sv`` line
-  1311 survives (``runs/c12-bench-1.rst`` gives their reasons).
+  line 1169 and ``egress_staging.sv`` line 112 (``runs/c12-bench-1.rst`` gives their reasons).
+  The twelve-client survivor at ``packet_buffer.sv`` line 1311 now fails ``reset_pkt``
+  (``runs/mutant-1311.rst``).
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` and ``stage_odd`` runs
   are not met (``signoff/pending``).

@@ -125,6 +125,8 @@ The records are:
 * c12-bench-1.rst: the backlog run at twelve clients diagnosed and its window corrected, the
   planted fault that the run must catch, and coverage and mutants of both configurations, with
   the survivors and their reasons
+* mutant-1311.rst: the ``reset_pkt`` run's cut of a descriptor held in client 10's prefetch slot,
+  its planted fault, and sign-off's mutants of both configurations before and after
 * route-18.rst: both configurations with the hold repair in sign-off's modes (route-18 and
   c12-route-4), SIGNOFF PASS, the hold triage failing on port cells of the setup step
 * route-19-correlation.rst and route-19-triage.rst: the eight-client layout with the setup step's
