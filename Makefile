@@ -29,7 +29,7 @@ include scripts/checks.mk
 .PHONY: final-picture signoff own-scripts views test-views check-spef-view view-correlation port-delays test-port-delays \
         test-layer-rc
 .PHONY: all synth floorplan place cts global-route route trim late late-passes final ci bench check-flow check-floorplan test-check-floorplan \
-        test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs early picture versions \
+        test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs invariant-proofs early picture versions \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -589,6 +589,19 @@ PROOFS ?=
 
 mutant-proofs:
 	$(call run_mutant_proofs,$(BUILD)/mutant_proofs,$(PROOFS))
+
+# The two control mutants that the proofs above leave open. An invariant of
+# the original is proved by induction with every reset free, then assumed of
+# the original copy in the mutant's comparison; a false invariant and a
+# control that differs in the same state must both be refused. Each job is
+# held to INVARIANT_BUDGET seconds, and they run one after another.
+INVARIANT_PROOFS  ?=
+INVARIANT_THREADS ?= 3
+INVARIANT_BUDGET  ?= 1800
+
+invariant-proofs:
+	python3 scripts/invariant_proofs.py --build $(BUILD)/invariant_proofs --threads $(INVARIANT_THREADS) \
+	    --budget $(INVARIANT_BUDGET) --clients $(NUM_CLIENTS) $(INVARIANT_PROOFS)
 
 # The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
