@@ -66,7 +66,7 @@ The runs below were made at eight clients on the harnesses and script of 2db932e
 ``make invariant-proofs INVARIANT_PROOFS=NAME`` or the script's own command line with
 ``--threads 3`` and the budget given. Times are wall seconds. The 1,800 s comparison of
 ``packet_buffer_1169`` ran on an earlier state of the script, which claimed register arrays whole
-(section 5). Nothing was run at twelve clients.
+(section 5).
 
 ==================================  ========  ==========  ==========  ==========================
 Job                                 Expected  Verdict     Time (s)    Engine and step
@@ -80,6 +80,11 @@ Job                                 Expected  Verdict     Time (s)    Engine and
 ``egress_staging_112``              pass      not run     -           -
 ``control_egress_staging_112``      fail      TIMEOUT     402         none within 400 s
 ==================================  ========  ==========  ==========  ==========================
+
+The invariant jobs were run again at twelve clients (``--clients 12``, budget 240 s) with the
+same verdicts: ``prefetch_invariant`` PASS in 33 s, ``prefetch_false`` FAIL at step 8 in 25 s,
+``region_invariant`` PASS in 8 s and ``region_false`` FAIL at step 41 in 41 s. No comparison or
+control was run at twelve clients.
 
 Both invariants are proved without a bound. The prefetch invariant closes by k-induction at
 depth 1. The region invariant was refused by k-induction at depth 8, and property-directed
