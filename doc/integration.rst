@@ -410,33 +410,32 @@ the cells and area that each of the three repairs placed: the tree stage, the gl
 and the late stage on the routed layout. Before repair is the tree stage's database just ahead of
 its repair, with placement parasitics, and after repair is the final layout with the SPEF view.
 
-In the release run of release 1.3 the repairs used 644 hold cells of 50.4 um2, 0.49% of the
-standard-cell area against the budget of 8%, five of them placed by the late stage, and sign-off's
-worst hold was +7.2 ps, from ``u_ingress_fifo.wr_gray[3]`` to the synchronizer
-``u_ingress_fifo.g_wr_sync[3].u_sync.stage1`` in ``shift`` at FF. The triage split the cells as
-listed below, with the worst hold slack at FF in ps before and after repair, the worse of the two
-modes. The full table is ``runs/release-1.3-triage.rst``, and the twelve-client one
+In the release run of release 1.4 the repairs used 912 hold cells of 70.4 um2 at eight clients,
+0.69% of the standard-cell area against the budget of 8%, none of them placed by the late stage,
+and sign-off's worst hold was +9.0 ps at FF. The triage split the cells as listed below, with the
+worst hold slack at FF in ps before and after repair, the worse of the two modes. The full table is
+``runs/release-1.4-triage.rst``, and the twelve-client one, whose layout is release 1.3's,
 ``runs/release-1.3-c12-triage.rst``.
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-within a domain    350        432    21.9      43.4%  +7.0            +18.6
-macro pin          265        366    17.2      34.1%  -6.1            +16.4
-domain crossing    112        112    8.2       16.3%  +0.6 (shift)    +15.4 (shift)
-scan hop           43         43     3.1       6.2%   +2.2            +15.6
-port               0          0      0.0       0.0%   none            none
+within a domain    371        453    22.9      32.5%  +7.0            +18.7
+macro pin          265        367    17.2      24.5%  -6.1            +17.6
+domain crossing    177        180    13.1      18.6%  +0.6 (shift)    +17.4 (shift)
+scan hop           235        235    17.1      24.3%  +2.2            +15.7
+port               1          1      0.1       0.1%   +23.9 (shift)   +35.0 (shift)
 untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
 The worst figures after repair are those of the repaired endpoints on the SPEF view; sign-off's
-are in the release record. The five late cells are on synchronizer first stages of the ingress
-FIFO's write pointer.
+are in the release record. Most of the scan-hop cells pad the scan inputs of the crossings'
+capturing flops, which the crossings' margin holds too (``runs/release-1.4.rst``, section 3).
 
 12. Open items
 ==============
 
-The items below are open in release 1.3.
+The items below are open in release 1.4.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
@@ -448,8 +447,12 @@ The items below are open in release 1.3.
 * At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
   because its window's later part is too short for the rate's resolution (``signoff/pending``,
   ``runs/bench-16.rst``).
-* At eight clients the crossings' margin (11 ps) and the late margin (7 ps) fall short of the
-  rule measured on the release layout itself, 18 and 9 ps (``runs/release-1.3.rst``, section 4).
+* The two control-logic mutants above were tried once more with an invariant proved by
+  induction and assumed in the comparison; the comparisons ran out of their budgets
+  (``runs/mutant-proofs-2.rst``).
+* The views' timer sessions count the port budgets from the layout tool's own reference
+  register, so an integrator's timing of a path from a scan input port reads up to 5 ps above
+  sign-off in ``shift`` at SS (``runs/release-1.4.rst``, section 7).
 
 13. Configurations
 ==================

@@ -155,8 +155,16 @@ The records are:
   reference registers and a clock mux's slew, its fix, and the late stage failing on a planted
   router fault, with late-view-1-correlation.rst and late-view-1-c12-correlation.rst, the
   correlation of release 1.3's layouts after the fix
+* mutant-proofs-2.rst: the second proof attempt for the control mutants at ``packet_buffer.sv``
+  line 1169 and ``egress_staging.sv`` line 112, invariants proved by induction with each reset
+  free, and the comparisons under them that ran out of their budgets
+* release-1.4.rst: the rehearsals route-21 and c12-route-7 and the release run of both
+  configurations at 4d24655, with the margins beside their rules, the hold cells by class and
+  stage, the sixteen-client figures, the mutants, the view correlation and CI's time, with
+  release-1.4-triage.rst, release-1.4-c12-triage.rst, release-1.4-correlation.rst and
+  release-1.4.png, the eight-client routed layout
 
-``signoff.csv`` holds the main figures of the eight-client configuration from route-20 and of
-the twelve-client configuration from c12-route-7, which release 1.3 reproduced. It is written by
+``signoff.csv`` holds the main figures of the eight-client configuration from route-21 and of
+the twelve-client configuration from c12-route-7, which release 1.4 reproduced. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

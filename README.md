@@ -13,12 +13,31 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of release 1.3, eight clients](runs/release-1.3.png)
+![Routed layout of release 1.4, eight clients](runs/release-1.4.png)
 
-The picture is the routed eight-client layout of release 1.3 (run route-20, which the release run
+The picture is the routed eight-client layout of release 1.4 (run route-21, which the release run
 reproduced), without its wiring and fill, drawn by `flow/picture.tcl`. The buffer banks stand
 along the south edge, the ingress FIFO on the west, the staging memories on the east above the
 keep-out (dark red) that holds the line-timing PLL. The green bars are the M9 supply straps.
+
+**Release 1.4: signed off, both configurations.** Release 1.4 is commit 4d24655, for the
+eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
+checkout of it, with an empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
+built each configuration to the GDS, the sign-off command gave SIGNOFF PASS under the release
+bars in both modes at SS, TT and FF, every own script passed, the 60 targets of each
+configuration were met, and the hand-off views were built and read back with the SPEF view equal
+to sign-off's extraction (`runs/release-1.4.rst`). The late hold stage now counts the port
+budgets from the registers that sign-off's timer picks, which takes its view's largest loss to
+sign-off from +3.8 to +0.9 ps (`runs/late-view-1.rst`), and the eight-client crossing margin
+rose from 11 to 18 ps, its rule, so every hold class of both layouts meets its rule. At eight
+clients sign-off's worst hold slack is +9.0 ps, setup +34.0 ps and the hold-repair cells 0.69% of
+cell area; the twelve-client layout is release 1.3's. The testbench gives the backlogged rate
+apart from the start-up loss at 8, 12 and 16 clients (`runs/bench-16.rst`), `stage_odd` passes at
+sixteen clients, and `reset_pkt` now kills the twelve-client mutant at `packet_buffer.sv` line
+1311 (`runs/mutant-1311.rst`). CI runs the two configurations side by side in about 22 minutes.
+Open are the sixteen-client `backlog` run, too short to judge, two unproved control mutants after
+a second attempt (`runs/mutant-proofs-2.rst`), the views' own reference registers, and the items
+of `runs/release-1.4.rst`, section 10.
 
 **Release 1.3: signed off, both configurations.** Release 1.3 is commit c03c15c, for the
 eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean checkout of it, with an empty build folder and home folder,
@@ -87,13 +106,13 @@ to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
 egress data ports that the hold repair padded above the margin, which the flow now takes back
-(`runs/c12-route-6.rst`). It is signed off in releases 1.2 and 1.3. The integration notes (section 13)
+(`runs/c12-route-6.rst`). It is signed off in releases 1.2, 1.3 and 1.4. The integration notes (section 13)
 say how the two configurations' views are told apart.
 
 **Eight-client configuration.** The pin plan of the twelve-client passes applies to the
 eight-client configuration too. Its layout in release 1.2 is that of route-19
-(`runs/route-19-triage.rst`), and in release 1.3 that of route-20, each of which its release run
-reproduced.
+(`runs/route-19-triage.rst`), in release 1.3 that of route-20 and in release 1.4 that of
+route-21, each of which its release run reproduced.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
@@ -104,53 +123,55 @@ that sets the top's default client count (45108d8), which leaves the eight-clien
 byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. Release
 1.2 changes the RTL once: the reset synchronizer's test bypass is one kept cell (7ea5bb2, with
 c12-route-2's crossings report as its reason), which changes both configurations' netlists.
-Release 1.3 changes no RTL. A further RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Releases 1.3 and 1.4 change no RTL. A further RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification, and the project's own targets, with the figures
-of the last two releases, one column for each configuration. Release 1.2's come from its release
-run on 45fe4da (`runs/release-1.2.rst`) and release 1.3's from its release run on c03c15c
-(`runs/release-1.3.rst`), unless the row names another run. The figures of releases 1.0 and 1.1
-are in `runs/release-1.0.rst` and `runs/release-1.1.rst`. Runs are recorded in `runs/`.
+of the last two releases, one column for each configuration. Release 1.3's come from its release
+run on c03c15c (`runs/release-1.3.rst`) and release 1.4's from its release run on 4d24655
+(`runs/release-1.4.rst`), unless the row names another run. The figures of releases 1.0, 1.1 and
+1.2 are in `runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`. Runs are recorded in `runs/`.
 
-| Target | Limit | Release 1.2, 8 clients | Release 1.2, 12 clients | Release 1.3, 8 clients | Release 1.3, 12 clients |
+| Target | Limit | Release 1.3, 8 clients | Release 1.3, 12 clients | Release 1.4, 8 clients | Release 1.4, 12 clients |
 |---|---|---|---|---|---|
 | Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.76 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
 | Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window | 94.42% against 93.74%, corrected window; rate over the later part 94.70% against 93.74% | 94.14% against 93.63%, corrected window; rate over the later part 94.70% against 93.76% |
 | Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | -6.2 / +282.9 / +378.2 ps (c12-place-1) | not measured | not measured |
-| Setup, both modes, SS, TT and FF | met | worst +11.5 ps (func at SS) | worst +24.9 ps (func at SS) | worst +26.9 ps (func) | worst +41.3 ps (func) |
-| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +9.8 ps (FF); +40.1 / +24.6 / +9.8 ps in func, +19.0 / +21.6 / +9.8 ps in shift | worst +6.9 ps (shift at FF); +34.6 / +20.9 / +11.5 ps in func, +23.1 / +16.7 / +6.9 ps in shift | worst +7.2 ps (shift at FF); +28.7 / +16.8 / +8.9 ps in func, +13.3 / +16.5 / +7.2 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift |
-| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 1.38% (1,809 cells, 142.2 um2) | 2.97% (5,214 cells, 394.9 um2) | 0.49% (644 cells, 50.4 um2, 5 of them late) | 0.84% (1,381 cells, 109.4 um2, none late) |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | not measured | not measured | not measured |
+| Setup, both modes, SS, TT and FF | met | worst +26.9 ps (func) | worst +41.3 ps (func) | worst +34.0 ps (func) | worst +41.3 ps (func) |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +7.2 ps (shift at FF); +28.7 / +16.8 / +8.9 ps in func, +13.3 / +16.5 / +7.2 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift | worst +9.0 ps (FF); +28.8 / +16.8 / +9.0 ps in func, +14.1 / +16.8 / +9.0 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 0.49% (644 cells, 50.4 um2, 5 of them late) | 0.84% (1,381 cells, 109.4 um2, none late) | 0.69% (912 cells, 70.4 um2, none late) | 0.84% (1,381 cells, 109.4 um2, none late) |
 | Hold triage of the final layout by class | passes | passed | passed | passed | passed |
 | Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 0 | 0 | 0 | 0 |
-| Clock skew per domain, every corner | 80 ps | 69.1 ps (core_clk at SS) | 58.1 ps (odu_clk at SS) | 65.8 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 265.8 ps (core_clk) | 302.7 ps (core_clk) | 296.6 ps (core_clk) | 287.3 ps (core_clk) |
-| Insertion spread of the four trees in shift at SS / FF | 20 ps | 10.5 / 11.5 ps | 4.5 / 4.9 ps | 6.8 / 7.4 ps | 2.6 / 6.7 ps |
-| SLVT share of cells | at most 25% | 4.41% | 3.92% | 4.48% | 4.81% |
-| Utilization, specification's measure (sign-off's) | 54% | 53.99% (53.41%) | 53.83% (54.44%) | 54.02% (53.13%) | 53.83% (53.55%) |
+| Clock skew per domain, every corner | 80 ps | 65.8 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) | 66.0 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 296.6 ps (core_clk) | 287.3 ps (core_clk) | 297.0 ps (core_clk) | 287.3 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 6.8 / 7.4 ps | 2.6 / 6.7 ps | 7.1 / 8.1 ps | 2.6 / 6.7 ps |
+| SLVT share of cells | at most 25% | 4.48% | 4.81% | 5.04% | 4.81% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.02% (53.13%) | 53.83% (53.55%) | 54.02% (53.17%) | 53.83% (53.55%) |
 | Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
 | Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 |
 | Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS |
-| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +42.4 ps; skew 8.4% of its limit | 4 of 4 checks; worst output slack +40.8 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +39.6 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +39.6 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +39.9 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit |
 | Port delays of the flow after the trees, from reference pins | pass | pass, 4 files | pass, 4 files | pass, 4 files | pass, 4 files |
-| Power, func at TT (sign-off, sustained workload) | reported | 95.50 mW | 102.67 mW | 95.95 mW | 101.91 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.42 mW | 9.80 mW | 8.43 mW | 9.63 mW |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | 97% / 85% |
+| Power, func at TT (sign-off, sustained workload) | reported | 95.95 mW | 101.91 mW | 95.94 mW | 101.91 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.43 mW | 9.63 mW | 8.44 mW | 9.63 mW |
+| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | 100% / 85% |
 | Scan shift through every chain | pass | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 13,967 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,382 of 18,525 hops on one last clock buffer | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer |
+| Chains rule on the final layout | pass | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
-| Cells as placed | about 50,000 | 69,146 with taps and macros | 89,303 with taps and macros | 67,681 with taps and macros | 84,920 with taps and macros |
+| Cells as placed | about 50,000 | 67,681 with taps and macros | 84,920 with taps and macros | 67,681 with taps and macros | 84,920 with taps and macros |
 
 No figure of any release misses its target. The backlog share of releases 1.0 and 1.1 was
 measured over a window that still counted the work done before requests began; on the same RTL
 the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup was not
-measured on the flows of releases 1.2 and 1.3 but for c12-place-1. Release 1.3 changes no RTL
-or testbench, so its bench, coverage, mutant and scan figures are release 1.2's. The figures that later runs
+measured on the flows of releases 1.2 to 1.4 but for c12-place-1. Release 1.3 changes no RTL
+or testbench, so its bench, coverage, mutant and scan figures are release 1.2's. Release 1.4
+changes the testbench (`runs/bench-16.rst`, `runs/mutant-1311.rst`) and keeps every run's
+checks and bounds; its backlog row adds the rate over the window's later part. The figures that later runs
 are held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
 specification's measure and the layout's in sign-off's. The shift power of release 1.0 was
 measured on its layout by the later script.
@@ -200,13 +221,14 @@ and on cores of its own. The streams and their defaults are given in the table b
 | twelve-client | `bijapur_gfp_c12` | 7 (`CI_LEVEL_THREADS`) | `CI_LEVEL_STEPS` |
 
 The eight-client stream runs sign-off's lock, design, bench, coverage and mutants checks, the
-directed testbench runs and the client-range runs with their bad-input tests, the backlog
-diagnostic's bad-input test, the flow through global placement with its checks (unconstrained
+directed testbench runs and the client-range runs with their bad-input tests, the held
+descriptor cut's test on sign-off's mutant of `packet_buffer.sv` line 1311, the backlog
+diagnostic's and the backlog rate's bad-input tests, the flow through global placement with its checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies), the equivalence check of
 the placed netlist against the RTL, sign-off's early run on the placed DEF, the floorplan and scan
 check with its bad-input test, and the bad-input tests of the port delay check, of the chains rule
-on a final layout, of the flow's layer file, of the targets, of the hold triage and of the hold
-correlation. The twelve-client stream runs sign-off's bench, coverage and mutants checks,
+on a final layout, of the flow's layer file, of the port budgets' reference sessions, of the
+targets, of the hold triage and of the hold correlation. The twelve-client stream runs sign-off's bench, coverage and mutants checks,
 placement, the flow check, equivalence, sign-off's early run and the floorplan check for its own
 configuration. Each configuration builds in its own folder (`build/flow`, `build/c12/flow`) and
 sign-off writes each run to a folder of its own, so the streams share no output.
@@ -215,13 +237,16 @@ Every step of a stream gets the stream's thread count as `THREADS` (sign-off's `
 the layout and equivalence) and as `CHECK_THREADS` (the simulator's builds and the timer
 sessions). Each stream is pinned with `taskset` to its own cores, because sign-off starts a compile
 of up to four threads whenever one of its cores is free and can then run past its `-j`. The two
-thread counts together must fit the cores that CI is given, or CI stops before its first step.
+thread counts together must fit the cores that CI is given; with fewer cores each stream takes
+half of them.
 
 A stream runs its steps in turn and stops at its first failure, while the other stream runs to its
 end. CI fails when either stream fails. Each stream keeps its log in `build/ci/LEVEL.log` and
 prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
 logs whole, the step lines of both streams, the overall time and the count of steps passed,
-failed and skipped.
+failed and skipped. Alone on the machine (15 cores), `.ci/run` on a clean clone of 4d24655 with
+an empty home folder passed its 29 steps in 1,313 s: the eight-client stream took 1,310 s and the
+twelve-client stream 1,311 s (`runs/release-1.4.rst`, section 8).
 
 `make test-ci` checks CI itself on two short streams of cheap steps at three threads each. They
 must pass, and with a failing twelve-client step planted in the second stream (the floorplan check
