@@ -227,7 +227,7 @@ def read_report(path):
         match = re.match(r'^inserted (\S+) (\S+) before (\S+)$', line)
         if match:
             added[match.group(1)] = match.group(3)
-        match = re.match(r'^(router report lines|wiring faults) (\d+)$', line)
+        match = re.match(r'^(router violations|wiring faults) (\d+)$', line)
         if match:
             faults[match.group(1)] = int(match.group(2))
     if len(faults) != 2:
@@ -305,7 +305,7 @@ def stage(args):
                  'ECO_LIBERTY': args.liberty['SS']})
         added, faults = read_report(report)
         if any(faults.values()):
-            raise StageError(f"pass {number + 1}: {faults['router report lines']} router violations and "
+            raise StageError(f"pass {number + 1}: {faults['router violations']} router violations and "
                              f"{faults['wiring faults']} wiring faults, report {report}")
         if len(added) != len(insertions):
             raise StageError(f'pass {number + 1}: {len(added)} cells added for {len(insertions)} endpoints')
