@@ -229,6 +229,8 @@ def cell_targets(table, final, hold_pattern):
               share <= PROJECT_HOLD_AREA_SHARE)
     table.add(f'  {len(hold)} hold-repair cells, um2', hold_area, '-', None)
     table.add(f'  {len(cells)} standard cells, um2', standard_area, '-', None)
+    counted = sum(final['categories'][category][0] for category in ('standard', 'tap', 'macro'))
+    table.add('cells of the final layout, taps and macros, without fill', counted, '-', None)
 
     slvt = sum(1 for master, _ in cells.values() if SLVT_MASTER.search(master))
     share = 100.0 * slvt / len(cells)
