@@ -27,7 +27,7 @@ include scripts/checks.mk
 
 
 .PHONY: final-picture signoff own-scripts views test-views check-spef-view view-correlation port-delays test-port-delays \
-        test-layer-rc
+        test-layer-rc test-late-router
 .PHONY: all synth floorplan place cts global-route route trim late late-passes final ci bench check-flow check-floorplan test-check-floorplan \
         test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs invariant-proofs early picture versions \
         clean FORCE
@@ -275,6 +275,18 @@ late-passes: $(REFERENCE_FILES)
 	    --delay $(LATE_CELL_DELAY) --floor $(HOLD_FLOOR) --limit $(LATE_HOLD_LIMIT) --passes $(LATE_HOLD_PASSES) \
 	    --cell $(LATE_HOLD_CELL) | tee $(LATE)/late_hold.log
 	cat $(LATE)/late_hold.rpt
+
+# The router check of a pass must count the planted short's report, three
+# lines, as one violation, and must stop on a line that it cannot read.
+LATE_ROUTER_COUNT = python3 -c 'import sys; sys.path.insert(0, "flow"); import hold_late; \
+                    print(hold_late.router_violations(sys.argv[1]))'
+
+test-late-router:
+	mkdir -p $(CHECKS)/bad
+	test "$$($(LATE_ROUTER_COUNT) tests/cases/late_router_short.rpt)" = 1
+	! $(LATE_ROUTER_COUNT) tests/cases/late_router_bad.rpt > $(CHECKS)/bad/late_router.log 2>&1
+	grep -q 'late_router_bad.rpt line 4: unparsed line of the router check' $(CHECKS)/bad/late_router.log
+	echo "the router check counted the short once and stopped on the unread line as it should"
 
 # ------------------------------------------------------------------------------
 # Final database, DEF, netlist and GDS for sign-off
@@ -627,7 +639,8 @@ bench:
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients test-bench-held-cut \
             test-bench-backlog-probe test-bench-backlog-rate \
             place check-flow test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays \
-            test-check-chains-final test-layer-rc test-port-reference test-triage test-targets test-correlation
+            test-check-chains-final test-layer-rc test-port-reference test-triage test-targets test-correlation \
+            test-late-router
 
 # The twelve-client configuration through placement, as LEVEL:step.
 CI_LEVEL_STEPS := $(addprefix bijapur_gfp_c12:,bench place check-flow equivalence early check-floorplan)

@@ -219,6 +219,23 @@ def decide(args, number, views, cells, blocked):
     return sorted(removals), insertions, unpadded, notes
 
 
+# A violation in the router's check report opens with its type, and its
+# sources and box follow on lines of their own.
+VIOLATION_DETAIL = re.compile(r'^\s+(srcs:|bbox = )')
+
+
+def router_violations(path):
+    count = 0
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip() or VIOLATION_DETAIL.match(line):
+            continue
+        if line.startswith('violation type: '):
+            count += 1
+        else:
+            raise StageError(f'{path} line {number}: unparsed line of the router check: {line.strip()}')
+    return count
+
+
 def read_report(path):
     lines = open(path).read().splitlines()
     added = {}
@@ -227,11 +244,14 @@ def read_report(path):
         match = re.match(r'^inserted (\S+) (\S+) before (\S+)$', line)
         if match:
             added[match.group(1)] = match.group(3)
-        match = re.match(r'^(router violations|wiring faults) (\d+)$', line)
+        match = re.match(r'^wiring faults (\d+)$', line)
         if match:
-            faults[match.group(1)] = int(match.group(2))
+            faults['wiring faults'] = int(match.group(1))
+        match = re.match(r'^router report (\S+)$', line)
+        if match:
+            faults['router violations'] = router_violations(match.group(1))
     if len(faults) != 2:
-        raise StageError(f'{path} lacks the router and wiring counts')
+        raise StageError(f'{path} lacks the router report and the wiring count')
     return added, faults
 
 
