@@ -887,6 +887,38 @@ Clients   Clean (%)   Fault (%)   Bound
 16        94.11       93.54       93.65
 ========  ==========  ==========  =====
 
+A third figure is taken in a run of its own, ``backlog_phases``, because the window at sixteen
+clients is too short for either figure above. It keeps the backlog case's 16 equal clients at
+sixteen, its regions, its XOFF settings, its 64-byte and 65-byte packets and the three-packet
+rule, with more packets per client so that the window can be repeated. Each window is entered
+from the state in which the first one starts. Between windows the ingress of every client stops
+at one packet index, the first of the next window's phase in the eight-packet length pattern that
+no client has passed. Requests go on until every buffer is empty and staging holds idle frames
+alone, and then stop until every client's ``ing_xoff`` is high and 100 ns more. Requests then run
+in every slot. A window closes by the three-packet rule or once every client has delivered seven
+frames after its first.
+
+The phase of a window is the index of its clients' first frame modulo 8. Its judged part runs from
+the word by which every client has delivered that frame to the word by which every client has
+delivered seven more, so that every client's frames in it start at the window's phase. A window
+whose clients deliver fewer than seven frames after their first is listed and not judged, and its
+phase is entered again, at most twice per judged window. The run needs 32 judged windows, four at
+each phase, so that for every client each frame position of the judged parts covers the length
+pattern four whole times, 224 frames of every client in all.
+
+Straight lines are fitted to B(w) and R(w) of every judged part by least squares with one slope
+for all windows and an offset for each. The rate (``backlog_phases_rate_pct``) and the read
+port's share over the same bytes (``backlog_phases_limit_pct``) follow from the two slopes as for
+the rate over the later part. The rate must reach 99% of that share and may exceed it by at most
+the figure's resolution, the largest stray of the common slope of R from one read per ``core_clk``
+cycle on the faultless design. The resolution is calibrated on the backlog run's long windows at
+8 and 12 clients. Their later parts are cut into pieces at every frame index, each from the word
+by which every client has delivered the frame before it to the word by which every client has
+delivered seven more, as the run judges a window. Sets of 32 consecutive pieces, four at each
+phase, are fitted as the run fits its windows. The figure cannot judge a client count at which its
+resolution is coarser than the stall's gap, the distance of the planted prefetch stall's rate
+below its bound as a share of its read port's share. Sixteen clients are then not shown by it.
+
 8. Region rules
 ===============
 
