@@ -14,7 +14,7 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
         bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-backlog-rate \
-        test-bench-held-cut test-port-reference
+        test-bench-held-cut test-port-reference bench-backlog-phases-calibration
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -881,8 +881,8 @@ define backlog_probe_run
 	rm -rf $(2) && mkdir -p $(2)
 	$(if $(COUNT_CASES_$(1)),,python3 model/make_cases.py --clients $(1) --out $(2)/cases backlog > $(2)/cases.log)
 	$(call build_bench,$(2)/build,$(PROBE_SOURCES),BIJAPUR_GFP_CLIENTS=$(1))
-	timeout 300 $(call bench_command,$(2)/build,+test=backlog +cases=$(or $(COUNT_CASES_$(1)),$(2)/cases)) \
-	    > $(2)/backlog.log 2>&1 || true
+	timeout 300 $(call bench_command,$(2)/build,+test=backlog +cases=$(or $(COUNT_CASES_$(1)),$(2)/cases) \
+	    +backlog_dump=$(2)/window.dump) > $(2)/backlog.log 2>&1 || true
 
 endef
 
@@ -962,3 +962,18 @@ test-bench-backlog-rate:
 	grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, above the read port' \
 	    $(BAD_RATE)/margin_n8/backlog.log || { echo "the upper check did not fire without its margin"; exit 1; }
 	echo "the backlog rate failed on the stalled prefetch at $(COUNTS) clients and without its margin as it should"
+
+
+# ------------------------------------------------------------------------------
+# Phased backlog calibration
+# ------------------------------------------------------------------------------
+# The probe's window dumps of the backlog run at 8 and 12 clients are cut into
+# pieces of seven frames of every client at each frame index, and sets of 32
+# consecutive pieces, four at each phase of the length pattern, are fitted as
+# the backlog_phases run fits its windows. The largest stray of the common
+# slope is the figure's resolution.
+
+bench-backlog-phases-calibration:
+	$(MAKE) --no-print-directory bench-backlog-probe COUNTS='8 12'
+	python3 scripts/backlog_phases.py calibrate --dump $(PROBE_DIR)/n8/window.dump --dump $(PROBE_DIR)/n12/window.dump \
+	    --out $(PROBE_DIR)/calibration.txt

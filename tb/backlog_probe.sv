@@ -236,6 +236,37 @@ module backlog_probe;
     return 100.0 * (limit > 1.0 ? 1.0 : limit);
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Window dump
+  // ---------------------------------------------------------------------------
+  // With +backlog_dump=FILE the window's words and frame ends go to FILE, one
+  // line each, for the calibration of the phased backlog figure.
+  function automatic void dump_window();
+    string path;
+    int file;
+    if (!$value$plusargs("backlog_dump=%s", path))
+      return;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      $display("BENCH FAIL backlog probe: cannot write %s", path);
+      return;
+    end
+    $fdisplay(file, "clients %0d", bijapur_gfp_tb.num_clients);
+    $fdisplay(file, "window 0 first %0d", later_first());
+    foreach (bijapur_gfp_tb.backlog_word_bytes[i])
+      $fdisplay(file, "word %0d %0d %0.6f", i, bijapur_gfp_tb.backlog_word_bytes[i],
+                bijapur_gfp_tb.backlog_word_reads[i]);
+    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
+      foreach (bijapur_gfp_tb.backlog_frame_ends[c][k]) begin
+        int index;
+        index = rx_first[c] + k;
+        $fdisplay(file, "frame %0d %0d %0d %0d", c, index, bijapur_gfp_tb.expect_length[c][index],
+                  bijapur_gfp_tb.backlog_frame_ends[c][k]);
+      end
+    $fdisplay(file, "end");
+    $fclose(file);
+  endfunction
+
   function automatic void report();
     int total_staged, descriptors, first_words, frames, read_ahead;
     string per_client;
@@ -289,6 +320,7 @@ module backlog_probe;
     $display("FIGURE probe_stretch_100_pct %0.2f", stretch_percent(1.0));
     $display("FIGURE probe_stretch_130_pct %0.2f", stretch_percent(1.3));
     $display("FIGURE probe_stretch_150_pct %0.2f", stretch_percent(1.5));
+    dump_window();
   endfunction
 
 endmodule
