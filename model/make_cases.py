@@ -657,6 +657,36 @@ def case_backlog(n=model.NUM_CLIENTS):
     return case
 
 
+PHASE_PACKETS = 1400
+
+
+def case_backlog_phases(n=model.NUM_CLIENTS):
+    """The backlog case's clients, regions, XOFF settings and length pattern,
+    with enough packets for the repeated windows."""
+    rng = random.Random(1011)
+    clients = equal_clients(n)
+    case = Case("backlog_phases", 1011, n,
+                "The backlog case's short packets, drained in repeated windows that each "
+                "enter the length pattern at another phase.", clients)
+    queues = {c: [make_packet(rng, c, 64 if index % 8 == 7 else 65, pfi=0)
+                  for index in range(PHASE_PACKETS)] for c in range(n)}
+    case.packets = stream_order(queues, [equal_rate(n)] * n, case.clients)
+    set_xoff(case)
+    case.notes += [
+        "The packets are 65 bytes without pFCS, and every eighth is 64 bytes, as in the "
+        f"backlog case. Each client has {PHASE_PACKETS} of them, enough for 64 windows.",
+        "The testbench holds requests until every client's ing_xoff is high and then "
+        "requests a word in every odu_clk slot. A window lasts while every client has at "
+        "least three whole packets waiting, or until every client has delivered seven "
+        "frames after its first. Requests then stop, and each client is requested one "
+        "word at a time until its next frame is at the next phase of the pattern. The "
+        "frame share is fitted over the windows with one slope and an offset per window.",
+        "This case is written into the build folder for each client count and is not "
+        "committed.",
+    ]
+    return case
+
+
 REFILL_RATE = 65535
 
 
@@ -683,6 +713,9 @@ def case_refill(n=model.NUM_CLIENTS):
 
 CASES = [case_workload, case_short, case_resize, case_stage_odd,
          case_tlast, case_region, case_xoff, case_resets, case_backlog, case_refill]
+
+# Cases written only when named, into a build folder
+BUILD_CASES = [case_backlog_phases]
 
 # ------------------------------------------------------------------------------
 # Writing
@@ -845,6 +878,7 @@ def main():
     arguments = parser.parse_args()
 
     cases = [make(arguments.clients) for make in CASES]
+    cases += [make(arguments.clients) for make in BUILD_CASES if make.__name__[5:] in arguments.names]
     unknown = set(arguments.names) - {case.name for case in cases}
     if unknown:
         parser.error(f"unknown case: {' '.join(sorted(unknown))}")

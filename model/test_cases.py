@@ -255,6 +255,24 @@ class StageOddCaseTest(unittest.TestCase):
         self.assertGreaterEqual(min(lengths), 153)
         self.assertLessEqual(max(lengths), 160)
 
+    def test_phased_backlog_keeps_the_backlog_case(self):
+        """The phased case has the backlog case's clients, regions, XOFF
+        settings and length pattern at every count, and only more packets."""
+        for count in range(8, model.CLIENT_SLOTS + 1):
+            with self.subTest(clients=count):
+                backlog = make_cases.case_backlog(count)
+                phased = make_cases.case_backlog_phases(count)
+                self.assertEqual([vars(cfg) for cfg in phased.clients], [vars(cfg) for cfg in backlog.clients])
+                for client in range(count):
+                    lengths = [packet.length for packet in phased.packets if packet.dest == client]
+                    self.assertEqual(len(lengths), make_cases.PHASE_PACKETS)
+                    self.assertEqual(lengths, [64 if index % 8 == 7 else 65 for index in range(len(lengths))])
+                    self.assertFalse(any(packet.pfi for packet in phased.packets))
+
+    def test_phased_backlog_is_not_committed(self):
+        for root in CASE_ROOTS:
+            self.assertFalse((root / "backlog_phases").exists())
+
 
 if __name__ == "__main__":
     unittest.main()

@@ -14,7 +14,8 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
         bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-backlog-rate \
-        test-bench-held-cut test-port-reference bench-backlog-phases-calibration
+        test-bench-held-cut test-port-reference bench-backlog-phases-calibration bench-backlog-phases \
+        test-bench-backlog-phases
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -977,3 +978,88 @@ bench-backlog-phases-calibration:
 	$(MAKE) --no-print-directory bench-backlog-probe COUNTS='8 12'
 	python3 scripts/backlog_phases.py calibrate --dump $(PROBE_DIR)/n8/window.dump --dump $(PROBE_DIR)/n12/window.dump \
 	    --out $(PROBE_DIR)/calibration.txt
+
+# ------------------------------------------------------------------------------
+# Backlog at every phase
+# ------------------------------------------------------------------------------
+# The backlog_phases run repeats the backlogged window, entering it at every
+# phase of the eight-packet length pattern, and fits one slope over the
+# windows. It runs at 8, 12 and 16 clients on the faultless RTL and on the
+# prefetch stall, on cases written into the build folder. The table script
+# checks each figure against its window dump, and each count against the
+# resolution of the calibration and the stall's gap.
+
+PHASES_DIR      ?= $(CHECKS)/backlog_phases
+PHASES_STALL    := $(PHASES_DIR)/stall
+PHASES_LOGS      = $(foreach count,$(COUNTS),--clean $(PHASES_DIR)/clean_n$(count)/backlog_phases.log \
+                     --stall $(PHASES_DIR)/stall_n$(count)/backlog_phases.log)
+
+# $(1) client count, $(2) folder, $(3) sources
+define backlog_phases_run
+	rm -rf $(2) && mkdir -p $(2)
+	python3 model/make_cases.py --clients $(1) --out $(2)/cases backlog_phases > $(2)/cases.log
+	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
+	timeout 600 $(call bench_command,$(2)/build,+test=backlog_phases +cases=$(2)/cases +backlog_dump=$(2)/windows.dump) \
+	    > $(2)/backlog_phases.log 2>&1 || true
+
+endef
+
+$(PHASES_STALL)/rtl/packet_buffer.sv: tests/cases/prefetch_stall.patch $(RTL)
+	rm -rf $(PHASES_STALL) && mkdir -p $(PHASES_STALL)/rtl
+	cp $(RTL) $(PHASES_STALL)/rtl/
+	patch -s -d $(PHASES_STALL) -p1 < tests/cases/prefetch_stall.patch
+	! cmp -s rtl/packet_buffer.sv $@
+
+bench-backlog-phases-clean-%:
+	$(call backlog_phases_run,$*,$(PHASES_DIR)/clean_n$*,$(BENCH_SOURCES))
+
+bench-backlog-phases-stall-%: $(PHASES_STALL)/rtl/packet_buffer.sv
+	$(call backlog_phases_run,$*,$(PHASES_DIR)/stall_n$*,$(addprefix $(PHASES_STALL)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES)))
+
+bench-backlog-phases: $(foreach count,$(COUNTS),bench-backlog-phases-clean-$(count) bench-backlog-phases-stall-$(count))
+	python3 scripts/backlog_phases.py table $(foreach count,$(COUNTS),--clean $(PHASES_DIR)/clean_n$(count) \
+	    --stall $(PHASES_DIR)/stall_n$(count)) --out $(PHASES_DIR)/table.txt
+
+# The figure must fall below its bound on the prefetch stall at 8, 12 and 16
+# clients. The table must fail on a log whose rate is raised above its dump's
+# fit, on a dump with a garbled word and on a run without its dump, and the
+# calibration on a dump whose 64-byte frame has moved.
+BAD_PHASES := $(CHECKS)/bad/backlog_phases
+
+test-bench-backlog-phases:
+	rm -rf $(BAD_PHASES) && mkdir -p $(BAD_PHASES)/raised $(BAD_PHASES)/garbled $(BAD_PHASES)/absent
+	$(MAKE) --no-print-directory bench-backlog-phases-clean-8 PHASES_DIR=$(BAD_PHASES)
+	cp $(BAD_PHASES)/clean_n8/windows.dump $(BAD_PHASES)/raised/
+	awk '/^FIGURE backlog_phases_rate_pct / { $$3 = sprintf("%.3f", $$3 + 0.1) } { print }' \
+	    $(BAD_PHASES)/clean_n8/backlog_phases.log > $(BAD_PHASES)/raised/backlog_phases.log
+	python3 scripts/backlog_phases.py table --clean $(BAD_PHASES)/raised --stall $(BAD_PHASES)/clean_n8 \
+	    > $(BAD_PHASES)/raised.log 2>&1 && { cat $(BAD_PHASES)/raised.log; echo "the table passed a raised rate"; exit 1; } || true
+	grep -q 'backlog phases: FAIL .*raised: the bench gives backlog_phases_rate_pct [0-9.]*, its dump [0-9.]*' $(BAD_PHASES)/raised.log
+	cp $(BAD_PHASES)/clean_n8/backlog_phases.log $(BAD_PHASES)/garbled/
+	sed '0,/^word 5 /s/^word 5 \([0-9]*\) /word 5 \1,/' $(BAD_PHASES)/clean_n8/windows.dump > $(BAD_PHASES)/garbled/windows.dump
+	! cmp -s $(BAD_PHASES)/clean_n8/windows.dump $(BAD_PHASES)/garbled/windows.dump
+	python3 scripts/backlog_phases.py table --clean $(BAD_PHASES)/garbled --stall $(BAD_PHASES)/clean_n8 \
+	    > $(BAD_PHASES)/garbled.log 2>&1 && { cat $(BAD_PHASES)/garbled.log; echo "the table passed a garbled dump"; exit 1; } || true
+	grep -q 'backlog phases: FAIL .*windows.dump line [0-9]*: "word 5 .*" is not a dump line' $(BAD_PHASES)/garbled.log
+	cp $(BAD_PHASES)/clean_n8/backlog_phases.log $(BAD_PHASES)/absent/
+	python3 scripts/backlog_phases.py table --clean $(BAD_PHASES)/absent --stall $(BAD_PHASES)/clean_n8 \
+	    > $(BAD_PHASES)/absent.log 2>&1 && { cat $(BAD_PHASES)/absent.log; echo "the table passed a run without its dump"; exit 1; } || true
+	grep -q 'backlog phases: FAIL cannot read .*absent/windows.dump' $(BAD_PHASES)/absent.log
+	$(MAKE) --no-print-directory bench-backlog-probe COUNTS=8 PROBE_DIR=$(BAD_PHASES)/probe > $(BAD_PHASES)/probe.log 2>&1 \
+	    || { cat $(BAD_PHASES)/probe.log; exit 1; }
+	sed 's/^frame 3 15 72 /frame 3 15 73 /; s/^frame 3 16 73 /frame 3 16 72 /' $(BAD_PHASES)/probe/n8/window.dump \
+	    > $(BAD_PHASES)/moved.dump
+	! cmp -s $(BAD_PHASES)/probe/n8/window.dump $(BAD_PHASES)/moved.dump
+	python3 scripts/backlog_phases.py calibrate --dump $(BAD_PHASES)/moved.dump > $(BAD_PHASES)/moved.log 2>&1 \
+	    && { cat $(BAD_PHASES)/moved.log; echo "the calibration passed a moved 64-byte frame"; exit 1; } || true
+	grep -q 'backlog phases: FAIL .*moved.dump: frame 15 of 73 bytes breaks the length pattern' $(BAD_PHASES)/moved.log
+	@status=0; \
+	for count in $(COUNTS); do \
+	    $(MAKE) --no-print-directory bench-backlog-phases-stall-$$count PHASES_DIR=$(BAD_PHASES) > $(BAD_PHASES)/stall_$$count.log 2>&1 \
+	        || { cat $(BAD_PHASES)/stall_$$count.log; status=1; continue; }; \
+	    grep -H 'FIGURE backlog_phases_\(rate\|limit\|bound\)' $(BAD_PHASES)/stall_n$$count/backlog_phases.log; \
+	    grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered over the phased windows, below' \
+	        $(BAD_PHASES)/stall_n$$count/backlog_phases.log || { echo "the phased figure at $$count clients passed the stalled prefetch"; status=1; }; \
+	done; \
+	exit $$status
+	echo "the phased figure failed the stalled prefetch at $(COUNTS) clients, and its scripts their bad inputs, as they should"

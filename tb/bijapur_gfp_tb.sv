@@ -3178,6 +3178,177 @@ module bijapur_gfp_tb;
     backlog_armed = 1;
   endtask
 
+  // Backlog at every phase
+  // The backlogged window is repeated, each time with requests held until
+  // every client's ing_xoff is high. Between windows the ingress of each
+  // client stops at one packet index, the first of the next window's phase
+  // in the eight-packet length pattern that no client has passed, and
+  // requests go on until every buffer is empty and staging holds idle frames
+  // alone. Requests then wait until every ing_xoff is high and 100 ns more,
+  // so that every packet held counts as whole. Each window then starts as
+  // the first did after reset. Staging left full of frame words gave rates
+  // up to 4% above the read port's share over the short windows, because
+  // that stock drains for longer than the window lasts. A window closes by
+  // the three-packet rule or
+  // once every client has delivered PHASE_FRAMES frames after its first. A
+  // window that closes with fewer is listed and not judged, and its phase is
+  // entered again.
+  localparam int  PHASE_PATTERN    = 8;
+  localparam int  PHASE_ROUNDS     = 4;
+  localparam int  PHASE_FRAMES     = 7;
+  localparam int  PHASE_TRIES      = 2;
+  localparam int  PHASE_IDLE_SLOTS = 16;
+  localparam real PHASE_RESOLUTION = 0.0008;
+  int  phase_base [$], phase_first [$], phase_end [$], phase_of [$], phase_frames [$];
+  real phase_start_ns [$], phase_end_ns [$];
+  int  phase_word_bytes [$];
+  real phase_word_reads [$];
+  int  phase_frame_client [$], phase_frame_index [$], phase_frame_word [$], phase_frame_window [$];
+
+  task automatic enter_phase(int phase);
+    realtime give_up;
+    bit held, drained;
+    int stop;
+    give_up = $realtime + 20000.0;
+
+    // ingress held at one packet index of the phase
+    stop = 0;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && next_packet[c] + 1 > stop)
+        stop = next_packet[c] + 1;
+    stop += (phase - stop % PHASE_PATTERN + PHASE_PATTERN) % PHASE_PATTERN;
+    do begin
+      @(posedge pkt_clk);
+      held = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c]) begin
+          if (next_packet[c] >= stop)
+            driver_hold[c] = 1;
+          else
+            held = 0;
+        end
+    end while (!held && $realtime < give_up);
+
+    // buffers drained, staging refilled with idle frames
+    do begin
+      @(posedge odu_clk);
+      drained = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c] && rx_next[c] != next_packet[c])
+          drained = 0;
+    end while (!drained && $realtime < give_up);
+    repeat (PHASE_IDLE_SLOTS * num_clients) @(negedge odu_clk);
+    request_mode = REQ_OFF;
+    repeat (8) @(negedge odu_clk);
+    for (int c = 0; c < CLIENTS; c++)
+      driver_hold[c] = 0;
+    if (!held || !drained)
+      fail($sformatf("the buffers did not drain to phase %0d of the length pattern between windows", phase));
+  endtask
+
+  task automatic run_backlog_phases();
+    int judged_windows;
+    judged_windows = 0;
+    for (int window = 0; window < PHASE_TRIES * PHASE_PATTERN * PHASE_ROUNDS
+                         && judged_windows < PHASE_PATTERN * PHASE_ROUNDS; window++) begin
+      realtime give_up;
+      bit full, judged;
+      int phase, first, last;
+      phase = judged_windows % PHASE_PATTERN;
+      if (window > 0)
+        enter_phase(phase);
+
+      // hold until full
+      give_up = $realtime + 10000.0;
+      do begin
+        @(negedge pkt_clk);
+        full = 1;
+        for (int c = 0; c < num_clients; c++)
+          if (cfg_enable[c] && xoff_high_run[c] < 32)
+            full = 0;
+      end while (!full && $realtime < give_up);
+      if (!full) begin
+        fail($sformatf("the buffers did not fill up to ing_xoff with requests held off before window %0d", window));
+        break;
+      end
+      #(BUFFERED_NS);
+
+      // window
+      backlog_armed = 0;
+      backlog_open  = 0;
+      backlog_done  = 0;
+      backlog_words = 0;
+      backlog_frame_bytes = 0;
+      backlog_frame_reads = 0;
+      backlog_held_words  = 0;
+      backlog_word_bytes.delete();
+      backlog_word_reads.delete();
+      for (int c = 0; c < CLIENTS; c++) begin
+        request_credit[c]      = 0;
+        backlog_leading[c]     = 1;
+        backlog_first_frame[c] = rx_next[c];
+        backlog_last_word[c]   = -1;
+        backlog_first_done[c]  = -1;
+        backlog_frame_ends[c].delete();
+      end
+      request_mode  = REQ_PROPORTIONAL;
+      backlog_armed = 1;
+      do begin
+        @(posedge odu_clk);
+        judged = backlog_open;
+        for (int c = 0; c < num_clients; c++)
+          if (cfg_enable[c] && backlog_frame_ends[c].size() <= PHASE_FRAMES)
+            judged = 0;
+      end while (!backlog_done && !judged);
+      if (judged) begin
+        backlog_open   = 0;
+        backlog_done   = 1;
+        backlog_end_ns = $realtime;
+      end
+
+      // keep the judged part
+      first = 0;
+      last  = 0;
+      phase_frames.push_back(-1);
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c]) begin
+          int later;
+          later = backlog_frame_ends[c].size() - 1;
+          if (backlog_first_frame[c] % PHASE_PATTERN != phase)
+            fail($sformatf("window %0d entered client %0d at frame %0d, not at phase %0d", window, c,
+                           backlog_first_frame[c], phase));
+          if (later >= 0 && backlog_first_done[c] > first)
+            first = int'(backlog_first_done[c]);
+          if (later >= PHASE_FRAMES && backlog_frame_ends[c][PHASE_FRAMES] > last)
+            last = int'(backlog_frame_ends[c][PHASE_FRAMES]);
+          if (phase_frames[window] < 0 || later < phase_frames[window])
+            phase_frames[window] = later;
+        end
+      judged_windows += phase_frames[window] >= PHASE_FRAMES;
+      phase_base.push_back(phase_word_bytes.size());
+      phase_first.push_back(first);
+      phase_end.push_back(last);
+      phase_of.push_back(phase);
+      phase_start_ns.push_back(backlog_start_ns);
+      phase_end_ns.push_back(backlog_end_ns);
+      foreach (backlog_word_bytes[i]) begin
+        phase_word_bytes.push_back(backlog_word_bytes[i]);
+        phase_word_reads.push_back(backlog_word_reads[i]);
+      end
+      for (int c = 0; c < num_clients; c++)
+        foreach (backlog_frame_ends[c][k]) begin
+          phase_frame_window.push_back(window);
+          phase_frame_client.push_back(c);
+          phase_frame_index.push_back(backlog_first_frame[c] + k);
+          phase_frame_word.push_back(int'(backlog_frame_ends[c][k]));
+        end
+    end
+    backlog_armed = 0;
+    for (int c = 0; c < CLIENTS; c++)
+      request_credit[c] = 0;
+    request_mode = REQ_PROPORTIONAL;
+  endtask
+
   // RATE beyond the staging region
   // The staging target follows RATE alone, so a RATE above what a region
   // serves asks for more words than the region holds. The smallest region
@@ -3587,6 +3758,149 @@ module bijapur_gfp_tb;
     bytes_offset = bytes_mean - bytes_slope * x_mean;
   endfunction
 
+  // Common slope over the windows
+  // Each window's judged part, from the word by which every client has
+  // delivered its first frame of the window to the word by which every client
+  // has delivered PHASE_FRAMES more, is fitted with its own offset and one
+  // slope for all windows. The windows enter the length pattern at every
+  // phase PHASE_ROUNDS times, so the judged parts hold whole repeats of every
+  // client's pattern.
+  task automatic report_backlog_phases();
+    real xx, xb, xr, bytes_slope, reads_slope, rate, rate_limit, rate_bound;
+    int windows, judged, fewest, least;
+    int count_of [PHASE_PATTERN];
+    int judged_frames [CLIENTS];
+    string path;
+    windows = phase_first.size();
+    foreach (count_of[p])
+      count_of[p] = 0;
+    foreach (judged_frames[c])
+      judged_frames[c] = 0;
+    xx = 0.0;
+    xb = 0.0;
+    xr = 0.0;
+    fewest = -1;
+    for (int window = 0; window < windows; window++) begin
+      real x_mean, bytes_mean, reads_mean, bytes_sum, reads_sum, offset;
+      int base, first, last, count;
+      base  = phase_base[window];
+      first = phase_first[window];
+      last  = phase_end[window];
+      count = last - first;
+      note($sformatf("window %0d at phase %0d, %0.0f ns to %0.0f ns: judged from word %0d to %0d, %0d frames of the fewest client after its first",
+                     window, phase_of[window], phase_start_ns[window], phase_end_ns[window], first, last,
+                     phase_frames[window]));
+      if (fewest < 0 || phase_frames[window] < fewest)
+        fewest = phase_frames[window];
+      if (phase_frames[window] < PHASE_FRAMES || count < 2)
+        continue;
+      count_of[phase_of[window]]++;
+      foreach (phase_frame_window[k])
+        if (phase_frame_window[k] == window && phase_frame_word[k] > first && phase_frame_word[k] <= last)
+          judged_frames[phase_frame_client[k]]++;
+
+      // window means
+      x_mean     = 0.0;
+      bytes_mean = 0.0;
+      reads_mean = 0.0;
+      bytes_sum  = 0.0;
+      reads_sum  = 0.0;
+      for (int i = 0; i < last; i++) begin
+        bytes_sum += phase_word_bytes[base + i];
+        reads_sum += phase_word_reads[base + i];
+        if (i >= first) begin
+          x_mean     += i + 1;
+          bytes_mean += bytes_sum;
+          reads_mean += reads_sum;
+        end
+      end
+      x_mean     /= count;
+      bytes_mean /= count;
+      reads_mean /= count;
+
+      // window sums
+      bytes_sum = 0.0;
+      reads_sum = 0.0;
+      for (int i = 0; i < last; i++) begin
+        bytes_sum += phase_word_bytes[base + i];
+        reads_sum += phase_word_reads[base + i];
+        if (i >= first) begin
+          xx += (i + 1 - x_mean) * (i + 1 - x_mean);
+          xb += (i + 1 - x_mean) * (bytes_sum - bytes_mean);
+          xr += (i + 1 - x_mean) * (reads_sum - reads_mean);
+        end
+      end
+    end
+
+    // figures
+    least = -1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && (least < 0 || judged_frames[c] < least))
+        least = judged_frames[c];
+    judged = 0;
+    foreach (count_of[p])
+      judged += count_of[p];
+    $display("FIGURE backlog_phases_windows %0d", windows);
+    $display("FIGURE backlog_phases_judged_windows %0d", judged);
+    $display("FIGURE backlog_phases_window_frames %0d", fewest);
+    $display("FIGURE backlog_phases_frames %0d", least);
+    if ($value$plusargs("backlog_dump=%s", path))
+      dump_phases(path);
+    foreach (count_of[p])
+      if (count_of[p] != PHASE_ROUNDS) begin
+        fail($sformatf("%0d windows entered at phase %0d of the length pattern held %0d frames of every client, not %0d",
+                       count_of[p], p, PHASE_FRAMES, PHASE_ROUNDS));
+        return;
+      end
+    bytes_slope = xb / xx;
+    reads_slope = xr / xx;
+    if (bytes_slope <= 0.0 || reads_slope <= 0.0) begin
+      fail("no frame bytes in the judged parts of the backlogged windows");
+      return;
+    end
+    rate       = bytes_slope / 16.0;
+    rate_limit = bytes_slope / reads_slope * (ODU_PERIOD / core_period) / 16.0;
+    if (rate_limit > 1.0)
+      rate_limit = 1.0;
+    rate_bound = BACKLOG_SHARE * rate_limit;
+    $display("FIGURE backlog_phases_rate_pct %0.3f", 100.0 * rate);
+    $display("FIGURE backlog_phases_limit_pct %0.3f", 100.0 * rate_limit);
+    $display("FIGURE backlog_phases_bound_pct %0.3f", 100.0 * rate_bound);
+    $display("FIGURE backlog_phases_resolution_pct %0.3f", 100.0 * PHASE_RESOLUTION);
+    note($sformatf("%0d of %0d windows judged, %0d frames of the fewest client: rate %0.3f%% frame bytes, read port allows %0.3f%%, bound %0.3f%%",
+                   judged, windows, least, 100.0 * rate, 100.0 * rate_limit, 100.0 * rate_bound));
+    if (rate < rate_bound)
+      fail($sformatf("frame bytes come at %0.3f%% of the words delivered over the phased windows, below %0.3f%%",
+                     100.0 * rate, 100.0 * rate_bound));
+    else if (rate > rate_limit * (1.0 + PHASE_RESOLUTION))
+      fail($sformatf("frame bytes come at %0.3f%% of the words delivered over the phased windows, above the read port's %0.3f%%",
+                     100.0 * rate, 100.0 * rate_limit));
+  endtask
+
+  function automatic void dump_phases(string path);
+    int file;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      fail($sformatf("cannot write %s", path));
+      return;
+    end
+    $fdisplay(file, "clients %0d", num_clients);
+    foreach (phase_first[window]) begin
+      int size;
+      size = (window + 1 < phase_base.size() ? phase_base[window + 1] : phase_word_bytes.size()) - phase_base[window];
+      $fdisplay(file, "window %0d first %0d end %0d", window, phase_first[window], phase_end[window]);
+      for (int i = 0; i < size; i++)
+        $fdisplay(file, "word %0d %0d %0.6f", i, phase_word_bytes[phase_base[window] + i],
+                  phase_word_reads[phase_base[window] + i]);
+      foreach (phase_frame_window[k])
+        if (phase_frame_window[k] == window)
+          $fdisplay(file, "frame %0d %0d %0d %0d", phase_frame_client[k], phase_frame_index[k],
+                    expect_length[phase_frame_client[k]][phase_frame_index[k]], phase_frame_word[k]);
+    end
+    $fdisplay(file, "end");
+    $fclose(file);
+  endfunction
+
   // Full rate of the largest packets: a client that carries them must not
   // send idle frames in the steady window.
   task automatic report_region();
@@ -3701,7 +4015,7 @@ module bijapur_gfp_tb;
     // resets and spreads its traffic wider to leave room for them.
     if (reset_run)
       driver_pace = test_name == "reset_pkt" ? 2 : 1;
-    start_traffic(test_name == "backlog" ? REQ_OFF : REQ_PROPORTIONAL);
+    start_traffic(test_name == "backlog" || test_name == "backlog_phases" ? REQ_OFF : REQ_PROPORTIONAL);
 
     case (test_name)
       "reset_pkt":   run_reset_pkt();
@@ -3712,6 +4026,7 @@ module bijapur_gfp_tb;
       "stage_odd":   run_stage_odd();
       "xoff":        run_xoff();
       "backlog":     run_backlog();
+      "backlog_phases": run_backlog_phases();
       "rate_region": run_rate_region();
       "refill_loop": run_refill_loop();
       default:       ;
@@ -3735,6 +4050,8 @@ module bijapur_gfp_tb;
       report_region();
     if (test_name == "backlog")
       report_backlog();
+    if (test_name == "backlog_phases")
+      report_backlog_phases();
     if (test_name == "tlast")
       note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
     if (test_name == "tlast" && pad_checks == 0) begin
