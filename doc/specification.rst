@@ -902,9 +902,9 @@ The phase of a window is the index of its clients' first frame modulo 8. Its jud
 the word by which every client has delivered that frame to the word by which every client has
 delivered seven more, so that every client's frames in it start at the window's phase. A window
 whose clients deliver fewer than seven frames after their first is listed and not judged, and its
-phase is entered again, at most twice per judged window. The run needs 32 judged windows, four at
-each phase, so that for every client each frame position of the judged parts covers the length
-pattern four whole times, 224 frames of every client in all.
+phase is entered again. At most 64 windows are run. The run needs 32 judged windows, four at each
+phase, so that for every client each frame position of the judged parts covers the length pattern
+four whole times, 224 frames of every client in all.
 
 Straight lines are fitted to B(w) and R(w) of every judged part by least squares with one slope
 for all windows and an offset for each. The rate (``backlog_phases_rate_pct``) and the read
@@ -918,6 +918,39 @@ delivered seven more, as the run judges a window. Sets of 32 consecutive pieces,
 phase, are fitted as the run fits its windows. The figure cannot judge a client count at which its
 resolution is coarser than the stall's gap, the distance of the planted prefetch stall's rate
 below its bound as a share of its read port's share. Sixteen clients are then not shown by it.
+
+``make bench-backlog-phases-calibration`` at commit 1b29939 gave the strays below. The resolution
+is therefore 0.08%, and the testbench allows the rate that much above the read port's share.
+
+========  ======  =================  =======  ============
+Clients   Pieces  Stray of one       Sets of  Stray of the
+                  piece (%)          32       set (%)
+========  ======  =================  =======  ============
+8         89      1.78               58       0.079
+12        35      1.85               4        0.029
+========  ======  =================  =======  ============
+
+``make bench-backlog-phases`` at commit c91fb66 gave the figures below. The stall's gap is
+negative where its rate lies above its bound.
+
+========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
+Clients   Judged   Rate    Read port  Bound  Stray on    Stall   Stall   Verdict,   Verdict,
+          windows  (%)     (%)        (%)    faultless   rate    gap     faultless  stall
+                                             design (%)  (%)     (%)
+========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
+8         32       95.54   94.67      93.72  +0.92       94.73   -1.05   fail       pass
+12        32       95.83   94.70      93.75  +1.20       95.02   -1.36   fail       pass
+16        32       95.98   94.71      93.76  +1.34       95.27   -1.62   fail       pass
+========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
+
+The figure fails the faultless design at every count, above the read port's share by 0.9 to 1.3%,
+and passes the stall, so it cannot judge any count and sixteen clients are not shown by it. The
+windows' strays by phase follow those of the pieces of the long windows, shifted up by about 0.9%
+at 8 clients and 1.2% at 12. Every window starts from the same state, and its judged part begins
+within the start-up, over which the probe's R(w) gains on one read per ``core_clk`` cycle by about
+4 reads at 8 clients and 13 to 18 at 12 and 16 before it levels off. That gain is common to every
+window, so entering the windows at every phase does not remove it. The pieces of the calibration
+lie past the start-up and do not see it.
 
 8. Region rules
 ===============

@@ -151,6 +151,10 @@ The records are:
 * bench-16.rst: the backlog and stage_odd runs at sixteen clients, the rate over the backlogged
   window's later part judged at 8, 12 and 16 clients, stage_odd passing at 16 and backlog open
   there for the later part's length, and the planted fault at each count
+* backlog-phases-1.rst: the phased backlog figure, 32 windows entered four times at each phase
+  of the packet lengths, its calibration at 8 and 12 clients, and its runs at 8, 12 and 16
+  clients, which fail the faultless design and pass the stalled prefetch, so that sixteen clients
+  are not shown
 * late-view-1.rst: the late view's 3.8 ps optimism on a scan input traced to the port budgets'
   reference registers and a clock mux's slew, its fix, and the late stage failing on a planted
   router fault, with late-view-1-correlation.rst and late-view-1-c12-correlation.rst, the

@@ -35,7 +35,9 @@ cell area; the twelve-client layout is release 1.3's. The testbench gives the ba
 apart from the start-up loss at 8, 12 and 16 clients (`runs/bench-16.rst`), `stage_odd` passes at
 sixteen clients, and `reset_pkt` now kills the twelve-client mutant at `packet_buffer.sv` line
 1311 (`runs/mutant-1311.rst`). CI runs the two configurations side by side in about 22 minutes.
-Open are the sixteen-client `backlog` run, too short to judge, two unproved control mutants after
+Open are the sixteen-client `backlog` run, too short to judge, and beside it the phased
+figure, which fails the faultless design and cannot judge the planted stall at any count, so
+sixteen clients are not shown (`runs/backlog-phases-1.rst`), two unproved control mutants after
 a second attempt (`runs/mutant-proofs-2.rst`), the views' own reference registers, and the items
 of `runs/release-1.4.rst`, section 10.
 
@@ -288,6 +290,7 @@ Other targets:
 | `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
 | `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, the rate over the window's later part fitted again and its spread over repeats of the packet lengths, and the probe's failure on a missing case, a garbled figure and a raised rate |
 | `make test-bench-backlog-rate` | the `backlog` run's rate falling below its bound on a stalled prefetch read at 8, 12 and 16 clients, and its upper check firing without its margin |
+| `make bench-backlog-phases-calibration`, `make bench-backlog-phases`, `make test-bench-backlog-phases` | the phased backlog figure's resolution from the `backlog` run's long windows at 8 and 12 clients, the `backlog_phases` run at 8, 12 and 16 clients on the faultless RTL and the stalled prefetch with its verdict per count, and its failure on the stall and on bad logs and dumps |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
 | `make correlation`, `make test-correlation` | the hold slack lost from the flow's two early repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, and from the late stage's final view by every pin within 20 ps of the late margin, at SS, TT and FF in both modes, with the margin that each loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
