@@ -984,7 +984,8 @@ bench-backlog-phases-calibration:
 # ------------------------------------------------------------------------------
 # The backlog_phases run repeats the backlogged window, entering it at every
 # phase of the eight-packet length pattern, and fits one slope over the
-# windows. It runs at 8, 12 and 16 clients on the faultless RTL and on the
+# windows. Sign-off's bench may write no file, so the run prints its window
+# dump on lines of its log that open with DUMP. It runs at 8, 12 and 16 clients on the faultless RTL and on the
 # prefetch stall, on cases written into the build folder. The table script
 # checks each figure against its window dump, and each count against the
 # resolution of the calibration and the stall's gap.
@@ -999,8 +1000,9 @@ define backlog_phases_run
 	rm -rf $(2) && mkdir -p $(2)
 	python3 model/make_cases.py --clients $(1) --out $(2)/cases backlog_phases > $(2)/cases.log
 	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
-	timeout 600 $(call bench_command,$(2)/build,+test=backlog_phases +cases=$(2)/cases +backlog_dump=$(2)/windows.dump) \
+	timeout 600 $(call bench_command,$(2)/build,+test=backlog_phases +cases=$(2)/cases +backlog_dump) \
 	    > $(2)/backlog_phases.log 2>&1 || true
+	sed -n 's/^DUMP //p' $(2)/backlog_phases.log > $(2)/windows.dump
 
 endef
 

@@ -3770,7 +3770,6 @@ module bijapur_gfp_tb;
     int windows, judged, fewest, least;
     int count_of [PHASE_PATTERN];
     int judged_frames [CLIENTS];
-    string path;
     windows = phase_first.size();
     foreach (count_of[p])
       count_of[p] = 0;
@@ -3844,8 +3843,8 @@ module bijapur_gfp_tb;
     $display("FIGURE backlog_phases_judged_windows %0d", judged);
     $display("FIGURE backlog_phases_window_frames %0d", fewest);
     $display("FIGURE backlog_phases_frames %0d", least);
-    if ($value$plusargs("backlog_dump=%s", path))
-      dump_phases(path);
+    if ($test$plusargs("backlog_dump"))
+      dump_phases();
     foreach (count_of[p])
       if (count_of[p] != PHASE_ROUNDS) begin
         fail($sformatf("%0d windows entered at phase %0d of the length pattern held %0d frames of every client, not %0d",
@@ -3877,28 +3876,21 @@ module bijapur_gfp_tb;
                      100.0 * rate, 100.0 * rate_limit));
   endtask
 
-  function automatic void dump_phases(string path);
-    int file;
-    file = $fopen(path, "w");
-    if (file == 0) begin
-      fail($sformatf("cannot write %s", path));
-      return;
-    end
-    $fdisplay(file, "clients %0d", num_clients);
+  function automatic void dump_phases();
+    $display("DUMP clients %0d", num_clients);
     foreach (phase_first[window]) begin
       int size;
       size = (window + 1 < phase_base.size() ? phase_base[window + 1] : phase_word_bytes.size()) - phase_base[window];
-      $fdisplay(file, "window %0d first %0d end %0d", window, phase_first[window], phase_end[window]);
+      $display("DUMP window %0d first %0d end %0d", window, phase_first[window], phase_end[window]);
       for (int i = 0; i < size; i++)
-        $fdisplay(file, "word %0d %0d %0.6f", i, phase_word_bytes[phase_base[window] + i],
+        $display("DUMP word %0d %0d %0.6f", i, phase_word_bytes[phase_base[window] + i],
                   phase_word_reads[phase_base[window] + i]);
       foreach (phase_frame_window[k])
         if (phase_frame_window[k] == window)
-          $fdisplay(file, "frame %0d %0d %0d %0d", phase_frame_client[k], phase_frame_index[k],
+          $display("DUMP frame %0d %0d %0d %0d", phase_frame_client[k], phase_frame_index[k],
                     expect_length[phase_frame_client[k]][phase_frame_index[k]], phase_frame_word[k]);
     end
-    $fdisplay(file, "end");
-    $fclose(file);
+    $display("DUMP end");
   endfunction
 
   // Full rate of the largest packets: a client that carries them must not
