@@ -14,7 +14,7 @@ CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
         bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-backlog-rate \
-        test-bench-held-cut test-port-reference
+        test-bench-held-cut test-port-reference bench-held-cut-probe test-bench-held-cut-probe
 
 # ------------------------------------------------------------------------------
 # Scan shift
@@ -962,3 +962,78 @@ test-bench-backlog-rate:
 	grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, above the read port' \
 	    $(BAD_RATE)/margin_n8/backlog.log || { echo "the upper check did not fire without its margin"; exit 1; }
 	echo "the backlog rate failed on the stalled prefetch at $(COUNTS) clients and without its margin as it should"
+
+# ------------------------------------------------------------------------------
+# Held-cut diagnostic
+# ------------------------------------------------------------------------------
+# The reset_pkt run at 8, 12 and 16 clients with a probe bound in that reads
+# the prefetch slot of the held cut's client twice: as pkt_rst_n falls, and
+# when the reset reaches the parser and its abort marks the slot. At both the
+# slot must be HELD with the cut packet's descriptor, and it must then be
+# dropped by the HELD and skip term of packet_buffer.sv line 1311. The run's
+# own verdict is judged by sign-off and bench-counts; here the probe must
+# report and confirm at every count.
+
+HELD_PROBE_DIR     ?= $(CHECKS)/held_cut_probe
+HELD_PROBE_SOURCES := $(BENCH_SOURCES) tb/held_cut_probe.sv
+
+# $(1) client count, $(2) folder, $(3) sources, $(4) case folder, or empty to
+# write the count's cases into $(2)/cases
+define held_cut_probe_run
+	rm -rf $(2) && mkdir -p $(2)
+	$(if $(4),,python3 model/make_cases.py --clients $(1) --out $(2)/cases $(call bench_case,reset_pkt) > $(2)/cases.log)
+	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
+	timeout 300 $(call bench_command,$(2)/build,$(call bench_plusargs,reset_pkt) +cases=$(or $(4),$(2)/cases)) \
+	    > $(2)/reset_pkt.log 2>&1 || true
+
+endef
+
+bench-held-cut-probe:
+	$(foreach count,$(COUNTS),$(call held_cut_probe_run,$(count),$(HELD_PROBE_DIR)/n$(count),$(HELD_PROBE_SOURCES),$(COUNT_CASES_$(count))))
+	python3 scripts/held_cut_probe.py $(foreach count,$(COUNTS),--run $(count) $(HELD_PROBE_DIR)/n$(count)/reset_pkt.log) \
+	    --out $(HELD_PROBE_DIR)/table.txt
+
+# The probe must fail at 12 clients on copies of the testbench that make the
+# held cut on client 9 and in the packet's third beat, both of which the
+# bench itself passes. The verdict must also fail on a run without its case,
+# which ends before the cut, and on a log without the probe's lines.
+BAD_HELD_PROBE := $(CHECKS)/bad/held_cut_probe
+
+# $(1) name of the planted fault, $(2) text that its verdict must hold
+define held_cut_probe_bad
+	python3 scripts/held_cut_probe.py --run 12 $(BAD_HELD_PROBE)/$(1)/reset_pkt.log > $(BAD_HELD_PROBE)/$(1)_verdict.log 2>&1 \
+	    && { cat $(BAD_HELD_PROBE)/$(1)_verdict.log; echo "the held-cut probe passed the $(1) fault"; exit 1; } || true
+	cat $(BAD_HELD_PROBE)/$(1)_verdict.log
+	grep -q 'held cut probe: FAIL .*$(2)' $(BAD_HELD_PROBE)/$(1)_verdict.log
+
+endef
+
+test-bench-held-cut-probe:
+	rm -rf $(BAD_HELD_PROBE) && mkdir -p $(BAD_HELD_PROBE)/tb/client $(BAD_HELD_PROBE)/tb/moment
+
+	sed 's/return num_clients > 10 ? 10 : num_clients - 2;/return num_clients > 10 ? 9 : num_clients - 3;/' \
+	    tb/bijapur_gfp_tb.sv > $(BAD_HELD_PROBE)/tb/client/bijapur_gfp_tb.sv
+	! cmp -s tb/bijapur_gfp_tb.sv $(BAD_HELD_PROBE)/tb/client/bijapur_gfp_tb.sv
+	$(call held_cut_probe_run,12,$(BAD_HELD_PROBE)/client,\
+	    $(subst tb/bijapur_gfp_tb.sv,$(BAD_HELD_PROBE)/tb/client/bijapur_gfp_tb.sv,$(HELD_PROBE_SOURCES)),$(COUNT_CASES_12))
+	grep -q '^BENCH PASS' $(BAD_HELD_PROBE)/client/reset_pkt.log
+	$(call held_cut_probe_bad,client,FAIL port: the cut was made on client 9)
+
+	sed 's/while (!(drive_packet == cut && drive_beat == 14 && !extra_active)/while (!(drive_packet == cut \&\& drive_beat == (only >= 0 ? 2 : 14) \&\& !extra_active)/' \
+	    tb/bijapur_gfp_tb.sv > $(BAD_HELD_PROBE)/tb/moment/bijapur_gfp_tb.sv
+	! cmp -s tb/bijapur_gfp_tb.sv $(BAD_HELD_PROBE)/tb/moment/bijapur_gfp_tb.sv
+	$(call held_cut_probe_run,12,$(BAD_HELD_PROBE)/moment,\
+	    $(subst tb/bijapur_gfp_tb.sv,$(BAD_HELD_PROBE)/tb/moment/bijapur_gfp_tb.sv,$(HELD_PROBE_SOURCES)),$(COUNT_CASES_12))
+	grep -q '^BENCH PASS' $(BAD_HELD_PROBE)/moment/reset_pkt.log
+	$(call held_cut_probe_bad,moment,FAIL buffer: no abort of a client 10 packet within)
+
+	mkdir -p $(BAD_HELD_PROBE)/absent
+	timeout 300 $(call bench_command,$(BAD_HELD_PROBE)/moment/build,$(call bench_plusargs,reset_pkt) \
+	    +cases=$(BAD_HELD_PROBE)/no_cases) > $(BAD_HELD_PROBE)/absent/reset_pkt.log 2>&1 || true
+	$(call held_cut_probe_bad,absent,FAIL port: the run ended without a held cut)
+
+	mkdir -p $(BAD_HELD_PROBE)/silent
+	grep -v '^PROBE held cut\|^FIGURE held_probe_' $(BAD_HELD_PROBE)/client/reset_pkt.log > $(BAD_HELD_PROBE)/silent/reset_pkt.log
+	grep -q '^BENCH PASS' $(BAD_HELD_PROBE)/silent/reset_pkt.log
+	$(call held_cut_probe_bad,silent,so the probe never reported)
+	echo "the held-cut probe failed on the cut on client 9, the cut in the third beat, the missing case and the missing report as it should"
