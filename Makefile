@@ -625,7 +625,7 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench$(if $(filter-out bijapur_gfp,$(LEVEL)),-$(LEVEL))
 
 CI_STEPS := versions bench bench-directed test-bench-directed bench-clients test-bench-clients test-bench-held-cut \
-            test-bench-backlog-probe test-bench-backlog-rate \
+            test-bench-backlog-probe test-bench-held-cut-probe test-bench-backlog-rate \
             place check-flow test-check-flow equivalence early check-floorplan test-check-floorplan test-port-delays \
             test-check-chains-final test-layer-rc test-port-reference test-triage test-targets test-correlation
 

@@ -971,7 +971,7 @@ test-bench-backlog-rate:
 # when the reset reaches the parser and its abort marks the slot. At both the
 # slot must be HELD with the cut packet's descriptor, and it must then be
 # dropped by the HELD and skip term of packet_buffer.sv line 1311. The run's
-# own verdict is judged by sign-off and bench-counts; here the probe must
+# own verdict is judged by sign-off and bench-counts. Here the probe must
 # report and confirm at every count.
 
 HELD_PROBE_DIR     ?= $(CHECKS)/held_cut_probe
