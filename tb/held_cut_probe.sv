@@ -224,8 +224,11 @@ module held_cut_probe;
   end
 
   final
-    if (!reported)
+    if (!reported && cut_ns < 0.0)
       $display("PROBE held cut verdict, port: FAIL the run ended without a held cut");
+    else if (!reported)
+      $display("PROBE held cut verdict, port: FAIL the run ended %0.3f ns after the cut, before the slot was followed",
+               $realtime - cut_ns);
 
 endmodule
 
