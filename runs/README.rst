@@ -163,6 +163,9 @@ The records are:
   stage, the sixteen-client figures, the mutants, the view correlation and CI's time, with
   release-1.4-triage.rst, release-1.4-c12-triage.rst, release-1.4-correlation.rst and
   release-1.4.png, the eight-client routed layout
+* held-cut-probe-1.rst: a probe of the prefetch slot at ``reset_pkt``'s held cut at 8, 12 and
+  16 clients, the slot still ``PENDING`` as ``pkt_rst_n`` falls and ``HELD`` when the reset reaches
+  the buffer, the margin over the cut's beat, and the probe's planted failures
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-21 and of
 the twelve-client configuration from c12-route-7, which release 1.4 reproduced. It is written by

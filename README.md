@@ -295,5 +295,6 @@ Other targets:
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, at the level's client count (`PROOFS` names entries), which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `make test-bench-held-cut` | the `reset_pkt` run at 12 clients on a copy of the RTL whose client 10 never drops a cut descriptor held in its prefetch slot, which must fail and name the stalled client |
+| `make bench-held-cut-probe`, `make test-bench-held-cut-probe` | the `reset_pkt` run at 8, 12 and 16 clients with a probe that reads the held cut's prefetch slot as `pkt_rst_n` falls and when the abort reaches the buffer, and the probe's failure on a cut on client 9, a cut in the third beat, a missing case and a missing report. The first fails at every count, because the slot is still `PENDING` as `pkt_rst_n` falls (`runs/held-cut-probe-1.rst`) |
 | `python3 -m unittest discover -s model` | the reference model's tests |
 | `python3 model/make_cases.py` | regenerates the testbench cases in `tests/cases/` (with `--clients 12 --out tests/cases_c12`, those of the twelve-client configuration) |
