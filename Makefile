@@ -315,11 +315,16 @@ VIEW_MODELS    := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(LEVEL)_func_$(corn
 VIEW_SS_MODEL  := $(VIEWS)/$(LEVEL)_func_SS.lib
 VIEW_TT_MODEL  := $(VIEWS)/$(LEVEL)_func_TT.lib
 VIEW_FF_MODEL  := $(VIEWS)/$(LEVEL)_func_FF.lib
-VIEW_FUNC_SDC  := $(VIEWS)/$(LEVEL)_func.sdc
-VIEW_SHIFT_SDC := $(VIEWS)/$(LEVEL)_shift.sdc
+VIEW_SESSIONS  := $(foreach mode,func shift,$(addprefix $(mode)_,$(VIEW_CORNERS)))
+VIEW_SDCS      := $(foreach session,$(VIEW_SESSIONS),$(VIEWS)/$(LEVEL)_$(session).sdc)
 VIEW_SCAN      := $(VIEWS)/$(LEVEL)_scan.txt
-VIEW_FILES     := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_MODELS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC) \
-                  $(VIEW_SHIFT_SDC) $(VIEW_SCAN)
+VIEW_FILES     := $(VIEW_GDS) $(VIEW_LEF) $(VIEW_MODELS) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_SDCS) $(VIEW_SCAN)
+
+# $(1) session, as MODE_CORNER
+session_mode    = $(firstword $(subst _, ,$(1)))
+session_corner  = $(lastword $(subst _, ,$(1)))
+view_sdc        = $(VIEWS)/$(LEVEL)_$(1).sdc
+view_references = $(VIEW_LOGS)/references_$(1).txt
 
 # $(1) script, $(2) log, then KEY=value settings
 view_session = $(call run_layout,$(1),$(2),VIEW_LEFS='$(KIT_LEFS)' VIEW_DEF=$(FINAL_DEF) PLATFORM_DIR=$(KIT) $(3))
@@ -356,29 +361,50 @@ $(VIEW_SPEF): $(STAMPS)/views-spef.sha
 	    || { tail -40 $(VIEW_LOGS)/spef.log; exit 1; }
 	grep -q '^\*D_NET' $@ || { echo "spef view: $@ holds no net"; exit 1; }
 
+# Port budgets count from the reference registers that sign-off's timer picks
+# on the final DEF and the SPEF view, one mode and corner to a session, with
+# the clock gates read as sign-off reads them. The pick differs between SS, TT
+# and FF, so each corner has constraints of its own.
+$(foreach session,$(VIEW_SESSIONS),$(eval $(call content_stamp,views-references-$(session),$(FINAL_DEF) $(VIEW_SPEF) \
+    flow/port_reference.tcl $(REFERENCE_FILES) constraints/$(DESIGN)_$(call session_mode,$(session)).sdc,\
+    $(KIT_LEFS) $(REFERENCE_SESSION))))
+
+$(VIEW_LOGS)/references_%.txt: $(STAMPS)/views-references-%.sha
+	mkdir -p $(VIEW_LOGS)
+	env REFERENCE_LIBERTY='$(call reference_liberty,$(call session_corner,$*))' REFERENCE_LEFS='$(KIT_LEFS)' \
+	    REFERENCE_DEF=$(FINAL_DEF) REFERENCE_SPEF=$(VIEW_SPEF) REFERENCE_SDC=constraints/$(DESIGN)_$(call session_mode,$*).sdc \
+	    REFERENCE_OUT=$@.tmp $(REFERENCE_SESSION) flow/port_reference.tcl > $(VIEW_LOGS)/references_$*.log 2>&1 \
+	    || { tail -20 $(VIEW_LOGS)/references_$*.log; exit 1; }
+	mv $@.tmp $@
+
 # The timing models are written from the functional constraints without
 # set_driving_cell, whose delay would count into every arc of the model. Each
 # corner has a session of its own, with that corner's Liberty alone, because a
 # session with several corners gives the fast model the slow clock-to-output.
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call content_stamp,views-func-$(corner),$(FINAL_DEF) $(VIEW_SPEF) \
-    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) $(FUNC_SDC),$(call corner_liberty,$(corner)))))
+    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) $(FUNC_SDC) $(call view_references,func_$(corner)),\
+    $(call corner_liberty,$(corner)))))
 
 $(VIEWS)/$(LEVEL)_func_%.lib: $(STAMPS)/views-func-%.sha
 	grep -v '^set_driving_cell' $(FUNC_SDC) > $(VIEW_LOGS)/func_model_$*.sdc
 	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/model_$*.log,VIEW_LIBERTY='$(call corner_liberty,$*)' \
-	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_LOGS)/func_model_$*.sdc VIEW_MODE=func VIEW_CORNER=$* VIEW_MODEL_OUT=$@)
+	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(VIEW_LOGS)/func_model_$*.sdc VIEW_MODE=func VIEW_CORNER=$* \
+	    VIEW_REFERENCES=$(call view_references,func_$*) VIEW_MODEL_OUT=$@)
 
-# Each mode's constraints as the timer writes them once the trees are built,
-# with the reasons of the source file.
-$(foreach mode,func shift,$(eval $(call content_stamp,views-$(mode)-sdc,$(FINAL_DEF) $(VIEW_SPEF) \
-    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) scripts/sdc_reasons.py constraints/$(DESIGN)_$(mode).sdc,$(SLOW_LIBERTY))))
+# Each mode's constraints at each corner as the timer writes them once the
+# trees are built, with the reasons of the source file.
+$(foreach session,$(VIEW_SESSIONS),$(eval $(call content_stamp,views-$(session)-sdc,$(FINAL_DEF) $(VIEW_SPEF) \
+    flow/view_timing.tcl $(VIEW_TOOL_HOOKS) scripts/sdc_reasons.py constraints/$(DESIGN)_$(call session_mode,$(session)).sdc \
+    $(call view_references,$(session)),$(call corner_liberty,$(call session_corner,$(session))))))
 
 $(VIEWS)/$(LEVEL)_%.sdc: $(STAMPS)/views-%-sdc.sha
-	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/sdc_$*.log,VIEW_LIBERTY='$(SLOW_LIBERTY)' \
-	    VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=constraints/$(DESIGN)_$*.sdc VIEW_MODE=$* VIEW_CORNER=SS \
-	    VIEW_SDC_OUT=$(VIEW_LOGS)/$*.sdc)
-	python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/$*.sdc --source constraints/$(DESIGN)_$*.sdc \
-	    --title "$(LEVEL)_$*.sdc : $* mode of the routed block, with propagated clocks" --out $@
+	$(call view_session,flow/view_timing.tcl,$(VIEW_LOGS)/sdc_$*.log,\
+	    VIEW_LIBERTY='$(call corner_liberty,$(call session_corner,$*))' VIEW_SPEF=$(VIEW_SPEF) \
+	    VIEW_SDC=constraints/$(DESIGN)_$(call session_mode,$*).sdc VIEW_MODE=$(call session_mode,$*) \
+	    VIEW_CORNER=$(call session_corner,$*) VIEW_REFERENCES=$(call view_references,$*) VIEW_SDC_OUT=$(VIEW_LOGS)/$*.sdc)
+	python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/$*.sdc --source constraints/$(DESIGN)_$(call session_mode,$*).sdc \
+	    --title "$(LEVEL)_$*.sdc : $(call session_mode,$*) mode of the routed block at $(call session_corner,$*), with propagated clocks" \
+	    --out $@
 
 $(eval $(call content_stamp,views-scan,$(VIEW_NETLIST) scripts/scan_shift.py scripts/cell_models.py $(SHIFT_SDC),\
     $(SLOW_LIBERTY)))
@@ -399,23 +425,33 @@ RESET_ARCS := pkt_rst_n:ing_tready core_rst_n:ing_tready odu_rst_n:egr_data_vali
 read_abstract = $(call run_layout,flow/read_abstract.tcl,$(1),READ_LEFS='$(KIT_LEFS)' READ_DEF=$(FINAL_DEF) \
                 READ_LEF=$(2) READ_MODELS='$(3)' READ_RESET_ARCS='$(RESET_ARCS)')
 
-# $(1) log, $(2) netlist, $(3) SPEF, $(4) mode, $(5) SDC
-read_design = $(call run_layout,flow/read_design.tcl,$(1),READ_LEFS='$(KIT_LEFS)' READ_LIBERTY='$(SLOW_LIBERTY)' \
-              READ_DESIGN=$(DESIGN) READ_NETLIST=$(2) READ_SPEF=$(3) READ_SDC=$(5) \
-              READ_EXPECT=$(VIEW_LOGS)/$(4).sdc.expect)
+# $(1) log, $(2) netlist, $(3) SPEF, $(4) session, $(5) SDC
+read_design = $(call run_layout,flow/read_design.tcl,$(1),READ_LEFS='$(KIT_LEFS)' \
+              READ_LIBERTY='$(call corner_liberty,$(call session_corner,$(4)))' READ_DESIGN=$(DESIGN) READ_NETLIST=$(2) \
+              READ_SPEF=$(3) READ_SDC=$(5) READ_EXPECT=$(VIEW_LOGS)/$(4).sdc.expect)
+
+# $(1) log, $(2) SDC, $(3) reference file
+read_references = python3 scripts/view_references.py --sdc $(2) --references $(3) > $(1) || { cat $(1); exit 1; }
+
+# $(1) session
+define read_session
+	$(call read_design,$(VIEW_LOGS)/read_$(1).log,$(VIEW_NETLIST),$(VIEW_SPEF),$(1),$(call view_sdc,$(1)))
+	$(call read_references,$(VIEW_LOGS)/read_references_$(1).log,$(call view_sdc,$(1)),$(call view_references,$(1)))
+
+endef
 
 # $(1) log, then CORNER=model pairs
 read_models = python3 flow/read_models.py $(addprefix --model ,$(2)) > $(1)
 
-READ_LOGS := $(addprefix $(VIEW_LOGS)/read_,abstract.log models.log func.log shift.log gds.log)
+READ_LOGS := $(addprefix $(VIEW_LOGS)/read_,abstract.log models.log $(foreach session,$(VIEW_SESSIONS),\
+             $(session).log references_$(session).log) gds.log)
 
 $(VIEWS)/read_back.log: $(VIEW_FILES) flow/read_abstract.tcl flow/read_models.py flow/read_design.tcl flow/read_gds.py \
-        $(VIEW_TOOL_HOOKS)
+        scripts/view_references.py $(VIEW_TOOL_HOOKS)
 	$(call read_abstract,$(VIEW_LOGS)/read_abstract.log,$(VIEW_LEF),$(VIEW_MODELS))
 	$(call read_models,$(VIEW_LOGS)/read_models.log,$(join $(addsuffix =,$(VIEW_CORNERS)),$(VIEW_MODELS))) \
 	    || { cat $(VIEW_LOGS)/read_models.log; exit 1; }
-	$(call read_design,$(VIEW_LOGS)/read_func.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(VIEW_FUNC_SDC))
-	$(call read_design,$(VIEW_LOGS)/read_shift.log,$(VIEW_NETLIST),$(VIEW_SPEF),shift,$(VIEW_SHIFT_SDC))
+	$(foreach session,$(VIEW_SESSIONS),$(call read_session,$(session)))
 	python3 flow/read_gds.py --gds $(VIEW_GDS) --top $(DESIGN) > $(VIEW_LOGS)/read_gds.log \
 	    || { cat $(VIEW_LOGS)/read_gds.log; exit 1; }
 	grep -h '^read back:' $(READ_LOGS) > $@
@@ -425,7 +461,8 @@ $(VIEWS)/read_back.log: $(VIEW_FILES) flow/read_abstract.tcl flow/read_models.py
 # half its size and read back in place of the good one, and the error must
 # name that file. The reasons script must fail on a source without comments.
 BAD_VIEWS := $(VIEWS)/bad
-BAD_CUTS  := $(VIEW_GDS) $(VIEW_LEF) $(firstword $(VIEW_MODELS)) $(VIEW_NETLIST) $(VIEW_SPEF) $(VIEW_FUNC_SDC)
+BAD_SDC   := $(call view_sdc,func_SS)
+BAD_CUTS  := $(VIEW_GDS) $(VIEW_LEF) $(firstword $(VIEW_MODELS)) $(VIEW_NETLIST) $(VIEW_SPEF) $(BAD_SDC)
 bad_view   = $(BAD_VIEWS)/$(notdir $(1))
 
 # $(1) view, $(2) log, $(3) command that must fail
@@ -442,11 +479,11 @@ test-views: $(VIEWS)/read_back.log
 	$(call expect_failure,$(firstword $(VIEW_MODELS)),$(BAD_VIEWS)/lib.log,\
 	    $(call read_abstract,$(BAD_VIEWS)/lib.log,$(VIEW_LEF),$(call bad_view,$(firstword $(VIEW_MODELS)))))
 	$(call expect_failure,$(VIEW_NETLIST),$(BAD_VIEWS)/netlist.log,\
-	    $(call read_design,$(BAD_VIEWS)/netlist.log,$(call bad_view,$(VIEW_NETLIST)),$(VIEW_SPEF),func,$(VIEW_FUNC_SDC)))
+	    $(call read_design,$(BAD_VIEWS)/netlist.log,$(call bad_view,$(VIEW_NETLIST)),$(VIEW_SPEF),func_SS,$(BAD_SDC)))
 	$(call expect_failure,$(VIEW_SPEF),$(BAD_VIEWS)/spef.log,\
-	    $(call read_design,$(BAD_VIEWS)/spef.log,$(VIEW_NETLIST),$(call bad_view,$(VIEW_SPEF)),func,$(VIEW_FUNC_SDC)))
-	$(call expect_failure,$(VIEW_FUNC_SDC),$(BAD_VIEWS)/sdc.log,\
-	    $(call read_design,$(BAD_VIEWS)/sdc.log,$(VIEW_NETLIST),$(VIEW_SPEF),func,$(call bad_view,$(VIEW_FUNC_SDC))))
+	    $(call read_design,$(BAD_VIEWS)/spef.log,$(VIEW_NETLIST),$(call bad_view,$(VIEW_SPEF)),func_SS,$(BAD_SDC)))
+	$(call expect_failure,$(BAD_SDC),$(BAD_VIEWS)/sdc.log,\
+	    $(call read_design,$(BAD_VIEWS)/sdc.log,$(VIEW_NETLIST),$(VIEW_SPEF),func_SS,$(call bad_view,$(BAD_SDC))))
 	$(call expect_failure,$(VIEW_GDS),$(BAD_VIEWS)/gds.log,\
 	    python3 flow/read_gds.py --gds $(call bad_view,$(VIEW_GDS)) --top $(DESIGN) > $(BAD_VIEWS)/gds.log)
 	cp $(VIEW_SS_MODEL) $(call bad_view,$(VIEW_FF_MODEL))
@@ -459,10 +496,23 @@ test-views: $(VIEWS)/read_back.log
 	    > $(BAD_VIEWS)/spef_match.log)
 	sed '/^#/d' $(FUNC_SDC) > $(BAD_VIEWS)/func_source.sdc
 	$(call expect_failure,no reason,$(BAD_VIEWS)/reasons.log,\
-	    python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/func.sdc --source $(BAD_VIEWS)/func_source.sdc \
+	    python3 scripts/sdc_reasons.py --written $(VIEW_LOGS)/func_SS.sdc --source $(BAD_VIEWS)/func_source.sdc \
 	    --title bad --out $(BAD_VIEWS)/func_reasons.sdc > $(BAD_VIEWS)/reasons.log)
-	echo "the read-back failed on every view cut short and on a slow model in place of the fast one, the SPEF" \
-	    "comparison on one net changed, and the reasons script on a source without comments"
+	awk 'NR == 1 { $$3 = "u_planted_register/CLK" } { print }' $(call view_references,func_SS) > $(BAD_VIEWS)/references_func_SS.txt
+	$(call expect_failure,$(BAD_SDC),$(BAD_VIEWS)/references.log,\
+	    $(call read_references,$(BAD_VIEWS)/references.log,$(BAD_SDC),$(BAD_VIEWS)/references_func_SS.txt))
+	for case in unparsed unused; do \
+	    ( $(call view_session,flow/view_timing.tcl,$(BAD_VIEWS)/timing_$$case.log,VIEW_LIBERTY='$(SLOW_LIBERTY)' \
+	        VIEW_SPEF=$(VIEW_SPEF) VIEW_SDC=$(SHIFT_SDC) VIEW_MODE=shift VIEW_CORNER=SS \
+	        VIEW_REFERENCES=tests/cases/port_reference_$$case.txt VIEW_SDC_OUT=$(BAD_VIEWS)/timing_$$case.sdc) ) > /dev/null 2>&1 \
+	        && { echo "the view session passed the reference file port_reference_$$case.txt"; exit 1; } || true; \
+	done
+	grep -m1 'view timing: unparsed line in .*port_reference_unparsed.txt: reference scan_clk' $(BAD_VIEWS)/timing_unparsed.log
+	grep -m1 "view timing: the constraints never counted from sign-off's reference register of core_clk" \
+	    $(BAD_VIEWS)/timing_unused.log
+	echo "the read-back failed on every view cut short, on a slow model in place of the fast one and on constraints" \
+	    "whose port budgets count from another register than sign-off's, the SPEF comparison on one net changed," \
+	    "the reasons script on a source without comments, and the view session on reference files that it cannot use"
 
 # The SPEF view against the parasitics of every corner of the last sign-off
 # run, which must have judged the same final layout.
