@@ -521,26 +521,27 @@ SIGNOFF_PARASITICS := $(foreach corner,$(VIEW_CORNERS),$(SIGNOFF_OUT)/parasitics
 check-spef-view: $(VIEW_SPEF)
 	python3 scripts/compare_spef.py --view $(VIEW_SPEF) $(addprefix --reference ,$(SIGNOFF_PARASITICS))
 
-# The slack of every endpoint, timed as the views are, against sign-off's own
-# of the same layout, in each mode at each corner. Another SPEF and hooks can
-# be given to time an earlier extraction the same way.
+# The slack of every endpoint, timed on the delivered netlist, SPEF and
+# constraints of each mode and corner, against sign-off's own of the same
+# layout. Another SPEF and hooks can be given to time an earlier extraction
+# the same way.
 VIEW_CORRELATION_SPEF  ?= $(VIEW_SPEF)
 VIEW_CORRELATION_HOOKS ?= $(VIEW_TOOL_HOOKS)
 VIEW_CORRELATION_OUT   ?= $(VIEWS)/correlation
-VIEW_SESSIONS          := $(foreach mode,func shift,$(addprefix $(mode)_,$(VIEW_CORNERS)))
 
-# $(1) mode, $(2) corner
+# $(1) session
 define view_slack
-	$(call run_layout,scripts/view_slack.tcl,$(VIEW_CORRELATION_OUT)/$(1)_$(2).log,\
-	    SLACK_TOOL_HOOKS='$(VIEW_CORRELATION_HOOKS)' SLACK_LEFS='$(KIT_LEFS)' SLACK_LIBERTY='$(call corner_liberty,$(2))' \
-	    SLACK_DEF=$(FINAL_DEF) SLACK_SPEF=$(VIEW_CORRELATION_SPEF) SLACK_SDC=constraints/$(DESIGN)_$(1).sdc \
-	    SLACK_MODE=$(1) SLACK_CORNER=$(2) SLACK_OUT=$(VIEW_CORRELATION_OUT)/$(1)_$(2).txt)
+	$(call run_layout,scripts/view_slack.tcl,$(VIEW_CORRELATION_OUT)/$(1).log,\
+	    SLACK_TOOL_HOOKS='$(VIEW_CORRELATION_HOOKS)' SLACK_LEFS='$(KIT_LEFS)' \
+	    SLACK_LIBERTY='$(call corner_liberty,$(call session_corner,$(1)))' SLACK_DESIGN=$(DESIGN) \
+	    SLACK_NETLIST=$(VIEW_NETLIST) SLACK_SPEF=$(VIEW_CORRELATION_SPEF) SLACK_SDC=$(call view_sdc,$(1)) \
+	    SLACK_MODE=$(call session_mode,$(1)) SLACK_CORNER=$(call session_corner,$(1)) SLACK_OUT=$(VIEW_CORRELATION_OUT)/$(1).txt)
 
 endef
 
-view-correlation: $(VIEW_CORRELATION_SPEF) scripts/view_slack.tcl scripts/view_correlation.py
+view-correlation: $(VIEW_NETLIST) $(VIEW_CORRELATION_SPEF) $(VIEW_SDCS) scripts/view_slack.tcl scripts/view_correlation.py
 	mkdir -p $(VIEW_CORRELATION_OUT)
-	$(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),$(call view_slack,$(mode),$(corner))))
+	$(foreach session,$(VIEW_SESSIONS),$(call view_slack,$(session)))
 	python3 scripts/view_correlation.py --signoff $(SIGNOFF_OUT)/timing --slack $(VIEW_CORRELATION_OUT) \
 	    $(addprefix --session ,$(VIEW_SESSIONS)) | tee $(VIEW_CORRELATION_OUT)/correlation.txt
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# view_slack.tcl : slack of every endpoint on the views' parasitics
+# view_slack.tcl : slack of every endpoint on the delivered views
 # ------------------------------------------------------------------------------
 
 foreach hook $::env(SLACK_TOOL_HOOKS) {
@@ -12,13 +12,13 @@ foreach lef $::env(SLACK_LEFS) {
 foreach library $::env(SLACK_LIBERTY) {
     read_liberty $library
 }
-read_def $::env(SLACK_DEF)
+read_verilog $::env(SLACK_NETLIST)
+link_design $::env(SLACK_DESIGN)
 read_spef $::env(SLACK_SPEF)
 
-# Port budgets count from the built trees, as sign-off reads them.
-set ::clock_tree_built 1
+# The written constraints stand alone, with propagated clocks and each port
+# budget's reference register named.
 read_sdc $::env(SLACK_SDC)
-set_propagated_clock [all_clocks]
 
 # Worst setup and hold slack of each endpoint, in ps
 set stream [open $::env(SLACK_OUT) w]
