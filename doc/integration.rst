@@ -35,8 +35,8 @@ File                           Content
 ``bijapur_gfp_func_SS.lib``    timing model in ``func`` at SS, and likewise at TT and FF
 ``bijapur_gfp.v``              routed, scan-inserted netlist without taps, fill and decaps
 ``bijapur_gfp.spef``           parasitics of the routed block, as sign-off extracts them
-``bijapur_gfp_func.sdc``       constraints of ``func``, and of ``shift`` in
-                               ``bijapur_gfp_shift.sdc``
+``bijapur_gfp_func_SS.sdc``    constraints of ``func`` at SS, and likewise at TT and FF and of
+                               ``shift`` (``bijapur_gfp_shift_SS.sdc`` and so on)
 ``bijapur_gfp_scan.txt``       scan chains and shift settings for the tester
 =============================  ==============================================================
 
@@ -81,12 +81,23 @@ the views read a ``func`` endpoint better than sign-off, rounded up to half a pi
 routed layout timed with this SPEF in OpenROAD's timer, with sign-off's constraints, gave
 sign-off's hold slack of every endpoint of route-16 within 0.001 ps at FF, so flat timing in that
 timer needs nothing added. The layout tool's timer reads the output ports' budgets up to 14 ps
-worse in ``func``, and up to 45 ps worse in ``shift``, than sign-off does, because it places the
+worse in ``func``, and up to 47 ps worse in ``shift``, than sign-off does, because it places the
 budgets' reference latency differently. The models do not carry those budgets.
 
+``make view-correlation`` times the delivered netlist, SPEF and SDC of each mode at each corner in
+the layout tool's timer and compares every endpoint with sign-off's slack. On the layouts of
+release 1.4 the register endpoints came within -1.90 to +2.84 ps of sign-off in hold and the hold
+endpoints under 20 ps within -0.09 to +1.11 ps, in both modes at SS, TT and FF
+(``runs/view-budgets-1.rst``). The largest of these fall on scan inputs in ``shift`` at SS. On
+the path that was traced, the whole figure comes from the layout tool's timer, which gives the
+core clock mux a smaller slew than sign-off's timer does, and OpenROAD's timer read sign-off's
+slack on the same views.
+
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
-and stand alone. Each port delay names as its reference pin the register nearest its clock's mean
-arrival at SS. Every exception carries the reason given in the mode's file in ``constraints/``.
+and stand alone. There is one file for each mode at each corner, because every port delay names
+as its reference pin a register that is picked at that corner (section 7.1). A chip's timing at
+a corner must read the block's SDC of the same corner. Every exception carries the reason given in
+the mode's file in ``constraints/``.
 
 The scan description gives each chain's ports, its length in shift cycles, whether it inverts, and
 its lockup latches in order, with the shift clock and the port values of the shift mode.
@@ -95,10 +106,12 @@ Each view is read back once. The abstract and the models are compared with the l
 the abstract must block every layer over the whole outline. Every output of the models must have a
 faster clock-to-output at TT than at SS, and at FF than at TT. The netlist is linked with the kit's
 and the macros' views, the SPEF must annotate every net that a pin loads, each SDC must give the
-same worst slacks and constraint gaps on the netlist as in the layout's session, and the GDS must
-hold the block as its one top cell. ``make test-views`` cuts each view to half its size and shows
-that its read-back fails, that the models' check fails with the SS model given as the FF one, and
-that the SPEF comparison fails on one net changed.
+same worst slacks and constraint gaps on the netlist, with its corner's Liberty, as in the
+layout's session, every port delay of each SDC must count from the reference register of its
+mode and corner, and the GDS must hold the block as its one top cell. ``make test-views`` cuts
+each view to half its size and shows that its read-back fails, that the models' check fails with
+the SS model given as the FF one, that the reference check fails on a register replaced, and that
+the SPEF comparison fails on one net changed.
 
 Every Liberty figure on a macro path carries a 10% derate (section 10). The kit ships no layout
 for the memory macros, and the GDS holds them as empty cells that the chip's own memory layouts
@@ -246,6 +259,13 @@ The port budgets are listed below. They count from the mean arrival of each cloc
 registers, as sign-off times them once the trees stand. The chip's clock tree must therefore
 treat each clock pin as a sink with the block's insertion delay of section 5, so that the
 neighbour's clock edge meets the block's registers.
+
+In the delivered SDC each budget counts from the clock pin of one reference register, the
+register whose clock arrival lies nearest the clock's mean. The views pick it as sign-off's timer
+does, on the final layout and the SPEF view for each mode at each corner, with the clock gates'
+clock arcs read without their enable condition. The layout tool's own timer would pick another
+register, up to 3 ps away at SS. The pick differs between SS, TT and FF for every clock, so each
+corner's SDC names its own registers.
 
 =======================  ============  =============  ==============
 Ports                    Clock         Input delay    Output delay
@@ -450,9 +470,6 @@ The items below are open in release 1.4.
 * The two control-logic mutants above were tried once more with an invariant proved by
   induction and assumed in the comparison; the comparisons ran out of their budgets
   (``runs/mutant-proofs-2.rst``).
-* The views' timer sessions count the port budgets from the layout tool's own reference
-  register, so an integrator's timing of a path from a scan input port reads up to 5 ps above
-  sign-off in ``shift`` at SS (``runs/release-1.4.rst``, section 7).
 
 13. Configurations
 ==================

@@ -163,6 +163,10 @@ The records are:
   stage, the sixteen-client figures, the mutants, the view correlation and CI's time, with
   release-1.4-triage.rst, release-1.4-c12-triage.rst, release-1.4-correlation.rst and
   release-1.4.png, the eight-client routed layout
+* view-budgets-1.rst: the hand-off views' port budgets counted from sign-off's reference
+  registers, picked per mode and corner, the constraints written per corner, and the view
+  correlation of both release 1.4 layouts on the delivered views, the +5.14 ps in ``shift`` at SS
+  down to +2.02 ps and the remaining 0.9 ps on scan inputs traced to the clock mux's slew
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-21 and of
 the twelve-client configuration from c12-route-7, which release 1.4 reproduced. It is written by

@@ -277,8 +277,8 @@ Other targets:
 | `make place` | synthesis, floorplan, scan swap, global placement, stitching |
 | `make route`, `make trim`, `make late`, `make final` | clock trees, repair, routing, the clock trim, the late hold repair on the routed layout, fill and the GDS |
 | `make signoff` | the layout to the GDS, the full sign-off run, the project's own scripts and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short, on a slow model in place of the fast one and on a changed SPEF |
-| `make check-spef-view`, `make view-correlation` | after a sign-off run, the SPEF view against sign-off's parasitics net by net, and every endpoint's slack on the views against sign-off's (`runs/views-1.2.rst`) |
+| `make views`, `make test-views` | the hand-off views of the final layout, each read back once, and the read-back's failure on views cut short, on a slow model in place of the fast one, on a changed SPEF and on constraints whose port budgets count from another register than sign-off's |
+| `make check-spef-view`, `make view-correlation` | after a sign-off run, the SPEF view against sign-off's parasitics net by net, and every endpoint's slack on the delivered netlist, SPEF and per-corner SDCs against sign-off's (`runs/view-budgets-1.rst`) |
 | `make scan-shift`, `make four-state`, `make triage`, `make bench-directed`, `make check-chains-final` | the project's own sign-off scripts |
 | `make own-scripts` | those scripts with the port delays and the shift power in turn, each logged in `checks/steps/`, and then the targets |
 | `make targets`, `make test-targets` | every target of the configuration from sign-off's report, the timer's figures and the own scripts' logs, and its failure on bad figures, logs and reports |
