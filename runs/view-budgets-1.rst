@@ -38,6 +38,8 @@ absolute path, which differs between checkouts. The final DEFs came out byte for
 1.4's (sha256 ``14bb5643...b665`` at eight clients, ``63ec09a9...589c`` at twelve), and the GDS
 files differ from release 1.4's only in their time stamps. Every later call named the final DEF
 and GDS with ``-o``, so no layout stage ran again, and both DEFs still had those sums at the end.
+At the end a plain ``make views`` in each configuration, without ``-o``, ran nothing but its list
+of the view files, so the stamps of this checkout see unchanged inputs.
 
 The "before" figures come from the release 1.4 view session (``scripts/view_slack.tcl`` of
 5708922, final DEF, SPEF view and ``constraints/``) rerun by hand on the same build. It
