@@ -181,6 +181,10 @@ The records are:
 * held-cut-probe-1.rst: a probe of the prefetch slot at ``reset_pkt``'s held cut at 8, 12 and
   16 clients, the slot still ``PENDING`` as ``pkt_rst_n`` falls and ``HELD`` when the reset reaches
   the buffer, the margin over the cut's beat, and the probe's planted failures
+* view-budgets-1.rst: the hand-off views' port budgets counted from sign-off's reference
+  registers, picked per mode and corner, the constraints written per corner, and the view
+  correlation of both release 1.4 layouts on the delivered views, the +5.14 ps in ``shift`` at SS
+  down to +2.02 ps and the remaining 0.9 ps on scan inputs traced to the clock mux's slew
 
 ``signoff.csv`` holds the main figures of the eight-client configuration from route-21 and of
 the twelve-client configuration from c12-route-7, which release 1.4 reproduced. It is written by
