@@ -165,11 +165,6 @@ The records are:
   reference registers and a clock mux's slew, its fix, and the late stage failing on a planted
   router fault, with late-view-1-correlation.rst and late-view-1-c12-correlation.rst, the
   correlation of release 1.3's layouts after the fix
-* release-1.4.rst: the rehearsal route-21 with the eight-client crossing margin raised to 18 ps,
-  the twelve-client layout of release 1.3 kept, and the release run of both configurations at
-  4d24655, with the view correlation on both layouts, release-1.4-triage.rst,
-  release-1.4-c12-triage.rst and release-1.4-correlation.rst, and release-1.4.png, the
-  eight-client routed layout
 * mutant-proofs-2.rst: the second proof attempt for the control mutants at ``packet_buffer.sv``
   line 1169 and ``egress_staging.sv`` line 112, invariants proved by induction with each reset
   free, and the comparisons under them that ran out of their budgets
