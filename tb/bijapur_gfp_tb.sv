@@ -2335,8 +2335,10 @@ module bijapur_gfp_tb;
   // drop it, or the client never starts another frame. The bench sees the
   // ports alone, so the slot is taken as held from their timing: the
   // client's earlier frames have all left and its packet is in the
-  // fifteenth beat, long after the descriptor became readable and with
-  // fewer words than a frame start needs. The cut is made on client 10
+  // fifteenth beat, with fewer words than a frame start needs. The parser
+  // runs some nine core cycles behind the port, so the slot takes the
+  // descriptor only just after pkt_rst_n falls, and holds it when the reset
+  // reaches the parser about 3 ns later. The cut is made on client 10
   // where it is built, else on the second client from the top (client 6 at
   // eight clients).
   localparam real HELD_CUT_WAIT_NS = 10000.0;
