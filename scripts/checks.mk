@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk : scan shift, shift power, four-state, targets and triage
+# checks.mk : scan shift, power, four-state, targets and triage
 # ------------------------------------------------------------------------------
 
 include tools/checks_tools.mk
@@ -10,7 +10,7 @@ MACRO_MODELS := $(sort $(wildcard tb/macros/*.v))
 CELL_MODELS  := $(sort $(wildcard tb/cells/*.v))
 CHECK_SDC     = constraints/$(DESIGN)_$(1).sdc
 
-.PHONY: hold-area scan-shift power-shift test-power-shift four-state four-state-rtl four-state-random four-state-netlist \
+.PHONY: hold-area scan-shift power-shift test-power-shift power-breakdown test-power-breakdown four-state four-state-rtl four-state-random four-state-netlist \
         four-state-final targets triage correlation test-scan-shift test-four-state test-targets test-triage \
         test-correlation bench-directed test-bench-directed bench-clients test-bench-clients \
         bench-counts test-bench-counts bench-backlog-probe test-bench-backlog-probe test-bench-backlog-rate \
@@ -115,6 +115,77 @@ test-power-shift:
 	grep -q 'cannot read POWER_ACTIVITY' $(CHECKS)/bad/power_shift/absent.log
 	test ! -e $(CHECKS)/bad/power_shift/absent.txt
 	echo "shift power failed on the bad activity and session files as it should"
+
+# ------------------------------------------------------------------------------
+# Functional power breakdown
+# ------------------------------------------------------------------------------
+# The final layout with sign-off's TT extraction and the workload's activity,
+# under the functional constraints at TT. The tables split the Liberty power
+# by clock domain, unit and class, and the target fails where the parts miss
+# the total by more than 0.5% or an input or section is missing.
+
+BREAKDOWN_DEF       ?= $(FINAL_DEF)
+BREAKDOWN_SPEF      ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+BREAKDOWN_ACTIVITY  ?= $(SIGNOFF_OUT)/activity/activity.tcl
+BREAKDOWN_REFERENCE ?= $(SIGNOFF_OUT)/report.json
+BREAKDOWN_GATES     := ICG*
+BREAKDOWN_WORK      := $(CHECKS)/power_breakdown
+BREAKDOWN_SESSION    = openroad -no_splash -no_init -threads $(CHECK_THREADS) -exit
+
+# $(1) activity file, $(2) session output
+define breakdown_session
+	env BREAKDOWN_LIBERTY='$(TYPICAL_LIBERTY)' BREAKDOWN_LEFS='$(KIT_LEFS)' BREAKDOWN_DEF=$(BREAKDOWN_DEF) \
+	    BREAKDOWN_SPEF=$(BREAKDOWN_SPEF) BREAKDOWN_SDC=$(FUNC_SDC) BREAKDOWN_ACTIVITY=$(1) \
+	    BREAKDOWN_CLOCK_GATES='$(BREAKDOWN_GATES)' BREAKDOWN_OUT=$(2) \
+	    $(BREAKDOWN_SESSION) scripts/power_breakdown.tcl > $(2:.txt=.log) 2>&1 || { tail -20 $(2:.txt=.log); exit 1; }
+endef
+
+# $(1) session output, $(2) tables, then further options
+breakdown_judge = python3 scripts/power_breakdown.py --session $(1) --out $(2) $(3)
+
+power-breakdown:
+	rm -rf $(BREAKDOWN_WORK) && mkdir -p $(BREAKDOWN_WORK)
+	for input in $(BREAKDOWN_DEF) $(BREAKDOWN_SPEF) $(BREAKDOWN_ACTIVITY) $(BREAKDOWN_REFERENCE); do \
+	    test -r $$input || { echo "power breakdown: FAIL cannot read $$input"; exit 1; }; \
+	done
+	$(call breakdown_session,$(BREAKDOWN_ACTIVITY),$(BREAKDOWN_WORK)/session.txt)
+	$(call breakdown_judge,$(BREAKDOWN_WORK)/session.txt,$(CHECKS)/power_breakdown.txt,\
+	    --reference $(BREAKDOWN_REFERENCE) --instances $(BREAKDOWN_WORK)/instances.tsv)
+
+# Bad inputs are made from the last good session: one cut short, one without
+# its quiet clock pass, one whose report total is 1% high, one with a garbled
+# figure and one whose pins take no activity from the workload. The session
+# must also stop on a missing activity file.
+BREAKDOWN_BAD := $(CHECKS)/bad/power_breakdown
+
+# $(1) bad session, $(2) failure that must be seen
+define breakdown_bad
+	$(call breakdown_judge,$(1),$(1:.txt=.tables)) > $(1:.txt=.out) 2>&1 \
+	    && { echo "power breakdown passed $(notdir $(1))"; exit 1; } || true
+	grep -q 'power breakdown: FAIL $(2)' $(1:.txt=.out) || { echo "no failure '$(2)' seen for $(notdir $(1))"; exit 1; }
+endef
+
+test-power-breakdown:
+	test -r $(BREAKDOWN_WORK)/session.txt || { echo "test power breakdown: no good session, make power-breakdown first"; exit 1; }
+	rm -rf $(BREAKDOWN_BAD) && mkdir -p $(BREAKDOWN_BAD)
+	head -n -40 $(BREAKDOWN_WORK)/session.txt > $(BREAKDOWN_BAD)/cut.txt
+	$(call breakdown_bad,$(BREAKDOWN_BAD)/cut.txt,.*ends early)
+	sed '/^section quiet_clock/,/^end quiet_clock/d' $(BREAKDOWN_WORK)/session.txt > $(BREAKDOWN_BAD)/no_quiet.txt
+	$(call breakdown_bad,$(BREAKDOWN_BAD)/no_quiet.txt,.*no quiet_clock section)
+	awk '/^section power/ { power = 1 } power && $$1 == "Total" { $$5 = $$5 * 1.01 } 1' \
+	    $(BREAKDOWN_WORK)/session.txt > $(BREAKDOWN_BAD)/high_total.txt
+	$(call breakdown_bad,$(BREAKDOWN_BAD)/high_total.txt,the class parts miss the total of [0-9.]* mW by 0.9)
+	awk -F '\t' -v OFS='\t' '$$1 == "inst" && $$4 == "register" && !done { $$5 = "0.0l3"; done = 1 } 1' \
+	    $(BREAKDOWN_WORK)/session.txt > $(BREAKDOWN_BAD)/garbled.txt
+	$(call breakdown_bad,$(BREAKDOWN_BAD)/garbled.txt,.*"0.0l3" is no number)
+	awk -F '\t' -v OFS='\t' '$$1 == "pin" { $$9 = "propagated" } 1' \
+	    $(BREAKDOWN_WORK)/session.txt > $(BREAKDOWN_BAD)/unannotated.txt
+	$(call breakdown_bad,$(BREAKDOWN_BAD)/unannotated.txt,the activity annotates 0 of [0-9]* pins)
+	( $(call breakdown_session,$(BREAKDOWN_BAD)/absent.tcl,$(BREAKDOWN_BAD)/absent.txt) ) \
+	    > /dev/null 2>&1 && { echo "the power session ran without its activity file"; exit 1; } || true
+	grep -q 'cannot read BREAKDOWN_ACTIVITY' $(BREAKDOWN_BAD)/absent.log
+	test ! -e $(BREAKDOWN_BAD)/absent.txt
+	echo "power breakdown failed on the bad sessions and the missing activity file as it should"
 
 # ------------------------------------------------------------------------------
 # Four-state reset bench

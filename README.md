@@ -290,6 +290,7 @@ Other targets:
 | `make test-bench-backlog-rate` | the `backlog` run's rate falling below its bound on a stalled prefetch read at 8, 12 and 16 clients, and its upper check firing without its margin |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
 | `make power-shift`, `make test-power-shift` | the shift mode's power at TT on the final layout from the scan shift run's activity, and its failure on bad activity and session files |
+| `make power-breakdown`, `make test-power-breakdown` | after a sign-off run, the functional power at TT on the final layout with sign-off's extraction and the workload's activity, split by clock domain, unit and class, with the clock gates' coverage and the largest cells (`runs/power-1.5.rst`), and its failure on bad sessions and a missing activity file |
 | `make correlation`, `make test-correlation` | the hold slack lost from the flow's two early repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, and from the late stage's final view by every pin within 20 ps of the late margin, at SS, TT and FF in both modes, with the margin that each loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
 | `make hold-area` | after a sign-off run and the triage, the hold cells of the final layout by class, stage and sign-off slack, with the cells that a repair on the routed layout at the late margin could take back (`runs/hold-area-1.2.rst`) |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, at the level's client count (`PROOFS` names entries), which take about an hour and run by hand outside CI |
