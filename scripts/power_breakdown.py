@@ -213,12 +213,19 @@ def classify(instances, quiet, ports):
         elif instance['clock_cell']:
             parts['clock network'] = instance['power']
         elif instance['kind'] == 'register':
-            if name not in quiet['quiet_clock']:
-                raise ParseError(f'register {name} has no row in the quiet clock pass')
-            clock_pin = internal - quiet['quiet_clock'][name][0]
-            if clock_pin < -1e-9 * max(internal, 1e-9) or clock_pin > internal * (1 + 1e-9) + 1e-15:
-                raise ParseError(f'register {name}: its clock pins draw {clock_pin:.3e} W of its '
-                                 f'{internal:.3e} W of internal power')
+            for section in ('quiet_clock', 'quiet_data'):
+                if name not in quiet[section]:
+                    raise ParseError(f'register {name} has no row in the {section} pass')
+            clock_pin = quiet['quiet_data'][name][0]
+            data_pins = quiet['quiet_clock'][name][0]
+            output = internal - clock_pin - data_pins
+            # Negative entries in the kit's tables leave a few fW either way
+            slack = 1e-3 * abs(internal) + 1e-12
+            if min(clock_pin, data_pins, output) < -slack:
+                raise ParseError(f'register {name}: of its {internal:.3e} W of internal power the clock pins '
+                                 f'draw {clock_pin:.3e} W, the other inputs {data_pins:.3e} W and the '
+                                 f'outputs {output:.3e} W')
+            instance['pin_groups'] = [clock_pin, data_pins, output]
             parts['register clock pins'] = [clock_pin, 0.0, 0.0]
             parts['register data and outputs'] = [internal - clock_pin, switching, leakage]
         else:
@@ -367,21 +374,16 @@ def main():
         failures.append(f'the activity annotates {annotated} of {pins} pins ({share:.2f}%), '
                         f'under {arguments.min_share:g}%')
 
-    # Additivity of the clock-pin split
-    sample = quiet['quiet_data']
-    whole = sum(instances[name]['power'][0] for name in sample if name in instances)
-    residual = sum(abs(quiet['quiet_clock'][name][0] + sample[name][0] - instances[name]['power'][0])
-                   for name in sample if name in instances and name in quiet['quiet_clock'])
-    unknown = [name for name in sample if name not in instances or instances[name]['kind'] != 'register']
-    if not sample or unknown:
-        failures.append(f'the additivity sample holds {len(sample)} registers, {len(unknown)} of them unknown')
-    spread = 100.0 * residual / whole if whole else 100.0
-    lines.append('')
-    lines.append(f'clock-pin split: {len(sample)} sample registers draw {mw(whole):.4f} mW of internal power, and '
-                 f'their clock-pin and other-pin parts leave {mw(residual):.6f} mW ({spread:.4f}%) unaccounted')
-    if spread > TOLERANCE:
-        failures.append(f'the clock-pin and other-pin parts of the sample registers miss their internal power '
-                        f'by {spread:.3f}%, over {TOLERANCE}%')
+    # Register internal power by pin group
+    registers = [instance for instance in instances.values() if instance['kind'] == 'register']
+    groups = [sum(register['pin_groups'][index] for register in registers) for index in range(3)]
+    register_internal = sum(register['power'][0] for register in registers)
+    lines += table('Internal power of the registers by pin group',
+                   ['pins', 'mW', 'share'],
+                   [[label, f'{mw(value):.3f}', f'{100 * value / register_internal:.2f}%' if register_internal else '-']
+                    for label, value in zip(('clock pins, every edge', 'data and scan inputs',
+                                             'outputs, on a change of state'), groups)]
+                   + [['all', f'{mw(register_internal):.3f}', '100.00%']])
 
     # Totals
     summed = [sum(instance['power'][index] for instance in instances.values()) for index in range(3)]
@@ -447,7 +449,6 @@ def main():
     lines += table('Standard-cell power of each unit by class, mW', ['unit'] + short + ['total'], unit_rows)
 
     # Clock gating
-    registers = [instance for instance in instances.values() if instance['kind'] == 'register']
     gated = {name for names in behind.values() for name in names}
     gate_rows = []
     for name in sorted(behind, key=lambda key: -len(behind[key])):

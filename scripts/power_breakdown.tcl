@@ -109,21 +109,32 @@ puts $out "end power"
 # ------------------------------------------------------------------------------
 # Register clock pins
 # ------------------------------------------------------------------------------
-# The timer gives no power per pin. The clock pins of every register are set
-# to no toggles and the registers' power is taken again: the drop in internal
-# power is what the clock pins draw themselves, whether or not the register
-# changes state. Switching power is charged to each net's driver, so the
-# clock nets' own switching stays with the tree.
+# The timer gives no power per pin, so every register is taken twice more:
+# with its clock pins at no toggles, and with its clock back and every other
+# signal pin at no toggles. The second gives what the clock pins draw on
+# every edge, the first what the data and scan inputs draw, and the rest of
+# the internal power is the output's, which follows both the clock and the
+# output's own toggles. Switching power is charged to each net's driver, so
+# the clock nets' own switching stays with the tree.
 
+# Every pin's activity is read before any is set, because a read after a
+# change propagates the activity through the whole design again.
 set clock_pins {}
+set data_pins {}
 foreach instance $registers {
     foreach pin [get_pins -of_objects $instance] {
         set library_pin [$pin liberty_port]
-        if {$library_pin ne "NULL" && [get_property $library_pin is_register_clock]} {
+        if {[$pin net] eq "NULL" || [$pin is_pwr_gnd] || $library_pin eq "NULL"} {
+            continue
+        }
+        if {[get_property $library_pin is_register_clock]} {
             lappend clock_pins $pin [get_property $pin activity]
+        } else {
+            lappend data_pins $pin [get_property $pin activity]
         }
     }
 }
+
 foreach {pin activity} $clock_pins {
     sta::set_power_pin_activity $pin 0.0 [lindex $activity 1]
 }
@@ -133,39 +144,14 @@ foreach instance $registers {
 }
 puts $out "end quiet_clock"
 
-# The split holds only where a register's internal power is a sum of terms
-# that each follow the toggles of one pin. Every 50th register is taken again
-# with its clock back and all its other signal pins quiet, so that the two
-# drops can be held to the whole.
-set sample {}
-foreach instance [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $registers] {
-    if {[incr counted] % 50 == 0} {
-        lappend sample $instance
-    }
-}
 foreach {pin activity} $clock_pins {
-    if {[lsearch -exact $sample [$pin instance]] >= 0} {
-        sta::set_power_pin_activity $pin {*}[lrange $activity 0 1]
-    }
+    sta::set_power_pin_activity $pin {*}[lrange $activity 0 1]
 }
-
-# Every pin's activity is read before any is set, because a read after a
-# change propagates the activity through the whole design again.
-set data_pins {}
-foreach instance $sample {
-    foreach pin [get_pins -of_objects $instance] {
-        set library_pin [$pin liberty_port]
-        if {[$pin net] eq "NULL" || [$pin is_pwr_gnd] || [get_property $library_pin is_register_clock]} {
-            continue
-        }
-        lappend data_pins $pin [lindex [get_property $pin activity] 1]
-    }
-}
-foreach {pin duty} $data_pins {
-    sta::set_power_pin_activity $pin 0.0 $duty
+foreach {pin activity} $data_pins {
+    sta::set_power_pin_activity $pin 0.0 [lindex $activity 1]
 }
 puts $out "section quiet_data"
-foreach instance $sample {
+foreach instance $registers {
     puts $out [join [list inst [get_full_name $instance] {*}[sta::instance_power $instance $scene]] \t]
 }
 puts $out "end quiet_data"
