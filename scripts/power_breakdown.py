@@ -179,12 +179,15 @@ def classify(instances, quiet, ports):
         instance['clocks'] = sorted({clock for pin in instance['pins'] if pin['register_clock'] for clock in pin['clocks']})
         if instance['clock_cell']:
             instance['clocks'] = sorted({clock for pin in outputs for clock in pin['clocks']})
+        elif kind == 'macro':
+            instance['clocks'] = sorted({clock for pin in instance['pins'] if pin['direction'] == 'input'
+                                         for clock in pin['clocks']})
 
     # Data domain: the clocks of the register, macro and gate inputs that an
     # output reaches through logic
     def domain_seed(load, pin):
         if load['kind'] in ('register', 'macro', 'gate') or load['clock_cell']:
-            return {'+'.join(load['clocks']) or 'unclocked'}
+            return set(load['clocks']) or {'unclocked'}
         return None
 
     def data_cell(instance):
@@ -341,6 +344,8 @@ def main():
     parser.add_argument('--reference', help="sign-off's report.json, whose Liberty figure is set beside")
     parser.add_argument('--min-share', type=float, default=95.0, help='least share of pins annotated, in %%')
     parser.add_argument('--top', type=int, default=20, help='standard cells listed by power')
+    parser.add_argument('--macro-enables', nargs='*', default=['ce_in', 'wen_in', 'ren_in'],
+                        help='macro pins whose duty is shown')
     parser.add_argument('--out', required=True, help='tables')
     parser.add_argument('--instances', help='table of every instance with its class, domain and unit')
     arguments = parser.parse_args()
@@ -498,6 +503,7 @@ def main():
             outputs = [pin for pin in register['pins'] if pin['direction'] == 'output']
             cycles = clock[0]['density'] / 2 if clock else 0.0
             rate = max((pin['density'] for pin in outputs), default=0.0) / cycles if cycles else 0.0
+            register['toggles'] = rate
             if low <= rate < high:
                 members.append(register)
         clock_pin = sum(register['parts']['register clock pins'][0] for register in members)
@@ -506,6 +512,49 @@ def main():
         band_rows.append([f'{low:g} to {min(high, 1):g}', len(members), f'{mw(clock_pin):.3f}', f'{mw(ungated):.3f}'])
     lines += table('Registers by output toggles per clock cycle, with their clock-pin power (mW), all and ungated',
                    ['toggles per cycle', 'registers', 'clock pins mW', 'ungated mW'], band_rows)
+
+    # Rarely changing registers without a gate, with the share of the tree
+    # buffer that drives each one's clock pin
+    drivers = {}
+    fanout = defaultdict(int)
+    for instance in instances.values():
+        for pin in instance['pins']:
+            if pin['direction'] == 'output':
+                drivers[pin['net']] = instance
+            elif pin['direction'] == 'input':
+                fanout[pin['net']] += 1
+    quiet_units = {}
+    for register in registers:
+        if register['name'] in gated or register['toggles'] >= 0.01:
+            continue
+        entry = quiet_units.setdefault(register['unit'], [0, 0.0, 0.0])
+        entry[0] += 1
+        entry[1] += register['parts']['register clock pins'][0]
+        for pin in register['pins']:
+            driver = drivers.get(pin['net'])
+            if pin['register_clock'] and driver is not None and driver['clock_cell']:
+                entry[2] += sum(driver['power']) / fanout[pin['net']]
+    quiet_rows = [[unit, count, f'{mw(clock_pin):.3f}', f'{mw(leaf):.3f}']
+                  for unit, (count, clock_pin, leaf) in sorted(quiet_units.items(), key=lambda item: -item[1][1])]
+    quiet_rows.append(['all', sum(entry[0] for entry in quiet_units.values()),
+                       f'{mw(sum(entry[1] for entry in quiet_units.values())):.3f}',
+                       f'{mw(sum(entry[2] for entry in quiet_units.values())):.3f}'])
+    lines += table('Ungated registers whose outputs change in fewer than 1 of 100 cycles, by unit, with their clock '
+                   'pins and their share of the tree buffers that drive them (mW)',
+                   ['unit', 'registers', 'clock pins mW', 'buffer share mW'], quiet_rows)
+
+    # Macro enables
+    macro_rows = []
+    for instance in sorted((instance for instance in instances.values() if instance['kind'] == 'macro'),
+                           key=lambda instance: instance['name']):
+        clocks = ', '.join(f'{pin["port"]} {"+".join(pin["clocks"])}' for pin in instance['pins']
+                           if pin['direction'] == 'input' and pin['clocks'])
+        enables = ', '.join(f'{pin["port"]} {pin["duty"]:.3f}' for pin in instance['pins']
+                            if pin['direction'] == 'input' and pin['port'] in arguments.macro_enables)
+        macro_rows.append([instance['name'], instance['cell'], clocks, enables or '-',
+                           f'{mw(sum(instance["power"])):.3f}'])
+    lines += table('Macros with their clock pins and the duty of their enables, and their Liberty power (estimate)',
+                   ['macro', 'cell', 'clock pins', 'enable duty', 'mW'], macro_rows)
 
     # Largest standard cells
     cells = sorted((instance for instance in instances.values() if instance['kind'] not in ('macro', 'physical')),
