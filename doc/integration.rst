@@ -155,23 +155,28 @@ The release run gave 0.998% (6.99 mV) on VDD and 0.808% (5.66 mV) on VSS, and a 
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
 from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
-layout with extracted parasitics, at TT and under the shift constraints, in the release run. The
-table below sets it beside the functional figure of the same run. Sign-off adds the macro powers of the specification, section 3 (38 mW
-in all), to the functional figure, so that figure is given with and without them.
+layout with extracted parasitics, at TT and under the shift constraints, in the release 1.0 run.
+The table below sets it beside the functional figures of release 1.4 at eight clients. The
+Liberty figure holds the macros' own power from their typical-only views, and sign-off adds the
+macro powers of the specification, section 3 (38 mW in all), on top of it.
 
-==========================  ===============================  ========  =========  =======  =====
-Mode                        Activity                         Internal  Switching  Leakage  Total
-                                                             (mW)      (mW)       (mW)     (mW)
-==========================  ===============================  ========  =========  =======  =====
-``func``, Liberty alone     sustained workload, sign-off     49.17     7.25       1.08     57.50
-``func``, as signed off     the same, macro powers added                                   95.50
-``shift``                   scan shift run, 3,760 cycles     5.89      1.46       1.08     8.42
-==========================  ===============================  ========  =========  =======  =====
+=============================  ===============================  ========  =========  =======  ======
+Mode                           Activity                         Internal  Switching  Leakage  Total
+                                                                (mW)      (mW)       (mW)     (mW)
+=============================  ===============================  ========  =========  =======  ======
+``func``, Liberty              sustained workload, sign-off     49.58     7.28       1.08     57.94
+``func``, macros' own share    the same (estimate)              30.79     0.09       1.03     31.91
+``func``, as signed off        the same, macro powers added                                   95.94
+``shift``                      scan shift run, 3,760 cycles     5.89      1.46       1.08     8.42
+=============================  ===============================  ========  =========  =======  ======
 
-The shift figure is the mean over the whole run, in which 1,024 of the 3,760 cycles shift random
-data and the flushes toggle each flop once. The random stretch alone was not measured, and it would
-draw more than the mean. The macros take 4.26 mW of the shift figure, 1.03 mW of it leakage, and rest
-on typical-only views, so that share is an estimate. Glitches are not counted in either mode.
+At twelve clients the Liberty figure is 63.91 mW, with the same macros' share, and 101.91 mW as
+signed off. The functional figures are split by clock domain, unit and class in the record of
+``make power-breakdown`` (``runs/power-1.5.rst``). The shift figure is the mean over the whole run, in
+which 1,024 of the 3,760 cycles shift random data and the flushes toggle each flop once. The
+random stretch alone was not measured, and it would draw more than the mean. The macros take
+4.26 mW of the shift figure, 1.03 mW of it leakage, and rest on typical-only views, so that share
+is an estimate. Glitches are not counted in either mode.
 
 5. Clocks
 =========

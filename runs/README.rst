@@ -155,6 +155,9 @@ The records are:
   reference registers and a clock mux's slew, its fix, and the late stage failing on a planted
   router fault, with late-view-1-correlation.rst and late-view-1-c12-correlation.rst, the
   correlation of release 1.3's layouts after the fix
+* power-1.5.rst: the functional power of both release layouts at TT split by clock domain, unit
+  and class, with the registers' clock pins apart, the clock gates' coverage, the total against
+  sign-off's and the three largest recoverable parts
 * mutant-proofs-2.rst: the second proof attempt for the control mutants at ``packet_buffer.sv``
   line 1169 and ``egress_staging.sv`` line 112, invariants proved by induction with each reset
   free, and the comparisons under them that ran out of their budgets
