@@ -6,7 +6,8 @@
 // VARIANT the buffer is compared with packet_buffer_variant, and with
 // ASSUME_INVARIANT the invariant is assumed of the original copy only, so the
 // variant's own state stays free. FALSE_INVARIANT swaps in a claim that does
-// not hold, which the proof must refuse.
+// not hold, which the proof must refuse, and FALSE_RELATION claims the pair
+// flags of the two copies equal, which the comparison must refuse.
 module buffer_prefetch #(
   parameter int NUM_CLIENTS = 8
 ) (
@@ -256,7 +257,12 @@ module buffer_prefetch #(
   logic [N-1:0] pair_related;
 
   for (genvar c = 0; c < N; c++) begin : g_pair
+`ifdef FALSE_RELATION
+    // Wrong on purpose: the mutated flag keeps the original's value
+    assign pair_related[c] = u_original.desc_pair_q[c] == u_variant.desc_pair_q[c];
+`else
     assign pair_related[c] = u_original.desc_pair_q[c] == u_variant.desc_pair_q[c] || !desc_visible[c];
+`endif
   end
 
   always_comb begin
@@ -264,7 +270,9 @@ module buffer_prefetch #(
     assert (u_original.cand_pair_q == u_variant.cand_pair_q || !u_original.cand_valid_q || u_original.cand_first_q);
   end
 
+`ifndef NETLIST_CLAIMS
 `include "relation.svh"
+`endif
 `endif
 `endif
 

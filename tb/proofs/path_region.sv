@@ -6,7 +6,8 @@
 // VARIANT the path is compared with egress_path_variant, and with
 // ASSUME_INVARIANT the invariant is assumed of the original copy only.
 // FALSE_INVARIANT swaps in a claim that does not hold, which the proof must
-// refuse. Both clocks and all seven resets are free inputs.
+// refuse, and FALSE_RELATION claims core_last of the two copies equal, which
+// the comparison must refuse. Both clocks and all seven resets are free inputs.
 module path_region #(
   parameter int NUM_CLIENTS = 8
 ) (
@@ -331,7 +332,12 @@ module path_region #(
   logic [N-1:0] last_related;
 
   for (genvar c = 0; c < N; c++) begin : g_last
+`ifdef FALSE_RELATION
+    // Wrong on purpose: the mutated register keeps the original's value
+    assign last_related[c] = u_original.u_staging.core_last[c] == u_variant.u_staging.core_last[c]
+`else
     assign last_related[c] = (u_original.u_staging.core_last[c] == u_variant.u_staging.core_last[c] || reset_last[c])
+`endif
                           && (u_original.u_staging.odu_last[6 * c +: 6] == u_variant.u_staging.odu_last[6 * c +: 6] || copy_reset[c])
                           && (u_original.u_port.read_offset[c] == u_variant.u_port.read_offset[c] || offset_taint[c]);
   end
@@ -341,7 +347,9 @@ module path_region #(
     assert (u_original.u_port.hit_offset_q == u_variant.u_port.hit_offset_q || hit_taint);
   end
 
+`ifndef NETLIST_CLAIMS
 `include "relation.svh"
+`endif
 `endif
 `endif
 
