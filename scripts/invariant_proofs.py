@@ -38,6 +38,17 @@ VARIANTS = {
         "after":  "(c == 2 || !desc_ahead[c][11]) &&",
         "change": "sign test of desc_ahead stuck at 1 in desc_visible_q of client 2",
     },
+    # Control of the relational proof: the whole pair flag of client 2 stuck
+    # at 1, so a descriptor is followed by its first word before that word
+    # is written
+    "port_packet_buffer_1169": {
+        "file":   "rtl/packet_buffer.sv",
+        "module": "packet_buffer",
+        "line":   1169,
+        "before": "!desc_ahead[c][11] && (desc_ahead[c] > 12'd1);",
+        "after":  "c == 2 || (!desc_ahead[c][11] && (desc_ahead[c] > 12'd1));",
+        "change": "desc_pair_q of client 2 loaded with 1 out of reset",
+    },
     "egress_staging_112": {
         "file":   "rtl/egress_staging.sv",
         "module": "egress_staging",
@@ -55,6 +66,16 @@ VARIANTS = {
         "before": "core_base[c] <= 6'd0;",
         "after":  "core_base[c] <= (c == 4 && core_load[c]) ? cfg_stg_base[6 * c +: 6] : 6'd0;",
         "change": "core_rst_n stuck at 1 in the load of core_base of client 4",
+    },
+    # Control of the relational proof: the load of core_last of client 4
+    # takes the reset value, so its writes wrap on every word
+    "port_egress_staging_112": {
+        "file":   "rtl/egress_staging.sv",
+        "module": "egress_staging",
+        "line":   117,
+        "before": "core_last[c] <= 6'(cfg_stg_size[7 * c +: 7] - 7'd1);",
+        "after":  "core_last[c] <= c == 4 ? 6'd0 : 6'(cfg_stg_size[7 * c +: 7] - 7'd1);",
+        "change": "core_rst_n stuck at 0 in the load of core_last of client 4",
     },
 }
 
