@@ -29,7 +29,8 @@ include scripts/checks.mk
 .PHONY: final-picture signoff own-scripts views test-views check-spef-view view-correlation port-delays test-port-delays \
         test-layer-rc
 .PHONY: all synth floorplan place cts global-route route trim late late-passes final ci bench check-flow check-floorplan test-check-floorplan \
-        test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs invariant-proofs early picture versions \
+        test-check-flow check-chains-final test-check-chains-final equivalence mutant-proofs invariant-proofs relational-proofs \
+        test-relational-proofs early picture versions \
         clean FORCE
 .DELETE_ON_ERROR:
 
@@ -605,6 +606,29 @@ INVARIANT_BUDGET  ?= 1800
 invariant-proofs:
 	python3 scripts/invariant_proofs.py --build $(BUILD)/invariant_proofs --threads $(INVARIANT_THREADS) \
 	    --budget $(INVARIANT_BUDGET) --clients $(NUM_CLIENTS) $(INVARIANT_PROOFS)
+
+# Third attempt at the same two mutants: the original and the mutant side by
+# side, every register bit claimed equal but those that the harness relates
+# as the original's invariant allows, and the outputs equal. A false relation
+# and a control whose difference reaches a port must be refused. Only the
+# expected verdict within RELATIONAL_BUDGET seconds passes a job.
+RELATIONAL_PROOFS  ?=
+RELATIONAL_THREADS ?= 3
+RELATIONAL_BUDGET  ?= 1200
+
+relational-proofs:
+	python3 scripts/relational_proofs.py --build $(BUILD)/relational_proofs --threads $(RELATIONAL_THREADS) \
+	    --budget $(RELATIONAL_BUDGET) --clients $(NUM_CLIENTS) $(RELATIONAL_PROOFS)
+
+# A proof cut short by its budget must fail the target, not pass
+test-relational-proofs:
+	mkdir -p $(BUILD)
+	python3 scripts/relational_proofs.py --build $(BUILD)/relational_proofs_test --threads $(RELATIONAL_THREADS) \
+	    --budget 20 --clients $(NUM_CLIENTS) relation_packet_buffer_1169 > $(BUILD)/relational_proofs_test.log 2>&1 \
+	    && { echo "relational proofs passed a proof cut short"; exit 1; } || true
+	grep -q '^  TIMEOUT (expected PASS) in [0-9]* s, NOT PROVED$$' $(BUILD)/relational_proofs_test.log \
+	    || { echo "no NOT PROVED line for the cut proof"; exit 1; }
+	echo "relational proofs failed on a proof cut short as they should"
 
 # The placed netlist against the RTL as written, with scan held off.
 equivalence: $(PLACE_NETLIST)
