@@ -24,17 +24,16 @@ JOBS = {
         "related": ["desc_pair_q", "cand_pair_q"], "defines": [], "depth": 2, "expect": "PASS"},
     "relation_false_packet_buffer_1169": {
         "top": "buffer_prefetch", "sources": BUFFER_SOURCES, "variant": "packet_buffer_1169",
-        "related": ["desc_pair_q", "cand_pair_q"], "defines": ["FALSE_RELATION"], "depth": 20,
-        "skip": 10, "expect": "FAIL"},
+        "related": ["desc_pair_q", "cand_pair_q"], "defines": ["FALSE_RELATION"], "depth": 16,
+        "expect": "FAIL"},
     "relation_control_packet_buffer_1169": {
         "top": "buffer_prefetch", "sources": BUFFER_SOURCES, "variant": "port_packet_buffer_1169",
-        "related": ["desc_pair_q", "cand_pair_q"], "defines": [], "depth": 20, "skip": 6,
-        "expect": "FAIL"},
+        "related": ["desc_pair_q", "cand_pair_q"], "defines": [], "depth": 16, "expect": "FAIL"},
     # The control again with the outputs compared alone, to show that its
     # difference reaches a port or a macro pin
     "ports_control_packet_buffer_1169": {
         "top": "buffer_prefetch", "sources": BUFFER_SOURCES, "variant": "port_packet_buffer_1169",
-        "related": [], "claims": False, "defines": [], "depth": 20, "skip": 10, "expect": "FAIL"},
+        "related": [], "claims": False, "defines": [], "depth": 16, "skip": 15, "expect": "FAIL"},
     "relation_egress_staging_112": {
         "top": "path_region", "sources": PATH_SOURCES, "variant": "egress_staging_112",
         "related": ["core_last", "odu_last", "hit_offset_q", "read_offset"], "defines": [], "clocks": 2,
@@ -49,7 +48,7 @@ JOBS = {
         "depth": 60, "expect": "FAIL"},
     "ports_control_egress_staging_112": {
         "top": "path_region", "sources": PATH_SOURCES, "variant": "port_egress_staging_112",
-        "related": [], "claims": False, "defines": [], "clocks": 2, "depth": 60, "skip": 24,
+        "related": [], "claims": False, "defines": [], "clocks": 2, "depth": 40, "skip": 39,
         "expect": "FAIL"},
 }
 
@@ -188,17 +187,22 @@ def job_file(work, name, job, threads, budget):
     if job["expect"] == "PASS":
         mode = "prove"
         engines = ["abc scorr; pdr", "smtbmc yices"] if threads > 1 else ["abc scorr; pdr"]
+    elif "skip" in job:
+        mode = "bmc"
+        engines = ["smtbmc yices"]
     else:
         mode = "bmc"
-        engines = ["abc bmc3", "smtbmc yices"] if threads > 1 else ["abc bmc3"]
+        engines = ["smtbmc yices", "abc bmc3"] if threads > 1 else ["smtbmc yices"]
     text = [
         "[options]",
         f"mode {mode}",
         f"depth {job['depth']}",
         f"timeout {budget}",
         "multiclock on" if job.get("clocks", 1) > 1 else "",
-        # Steps before skip are not checked, which spares the solver the
-        # proofs that the copies agree there; a trace found later is real
+        # Only the steps from skip on are checked, which spares the solver the
+        # proofs that the outputs agree before; any trace that it finds is real.
+        # Claims of registers are better checked from step 0, because each step
+        # that passes is assumed in the next.
         f"skip {job['skip']}" if "skip" in job else "",
         "",
         "[engines]",
