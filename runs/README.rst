@@ -158,6 +158,9 @@ The records are:
 * mutant-proofs-2.rst: the second proof attempt for the control mutants at ``packet_buffer.sv``
   line 1169 and ``egress_staging.sv`` line 112, invariants proved by induction with each reset
   free, and the comparisons under them that ran out of their budgets
+* mutant-proofs-3.rst: the third attempt at the same two mutants, a relation between the two
+  copies proved for ``egress_staging.sv`` line 112 and by hand for ``packet_buffer.sv`` line 1169,
+  with the controls refused and the buffer's false relation still open
 * release-1.4.rst: the rehearsals route-21 and c12-route-7 and the release run of both
   configurations at 4d24655, with the margins beside their rules, the hold cells by class and
   stage, the sixteen-client figures, the mutants, the view correlation and CI's time, with
