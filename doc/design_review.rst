@@ -616,3 +616,74 @@ A reading of the plan for release 1.4, which closes release 1.3's open list, aga
        own process and its status checked; with fewer cores each stream takes half.
      - ``make test-ci``, which plants a failing twelve-client step and sees CI fail; CI's run
        alone on the machine (``runs/release-1.4.rst``, section 7)
+
+10. Findings on the plan of release 1.5
+=======================================
+
+A reading of the plan for release 1.5, which closes release 1.4's open list, against release
+1.4's records gave the findings below. Each is covered by the run or check named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Shown by
+   * - N1
+     - A second seed repeats the same window, and windows that move the length pattern's phase
+       by one packet reach 11 frames without covering it. With a stray of 1.5% over one repeat
+       and a plant that misses by 0.11 points, a pooled figure can pass the fault or fail the
+       faultless design.
+     - high
+     - The ``backlog_phases`` run repeats the window 32 times, four at each phase of the length
+       pattern, fits one slope with an offset per window, and is judged against a resolution
+       calibrated on pieces of the long windows at 8 and 12 clients; where the resolution is
+       coarser than the stall's gap the figure cannot judge (specification, section 7.4).
+     - ``make bench-backlog-phases`` (``runs/backlog-phases-1.rst``, ``runs/release-1.5.rst``,
+       section 3): the figure fails the faultless design and passes the stall at every count,
+       so sixteen clients are not shown and the pending row stays
+   * - N2
+     - The view correlation timed the final DEF with the layout's own constraints, while the
+       delivered constraints were written once per mode at SS, and moving the change into
+       ``constraints/`` would re-pad scan inputs and change both layouts.
+     - high
+     - The view sessions alone count the port budgets from sign-off's reference registers, and
+       the constraints are handed over per mode and corner; the correlation times the
+       delivered netlist, SPEF and constraints. ``constraints/`` is unchanged.
+     - ``make views`` with its read-back of every reference register, ``make test-views`` and
+       ``make view-correlation`` on both release layouts (``runs/view-budgets-1.rst``,
+       ``runs/release-1.5.rst``, section 6): the final DEFs are release 1.4's, and +5.14 ps went
+       to +2.02 ps
+   * - N3
+     - A lemma that the mutated expression keeps its value is refuted in reachable states for
+       both mutants, and a control that merely differs in a reachable state cannot tell control
+       from mutant.
+     - medium
+     - The original and the mutant are related register by register, equal but where the
+       proved invariants allow them to differ, with outputs equal, by unbounded induction with
+       each reset free. Each harness must refuse a false relation and a control whose
+       difference reaches a port.
+     - ``make relational-proofs`` and ``make test-relational-proofs``
+       (``runs/mutant-proofs-3.rst``, ``runs/release-1.5.rst``, section 5)
+   * - N4
+     - A prefetch-slot probe in sign-off's bench would count mutants that no port shows, and
+       cannot bind on a netlist.
+     - medium
+     - The probe is bound into a build of its own, beside the backlog probe, and sign-off's
+       bench stays black-box.
+     - ``make bench-held-cut-probe`` and ``make test-bench-held-cut-probe``
+       (``runs/held-cut-probe-1.rst``): the slot holds the cut packet when the reset reaches the
+       buffer at 8, 12 and 16 clients but is still ``PENDING`` as ``pkt_rst_n`` falls, so the
+       target fails and is listed; sign-off's mutant figures are unchanged
+   * - N5
+     - The 57.5 mW figure includes the macros' Liberty power, to which sign-off adds 38 mW, and
+       is release 1.0's.
+     - medium
+     - The functional power at TT is split on the release layouts with sign-off's extraction and
+       workload activity, the macros' Liberty share apart as an estimate, and the integration
+       notes give release 1.4's figures.
+     - ``make power-breakdown`` and ``make test-power-breakdown`` (``runs/power-1.5.rst``,
+       ``runs/release-1.5.rst``, section 8)

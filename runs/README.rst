@@ -76,6 +76,10 @@ release-   7ea5bb2     8     late hold    +34.0 s   0         +9.0 s           0
 1.4                          after route
 release-   7ea5bb2     12    late hold    +41.3 s   0         +7.5 s           0         0      12,972    84,920
 1.4 (c12)                    after route
+release-   7ea5bb2     8     late hold    +34.0 s   0         +9.0 s           0         0      10,221    67,982
+1.5                          after route
+release-   7ea5bb2     12    late hold    +41.3 s   0         +7.5 s           0         0      12,972    84,920
+1.5 (c12)                    after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -187,7 +191,12 @@ The records are:
   correlation of both release 1.4 layouts on the delivered views, the +5.14 ps in ``shift`` at SS
   down to +2.02 ps and the remaining 0.9 ps on scan inputs traced to the clock mux's slew
 
-``signoff.csv`` holds the main figures of the eight-client configuration from route-21 and of
-the twelve-client configuration from c12-route-7, which release 1.4 reproduced. It is written by
+* release-1.5.rst: the release run of both configurations at 4c5ff02 on release 1.4's layouts,
+  with the phased backlog figure at 8, 12 and 16 clients, the held cut's probe, the mutants'
+  three attempts, the views' correlation on the delivered views, the power breakdown's summary,
+  the late stage's router check on the planted short and CI's time
+
+``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
+``--record`` on release 1.5's layouts, which are route-21's and c12-route-7's. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

@@ -79,17 +79,40 @@ Job                                        Expected  Verdict     Time (s)  Engin
 The egress relation is proved by k-induction at depth 8. Its false relation (``core_last`` of the
 two copies always equal) is refused at step 1, where the mutant loads ``core_last`` under the
 power-up reset while client 4 is enabled. The packet buffer's AIG, as the script wrote it for
-sby, was given by hand to ``yosys-abc -c 'read_aiger; fold; strash; scorr -v; pdr -v -l'``.
+sby, was first given by hand to ``yosys-abc -c 'read_aiger; fold; strash; scorr -v; pdr -v -l'``.
 Signal correspondence (induction over candidate equivalences) reduced all 343 outputs to constants
-and 11,249 latches to none in 254 s, so every claim, the pair relation and the outputs are proved
-without a bound. The same job run through the script (``abc scorr; pdr`` racing k-induction) was
-stopped unfinished at the deadline, so ``make relational-proofs`` has not yet passed it.
+and 11,249 latches to none in 254 s.
 
 .. code-block:: text
 
    relation_egress_staging_112:  summary: successful proof by k-induction.
    scorr (packet buffer):        NBeg = 149045. NEnd = 0. (Gain = 100.00 %).  RBeg = 11249. REnd = 0.
                                  Property proved.  Time =     0.01 sec
+
+The jobs were then run again through the project's targets on the release tree (741763e), at
+eight clients with ``make relational-proofs
+RELATIONAL_PROOFS="relation_packet_buffer_1169 relation_false_packet_buffer_1169"`` and the other
+six with ``scripts/relational_proofs.py --threads 3 --budget 1200 --clients 8``, and the two
+relations at twelve clients with ``--clients 12``, on three cores each:
+
+=========================================  =======  ========  ==========  ========  ==========================
+Job                                        Clients  Expected  Verdict     Time (s)  Engine
+=========================================  =======  ========  ==========  ========  ==========================
+``relation_egress_staging_112``            8        pass      PASS        29        k-induction
+``relation_false_egress_staging_112``      8        fail      FAIL        8         BMC
+``relation_control_egress_staging_112``    8        fail      FAIL        12        ABC ``bmc3``
+``ports_control_egress_staging_112``       8        fail      FAIL        196       BMC
+``relation_packet_buffer_1169``            8        pass      PASS        383       ABC ``scorr; pdr``
+``relation_control_packet_buffer_1169``    8        fail      FAIL        59        BMC
+``ports_control_packet_buffer_1169``       8        fail      FAIL        382       BMC, ``buffer_prefetch.sv`` 245, step 15
+``relation_false_packet_buffer_1169``      8        fail      TIMEOUT     1,232     none, NOT REFUSED
+``relation_egress_staging_112``            12       pass      PASS        85        k-induction
+``relation_packet_buffer_1169``            12       pass      PASS        793       ABC ``scorr; pdr``
+=========================================  =======  ========  ==========  ========  ==========================
+
+Both relations are proved without a bound through the targets at eight and twelve clients, and every
+control was refused. The buffer's false relation was searched by SMT, ``bmc3`` and ``bmc3``
+after signal correspondence, and none reached a trace within 1,200 s.
 
 4. Controls
 ===========
@@ -107,13 +130,14 @@ step that fails.
 5. Open
 =======
 
-The false relation of the packet buffer (pair flags always equal) was not refused within 900 s,
-so that harness has not yet been seen to refuse a relation that does not hold. Its trace needs a
-negative ``desc_ahead`` on client 2 while the candidate path is checked from step 0. The packet
-buffer's proof stands on one run by hand of the script's AIG and has to be repeated through
-``make relational-proofs``. Both copies power up at 0, and an arbitrary equal power-up state was
-tried only once with k-induction, whose base case had not passed step 1 after 900 s.
-``make test-relational-proofs`` was not run. No job was run at twelve clients.
+The false relation of the packet buffer (pair flags always equal) was not refused within
+1,200 s, so that harness has been seen to refuse its two controls but not a relation that fails
+only deep in cut-through: its trace needs a negative ``desc_ahead`` on client 2. The proofs stand
+for copies that power up at 0; an arbitrary equal power-up state was tried only once with
+k-induction, whose base case had not passed step 1 after 900 s. The controls were not run at
+twelve clients. The egress reset order that reaches the stale copy was not checked against the
+top's reset groups. Sign-off's mutant check still counts both mutants as survivors, since it
+takes no proof.
 
 The three attempts are listed below.
 
@@ -128,9 +152,11 @@ The three attempts are listed below.
    * - ``packet_buffer.sv`` 1169
      - Sequential equivalence from all resets at once: no answer at 1,748 s.
      - Invariant proved, comparison under it TIMEOUT at 1,800 s.
-     - Relation proved by ``scorr`` in 254 s by hand, controls refused, false relation TIMEOUT.
-       Not yet listed as proved.
+     - Relation proved by ``scorr`` and PDR through ``make relational-proofs`` in 383 s at
+       eight clients and 793 s at twelve; both controls refused; the false relation not refused
+       in 1,200 s.
    * - ``egress_staging.sv`` 112
      - Sequential equivalence from all resets at once: no answer at 1,160 s.
      - Invariant proved, comparison not run, control TIMEOUT at 400 s.
-     - Relation proved by k-induction in 28 s, false relation and both controls refused.
+     - Relation proved by k-induction in 29 s at eight clients and 85 s at twelve, false
+       relation and both controls refused.

@@ -56,6 +56,11 @@ Both passed:
    power breakdown: PASS, 57.823 mW in func at TT, class parts 57.822 mW (0.002% apart), 99.22% of pins from the activity, layout build/flow/final/bijapur_gfp.def
    power breakdown: PASS, 63.771 mW in func at TT, class parts 63.772 mW (0.001% apart), 99.41% of pins from the activity, layout build/c12/flow/final/bijapur_gfp.def
 
+The release run of release 1.5 (``runs/release-1.5.rst``) was followed by the same target at
+commit 741763e on its own sign-off outputs, with ``BREAKDOWN_DEF``, ``BREAKDOWN_SPEF``,
+``BREAKDOWN_ACTIVITY`` and ``BREAKDOWN_REFERENCE`` set to the release build's files. Both passed
+with the same totals, 57.823 and 63.771 mW, and the same class parts.
+
 The pins that take no activity from the workload (2,134 and 2,072) are the scan enable tree and
 the other pins that the constraints hold constant, which the timer sets to no toggles, and the 12
 clock port pins, which take their activity from the clock. The workload gives both sets the same

@@ -13,12 +13,35 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of release 1.4, eight clients](runs/release-1.4.png)
+![Routed layout of releases 1.4 and 1.5, eight clients](runs/release-1.4.png)
 
-The picture is the routed eight-client layout of release 1.4 (run route-21, which the release run
-reproduced), without its wiring and fill, drawn by `flow/picture.tcl`. The buffer banks stand
+The picture is the routed eight-client layout of releases 1.4 and 1.5 (run route-21, which both
+release runs reproduced), without its wiring and fill, drawn by `flow/picture.tcl`. The buffer banks stand
 along the south edge, the ingress FIFO on the west, the staging memories on the east above the
 keep-out (dark red) that holds the line-timing PLL. The green bars are the M9 supply straps.
+
+**Release 1.5: signed off, both configurations.** Release 1.5 is commit 4c5ff02, for the
+eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
+checkout of it, with an empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
+built each configuration to the GDS, the sign-off command gave SIGNOFF PASS under the release
+bars in both modes at SS, TT and FF, every own script passed, the 60 targets of each
+configuration were met, and the hand-off views were built and read back with the SPEF view equal
+to sign-off's extraction (`runs/release-1.5.rst`). Both final DEFs are release 1.4's byte for
+byte, so every layout figure is release 1.4's. The hand-off constraints now come per mode and
+corner and count the port budgets from the registers that sign-off's timer picks, and the view
+correlation times the delivered views: the scan inputs that read 4 ps above sign-off in `shift`
+at SS read 0.9 ps above it (`runs/view-budgets-1.rst`). The functional power is split by domain,
+unit and class (`runs/power-1.5.rst`); its script and that of the mutants' proofs below ran by
+hand on the release's layouts and RTL and landed after the release commit. The two surviving control mutants, `packet_buffer.sv` line 1169 and
+`egress_staging.sv` line 112, are proved equivalent at eight and twelve clients by a relation
+between the original and the mutant, with port-visible controls refused
+(`runs/mutant-proofs-3.rst`); the buffer's harness has yet to refuse a false relation within its
+budget. Sixteen clients are not shown: the
+`backlog` run fails there on its window, and the phased figure of the `backlog_phases` run, the
+third method, fails the faultless design at every count and cannot see the planted stall
+(`runs/backlog-phases-1.rst`). The held-cut probe finds the cut packet in its slot when the reset
+reaches the buffer, but not yet as `pkt_rst_n` falls (`runs/held-cut-probe-1.rst`). The open
+items are in `runs/release-1.5.rst`, section 10.
 
 **Release 1.4: signed off, both configurations.** Release 1.4 is commit 4d24655, for the
 eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
@@ -35,9 +58,7 @@ cell area; the twelve-client layout is release 1.3's. The testbench gives the ba
 apart from the start-up loss at 8, 12 and 16 clients (`runs/bench-16.rst`), `stage_odd` passes at
 sixteen clients, and `reset_pkt` now kills the twelve-client mutant at `packet_buffer.sv` line
 1311 (`runs/mutant-1311.rst`). CI runs the two configurations side by side in about 22 minutes.
-Open are the sixteen-client `backlog` run, too short to judge, and beside it the phased
-figure, which fails the faultless design and cannot judge the planted stall at any count, so
-sixteen clients are not shown (`runs/backlog-phases-1.rst`), two unproved control mutants after
+Open are the sixteen-client `backlog` run, too short to judge, two unproved control mutants after
 a second attempt (`runs/mutant-proofs-2.rst`), the views' own reference registers, and the items
 of `runs/release-1.4.rst`, section 10.
 
@@ -125,55 +146,58 @@ that sets the top's default client count (45108d8), which leaves the eight-clien
 byte as it was, and the RTL was frozen again with the twelve-client outline at 79179cb. Release
 1.2 changes the RTL once: the reset synchronizer's test bypass is one kept cell (7ea5bb2, with
 c12-route-2's crossings report as its reason), which changes both configurations' netlists.
-Releases 1.3 and 1.4 change no RTL. A further RTL change needs a reason from a report, a review or a failing test, named in its commit.
+Releases 1.3 to 1.5 change no RTL. A further RTL change needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification, and the project's own targets, with the figures
-of the last two releases, one column for each configuration. Release 1.3's come from its release
-run on c03c15c (`runs/release-1.3.rst`) and release 1.4's from its release run on 4d24655
-(`runs/release-1.4.rst`), unless the row names another run. The figures of releases 1.0, 1.1 and
-1.2 are in `runs/release-1.0.rst`, `runs/release-1.1.rst` and `runs/release-1.2.rst`. Runs are recorded in `runs/`.
+of the last two releases, one column for each configuration. Release 1.4's come from its release
+run on 4d24655 (`runs/release-1.4.rst`) and release 1.5's from its release run on 4c5ff02
+(`runs/release-1.5.rst`), unless the row names another run. The cell count of release 1.4 was
+counted from that release run's final DEFs after the release, by the rule that the targets now
+apply. The figures of releases 1.0 to 1.3 are in `runs/release-1.0.rst` to `runs/release-1.3.rst`.
+Runs are recorded in `runs/`.
 
-| Target | Limit | Release 1.3, 8 clients | Release 1.3, 12 clients | Release 1.4, 8 clients | Release 1.4, 12 clients |
+| Target | Limit | Release 1.4, 8 clients | Release 1.4, 12 clients | Release 1.5, 8 clients | Release 1.5, 12 clients |
 |---|---|---|---|---|---|
 | Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.76 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
 | Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window | 94.14% against 93.63%, corrected window | 94.42% against 93.74%, corrected window; rate over the later part 94.70% against 93.74% | 94.14% against 93.63%, corrected window; rate over the later part 94.70% against 93.76% |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window; rate over the later part 94.70% against 93.74% | 94.14% against 93.63%, corrected window; rate over the later part 94.70% against 93.76% | 94.42% against 93.74%, corrected window; rate over the later part 94.70% against 93.74%; phased figure fails the faultless design, sixteen clients not shown | 94.14% against 93.63%, corrected window; rate over the later part 94.70% against 93.76%; phased figure fails the faultless design |
 | Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
 | Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | not measured | not measured | not measured |
-| Setup, both modes, SS, TT and FF | met | worst +26.9 ps (func) | worst +41.3 ps (func) | worst +34.0 ps (func) | worst +41.3 ps (func) |
-| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +7.2 ps (shift at FF); +28.7 / +16.8 / +8.9 ps in func, +13.3 / +16.5 / +7.2 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift | worst +9.0 ps (FF); +28.8 / +16.8 / +9.0 ps in func, +14.1 / +16.8 / +9.0 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift |
-| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 0.49% (644 cells, 50.4 um2, 5 of them late) | 0.84% (1,381 cells, 109.4 um2, none late) | 0.69% (912 cells, 70.4 um2, none late) | 0.84% (1,381 cells, 109.4 um2, none late) |
+| Setup, both modes, SS, TT and FF | met | worst +34.0 ps (func) | worst +41.3 ps (func) | worst +34.0 ps (func) | worst +41.3 ps (func) |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +9.0 ps (FF); +28.8 / +16.8 / +9.0 ps in func, +14.1 / +16.8 / +9.0 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift | worst +9.0 ps (FF); +28.8 / +16.8 / +9.0 ps in func, +14.1 / +16.8 / +9.0 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 0.69% (912 cells, 70.4 um2, none late) | 0.84% (1,381 cells, 109.4 um2, none late) | 0.69% (912 cells, 70.4 um2, none late) | 0.84% (1,381 cells, 109.4 um2, none late) |
 | Hold triage of the final layout by class | passes | passed | passed | passed | passed |
 | Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 0 | 0 | 0 | 0 |
-| Clock skew per domain, every corner | 80 ps | 65.8 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) | 66.0 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 296.6 ps (core_clk) | 287.3 ps (core_clk) | 297.0 ps (core_clk) | 287.3 ps (core_clk) |
-| Insertion spread of the four trees in shift at SS / FF | 20 ps | 6.8 / 7.4 ps | 2.6 / 6.7 ps | 7.1 / 8.1 ps | 2.6 / 6.7 ps |
-| SLVT share of cells | at most 25% | 4.48% | 4.81% | 5.04% | 4.81% |
-| Utilization, specification's measure (sign-off's) | 54% | 54.02% (53.13%) | 53.83% (53.55%) | 54.02% (53.17%) | 53.83% (53.55%) |
+| Clock skew per domain, every corner | 80 ps | 66.0 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) | 66.0 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 297.0 ps (core_clk) | 287.3 ps (core_clk) | 297.0 ps (core_clk) | 287.3 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 7.1 / 8.1 ps | 2.6 / 6.7 ps | 7.1 / 8.1 ps | 2.6 / 6.7 ps |
+| SLVT share of cells | at most 25% | 5.04% | 4.81% | 5.04% | 4.81% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.02% (53.17%) | 53.83% (53.55%) | 54.02% (53.17%) | 53.83% (53.55%) |
 | Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
 | Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 |
 | Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS |
-| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +39.6 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +39.9 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +39.9 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +39.9 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit |
 | Port delays of the flow after the trees, from reference pins | pass | pass, 4 files | pass, 4 files | pass, 4 files | pass, 4 files |
-| Power, func at TT (sign-off, sustained workload) | reported | 95.95 mW | 101.91 mW | 95.94 mW | 101.91 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.43 mW | 9.63 mW | 8.44 mW | 9.63 mW |
-| Line and branch coverage | 90% | 99.04% lines, 98.01% branches | 99.55% lines, 98.77% branches | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 97% / 85% | 97% / 85% | 100% / 85% |
+| Power, func at TT (sign-off, sustained workload) | reported | 95.94 mW | 101.91 mW | 95.94 mW | 101.91 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 8.44 mW | 9.63 mW | 8.44 mW | 9.63 mW |
+| Line and branch coverage | 90% | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 100% / 85% | 97% / 85% | 100% / 85% |
 | Scan shift through every chain | pass | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops |
 | Chains rule on the final layout | pass | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
 | Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
-| Cells as placed | about 50,000 | 67,681 with taps and macros | 84,920 with taps and macros | 67,681 with taps and macros | 84,920 with taps and macros |
+| Cells of the final layout, taps and macros, without fill | about 50,000 | 67,982 (release 1.4's README gave release 1.3's 67,681) | 84,920 | 67,982 | 84,920 |
 
 No figure of any release misses its target. The backlog share of releases 1.0 and 1.1 was
 measured over a window that still counted the work done before requests began; on the same RTL
 the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup was not
-measured on the flows of releases 1.2 to 1.4 but for c12-place-1. Release 1.3 changes no RTL
-or testbench, so its bench, coverage, mutant and scan figures are release 1.2's. Release 1.4
+measured on the flows of releases 1.2 to 1.5 but for c12-place-1. Release 1.4
 changes the testbench (`runs/bench-16.rst`, `runs/mutant-1311.rst`) and keeps every run's
-checks and bounds; its backlog row adds the rate over the window's later part. The figures that later runs
+checks and bounds; its backlog row adds the rate over the window's later part. Release 1.5 adds
+the `backlog_phases` run, which sign-off's bench does not run, and its backlog row adds that
+run's phased figure, which fails (`runs/backlog-phases-1.rst`). The figures that later runs
 are held to are in `runs/signoff.csv`. The utilization row gives the floorplan's figure in the
 specification's measure and the layout's in sign-off's. The shift power of release 1.0 was
 measured on its layout by the later script.
@@ -225,12 +249,12 @@ and on cores of its own. The streams and their defaults are given in the table b
 The eight-client stream runs sign-off's lock, design, bench, coverage and mutants checks, the
 directed testbench runs and the client-range runs with their bad-input tests, the held
 descriptor cut's test on sign-off's mutant of `packet_buffer.sv` line 1311, the backlog
-diagnostic's and the backlog rate's bad-input tests, the flow through global placement with its checks (unconstrained
+diagnostic's, the held-cut probe's and the backlog rate's bad-input tests, the flow through global placement with its checks (unconstrained
 endpoints, unmatched constraints, illegal macros, unconnected supplies), the equivalence check of
 the placed netlist against the RTL, sign-off's early run on the placed DEF, the floorplan and scan
 check with its bad-input test, and the bad-input tests of the port delay check, of the chains rule
 on a final layout, of the flow's layer file, of the port budgets' reference sessions, of the
-targets, of the hold triage and of the hold correlation. The twelve-client stream runs sign-off's bench, coverage and mutants checks,
+targets, of the hold triage, of the hold correlation and of the late stage's router check. The twelve-client stream runs sign-off's bench, coverage and mutants checks,
 placement, the flow check, equivalence, sign-off's early run and the floorplan check for its own
 configuration. Each configuration builds in its own folder (`build/flow`, `build/c12/flow`) and
 sign-off writes each run to a folder of its own, so the streams share no output.
@@ -246,9 +270,10 @@ A stream runs its steps in turn and stops at its first failure, while the other 
 end. CI fails when either stream fails. Each stream keeps its log in `build/ci/LEVEL.log` and
 prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
 logs whole, the step lines of both streams, the overall time and the count of steps passed,
-failed and skipped. Alone on the machine (15 cores), `.ci/run` on a clean clone of 4d24655 with
-an empty home folder passed its 29 steps in 1,313 s: the eight-client stream took 1,310 s and the
-twelve-client stream 1,311 s (`runs/release-1.4.rst`, section 8).
+failed and skipped. Alone on the machine (15 cores), `.ci/run` on a clean clone of 4c5ff02 with
+an empty home folder passed its RESULT_CI_README (`runs/release-1.5.rst`, section 9). The phased
+backlog figure, the held-cut probe itself, the relational proofs, the power breakdown and the view
+correlation run by hand outside CI; the first two fail and are listed.
 
 `make test-ci` checks CI itself on two short streams of cheap steps at three threads each. They
 must pass, and with a failing twelve-client step planted in the second stream (the floorplan check
@@ -296,6 +321,8 @@ Other targets:
 | `make power-breakdown`, `make test-power-breakdown` | after a sign-off run, the functional power at TT on the final layout with sign-off's extraction and the workload's activity, split by clock domain, unit and class, with the clock gates' coverage and the largest cells (`runs/power-1.5.rst`), and its failure on bad sessions and a missing activity file |
 | `make correlation`, `make test-correlation` | the hold slack lost from the flow's two early repair views to sign-off's own slack by every endpoint that either view leaves within 20 ps of its class's margin, and from the late stage's final view by every pin within 20 ps of the late margin, at SS, TT and FF in both modes, with the margin that each loss asks for (specification, section 10.2), after a sign-off run of the layout, and its failure on bad figures |
 | `make hold-area` | after a sign-off run and the triage, the hold cells of the final layout by class, stage and sign-off slack, with the cells that a repair on the routed layout at the late margin could take back (`runs/hold-area-1.2.rst`) |
+| `make relational-proofs`, `make test-relational-proofs` | the third proof attempt for the two control mutants, the original and the mutant related register by register and proved by unbounded induction with each reset free, with false relations and port-visible controls that must be refused (`runs/mutant-proofs-3.rst`), and its failure on a proof cut short |
+| `make test-late-router` | the late stage's count of router violations on the planted short's check report, and its stop on a report line that it cannot read |
 | `make mutant-proofs` | the proofs of surviving mutants held to be equivalent, with their controls, at the level's client count (`PROOFS` names entries), which take about an hour and run by hand outside CI |
 | `make test-bench-directed`, `make test-bench-clients` | the bad-input tests of those runs, on a planted RTL fault in a copy |
 | `make test-bench-held-cut` | the `reset_pkt` run at 12 clients on a copy of the RTL whose client 10 never drops a cut descriptor held in its prefetch slot, which must fail and name the stalled client |
