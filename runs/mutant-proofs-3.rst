@@ -112,7 +112,9 @@ Job                                        Clients  Expected  Verdict     Time (
 
 Both relations are proved without a bound through the targets at eight and twelve clients, and every
 control was refused. The buffer's false relation was searched by SMT, ``bmc3`` and ``bmc3``
-after signal correspondence, and none reached a trace within 1,200 s.
+after signal correspondence, and none reached a trace within 1,200 s. ``make
+test-relational-proofs`` cuts the buffer's proof at 20 s and passed: the job printed ``TIMEOUT
+(expected PASS) ... NOT PROVED`` and the script failed.
 
 4. Controls
 ===========

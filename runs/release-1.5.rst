@@ -154,7 +154,8 @@ the budget, so that harness is shown to refuse its controls but not yet a relati
 only deep in cut-through. Sign-off's mutant check counts both mutants as survivors, since it
 takes no proof; its figures are release 1.4's. The three attempts were a sequential equivalence
 from all resets at once (no answer), an invariant of the original assumed in the
-comparison (comparisons timed out, release 1.4), and the relation (proved). The relational proofs
+comparison (comparisons timed out, release 1.4), and the relation (proved). ``make
+test-relational-proofs`` saw a proof cut at 20 s reported as NOT PROVED and failing. The relational proofs
 landed after the release commit (741763e), and their jobs ran on the release tree's RTL, which is
 unchanged.
 
