@@ -43,8 +43,10 @@ Both exited 0, the eight-client run after 70 minutes and the twelve-client run a
 Every view was read back, the constraints of each mode at SS, TT and FF with their reference
 registers among them (section 6). The final DEFs and the eight-client netlist have the same
 SHA-256 as release 1.4's (``14bb5643...`` and ``63ec09a9...``). Sign-off was then run once more
-on each layout with ``--record`` (``signoff run signoff/NAME.toml -j 4 --record``), which wrote
-both configurations' rows of ``runs/signoff.csv``.
+on each layout with ``--record`` (``signoff run signoff/NAME.toml -j 4 --record``), both side by
+side: SIGNOFF PASS, 29 passed (the record check does not apply to a run that writes it). Both
+runs rewrote their configuration's rows of ``runs/signoff.csv`` with the values already there,
+so the file is unchanged.
 
 2. Figures of both configurations
 =================================
@@ -241,7 +243,13 @@ clock tree (6.7 and 7.9 mW).
 9. Continuous integration
 =========================
 
-RESULT_CI
+``.ci/run`` on a clean clone of 741763e, the release commit with the later scripts, with an empty
+home folder, passed its 31 steps with exit 0 in 1,310 s (21.8 minutes): the eight-client stream
+took 1,310 s and the twelve-client one 1,210 s. The longest steps were the bench (515 s and
+623 s), the early sign-off run and placement. The two steps added, ``test-bench-held-cut-probe``
+and ``test-late-router``, took seconds. The machine was not quite idle: the twelve-client
+sign-off run with ``--record`` was finishing its last checks on four threads during the first
+half of CI, so 1,310 s is an upper bound of CI alone; release 1.4's CI alone took 1,313 s.
 
 10. Open
 ========

@@ -40,8 +40,8 @@ budget. Sixteen clients are not shown: the
 `backlog` run fails there on its window, and the phased figure of the `backlog_phases` run, the
 third method, fails the faultless design at every count and cannot see the planted stall
 (`runs/backlog-phases-1.rst`). The held-cut probe finds the cut packet in its slot when the reset
-reaches the buffer, but not yet as `pkt_rst_n` falls (`runs/held-cut-probe-1.rst`). The open
-items are in `runs/release-1.5.rst`, section 10.
+reaches the buffer, but not yet as `pkt_rst_n` falls (`runs/held-cut-probe-1.rst`). CI passed its
+31 steps in 22 minutes. The open items are in `runs/release-1.5.rst`, section 10.
 
 **Release 1.4: signed off, both configurations.** Release 1.4 is commit 4d24655, for the
 eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
@@ -270,8 +270,9 @@ A stream runs its steps in turn and stops at its first failure, while the other 
 end. CI fails when either stream fails. Each stream keeps its log in `build/ci/LEVEL.log` and
 prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
 logs whole, the step lines of both streams, the overall time and the count of steps passed,
-failed and skipped. Alone on the machine (15 cores), `.ci/run` on a clean clone of 4c5ff02 with
-an empty home folder passed its RESULT_CI_README (`runs/release-1.5.rst`, section 9). The phased
+failed and skipped. On the 15-core machine, with a sign-off run finishing beside it, `.ci/run` on a clean clone of
+741763e with an empty home folder passed its 31 steps in 1,310 s, both streams included
+(`runs/release-1.5.rst`, section 9). The phased
 backlog figure, the held-cut probe itself, the relational proofs, the power breakdown and the view
 correlation run by hand outside CI; the first two fail and are listed.
 
