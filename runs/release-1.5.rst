@@ -110,14 +110,14 @@ figures are release 1.4's.
 ``make bench-held-cut-probe`` binds ``tb/held_cut_probe.sv`` into a build of its own and reads
 the prefetch slot of the held cut's client twice (``runs/held-cut-probe-1.rst``):
 
-========  ======  =========  ============  ===============  ============  =========
-Clients   Client  Cut (ns)   As pkt_rst_n  HELD after the   At the abort  Dropped
-                             falls         cut (ns)         in the buffer after (ns)
-========  ======  =========  ============  ===============  ============  =========
-8         6       14968.964  PENDING       +0.286           HELD          +4.786
-12        10      18458.929  PENDING       +0.321           HELD          +4.821
-16        10      21562.231  PENDING       +0.019           HELD          +5.519
-========  ======  =========  ============  ===============  ============  =========
+========  ======  =========  ============  ===============  =============  ===========
+Clients   Client  Cut (ns)   As pkt_rst_n  HELD after the   At the abort   Dropped
+                             falls         cut (ns)         in the buffer  after (ns)
+========  ======  =========  ============  ===============  =============  ===========
+8         6       14968.964  PENDING       +0.286           HELD           +4.786
+12        10      18458.929  PENDING       +0.321           HELD           +4.821
+16        10      21562.231  PENDING       +0.019           HELD           +5.519
+========  ======  =========  ============  ===============  =============  ===========
 
 The packet that ``reset_pkt`` cuts sits in the intended slot when the reset reaches the buffer,
 so the line that the 1311 mutant changes is reached at every count. As ``pkt_rst_n`` falls at
