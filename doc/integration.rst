@@ -245,7 +245,8 @@ Reset            Effect alone
 ``odu_rst_n``    The staging pointers and the egress port are reset, and each live client loses
                  the words in its staging. Packets in the buffer are kept, and the stream resumes
                  after release from the encapsulator's position, so the receiver resynchronizes on
-                 the next core header.
+                 the next core header. The first frame after the resume can be lost as well,
+                 because the receiver's descrambler lacks the lost words.
 ``presetn``      The APB bridge is reset and an access in progress is abandoned. Configuration and
                  traffic are not disturbed.
 ===============  ================================================================================

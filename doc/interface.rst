@@ -74,8 +74,8 @@ the others clear.
 Length check. Let D = ceil(L/16).
 
 * ``ing_tlast`` on data beat D with the expected ``ing_tkeep``: the packet is correct.
-* ``ing_tlast`` on data beat D with another ``ing_tkeep``: the packet is stored as received and
-  marked in error.
+* ``ing_tlast`` on data beat D with another ``ing_tkeep``: the packet is stored as received, with
+  the bus bytes in lanes whose ``ing_tkeep`` bit is clear, and marked in error.
 * ``ing_tlast`` early, on the descriptor (D > 0) or on data beat k < D: ``ing_tready`` falls for
   the cycles in which the port writes D - k zero pad words, and the packet is marked in error.
 * No ``ing_tlast`` on data beat D: beat D is stored as the packet's last, the packet is marked in
@@ -91,9 +91,10 @@ counted the same way. A packet with ``ing_tdest`` of N or more is dropped and co
 ``BAD_DEST_CNT``.
 
 Flow control. ``ing_xoff[c]`` is high while client c's free buffer space is below its
-``XOFF_WORDS`` threshold, while client c is not live (section 3.4), and for every c of N or more. The switch
-must start no new packet for client c later than ``XOFF_REACTION`` = 15 ``pkt_clk`` cycles after
-``ing_xoff[c]`` rises. A packet already started is completed.
+``XOFF_WORDS`` threshold, while client c is not live (section 3.4), and for every c of N or more. Counting
+the first rising edge of ``pkt_clk`` at which ``ing_xoff[c]`` is high as edge 1, the switch presents
+no new descriptor for client c after edge ``XOFF_REACTION`` = 15. A descriptor first presented by
+then may wait for ``ing_tready``, and a packet already started is completed.
 
 ``ing_tready`` is low only while the ingress logic is in reset (``pkt_rst_n`` or ``core_rst_n``
 asserted, and until release has been synchronized), while the ingress FIFO is full, and while pad
@@ -121,7 +122,9 @@ that answers no request. A request may come in every cycle, for any client in an
 ``egr_data_valid`` is low from the assertion of ``odu_rst_n`` or ``core_rst_n``, asynchronously,
 until the release has been synchronized, and ``egr_data`` is zero from the first rising edge of
 ``odu_clk`` after the assertion. Requests made during the reset, or in the four cycles before its
-assertion, are answered with ``egr_data_valid`` low.
+assertion, are answered with ``egr_data_valid`` low. Requests answered low from the assertion
+until the release has been synchronized, which takes at most 13 ``odu_clk`` cycles after an
+``odu_rst_n`` release and 10 after a ``core_rst_n`` release, are not counted in ``UNDERRUN_CNT``.
 
 2.3 APB (pclk, north)
 ---------------------
@@ -131,10 +134,11 @@ The port is an APB3 completer with ``apb_psel``, ``apb_penable``, ``apb_pwrite``
 forwarded to the register file on ``core_clk`` and completes when the answer returns, with
 ``apb_pready`` low until then. The number of wait cycles depends on the clock ratio and is not
 fixed. ``apb_pslverr`` is high in the completing cycle for an access that fails: an
-address with no register, a rejected region write (section 3.3), or any access while the core
-domain is in reset, which completes at once. ``apb_prdata`` is zero in every cycle but the
-completing cycle of a read. While ``presetn`` is asserted ``apb_pready`` is low and no access is
-taken. Byte strobes do not exist in APB3: every write is a full 32-bit write.
+address with no register, a rejected region write (section 3.3), or any access that starts while
+the core domain is in reset or in the first four ``pclk`` cycles after ``core_rst_n`` is released,
+which completes at once. ``apb_prdata`` is zero in every cycle but the
+completing cycle of a read. ``apb_pready`` is low from the first rising edge of ``pclk`` after
+``presetn`` is asserted until the release, and no access is taken while ``presetn`` is asserted. Byte strobes do not exist in APB3: every write is a full 32-bit write.
 
 2.4 Scan and test
 -----------------
@@ -184,7 +188,7 @@ Address    Name              Type  Content
 =========  ================  ====  ====================================================
 ``0x000``  ``INFO``          RO    ``[7:0]`` N, ``[31:16]`` 0x4746
 ``0x004``  ``BAD_DEST_CNT``  RC    packets with ``ing_tdest`` of N or more
-``0x008``  ``UNDERRUN_CNT``  RC    egress requests answered with ``egr_data_valid`` low
+``0x008``  ``UNDERRUN_CNT``  RC    underruns (section 2.2)
 ``+0x00``  ``CTRL``          RW    ``[0]`` ENABLE
 ``+0x04``  ``BUF_REGION``    RW    ``[9:0]`` BASE, ``[26:16]`` SIZE, words of 16 bytes
 ``+0x08``  ``STG_REGION``    RW    ``[5:0]`` BASE, ``[22:16]`` SIZE, staging words
@@ -238,9 +242,10 @@ accepted, and the target is then the whole region, so no staging word is written
 read, but the client may underrun at that rate.
 
 When ``RATE`` is written while the client is live, the current rate moves from its present value
-to the new one by ``RAMP`` every 256 ``core_clk`` cycles, and lands exactly on the new value. With
-``RAMP`` zero it changes at once. A write while the client is not live sets the current rate at
-once.
+to the new one by ``RAMP`` every 256 ``core_clk`` cycles, and lands exactly on the new value. Each
+client is stepped at a fixed phase of that interval, so the first step comes within one interval of
+the write. With ``RAMP`` zero it changes at once. While a client is not live, its current rate is
+``RATE``.
 
 3.6 Colliding accesses
 ----------------------
@@ -308,7 +313,8 @@ egress port are reset. Staging words not yet read are lost, so each live client'
 words that were in staging. Packets in the buffer are kept. No new word is picked until the
 reset has ended on both sides. After release, streams resume from the encapsulator's position, so
 the frame that was in progress arrives incomplete and the receiver resynchronizes on the next core
-header.
+header. The receiver's descrambler lacks the lost words, so the first 43 bits of payload area after
+the resume descramble wrongly, and the first frame after the resume can be lost as well.
 
 ``presetn`` alone: the APB bridge is reset, and an access in progress is abandoned. An access that
 had reached the register file completes there. Configuration and traffic are not disturbed.

@@ -641,8 +641,9 @@ SIZE words must hold three parts:
   resumes
 
 W is the switch's reaction time of the interface specification, section 2.1, plus the block's own
-XOFF latency, counted in ``pkt_clk`` cycles at one beat per cycle. The own latency is the time from
-a descriptor at the pins to the change of ``ing_xoff`` that it causes. Its stages are listed below.
+XOFF latency, counted in ``pkt_clk`` cycles at one beat per cycle. The own latency counts ``pkt_clk``
+edges from the one at which a descriptor is taken to the first one at which the change of
+``ing_xoff`` that it causes is high, which is edge 1 of the reaction time. Its stages are listed below.
 
 ==============================================================  ============
 Stage                                                           Cycles
@@ -662,7 +663,10 @@ needs
    SIZE >= 1 + ceil(Lmax/16) + 29 + 16 = 46 + ceil(Lmax/16),
 
 and the largest packet carried at the full ingress rate without a drop is 16 x (SIZE - 46) bytes.
-A packet of up to 16 x (SIZE - 1) bytes is admitted into an empty region. ``XOFF_WORDS`` is set to
+A packet of up to 16 x (SIZE - 1) bytes is admitted into an empty region. The sizing holds for
+packets whose ``ing_tlast`` comes on data beat D. A packet with an early ``ing_tlast`` reserves its
+whole length but frees the switch after fewer beats, so a following packet can be dropped until the
+region has drained. ``XOFF_WORDS`` is set to
 the words that must still be free when ``ing_xoff`` rises:
 
    XOFF_WORDS = 1 + ceil(Lmax/16) + 29.
@@ -770,14 +774,14 @@ Gb/s at 8 clients in the bench run of route-11.
 
 The limits on packet length are listed below.
 
-==========================================================  ==================================
+==========================================================  ======================================
 Limit                                                       Value
-==========================================================  ==================================
+==========================================================  ======================================
 Accepted at the port                                        interface specification, section 2.1
 Admitted into an empty region of SIZE words                 16 x (SIZE - 1) bytes
-Carried at the full ingress rate without a drop             16 x (SIZE - 46) bytes
+Carried at the full ingress rate without a drop             16 x (SIZE - 46) bytes (section 6.3)
 Fed at the egress rate or faster                            178 bytes up with pFCS, 211 without
-==========================================================  ==================================
+==========================================================  ======================================
 
 7.4 Frame share while backlogged
 --------------------------------
