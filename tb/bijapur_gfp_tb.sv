@@ -28,6 +28,7 @@ module bijapur_gfp_tb;
   localparam real         PKT_RESET_NS    = 18.0;
   localparam real         ODU_RESET_NS    = 20.0;
   localparam real         RESET_HOLD_NS   = 200.0;
+  localparam real         POWER_UP_NS     = 300.0;
 
   localparam int SYNC    = 0;
   localparam int HUNT    = 1;
@@ -44,6 +45,7 @@ module bijapur_gfp_tb;
   localparam int REQ_BURSTS       = 3;
   localparam int REQ_SINGLE       = 4;
   localparam int REQ_LIST         = 5;
+  localparam int REQ_PACED        = 6;
 
   // an idle frame as it lies in four lanes, first byte lowest
   localparam logic [31:0] IDLE_LANES = {HEADER_MASK[7:0], HEADER_MASK[15:8], HEADER_MASK[23:16], HEADER_MASK[31:24]};
@@ -994,6 +996,7 @@ module bijapur_gfp_tb;
   int          driver_gap_percent = 0;
   int          driver_pace = 0;
   int          driver_idle = 0;
+  int          driver_quota = -1;
   int          drive_packet = -1;
   int          drive_beat;
   int          next_packet [CLIENTS];
@@ -1042,6 +1045,8 @@ module bijapur_gfp_tb;
   function automatic int pick_packet();
     int best;
     best = -1;
+    if (driver_quota == 0)
+      return -1;
     for (int c = 0; c < CLIENTS; c++) begin
       int p;
       if (next_packet[c] >= client_packets[c].size())
@@ -1122,6 +1127,7 @@ module bijapur_gfp_tb;
           // Admission may reserve the whole packet at its descriptor, so the
           // bound on words held counts every word of the packet at once.
           if (drive_beat == 0) begin
+            release_offer     = 0;
             pkt_sent_ns[p]    = $realtime;
             pkt_free_bound[p] = cfg_buf_size[c] - int'(words_sent[c] - words_delivered[c]);
             pkt_xoff_cycles[p] = xoff_cycles[c];
@@ -1177,6 +1183,8 @@ module bijapur_gfp_tb;
           drive_beat = 0;
           next_packet[pkt_client[drive_packet]]++;
           pkt_epoch[drive_packet] = reset_epoch;
+          if (driver_quota > 0)
+            driver_quota--;
         end
       end
       extra_on_port = extra_active;
@@ -1215,6 +1223,11 @@ module bijapur_gfp_tb;
   int           xoff_high_run [CLIENTS];
   int           xoff_start_worst = 0;
 
+  // A descriptor offered in the first cycle after an ingress reset meets
+  // ing_xoff still high from the reset itself, not from a rise that the
+  // reaction rule covers, so its start is not timed.
+  bit           release_offer = 0;
+
   always @(pkt_sample) begin
     if (checks_on) begin
       for (int c = 0; c < CLIENTS; c++)
@@ -1223,7 +1236,7 @@ module bijapur_gfp_tb;
         fail("bench left ing_tvalid low inside a packet");
       if (switch_stalled && {ing_tvalid, ing_tlast, ing_tdest, ing_tkeep, ing_tdata} !== switch_beat)
         fail("bench changed a beat that ing_tready had not taken");
-      if (ing_tvalid === 1'b1 && !switch_in_packet && !switch_stalled && !extra_on_port) begin
+      if (ing_tvalid === 1'b1 && !switch_in_packet && !switch_stalled && !extra_on_port && !release_offer) begin
         int c;
         c = int'(ing_tdest);
         if (c < num_clients && cfg_enable[c]) begin
@@ -1303,6 +1316,16 @@ module bijapur_gfp_tb;
   int     burst_client = -1;
   int     burst_left = 0;
 
+  // Paced requests
+  // One client is requested in exactly paced_rate/65,536 of the slots, spread
+  // evenly by an accumulator, and the bench checks on itself that no 14
+  // consecutive slots hold more than ceil(14 x paced_rate/65,536) of them.
+  int     paced_rate = 0;
+  int     paced_phase = 0;
+  int     paced_limit = 0;
+  int     paced_worst = 0;
+  bit     paced_history [REFILL_CYCLES];
+
   function automatic int pick_weighted();
     longint total;
     int best;
@@ -1347,8 +1370,29 @@ module bijapur_gfp_tb;
         end
         REQ_SINGLE:       client = request_single;
         REQ_LIST:         client = request_list.size() > 0 ? request_list.pop_front() : -1;
+        REQ_PACED: begin
+          paced_phase += paced_rate;
+          if (paced_phase >= 65536) begin
+            paced_phase -= 65536;
+            client = request_single;
+          end
+        end
         default:          client = -1;
       endcase
+      if (request_mode == REQ_PACED) begin
+        int recent;
+        recent = 0;
+        for (int i = REFILL_CYCLES - 1; i > 0; i--)
+          paced_history[i] = paced_history[i - 1];
+        paced_history[0] = client == request_single;
+        foreach (paced_history[i])
+          recent += paced_history[i];
+        if (recent > paced_worst)
+          paced_worst = recent;
+        if (recent > paced_limit)
+          fail($sformatf("bench requested client %0d %0d times in %0d slots, its rate allows %0d",
+                         request_single, recent, REFILL_CYCLES, paced_limit));
+      end
       egr_req_valid  = client >= 0;
       egr_req_client = client >= 0 ? 4'(client) : 4'h0;
     end
@@ -1528,6 +1572,7 @@ module bijapur_gfp_tb;
   longint  window_start_backlog, window_end_backlog;
   longint  window_start_client [CLIENTS], window_end_client [CLIENTS];
   longint  window_start_idle [CLIENTS], window_end_idle [CLIENTS];
+  longint  window_frame_bytes = 0, window_frame_beats = 0, window_waiting_idle = 0;
 
   // Backlogged window
   // It opens at the first answer once requests run in every slot, and lasts
@@ -1757,6 +1802,10 @@ module bijapur_gfp_tb;
     last_progress_ns    = $realtime;
     if (frame_matches(c, rx_next[c])) begin
       words_delivered[c] += frame_words(c, rx_next[c]);
+      if (window_open && !window_closed) begin
+        window_frame_bytes += expect_length[c][rx_next[c]];
+        window_frame_beats += frame_words(c, rx_next[c]);
+      end
       if (backlog_open) begin
         backlog_frame_bytes += expect_length[c][rx_next[c]];
         backlog_frame_reads += frame_words(c, rx_next[c]);
@@ -1870,8 +1919,11 @@ module bijapur_gfp_tb;
     pli    = int'(header[31:16]);
     rx_sync[c] = next_sync;
     if (pli == 0) begin
-      if (next_sync == SYNC)
+      if (next_sync == SYNC) begin
         idle_bytes_client[c] += 4;
+        if (window_open && !window_closed && packets_whole[c] > frames_begun[c])
+          window_waiting_idle += 4;
+      end
       return;
     end
     if (pli < 4) begin
@@ -2065,13 +2117,15 @@ module bijapur_gfp_tb;
         report_missing(c, k);
   endfunction
 
-  task automatic initial_reset();
+  task automatic initial_reset(bit flush, realtime low_ns);
     core_rst_n = 0;
     pkt_rst_n  = 0;
     odu_rst_n  = 0;
     presetn    = 0;
-    queue_flush_beat();
-    hold_reset(0.0);
+    if (flush)
+      queue_flush_beat();
+    while ($realtime < low_ns)
+      #(1.0);
     @(negedge core_clk) core_rst_n = 1;
     @(negedge pkt_clk)  pkt_rst_n  = 1;
     @(negedge odu_clk)  odu_rst_n  = 1;
@@ -3437,6 +3491,260 @@ module bijapur_gfp_tb;
                      c, cfg_rate[c], underruns_client[c] - underruns_before, cfg_stg_size[c]));
   endtask
 
+  // Newcomer beside a paced client
+  // Client a has packets and is requested at exactly its RATE, and client b
+  // has neither. b is enabled and disabled again and again, so that it joins
+  // the pick with its staging empty, and then, live with a staging region
+  // sized for the higher rate, has its RATE stepped up and down with RAMP 0.
+  // a's staging region holds the target of its RATE, so no request of a may
+  // be answered with egr_data_valid low in either phase.
+  localparam int  NEWCOMER_ROUNDS    = 40;
+  localparam int  NEWCOMER_STEPS     = 10;
+  localparam int  NEWCOMER_STEP_RATE = 18724;
+  localparam int  NEWCOMER_LOW_RATE  = 100;
+  localparam int  NEWCOMER_STEP_STG  = 6;
+
+  task automatic newcomer_phase(int a, string phase, longint underruns_before, longint register_before);
+    logic [31:0] value;
+    apb_read(ADDR_UNDERRUN, value);
+    $display("FIGURE newcomer_%s_underruns %0d", phase, underruns_client[a] - underruns_before);
+    note($sformatf("%s phase: client %0d answered %0d requests with egr_data_valid low, UNDERRUN_CNT rose by %0d, at most %0d requests in %0d slots",
+                   phase, a, underruns_client[a] - underruns_before, value - register_before, paced_worst, REFILL_CYCLES));
+    if (underruns_client[a] != underruns_before || value != register_before)
+      fail($sformatf("%s phase: client %0d underran %0d times (egr_data_valid low, UNDERRUN_CNT up by %0d) at RATE %0d with a staging region of %0d words and at most %0d requests in any %0d slots",
+                     phase, a, underruns_client[a] - underruns_before, value - register_before, cfg_rate[a], cfg_stg_size[a],
+                     paced_limit, REFILL_CYCLES));
+  endtask
+
+  task automatic run_newcomer();
+    logic [31:0] value;
+    longint underruns_before, register_before;
+    int a, b, polls;
+    a = -1;
+    b = -1;
+    for (int c = 0; c < num_clients; c++)
+      if (cfg_enable[c] && client_packets[c].size() > 0)
+        a = c;
+      else if (cfg_enable[c])
+        b = c;
+    if (a < 0 || b < 0) begin
+      fail("the newcomer run needs one client with packets and one without");
+      return;
+    end
+    note($sformatf("client %0d paced at RATE %0d, at most %0d requests in %0d slots; client %0d the newcomer",
+                   a, cfg_rate[a], paced_limit, REFILL_CYCLES, b));
+    #(1000.0);
+
+    // enable and disable
+    bench_live[b] = 0;
+    apb_write(client_reg(b, REG_CTRL), 32'h0);
+    #(40.0);
+    bench_enabled[b] = 0;
+    #($urandom_range(500, 200));
+    underruns_before = underruns_client[a];
+    apb_read(ADDR_UNDERRUN, value);
+    register_before = value;
+    for (int round = 0; round < NEWCOMER_ROUNDS; round++) begin
+      bench_enabled[b] = 1;
+      apb_write(client_reg(b, REG_CTRL), 32'h1);
+      #($urandom_range(500, 200));
+      apb_write(client_reg(b, REG_CTRL), 32'h0);
+      #(40.0);
+      bench_enabled[b] = 0;
+      #($urandom_range(200, 100));
+    end
+    newcomer_phase(a, "enable", underruns_before, register_before);
+
+    // RATE steps
+    apb_write(client_reg(b, REG_STG), staging_word(cfg_stg_base[b], NEWCOMER_STEP_STG));
+    cfg_stg_size[b] = NEWCOMER_STEP_STG;
+    apb_write(client_reg(b, REG_RATE), 32'(NEWCOMER_LOW_RATE));
+    current_rate[b] = NEWCOMER_LOW_RATE;
+    bench_enabled[b] = 1;
+    apb_write(client_reg(b, REG_CTRL), 32'h1);
+    polls = 0;
+    do begin
+      apb_read(client_reg(b, REG_STATUS), value);
+      polls++;
+    end while (!value[17] && polls < 50);
+    if (!value[17])
+      fail($sformatf("client %0d not live after enable", b));
+    bench_live[b] = value[17];
+    #($urandom_range(500, 200));
+    underruns_before = underruns_client[a];
+    apb_read(ADDR_UNDERRUN, value);
+    register_before = value;
+    for (int round = 0; round < NEWCOMER_STEPS; round++) begin
+      apb_write(client_reg(b, REG_RATE), 32'(NEWCOMER_STEP_RATE));
+      #($urandom_range(500, 200));
+      apb_write(client_reg(b, REG_RATE), 32'(NEWCOMER_LOW_RATE));
+      #($urandom_range(500, 200));
+    end
+    newcomer_phase(a, "step", underruns_before, register_before);
+
+    // The case must outlast both phases, or a's packets were not always waiting.
+    if (next_packet[a] >= client_packets[a].size())
+      fail($sformatf("client %0d sent all its %0d packets before the phases ended", a, client_packets[a].size()));
+    note($sformatf("client %0d: %0d of %0d packets sent when the phases ended", a, next_packet[a], client_packets[a].size()));
+    request_mode = REQ_SINGLE;
+  endtask
+
+  // First packet after a reset
+  // The bench sends no packet of its own after a reset. After power-up, after
+  // a pkt_clk reset with ing_tvalid low throughout, and after a core_clk reset
+  // and a new set-up, two packets go to the client back to back and both must
+  // be framed in order. After the pkt_clk reset the next descriptor is
+  // offered from the first pkt_clk cycle after the release. Last, a pkt_clk
+  // reset cuts a packet with ing_tvalid high through the reset, the rest of
+  // that packet must be discarded and the next packet framed.
+  localparam real FIRST_WAIT_NS = 3000.0;
+
+  int first_client = 0;
+
+  task automatic first_pair_framed(string after, string tag, int order, int frame_count_base);
+    logic [31:0] frames, drops, errors;
+    realtime give_up;
+    int second, got;
+    second = pkt_frame[client_packets[first_client][order + 1]];
+    got    = rx_frames[first_client];
+    give_up = $realtime + FIRST_WAIT_NS;
+    while ((next_packet[first_client] < order + 2 || drive_packet >= 0) && $realtime < give_up)
+      @(negedge pkt_clk);
+    give_up = $realtime + FIRST_WAIT_NS;
+    while (rx_next[first_client] <= second && $realtime < give_up)
+      #(10.0);
+    #(100.0);
+    got = rx_frames[first_client] - got;
+    apb_read(client_reg(first_client, REG_FRAMES), frames);
+    apb_read(client_reg(first_client, REG_DROPS), drops);
+    apb_read(client_reg(first_client, REG_LEN_ERR), errors);
+    note($sformatf("after %s: %0d of the 2 packets sent back to back framed, FRAME_CNT %0d, DROP_CNT %0d, LEN_ERR_CNT %0d",
+                   after, got, frames, drops, errors));
+    $display("FIGURE first_packet_%s_frames %0d", tag, got);
+    if (got != 2 || rx_next[first_client] != second + 1 || frames != frame_count_base + 2)
+      fail($sformatf("after %s: the first packet after the reset was not framed, %0d of 2 frames at the egress, FRAME_CNT %0d where %0d are due, DROP_CNT %0d, LEN_ERR_CNT %0d",
+                     after, got, frames, frame_count_base + 2, drops, errors));
+  endtask
+
+  // The descriptor goes on the port just after a falling pkt_clk edge and the
+  // reset is released with it, so the port sees it in its first cycle.
+  task automatic release_pkt_with_descriptor(realtime width_ns);
+    int p;
+    #(width_ns);
+    @(negedge pkt_clk);
+    #(0.05);
+    if (drive_packet < 0) begin
+      p = client_packets[first_client][next_packet[first_client]];
+      drive_packet  = p;
+      drive_beat    = 0;
+      release_offer = 1;
+      next_packet[first_client]++;
+      pkt_epoch[p] = reset_epoch;
+      drive_beat_word(beats[pkt_first[p]]);
+    end
+    pkt_rst_n = 1;
+    @(pkt_sample);
+    if (ing_tvalid !== 1'b1)
+      fail("no ingress beat offered in the first pkt_clk cycle after the reset");
+  endtask
+
+  task automatic run_first_packet();
+    realtime width_ns, give_up;
+    int cut, next, frames_before, skipped_before, cut_before;
+
+    // power-up
+    first_pair_framed("power-up", "power_up", 0, 0);
+
+    // pkt_clk reset between packets
+    #(100.0);
+    width_ns = $urandom_range(116, 18);
+    @(negedge pkt_clk);
+    #(0.05);
+    pkt_rst_n = 0;
+    note($sformatf("pkt_rst_n asserted for %0.0f ns with ing_tvalid low", width_ns));
+    driver_quota = 0;
+    release_pkt_with_descriptor(width_ns);
+    driver_quota = 1;
+    first_pair_framed("pkt_rst_n", "pkt_reset", 2, 2);
+
+    // core_clk reset and a new set-up
+    #(100.0);
+    @(negedge core_clk);
+    #(0.29);
+    core_rst_n = 0;
+    open_loss(LOSS_CORE);
+    for (int c = 0; c < CLIENTS; c++) begin
+      bench_enabled[c] = 0;
+      bench_live[c]    = 0;
+    end
+    note("core_rst_n asserted with ing_tvalid low");
+    #(CORE_RESET_NS + 40.0);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    wait_pclk(8);
+    read_info();
+    program_clients();
+    driver_quota = 2;
+    first_pair_framed("core_rst_n", "core_reset", 4, 0);
+
+    // pkt_clk reset that cuts a packet
+    #(100.0);
+    cut  = client_packets[first_client][6];
+    next = client_packets[first_client][7];
+    frames_before  = rx_frames[first_client];
+    skipped_before = rx_skipped[first_client];
+    cut_before     = rx_cut[first_client];
+    driver_quota = 2;
+    give_up = $realtime + FIRST_WAIT_NS;
+    while (!(drive_packet == cut && drive_beat == 6) && $realtime < give_up)
+      @(negedge pkt_clk);
+    if (drive_packet != cut) begin
+      fail($sformatf("packet %0d was never sent", pkt_order[cut]));
+      return;
+    end
+    #(0.37);
+    pkt_rst_n = 0;
+    open_loss(LOSS_PKT);
+    width_ns = $urandom_range(116, 18);
+    note($sformatf("pkt_rst_n asserted for %0.0f ns in beat %0d of %0d of packet %0d, ing_tvalid held high",
+                   width_ns, drive_beat, pkt_beats[cut], pkt_order[cut]));
+    #(width_ns);
+    @(negedge pkt_clk);
+    #(0.05);
+    pkt_rst_n = 1;
+    first_pair_after_cut(cut, next, frames_before, skipped_before, cut_before);
+  endtask
+
+  task automatic first_pair_after_cut(int cut, int next, int frames_before, int skipped_before, int cut_before);
+    logic [31:0] frames, drops, errors, bad;
+    realtime give_up;
+    string cut_outcome, next_outcome;
+    give_up = $realtime + 2 * FIRST_WAIT_NS;
+    while (rx_next[first_client] <= pkt_frame[next] && $realtime < give_up)
+      #(10.0);
+    #(100.0);
+    apb_read(client_reg(first_client, REG_FRAMES), frames);
+    apb_read(client_reg(first_client, REG_DROPS), drops);
+    apb_read(client_reg(first_client, REG_LEN_ERR), errors);
+    apb_read(ADDR_BAD_DEST, bad);
+    cut_outcome  = "framed whole";
+    if (rx_cut[first_client] != cut_before)
+      cut_outcome = "framed cut";
+    else if (rx_skipped[first_client] != skipped_before)
+      cut_outcome = "not framed";
+    next_outcome = rx_next[first_client] > pkt_frame[next] ? "framed" : "missing";
+    note($sformatf("after the cut: packet %0d %s, packet %0d %s, FRAME_CNT %0d, DROP_CNT %0d, LEN_ERR_CNT %0d, BAD_DEST_CNT %0d",
+                   pkt_order[cut], cut_outcome, pkt_order[next], next_outcome, frames, drops, errors, bad));
+    $display("FIGURE first_packet_cut_frames %0d", rx_frames[first_client] - frames_before);
+    if (rx_next[first_client] <= pkt_frame[next])
+      fail($sformatf("after a pkt_rst_n that cut packet %0d, the next packet %0d was not framed", pkt_order[cut], pkt_order[next]));
+    else if (rx_skipped[first_client] == skipped_before && rx_cut[first_client] == cut_before)
+      fail($sformatf("after a pkt_rst_n that cut packet %0d, its frame left whole", pkt_order[cut]));
+    else if (frames != rx_frames[first_client] || errors != rx_cut[first_client] || bad != 0 || drops > 1)
+      fail($sformatf("after a pkt_rst_n that cut packet %0d, the rest of it was not discarded: FRAME_CNT %0d for %0d frames, LEN_ERR_CNT %0d for %0d cut, DROP_CNT %0d, BAD_DEST_CNT %0d",
+                     pkt_order[cut], frames, rx_frames[first_client], errors, rx_cut[first_client], drops, bad));
+  endtask
+
   // ---------------------------------------------------------------------------
   // Test mode
   // ---------------------------------------------------------------------------
@@ -3602,6 +3910,45 @@ module bijapur_gfp_tb;
     else if (gbps < bound * (1.0 - tolerance) || gbps > bound * (1.0 + tolerance))
       fail($sformatf("short packets deliver %0.2f Gb/s, the ingress formula gives %0.2f Gb/s (tolerance %0.1f%%)",
                      gbps, bound, 100.0 * tolerance));
+  endtask
+
+  // Rate of one or two clients
+  // The clients are requested in every odu_clk slot and fed short packets back
+  // to back. Over the steady window the GFP frame bytes delivered must reach
+  // 99% of the lesser of the egress rate and the ingress formula, 7.2 Gb/s x
+  // frame bytes / (1 + ceil(L/16)), taken over the frames delivered in the
+  // window. Idle bytes in the window are given beside it, and among them
+  // those sent while a packet of the client had been whole for 100 ns and
+  // not yet begun.
+  localparam real RATE_SHARE     = 0.99;
+  localparam real RATE_WINDOW_NS = 10000.0;
+
+  task automatic report_rate(string name);
+    real gbps, formula, egress, bound, window_ns;
+    longint idle;
+    gbps      = window_gbps();
+    window_ns = window_end_ns - window_start_ns;
+    egress    = 128.0 / ODU_PERIOD;
+    formula   = 8.0 / PKT_PERIOD * real'(window_frame_bytes) / real'(window_frame_beats > 0 ? window_frame_beats : 1);
+    bound     = formula < egress ? formula : egress;
+    idle      = 0;
+    for (int c = 0; c < num_clients; c++)
+      idle += window_end_idle[c] - window_start_idle[c];
+    $display("FIGURE %s_gbps %0.2f", name, gbps);
+    $display("FIGURE %s_formula_gbps %0.2f", name, formula);
+    $display("FIGURE %s_bound_gbps %0.2f", name, RATE_SHARE * bound);
+    $display("FIGURE %s_idle_bytes %0d", name, idle);
+    $display("FIGURE %s_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(idle) * 8.0 / window_ns : 0.0);
+    $display("FIGURE %s_waiting_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(window_waiting_idle) * 8.0 / window_ns : 0.0);
+    note($sformatf("%s: %0.2f Gb/s of GFP frames over %0.0f ns, ingress formula %0.2f Gb/s, egress %0.2f Gb/s, %0d idle bytes, %0d of them with a packet whole for %0.0f ns",
+                   name, gbps, window_ns, formula, egress, idle, window_waiting_idle, BUFFERED_NS));
+    if (!window_closed)
+      fail($sformatf("%s: the run never reached a steady window", name));
+    else if (window_ns < RATE_WINDOW_NS)
+      fail($sformatf("%s: the steady window lasted %0.0f ns, under the %0.0f ns needed", name, window_ns, RATE_WINDOW_NS));
+    else if (gbps < RATE_SHARE * bound)
+      fail($sformatf("%s: %0.2f Gb/s of GFP frames, under 99%% of %0.2f Gb/s, the lesser of the ingress formula (%0.2f Gb/s) and the egress rate; %0.2f Gb/s of idle frames",
+                     name, gbps, bound, formula, real'(idle) * 8.0 / window_ns));
   endtask
 
   // Frame share while backlogged
@@ -3922,7 +4269,7 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   initial begin : main
     string cases_root, case_name;
-    bit reset_run, register_run;
+    bit reset_run, register_run, first_run;
     void'($value$plusargs("test=%s", test_name));
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
@@ -3931,6 +4278,7 @@ module bijapur_gfp_tb;
     case_dir = {cases_root, "/", case_name};
     reset_run = test_name.substr(0, 4) == "reset";
     register_run = test_name == "tlast";
+    first_run = test_name == "first_packet";
 
     build_crc_tables();
     for (int c = 0; c < CLIENTS; c++) begin
@@ -3980,7 +4328,8 @@ module bijapur_gfp_tb;
     for (int c = 0; c < CLIENTS; c++)
       load_expect(c);
 
-    initial_reset();
+    // The first-packet run sends nothing of its own after the power-up reset.
+    initial_reset(!first_run, first_run ? POWER_UP_NS : RESET_HOLD_NS);
     wait_pclk(2);
     read_info();
     for (int c = num_clients; c < CLIENTS; c++)
@@ -4009,7 +4358,27 @@ module bijapur_gfp_tb;
     // resets and spreads its traffic wider to leave room for them.
     if (reset_run)
       driver_pace = test_name == "reset_pkt" ? 2 : 1;
-    start_traffic(test_name == "backlog" || test_name == "backlog_phases" ? REQ_OFF : REQ_PROPORTIONAL);
+
+    // The newcomer run paces its one requested client at its RATE, and the
+    // first-packet run requests its client in every slot and sends its
+    // packets two at a time.
+    for (int c = num_clients - 1; c >= 0; c--)
+      if (cfg_enable[c] && client_packets[c].size() > 0) begin
+        request_single = c;
+        first_client   = c;
+      end
+    paced_rate  = cfg_rate[request_single];
+    paced_limit = (paced_rate * REFILL_CYCLES + 65535) / 65536;
+    if (first_run)
+      driver_quota = 2;
+    if (test_name == "backlog" || test_name == "backlog_phases")
+      start_traffic(REQ_OFF);
+    else if (test_name == "newcomer")
+      start_traffic(REQ_PACED);
+    else if (first_run)
+      start_traffic(REQ_SINGLE);
+    else
+      start_traffic(REQ_PROPORTIONAL);
 
     case (test_name)
       "reset_pkt":   run_reset_pkt();
@@ -4023,6 +4392,8 @@ module bijapur_gfp_tb;
       "backlog_phases": run_backlog_phases();
       "rate_region": run_rate_region();
       "refill_loop": run_refill_loop();
+      "newcomer":    run_newcomer();
+      "first_packet": run_first_packet();
       default:       ;
     endcase
 
@@ -4046,6 +4417,8 @@ module bijapur_gfp_tb;
       report_backlog();
     if (test_name == "backlog_phases")
       report_backlog_phases();
+    if (test_name == "solo_rate" || test_name == "pair_rate")
+      report_rate(test_name);
     if (test_name == "tlast")
       note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
     if (test_name == "tlast" && pad_checks == 0) begin
@@ -4078,10 +4451,12 @@ module bijapur_gfp_tb;
       check_held_cut();
     end
 
+    // The first-packet run has its own counter checks, and its core_clk reset
+    // clears UNDERRUN_CNT in mid-run.
     count_planned();
-    if (!reset_run)
+    if (!reset_run && !first_run)
       check_underrun_total();
-    check_counters(!reset_run);
+    check_counters(!reset_run && !first_run);
     if (test_name == "resize")
       check_ramp_timing();
     if (test_name == "tlast")
