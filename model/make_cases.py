@@ -711,8 +711,123 @@ def case_refill(n=model.NUM_CLIENTS):
     return case
 
 
+# ------------------------------------------------------------------------------
+# Few live clients, newcomers and the first packet after a reset
+# ------------------------------------------------------------------------------
+
+RATE_PACKETS = 1500
+RATE_SHORT   = 64
+RATE_LONG    = 192
+
+
+def case_solo_rate(n=model.NUM_CLIENTS):
+    rng = random.Random(1012)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    clients[0] = ClientConfig(enable=True, buf_base=0, buf_size=model.BUFFER_WORDS,
+                              stg_base=0, stg_size=model.staging_words_needed(REFILL_RATE),
+                              rate=REFILL_RATE)
+    case = Case("solo_rate", 1012, n,
+                "One client alone, short packets back to back, requested in every slot.",
+                clients, rates=True)
+    case.packets = random_packets(rng, 0, RATE_PACKETS, RATE_SHORT, RATE_LONG)
+    set_xoff(case)
+    case.notes.append(
+        f"Client 0 alone is live, with the whole buffer, RATE {REFILL_RATE} and a staging "
+        f"region of {clients[0].stg_size} words. The testbench sends its {RATE_SHORT} to "
+        f"{RATE_LONG}-byte packets back to back, obeying ing_xoff, and requests its word in "
+        "every odu_clk slot. The packets last about 15 us at the egress rate, and over the "
+        "steady window the GFP frames must reach 99% of the lesser of the ingress formula and "
+        "the egress rate. This case serves a directed run.")
+    return case
+
+
+def case_pair_rate(n=model.NUM_CLIENTS):
+    rng = random.Random(1013)
+    half = model.BUFFER_WORDS // 2
+    stg_words = model.staging_words_needed(model.RATE_ONE // 2)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    for client in range(2):
+        clients[client] = ClientConfig(enable=True, buf_base=client * half, buf_size=half,
+                                       stg_base=client * stg_words, stg_size=stg_words,
+                                       rate=model.RATE_ONE // 2)
+    case = Case("pair_rate", 1013, n,
+                "Two clients sharing every slot, short packets back to back.",
+                clients, rates=True)
+    queues = {c: random_packets(rng, c, RATE_PACKETS // 2, RATE_SHORT, RATE_LONG) for c in range(2)}
+    case.packets = stream_order(queues, [model.RATE_ONE // 2] * 2, case.clients)
+    set_xoff(case)
+    case.notes.append(
+        f"Clients 0 and 1 are live with half the buffer each, RATE {model.RATE_ONE // 2} and "
+        f"staging regions of {stg_words} words. Their {RATE_SHORT} to {RATE_LONG}-byte packets "
+        "go back to back, obeying ing_xoff, and requests alternate between them in every "
+        "odu_clk slot. The frames must reach 99% of the lesser of the ingress formula and "
+        "the egress rate over the steady window. This case serves a directed run.")
+    return case
+
+
+NEWCOMER_PACED   = 0
+NEWCOMER_JOINING = 5
+NEWCOMER_PACKETS = 340
+
+
+def case_newcomer(n=model.NUM_CLIENTS):
+    rng = random.Random(1014)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    clients[NEWCOMER_PACED] = ClientConfig(enable=True, buf_base=0, buf_size=512,
+                                           stg_base=0, stg_size=12, rate=46811)
+    clients[NEWCOMER_JOINING] = ClientConfig(enable=True, buf_base=512, buf_size=512,
+                                             stg_base=32, stg_size=4, rate=1000)
+    case = Case("newcomer", 1014, n,
+                "A paced client beside one that joins the pick again and again.",
+                clients)
+    case.packets = random_packets(rng, NEWCOMER_PACED, NEWCOMER_PACKETS, 300, 1800)
+    set_xoff(case)
+    clients[NEWCOMER_PACED].xoff_words = 496
+    case.notes.append(
+        f"Client {NEWCOMER_PACED} has its packets waiting and is requested in exactly "
+        f"RATE/65,536 of the odu_clk slots, spread evenly, so that no 14 slots hold more "
+        f"than ceil(14 r) = {model.staging_words_needed(46811) - 2} of its requests. Its "
+        "XOFF_WORDS of 496 keeps about one packet in its buffer region. Client "
+        f"{NEWCOMER_JOINING} has no packets and no requests. The run enables and disables it "
+        "40 times, each time 200 to 500 ns, and then, with a staging region of 6 words, steps "
+        "its RATE between 100 and 18,724 ten times with RAMP 0. Client "
+        f"{NEWCOMER_PACED} must never be answered with egr_data_valid low. This case serves a "
+        "directed run.")
+    return case
+
+
+FIRST_PAIRS = 3
+FIRST_CUT   = 640
+
+
+def case_first_packet(n=model.NUM_CLIENTS):
+    rng = random.Random(1015)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    clients[0] = ClientConfig(enable=True, buf_base=0, buf_size=128, stg_base=0, stg_size=4,
+                              rate=8192)
+    case = Case("first_packet", 1015, n,
+                "Two packets back to back after power-up and after each reset.",
+                clients)
+    case.packets = random_packets(rng, 0, 2 * FIRST_PAIRS, 64, 240)
+    case.packets.append(make_packet(rng, 0, FIRST_CUT))
+    case.packets += random_packets(rng, 0, 1, 64, 240)
+    set_xoff(case)
+    clients[0].xoff_words = 112
+    case.notes.append(
+        "Client 0 is live with a 128-word buffer region, a 4-word staging region, RATE 8192 "
+        "and XOFF_WORDS 112, and is requested in every odu_clk slot. Packets 0 and 1 follow "
+        "power-up, packets 2 and 3 a pkt_clk reset with ing_tvalid low, packet 2 offered in "
+        "the first cycle after the release, and packets 4 and 5 a core_clk reset and a new "
+        "set-up. No packet of the testbench's own goes first. Each pair must be framed in "
+        f"order. A pkt_clk reset then cuts packet 6 ({FIRST_CUT} bytes) in its sixth beat with "
+        "ing_tvalid high, the rest of it must be discarded, and packet 7 must be framed. This "
+        "case serves a directed run.")
+    return case
+
+
 CASES = [case_workload, case_short, case_resize, case_stage_odd,
-         case_tlast, case_region, case_xoff, case_resets, case_backlog, case_refill]
+         case_tlast, case_region, case_xoff, case_resets, case_backlog, case_refill,
+         case_solo_rate, case_pair_rate, case_newcomer, case_first_packet]
 
 # Cases written only when named, into a build folder
 BUILD_CASES = [case_backlog_phases]
