@@ -749,18 +749,25 @@ test-correlation:
 # ------------------------------------------------------------------------------
 # Directed testbench runs
 # ------------------------------------------------------------------------------
-# Runs that sign-off's twelve cannot hold, on the testbench with the staging
-# monitor bound in: a RATE above what its staging region serves, raised in
-# mid-traffic, and the refill loop measured leg by leg. The bench is built
-# with the level's defines and reads the level's cases. A failed run whose
-# key (bench_directed_NAME) stands in signoff/pending is reported open; a run
-# that cannot run fails whatever the list says.
+# Runs that sign-off's bench cannot hold, since it takes twelve runs at most,
+# on the testbench with the staging monitor bound in: a RATE above what its
+# staging region serves, raised in mid-traffic, the refill loop measured leg
+# by leg, the rate of one and of two live clients on short packets, a paced
+# client beside a newcomer to the pick, and the first packet after each
+# reset. The bench is built with the level's defines and reads the level's
+# cases. A failed run whose key (bench_directed_NAME) stands in
+# signoff/pending is reported open; a run that cannot run fails whatever the
+# list says.
 
-BENCH_SOURCES        := $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/bijapur_gfp_tb.sv tb/staging_monitor.sv
-DIRECTED             := $(CHECKS)/bench_directed
-DIRECTED_RUNS        := rate_region refill_loop
-DIRECTED_rate_region := +test=rate_region +case=workload +cases=$(LEVEL_CASES)
-DIRECTED_refill_loop := +test=refill_loop +case=refill +cases=$(LEVEL_CASES)
+BENCH_SOURCES         := $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/bijapur_gfp_tb.sv tb/staging_monitor.sv
+DIRECTED              := $(CHECKS)/bench_directed
+DIRECTED_RUNS         := rate_region refill_loop solo_rate pair_rate newcomer first_packet
+DIRECTED_rate_region  := +test=rate_region +case=workload +cases=$(LEVEL_CASES)
+DIRECTED_refill_loop  := +test=refill_loop +case=refill +cases=$(LEVEL_CASES)
+DIRECTED_solo_rate    := +test=solo_rate +cases=$(LEVEL_CASES)
+DIRECTED_pair_rate    := +test=pair_rate +cases=$(LEVEL_CASES)
+DIRECTED_newcomer     := +test=newcomer +cases=$(LEVEL_CASES)
+DIRECTED_first_packet := +test=first_packet +cases=$(LEVEL_CASES)
 
 BENCH_PENDING ?= signoff/pending
 
