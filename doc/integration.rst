@@ -225,7 +225,8 @@ of the slowest clock of its reset groups with those clocks running: 160 ns for `
 ``presetn``, 18 ns for ``pkt_rst_n`` and 20 ns for ``odu_rst_n``. At power-up the sequence is:
 
 1. Start every functional clock and assert every reset.
-2. Hold the resets for at least their minimum time.
+2. Hold the resets for at least their minimum time, with ``ing_tvalid`` low at one rising edge of
+   ``pkt_clk`` or more.
 3. Release the resets, in any order.
 4. Program each client over APB (section 8).
 
@@ -240,8 +241,8 @@ Reset            Effect alone
                  and the packets held are lost. An APB access ends at once with ``apb_pslverr``.
 ``pkt_rst_n``    The ingress port and FIFO are reset and the words in the FIFO are lost. The
                  packet being received is dropped, or, if its frame has started, completed with
-                 zero bytes and its pFCS inverted. After release the port discards beats up to
-                 the next ``ing_tlast``.
+                 zero bytes and its pFCS inverted. After release the port discards the rest of
+                 a packet that the reset cut, up to its ``ing_tlast``.
 ``odu_rst_n``    The staging pointers and the egress port are reset, and each live client loses
                  the words in its staging. Packets in the buffer are kept, and the stream resumes
                  after release from the encapsulator's position, so the receiver resynchronizes on

@@ -100,6 +100,13 @@ then may wait for ``ing_tready``, and a packet already started is completed.
 asserted, and until release has been synchronized), while the ingress FIFO is full, and while pad
 words are written. ``ing_xoff`` is all ones under the same resets.
 
+After such a reset the port discards the rest of a packet that the reset cut. A packet is cut when
+a beat without ``ing_tlast`` had been taken before the reset and ``ing_tvalid`` was high at every
+rising edge of ``pkt_clk`` from then to the release. The beats after the release up to and
+including the one with ``ing_tlast`` are then discarded. Otherwise the first beat taken after the
+release is a descriptor. At power-up ``ing_tvalid`` must be low at one rising edge of ``pkt_clk``
+or more during the reset, or the beats up to the first ``ing_tlast`` may be discarded.
+
 2.2 Egress (odu_clk, east)
 --------------------------
 
@@ -303,7 +310,7 @@ and is not specified. The scrambler state is cleared when a client becomes live.
 reset. Words in the FIFO are lost. The packet being received is dropped, unless its frame has
 already started, in which case the frame is completed to its length with zero bytes in place of the
 missing payload and its pFCS inverted, and counted in ``LEN_ERR_CNT``. After release the port
-discards beats up to and including the next one with ``ing_tlast``.
+discards the rest of a packet that the reset cut (section 2.1).
 
 ``core_rst_n``: every register and all core state is reset, so every client is disabled, and the
 ingress and egress groups are reset with it. Packets held are lost.

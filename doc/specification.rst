@@ -363,8 +363,8 @@ The outcome at the ports of each reset alone is stated in the interface specific
      - The core side stops reading the FIFO and clears its read pointer. The ingress parser drops a
        packet whose frame has not started and frees its reservation. A packet whose frame has
        started is completed with zero bytes in place of its missing payload and its pFCS
-       inverted. After release the ingress port discards beats up to the next
-       ``ing_tlast``.
+       inverted. After release the ingress port discards the rest of a packet that the
+       reset cut, as its pins show it (interface specification, section 2.1).
    * - ``core_rst_n``
      - Every group and all core state are reset, so every client is disabled. An APB access ends at
        once with ``apb_pslverr``.

@@ -197,9 +197,28 @@ module ingress_port #(
     endcase
   end
 
+  // Packet open at the pins: a beat without ing_tlast has been taken and
+  // ing_tvalid has stayed high since. The flop has no reset, so that a reset
+  // leaves the port dropping the rest of a packet only when it cut one.
+  logic pins_open_q;
+  logic pins_open_next;
+
+  always_comb begin
+    pins_open_next = pins_open_q;
+    if (!ing_tvalid) begin
+      pins_open_next = 1'b0;
+    end else if (beat_load) begin
+      pins_open_next = !ing_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pins_open_q <= pins_open_next;
+  end
+
   always_ff @(posedge clk) begin
     if (!stop_n) begin
-      state_q <= SKIP;
+      state_q <= pins_open_next ? SKIP : DESC;
     end else begin
       state_q <= state_next;
     end
