@@ -244,7 +244,9 @@ disable has not ended, a write of 1 is accepted and takes effect once it has.
 The drain rate r of a client is ``RATE``/65,536 of the ``odu_clk`` slots. The block does not police
 the rate: it uses it to size the client's staging target, the words the client drains over the
 refill loop of 14 ``odu_clk`` cycles plus two, held to the client's staging region. The framer's own schedule sets
-the actual rate. A ``RATE`` above what the staging region serves (specification, section 6.1) is
+the actual rate. A live client whose staging region is sized for its current rate does not
+underrun while the framer makes at most ceil(14 x r) requests for it in any 14 consecutive
+``odu_clk`` cycles, once its staging has filled after it became live or its rate rose. A ``RATE`` above what the staging region serves (specification, section 6.1) is
 accepted, and the target is then the whole region, so no staging word is written over before it is
 read, but the client may underrun at that rate.
 

@@ -35,7 +35,9 @@ arrives at up to 0.9 words per ns while no client drains faster than 0.82 words 
 started frame never runs dry.
 
 The refill pick serves, in every core cycle, the client with the largest staging deficit, which is
-its staging target less its staging fill. The encapsulator builds the GFP core header with cHEC,
+its staging level less its staging fill. The level follows the staging target, but a rise of the
+target is filled only in cycles in which no client has a deficit, so a running client never waits
+behind one that becomes live or steps its rate up. The encapsulator builds the GFP core header with cHEC,
 the type header with tHEC, the payload with its optional pFCS, scrambles the payload area, and packs
 frames and 4-byte idle frames into 128-bit words without gaps. Where the picked client has no frame
 in progress and none may start, the word holds idle frames. The word is written into the client's
@@ -153,7 +155,11 @@ when that frame reads its last word in the same pick.
 
 The pick is a two-stage loop. Stage one compares the deficits of all clients, with the previous
 cycle's winner already reduced by one word, in a comparison tree of depth four. Stage two writes
-the served deficit back. The bypass keeps one pick per cycle. The fill of each client counts words
+the served deficit back. The bypass keeps one pick per cycle. A second tree of the same depth
+compares the words by which each client's level is below its target, and its winner is picked in
+a cycle in which no deficit is positive. Such a word raises the level by one and leaves the
+deficit as it is. A level above the target falls to it at once, and a level below the fill rises
+without a pick, as after a fall of the rate. The fill of each client counts words
 written or in flight less words read, where the read count arrives through a Gray synchronizer.
 The fill and in-flight counts belong to the egress reset group (section 4.2).
 

@@ -285,21 +285,63 @@ module idle_ctrl #(
 
   logic       pick_valid_q;
   logic [3:0] pick_client_q;
+  logic       pick_raise_q;
 
   logic [7:0]  picked_q   [N];
   logic [7:0]  picked_d   [N];
   logic [7:0]  reach_q    [N];
   logic [15:0] deficit_q  [N];
+  logic [4:0]  level_q    [N];
+  logic [15:0] gap_q      [N];
 
   for (genvar c = 0; c < N; c++) begin : g_deficit
 
     logic       served;
+    logic       refilled;
+    logic       raised;
+    logic [4:0] level_d;
+    logic [4:0] level_gap;
     logic [7:0] deficit;
     logic       in_range;
 
     // Stage two: the served word is written back
     assign served      = pick_valid_q && (pick_client_q == 4'(c));
+    assign refilled    = served && !pick_raise_q;
+    assign raised      = served && pick_raise_q;
     assign picked_d[c] = picked_q[c] + {7'd0, served};
+
+    // The level is the target that the refill keeps. A rise of the target,
+    // when the client becomes live or its rate steps up, is taken one word
+    // at a time in picks that no refill wants, so that a running client
+    // never waits behind it. While the fill is above the level, as after a
+    // fall of the rate, the level rises without a pick. A fall is taken at
+    // once.
+    always_comb begin
+      if (!allow[c]) begin
+        level_d = '0;
+      end else if (level_q[c] > target_q[c]) begin
+        level_d = target_q[c];
+      end else if ((level_q[c] < target_q[c]) && (raised || deficit[7])) begin
+        level_d = level_q[c] + 5'd1;
+      end else begin
+        level_d = level_q[c];
+      end
+    end
+
+    assign level_gap = target_q[c] - level_d;
+
+    // Words still to raise by pick, in thermometer code like the deficit
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        level_q[c] <= '0;
+        gap_q[c]   <= '0;
+      end else begin
+        level_q[c] <= level_d;
+        for (int k = 0; k < 16; k++) begin
+          gap_q[c][k] <= allow[c] && !deficit[7] && (target_q[c] > level_d) && (level_gap > 5'(k));
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -311,24 +353,25 @@ module idle_ctrl #(
       end
     end
 
-    // Words read plus target, one cycle ahead of the deficit
+    // Words read plus level, one cycle ahead of the deficit
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reach_q[c] <= '0;
       end else begin
-        reach_q[c] <= stg_rd_count[c*8 +: 8] + {3'd0, target_q[c]};
+        reach_q[c] <= stg_rd_count[c*8 +: 8] + {3'd0, level_d};
       end
     end
 
-    // Deficit = target - (picked - read), modulo 256. The fill never
+    // Deficit = level - (picked - read), modulo 256. The fill never
     // exceeds the staging size, so only 1 to 16 is a positive deficit.
-    // The word served in stage two is taken off after the subtraction.
+    // A refill word served in stage two is taken off after the subtraction.
+    // A word that raises the level leaves the deficit as it is.
     logic [7:0] deficit_kept;
     logic [7:0] deficit_served;
 
     assign deficit_kept   = reach_q[c] - picked_q[c];
     assign deficit_served = reach_q[c] - picked_q[c] - 8'd1;
-    assign deficit        = served ? deficit_served : deficit_kept;
+    assign deficit        = refilled ? deficit_served : deficit_kept;
     assign in_range       = deficit[7:5] == 3'd0;
 
     // Deficit in thermometer code: bit k set when deficit >= k + 1
@@ -348,71 +391,85 @@ module idle_ctrl #(
   // Pick, stage one
   // ---------------------------------------------------------------------------
 
-  // The last winner is not yet in deficit_q, so its deficit is taken one lower
-  logic [15:0] leaf [16];
+  // Comparison tree of depth four over thermometer codes; the lower index
+  // wins a tie. The result is the valid bit and the winner's index.
+  function automatic logic [4:0] widest(input logic [15:0][15:0] leaves);
+    logic [15:0] level1_code  [8];
+    logic [0:0]  level1_index [8];
+    logic [15:0] level2_code  [4];
+    logic [1:0]  level2_index [4];
+    logic [15:0] level3_code  [2];
+    logic [2:0]  level3_index [2];
+    logic [3:0]  level4_index;
 
-  always_comb begin
-    for (int c = 0; c < 16; c++) begin
-      leaf[c] = '0;
-    end
-    for (int c = 0; c < N; c++) begin
-      if (pick_valid_q && (pick_client_q == 4'(c))) begin
-        leaf[c] = {1'b0, deficit_q[c][15:1]} & {16{allow[c]}};
-      end else begin
-        leaf[c] = deficit_q[c] & {16{allow[c]}};
-      end
-    end
-  end
-
-  // Comparison tree of depth four; the lower index wins a tie
-  logic [15:0] level1_deficit [8];
-  logic [0:0]  level1_index   [8];
-  logic [15:0] level2_deficit [4];
-  logic [1:0]  level2_index   [4];
-  logic [15:0] level3_deficit [2];
-  logic [2:0]  level3_index   [2];
-  logic        level4_valid;
-  logic [3:0]  level4_index;
-
-  always_comb begin
     for (int i = 0; i < 8; i++) begin
-      level1_deficit[i] = leaf[2*i] | leaf[2*i+1];
-      level1_index[i]   = (leaf[2*i+1] & ~leaf[2*i]) != '0;
+      level1_code[i]  = leaves[2*i] | leaves[2*i+1];
+      level1_index[i] = (leaves[2*i+1] & ~leaves[2*i]) != '0;
     end
     for (int i = 0; i < 4; i++) begin
-      level2_deficit[i] = level1_deficit[2*i] | level1_deficit[2*i+1];
-      if ((level1_deficit[2*i+1] & ~level1_deficit[2*i]) != '0) begin
+      level2_code[i] = level1_code[2*i] | level1_code[2*i+1];
+      if ((level1_code[2*i+1] & ~level1_code[2*i]) != '0) begin
         level2_index[i] = {1'b1, level1_index[2*i+1]};
       end else begin
         level2_index[i] = {1'b0, level1_index[2*i]};
       end
     end
     for (int i = 0; i < 2; i++) begin
-      level3_deficit[i] = level2_deficit[2*i] | level2_deficit[2*i+1];
-      if ((level2_deficit[2*i+1] & ~level2_deficit[2*i]) != '0) begin
+      level3_code[i] = level2_code[2*i] | level2_code[2*i+1];
+      if ((level2_code[2*i+1] & ~level2_code[2*i]) != '0) begin
         level3_index[i] = {1'b1, level2_index[2*i+1]};
       end else begin
         level3_index[i] = {1'b0, level2_index[2*i]};
       end
     end
-    level4_valid = level3_deficit[0][0] || level3_deficit[1][0];
-    if ((level3_deficit[1] & ~level3_deficit[0]) != '0) begin
+    if ((level3_code[1] & ~level3_code[0]) != '0) begin
       level4_index = {1'b1, level3_index[1]};
     end else begin
       level4_index = {1'b0, level3_index[0]};
     end
+    return {level3_code[0][0] || level3_code[1][0], level4_index};
+  endfunction
+
+  // The last winner is not yet in deficit_q or gap_q, so its code is taken
+  // one word lower in the class that it won
+  logic [15:0][15:0] refill_leaf;
+  logic [15:0][15:0] raise_leaf;
+
+  always_comb begin
+    refill_leaf = '0;
+    raise_leaf  = '0;
+    for (int c = 0; c < N; c++) begin
+      refill_leaf[c] = deficit_q[c] & {16{allow[c]}};
+      raise_leaf[c]  = gap_q[c] & {16{allow[c]}};
+      if (pick_valid_q && (pick_client_q == 4'(c))) begin
+        if (pick_raise_q) begin
+          raise_leaf[c] = {1'b0, gap_q[c][15:1]} & {16{allow[c]}};
+        end else begin
+          refill_leaf[c] = {1'b0, deficit_q[c][15:1]} & {16{allow[c]}};
+        end
+      end
+    end
   end
+
+  // A raise is picked only in a cycle that no refill wants
+  logic [4:0] refill_win;
+  logic [4:0] raise_win;
+
+  assign refill_win = widest(refill_leaf);
+  assign raise_win  = widest(raise_leaf);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_valid_q <= 1'b0;
+      pick_raise_q <= 1'b0;
     end else begin
-      pick_valid_q <= level4_valid;
+      pick_valid_q <= refill_win[4] || raise_win[4];
+      pick_raise_q <= !refill_win[4];
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_client_q <= level4_index;
+    pick_client_q <= refill_win[4] ? refill_win[3:0] : raise_win[3:0];
   end
 
   assign pick_valid  = pick_valid_q;
