@@ -141,12 +141,18 @@ pFCS stored uncomplemented, so it leaves inverted and needs no other storage.
 
 Each bank's read data passes a 2:1 mux at the north end of its pair's channel and the final 2:1
 mux, and is registered just north of the banks. The buffer performs at most one read per cycle.
-Because a frame also needs its descriptor, the buffer prefetches, for each client, the next
-descriptor and first data word in read cycles that the frames in progress leave free, and a chooser
-keeps the read port busy in every cycle that the pick leaves free while some client wants a word.
-A frame may start only once both are held, and idle frames are sent until then. The first data
-word is kept per client in the encapsulator, so a frame starts right behind the previous one even
-when that frame reads its last word in the same pick.
+Because a frame also needs its descriptor, the buffer prefetches, for each client, the descriptors
+and first data words of the next two packets in read cycles that the frames in progress leave
+free, and a chooser keeps the read port busy in every cycle that the pick leaves free while some
+client wants a word. The next packet's first data word is read before the descriptor of the packet
+after it. A frame may start only once its own descriptor and first data word are held. Both
+entries are needed because a lone client drains 0.82 words per core cycle, so a frame of a 64-byte
+packet lasts about six core cycles, while fetching a descriptor and its first data word takes about
+eight, most of whose read cycles the frame's own reads take. With the second entry the next
+packet is held before the frame ahead of it starts, and idle frames are sent only while no packet
+may start. The first data words are kept per client in two stores in the encapsulator, one for
+each entry, so a frame starts right behind the previous one even when that frame reads its last
+word in the same pick.
 
 2.4 Refill pick and refill loop
 -------------------------------
@@ -189,8 +195,8 @@ at 0.8 ns (section 6.4), is not in these figures. Both crossings together can ad
 ----------------
 
 The encapsulator produces 16 bytes of the picked client's stream per cycle. It keeps per client the
-frame state, the payload bytes left, the held word of the packer, the prefetched first data word
-and the 43-bit scrambler state, so any client can follow any other on the next cycle, itself
+frame state, the payload bytes left, the held word of the packer, the two prefetched first data
+words and the 43-bit scrambler state, so any client can follow any other on the next cycle, itself
 included: each per-client loop reads its state one stage ahead and takes the previous cycle's
 result through a one-deep bypass. The pFCS arrives with the descriptor (section 2.3).
 
@@ -872,19 +878,18 @@ the read port's share. The run therefore stays open in the pending list. Eleven 
 client after the start-up would need a window of about 970 words (1,190 ns).
 
 Sign-off holds a planted fault in which the read port skips its prefetch read in one core cycle
-of every 40. It lowers the share over the whole window by 0.97 points at 8 clients and 0.88 at 12,
-and the run fails on it at both. ``make test-bench-backlog-rate`` at commit 0aa7956 plants it at
-8, 12 and 16 clients, and the rate falls below its bound at each, as listed below. The fault
-costs about 1.1% of the read port's share, so the rate misses its bound by only 0.06 to 0.11
-points.
+of every 20. The two prefetch entries per client absorb a loss of one cycle in 40. The fault lowers
+the share over the whole window by 1.62 points at 8 clients and 1.60 at 12, and the run fails on
+it at both. ``make test-bench-backlog-rate`` plants it at 8, 12 and 16 clients. The run fails at
+each, and the rate falls below its bound at 8 and 12, as listed below. At 16 clients the later
+part holds 4 to 6 frames of a client, too few for the rate.
 
 ========  ==========  ==========  =====
 Clients   Clean (%)   Fault (%)   Bound
                                   (%)
 ========  ==========  ==========  =====
-8         94.70       93.68       93.74
-12        94.70       93.64       93.74
-16        94.11       93.54       93.65
+8         94.77       93.11       93.74
+12        95.12       93.05       93.74
 ========  ==========  ==========  =====
 
 A third figure is taken in a run of its own, ``backlog_phases``, because the window at sixteen

@@ -423,12 +423,14 @@ module bijapur_gfp #(
   logic            seq_read;
   logic            seq_start;
   logic            pf_ready;
+  logic            pf_store;
   logic [13:0]     pf_len;
   logic            pf_pfi;
   logic [7:0]      pf_upi;
   logic [127:0]    pb_word;
   logic [31:0]     pb_fcs;
   logic [N-1:0]    pb_first;
+  logic            pb_store;
   logic [N*8-1:0]  stg_rd_count;
   logic            stg_wr_valid;
   logic [3:0]      stg_wr_client;
@@ -460,12 +462,14 @@ module bijapur_gfp #(
     .seq_read       (seq_read),
     .seq_start      (seq_start),
     .pf_ready       (pf_ready),
+    .pf_store       (pf_store),
     .pf_len         (pf_len),
     .pf_pfi         (pf_pfi),
     .pf_upi         (pf_upi),
     .pb_word        (pb_word),
     .pb_fcs         (pb_fcs),
-    .pb_first       (pb_first)
+    .pb_first       (pb_first),
+    .pb_store       (pb_store)
   );
 
   idle_ctrl #(
@@ -501,12 +505,14 @@ module bijapur_gfp #(
     .seq_read      (seq_read),
     .seq_start     (seq_start),
     .pf_ready      (pf_ready),
+    .pf_store      (pf_store),
     .pf_len        (pf_len),
     .pf_pfi        (pf_pfi),
     .pf_upi        (pf_upi),
     .pb_word       (pb_word),
     .pb_fcs        (pb_fcs),
     .pb_first      (pb_first),
+    .pb_store      (pb_store),
     .stg_wr_valid  (stg_wr_valid),
     .stg_wr_client (stg_wr_client),
     .stg_wr_data   (stg_wr_data),

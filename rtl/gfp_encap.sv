@@ -20,12 +20,14 @@ module gfp_encap #(
   output logic                   seq_read,
   output logic                   seq_start,
   input  logic                   pf_ready,
+  input  logic                   pf_store,
   input  logic [13:0]            pf_len,
   input  logic                   pf_pfi,
   input  logic [7:0]             pf_upi,
   input  logic [127:0]           pb_word,
   input  logic [31:0]            pb_fcs,
   input  logic [NUM_CLIENTS-1:0] pb_first,
+  input  logic                   pb_store,
 
   output logic                   stg_wr_valid,
   output logic [3:0]             stg_wr_client,
@@ -267,6 +269,7 @@ module gfp_encap #(
   logic [3:0]  s3_x_q;
   logic [3:0]  s3_lane_q;
   logic        s3_start_q;
+  logic        s3_store_q;
   logic        s3_read_q;
   logic [13:0] s3_b_length_q;
   logic        s3_b_pfi_q;
@@ -289,6 +292,7 @@ module gfp_encap #(
     s3_x_q        <= s2_x;
     s3_lane_q     <= s2_lane;
     s3_start_q    <= s2_start;
+    s3_store_q    <= pf_store;
     s3_read_q     <= seq_read;
     s3_b_length_q <= pf_len;
     s3_b_pfi_q    <= pf_pfi;
@@ -383,6 +387,7 @@ module gfp_encap #(
   logic       s4_valid_q;
   logic       s4_write_q;
   logic [3:0] s4_client_q;
+  logic       s4_store_q;
   word_t      s4_word_q;
   word_t      s3_word;
 
@@ -417,6 +422,7 @@ module gfp_encap #(
 
   always_ff @(posedge clk) begin
     s4_client_q <= s3_client_q;
+    s4_store_q  <= s3_store_q;
     s4_word_q   <= s3_word;
   end
 
@@ -433,37 +439,40 @@ module gfp_encap #(
     end
   end
 
-  // Prefetch store: the first data word of each client's next packet,
-  // written from the read data as the packet buffer returns it
-  logic [127:0] first_word [N];
+  // Prefetch stores: the first data words of each client's next two
+  // packets, written from the read data as the packet buffer returns them.
+  // The packet buffer names the store of each word and of each start.
+  logic [127:0] first_word [N][2];
   logic [127:0] s4_first;
 
   for (genvar c = 0; c < N; c++) begin : g_first
+    for (genvar k = 0; k < 2; k++) begin : g_store
 
-    logic first_clk;
+      logic first_clk;
 
-    clock_gate u_first_gate (
-      .clk         (clk),
-      .enable      (pb_first[c]),
-      .test_enable (scan_en),
-      .gated_clk   (first_clk)
-    );
+      clock_gate u_first_gate (
+        .clk         (clk),
+        .enable      (pb_first[c] && (pb_store == 1'(k))),
+        .test_enable (scan_en),
+        .gated_clk   (first_clk)
+      );
 
-    logic [127:0] first_q;
+      logic [127:0] first_q;
 
-    always_ff @(posedge first_clk) begin
-      first_q <= pb_word;
+      always_ff @(posedge first_clk) begin
+        first_q <= pb_word;
+      end
+
+      assign first_word[c][k] = first_q;
+
     end
-
-    assign first_word[c] = first_q;
-
   end
 
   always_comb begin
     s4_first = '0;
     for (int c = 0; c < N; c++) begin
       if (s4_client_q == 4'(c)) begin
-        s4_first = first_word[c];
+        s4_first = first_word[c][s4_store_q];
       end
     end
   end

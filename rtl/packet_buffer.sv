@@ -35,9 +35,11 @@ module packet_buffer #(
   output logic [13:0]               pf_len,
   output logic                      pf_pfi,
   output logic [7:0]                pf_upi,
+  output logic                      pf_store,
   output logic [127:0]              pb_word,
   output logic [31:0]               pb_fcs,
-  output logic [NUM_CLIENTS-1:0]    pb_first
+  output logic [NUM_CLIENTS-1:0]    pb_first,
+  output logic                      pb_store
 );
 
   localparam int N = NUM_CLIENTS;
@@ -167,7 +169,8 @@ module packet_buffer #(
   logic [11:0]  visible_q     [N];
   logic [10:0]  free_q        [N];
 
-  // Reader: next descriptor, prefetch slot and frame in progress
+  // Reader: next descriptor, prefetch slot, the entry behind it and frame
+  // in progress
   logic [11:0]  next_count_q  [N];
   logic [9:0]   next_addr_q   [N];
 
@@ -183,6 +186,20 @@ module packet_buffer #(
   logic [31:0]  slot_fcs_q    [N];
   logic         slot_done_q   [N];
   logic         slot_skip_q   [N];
+  logic [N-1:0] slot_store_q;
+
+  logic [1:0]   ahead_desc_q  [N];
+  logic [1:0]   ahead_word_q  [N];
+  logic [11:0]  ahead_count_q [N];
+  logic [9:0]   ahead_addr_q  [N];
+  logic [9:0]   ahead_first_q [N];
+  logic [11:0]  ahead_end_q   [N];
+  logic [13:0]  ahead_len_q   [N];
+  logic         ahead_pfi_q   [N];
+  logic [7:0]   ahead_upi_q   [N];
+  logic [31:0]  ahead_fcs_q   [N];
+  logic         ahead_done_q  [N];
+  logic         ahead_skip_q  [N];
 
   logic         frame_valid_q [N];
   logic [11:0]  frame_count_q [N];
@@ -196,9 +213,13 @@ module packet_buffer #(
   // Reads that the prefetch may issue for each client
   logic [N-1:0] desc_open;
   logic [N-1:0] first_open;
+  logic [N-1:0] ahead_open;
+  logic [N-1:0] cand_word_open;
   logic [N-1:0] next_wait;
   logic [N-1:0] first_landed;
+  logic [N-1:0] first_store;
   logic [N-1:0] slot_new_q;
+  logic [N-1:0] ahead_new_q;
 
   localparam logic [1:0] NONE    = 2'd0;
   localparam logic [1:0] PENDING = 2'd1;
@@ -908,7 +929,7 @@ module packet_buffer #(
     cand_still = 1'b0;
     for (int c = 0; c < N; c++) begin
       if (cand_client_q == 4'(c)) begin
-        cand_still = cand_first_q ? first_open[c] : desc_open[c];
+        cand_still = cand_first_q ? cand_word_open[c] : desc_open[c];
       end
     end
   end
@@ -1129,25 +1150,31 @@ module packet_buffer #(
   // Prefetch candidate
   // ---------------------------------------------------------------------------
 
-  // A client wants its next descriptor while its slot is empty, and the
-  // first data word of the slot's packet once that word is in the buffer.
-  // The visibility flags are registered, and stand one cycle behind a
-  // change of the count they compare with, so next_wait covers the cycle
-  // after the next descriptor moves and slot_new_q the cycle after a
-  // descriptor issues.
+  // A client wants its next descriptor while its slot, or the entry behind
+  // a held slot, is empty, and the first data word of either packet once
+  // that word is in the buffer. The slot's word comes first. The visibility
+  // flags are registered, and stand one cycle behind a change of the count
+  // they compare with, so next_wait covers the cycle after the next
+  // descriptor moves, slot_new_q the cycle after the slot changes and
+  // ahead_new_q the cycle after a descriptor issues to the entry behind.
   logic [N-1:0] desc_visible_q;
   logic [N-1:0] desc_pair_q;
   logic [N-1:0] first_visible_q;
+  logic [N-1:0] ahead_visible_q;
   logic [N-1:0] want;
+  logic [N-1:0] want_first;
+  logic [N-1:0] want_desc;
 
-  // Words pushed beyond the next descriptor and beyond the slot's descriptor;
+  // Words pushed beyond the next descriptor and beyond the descriptors held;
   // negative while that packet is still being written
-  logic [11:0]  desc_ahead [N];
-  logic [11:0]  slot_ahead [N];
+  logic [11:0]  desc_ahead  [N];
+  logic [11:0]  slot_ahead  [N];
+  logic [11:0]  behind_ahead [N];
 
   for (genvar c = 0; c < N; c++) begin : g_ahead
-    assign desc_ahead[c] = visible_q[c] - next_count_q[c];
-    assign slot_ahead[c] = visible_q[c] - slot_count_q[c];
+    assign desc_ahead[c]   = visible_q[c] - next_count_q[c];
+    assign slot_ahead[c]   = visible_q[c] - slot_count_q[c];
+    assign behind_ahead[c] = visible_q[c] - ahead_count_q[c];
   end
 
   logic cand_issue_desc;
@@ -1155,19 +1182,29 @@ module packet_buffer #(
   assign cand_issue_desc = prefetch_read && !cand_first_q;
 
   for (genvar c = 0; c < N; c++) begin : g_want
-    assign desc_open[c]  = active[c] && (slot_desc_q[c] == NONE) && !skip_waiting[c] && !next_wait[c];
-    assign first_open[c] = active[c] && (slot_desc_q[c] != NONE) && (slot_word_q[c] == NONE) && !slot_skip_q[c];
-    assign want[c]       = (desc_open[c] && desc_visible_q[c]) || (first_open[c] && first_visible_q[c] && !slot_new_q[c]);
+    logic room;
+
+    assign room           = (slot_desc_q[c] == NONE) || ((slot_desc_q[c] == HELD) && (ahead_desc_q[c] == NONE));
+    assign desc_open[c]   = active[c] && room && !skip_waiting[c] && !next_wait[c];
+    assign first_open[c]  = active[c] && (slot_desc_q[c] != NONE) && (slot_word_q[c] == NONE) && !slot_skip_q[c];
+    assign ahead_open[c]  = active[c] && (ahead_desc_q[c] != NONE) && (ahead_word_q[c] == NONE) && !ahead_skip_q[c];
+    assign want_first[c]  = first_open[c] && first_visible_q[c] && !slot_new_q[c];
+    assign want_desc[c]   = desc_open[c] && desc_visible_q[c];
+    assign want[c]        = want_first[c] || want_desc[c] || (ahead_open[c] && ahead_visible_q[c] && !ahead_new_q[c]);
+    assign cand_word_open[c] = (first_open[c] && (cand_count_q == slot_count_q[c]))
+                          || (ahead_open[c] && (cand_count_q == ahead_count_q[c]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         desc_visible_q[c]  <= 1'b0;
         desc_pair_q[c]     <= 1'b0;
         first_visible_q[c] <= 1'b0;
+        ahead_visible_q[c] <= 1'b0;
       end else begin
         desc_visible_q[c]  <= !desc_ahead[c][11] && (desc_ahead[c] != 12'd0);
         desc_pair_q[c]     <= !desc_ahead[c][11] && (desc_ahead[c] > 12'd1);
         first_visible_q[c] <= !slot_ahead[c][11] && (slot_ahead[c] > 12'd1);
+        ahead_visible_q[c] <= !behind_ahead[c][11] && (behind_ahead[c] > 12'd1);
       end
     end
   end
@@ -1218,12 +1255,20 @@ module packet_buffer #(
     choose_count = '0;
     for (int c = 0; c < N; c++) begin
       if (choose == 4'(c)) begin
-        choose_first = slot_desc_q[c] != NONE;
+        choose_first = want_first[c] || !want_desc[c];
         choose_pair  = desc_pair_q[c];
-        choose_addr  = (slot_desc_q[c] != NONE) ? slot_first_q[c] : next_addr_q[c];
         choose_base  = region_base[c];
         choose_last  = region_last_q[c];
-        choose_count = (slot_desc_q[c] != NONE) ? slot_count_q[c] : next_count_q[c];
+        if (want_first[c]) begin
+          choose_addr  = slot_first_q[c];
+          choose_count = slot_count_q[c];
+        end else if (want_desc[c]) begin
+          choose_addr  = next_addr_q[c];
+          choose_count = next_count_q[c];
+        end else begin
+          choose_addr  = ahead_first_q[c];
+          choose_count = ahead_count_q[c];
+        end
       end
     end
   end
@@ -1299,9 +1344,9 @@ module packet_buffer #(
     assign picked      = seq_valid && (s2_client_q == 4'(c));
     assign read_now    = picked && seq_read;
     assign start_now   = picked && seq_start;
-    assign desc_issue  = cand_issue_desc && (cand_client_q == 4'(c));
+    assign desc_issue  = cand_issue_desc && (cand_client_q == 4'(c)) && (slot_desc_q[c] == NONE);
     assign desc_back   = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (slot_desc_q[c] == PENDING) && (rd_count_q == slot_count_q[c]);
-    assign first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c));
+    assign first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c)) && first_open[c] && (cand_count_q == slot_count_q[c]);
     assign first_back  = (rd_kind_q == READ_FIRST) && (rd_client_q == 4'(c)) && (slot_word_q[c] == PENDING) && (rd_count_q == slot_count_q[c]);
     assign desc_skip   = desc_back && (rd_data_q[DESC_SKIP] || slot_skip_q[c]);
     assign event_slot  = event_valid_q && (event_q.client == 4'(c)) && (slot_desc_q[c] != NONE) && (event_q.count == slot_count_q[c]);
@@ -1311,26 +1356,55 @@ module packet_buffer #(
     assign slot_drop   = desc_skip || ((slot_desc_q[c] == HELD) && slot_skip_q[c]);
     assign slot_taken  = start_now || slot_drop;
 
-    assign first_landed[c] = first_back;
+    // The same events for the entry behind the slot
+    logic ahead_issue;
+    logic ahead_back;
+    logic ahead_skip;
+    logic ahead_first_issue;
+    logic ahead_first_back;
+    logic event_ahead;
+    logic cut_ahead;
+    logic ahead_drop;
+
+    assign ahead_issue       = cand_issue_desc && (cand_client_q == 4'(c)) && (slot_desc_q[c] != NONE);
+    assign ahead_back        = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (ahead_desc_q[c] == PENDING) && (rd_count_q == ahead_count_q[c]);
+    assign ahead_first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c)) && ahead_open[c] && (cand_count_q == ahead_count_q[c]);
+    assign ahead_first_back  = (rd_kind_q == READ_FIRST) && (rd_client_q == 4'(c)) && (ahead_word_q[c] == PENDING) && (rd_count_q == ahead_count_q[c]);
+    assign ahead_skip        = ahead_back && (rd_data_q[DESC_SKIP] || ahead_skip_q[c]);
+    assign event_ahead       = event_valid_q && (event_q.client == 4'(c)) && (ahead_desc_q[c] != NONE) && (event_q.count == ahead_count_q[c]);
+    assign cut_ahead         = abort_now && !abort_started && (pk_client_q == 4'(c))
+                             && (((ahead_desc_q[c] != NONE) && (ahead_count_q[c] == pk_desc_count_q)) || (ahead_issue && (cand_count_q == pk_desc_count_q)));
+    assign ahead_drop        = ahead_skip || ((ahead_desc_q[c] == HELD) && ahead_skip_q[c]);
+
+    // Each entry's first data word has a store of its own in the
+    // encapsulator, and the entry behind uses the other store
+    assign first_landed[c] = first_back || ahead_first_back;
+    assign first_store[c]  = (first_back && slot_store_q[c]) || (ahead_first_back && !slot_store_q[c]);
 
     // Next descriptor, one cycle after the descriptor returns
     logic        next_due_q;
     logic        next_settle_q;
     logic [10:0] slot_words_q;
+    logic [11:0] next_from_count_q;
+    logic [9:0]  next_from_addr_q;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         next_due_q    <= 1'b0;
         next_settle_q <= 1'b0;
       end else begin
-        next_due_q    <= desc_back && active[c];
+        next_due_q    <= (desc_back || ahead_back) && active[c];
         next_settle_q <= next_due_q;
       end
     end
 
+    // The slot may move up before next_due_q, so the returned packet's own
+    // position is kept
     always_ff @(posedge clk) begin
-      if (desc_back) begin
-        slot_words_q <= rd_desc_words + 11'd1;
+      if (desc_back || ahead_back) begin
+        slot_words_q      <= rd_desc_words + 11'd1;
+        next_from_count_q <= rd_count_q;
+        next_from_addr_q  <= desc_back ? slot_addr_q[c] : ahead_addr_q[c];
       end
     end
 
@@ -1342,23 +1416,139 @@ module packet_buffer #(
         next_count_q[c] <= '0;
         next_addr_q[c]  <= region_base[c];
       end else if (next_due_q) begin
-        next_count_q[c] <= slot_count_q[c] + 12'(slot_words_q);
-        next_addr_q[c]  <= region_step(slot_addr_q[c], slot_words_q, region_last_q[c], region_size[c]);
+        next_count_q[c] <= next_from_count_q + 12'(slot_words_q);
+        next_addr_q[c]  <= region_step(next_from_addr_q, slot_words_q, region_last_q[c], region_size[c]);
       end
     end
 
     assign next_wait[c] = next_due_q || next_settle_q;
 
-    // Prefetch slot state
+    // Entry behind the slot, with this cycle's changes
+    logic [1:0]  ahead_desc_next;
+    logic [1:0]  ahead_word_next;
+    logic        ahead_skip_next;
+    logic        ahead_done_next;
+    logic [11:0] ahead_count_next;
+    logic [9:0]  ahead_addr_next;
+    logic [9:0]  ahead_first_next;
+    logic [11:0] ahead_end_next;
+    logic [13:0] ahead_len_next;
+    logic        ahead_pfi_next;
+    logic [7:0]  ahead_upi_next;
+    logic [31:0] ahead_fcs_next;
+
+    always_comb begin
+      ahead_desc_next  = ahead_desc_q[c];
+      ahead_word_next  = ahead_word_q[c];
+      ahead_skip_next  = ahead_skip_q[c];
+      ahead_done_next  = ahead_done_q[c];
+      ahead_count_next = ahead_count_q[c];
+      ahead_addr_next  = ahead_addr_q[c];
+      ahead_first_next = ahead_first_q[c];
+      ahead_end_next   = ahead_end_q[c];
+      ahead_len_next   = ahead_len_q[c];
+      ahead_pfi_next   = ahead_pfi_q[c];
+      ahead_upi_next   = ahead_upi_q[c];
+      ahead_fcs_next   = ahead_fcs_q[c];
+
+      if (ahead_issue) begin
+        ahead_desc_next  = PENDING;
+        ahead_skip_next  = cut_ahead;
+        ahead_done_next  = 1'b0;
+        ahead_count_next = cand_count_q;
+        ahead_addr_next  = cand_addr_q;
+        ahead_first_next = cand_next_addr;
+      end else begin
+        if (ahead_back) begin
+          ahead_desc_next = HELD;
+        end
+        if (cut_ahead) begin
+          ahead_skip_next = 1'b1;
+        end
+        if (event_ahead || (ahead_back && rd_data_q[DESC_FCS_VALID])) begin
+          ahead_done_next = 1'b1;
+        end
+      end
+
+      if (ahead_first_issue) begin
+        ahead_word_next = PENDING;
+      end else if (ahead_first_back) begin
+        ahead_word_next = HELD;
+      end
+
+      if (ahead_back) begin
+        ahead_end_next = ahead_count_q[c] + 12'(rd_desc_words) + 12'd1;
+        ahead_len_next = rd_desc_len;
+        ahead_pfi_next = rd_data_q[16];
+        ahead_upi_next = rd_data_q[31:24];
+      end
+      if (event_ahead) begin
+        ahead_fcs_next = event_q.fcs;
+      end else if (ahead_back && rd_data_q[DESC_FCS_VALID]) begin
+        ahead_fcs_next = rd_data_q[63:32];
+      end
+
+      if (ahead_drop) begin
+        ahead_desc_next = NONE;
+        ahead_word_next = NONE;
+        ahead_skip_next = 1'b0;
+        ahead_done_next = 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead_desc_q[c] <= NONE;
+        ahead_word_q[c] <= NONE;
+        ahead_skip_q[c] <= 1'b0;
+        ahead_done_q[c] <= 1'b0;
+      end else if (!active[c] || slot_taken) begin
+        ahead_desc_q[c] <= NONE;
+        ahead_word_q[c] <= NONE;
+        ahead_skip_q[c] <= 1'b0;
+        ahead_done_q[c] <= 1'b0;
+      end else begin
+        ahead_desc_q[c] <= ahead_desc_next;
+        ahead_word_q[c] <= ahead_word_next;
+        ahead_skip_q[c] <= ahead_skip_next;
+        ahead_done_q[c] <= ahead_done_next;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      ahead_count_q[c] <= ahead_count_next;
+      ahead_addr_q[c]  <= ahead_addr_next;
+      ahead_first_q[c] <= ahead_first_next;
+      ahead_end_q[c]   <= ahead_end_next;
+      ahead_len_q[c]   <= ahead_len_next;
+      ahead_pfi_q[c]   <= ahead_pfi_next;
+      ahead_upi_q[c]   <= ahead_upi_next;
+      ahead_fcs_q[c]   <= ahead_fcs_next;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ahead_new_q[c] <= 1'b0;
+      end else begin
+        ahead_new_q[c] <= ahead_issue;
+      end
+    end
+
+    // Prefetch slot state. A slot taken by a start or a drop is replaced by
+    // the entry behind it.
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_desc_q[c] <= NONE;
         slot_skip_q[c] <= 1'b0;
         slot_done_q[c] <= 1'b0;
-      end else if (!active[c] || slot_taken) begin
+      end else if (!active[c]) begin
         slot_desc_q[c] <= NONE;
         slot_skip_q[c] <= 1'b0;
         slot_done_q[c] <= 1'b0;
+      end else if (slot_taken) begin
+        slot_desc_q[c] <= ahead_desc_next;
+        slot_skip_q[c] <= ahead_skip_next;
+        slot_done_q[c] <= ahead_done_next;
       end else begin
         if (desc_issue) begin
           slot_desc_q[c] <= PENDING;
@@ -1380,8 +1570,10 @@ module packet_buffer #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_word_q[c] <= NONE;
-      end else if (!active[c] || slot_taken) begin
+      end else if (!active[c]) begin
         slot_word_q[c] <= NONE;
+      end else if (slot_taken) begin
+        slot_word_q[c] <= ahead_word_next;
       end else if (first_issue) begin
         slot_word_q[c] <= PENDING;
       end else if (first_back) begin
@@ -1391,28 +1583,49 @@ module packet_buffer #(
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        slot_new_q[c] <= 1'b0;
-      end else begin
-        slot_new_q[c] <= desc_issue;
+        slot_store_q[c] <= 1'b0;
+      end else if (!active[c]) begin
+        slot_store_q[c] <= 1'b0;
+      end else if (slot_taken) begin
+        slot_store_q[c] <= !slot_store_q[c];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (desc_issue) begin
-        slot_count_q[c] <= cand_count_q;
-        slot_addr_q[c]  <= cand_addr_q;
-        slot_first_q[c] <= cand_next_addr;
+      if (!rst_n) begin
+        slot_new_q[c] <= 1'b0;
+      end else begin
+        slot_new_q[c] <= desc_issue || slot_taken;
       end
-      if (desc_back) begin
-        slot_end_q[c] <= slot_count_q[c] + 12'(rd_desc_words) + 12'd1;
-        slot_len_q[c] <= rd_desc_len;
-        slot_pfi_q[c] <= rd_data_q[16];
-        slot_upi_q[c] <= rd_data_q[31:24];
-      end
-      if (event_slot) begin
-        slot_fcs_q[c] <= event_q.fcs;
-      end else if (desc_back && rd_data_q[DESC_FCS_VALID]) begin
-        slot_fcs_q[c] <= rd_data_q[63:32];
+    end
+
+    always_ff @(posedge clk) begin
+      if (slot_taken) begin
+        slot_count_q[c] <= ahead_count_next;
+        slot_addr_q[c]  <= ahead_addr_next;
+        slot_first_q[c] <= ahead_first_next;
+        slot_end_q[c]   <= ahead_end_next;
+        slot_len_q[c]   <= ahead_len_next;
+        slot_pfi_q[c]   <= ahead_pfi_next;
+        slot_upi_q[c]   <= ahead_upi_next;
+        slot_fcs_q[c]   <= ahead_fcs_next;
+      end else begin
+        if (desc_issue) begin
+          slot_count_q[c] <= cand_count_q;
+          slot_addr_q[c]  <= cand_addr_q;
+          slot_first_q[c] <= cand_next_addr;
+        end
+        if (desc_back) begin
+          slot_end_q[c] <= slot_count_q[c] + 12'(rd_desc_words) + 12'd1;
+          slot_len_q[c] <= rd_desc_len;
+          slot_pfi_q[c] <= rd_data_q[16];
+          slot_upi_q[c] <= rd_data_q[31:24];
+        end
+        if (event_slot) begin
+          slot_fcs_q[c] <= event_q.fcs;
+        end else if (desc_back && rd_data_q[DESC_FCS_VALID]) begin
+          slot_fcs_q[c] <= rd_data_q[63:32];
+        end
       end
     end
 
@@ -1536,6 +1749,7 @@ module packet_buffer #(
   end
 
   assign pf_ready = bit_of(ready_q, s2_client_q);
+  assign pf_store = bit_of(slot_store_q, s2_client_q);
   assign pf_len   = s2_len_q;
   assign pf_pfi   = s2_pfi_q;
   assign pf_upi   = s2_upi_q;
@@ -1563,8 +1777,10 @@ module packet_buffer #(
 
   assign pb_fcs = fcs_q;
 
-  // The read-data register holds the first data word of a client's slot
+  // The read-data register holds the first data word of a client's slot or
+  // of the entry behind it, for the store that pb_store names
   assign pb_first = first_landed;
+  assign pb_store = |first_store;
 
   // ---------------------------------------------------------------------------
   // Flow control

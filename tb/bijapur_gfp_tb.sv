@@ -1539,14 +1539,16 @@ module bijapur_gfp_tb;
   // The window counts only what the block delivers while backlogged, so work
   // done before requests began is left out, as the bench sees it. While
   // requests are off, staging fills each client's target with idle frames
-  // and the buffer reads the descriptor and first data word of the client's
-  // next frame. The words that a client delivers before its first frame byte
-  // are left out of the window's words, and the bytes that those two reads
-  // supply (both headers, any pFCS and up to 16 payload bytes) out of its
-  // first frame's bytes. At twelve clients the 47 idle words held at the
-  // start took the share to 93.10%, under its bound, and leaving out those
-  // words alone gave 94.87%, above the read port's 94.58%.
-  localparam real BUFFERED_NS = 100.0;
+  // and the buffer reads the descriptors and first data words of the
+  // client's next two frames. The words that a client delivers before its
+  // first frame byte are left out of the window's words, and the bytes that
+  // those reads supply (both headers, any pFCS and up to 16 payload bytes of
+  // each frame) out of its first two frames' bytes. At twelve clients the 47
+  // idle words held at the start took the share to 93.10%, under its bound,
+  // and leaving out those words alone gave 94.87%, above the read port's
+  // 94.58%.
+  localparam real BUFFERED_NS       = 100.0;
+  localparam int  READ_AHEAD_FRAMES = 2;
   bit      backlog_armed = 0, backlog_open = 0, backlog_done = 0;
   int      packets_whole [CLIENTS], frames_begun [CLIENTS];
   realtime backlog_start_ns, backlog_end_ns;
@@ -1761,11 +1763,12 @@ module bijapur_gfp_tb;
         backlog_frame_bytes += expect_length[c][rx_next[c]];
         backlog_frame_reads += frame_words(c, rx_next[c]);
         backlog_frame_ends[c].push_back(backlog_words);
-        if (rx_next[c] == backlog_first_frame[c]) begin
+        if (rx_next[c] - backlog_first_frame[c] < READ_AHEAD_FRAMES) begin
           backlog_ahead_bytes += read_ahead_bytes(c, rx_next[c]);
           backlog_ahead_frames++;
-          backlog_first_done[c] = backlog_words;
         end
+        if (rx_next[c] == backlog_first_frame[c])
+          backlog_first_done[c] = backlog_words;
       end
       rx_next[c]++;
       if (loss_kind[c] == LOSS_ODU) begin

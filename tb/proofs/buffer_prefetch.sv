@@ -42,12 +42,14 @@ module buffer_prefetch #(
   logic [N-1:0]              ev_len_err;
   logic                      ev_bad_dest;
   logic                      pf_ready;
+  logic                      pf_store;
   logic [13:0]               pf_len;
   logic                      pf_pfi;
   logic [7:0]                pf_upi;
   logic [127:0]              pb_word;
   logic [31:0]               pb_fcs;
   logic [N-1:0]              pb_first;
+  logic                      pb_store;
 
   packet_buffer #(
     .NUM_CLIENTS (N)
@@ -75,12 +77,14 @@ module buffer_prefetch #(
     .seq_read       (seq_read),
     .seq_start      (seq_start),
     .pf_ready       (pf_ready),
+    .pf_store       (pf_store),
     .pf_len         (pf_len),
     .pf_pfi         (pf_pfi),
     .pf_upi         (pf_upi),
     .pb_word        (pb_word),
     .pb_fcs         (pb_fcs),
-    .pb_first       (pb_first)
+    .pb_first       (pb_first),
+    .pb_store       (pb_store)
   );
 
   // ---------------------------------------------------------------------------
@@ -178,12 +182,14 @@ module buffer_prefetch #(
   logic [N-1:0]              v_ev_len_err;
   logic                      v_ev_bad_dest;
   logic                      v_pf_ready;
+  logic                      v_pf_store;
   logic [13:0]               v_pf_len;
   logic                      v_pf_pfi;
   logic [7:0]                v_pf_upi;
   logic [127:0]              v_pb_word;
   logic [31:0]               v_pb_fcs;
   logic [N-1:0]              v_pb_first;
+  logic                      v_pb_store;
 
   packet_buffer_variant #(
     .NUM_CLIENTS (N)
@@ -211,12 +217,14 @@ module buffer_prefetch #(
     .seq_read       (seq_read),
     .seq_start      (seq_start),
     .pf_ready       (v_pf_ready),
+    .pf_store       (v_pf_store),
     .pf_len         (v_pf_len),
     .pf_pfi         (v_pf_pfi),
     .pf_upi         (v_pf_upi),
     .pb_word        (v_pb_word),
     .pb_fcs         (v_pb_fcs),
-    .pb_first       (v_pb_first)
+    .pb_first       (v_pb_first),
+    .pb_store       (v_pb_store)
   );
 
   logic ports_equal;
@@ -225,7 +233,7 @@ module buffer_prefetch #(
                     && ev_len_err == v_ev_len_err && ev_bad_dest == v_ev_bad_dest
                     && pf_ready == v_pf_ready && pf_len == v_pf_len && pf_pfi == v_pf_pfi
                     && pf_upi == v_pf_upi && pb_word == v_pb_word && pb_fcs == v_pb_fcs
-                    && pb_first == v_pb_first;
+                    && pb_first == v_pb_first && pf_store == v_pf_store && pb_store == v_pb_store;
 
   // Bank pins compared, read data shared
   logic [3:0] pins_equal;
