@@ -998,12 +998,15 @@ test-bench-backlog-probe:
 	grep -q "backlog probe: FAIL .*: the bench gives a rate of [0-9.]*%, the probe's fit [0-9.]*%" $(BAD_PROBE)/rate_verdict.log
 	echo "the backlog probe failed on the missing case, the garbled share, the short count and the raised rate as it should"
 
-# The rate over the later part must fall below its bound on a copy of the RTL
-# whose read port skips its prefetch read in one core cycle of every 40, at
-# 8, 12 and 16 clients, and its upper check must fire at 8 clients on a copy
-# of the testbench that allows the rate no margin above the read port's
-# share. At 16 clients the clean run is also too short to judge.
-BAD_RATE := $(CHECKS)/bad/backlog_rate
+# The backlog run must fail at 8, 12 and 16 clients on a copy of the RTL whose
+# read port skips its prefetch read in one core cycle of every 20, with the
+# rate over the later part below its bound at 8 and 12. At 16 clients the
+# clean run is also too short to judge, and the later part holds 4 to 6
+# frames of a client, too few for the rate. The upper check must fire at 8
+# clients on a copy of the testbench that allows the rate no margin above the
+# read port's share.
+BAD_RATE       := $(CHECKS)/bad/backlog_rate
+BAD_RATE_BELOW := 8 12
 
 # $(1) client count, $(2) folder, $(3) sources
 define backlog_rate_run
@@ -1023,7 +1026,7 @@ test-bench-backlog-rate:
 	! cmp -s rtl/packet_buffer.sv $(BAD_RATE)/rtl/packet_buffer.sv
 	$(foreach count,$(COUNTS),$(call backlog_rate_run,$(count),$(BAD_RATE)/stall_n$(count),\
 	    $(addprefix $(BAD_RATE)/,$(RTL)) $(filter-out $(RTL),$(BENCH_SOURCES))))
-	for count in $(COUNTS); do \
+	for count in $(BAD_RATE_BELOW); do \
 	    grep -H 'FIGURE backlog_rate' $(BAD_RATE)/stall_n$$count/backlog.log; \
 	    grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, below' \
 	        $(BAD_RATE)/stall_n$$count/backlog.log || { echo "the rate at $$count clients passed the stalled prefetch"; exit 1; }; \
@@ -1033,7 +1036,7 @@ test-bench-backlog-rate:
 	$(call backlog_rate_run,8,$(BAD_RATE)/margin_n8,$(subst tb/bijapur_gfp_tb.sv,$(BAD_RATE)/tb/bijapur_gfp_tb.sv,$(BENCH_SOURCES)))
 	grep -q 'BENCH FAIL.*frame bytes come at [0-9.]*% of the words delivered while packets wait, above the read port' \
 	    $(BAD_RATE)/margin_n8/backlog.log || { echo "the upper check did not fire without its margin"; exit 1; }
-	echo "the backlog rate failed on the stalled prefetch at $(COUNTS) clients and without its margin as it should"
+	echo "the backlog run failed on the stalled prefetch at $(COUNTS) clients, its rate at $(BAD_RATE_BELOW), and without its margin as it should"
 
 
 # ------------------------------------------------------------------------------

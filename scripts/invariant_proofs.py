@@ -23,7 +23,7 @@ VARIANTS = {
     "packet_buffer_1169": {
         "file":   "rtl/packet_buffer.sv",
         "module": "packet_buffer",
-        "line":   1169,
+        "line":   1205,
         "before": "!desc_ahead[c][11] &&",
         "after":  "(c == 2 || !desc_ahead[c][11]) &&",
         "change": "sign test of desc_ahead stuck at 1 in desc_pair_q of client 2",
@@ -33,7 +33,7 @@ VARIANTS = {
     "control_packet_buffer_1169": {
         "file":   "rtl/packet_buffer.sv",
         "module": "packet_buffer",
-        "line":   1168,
+        "line":   1204,
         "before": "!desc_ahead[c][11] &&",
         "after":  "(c == 2 || !desc_ahead[c][11]) &&",
         "change": "sign test of desc_ahead stuck at 1 in desc_visible_q of client 2",
@@ -44,7 +44,7 @@ VARIANTS = {
     "port_packet_buffer_1169": {
         "file":   "rtl/packet_buffer.sv",
         "module": "packet_buffer",
-        "line":   1169,
+        "line":   1205,
         "before": "!desc_ahead[c][11] && (desc_ahead[c] > 12'd1);",
         "after":  "c == 2 || (!desc_ahead[c][11] && (desc_ahead[c] > 12'd1));",
         "change": "desc_pair_q of client 2 loaded with 1 out of reset",

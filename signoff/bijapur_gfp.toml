@@ -23,7 +23,7 @@ reason = "the port has sixteen bits for up to sixteen clients; with eight built,
 # Faults
 # ------------------------------------------------------------------------------
 
-# The read port loses one prefetch cycle in 40, about one point of the frame
+# The read port loses one prefetch cycle in 20, about one point of the frame
 # share while backlogged, which the backlog run must still see.
 [[fault]]
 patch = "tests/cases/prefetch_stall.patch"

@@ -19,28 +19,36 @@ module backlog_probe;
   // window, so no word has been read yet and a client's staging fill is its
   // write count less its read count.
   int     staged [CLIENTS];
-  bit     desc_held [CLIENTS], first_held [CLIENTS], in_progress [CLIENTS];
+  int     desc_held [CLIENTS], first_held [CLIENTS], read_ahead_held [CLIENTS];
+  bit     in_progress [CLIENTS];
   longint words_at_start [CLIENTS], previous_words [CLIENTS];
   int     begun_at_start [CLIENTS], rx_first [CLIENTS];
   bit     sampled = 0;
 
   always @(posedge bijapur_gfp_tb.backlog_armed) begin
     for (int c = 0; c < CLIENTS; c++) begin
-      staged[c]      = 0;
-      desc_held[c]   = 0;
-      first_held[c]  = 0;
-      in_progress[c] = 0;
+      staged[c]          = 0;
+      desc_held[c]       = 0;
+      first_held[c]      = 0;
+      read_ahead_held[c] = 0;
+      in_progress[c]     = 0;
     end
     for (int c = 0; c < bijapur_gfp_tb.num_clients; c++) begin
-      staged[c]         = int'(8'(bijapur_gfp_tb.dut.u_egress_staging.write_count[c]
-                                  - bijapur_gfp_tb.dut.u_egress_port.read_count[c]));
-      desc_held[c]      = bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD);
-      first_held[c]     = bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD);
-      in_progress[c]    = bijapur_gfp_tb.dut.u_packet_buffer.frame_valid_q[c];
-      words_at_start[c] = bijapur_gfp_tb.egress_words[c];
-      previous_words[c] = bijapur_gfp_tb.egress_words[c];
-      begun_at_start[c] = bijapur_gfp_tb.frames_begun[c];
-      rx_first[c]       = bijapur_gfp_tb.rx_next[c];
+      staged[c]          = int'(8'(bijapur_gfp_tb.dut.u_egress_staging.write_count[c]
+                                   - bijapur_gfp_tb.dut.u_egress_port.read_count[c]));
+      desc_held[c]       = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_desc_q[c] == 2'(HELD));
+      first_held[c]      = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD));
+      read_ahead_held[c] = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD)
+                                && bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_desc_q[c] == 2'(HELD)
+                                && bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD));
+      in_progress[c]     = bijapur_gfp_tb.dut.u_packet_buffer.frame_valid_q[c];
+      words_at_start[c]  = bijapur_gfp_tb.egress_words[c];
+      previous_words[c]  = bijapur_gfp_tb.egress_words[c];
+      begun_at_start[c]  = bijapur_gfp_tb.frames_begun[c];
+      rx_first[c]        = bijapur_gfp_tb.rx_next[c];
     end
     sampled = 1;
   end
@@ -282,7 +290,7 @@ module backlog_probe;
       descriptors  += desc_held[c];
       first_words  += first_held[c];
       frames       += in_progress[c];
-      read_ahead   += desc_held[c] && first_held[c];
+      read_ahead   += read_ahead_held[c];
       per_client    = {per_client, $sformatf(" %0d", staged[c])};
     end
     $display("NOTE backlog probe: %0d clients, staging words held as requests began, by client:%s",
