@@ -16,7 +16,7 @@ PROOFS = {
     "packet_buffer_642": {
         "module": "packet_buffer",
         "file":   "rtl/packet_buffer.sv",
-        "line":   642,
+        "line":   663,
         "before": "crc_a_pad_q == 4'(pad)",
         "after":  "(pad == 7 ? {1'b0, crc_a_pad_q[2:0]} : crc_a_pad_q) == 4'(pad)",
         "change": "bit 3 of crc_a_pad_q stuck at 0 in the comparison with pad 7",
@@ -26,7 +26,7 @@ PROOFS = {
     "packet_buffer_1169": {
         "module": "packet_buffer",
         "file":   "rtl/packet_buffer.sv",
-        "line":   1169,
+        "line":   1205,
         "before": "!desc_ahead[c][11] &&",
         "after":  "(c == 2 || !desc_ahead[c][11]) &&",
         "change": "the sign test of desc_ahead stuck at 1 in desc_pair_q of client 2",
@@ -71,7 +71,7 @@ PROOFS = {
     "control_packet_buffer_642_pad8": {
         "module": "packet_buffer",
         "file":   "rtl/packet_buffer.sv",
-        "line":   642,
+        "line":   663,
         "before": "crc_a_pad_q == 4'(pad)",
         "after":  "(pad == 8 ? {1'b0, crc_a_pad_q[2:0]} : crc_a_pad_q) == 4'(pad)",
         "change": "bit 3 of crc_a_pad_q stuck at 0 in the comparison with pad 8",
