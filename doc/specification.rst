@@ -147,14 +147,19 @@ Because a frame also needs its descriptor, the buffer prefetches, for each clien
 and first data words of the next two packets in read cycles that the frames in progress leave
 free, and a chooser keeps the read port busy in every cycle that the pick leaves free while some
 client wants a word. The next packet's first data word is read before the descriptor of the packet
-after it. A frame may start only once its own descriptor and first data word are held. Both
-entries are needed because a lone client drains 0.82 words per core cycle, so a frame of a 64-byte
-packet lasts about six core cycles, while fetching a descriptor and its first data word takes about
-eight, most of whose read cycles the frame's own reads take. With the second entry the next
-packet is held before the frame ahead of it starts, and idle frames are sent only while no packet
-may start. The first data words are kept per client in two stores in the encapsulator, one for
-each entry, so a frame starts right behind the previous one even when that frame reads its last
-word in the same pick.
+after it. The position of the next descriptor is formed in the cycle in which a descriptor returns.
+A frame may start once its own descriptor is held and the read of its first data word was issued at
+least three core cycles earlier, because such a word reaches its store by the start's cycle and the
+encapsulator reads the store two cycles later. Both entries are needed because a lone client drains
+0.82 words per core cycle, so a frame of a 64-byte packet lasts about six core cycles, while
+fetching a descriptor and its first data word takes about six, most of whose read cycles the
+frame's own reads take. With the second entry the next packet is held before the frame ahead of it
+starts in nearly every case. After a run of short frames of a lone client, the next packet's
+prefetch reads can still wait behind the frame's own reads, which keep their place in the pick
+pipeline, and one or two idle words go out before it starts. The read port is then busy in about 27
+of the 30 cycles before the gap. The first data words are kept per client in two stores in the
+encapsulator, one for each entry, so a frame starts right behind the previous one even when that
+frame reads its last word in the same pick.
 
 2.4 Refill pick and refill loop
 -------------------------------

@@ -1381,30 +1381,21 @@ module packet_buffer #(
     assign first_landed[c] = first_back || ahead_first_back;
     assign first_store[c]  = (first_back && slot_store_q[c]) || (ahead_first_back && !slot_store_q[c]);
 
-    // Next descriptor, one cycle after the descriptor returns
+    // Next descriptor, formed in the cycle the descriptor returns. A lone
+    // client fetches its descriptors one after another, so a register stage
+    // here would delay each packet of a run of short frames.
     logic        next_due_q;
-    logic        next_settle_q;
-    logic [10:0] slot_words_q;
-    logic [11:0] next_from_count_q;
-    logic [9:0]  next_from_addr_q;
+    logic [10:0] next_step;
+    logic [9:0]  next_from_addr;
+
+    assign next_step      = rd_desc_words + 11'd1;
+    assign next_from_addr = desc_back ? slot_addr_q[c] : ahead_addr_q[c];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_due_q    <= 1'b0;
-        next_settle_q <= 1'b0;
+        next_due_q <= 1'b0;
       end else begin
-        next_due_q    <= (desc_back || ahead_back) && active[c];
-        next_settle_q <= next_due_q;
-      end
-    end
-
-    // The slot may move up before next_due_q, so the returned packet's own
-    // position is kept
-    always_ff @(posedge clk) begin
-      if (desc_back || ahead_back) begin
-        slot_words_q      <= rd_desc_words + 11'd1;
-        next_from_count_q <= rd_count_q;
-        next_from_addr_q  <= desc_back ? slot_addr_q[c] : ahead_addr_q[c];
+        next_due_q <= (desc_back || ahead_back) && active[c];
       end
     end
 
@@ -1415,13 +1406,13 @@ module packet_buffer #(
       end else if (!active[c]) begin
         next_count_q[c] <= '0;
         next_addr_q[c]  <= region_base[c];
-      end else if (next_due_q) begin
-        next_count_q[c] <= next_from_count_q + 12'(slot_words_q);
-        next_addr_q[c]  <= region_step(next_from_addr_q, slot_words_q, region_last_q[c], region_size[c]);
+      end else if (desc_back || ahead_back) begin
+        next_count_q[c] <= rd_count_q + 12'(next_step);
+        next_addr_q[c]  <= region_step(next_from_addr, next_step, region_last_q[c], region_size[c]);
       end
     end
 
-    assign next_wait[c] = next_due_q || next_settle_q;
+    assign next_wait[c] = next_due_q;
 
     // Entry behind the slot, with this cycle's changes
     logic [1:0]  ahead_desc_next;
@@ -1591,6 +1582,17 @@ module packet_buffer #(
       end
     end
 
+    // First data word read issued in the previous cycle
+    logic word_young_q;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        word_young_q <= 1'b0;
+      end else begin
+        word_young_q <= first_issue || ahead_first_issue;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         slot_new_q[c] <= 1'b0;
@@ -1663,14 +1665,21 @@ module packet_buffer #(
       end
     end
 
-    // Start allowed once the descriptor and the first data word are held and
-    // the packet is complete or has its cut-through words in
+    // Start allowed once the descriptor is held, the first data word is held
+    // or was read two cycles or more before this one, and the packet is
+    // complete or has its cut-through words in. A word read that early lands
+    // in its store no later than the start's own S2 cycle, two cycles before
+    // S4 reads the store, and while the slot still matches its count.
+    logic word_due;
+
+    assign word_due = (slot_word_q[c] == HELD) || ((slot_word_q[c] == PENDING) && !word_young_q);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ready_q[c] <= 1'b0;
       end else begin
         ready_q[c] <= active[c] && !slot_taken && !cut_slot && !slot_skip_q[c]
-                   && (slot_desc_q[c] == HELD) && (slot_word_q[c] == HELD)
+                   && (slot_desc_q[c] == HELD) && word_due
                    && (slot_done_q[c] || event_slot
                        || (((slot_end_q[c] - slot_count_q[c]) > 12'(CUT_THROUGH + 1))
                            && !slot_ahead[c][11] && (slot_ahead[c] > 12'(CUT_THROUGH))));
