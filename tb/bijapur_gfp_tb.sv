@@ -3920,9 +3920,10 @@ module bijapur_gfp_tb;
   // to back. Over the steady window the GFP frame bytes delivered must reach
   // 99% of the lesser of the egress rate and the ingress formula, 7.2 Gb/s x
   // frame bytes / (1 + ceil(L/16)), taken over the frames delivered in the
-  // window. Idle bytes in the window are given beside it, and among them
-  // those sent while a packet of the client had been whole for 100 ns and
-  // not yet begun.
+  // window. Idle bytes in the window are given beside it. None may go out
+  // while a packet of the client has been whole at the ingress pins for
+  // 100 ns and has not begun, since a frame may start once its packet is in
+  // the buffer (interface specification, section 4.2).
   localparam real RATE_SHARE     = 0.99;
   localparam real RATE_WINDOW_NS = 10000.0;
 
@@ -3952,6 +3953,9 @@ module bijapur_gfp_tb;
     else if (gbps < RATE_SHARE * bound)
       fail($sformatf("%s: %0.2f Gb/s of GFP frames, under 99%% of %0.2f Gb/s, the lesser of the ingress formula (%0.2f Gb/s) and the egress rate; %0.2f Gb/s of idle frames",
                      name, gbps, bound, formula, real'(idle) * 8.0 / window_ns));
+    if (window_closed && window_ns > 0.0 && window_waiting_idle > 0)
+      fail($sformatf("%s: %0d idle bytes (%s_waiting_idle_gbps %0.2f) went out while a packet had been whole for %0.0f ns",
+                     name, window_waiting_idle, name, real'(window_waiting_idle) * 8.0 / window_ns, BUFFERED_NS));
   endtask
 
   // Frame share while backlogged
