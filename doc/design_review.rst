@@ -149,7 +149,8 @@ The changes made after the first review were reviewed the same way. The findings
        frame can find no word to send.
      - high
      - The next descriptor and first data word are prefetched in spare read cycles. A frame may
-       start only once both are held, and idle frames are sent until then.
+       start only once the descriptor is held and the first data word reaches its store in time,
+       and idle frames are sent until then.
      - ``backlog``, 65-byte packets without pFCS with every buffer full, idle share held to the
        read port's limit and no underrun
    * - S3
