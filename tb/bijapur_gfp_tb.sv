@@ -801,9 +801,10 @@ module bijapur_gfp_tb;
 
   // Reset values
   // Every register reads zero after a core_clk reset. The flush beats may
-  // count in BAD_DEST_CNT, packets for clients outside the case may count
-  // in DROP_CNT once the driver runs, and requests made since the release
-  // count in UNDERRUN_CNT.
+  // count in BAD_DEST_CNT, or in client 15's DROP_CNT where 16 clients are
+  // built, packets for clients outside the case may count in DROP_CNT once
+  // the driver runs, and requests made since the release count in
+  // UNDERRUN_CNT.
   task automatic check_reset_values(bit traffic_quiet);
     logic [31:0] value;
     for (int c = 0; c < num_clients; c++)
@@ -811,6 +812,8 @@ module bijapur_gfp_tb;
         if (!traffic_quiet && !cfg_enable[c] && CLIENT_OFFSETS[i] == REG_DROPS)
           continue;
         apb_read(client_reg(c, CLIENT_OFFSETS[i]), value);
+        if (c == CLIENTS - 1 && num_clients == CLIENTS && CLIENT_OFFSETS[i] == REG_DROPS && value <= flush_epoch)
+          value = 32'h0;
         if (value != 32'h0)
           fail($sformatf("client %0d register at offset %02h reads %08h after a core_clk reset",
                          c, CLIENT_OFFSETS[i], value));
@@ -1074,10 +1077,10 @@ module bijapur_gfp_tb;
   endfunction
 
   // Flush beat
-  // After a reset the port may drop beats up to the next ing_tlast even when
-  // the switch was between packets, so a one-beat packet of length zero for
-  // client 15 is sent first. Whether it is dropped there or counted at
-  // admission, no client's frames depend on it.
+  // A one-beat packet of length zero for client 15 is sent after a reset, so
+  // that the rest of a packet that the reset cut ends before the next one.
+  // Whether the port drops it with that rest or it is counted at admission,
+  // no client's frames depend on it.
   int flush_epoch = 0;
 
   function automatic void queue_flush_beat();
