@@ -783,8 +783,8 @@ section 7.1.
 
 The throughput does not depend on the client count. Built at 12 and 16 clients, with cases written
 for each count and equal buffer regions of 84 and 64 words, the same workload delivered 104.76 and
-104.61 Gb/s in the client-range runs of ``make bench-clients`` at commit ae33afe, against 104.74
-Gb/s at 8 clients in the bench run of route-11.
+104.61 Gb/s in ``make bench-clients`` at commit f041907, against 104.74 Gb/s at 8 clients in
+``make bench-counts`` at the same commit.
 
 7.3 Packet-length limits
 ------------------------
@@ -816,31 +816,32 @@ The share over the whole window is taken over the frames completed in the window
 last 1,000 ns or more, and a shorter one fails the run, with both figures printed.
 
 The window counts only the work that the block does while backlogged. While requests are off,
-staging fills each client's target with idle frames, and the buffer reads the descriptor and
-first data word of each client's next frame. The testbench therefore leaves out the words that a
-client delivers before its first frame byte, and the bytes that those two reads supply to the
-client's first frame: the core and type headers, any pFCS and up to 16 payload bytes. Both are
-found from each run's egress streams, not set per client count. The run prints the share without
-them as ``backlog_share_pct``, the share over the whole window that is judged, and the share with
-them as ``backlog_frame_pct``. A frame that started in staging before requests began would not be
-found this way, and its words would count. None did at 8, 12 or 16 clients.
+staging fills each client's target with idle frames, and the buffer reads the descriptors and
+first data words of each client's next two frames, one pair for each prefetch entry (section 2.3).
+The testbench therefore leaves out the words that a client delivers before its first frame byte,
+and the bytes that those reads supply to the client's first two frames of the window, for each
+frame the core and type headers, any pFCS and up to 16 payload bytes. Both are found from each
+run's egress streams, not set per client count. The run prints the share without them as
+``backlog_share_pct``, the share over the whole window that is judged, and the share with them as
+``backlog_frame_pct``. A frame that started in staging before requests began would not be found
+this way, and its words would count. None did at 8, 12 or 16 clients.
 
 The correction follows the run's miss at twelve clients, where the 47 idle words held at the start
 took the share under its bound. ``make bench-backlog-probe`` binds a probe into the testbench that
 reads each client's staging fill and the buffer's prefetch state as requests begin. At commit
-1d853ae it gave the figures below. Each client held its whole target of idle frames and the
-descriptor and first data word of its next frame, and the read port was busy in 3,080 of 3,093
-core cycles at twelve clients. Leaving out the held words alone gives a share above the read
-port's limit, because of those two reads per client. The testbench leaves out the words that the
-probe finds at every count.
+f041907 it gave the figures below. Each client held its whole target of idle frames (4 words at 8
+and 12 clients, 3 at 16) and the descriptors and first data words of its next two frames, and the
+read port was busy in 2,865 of 2,878 core cycles at twelve clients. Leaving out the held words
+alone gives a share above the read port's limit, because of those four reads per client. The
+testbench leaves out the words that the probe finds at every count.
 
 ========  ======================  ==========  ===============  =========  =========  =====
 Clients   Words held (in window)  Share (%)   Without held     Corrected  Read port  Bound
                                               words (%)        share (%)  (%)        (%)
 ========  ======================  ==========  ===============  =========  =========  =====
-8         32 (31)                 93.96       94.74            94.42      94.69      93.74
-12        48 (47)                 93.10       94.87            94.14      94.58      93.63
-16        48 (47)                 89.64       95.82            92.30      94.56      93.61
+8         32 (31)                 94.30       95.09            94.44      94.69      93.74
+12        48 (47)                 93.64       95.55            93.99      94.69      93.74
+16        48 (47)                 90.44       99.94            89.21      92.88      91.95
 ========  ======================  ==========  ===============  =========  =========  =====
 
 A loss of a fixed number of words early in the window lowers the share over the whole window by
@@ -860,51 +861,53 @@ words before the later part moves only the offset of the line B, which the run p
 The slope swings with the packet lengths, which repeat every eight packets of each client and are
 in phase across clients. ``make bench-backlog-probe`` fits R(w) over stretches of the later part,
 one starting every ten words, and gives the largest deviation from the read port's share. At
-commit 0aa7956 it was 1.47% and 1.44% over one repeat, 0.58% and 0.52% over 1.3 repeats and
-0.43% over 1.5 repeats, at 8 and 12 clients. The later part must therefore hold at least 11
-frames of every live client, 1.3 repeats, and the rate may exceed the read port's share by at
-most 0.6%, its resolution there. The lower bound is not widened.
+commit f041907 it was 3.36% and 4.33% over one repeat, 3.21% and 3.83% over 1.3 repeats and
+2.96% and 3.51% over 1.5 repeats, at 8 and 12 clients. The testbench requires at least 11 frames
+of every live client in the later part, 1.3 repeats, and allows the rate at most 0.6% above the
+read port's share. Both limits rest on strays of 0.58% and 0.52% over 1.3 repeats, measured with
+one prefetch entry per client at commit 0aa7956. The strays of the present design exceed that
+allowance over every stretch listed, so neither limit is founded on them. The lower bound is not
+widened.
 
-``make bench-counts`` at commit 0aa7956 gave the judged figures below. The share over the whole
-window is the one of the table above, and the rate's read port share and bound are taken over the
-later part's bytes.
+``make bench-counts`` at commit f041907 gave the judged figures below. The share over the whole
+window is the corrected share of the table above, and the rate's read port share and bound are
+taken over the later part's bytes.
 
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
 Clients   Window        Share (%)   Bound  Rate (%)  Read port  Bound  Frames,   Fixed    Verdict
                                     (%)              (%)        (%)    later     loss
                                                                        part      (words)
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
-8         3,744 words,  94.42       93.74  94.70     94.69      93.74  95        28.9     pass
-          4,573 ns
-12        2,527 words,  94.14       93.63  94.70     94.70      93.76  41        41.9     pass
-          3,086 ns
-16        729 words,    92.30,      93.61  94.11     94.49      93.55  7         38.0     open
-          890 ns        window
+8         3,736 words,  94.44       93.74  94.76     94.69      93.74  95        17.1     pass
+          4,563 ns
+12        2,351 words,  93.99       93.74  95.16     94.67      93.72  39        29.4     pass
+          2,871 ns
+16        494 words,    89.21,      91.95  99.93     92.88      91.95  4         46.9     open
+          603 ns        window
                         too short
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
 
 At 16 clients the 64-word buffer regions hold 82 packets with requests off, and the window lasts
-890 ns, so the run fails on the window's length, and a fixed start-up loss weighs about 2 points
-in the share over so short a window. The rate over the later part lies between its bound and
-the read port's share, and the fixed loss is that of 8 and 12 clients, so no loss that grows with
-the window is seen. The later part holds only 7 frames of its fewest client, less than one repeat
-of the lengths, over which the slope strays by up to 1.5%, more than the 1% between the bound and
-the read port's share. The run therefore stays open in the pending list. Eleven frames of every
-client after the start-up would need a window of about 970 words (1,190 ns).
+603 ns, so the run fails on the window's length. The later part starts at word 127 and holds 367
+words, 4 frames of the fewest client, less than one repeat of the lengths. The run fails on that
+length as well, and on the rate, which lies 7.1 points above the read port's share. It stays open
+in the pending list. Eleven frames of every client after the start-up would need a window of about
+990 words (1,210 ns).
 
 Sign-off holds a planted fault in which the read port skips its prefetch read in one core cycle
-of every 20. The two prefetch entries per client absorb a loss of one cycle in 40. The fault lowers
-the share over the whole window by 1.62 points at 8 clients and 1.60 at 12, and the run fails on
-it at both. ``make test-bench-backlog-rate`` plants it at 8, 12 and 16 clients. The run fails at
-each, and the rate falls below its bound at 8 and 12, as listed below. At 16 clients the later
-part holds 4 to 6 frames of a client, too few for the rate.
+of every 20. ``make test-bench-backlog-rate`` at commit f041907 plants it at 8, 12 and 16 clients.
+The fault lowers the share over the whole window by 1.65 points at 8 clients and 1.55 at 12, and
+the run fails at each count. The rate falls below its bound at 8 and 12, as listed below. At 16
+clients the later part holds 4 to 6 frames of a client, too few for the rate. On a copy of the
+testbench that allows the rate no margin above the read port's share, the upper check fails the
+faultless design at 8 clients (94.76% against 94.69%).
 
 ========  ==========  ==========  =====
 Clients   Clean (%)   Fault (%)   Bound
                                   (%)
 ========  ==========  ==========  =====
-8         94.77       93.11       93.74
-12        95.12       93.05       93.74
+8         94.76       93.14       93.74
+12        95.16       92.94       93.74
 ========  ==========  ==========  =====
 
 A third figure is taken in a run of its own, ``backlog_phases``, because the window at sixteen
@@ -939,38 +942,35 @@ phase, are fitted as the run fits its windows. The figure cannot judge a client 
 resolution is coarser than the stall's gap, the distance of the planted prefetch stall's rate
 below its bound as a share of its read port's share. Sixteen clients are then not shown by it.
 
-``make bench-backlog-phases-calibration`` at commit 1b29939 gave the strays below. The resolution
-is therefore 0.08%, and the testbench allows the rate that much above the read port's share.
+``make bench-backlog-phases-calibration`` at commit f041907 gave the strays below. The resolution
+is therefore 0.73%. The testbench allows the rate 0.08% above the read port's share.
 
 ========  ======  =================  =======  ============
 Clients   Pieces  Stray of one       Sets of  Stray of the
                   piece (%)          32       set (%)
 ========  ======  =================  =======  ============
-8         89      1.78               58       0.079
-12        35      1.85               4        0.029
+8         89      4.62               58       0.622
+12        33      5.39               2        0.732
 ========  ======  =================  =======  ============
 
-``make bench-backlog-phases`` at commit c91fb66 gave the figures below. The stall's gap is
-negative where its rate lies above its bound.
+``make bench-backlog-phases`` at commit f041907 gave the figures below. The stall's gap is
+negative where its rate lies above its bound. The target stops at 16 clients, where no run reached
+its figure, so the rows at 8 and 12 clients were tabled by its table script over those counts.
 
 ========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
 Clients   Judged   Rate    Read port  Bound  Stray on    Stall   Stall   Verdict,   Verdict,
           windows  (%)     (%)        (%)    faultless   rate    gap     faultless  stall
                                              design (%)  (%)     (%)
 ========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
-8         32       95.54   94.67      93.72  +0.92       94.73   -1.05   fail       pass
-12        32       95.83   94.70      93.75  +1.20       95.02   -1.36   fail       pass
-16        32       95.98   94.71      93.76  +1.34       95.27   -1.62   fail       pass
+8         32       99.68   94.71      93.76  +5.25       98.88   -5.43   fail       pass
+12        32       99.86   94.70      93.75  +5.45       99.30   -5.84   fail       pass
+16        none     none    none       none   none        none    none    fail       fail
 ========  =======  ======  =========  =====  ==========  ======  ======  =========  ========
 
-The figure fails the faultless design at every count, above the read port's share by 0.9 to 1.3%,
-and passes the stall, so it cannot judge any count and sixteen clients are not shown by it. The
-windows' strays by phase follow those of the pieces of the long windows, shifted up by about 0.9%
-at 8 clients and 1.2% at 12. Every window starts from the same state, and its judged part begins
-within the start-up, over which the probe's R(w) gains on one read per ``core_clk`` cycle by about
-4 reads at 8 clients and 13 to 18 at 12 and 16 before it levels off. That gain is common to every
-window, so entering the windows at every phase does not remove it. The pieces of the calibration
-lie past the start-up and do not see it.
+The figure fails the faultless design at 8 and 12 clients, above the read port's share by 5.2%
+and 5.4%, and passes the stall, so it cannot judge either count. At 16 clients the faultless and
+stalled runs both stopped on the testbench's 200,000 ns watchdog, with 20,875 and 20,585 of 22,400
+packets sent and no window reported, so sixteen clients are not shown by it.
 
 8. Region rules
 ===============
