@@ -37,7 +37,7 @@ FACING_EAST = {"fakeregfile_128x64": "FN", "fakeregfile_64x64": "FN"}
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
 REGISTER = re.compile(r"^(SDF|DFF)")
 LOCKUP = re.compile(r"^DLL")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 TRACE_DEPTH = 64          # nets traced from one register to the next
 PROBLEMS_LISTED = 20
 
