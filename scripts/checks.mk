@@ -397,7 +397,7 @@ targets: $(FIGURE_FILES) $(FIGURES)/floorplan.txt
 	python3 scripts/targets.py --level $(LEVEL) --floorplan $(FIGURES)/floorplan.txt \
 	    $(addprefix --figures ,$(FIGURE_FILES)) --hold-cells '$(HOLD_CELLS)' --signoff $(TARGET_SIGNOFF) \
 	    --signoff-config $(SIGNOFF_CONFIG) --shift-power $(CHECKS)/power_shift.txt --steps $(STEP_LOGS) \
-	    --outline $(LEVEL_OUTLINE) --out $(CHECKS)/targets.txt
+	    --outline $(LEVEL_OUTLINE) --pending signoff/pending --out $(CHECKS)/targets.txt
 
 # The triage covers both modes at SS, TT and FF, before and after repair.
 # TRIAGE_RUN names the run in the table that a run record includes.
@@ -489,6 +489,15 @@ test-targets:
 	done
 	! grep -Eq ' pass$$' <(grep -Ev '^(hold-repair cells|SLVT|skew|insertion|tree spread|utilization|  |target )' $(CHECKS)/bad/targets_empty.log) \
 	    || { echo "a target without its figure passed"; exit 1; }
+	echo 'target_utilization  listed for the test' > $(CHECKS)/bad/targets/pending
+	$(call bad_targets,$(BAD_FIGURES)/signoff_report.json,$(BAD_FIGURES)/steps,$(BAD_FIGURES)/power_shift.txt,bijapur_gfp) \
+	    --pending $(CHECKS)/bad/targets/pending > $(CHECKS)/bad/targets_listed.log 2>&1 \
+	    && { echo "targets passed bad figures with the utilization listed"; exit 1; } || true
+	grep -q 'targets: OPEN utilization before placement, %, listed in the pending list as target_utilization' \
+	    $(CHECKS)/bad/targets_listed.log
+	! grep -q 'targets: FAIL utilization before placement' $(CHECKS)/bad/targets_listed.log
+	grep -q 'targets: FAIL setup slack func' $(CHECKS)/bad/targets_listed.log
+	grep -q 'targets: FAIL, .* 1 open, ' $(CHECKS)/bad/targets_listed.log
 	echo "targets failed on the bad figures as it should"
 
 BAD_TRIAGE := tests/cases/hold_triage_bad

@@ -172,6 +172,26 @@ def require(figures, section):
 # Table
 # ------------------------------------------------------------------------------
 
+# Targets that a key in the pending list can leave open, with the reason
+# given there
+PENDING_TARGETS = {
+    'utilization before placement, %': 'target_utilization',
+}
+
+OPEN = 'open'
+
+
+def pending_keys(path):
+    keys = set()
+    if path:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words:
+                    keys.add(words[0])
+    return keys
+
+
 class Table:
     """Rows of name, value, limit and verdict; a row without its figure fails with the reason."""
 
@@ -187,10 +207,20 @@ class Table:
     def failures(self):
         return [row for row in self.rows if row[3] is False]
 
+    def opened(self, keys):
+        """Failed rows whose key stands in the pending list are left open."""
+        opened = []
+        for index, (name, value, limit, passed, reason) in enumerate(self.rows):
+            key = PENDING_TARGETS.get(name)
+            if passed is False and key in keys:
+                self.rows[index] = (name, value, limit, OPEN, reason)
+                opened.append((name.strip(), key))
+        return opened
+
     def lines(self):
         lines = [f"{'target':<60} {'value':>9} {'limit':>10}  result"]
         for name, value, limit, passed, _ in self.rows:
-            result = 'info' if passed is None else 'pass' if passed else 'FAIL'
+            result = 'info' if passed is None else 'OPEN' if passed is OPEN else 'pass' if passed else 'FAIL'
             lines.append(f'{name:<60} {shown(value):>9} {limit:>10}  {result}')
         return lines
 
@@ -683,6 +713,7 @@ def main():
     parser.add_argument('--outline', required=True, nargs=2, type=float, metavar=('WIDTH', 'HEIGHT'),
                         help="the configuration's frozen die, um")
     parser.add_argument('--out', help='the table as text, for a run record')
+    parser.add_argument('--pending', help='signoff/pending, whose keys leave the targets named there open')
     arguments = parser.parse_args()
 
     table = Table()
@@ -715,16 +746,25 @@ def main():
         print(f'targets: FAIL {error}')
         return 1
 
+    try:
+        opened = table.opened(pending_keys(arguments.pending))
+    except OSError as error:
+        print(f'targets: FAIL cannot read the pending list: {error}')
+        return 1
     lines = table.lines()
     failures = table.failures()
+    for name, key in opened:
+        lines.append(f'targets: OPEN {name}, listed in the pending list as {key}')
     for name, value, limit, _, reason in failures:
         if value is None:
             lines.append(f'targets: FAIL {name.strip()}: {reason}')
         else:
             lines.append(f"targets: FAIL {name.strip()} {shown(value)} against {limit}{f' ({reason})' if reason else ''}")
-    verdict = 'FAIL' if failures else 'PASS'
+    verdict = 'FAIL' if failures else 'OPEN' if opened else 'PASS'
     judged = sum(1 for row in table.rows if row[3] is not None)
-    lines.append(f"targets: {verdict}, {judged - len(failures)} of {judged} met, configuration {arguments.level}, "
+    met = judged - len(failures) - len(opened)
+    listed = f', {len(opened)} open' if opened else ''
+    lines.append(f"targets: {verdict}, {met} of {judged} met{listed}, configuration {arguments.level}, "
                  f"layout {final['database']}, floorplan {floorplan['database']}, sign-off {arguments.signoff}, "
                  f"step logs {arguments.steps}; hold-repair cells are those named {arguments.hold_cells}")
     print('\n'.join(lines))
