@@ -512,8 +512,17 @@ RESET_CUT_BYTES = WORD_BYTES * (RESET_CUT_BEATS - 1)
 # packet at every other place in its tail, from the first.
 HELD_CUT_CLIENT   = 10
 RESET_PACKETS     = 12
-RESET_TAIL        = 12
+RESET_TAIL        = 36
 HELD_CUT_PACKETS  = range(RESET_PACKETS, RESET_PACKETS + RESET_TAIL, 2)
+
+# A later reset cuts a packet behind two that wait whole, so that both
+# prefetch entries are taken. Two 64-byte packets fit below every client's
+# ing_xoff threshold at 12 clients, where two of the shortest random ones
+# (128 bytes) do not. This client's tail repeats two of them, a cut packet, a
+# shorter packet, so that the cut packet is not trimmed, and two random ones,
+# which spread the pattern over the whole tail.
+PAIR_CUT_CLIENT   = 2
+PAIR_BYTES        = 64
 
 
 def held_cut_client(n):
@@ -556,6 +565,11 @@ def case_resets(n=model.NUM_CLIENTS):
             packets += [make_packet(rng, client, RESET_CUT_BYTES if index in HELD_CUT_PACKETS else
                                     rng.randint(128, RESET_CUT_BYTES - WORD_BYTES))
                         for index in range(len(packets), len(packets) + RESET_TAIL)]
+        elif client == PAIR_CUT_CLIENT:
+            lengths = [PAIR_BYTES, PAIR_BYTES, RESET_CUT_BYTES, RESET_CUT_BYTES - WORD_BYTES, longest, longest]
+            packets += [make_packet(rng, client, rng.randint(128, lengths[index % 6]) if index % 6 > 2 else
+                                    lengths[index % 6])
+                        for index in range(RESET_TAIL)]
         else:
             packets += random_packets(rng, client, RESET_TAIL, 128, longest)
 
@@ -573,7 +587,7 @@ def case_resets(n=model.NUM_CLIENTS):
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
         "one reset per run, in mid-traffic with frames in progress, holds it for at least "
-        "its minimum width, and compares as follows. The pkt_rst_n run adds three more "
+        "its minimum width, and compares as follows. The pkt_rst_n run adds six more "
         "ingress resets.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
@@ -588,7 +602,10 @@ def case_resets(n=model.NUM_CLIENTS):
         "then waits whole and unstarted in the buffer. The third is taken as the first, "
         f"on client {held}, whose prefetch slot then holds the cut packet's descriptor. "
         "That packet is dropped, and every later frame of the client must arrive whole "
-        "and in order.",
+        "and in order. The fourth is taken as the second, with two packets waiting, so "
+        "that the cut packet's descriptor is read only after the reset. The fifth is "
+        "taken as the second on client 3, and the sixth as the second on client 1 while "
+        "requests for client 3 are held as well.",
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "
@@ -610,8 +627,11 @@ def case_resets(n=model.NUM_CLIENTS):
             "pkt_rst_n run finds packets to cut.")
     case.notes.append(
         f"Each client's last {RESET_TAIL} packets follow all the others, as traffic for the "
-        f"third later reset. Those of client {held} are {RESET_CUT_BYTES} bytes "
-        f"({RESET_CUT_BEATS} beats) and shorter in turn.")
+        f"later resets. Those of client {held} are {RESET_CUT_BYTES} bytes "
+        f"({RESET_CUT_BEATS} beats) and shorter in turn. In that of client "
+        f"{PAIR_CUT_CLIENT} every sixth packet, from the third, is {RESET_CUT_BYTES} bytes "
+        f"and the two ahead of it {PAIR_BYTES} bytes, so that two packets can wait whole "
+        "below the ing_xoff threshold ahead of a packet to cut.")
     if trimmed:
         case.notes.append(
             f"{trimmed} packets ahead of a packet of {RESET_CUT_BEATS} beats or more are "

@@ -2468,9 +2468,10 @@ module bijapur_gfp_tb;
       release_with_accesses(0);
       reset_in_drop(0);
     join
-    reset_pkt_unstarted(0, -1, -1, c);
-    reset_pkt_unstarted(1, c, -1, c);
-    reset_pkt_unstarted(0, -1, held_cut_client(), c);
+    reset_pkt_unstarted(0, -1, -1, -1, c);
+    reset_pkt_unstarted(1, c, -1, -1, c);
+    reset_pkt_unstarted(0, -1, held_cut_client(), -1, c);
+    reset_pkt_unstarted(2, -1, -1, -1, c);
   endtask
 
   // Ingress resets before a frame starts
@@ -2481,7 +2482,22 @@ module bijapur_gfp_tb;
   // In the second, requests for the client are held from before its next
   // packet, which then waits whole in the buffer, unable to start, with the
   // cut descriptor written behind it. The third is the first again, on one
-  // chosen client.
+  // chosen client. In the fourth two packets wait, so that both prefetch
+  // entries are taken and the cut descriptor is read only after the reset,
+  // when its rewrite must already mark it skipped.
+  // The waiting packets must fit in the region below the ing_xoff threshold,
+  // with two words to spare, or the cut packet would never be sent.
+  function automatic bit waiting_fits(int c, int order, int count);
+    int words;
+    words = 0;
+    for (int k = 0; k < count; k++) begin
+      if (pkt_drop[client_packets[c][order + k]] != DROP_NONE)
+        return 0;
+      words += pkt_beats[client_packets[c][order + k]];
+    end
+    return words + 2 <= cfg_buf_size[c] - cfg_xoff[c];
+  endfunction
+
   function automatic bit losses_open();
     for (int c = 0; c < num_clients; c++)
       if (loss_kind[c] != LOSS_NONE)
@@ -2489,9 +2505,11 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
-  task automatic reset_pkt_unstarted(input bit hold, input int avoid, input int only, output int c);
+  task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, input int beside, output int c);
     realtime give_up;
     int waiting, cut;
+    bit held_slot;
+    held_slot = only >= 0 && hold == 0;
     give_up = $realtime + 5000.0;
     while (losses_open() && $realtime < give_up)
       #(100.0);
@@ -2502,25 +2520,29 @@ module bijapur_gfp_tb;
       for (int i = 0; i < num_clients && c < 0; i++) begin
         int order;
         order = next_packet[i];
-        if (i == avoid || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
-            || order + 1 >= client_packets[i].size())
+        if (i == avoid || i == beside || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
+            || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size())
           continue;
         waiting = client_packets[i][order];
         cut     = client_packets[i][order + hold];
         if (pkt_drop[waiting] == DROP_NONE && pkt_drop[cut] == DROP_NONE && pkt_beats[cut] >= 20
-            && rx_next[i] == pkt_frame[waiting] && !rx_payload[i])
+            && rx_next[i] == pkt_frame[waiting] && !rx_payload[i]
+            && (hold < 2 || waiting_fits(i, order, hold)))
           c = i;
       end
     end
-    if (c < 0 && only >= 0) begin
+    if (c < 0 && held_slot) begin
       fail($sformatf("held descriptor cut: client %0d never had its earlier frames gone ahead of a long packet", only));
       return;
     end
     if (c < 0) begin
-      fail("no client found with its earlier frames gone ahead of a long packet");
+      fail($sformatf("no client%s found with its earlier frames gone ahead of %0d packets and a long one",
+                     only >= 0 ? $sformatf(" but %0d", only) : "", hold));
       return;
     end
-    request_hold[c] = hold;
+    request_hold[c] = hold > 0;
+    if (beside >= 0)
+      request_hold[beside] = 1;
     give_up = $realtime + 10000.0;
     do
       @(negedge pkt_clk);
@@ -2528,6 +2550,8 @@ module bijapur_gfp_tb;
     if (drive_packet != cut) begin
       fail($sformatf("client %0d packet %0d was never sent", c, pkt_order[cut]));
       request_hold[c] = 0;
+      if (beside >= 0)
+        request_hold[beside] = 0;
       return;
     end
     #(0.37);
@@ -2535,9 +2559,13 @@ module bijapur_gfp_tb;
     open_loss(LOSS_PKT);
     note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
                    c, pkt_order[cut], drive_beat, pkt_beats[cut],
-                   hold ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
+                   hold > 1 ? $sformatf("packets %0d and %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 1) :
+                   hold > 0 ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
                    only >= 0 ? "its descriptor held in the prefetch slot" : "its descriptor fetched"));
-    if (only >= 0) begin
+    if (beside >= 0)
+      note($sformatf("requests of client %0d held beside it, its frame %0d next and %0d of its packets sent", beside,
+                     rx_next[beside], next_packet[beside]));
+    if (held_slot) begin
       held_client  = c;
       held_packet  = cut;
       held_frame   = pkt_frame[cut];
@@ -2548,13 +2576,17 @@ module bijapur_gfp_tb;
     end
     repeat (24) @(negedge pkt_clk);
     release_with_accesses(0);
-    if (only >= 0)
+    if (held_slot)
       fork
         watch_held_cut();
       join_none
     #(200.0);
     request_credit[c] = 0;
     request_hold[c]   = 0;
+    if (beside >= 0) begin
+      request_credit[beside] = 0;
+      request_hold[beside]   = 0;
+    end
   endtask
 
   task automatic run_reset_core();
