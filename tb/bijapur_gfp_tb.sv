@@ -2472,6 +2472,7 @@ module bijapur_gfp_tb;
     reset_pkt_unstarted(1, c, -1, -1, c);
     reset_pkt_unstarted(0, -1, held_cut_client(), -1, c);
     reset_pkt_unstarted(2, -1, -1, -1, c);
+    reset_pkt_unstarted(1, -1, 3, -1, c);
   endtask
 
   // Ingress resets before a frame starts
@@ -2484,7 +2485,8 @@ module bijapur_gfp_tb;
   // cut descriptor written behind it. The third is the first again, on one
   // chosen client. In the fourth two packets wait, so that both prefetch
   // entries are taken and the cut descriptor is read only after the reset,
-  // when its rewrite must already mark it skipped.
+  // when its rewrite must already mark it skipped. The fifth is the second
+  // again on client 3, whose cut descriptor its second prefetch entry holds.
   // The waiting packets must fit in the region below the ing_xoff threshold,
   // with two words to spare, or the cut packet would never be sent.
   function automatic bit waiting_fits(int c, int order, int count);
