@@ -572,6 +572,9 @@ def case_resets(n=model.NUM_CLIENTS):
                         for index in range(RESET_TAIL)]
         else:
             packets += random_packets(rng, client, RESET_TAIL, 128, longest)
+            if planted:
+                for index in range(RESET_PACKETS + 1, len(packets), 2):
+                    packets[index] = make_packet(rng, client, RESET_CUT_BYTES)
 
     # A packet held whole ahead of a cut packet must leave ing_xoff low.
     largest = max(packet.length for packets in queues.values() for packet in packets)
@@ -587,7 +590,7 @@ def case_resets(n=model.NUM_CLIENTS):
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
         "one reset per run, in mid-traffic with frames in progress, holds it for at least "
-        "its minimum width, and compares as follows. The pkt_rst_n run adds six more "
+        "its minimum width, and compares as follows. The pkt_rst_n run adds five more "
         "ingress resets.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
@@ -604,8 +607,7 @@ def case_resets(n=model.NUM_CLIENTS):
         "That packet is dropped, and every later frame of the client must arrive whole "
         "and in order. The fourth is taken as the second, with two packets waiting, so "
         "that the cut packet's descriptor is read only after the reset. The fifth is "
-        "taken as the second on client 3, and the sixth as the second on client 1 while "
-        "requests for client 3 are held as well.",
+        "taken as the second on client 3.",
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "
@@ -624,7 +626,8 @@ def case_resets(n=model.NUM_CLIENTS):
             f"A region of {buf_words} words carries packets of at most {longest} bytes at "
             f"full rate, fewer than {RESET_CUT_BEATS} beats. Every second packet of each "
             f"client, from its second, is therefore {RESET_CUT_BYTES} bytes, so that the "
-            "pkt_rst_n run finds packets to cut.")
+            "pkt_rst_n run finds packets to cut, and so is every second packet of the tails "
+            f"but those of clients {held} and {PAIR_CUT_CLIENT}.")
     case.notes.append(
         f"Each client's last {RESET_TAIL} packets follow all the others, as traffic for the "
         f"later resets. Those of client {held} are {RESET_CUT_BYTES} bytes "

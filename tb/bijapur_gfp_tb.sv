@@ -2468,11 +2468,11 @@ module bijapur_gfp_tb;
       release_with_accesses(0);
       reset_in_drop(0);
     join
-    reset_pkt_unstarted(0, -1, -1, -1, c);
-    reset_pkt_unstarted(1, c, -1, -1, c);
-    reset_pkt_unstarted(0, -1, held_cut_client(), -1, c);
-    reset_pkt_unstarted(2, -1, -1, -1, c);
-    reset_pkt_unstarted(1, -1, 3, -1, c);
+    reset_pkt_unstarted(0, -1, -1, c);
+    reset_pkt_unstarted(1, c, -1, c);
+    reset_pkt_unstarted(0, -1, held_cut_client(), c);
+    reset_pkt_unstarted(2, -1, -1, c);
+    reset_pkt_unstarted(1, -1, 3, c);
   endtask
 
   // Ingress resets before a frame starts
@@ -2507,7 +2507,7 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
-  task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, input int beside, output int c);
+  task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, output int c);
     realtime give_up;
     int waiting, cut;
     bit held_slot;
@@ -2522,7 +2522,7 @@ module bijapur_gfp_tb;
       for (int i = 0; i < num_clients && c < 0; i++) begin
         int order;
         order = next_packet[i];
-        if (i == avoid || i == beside || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
+        if (i == avoid || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
             || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size())
           continue;
         waiting = client_packets[i][order];
@@ -2543,8 +2543,6 @@ module bijapur_gfp_tb;
       return;
     end
     request_hold[c] = hold > 0;
-    if (beside >= 0)
-      request_hold[beside] = 1;
     give_up = $realtime + 10000.0;
     do
       @(negedge pkt_clk);
@@ -2552,8 +2550,6 @@ module bijapur_gfp_tb;
     if (drive_packet != cut) begin
       fail($sformatf("client %0d packet %0d was never sent", c, pkt_order[cut]));
       request_hold[c] = 0;
-      if (beside >= 0)
-        request_hold[beside] = 0;
       return;
     end
     #(0.37);
@@ -2564,9 +2560,6 @@ module bijapur_gfp_tb;
                    hold > 1 ? $sformatf("packets %0d and %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 1) :
                    hold > 0 ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
                    only >= 0 ? "its descriptor held in the prefetch slot" : "its descriptor fetched"));
-    if (beside >= 0)
-      note($sformatf("requests of client %0d held beside it, its frame %0d next and %0d of its packets sent", beside,
-                     rx_next[beside], next_packet[beside]));
     if (held_slot) begin
       held_client  = c;
       held_packet  = cut;
@@ -2585,10 +2578,6 @@ module bijapur_gfp_tb;
     #(200.0);
     request_credit[c] = 0;
     request_hold[c]   = 0;
-    if (beside >= 0) begin
-      request_credit[beside] = 0;
-      request_hold[beside]   = 0;
-    end
   endtask
 
   task automatic run_reset_core();
