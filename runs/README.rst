@@ -80,6 +80,14 @@ release-   7ea5bb2     8     late hold    +34.0 s   0         +9.0 s           0
 1.5                          after route
 release-   7ea5bb2     12    late hold    +41.3 s   0         +7.5 s           0         0      12,972    84,920
 1.5 (c12)                    after route
+route-22   f041907     8     late hold    +34.0 s   0         +8.3 s           0         0      11,645    76,427
+                             after route
+c12-       f041907     12    late hold    +27.7 s   0         +7.0 s           0         0      15,076    96,594
+route-8                      after route
+release-   f041907     8     late hold    +34.0 s   0         +8.3 s           0         0      11,645    76,427
+1.6                          after route
+release-   f041907     12    late hold    +27.7 s   0         +7.0 s           0         0      15,076    96,594
+1.6 (c12)                    after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -196,7 +204,16 @@ The records are:
   three attempts, the views' correlation on the delivered views, the power breakdown's summary,
   the late stage's router check on the planted short and CI's time
 
+* faults-1.6.rst: the three RTL faults of release 1.5 (the short-packet rate of one or two live
+  clients, a jump in one client's deficit, the first packet after a reset), their causes and
+  mends, and the runs of ``make bench-directed`` that fail before and pass after
+* mutants-1.6.rst: sign-off's mutant survivors on release 1.6's RTL, the tests that kill three of
+  them and the reasons for the others
+* release-1.6.rst: the record runs route-22 and c12-route-8 at f041907, the release run of both
+  configurations, the starting utilization listed open, the chains check through clock
+  inverters, and CI's time, with release-1.6.png, the eight-client routed layout
+
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
-``--record`` on release 1.5's layouts, which are route-21's and c12-route-7's. It is written by
+``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

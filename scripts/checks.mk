@@ -882,9 +882,10 @@ test-bench-clients:
 	echo "the client-range runs failed on the planted fault as they should"
 
 # The reset_pkt run at 12 clients must fail on a copy of the RTL in which
-# bit 1 of client 10's slot state is inverted where the slot's drop reads it,
-# sign-off's mutant at packet_buffer.sv line 1311: a held descriptor with its
-# skip flag is never dropped. The run must name the stalled client.
+# bit 1 of client 10's slot state is inverted where the slot's drop reads it
+# (packet_buffer.sv line 1356, where sign-off's twelve-client draw put a
+# mutant): a held descriptor with its skip flag is never dropped. The run
+# must name the stalled client.
 BAD_HELD_CUT := $(CHECKS)/bad/bench_held_cut
 
 test-bench-held-cut:
@@ -1163,7 +1164,7 @@ test-bench-backlog-phases:
 # the prefetch slot of the held cut's client twice: as pkt_rst_n falls, and
 # when the reset reaches the parser and its abort marks the slot. At both the
 # slot must be HELD with the cut packet's descriptor, and it must then be
-# dropped by the HELD and skip term of packet_buffer.sv line 1311. The run's
+# dropped by the HELD and skip term of packet_buffer.sv line 1356. The run's
 # own verdict is judged by sign-off and bench-counts. Here the probe must
 # report and confirm at every count.
 
