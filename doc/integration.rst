@@ -11,10 +11,10 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below come from the release run of release 1.3
-(commit c03c15c, ``runs/release-1.3.rst``), in which the sign-off command passed both
-configurations in both modes at SS, TT and FF, also under its release bars, and every own script
-of the project passed. Sections 1 to 12 give the eight-client block and section 13 the
+sizes and floorplan in the specification. Figures below come from the release run of release 1.6
+(commit COMMIT16), in which the sign-off command passed both configurations in both modes at SS,
+TT and FF and every own script of the project passed. Every target was met except the starting
+utilization (section 2). Sections 1 to 12 give the eight-client block and section 13 the
 twelve-client one.
 
 1. Views
@@ -22,8 +22,8 @@ twelve-client one.
 
 ``make views`` builds the views listed below into ``build/flow/views`` from the final layout that
 sign-off judges, and ``make signoff`` builds them too. The twelve-client configuration's views take
-the name ``bijapur_gfp_c12`` in place of ``bijapur_gfp`` (section 13). Each view is rebuilt only when its inputs
-change, and none is committed.
+the name ``bijapur_gfp_c12`` in place of ``bijapur_gfp`` (section 13). Each view is rebuilt only
+when its inputs change, and none is committed.
 
 =============================  ==============================================================
 File                           Content
@@ -91,7 +91,7 @@ endpoints under 20 ps within -0.09 to +1.11 ps, in both modes at SS, TT and FF
 (``runs/view-budgets-1.rst``). The largest of these fall on scan inputs in ``shift`` at SS. On
 the path that was traced, the whole figure comes from the layout tool's timer, which gives the
 core clock mux a smaller slew than sign-off's timer does, and OpenROAD's timer read sign-off's
-slack on the same views.
+slack on the same views. Neither comparison has been repeated on the layouts of release 1.6.
 
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
 and stand alone. There is one file for each mode at each corner, because every port delay names
@@ -121,9 +121,11 @@ must fill.
 ===================
 
 The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In the release run the core of 31,985 um2 held 64,397 standard cells, 4,741 taps and the
-eight macros. The pins are placed by interface as listed below. The exact positions are in the LEF
-view.
+rectangle. In release 1.6 the core of 31,985 um2 holds 71,678 standard cells, 4,741 taps and the
+eight macros. The outline was sized for a starting utilization of 54%, and the larger packet buffer
+of release 1.6 fills it to 58.23% before placement (59.25% at twelve clients). The outline is kept,
+and the miss stays open in ``signoff/pending`` as ``target_utilization``. The pins are placed by
+interface as listed below. The exact positions are in the LEF view.
 
 =======  =================================================================  =====  ========
 Edge     Ports                                                              Count  Layers
@@ -163,33 +165,34 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-The release run gave 0.998% (6.99 mV) on VDD and 0.808% (5.66 mV) on VSS, and a total power of
-95.50 mW.
+Release 1.6 gives 0.999% (6.99 mV) on VDD and 0.808% (5.66 mV) on VSS, and a total power of
+98.85 mW.
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
 from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
-layout with extracted parasitics, at TT and under the shift constraints, in the release 1.0 run.
-The table below sets it beside the functional figures of release 1.4 at eight clients. The
-Liberty figure holds the macros' own power from their typical-only views, and sign-off adds the
-macro powers of the specification, section 3 (38 mW in all), on top of it.
+layout with extracted parasitics, at TT and under the shift constraints. The table below sets it
+beside the functional figures, both of release 1.6 at eight clients. The Liberty figure holds the
+macros' own power from their typical-only views, and sign-off adds the macro powers of the
+specification, section 3 (38 mW in all), on top of it.
 
 =============================  ===============================  ========  =========  =======  ======
 Mode                           Activity                         Internal  Switching  Leakage  Total
                                                                 (mW)      (mW)       (mW)     (mW)
 =============================  ===============================  ========  =========  =======  ======
-``func``, Liberty              sustained workload, sign-off     49.58     7.28       1.08     57.94
-``func``, macros' own share    the same (estimate)              30.79     0.09       1.03     31.91
-``func``, as signed off        the same, macro powers added                                   95.94
-``shift``                      scan shift run, 3,760 cycles     5.89      1.46       1.08     8.42
+``func``, Liberty              sustained workload, sign-off     51.71     8.02       1.13     60.85
+``func``, macros' own share    the same (estimate)              30.79     0.09       1.03     31.92
+``func``, as signed off        the same, macro powers added                                   98.85
+``shift``                      scan shift run, 4,132 cycles     6.38      1.61       1.12     9.12
 =============================  ===============================  ========  =========  =======  ======
 
-At twelve clients the Liberty figure is 63.91 mW, with the same macros' share, and 101.91 mW as
-signed off. The functional figures are split by clock domain, unit and class in the record of
-``make power-breakdown`` (``runs/power-1.5.rst``). The shift figure is the mean over the whole run, in
-which 1,024 of the 3,760 cycles shift random data and the flushes toggle each flop once. The
-random stretch alone was not measured, and it would draw more than the mean. The macros take
-4.26 mW of the shift figure, 1.03 mW of it leakage, and rest on typical-only views, so that share
-is an estimate. Glitches are not counted in either mode.
+At twelve clients the Liberty figure is 67.30 mW, of which the macros' own is 31.94 mW, the figure
+as signed off is 105.30 mW, and the shift figure is 10.49 mW. The functional figures of release 1.5
+are split by clock domain, unit and class in the record of ``make power-breakdown``
+(``runs/power-1.5.rst``), and that split has not been repeated on the layouts of release 1.6. The
+shift figure is the mean over the whole run, in which 1,024 of the 4,132 cycles shift random data
+and the flushes toggle each flop once. The random stretch alone was not measured, and it would draw
+more than the mean. The macros take 4.26 mW of the shift figure, 1.03 mW of it leakage, and rest on
+typical-only views, so that share is an estimate. Glitches are not counted in either mode.
 
 5. Clocks
 =========
@@ -210,11 +213,12 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
-350 ps of insertion delay at SS. In the release run the worst skew was 69.1 ps (``core_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, was reached 265.8 ps after
-its pin at SS. The four functional trees are built to one common insertion delay, within 20 ps at SS
-and FF (10.5 and 11.5 ps in the release run), because in ``shift`` every crossing between them is a
-hold path on ``scan_clk``.
+350 ps of insertion delay at SS. In release 1.6 the worst skew is 65.6 ps (``core_clk`` at SS)
+and the latest sink of any functional clock, register or macro clock pin, is reached 288.9 ps after
+its pin at SS (``core_clk``). At twelve clients these are 63.1 ps and 325.7 ps, both on
+``core_clk``. The four functional trees are built to one common insertion delay, within 20 ps at
+SS and FF (4.9 and 5.2 ps in release 1.6, 8.0 and 8.6 ps at twelve clients), because in ``shift``
+every crossing between them is a hold path on ``scan_clk``.
 
 6. Resets
 =========
@@ -267,12 +271,12 @@ registers, as sign-off times them once the trees stand. The chip's clock tree mu
 treat each clock pin as a sink with the block's insertion delay of section 5, so that the
 neighbour's clock edge meets the block's registers.
 
-In the delivered SDC each budget counts from the clock pin of one reference register, the
-register whose clock arrival lies nearest the clock's mean. The views pick it as sign-off's timer
-does, on the final layout and the SPEF view for each mode at each corner, with the clock gates'
-clock arcs read without their enable condition. The layout tool's own timer would pick another
-register, up to 3 ps away at SS. The pick differs between SS, TT and FF for every clock, so each
-corner's SDC names its own registers.
+In the delivered SDC each budget counts from the clock pin of one reference register, the register
+whose clock arrival lies nearest the clock's mean. The views pick it as sign-off's timer does, on
+the final layout and the SPEF view for each mode at each corner, with the clock gates' clock arcs
+read without their enable condition. On the layouts of release 1.4 the layout tool's own timer
+would have picked another register, up to 3 ps away at SS. The pick differs between SS, TT and FF
+for every clock, so each corner's SDC names its own registers.
 
 =======================  ============  =============  ==============
 Ports                    Clock         Input delay    Output delay
@@ -303,10 +307,10 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``egr_data_valid``, had 68.6 ps to spare at SS in the
-release run (at twelve clients ``core_rst_n`` to ``ing_xoff[9]`` had 59.2 ps). Assertion reaches these outputs at any time, not on a clock edge, so a neighbour that
-keeps running through a reset of the block samples the change asynchronously. Release is
-synchronized to the port's own clock.
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, has 71.7 ps to spare at SS in release
+1.6, and 79.2 ps at twelve clients. Assertion reaches these outputs at any time, not on a clock
+edge, so a neighbour that keeps running through a reset of the block samples the change
+asynchronously. Release is synchronized to the port's own clock.
 
 7.3 Egress latency
 ------------------
@@ -393,11 +397,11 @@ shifts, because ``shift`` is timed with the resets constant. Shift is timed at t
 period with 4.0 ns budgets on every port. Capture is not a timed mode, and the block has no memory
 self-test.
 
-Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a chain
-passes from one clock tree to another. In the release run the chains held 904 flops each,
-14,464 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed netlist
-shifted through every chain. The chain order is set along the clock trees once they are built, so
-it is given by the scan description and the netlist of each run, not fixed in advance.
+Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
+chain passes from one clock tree to another. In release 1.6 the chains hold 1,027 to 1,028 flops
+each, 16,433 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
+netlist shifted through every chain. The chain order is set along the clock trees once they are
+built, so it is given by the scan description and the netlist of each run, not fixed in advance.
 
 With ``test_mode`` high and ``scan_en`` low the block runs its function on ``scan_clk``, and the
 testbench brings it out of reset, programs a client over APB and reads its idle frames in that
@@ -437,46 +441,49 @@ the cells and area that each of the three repairs placed: the tree stage, the gl
 and the late stage on the routed layout. Before repair is the tree stage's database just ahead of
 its repair, with placement parasitics, and after repair is the final layout with the SPEF view.
 
-In the release run of release 1.4 the repairs used 912 hold cells of 70.4 um2 at eight clients,
-0.69% of the standard-cell area against the budget of 8%, none of them placed by the late stage,
-and sign-off's worst hold was +9.0 ps at FF. The triage split the cells as listed below, with the
-worst hold slack at FF in ps before and after repair, the worse of the two modes. The full table is
-``runs/release-1.4-triage.rst``, and the twelve-client one, whose layout is release 1.3's,
-``runs/release-1.3-c12-triage.rst``.
+In release 1.6 the repairs used 1,563 hold cells of 120.0 um2 at eight clients, 1.03% of the
+standard-cell area against the budget of 8%, none of them placed by the late stage, and sign-off's
+worst hold was +8.3 ps at FF. At twelve clients they used 1,776 cells of 139.2 um2 (0.92%), 31 of
+them placed by the late stage, and sign-off's worst hold was +7.0 ps at FF. The triage split the
+eight-client cells as listed below, with the worst hold slack at FF in ps before and after repair,
+the worse of the two modes. ``make triage`` writes the full tables of each configuration to
+``hold_triage.rst`` in its ``checks`` folder (``build/flow/checks`` and ``build/c12/flow/checks``).
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-within a domain    371        453    22.9      32.5%  +7.0            +18.7
-macro pin          265        367    17.2      24.5%  -6.1            +17.6
-domain crossing    177        180    13.1      18.6%  +0.6 (shift)    +17.4 (shift)
-scan hop           235        235    17.1      24.3%  +2.2            +15.7
-port               1          1      0.1       0.1%   +23.9 (shift)   +35.0 (shift)
+within a domain    432        711    30.0      25.0%  +0.8            +14.3
+macro pin          433        746    33.6      28.0%  -35.6           +16.3
+domain crossing    221        360    28.5      23.7%  -6.6 (shift)    +14.4 (shift)
+scan hop           383        385    27.8      23.1%  +0.3            +13.7
+port               2          2      0.1       0.1%   +14.1 (shift)   +28.4 (shift)
 untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
-The worst figures after repair are those of the repaired endpoints on the SPEF view; sign-off's
-are in the release record. Most of the scan-hop cells pad the scan inputs of the crossings'
-capturing flops, which the crossings' margin holds too (``runs/release-1.4.rst``, section 3).
+The worst figures after repair are those of the repaired endpoints on the SPEF view, and
+sign-off's are those given above. On the layout of release 1.4 most of the scan-hop cells padded
+the scan inputs of the crossings' capturing flops, which the crossings' margin holds too
+(``runs/release-1.4.rst``, section 3). That split has not been traced on release 1.6.
 
 12. Open items
 ==============
 
-The items below are open in release 1.4.
+The items below are open in release 1.6.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* Two control-logic mutants survive the bench and are not proved equivalent, ``packet_buffer.sv``
-  line 1169 and ``egress_staging.sv`` line 112 (``runs/c12-bench-1.rst`` gives their reasons).
-  The twelve-client survivor at ``packet_buffer.sv`` line 1311 now fails ``reset_pkt``
-  (``runs/mutant-1311.rst``).
+* Six control-logic mutants survive sign-off's bench at eight clients and five at twelve (14 and
+  15 of 20 caught, against the bar of 70%), and none is proved equivalent. They sit at
+  ``packet_buffer.sv`` lines 775, 1205 and 1496, ``egress_port.sv`` line 115 and
+  ``egress_staging.sv`` line 112 in both configurations, and at ``packet_buffer.sv`` line 1565 at
+  eight clients only. The proof attempts of ``runs/mutant-proofs-2.rst`` and
+  ``runs/mutant-proofs-3.rst`` were made on the RTL of release 1.5 and have not been repeated.
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
   because its window's later part is too short for the rate's resolution (``signoff/pending``,
   ``runs/bench-16.rst``).
-* The two control-logic mutants above were tried once more with an invariant proved by
-  induction and assumed in the comparison; the comparisons ran out of their budgets
-  (``runs/mutant-proofs-2.rst``).
+* The starting utilization is 58.23% at eight clients and 59.25% at twelve, above the 54% for
+  which the outlines were sized (section 2, ``signoff/pending``).
 
 13. Configurations
 ==================
@@ -496,7 +503,7 @@ View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
 LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.3 (c03c15c)            release 1.3 (c03c15c)
+Status                   release 1.6 (COMMIT16)           release 1.6 (COMMIT16)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
@@ -506,13 +513,13 @@ structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's 
 
 The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
 ``build/c12/flow/views`` and read back as in section 1. The figures of this section come from the
-release run of release 1.3 (``runs/release-1.3.rst``), whose twelve-client layout is that of run
-c12-route-7.
+release run of release 1.6.
 
-Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same
-40 by 40 um keep-out at the southeast corner. It held 79,708 standard cells of 12,972 um2, 5,204
-taps and the eight macros. The pins follow the plan of section 2 on the larger outline, as listed
-below, with positions measured along each edge from its south or west end.
+Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same 40 by
+40 um keep-out at the southeast corner. It holds 91,382 standard cells of 15,076 um2, 5,204 taps
+and the eight macros, 59.25% of the core before placement against the 54% for which the outline was
+sized (section 2). The pins follow the plan of section 2 on the larger outline, as listed below,
+with positions measured along each edge from its south or west end.
 
 =======  ======================================================  =====  ========  ================
 Edge     Ports                                                   Count  Layers    Span
@@ -526,9 +533,9 @@ North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7  
 ``odu_clk`` is the lowest east pin, at 41.0 um just north of the keep-out, and ``odu_rst_n`` and
 ``egr_data_valid`` are the highest, at 174.9 and 175.3 um.
 
-The 16 scan chains held 1,158 to 1,159 flops each, 18,541 scan flops in all, with 4 lockup latches
-(chain 0, two in chain 7, and chain 15). Chains 0 to 12 invert from ``scan_in`` to ``scan_out``
-and chains 13 to 15 do not. The chain order is set along the clock trees of each run, so the scan
+The 16 scan chains hold 1,343 to 1,344 flops each, 21,497 scan flops in all, with 4 lockup latches
+(chain 0, two in chain 7, and chain 15). Chains 9 to 15 invert from ``scan_in`` to ``scan_out`` and
+chains 0 to 8 do not. The chain order is set along the clock trees of each run, so the scan
 description of the delivered views is the one to use.
 
 Twelve equal buffer regions take 84 words each (1,008 of the 1,024 words) by the rule of the
