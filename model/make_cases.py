@@ -590,7 +590,7 @@ def case_resets(n=model.NUM_CLIENTS):
     case.notes += [
         "The expect files hold the streams without any reset. The testbench applies "
         "one reset per run, in mid-traffic with frames in progress, holds it for at least "
-        "its minimum width, and compares as follows. The pkt_rst_n run adds five more "
+        "its minimum width, and compares as follows. The pkt_rst_n run adds six more "
         "ingress resets.",
         "pkt_rst_n: each client's frames must be its expected frames in order, some "
         "of them missing. Across the run at most one frame may differ, the one whose "
@@ -607,7 +607,10 @@ def case_resets(n=model.NUM_CLIENTS):
         "That packet is dropped, and every later frame of the client must arrive whole "
         "and in order. The fourth is taken as the second, with two packets waiting, so "
         "that the cut packet's descriptor is read only after the reset. The fifth is "
-        "taken as the second on client 3.",
+        "taken as the second on client 3. For the sixth, client 3 is held with two "
+        "packets whole in the buffer, one in each prefetch entry, and the reset is taken "
+        "as the second on client 1, whose second prefetch entry then holds the cut "
+        "descriptor. Both of client 3's waiting frames must arrive.",
         "core_rst_n: every register is cleared and every client is disabled. Frames "
         "completed before the reset must match in order. The testbench then programs "
         "the configuration again, restarts its decoders, since each scrambler is "

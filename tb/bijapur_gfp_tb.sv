@@ -2476,6 +2476,7 @@ module bijapur_gfp_tb;
     reset_pkt_unstarted(0, -1, held_cut_client(), c);
     reset_pkt_unstarted(2, -1, -1, c);
     reset_pkt_unstarted(1, -1, 3, c);
+    reset_pkt_beside_waiting();
   endtask
 
   // Ingress resets before a frame starts
@@ -2581,6 +2582,85 @@ module bijapur_gfp_tb;
     #(200.0);
     request_credit[c] = 0;
     request_hold[c]   = 0;
+  endtask
+
+  // Cut beside two waiting packets
+  // Client 3 is held with two whole packets, one in each prefetch entry,
+  // while client 1 takes a cut in its own second entry. Client 1's skip mark
+  // lives for a cycle or so, and no other client may act on it. Client 3's
+  // packets were whole in the buffer before the reset, so both their frames
+  // must arrive.
+  localparam int WAITING_CLIENT = 3;
+  localparam int NEIGHBOR_CLIENT = 1;
+
+  // The first packet must leave ing_xoff low, so that the second is sent, and
+  // the region must hold both.
+  function automatic bit pair_fits(int c, int order);
+    int first, second;
+    first  = client_packets[c][order];
+    second = client_packets[c][order + 1];
+    return waiting_fits(c, order, 1) && pkt_drop[second] == DROP_NONE
+           && pkt_beats[first] + pkt_beats[second] + 2 <= cfg_buf_size[c];
+  endfunction
+
+  task automatic reset_pkt_beside_waiting();
+    realtime give_up;
+    int c, order, other, second_frame, skipped, cuts, broken;
+    c = WAITING_CLIENT;
+    give_up = $realtime + 5000.0;
+    while (losses_open() && $realtime < give_up)
+      #(100.0);
+
+    // two packets held back
+    order   = -1;
+    give_up = $realtime + 10000.0;
+    while (order < 0 && $realtime < give_up) begin
+      @(negedge pkt_clk);
+      order = next_packet[c];
+      if (!bench_enabled[c] || loss_kind[c] != LOSS_NONE || order + 2 >= client_packets[c].size()
+          || rx_next[c] != pkt_frame[client_packets[c][order]] || rx_payload[c] || !pair_fits(c, order))
+        order = -1;
+    end
+    if (order < 0) begin
+      fail($sformatf("client %0d never had its earlier frames gone ahead of two packets that its region holds", c));
+      return;
+    end
+    request_hold[c] = 1;
+    second_frame    = pkt_frame[client_packets[c][order + 1]];
+    give_up         = $realtime + 10000.0;
+    while ((next_packet[c] < order + 2 || drive_packet == client_packets[c][order + 1]) && $realtime < give_up)
+      @(negedge pkt_clk);
+    if (next_packet[c] < order + 2 || drive_packet == client_packets[c][order + 1]) begin
+      fail($sformatf("client %0d packets %0d and %0d were never sent",
+                     c, pkt_order[client_packets[c][order]], pkt_order[client_packets[c][order + 1]]));
+      request_hold[c] = 0;
+      return;
+    end
+    // The wait covers the FIFO crossing and both descriptor reads.
+    #(300.0);
+    note($sformatf("client %0d holds packets %0d and %0d whole and unstarted",
+                   c, pkt_order[client_packets[c][order]], pkt_order[client_packets[c][order + 1]]));
+    skipped = rx_skipped[c];
+    cuts    = rx_cut[c];
+    broken  = rx_broken[c];
+
+    // the neighbor's cut in its second entry
+    reset_pkt_unstarted(1, -1, NEIGHBOR_CLIENT, other);
+    request_credit[c] = 0;
+    request_hold[c]   = 0;
+
+    give_up = $realtime + 10000.0;
+    while (rx_next[c] <= second_frame && rx_skipped[c] == skipped && $realtime < give_up)
+      #(1.0);
+    if (rx_skipped[c] != skipped || rx_cut[c] != cuts || rx_broken[c] != broken)
+      fail($sformatf("client %0d lost frame %0d or %0d of its waiting packets to client %0d's ingress reset (%0d lost, %0d cut, %0d broken)",
+                     c, second_frame - 1, second_frame, NEIGHBOR_CLIENT,
+                     rx_skipped[c] - skipped, rx_cut[c] - cuts, rx_broken[c] - broken));
+    else if (rx_next[c] <= second_frame)
+      fail($sformatf("client %0d did not deliver frame %0d of its waiting packets within %0.0f ns of their release",
+                     c, second_frame, 10000.0));
+    else
+      note($sformatf("client %0d: frames %0d and %0d of its waiting packets arrived whole", c, second_frame - 1, second_frame));
   endtask
 
   task automatic run_reset_core();
