@@ -137,6 +137,9 @@ The records are:
   the survivors and their reasons
 * mutant-1311.rst: the ``reset_pkt`` run's cut of a descriptor held in client 10's prefetch slot,
   its planted fault, and sign-off's mutants of both configurations before and after
+* mutant-28-96.rst: a sixth ``reset_pkt`` cut on client 1 beside client 3's two waiting packets,
+  which kills the eight-client survivor at ``packet_buffer.sv`` line 1377, and a disable sweep
+  that reached the survivor at line 1565 and showed it unobservable at the ports
 * route-18.rst: both configurations with the hold repair in sign-off's modes (route-18 and
   c12-route-4), SIGNOFF PASS, the hold triage failing on port cells of the setup step
 * route-19-correlation.rst and route-19-triage.rst: the eight-client layout with the setup step's
