@@ -12,8 +12,9 @@ which reads it on the east edge, and is configured over APB from the north edge.
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
 1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
 sizes and floorplan in the specification. Figures below come from the release run of release 1.6
-(commit COMMIT16), in which the sign-off command passed both configurations in both modes at SS,
-TT and FF and every own script of the project passed. Every target was met except the starting
+(commit dbc83ed, ``runs/release-1.6.rst``), in which the sign-off command passed both
+configurations in both modes at SS, TT and FF, also under its release bars, and every own script
+of the project passed. Every target was met except the starting
 utilization (section 2). Sections 1 to 12 give the eight-client block and section 13 the
 twelve-client one.
 
@@ -472,11 +473,11 @@ The items below are open in release 1.6.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* Six control-logic mutants survive sign-off's bench at eight clients and five at twelve (14 and
-  15 of 20 caught, against the bar of 70%), and none is proved equivalent. They sit at
-  ``packet_buffer.sv`` lines 775, 1205 and 1496, ``egress_port.sv`` line 115 and
-  ``egress_staging.sv`` line 112 in both configurations, and at ``packet_buffer.sv`` line 1565 at
-  eight clients only. The proof attempts of ``runs/mutant-proofs-2.rst`` and
+* Five control-logic mutants survive sign-off's bench at eight clients and four at twelve (15 and
+  16 of 20 caught, against the bar of 70%), and none is proved equivalent. They sit at
+  ``packet_buffer.sv`` lines 1205 and 1496, ``egress_port.sv`` line 115 and ``egress_staging.sv``
+  line 112 in both configurations, and at ``packet_buffer.sv`` line 1565 at eight clients only
+  (``runs/mutants-1.6.rst``). The proof attempts of ``runs/mutant-proofs-2.rst`` and
   ``runs/mutant-proofs-3.rst`` were made on the RTL of release 1.5 and have not been repeated.
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
@@ -503,7 +504,7 @@ View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
 LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.6 (COMMIT16)           release 1.6 (COMMIT16)
+Status                   release 1.6 (dbc83ed)            release 1.6 (dbc83ed)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on

@@ -21,7 +21,7 @@ the staging memories on the east above the keep-out (dark red) that holds the li
 The green bars are the M9 supply straps.
 
 **Release 1.6: signed off, both configurations, one target listed.** Release 1.6 is commit
-REL16, for the eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. It
+dbc83ed, for the eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. It
 mends three faults of the RTL, each with a run of `make bench-directed` that fails on release
 1.5's RTL and passes on release 1.6's (`runs/faults-1.6.rst`): one or two live clients now keep
 the short-packet rate (104.76 and 104.74 Gb/s against 78.03 and 103.30, bound 103.75), because
@@ -30,7 +30,13 @@ descriptor's position on its return and starts a frame on a first word still in 
 that becomes live or steps its `RATE` up no longer starves a running client, because the refill
 pick fills a rise of a target only in picks that no refill wants; and the first packet after a
 reset that cut no packet is framed, because the ingress port drops beats after a reset only where
-the reset cut a packet at its pins. Both configurations were laid out again. RELEASE_RUN
+the reset cut a packet at its pins. Both configurations were laid out again. On a clean
+checkout of dbc83ed, with an empty build folder and home folder, `make signoff SIGNOFF_ARGS=--release`
+built each configuration to the GDS, the sign-off command gave SIGNOFF PASS under the release
+bars in both modes at SS, TT and FF, every own script passed, the targets gave 59 of 60 met with
+the starting utilization open, and the hand-off views were built and read back with the SPEF view
+equal to sign-off's extraction. The final DEFs are those of the record runs route-22 and
+c12-route-8 byte for byte (`runs/release-1.6.rst`).
 At eight clients sign-off's worst setup is +34.0 ps and hold +8.3 ps, at twelve +27.7 and
 +7.0 ps. The mended RTL needs about 12% more cell area, so the frozen outlines start at 58.23% and
 59.25% utilization against the floorplan rule's 54%, a miss listed in `signoff/pending`, because a
@@ -175,7 +181,7 @@ report, a review or a failing test, named in its commit.
 
 The table gives each target of the specification, and the project's own targets, with the figures
 of the last two releases, one column for each configuration. Release 1.5's come from its release
-run on 4c5ff02 (`runs/release-1.5.rst`) and release 1.6's from its release run on REL16
+run on 4c5ff02 (`runs/release-1.5.rst`) and release 1.6's from its release run on dbc83ed
 (`runs/release-1.6.rst`), unless the row names another run. The figures of releases 1.0 to 1.4
 are in `runs/release-1.0.rst` to `runs/release-1.4.rst`. Runs are recorded in `runs/`.
 
@@ -204,7 +210,7 @@ are in `runs/release-1.0.rst` to `runs/release-1.4.rst`. Runs are recorded in `r
 | Power, func at TT (sign-off, sustained workload) | reported | 95.94 mW | 101.91 mW | 98.85 mW | 105.30 mW |
 | Power, shift at TT (scan shift run's activity) | reported | 8.44 mW | 9.63 mW | 9.12 mW | 10.49 mW |
 | Line and branch coverage | 90% | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches | 99.47% lines, 98.71% branches | 99.59% lines, 98.86% branches |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 100% / 85% | MUT8 | MUT12 |
+| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 100% / 85% | 93% / 75% (bd561a9: 97% / 75%) | 97% / 80% |
 | Scan shift through every chain | pass | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops | 16 chains of 1,027 to 1,028 flops | 16 chains of 1,343 to 1,344 flops |
 | Chains rule on the final layout | pass | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer | 4 lockup latches; 15,770 of 16,417 hops on one last clock buffer | 4 lockup latches; 20,686 of 21,481 hops on one last clock buffer |
 | Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
