@@ -609,9 +609,11 @@ test-check-flow: $(BUILD)/place/timing.rpt
 
 check-floorplan: $(PLACE_DEF)
 	python3 scripts/check_floorplan.py --floorplan $(FLOORPLAN_DEF) --placed $(PLACE_DEF) \
-	    --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) $(if $(LEVEL_OUTLINE),--outline $(LEVEL_OUTLINE))
+	    --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) $(if $(LEVEL_OUTLINE),--outline $(LEVEL_OUTLINE)) \
+	    --pending signoff/pending
 
-# The floorplan check must fail on a layout that breaks its rules.
+# The floorplan check must fail on a layout that breaks its rules, also with
+# the utilization listed open, where the other rules still fail.
 test-check-floorplan:
 	mkdir -p $(BUILD)
 	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
@@ -619,6 +621,16 @@ test-check-floorplan:
 	    --outline 198.288 165.240 > $(BUILD)/check_floorplan_bad.log 2>&1 && { echo "check passed a bad floorplan"; exit 1; } || true
 	for rule in outline utilization keep-out pins orientation chains; do \
 	    grep -q "FAIL $$rule" $(BUILD)/check_floorplan_bad.log || { echo "no $$rule failure seen"; exit 1; }; \
+	done
+	echo 'target_utilization  listed for the test' > $(BUILD)/check_floorplan_pending
+	python3 scripts/check_floorplan.py --floorplan tests/cases/floorplan_bad.def \
+	    --placed tests/cases/floorplan_bad.def --config flow/config.mk $(addprefix --lef ,$(KIT_LEFS)) \
+	    --outline 198.288 165.240 --pending $(BUILD)/check_floorplan_pending > $(BUILD)/check_floorplan_listed.log 2>&1 \
+	    && { echo "check passed a bad floorplan with the utilization listed"; exit 1; } || true
+	grep -q "OPEN utilization: .*listed in the pending list as target_utilization" $(BUILD)/check_floorplan_listed.log
+	! grep -q "FAIL utilization" $(BUILD)/check_floorplan_listed.log
+	for rule in outline keep-out pins orientation chains; do \
+	    grep -q "FAIL $$rule" $(BUILD)/check_floorplan_listed.log || { echo "no $$rule failure seen when listed"; exit 1; }; \
 	done
 	echo "check_floorplan failed on the bad floorplan as it should"
 

@@ -41,10 +41,20 @@ PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 TRACE_DEPTH = 64          # nets traced from one register to the next
 PROBLEMS_LISTED = 20
 
+# Rules that a key in the pending list can leave open, with the reason given
+# there
+PENDING_RULES = {"utilization": "target_utilization"}
+
 failures = []
+listed = set()
+opened = []
 
 
 def report(rule, ok, text):
+    if not ok and PENDING_RULES.get(rule) in listed:
+        print(f"OPEN {rule}: {text}, listed in the pending list as {PENDING_RULES[rule]}")
+        opened.append(rule)
+        return
     print(f"{'pass' if ok else 'FAIL'} {rule}: {text}")
     if not ok:
         failures.append(rule)
@@ -476,7 +486,11 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="the configuration's frozen die, um")
+    parser.add_argument("--pending", help="signoff/pending, whose keys leave the rules named there open")
     args = parser.parse_args()
+    if args.pending:
+        with open(args.pending) as handle:
+            listed.update(line.split()[0] for line in handle if line.split())
     if not args.final and not (args.floorplan and args.placed and args.config):
         parser.error("--floorplan, --placed and --config are needed unless --final is given")
 
@@ -507,6 +521,9 @@ def main():
     if failures:
         print(f"check_floorplan: {len(failures)} failures ({', '.join(sorted(set(failures)))})")
         sys.exit(1)
+    if opened:
+        print(f"check_floorplan: all targets held but {', '.join(opened)}, listed open")
+        return
     print("check_floorplan: all targets held")
 
 
