@@ -40,10 +40,12 @@ c12-route-8 byte for byte (`runs/release-1.6.rst`).
 At eight clients sign-off's worst setup is +34.0 ps and hold +8.3 ps, at twelve +27.7 and
 +7.0 ps. The mended RTL needs about 12% more cell area, so the frozen outlines start at 58.23% and
 59.25% utilization against the floorplan rule's 54%, a miss listed in `signoff/pending`, because a
-larger die would pass the specification's die limits. Tests were added for sign-off's new mutant
+larger die would pass the specification's die limits. CI on f8d88fd, after the release commit,
+passed its 31 steps in 13 minutes; on the release commit itself its floorplan check still failed
+on that listed utilization, which f8d88fd reports as open. Tests were added for sign-off's new mutant
 survivors (`runs/mutants-1.6.rst`). The documents also state the bounds of the reset windows, the
 XOFF reaction's edge count and other points found in verification. The open items are in
-`runs/release-1.6.rst`, section 6.
+`runs/release-1.6.rst`, section 7.
 
 **Release 1.5: signed off, both configurations.** Release 1.5 is commit 4c5ff02, for the
 eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. On a clean
@@ -301,9 +303,10 @@ A stream runs its steps in turn and stops at its first failure, while the other 
 end. CI fails when either stream fails. Each stream keeps its log in `build/ci/LEVEL.log` and
 prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
 logs whole, the step lines of both streams, the overall time and the count of steps passed,
-failed and skipped. On the 15-core machine, with a sign-off run finishing beside it, `.ci/run` on a clean clone of
-741763e with an empty home folder passed its 31 steps in 1,310 s, both streams included
-(`runs/release-1.5.rst`, section 9). The phased
+failed and skipped. On the 15-core machine, with nothing else running, `.ci/run` on a clean
+clone of f8d88fd with an empty home folder passed its 31 steps in 793 s, both streams included
+(`runs/release-1.6.rst`, section 6). The floorplan check, like the targets, prints the starting
+utilization that `signoff/pending` lists as open. The phased
 backlog figure, the held-cut probe itself, the relational proofs, the power breakdown and the view
 correlation run by hand outside CI; the first two fail and are listed.
 
