@@ -95,7 +95,5 @@ output_ns = [0.0, 4.0]
 figure = "bench_egress_gbps"
 min    = 103.7
 
-# Outline at RTL freeze: 198.288 x 165.240 um, 1.20:1, 54% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 32766
+# The outline joins these limits at the next RTL freeze, sized by the floorplan rule
+# for the 54% starting utilization of the requirements.

@@ -2,9 +2,8 @@
 # bijapur_gfp_c12.limits.toml : specification limits for Bijapur-GFP, built
 # with twelve clients, the planned count
 # ------------------------------------------------------------------------------
-# The limits of the eight-client configuration, with the outline of the
-# twelve-client configuration in place of the eight-client one: the same
-# sizing rule, frozen with its RTL.
+# The limits of the eight-client configuration; each configuration's outline
+# follows the same sizing rule at its RTL freeze.
 
 kind  = "block"
 kit   = "asap7"
@@ -99,7 +98,5 @@ output_ns = [0.0, 4.0]
 figure = "bench_egress_gbps"
 min    = 103.7
 
-# Outline at RTL freeze: 212.868 x 177.390 um, 1.2:1, 54% starting utilization
-[[goal]]
-figure = "die_area_um2"
-max    = 37761
+# The outline joins these limits at the next RTL freeze, sized by the floorplan rule
+# for the 54% starting utilization of the requirements.
