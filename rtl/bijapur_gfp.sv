@@ -423,14 +423,14 @@ module bijapur_gfp #(
   logic            seq_read;
   logic            seq_start;
   logic            pf_ready;
-  logic            pf_store;
+  logic [1:0]      pf_store;
   logic [13:0]     pf_len;
   logic            pf_pfi;
   logic [7:0]      pf_upi;
   logic [127:0]    pb_word;
   logic [31:0]     pb_fcs;
   logic [N-1:0]    pb_first;
-  logic            pb_store;
+  logic [1:0]      pb_store;
   logic [N*8-1:0]  stg_rd_count;
   logic            stg_wr_valid;
   logic [3:0]      stg_wr_client;

@@ -20,14 +20,14 @@ module gfp_encap #(
   output logic                   seq_read,
   output logic                   seq_start,
   input  logic                   pf_ready,
-  input  logic                   pf_store,
+  input  logic [1:0]             pf_store,
   input  logic [13:0]            pf_len,
   input  logic                   pf_pfi,
   input  logic [7:0]             pf_upi,
   input  logic [127:0]           pb_word,
   input  logic [31:0]            pb_fcs,
   input  logic [NUM_CLIENTS-1:0] pb_first,
-  input  logic                   pb_store,
+  input  logic [1:0]             pb_store,
 
   output logic                   stg_wr_valid,
   output logic [3:0]             stg_wr_client,
@@ -269,7 +269,7 @@ module gfp_encap #(
   logic [3:0]  s3_x_q;
   logic [3:0]  s3_lane_q;
   logic        s3_start_q;
-  logic        s3_store_q;
+  logic [1:0]  s3_store_q;
   logic        s3_read_q;
   logic [13:0] s3_b_length_q;
   logic        s3_b_pfi_q;
@@ -387,7 +387,7 @@ module gfp_encap #(
   logic       s4_valid_q;
   logic       s4_write_q;
   logic [3:0] s4_client_q;
-  logic       s4_store_q;
+  logic [1:0] s4_store_q;
   word_t      s4_word_q;
   word_t      s3_word;
 
@@ -439,20 +439,20 @@ module gfp_encap #(
     end
   end
 
-  // Prefetch stores: the first data words of each client's next two
+  // Prefetch stores: the first data words of each client's next three
   // packets, written from the read data as the packet buffer returns them.
   // The packet buffer names the store of each word and of each start.
-  logic [127:0] first_word [N][2];
+  logic [127:0] first_word [N][3];
   logic [127:0] s4_first;
 
   for (genvar c = 0; c < N; c++) begin : g_first
-    for (genvar k = 0; k < 2; k++) begin : g_store
+    for (genvar k = 0; k < 3; k++) begin : g_store
 
       logic first_clk;
 
       clock_gate u_first_gate (
         .clk         (clk),
-        .enable      (pb_first[c] && (pb_store == 1'(k))),
+        .enable      (pb_first[c] && (pb_store == 2'(k))),
         .test_enable (scan_en),
         .gated_clk   (first_clk)
       );

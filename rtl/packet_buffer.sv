@@ -35,11 +35,11 @@ module packet_buffer #(
   output logic [13:0]               pf_len,
   output logic                      pf_pfi,
   output logic [7:0]                pf_upi,
-  output logic                      pf_store,
+  output logic [1:0]                pf_store,
   output logic [127:0]              pb_word,
   output logic [31:0]               pb_fcs,
   output logic [NUM_CLIENTS-1:0]    pb_first,
-  output logic                      pb_store
+  output logic [1:0]                pb_store
 );
 
   localparam int N = NUM_CLIENTS;
@@ -51,8 +51,10 @@ module packet_buffer #(
   localparam int CUT_THROUGH = 16;
 
   // Descriptor fields kept in the buffer copy of a descriptor word
-  localparam int DESC_FCS_VALID = 17;
-  localparam int DESC_SKIP      = 18;
+  localparam int DESC_FCS_VALID  = 17;
+  localparam int DESC_SKIP       = 18;
+  localparam int DESC_NEXT       = 64;
+  localparam int DESC_NEXT_VALID = 75;
 
   localparam logic [31:0] CRC32_POLY = 32'h04C11DB7;
 
@@ -167,11 +169,13 @@ module packet_buffer #(
   logic [11:0]  alloc_count_q [N];
   logic [9:0]   alloc_addr_q  [N];
   logic [11:0]  visible_q     [N];
+  logic [11:0]  visible_d     [N];
   logic [10:0]  free_q        [N];
 
   // Reader: next descriptor, prefetch slot, the entry behind it and frame
   // in progress
   logic [11:0]  next_count_q  [N];
+  logic [11:0]  next_count_d  [N];
   logic [9:0]   next_addr_q   [N];
 
   logic [1:0]   slot_desc_q   [N];
@@ -186,7 +190,7 @@ module packet_buffer #(
   logic [31:0]  slot_fcs_q    [N];
   logic         slot_done_q   [N];
   logic         slot_skip_q   [N];
-  logic [N-1:0] slot_store_q;
+  logic [1:0]   slot_store_q  [N];
 
   logic [1:0]   ahead_desc_q  [N];
   logic [1:0]   ahead_word_q  [N];
@@ -200,6 +204,21 @@ module packet_buffer #(
   logic [31:0]  ahead_fcs_q   [N];
   logic         ahead_done_q  [N];
   logic         ahead_skip_q  [N];
+  logic [1:0]   ahead_store_q [N];
+
+  logic [1:0]   after_desc_q  [N];
+  logic [1:0]   after_word_q  [N];
+  logic [11:0]  after_count_q [N];
+  logic [9:0]   after_addr_q  [N];
+  logic [9:0]   after_first_q [N];
+  logic [11:0]  after_end_q   [N];
+  logic [13:0]  after_len_q   [N];
+  logic         after_pfi_q   [N];
+  logic [7:0]   after_upi_q   [N];
+  logic [31:0]  after_fcs_q   [N];
+  logic         after_done_q  [N];
+  logic         after_skip_q  [N];
+  logic [1:0]   after_store_q [N];
 
   logic         frame_valid_q [N];
   logic [11:0]  frame_count_q [N];
@@ -214,12 +233,20 @@ module packet_buffer #(
   logic [N-1:0] desc_open;
   logic [N-1:0] first_open;
   logic [N-1:0] ahead_open;
+  logic [N-1:0] after_open;
   logic [N-1:0] cand_word_open;
   logic [N-1:0] next_wait;
   logic [N-1:0] first_landed;
-  logic [N-1:0] first_store;
+  logic [1:0]   first_store [N];
   logic [N-1:0] slot_new_q;
+  logic [N-1:0] slot_leaving;
+  logic [N-1:0] next_moving;
+  logic [10:0]  need_moving [N];
+  logic [11:0]  desc_room_q [N];
+  logic [11:0]  pair_room_q [N];
+  logic [9:0]   next_addr_d [N];
   logic [N-1:0] ahead_new_q;
+  logic [N-1:0] after_new_q;
 
   localparam logic [1:0] NONE    = 2'd0;
   localparam logic [1:0] PENDING = 2'd1;
@@ -470,6 +497,7 @@ module packet_buffer #(
   logic [13:0]  p2_len_q;
   logic         p2_pfi_q;
   logic [7:0]   p2_upi_q;
+  logic [11:0]  p2_end_q;
 
   logic         p2_push;
   logic         p2_drop;
@@ -504,6 +532,7 @@ module packet_buffer #(
       p2_len_q        <= pk_len_q;
       p2_pfi_q        <= pk_pfi_q;
       p2_upi_q        <= pk_upi_q;
+      p2_end_q        <= pk_end_count;
     end
   end
 
@@ -615,6 +644,9 @@ module packet_buffer #(
     logic        pfi;
     logic [7:0]  upi;
     logic        error;
+    logic [11:0] end_count;
+    logic        next_valid;
+    logic [10:0] next_need;
   } done_t;
 
   done_t        p2_done;
@@ -625,6 +657,9 @@ module packet_buffer #(
   assign p2_done.len    = p2_len_q;
   assign p2_done.pfi    = p2_pfi_q;
   assign p2_done.upi    = p2_upi_q;
+  assign p2_done.end_count  = p2_end_q;
+  assign p2_done.next_valid = 1'b0;
+  assign p2_done.next_need  = '0;
   assign p2_done.error  = p2_error_q;
 
   logic         crc_a_valid_q;
@@ -695,6 +730,10 @@ module packet_buffer #(
 
   always_ff @(posedge clk) begin
     crc_done_q <= crc_a_done_q;
+    if (next_for_a) begin
+      crc_done_q.next_valid <= 1'b1;
+      crc_done_q.next_need  <= p2_need_q;
+    end
   end
 
   assign crc_remainder = crc_state_q;
@@ -703,6 +742,31 @@ module packet_buffer #(
   logic [31:0] crc_fcs;
 
   assign crc_fcs = crc_done_q.error ? crc_remainder : ~crc_remainder;
+
+  // Next packet's length for the descriptor before it
+  //
+  // A packet admitted while the completion of the client's packet before it
+  // is still on its way puts its length into that completion, which the
+  // descriptor rewrite writes beside the pFCS. A reader that fetches the
+  // earlier descriptor then knows where the next two descriptors stand.
+  logic        next_for_a;
+  logic        next_for_done;
+  logic [4:0]  next_for_queue;
+  logic [11:0] p2_new_count;
+
+  always_comb begin
+    p2_new_count = '0;
+    for (int c = 0; c < N; c++) begin
+      if (p2_client_q == 4'(c)) begin
+        p2_new_count = alloc_count_q[c];
+      end
+    end
+  end
+
+  assign next_for_a    = p2_new_q && crc_a_valid_q && crc_a_last_q && (crc_a_done_q.client == p2_client_q)
+                       && (crc_a_done_q.end_count == p2_new_count);
+  assign next_for_done = p2_new_q && crc_done_valid_q && (crc_done_q.client == p2_client_q)
+                       && (crc_done_q.end_count == p2_new_count);
 
   // ---------------------------------------------------------------------------
   // Descriptor rewrites
@@ -719,12 +783,17 @@ module packet_buffer #(
     logic [7:0]  upi;
     logic [31:0] fcs;
     logic        skip;
+    logic [11:0] end_count;
+    logic        next_valid;
+    logic [10:0] next_need;
   } rewrite_t;
 
-  rewrite_t    rewrite_q [4];
+  rewrite_t    rewrite_q [5];
   rewrite_t    rewrite_in;
   logic        rewrite_load;
   logic        rewrite_push;
+  logic        rewrite_write;
+  logic        rewrite_bypass;
 
   rewrite_t    rewrite_completion;
 
@@ -737,6 +806,9 @@ module packet_buffer #(
     rewrite_in.upi    = pk_upi_q;
     rewrite_in.fcs    = '0;
     rewrite_in.skip   = 1'b1;
+    rewrite_in.end_count  = pk_end_count;
+    rewrite_in.next_valid = 1'b0;
+    rewrite_in.next_need  = '0;
   end
 
   always_comb begin
@@ -748,6 +820,9 @@ module packet_buffer #(
     rewrite_completion.upi    = crc_done_q.upi;
     rewrite_completion.fcs    = crc_fcs;
     rewrite_completion.skip   = 1'b0;
+    rewrite_completion.end_count  = crc_done_q.end_count;
+    rewrite_completion.next_valid = crc_done_q.next_valid || next_for_done;
+    rewrite_completion.next_need  = next_for_done ? p2_need_q : crc_done_q.next_need;
   end
 
   // Completions are at least two cycles apart, so a skip request waits at
@@ -777,9 +852,10 @@ module packet_buffer #(
     end
   end
 
-  // Stage 1 stops while the queue could not take every completion on its way
+  // Stage 1 stops once the queue and the completions on their way fill four
+  // of the five entries. The fifth takes a skip request, so no load is lost.
   assign rewrite_coming = rewrite_count_q + 3'(crc_a_valid_q && crc_a_last_q) + 3'(crc_done_valid_q) + 3'(p2_valid_q && p2_last_q);
-  assign rewrite_full   = rewrite_coming >= 3'd3;
+  assign rewrite_full   = rewrite_coming >= 3'd4;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -789,17 +865,33 @@ module packet_buffer #(
     end
   end
 
+  // No load finds the queue full
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(rewrite_load && !rewrite_push && (rewrite_count_q == 3'd5)));
+
+  // A queued completion takes the next packet's length where it stands
+  // after this cycle's shift
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       if (rewrite_push) begin
-        if (i < 3) begin
+        if (i < 4) begin
           rewrite_q[i] <= rewrite_q[i+1];
+          if (next_for_queue[i+1]) begin
+            rewrite_q[i].next_valid <= 1'b1;
+            rewrite_q[i].next_need  <= p2_need_q;
+          end
         end
         if (rewrite_load && (3'(i) == rewrite_count_q - 3'd1)) begin
           rewrite_q[i] <= completion_load ? rewrite_completion : skip_q;
         end
-      end else if (rewrite_load && (3'(i) == rewrite_count_q)) begin
-        rewrite_q[i] <= completion_load ? rewrite_completion : skip_q;
+      end else begin
+        if (next_for_queue[i]) begin
+          rewrite_q[i].next_valid <= 1'b1;
+          rewrite_q[i].next_need  <= p2_need_q;
+        end
+        if (rewrite_load && (3'(i) == rewrite_count_q)) begin
+          rewrite_q[i] <= completion_load ? rewrite_completion : skip_q;
+        end
       end
     end
   end
@@ -810,7 +902,12 @@ module packet_buffer #(
 
   assign rewrite_valid = rewrite_count_q != 3'd0;
   assign rewrite_head  = rewrite_q[0];
-  assign rewrite_word  = {64'd0, rewrite_head.fcs, rewrite_head.upi, 5'd0, rewrite_head.skip, !rewrite_head.skip, rewrite_head.pfi, 2'b00, rewrite_head.len};
+  assign rewrite_word  = {52'd0, rewrite_head.next_valid, rewrite_head.next_need, rewrite_head.fcs, rewrite_head.upi, 5'd0, rewrite_head.skip, !rewrite_head.skip, rewrite_head.pfi, 2'b00, rewrite_head.len};
+
+  for (genvar i = 0; i < 5; i++) begin : g_next_queue
+    assign next_for_queue[i] = p2_new_q && (3'(i) < rewrite_count_q) && !rewrite_q[i].skip
+                             && (rewrite_q[i].client == p2_client_q) && (rewrite_q[i].end_count == p2_new_count);
+  end
 
   // Descriptor prefetch waits while a skip rewrite of the client is queued
   logic [N-1:0] skip_waiting;
@@ -822,7 +919,7 @@ module packet_buffer #(
         skip_waiting[c] = 1'b1;
       end
     end
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 5; i++) begin
       for (int c = 0; c < N; c++) begin
         if ((3'(i) < rewrite_count_q) && rewrite_q[i].skip && (rewrite_q[i].client == 4'(c))) begin
           skip_waiting[c] = 1'b1;
@@ -845,6 +942,21 @@ module packet_buffer #(
 
   always_ff @(posedge clk) begin
     event_q <= rewrite_head;
+  end
+
+  // A completion whose descriptor the reader already holds, in an entry or
+  // as the frame in progress, reaches it through the event alone, so its
+  // descriptor word is not written again. This keeps the bank of the
+  // descriptors free when many clients write short packets in step.
+  logic [N-1:0] desc_held;
+
+  always_comb begin
+    rewrite_bypass = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (rewrite_head.client == 4'(c)) begin
+        rewrite_bypass = !rewrite_head.skip && desc_held[c];
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -871,19 +983,28 @@ module packet_buffer #(
   assign p2_drop      = p2_valid_q && (!bit_of(active, p2_client_q) || (abort_now && !abort_started));
   assign p2_advance   = p2_valid_q && !p2_drop && queue_room[p2_bank];
   assign p2_push      = p2_advance;
-  assign rewrite_push = rewrite_valid && queue_room[rewrite_bank] && !(p2_push && (p2_bank == rewrite_bank));
+  assign rewrite_write = rewrite_valid && !rewrite_bypass && queue_room[rewrite_bank] && !(p2_push && (p2_bank == rewrite_bank));
+  assign rewrite_push  = rewrite_write || (rewrite_valid && rewrite_bypass);
 
   // Words pushed count as in the buffer; reads of queued words are forwarded
   for (genvar c = 0; c < N; c++) begin : g_visible
+    always_comb begin
+      if (!active[c]) begin
+        visible_d[c] = '0;
+      end else if (abort_now && !abort_started && (pk_client_q == 4'(c))) begin
+        visible_d[c] = pk_end_count;
+      end else if (p2_push && (p2_client_q == 4'(c))) begin
+        visible_d[c] = visible_q[c] + 12'd1;
+      end else begin
+        visible_d[c] = visible_q[c];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         visible_q[c] <= '0;
-      end else if (!active[c]) begin
-        visible_q[c] <= '0;
-      end else if (abort_now && !abort_started && (pk_client_q == 4'(c))) begin
-        visible_q[c] <= pk_end_count;
-      end else if (p2_push && (p2_client_q == 4'(c))) begin
-        visible_q[c] <= visible_q[c] + 12'd1;
+      end else begin
+        visible_q[c] <= visible_d[c];
       end
     end
   end
@@ -929,7 +1050,7 @@ module packet_buffer #(
     cand_still = 1'b0;
     for (int c = 0; c < N; c++) begin
       if (cand_client_q == 4'(c)) begin
-        cand_still = cand_first_q ? cand_word_open[c] : desc_open[c];
+        cand_still = cand_first_q ? cand_word_open[c] : (desc_open[c] && (cand_count_q == next_count_q[c]));
       end
     end
   end
@@ -997,7 +1118,7 @@ module packet_buffer #(
     assign head_free   = pop ? queue_live_q[b][1] : queue_live_q[b][0];
     assign issue_write = !bank_read && head_free;
     assign push_p2     = p2_push && (p2_bank == 2'(b));
-    assign push_rewrite = rewrite_push && (rewrite_bank == 2'(b));
+    assign push_rewrite = rewrite_write && (rewrite_bank == 2'(b));
 
     assign live_after_pop = pop ? {1'b0, queue_live_q[b][1]} : queue_live_q[b];
 
@@ -1122,6 +1243,7 @@ module packet_buffer #(
   logic [3:0]   rd_client_q;
   logic [11:0]  rd_count_q;
   logic [127:0] rd_data_q;
+  logic [10:0]  rd_need_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1131,10 +1253,17 @@ module packet_buffer #(
     end
   end
 
+  // Words from a returned descriptor to the next one, formed beside the
+  // read-data register so that the next position needs no adder after it
+  logic [13:0] r4_len;
+
+  assign r4_len = r4_forward_q ? r4_forward_data_q[13:0] : read_data[13:0];
+
   always_ff @(posedge clk) begin
     rd_client_q <= r4_client_q;
     rd_count_q  <= r4_count_q;
     rd_data_q   <= r4_forward_q ? r4_forward_data_q : read_data;
+    rd_need_q   <= 11'(r4_len[13:4]) + ((r4_len[3:0] != 4'd0) ? 11'd2 : 11'd1);
   end
 
   assign pb_word = rd_data_q;
@@ -1146,35 +1275,38 @@ module packet_buffer #(
   assign rd_desc_len   = rd_data_q[13:0];
   assign rd_desc_words = 11'(rd_desc_len[13:4]) + 11'(rd_desc_len[3:0] != 4'd0);
 
+
   // ---------------------------------------------------------------------------
   // Prefetch candidate
   // ---------------------------------------------------------------------------
 
-  // A client wants its next descriptor while its slot, or the entry behind
-  // a held slot, is empty, and the first data word of either packet once
-  // that word is in the buffer. The slot's word comes first. The visibility
-  // flags are registered, and stand one cycle behind a change of the count
-  // they compare with, so next_wait covers the cycle after the next
-  // descriptor moves, slot_new_q the cycle after the slot changes and
-  // ahead_new_q the cycle after a descriptor issues to the entry behind.
-  logic [N-1:0] desc_visible_q;
-  logic [N-1:0] desc_pair_q;
+  // A client wants its next descriptor while either entry is empty or the
+  // slot leaves in this cycle, once the descriptor's position is known and
+  // the descriptor is in the buffer, and the first data word of either
+  // packet once that word is in the buffer. The slot's word comes first.
+  // The descriptor test is formed from this cycle's position, so a position
+  // that moves is chosen at once. The word flags are registered and stand
+  // one cycle behind, so slot_new_q covers the cycle after the slot changes
+  // and ahead_new_q the cycle after a descriptor issues to the entry behind.
   logic [N-1:0] first_visible_q;
   logic [N-1:0] ahead_visible_q;
-  logic [N-1:0] want;
+  logic [N-1:0] after_visible_q;
   logic [N-1:0] want_first;
   logic [N-1:0] want_desc;
+  logic [N-1:0] desc_there;
+  logic [N-1:0] desc_pair;
 
-  // Words pushed beyond the next descriptor and beyond the descriptors held;
-  // negative while that packet is still being written
-  logic [11:0]  desc_ahead  [N];
+  // Words pushed beyond the next descriptor, as it stands after this cycle,
+  // and beyond the descriptors held; negative while that packet is still
+  // being written
   logic [11:0]  slot_ahead  [N];
   logic [11:0]  behind_ahead [N];
+  logic [11:0]  behind_after [N];
 
   for (genvar c = 0; c < N; c++) begin : g_ahead
-    assign desc_ahead[c]   = visible_q[c] - next_count_q[c];
     assign slot_ahead[c]   = visible_q[c] - slot_count_q[c];
     assign behind_ahead[c] = visible_q[c] - ahead_count_q[c];
+    assign behind_after[c] = visible_q[c] - after_count_q[c];
   end
 
   logic cand_issue_desc;
@@ -1184,34 +1316,51 @@ module packet_buffer #(
   for (genvar c = 0; c < N; c++) begin : g_want
     logic room;
 
-    assign room           = (slot_desc_q[c] == NONE) || ((slot_desc_q[c] == HELD) && (ahead_desc_q[c] == NONE));
+    assign room           = (slot_desc_q[c] == NONE) || (ahead_desc_q[c] == NONE) || (after_desc_q[c] == NONE);
     assign desc_open[c]   = active[c] && room && !skip_waiting[c] && !next_wait[c];
     assign first_open[c]  = active[c] && (slot_desc_q[c] != NONE) && (slot_word_q[c] == NONE) && !slot_skip_q[c];
     assign ahead_open[c]  = active[c] && (ahead_desc_q[c] != NONE) && (ahead_word_q[c] == NONE) && !ahead_skip_q[c];
+    assign after_open[c]  = active[c] && (after_desc_q[c] != NONE) && (after_word_q[c] == NONE) && !after_skip_q[c];
     assign want_first[c]  = first_open[c] && first_visible_q[c] && !slot_new_q[c];
-    assign want_desc[c]   = desc_open[c] && desc_visible_q[c];
-    assign want[c]        = want_first[c] || want_desc[c] || (ahead_open[c] && ahead_visible_q[c] && !ahead_new_q[c]);
+    assign desc_there[c]  = !desc_room_q[c][11] && (next_moving[c] ? (desc_room_q[c] > 12'(need_moving[c])) : (desc_room_q[c] != 12'd0));
+    assign desc_pair[c]   = !pair_room_q[c][11] && (next_moving[c] ? (pair_room_q[c] > 12'(need_moving[c])) : (pair_room_q[c] != 12'd0));
+    assign want_desc[c]   = active[c] && (room || slot_leaving[c]) && !skip_waiting[c] && (!next_wait[c] || next_moving[c]) && desc_there[c];
     assign cand_word_open[c] = (first_open[c] && (cand_count_q == slot_count_q[c]))
-                          || (ahead_open[c] && (cand_count_q == ahead_count_q[c]));
+                          || (ahead_open[c] && (cand_count_q == ahead_count_q[c]))
+                          || (after_open[c] && (cand_count_q == after_count_q[c]));
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        desc_visible_q[c]  <= 1'b0;
-        desc_pair_q[c]     <= 1'b0;
         first_visible_q[c] <= 1'b0;
         ahead_visible_q[c] <= 1'b0;
+        after_visible_q[c] <= 1'b0;
       end else begin
-        desc_visible_q[c]  <= !desc_ahead[c][11] && (desc_ahead[c] != 12'd0);
-        desc_pair_q[c]     <= !desc_ahead[c][11] && (desc_ahead[c] > 12'd1);
         first_visible_q[c] <= !slot_ahead[c][11] && (slot_ahead[c] > 12'd1);
         ahead_visible_q[c] <= !behind_ahead[c][11] && (behind_ahead[c] > 12'd1);
+        after_visible_q[c] <= !behind_after[c][11] && (behind_after[c] > 12'd1);
       end
     end
   end
 
-  // Round robin from choose_next_q over the clients that want a read, less
-  // the candidate, whose state changes if it issues in this cycle
-  logic [15:0] want_other;
+  // Round robin from choose_next_q over the clients that want a read
+  logic [15:0]  want_other;
+  logic [N-1:0] want_word_ok;
+  logic [N-1:0] want_ahead;
+  logic [N-1:0] want_after;
+  logic [N-1:0] want_desc_ok;
+
+  // The candidate's own kind of read is left out for its client, whose
+  // state changes if it issues in this cycle
+  for (genvar c = 0; c < N; c++) begin : g_want_ok
+    logic cand_here;
+
+    assign cand_here       = cand_valid_q && (cand_client_q == 4'(c));
+    assign want_ahead[c]   = ahead_open[c] && ahead_visible_q[c] && !ahead_new_q[c];
+    assign want_after[c]   = after_open[c] && after_visible_q[c] && !after_new_q[c];
+    assign want_word_ok[c] = (want_first[c] || want_ahead[c] || want_after[c]) && !(cand_here && cand_first_q);
+    assign want_desc_ok[c] = want_desc[c] && !(cand_here && !cand_first_q && !next_moving[c]);
+  end
+
   logic [31:0] want_twice;
   logic [31:0] want_rotated;
   logic [3:0]  choose_next_q;
@@ -1221,7 +1370,7 @@ module packet_buffer #(
   always_comb begin
     want_other = '0;
     for (int c = 0; c < N; c++) begin
-      want_other[c] = want[c] && !(cand_valid_q && (cand_client_q == 4'(c)));
+      want_other[c] = want_word_ok[c] || want_desc_ok[c];
     end
   end
 
@@ -1255,19 +1404,22 @@ module packet_buffer #(
     choose_count = '0;
     for (int c = 0; c < N; c++) begin
       if (choose == 4'(c)) begin
-        choose_first = want_first[c] || !want_desc[c];
-        choose_pair  = desc_pair_q[c];
+        choose_first = (want_first[c] && want_word_ok[c]) || !want_desc_ok[c];
+        choose_pair  = desc_pair[c];
         choose_base  = region_base[c];
         choose_last  = region_last_q[c];
-        if (want_first[c]) begin
+        if (want_first[c] && want_word_ok[c]) begin
           choose_addr  = slot_first_q[c];
           choose_count = slot_count_q[c];
-        end else if (want_desc[c]) begin
-          choose_addr  = next_addr_q[c];
-          choose_count = next_count_q[c];
-        end else begin
+        end else if (want_desc_ok[c]) begin
+          choose_addr  = next_addr_d[c];
+          choose_count = next_count_d[c];
+        end else if (want_ahead[c]) begin
           choose_addr  = ahead_first_q[c];
           choose_count = ahead_count_q[c];
+        end else begin
+          choose_addr  = after_first_q[c];
+          choose_count = after_count_q[c];
         end
       end
     end
@@ -1355,8 +1507,9 @@ module packet_buffer #(
                        && (((slot_desc_q[c] != NONE) && (slot_count_q[c] == pk_desc_count_q)) || (desc_issue && (cand_count_q == pk_desc_count_q)));
     assign slot_drop   = desc_skip || ((slot_desc_q[c] == HELD) && slot_skip_q[c]);
     assign slot_taken  = start_now || slot_drop;
+    assign slot_leaving[c] = slot_taken;
 
-    // The same events for the entry behind the slot
+    // The same events for the two entries behind the slot
     logic ahead_issue;
     logic ahead_back;
     logic ahead_skip;
@@ -1366,7 +1519,7 @@ module packet_buffer #(
     logic cut_ahead;
     logic ahead_drop;
 
-    assign ahead_issue       = cand_issue_desc && (cand_client_q == 4'(c)) && (slot_desc_q[c] != NONE);
+    assign ahead_issue       = cand_issue_desc && (cand_client_q == 4'(c)) && (slot_desc_q[c] != NONE) && (ahead_desc_q[c] == NONE);
     assign ahead_back        = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (ahead_desc_q[c] == PENDING) && (rd_count_q == ahead_count_q[c]);
     assign ahead_first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c)) && ahead_open[c] && (cand_count_q == ahead_count_q[c]);
     assign ahead_first_back  = (rd_kind_q == READ_FIRST) && (rd_client_q == 4'(c)) && (ahead_word_q[c] == PENDING) && (rd_count_q == ahead_count_q[c]);
@@ -1374,45 +1527,155 @@ module packet_buffer #(
     assign event_ahead       = event_valid_q && (event_q.client == 4'(c)) && (ahead_desc_q[c] != NONE) && (event_q.count == ahead_count_q[c]);
     assign cut_ahead         = abort_now && !abort_started && (pk_client_q == 4'(c))
                              && (((ahead_desc_q[c] != NONE) && (ahead_count_q[c] == pk_desc_count_q)) || (ahead_issue && (cand_count_q == pk_desc_count_q)));
-    assign ahead_drop        = ahead_skip || ((ahead_desc_q[c] == HELD) && ahead_skip_q[c]);
+
+    logic after_issue;
+    logic after_back;
+    logic after_skip;
+    logic after_first_issue;
+    logic after_first_back;
+    logic event_after;
+    logic cut_after;
+    logic after_drop;
+
+    assign after_issue       = cand_issue_desc && (cand_client_q == 4'(c)) && (slot_desc_q[c] != NONE) && (ahead_desc_q[c] != NONE);
+    assign after_back        = (rd_kind_q == READ_DESC) && (rd_client_q == 4'(c)) && (after_desc_q[c] == PENDING) && (rd_count_q == after_count_q[c]);
+    assign after_first_issue = prefetch_read && cand_first_q && (cand_client_q == 4'(c)) && after_open[c] && (cand_count_q == after_count_q[c]);
+    assign after_first_back  = (rd_kind_q == READ_FIRST) && (rd_client_q == 4'(c)) && (after_word_q[c] == PENDING) && (rd_count_q == after_count_q[c]);
+    assign after_skip        = after_back && (rd_data_q[DESC_SKIP] || after_skip_q[c]);
+    assign event_after       = event_valid_q && (event_q.client == 4'(c)) && (after_desc_q[c] != NONE) && (event_q.count == after_count_q[c]);
+    assign cut_after         = abort_now && !abort_started && (pk_client_q == 4'(c))
+                             && (((after_desc_q[c] != NONE) && (after_count_q[c] == pk_desc_count_q)) || (after_issue && (cand_count_q == pk_desc_count_q)));
+
+    // One entry leaves per cycle. An entry to be skipped behind one that
+    // leaves keeps its skip flag and leaves a cycle later from its new place.
+    assign ahead_drop = !slot_taken && (ahead_skip || ((ahead_desc_q[c] == HELD) && ahead_skip_q[c]));
+    assign after_drop = !slot_taken && !ahead_drop && (after_skip || ((after_desc_q[c] == HELD) && after_skip_q[c]));
 
     // Each entry's first data word has a store of its own in the
-    // encapsulator, and the entry behind uses the other store
-    assign first_landed[c] = first_back || ahead_first_back;
-    assign first_store[c]  = (first_back && slot_store_q[c]) || (ahead_first_back && !slot_store_q[c]);
+    // encapsulator: a new entry takes the store that no other entry holds
+    logic [1:0] free_store;
 
-    // Next descriptor, formed in the cycle the descriptor returns. A lone
-    // client fetches its descriptors one after another, so a register stage
-    // here would delay each packet of a run of short frames.
-    logic        next_due_q;
-    logic [10:0] next_step;
-    logic [9:0]  next_from_addr;
+    always_comb begin
+      free_store = 2'd0;
+      for (int k = 2; k >= 0; k--) begin
+        if (!((slot_desc_q[c] != NONE) && (slot_store_q[c] == 2'(k)))
+            && !((ahead_desc_q[c] != NONE) && (ahead_store_q[c] == 2'(k)))
+            && !((after_desc_q[c] != NONE) && (after_store_q[c] == 2'(k)))) begin
+          free_store = 2'(k);
+        end
+      end
+    end
 
-    assign next_step      = rd_desc_words + 11'd1;
-    assign next_from_addr = desc_back ? slot_addr_q[c] : ahead_addr_q[c];
+    assign first_landed[c] = first_back || ahead_first_back || after_first_back;
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        next_due_q <= 1'b0;
+    assign desc_held[c] = ((slot_desc_q[c] != NONE) && (slot_count_q[c] == rewrite_head.count))
+                        || ((ahead_desc_q[c] != NONE) && (ahead_count_q[c] == rewrite_head.count))
+                        || ((after_desc_q[c] != NONE) && (after_count_q[c] == rewrite_head.count))
+                        || (frame_valid_q[c] && (frame_count_q[c] == rewrite_head.count));
+    assign first_store[c]  = first_back ? slot_store_q[c] : ahead_first_back ? ahead_store_q[c] : after_store_q[c];
+
+    // Next descriptor. Its position moves on as soon as the length of the
+    // descriptor there is known: from its own return, from the NEXT field of
+    // the descriptor before it, or from its admission while the reader waits
+    // for it. A lone client's reads then overlap instead of forming a chain.
+    logic        next_issued_q;
+    logic        need_known_q;
+    logic [10:0] need_q;
+    logic        last_valid_q;
+    logic [11:0] last_count_q;
+    logic        own_need;
+    logic        told_need;
+    logic        admitted_need;
+    logic        need_now_valid;
+    logic [10:0] need_now;
+    logic        next_issue;
+    logic        next_move;
+
+    logic returned;
+
+    assign returned      = desc_back || ahead_back || after_back;
+    assign own_need      = returned && (rd_count_q == next_count_q[c]);
+    assign told_need     = returned && rd_data_q[DESC_NEXT_VALID] && last_valid_q && (rd_count_q == last_count_q);
+    assign admitted_need = p2_new_q && (p2_client_q == 4'(c)) && (alloc_count_q[c] == next_count_q[c]);
+    assign next_issue    = cand_issue_desc && (cand_client_q == 4'(c));
+
+    always_comb begin
+      need_now_valid = 1'b1;
+      if (need_known_q) begin
+        need_now = need_q;
+      end else if (own_need) begin
+        need_now = rd_need_q;
+      end else if (told_need) begin
+        need_now = rd_data_q[DESC_NEXT +: 11];
+      end else if (admitted_need) begin
+        need_now = p2_need_q;
       end else begin
-        next_due_q <= (desc_back || ahead_back) && active[c];
+        need_now       = '0;
+        need_now_valid = 1'b0;
+      end
+    end
+
+    assign next_move = (next_issued_q || next_issue) && need_now_valid;
+
+    assign next_count_d[c] = !active[c] ? 12'd0 : next_move ? next_count_q[c] + 12'(need_now) : next_count_q[c];
+    assign next_addr_d[c]  = next_move ? region_step(next_addr_q[c], need_now, region_last_q[c], region_size[c]) : next_addr_q[c];
+    assign next_moving[c]  = next_move;
+    assign need_moving[c]  = need_now;
+
+    // Words in the buffer beyond the next descriptor
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        desc_room_q[c] <= '0;
+        pair_room_q[c] <= '0;
+      end else begin
+        desc_room_q[c] <= visible_d[c] - next_count_d[c];
+        pair_room_q[c] <= visible_d[c] - next_count_d[c] - 12'd1;
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        next_count_q[c] <= '0;
-        next_addr_q[c]  <= '0;
+        next_count_q[c]  <= '0;
+        next_addr_q[c]   <= '0;
+        next_issued_q    <= 1'b0;
+        need_known_q     <= 1'b0;
+        last_valid_q     <= 1'b0;
       end else if (!active[c]) begin
-        next_count_q[c] <= '0;
-        next_addr_q[c]  <= region_base[c];
-      end else if (desc_back || ahead_back) begin
-        next_count_q[c] <= rd_count_q + 12'(next_step);
-        next_addr_q[c]  <= region_step(next_from_addr, next_step, region_last_q[c], region_size[c]);
+        next_count_q[c]  <= '0;
+        next_addr_q[c]   <= region_base[c];
+        next_issued_q    <= 1'b0;
+        need_known_q     <= 1'b0;
+        last_valid_q     <= 1'b0;
+      end else if (next_move) begin
+        next_count_q[c]  <= next_count_d[c];
+        next_addr_q[c]   <= next_addr_d[c];
+        next_issued_q    <= 1'b0;
+        need_known_q     <= own_need && rd_data_q[DESC_NEXT_VALID];
+        last_valid_q     <= 1'b1;
+      end else begin
+        next_issued_q    <= next_issued_q || next_issue;
+        need_known_q     <= need_now_valid;
       end
     end
 
-    assign next_wait[c] = next_due_q;
+    // The descriptor before the next one, whose NEXT field gives the next
+    // one's length. A descriptor that returns where the reader waits also
+    // gives the length of the one after it.
+    always_ff @(posedge clk) begin
+      if (next_move) begin
+        last_count_q <= next_count_q[c];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (next_move) begin
+        need_q <= rd_data_q[DESC_NEXT +: 11];
+      end else begin
+        need_q <= need_now;
+      end
+    end
+
+    assign next_wait[c] = next_issued_q;
 
     // Entry behind the slot, with this cycle's changes
     logic [1:0]  ahead_desc_next;
@@ -1427,6 +1690,7 @@ module packet_buffer #(
     logic        ahead_pfi_next;
     logic [7:0]  ahead_upi_next;
     logic [31:0] ahead_fcs_next;
+    logic [1:0]  ahead_store_next;
 
     always_comb begin
       ahead_desc_next  = ahead_desc_q[c];
@@ -1441,6 +1705,7 @@ module packet_buffer #(
       ahead_pfi_next   = ahead_pfi_q[c];
       ahead_upi_next   = ahead_upi_q[c];
       ahead_fcs_next   = ahead_fcs_q[c];
+      ahead_store_next = ahead_store_q[c];
 
       if (ahead_issue) begin
         ahead_desc_next  = PENDING;
@@ -1449,11 +1714,12 @@ module packet_buffer #(
         ahead_count_next = cand_count_q;
         ahead_addr_next  = cand_addr_q;
         ahead_first_next = cand_next_addr;
+        ahead_store_next = free_store;
       end else begin
         if (ahead_back) begin
           ahead_desc_next = HELD;
         end
-        if (cut_ahead) begin
+        if (cut_ahead || (ahead_back && rd_data_q[DESC_SKIP])) begin
           ahead_skip_next = 1'b1;
         end
         if (event_ahead || (ahead_back && rd_data_q[DESC_FCS_VALID])) begin
@@ -1478,14 +1744,82 @@ module packet_buffer #(
       end else if (ahead_back && rd_data_q[DESC_FCS_VALID]) begin
         ahead_fcs_next = rd_data_q[63:32];
       end
+    end
 
-      if (ahead_drop) begin
-        ahead_desc_next = NONE;
-        ahead_word_next = NONE;
-        ahead_skip_next = 1'b0;
-        ahead_done_next = 1'b0;
+    // Entry behind that one, with this cycle's changes
+    logic [1:0]  after_desc_next;
+    logic [1:0]  after_word_next;
+    logic        after_skip_next;
+    logic        after_done_next;
+    logic [11:0] after_count_next;
+    logic [9:0]  after_addr_next;
+    logic [9:0]  after_first_next;
+    logic [11:0] after_end_next;
+    logic [13:0] after_len_next;
+    logic        after_pfi_next;
+    logic [7:0]  after_upi_next;
+    logic [31:0] after_fcs_next;
+    logic [1:0]  after_store_next;
+
+    always_comb begin
+      after_desc_next  = after_desc_q[c];
+      after_word_next  = after_word_q[c];
+      after_skip_next  = after_skip_q[c];
+      after_done_next  = after_done_q[c];
+      after_count_next = after_count_q[c];
+      after_addr_next  = after_addr_q[c];
+      after_first_next = after_first_q[c];
+      after_end_next   = after_end_q[c];
+      after_len_next   = after_len_q[c];
+      after_pfi_next   = after_pfi_q[c];
+      after_upi_next   = after_upi_q[c];
+      after_fcs_next   = after_fcs_q[c];
+      after_store_next = after_store_q[c];
+
+      if (after_issue) begin
+        after_desc_next  = PENDING;
+        after_skip_next  = cut_after;
+        after_done_next  = 1'b0;
+        after_count_next = cand_count_q;
+        after_addr_next  = cand_addr_q;
+        after_first_next = cand_next_addr;
+        after_store_next = free_store;
+      end else begin
+        if (after_back) begin
+          after_desc_next = HELD;
+        end
+        if (cut_after || (after_back && rd_data_q[DESC_SKIP])) begin
+          after_skip_next = 1'b1;
+        end
+        if (event_after || (after_back && rd_data_q[DESC_FCS_VALID])) begin
+          after_done_next = 1'b1;
+        end
+      end
+
+      if (after_first_issue) begin
+        after_word_next = PENDING;
+      end else if (after_first_back) begin
+        after_word_next = HELD;
+      end
+
+      if (after_back) begin
+        after_end_next = after_count_q[c] + 12'(rd_desc_words) + 12'd1;
+        after_len_next = rd_desc_len;
+        after_pfi_next = rd_data_q[16];
+        after_upi_next = rd_data_q[31:24];
+      end
+      if (event_after) begin
+        after_fcs_next = event_q.fcs;
+      end else if (after_back && rd_data_q[DESC_FCS_VALID]) begin
+        after_fcs_next = rd_data_q[63:32];
       end
     end
+
+    // The entries move up when the slot is taken or the entry behind it
+    // leaves
+    logic ahead_moves;
+
+    assign ahead_moves = slot_taken || ahead_drop;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -1493,35 +1827,87 @@ module packet_buffer #(
         ahead_word_q[c] <= NONE;
         ahead_skip_q[c] <= 1'b0;
         ahead_done_q[c] <= 1'b0;
-      end else if (!active[c] || slot_taken) begin
+        after_desc_q[c] <= NONE;
+        after_word_q[c] <= NONE;
+        after_skip_q[c] <= 1'b0;
+        after_done_q[c] <= 1'b0;
+      end else if (!active[c]) begin
         ahead_desc_q[c] <= NONE;
         ahead_word_q[c] <= NONE;
         ahead_skip_q[c] <= 1'b0;
         ahead_done_q[c] <= 1'b0;
+        after_desc_q[c] <= NONE;
+        after_word_q[c] <= NONE;
+        after_skip_q[c] <= 1'b0;
+        after_done_q[c] <= 1'b0;
+      end else if (ahead_moves) begin
+        ahead_desc_q[c] <= after_desc_next;
+        ahead_word_q[c] <= after_word_next;
+        ahead_skip_q[c] <= after_skip_next;
+        ahead_done_q[c] <= after_done_next;
+        after_desc_q[c] <= NONE;
+        after_word_q[c] <= NONE;
+        after_skip_q[c] <= 1'b0;
+        after_done_q[c] <= 1'b0;
       end else begin
         ahead_desc_q[c] <= ahead_desc_next;
         ahead_word_q[c] <= ahead_word_next;
         ahead_skip_q[c] <= ahead_skip_next;
         ahead_done_q[c] <= ahead_done_next;
+        if (after_drop) begin
+          after_desc_q[c] <= NONE;
+          after_word_q[c] <= NONE;
+          after_skip_q[c] <= 1'b0;
+          after_done_q[c] <= 1'b0;
+        end else begin
+          after_desc_q[c] <= after_desc_next;
+          after_word_q[c] <= after_word_next;
+          after_skip_q[c] <= after_skip_next;
+          after_done_q[c] <= after_done_next;
+        end
       end
     end
 
     always_ff @(posedge clk) begin
-      ahead_count_q[c] <= ahead_count_next;
-      ahead_addr_q[c]  <= ahead_addr_next;
-      ahead_first_q[c] <= ahead_first_next;
-      ahead_end_q[c]   <= ahead_end_next;
-      ahead_len_q[c]   <= ahead_len_next;
-      ahead_pfi_q[c]   <= ahead_pfi_next;
-      ahead_upi_q[c]   <= ahead_upi_next;
-      ahead_fcs_q[c]   <= ahead_fcs_next;
+      if (ahead_moves) begin
+        ahead_count_q[c] <= after_count_next;
+        ahead_addr_q[c]  <= after_addr_next;
+        ahead_first_q[c] <= after_first_next;
+        ahead_end_q[c]   <= after_end_next;
+        ahead_len_q[c]   <= after_len_next;
+        ahead_pfi_q[c]   <= after_pfi_next;
+        ahead_upi_q[c]   <= after_upi_next;
+        ahead_fcs_q[c]   <= after_fcs_next;
+        ahead_store_q[c] <= after_store_next;
+      end else begin
+        ahead_count_q[c] <= ahead_count_next;
+        ahead_addr_q[c]  <= ahead_addr_next;
+        ahead_first_q[c] <= ahead_first_next;
+        ahead_end_q[c]   <= ahead_end_next;
+        ahead_len_q[c]   <= ahead_len_next;
+        ahead_pfi_q[c]   <= ahead_pfi_next;
+        ahead_upi_q[c]   <= ahead_upi_next;
+        ahead_fcs_q[c]   <= ahead_fcs_next;
+        ahead_store_q[c] <= ahead_store_next;
+      end
+      after_count_q[c] <= after_count_next;
+      after_addr_q[c]  <= after_addr_next;
+      after_first_q[c] <= after_first_next;
+      after_end_q[c]   <= after_end_next;
+      after_len_q[c]   <= after_len_next;
+      after_pfi_q[c]   <= after_pfi_next;
+      after_upi_q[c]   <= after_upi_next;
+      after_fcs_q[c]   <= after_fcs_next;
+      after_store_q[c] <= after_store_next;
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         ahead_new_q[c] <= 1'b0;
+        after_new_q[c] <= 1'b0;
       end else begin
-        ahead_new_q[c] <= ahead_issue;
+        ahead_new_q[c] <= ahead_issue || ahead_moves;
+        after_new_q[c] <= after_issue;
       end
     end
 
@@ -1572,16 +1958,6 @@ module packet_buffer #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        slot_store_q[c] <= 1'b0;
-      end else if (!active[c]) begin
-        slot_store_q[c] <= 1'b0;
-      end else if (slot_taken) begin
-        slot_store_q[c] <= !slot_store_q[c];
-      end
-    end
-
     // First data word read issued in the previous cycle
     logic word_young_q;
 
@@ -1611,11 +1987,13 @@ module packet_buffer #(
         slot_pfi_q[c]   <= ahead_pfi_next;
         slot_upi_q[c]   <= ahead_upi_next;
         slot_fcs_q[c]   <= ahead_fcs_next;
+        slot_store_q[c] <= ahead_store_next;
       end else begin
         if (desc_issue) begin
-          slot_count_q[c] <= cand_count_q;
-          slot_addr_q[c]  <= cand_addr_q;
-          slot_first_q[c] <= cand_next_addr;
+          slot_count_q[c]  <= cand_count_q;
+          slot_addr_q[c]   <= cand_addr_q;
+          slot_first_q[c]  <= cand_next_addr;
+          slot_store_q[c]  <= free_store;
         end
         if (desc_back) begin
           slot_end_q[c] <= slot_count_q[c] + 12'(rd_desc_words) + 12'd1;
@@ -1723,6 +2101,7 @@ module packet_buffer #(
 
   end
 
+
   // ---------------------------------------------------------------------------
   // Outputs to the encapsulator
   // ---------------------------------------------------------------------------
@@ -1758,7 +2137,14 @@ module packet_buffer #(
   end
 
   assign pf_ready = bit_of(ready_q, s2_client_q);
-  assign pf_store = bit_of(slot_store_q, s2_client_q);
+  always_comb begin
+    pf_store = '0;
+    for (int c = 0; c < N; c++) begin
+      if (s2_client_q == 4'(c)) begin
+        pf_store = slot_store_q[c];
+      end
+    end
+  end
   assign pf_len   = s2_len_q;
   assign pf_pfi   = s2_pfi_q;
   assign pf_upi   = s2_upi_q;
@@ -1786,10 +2172,18 @@ module packet_buffer #(
 
   assign pb_fcs = fcs_q;
 
-  // The read-data register holds the first data word of a client's slot or
-  // of the entry behind it, for the store that pb_store names
+  // The read-data register holds the first data word of one of a client's
+  // entries, for the store that pb_store names
   assign pb_first = first_landed;
-  assign pb_store = |first_store;
+
+  always_comb begin
+    pb_store = '0;
+    for (int c = 0; c < N; c++) begin
+      if (rd_client_q == 4'(c)) begin
+        pb_store = first_store[c];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Flow control

@@ -42,14 +42,14 @@ module buffer_prefetch #(
   logic [N-1:0]              ev_len_err;
   logic                      ev_bad_dest;
   logic                      pf_ready;
-  logic                      pf_store;
+  logic [1:0]                pf_store;
   logic [13:0]               pf_len;
   logic                      pf_pfi;
   logic [7:0]                pf_upi;
   logic [127:0]              pb_word;
   logic [31:0]               pb_fcs;
   logic [N-1:0]              pb_first;
-  logic                      pb_store;
+  logic [1:0]                pb_store;
 
   packet_buffer #(
     .NUM_CLIENTS (N)
@@ -182,14 +182,14 @@ module buffer_prefetch #(
   logic [N-1:0]              v_ev_len_err;
   logic                      v_ev_bad_dest;
   logic                      v_pf_ready;
-  logic                      v_pf_store;
+  logic [1:0]                v_pf_store;
   logic [13:0]               v_pf_len;
   logic                      v_pf_pfi;
   logic [7:0]                v_pf_upi;
   logic [127:0]              v_pb_word;
   logic [31:0]               v_pb_fcs;
   logic [N-1:0]              v_pb_first;
-  logic                      v_pb_store;
+  logic [1:0]                v_pb_store;
 
   packet_buffer_variant #(
     .NUM_CLIENTS (N)
