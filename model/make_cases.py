@@ -791,6 +791,158 @@ def case_pair_rate(n=model.NUM_CLIENTS):
     return case
 
 
+# ------------------------------------------------------------------------------
+# Fixed packet lengths
+# ------------------------------------------------------------------------------
+
+# XOFF_WORDS of the solo_rate and pair_rate cases, which the rule gives for
+# 192-byte packets. It lies above the rule for every fixed length below.
+FIXED_XOFF_WORDS = 42
+
+# The solo and pair cases last about 12 us at the lesser of the ingress
+# formula and the egress rate. A fill case fills its region at packet 512, and
+# each client of the burst case fills its own within 45 packets, so the cases
+# hold about twice and four times that.
+SOLO_PACKETS  = {64: 2200, 48: 2800, 32: 3700, 16: 5500, 1: 5500}
+PAIR_PACKETS  = 5500
+FILL_PACKETS  = 1000
+BURST_PACKETS = 200
+FIXED_SEEDS   = {"solo_64": 1016, "solo_48": 1017, "solo_32": 1018, "solo_16": 1019,
+                 "solo_1": 1020, "pair_16": 1021, "fill_16": 1022, "fill_1": 1023,
+                 "burst_16": 1024}
+
+
+def solo_client():
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    clients[0] = ClientConfig(enable=True, buf_base=0, buf_size=model.BUFFER_WORDS,
+                              stg_base=0, stg_size=model.staging_words_needed(REFILL_RATE),
+                              rate=REFILL_RATE)
+    return clients
+
+
+def fixed_case(name, n, summary, clients, rates=False):
+    case = Case(name, FIXED_SEEDS[name], n, summary, clients, rates=rates)
+    return case, random.Random(case.seed)
+
+
+def fixed_xoff(case):
+    set_xoff(case)
+    for cfg in case.clients:
+        if cfg.enable:
+            cfg.xoff_words = FIXED_XOFF_WORDS
+
+
+def ingress_text(length):
+    without, with_fcs = (model.ingress_limited_gbps([(length, pfi)]) for pfi in (0, 1))
+    return (f"A {length}-byte packet takes {1 + data_words(length)} ingress beats, so the "
+            f"ingress feeds its frames at {without:.2f} Gb/s without pFCS and {with_fcs:.2f} "
+            "Gb/s with it.")
+
+
+RATE_TEXT = ("Over the steady window the GFP frames must reach 99% of the lesser of the ingress "
+             "formula and the egress rate, no idle frame may go out while a packet of the client "
+             "has been whole for 100 ns, and every packet must be framed with DROP_CNT at zero.")
+
+
+def solo_case(length):
+    def make(n=model.NUM_CLIENTS):
+        clients = solo_client()
+        case, rng = fixed_case(f"solo_{length}", n,
+                               f"One client alone, {length}-byte packets back to back, requested "
+                               "in every slot.", clients, rates=True)
+        case.packets = [make_packet(rng, 0, length) for _ in range(SOLO_PACKETS[length])]
+        fixed_xoff(case)
+        case.notes += [
+            f"Client 0 alone is live, with the whole buffer, RATE {REFILL_RATE}, RAMP 0, a "
+            f"staging region of {clients[0].stg_size} words and XOFF_WORDS {FIXED_XOFF_WORDS}. "
+            f"The testbench sends its {length}-byte packets back to back, obeying ing_xoff, and "
+            f"requests its word in every odu_clk slot. {ingress_text(length)} {RATE_TEXT}",
+            "This case serves a directed run."]
+        return case
+    make.__name__ = f"case_solo_{length}"
+    return make
+
+
+def case_pair_16(n=model.NUM_CLIENTS):
+    half = model.BUFFER_WORDS // 2
+    stg_words = model.staging_words_needed(model.RATE_ONE // 2)
+    clients = [ClientConfig() for _ in range(model.CLIENT_SLOTS)]
+    for client in range(2):
+        clients[client] = ClientConfig(enable=True, buf_base=client * half, buf_size=half,
+                                       stg_base=client * stg_words, stg_size=stg_words,
+                                       rate=model.RATE_ONE // 2)
+    case, rng = fixed_case("pair_16", n, "Two clients sharing every slot, 16-byte packets back "
+                           "to back.", clients, rates=True)
+    queues = {c: [make_packet(rng, c, 16) for _ in range(PAIR_PACKETS // 2)] for c in range(2)}
+    case.packets = stream_order(queues, [model.RATE_ONE // 2] * 2, case.clients)
+    fixed_xoff(case)
+    case.notes += [
+        f"Clients 0 and 1 are live with half the buffer each, RATE {model.RATE_ONE // 2}, "
+        f"staging regions of {stg_words} words and XOFF_WORDS {FIXED_XOFF_WORDS}. Their "
+        "16-byte packets alternate back to back, obeying ing_xoff, and requests alternate "
+        f"between them in every odu_clk slot. {ingress_text(16)} {RATE_TEXT}",
+        "This case serves a directed run."]
+    return case
+
+
+DROP_TEXT = ("The testbench reacts to a rise of ing_xoff as late as the interface allows, so a "
+             "client's packets may start up to the {}th pkt_clk cycle after it. A region of {} "
+             "words carries these packets at the full ingress rate without a drop "
+             "(specification, section 6.3), so every packet must be framed and DROP_CNT must "
+             "stay at zero.")
+
+
+def fill_case(length):
+    def make(n=model.NUM_CLIENTS):
+        clients = solo_client()
+        case, rng = fixed_case(f"fill_{length}", n,
+                               f"One client alone, {length}-byte packets filling its region "
+                               "before requests start.", clients)
+        case.packets = [make_packet(rng, 0, length) for _ in range(FILL_PACKETS)]
+        fixed_xoff(case)
+        case.notes += [
+            f"Client 0 alone is live, with the whole buffer, RATE {REFILL_RATE}, a staging "
+            f"region of {clients[0].stg_size} words and XOFF_WORDS {FIXED_XOFF_WORDS}. The "
+            "testbench sends its packets back to back and holds every request until ing_xoff "
+            "has been high for 32 pkt_clk cycles, so the region fills to its threshold "
+            "whatever the egress does. Requests then go to the client in every odu_clk slot "
+            "while the ingress goes on. "
+            + DROP_TEXT.format(model.XOFF_REACTION, model.BUFFER_WORDS),
+            "This case serves a directed run."]
+        return case
+    make.__name__ = f"case_fill_{length}"
+    return make
+
+
+def case_burst_16(n=model.NUM_CLIENTS):
+    clients = equal_clients(n)
+    buf_words = clients[0].buf_size
+    case, rng = fixed_case("burst_16", n, "Every client in equal regions, 16-byte packets sent "
+                           "client by client.", clients)
+    case.packets = [make_packet(rng, c, 16) for c in range(n) for _ in range(BURST_PACKETS)]
+    fixed_xoff(case)
+    case.notes += [
+        f"All {n} clients are live with equal buffer regions of {buf_words} words, staging "
+        f"regions of {EQUAL_STG_WORDS} words, RATE {equal_rate(n)} and XOFF_WORDS "
+        f"{FIXED_XOFF_WORDS}, and requests go to them in turn in every odu_clk slot. The "
+        "packets are listed client by client, and the testbench always sends the first packet "
+        "in that order whose client's ing_xoff is low. Each client therefore receives its "
+        "packets back to back until its region reaches the threshold, and the lowest such "
+        "client is served first. "
+        + DROP_TEXT.format(model.XOFF_REACTION, buf_words),
+        "This case serves a directed run."]
+    return case
+
+
+case_solo_64 = solo_case(64)
+case_solo_48 = solo_case(48)
+case_solo_32 = solo_case(32)
+case_solo_16 = solo_case(16)
+case_solo_1  = solo_case(1)
+case_fill_16 = fill_case(16)
+case_fill_1  = fill_case(1)
+
+
 NEWCOMER_PACED   = 0
 NEWCOMER_JOINING = 5
 NEWCOMER_PACKETS = 340
@@ -853,7 +1005,9 @@ def case_first_packet(n=model.NUM_CLIENTS):
 
 CASES = [case_workload, case_short, case_resize, case_stage_odd,
          case_tlast, case_region, case_xoff, case_resets, case_backlog, case_refill,
-         case_solo_rate, case_pair_rate, case_newcomer, case_first_packet]
+         case_solo_rate, case_pair_rate, case_newcomer, case_first_packet,
+         case_solo_64, case_solo_48, case_solo_32, case_solo_16, case_solo_1, case_pair_16,
+         case_fill_16, case_fill_1, case_burst_16]
 
 # Cases written only when named, into a build folder
 BUILD_CASES = [case_backlog_phases]
