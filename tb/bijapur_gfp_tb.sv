@@ -157,6 +157,29 @@ module bijapur_gfp_tb;
     $display("NOTE at %s: %s", now_ns(), message);
   endfunction
 
+  // Runs of fixed packet lengths
+  // The solo and pair runs are judged on their rate, as solo_rate and
+  // pair_rate are. The fill and burst runs are judged on drops, and react to
+  // ing_xoff as late as the contract allows. Every one of them counts the
+  // frames that never arrive and fails once at the end, so that a run that
+  // drops hundreds of packets still reaches its figures.
+  function automatic bit fill_run();
+    return test_name == "fill_16" || test_name == "fill_1";
+  endfunction
+
+  function automatic bit drop_run();
+    return fill_run() || test_name == "burst_16";
+  endfunction
+
+  function automatic bit fixed_run();
+    return test_name == "solo_64" || test_name == "solo_48" || test_name == "solo_32" || test_name == "solo_16"
+        || test_name == "solo_1" || test_name == "pair_16" || drop_run();
+  endfunction
+
+  function automatic bit rate_run();
+    return test_name == "solo_rate" || test_name == "pair_rate" || (fixed_run() && !drop_run());
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -1752,9 +1775,21 @@ module bijapur_gfp_tb;
     end
   endfunction
 
+  // A missing frame of a fixed-length run also counts as begun, so that its
+  // packet no longer counts as waiting whole.
+  int missing_frames [CLIENTS];
+  int first_missing = -1;
+
   function automatic void report_missing(int c, int k);
     int p;
     p = frame_packet[c][k];
+    if (fixed_run()) begin
+      missing_frames[c]++;
+      frames_begun[c]++;
+      if (first_missing < 0 || p < first_missing)
+        first_missing = p;
+      return;
+    end
     fail({$sformatf("client %0d frame %0d never arrived (packet %0d of the client, %0d bytes, %0d words, ",
                     c, k, pkt_order[p], pkt_length[p], pkt_words[p]),
           $sformatf("sent at %0.1f ns with at least %0d of %0d words free, ing_xoff high for %0d cycles)",
@@ -2216,7 +2251,8 @@ module bijapur_gfp_tb;
         value = planned_drops[c];
       if (exact && value > planned_drops[c] && value <= planned_drops[c] + counter_slack[c])
         value = planned_drops[c];
-      if (exact ? value != planned_drops[c] : value < planned_drops[c])
+      // The fixed-length runs judge DROP_CNT in their own report.
+      if (!fixed_run() && (exact ? value != planned_drops[c] : value < planned_drops[c]))
         fail($sformatf("client %0d DROP_CNT reads %0d, %0d packets are dropped at admission", c, value, planned_drops[c]));
       apb_read(client_reg(c, REG_LEN_ERR), value);
       if (exact ? value != planned_len_err[c] + rx_cut[c]
@@ -3343,6 +3379,34 @@ module bijapur_gfp_tb;
     backlog_armed = 1;
   endtask
 
+  // Fill
+  // Requests are held until every live client's ing_xoff has been high for
+  // 32 pkt_clk cycles, while the ingress sends back to back and reacts to
+  // ing_xoff as late as the contract allows. Requests then go to every live
+  // client in turn in every slot.
+  task automatic run_fill();
+    realtime give_up;
+    bit full;
+    int held;
+    give_up = $realtime + 20000.0;
+    do begin
+      @(negedge pkt_clk);
+      full = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c] && xoff_high_run[c] < 32)
+          full = 0;
+    end while (!full && $realtime < give_up);
+    if (!full)
+      fail("the buffers did not fill up to ing_xoff with requests held off");
+    held = 0;
+    for (int c = 0; c < num_clients; c++)
+      held += next_packet[c];
+    note($sformatf("%0d packets sent with requests off; requests start in every slot", held));
+    for (int c = 0; c < CLIENTS; c++)
+      request_credit[c] = 0;
+    request_mode = REQ_PROPORTIONAL;
+  endtask
+
   // Backlog at every phase
   // The backlogged window is repeated, each time with requests held until
   // every client's ing_xoff is high. Between windows the ingress of each
@@ -4029,19 +4093,23 @@ module bijapur_gfp_tb;
   // window. Idle bytes in the window are given beside it. None may go out
   // while a packet of the client has been whole at the ingress pins for
   // 100 ns and has not begun, since a frame may start once its packet is in
-  // the buffer (interface specification, section 4.2).
+  // the buffer (interface specification, section 4.2). The change of the
+  // frame bytes held between the ingress pins and the egress over the window,
+  // as a share of the bytes delivered, is the figure's resolution against
+  // the ingress formula.
   localparam real RATE_SHARE     = 0.99;
   localparam real RATE_WINDOW_NS = 10000.0;
 
   task automatic report_rate(string name);
     real gbps, formula, egress, bound, window_ns;
-    longint idle;
-    gbps      = window_gbps();
-    window_ns = window_end_ns - window_start_ns;
-    egress    = 128.0 / ODU_PERIOD;
-    formula   = 8.0 / PKT_PERIOD * real'(window_frame_bytes) / real'(window_frame_beats > 0 ? window_frame_beats : 1);
-    bound     = formula < egress ? formula : egress;
-    idle      = 0;
+    longint idle, held_change;
+    gbps        = window_gbps();
+    window_ns   = window_end_ns - window_start_ns;
+    egress      = 128.0 / ODU_PERIOD;
+    formula     = 8.0 / PKT_PERIOD * real'(window_frame_bytes) / real'(window_frame_beats > 0 ? window_frame_beats : 1);
+    bound       = formula < egress ? formula : egress;
+    held_change = window_end_backlog - window_start_backlog;
+    idle        = 0;
     for (int c = 0; c < num_clients; c++)
       idle += window_end_idle[c] - window_start_idle[c];
     $display("FIGURE %s_gbps %0.2f", name, gbps);
@@ -4050,6 +4118,10 @@ module bijapur_gfp_tb;
     $display("FIGURE %s_idle_bytes %0d", name, idle);
     $display("FIGURE %s_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(idle) * 8.0 / window_ns : 0.0);
     $display("FIGURE %s_waiting_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(window_waiting_idle) * 8.0 / window_ns : 0.0);
+    $display("FIGURE %s_window_ns %0.0f", name, window_ns);
+    $display("FIGURE %s_held_change_bytes %0d", name, held_change);
+    $display("FIGURE %s_resolution_pct %0.2f", name,
+             100.0 * real'(held_change < 0 ? -held_change : held_change) / real'(window_end_bytes - window_start_bytes + 1));
     note($sformatf("%s: %0.2f Gb/s of GFP frames over %0.0f ns, ingress formula %0.2f Gb/s, egress %0.2f Gb/s, %0d idle bytes, %0d of them with a packet whole for %0.0f ns",
                    name, gbps, window_ns, formula, egress, idle, window_waiting_idle, BUFFERED_NS));
     if (!window_closed)
@@ -4062,6 +4134,41 @@ module bijapur_gfp_tb;
     if (window_closed && window_ns > 0.0 && window_waiting_idle > 0)
       fail($sformatf("%s: %0d idle bytes (%s_waiting_idle_gbps %0.2f) went out while a packet had been whole for %0.0f ns",
                      name, window_waiting_idle, name, real'(window_waiting_idle) * 8.0 / window_ns, BUFFERED_NS));
+  endtask
+
+  // Drops and frames
+  // Every packet of a fixed-length run must be admitted and framed. DROP_CNT
+  // and FRAME_CNT of each live client are given beside the frames decoded,
+  // and the run fails once on any drop or missing frame, naming the first
+  // packet lost in the case's order. Where 16 clients are built, the flush
+  // beats count in client 15's DROP_CNT and are taken off it.
+  task automatic report_fixed(string name);
+    logic [31:0] drops, frames;
+    int dropped, missing;
+    dropped = 0;
+    missing = 0;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c])
+        continue;
+      apb_read(client_reg(c, REG_DROPS), drops);
+      apb_read(client_reg(c, REG_FRAMES), frames);
+      if (c == CLIENTS - 1 && num_clients == CLIENTS && drops >= flush_epoch)
+        drops -= flush_epoch;
+      $display("FIGURE %s_c%0d_drop_cnt %0d", name, c, drops);
+      $display("FIGURE %s_c%0d_frame_cnt %0d", name, c, frames);
+      $display("FIGURE %s_c%0d_frames %0d", name, c, rx_frames[c]);
+      $display("FIGURE %s_c%0d_missing %0d", name, c, missing_frames[c]);
+      dropped += int'(drops);
+      missing += missing_frames[c];
+    end
+    $display("FIGURE %s_drop_cnt %0d", name, dropped);
+    $display("FIGURE %s_missing %0d", name, missing);
+    $display("FIGURE %s_first_missing %0d", name, first_missing);
+    if (dropped > 0 || missing > 0)
+      fail($sformatf("%s: DROP_CNT counts %0d and %0d frames never arrived, the first of them from packet %0d of %0d (client %0d, sent at %0.1f ns)",
+                     name, dropped, missing, first_missing, pkt_first.size(),
+                     first_missing >= 0 ? pkt_client[first_missing] : -1,
+                     first_missing >= 0 ? pkt_sent_ns[first_missing] : 0.0));
   endtask
 
   // Frame share while backlogged
@@ -4426,6 +4533,7 @@ module bijapur_gfp_tb;
       frames_begun[c]        = 0;
       backlog_leading[c]     = 0;
       backlog_first_frame[c] = -1;
+      missing_frames[c]      = 0;
       close_loss(c);
       rx_restart(c);
     end
@@ -4458,8 +4566,8 @@ module bijapur_gfp_tb;
                    beats.size()));
     program_clients(register_run);
 
-    // The xoff run reacts as late as the contract allows.
-    driver_reaction = test_name == "xoff" ? XOFF_REACTION - 1 : 0;
+    // The xoff and drop runs react as late as the contract allows.
+    driver_reaction = test_name == "xoff" || drop_run() ? XOFF_REACTION - 1 : 0;
     driver_late     = test_name == "xoff";
     if (test_name == "tlast" || test_name == "stage_odd")
       driver_gap_percent = 10;
@@ -4484,7 +4592,7 @@ module bijapur_gfp_tb;
     paced_limit = (paced_rate * REFILL_CYCLES + 65535) / 65536;
     if (first_run)
       driver_quota = 2;
-    if (test_name == "backlog" || test_name == "backlog_phases")
+    if (test_name == "backlog" || test_name == "backlog_phases" || fill_run())
       start_traffic(REQ_OFF);
     else if (test_name == "newcomer")
       start_traffic(REQ_PACED);
@@ -4507,6 +4615,7 @@ module bijapur_gfp_tb;
       "refill_loop": run_refill_loop();
       "newcomer":    run_newcomer();
       "first_packet": run_first_packet();
+      "fill_16", "fill_1": run_fill();
       default:       ;
     endcase
 
@@ -4530,8 +4639,10 @@ module bijapur_gfp_tb;
       report_backlog();
     if (test_name == "backlog_phases")
       report_backlog_phases();
-    if (test_name == "solo_rate" || test_name == "pair_rate")
+    if (rate_run())
       report_rate(test_name);
+    if (fixed_run())
+      report_fixed(test_name);
     if (test_name == "tlast")
       note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
     if (test_name == "tlast" && pad_checks == 0) begin
