@@ -762,21 +762,33 @@ test-correlation:
 # on the testbench with the staging monitor bound in: a RATE above what its
 # staging region serves, raised in mid-traffic, the refill loop measured leg
 # by leg, the rate of one and of two live clients on short packets, a paced
-# client beside a newcomer to the pick, and the first packet after each
-# reset. The bench is built with the level's defines and reads the level's
-# cases. A failed run whose key (bench_directed_NAME) stands in
-# signoff/pending is reported open; a run that cannot run fails whatever the
-# list says.
+# client beside a newcomer to the pick, the first packet after each reset,
+# the rate of one client at each fixed length from 64 bytes down to 1 and of
+# two at 16 bytes, and drops of 16 and 1-byte packets with one client's
+# region filled before requests start and with every client fed in bursts.
+# The bench is built with the level's defines and reads the level's cases. A
+# failed run whose key (bench_directed_NAME) stands in signoff/pending is
+# reported open; a run that cannot run fails whatever the list says.
 
 BENCH_SOURCES         := $(RTL) $(CELL_MODELS) $(MACRO_MODELS) tb/bijapur_gfp_tb.sv tb/staging_monitor.sv
 DIRECTED              := $(CHECKS)/bench_directed
-DIRECTED_RUNS         := rate_region refill_loop solo_rate pair_rate newcomer first_packet
+DIRECTED_RUNS         := rate_region refill_loop solo_rate pair_rate newcomer first_packet \
+                         solo_64 solo_48 solo_32 solo_16 solo_1 pair_16 fill_16 fill_1 burst_16
 DIRECTED_rate_region  := +test=rate_region +case=workload +cases=$(LEVEL_CASES)
 DIRECTED_refill_loop  := +test=refill_loop +case=refill +cases=$(LEVEL_CASES)
 DIRECTED_solo_rate    := +test=solo_rate +cases=$(LEVEL_CASES)
 DIRECTED_pair_rate    := +test=pair_rate +cases=$(LEVEL_CASES)
 DIRECTED_newcomer     := +test=newcomer +cases=$(LEVEL_CASES)
 DIRECTED_first_packet := +test=first_packet +cases=$(LEVEL_CASES)
+DIRECTED_solo_64      := +test=solo_64 +cases=$(LEVEL_CASES)
+DIRECTED_solo_48      := +test=solo_48 +cases=$(LEVEL_CASES)
+DIRECTED_solo_32      := +test=solo_32 +cases=$(LEVEL_CASES)
+DIRECTED_solo_16      := +test=solo_16 +cases=$(LEVEL_CASES)
+DIRECTED_solo_1       := +test=solo_1 +cases=$(LEVEL_CASES)
+DIRECTED_pair_16      := +test=pair_16 +cases=$(LEVEL_CASES)
+DIRECTED_fill_16      := +test=fill_16 +cases=$(LEVEL_CASES)
+DIRECTED_fill_1       := +test=fill_1 +cases=$(LEVEL_CASES)
+DIRECTED_burst_16     := +test=burst_16 +cases=$(LEVEL_CASES)
 
 BENCH_PENDING ?= signoff/pending
 
@@ -822,10 +834,10 @@ test-bench-directed:
 # tests/cases, and that of the twelve-client configuration at 12 on
 # tests/cases_c12. Here the testbench is built through the project define at
 # other counts, with cases written for each count into the build folder: at
-# 16 all twelve of sign-off's runs, at 12 the sustained workload, the pkt_clk
-# and odu_clk resets alone in mid-traffic and the hitless resize. CI signs
-# off the eight-client level alone, so the runs at 12 stay here although the
-# twelve-client sign-off bench holds them too.
+# 16 all twelve of sign-off's runs and the directed burst_16 run, at 12 the
+# sustained workload, the pkt_clk and odu_clk resets alone in mid-traffic and
+# the hitless resize. CI signs off the eight-client level alone, so the runs
+# at 12 stay here although the twelve-client sign-off bench holds them too.
 
 # Sign-off's twelve runs as the eight-client design description lists them,
 # one word a run with its plusargs joined by '|'
@@ -835,9 +847,13 @@ BENCH_RUNS     := $(patsubst +test=%,%,$(foreach run,$(SIGNOFF_RUNS),$(firstword
 bench_plusargs  = $(subst |, ,$(filter +test=$(1) +test=$(1)|%,$(SIGNOFF_RUNS)))
 bench_case      = $(or $(patsubst +case=%,%,$(filter +case=%,$(call bench_plusargs,$(1)))),$(1))
 
+# A run at another count takes sign-off's plusargs, or a directed run's
+# without its case folder
+count_plusargs  = $(or $(call bench_plusargs,$(1)),$(filter-out +cases=%,$(DIRECTED_$(1))))
+
 CLIENT_COUNTS  := 12 16
 CLIENT_RUNS_12 := workload reset_pkt reset_odu resize
-CLIENT_RUNS_16 := $(BENCH_RUNS)
+CLIENT_RUNS_16 := $(BENCH_RUNS) burst_16
 CLIENTS_DIR    := $(CHECKS)/clients
 
 bench-clients: $(addprefix bench-clients-,$(CLIENT_COUNTS))
@@ -852,9 +868,9 @@ define bench_at_count
 	    $(sort $(foreach run,$(4),$(call bench_case,$(run)))) > $(2)/cases.log)
 	$(call build_bench,$(2)/build,$(3),BIJAPUR_GFP_CLIENTS=$(1))
 	@status=0; \
-	$(foreach run,$(4),$(if $(call bench_plusargs,$(run)),$(call bench_judged,$(2)/build,$(run)_n$(1),\
-	    $(call bench_plusargs,$(run)) +cases=$(or $(5),$(2)/cases),$(if $(6),$(6)_$(run))),\
-	    { echo "bench: FAIL $(run)_n$(1): not one of sign-off's runs"; false; }) || status=1;) \
+	$(foreach run,$(4),$(if $(call count_plusargs,$(run)),$(call bench_judged,$(2)/build,$(run)_n$(1),\
+	    $(call count_plusargs,$(run)) +cases=$(or $(5),$(2)/cases),$(if $(6),$(6)_$(run))),\
+	    { echo "bench: FAIL $(run)_n$(1): neither one of sign-off's runs nor a directed run"; false; }) || status=1;) \
 	exit $$status
 endef
 
