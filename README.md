@@ -315,19 +315,29 @@ must pass, and with a failing twelve-client step planted in the second stream (t
 on the bad floorplan at the twelve-client outline) CI must fail while the eight-client stream
 passes, and the twelve-client stream must stop at that step. It runs by hand, outside CI.
 
-Sign-off's bench holds at most twelve runs. `make bench-directed` adds six on the same testbench
-with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
-mid-traffic, the refill loop of one client at full rate, measured leg by leg, the short-packet
-rate of one and of two live clients with no idle frame while a packet waits (`solo_rate`,
-`pair_rate`), a running client that must not underrun while another is enabled and disabled or
-steps its `RATE` (`newcomer`), and two packets framed after power-up and after each reset that cut
-no packet (`first_packet`) (`runs/faults-1.6.rst`). It follows
-`LEVEL`, with that level's defines and cases. `make bench-clients` builds the testbench through
-the project define `BIJAPUR_GFP_CLIENTS`, at 12 clients for the workload, the `pkt_clk` and
-`odu_clk` resets and the resize, and at 16 for all twelve of sign-off's runs, on cases written
-for each count. A failed run whose key stands in `signoff/pending` is reported open, and a run
-that cannot start fails. Both targets take under a minute. The `pkt_clk` reset run cuts packets
-of 20 beats or more, which the generated resets case holds at every client count from 8 to 16.
+Sign-off's bench holds at most twelve runs. `make bench-directed` adds fifteen on the same
+testbench with a staging monitor bound in: a `RATE` above what a 4-word staging region serves,
+raised in mid-traffic, the refill loop of one client at full rate, measured leg by leg, the
+short-packet rate of one and of two live clients with no idle frame while a packet waits
+(`solo_rate`, `pair_rate`), a running client that must not underrun while another is enabled and
+disabled or steps its `RATE` (`newcomer`), and two packets framed after power-up and after each
+reset that cut no packet (`first_packet`) (`runs/faults-1.6.rst`). Nine runs of fixed packet
+lengths follow (`runs/fixed-lengths-1.rst`). `solo_64`, `solo_48`, `solo_32`, `solo_16` and
+`solo_1` feed one client packets of that many bytes back to back, and `pair_16` feeds two clients
+16-byte packets, each requested in every slot and judged as `solo_rate` is. `fill_16` and `fill_1`
+fill one client's 1,024-word region with 16 or 1-byte packets before requests start, and
+`burst_16` feeds every client in equal regions 16-byte packets client by client. Each of the nine
+fails on any drop or missing frame. They fail on the RTL of 157b0a8, and no row of
+`signoff/pending` leaves them open, so `make bench-directed`, and the CI step that runs it, fail
+until the packet buffer is mended. The target follows `LEVEL`, with that level's defines and
+cases. `make bench-clients` builds the testbench through the project define
+`BIJAPUR_GFP_CLIENTS`, at 12 clients for the workload, the `pkt_clk` and `odu_clk` resets and the
+resize, and at 16 for all twelve of sign-off's runs and `burst_16`, on cases written for each
+count. A failed run whose key stands in `signoff/pending` is reported open, and a run that cannot
+start fails. With `CHECK_THREADS=4` at 0beef76, `make bench-directed` took 34 s at eight clients and
+46 s at twelve, of which the nine runs took about 19 and 28 s. The `pkt_clk` reset run cuts
+packets of 20 beats or more, which the generated resets case holds at every client count from 8
+to 16.
 
 `make bench-counts` runs all twelve of sign-off's runs at 8 clients (`tests/cases`), 12
 (`tests/cases_c12`) and 16, and fails on any run that fails, whatever `signoff/pending` lists. It
@@ -350,7 +360,7 @@ Other targets:
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
-| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
+| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs and `burst_16` at 16 |
 | `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, the rate over the window's later part fitted again and its spread over repeats of the packet lengths, and the probe's failure on a missing case, a garbled figure and a raised rate |
 | `make test-bench-backlog-rate` | the `backlog` run's rate falling below its bound on a stalled prefetch read at 8, 12 and 16 clients, and its upper check firing without its margin |
 | `make bench-backlog-phases-calibration`, `make bench-backlog-phases`, `make test-bench-backlog-phases` | the phased backlog figure's resolution from the `backlog` run's long windows at 8 and 12 clients, the `backlog_phases` run at 8, 12 and 16 clients on the faultless RTL and the stalled prefetch with its verdict per count, and its failure on the stall and on bad logs and dumps |
