@@ -215,6 +215,9 @@ The records are:
 * release-1.6.rst: the record runs route-22 and c12-route-8 at f041907, the release run of both
   configurations, the starting utilization listed open, the chains check through clock
   inverters, and CI's time, with release-1.6.png, the eight-client routed layout
+* fixed-lengths-1.rst: the nine directed runs of fixed packet lengths on the RTL of 157b0a8, the
+  short-packet rate from 64 bytes down to 1 and the drops of 16 and 1-byte packets, which fail at
+  8 and 12 clients and, for burst_16, at 16
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
