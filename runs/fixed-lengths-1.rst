@@ -14,7 +14,9 @@ which the branch does not change. Every figure below comes from ``make bench-dir
 CHECK_THREADS=4`` at 0beef76 at eight clients and with ``LEVEL=bijapur_gfp_c12``, and from ``make
 bench-clients CHECK_THREADS=4`` for sixteen clients. All nine runs fail at both levels, and
 ``burst_16`` fails at sixteen clients, as they must until the RTL is mended. The six earlier
-directed runs still pass.
+directed runs still pass. Sign-off's twelve runs, whose list is unchanged, passed on the changed
+testbench at both levels in ``signoff run --only lock,design,bench`` at 035bd6c, with the workload
+at 104.74 Gb/s at eight clients. Its coverage and mutant checks were not run.
 
 1. Rate at fixed lengths
 ========================
