@@ -142,8 +142,8 @@ forwarded to the register file on ``core_clk`` and completes when the answer ret
 ``apb_pready`` low until then. The number of wait cycles depends on the clock ratio and is not
 fixed. ``apb_pslverr`` is high in the completing cycle for an access that fails: an
 address with no register, a rejected region write (section 3.3), or any access that starts while
-the core domain is in reset or in the first four ``pclk`` cycles after ``core_rst_n`` is released,
-which completes at once. ``apb_prdata`` is zero in every cycle but the
+the core domain is in reset, which completes at once. An access that starts in the first four
+``pclk`` cycles after ``core_rst_n`` is released may end at once in the same way. ``apb_prdata`` is zero in every cycle but the
 completing cycle of a read. ``apb_pready`` is low from the first rising edge of ``pclk`` after
 ``presetn`` is asserted until the release, and no access is taken while ``presetn`` is asserted. Byte strobes do not exist in APB3: every write is a full 32-bit write.
 
@@ -246,7 +246,8 @@ the rate: it uses it to size the client's staging target, the words the client d
 refill loop of 14 ``odu_clk`` cycles plus two, held to the client's staging region. The framer's own schedule sets
 the actual rate. A live client whose staging region is sized for its current rate does not
 underrun while the framer makes at most ceil(14 x r) requests for it in any 14 consecutive
-``odu_clk`` cycles, once its staging has filled after it became live or its rate rose. A ``RATE`` above what the staging region serves (specification, section 6.1) is
+``odu_clk`` cycles, counted from the completion of the ``STATUS`` read that shows it live and of
+the ``RATE`` write that raises its current rate (integration notes, sections 8.1 and 8.2). A ``RATE`` above what the staging region serves (specification, section 6.1) is
 accepted, and the target is then the whole region, so no staging word is written over before it is
 read, but the client may underrun at that rate.
 
