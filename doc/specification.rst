@@ -129,37 +129,50 @@ inverts the pFCS of a frame whose packet was marked in error.
 The buffer holds 1024 words of 16 bytes, interleaved across four banks by word address bits 1:0.
 A packet is stored as its descriptor word followed by its data words. A write and a read may share
 a cycle on different banks, and a read wins a bank conflict. Each bank has a two-word write queue,
-so a write that loses at one bank does not hold up the next word's write to the next bank, and the
-FIFO drains at the arrival rate. A read of a word still in a queue is served from the queue, so a
-word counts as held once it is queued. Bank writes can complete out of order, which is why the
-queue is read rather than waited for.
+so a write that loses at one bank does not hold up the next word's write to the next bank. A read
+of a word still in a queue is served from the queue, so a word counts as held once it is queued.
+Bank writes can complete out of order, which is why the queue is read rather than waited for.
 
 The pFCS is computed on the write side, in packet order, by one CRC-32 engine. Each packet is taken
 as padded at its front with zeros to whole words, so the engine works on whole words with a start
 value chosen by the pad. Partial remainders of each group of four lanes are registered and combined
-with the state in the next cycle. The result is written back into the packet's descriptor word, or
-handed straight to a reader that already holds that descriptor. A packet marked in error gets its
-pFCS stored uncomplemented, so it leaves inverted and needs no other storage.
+with the state in the next cycle. The completion then waits in a queue of five descriptor rewrites.
+A completion whose descriptor the reader already holds, in a prefetch entry or as the frame in
+progress, is handed to the reader and not written. Any other is written back into the packet's
+descriptor word, with the length of the client's next packet (the NEXT field) where that packet
+was admitted before the rewrite left the queue. The parser waits only while the queued rewrites
+and the completions on their way fill four entries, the fifth keeping room for the skip of a cut
+packet. The FIFO therefore drains at the arrival rate for every packet length, also when many
+clients write packets of one or two words in step and their descriptors fall in one bank. A packet
+marked in error gets its pFCS stored uncomplemented, so it leaves inverted and needs no other
+storage.
 
 Each bank's read data passes a 2:1 mux at the north end of its pair's channel and the final 2:1
-mux, and is registered just north of the banks. The buffer performs at most one read per cycle.
-Because a frame also needs its descriptor, the buffer prefetches, for each client, the descriptors
-and first data words of the next two packets in read cycles that the frames in progress leave
-free, and a chooser keeps the read port busy in every cycle that the pick leaves free while some
-client wants a word. The next packet's first data word is read before the descriptor of the packet
-after it. The position of the next descriptor is formed in the cycle in which a descriptor returns.
+mux, and is registered just north of the banks. The buffer performs at most one read per cycle, and
+a read returns three cycles after it issues. Because a frame also needs its descriptor, the buffer
+prefetches, for each client, the descriptors and first data words of the next three packets in read
+cycles that the frames in progress leave free, and a chooser keeps the read port busy in every cycle
+that the pick leaves free while some client wants a word. The next packet's first data word is read
+before the descriptor of the packet after it.
+
+The reader's next descriptor position moves on as soon as the length of the descriptor there is
+known: from that descriptor's own return, from the NEXT field of the descriptor before it, or from
+the packet's admission while the reader waits for it. A client's descriptor reads therefore overlap
+rather than wait for one another. The word count from a returning descriptor to the next one is
+formed beside the read-data register, so the position that a return gives is chosen in the cycle
+in which it returns and read in the next.
+
 A frame may start once its own descriptor is held and the read of its first data word was issued at
 least three core cycles earlier, because such a word reaches its store by the start's cycle and the
-encapsulator reads the store two cycles later. Both entries are needed because a lone client drains
-0.82 words per core cycle, so a frame of a 64-byte packet lasts about six core cycles, while
-fetching a descriptor and its first data word takes about six, most of whose read cycles the
-frame's own reads take. With the second entry the next packet is held before the frame ahead of it
-starts in nearly every case. After a run of short frames of a lone client, the next packet's
-prefetch reads can still wait behind the frame's own reads, which keep their place in the pick
-pipeline, and one or two idle words go out before it starts. The read port is then busy in about 27
-of the 30 cycles before the gap. The first data words are kept per client in two stores in the
-encapsulator, one for each entry, so a frame starts right behind the previous one even when that
-frame reads its last word in the same pick.
+encapsulator reads the store two cycles later. Three entries are needed because packets of up to
+16 bytes arrive every 2.2 core cycles at the full ingress rate, while a descriptor read, the start
+that it allows and the next read into the entry take about six. The first data words are kept per
+client in three stores in the encapsulator, and each new entry takes the store that no other entry
+holds, so a frame starts right behind the previous one even when that frame reads its last word in
+the same pick. A lone client's frames then leave at the lesser of the ingress formula and the
+egress rate for every packet length (section 7.1). Idle frames still go out while no packet of the
+client is whole, and, behind them, for as long as staging holds the idle words that it took before
+the next packet became whole.
 
 2.4 Refill pick and refill loop
 -------------------------------
@@ -206,7 +219,7 @@ at 0.8 ns (section 6.4), is not in these figures. Both crossings together can ad
 ----------------
 
 The encapsulator produces 16 bytes of the picked client's stream per cycle. It keeps per client the
-frame state, the payload bytes left, the held word of the packer, the two prefetched first data
+frame state, the payload bytes left, the held word of the packer, the three prefetched first data
 words and the 43-bit scrambler state, so any client can follow any other on the next cycle, itself
 included: each per-client loop reads its state one stage ahead and takes the previous cycle's
 result through a one-deep bypass. The pFCS arrives with the descriptor (section 2.3).
@@ -767,7 +780,7 @@ L (bytes)  Beats  With pFCS (Gb/s)            Without pFCS (Gb/s)
 =========  =====  ==========================  ============================
 
 Every length from 178 bytes up with pFCS, and from 211 bytes up without, is fed faster than the
-egress rate. Shorter packets are limited by the ingress.
+egress rate. Shorter packets are limited by the ingress, also for a lone client (section 2.3).
 
 7.2 Throughput bar
 ------------------
@@ -779,7 +792,9 @@ largest packet at full rate (section 6.3), and keeps every client's buffer backl
 testbench decodes each client's GFP stream at the egress and prints ``FIGURE egress_gbps X``, the
 GFP frame bits (idle frames excluded) delivered per second over the steady part of the run. A
 second run with packets of 64 to 192 bytes measures the ingress-limited rate against the formula of
-section 7.1.
+section 7.1, and the directed runs of one client at 64, 48, 32, 16 and 1 bytes and of two clients
+at 16 bytes measure it at single lengths, each against 99% of the lesser of the formula and the
+egress rate.
 
 The throughput does not depend on the client count. Built at 12 and 16 clients, with cases written
 for each count and equal buffer regions of 84 and 64 words, the same workload delivered 104.76 and
