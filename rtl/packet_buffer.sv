@@ -169,7 +169,6 @@ module packet_buffer #(
   logic [11:0]  alloc_count_q [N];
   logic [9:0]   alloc_addr_q  [N];
   logic [11:0]  visible_q     [N];
-  logic [11:0]  visible_d     [N];
   logic [10:0]  free_q        [N];
 
   // Reader: next descriptor, prefetch slot, the entry behind it and frame
@@ -241,7 +240,10 @@ module packet_buffer #(
   logic [N-1:0] slot_new_q;
   logic [N-1:0] slot_leaving;
   logic [N-1:0] next_moving;
-  logic [10:0]  need_moving [N];
+  logic [N-1:0] there_moved;
+  logic [N-1:0] pair_moved_ok;
+  logic [11:0]  choose_next_count [N];
+  logic [9:0]   choose_next_addr [N];
   logic [11:0]  desc_room_q [N];
   logic [11:0]  pair_room_q [N];
   logic [9:0]   next_addr_d [N];
@@ -988,23 +990,15 @@ module packet_buffer #(
 
   // Words pushed count as in the buffer; reads of queued words are forwarded
   for (genvar c = 0; c < N; c++) begin : g_visible
-    always_comb begin
-      if (!active[c]) begin
-        visible_d[c] = '0;
-      end else if (abort_now && !abort_started && (pk_client_q == 4'(c))) begin
-        visible_d[c] = pk_end_count;
-      end else if (p2_push && (p2_client_q == 4'(c))) begin
-        visible_d[c] = visible_q[c] + 12'd1;
-      end else begin
-        visible_d[c] = visible_q[c];
-      end
-    end
-
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         visible_q[c] <= '0;
-      end else begin
-        visible_q[c] <= visible_d[c];
+      end else if (!active[c]) begin
+        visible_q[c] <= '0;
+      end else if (abort_now && !abort_started && (pk_client_q == 4'(c))) begin
+        visible_q[c] <= pk_end_count;
+      end else if (p2_push && (p2_client_q == 4'(c))) begin
+        visible_q[c] <= visible_q[c] + 12'd1;
       end
     end
   end
@@ -1280,14 +1274,16 @@ module packet_buffer #(
   // Prefetch candidate
   // ---------------------------------------------------------------------------
 
-  // A client wants its next descriptor while either entry is empty or the
-  // slot leaves in this cycle, once the descriptor's position is known and
-  // the descriptor is in the buffer, and the first data word of either
+  // A client wants its next descriptor while an entry is empty or the slot
+  // leaves in this cycle, once the descriptor's position is known and the
+  // descriptor is in the buffer, and the first data word of an entry's
   // packet once that word is in the buffer. The slot's word comes first.
-  // The descriptor test is formed from this cycle's position, so a position
-  // that moves is chosen at once. The word flags are registered and stand
-  // one cycle behind, so slot_new_q covers the cycle after the slot changes
-  // and ahead_new_q the cycle after a descriptor issues to the entry behind.
+  // The descriptor test holds the words beyond the next position in a
+  // register and compares them with the length of a move in this cycle, so
+  // a position that moves is chosen at once. The word flags are registered
+  // and stand one cycle behind, so slot_new_q covers the cycle after the
+  // slot changes, and ahead_new_q and after_new_q the cycle after an entry
+  // behind it is issued or moves up.
   logic [N-1:0] first_visible_q;
   logic [N-1:0] ahead_visible_q;
   logic [N-1:0] after_visible_q;
@@ -1322,8 +1318,8 @@ module packet_buffer #(
     assign ahead_open[c]  = active[c] && (ahead_desc_q[c] != NONE) && (ahead_word_q[c] == NONE) && !ahead_skip_q[c];
     assign after_open[c]  = active[c] && (after_desc_q[c] != NONE) && (after_word_q[c] == NONE) && !after_skip_q[c];
     assign want_first[c]  = first_open[c] && first_visible_q[c] && !slot_new_q[c];
-    assign desc_there[c]  = !desc_room_q[c][11] && (next_moving[c] ? (desc_room_q[c] > 12'(need_moving[c])) : (desc_room_q[c] != 12'd0));
-    assign desc_pair[c]   = !pair_room_q[c][11] && (next_moving[c] ? (pair_room_q[c] > 12'(need_moving[c])) : (pair_room_q[c] != 12'd0));
+    assign desc_there[c]  = !desc_room_q[c][11] && (next_moving[c] ? there_moved[c] : (desc_room_q[c] != 12'd0));
+    assign desc_pair[c]   = !pair_room_q[c][11] && (next_moving[c] ? pair_moved_ok[c] : (pair_room_q[c] != 12'd0));
     assign want_desc[c]   = active[c] && (room || slot_leaving[c]) && !skip_waiting[c] && (!next_wait[c] || next_moving[c]) && desc_there[c];
     assign cand_word_open[c] = (first_open[c] && (cand_count_q == slot_count_q[c]))
                           || (ahead_open[c] && (cand_count_q == ahead_count_q[c]))
@@ -1412,8 +1408,8 @@ module packet_buffer #(
           choose_addr  = slot_first_q[c];
           choose_count = slot_count_q[c];
         end else if (want_desc_ok[c]) begin
-          choose_addr  = next_addr_d[c];
-          choose_count = next_count_d[c];
+          choose_addr  = choose_next_addr[c];
+          choose_count = choose_next_count[c];
         end else if (want_ahead[c]) begin
           choose_addr  = ahead_first_q[c];
           choose_count = ahead_count_q[c];
@@ -1590,12 +1586,35 @@ module packet_buffer #(
     logic [10:0] need_now;
     logic        next_issue;
     logic        next_move;
+    logic [9:0]  next_addr_step;
 
-    logic returned;
+    // A returning descriptor's place against the next position, compared a
+    // cycle ahead from the read tag
+    logic        ret_here;
+    logic        own_q;
+    logic        told_q;
+    logic [11:0] last_count_d;
+    logic        last_valid_d;
 
-    assign returned      = desc_back || ahead_back || after_back;
-    assign own_need      = returned && (rd_count_q == next_count_q[c]);
-    assign told_need     = returned && rd_data_q[DESC_NEXT_VALID] && last_valid_q && (rd_count_q == last_count_q);
+    assign ret_here     = (r4_kind_q == READ_DESC) && (r4_client_q == 4'(c)) && active[c]
+                        && (((slot_desc_q[c] == PENDING) && (slot_count_q[c] == r4_count_q))
+                            || ((ahead_desc_q[c] == PENDING) && (ahead_count_q[c] == r4_count_q))
+                            || ((after_desc_q[c] == PENDING) && (after_count_q[c] == r4_count_q)));
+    assign last_count_d = next_move ? next_count_q[c] : last_count_q;
+    assign last_valid_d = active[c] && (next_move || last_valid_q);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        own_q  <= 1'b0;
+        told_q <= 1'b0;
+      end else begin
+        own_q  <= ret_here && (r4_count_q == next_count_d[c]);
+        told_q <= ret_here && last_valid_d && (r4_count_q == last_count_d);
+      end
+    end
+
+    assign own_need      = active[c] && own_q;
+    assign told_need     = active[c] && told_q && rd_data_q[DESC_NEXT_VALID];
     assign admitted_need = p2_new_q && (p2_client_q == 4'(c)) && (alloc_count_q[c] == next_count_q[c]);
     assign next_issue    = cand_issue_desc && (cand_client_q == 4'(c));
 
@@ -1618,18 +1637,63 @@ module packet_buffer #(
     assign next_move = (next_issued_q || next_issue) && need_now_valid;
 
     assign next_count_d[c] = !active[c] ? 12'd0 : next_move ? next_count_q[c] + 12'(need_now) : next_count_q[c];
-    assign next_addr_d[c]  = next_move ? region_step(next_addr_q[c], need_now, region_last_q[c], region_size[c]) : next_addr_q[c];
-    assign next_moving[c]  = next_move;
-    assign need_moving[c]  = need_now;
+    assign next_addr_d[c]  = next_move ? next_addr_step : next_addr_q[c];
+    assign next_addr_step  = region_step(next_addr_q[c], need_now, region_last_q[c], region_size[c]);
 
-    // Words in the buffer beyond the next descriptor
+    // The chooser takes the candidate as issuing. Where it does not issue,
+    // the candidate is kept and this choice is not used, and where it
+    // lapses the chosen position fails cand_still and is chosen again.
+    logic cand_desc_here;
+
+    assign cand_desc_here  = cand_valid_q && !cand_first_q && (cand_client_q == 4'(c));
+    assign next_moving[c]  = (next_issued_q || cand_desc_here) && need_now_valid;
+
+    // Whether the moved position's descriptor, and the word after it, are
+    // in the buffer, compared for each source of the length so that the
+    // source only selects
+    always_comb begin
+      if (need_known_q) begin
+        there_moved[c]   = desc_room_q[c] > 12'(need_q);
+        pair_moved_ok[c] = pair_room_q[c] > 12'(need_q);
+      end else if (own_need) begin
+        there_moved[c]   = desc_room_q[c] > 12'(rd_need_q);
+        pair_moved_ok[c] = pair_room_q[c] > 12'(rd_need_q);
+      end else if (told_need) begin
+        there_moved[c]   = desc_room_q[c] > 12'(rd_data_q[DESC_NEXT +: 11]);
+        pair_moved_ok[c] = pair_room_q[c] > 12'(rd_data_q[DESC_NEXT +: 11]);
+      end else begin
+        there_moved[c]   = desc_room_q[c] > 12'(p2_need_q);
+        pair_moved_ok[c] = pair_room_q[c] > 12'(p2_need_q);
+      end
+    end
+    assign choose_next_count[c] = next_moving[c] ? next_count_q[c] + 12'(need_now) : next_count_q[c];
+    assign choose_next_addr[c]  = next_moving[c] ? next_addr_step : next_addr_q[c];
+
+    // Words in the buffer beyond the next descriptor, formed for both
+    // positions so that the late move only selects. The word that stage two
+    // offers counts if its bank queue has room. Where it is dropped instead,
+    // the client is being cut or disabled, and its count then jumps past
+    // that word or the reader restarts.
+    logic        room_word;
+    logic [11:0] room_stay;
+    logic [11:0] room_moved;
+    logic [11:0] pair_moved;
+
+    assign room_word  = p2_valid_q && (p2_client_q == 4'(c)) && queue_room[p2_bank];
+    assign room_stay  = !active[c] ? 12'd0 : room_word ? visible_q[c] - next_count_q[c] + 12'd1 : visible_q[c] - next_count_q[c];
+    assign room_moved = room_stay - 12'(need_now);
+    assign pair_moved = room_stay + ~12'(need_now);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         desc_room_q[c] <= '0;
         pair_room_q[c] <= '0;
+      end else if (next_move && active[c]) begin
+        desc_room_q[c] <= room_moved;
+        pair_room_q[c] <= pair_moved;
       end else begin
-        desc_room_q[c] <= visible_d[c] - next_count_d[c];
-        pair_room_q[c] <= visible_d[c] - next_count_d[c] - 12'd1;
+        desc_room_q[c] <= room_stay;
+        pair_room_q[c] <= room_stay - 12'd1;
       end
     end
 
