@@ -1588,15 +1588,14 @@ module bijapur_gfp_tb;
   // done before requests began is left out, as the bench sees it. While
   // requests are off, staging fills each client's target with idle frames
   // and the buffer reads the descriptors and first data words of the
-  // client's next two frames. The words that a client delivers before its
-  // first frame byte are left out of the window's words, and the bytes that
-  // those reads supply (both headers, any pFCS and up to 16 payload bytes of
-  // each frame) out of its first two frames' bytes. At twelve clients the 47
-  // idle words held at the start took the share to 93.10%, under its bound,
-  // and leaving out those words alone gave 94.87%, above the read port's
-  // 94.58%.
+  // client's next three frames, one pair for each prefetch entry. The words
+  // that a client delivers before its first frame byte are left out of the
+  // window's words, and the bytes that those reads supply (both headers, any
+  // pFCS and up to 16 payload bytes of each frame) out of its first three
+  // frames' bytes. Leaving out two frames' bytes gave 94.78% at eight
+  // clients, above the read port's 94.69%.
   localparam real BUFFERED_NS       = 100.0;
-  localparam int  READ_AHEAD_FRAMES = 2;
+  localparam int  READ_AHEAD_FRAMES = 3;
   bit      backlog_armed = 0, backlog_open = 0, backlog_done = 0;
   int      packets_whole [CLIENTS], frames_begun [CLIENTS];
   realtime backlog_start_ns, backlog_end_ns;
@@ -1613,9 +1612,17 @@ module bijapur_gfp_tb;
   // reads that those bytes cost, a frame's reads shared evenly over its
   // bytes. A core header is counted when its fourth byte arrives, so bytes
   // of it that came in the client's previous word are given back to that
-  // word. The later part starts once every client has delivered the first
-  // frame of the window, and each client's frame ends are kept to count the
-  // frames in it.
+  // word. Each client's frame ends are kept to count the frames in the later
+  // part.
+  //
+  // The later part starts once every client has sent an idle frame after its
+  // first frame byte of the window. Until then its frames start from the
+  // prefetch entries filled while requests were off, which the busy read
+  // port refills more slowly than they leave, so frame bytes come faster
+  // than the read port allows. An idle frame goes out only where no frame
+  // may start, so by then every entry filled before the window has left.
+  // From the first frame of every client the rate was 96.34% at twelve
+  // clients against the read port's 94.68%.
   localparam real BACKLOG_WINDOW_NS    = 1000.0;
   localparam int  BACKLOG_LATER_FRAMES = 11;
   localparam real BACKLOG_RESOLUTION   = 0.006;
@@ -1623,6 +1630,7 @@ module bijapur_gfp_tb;
   real     backlog_word_reads [$];
   longint  backlog_last_word [CLIENTS] = '{default: -1};
   longint  backlog_first_done [CLIENTS] = '{default: -1};
+  longint  backlog_first_idle [CLIENTS] = '{default: -1};
   longint  backlog_frame_ends [CLIENTS][$];
 
   function automatic void backlog_carried(int c, int lane, int frame, int bytes, longint word);
@@ -1929,6 +1937,8 @@ module bijapur_gfp_tb;
         idle_bytes_client[c] += 4;
         if (window_open && !window_closed && packets_whole[c] > frames_begun[c])
           window_waiting_idle += 4;
+        if (backlog_open && !backlog_leading[c] && backlog_first_idle[c] < 0)
+          backlog_first_idle[c] = backlog_words - 1;
       end
       return;
     end
@@ -3338,6 +3348,7 @@ module bijapur_gfp_tb;
       request_credit[c]      = 0;
       backlog_leading[c]     = 1;
       backlog_first_frame[c] = rx_next[c];
+      backlog_first_idle[c]  = -1;
     end
     request_mode  = REQ_PROPORTIONAL;
     backlog_armed = 1;
@@ -3454,6 +3465,7 @@ module bijapur_gfp_tb;
         backlog_first_frame[c] = rx_next[c];
         backlog_last_word[c]   = -1;
         backlog_first_done[c]  = -1;
+        backlog_first_idle[c]  = -1;
         backlog_frame_ends[c].delete();
       end
       request_mode  = REQ_PROPORTIONAL;
@@ -4127,8 +4139,13 @@ module bijapur_gfp_tb;
           fail($sformatf("client %0d delivered no whole frame in the backlogged window", c));
           return;
         end
-        if (backlog_first_done[c] > first)
-          first = int'(backlog_first_done[c]);
+        if (backlog_first_idle[c] < 0) begin
+          $display("FIGURE backlog_later_word -1");
+          fail($sformatf("client %0d sent no idle frame after its first frame of the backlogged window, so the later part never started", c));
+          return;
+        end
+        if (backlog_first_idle[c] > first)
+          first = int'(backlog_first_idle[c]);
       end
     later        = backlog_word_bytes.size() - first;
     later_frames = -1;
@@ -4161,6 +4178,7 @@ module bijapur_gfp_tb;
     $display("FIGURE backlog_rate_bound_pct %0.2f", 100.0 * rate_bound);
     $display("FIGURE backlog_fixed_words %0.1f", fixed);
     $display("FIGURE backlog_later_frames %0d", later_frames);
+    $display("FIGURE backlog_later_word %0d", first);
     note($sformatf("later part from word %0d, %0d words, at least %0d frames of every client: rate %0.2f%% frame bytes, read port allows %0.2f%%, bound %0.2f%%, fixed loss %0.1f words",
                    first, later, later_frames, 100.0 * rate, 100.0 * rate_limit, 100.0 * rate_bound, fixed));
     if (later_frames < BACKLOG_LATER_FRAMES)
