@@ -24,6 +24,8 @@ COLUMNS = [
     ('backlog_share_pct',             'Bench, corrected %'),
     ('probe_limit_pct',               'Read port %'),
     ('backlog_bound_pct',             'Bound %'),
+    ('probe_ahead_out_word',          'Read-ahead out by word'),
+    ('backlog_later_word',            'Later part from word'),
     ('backlog_rate_pct',              'Rate %'),
     ('backlog_rate_limit_pct',        'Its read port %'),
     ('backlog_fixed_words',           'Fixed loss words'),
@@ -34,6 +36,10 @@ COLUMNS = [
 ]
 CHECKS = ['probe_window_check', 'probe_bench_held_words', 'probe_bench_read_ahead_frames', 'backlog_frame_pct',
           'probe_rate_pct']
+
+# Where a client sent no idle frame after its first frame byte, the bench
+# prints its later part's word as -1 and none of the later part's figures.
+LATER_FIGURES = ['backlog_rate_pct', 'backlog_rate_limit_pct', 'backlog_fixed_words', 'backlog_later_frames']
 
 # The probe fits the frame bytes as the receivers count them, a core header
 # at its fourth byte, so its rate may differ from the bench's by that much.
@@ -64,7 +70,9 @@ def read_run(path):
 
 def judge(path, figures):
     failures = []
-    missing = [name for name, _ in COLUMNS if name not in figures] + [name for name in CHECKS if name not in figures]
+    later = figures.get('backlog_later_word', -1) >= 0
+    missing = [name for name, _ in COLUMNS if name not in figures and (later or name not in LATER_FIGURES)]
+    missing += [name for name in CHECKS if name not in figures]
     if missing:
         return [f'{path} lacks {", ".join(missing)}, so the probe never reported']
     if figures['probe_window_check'] != 1:
@@ -78,14 +86,19 @@ def judge(path, figures):
     if abs(figures['backlog_frame_pct'] - figures['probe_share_pct']) > 0.005:
         failures.append(f'{path}: the bench gives a share of {figures["backlog_frame_pct"]:.2f}%, '
                         f'the probe {figures["probe_share_pct"]:.2f}%')
-    if abs(figures['backlog_rate_pct'] - figures['probe_rate_pct']) > RATE_AGREEMENT:
+    if later and abs(figures['backlog_rate_pct'] - figures['probe_rate_pct']) > RATE_AGREEMENT:
         failures.append(f'{path}: the bench gives a rate of {figures["backlog_rate_pct"]:.2f}%, '
                         f'the probe\'s fit {figures["probe_rate_pct"]:.2f}%')
+    ahead_out = figures['probe_ahead_out_word']
+    if later and (ahead_out < 0 or figures['backlog_later_word'] < ahead_out):
+        failures.append(f'{path}: the bench\'s later part starts at word {figures["backlog_later_word"]:.0f}, '
+                        f'before every client\'s read-ahead ran out '
+                        f'({"never" if ahead_out < 0 else f"by word {ahead_out:.0f}"})')
     return failures
 
 
 def cell(name, value):
-    if name.startswith('probe_stretch_') and value < 0:
+    if value is None or (name.startswith('probe_stretch_') or name.endswith('_word')) and value < 0:
         return '-'
     if name == 'backlog_fixed_words':
         return f'{value:.1f}'
@@ -111,7 +124,7 @@ def main():
         errors = judge(path, figures)
         failures += errors
         if not errors:
-            rows.append([cell(name, figures[name]) for name, _ in COLUMNS])
+            rows.append([cell(name, figures.get(name)) for name, _ in COLUMNS])
 
     widths = [max([len(title)] + [len(row[i]) for row in rows]) for i, (_, title) in enumerate(COLUMNS)]
     rule = '  '.join('=' * width for width in widths)

@@ -956,11 +956,12 @@ test-bench-counts:
 # reads each client's staging fill and the buffer's read-ahead state as
 # requests begin, follows those words and frames through the window, and
 # gives the share with and without them beside the words and frames that the
-# bench itself left out. It also fits its own count of the frame bytes over
-# the window's later part, and gives how far the slope strays over stretches
-# of one and more repeats of the packet lengths. The run's own verdict is
-# judged by sign-off and bench-counts; here the probe must report and agree
-# with the bench.
+# bench itself left out. It also finds the window word by which every
+# client's read-ahead has run out, which the bench's later part must not
+# precede, fits its own count of the frame bytes over that later part, and
+# gives how far the slope strays over stretches of one and more repeats of
+# the packet lengths. The run's own verdict is judged by sign-off and
+# bench-counts; here the probe must report and agree with the bench.
 
 PROBE_DIR     ?= $(CHECKS)/backlog_probe
 PROBE_SOURCES := $(BENCH_SOURCES) tb/backlog_probe.sv
@@ -982,8 +983,8 @@ bench-backlog-probe:
 
 # The diagnostic must fail on a run without its case, which never reaches
 # the window, on a log with a share that is no number, on one whose bench
-# left out fewer words than staging held, and on one whose bench rate is a
-# point above the probe's fit.
+# left out fewer words than staging held, on one whose bench rate is a point
+# above the probe's fit, and on one whose later part starts at word 0.
 BAD_PROBE := $(CHECKS)/bad/backlog_probe
 
 test-bench-backlog-probe:
@@ -1013,15 +1014,21 @@ test-bench-backlog-probe:
 	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/rate.log > $(BAD_PROBE)/rate_verdict.log 2>&1 \
 	    && { cat $(BAD_PROBE)/rate_verdict.log; echo "the backlog probe passed a rate that its fit does not give"; exit 1; } || true
 	grep -q "backlog probe: FAIL .*: the bench gives a rate of [0-9.]*%, the probe's fit [0-9.]*%" $(BAD_PROBE)/rate_verdict.log
-	echo "the backlog probe failed on the missing case, the garbled share, the short count and the raised rate as it should"
+	awk '/^FIGURE backlog_later_word / { $$3 = 0 } { print }' $(BAD_PROBE)/sound/n8/backlog.log > $(BAD_PROBE)/early.log
+	! cmp -s $(BAD_PROBE)/sound/n8/backlog.log $(BAD_PROBE)/early.log
+	python3 scripts/backlog_probe.py --log $(BAD_PROBE)/early.log > $(BAD_PROBE)/early_verdict.log 2>&1 \
+	    && { cat $(BAD_PROBE)/early_verdict.log; echo "the backlog probe passed a later part that starts before the read-ahead ran out"; exit 1; } || true
+	grep -q "backlog probe: FAIL .*: the bench's later part starts at word 0, before every client's read-ahead ran out" \
+	    $(BAD_PROBE)/early_verdict.log
+	echo "the backlog probe failed on the missing case, the garbled share, the short count, the raised rate and the early later part as it should"
 
 # The backlog run must fail at 8, 12 and 16 clients on a copy of the RTL whose
 # read port skips its prefetch read in one core cycle of every 20, with the
 # rate over the later part below its bound at 8 and 12. At 16 clients the
-# clean run is also too short to judge, and the later part holds 4 to 6
-# frames of a client, too few for the rate. The upper check must fire at 8
-# clients on a copy of the testbench that allows the rate no margin above the
-# read port's share.
+# clean run is also too short to judge, and no client sends an idle frame
+# after its first frame, so the later part never starts. The upper check
+# must fire at 8 clients on a copy of the testbench that allows the rate no
+# margin above the read port's share.
 BAD_RATE       := $(CHECKS)/bad/backlog_rate
 BAD_RATE_BELOW := 8 12
 

@@ -37,13 +37,17 @@ module backlog_probe;
       staged[c]          = int'(8'(bijapur_gfp_tb.dut.u_egress_staging.write_count[c]
                                    - bijapur_gfp_tb.dut.u_egress_port.read_count[c]));
       desc_held[c]       = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD))
-                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_desc_q[c] == 2'(HELD));
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_desc_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.after_desc_q[c] == 2'(HELD));
       first_held[c]      = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD))
-                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD));
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.after_word_q[c] == 2'(HELD));
       read_ahead_held[c] = int'(bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD)
                                 && bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD))
                          + int'(bijapur_gfp_tb.dut.u_packet_buffer.ahead_desc_q[c] == 2'(HELD)
-                                && bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD));
+                                && bijapur_gfp_tb.dut.u_packet_buffer.ahead_word_q[c] == 2'(HELD))
+                         + int'(bijapur_gfp_tb.dut.u_packet_buffer.after_desc_q[c] == 2'(HELD)
+                                && bijapur_gfp_tb.dut.u_packet_buffer.after_word_q[c] == 2'(HELD));
       in_progress[c]     = bijapur_gfp_tb.dut.u_packet_buffer.frame_valid_q[c];
       words_at_start[c]  = bijapur_gfp_tb.egress_words[c];
       previous_words[c]  = bijapur_gfp_tb.egress_words[c];
@@ -56,13 +60,27 @@ module backlog_probe;
   // ---------------------------------------------------------------------------
   // Buffer reads
   // ---------------------------------------------------------------------------
+  // The entries filled before the window are the oldest, so a client has used
+  // them all up once its slot holds an entry that is not whole. The window
+  // word at that cycle is kept for each client.
   longint read_cycles = 0, core_cycles = 0;
+  longint ahead_out_word [CLIENTS];
   bit     report_done = 0;
+
+  always @(posedge bijapur_gfp_tb.backlog_armed)
+    for (int c = 0; c < CLIENTS; c++)
+      ahead_out_word[c] = -1;
 
   always @(posedge bijapur_gfp_tb.core_clk)
     if (sampled && !report_done) begin
       core_cycles++;
       read_cycles += bijapur_gfp_tb.dut.u_packet_buffer.read_valid;
+      if (bijapur_gfp_tb.backlog_open)
+        for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
+          if (ahead_out_word[c] < 0
+              && !(bijapur_gfp_tb.dut.u_packet_buffer.slot_desc_q[c] == 2'(HELD)
+                   && bijapur_gfp_tb.dut.u_packet_buffer.slot_word_q[c] == 2'(HELD)))
+            ahead_out_word[c] = bijapur_gfp_tb.backlog_words;
     end
 
   // ---------------------------------------------------------------------------
@@ -73,8 +91,9 @@ module backlog_probe;
   // cycle, and it lies in the window when the bench's window count steps with
   // it. A word was held as requests began when it is one of the client's
   // first staged words. A frame was read ahead when it began in those words
-  // or is the first to begin after them, and the words up to the end of the
-  // client's last such frame are set apart too.
+  // or is one of the first to begin after them, one for each whole entry
+  // held as requests began, and the words up to the end of the client's last
+  // such frame are set apart too.
   longint window_words = 0, window_bytes = 0, window_frame_bytes = 0, window_frame_reads = 0;
   longint held_words = 0, held_bytes = 0;
   longint ahead_words = 0, ahead_bytes = 0, ahead_frame_bytes = 0, ahead_frame_reads = 0;
@@ -101,8 +120,8 @@ module backlog_probe;
           previous_words[c] = bijapur_gfp_tb.egress_words[c];
         end
         if (ahead_count[c] < 0 && staged[c] == 0) begin
-          ahead_count[c] = 1;
-          ahead_frames++;
+          ahead_count[c] = read_ahead_held[c];
+          ahead_frames  += read_ahead_held[c];
         end
       end
       words_delta          = bijapur_gfp_tb.backlog_words - previous_window;
@@ -116,7 +135,7 @@ module backlog_probe;
       if (client >= 0) begin
         index = bijapur_gfp_tb.egress_words[client] - words_at_start[client];
         if (index == staged[client]) begin
-          ahead_count[client] = bijapur_gfp_tb.frames_begun[client] - begun_at_start[client] + 1;
+          ahead_count[client] = bijapur_gfp_tb.frames_begun[client] - begun_at_start[client] + read_ahead_held[client];
           ahead_frames       += ahead_count[client];
         end
         if (words_delta == 1) begin
@@ -152,16 +171,33 @@ module backlog_probe;
   // rate. It also fits the bench's buffer reads over stretches of the later
   // part, one stretch every ten words, to show how far the slope strays from
   // the read port's share over 1, 1.3 and 1.5 repeats of the packet lengths.
+  // The later part starts at the bench's word, or nowhere (-1) where a client
+  // sent no idle frame after its first frame byte.
   localparam int REPEAT_PACKETS = 8;
   localparam int STRETCH_STEP   = 10;
 
   function automatic int later_first();
     int first;
     first = 0;
-    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
-      if (bijapur_gfp_tb.backlog_first_done[c] > first)
-        first = int'(bijapur_gfp_tb.backlog_first_done[c]);
+    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++) begin
+      if (bijapur_gfp_tb.backlog_first_idle[c] < 0)
+        return -1;
+      if (bijapur_gfp_tb.backlog_first_idle[c] > first)
+        first = int'(bijapur_gfp_tb.backlog_first_idle[c]);
+    end
     return first;
+  endfunction
+
+  function automatic longint ahead_out_last();
+    longint last;
+    last = 0;
+    for (int c = 0; c < bijapur_gfp_tb.num_clients; c++) begin
+      if (ahead_out_word[c] < 0)
+        return -1;
+      if (ahead_out_word[c] > last)
+        last = ahead_out_word[c];
+    end
+    return last;
   endfunction
 
   // slope of values[first..first+count-1] against their word numbers
@@ -190,8 +226,8 @@ module backlog_probe;
     first = later_first();
     foreach (series_bytes[i])
       bytes.push_back(real'(series_bytes[i]));
-    if (bytes.size() - first < 2)
-      return 0.0;
+    if (first < 0 || bytes.size() - first < 2)
+      return -1.0;
     return 100.0 * slope(bytes, first, bytes.size() - first) / 16.0;
   endfunction
 
@@ -202,6 +238,8 @@ module backlog_probe;
     real sum, worst, repeat_words;
     int first, frames, length;
     first  = later_first();
+    if (first < 0)
+      return -1.0;
     frames = 0;
     for (int c = 0; c < bijapur_gfp_tb.num_clients; c++)
       foreach (bijapur_gfp_tb.backlog_frame_ends[c][k])
@@ -310,6 +348,8 @@ module backlog_probe;
              limit_percent(window_frame_bytes - ahead_frame_bytes, window_frame_reads - ahead_frame_reads));
     $display("NOTE backlog probe: the bench left out %0d held words and the bytes of %0d frames read ahead",
              bijapur_gfp_tb.backlog_held_words, bijapur_gfp_tb.backlog_ahead_frames);
+    $display("NOTE backlog probe: every client's read-ahead ran out by window word %0d, the bench's later part starts at word %0d",
+             ahead_out_last(), later_first());
     $display("FIGURE probe_clients %0d", bijapur_gfp_tb.num_clients);
     $display("FIGURE probe_held_words %0d", total_staged);
     $display("FIGURE probe_held_window_words %0d", held_words);
@@ -324,6 +364,7 @@ module backlog_probe;
     $display("FIGURE probe_limit_pct %0.2f", limit_percent(window_frame_bytes, window_frame_reads));
     $display("FIGURE probe_bench_held_words %0d", bijapur_gfp_tb.backlog_held_words);
     $display("FIGURE probe_bench_read_ahead_frames %0d", bijapur_gfp_tb.backlog_ahead_frames);
+    $display("FIGURE probe_ahead_out_word %0d", ahead_out_last());
     $display("FIGURE probe_rate_pct %0.2f", probe_rate_percent());
     $display("FIGURE probe_stretch_100_pct %0.2f", stretch_percent(1.0));
     $display("FIGURE probe_stretch_130_pct %0.2f", stretch_percent(1.3));
