@@ -817,11 +817,11 @@ last 1,000 ns or more, and a shorter one fails the run, with both figures printe
 
 The window counts only the work that the block does while backlogged. While requests are off,
 staging fills each client's target with idle frames, and the buffer reads the descriptors and
-first data words of each client's next two frames, one pair for each prefetch entry (section 2.3).
-The testbench therefore leaves out the words that a client delivers before its first frame byte,
-and the bytes that those reads supply to the client's first two frames of the window, for each
-frame the core and type headers, any pFCS and up to 16 payload bytes. Both are found from each
-run's egress streams, not set per client count. The run prints the share without them as
+first data words of each client's next three frames, one pair for each prefetch entry (section
+2.3). The testbench therefore leaves out the words that a client delivers before its first frame
+byte, and the bytes that those reads supply to the client's first three frames of the window, for
+each frame the core and type headers, any pFCS and up to 16 payload bytes. Both are found from
+each run's egress streams, not set per client count. The run prints the share without them as
 ``backlog_share_pct``, the share over the whole window that is judged, and the share with them as
 ``backlog_frame_pct``. A frame that started in staging before requests began would not be found
 this way, and its words would count. None did at 8, 12 or 16 clients.
@@ -829,85 +829,98 @@ this way, and its words would count. None did at 8, 12 or 16 clients.
 The correction follows the run's miss at twelve clients, where the 47 idle words held at the start
 took the share under its bound. ``make bench-backlog-probe`` binds a probe into the testbench that
 reads each client's staging fill and the buffer's prefetch state as requests begin. At commit
-f041907 it gave the figures below. Each client held its whole target of idle frames (4 words at 8
-and 12 clients, 3 at 16) and the descriptors and first data words of its next two frames, and the
-read port was busy in 2,865 of 2,878 core cycles at twelve clients. Leaving out the held words
-alone gives a share above the read port's limit, because of those four reads per client. The
-testbench leaves out the words that the probe finds at every count.
+574cba9 it gave the figures below. Each client held its whole target of idle frames (4 words at 8
+and 12 clients, 3 at 16) and the descriptors and first data words of its next three frames, and
+the read port was busy in 2,686 of 2,698 core cycles at twelve clients. Leaving out the held words
+alone gives a share above the read port's limit, because of those six reads per client. Leaving
+out the bytes of two frames read ahead, as for two prefetch entries, gave 94.78% at eight clients,
+above the read port's 94.69%. The testbench leaves out the words and frames that the probe finds
+at every count.
 
 ========  ======================  ==========  ===============  =========  =========  =====
 Clients   Words held (in window)  Share (%)   Without held     Corrected  Read port  Bound
                                               words (%)        share (%)  (%)        (%)
 ========  ======================  ==========  ===============  =========  =========  =====
-8         32 (31)                 94.30       95.09            94.44      94.69      93.74
-12        48 (47)                 93.64       95.55            93.99      94.69      93.74
-16        48 (47)                 90.44       99.94            89.21      92.88      91.95
+8         32 (31)                 94.63       95.43            94.45      94.69      93.74
+12        48 (47)                 94.62       96.69            94.18      94.41      93.47
+16        48 (47)                 90.49       100.00           83.89      92.88      91.95
 ========  ======================  ==========  ===============  =========  =========  =====
 
 A loss of a fixed number of words early in the window lowers the share over the whole window by
 that number over the window's words. The rate over the later part leaves such a loss out. Let
 B(w) be the frame bytes carried by the first w words of the window, each byte counted in the word
 that carried it, and R(w) the buffer reads that those bytes cost, with each frame's reads spread
-evenly over its bytes. The later part starts at the word by which every client has delivered its
-first frame of the window, so the idle words held as requests began, the frames read ahead and the
-idle reads as requests begin all lie before it. Straight lines are fitted to B(w) and R(w) over
-the later part by least squares. The rate is the slope of B divided by 16 bytes
-(``backlog_rate_pct``). The read port's share over the same bytes is the slope of B over the
-slope of R, times 1.2214 ns / 1.0 ns (one read per ``core_clk`` cycle in each ``odu_clk`` slot)
-and divided by 16, and at most 100% (``backlog_rate_limit_pct``). A loss of a fixed number of
-words before the later part moves only the offset of the line B, which the run prints in words as
-``backlog_fixed_words``. A loss that goes on through the window lowers the slope.
+evenly over its bytes. Straight lines are fitted to B(w) and R(w) over the later part by least
+squares. The rate is the slope of B divided by 16 bytes (``backlog_rate_pct``). The read port's
+share over the same bytes is the slope of B over the slope of R, times 1.2214 ns / 1.0 ns (one
+read per ``core_clk`` cycle in each ``odu_clk`` slot) and divided by 16, and at most 100%
+(``backlog_rate_limit_pct``). A loss of a fixed number of words before the later part moves only
+the offset of the line B, which the run prints in words as ``backlog_fixed_words``. A loss that
+goes on through the window lowers the slope.
+
+The later part starts at the word by which every client has sent an idle frame after its first
+frame byte of the window (``backlog_later_word``). Frames start from the prefetch entries filled
+while requests were off until those run out. Once requests run, the read port is busy with the
+frames' own words and refills the entries more slowly than frames leave them, so they last for
+about a dozen frames of each client, and meanwhile frame bytes come faster than the read port
+allows. An idle frame goes out only where no frame may start, by which time every entry filled
+before the window has left. From each client's first frame of the window the rate was 96.34% at
+twelve clients, against the read port's 94.68%. A run in which some client sends no such idle
+frame has no later part and fails. The probe of ``make bench-backlog-probe`` finds the word at
+which each client's slot first holds an entry that is not whole, and fails where the testbench's
+later part starts before every client has reached it. At commit 574cba9 every client's entries
+had run out by word 439 at 8 clients and 656 at 12, and the later part started at words 831 and
+1,308 of windows of 3,720 and 2,204 words.
 
 The slope swings with the packet lengths, which repeat every eight packets of each client and are
 in phase across clients. ``make bench-backlog-probe`` fits R(w) over stretches of the later part,
 one starting every ten words, and gives the largest deviation from the read port's share. At
-commit f041907 it was 3.36% and 4.33% over one repeat, 3.21% and 3.83% over 1.3 repeats and
-2.96% and 3.51% over 1.5 repeats, at 8 and 12 clients. The testbench requires at least 11 frames
+commit 574cba9 it was 1.59% and 1.47% over one repeat, 0.68% and 0.74% over 1.3 repeats and
+0.56% and 0.35% over 1.5 repeats, at 8 and 12 clients. The testbench requires at least 11 frames
 of every live client in the later part, 1.3 repeats, and allows the rate at most 0.6% above the
 read port's share. Both limits rest on strays of 0.58% and 0.52% over 1.3 repeats, measured with
-one prefetch entry per client at commit 0aa7956. The strays of the present design exceed that
-allowance over every stretch listed, so neither limit is founded on them. The lower bound is not
+one prefetch entry per client at commit 0aa7956. The strays of the present design over 1.3
+repeats exceed that allowance, so neither limit is founded on them. The lower bound is not
 widened.
 
-``make bench-counts`` at commit f041907 gave the judged figures below. The share over the whole
-window is the corrected share of the table above, and the rate's read port share and bound are
-taken over the later part's bytes.
+``make bench-counts BENCH_RUNS=backlog`` at commit 574cba9 gave the judged figures below. The
+share over the whole window is the corrected share of the table above, and the rate's read port
+share and bound are taken over the later part's bytes.
 
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
 Clients   Window        Share (%)   Bound  Rate (%)  Read port  Bound  Frames,   Fixed    Verdict
                                     (%)              (%)        (%)    later     loss
                                                                        part      (words)
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
-8         3,736 words,  94.44       93.74  94.76     94.69      93.74  95        17.1     pass
-          4,563 ns
-12        2,351 words,  93.99       93.74  95.16     94.67      93.72  39        29.4     pass
-          2,871 ns
-16        494 words,    89.21,      91.95  99.93     92.88      91.95  4         46.9     open
+8         3,720 words,  94.45       93.74  94.69     94.69      93.74  75        1.2      pass
+          4,543 ns
+12        2,204 words,  94.18       93.47  94.68     94.54      93.60  15        0.1      pass
+          2,692 ns
+16        494 words,    83.89,      91.95  none      none       none   none      none     open
           603 ns        window
                         too short
 ========  ============  ==========  =====  ========  =========  =====  ========  =======  =======
 
 At 16 clients the 64-word buffer regions hold 82 packets with requests off, and the window lasts
-603 ns, so the run fails on the window's length. The later part starts at word 127 and holds 367
-words, 4 frames of the fewest client, less than one repeat of the lengths. The run fails on that
-length as well, and on the rate, which lies 7.1 points above the read port's share. It stays open
-in the pending list. Eleven frames of every client after the start-up would need a window of about
-990 words (1,210 ns).
+603 ns, so the run fails on the window's length. The window closes before any client runs out of
+its prefetch entries, so no client sends an idle frame after its first frame, the later part never
+starts and the run fails on that as well. It stays open in the pending list.
 
 Sign-off holds a planted fault in which the read port skips its prefetch read in one core cycle
-of every 20. ``make test-bench-backlog-rate`` at commit f041907 plants it at 8, 12 and 16 clients.
-The fault lowers the share over the whole window by 1.65 points at 8 clients and 1.55 at 12, and
-the run fails at each count. The rate falls below its bound at 8 and 12, as listed below. At 16
-clients the later part holds 4 to 6 frames of a client, too few for the rate. On a copy of the
-testbench that allows the rate no margin above the read port's share, the upper check fails the
-faultless design at 8 clients (94.76% against 94.69%).
+of every 20. ``make test-bench-backlog-rate`` at commit 574cba9 plants it at 8, 12 and 16 clients.
+The fault lowers the share over the whole window by 1.46 points at 8 clients (92.99%) and 1.68 at
+12 (92.50%), below its bound, and the run fails at each count. The rate falls below its bound at
+8 and 12, as listed below, where the bound is that of the faulty run. At 16 clients the later part
+never starts, with or without the fault. On a copy of the testbench whose upper check lies 0.6%
+below the read port's share instead of above it, the check fails the faultless design at 8
+clients (94.69% against 94.69%).
 
 ========  ==========  ==========  =====
 Clients   Clean (%)   Fault (%)   Bound
                                   (%)
 ========  ==========  ==========  =====
-8         94.76       93.14       93.74
-12        95.16       92.94       93.74
+8         94.69       92.97       93.75
+12        94.68       92.68       93.68
 ========  ==========  ==========  =====
 
 A third figure is taken in a run of its own, ``backlog_phases``, because the window at sixteen

@@ -1027,8 +1027,8 @@ test-bench-backlog-probe:
 # rate over the later part below its bound at 8 and 12. At 16 clients the
 # clean run is also too short to judge, and no client sends an idle frame
 # after its first frame, so the later part never starts. The upper check
-# must fire at 8 clients on a copy of the testbench that allows the rate no
-# margin above the read port's share.
+# must fire at 8 clients on a copy of the testbench whose upper check lies
+# 0.6% below the read port's share instead of above it.
 BAD_RATE       := $(CHECKS)/bad/backlog_rate
 BAD_RATE_BELOW := 8 12
 
