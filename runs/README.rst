@@ -215,6 +215,9 @@ The records are:
 * release-1.6.rst: the record runs route-22 and c12-route-8 at f041907, the release run of both
   configurations, the starting utilization listed open, the chains check through clock
   inverters, and CI's time, with release-1.6.png, the eight-client routed layout
+* bench-17.rst: the backlog run on the buffer with three prefetch entries, three frames read ahead
+  left out of the share, the later part from every client's first idle frame, the probe's
+  read-ahead check, the planted stall and sign-off's bench at both levels
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
