@@ -218,6 +218,9 @@ The records are:
 * fixed-lengths-1.rst: the nine directed runs of fixed packet lengths on the RTL of 157b0a8, the
   short-packet rate from 64 bytes down to 1 and the drops of 16 and 1-byte packets, which fail at
   8 and 12 clients and, for burst_16, at 16
+* bench-17.rst: the backlog run on the buffer with three prefetch entries, three frames read ahead
+  left out of the share, the later part from every client's first idle frame, the probe's
+  read-ahead check, the planted stall and sign-off's bench at both levels
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
