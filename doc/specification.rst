@@ -1034,19 +1034,22 @@ is tall, and the die added the floorplan's core margin on every side.
 
 Each configuration's outline is frozen with its RTL and kept whatever the netlist, and the
 floorplan reports what the rule alone would give. The outlines below were given by the rule from the
-area after scan insertion.
+area after scan insertion of the RTL at 010643f, whose packet buffer keeps three prefetch entries
+per client.
 
-=======  ===================  ===================  ==========  ======  ================
-Clients  Level                Outline, um          Area, um2   Aspect  Die bound, um2
-=======  ===================  ===================  ==========  ======  ================
-8        ``bijapur_gfp``      198.288 x 165.240    32,765      1.20:1  32,766
-12       ``bijapur_gfp_c12``  212.868 x 177.390    37,761      1.20:1  37,761
-=======  ===================  ===================  ==========  ======  ================
+The table below gives each outline, its area and its starting utilization.
 
-The eight-client bound is the specification's goal. The twelve-client outline was sized from
-12,359.6 um2 of standard cells after the scan swap, 6,647.9 um2 of macros and about 5,286 taps,
-54.12% of the core less the keep-out, and its bound stands in the configuration's locked limits,
-which hold it as the specification's goal. The floorplan check and the targets script hold each die to its outline.
+=======  ===================  ===================  ==========  ======  ===========
+Clients  Level                Outline, um          Area, um2   Aspect  Utilization
+=======  ===================  ===================  ==========  ======  ===========
+8        ``bijapur_gfp``      215.784 x 179.820    38,802      1.20:1  54.05%
+12       ``bijapur_gfp_c12``  235.548 x 196.290    46,236      1.20:1  54.01%
+=======  ===================  ===================  ==========  ======  ===========
+
+At eight clients the rule takes 12,891.1 um2 of standard cells after the scan swap, 6,647.9 um2 of
+macros and about 5,340 taps (``make floorplan`` at f9be15d), and at twelve 16,839.4 um2, the same
+macros and about 5,622 taps (``make place`` at 010643f). The floorplan check and the targets script
+hold each die to its outline.
 
 9.2 Keep-out
 ------------
