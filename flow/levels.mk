@@ -17,8 +17,9 @@ ifeq ($(LEVEL),bijapur_gfp)
 DESIGN_JSON   := design.json
 LEVEL_BUILD   := build/flow
 LEVEL_CASES   := tests/cases
-# Frozen with the RTL at 41d25bd: width and height of the die, um.
-LEVEL_OUTLINE := 198.288 165.240
+# Width and height of the die, um, as the floorplan rule sizes it for the RTL
+# at 157b0a8. It is sized again at the next RTL freeze.
+LEVEL_OUTLINE := 205.416 171.180
 # Hold repair margins, ps: the shared margin over the 10 ps hold uncertainty,
 # which output ports and setup-critical registers keep, and the hold
 # uncertainty at the registers', crossings' and macros' capture clock pins in
@@ -35,8 +36,8 @@ else ifeq ($(LEVEL),bijapur_gfp_c12)
 DESIGN_JSON   := designs/bijapur_gfp_c12.json
 LEVEL_BUILD   := build/c12/flow
 LEVEL_CASES   := tests/cases_c12
-# Frozen with the RTL at the twelve-client freeze: width and height, um.
-LEVEL_OUTLINE := 212.868 177.390
+# Width and height of the die, um, sized as above.
+LEVEL_OUTLINE := 222.264 185.220
 # Hold repair margins as above.
 export HOLD_SLACK_MARGIN         := 14
 export REGISTER_HOLD_UNCERTAINTY := 6.0
