@@ -1000,25 +1000,28 @@ The first estimate is 7,300 um2 of standard cells and 6,650 um2 of macros. It gi
 
    (7,300 + 6,650) / 0.54 + 1,600 = 27,433 um2,
 
-a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. Until the RTL freeze the
-core was sized again from the area after scan insertion, by the same rule, 1.2 times as wide as it
-is tall, and the die added the floorplan's core margin on every side.
+a core of 181.4 by 151.2 um at 1.2:1, and a sign-off reading of 50.9%. The core is sized again
+from the area after scan insertion by the same rule, 1.2 times as wide as it is tall, and the die
+adds the floorplan's core margin of four rows (1.08 um) on every side.
 
-Each configuration's outline is frozen with its RTL and kept whatever the netlist, and the
-floorplan reports what the rule alone would give. The outlines below were given by the rule from the
-area after scan insertion.
+Each configuration's outline is kept in the build settings and given to the floorplan, which also
+reports what the rule alone would give for the netlist at hand. The outlines below were sized by
+the rule for the RTL at 157b0a8, whose packet buffer had filled the outlines frozen before it to
+58.23% and 59.25%. They will be sized again by the same rule at the next RTL freeze, when they join
+the locked limits. Their figures come from ``make floorplan`` and ``make check-floorplan`` at
+b31659b (runs route-23 and c12-route-9), as listed below.
 
-=======  ===================  ===================  ==========  ======  ================
-Clients  Level                Outline, um          Area, um2   Aspect  Die bound, um2
-=======  ===================  ===================  ==========  ======  ================
-8        ``bijapur_gfp``      198.288 x 165.240    32,765      1.20:1  32,766
-12       ``bijapur_gfp_c12``  212.868 x 177.390    37,761      1.20:1  37,761
-=======  ===================  ===================  ==========  ======  ================
+=======  ===================  =================  =========  ======  ====================  =====  ===========
+Clients  Level                Outline, um        Area, um2  Aspect  Standard cells after  Taps   Utilization
+                                                                    scan swap, um2
+=======  ===================  =================  =========  ======  ====================  =====  ===========
+8        ``bijapur_gfp``      205.416 x 171.180  35,163     1.20:1  10,946.3              5,062  54.06%
+12       ``bijapur_gfp_c12``  222.264 x 185.220  41,168     1.20:1  14,170.1              5,408  54.12%
+=======  ===================  =================  =========  ======  ====================  =====  ===========
 
-The eight-client bound is the specification's goal. The twelve-client outline was sized from
-12,359.6 um2 of standard cells after the scan swap, 6,647.9 um2 of macros and about 5,286 taps,
-54.12% of the core less the keep-out, and its bound stands in the configuration's locked limits,
-which hold it as the specification's goal. The floorplan check and the targets script hold each die to its outline.
+Both configurations hold 6,647.9 um2 of macros. The utilization is the floorplan check's, with the
+taps as placed. The generator's estimate of the taps gives 54.03% and 54.10%. The floorplan check
+and the targets script hold each die to its outline.
 
 9.2 Keep-out
 ------------
