@@ -88,9 +88,19 @@ release-   f041907     8     late hold    +34.0 s   0         +8.3 s           0
 1.6                          after route
 release-   f041907     12    late hold    +27.7 s   0         +7.0 s           0         0      15,076    96,594
 1.6 (c12)                    after route
+route-23   b31659b     8     late hold    +51.3 l   0         +7.1 l           0         0      11,668    77,365
+                             after route
+c12-       b31659b     12    late hold    +35.1 l   0         +7.0 l           0         0      15,121    97,200
+route-9                      after route
+route-24   9f9f735     8     late hold    +44.9 l   0         +7.6 l           0         0      11,660    77,234
+                             after route
+c12-       9f9f735     12    late hold    +12.0 l   0         +7.0 l           0         0      15,100    97,098
+route-10                     after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
+l: the late stage's own view at its worst corner, on sign-off's extraction and constraints, where
+sign-off was not run.
 
 The cell counts include the taps and the eight macros, and leave out fill. trial-12 ran on the RTL
 as it stood before the first RTL commit. The routed runs used the flow as committed with the clock
@@ -215,6 +225,10 @@ The records are:
 * release-1.6.rst: the record runs route-22 and c12-route-8 at f041907, the release run of both
   configurations, the starting utilization listed open, the chains check through clock
   inverters, and CI's time, with release-1.6.png, the eight-client routed layout
+* route-23.rst: both configurations on the outlines that the floorplan rule gives for release
+  1.6's RTL (route-23 and c12-route-9), starting at 54.06% and 54.12%, their stages against
+  release 1.6, a macro clock pin 116 ps ahead of its tree at twelve clients traced to the tree
+  stage's tap search, and the layouts after its mend (route-24 and c12-route-10)
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by

@@ -243,7 +243,10 @@ script, and a figure or log that is missing fails its target.
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 74,000 cells before the clock trees and repair in release 1.6 (64,000
 before its RTL changes). `runs/sizing.rst` gives the
-counts at 8, 12 and 16 clients. The die is frozen at 198.288 x 165.240 um (32,765 um2, 1.20:1).
+counts at 8, 12 and 16 clients. After release 1.6 the floorplan rule sized the outlines again for
+the same RTL, to 205.416 x 171.180 um at eight clients and 222.264 x 185.220 um at twelve, which
+start at 54.06% and 54.12% (specification, section 9.1, and `runs/route-23.rst`), so the starting
+utilization is no longer listed in `signoff/pending`. These layouts are not signed off yet.
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
