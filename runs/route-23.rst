@@ -180,6 +180,8 @@ Figure                                      route-23        route-24        c12-
 ==========================================  ==============  ==============  ==============  ==============
 Macro offsets after the trim, ps            -8.8 to 69.7    6.7 to 56.4     -7.8 to 116.3   -6.6 to 68.8
 ``core_clk`` spread after the trim, ps      78.6            56.5            116.3           68.8
+Skew at SS, SPEF view, worst tree, ps       not measured    55.9            not measured    67.7
+Latest sink at SS, SPEF view, ps            not measured    317.5           not measured    316.6
 Tree stage: endpoints under the margin      1,130           1,121           897             890
 Setup at SS after the trim, ps              +41.7           +35.0           +23.6           +1.5
 Late view: worst setup, ps                  +51.3           +44.9           +35.1           +12.0
@@ -191,7 +193,11 @@ Detailed router violations                  0               0               0   
 Time from ``make cts`` to ``final``, s      892             725             1,105           1,161
 ==========================================  ==============  ==============  ==============  ==============
 
-Every macro pin now lies within the trim's 70 ps goal. The lowest offsets belong to the ``pkt_clk``
+The skew and latest sink of the mended layouts were measured by the targets' own timer sessions
+on the SPEF view, sign-off's extraction (``make build/flow/checks/figures/func_SS.txt`` and the TT
+and FF files, and the same in ``build/c12/flow``), against the limits of 80 and 350 ps. The worst
+tree is ``core_clk`` in both, and at TT and FF its skew is 44.6 and 39.0 ps at eight clients and
+54.1 and 48.5 ps at twelve. Every macro pin now lies within the trim's 70 ps goal. The lowest offsets belong to the ``pkt_clk``
 and ``odu_clk`` pins whose trees are too shallow for the aim, as in release 1.6. At eight clients
 the hold cells fell by 145, and the worst hold slack before the tree stage's repair rose from
 -42.5 ps to -25.3 ps, now at a staging read address behind the late ``odu_clk`` read clock.
@@ -209,8 +215,9 @@ with free tracks, and c12-route-10 none.
 ===========
 
 Sign-off was not run, so the skew, insertion delay, IR drop and sign-off's own timing and DRC of
-these layouts are unmeasured, and so are the hold triage and the targets. The skew above is
-inferred from the trim's figures. The equivalence check was not run, and CI was not run on this
+these layouts are unmeasured, and so are the hold triage and the targets. The skew of route-23
+and c12-route-9 is inferred from the trim's figures, and that of the mended layouts comes from the
+project's own sessions, not from sign-off. The equivalence check was not run, and CI was not run on this
 branch. Only the specification's outline table was brought up to these outlines. The README's
 release figures, the integration notes' outline and LEF size and the design review's die bound
 still give release 1.6's outlines.
