@@ -205,8 +205,12 @@ the hold cells fell by 145, and the worst hold slack before the tree stage's rep
 The twelve-client setup fell to +12.0 ps in the late view. Its worst path ends at
 ``u_packet_buffer.alloc_addr_q[7][9]``, the packet buffer's allocation address that c12-place-1
 named, a path between registers that no macro clock touches. Global route read -0.8 ps on it
-before the router's own extraction gave +1.5 ps. The tap search changes the trees' loads, and with
-them this path, but the cause of the 23 ps was not traced.
+before the layout tool's extraction gave +1.5 ps. Both final DEFs were timed again in one session
+of the layout tool each (its own extraction, without derates): the worst path from
+``u_packet_buffer.p2_need_q[0]`` arrives 26 ps later in c12-route-10 than in c12-route-9, while
+its launch and capture clocks arrive within 1 ps of their old times. The loss therefore lies in
+the data path, which the repairs built anew after the changed hold padding. Why they built it
+slower was not traced.
 
 After the global route's repairs route-24 had 1 gcell edge over its adjusted capacity by 1 track,
 with free tracks, and c12-route-10 none.
