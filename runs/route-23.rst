@@ -213,7 +213,9 @@ the data path, which the repairs built anew after the changed hold padding. Why 
 slower was not traced.
 
 After the global route's repairs route-24 had 1 gcell edge over its adjusted capacity by 1 track,
-with free tracks, and c12-route-10 none.
+with free tracks, and c12-route-10 none. ``make check-chains-final`` held the chains rule on both
+final layouts, and ``make port-delays`` found every port delay of the tree, route and final
+constraints counted from a reference pin.
 
 7. Not done
 ===========
