@@ -243,7 +243,9 @@ script, and a figure or log that is missing fails its target.
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 74,000 cells before the clock trees and repair in release 1.6 (64,000
 before its RTL changes). `runs/sizing.rst` gives the
-counts at 8, 12 and 16 clients. The die is frozen at 198.288 x 165.240 um (32,765 um2, 1.20:1).
+counts at 8, 12 and 16 clients. The outlines are sized by the floorplan rule for the RTL of
+010643f: 215.784 x 179.820 um at eight clients and 235.548 x 196.290 um at twelve, starting at
+54.05% and 54.01% (specification, section 9.1).
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
