@@ -8,7 +8,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set functional_clocks {core_clk pkt_clk odu_clk pclk}
 set macro_offset      50.0
 set macro_reach       50.0
+set macro_far_limit   100.0
 set clock_buffer      BUFx4_ASAP7_75t_L
+set series_delay      15.0
 set pad_buffer        BUFx4_ASAP7_75t_L
 
 set_propagated_clock [all_clocks]
@@ -47,6 +49,48 @@ proc tap_candidates {root clock} {
         }
     }
     return $candidates
+}
+
+# Delay from a tap's driver to the macro pin, fitted to the tries so far as
+# a fixed part and a part per micron. The fixed part is the buffer with the
+# macro pin and the tap net's slew, which came to about 70 ps at SS in
+# c12-route-9, where a fixed 15 ps had ranked far taps out.
+proc tap_delay_model {tries} {
+    set fixed 15.0
+    set per_micron 0.4
+    if {![llength $tries]} {
+        return [list $fixed $per_micron]
+    }
+    set count [llength $tries]
+    set sum_d 0.0
+    set sum_t 0.0
+    foreach try $tries {
+        lassign $try distance delay
+        set sum_d [expr {$sum_d + $distance}]
+        set sum_t [expr {$sum_t + $delay}]
+    }
+    set mean_d [expr {$sum_d / $count}]
+    set mean_t [expr {$sum_t / $count}]
+    set spread 0.0
+    set covariance 0.0
+    foreach try $tries {
+        lassign $try distance delay
+        set spread [expr {$spread + ($distance - $mean_d) ** 2}]
+        set covariance [expr {$covariance + ($distance - $mean_d) * ($delay - $mean_t)}]
+    }
+    if {$count > 1 && $spread > 25.0 * $count} {
+        set per_micron [expr {min(2.0, max(0.05, $covariance / $spread))}]
+    }
+    set fixed [expr {max(5.0, $mean_t - $per_micron * $mean_d)}]
+    return [list $fixed $per_micron]
+}
+
+# Candidates ranked by how far the model puts the pin from the aim
+proc rank_taps {candidates fixed per_micron target} {
+    return [lsort -real -index 0 [lmap candidate $candidates {
+        lassign $candidate tap arrival distance
+        list [expr {abs($arrival + $fixed + $per_micron * $distance - $target)}] $candidate
+    }]]
 }
 
 proc place_tap_buffer {buffer tap distance reach near_x near_y} {
@@ -89,13 +133,23 @@ foreach entry $::macro_clock_pins {
 
     # Candidates near the pin come first, since a far one would load its net
     # with a long wire and slow the registers behind it. Each try is timed in
-    # place, and the delay per micron that the tries show ranks the next.
+    # place, and the delay model fitted to the tries ranks the next.
+    #
+    # Nets beyond macro_far_limit are tried last. Placement prices a macro's
+    # own long wire at M5's resistance, and routing gives it much less: a
+    # pin hung 148 um from its tap came out 75 ps earlier at global route and
+    # 116 ps ahead of the latest register after the trim (c12-route-9). Such
+    # a net is taken only where every nearer one leaves the pin a whole
+    # offset from its aim.
     set near {}
     set far {}
+    set farthest {}
     foreach candidate [tap_candidates [tree_root $clock] $clock] {
         lassign $candidate net arrival x y
         set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-        if {$distance > $macro_reach} {
+        if {$distance > $macro_far_limit} {
+            lappend farthest [list $net $arrival $distance]
+        } elseif {$distance > $macro_reach} {
             lappend far [list $net $arrival $distance]
         } else {
             lappend near [list $net $arrival $distance]
@@ -116,27 +170,40 @@ foreach entry $::macro_clock_pins {
     [$buffer findITerm Y] connect $net
     $iterm connect $net
 
-    set per_micron 0.4
-    set buffer_delay 15.0
+    set tries {}
     set best {}
     set candidates $near
-    set widened 0
-    for {set try 0} {$try < 14} {incr try} {
-        # Once the near ones are tried, or none is near, the far ones join.
-        if {!$widened && ($try == 8 || ![llength $candidates])} {
-            if {[llength $best] && [lindex $best 0] <= $macro_offset / 2} {
+    set stage 0
+    set searching 1
+    for {set try 0} {$searching && $try < 18} {incr try} {
+        lassign [tap_delay_model $tries] fixed_delay per_micron
+        set ranked [rank_taps $candidates $fixed_delay $per_micron $target]
+
+        # The far ones join once the near ones are tried, or none is near,
+        # or once the tries show that no near one can come within half the
+        # offset of the aim or beat the best pin. The nets beyond the far
+        # limit join last, and only while the best pin still misses the aim
+        # by the whole offset.
+        while {$stage < 2 && (![llength $ranked] || $try == 8 * ($stage + 1)
+                              || ([llength $tries] && [lindex $ranked 0 0] > $macro_offset / 2)
+                              || ([llength $best] && [lindex $ranked 0 0] >= [lindex $best 0]))} {
+            set enough [expr {$stage == 0 ? $macro_offset / 2 : $macro_offset}]
+            if {[llength $best] && [lindex $best 0] <= $enough} {
+                set searching 0
                 break
             }
-            set widened 1
-            set candidates [concat $candidates $far]
+            incr stage
+            set candidates [concat $candidates [expr {$stage == 1 ? $far : $farthest}]]
+            set ranked [rank_taps $candidates $fixed_delay $per_micron $target]
         }
-        if {![llength $candidates]} {
+        if {!$searching || ![llength $ranked]} {
             break
         }
-        set ranked [lsort -real -index 0 [lmap candidate $candidates {
-            lassign $candidate tap arrival distance
-            list [expr {abs($arrival + $buffer_delay + $per_micron * $distance - $target)}] $candidate
-        }]]
+
+        # The search ends when the model expects no net left to beat the best.
+        if {[llength $best] && [lindex $ranked 0 0] >= [lindex $best 0]} {
+            break
+        }
         lassign [lindex $ranked 0 1] tap arrival distance
         set candidates [lsearch -all -inline -not -exact -index 0 $candidates $tap]
         place_tap_buffer $buffer $tap $distance $macro_reach $near_x $pin_y
@@ -144,15 +211,15 @@ foreach entry $::macro_clock_pins {
         estimate_parasitics -placement
         set pin_arrival [clock_arrival [sta_pin $iterm] $clock slow]
         set error [expr {abs($pin_arrival - $target)}]
+        puts [format "cts finish:   try %s, %.1f um away, tap %.1f ps, pin %.1f ps, aim %.1f ps" \
+            [$tap getName] $distance $arrival $pin_arrival $target]
         if {![llength $best] || $error < [lindex $best 0]} {
             set best [list $error $tap $pin_arrival $distance]
         }
         if {$error < 5.0} {
             break
         }
-        if {$distance > 5.0} {
-            set per_micron [expr {max(0.05, ($pin_arrival - $arrival - $buffer_delay) / $distance)}]
-        }
+        lappend tries [list $distance [expr {$pin_arrival - $arrival}]]
     }
     if {![llength $best]} {
         error "cts finish: no tree net found for $inst_name/$pin_name"
@@ -164,7 +231,7 @@ foreach entry $::macro_clock_pins {
     set pin_arrival [clock_arrival [sta_pin $iterm] $clock slow]
 
     # An early pin gets buffers in series behind its own, one at a time.
-    for {set extra 0} {$extra < 4 && $target - $pin_arrival > $buffer_delay / 2} {incr extra} {
+    for {set extra 0} {$extra < 4 && $target - $pin_arrival > $series_delay / 2} {incr extra} {
         insert_buffer -net macro_clock_net_$hung -buffer_cell $clock_buffer \
             -buffer_name "macro_clock_series_${hung}_$extra" -net_name "macro_clock_net_${hung}_$extra" \
             -location [list [expr {($pin_x + $side * 3 * $dbu) / double($dbu)}] [expr {$pin_y / double($dbu)}]]
