@@ -2502,6 +2502,7 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   task automatic run_reset_pkt();
     int c, frame;
+    reset_pkt_behind_three();
     wait_frame_in_progress();
     c     = pkt_client[drive_packet];
     frame = pkt_frame[drive_packet];
@@ -2533,10 +2534,11 @@ module bijapur_gfp_tb;
   // In the second, requests for the client are held from before its next
   // packet, which then waits whole in the buffer, unable to start, with the
   // cut descriptor written behind it. The third is the first again, on one
-  // chosen client. In the fourth two packets wait, so that both prefetch
-  // entries are taken and the cut descriptor is read only after the reset,
-  // when its rewrite must already mark it skipped. The fifth is the second
+  // chosen client. In the fourth two packets wait, so that the cut
+  // descriptor is in the third prefetch entry. The fifth is the second
   // again on client 3, whose cut descriptor its second prefetch entry holds.
+  // Before all of these, three packets wait on one client and the cut
+  // descriptor is read only after the reset (reset_pkt_behind_three).
   // The waiting packets must fit in the region below the ing_xoff threshold,
   // with two words to spare, or the cut packet would never be sent.
   function automatic bit waiting_fits(int c, int order, int count);
@@ -2557,6 +2559,8 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
+  int unstarted_frame, unstarted_cut_frame;
+
   task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, output int c);
     realtime give_up;
     int waiting, cut;
@@ -2573,7 +2577,8 @@ module bijapur_gfp_tb;
         int order;
         order = next_packet[i];
         if (i == avoid || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
-            || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size())
+            || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size()
+            || (hold > 2 && order + hold + 1 >= client_packets[i].size()))
           continue;
         waiting = client_packets[i][order];
         cut     = client_packets[i][order + hold];
@@ -2605,8 +2610,11 @@ module bijapur_gfp_tb;
     #(0.37);
     pkt_rst_n = 0;
     open_loss(LOSS_PKT);
+    unstarted_frame     = pkt_frame[waiting];
+    unstarted_cut_frame = pkt_frame[cut];
     note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
                    c, pkt_order[cut], drive_beat, pkt_beats[cut],
+                   hold > 2 ? $sformatf("packets %0d to %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 2) :
                    hold > 1 ? $sformatf("packets %0d and %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 1) :
                    hold > 0 ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
                    only >= 0 ? "its descriptor held in the prefetch slot" : "its descriptor fetched"));
@@ -2707,6 +2715,41 @@ module bijapur_gfp_tb;
                      c, second_frame, 10000.0));
     else
       note($sformatf("client %0d: frames %0d and %0d of its waiting packets arrived whole", c, second_frame - 1, second_frame));
+  endtask
+
+  // Cut behind three waiting packets
+  // A client is held with three whole packets, one in each prefetch entry,
+  // and the packet behind them is cut. Its descriptor is read only after
+  // the slot leaves, so the skip rewrite alone marks it. The three waiting
+  // frames must arrive whole, the cut one must be passed over, and the
+  // client's next frame must follow.
+  localparam int THIRD_ENTRY_CLIENT = 4;
+
+  task automatic reset_pkt_behind_three();
+    realtime give_up;
+    int c, frames, skipped, cuts, broken;
+    c       = THIRD_ENTRY_CLIENT;
+    skipped = rx_skipped[c];
+    cuts    = rx_cut[c];
+    broken  = rx_broken[c];
+    reset_pkt_unstarted(3, -1, c, c);
+    if (c < 0)
+      return;
+
+    give_up = $realtime + 10000.0;
+    while (rx_next[c] <= unstarted_cut_frame + 1 && $realtime < give_up)
+      #(1.0);
+    frames = unstarted_cut_frame - unstarted_frame;
+    if (rx_skipped[c] != skipped + 1 || rx_cut[c] != cuts || rx_broken[c] != broken)
+      fail($sformatf("client %0d: %0d frames lost, %0d cut and %0d broken around frames %0d to %0d, where only the cut packet's frame %0d may be lost",
+                     c, rx_skipped[c] - skipped, rx_cut[c] - cuts, rx_broken[c] - broken,
+                     unstarted_frame, unstarted_cut_frame + 1, unstarted_cut_frame));
+    else if (rx_next[c] <= unstarted_cut_frame + 1)
+      fail($sformatf("client %0d delivered no frame after the cut frame %0d within %0.0f ns of its three waiting frames' release",
+                     c, unstarted_cut_frame, 10000.0));
+    else
+      note($sformatf("client %0d: %0d waiting frames arrived whole, frame %0d of the cut packet passed over, frame %0d followed",
+                     c, frames, unstarted_cut_frame, unstarted_cut_frame + 1));
   endtask
 
   task automatic run_reset_core();
