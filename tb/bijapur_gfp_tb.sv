@@ -2537,8 +2537,8 @@ module bijapur_gfp_tb;
   // chosen client. In the fourth two packets wait, so that the cut
   // descriptor is in the third prefetch entry. The fifth is the second
   // again on client 3, whose cut descriptor its second prefetch entry holds.
-  // Before all of these, three packets wait on one client and the cut
-  // descriptor is read only after the reset (reset_pkt_behind_three).
+  // Before all of these, reset_pkt_behind_three holds three waiting
+  // packets, so that the cut descriptor is read only after the reset.
   // The waiting packets must fit in the region below the ing_xoff threshold,
   // with two words to spare, or the cut packet would never be sent.
   function automatic bit waiting_fits(int c, int order, int count);
@@ -2559,7 +2559,7 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
-  int unstarted_frame, unstarted_cut_frame;
+  int unstarted_frame, unstarted_cut_frame, unstarted_skipped, unstarted_cuts, unstarted_broken;
 
   task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, output int c);
     realtime give_up;
@@ -2612,6 +2612,9 @@ module bijapur_gfp_tb;
     open_loss(LOSS_PKT);
     unstarted_frame     = pkt_frame[waiting];
     unstarted_cut_frame = pkt_frame[cut];
+    unstarted_skipped   = rx_skipped[c];
+    unstarted_cuts      = rx_cut[c];
+    unstarted_broken    = rx_broken[c];
     note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
                    c, pkt_order[cut], drive_beat, pkt_beats[cut],
                    hold > 2 ? $sformatf("packets %0d to %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 2) :
@@ -2722,17 +2725,23 @@ module bijapur_gfp_tb;
   // and the packet behind them is cut. Its descriptor is read only after
   // the slot leaves, so the skip rewrite alone marks it. The three waiting
   // frames must arrive whole, the cut one must be passed over, and the
-  // client's next frame must follow.
-  localparam int THIRD_ENTRY_CLIENT = 4;
-
+  // client's next frame must follow. The regions of the twelve and
+  // sixteen-client cases are too small for three waiting packets, so there
+  // the cut is noted as not made.
   task automatic reset_pkt_behind_three();
     realtime give_up;
-    int c, frames, skipped, cuts, broken;
-    c       = THIRD_ENTRY_CLIENT;
-    skipped = rx_skipped[c];
-    cuts    = rx_cut[c];
-    broken  = rx_broken[c];
-    reset_pkt_unstarted(3, -1, c, c);
+    int c, frames;
+    bit possible;
+    possible = 0;
+    for (int i = 0; i < num_clients; i++)
+      for (int order = 0; order + 3 < client_packets[i].size(); order++)
+        if (waiting_fits(i, order, 3))
+          possible = 1;
+    if (!possible) begin
+      note("no region holds three waiting packets below its ing_xoff threshold; the cut behind them is not made");
+      return;
+    end
+    reset_pkt_unstarted(3, -1, -1, c);
     if (c < 0)
       return;
 
@@ -2740,9 +2749,9 @@ module bijapur_gfp_tb;
     while (rx_next[c] <= unstarted_cut_frame + 1 && $realtime < give_up)
       #(1.0);
     frames = unstarted_cut_frame - unstarted_frame;
-    if (rx_skipped[c] != skipped + 1 || rx_cut[c] != cuts || rx_broken[c] != broken)
+    if (rx_skipped[c] != unstarted_skipped + 1 || rx_cut[c] != unstarted_cuts || rx_broken[c] != unstarted_broken)
       fail($sformatf("client %0d: %0d frames lost, %0d cut and %0d broken around frames %0d to %0d, where only the cut packet's frame %0d may be lost",
-                     c, rx_skipped[c] - skipped, rx_cut[c] - cuts, rx_broken[c] - broken,
+                     c, rx_skipped[c] - unstarted_skipped, rx_cut[c] - unstarted_cuts, rx_broken[c] - unstarted_broken,
                      unstarted_frame, unstarted_cut_frame + 1, unstarted_cut_frame));
     else if (rx_next[c] <= unstarted_cut_frame + 1)
       fail($sformatf("client %0d delivered no frame after the cut frame %0d within %0.0f ns of its three waiting frames' release",
