@@ -221,6 +221,9 @@ The records are:
 * bench-17.rst: the backlog run on the buffer with three prefetch entries, three frames read ahead
   left out of the share, the later part from every client's first idle frame, the probe's
   read-ahead check, the planted stall and sign-off's bench at both levels
+* mutants-1.7.rst: sign-off's mutant survivors on the buffer with three prefetch entries, the
+  ``reset_pkt`` cut behind three waiting packets that kills two of them at eight clients, and the
+  reasons for the others
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
