@@ -235,6 +235,12 @@ The records are:
   1.6's RTL (route-23 and c12-route-9), starting at 54.06% and 54.12%, their stages against
   release 1.6, a macro clock pin 116 ps ahead of its tree at twelve clients traced to the tree
   stage's tap search, and the layouts after its mend (route-24 and c12-route-10)
+* mutants-1.7.rst: sign-off's mutant survivors on the buffer with three prefetch entries, the
+  ``reset_pkt`` cut behind three waiting packets that kills two of them at eight clients, and the
+  reasons for the others
+* faults-1.7.rst: the causes of the short-packet rate and of the drops of one- and two-beat
+  packets, the traces and scratch runs behind the mends, the timing of the chooser, and the
+  directed runs before and after
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
