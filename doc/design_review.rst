@@ -333,14 +333,16 @@ by the run or check named.
      - The configuration's locked limits hold no outline goal, so sign-off would never bound its
        outline.
      - high
-     - The RTL and the outline are frozen in one commit (79179cb) before the layout is closed. The
-       configuration's locked limits bound the die at 37,761 um2 from the frozen outline (until
-       release 1.2 the configuration's own sign-off settings held that goal), the
-       floorplan check holds the die to the outline, and the targets script holds sign-off's die
-       area to it.
-     - sign-off's goals check of ``bijapur_gfp_c12``; ``make check-floorplan
-       LEVEL=bijapur_gfp_c12``; ``make test-check-floorplan`` and ``make test-targets``, which fail
-       on a die off the outline
+     - The RTL and the outline are frozen in one commit (79179cb) before the layout is closed.
+       Up to release 1.6 the configuration's locked limits bounded the die at 37,761 um2 from that
+       outline (until release 1.2 the configuration's own sign-off settings held that goal). The
+       floorplan rule sized the outline again for the RTL of 010643f, to 235.548 by 196.290 um
+       (46,236 um2), and the locked limits hold no die goal until that outline joins them at the
+       next RTL freeze. The floorplan check holds the die to the outline, and the targets script
+       holds sign-off's die area to it.
+     - ``make check-floorplan LEVEL=bijapur_gfp_c12``; ``make test-check-floorplan`` and ``make
+       test-targets``, which fail on a die off the outline; sign-off's goals check of
+       ``bijapur_gfp_c12`` up to release 1.6
    * - H2
      - A client count set through a bench define makes the bench override a parameter, leaves
        sign-off's gate-level runs without it, and has equivalence, coverage and mutants read an

@@ -151,8 +151,9 @@ netlist and routed database byte for byte those of the release run.
 design description, `designs/bijapur_gfp_c12.json`, sets the project define
 `BIJAPUR_GFP_CLIENTS`, so the top cell stays `bijapur_gfp` and the testbench runs unchanged on
 the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with the RTL at
-79179cb. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed the reset arc
-to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
+79179cb and served up to release 1.6. It is now 235.548 by 196.290 um, sized by the floorplan rule
+for the RTL of 010643f. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed
+the reset arc to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
 egress data ports that the hold repair padded above the margin, which the flow now takes back
