@@ -9,14 +9,15 @@ Bijapur-GFP integration notes
 Bijapur-GFP maps the packets of up to 16 ODUflex clients, 8 as built, into GFP-F streams for one
 ODU4. It sits between the packet switch, which feeds it on the west edge, and the ODUflex framer,
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
-processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at
-1.0 GHz. The ports and registers are defined in the interface specification, and the structure,
-sizes and floorplan in the specification. Figures below come from the release run of release 1.6
-(commit dbc83ed, ``runs/release-1.6.rst``), in which the sign-off command passed both
-configurations in both modes at SS, TT and FF, also under its release bars, and every own script
-of the project passed. Every target was met except the starting
-utilization (section 2). Sections 1 to 12 give the eight-client block and section 13 the
-twelve-client one.
+processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at 1.0 GHz.
+The ports and registers are defined in the interface specification, and the structure, sizes and
+floorplan in the specification. Layout figures below come from the record runs route-25 (eight
+clients) and c12-route-11 (twelve clients) of ``make signoff SIGNOFF_ARGS=--record``, whose layouts
+were built at commit 9de390f from the RTL of 010643f. Sign-off passed both configurations in both
+modes at SS, TT and FF. Every own script of the project passed except the hold triage at eight
+clients (section 11), so the targets met 59 of 60 there and all 60 at twelve clients. A figure that
+these runs did not measure again names the release or run that gave it. Sections 1 to 12 give the
+eight-client block and section 13 the twelve-client one.
 
 1. Views
 ========
@@ -92,7 +93,8 @@ endpoints under 20 ps within -0.09 to +1.11 ps, in both modes at SS, TT and FF
 (``runs/view-budgets-1.rst``). The largest of these fall on scan inputs in ``shift`` at SS. On
 the path that was traced, the whole figure comes from the layout tool's timer, which gives the
 core clock mux a smaller slew than sign-off's timer does, and OpenROAD's timer read sign-off's
-slack on the same views. Neither comparison has been repeated on the layouts of release 1.6.
+slack on the same views. Neither comparison has been repeated on the layouts of release 1.6 or
+on those of route-25 and c12-route-11.
 
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
 and stand alone. There is one file for each mode at each corner, because every port delay names
@@ -121,12 +123,12 @@ must fill.
 2. Outline and pins
 ===================
 
-The outline is 198.288 by 165.240 um (32,765 um2, 1.20:1), frozen with the RTL, and is a plain
-rectangle. In release 1.6 the core of 31,985 um2 holds 71,678 standard cells, 4,741 taps and the
-eight macros. The outline was sized for a starting utilization of 54%, and the larger packet buffer
-of release 1.6 fills it to 58.23% before placement (59.25% at twelve clients). The outline is kept,
-and the miss stays open in ``signoff/pending`` as ``target_utilization``. The pins are placed by
-interface as listed below. The exact positions are in the LEF view.
+The outline is 215.784 by 179.820 um (38,802 um2, 1.20:1), sized by the floorplan rule for the
+RTL of 010643f (specification, section 9.1), and is a plain rectangle. In route-25 the core of
+37,952 um2 holds 85,520 standard cells, 5,261 taps and the eight macros. Before placement the
+cells, taps and macros filled 54.07% of the core less the keep-out, against the 54% for which the
+outline was sized. The pins are placed by interface as listed below. The exact positions are in the
+LEF view.
 
 =======  =================================================================  =====  ========
 Edge     Ports                                                              Count  Layers
@@ -166,13 +168,13 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-Release 1.6 gives 0.999% (6.99 mV) on VDD and 0.808% (5.66 mV) on VSS, and a total power of
-98.85 mW.
+Route-25 gives 0.922% (6.45 mV) on VDD and 0.890% (6.23 mV) on VSS, and a total power of
+101.94 mW.
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
 from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
 layout with extracted parasitics, at TT and under the shift constraints. The table below sets it
-beside the functional figures, both of release 1.6 at eight clients. The Liberty figure holds the
+beside the functional figures, both of route-25 at eight clients. The Liberty figure holds the
 macros' own power from their typical-only views, and sign-off adds the macro powers of the
 specification, section 3 (38 mW in all), on top of it.
 
@@ -180,20 +182,20 @@ specification, section 3 (38 mW in all), on top of it.
 Mode                           Activity                         Internal  Switching  Leakage  Total
                                                                 (mW)      (mW)       (mW)     (mW)
 =============================  ===============================  ========  =========  =======  ======
-``func``, Liberty              sustained workload, sign-off     51.71     8.02       1.13     60.85
-``func``, macros' own share    the same (estimate)              30.79     0.09       1.03     31.92
-``func``, as signed off        the same, macro powers added                                   98.85
-``shift``                      scan shift run, 4,132 cycles     6.38      1.61       1.12     9.12
+``func``, Liberty              sustained workload, sign-off     54.01     8.75       1.18     63.94
+``func``, macros' own share    the same (estimate)              30.79     0.10       1.03     31.92
+``func``, as signed off        the same, macro powers added                                   101.94
+``shift``                      scan shift run, 4,576 cycles     6.86      1.91       1.16     9.93
 =============================  ===============================  ========  =========  =======  ======
 
-At twelve clients the Liberty figure is 67.30 mW, of which the macros' own is 31.94 mW, the figure
-as signed off is 105.30 mW, and the shift figure is 10.49 mW. The functional figures of release 1.5
-are split by clock domain, unit and class in the record of ``make power-breakdown``
-(``runs/power-1.5.rst``), and that split has not been repeated on the layouts of release 1.6. The
-shift figure is the mean over the whole run, in which 1,024 of the 4,132 cycles shift random data
-and the flushes toggle each flop once. The random stretch alone was not measured, and it would draw
-more than the mean. The macros take 4.26 mW of the shift figure, 1.03 mW of it leakage, and rest on
-typical-only views, so that share is an estimate. Glitches are not counted in either mode.
+At twelve clients, in c12-route-11, the Liberty figure is 71.71 mW, of which the macros' own is
+31.94 mW, the figure as signed off is 109.71 mW, and the shift figure is 11.59 mW. The functional
+figures of release 1.5 are split by clock domain, unit and class in the record of ``make
+power-breakdown`` (``runs/power-1.5.rst``), and that split has not been repeated on later layouts.
+The shift figure is the mean over the whole run, in which 1,024 of the 4,576 cycles shift random
+data and the flushes toggle each flop once. The random stretch alone was not measured, and it would
+draw more than the mean. The macros take 4.26 mW of the shift figure, 1.03 mW of it leakage, and
+rest on typical-only views, so that share is an estimate. Glitches are not counted in either mode.
 
 5. Clocks
 =========
@@ -214,11 +216,11 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
-350 ps of insertion delay at SS. In release 1.6 the worst skew is 65.6 ps (``core_clk`` at SS)
-and the latest sink of any functional clock, register or macro clock pin, is reached 288.9 ps after
-its pin at SS (``core_clk``). At twelve clients these are 63.1 ps and 325.7 ps, both on
+350 ps of insertion delay at SS. In route-25 the worst skew is 64.9 ps (``odu_clk`` at SS) and
+the latest sink of any functional clock, register or macro clock pin, is reached 303.1 ps after
+its pin at SS (``core_clk``). In c12-route-11 these are 75.6 ps and 348.7 ps, both on
 ``core_clk``. The four functional trees are built to one common insertion delay, within 20 ps at
-SS and FF (4.9 and 5.2 ps in release 1.6, 8.0 and 8.6 ps at twelve clients), because in ``shift``
+SS and FF (8.0 and 8.1 ps in route-25, 1.3 and 2.3 ps in c12-route-11), because in ``shift``
 every crossing between them is a hold path on ``scan_clk``.
 
 6. Resets
@@ -308,10 +310,10 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``egr_data_valid``, has 71.7 ps to spare at SS in release
-1.6, and 79.2 ps at twelve clients. Assertion reaches these outputs at any time, not on a clock
-edge, so a neighbour that keeps running through a reset of the block samples the change
-asynchronously. Release is synchronized to the port's own clock.
+The tightest of them, ``core_rst_n`` to ``ing_xoff[7]``, has 91.8 ps to spare at SS in route-25,
+and in c12-route-11 ``core_rst_n`` to ``ing_xoff[9]`` has 70.5 ps. Assertion reaches these outputs
+at any time, not on a clock edge, so a neighbour that keeps running through a reset of the block
+samples the change asynchronously. Release is synchronized to the port's own clock.
 
 7.3 Egress latency
 ------------------
@@ -399,8 +401,8 @@ period with 4.0 ns budgets on every port. Capture is not a timed mode, and the b
 self-test.
 
 Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
-chain passes from one clock tree to another. In release 1.6 the chains hold 1,027 to 1,028 flops
-each, 16,433 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
+chain passes from one clock tree to another. In route-25 the chains hold 1,175 to 1,176 flops
+each, 18,804 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
 netlist shifted through every chain. The chain order is set along the clock trees once they are
 built, so it is given by the scan description and the netlist of each run, not fixed in advance.
 
@@ -442,49 +444,60 @@ the cells and area that each of the three repairs placed: the tree stage, the gl
 and the late stage on the routed layout. Before repair is the tree stage's database just ahead of
 its repair, with placement parasitics, and after repair is the final layout with the SPEF view.
 
-In release 1.6 the repairs used 1,563 hold cells of 120.0 um2 at eight clients, 1.03% of the
-standard-cell area against the budget of 8%, none of them placed by the late stage, and sign-off's
-worst hold was +8.3 ps at FF. At twelve clients they used 1,776 cells of 139.2 um2 (0.92%), 31 of
-them placed by the late stage, and sign-off's worst hold was +7.0 ps at FF. The triage split the
-eight-client cells as listed below, with the worst hold slack at FF in ps before and after repair,
-the worse of the two modes. ``make triage`` writes the full tables of each configuration to
-``hold_triage.rst`` in its ``checks`` folder (``build/flow/checks`` and ``build/c12/flow/checks``).
+In route-25 the repairs used 1,595 hold cells of 124.2 um2, 0.91% of the standard-cell area against
+the budget of 8%, 4 of them placed by the late stage, and sign-off's worst hold was +7.3 ps at FF.
+In c12-route-11 they used 1,843 cells of 147.0 um2 (0.82%), 6 of them placed by the late stage, and
+sign-off's worst hold was +7.3 ps at FF. The triage split the eight-client cells as listed below,
+with the worst hold slack at FF in ps before and after repair, the worse of the two modes. ``make
+triage`` writes the full tables of each configuration to ``hold_triage.rst`` in its ``checks``
+folder (``build/flow/checks`` and ``build/c12/flow/checks``).
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-within a domain    432        711    30.0      25.0%  +0.8            +14.3
-macro pin          433        746    33.6      28.0%  -35.6           +16.3
-domain crossing    221        360    28.5      23.7%  -6.6 (shift)    +14.4 (shift)
-scan hop           383        385    27.8      23.1%  +0.3            +13.7
-port               2          2      0.1       0.1%   +14.1 (shift)   +28.4 (shift)
+within a domain    499        756    35.0      28.2%  -7.2            +7.6
+macro pin          421        698    29.9      24.1%  -14.3           +16.4
+domain crossing    225        343    27.9      22.5%  -9.0 (shift)    +11.2 (shift)
+scan hop           424        427    30.7      24.7%  -3.2            +12.9
+port               9          10     0.6       0.5%   +14.3 (shift)   +21.7 (shift)
 untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
 The worst figures after repair are those of the repaired endpoints on the SPEF view, and
 sign-off's are those given above. On the layout of release 1.4 most of the scan-hop cells padded
 the scan inputs of the crossings' capturing flops, which the crossings' margin holds too
-(``runs/release-1.4.rst``, section 3). That split has not been traced on release 1.6.
+(``runs/release-1.4.rst``, section 3). That split has not been traced on later layouts.
+
+The triage fails route-25 on one port endpoint, and the twelve-client triage passes. The tree
+stage's hold step put two cells (``hold12546`` and ``hold12547``) on the output net of
+``u_apb_bridge.hold_wdata[4]``. That net feeds the next flop's scan input and, through an
+inverter, both the flop's own enable path and a crossing endpoint of the register file. The step's
+view gave the port endpoint ``u_apb_bridge.hold_wdata[4]$_DFFE_PP_/D`` +28.4 ps, above its margin
+of 16.0 ps, and the triage fails a port endpoint that takes hold cells above its margin. The cells
+lie on the flop's output, not on the path from ``apb_pwdata[4]``. The miss is listed in
+``signoff/pending`` as ``hold_triage_8``.
 
 12. Open items
 ==============
 
-The items below are open in release 1.6.
+The items below are open on the layouts of route-25 and c12-route-11.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
-* Five control-logic mutants survive sign-off's bench at eight clients and four at twelve (15 and
-  16 of 20 caught, against the bar of 70%), and none is proved equivalent. They sit at
-  ``packet_buffer.sv`` lines 1205 and 1496, ``egress_port.sv`` line 115 and ``egress_staging.sv``
+* In release 1.6 five control-logic mutants survived sign-off's bench at eight clients and four at
+  twelve (15 and 16 of 20 caught, against the bar of 70%), and none was proved equivalent. They sat
+  at ``packet_buffer.sv`` lines 1205 and 1496, ``egress_port.sv`` line 115 and ``egress_staging.sv``
   line 112 in both configurations, and at ``packet_buffer.sv`` line 1565 at eight clients only
   (``runs/mutants-1.6.rst``). The proof attempts of ``runs/mutant-proofs-2.rst`` and
   ``runs/mutant-proofs-3.rst`` were made on the RTL of release 1.5 and have not been repeated.
+  Sign-off draws its mutants from the RTL, and the survivors on the RTL of 010643f are given in
+  the record of run mutants-1.7.
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
   because its window's later part is too short for the rate's resolution (``signoff/pending``,
   ``runs/bench-16.rst``).
-* The starting utilization is 58.23% at eight clients and 59.25% at twelve, above the 54% for
-  which the outlines were sized (section 2, ``signoff/pending``).
+* The hold triage fails route-25 on two cells that pad a port endpoint above its margin
+  (section 11, ``signoff/pending``).
 
 13. Configurations
 ==================
@@ -501,10 +514,10 @@ Item                     Eight clients                    Twelve clients
 Level                    ``bijapur_gfp``                  ``bijapur_gfp_c12``
 Design description       ``design.json``                  ``designs/bijapur_gfp_c12.json``
 View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
-LEF ``SIZE``             198.288 BY 165.24                212.868 BY 177.39
+LEF ``SIZE``             215.784 BY 179.82                235.548 BY 196.29
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   release 1.6 (dbc83ed)            release 1.6 (dbc83ed)
+Status                   route-25 (9de390f)               c12-route-11 (9de390f)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
@@ -514,29 +527,29 @@ structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's 
 
 The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
 ``build/c12/flow/views`` and read back as in section 1. The figures of this section come from the
-release run of release 1.6.
+record run c12-route-11.
 
-Its outline is 212.868 by 177.390 um (37,761 um2, 1.20:1), frozen with the RTL, with the same 40 by
-40 um keep-out at the southeast corner. It holds 91,382 standard cells of 15,076 um2, 5,204 taps
-and the eight macros, 59.25% of the core before placement against the 54% for which the outline was
-sized (section 2). The pins follow the plan of section 2 on the larger outline, as listed below,
-with positions measured along each edge from its south or west end.
+Its outline is 235.548 by 196.290 um (46,236 um2, 1.20:1), sized by the same rule, with the same
+40 by 40 um keep-out at the southeast corner. Its core of 45,308 um2 holds 111,076 standard cells
+of 18,038 um2, 5,987 taps and the eight macros. Before placement the cells, taps and macros filled
+54.06% of the core less the keep-out. The pins follow the plan of section 2 on the larger outline,
+as listed below, with positions measured along each edge from its south or west end.
 
 =======  ======================================================  =====  ========  ================
 Edge     Ports                                                   Count  Layers    Span
 =======  ======================================================  =====  ========  ================
-West     ingress, ``pkt_clk``, ``pkt_rst_n``                     169    M4, M6    57.7 to 124.9 um
-East     egress, ``odu_clk``, ``odu_rst_n``                      136    M4, M6    41.0 to 175.3 um
-North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7    82.6 to 130.3 um
+West     ingress, ``pkt_clk``, ``pkt_rst_n``                     169    M4, M6    66.3 to 133.5 um
+East     egress, ``odu_clk``, ``odu_rst_n``                      136    M4, M6    41.0 to 194.2 um
+North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7    94.0 to 141.6 um
          ``pclk``, ``presetn``, ``scan_clk``
 =======  ======================================================  =====  ========  ================
 
 ``odu_clk`` is the lowest east pin, at 41.0 um just north of the keep-out, and ``odu_rst_n`` and
-``egr_data_valid`` are the highest, at 174.9 and 175.3 um.
+``egr_data_valid`` are the highest, at 193.8 and 194.2 um.
 
-The 16 scan chains hold 1,343 to 1,344 flops each, 21,497 scan flops in all, with 4 lockup latches
-(chain 0, two in chain 7, and chain 15). Chains 9 to 15 invert from ``scan_in`` to ``scan_out`` and
-chains 0 to 8 do not. The chain order is set along the clock trees of each run, so the scan
+The 16 scan chains hold 1,556 to 1,557 flops each, 24,904 scan flops in all, with 4 lockup latches
+(chain 0, two in chain 7, and chain 15). Chains 0 to 7 invert from ``scan_in`` to ``scan_out`` and
+chains 8 to 15 do not. The chain order is set along the clock trees of each run, so the scan
 description of the delivered views is the one to use.
 
 Twelve equal buffer regions take 84 words each (1,008 of the 1,024 words) by the rule of the
