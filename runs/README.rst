@@ -96,6 +96,10 @@ route-24   9f9f735     8     late hold    +44.9 l   0         +7.6 l           0
                              after route
 c12-       9f9f735     12    late hold    +12.0 l   0         +7.0 l           0         0      15,100    97,098
 route-10                     after route
+route-25   010643f     8     late hold    +29.8 s   0         +7.3 s           0         0      13,694    90,789
+                             after route
+c12-       010643f     12    late hold    +35.9 s   0         +7.4 s           0         0      18,038    117,071
+route-11                     after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -238,11 +242,14 @@ The records are:
 * mutants-1.7.rst: sign-off's mutant survivors on the buffer with three prefetch entries, the
   ``reset_pkt`` cut behind three waiting packets that kills two of them at eight clients, and the
   reasons for the others
+* route-25.rst: the record runs route-25 and c12-route-11 of the mended packet buffer on the
+  outlines sized for 54%, both signed off, the eight-client hold triage listed open, the thin
+  twelve-client insertion margin, with route-25.png, the eight-client routed layout
 * faults-1.7.rst: the causes of the short-packet rate and of the drops of one- and two-beat
   packets, the traces and scratch runs behind the mends, the timing of the chooser, and the
   directed runs before and after
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
-``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
+``--record`` on the layouts of route-25 and c12-route-11 at 2824cd1. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

@@ -13,12 +13,36 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of release 1.6, eight clients](runs/release-1.6.png)
+![Routed layout of the record run route-25, eight clients](runs/route-25.png)
 
-The picture is the routed eight-client layout of release 1.6, without its wiring and fill, drawn
-by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west,
+The picture is the routed eight-client layout of the record run route-25, without its wiring and
+fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west,
 the staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
 The green bars are the M9 supply straps.
+
+**Record runs route-25 and c12-route-11: signed off, both configurations, one own check listed at
+eight clients.** The packet buffer was mended for two faults, each with runs of `make
+bench-directed` that fail on the RTL of 157b0a8 and pass now (`runs/fixed-lengths-1.rst`,
+`runs/faults-1.7.rst`). A lone client's frames of short packets now leave at the lesser of the
+ingress formula and the egress rate for every length (at 64 bytes 104.79 Gb/s against 96.74 before,
+bound 103.75; at 16 bytes 93.60 against 34.68, bound 92.70; at 1 byte 39.50 against 14.64, bound
+39.12), because the reader moves to the next descriptor as soon as its length is known and keeps
+three prefetch entries and first-word stores per client. Packets of one and two beats are no longer
+dropped within the buffer sizing (`fill_16`, `fill_1` and `burst_16` drop none, against 12, 12 and
+199 before), because the parser waits only once four of five descriptor rewrites are queued or on
+their way and a completion whose descriptor the reader holds is not written again. The outlines
+were sized again by the floorplan rule for 54%: 215.784 x 179.820 um at eight clients and 235.548 x
+196.290 um at twelve (specification, section 9.1). Both configurations were laid out anew at
+2824cd1 with `make signoff SIGNOFF_ARGS=--record`: the sign-off command gave SIGNOFF PASS at both
+levels in both modes at SS, TT and FF, and the hand-off views were built and read back with the SPEF
+view equal to sign-off's extraction. At eight clients setup is +29.8 ps and hold +7.3 ps, with 1,595
+hold cells (124.2 um2, 0.91%), 85,520 standard cells, 101.94 mW and mutants 26 of 30 and 15 of 20;
+every own script passes but the hold triage, which fails two tree-stage cells that reach a port
+endpoint through a flop's own enable path and stands in `signoff/pending` as `hold_triage_8`, so
+the targets give 59 of 60. At twelve clients setup is +35.9 ps and hold +7.4 ps, with 1,843 hold
+cells (147.0 um2, 0.82%); every own script passes and the targets give 60 of 60, with the latest
+`core_clk` sink at 348.7 ps against 350 and its skew at 75.6 ps against 80. The remaining mutant
+survivors and their reasons are in `runs/mutants-1.7.rst`, and the runs in `runs/route-25.rst`.
 
 **Release 1.6: signed off, both configurations, one target listed.** Release 1.6 is commit
 dbc83ed, for the eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. It
@@ -237,7 +261,9 @@ floorplan's figure in the specification's measure and the layout's in sign-off's
 `make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
 writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
 `build/c12/flow`). A missed target whose key stands in `signoff/pending` is printed OPEN and the
-verdict is then OPEN, which exits 0; only the starting utilization can be listed so. The script reads sign-off's `report.json` of the configuration, the timer's
+verdict is then OPEN, which exits 0; only the starting utilization can be listed so, and other
+misses listed in `signoff/pending` (the eight-client hold triage, `hold_triage_8`) still print FAIL
+here. The script reads sign-off's `report.json` of the configuration, the timer's
 figures of the final layout and floorplan, and the log that `make own-scripts` keeps of each own
 script, and a figure or log that is missing fails its target.
 
