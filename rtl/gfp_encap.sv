@@ -441,7 +441,9 @@ module gfp_encap #(
 
   // Prefetch stores: the first data words of each client's next three
   // packets, written from the read data as the packet buffer returns them.
-  // The packet buffer names the store of each word and of each start.
+  // The packet buffer names the store of each word and of each start. Its
+  // index never reaches 3; the read takes store 2 there, so that it is defined
+  // for every index.
   logic [127:0] first_word [N][3];
   logic [127:0] s4_first;
 
@@ -472,7 +474,7 @@ module gfp_encap #(
     s4_first = '0;
     for (int c = 0; c < N; c++) begin
       if (s4_client_q == 4'(c)) begin
-        s4_first = first_word[c][s4_store_q];
+        s4_first = s4_store_q[1] ? first_word[c][2] : first_word[c][s4_store_q[0]];
       end
     end
   end
