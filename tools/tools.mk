@@ -129,7 +129,6 @@ define run_equivalence
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "reset: {$$(printf '%s: 0, ' $(EQUIVALENCE_RESETS) | sed 's/, $$//')}"; \
 	  echo "reset_cycles: 16"; \
-	  echo "unset_registers: chosen_after_reset"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "budget_wall_s: $(EQUIVALENCE_BUDGET)"; \
 	  echo "threads: $(THREADS)"; \
