@@ -18,7 +18,7 @@ DESIGN_JSON   := design.json
 LEVEL_BUILD   := build/flow
 LEVEL_CASES   := tests/cases
 # Frozen with the RTL: width and height of the die, um.
-LEVEL_OUTLINE := 215.784 179.820
+LEVEL_OUTLINE := 215.136 179.280
 # Hold repair margins, ps: the shared margin over the 10 ps hold uncertainty,
 # which output ports and setup-critical registers keep, and the hold
 # uncertainty at the registers', crossings' and macros' capture clock pins in
@@ -36,7 +36,7 @@ DESIGN_JSON   := designs/bijapur_gfp_c12.json
 LEVEL_BUILD   := build/c12/flow
 LEVEL_CASES   := tests/cases_c12
 # Frozen with the RTL: width and height, um.
-LEVEL_OUTLINE := 235.548 196.290
+LEVEL_OUTLINE := 236.196 196.830
 # Hold repair margins as above.
 export HOLD_SLACK_MARGIN         := 14
 export REGISTER_HOLD_UNCERTAINTY := 6.0
