@@ -1034,7 +1034,7 @@ is tall, and the die added the floorplan's core margin on every side.
 
 Each configuration's outline is frozen with its RTL and kept whatever the netlist, and the
 floorplan reports what the rule alone would give. The outlines below were given by the rule from the
-area after scan insertion of the RTL at 010643f, whose packet buffer keeps three prefetch entries
+area after scan insertion of the RTL at 24d17e2, whose packet buffer keeps three prefetch entries
 per client.
 
 The table below gives each outline, its area and its starting utilization.
@@ -1042,13 +1042,13 @@ The table below gives each outline, its area and its starting utilization.
 =======  ===================  ===================  ==========  ======  ===========
 Clients  Level                Outline, um          Area, um2   Aspect  Utilization
 =======  ===================  ===================  ==========  ======  ===========
-8        ``bijapur_gfp``      215.784 x 179.820    38,802      1.20:1  54.05%
-12       ``bijapur_gfp_c12``  235.548 x 196.290    46,236      1.20:1  54.01%
+8        ``bijapur_gfp``      215.136 x 179.280    38,570      1.20:1  54.09%
+12       ``bijapur_gfp_c12``  236.196 x 196.830    46,490      1.20:1  54.14%
 =======  ===================  ===================  ==========  ======  ===========
 
-At eight clients the rule takes 12,891.1 um2 of standard cells after the scan swap, 6,647.9 um2 of
-macros and about 5,340 taps (``make floorplan`` at f9be15d), and at twelve 16,839.4 um2, the same
-macros and about 5,622 taps (``make place`` at 010643f). The floorplan check and the targets script
+At eight clients the rule takes 12,781.8 um2 of standard cells after the scan swap, 6,647.9 um2 of
+macros and about 5,328 taps, and at twelve 17,025.3 um2, the same macros and about 5,998 taps
+(``make final`` at 1a23c80). The floorplan check and the targets script
 hold each die to its outline.
 
 9.2 Keep-out
