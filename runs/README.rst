@@ -100,6 +100,10 @@ route-25   010643f     8     late hold    +29.8 s   0         +7.3 s           0
                              after route
 c12-       010643f     12    late hold    +35.9 s   0         +7.4 s           0         0      18,038    117,071
 route-11                     after route
+route-26   24d17e2     8     late hold    +20.7 s   0         +7.1 s           0         0      13,666    89,859
+                             after route
+c12-       24d17e2     12    late hold    +26.0 s   0         +7.3 s           0         0      18,129    118,857
+route-12                     after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
@@ -248,8 +252,12 @@ The records are:
 * faults-1.7.rst: the causes of the short-packet rate and of the drops of one- and two-beat
   packets, the traces and scratch runs behind the mends, the timing of the chooser, and the
   directed runs before and after
+* route-26.rst: the inconclusive equivalence of route-25's netlists traced to the first-word
+  read past the end of its stores, the mend, and the record runs route-26 and c12-route-12 on the
+  outlines sized again for the mended RTL, both signed off with every own script passing, with
+  route-26.png, the eight-client routed layout
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
-``--record`` on the layouts of route-25 and c12-route-11 at 2824cd1. It is written by
+``--record`` on the layouts of route-26 and c12-route-12 at 1a23c80 and 8032e0e. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

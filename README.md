@@ -13,16 +13,16 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of the record run route-25, eight clients](runs/route-25.png)
+![Routed layout of the record run route-26, eight clients](runs/route-26.png)
 
-The picture is the routed eight-client layout of the record run route-25, without its wiring and
+The picture is the routed eight-client layout of the record run route-26, without its wiring and
 fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west,
 the staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
 The green bars are the M9 supply straps.
 
-**Record runs route-25 and c12-route-11: signed off, both configurations, one own check listed at
-eight clients.** The packet buffer was mended for two faults, each with runs of `make
-bench-directed` that fail on the RTL of 157b0a8 and pass now (`runs/fixed-lengths-1.rst`,
+**Record runs route-26 and c12-route-12: signed off, both configurations, every own check
+passing.** The packet buffer was mended for two faults, each with runs of `make bench-directed`
+that fail on the RTL of 157b0a8 and pass now (`runs/fixed-lengths-1.rst`,
 `runs/faults-1.7.rst`). A lone client's frames of short packets now leave at the lesser of the
 ingress formula and the egress rate for every length (at 64 bytes 104.79 Gb/s against 96.74 before,
 bound 103.75; at 16 bytes 93.60 against 34.68, bound 92.70; at 1 byte 39.50 against 14.64, bound
@@ -30,19 +30,21 @@ bound 103.75; at 16 bytes 93.60 against 34.68, bound 92.70; at 1 byte 39.50 agai
 three prefetch entries and first-word stores per client. Packets of one and two beats are no longer
 dropped within the buffer sizing (`fill_16`, `fill_1` and `burst_16` drop none, against 12, 12 and
 199 before), because the parser waits only once four of five descriptor rewrites are queued or on
-their way and a completion whose descriptor the reader holds is not written again. The outlines
-were sized again by the floorplan rule for 54%: 215.784 x 179.820 um at eight clients and 235.548 x
-196.290 um at twelve (specification, section 9.1). Both configurations were laid out anew at
-2824cd1 with `make signoff SIGNOFF_ARGS=--record`: the sign-off command gave SIGNOFF PASS at both
-levels in both modes at SS, TT and FF, and the hand-off views were built and read back with the SPEF
-view equal to sign-off's extraction. At eight clients setup is +29.8 ps and hold +7.3 ps, with 1,595
-hold cells (124.2 um2, 0.91%), 85,520 standard cells, 101.94 mW and mutants 26 of 30 and 15 of 20;
-every own script passes but the hold triage, which fails two tree-stage cells that reach a port
-endpoint through a flop's own enable path and stands in `signoff/pending` as `hold_triage_8`, so
-the targets give 59 of 60. At twelve clients setup is +35.9 ps and hold +7.4 ps, with 1,843 hold
-cells (147.0 um2, 0.82%); every own script passes and the targets give 60 of 60, with the latest
-`core_clk` sink at 348.7 ps against 350 and its skew at 75.6 ps against 80. The remaining mutant
-survivors and their reasons are in `runs/mutants-1.7.rst`, and the runs in `runs/route-25.rst`.
+their way and a completion whose descriptor the reader holds is not written again. These figures
+were measured on the RTL of 010643f. The encapsulator's read of the first-word stores was then
+defined at the store index that never occurs (24d17e2), because the equivalence check could not
+decide the placed netlists while that read gave x (`runs/route-26.rst`). The outlines were sized
+again by the floorplan rule for 54% from that RTL: 215.136 x 179.280 um at eight clients and
+236.196 x 196.830 um at twelve (specification, section 9.1). Both configurations were laid out
+anew at 1a23c80 and signed off with `make signoff SIGNOFF_ARGS=--record`: the sign-off command
+gave SIGNOFF PASS at both levels in both modes at SS, TT and FF, and the hand-off views were built
+and read back with the SPEF view equal to sign-off's extraction. At eight clients setup is
++20.7 ps and hold +7.1 ps, with 1,527 hold cells (122.6 um2, 0.90%), 84,605 standard cells,
+101.85 mW and mutants 26 of 30 and 15 of 20. At twelve clients setup is +26.0 ps and hold +7.3 ps,
+with 1,769 hold cells (142.5 um2, 0.79%), the latest `core_clk` sink at 345.7 ps against 350 and
+its skew at 68.2 ps against 80, and mutants 26 of 30 and 14 of 20. Every own script passed at both
+levels and the targets gave 60 of 60 at each. The remaining mutant survivors and their reasons are
+in `runs/mutants-1.7.rst`.
 
 **Release 1.6: signed off, both configurations, one target listed.** Release 1.6 is commit
 dbc83ed, for the eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. It
@@ -175,8 +177,8 @@ netlist and routed database byte for byte those of the release run.
 design description, `designs/bijapur_gfp_c12.json`, sets the project define
 `BIJAPUR_GFP_CLIENTS`, so the top cell stays `bijapur_gfp` and the testbench runs unchanged on
 the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with the RTL at
-79179cb and served up to release 1.6. It is now 235.548 by 196.290 um, sized by the floorplan rule
-for the RTL of 010643f. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed
+79179cb and served up to release 1.6. It is now 236.196 by 196.830 um, sized by the floorplan rule
+for the RTL of 24d17e2. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed
 the reset arc to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
@@ -261,9 +263,8 @@ floorplan's figure in the specification's measure and the layout's in sign-off's
 `make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
 writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
 `build/c12/flow`). A missed target whose key stands in `signoff/pending` is printed OPEN and the
-verdict is then OPEN, which exits 0; only the starting utilization can be listed so, and other
-misses listed in `signoff/pending` (the eight-client hold triage, `hold_triage_8`) still print FAIL
-here. The script reads sign-off's `report.json` of the configuration, the timer's
+verdict is then OPEN, which exits 0; only the starting utilization can be listed so, and any
+other miss listed in `signoff/pending` still prints FAIL here. The script reads sign-off's `report.json` of the configuration, the timer's
 figures of the final layout and floorplan, and the log that `make own-scripts` keeps of each own
 script, and a figure or log that is missing fails its target.
 
@@ -271,8 +272,8 @@ The planned 50,000 cells cannot be reached within the accepted client counts: ei
 nearest, place at about 74,000 cells before the clock trees and repair in release 1.6 (64,000
 before its RTL changes). `runs/sizing.rst` gives the
 counts at 8, 12 and 16 clients. The outlines are sized by the floorplan rule for the RTL of
-010643f: 215.784 x 179.820 um at eight clients and 235.548 x 196.290 um at twelve, starting at
-54.05% and 54.01% (specification, section 9.1).
+24d17e2: 215.136 x 179.280 um at eight clients and 236.196 x 196.830 um at twelve, starting at
+54.09% and 54.14% (specification, section 9.1).
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
