@@ -11,45 +11,34 @@ Runs route-26 and c12-route-12
 
 CI on 5386176, a clean clone holding the layouts' inputs of route-25 and c12-route-11, failed only
 at its two equivalence steps, the placed netlist against the RTL with scan held off. Both ended
-INCONCLUSIVE within their 1,800 s budget, and a budget of 5,400 s gave the same verdict.
-
-.. code-block:: text
-
-   Found difference: NOT VERIFIED (INCONCLUSIVE: budget-exhausted, no-proof)
-   diagnosis: points that differ, with registers paired by name or behaviour (15333): egr_data_valid,
-        ing_tready, ing_xoff[0], ing_xoff[1] and 15329 more
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at
-        1406 s; no-proof no relation between the registers was found
+without a verdict when the search for a relation between the two designs' registers ran out of its
+1,800 s budget, at eight clients with 15,333 compare points differing under the registers paired
+by name. A budget of 5,400 s gave the same result. The checker's lines are kept in
+``tools/equivalence_runs.rst``.
 
 The registers that synthesis left out were those of release 1.6, which proved in 14 s, and 24 more
 bits of the descriptor rewrite's event register, so dropped registers were an unlikely cause.
-Synthesis warned of one new read past the end of an array:
+Synthesis warned of one new read past the end of an array, in ``rtl/gfp_encap.sv``. The
+encapsulator's first-word stores are read by the 2-bit store index ``s4_store_q``. Index 3 never
+occurs, but the reference gives x there, and the check, which lets an x of the reference take any
+value, then needs the netlist to agree for every value of it in states where the index is 3. Such
+states cannot be ruled out without an invariant that reaches back through the packet buffer's
+store indices, which have no reset, so no relation was found.
 
-.. code-block:: text
+The read now takes store 2 at index 3 (24d17e2), which changes no state that occurs, and the
+warning is gone. The scratch checks below used the equivalence job of CI, with the reference built
+from the RTL of 24d17e2.
 
-   rtl/gfp_encap.sv:475: this read of first_word can pass the end of [0:2]: simulation gives x
-        there, the netlist any value
+======================================================  =============  =======
+Candidate                                               Result         Time
+======================================================  =============  =======
+synthesized netlist, eight clients                      proved equal   17 s
+placed netlist of ``make final`` at 1a23c80, eight      proved equal   23 s
+placed netlist of ``make final`` at 1a23c80, twelve     proved equal   35 s
+======================================================  =============  =======
 
-The encapsulator's first-word stores are read by the 2-bit store index ``s4_store_q``. Index 3
-never occurs, but the reference gives x there, and the check, which lets an x of the reference
-take any value, then needs the netlist to agree for every value of it in states where the index
-is 3. Such states cannot be ruled out without an invariant that reaches back through the packet
-buffer's store indices, which have no reset, so no relation was found.
-
-The read now takes store 2 at index 3 (24d17e2), which changes no state that occurs. The
-scratch checks below used the equivalence job of CI, with the reference built from the RTL of
-24d17e2.
-
-======================================================  ==========  =======
-Candidate                                               Verdict     Time
-======================================================  ==========  =======
-synthesized netlist, eight clients                      EQUIVALENT  17 s
-placed netlist of ``make final`` at 1a23c80, eight      EQUIVALENT  23 s
-placed netlist of ``make final`` at 1a23c80, twelve     EQUIVALENT  35 s
-======================================================  ==========  =======
-
-CI on 8032e0e then passed both equivalence steps in 26 and 34 s. The job's setting for unreset
-registers that 5386176 had tried was taken back, since the default proves.
+CI on 8032e0e then passed both equivalence steps in 26 and 34 s. The job's setting for registers
+without reset that 5386176 had tried was taken back, since the default proves.
 
 2. Layouts
 ==========
