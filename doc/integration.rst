@@ -11,13 +11,12 @@ ODU4. It sits between the packet switch, which feeds it on the west edge, and th
 which reads it on the east edge, and is configured over APB from the north edge. The line-card
 processor holds four instances, one per ODU4. The block is one flat hard macro in ASAP7 at 1.0 GHz.
 The ports and registers are defined in the interface specification, and the structure, sizes and
-floorplan in the specification. Layout figures below come from the record runs route-25 (eight
-clients) and c12-route-11 (twelve clients) of ``make signoff SIGNOFF_ARGS=--record``, whose layouts
-were built at commit 9de390f from the RTL of 010643f. Sign-off passed both configurations in both
-modes at SS, TT and FF. Every own script of the project passed except the hold triage at eight
-clients (section 11), so the targets met 59 of 60 there and all 60 at twelve clients. A figure that
-these runs did not measure again names the release or run that gave it. Sections 1 to 12 give the
-eight-client block and section 13 the twelve-client one.
+floorplan in the specification. Layout figures below come from the record runs route-26 (eight
+clients) and c12-route-12 (twelve clients) of ``make signoff SIGNOFF_ARGS=--record``, whose layouts
+were built at commit 1a23c80 from the RTL of 24d17e2. Sign-off passed both configurations in both
+modes at SS, TT and FF. Every own script of the project passed, and the targets met all 60 in both
+configurations. A figure that these runs did not measure again names the release or run that gave
+it. Sections 1 to 12 give the eight-client block and section 13 the twelve-client one.
 
 1. Views
 ========
@@ -93,8 +92,8 @@ endpoints under 20 ps within -0.09 to +1.11 ps, in both modes at SS, TT and FF
 (``runs/view-budgets-1.rst``). The largest of these fall on scan inputs in ``shift`` at SS. On
 the path that was traced, the whole figure comes from the layout tool's timer, which gives the
 core clock mux a smaller slew than sign-off's timer does, and OpenROAD's timer read sign-off's
-slack on the same views. Neither comparison has been repeated on the layouts of release 1.6 or
-on those of route-25 and c12-route-11.
+slack on the same views. Neither comparison has been repeated on later layouts, those of route-26
+and c12-route-12 included.
 
 The constraints are written by the timer once the clock trees are built, with propagated clocks,
 and stand alone. There is one file for each mode at each corner, because every port delay names
@@ -123,10 +122,10 @@ must fill.
 2. Outline and pins
 ===================
 
-The outline is 215.784 by 179.820 um (38,802 um2, 1.20:1), sized by the floorplan rule for the
-RTL of 010643f (specification, section 9.1), and is a plain rectangle. In route-25 the core of
-37,952 um2 holds 85,520 standard cells, 5,261 taps and the eight macros. Before placement the
-cells, taps and macros filled 54.07% of the core less the keep-out, against the 54% for which the
+The outline is 215.136 by 179.280 um (38,570 um2, 1.20:1), sized by the floorplan rule for the
+RTL of 24d17e2 (specification, section 9.1), and is a plain rectangle. In route-26 the core of
+37,722 um2 holds 84,605 standard cells, 5,246 taps and the eight macros. Before placement the
+cells, taps and macros filled 54.12% of the core less the keep-out, against the 54% for which the
 outline was sized. The pins are placed by interface as listed below. The exact positions are in the
 LEF view.
 
@@ -168,13 +167,13 @@ The block's static IR-drop limit is 3% of the supply on VDD and on VSS (21 mV), 
 M9 pins at TT with the workload's activity and the macro powers of the specification, section 3.
 That is the share of the chip's budget that the block takes. Because drops add through the
 hierarchy, the chip's own drop down to those pins must fit in what is left of the chip's budget.
-Route-25 gives 0.922% (6.45 mV) on VDD and 0.890% (6.23 mV) on VSS, and a total power of
-101.94 mW.
+Route-26 gives 0.925% (6.48 mV) on VDD and 0.870% (6.09 mV) on VSS, and a total power of
+101.85 mW.
 
 In the shift mode every register runs on ``scan_clk`` at 10 ns. The power of that mode was taken
 from the activity of the scan shift run through all 16 chains (``make power-shift``), on the final
 layout with extracted parasitics, at TT and under the shift constraints. The table below sets it
-beside the functional figures, both of route-25 at eight clients. The Liberty figure holds the
+beside the functional figures, both of route-26 at eight clients. The Liberty figure holds the
 macros' own power from their typical-only views, and sign-off adds the macro powers of the
 specification, section 3 (38 mW in all), on top of it.
 
@@ -182,14 +181,14 @@ specification, section 3 (38 mW in all), on top of it.
 Mode                           Activity                         Internal  Switching  Leakage  Total
                                                                 (mW)      (mW)       (mW)     (mW)
 =============================  ===============================  ========  =========  =======  ======
-``func``, Liberty              sustained workload, sign-off     54.01     8.75       1.18     63.94
-``func``, macros' own share    the same (estimate)              30.79     0.10       1.03     31.92
-``func``, as signed off        the same, macro powers added                                   101.94
-``shift``                      scan shift run, 4,576 cycles     6.86      1.91       1.16     9.93
+``func``, Liberty              sustained workload, sign-off     53.95     8.74       1.16     63.85
+``func``, macros' own share    the same (estimate)              30.79     0.09       1.03     31.91
+``func``, as signed off        the same, macro powers added                                   101.85
+``shift``                      scan shift run, 4,576 cycles     6.85      1.88       1.15     9.88
 =============================  ===============================  ========  =========  =======  ======
 
-At twelve clients, in c12-route-11, the Liberty figure is 71.71 mW, of which the macros' own is
-31.94 mW, the figure as signed off is 109.71 mW, and the shift figure is 11.59 mW. The functional
+At twelve clients, in c12-route-12, the Liberty figure is 71.46 mW, of which the macros' own is
+31.95 mW, the figure as signed off is 109.46 mW, and the shift figure is 11.65 mW. The functional
 figures of release 1.5 are split by clock domain, unit and class in the record of ``make
 power-breakdown`` (``runs/power-1.5.rst``), and that split has not been repeated on later layouts.
 The shift figure is the mean over the whole run, in which 1,024 of the 4,576 cycles shift random
@@ -216,12 +215,12 @@ Clock         Source                           Period         Edge    Drives
 ============  ===============================  =============  ======  ==========================
 
 The block builds its own tree for each clock from its pin. Each tree is limited to 80 ps of skew and
-350 ps of insertion delay at SS. In route-25 the worst skew is 64.9 ps (``odu_clk`` at SS) and
-the latest sink of any functional clock, register or macro clock pin, is reached 303.1 ps after
-its pin at SS (``core_clk``). In c12-route-11 these are 75.6 ps and 348.7 ps, both on
-``core_clk``. The four functional trees are built to one common insertion delay, within 20 ps at
-SS and FF (8.0 and 8.1 ps in route-25, 1.3 and 2.3 ps in c12-route-11), because in ``shift``
-every crossing between them is a hold path on ``scan_clk``.
+350 ps of insertion delay at SS. In route-26 the worst skew is 63.7 ps and the latest sink of
+any functional clock, register or macro clock pin, is reached 304.0 ps after its pin, both on
+``core_clk`` at SS. In c12-route-12 these are 68.2 ps and 345.7 ps, again on ``core_clk``. The
+four functional trees are built to one common insertion delay, within 20 ps at SS and FF (6.4 and
+8.1 ps in route-26, 8.2 and 5.8 ps in c12-route-12), because in ``shift`` every crossing between
+them is a hold path on ``scan_clk``.
 
 6. Resets
 =========
@@ -310,10 +309,10 @@ Outputs                                   Reset pins                     Inside 
 ``egr_data_valid`` (falls)                ``odu_rst_n``, ``core_rst_n``  at most 200 ps
 ========================================  =============================  ================
 
-The tightest of them, ``core_rst_n`` to ``ing_xoff[7]``, has 91.8 ps to spare at SS in route-25,
-and in c12-route-11 ``core_rst_n`` to ``ing_xoff[9]`` has 70.5 ps. Assertion reaches these outputs
-at any time, not on a clock edge, so a neighbour that keeps running through a reset of the block
-samples the change asynchronously. Release is synchronized to the port's own clock.
+The tightest of them, ``core_rst_n`` to ``egr_data_valid``, has 74.2 ps to spare at SS in
+route-26 and 76.2 ps in c12-route-12. Assertion reaches these outputs at any time, not on a clock
+edge, so a neighbour that keeps running through a reset of the block samples the change
+asynchronously. Release is synchronized to the port's own clock.
 
 7.3 Egress latency
 ------------------
@@ -401,7 +400,7 @@ period with 4.0 ns budgets on every port. Capture is not a timed mode, and the b
 self-test.
 
 Every flop is a scan flop except the reset synchronizers, and a lockup latch stands wherever a
-chain passes from one clock tree to another. In route-25 the chains hold 1,175 to 1,176 flops
+chain passes from one clock tree to another. In route-26 the chains hold 1,175 to 1,176 flops
 each, 18,804 scan flops in all, with 4 lockup latches, and the scan shift simulation on the routed
 netlist shifted through every chain. The chain order is set along the clock trees once they are
 built, so it is given by the scan description and the netlist of each run, not fixed in advance.
@@ -444,22 +443,23 @@ the cells and area that each of the three repairs placed: the tree stage, the gl
 and the late stage on the routed layout. Before repair is the tree stage's database just ahead of
 its repair, with placement parasitics, and after repair is the final layout with the SPEF view.
 
-In route-25 the repairs used 1,595 hold cells of 124.2 um2, 0.91% of the standard-cell area against
-the budget of 8%, 4 of them placed by the late stage, and sign-off's worst hold was +7.3 ps at FF.
-In c12-route-11 they used 1,843 cells of 147.0 um2 (0.82%), 6 of them placed by the late stage, and
-sign-off's worst hold was +7.3 ps at FF. The triage split the eight-client cells as listed below,
-with the worst hold slack at FF in ps before and after repair, the worse of the two modes. ``make
-triage`` writes the full tables of each configuration to ``hold_triage.rst`` in its ``checks``
-folder (``build/flow/checks`` and ``build/c12/flow/checks``).
+In route-26 the repairs used 1,527 hold cells of 122.6 um2, 0.90% of the standard-cell area against
+the budget of 8%, none of them placed by the late stage, and sign-off's worst hold was +7.1 ps at
+FF. In c12-route-12 they used 1,769 cells of 142.5 um2 (0.79%), one of them placed by the late
+stage, and sign-off's worst hold was +7.3 ps at FF. The triage passes both configurations. It
+split the eight-client cells as listed below, with the worst hold slack at FF in ps before and
+after repair, the worse of the two modes. ``make triage`` writes the full tables of each
+configuration to ``hold_triage.rst`` in its ``checks`` folder (``build/flow/checks`` and
+``build/c12/flow/checks``).
 
 =================  =========  =====  ========  =====  ==============  ==============
 Class              Endpoints  Cells  Area um2  Share  Before, FF      After, FF
 =================  =========  =====  ========  =====  ==============  ==============
-within a domain    499        756    35.0      28.2%  -7.2            +7.6
-macro pin          421        698    29.9      24.1%  -14.3           +16.4
-domain crossing    225        343    27.9      22.5%  -9.0 (shift)    +11.2 (shift)
-scan hop           424        427    30.7      24.7%  -3.2            +12.9
-port               9          10     0.6       0.5%   +14.3 (shift)   +21.7 (shift)
+within a domain    424        627    32.3      26.4%  +0.4            +13.3
+macro pin          316        545    26.2      21.4%  -10.8           +16.1
+domain crossing    216        453    36.9      30.1%  -15.8 (shift)   +15.9 (shift)
+scan hop           370        375    26.8      21.9%  -2.8            +11.3
+port               3          4      0.3       0.2%   +11.9 (shift)   +25.1 (shift)
 untimed            0          0      0.0       0.0%   none            none
 =================  =========  =====  ========  =====  ==============  ==============
 
@@ -468,19 +468,10 @@ sign-off's are those given above. On the layout of release 1.4 most of the scan-
 the scan inputs of the crossings' capturing flops, which the crossings' margin holds too
 (``runs/release-1.4.rst``, section 3). That split has not been traced on later layouts.
 
-The triage fails route-25 on one port endpoint, and the twelve-client triage passes. The tree
-stage's hold step put two cells (``hold12546`` and ``hold12547``) on the output net of
-``u_apb_bridge.hold_wdata[4]``. That net feeds the next flop's scan input and, through an
-inverter, both the flop's own enable path and a crossing endpoint of the register file. The step's
-view gave the port endpoint ``u_apb_bridge.hold_wdata[4]$_DFFE_PP_/D`` +28.4 ps, above its margin
-of 16.0 ps, and the triage fails a port endpoint that takes hold cells above its margin. The cells
-lie on the flop's output, not on the path from ``apb_pwdata[4]``. The miss is listed in
-``signoff/pending`` as ``hold_triage_8``.
-
 12. Open items
 ==============
 
-The items below are open on the layouts of route-25 and c12-route-11.
+The items below are open on the layouts of route-26 and c12-route-12.
 
 * The Liberty view and every macro path rest on typical-only memory models (section 10), and the
   GDS holds no memory layout (section 1).
@@ -491,13 +482,12 @@ The items below are open on the layouts of route-25 and c12-route-11.
   (``runs/mutants-1.6.rst``). The proof attempts of ``runs/mutant-proofs-2.rst`` and
   ``runs/mutant-proofs-3.rst`` were made on the RTL of release 1.5 and have not been repeated.
   Sign-off draws its mutants from the RTL, and the survivors on the RTL of 010643f are given in
-  the record of run mutants-1.7.
+  the record of run mutants-1.7. On the RTL of 24d17e2, sign-off of route-26 and c12-route-12 left
+  the same survivors by number and caught 15 and 14 of the 20 control-logic mutants.
 * The refill loop was measured in simulation without wire delay (specification, section 2.4).
 * At sixteen clients, which neither configuration builds, the ``backlog`` run is not measured,
   because its window's later part is too short for the rate's resolution (``signoff/pending``,
   ``runs/bench-16.rst``).
-* The hold triage fails route-25 on two cells that pad a port endpoint above its margin
-  (section 11, ``signoff/pending``).
 
 13. Configurations
 ==================
@@ -514,10 +504,10 @@ Item                     Eight clients                    Twelve clients
 Level                    ``bijapur_gfp``                  ``bijapur_gfp_c12``
 Design description       ``design.json``                  ``designs/bijapur_gfp_c12.json``
 View files               ``bijapur_gfp.*``                ``bijapur_gfp_c12.*``
-LEF ``SIZE``             215.784 BY 179.82                235.548 BY 196.29
+LEF ``SIZE``             215.136 BY 179.28                236.196 BY 196.83
 ``INFO[7:0]``            0x08                             0x0C
 ``ing_xoff`` held high   bits 8 to 15                     bits 12 to 15
-Status                   route-25 (9de390f)               c12-route-11 (9de390f)
+Status                   route-26 (1a23c80)               c12-route-12 (1a23c80)
 =======================  ===============================  ===============================
 
 An integrator tells the two apart by the view files' names, by the abstract's size and, on
@@ -527,25 +517,25 @@ structure, the LEF macro, the Liberty cell, the netlist's module and the SPEF's 
 
 The twelve-client block's views are built by ``make views LEVEL=bijapur_gfp_c12`` into
 ``build/c12/flow/views`` and read back as in section 1. The figures of this section come from the
-record run c12-route-11.
+record run c12-route-12.
 
-Its outline is 235.548 by 196.290 um (46,236 um2, 1.20:1), sized by the same rule, with the same
-40 by 40 um keep-out at the southeast corner. Its core of 45,308 um2 holds 111,076 standard cells
-of 18,038 um2, 5,987 taps and the eight macros. Before placement the cells, taps and macros filled
-54.06% of the core less the keep-out. The pins follow the plan of section 2 on the larger outline,
+Its outline is 236.196 by 196.830 um (46,490 um2, 1.20:1), sized by the same rule, with the same
+40 by 40 um keep-out at the southeast corner. Its core of 45,560 um2 holds 112,849 standard cells
+of 18,129 um2, 6,000 taps and the eight macros. Before placement the cells, taps and macros filled
+54.17% of the core less the keep-out. The pins follow the plan of section 2 on the larger outline,
 as listed below, with positions measured along each edge from its south or west end.
 
 =======  ======================================================  =====  ========  ================
 Edge     Ports                                                   Count  Layers    Span
 =======  ======================================================  =====  ========  ================
 West     ingress, ``pkt_clk``, ``pkt_rst_n``                     169    M4, M6    66.3 to 133.5 um
-East     egress, ``odu_clk``, ``odu_rst_n``                      136    M4, M6    41.0 to 194.2 um
-North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7    94.0 to 141.6 um
+East     egress, ``odu_clk``, ``odu_rst_n``                      136    M4, M6    41.0 to 194.8 um
+North    APB, scan and test, ``core_clk``, ``core_rst_n``,       120    M5, M7    94.3 to 141.9 um
          ``pclk``, ``presetn``, ``scan_clk``
 =======  ======================================================  =====  ========  ================
 
 ``odu_clk`` is the lowest east pin, at 41.0 um just north of the keep-out, and ``odu_rst_n`` and
-``egr_data_valid`` are the highest, at 193.8 and 194.2 um.
+``egr_data_valid`` are the highest, at 194.3 and 194.8 um.
 
 The 16 scan chains hold 1,556 to 1,557 flops each, 24,904 scan flops in all, with 4 lockup latches
 (chain 0, two in chain 7, and chain 15). Chains 0 to 7 invert from ``scan_in`` to ``scan_out`` and
