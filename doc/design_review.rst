@@ -336,8 +336,8 @@ by the run or check named.
      - The RTL and the outline are frozen in one commit (79179cb) before the layout is closed.
        Up to release 1.6 the configuration's locked limits bounded the die at 37,761 um2 from that
        outline (until release 1.2 the configuration's own sign-off settings held that goal). The
-       floorplan rule sized the outline again for the RTL of 010643f, to 235.548 by 196.290 um
-       (46,236 um2), and the locked limits hold no die goal until that outline joins them at the
+       floorplan rule sized the outline again for the RTL of 24d17e2, to 236.196 by 196.830 um
+       (46,490 um2), and the locked limits hold no die goal until that outline joins them at the
        next RTL freeze. The floorplan check holds the die to the outline, and the targets script
        holds sign-off's die area to it.
      - ``make check-floorplan LEVEL=bijapur_gfp_c12``; ``make test-check-floorplan`` and ``make
