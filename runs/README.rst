@@ -88,9 +88,27 @@ release-   f041907     8     late hold    +34.0 s   0         +8.3 s           0
 1.6                          after route
 release-   f041907     12    late hold    +27.7 s   0         +7.0 s           0         0      15,076    96,594
 1.6 (c12)                    after route
+route-23   b31659b     8     late hold    +51.3 l   0         +7.1 l           0         0      11,668    77,365
+                             after route
+c12-       b31659b     12    late hold    +35.1 l   0         +7.0 l           0         0      15,121    97,200
+route-9                      after route
+route-24   9f9f735     8     late hold    +44.9 l   0         +7.6 l           0         0      11,660    77,234
+                             after route
+c12-       9f9f735     12    late hold    +12.0 l   0         +7.0 l           0         0      15,100    97,098
+route-10                     after route
+route-25   010643f     8     late hold    +29.8 s   0         +7.3 s           0         0      13,694    90,789
+                             after route
+c12-       010643f     12    late hold    +35.9 s   0         +7.4 s           0         0      18,038    117,071
+route-11                     after route
+route-26   24d17e2     8     late hold    +20.7 s   0         +7.1 s           0         0      13,666    89,859
+                             after route
+c12-       24d17e2     12    late hold    +26.0 s   0         +7.3 s           0         0      18,129    118,857
+route-12                     after route
 =========  ==========  ====  ===========  ========  ========  ===============  ========  =====  ========  ======
 
 \* standard cells and taps together. s: sign-off's slack at its worst corner, from route-13 on.
+l: the late stage's own view at its worst corner, on sign-off's extraction and constraints, where
+sign-off was not run.
 
 The cell counts include the taps and the eight macros, and leave out fill. trial-12 ran on the RTL
 as it stood before the first RTL commit. The routed runs used the flow as committed with the clock
@@ -215,8 +233,31 @@ The records are:
 * release-1.6.rst: the record runs route-22 and c12-route-8 at f041907, the release run of both
   configurations, the starting utilization listed open, the chains check through clock
   inverters, and CI's time, with release-1.6.png, the eight-client routed layout
+* fixed-lengths-1.rst: the nine directed runs of fixed packet lengths on the RTL of 157b0a8, the
+  short-packet rate from 64 bytes down to 1 and the drops of 16 and 1-byte packets, which fail at
+  8 and 12 clients and, for burst_16, at 16
+* bench-17.rst: the backlog run on the buffer with three prefetch entries, three frames read ahead
+  left out of the share, the later part from every client's first idle frame, the probe's
+  read-ahead check, the planted stall and sign-off's bench at both levels
+* route-23.rst: both configurations on the outlines that the floorplan rule gives for release
+  1.6's RTL (route-23 and c12-route-9), starting at 54.06% and 54.12%, their stages against
+  release 1.6, a macro clock pin 116 ps ahead of its tree at twelve clients traced to the tree
+  stage's tap search, and the layouts after its mend (route-24 and c12-route-10)
+* mutants-1.7.rst: sign-off's mutant survivors on the buffer with three prefetch entries, the
+  ``reset_pkt`` cut behind three waiting packets that kills two of them at eight clients, and the
+  reasons for the others
+* route-25.rst: the record runs route-25 and c12-route-11 of the mended packet buffer on the
+  outlines sized for 54%, both signed off, the eight-client hold triage listed open, the thin
+  twelve-client insertion margin, with route-25.png, the eight-client routed layout
+* faults-1.7.rst: the causes of the short-packet rate and of the drops of one- and two-beat
+  packets, the traces and scratch runs behind the mends, the timing of the chooser, and the
+  directed runs before and after
+* route-26.rst: the inconclusive equivalence of route-25's netlists traced to the first-word
+  read past the end of its stores, the mend, and the record runs route-26 and c12-route-12 on the
+  outlines sized again for the mended RTL, both signed off with every own script passing, with
+  route-26.png, the eight-client routed layout
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
-``--record`` on release 1.6's layouts, which are route-22's and c12-route-8's. It is written by
+``--record`` on the layouts of route-26 and c12-route-12 at 1a23c80 and 8032e0e. It is written by
 the sign-off command with ``--record`` (``make signoff SIGNOFF_ARGS=--record``), and later full
 runs are held within 2% of it.

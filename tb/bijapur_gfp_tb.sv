@@ -157,6 +157,29 @@ module bijapur_gfp_tb;
     $display("NOTE at %s: %s", now_ns(), message);
   endfunction
 
+  // Runs of fixed packet lengths
+  // The solo and pair runs are judged on their rate, as solo_rate and
+  // pair_rate are. The fill and burst runs are judged on drops, and react to
+  // ing_xoff as late as the contract allows. Every one of them counts the
+  // frames that never arrive and fails once at the end, so that a run that
+  // drops hundreds of packets still reaches its figures.
+  function automatic bit fill_run();
+    return test_name == "fill_16" || test_name == "fill_1";
+  endfunction
+
+  function automatic bit drop_run();
+    return fill_run() || test_name == "burst_16";
+  endfunction
+
+  function automatic bit fixed_run();
+    return test_name == "solo_64" || test_name == "solo_48" || test_name == "solo_32" || test_name == "solo_16"
+        || test_name == "solo_1" || test_name == "pair_16" || drop_run();
+  endfunction
+
+  function automatic bit rate_run();
+    return test_name == "solo_rate" || test_name == "pair_rate" || (fixed_run() && !drop_run());
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clocks
   // ---------------------------------------------------------------------------
@@ -1588,15 +1611,14 @@ module bijapur_gfp_tb;
   // done before requests began is left out, as the bench sees it. While
   // requests are off, staging fills each client's target with idle frames
   // and the buffer reads the descriptors and first data words of the
-  // client's next two frames. The words that a client delivers before its
-  // first frame byte are left out of the window's words, and the bytes that
-  // those reads supply (both headers, any pFCS and up to 16 payload bytes of
-  // each frame) out of its first two frames' bytes. At twelve clients the 47
-  // idle words held at the start took the share to 93.10%, under its bound,
-  // and leaving out those words alone gave 94.87%, above the read port's
-  // 94.58%.
+  // client's next three frames, one pair for each prefetch entry. The words
+  // that a client delivers before its first frame byte are left out of the
+  // window's words, and the bytes that those reads supply (both headers, any
+  // pFCS and up to 16 payload bytes of each frame) out of its first three
+  // frames' bytes. Leaving out two frames' bytes gave 94.78% at eight
+  // clients, above the read port's 94.69%.
   localparam real BUFFERED_NS       = 100.0;
-  localparam int  READ_AHEAD_FRAMES = 2;
+  localparam int  READ_AHEAD_FRAMES = 3;
   bit      backlog_armed = 0, backlog_open = 0, backlog_done = 0;
   int      packets_whole [CLIENTS], frames_begun [CLIENTS];
   realtime backlog_start_ns, backlog_end_ns;
@@ -1613,9 +1635,17 @@ module bijapur_gfp_tb;
   // reads that those bytes cost, a frame's reads shared evenly over its
   // bytes. A core header is counted when its fourth byte arrives, so bytes
   // of it that came in the client's previous word are given back to that
-  // word. The later part starts once every client has delivered the first
-  // frame of the window, and each client's frame ends are kept to count the
-  // frames in it.
+  // word. Each client's frame ends are kept to count the frames in the later
+  // part.
+  //
+  // The later part starts once every client has sent an idle frame after its
+  // first frame byte of the window. Until then its frames start from the
+  // prefetch entries filled while requests were off, which the busy read
+  // port refills more slowly than they leave, so frame bytes come faster
+  // than the read port allows. An idle frame goes out only where no frame
+  // may start, so by then every entry filled before the window has left.
+  // From the first frame of every client the rate was 96.34% at twelve
+  // clients against the read port's 94.68%.
   localparam real BACKLOG_WINDOW_NS    = 1000.0;
   localparam int  BACKLOG_LATER_FRAMES = 11;
   localparam real BACKLOG_RESOLUTION   = 0.006;
@@ -1623,6 +1653,7 @@ module bijapur_gfp_tb;
   real     backlog_word_reads [$];
   longint  backlog_last_word [CLIENTS] = '{default: -1};
   longint  backlog_first_done [CLIENTS] = '{default: -1};
+  longint  backlog_first_idle [CLIENTS] = '{default: -1};
   longint  backlog_frame_ends [CLIENTS][$];
 
   function automatic void backlog_carried(int c, int lane, int frame, int bytes, longint word);
@@ -1752,9 +1783,21 @@ module bijapur_gfp_tb;
     end
   endfunction
 
+  // A missing frame of a fixed-length run also counts as begun, so that its
+  // packet no longer counts as waiting whole.
+  int missing_frames [CLIENTS];
+  int first_missing = -1;
+
   function automatic void report_missing(int c, int k);
     int p;
     p = frame_packet[c][k];
+    if (fixed_run()) begin
+      missing_frames[c]++;
+      frames_begun[c]++;
+      if (first_missing < 0 || p < first_missing)
+        first_missing = p;
+      return;
+    end
     fail({$sformatf("client %0d frame %0d never arrived (packet %0d of the client, %0d bytes, %0d words, ",
                     c, k, pkt_order[p], pkt_length[p], pkt_words[p]),
           $sformatf("sent at %0.1f ns with at least %0d of %0d words free, ing_xoff high for %0d cycles)",
@@ -1929,6 +1972,8 @@ module bijapur_gfp_tb;
         idle_bytes_client[c] += 4;
         if (window_open && !window_closed && packets_whole[c] > frames_begun[c])
           window_waiting_idle += 4;
+        if (backlog_open && !backlog_leading[c] && backlog_first_idle[c] < 0)
+          backlog_first_idle[c] = backlog_words - 1;
       end
       return;
     end
@@ -2216,7 +2261,8 @@ module bijapur_gfp_tb;
         value = planned_drops[c];
       if (exact && value > planned_drops[c] && value <= planned_drops[c] + counter_slack[c])
         value = planned_drops[c];
-      if (exact ? value != planned_drops[c] : value < planned_drops[c])
+      // The fixed-length runs judge DROP_CNT in their own report.
+      if (!fixed_run() && (exact ? value != planned_drops[c] : value < planned_drops[c]))
         fail($sformatf("client %0d DROP_CNT reads %0d, %0d packets are dropped at admission", c, value, planned_drops[c]));
       apb_read(client_reg(c, REG_LEN_ERR), value);
       if (exact ? value != planned_len_err[c] + rx_cut[c]
@@ -2456,6 +2502,7 @@ module bijapur_gfp_tb;
   // ---------------------------------------------------------------------------
   task automatic run_reset_pkt();
     int c, frame;
+    reset_pkt_behind_three();
     wait_frame_in_progress();
     c     = pkt_client[drive_packet];
     frame = pkt_frame[drive_packet];
@@ -2487,10 +2534,11 @@ module bijapur_gfp_tb;
   // In the second, requests for the client are held from before its next
   // packet, which then waits whole in the buffer, unable to start, with the
   // cut descriptor written behind it. The third is the first again, on one
-  // chosen client. In the fourth two packets wait, so that both prefetch
-  // entries are taken and the cut descriptor is read only after the reset,
-  // when its rewrite must already mark it skipped. The fifth is the second
+  // chosen client. In the fourth two packets wait, so that the cut
+  // descriptor is in the third prefetch entry. The fifth is the second
   // again on client 3, whose cut descriptor its second prefetch entry holds.
+  // Before all of these, reset_pkt_behind_three holds three waiting
+  // packets, so that the cut descriptor is read only after the reset.
   // The waiting packets must fit in the region below the ing_xoff threshold,
   // with two words to spare, or the cut packet would never be sent.
   function automatic bit waiting_fits(int c, int order, int count);
@@ -2511,6 +2559,8 @@ module bijapur_gfp_tb;
     return 0;
   endfunction
 
+  int unstarted_frame, unstarted_cut_frame, unstarted_skipped, unstarted_cuts, unstarted_broken;
+
   task automatic reset_pkt_unstarted(input int hold, input int avoid, input int only, output int c);
     realtime give_up;
     int waiting, cut;
@@ -2527,7 +2577,8 @@ module bijapur_gfp_tb;
         int order;
         order = next_packet[i];
         if (i == avoid || (only >= 0 && i != only) || !bench_enabled[i] || loss_kind[i] != LOSS_NONE
-            || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size())
+            || order + 1 >= client_packets[i].size() || order + hold >= client_packets[i].size()
+            || (hold > 2 && order + hold + 1 >= client_packets[i].size()))
           continue;
         waiting = client_packets[i][order];
         cut     = client_packets[i][order + hold];
@@ -2559,8 +2610,14 @@ module bijapur_gfp_tb;
     #(0.37);
     pkt_rst_n = 0;
     open_loss(LOSS_PKT);
+    unstarted_frame     = pkt_frame[waiting];
+    unstarted_cut_frame = pkt_frame[cut];
+    unstarted_skipped   = rx_skipped[c];
+    unstarted_cuts      = rx_cut[c];
+    unstarted_broken    = rx_broken[c];
     note($sformatf("pkt_rst_n asserted again, client %0d packet %0d beat %0d of %0d, %s",
                    c, pkt_order[cut], drive_beat, pkt_beats[cut],
+                   hold > 2 ? $sformatf("packets %0d to %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 2) :
                    hold > 1 ? $sformatf("packets %0d and %0d waiting unstarted", pkt_order[waiting], pkt_order[waiting] + 1) :
                    hold > 0 ? $sformatf("packet %0d waiting unstarted", pkt_order[waiting]) :
                    only >= 0 ? "its descriptor held in the prefetch slot" : "its descriptor fetched"));
@@ -2661,6 +2718,47 @@ module bijapur_gfp_tb;
                      c, second_frame, 10000.0));
     else
       note($sformatf("client %0d: frames %0d and %0d of its waiting packets arrived whole", c, second_frame - 1, second_frame));
+  endtask
+
+  // Cut behind three waiting packets
+  // A client is held with three whole packets, one in each prefetch entry,
+  // and the packet behind them is cut. Its descriptor is read only after
+  // the slot leaves, so the skip rewrite alone marks it. The three waiting
+  // frames must arrive whole, the cut one must be passed over, and the
+  // client's next frame must follow. The regions of the twelve and
+  // sixteen-client cases are too small for three waiting packets, so there
+  // the cut is noted as not made.
+  task automatic reset_pkt_behind_three();
+    realtime give_up;
+    int c, frames;
+    bit possible;
+    possible = 0;
+    for (int i = 0; i < num_clients; i++)
+      for (int order = 0; order + 3 < client_packets[i].size(); order++)
+        if (waiting_fits(i, order, 3))
+          possible = 1;
+    if (!possible) begin
+      note("no region holds three waiting packets below its ing_xoff threshold; the cut behind them is not made");
+      return;
+    end
+    reset_pkt_unstarted(3, -1, -1, c);
+    if (c < 0)
+      return;
+
+    give_up = $realtime + 10000.0;
+    while (rx_next[c] <= unstarted_cut_frame + 1 && $realtime < give_up)
+      #(1.0);
+    frames = unstarted_cut_frame - unstarted_frame;
+    if (rx_skipped[c] != unstarted_skipped + 1 || rx_cut[c] != unstarted_cuts || rx_broken[c] != unstarted_broken)
+      fail($sformatf("client %0d: %0d frames lost, %0d cut and %0d broken around frames %0d to %0d, where only the cut packet's frame %0d may be lost",
+                     c, rx_skipped[c] - unstarted_skipped, rx_cut[c] - unstarted_cuts, rx_broken[c] - unstarted_broken,
+                     unstarted_frame, unstarted_cut_frame + 1, unstarted_cut_frame));
+    else if (rx_next[c] <= unstarted_cut_frame + 1)
+      fail($sformatf("client %0d delivered no frame after the cut frame %0d within %0.0f ns of its three waiting frames' release",
+                     c, unstarted_cut_frame, 10000.0));
+    else
+      note($sformatf("client %0d: %0d waiting frames arrived whole, frame %0d of the cut packet passed over, frame %0d followed",
+                     c, frames, unstarted_cut_frame, unstarted_cut_frame + 1));
   endtask
 
   task automatic run_reset_core();
@@ -3338,9 +3436,38 @@ module bijapur_gfp_tb;
       request_credit[c]      = 0;
       backlog_leading[c]     = 1;
       backlog_first_frame[c] = rx_next[c];
+      backlog_first_idle[c]  = -1;
     end
     request_mode  = REQ_PROPORTIONAL;
     backlog_armed = 1;
+  endtask
+
+  // Fill
+  // Requests are held until every live client's ing_xoff has been high for
+  // 32 pkt_clk cycles, while the ingress sends back to back and reacts to
+  // ing_xoff as late as the contract allows. Requests then go to every live
+  // client in turn in every slot.
+  task automatic run_fill();
+    realtime give_up;
+    bit full;
+    int held;
+    give_up = $realtime + 20000.0;
+    do begin
+      @(negedge pkt_clk);
+      full = 1;
+      for (int c = 0; c < num_clients; c++)
+        if (cfg_enable[c] && xoff_high_run[c] < 32)
+          full = 0;
+    end while (!full && $realtime < give_up);
+    if (!full)
+      fail("the buffers did not fill up to ing_xoff with requests held off");
+    held = 0;
+    for (int c = 0; c < num_clients; c++)
+      held += next_packet[c];
+    note($sformatf("%0d packets sent with requests off; requests start in every slot", held));
+    for (int c = 0; c < CLIENTS; c++)
+      request_credit[c] = 0;
+    request_mode = REQ_PROPORTIONAL;
   endtask
 
   // Backlog at every phase
@@ -3454,6 +3581,7 @@ module bijapur_gfp_tb;
         backlog_first_frame[c] = rx_next[c];
         backlog_last_word[c]   = -1;
         backlog_first_done[c]  = -1;
+        backlog_first_idle[c]  = -1;
         backlog_frame_ends[c].delete();
       end
       request_mode  = REQ_PROPORTIONAL;
@@ -4029,19 +4157,23 @@ module bijapur_gfp_tb;
   // window. Idle bytes in the window are given beside it. None may go out
   // while a packet of the client has been whole at the ingress pins for
   // 100 ns and has not begun, since a frame may start once its packet is in
-  // the buffer (interface specification, section 4.2).
+  // the buffer (interface specification, section 4.2). The change of the
+  // frame bytes held between the ingress pins and the egress over the window,
+  // as a share of the bytes delivered, is the figure's resolution against
+  // the ingress formula.
   localparam real RATE_SHARE     = 0.99;
   localparam real RATE_WINDOW_NS = 10000.0;
 
   task automatic report_rate(string name);
     real gbps, formula, egress, bound, window_ns;
-    longint idle;
-    gbps      = window_gbps();
-    window_ns = window_end_ns - window_start_ns;
-    egress    = 128.0 / ODU_PERIOD;
-    formula   = 8.0 / PKT_PERIOD * real'(window_frame_bytes) / real'(window_frame_beats > 0 ? window_frame_beats : 1);
-    bound     = formula < egress ? formula : egress;
-    idle      = 0;
+    longint idle, held_change;
+    gbps        = window_gbps();
+    window_ns   = window_end_ns - window_start_ns;
+    egress      = 128.0 / ODU_PERIOD;
+    formula     = 8.0 / PKT_PERIOD * real'(window_frame_bytes) / real'(window_frame_beats > 0 ? window_frame_beats : 1);
+    bound       = formula < egress ? formula : egress;
+    held_change = window_end_backlog - window_start_backlog;
+    idle        = 0;
     for (int c = 0; c < num_clients; c++)
       idle += window_end_idle[c] - window_start_idle[c];
     $display("FIGURE %s_gbps %0.2f", name, gbps);
@@ -4050,6 +4182,10 @@ module bijapur_gfp_tb;
     $display("FIGURE %s_idle_bytes %0d", name, idle);
     $display("FIGURE %s_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(idle) * 8.0 / window_ns : 0.0);
     $display("FIGURE %s_waiting_idle_gbps %0.2f", name, window_ns > 0.0 ? real'(window_waiting_idle) * 8.0 / window_ns : 0.0);
+    $display("FIGURE %s_window_ns %0.0f", name, window_ns);
+    $display("FIGURE %s_held_change_bytes %0d", name, held_change);
+    $display("FIGURE %s_resolution_pct %0.2f", name,
+             100.0 * real'(held_change < 0 ? -held_change : held_change) / real'(window_end_bytes - window_start_bytes + 1));
     note($sformatf("%s: %0.2f Gb/s of GFP frames over %0.0f ns, ingress formula %0.2f Gb/s, egress %0.2f Gb/s, %0d idle bytes, %0d of them with a packet whole for %0.0f ns",
                    name, gbps, window_ns, formula, egress, idle, window_waiting_idle, BUFFERED_NS));
     if (!window_closed)
@@ -4062,6 +4198,41 @@ module bijapur_gfp_tb;
     if (window_closed && window_ns > 0.0 && window_waiting_idle > 0)
       fail($sformatf("%s: %0d idle bytes (%s_waiting_idle_gbps %0.2f) went out while a packet had been whole for %0.0f ns",
                      name, window_waiting_idle, name, real'(window_waiting_idle) * 8.0 / window_ns, BUFFERED_NS));
+  endtask
+
+  // Drops and frames
+  // Every packet of a fixed-length run must be admitted and framed. DROP_CNT
+  // and FRAME_CNT of each live client are given beside the frames decoded,
+  // and the run fails once on any drop or missing frame, naming the first
+  // packet lost in the case's order. Where 16 clients are built, the flush
+  // beats count in client 15's DROP_CNT and are taken off it.
+  task automatic report_fixed(string name);
+    logic [31:0] drops, frames;
+    int dropped, missing;
+    dropped = 0;
+    missing = 0;
+    for (int c = 0; c < num_clients; c++) begin
+      if (!cfg_enable[c])
+        continue;
+      apb_read(client_reg(c, REG_DROPS), drops);
+      apb_read(client_reg(c, REG_FRAMES), frames);
+      if (c == CLIENTS - 1 && num_clients == CLIENTS && drops >= flush_epoch)
+        drops -= flush_epoch;
+      $display("FIGURE %s_c%0d_drop_cnt %0d", name, c, drops);
+      $display("FIGURE %s_c%0d_frame_cnt %0d", name, c, frames);
+      $display("FIGURE %s_c%0d_frames %0d", name, c, rx_frames[c]);
+      $display("FIGURE %s_c%0d_missing %0d", name, c, missing_frames[c]);
+      dropped += int'(drops);
+      missing += missing_frames[c];
+    end
+    $display("FIGURE %s_drop_cnt %0d", name, dropped);
+    $display("FIGURE %s_missing %0d", name, missing);
+    $display("FIGURE %s_first_missing %0d", name, first_missing);
+    if (dropped > 0 || missing > 0)
+      fail($sformatf("%s: DROP_CNT counts %0d and %0d frames never arrived, the first of them from packet %0d of %0d (client %0d, sent at %0.1f ns)",
+                     name, dropped, missing, first_missing, pkt_first.size(),
+                     first_missing >= 0 ? pkt_client[first_missing] : -1,
+                     first_missing >= 0 ? pkt_sent_ns[first_missing] : 0.0));
   endtask
 
   // Frame share while backlogged
@@ -4127,8 +4298,13 @@ module bijapur_gfp_tb;
           fail($sformatf("client %0d delivered no whole frame in the backlogged window", c));
           return;
         end
-        if (backlog_first_done[c] > first)
-          first = int'(backlog_first_done[c]);
+        if (backlog_first_idle[c] < 0) begin
+          $display("FIGURE backlog_later_word -1");
+          fail($sformatf("client %0d sent no idle frame after its first frame of the backlogged window, so the later part never started", c));
+          return;
+        end
+        if (backlog_first_idle[c] > first)
+          first = int'(backlog_first_idle[c]);
       end
     later        = backlog_word_bytes.size() - first;
     later_frames = -1;
@@ -4161,6 +4337,7 @@ module bijapur_gfp_tb;
     $display("FIGURE backlog_rate_bound_pct %0.2f", 100.0 * rate_bound);
     $display("FIGURE backlog_fixed_words %0.1f", fixed);
     $display("FIGURE backlog_later_frames %0d", later_frames);
+    $display("FIGURE backlog_later_word %0d", first);
     note($sformatf("later part from word %0d, %0d words, at least %0d frames of every client: rate %0.2f%% frame bytes, read port allows %0.2f%%, bound %0.2f%%, fixed loss %0.1f words",
                    first, later, later_frames, 100.0 * rate, 100.0 * rate_limit, 100.0 * rate_bound, fixed));
     if (later_frames < BACKLOG_LATER_FRAMES)
@@ -4426,6 +4603,7 @@ module bijapur_gfp_tb;
       frames_begun[c]        = 0;
       backlog_leading[c]     = 0;
       backlog_first_frame[c] = -1;
+      missing_frames[c]      = 0;
       close_loss(c);
       rx_restart(c);
     end
@@ -4458,8 +4636,8 @@ module bijapur_gfp_tb;
                    beats.size()));
     program_clients(register_run);
 
-    // The xoff run reacts as late as the contract allows.
-    driver_reaction = test_name == "xoff" ? XOFF_REACTION - 1 : 0;
+    // The xoff and drop runs react as late as the contract allows.
+    driver_reaction = test_name == "xoff" || drop_run() ? XOFF_REACTION - 1 : 0;
     driver_late     = test_name == "xoff";
     if (test_name == "tlast" || test_name == "stage_odd")
       driver_gap_percent = 10;
@@ -4484,7 +4662,7 @@ module bijapur_gfp_tb;
     paced_limit = (paced_rate * REFILL_CYCLES + 65535) / 65536;
     if (first_run)
       driver_quota = 2;
-    if (test_name == "backlog" || test_name == "backlog_phases")
+    if (test_name == "backlog" || test_name == "backlog_phases" || fill_run())
       start_traffic(REQ_OFF);
     else if (test_name == "newcomer")
       start_traffic(REQ_PACED);
@@ -4507,6 +4685,7 @@ module bijapur_gfp_tb;
       "refill_loop": run_refill_loop();
       "newcomer":    run_newcomer();
       "first_packet": run_first_packet();
+      "fill_16", "fill_1": run_fill();
       default:       ;
     endcase
 
@@ -4530,8 +4709,10 @@ module bijapur_gfp_tb;
       report_backlog();
     if (test_name == "backlog_phases")
       report_backlog_phases();
-    if (test_name == "solo_rate" || test_name == "pair_rate")
+    if (rate_run())
       report_rate(test_name);
+    if (fixed_run())
+      report_fixed(test_name);
     if (test_name == "tlast")
       note($sformatf("%0d early ing_tlast packets checked for their pad cycles", pad_checks));
     if (test_name == "tlast" && pad_checks == 0) begin

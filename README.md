@@ -13,12 +13,38 @@ request. It is built in ASAP7 at 1.0 GHz as one flat block, `bijapur_gfp`, with 
 (`NUM_CLIENTS` accepts 8 to 16), four single-port 256x128 buffer banks and four two-clock register
 files.
 
-![Routed layout of release 1.6, eight clients](runs/release-1.6.png)
+![Routed layout of the record run route-26, eight clients](runs/route-26.png)
 
-The picture is the routed eight-client layout of release 1.6, without its wiring and fill, drawn
-by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west,
+The picture is the routed eight-client layout of the record run route-26, without its wiring and
+fill, drawn by `flow/picture.tcl`. The buffer banks stand along the south edge, the ingress FIFO on the west,
 the staging memories on the east above the keep-out (dark red) that holds the line-timing PLL.
 The green bars are the M9 supply straps.
+
+**Record runs route-26 and c12-route-12: signed off, both configurations, every own check
+passing.** The packet buffer was mended for two faults, each with runs of `make bench-directed`
+that fail on the RTL of 157b0a8 and pass now (`runs/fixed-lengths-1.rst`,
+`runs/faults-1.7.rst`). A lone client's frames of short packets now leave at the lesser of the
+ingress formula and the egress rate for every length (at 64 bytes 104.79 Gb/s against 96.74 before,
+bound 103.75; at 16 bytes 93.60 against 34.68, bound 92.70; at 1 byte 39.50 against 14.64, bound
+39.12), because the reader moves to the next descriptor as soon as its length is known and keeps
+three prefetch entries and first-word stores per client. Packets of one and two beats are no longer
+dropped within the buffer sizing (`fill_16`, `fill_1` and `burst_16` drop none, against 12, 12 and
+199 before), because the parser waits only once four of five descriptor rewrites are queued or on
+their way and a completion whose descriptor the reader holds is not written again. These figures
+were measured on the RTL of 010643f. The encapsulator's read of the first-word stores was then
+defined at the store index that never occurs (24d17e2), because the equivalence check could not
+decide the placed netlists while that read gave x (`runs/route-26.rst`). The outlines were sized
+again by the floorplan rule for 54% from that RTL: 215.136 x 179.280 um at eight clients and
+236.196 x 196.830 um at twelve (specification, section 9.1). Both configurations were laid out
+anew at 1a23c80 and signed off with `make signoff SIGNOFF_ARGS=--record`: the sign-off command
+gave SIGNOFF PASS at both levels in both modes at SS, TT and FF, and the hand-off views were built
+and read back with the SPEF view equal to sign-off's extraction. At eight clients setup is
++20.7 ps and hold +7.1 ps, with 1,527 hold cells (122.6 um2, 0.90%), 84,605 standard cells,
+101.85 mW and mutants 26 of 30 and 15 of 20. At twelve clients setup is +26.0 ps and hold +7.3 ps,
+with 1,769 hold cells (142.5 um2, 0.79%), the latest `core_clk` sink at 345.7 ps against 350 and
+its skew at 68.2 ps against 80, and mutants 26 of 30 and 14 of 20. Every own script passed at both
+levels and the targets gave 60 of 60 at each. The remaining mutant survivors and their reasons are
+in `runs/mutants-1.7.rst`.
 
 **Release 1.6: signed off, both configurations, one target listed.** Release 1.6 is commit
 dbc83ed, for the eight-client block `bijapur_gfp` and the twelve-client block `bijapur_gfp_c12`. It
@@ -151,8 +177,9 @@ netlist and routed database byte for byte those of the release run.
 design description, `designs/bijapur_gfp_c12.json`, sets the project define
 `BIJAPUR_GFP_CLIENTS`, so the top cell stays `bijapur_gfp` and the testbench runs unchanged on
 the cases in `tests/cases_c12`. Its outline, 212.868 by 177.390 um, was frozen with the RTL at
-79179cb. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed the reset arc
-to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
+79179cb and served up to release 1.6. It is now 236.196 by 196.830 um, sized by the floorplan rule
+for the RTL of 24d17e2. Its first passes (`runs/c12-route-1.rst`, `runs/c12-route-2.rst`) missed
+the reset arc to `egr_data_valid`, a crossing that synthesis made out of the reset bypass, and the `backlog`
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
 egress data ports that the hold repair padded above the margin, which the flow now takes back
@@ -236,14 +263,17 @@ floorplan's figure in the specification's measure and the layout's in sign-off's
 `make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
 writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
 `build/c12/flow`). A missed target whose key stands in `signoff/pending` is printed OPEN and the
-verdict is then OPEN, which exits 0; only the starting utilization can be listed so. The script reads sign-off's `report.json` of the configuration, the timer's
+verdict is then OPEN, which exits 0; only the starting utilization can be listed so, and any
+other miss listed in `signoff/pending` still prints FAIL here. The script reads sign-off's `report.json` of the configuration, the timer's
 figures of the final layout and floorplan, and the log that `make own-scripts` keeps of each own
 script, and a figure or log that is missing fails its target.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
 nearest, place at about 74,000 cells before the clock trees and repair in release 1.6 (64,000
 before its RTL changes). `runs/sizing.rst` gives the
-counts at 8, 12 and 16 clients. The die is frozen at 198.288 x 165.240 um (32,765 um2, 1.20:1).
+counts at 8, 12 and 16 clients. The outlines are sized by the floorplan rule for the RTL of
+24d17e2: 215.136 x 179.280 um at eight clients and 236.196 x 196.830 um at twelve, starting at
+54.09% and 54.14% (specification, section 9.1).
 
 The 16 KB buffer bounds the largest packet per client. With eight equal regions of 128 words a
 client carries packets up to 1,312 bytes at the full ingress rate, and up to 2,032 bytes into an
@@ -315,19 +345,29 @@ must pass, and with a failing twelve-client step planted in the second stream (t
 on the bad floorplan at the twelve-client outline) CI must fail while the eight-client stream
 passes, and the twelve-client stream must stop at that step. It runs by hand, outside CI.
 
-Sign-off's bench holds at most twelve runs. `make bench-directed` adds six on the same testbench
-with a staging monitor bound in: a `RATE` above what a 4-word staging region serves, raised in
-mid-traffic, the refill loop of one client at full rate, measured leg by leg, the short-packet
-rate of one and of two live clients with no idle frame while a packet waits (`solo_rate`,
-`pair_rate`), a running client that must not underrun while another is enabled and disabled or
-steps its `RATE` (`newcomer`), and two packets framed after power-up and after each reset that cut
-no packet (`first_packet`) (`runs/faults-1.6.rst`). It follows
-`LEVEL`, with that level's defines and cases. `make bench-clients` builds the testbench through
-the project define `BIJAPUR_GFP_CLIENTS`, at 12 clients for the workload, the `pkt_clk` and
-`odu_clk` resets and the resize, and at 16 for all twelve of sign-off's runs, on cases written
-for each count. A failed run whose key stands in `signoff/pending` is reported open, and a run
-that cannot start fails. Both targets take under a minute. The `pkt_clk` reset run cuts packets
-of 20 beats or more, which the generated resets case holds at every client count from 8 to 16.
+Sign-off's bench holds at most twelve runs. `make bench-directed` adds fifteen on the same
+testbench with a staging monitor bound in: a `RATE` above what a 4-word staging region serves,
+raised in mid-traffic, the refill loop of one client at full rate, measured leg by leg, the
+short-packet rate of one and of two live clients with no idle frame while a packet waits
+(`solo_rate`, `pair_rate`), a running client that must not underrun while another is enabled and
+disabled or steps its `RATE` (`newcomer`), and two packets framed after power-up and after each
+reset that cut no packet (`first_packet`) (`runs/faults-1.6.rst`). Nine runs of fixed packet
+lengths follow (`runs/fixed-lengths-1.rst`). `solo_64`, `solo_48`, `solo_32`, `solo_16` and
+`solo_1` feed one client packets of that many bytes back to back, and `pair_16` feeds two clients
+16-byte packets, each requested in every slot and judged as `solo_rate` is. `fill_16` and `fill_1`
+fill one client's 1,024-word region with 16 or 1-byte packets before requests start, and
+`burst_16` feeds every client in equal regions 16-byte packets client by client. Each of the nine
+fails on any drop or missing frame. They fail on the RTL of 157b0a8, and no row of
+`signoff/pending` leaves them open, so `make bench-directed`, and the CI step that runs it, fail
+until the packet buffer is mended. The target follows `LEVEL`, with that level's defines and
+cases. `make bench-clients` builds the testbench through the project define
+`BIJAPUR_GFP_CLIENTS`, at 12 clients for the workload, the `pkt_clk` and `odu_clk` resets and the
+resize, and at 16 for all twelve of sign-off's runs and `burst_16`, on cases written for each
+count. A failed run whose key stands in `signoff/pending` is reported open, and a run that cannot
+start fails. With `CHECK_THREADS=4` at 0beef76, `make bench-directed` took 34 s at eight clients and
+46 s at twelve, of which the nine runs took about 19 and 28 s. The `pkt_clk` reset run cuts
+packets of 20 beats or more, which the generated resets case holds at every client count from 8
+to 16.
 
 `make bench-counts` runs all twelve of sign-off's runs at 8 clients (`tests/cases`), 12
 (`tests/cases_c12`) and 16, and fails on any run that fails, whatever `signoff/pending` lists. It
@@ -350,8 +390,8 @@ Other targets:
 | `make port-delays`, `make test-port-delays` | the port delays of the flow's constraints after the trees, and the check's failure on stale delays |
 | `make test-layer-rc` | the flow's layer file stopping a session that has read no Liberty, whose via resistances would come out 1,000 times low |
 | `make test-check-chains-final` | the chains check's failure on a bad final layout |
-| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs at 16 |
-| `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, the rate over the window's later part fitted again and its spread over repeats of the packet lengths, and the probe's failure on a missing case, a garbled figure and a raised rate |
+| `make bench-clients` | the workload, the `pkt_clk` and `odu_clk` resets and the resize at 12 clients, and all twelve of sign-off's runs and `burst_16` at 16 |
+| `make bench-backlog-probe`, `make test-bench-backlog-probe` | the `backlog` run at 8, 12 and 16 clients with a probe of the staging fill and the buffer's read-ahead as requests begin, the share with and without the words held then, the word by which every client's read-ahead ran out, which the later part must not precede, the rate over the window's later part fitted again and its spread over repeats of the packet lengths, and the probe's failure on a missing case, a garbled figure, a raised rate and a later part that starts too early |
 | `make test-bench-backlog-rate` | the `backlog` run's rate falling below its bound on a stalled prefetch read at 8, 12 and 16 clients, and its upper check firing without its margin |
 | `make bench-backlog-phases-calibration`, `make bench-backlog-phases`, `make test-bench-backlog-phases` | the phased backlog figure's resolution from the `backlog` run's long windows at 8 and 12 clients, the `backlog_phases` run at 8, 12 and 16 clients on the faultless RTL and the stalled prefetch with its verdict per count, and its failure on the stall and on bad logs and dumps |
 | `make bench-counts`, `make test-bench-counts` | all twelve of sign-off's runs at 8, 12 and 16 clients, run by hand after an RTL change, and its failure on a planted fault and a missing case |
