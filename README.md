@@ -334,11 +334,14 @@ end. CI fails when either stream fails. Each stream keeps its log in `build/ci/L
 prints `ci: STEP passed in N s` for each step and its own total time. At the end CI prints both
 logs whole, the step lines of both streams, the overall time and the count of steps passed,
 failed and skipped. On the 15-core machine, with nothing else running, `.ci/run` on a clean
-clone of f8d88fd with an empty home folder passed its 31 steps in 793 s, both streams included
-(`runs/release-1.6.rst`, section 6). The floorplan check, like the targets, prints the starting
-utilization that `signoff/pending` lists as open. The phased
+clone of 7eeee33 with an empty home folder passed its 31 steps in 1,047 s, both streams included
+(the eight-client stream 952 s, with the equivalence of the placed netlist in 24 s, and the
+twelve-client one 1,047 s, its equivalence in 32 s). The floorplan check, like the targets, prints a starting
+utilization that `signoff/pending` lists as open, and none is listed now. The phased
 backlog figure, the held-cut probe itself, the relational proofs, the power breakdown and the view
-correlation run by hand outside CI; the first two fail and are listed.
+correlation run by hand outside CI; the first two fail and are listed. The relational and invariant
+proofs relate registers of release 1.6's packet buffer (`desc_pair_q`), which the mended buffer no
+longer has; they were not run on the present RTL.
 
 `make test-ci` checks CI itself on two short streams of cheap steps at three threads each. They
 must pass, and with a failing twelve-client step planted in the second stream (the floorplan check
