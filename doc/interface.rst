@@ -300,11 +300,14 @@ and cHEC zero, so it is sent as ``B6 AB 31 E0``.
 4.2 Frame order and idles
 -------------------------
 
-A client's packets are sent in the order of their arrival, each as one frame. A frame may start
-once 256 bytes of its packet, or the whole packet if shorter, are in the buffer. Where the client's
-next word is wanted and no frame is in progress and none may start, idle frames are sent. A
-started frame is never interrupted by idle frames. Which word a frame starts in depends on timing
-and is not specified. The scrambler state is cleared when a client becomes live.
+A client's packets are sent in the order of their arrival, each as one frame. A frame may start once
+256 bytes of its packet, or the whole packet if shorter, are in the buffer. A frame's payload never
+ends in the word in which the frame starts, so a packet shorter than 9 bytes starts at the first
+idle frame boundary from which its last byte falls in the next word, which may put one or two idle
+frames before it. Where the client's next word is wanted and no frame is in progress and none may
+start, idle frames are sent. A started frame is never interrupted by idle frames. Which word a frame
+starts in depends on timing and is not specified. The scrambler state is cleared when a client
+becomes live.
 
 4.3 Resets and traffic in flight
 --------------------------------

@@ -169,7 +169,8 @@ encapsulator reads the store two cycles later. Three entries are needed because 
 that it allows and the next read into the entry take about six. The first data words are kept per
 client in three stores in the encapsulator, and each new entry takes the store that no other entry
 holds, so a frame starts right behind the previous one even when that frame reads its last word in
-the same pick. A lone client's frames then leave at the lesser of the ingress formula and the
+the same pick (a packet shorter than 9 bytes may wait behind one or two idle frames, interface
+specification 4.2). A lone client's frames then leave at the lesser of the ingress formula and the
 egress rate for every packet length (section 7.1). Idle frames still go out while no packet of the
 client is whole, and, behind them, for as long as staging holds the idle words that it took before
 the next packet became whole.
