@@ -254,8 +254,9 @@ The records are:
   directed runs before and after
 * route-26.rst: the inconclusive equivalence of route-25's netlists traced to the first-word
   read past the end of its stores, the mend, and the record runs route-26 and c12-route-12 on the
-  outlines sized again for the mended RTL, both signed off with every own script passing, with
-  route-26.png, the eight-client routed layout
+  outlines sized again for the mended RTL, both signed off with every own script passing, the
+  lines of their targets that the README's table quotes, with route-26.png, the eight-client
+  routed layout
 
 ``signoff.csv`` holds the main figures of both configurations from the sign-off runs with
 ``--record`` on the layouts of route-26 and c12-route-12 at 1a23c80 and 8032e0e. It is written by

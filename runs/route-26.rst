@@ -100,3 +100,94 @@ The mutant draw gave the same counts as on route-25 and c12-route-11, and the tw
 control figure is again exactly at its 70% limit. The directed runs of ``runs/faults-1.7.rst``
 passed at both levels within ``make own-scripts``, and their figures stand as measured on the RTL
 of 010643f, whose behaviour the mend does not change.
+
+4. Targets
+==========
+
+Lines of the targets that ``make signoff`` wrote for each run (``checks/targets.txt``, by
+``scripts/targets.py``) and of the final chains check (``checks/steps/check-chains-final.log``),
+cut to the rows that the README's table of targets and results quotes. Eight clients, route-26:
+
+.. code-block:: text
+
+   target                                                           value      limit  result
+   hold slack func SS, sign-off, ps                                 26.14        >=0  pass
+   hold slack func TT, sign-off, ps                                 14.56        >=0  pass
+   hold slack func FF, sign-off, ps                                  7.11        >=0  pass
+   hold slack shift SS, sign-off, ps                                13.34        >=0  pass
+   hold slack shift TT, sign-off, ps                                14.56        >=0  pass
+   hold slack shift FF, sign-off, ps                                 7.11        >=0  pass
+   setup slack func, worst of SS, TT and FF, sign-off, ps           20.72        >=0  pass
+   cells of the final layout, taps and macros, without fill         89859          -  info
+   SLVT cells, % of standard cells (5885)                            6.96       25.0  pass
+   skew core_clk SS (17524 sinks), ps                               63.71         80  pass
+   insertion core_clk SS, latest sink, ps                          303.98        350  pass
+   tree spread SS in shift, ps                                       6.44         20  pass
+   tree spread FF in shift, ps                                       8.12         20  pass
+   utilization before placement, %                                  54.12  54.0+-0.5  pass
+   utilization before placement, sign-off's, %                      51.94          -  info
+   utilization of the layout, %                                     56.53          -  info
+   utilization of the layout, sign-off's, %                         54.26          -  info
+   static IR drop VDD, sign-off, %                                   0.93        3.0  pass
+   static IR drop VSS, sign-off, %                                   0.87        3.0  pass
+   power func TT, sign-off workload, mW (1.0: 96.53)               101.85          -  info
+   power shift TT, scan shift run, mW (1.0: 8.71)                    9.88          -  info
+   refill loop at the worst phase, no underrun, ns                  17.10     17.100  pass
+   line coverage, %                                                 99.00         90  pass
+   branch coverage, %                                               98.45         90  pass
+   mutants caught, all, %                                           86.67         85  pass
+   mutants caught, control logic, %                                 75.00         70  pass
+   output setup slack func, worst corner, sign-off, ps              74.19        >=0  pass
+   output setup slack shift, worst corner, sign-off, ps           5356.50        >=0  pass
+   output hold slack func, worst corner, sign-off, ps               41.28        >=0  pass
+   output hold slack shift, worst corner, sign-off, ps              37.35        >=0  pass
+   port register skew, worst against its limit, %                    7.54        100  pass
+   port delays after the trees, from reference pins, files              4          4  pass
+   scan shift through every chain, chains                              16         16  pass
+   four-state reset, runs without an unknown control output            11         11  pass
+   targets: PASS, 60 of 60 met, configuration bijapur_gfp
+   pass chains: 18804 scan flops in chains of 1175 to 1176, 4 lockup latches, 0 flops outside the chains
+   info chains: 18060 of 18788 hops have both flops on the same last clock buffer
+
+Twelve clients, c12-route-12:
+
+.. code-block:: text
+
+   target                                                           value      limit  result
+   hold slack func SS, sign-off, ps                                 20.77        >=0  pass
+   hold slack func TT, sign-off, ps                                 14.20        >=0  pass
+   hold slack func FF, sign-off, ps                                  7.25        >=0  pass
+   hold slack shift SS, sign-off, ps                                16.81        >=0  pass
+   hold slack shift TT, sign-off, ps                                14.20        >=0  pass
+   hold slack shift FF, sign-off, ps                                 7.25        >=0  pass
+   setup slack func, worst of SS, TT and FF, sign-off, ps           25.99        >=0  pass
+   cells of the final layout, taps and macros, without fill        118857          -  info
+   SLVT cells, % of standard cells (10075)                           8.93       25.0  pass
+   skew core_clk SS (23364 sinks), ps                               68.21         80  pass
+   insertion core_clk SS, latest sink, ps                          345.66        350  pass
+   tree spread SS in shift, ps                                       8.19         20  pass
+   tree spread FF in shift, ps                                       5.82         20  pass
+   utilization before placement, %                                  54.17  54.0+-0.5  pass
+   utilization before placement, sign-off's, %                      52.37          -  info
+   utilization of the layout, %                                     56.65          -  info
+   utilization of the layout, sign-off's, %                         54.77          -  info
+   static IR drop VDD, sign-off, %                                   0.94        3.0  pass
+   static IR drop VSS, sign-off, %                                   0.84        3.0  pass
+   power func TT, sign-off workload, mW (1.0: 96.53)               109.46          -  info
+   power shift TT, scan shift run, mW (1.0: 8.71)                   11.65          -  info
+   refill loop at the worst phase, no underrun, ns                  17.10     17.100  pass
+   line coverage, %                                                 99.32         90  pass
+   branch coverage, %                                               98.58         90  pass
+   mutants caught, all, %                                           86.67         85  pass
+   mutants caught, control logic, %                                 70.00         70  pass
+   output setup slack func, worst corner, sign-off, ps              76.23        >=0  pass
+   output setup slack shift, worst corner, sign-off, ps           5279.80        >=0  pass
+   output hold slack func, worst corner, sign-off, ps               40.97        >=0  pass
+   output hold slack shift, worst corner, sign-off, ps              37.72        >=0  pass
+   port register skew, worst against its limit, %                   20.70        100  pass
+   port delays after the trees, from reference pins, files              4          4  pass
+   scan shift through every chain, chains                              16         16  pass
+   four-state reset, runs without an unknown control output            11         11  pass
+   targets: PASS, 60 of 60 met, configuration bijapur_gfp_c12
+   pass chains: 24904 scan flops in chains of 1556 to 1557, 4 lockup latches, 0 flops outside the chains
+   info chains: 23573 of 24888 hops have both flops on the same last clock buffer

@@ -65,9 +65,9 @@ equal to sign-off's extraction. The final DEFs are those of the record runs rout
 c12-route-8 byte for byte (`runs/release-1.6.rst`).
 At eight clients sign-off's worst setup is +34.0 ps and hold +8.3 ps, at twelve +27.7 and
 +7.0 ps. The mended RTL needs about 12% more cell area, so the frozen outlines start at 58.23% and
-59.25% utilization against the floorplan rule's 54%, a miss listed in `signoff/pending`, because a
-larger die would pass the specification's die limits. CI on f8d88fd, after the release commit,
-passed its 31 steps in 13 minutes; on the release commit itself its floorplan check still failed
+59.25% utilization against the floorplan rule's 54%, a miss that release listed in
+`signoff/pending`, because a larger die would pass the specification's die limits. CI on f8d88fd,
+after the release commit, passed its 31 steps in 13 minutes; on the release commit itself its floorplan check still failed
 on that listed utilization, which f8d88fd reports as open. Tests were added for sign-off's new mutant
 survivors (`runs/mutants-1.6.rst`). The documents also state the bounds of the reset windows, the
 XOFF reaction's edge count and other points found in verification. The open items are in
@@ -183,14 +183,16 @@ the reset arc to `egr_data_valid`, a crossing that synthesis made out of the res
 run, whose window counted the idle frames that staging held before requests began; each was
 mended at its cause (`runs/c12-bench-1.rst`, `runs/route-17.rst`). The hold triage then flagged
 egress data ports that the hold repair padded above the margin, which the flow now takes back
-(`runs/c12-route-6.rst`). It is signed off in releases 1.2 to 1.6. The integration notes (section 13)
-say how the two configurations' views are told apart.
+(`runs/c12-route-6.rst`). It was signed off in releases 1.2 to 1.6, and its present layout, that
+of c12-route-12, is signed off by its record run (`runs/route-26.rst`). The integration notes
+(section 13) say how the two configurations' views are told apart.
 
 **Eight-client configuration.** The pin plan of the twelve-client passes applies to the
 eight-client configuration too. Its layout in release 1.2 is that of route-19
 (`runs/route-19-triage.rst`), in release 1.3 that of route-20 and in release 1.4 that of
 route-21, each of which its release run reproduced. Release 1.6's layouts are those of the
-record run at f041907, which its release run reproduced.
+record run at f041907, which its release run reproduced. Its present layout is that of the record
+run route-26.
 
 **RTL freeze.** The RTL was frozen at commit 41d25bd. Three later changes each name their reason in
 the commit: the reset groups' power-up state (a508ed5, the four-state check of the placed
@@ -203,62 +205,57 @@ byte as it was, and the RTL was frozen again with the twelve-client outline at 7
 c12-route-2's crossings report as its reason), which changes both configurations' netlists.
 Releases 1.3 to 1.5 change no RTL. Release 1.6 changes the ingress port (d3832d5), the refill pick
 (1d154cf) and the packet buffer and encapsulator (7f0fce8, 6058b6e), each for a fault that a run of
-`make bench-directed` shows (`runs/faults-1.6.rst`). A further RTL change needs a reason from a
-report, a review or a failing test, named in its commit.
+`make bench-directed` shows (`runs/faults-1.6.rst`). The present RTL, that of route-26 and
+c12-route-12, mends the packet buffer again (6cae028, 010643f) for the faults of
+`runs/faults-1.7.rst`, and defines the encapsulator's first-word read at the store index that never
+occurs (24d17e2, the equivalence check of `runs/route-26.rst`). A further RTL change needs a
+reason from a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
 The table gives each target of the specification, and the project's own targets, with the figures
-of the last two releases, one column for each configuration. Release 1.5's come from its release
-run on 4c5ff02 (`runs/release-1.5.rst`) and release 1.6's from its release run on dbc83ed
-(`runs/release-1.6.rst`), unless the row names another run. The figures of releases 1.0 to 1.4
-are in `runs/release-1.0.rst` to `runs/release-1.4.rst`. Runs are recorded in `runs/`.
+of the layouts that the tree builds, one column for each configuration: the record runs route-26
+and c12-route-12 (`make final` at 1a23c80, `make signoff SIGNOFF_ARGS=--record`;
+`runs/route-26.rst`, `runs/signoff.csv`). A row that these runs did not measure says so. The
+figures of releases 1.0 to 1.6 are in `runs/release-1.0.rst` to `runs/release-1.6.rst`.
 
-| Target | Limit | Release 1.5, 8 clients | Release 1.5, 12 clients | Release 1.6, 8 clients | Release 1.6, 12 clients |
-|---|---|---|---|---|---|
-| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.76 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
-| Short packets against the ingress formula | formula, within tolerance | 101.11 against 100.52 Gb/s | 100.82 against 100.65 Gb/s | 101.09 against 100.52 Gb/s | 100.91 against 100.65 Gb/s |
-| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.42% against 93.74%, corrected window; rate over the later part 94.70% against 93.74%; phased figure fails the faultless design, sixteen clients not shown | 94.14% against 93.63%, corrected window; rate over the later part 94.70% against 93.76%; phased figure fails the faultless design | 94.44% against 93.74%, corrected window; rate over the later part 94.76% against 93.74%; phased figure fails the faultless design, sixteen clients not shown | 93.99% against 93.74%, corrected window; rate over the later part 95.16% against 93.72%; phased figure fails the faultless design |
-| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
-| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | not measured | not measured | not measured |
-| Setup, both modes, SS, TT and FF | met | worst +34.0 ps (func) | worst +41.3 ps (func) | worst +34.0 ps (func) | worst +27.7 ps (func) |
-| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +9.0 ps (FF); +28.8 / +16.8 / +9.0 ps in func, +14.1 / +16.8 / +9.0 ps in shift | worst +7.5 ps (FF); +30.2 / +16.4 / +7.5 ps in func, +10.3 / +12.0 / +7.5 ps in shift | worst +8.3 ps (FF); +29.9 / +16.4 / +8.3 ps in func, +13.4 / +15.8 / +8.3 ps in shift | worst +7.0 ps (FF); +27.0 / +16.4 / +7.0 ps in func, +11.6 / +14.6 / +7.0 ps in shift |
-| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 0.69% (912 cells, 70.4 um2, none late) | 0.84% (1,381 cells, 109.4 um2, none late) | 1.03% (1,563 cells, 120.0 um2, none late) | 0.92% (1,776 cells, 139.2 um2, 31 late) |
-| Hold triage of the final layout by class | passes | passed | passed | passed | passed |
-| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 0 | 0 | 0 | 0 |
-| Clock skew per domain, every corner | 80 ps | 66.0 ps (odu_clk at SS) | 58.0 ps (core_clk and odu_clk at SS) | 65.6 ps (core_clk at SS) | 63.1 ps (core_clk at SS) |
-| Insertion delay per functional clock at SS | 350 ps | 297.0 ps (core_clk) | 287.3 ps (core_clk) | 288.9 ps (core_clk) | 325.7 ps (core_clk) |
-| Insertion spread of the four trees in shift at SS / FF | 20 ps | 7.1 / 8.1 ps | 2.6 / 6.7 ps | 4.9 / 5.2 ps | 8.0 / 8.6 ps |
-| SLVT share of cells | at most 25% | 5.04% | 4.81% | 5.00% | 6.74% |
-| Utilization, specification's measure (sign-off's) | 54% | 54.02% (53.17%) | 53.83% (53.55%) | 58.23% (55.47%), missed, listed in `signoff/pending` | 59.25% (56.82%), missed, listed in `signoff/pending` |
-| Die, frozen outline and aspect | the configuration's outline, 1.2:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 | 198.288 x 165.240 um, 1.20:1 | 212.868 x 177.390 um, 1.20:1 |
-| Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 | 1,514.8 um2 |
-| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 1.00% VDD, 0.81% VSS | 1.00% VDD, 0.83% VSS | 1.00% VDD, 0.81% VSS | 1.01% VDD, 0.83% VSS |
-| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +39.9 ps; skew 5.1% of its limit | 4 of 4 checks; worst output slack +39.7 ps; skew 5.4% of its limit | 4 of 4 checks; worst output slack +40.2 ps; skew 5.3% of its limit | 4 of 4 checks; worst output slack +38.9 ps; skew 9.2% of its limit |
-| Port delays of the flow after the trees, from reference pins | pass | pass, 4 files | pass, 4 files | pass, 4 files | pass, 4 files |
-| Power, func at TT (sign-off, sustained workload) | reported | 95.94 mW | 101.91 mW | 98.85 mW | 105.30 mW |
-| Power, shift at TT (scan shift run's activity) | reported | 8.44 mW | 9.63 mW | 9.12 mW | 10.49 mW |
-| Line and branch coverage | 90% | 99.30% lines, 98.16% branches | 99.55% lines, 98.77% branches | 99.47% lines, 98.71% branches | 99.59% lines, 98.86% branches |
-| Mutants caught, all / control logic | 85% / 70% | 97% / 85% | 100% / 85% | 93% / 75% (bd561a9: 97% / 75%) | 97% / 80% |
-| Scan shift through every chain | pass | 16 chains of 904 flops | 16 chains of 1,158 to 1,159 flops | 16 chains of 1,027 to 1,028 flops | 16 chains of 1,343 to 1,344 flops |
-| Chains rule on the final layout | pass | 4 lockup latches; 13,877 of 14,448 hops on one last clock buffer | 4 lockup latches; 17,911 of 18,525 hops on one last clock buffer | 4 lockup latches; 15,770 of 16,417 hops on one last clock buffer | 4 lockup latches; 20,686 of 21,481 hops on one last clock buffer |
-| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
-| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
-| Cells of the final layout, taps and macros, without fill | about 50,000 | 67,982 | 84,920 | 76,427 | 96,594 |
+| Target | Limit | route-26, 8 clients | c12-route-12, 12 clients |
+|---|---|---|---|
+| Egress throughput, sustained workload | at least 103.7 Gb/s | 104.74 Gb/s | 104.76 Gb/s |
+| Short packets against the ingress formula | formula, within tolerance | 101.14 against 100.52 Gb/s | 100.92 against 100.65 Gb/s |
+| Backlogged 65-byte packets, frame share | read port's limit less 1% | 94.45% against 93.74%, corrected window; rate over the later part 94.69% against 93.74%; phased figure not run again, sixteen clients not shown | 94.18% against 93.47%, corrected window; rate over the later part 94.68% against 93.60%; phased figure not run again |
+| Egress latency, request to data | 4 odu_clk cycles in every run, RTL and final netlist | 12 of 12 runs, RTL and final netlist | 12 of 12 runs, RTL and final netlist |
+| Placed setup at SS, core_clk / pkt_clk / odu_clk | -50 / -56 / -61 ps | not measured | not measured |
+| Setup, both modes, SS, TT and FF | met | worst +20.7 ps (func) | worst +26.0 ps (func) |
+| Hold, both modes, SS, TT and FF | met; project's floor: worst at least +4.2 ps | worst +7.1 ps (FF); +26.1 / +14.6 / +7.1 ps in func, +13.3 / +14.6 / +7.1 ps in shift | worst +7.3 ps (FF); +20.8 / +14.2 / +7.3 ps in func, +16.8 / +14.2 / +7.3 ps in shift |
+| Hold-repair cells | at most 8% of cell area; project's target 3.0% | 0.90% (1,527 cells, 122.6 um2, none late) | 0.79% (1,769 cells, 142.5 um2, 1 late) |
+| Hold triage of the final layout by class | passes | passed | passed |
+| Port-class hold cells on endpoints above their margin before repair | none (release 1.1) | 0 | 0 |
+| Clock skew per domain, every corner | 80 ps | 63.7 ps (core_clk at SS) | 68.2 ps (core_clk at SS) |
+| Insertion delay per functional clock at SS | 350 ps | 304.0 ps (core_clk) | 345.7 ps (core_clk) |
+| Insertion spread of the four trees in shift at SS / FF | 20 ps | 6.4 / 8.1 ps | 8.2 / 5.8 ps |
+| SLVT share of cells | at most 25% | 6.96% | 8.93% |
+| Utilization, specification's measure (sign-off's) | 54% | 54.12% (54.26%) | 54.17% (54.77%) |
+| Die, outline and aspect | the configuration's outline, 1.2:1 | 215.136 x 179.280 um, 1.20:1 | 236.196 x 196.830 um, 1.20:1 |
+| Keep-out, 40 x 40 um at the southeast corner, inside the core | 40 um less the core margin, squared | 1,514.8 um2 | 1,514.8 um2 |
+| Static IR drop per rail, macros at 6, 4 and 3 mW | 3% | 0.93% VDD, 0.87% VSS | 0.94% VDD, 0.84% VSS |
+| Port budgets: constraints, output slack, port-register skew | specification, section 5.4; slack met; skew within sign-off's limit | 4 of 4 checks; worst output slack +37.4 ps; skew 7.5% of its limit | 4 of 4 checks; worst output slack +37.7 ps; skew 20.7% of its limit |
+| Port delays of the flow after the trees, from reference pins | pass | pass, 4 files | pass, 4 files |
+| Power, func at TT (sign-off, sustained workload) | reported | 101.85 mW | 109.46 mW |
+| Power, shift at TT (scan shift run's activity) | reported | 9.88 mW | 11.65 mW |
+| Line and branch coverage | 90% | 99.00% lines, 98.45% branches | 99.32% lines, 98.58% branches |
+| Mutants caught, all / control logic | 85% / 70% | 87% / 75% | 87% / 70% |
+| Scan shift through every chain | pass | 16 chains of 1,175 to 1,176 flops | 16 chains of 1,556 to 1,557 flops |
+| Chains rule on the final layout | pass | 4 lockup latches; 18,060 of 18,788 hops on one last clock buffer | 4 lockup latches; 23,573 of 24,888 hops on one last clock buffer |
+| Four-state reset, no unknown control output | pass | RTL, 8 random starts, placed and final netlists | RTL, 8 random starts, placed and final netlists |
+| Refill loop at the worst phase, no underrun | 17 ns, or the target derived from the measurement | 14 odu_clk cycles (17.10 ns) | 14 odu_clk cycles (17.10 ns) |
+| Cells of the final layout, taps and macros, without fill | about 50,000 | 89,859 | 118,857 |
 
-Release 1.6 misses one target in each configuration: the starting utilization. The RTL of
-release 1.6 places 58.23% of the frozen eight-client core and 59.25% of the twelve-client one
-before placement, against 54% within 0.5 points, and a die sized for 54% would pass the die areas
-that the specification's limits hold, so the outlines stay and the miss is listed in
-`signoff/pending` (key `target_utilization`), where the targets print it as open. No other figure
-of any release misses its target. The backlog share of releases 1.0 and 1.1 was
-measured over a window that still counted the work done before requests began; on the same RTL
-the corrected share is 94.42% against 93.74% (`runs/c12-bench-1.rst`). The placed setup was not
-measured on the flows of releases 1.2 to 1.6 but for c12-place-1. Release 1.6's backlog figures
-leave out the two frames per client that the buffer reads ahead while requests are off, where
-earlier releases left out one, and its phased figure still fails (specification, section 7.4).
-The figures that later runs are held to are in `runs/signoff.csv`. The utilization row gives the
-floorplan's figure in the specification's measure and the layout's in sign-off's.
+Both layouts meet every target that they measure; the targets gave 60 of 60 at each. The placed
+setup was not measured, and the phased backlog figure of the `backlog_phases` run was not run
+on the present RTL (specification, section 7.4). The figures that later runs are held to are in
+`runs/signoff.csv`. The utilization row gives the floorplan's figure in the specification's
+measure and the layout's in sign-off's.
 
 `make signoff LEVEL=...` runs the targets last, after sign-off and the project's own scripts, and
 writes the configuration's table to `checks/targets.txt` in its build folder (`build/flow` or
@@ -269,8 +266,8 @@ figures of the final layout and floorplan, and the log that `make own-scripts` k
 script, and a figure or log that is missing fails its target.
 
 The planned 50,000 cells cannot be reached within the accepted client counts: eight clients, the
-nearest, place at about 74,000 cells before the clock trees and repair in release 1.6 (64,000
-before its RTL changes). `runs/sizing.rst` gives the
+nearest, synthesize to 75,164 cells and end at 84,605 standard cells in route-26
+(`runs/route-26.rst`). `runs/sizing.rst` gives the
 counts at 8, 12 and 16 clients. The outlines are sized by the floorplan rule for the RTL of
 24d17e2: 215.136 x 179.280 um at eight clients and 236.196 x 196.830 um at twelve, starting at
 54.09% and 54.14% (specification, section 9.1).
